@@ -116,7 +116,8 @@ bits        field        meaning
 [9:4]       peer         the request's peer
 [25:10]     sequence     the request's send sequence (0 for a bad request)
 [27:26]     cause        0 none, 1 peer closed, 2 peer aborted, 3 bad request
-[28]        store        1 when the request was a store
+[28]        store        1 when the request was a store; 0 in the errors
+                         that end the requests of an aborted peer
 [255:29]    reserved     0
 ==========  ===========  =====================================================
 
