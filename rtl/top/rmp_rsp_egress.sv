@@ -1,0 +1,158 @@
+// Host response channel: merges delivered responses and errors into beats, paced by credits.
+module rmp_rsp_egress #(
+  parameter int CHANNEL = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         noc_credit,
+  output logic         noc_valid,
+  output logic [255:0] noc_data,
+  input  logic         delivery_valid,
+  output logic         delivery_ready,
+  input  logic [1:0]   delivery_kind,
+  input  logic [5:0]   delivery_peer,
+  input  logic [15:0]  delivery_sequence,
+  input  logic [1:0]   delivery_cause,
+  input  logic         delivery_store,
+  input  logic [511:0] delivery_data,
+  input  logic         error_valid,
+  output logic         error_ready,
+  input  logic [1:0]   error_kind,
+  input  logic [5:0]   error_peer,
+  input  logic [15:0]  error_sequence,
+  input  logic [1:0]   error_cause,
+  input  logic         error_store,
+  input  logic [511:0] error_data
+);
+
+  localparam int CREDITS = 8;
+  localparam logic [1:0] KIND_READ_DATA = 2'd0;
+  localparam logic [1:0] CHANNEL_FIELD = 2'(CHANNEL);
+
+  // CREDIT PIN
+  logic credit_returned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credit_returned <= 1'b0;
+    else
+      credit_returned <= noc_credit;
+  end
+
+  // SOURCE CHOICE
+  // A source is held for the whole response and released with its last beat.
+  logic [1:0] data_beat;  // 0 before a header, 1 and 2 before the data beats
+  logic       error_turn;
+  logic       serving_error;
+  logic       pick_error;
+  logic       from_error;
+
+  assign pick_error = error_valid & (~delivery_valid | error_turn);
+  assign from_error = (data_beat == 2'd0) ? pick_error : serving_error;
+
+  logic [1:0]   kind;
+  logic [5:0]   peer;
+  logic [15:0]  sequence_number;
+  logic [1:0]   cause;
+  logic         store;
+  logic [511:0] data;
+
+  assign kind            = from_error ? error_kind : delivery_kind;
+  assign peer            = from_error ? error_peer : delivery_peer;
+  assign sequence_number = from_error ? error_sequence : delivery_sequence;
+  assign cause           = from_error ? error_cause : delivery_cause;
+  assign store           = from_error ? error_store : delivery_store;
+  assign data            = from_error ? error_data : delivery_data;
+
+  // BEAT SEQUENCE
+  logic [3:0] credits;
+  logic       header_send;
+  logic       data_send;
+  logic       send;
+  logic       last_beat;
+
+  assign header_send = (data_beat == 2'd0) & (credits != 4'd0) & (delivery_valid | error_valid);
+  assign data_send   = (data_beat != 2'd0) & (credits != 4'd0);
+  assign send        = header_send | data_send;
+  assign last_beat   = (header_send & (kind != KIND_READ_DATA)) | (data_send & (data_beat == 2'd2));
+
+  assign delivery_ready = last_beat & ~from_error;
+  assign error_ready    = last_beat & from_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_beat     <= 2'd0;
+      error_turn    <= 1'b0;
+      serving_error <= 1'b0;
+    end else begin
+      if (header_send) begin
+        data_beat     <= (kind == KIND_READ_DATA) ? 2'd1 : 2'd0;
+        error_turn    <= ~pick_error;
+        serving_error <= pick_error;
+      end else if (data_send) begin
+        data_beat <= (data_beat == 2'd2) ? 2'd0 : 2'd2;
+      end
+    end
+  end
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credits <= 4'(CREDITS);
+    else
+      credits <= credits - {3'd0, send} + {3'd0, credit_returned};
+  end
+
+  // OUTPUT REGISTERS
+  logic [255:0] header;
+  logic [255:0] beat;
+  logic         beat_clock;
+
+  assign header = {227'd0, store, cause, sequence_number, peer, CHANNEL_FIELD, kind};
+
+  assign beat = (data_beat == 2'd1) ? data[255:0] :
+                (data_beat == 2'd2) ? data[511:256] :
+                header;
+
+  rmp_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (send),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    noc_data <= beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      noc_valid <= 1'b0;
+    else
+      noc_valid <= send;
+  end
+
+  // SOURCE AND CREDIT CHECKS
+`ifndef SYNTHESIS
+  logic [1:0]  previous_kind;
+  logic [5:0]  previous_peer;
+  logic [15:0] previous_sequence;
+
+  always @(posedge clk) begin
+    previous_kind     <= kind;
+    previous_peer     <= peer;
+    previous_sequence <= sequence_number;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && data_beat != 2'd0)
+      assert ((from_error ? error_valid : delivery_valid) && kind == previous_kind && peer == previous_peer && sequence_number == previous_sequence)
+        else $error("response source dropped or changed its record before the last beat");
+    if (rst_n)
+      assert (credits <= 4'(CREDITS))
+        else $error("response credits returned beyond the eight that the host holds");
+  end
+`endif
+
+endmodule
