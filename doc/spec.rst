@@ -315,12 +315,13 @@ The write-backs of the two cycles before S2 are forwarded to it for the same
 peer, because a bank read returns the old data of an entry written in the
 same cycle.
 
-Ack records from the router go into a four-entry queue per channel. A record
-for a peer already in the queue updates that entry. An update reads the entry
-and writes back the new acked value two cycles later, in a cycle that no
-request, open or close uses. When two or more updates are queued they go ahead
-of the next request. A port gives at most one record every three cycles, so
-the queue never overflows. A late update only delays the end of a stall.
+Ack records from the router go into an eight-entry queue per channel. Two
+records of one peer in the same cycle become one entry carrying the later
+ack. An update reads the entry and writes back the new acked value two cycles
+later, in a cycle that no request, open or close uses. When four or more
+updates are queued they go ahead of the next request. A port gives at most
+one record every three cycles, so the queue never overflows, and an overflow
+is asserted as an error. A late update only delays the end of a stall.
 
 Reorder window
 ~~~~~~~~~~~~~~
@@ -417,9 +418,9 @@ Sequencer bank schedule
 ==========  =================================  ========================================
 port        user                               cycle and priority
 ==========  =================================  ========================================
-read        queued ack updates, two or more    first
+read        queued ack updates, four or more   first
 read        request issue (S0)                 next
-read        one queued ack update              next
+read        one to three queued ack updates    next
 read        PEER_CMD open or close, abort      last
 write       the same operations                two cycles after their read
 write       sweep                              each cycle of the sweep
@@ -669,12 +670,14 @@ Register reset
 
 reg_rst_n resets both sides of the handshake synchronizer, the core side
 through a synchronized copy ORed with the core reset. The registers keep
-their values. An access in progress is abandoned: a write may or may not take
-effect, and a read's data is lost. A transfer still on the ring comes back
-while the core side is in reset and is discarded there. The minimum of 8
-reg_clk cycles holds the core side in reset for about 80 core cycles, which
-is more than twice the ring's round trip. A ``reg_req`` raised in any cycle
-after the release is served once the synchronized reset ends.
+their values. An access in progress is abandoned, so a write may or may not
+take effect and a read's data is lost. The ring is cleared only by the core
+reset, so the core side keeps its ring-busy flag through a register reset,
+waits for a transfer still on the ring and drops its answer. No new transfer
+is injected before it returns. The reset crosses three reg_clk edges on the
+register side and three core edges on the core side, and 8 reg_clk cycles is
+more than twice that. A ``reg_req`` raised in any cycle after the release is
+served once the synchronized reset ends.
 
 Floorplan
 ---------
