@@ -648,9 +648,10 @@ Requests outstanding at the reset get no response. The fall of
 and that a response cut short by the reset is incomplete and must be dropped.
 Frames of the old sessions that arrive later find their peers closed and are
 discarded. A register access in progress is held without ``reg_ack`` and is
-performed after the sweep, so a write may take effect twice, once before the
-reset and once after. Every register write is idempotent except PEER_CMD,
-whose repeat finds the peer closed by the reset.
+performed once the core reset ends, so a write may take effect twice, once
+before the reset and once after. Every register write is idempotent except
+PEER_CMD. A PEER_CMD that reaches the sequencer before its sweep ends is
+ignored, because the sweep would overwrite it.
 
 The longest chain that the reset must cross is the core side's synchronized
 reset carried into rx_clk for the elastic buffer writer, which takes three
