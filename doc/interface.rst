@@ -22,6 +22,8 @@ parameter              value   meaning
 ``EB_DEPTH``           8       rx elastic buffer entries (6 to 10, even)
 ``REQ_CREDITS``        8       request beats the host may have in flight
 ``RSP_CREDITS``        8       response beats the block may have in flight
+``TX_CREDITS``         3       frames queued per partition; up_tx_credit returns
+                               one when a queued frame starts to be sent
 =====================  ======  ==============================================
 
 Top-level ports
@@ -238,7 +240,9 @@ address         access  reset      register
 0x100C+0x100p   RO      102        SLOTS_FREE of port p
 ==============  ======  =========  ==================================================
 
-Counters saturate and are cleared only by the core reset. Writes of the
+A core reset sets every register to its reset value. A register reset alone
+changes no register, because every register, SCRATCH included, is held in
+core_clk flops. Counters saturate and are cleared only by the core reset. Writes of the
 timeouts and limits take effect for frames sent after the write.
 
 Where requests meet
@@ -256,8 +260,8 @@ cycle                                     the ack; the ack's update of the ackno
                                           one or more cycles late.
 Two acks for one slot in one cycle        Partner record first, own record one cycle later;
 (own and partner record)                  the second finds the slot free and does nothing.
-PEER_CMD open during traffic to the       The peer must be closed; an open of an open or
-same peer                                 resync peer is ignored.
+PEER_CMD open during traffic to the       The peer must be closed; an open of an open,
+same peer                                 resync or aborting peer is ignored.
 PEER_CMD close during traffic             The peer is aborted as for a retry limit: every
                                           outstanding request ends with an error (cause 2).
 A response and its peer's abort           Whichever reaches the reorder window first wins;
