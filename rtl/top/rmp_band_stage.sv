@@ -1,6 +1,7 @@
 // One register stage on a partition bus in the band.
 module rmp_band_stage #(
-  parameter int WIDTH = 1
+  parameter int WIDTH       = 1,
+  parameter int RESET_WIDTH = WIDTH
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -8,11 +9,20 @@ module rmp_band_stage #(
   output logic [WIDTH-1:0] q
 );
 
+  // CONTROL BITS, RESET
   always_ff @(posedge clk) begin
     if (!rst_n)
-      q <= '0;
+      q[RESET_WIDTH-1:0] <= '0;
     else
-      q <= d;
+      q[RESET_WIDTH-1:0] <= d[RESET_WIDTH-1:0];
+  end
+
+  // DATA BITS
+  // Their valid bits, in the low RESET_WIDTH, guard them, so they carry no reset
+  if (RESET_WIDTH < WIDTH) begin : data
+    always_ff @(posedge clk) begin
+      q[WIDTH-1:RESET_WIDTH] <= d[WIDTH-1:RESET_WIDTH];
+    end
   end
 
 endmodule
