@@ -1,0 +1,76 @@
+// Replay buffer of 102 five-beat slots in two banks of 256 x 192 bits.
+module rmp_replay_buffer (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [6:0]   slot,
+  input  logic [2:0]   beat,
+  input  logic [191:0] write_data,
+  output logic [191:0] read_data
+);
+
+  localparam int BANK_SLOTS = 51;
+
+  // SLOT ADDRESS
+  // Slot s lives in bank s/51 at beat address (s%51)*5.
+  logic       bank;
+  logic [6:0] bank_slot;
+  logic [7:0] address;
+
+  assign bank      = slot >= 7'(BANK_SLOTS);
+  assign bank_slot = bank ? slot - 7'(BANK_SLOTS) : slot;
+  assign address   = 8'({bank_slot, 2'b00}) + 8'(bank_slot) + 8'(beat);
+
+  // BANKS
+  logic [127:0] bank0_low;
+  logic [63:0]  bank0_high;
+  logic [127:0] bank1_low;
+  logic [63:0]  bank1_high;
+
+  rmp_sram_256x128 u_bank0_low (
+    .clk       (clk),
+    .enable    (enable & !bank),
+    .write     (write),
+    .address   (address),
+    .write_data(write_data[127:0]),
+    .read_data (bank0_low)
+  );
+
+  rmp_sram_256x64 u_bank0_high (
+    .clk       (clk),
+    .enable    (enable & !bank),
+    .write     (write),
+    .address   (address),
+    .write_data(write_data[191:128]),
+    .read_data (bank0_high)
+  );
+
+  rmp_sram_256x128 u_bank1_low (
+    .clk       (clk),
+    .enable    (enable & bank),
+    .write     (write),
+    .address   (address),
+    .write_data(write_data[127:0]),
+    .read_data (bank1_low)
+  );
+
+  rmp_sram_256x64 u_bank1_high (
+    .clk       (clk),
+    .enable    (enable & bank),
+    .write     (write),
+    .address   (address),
+    .write_data(write_data[191:128]),
+    .read_data (bank1_high)
+  );
+
+  // READ BANK
+  logic read_bank;
+
+  always_ff @(posedge clk) begin
+    if (enable && !write)
+      read_bank <= bank;
+  end
+
+  assign read_data = read_bank ? {bank1_high, bank1_low} : {bank0_high, bank0_low};
+
+endmodule
