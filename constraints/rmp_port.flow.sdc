@@ -1,0 +1,13 @@
+set ::rmp_test_pins_free 1
+source constraints/rmp_port.func.sdc
+
+# RECEIVE MUX
+# With scan_mode free both rx_clk and the tx_clk pin pass the receive mux, and no logic is clocked by both at once
+set_clock_groups -logically_exclusive -group rx_clk -group tx_clk
+
+# SCAN ENABLE
+# Shift mode gives scan_en 4 ns of a 10 ns period. In the flow it gets half a core period,
+# so that its tree to every scan flop and clock gate is built and repaired early.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 480 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

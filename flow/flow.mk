@@ -1,0 +1,64 @@
+# IMPLEMENTATION FLOW
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+FLOW_CPUS ?= 0-7
+FLOW_BUILD = $(CURDIR)/build/flow
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# One ORFS make for a block, in its own work folder, on a fixed set of cores and threads
+orfs = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# One OpenROAD session of our own on a block's results, with the block's settings
+openroad = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/$(2).tcl RUN_LOG_NAME_STEM=$(2)
+
+# STAGES
+# Each stage restarts from the saved database of the last stage whose inputs changed
+define block_stages
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) groute-$(1) report-$(1) picture-$(1)
+synth-$(1):
+	$$(call orfs,$(1)) synth
+	$$(call openroad,$(1),synth_report)
+
+floorplan-$(1): synth-$(1)
+	$$(call orfs,$(1)) floorplan
+
+place-$(1): floorplan-$(1)
+	$$(call orfs,$(1)) place
+	$$(call openroad,$(1),place_report)
+	$$(call openroad,$(1),picture)
+
+groute-$(1): place-$(1)
+	$$(call openroad,$(1),groute)
+
+report-$(1):
+	$$(call openroad,$(1),place_report)
+
+picture-$(1):
+	$$(call openroad,$(1),picture)
+endef
+$(foreach block,rmp_port vettore_rmp,$(eval $(call block_stages,$(block))))
+
+.PHONY: flow
+flow: groute-vettore_rmp
+
+# PARTITION VIEWS
+# One corner a session, because with several loaded every view gets the slow clock-to-output
+.PHONY: abstract-rmp_port
+abstract-rmp_port: place-rmp_port
+	$(call openroad,rmp_port,abstract) ABSTRACT_CORNER=slow
+	$(call openroad,rmp_port,abstract) ABSTRACT_CORNER=fast
+
+synth-vettore_rmp: abstract-rmp_port
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement, then the checks that stop a landing
+.PHONY: ci-flow
+ci-flow:
+	$(call orfs,rmp_port) $(call results,rmp_port)/3_3_place_gp.odb
+	$(call openroad,rmp_port,ci_check)
+	$(call openroad,rmp_port,picture) PICTURE_STAGE=3_3_place_gp
