@@ -1,0 +1,135 @@
+// Abort unit: ends one aborting peer at a time in the reorder window and both of its ports.
+module rmp_sequencer_abort #(
+  parameter int GUARD_CYCLES = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // CHANNELS
+  input  logic [3:0]  pending_valid,
+  input  logic [23:0] pending_peer,
+  output logic [3:0]  pending_clear,
+  output logic [3:0]  unit_valid,
+  output logic        unit_close,
+  output logic [5:0]  unit_peer,
+  input  logic [3:0]  unit_done,
+  input  logic [63:0] unit_send,
+  input  logic [31:0] unit_session,
+  input  logic [3:0]  drain_clear,
+  output logic [3:0]  release_valid,
+  output logic [7:0]  release_session,
+
+  // REORDER WINDOW
+  output logic        abort_valid,
+  output logic [1:0]  abort_channel,
+  output logic [5:0]  abort_peer,
+  output logic [15:0] abort_end,
+  input  logic        abort_done,
+
+  // PARTITIONS
+  output logic [7:0]  notify_valid,
+  output logic [47:0] notify_peer,
+  output logic [63:0] notify_session
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ,
+    REORDER,
+    DRAIN,
+    GUARD,
+    CLOSE
+  } step_t;
+
+  step_t       step;
+  logic [1:0]  channel;
+  logic [3:0]  channel_select;
+  logic [7:0]  session;
+  logic [4:0]  guard_count;
+  logic        pick;
+  logic [1:0]  pick_channel;
+  logic        record_clock;
+
+  // PICK
+  always_comb begin
+    pick_channel = 2'd0;
+    for (int index = 3; index >= 0; index--) begin
+      if (pending_valid[index])
+        pick_channel = 2'(index);
+    end
+  end
+
+  assign pick           = (step == IDLE) & |pending_valid;
+  assign pending_clear  = {3'd0, pick} << pick_channel;
+  assign channel_select = 4'd1 << channel;
+
+  // SEQUENCE
+  // The peer's state is read once it is aborting, so its send sequence is
+  // final. Its frames still queued on this side leave before dn_abort does,
+  // and the guard lets any retry-limit report raised before dn_abort come
+  // back and be filtered before the peer can be opened again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step        <= IDLE;
+      guard_count <= '0;
+    end else begin
+      case (step)
+        IDLE:    if (pick) step <= READ;
+        READ:    if (unit_done[channel]) step <= REORDER;
+        REORDER: if (abort_done) step <= DRAIN;
+        DRAIN:   if (drain_clear[channel]) step <= GUARD;
+        GUARD:   if (guard_count == 5'(GUARD_CYCLES - 1)) step <= CLOSE;
+        CLOSE:   if (unit_done[channel]) step <= IDLE;
+        default: step <= IDLE;
+      endcase
+      guard_count <= (step == GUARD) ? guard_count + 5'd1 : 5'd0;
+    end
+  end
+
+  rmp_clock_gate u_record_gate (
+    .clk        (clk),
+    .enable     (pick | ((step == READ) & unit_done[channel])),
+    .test_enable(scan_en),
+    .gated_clk  (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    if (step == IDLE) begin
+      channel   <= pick_channel;
+      unit_peer <= pending_peer[6*pick_channel +: 6];
+    end else begin
+      abort_end <= unit_send[16*channel +: 16];
+      session   <= unit_session[8*channel +: 8];
+    end
+  end
+
+  assign unit_valid = ((step == READ) | (step == CLOSE)) ? channel_select : 4'd0;
+  assign unit_close = step == CLOSE;
+
+  // REORDER WINDOW
+  assign abort_valid   = step == REORDER;
+  assign abort_channel = channel;
+  assign abort_peer    = unit_peer;
+
+  // PARTITIONS
+  logic drained;
+
+  assign drained = (step == DRAIN) & drain_clear[channel];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      notify_valid <= '0;
+    else
+      notify_valid <= drained ? {channel_select, channel_select} : 8'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    notify_peer    <= {8{unit_peer}};
+    notify_session <= {8{session}};
+  end
+
+  assign release_valid   = (step == GUARD) & (guard_count == 5'(GUARD_CYCLES - 1)) ? channel_select : 4'd0;
+  assign release_session = session;
+
+endmodule

@@ -1,0 +1,955 @@
+// One host channel of the sequencer: peer context, request numbering and its two ports.
+module rmp_sequencer_channel #(
+  parameter int CHANNEL      = 0,
+  parameter int QUEUE_FRAMES = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         sweep_active,
+  input  logic [5:0]   sweep_address,
+  input  logic         enable,
+
+  // INGRESS
+  input  logic         request_valid,
+  output logic         request_ready,
+  input  logic [1:0]   request_opcode,
+  input  logic [1:0]   request_channel,
+  input  logic [5:0]   request_peer,
+  input  logic [39:0]  request_address,
+  input  logic [511:0] request_data,
+
+  // IMMEDIATE ERRORS
+  output logic         error_valid,
+  input  logic         error_ready,
+  output logic [5:0]   error_peer,
+  output logic [1:0]   error_cause,
+  output logic         error_store,
+
+  // REORDER WINDOW
+  output logic         piggy_request,
+  output logic [5:0]   piggy_peer,
+  input  logic         piggy_grant,
+  input  logic         piggy_valid,
+  input  logic [15:0]  piggy_expected,
+  input  logic [31:0]  piggy_map,
+  input  logic [7:0]   piggy_session,
+  output logic         sent_valid,
+  output logic [5:0]   sent_peer,
+  input  logic         owed_valid,
+  input  logic [5:0]   owed_peer,
+  input  logic         owed_tick,
+
+  // ACK RECORDS, WEST PORT IN THE LOW HALF
+  input  logic [1:0]   ack_valid,
+  input  logic [11:0]  ack_peer,
+  input  logic [15:0]  ack_session,
+  input  logic [31:0]  ack_seq,
+
+  // ABORT REQUESTS
+  input  logic [1:0]   report_valid,
+  input  logic [11:0]  report_peer,
+  input  logic [15:0]  report_session,
+  input  logic         timeout_valid,
+  input  logic [5:0]   timeout_peer,
+  input  logic         close_valid,
+  input  logic [5:0]   close_peer,
+
+  // PEER COMMANDS
+  input  logic         command_valid,
+  input  logic         command_open,
+  input  logic [5:0]   command_peer,
+  input  logic [15:0]  command_start,
+  input  logic [7:0]   command_session,
+  output logic         command_done,
+  output logic         command_opened,
+  output logic [31:0]  command_status,
+
+  // ABORT UNIT
+  output logic         pending_valid,
+  output logic [5:0]   pending_peer,
+  input  logic         pending_clear,
+  input  logic         unit_valid,
+  input  logic         unit_close,
+  input  logic [5:0]   unit_peer,
+  output logic         unit_done,
+  output logic [15:0]  unit_send,
+  output logic [7:0]   unit_session,
+  output logic         drain_clear,
+  input  logic         release_valid,
+  input  logic [7:0]   release_session,
+
+  // PORTS, WEST IN THE LOW HALF
+  input  logic [1:0]   tx_credit,
+  input  logic [1:0]   slot_free,
+  output logic [1:0]   frame_valid,
+  output logic [1:0]   frame_last,
+  output logic [255:0] frame_data
+);
+
+  localparam logic [1:0] STATE_CLOSED   = 2'd0;
+  localparam logic [1:0] STATE_RESYNC   = 2'd1;
+  localparam logic [1:0] STATE_OPEN     = 2'd2;
+  localparam logic [1:0] STATE_ABORTING = 2'd3;
+
+  localparam logic [2:0] OP_REQUEST    = 3'd0;
+  localparam logic [2:0] OP_ACKFRAME   = 3'd1;
+  localparam logic [2:0] OP_ACKUPDATE  = 3'd2;
+  localparam logic [2:0] OP_OPEN       = 3'd3;
+  localparam logic [2:0] OP_STATUS     = 3'd4;
+  localparam logic [2:0] OP_ABORT      = 3'd5;
+  localparam logic [2:0] OP_ABORT_READ = 3'd6;
+  localparam logic [2:0] OP_CLOSE      = 3'd7;
+
+  localparam logic [3:0] TYPE_READ_REQ  = 4'd1;
+  localparam logic [3:0] TYPE_STORE_REQ = 4'd2;
+  localparam logic [3:0] TYPE_ACK       = 4'd5;
+  localparam logic [3:0] TYPE_RESYNC    = 4'd6;
+
+  localparam logic [1:0] CAUSE_CLOSED = 2'd1;
+  localparam logic [1:0] CAUSE_BAD    = 2'd3;
+
+  localparam logic [1:0] CHANNEL_FIELD = 2'(CHANNEL);
+  localparam logic [1:0] OPCODE_STORE  = 2'd1;
+
+  // REQUEST QUEUE
+  // Requests stay here from the pop until they are sent or answered. Entries
+  // from rq_head on are in flight in the pipeline (rq_issued of them), and a
+  // request that has to wait sends all of them back to be issued again.
+  logic [1:0]  rq_head;
+  logic [1:0]  rq_tail;
+  logic [2:0]  rq_count;
+  logic [2:0]  rq_issued;
+  logic [1:0]  rq_opcode  [4];
+  logic [1:0]  rq_channel [4];
+  logic [5:0]  rq_peer    [4];
+  logic [39:0] rq_address [4];
+  logic [2:0]  rq_pool    [4];
+  logic        request_fire;
+  logic        request_pop;
+  logic        issue_request;
+  logic        squash;
+  logic        replay_mode;
+
+  // STORE DATA POOL
+  // A store holds its entry from the pop until its last beat leaves. Two
+  // ports each sending one store with the next one waiting, plus one in the
+  // pipeline, take five entries at the full store rate.
+  localparam int POOL_ENTRIES = 5;
+
+  logic [POOL_ENTRIES-1:0] pool_busy;
+  logic [2:0]              pool_pick;
+  logic [511:0]            pool_data [POOL_ENTRIES];
+  logic                    pool_take;
+  logic [POOL_ENTRIES-1:0] pool_release;
+
+  logic [POOL_ENTRIES-1:0] pool_free;
+  logic [POOL_ENTRIES-1:0] port_release;
+
+  // An entry whose last beat leaves in this cycle can be written again at its end
+  assign pool_free = ~pool_busy | port_release;
+
+  always_comb begin
+    pool_pick = '0;
+    for (int entry = POOL_ENTRIES - 1; entry >= 0; entry--) begin
+      if (pool_free[entry])
+        pool_pick = 3'(entry);
+    end
+  end
+
+  assign request_ready = enable & (rq_count != 3'd4) & |pool_free;
+  assign request_fire  = request_valid & request_ready;
+  assign pool_take     = request_fire & (request_opcode == OPCODE_STORE);
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_request
+    logic        entry_clock;
+    logic [1:0]  opcode;
+    logic [1:0]  channel;
+    logic [5:0]  peer;
+    logic [39:0] address;
+    logic [2:0]  pool;
+
+    rmp_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (request_fire & (rq_tail == 2'(entry))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      opcode  <= request_opcode;
+      channel <= request_channel;
+      peer    <= request_peer;
+      address <= request_address;
+      pool    <= pool_pick;
+    end
+
+    assign rq_opcode[entry]  = opcode;
+    assign rq_channel[entry] = channel;
+    assign rq_peer[entry]    = peer;
+    assign rq_address[entry] = address;
+    assign rq_pool[entry]    = pool;
+  end
+
+  for (genvar entry = 0; entry < POOL_ENTRIES; entry++) begin : g_pool
+    logic         entry_clock;
+    logic [511:0] data;
+
+    rmp_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (pool_take & (pool_pick == 3'(entry))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data <= request_data;
+    end
+
+    assign pool_data[entry] = data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pool_busy <= '0;
+    else
+      pool_busy <= (pool_busy & ~pool_release) | (POOL_ENTRIES'(pool_take) << pool_pick);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_head     <= '0;
+      rq_tail     <= '0;
+      rq_count    <= '0;
+      rq_issued   <= '0;
+      replay_mode <= 1'b0;
+    end else begin
+      rq_head  <= rq_head + 2'(request_pop);
+      rq_tail  <= rq_tail + 2'(request_fire);
+      rq_count <= rq_count + 3'(request_fire) - 3'(request_pop);
+      if (squash)
+        rq_issued <= '0;
+      else
+        rq_issued <= rq_issued + 3'(issue_request) - 3'(request_pop);
+      if (request_blocked)
+        replay_mode <= 1'b1;
+      else if (request_pop)
+        replay_mode <= 1'b0;
+    end
+  end
+
+  // ACK QUEUE
+  logic        update_valid;
+  logic [5:0]  update_peer;
+  logic [7:0]  update_session;
+  logic [15:0] update_seq;
+  logic        update_take;
+  logic        update_urgent;
+
+  rmp_sequencer_ackqueue u_ackqueue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (ack_valid & {2{enable}}),
+    .in_peer    (ack_peer),
+    .in_session (ack_session),
+    .in_seq     (ack_seq),
+    .out_valid  (update_valid),
+    .out_peer   (update_peer),
+    .out_session(update_session),
+    .out_seq    (update_seq),
+    .out_take   (update_take),
+    .urgent     (update_urgent)
+  );
+
+  // OWED ACKS
+  // Each peer counts epoch ticks since its response state changed: 1 owed,
+  // 2 one tick seen, 3 due. A tick comes every ACK_DELAY/2 cycles, so an ACK
+  // frame falls due between ACK_DELAY/2 and ACK_DELAY after the change.
+  logic [1:0]  owed_count [64];
+  logic [63:0] owed_set;
+  logic [63:0] owed_clear;
+  logic [63:0] owed_due;
+  logic        due_valid;
+  logic [5:0]  due_peer;
+  logic        owed_seen_1;
+  logic        owed_seen_2;
+  logic [5:0]  owed_peer_1;
+  logic [5:0]  owed_peer_2;
+  logic        carry_clear;
+  logic [5:0]  carry_peer;
+
+  assign owed_set = {63'd0, owed_valid & enable} << owed_peer;
+
+  // An ack read from the bank before a change was reported may be stale, so
+  // a change seen in the last two cycles keeps the peer owed.
+  assign owed_clear = {63'd0, carry_clear & ~(owed_seen_1 & (owed_peer_1 == carry_peer)) & ~(owed_seen_2 & (owed_peer_2 == carry_peer))} << carry_peer;
+
+  for (genvar peer = 0; peer < 64; peer++) begin : g_owed
+    logic [1:0] ticked;
+
+    assign ticked         = (owed_tick && (owed_count[peer] == 2'd1 || owed_count[peer] == 2'd2)) ? owed_count[peer] + 2'd1 : owed_count[peer];
+    assign owed_due[peer] = owed_count[peer] == 2'd3;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        owed_count[peer] <= 2'd0;
+      else if (owed_set[peer])
+        owed_count[peer] <= (owed_count[peer] == 2'd0 || owed_clear[peer]) ? 2'd1 : ticked;
+      else if (owed_clear[peer])
+        owed_count[peer] <= 2'd0;
+      else
+        owed_count[peer] <= ticked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_seen_1 <= 1'b0;
+      owed_seen_2 <= 1'b0;
+    end else begin
+      owed_seen_1 <= owed_valid & enable;
+      owed_seen_2 <= owed_seen_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    owed_peer_1 <= owed_peer;
+    owed_peer_2 <= owed_peer_1;
+  end
+
+  always_comb begin
+    due_valid = 1'b0;
+    due_peer  = '0;
+    for (int peer = 63; peer >= 0; peer--) begin
+      if (owed_due[peer]) begin
+        due_valid = 1'b1;
+        due_peer  = 6'(peer);
+      end
+    end
+  end
+
+  // ABORT REQUESTS
+  // Retry-limit reports, response timeouts and close commands all mark the
+  // peer. The session of the last peer closed here filters reports raised
+  // before its dn_abort reached the partitions.
+  logic [63:0] abort_request;
+  logic [63:0] abort_set;
+  logic [63:0] abort_clear;
+  logic        abort_any;
+  logic [5:0]  abort_pick;
+  logic        recent_valid;
+  logic [5:0]  recent_peer;
+  logic [7:0]  recent_session;
+  logic [1:0]  report_keep;
+  logic        abort_issue;
+
+  for (genvar side = 0; side < 2; side++) begin : g_report
+    assign report_keep[side] = report_valid[side] & ~(recent_valid & (report_peer[6*side +: 6] == recent_peer) & (report_session[8*side +: 8] == recent_session));
+  end
+
+  assign abort_set = ({63'd0, report_keep[0]} << report_peer[5:0])
+                   | ({63'd0, report_keep[1]} << report_peer[11:6])
+                   | ({63'd0, timeout_valid} << timeout_peer)
+                   | ({63'd0, close_valid} << close_peer);
+
+  assign abort_clear = ({63'd0, abort_issue} << abort_pick) | ({63'd0, release_valid} << unit_peer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      abort_request <= '0;
+    else if (enable)
+      abort_request <= (abort_request | abort_set) & ~abort_clear;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      recent_valid <= 1'b0;
+    else if (release_valid)
+      recent_valid <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_valid) begin
+      recent_peer    <= unit_peer;
+      recent_session <= release_session;
+    end
+  end
+
+  always_comb begin
+    abort_any  = 1'b0;
+    abort_pick = '0;
+    for (int peer = 63; peer >= 0; peer--) begin
+      if (abort_request[peer]) begin
+        abort_any  = 1'b1;
+        abort_pick = 6'(peer);
+      end
+    end
+  end
+
+  // PEERS WAITING FOR THE ABORT UNIT
+  logic [63:0] aborting;
+  logic        abort_fire;
+  logic [5:0]  b_peer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      aborting <= '0;
+    else
+      aborting <= (aborting | ({63'd0, abort_fire} << b_peer)) & ~({63'd0, pending_clear} << pending_peer);
+  end
+
+  always_comb begin
+    pending_valid = 1'b0;
+    pending_peer  = '0;
+    for (int peer = 63; peer >= 0; peer--) begin
+      if (aborting[peer]) begin
+        pending_valid = 1'b1;
+        pending_peer  = 6'(peer);
+      end
+    end
+  end
+
+  // ISSUE
+  // One operation a cycle reads the context bank. Two operations on one peer
+  // are never issued in adjacent cycles, so the value an operation reads is
+  // complete once the write-backs of the two cycles before it are merged.
+  logic        a_valid;
+  logic [2:0]  a_op;
+  logic [5:0]  a_peer;
+  logic [7:0]  a_session;
+  logic [15:0] a_sequence;
+  logic        unit_in_flight;
+  logic        command_in_flight;
+  logic        frame_in_flight;
+
+  logic [1:0]  rq_next;
+  logic        unit_ready;
+  logic        command_ready;
+  logic        abort_ready;
+  logic        update_ready;
+  logic        frame_ready;
+  logic        request_ready_issue;
+  logic        request_normal;
+  logic        request_replay;
+
+  logic        issue_valid;
+  logic [2:0]  issue_op;
+  logic [5:0]  issue_peer;
+  logic [7:0]  issue_session;
+  logic [15:0] issue_sequence;
+  logic        issue_piggy;
+  logic        issue_fire;
+
+  function automatic logic clash(input logic [5:0] peer, input logic valid, input logic [5:0] other);
+    return valid & (peer == other);
+  endfunction
+
+  assign rq_next = rq_head + rq_issued[1:0];
+
+  assign unit_ready          = unit_valid & ~unit_in_flight & ~clash(unit_peer, a_valid, a_peer);
+  assign command_ready       = command_valid & ~command_in_flight & ~clash(command_peer, a_valid, a_peer);
+  assign abort_ready         = abort_any & ~clash(abort_pick, a_valid, a_peer);
+  assign update_ready        = update_valid & ~clash(update_peer, a_valid, a_peer);
+  assign frame_ready         = due_valid & ~frame_in_flight & ~clash(due_peer, a_valid, a_peer);
+  assign request_ready_issue = (rq_count > rq_issued) & ~clash(rq_peer[rq_next], a_valid, a_peer);
+  assign request_normal      = request_ready_issue & ~replay_mode;
+  assign request_replay      = request_ready_issue & replay_mode & (rq_issued == 3'd0);
+
+  always_comb begin
+    issue_valid    = 1'b0;
+    issue_op       = OP_REQUEST;
+    issue_peer     = rq_peer[rq_next];
+    issue_session  = '0;
+    issue_sequence = '0;
+
+    if (unit_ready) begin
+      issue_valid = 1'b1;
+      issue_op    = unit_close ? OP_CLOSE : OP_ABORT_READ;
+      issue_peer  = unit_peer;
+    end else if (command_ready) begin
+      issue_valid    = 1'b1;
+      issue_op       = command_open ? OP_OPEN : OP_STATUS;
+      issue_peer     = command_peer;
+      issue_session  = command_session;
+      issue_sequence = command_start;
+    end else if (abort_ready) begin
+      issue_valid = 1'b1;
+      issue_op    = OP_ABORT;
+      issue_peer  = abort_pick;
+    end else if (update_ready && (update_urgent || !request_normal)) begin
+      issue_valid    = 1'b1;
+      issue_op       = OP_ACKUPDATE;
+      issue_peer     = update_peer;
+      issue_session  = update_session;
+      issue_sequence = update_seq;
+    end else if (request_normal) begin
+      issue_valid = 1'b1;
+    end else if (frame_ready) begin
+      issue_valid = 1'b1;
+      issue_op    = OP_ACKFRAME;
+      issue_peer  = due_peer;
+    end else if (request_replay) begin
+      issue_valid = 1'b1;
+    end
+
+    if (!enable)
+      issue_valid = 1'b0;
+  end
+
+  assign issue_piggy   = (issue_op == OP_REQUEST) | (issue_op == OP_ACKFRAME);
+  assign piggy_request = issue_valid & issue_piggy;
+  assign piggy_peer    = issue_peer;
+  assign issue_fire    = issue_valid & (~issue_piggy | piggy_grant);
+  assign issue_request = issue_fire & (issue_op == OP_REQUEST);
+  assign update_take   = issue_fire & (issue_op == OP_ACKUPDATE);
+  assign abort_issue   = issue_fire & (issue_op == OP_ABORT);
+
+  // CONTEXT BANK
+  logic        w0_valid;
+  logic [5:0]  w0_address;
+  logic [63:0] w0_data;
+  logic        w1_valid;
+  logic [5:0]  w1_address;
+  logic [42:0] w1_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] context_read;  // bits 63:43 are spare
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  rmp_regfile_64x64 u_context (
+    .write_clk    (clk),
+    .write_enable (w0_valid),
+    .write_address(w0_address),
+    .write_data   (w0_data),
+    .read_clk     (clk),
+    .read_enable  (issue_valid),
+    .read_address (issue_peer),
+    .read_data    (context_read)
+  );
+
+  // STAGE A: MERGE AND PRECOMPUTE
+  logic        a_clock;
+  logic        a_is_request;
+  logic [42:0] a_context;
+  logic [1:0]  a_state;
+  logic [7:0]  a_context_session;
+  logic [15:0] a_send;
+  logic [15:0] a_acked;
+  logic        a_port;
+  logic [15:0] a_unacked;
+  logic [15:0] a_distance;
+  logic [15:0] a_plus_base;
+
+  rmp_clock_gate u_a_gate (
+    .clk        (clk),
+    .enable     (issue_fire),
+    .test_enable(scan_en),
+    .gated_clk  (a_clock)
+  );
+
+  always_ff @(posedge a_clock) begin
+    a_op       <= issue_op;
+    a_peer     <= issue_peer;
+    a_session  <= issue_session;
+    a_sequence <= issue_sequence;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      a_valid <= 1'b0;
+    else
+      a_valid <= issue_fire & ~(squash & (issue_op == OP_REQUEST));
+  end
+
+  always_comb begin
+    if (w0_valid && w0_address == a_peer)
+      a_context = w0_data[42:0];
+    else if (w1_valid && w1_address == a_peer)
+      a_context = w1_data;
+    else
+      a_context = context_read[42:0];
+  end
+
+  assign a_is_request      = a_op == OP_REQUEST;
+  assign a_state           = a_context[1:0];
+  assign a_context_session = a_context[9:2];
+  assign a_send            = a_context[25:10];
+  assign a_acked           = a_context[41:26];
+  assign a_port            = a_context[42];
+  assign a_unacked         = a_send - a_acked;
+  assign a_distance        = a_sequence - a_acked;
+  assign a_plus_base       = (a_op == OP_OPEN) ? a_sequence : a_send;
+
+  // STAGE B: DECIDE AND COMMIT
+  logic        b_valid;
+  logic        b_clock;
+  logic [2:0]  b_op;
+  logic [7:0]  b_session;
+  logic [15:0] b_sequence;
+  logic [1:0]  b_state;
+  logic [7:0]  b_context_session;
+  logic [15:0] b_send;
+  logic [15:0] b_acked;
+  logic        b_port;
+  logic [15:0] b_plus;
+  logic        b_stall_ack;
+  logic        b_has_unacked;
+  logic        b_ack_ok;
+  logic        b_ack_opens;
+
+  rmp_clock_gate u_b_gate (
+    .clk        (clk),
+    .enable     (a_valid),
+    .test_enable(scan_en),
+    .gated_clk  (b_clock)
+  );
+
+  always_ff @(posedge b_clock) begin
+    b_op              <= a_op;
+    b_peer            <= a_peer;
+    b_session         <= a_session;
+    b_sequence        <= a_sequence;
+    b_state           <= a_state;
+    b_context_session <= a_context_session;
+    b_send            <= a_send;
+    b_acked           <= a_acked;
+    b_port            <= a_port;
+    b_plus            <= a_plus_base + 16'd1;
+    b_stall_ack       <= |a_unacked[15:5];
+    b_has_unacked     <= |a_unacked;
+    b_ack_ok          <= ((a_state == STATE_OPEN) | (a_state == STATE_RESYNC)) & (a_session == a_context_session)
+                         & (a_distance != 16'd0) & (a_distance <= a_unacked);
+    b_ack_opens       <= (a_state == STATE_RESYNC) & (a_sequence == a_send);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      b_valid <= 1'b0;
+    else
+      b_valid <= a_valid & ~(squash & a_is_request);
+  end
+
+  // Port state
+  logic [1:0]  port_room;
+  logic [3:0]  backlog_west;
+  logic [3:0]  backlog_east;
+  logic [3:0]  backlog_gap;
+  logic        prefer_east;
+  logic [1:0]  port_usable;
+  logic        port_found;
+  logic        port_east;
+  logic        ackframe_found;
+  logic        ackframe_east;
+
+  assign backlog_gap = (backlog_west > backlog_east) ? backlog_west - backlog_east : backlog_east - backlog_west;
+  assign port_usable = port_room & slot_free;
+
+  always_comb begin
+    if (b_has_unacked && backlog_gap <= 4'd1)
+      prefer_east = b_port;
+    else if (backlog_east < backlog_west)
+      prefer_east = 1'b1;
+    else if (backlog_west < backlog_east)
+      prefer_east = 1'b0;
+    else
+      prefer_east = b_port;
+  end
+
+  assign port_found     = |port_usable;
+  assign port_east      = port_usable[prefer_east] ? prefer_east : ~prefer_east;
+  assign ackframe_found = |port_room;
+  assign ackframe_east  = port_room[b_port] ? b_port : ~b_port;
+
+  // Request outcome
+  logic        b_request;
+  logic [1:0]  head_opcode;
+  logic        head_store;
+  logic        head_bad;
+  logic        stall_response;
+  logic        request_error;
+  logic        request_error_commit;
+  logic        request_send;
+  logic        request_blocked;
+
+  assign b_request      = b_valid & (b_op == OP_REQUEST);
+  assign head_opcode    = rq_opcode[rq_head];
+  assign head_store     = head_opcode == OPCODE_STORE;
+  assign head_bad       = head_opcode[1] | (rq_channel[rq_head] != CHANNEL_FIELD);
+  assign stall_response = 16'(b_send - piggy_expected) >= 16'd32;
+
+  assign request_error        = b_request & (head_bad | (b_state == STATE_CLOSED));
+  assign request_error_commit = request_error & ~error_valid;
+  assign request_send         = b_request & ~head_bad & (b_state == STATE_OPEN) & ~b_stall_ack & ~stall_response & port_found;
+  assign request_pop          = request_error_commit | request_send;
+  assign squash               = b_request & ~request_pop;
+  assign request_blocked      = b_request & ~head_bad & ((b_state != STATE_OPEN) | b_stall_ack | stall_response);
+
+  // Other outcomes
+  logic b_frame;
+  logic frame_live;
+  logic frame_send;
+  logic frame_done;
+  logic update_write;
+  logic b_open;
+  logic open_fire;
+  logic b_status;
+  logic close_fire;
+
+  assign b_frame      = b_valid & (b_op == OP_ACKFRAME);
+  assign frame_live   = (b_state == STATE_OPEN) | (b_state == STATE_RESYNC);
+  assign frame_send   = b_frame & frame_live & ackframe_found;
+  assign frame_done   = b_frame & (~frame_live | ackframe_found);
+  assign update_write = b_valid & (b_op == OP_ACKUPDATE) & b_ack_ok;
+  assign b_open       = b_valid & (b_op == OP_OPEN);
+  assign open_fire    = b_open & (b_state == STATE_CLOSED) & port_room[0] & slot_free[0];
+  assign b_status     = b_valid & (b_op == OP_STATUS);
+  assign abort_fire   = b_valid & (b_op == OP_ABORT) & ((b_state == STATE_OPEN) | (b_state == STATE_RESYNC));
+  assign close_fire   = b_valid & (b_op == OP_CLOSE);
+
+  assign command_done   = (b_open & ((b_state != STATE_CLOSED) | open_fire)) | b_status;
+  assign command_opened = open_fire;
+  assign command_status = {b_send, b_context_session, 6'd0, b_state};
+
+  assign unit_done    = b_valid & ((b_op == OP_ABORT_READ) | (b_op == OP_CLOSE));
+  assign unit_send    = b_send;
+  assign unit_session = b_context_session;
+
+  assign carry_clear = request_send | frame_done;
+  assign carry_peer  = b_peer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_in_flight    <= 1'b0;
+      command_in_flight <= 1'b0;
+      frame_in_flight   <= 1'b0;
+    end else begin
+      if (issue_fire && (issue_op == OP_ABORT_READ || issue_op == OP_CLOSE))
+        unit_in_flight <= 1'b1;
+      else if (unit_done)
+        unit_in_flight <= 1'b0;
+      if (issue_fire && (issue_op == OP_OPEN || issue_op == OP_STATUS))
+        command_in_flight <= 1'b1;
+      else if (b_open || b_status)
+        command_in_flight <= 1'b0;
+      if (issue_fire && issue_op == OP_ACKFRAME)
+        frame_in_flight <= 1'b1;
+      else if (b_frame)
+        frame_in_flight <= 1'b0;
+    end
+  end
+
+  // Context write-back
+  logic        write_valid;
+  logic [1:0]  write_state;
+  logic [7:0]  write_session;
+  logic [15:0] write_send;
+  logic [15:0] write_acked;
+  logic        write_port;
+  logic        w0_clock;
+  logic        w1_clock;
+
+  assign write_valid = request_send | update_write | open_fire | abort_fire | close_fire;
+
+  always_comb begin
+    write_state   = b_state;
+    write_session = b_context_session;
+    write_send    = b_send;
+    write_acked   = b_acked;
+    write_port    = b_port;
+    if (request_send) begin
+      write_send = b_plus;
+      write_port = port_east;
+    end
+    if (update_write) begin
+      write_acked = b_sequence;
+      if (b_ack_opens)
+        write_state = STATE_OPEN;
+    end
+    if (open_fire) begin
+      write_state   = STATE_RESYNC;
+      write_session = b_session;
+      write_send    = b_plus;
+      write_acked   = b_sequence;
+      write_port    = 1'b0;
+    end
+    if (abort_fire)
+      write_state = STATE_ABORTING;
+    if (close_fire)
+      write_state = STATE_CLOSED;
+  end
+
+  rmp_clock_gate u_w0_gate (
+    .clk        (clk),
+    .enable     (write_valid | sweep_active),
+    .test_enable(scan_en),
+    .gated_clk  (w0_clock)
+  );
+
+  always_ff @(posedge w0_clock) begin
+    if (sweep_active) begin
+      w0_address <= sweep_address;
+      w0_data    <= '0;
+    end else begin
+      w0_address <= b_peer;
+      w0_data    <= {21'd0, write_port, write_acked, write_send, write_session, write_state};
+    end
+  end
+
+  rmp_clock_gate u_w1_gate (
+    .clk        (clk),
+    .enable     (w0_valid),
+    .test_enable(scan_en),
+    .gated_clk  (w1_clock)
+  );
+
+  always_ff @(posedge w1_clock) begin
+    w1_address <= w0_address;
+    w1_data    <= w0_data[42:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w0_valid <= 1'b0;
+      w1_valid <= 1'b0;
+    end else begin
+      w0_valid <= write_valid | sweep_active;
+      w1_valid <= w0_valid;
+    end
+  end
+
+  // Frame header
+  logic [127:0] header;
+  logic [3:0]   header_type;
+  logic [7:0]   header_session;
+  logic [15:0]  header_sequence;
+  logic [15:0]  header_ack;
+  logic         header_ack_valid;
+  logic [31:0]  header_map;
+  logic [39:0]  header_address;
+
+  always_comb begin
+    header_type      = head_store ? TYPE_STORE_REQ : TYPE_READ_REQ;
+    header_session   = b_context_session;
+    header_sequence  = b_send;
+    header_ack       = piggy_expected;
+    header_ack_valid = piggy_valid & (piggy_session == b_context_session);
+    header_map       = piggy_map;
+    header_address   = rq_address[rq_head];
+    if (b_op == OP_ACKFRAME) begin
+      header_type     = TYPE_ACK;
+      header_sequence = '0;
+      header_address  = '0;
+    end else if (b_op == OP_OPEN) begin
+      header_type      = TYPE_RESYNC;
+      header_session   = b_session;
+      header_sequence  = b_sequence;
+      header_ack       = b_plus;
+      header_ack_valid = 1'b1;
+      header_map       = '0;
+      header_address   = '0;
+    end
+  end
+
+  assign header = {3'd0, header_address, header_map, header_ack_valid, header_ack, header_sequence, header_session, b_peer, CHANNEL_FIELD, header_type};
+
+  // Sent notice and error register
+  logic error_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sent_valid <= 1'b0;
+    else
+      sent_valid <= request_send;
+  end
+
+  always_ff @(posedge clk) begin
+    sent_peer <= b_peer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      error_valid <= 1'b0;
+    else if (request_error_commit)
+      error_valid <= 1'b1;
+    else if (error_ready)
+      error_valid <= 1'b0;
+  end
+
+  rmp_clock_gate u_error_gate (
+    .clk        (clk),
+    .enable     (request_error_commit),
+    .test_enable(scan_en),
+    .gated_clk  (error_clock)
+  );
+
+  always_ff @(posedge error_clock) begin
+    error_peer  <= rq_peer[rq_head];
+    error_cause <= head_bad ? CAUSE_BAD : CAUSE_CLOSED;
+    error_store <= head_store;
+  end
+
+  // PORTS
+  logic [1:0]   load_valid;
+  logic [3:0]   backlog [2];
+  logic [2:0]   read_pool [2];
+  logic [1:0]   read_beat [2];
+  logic [127:0] read_word [2];
+  logic [1:0]   release_port;
+  logic [2:0]   release_index [2];
+  logic [1:0]   probe_hit;
+
+  assign load_valid[0] = (request_send & ~port_east) | (frame_send & ~ackframe_east) | open_fire;
+  assign load_valid[1] = (request_send & port_east) | (frame_send & ackframe_east);
+
+  for (genvar side = 0; side < 2; side++) begin : g_port
+    assign read_word[side] = pool_data[read_pool[side]][128*read_beat[side] +: 128];
+
+    rmp_sequencer_port #(
+      .QUEUE_FRAMES(QUEUE_FRAMES)
+    ) u_port (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .load_valid   (load_valid[side]),
+      .load_header  (header),
+      .load_store   (request_send & head_store),
+      .load_pool    (rq_pool[rq_head]),
+      .load_peer    (b_peer),
+      .room         (port_room[side]),
+      .backlog      (backlog[side]),
+      .credit       (tx_credit[side]),
+      .read_pool    (read_pool[side]),
+      .read_beat    (read_beat[side]),
+      .read_word    (read_word[side]),
+      .release_valid(release_port[side]),
+      .release_pool (release_index[side]),
+      .probe_peer   (unit_peer),
+      .probe_hit    (probe_hit[side]),
+      .frame_valid  (frame_valid[side]),
+      .frame_last   (frame_last[side]),
+      .frame_data   (frame_data[128*side +: 128])
+    );
+  end
+
+  assign backlog_west = backlog[0];
+  assign backlog_east = backlog[1];
+  assign drain_clear  = ~|probe_hit;
+
+  assign port_release = (POOL_ENTRIES'(release_port[0]) << release_index[0])
+                      | (POOL_ENTRIES'(release_port[1]) << release_index[1]);
+  assign pool_release = port_release | (POOL_ENTRIES'(request_error_commit & head_store) << rq_pool[rq_head]);
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(b_valid && (b_op == OP_REQUEST || b_op == OP_ACKFRAME) && !piggy_valid))
+        else $error("piggyback answer missing two cycles after its grant");
+      assert (!(request_send && rq_count == 3'd0))
+        else $error("request sent from an empty request queue");
+      assert (!(pool_take && !pool_free[pool_pick]))
+        else $error("store data written over a busy pool entry");
+    end
+  end
+`endif
+
+endmodule

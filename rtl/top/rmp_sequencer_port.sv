@@ -1,0 +1,148 @@
+// Frame serializer and transmit backlog of one partition port, on the sequencer side.
+module rmp_sequencer_port #(
+  parameter int QUEUE_FRAMES = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         load_valid,
+  input  logic [127:0] load_header,
+  input  logic         load_store,
+  input  logic [2:0]   load_pool,
+  input  logic [5:0]   load_peer,
+  output logic         room,
+  output logic [3:0]   backlog,
+  input  logic         credit,
+  output logic [2:0]   read_pool,
+  output logic [1:0]   read_beat,
+  input  logic [127:0] read_word,
+  output logic         release_valid,
+  output logic [2:0]   release_pool,
+  input  logic [5:0]   probe_peer,
+  output logic         probe_hit,
+  output logic         frame_valid,
+  output logic         frame_last,
+  output logic [127:0] frame_data
+);
+
+  // PENDING FRAME
+  // A committed frame waits here for a transmit credit, so the next frame is
+  // ready to leave as soon as the credit comes back.
+  logic         pending_valid;
+  logic         pending_store;
+  logic [2:0]   pending_pool;
+  logic [5:0]   pending_peer;
+  logic [127:0] pending_header;
+  logic         pending_clock;
+  logic         start;
+  logic         active_valid;
+  logic [3:0]   queued;  // frames sent down and not yet credited
+
+  assign room    = ~pending_valid;
+  assign start   = ~active_valid & pending_valid & ((queued < 4'(QUEUE_FRAMES)) | credit);
+  assign backlog = queued + {3'd0, pending_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      queued <= '0;
+    else
+      queued <= queued + {3'd0, start} - {3'd0, credit};
+  end
+
+  rmp_clock_gate u_pending_gate (
+    .clk        (clk),
+    .enable     (load_valid),
+    .test_enable(scan_en),
+    .gated_clk  (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    pending_header <= load_header;
+    pending_store  <= load_store;
+    pending_pool   <= load_pool;
+    pending_peer   <= load_peer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pending_valid <= 1'b0;
+    else
+      pending_valid <= load_valid | (pending_valid & ~start);
+  end
+
+  // DATA BEATS
+  logic [1:0] active_beat;
+  logic [2:0] active_pool;
+  logic [5:0] active_peer;
+  logic       active_clock;
+
+  rmp_clock_gate u_active_gate (
+    .clk        (clk),
+    .enable     (active_valid | (start & pending_store) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (active_clock)
+  );
+
+  always_ff @(posedge active_clock) begin
+    if (!rst_n) begin
+      active_valid <= 1'b0;
+      active_beat  <= 2'd0;
+    end else if (active_valid) begin
+      active_valid <= active_beat != 2'd3;
+      active_beat  <= active_beat + 2'd1;
+    end else begin
+      active_valid <= 1'b1;
+      active_beat  <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge active_clock) begin
+    if (!active_valid) begin
+      active_pool <= pending_pool;
+      active_peer <= pending_peer;
+    end
+  end
+
+  assign read_pool     = active_pool;
+  assign read_beat     = active_beat;
+  assign release_valid = active_valid & (active_beat == 2'd3);
+  assign release_pool  = active_pool;
+
+  assign probe_hit = (pending_valid & (pending_peer == probe_peer)) | (active_valid & (active_peer == probe_peer));
+
+  // OUTPUT REGISTER
+  logic frame_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_valid <= 1'b0;
+      frame_last  <= 1'b0;
+    end else begin
+      frame_valid <= active_valid | start;
+      frame_last  <= active_valid ? (active_beat == 2'd3) : ~pending_store;
+    end
+  end
+
+  rmp_clock_gate u_frame_gate (
+    .clk        (clk),
+    .enable     (active_valid | start),
+    .test_enable(scan_en),
+    .gated_clk  (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock) begin
+    frame_data <= active_valid ? read_word : pending_header;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(load_valid && !room))
+        else $error("frame loaded into a port that had no room");
+      assert (!(credit && queued == 4'd0))
+        else $error("transmit credit returned with no frame outstanding");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,184 @@
+// Configuration ring node of the sequencer: peer commands, peer status and ACK_DELAY.
+module rmp_sequencer_ring (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // RING
+  input  logic         ring_in_valid,
+  input  logic         ring_in_write,
+  input  logic [15:0]  ring_in_addr,
+  input  logic [31:0]  ring_in_data,
+  output logic         ring_out_valid,
+  output logic         ring_out_write,
+  output logic [15:0]  ring_out_addr,
+  output logic [31:0]  ring_out_data,
+
+  // CHANNELS
+  output logic [3:0]   command_valid,
+  output logic         command_open,
+  output logic [5:0]   command_peer,
+  output logic [15:0]  command_start,
+  output logic [7:0]   command_session,
+  input  logic [3:0]   command_done,
+  input  logic [3:0]   command_opened,
+  input  logic [127:0] command_status,
+  output logic [3:0]   close_valid,
+  output logic [5:0]   close_peer,
+
+  // REORDER WINDOW
+  output logic         open_valid,
+  output logic [1:0]   open_channel,
+  output logic [5:0]   open_peer,
+  output logic [15:0]  open_expected,
+  output logic [7:0]   open_session,
+  input  logic         open_done,
+
+  output logic [7:0]   ack_delay
+);
+
+  localparam logic [15:0] ACK_DELAY_ADDRESS   = 16'h001C;
+  localparam logic [15:0] PEER_START_ADDRESS  = 16'h0020;
+  localparam logic [15:0] PEER_CMD_ADDRESS    = 16'h0024;
+  localparam logic [15:0] PEER_SELECT_ADDRESS = 16'h0028;
+  localparam logic [15:0] PEER_STATUS_ADDRESS = 16'h002C;
+  localparam logic [1:0]  COMMAND_OPEN        = 2'd1;
+  localparam logic [1:0]  COMMAND_CLOSE       = 2'd2;
+
+  // DECODE
+  logic is_write;
+  logic is_read;
+  logic open_command;
+  logic close_command;
+  logic status_read;
+
+  assign is_write      = ring_in_valid & ring_in_write;
+  assign is_read       = ring_in_valid & ~ring_in_write;
+  assign open_command  = is_write & (ring_in_addr == PEER_CMD_ADDRESS) & (ring_in_data[9:8] == COMMAND_OPEN);
+  assign close_command = is_write & (ring_in_addr == PEER_CMD_ADDRESS) & (ring_in_data[9:8] == COMMAND_CLOSE);
+  assign status_read   = is_read & (ring_in_addr == PEER_STATUS_ADDRESS);
+
+  // REGISTERS
+  logic [23:0] peer_start;
+  logic [7:0]  peer_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_delay   <= 8'd32;
+      peer_start  <= '0;
+      peer_select <= '0;
+    end else if (is_write) begin
+      if (ring_in_addr == ACK_DELAY_ADDRESS)
+        ack_delay <= ring_in_data[7:0];
+      if (ring_in_addr == PEER_START_ADDRESS)
+        peer_start <= ring_in_data[23:0];
+      if (ring_in_addr == PEER_SELECT_ADDRESS)
+        peer_select <= ring_in_data[7:0];
+    end
+  end
+
+  // COMMAND SLOT
+  // An open or a status read holds the ring transfer here until the channel
+  // has carried it out, so the register access completes after the command.
+  // Only one transfer is on the ring at a time, so nothing queues behind it.
+  typedef enum logic [1:0] {
+    IDLE,
+    ISSUE,
+    OPENING
+  } step_t;
+
+  step_t       step;
+  logic [1:0]  channel;
+  logic [3:0]  channel_select;
+  logic        finish;
+  logic        slot_clock;
+  logic [15:0] held_addr;
+  logic [31:0] held_data;
+
+  assign channel_select = 4'd1 << channel;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      step <= IDLE;
+    else begin
+      case (step)
+        IDLE:    if (open_command || status_read) step <= ISSUE;
+        ISSUE:   if (command_done[channel]) step <= command_opened[channel] ? OPENING : IDLE;
+        OPENING: if (open_done) step <= IDLE;
+        default: step <= IDLE;
+      endcase
+    end
+  end
+
+  rmp_clock_gate u_slot_gate (
+    .clk        (clk),
+    .enable     (open_command | status_read),
+    .test_enable(scan_en),
+    .gated_clk  (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
+    command_open    <= open_command;
+    channel         <= open_command ? ring_in_data[7:6] : peer_select[7:6];
+    command_peer    <= open_command ? ring_in_data[5:0] : peer_select[5:0];
+    command_start   <= peer_start[15:0];
+    command_session <= peer_start[23:16];
+    held_addr       <= ring_in_addr;
+    held_data       <= ring_in_data;
+  end
+
+  assign command_valid = (step == ISSUE) ? channel_select : 4'd0;
+  assign finish        = ((step == ISSUE) & command_done[channel] & ~command_opened[channel]) | ((step == OPENING) & open_done);
+
+  // The open reaches the reorder window after the channel has written the
+  // peer's context and queued its RESYNC frame.
+  assign open_valid    = step == OPENING;
+  assign open_channel  = channel;
+  assign open_peer     = command_peer;
+  assign open_expected = command_start + 16'd1;
+  assign open_session  = command_session;
+
+  // CLOSE
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      close_valid <= '0;
+    else
+      close_valid <= close_command ? (4'd1 << ring_in_data[7:6]) : 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    close_peer <= ring_in_data[5:0];
+  end
+
+  // RING OUT
+  logic        pass;
+  logic [31:0] local_value;
+
+  assign pass = ring_in_valid & ~open_command & ~status_read;
+
+  always_comb begin
+    local_value = ring_in_data;
+    if (is_read) begin
+      case (ring_in_addr)
+        ACK_DELAY_ADDRESS:   local_value = {24'd0, ack_delay};
+        PEER_START_ADDRESS:  local_value = {8'd0, peer_start};
+        PEER_SELECT_ADDRESS: local_value = {24'd0, peer_select};
+        default:             local_value = ring_in_data;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ring_out_valid <= 1'b0;
+    else
+      ring_out_valid <= pass | finish;
+  end
+
+  always_ff @(posedge clk) begin
+    ring_out_write <= finish ? command_open : ring_in_write;
+    ring_out_addr  <= finish ? held_addr : ring_in_addr;
+    ring_out_data  <= finish ? (command_open ? held_data : command_status[32*channel +: 32]) : local_value;
+  end
+
+endmodule
