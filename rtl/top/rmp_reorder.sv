@@ -1,0 +1,827 @@
+// Reorder window: puts each peer's responses back in sequence order for the host channels.
+module rmp_reorder (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          sweep_done,
+
+  // RESPONSE FRAMES FROM THE PORTS
+  input  logic [7:0]    in_frame_valid,
+  input  logic [7:0]    in_frame_last,
+  input  logic [1023:0] in_frame_data,
+
+  // DELIVERIES TO THE EGRESS
+  output logic [3:0]    delivery_valid,
+  input  logic [3:0]    delivery_ready,
+  output logic [7:0]    delivery_kind,
+  output logic [23:0]   delivery_peer,
+  output logic [63:0]   delivery_sequence,
+  output logic [7:0]    delivery_cause,
+  output logic [3:0]    delivery_store,
+  output logic [2047:0] delivery_data,
+
+  // SEQUENCER
+  input  logic [3:0]    piggy_request,
+  input  logic [23:0]   piggy_peer,
+  output logic [3:0]    piggy_grant,
+  output logic [3:0]    piggy_valid,
+  output logic [63:0]   piggy_expected,
+  output logic [127:0]  piggy_map,
+  output logic [31:0]   piggy_session,
+  input  logic [3:0]    sent_valid,
+  input  logic [23:0]   sent_peer,
+  input  logic          open_valid,
+  input  logic [1:0]    open_channel,
+  input  logic [5:0]    open_peer,
+  input  logic [15:0]   open_expected,
+  input  logic [7:0]    open_session,
+  output logic          open_done,
+  input  logic          abort_valid,
+  input  logic [1:0]    abort_channel,
+  input  logic [5:0]    abort_peer,
+  input  logic [15:0]   abort_end,
+  output logic          abort_done,
+  output logic          timeout_valid,
+  output logic [1:0]    timeout_channel,
+  output logic [5:0]    timeout_peer,
+  output logic [3:0]    owed_valid,
+  output logic [23:0]   owed_peer,
+
+  // CONFIGURATION RING
+  input  logic          ring_in_valid,
+  input  logic          ring_in_write,
+  input  logic [15:0]   ring_in_addr,
+  input  logic [31:0]   ring_in_data,
+  output logic          ring_out_valid,
+  output logic          ring_out_write,
+  output logic [15:0]   ring_out_addr,
+  output logic [31:0]   ring_out_data
+);
+
+  // SWEEP
+  // Every bank entry is written zero after a core reset, which also closes
+  // every peer, because the macros come up undefined.
+  logic       sweep_active;
+  logic [5:0] sweep_address;
+  logic       running;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active  <= 1'b1;
+      sweep_address <= 6'd0;
+    end else if (sweep_active) begin
+      sweep_active  <= sweep_address != 6'd63;
+      sweep_address <= sweep_address + 6'd1;
+    end
+  end
+
+  assign running = sweep_done & ~sweep_active;
+
+  // FRAME REGISTERS
+  logic [7:0]        frame_waiting;
+  logic [7:0]        skid_taken;
+  logic [7:0][5:0]   frame_peer;
+  logic [7:0][7:0]   frame_session;
+  logic [7:0][15:0]  frame_sequence;
+  logic [7:0]        frame_store;
+  logic [7:0]        frame_error;
+  logic [7:0][511:0] frame_payload;
+  logic [7:0]        frame_pick;
+  logic [7:0]        frame_free;
+  logic [7:0]        skid_dropped;
+
+  for (genvar port = 0; port < 8; port++) begin : g_port
+    rmp_reorder_port #(
+      .CHANNEL(port % 4)
+    ) u_port (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .enable        (running),
+      .beat_valid    (in_frame_valid[port]),
+      .beat_last     (in_frame_last[port]),
+      .beat_data     (in_frame_data[128*port +: 128]),
+      .waiting       (frame_waiting[port]),
+      .skid_taken    (skid_taken[port]),
+      .peer          (frame_peer[port]),
+      .session       (frame_session[port]),
+      .frame_sequence(frame_sequence[port]),
+      .store         (frame_store[port]),
+      .error         (frame_error[port]),
+      .payload       (frame_payload[port]),
+      .pick          (frame_pick[port]),
+      .free          (frame_free[port]),
+      .dropped       (skid_dropped[port])
+    );
+  end
+
+  // HALF ARBITERS
+  // The east arbiter leaves out the channel that the west picked, so that
+  // no bank is read twice in a cycle.
+  function automatic logic [2:0] round_robin(input logic [3:0] request, input logic [1:0] last);
+    round_robin = {1'b0, last};
+    for (int step = 4; step >= 1; step--) begin
+      if (request[2'(last + 2'(step))])
+        round_robin = {1'b1, 2'(last + 2'(step))};
+    end
+  endfunction
+
+  logic [3:0] room;
+  logic [3:0] west_request;
+  logic [3:0] east_request;
+  logic [1:0] west_last;
+  logic [1:0] east_last;
+  logic       west_valid;
+  logic [1:0] west_channel;
+  logic       east_valid;
+  logic [1:0] east_channel;
+  logic [3:0] west_takes;
+  logic [3:0] east_takes;
+
+  assign west_request = frame_waiting[3:0] & room & {4{running}};
+  assign {west_valid, west_channel} = round_robin(west_request, west_last);
+  assign west_takes = west_valid ? (4'd1 << west_channel) : 4'd0;
+
+  assign east_request = frame_waiting[7:4] & room & ~west_takes & {4{running}};
+  assign {east_valid, east_channel} = round_robin(east_request, east_last);
+  assign east_takes = east_valid ? (4'd1 << east_channel) : 4'd0;
+
+  assign frame_pick = {east_takes, west_takes};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_last <= 2'd0;
+      east_last <= 2'd0;
+    end else begin
+      if (west_valid)
+        west_last <= west_channel;
+      if (east_valid)
+        east_last <= east_channel;
+    end
+  end
+
+  // BANK READ SCHEDULE
+  // Arrivals first, then the sequencer's piggyback read, then the abort.
+  logic       abort_read_request;
+  logic [1:0] abort_read_channel;
+  logic [5:0] abort_read_peer;
+  logic       abort_read_grant;
+  logic [3:0] abort_takes;
+
+  assign piggy_grant      = piggy_request & ~west_takes & ~east_takes & {4{~sweep_active}};
+  assign abort_read_grant = abort_read_request & ~west_takes[abort_read_channel] & ~east_takes[abort_read_channel] & ~piggy_grant[abort_read_channel] & room[abort_read_channel] & running;
+  assign abort_takes      = abort_read_grant ? (4'd1 << abort_read_channel) : 4'd0;
+
+  // BANKS
+  logic [3:0]       write_valid;
+  logic [3:0][5:0]  write_peer;
+  logic [3:0][56:0] write_entry;
+  logic [3:0][56:0] bank_entry;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_bank
+    logic        read_enable;
+    logic [5:0]  read_address;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] read_data;  // bits 63:57 spare
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        bank_write;
+    logic [5:0]  bank_write_address;
+    logic [63:0] bank_write_data;
+
+    assign read_enable = west_takes[channel] | east_takes[channel] | piggy_grant[channel] | abort_takes[channel];
+
+    always_comb begin
+      if (west_takes[channel])
+        read_address = frame_peer[channel];
+      else if (east_takes[channel])
+        read_address = frame_peer[channel + 4];
+      else if (piggy_grant[channel])
+        read_address = piggy_peer[6*channel +: 6];
+      else
+        read_address = abort_read_peer;
+    end
+
+    assign bank_write         = sweep_active | write_valid[channel];
+    assign bank_write_address = sweep_active ? sweep_address : write_peer[channel];
+    assign bank_write_data    = sweep_active ? 64'd0 : {7'd0, write_entry[channel]};
+
+    rmp_regfile_64x64 u_bank (
+      .write_clk    (clk),
+      .write_enable (bank_write),
+      .write_address(bank_write_address),
+      .write_data   (bank_write_data),
+      .read_clk     (clk),
+      .read_enable  (read_enable),
+      .read_address (read_address),
+      .read_data    (read_data)
+    );
+
+    always_ff @(posedge clk) begin
+      bank_entry[channel] <= read_data[56:0];
+    end
+  end
+
+  // ARRIVAL LANES
+  logic        low_available;
+  logic [5:0]  low_index;
+  logic        high_available;
+  logic [5:0]  high_index;
+  logic [3:0][5:0]  candidate_peer;
+  logic [3:0]       recent_valid;
+  logic [3:0][5:0]  recent_peer;
+  logic [3:0][56:0] recent_entry;
+  logic [3:0][56:0] previous_entry;
+
+  logic [1:0]       lane_active;
+  logic [1:0][1:0]  lane_channel;
+  logic [1:0][5:0]  lane_peer;
+  logic [1:0][15:0] lane_sequence;
+  logic [1:0]       lane_store;
+  logic [1:0]       lane_error;
+  logic [1:0]       lane_write;
+  logic [1:0][56:0] lane_entry;
+  logic [1:0]       lane_deliver;
+  logic [1:0][4:0]  lane_run;
+  logic [1:0]       lane_payload;
+  logic [1:0]       lane_hold;
+  logic [1:0]       lane_free;
+  logic [1:0]       lane_owed;
+  logic [1:0]       lane_drop;
+  logic [1:0][5:0]  lane_advance;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [2:0] port;
+
+    assign port = (lane == 0) ? {1'b0, west_channel} : {1'b1, east_channel};
+
+    rmp_reorder_lane u_lane (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .pick_valid    ((lane == 0) ? west_valid : east_valid),
+      .pick_channel  (port[1:0]),
+      .pick_peer     (frame_peer[port]),
+      .pick_sequence (frame_sequence[port]),
+      .pick_session  (frame_session[port]),
+      .pick_store    (frame_store[port]),
+      .pick_error    (frame_error[port]),
+      .candidate_peer(candidate_peer),
+      .recent_valid  (recent_valid),
+      .recent_peer   (recent_peer),
+      .recent_entry  (recent_entry),
+      .previous_entry(previous_entry),
+      .bank_entry    (bank_entry),
+      .tag_available ((lane == 0) ? low_available : high_available),
+      .active        (lane_active[lane]),
+      .channel       (lane_channel[lane]),
+      .peer          (lane_peer[lane]),
+      .frame_sequence(lane_sequence[lane]),
+      .store         (lane_store[lane]),
+      .error         (lane_error[lane]),
+      .write         (lane_write[lane]),
+      .write_entry   (lane_entry[lane]),
+      .deliver       (lane_deliver[lane]),
+      .run           (lane_run[lane]),
+      .payload       (lane_payload[lane]),
+      .hold          (lane_hold[lane]),
+      .free_frame    (lane_free[lane]),
+      .owed          (lane_owed[lane]),
+      .drop          (lane_drop[lane]),
+      .advance       (lane_advance[lane])
+    );
+  end
+
+  // ABORT
+  logic        abort_active;
+  logic [1:0]  abort_unit_channel;
+  logic [5:0]  abort_unit_peer;
+  logic [56:0] abort_entry;
+  logic [15:0] abort_first;
+  logic [5:0]  abort_errors;
+  logic        abort_accepted;
+  logic        abort_finished;
+
+  rmp_reorder_abort u_abort (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .abort_valid   (abort_valid),
+    .abort_channel (abort_channel),
+    .abort_peer    (abort_peer),
+    .abort_end     (abort_end),
+    .abort_done    (abort_done),
+    .accepted      (abort_accepted),
+    .read_request  (abort_read_request),
+    .read_channel  (abort_read_channel),
+    .read_peer     (abort_read_peer),
+    .read_grant    (abort_read_grant),
+    .candidate_peer(candidate_peer),
+    .recent_valid  (recent_valid),
+    .recent_peer   (recent_peer),
+    .recent_entry  (recent_entry),
+    .previous_entry(previous_entry),
+    .bank_entry    (bank_entry),
+    .active        (abort_active),
+    .channel       (abort_unit_channel),
+    .peer          (abort_unit_peer),
+    .write_entry   (abort_entry),
+    .first_sequence(abort_first),
+    .error_count   (abort_errors),
+    .finished      (abort_finished)
+  );
+
+  // OPEN
+  // The open write takes a cycle in which no decision of its channel is made,
+  // so it never meets an arrival or abort write-back.
+  logic        open_waiting;
+  logic        open_write;
+  logic [1:0]  open_unit_channel;
+  logic [5:0]  open_unit_peer;
+  logic [15:0] open_unit_expected;
+  logic [7:0]  open_unit_session;
+  logic        open_accept;
+  logic        open_clock;
+  logic [3:0]  deciding;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_deciding
+    assign deciding[channel] = (lane_active[0] & (lane_channel[0] == 2'(channel))) | (lane_active[1] & (lane_channel[1] == 2'(channel))) | (abort_active & (abort_unit_channel == 2'(channel)));
+  end
+
+  assign open_accept = ~open_waiting & open_valid & ~open_done;
+  assign open_write  = open_waiting & ~deciding[open_unit_channel] & ~sweep_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_waiting <= 1'b0;
+      open_done    <= 1'b0;
+    end else begin
+      open_waiting <= open_accept | (open_waiting & ~open_write);
+      open_done    <= open_write;
+    end
+  end
+
+  rmp_clock_gate u_open_gate (
+    .clk        (clk),
+    .enable     (open_accept),
+    .test_enable(scan_en),
+    .gated_clk  (open_clock)
+  );
+
+  always_ff @(posedge open_clock) begin
+    open_unit_channel  <= open_channel;
+    open_unit_peer     <= open_peer;
+    open_unit_expected <= open_expected;
+    open_unit_session  <= open_session;
+  end
+
+  // WRITE-BACKS AND FORWARDING
+  for (genvar channel = 0; channel < 4; channel++) begin : g_write
+    logic west_here;
+    logic east_here;
+    logic abort_here;
+    logic open_here;
+
+    assign west_here  = lane_active[0] & (lane_channel[0] == 2'(channel));
+    assign east_here  = lane_active[1] & (lane_channel[1] == 2'(channel));
+    assign abort_here = abort_active & (abort_unit_channel == 2'(channel));
+    assign open_here  = open_write & (open_unit_channel == 2'(channel));
+
+    assign write_valid[channel] = (west_here & lane_write[0]) | (east_here & lane_write[1]) | abort_here | open_here;
+
+    always_comb begin
+      if (west_here) begin
+        candidate_peer[channel] = lane_peer[0];
+        write_peer[channel]     = lane_peer[0];
+        write_entry[channel]    = lane_entry[0];
+      end else if (east_here) begin
+        candidate_peer[channel] = lane_peer[1];
+        write_peer[channel]     = lane_peer[1];
+        write_entry[channel]    = lane_entry[1];
+      end else if (abort_here) begin
+        candidate_peer[channel] = abort_unit_peer;
+        write_peer[channel]     = abort_unit_peer;
+        write_entry[channel]    = abort_entry;
+      end else begin
+        candidate_peer[channel] = open_unit_peer;
+        write_peer[channel]     = open_unit_peer;
+        write_entry[channel]    = {1'b1, open_unit_session, 32'd0, open_unit_expected};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        recent_valid[channel] <= 1'b0;
+      else
+        recent_valid[channel] <= write_valid[channel];
+    end
+
+    always_ff @(posedge clk) begin
+      recent_peer[channel]    <= write_peer[channel];
+      recent_entry[channel]   <= write_entry[channel];
+      previous_entry[channel] <= recent_entry[channel];
+    end
+  end
+
+  // PIGGYBACK ANSWERS
+  // The answer comes two cycles after the grant and includes every
+  // write-back presented up to the cycle before it.
+  for (genvar channel = 0; channel < 4; channel++) begin : g_piggy
+    logic       granted;
+    logic [5:0] granted_peer;
+    logic       match_recent;
+    logic       match_previous;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [56:0] entry;  // the open bit is not answered
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        granted              <= 1'b0;
+        piggy_valid[channel] <= 1'b0;
+      end else begin
+        granted              <= piggy_grant[channel];
+        piggy_valid[channel] <= granted;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      granted_peer   <= piggy_peer[6*channel +: 6];
+      match_recent   <= granted_peer == candidate_peer[channel];
+      match_previous <= recent_valid[channel] & (granted_peer == recent_peer[channel]);
+    end
+
+    always_comb begin
+      if (match_recent & recent_valid[channel])
+        entry = recent_entry[channel];
+      else if (match_previous)
+        entry = previous_entry[channel];
+      else
+        entry = bank_entry[channel];
+    end
+
+    assign piggy_expected[16*channel +: 16] = entry[15:0];
+    assign piggy_map[32*channel +: 32]      = entry[47:16];
+    assign piggy_session[8*channel +: 8]    = entry[55:48];
+  end
+
+  // HELD TAGS
+  logic              low_write;
+  logic [23:0]       low_key;
+  logic              low_store;
+  logic              low_error;
+  logic              high_write;
+  logic [23:0]       high_key;
+  logic              high_store;
+  logic              high_error;
+  logic [3:0]        tag_free_valid;
+  logic [3:0][5:0]   tag_free_index;
+  logic [3:0]        purge_valid;
+  logic [3:0][5:0]   purge_peer;
+  logic              purge;
+  logic [7:0]        purge_key;
+  logic [63:0]       tag_valid;
+  logic [63:0][23:0] tag_key;
+  logic [63:0]       tag_store;
+  logic [63:0]       tag_error;
+
+  // SPILL
+  // A delivered frame that still waits for the egress when its port starts
+  // another frame moves into a tag and the macros. A tag write port that no
+  // decision uses in this cycle takes it.
+  logic [7:0]      delivered;
+  logic [7:0]      generated;
+  logic [7:0][2:0] delivered_slot;
+  logic [7:0]      pending;
+  logic [7:0][5:0] pending_index;
+  logic [7:0]      taking;
+  logic [7:0]      spill_wanted;
+  logic [7:0]      spill_select;
+  logic            spill_low;
+  logic            spill_high;
+  logic            spill;
+  logic [2:0]      spill_port;
+
+  assign spill_wanted = delivered & ~generated & skid_taken & ~taking;
+
+  always_comb begin
+    spill_port = 3'd0;
+    for (int port = 7; port >= 0; port--) begin
+      if (spill_wanted[port])
+        spill_port = 3'(port);
+    end
+  end
+
+  assign spill_low    = |spill_wanted & ~lane_active[0] & low_available;
+  assign spill_high   = |spill_wanted & ~spill_low & ~lane_active[1] & high_available;
+  assign spill        = spill_low | spill_high;
+  assign spill_select = spill ? (8'd1 << spill_port) : 8'd0;
+
+  assign low_write  = (lane_active[0] & lane_hold[0]) | spill_low;
+  assign low_key    = spill_low ? {spill_port[1:0], frame_peer[spill_port], frame_sequence[spill_port]} : {lane_channel[0], lane_peer[0], lane_sequence[0]};
+  assign low_store  = ~spill_low & lane_store[0];
+  assign low_error  = ~spill_low & lane_error[0];
+  assign high_write = (lane_active[1] & lane_hold[1]) | spill_high;
+  assign high_key   = spill_high ? {spill_port[1:0], frame_peer[spill_port], frame_sequence[spill_port]} : {lane_channel[1], lane_peer[1], lane_sequence[1]};
+  assign high_store = ~spill_high & lane_store[1];
+  assign high_error = ~spill_high & lane_error[1];
+
+  assign purge     = |purge_valid;
+  assign purge_key = purge_valid[0] ? {2'd0, purge_peer[0]} : purge_valid[1] ? {2'd1, purge_peer[1]} : purge_valid[2] ? {2'd2, purge_peer[2]} : {2'd3, purge_peer[3]};
+
+  rmp_reorder_tags u_tags (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .low_available (low_available),
+    .low_index     (low_index),
+    .high_available(high_available),
+    .high_index    (high_index),
+    .low_write     (low_write),
+    .low_key       (low_key),
+    .low_store     (low_store),
+    .low_error     (low_error),
+    .high_write    (high_write),
+    .high_key      (high_key),
+    .high_store    (high_store),
+    .high_error    (high_error),
+    .free_valid    (tag_free_valid),
+    .free_index    (tag_free_index),
+    .purge_valid   (purge),
+    .purge_peer    (purge_key),
+    .tag_valid     (tag_valid),
+    .tag_key       (tag_key),
+    .tag_store     (tag_store),
+    .tag_error     (tag_error)
+  );
+
+  // PAYLOAD MEMORY
+  logic [7:0]      write_done;
+  logic [3:0]      read_request;
+  logic [3:0][5:0] read_index;
+  logic [3:0]      read_grant;
+  logic [511:0]    memory_data;
+
+  rmp_reorder_memory u_memory (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .write_request(pending),
+    .write_index  (pending_index),
+    .write_payload(frame_payload),
+    .write_done   (write_done),
+    .read_request (read_request),
+    .read_index   (read_index),
+    .read_grant   (read_grant),
+    .read_data    (memory_data)
+  );
+
+  // DELIVERY ORDER AND EGRESS
+  logic [3:0]      push_valid;
+  logic [3:0][2:0] push_slot;
+  logic [3:0]      spill_mark;
+  logic [3:0]      release_west;
+  logic [3:0]      release_east;
+  logic [3:0]      walker_finished;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_walker
+    logic        west_here;
+    logic        east_here;
+    logic        abort_here;
+    logic        push_abort;
+    logic [5:0]  push_peer;
+    logic [15:0] push_sequence;
+    logic [5:0]  push_count;
+    logic        push_store;
+    logic        push_error;
+    logic        push_register;
+    logic        taking_west;
+    logic        taking_east;
+
+    assign west_here  = lane_active[0] & (lane_channel[0] == 2'(channel));
+    assign east_here  = lane_active[1] & (lane_channel[1] == 2'(channel));
+    assign abort_here = abort_active & (abort_unit_channel == 2'(channel));
+
+    assign push_valid[channel] = (west_here & lane_deliver[0]) | (east_here & lane_deliver[1]) | abort_here;
+    assign push_abort          = abort_here;
+
+    always_comb begin
+      if (abort_here) begin
+        push_peer     = abort_unit_peer;
+        push_sequence = abort_first;
+        push_count    = abort_errors;
+        push_store    = 1'b0;
+        push_error    = 1'b0;
+        push_register = 1'b0;
+      end else if (east_here) begin
+        push_peer     = lane_peer[1];
+        push_sequence = lane_sequence[1];
+        push_count    = {1'b0, lane_run[1]};
+        push_store    = lane_store[1];
+        push_error    = lane_error[1];
+        push_register = lane_payload[1];
+      end else begin
+        push_peer     = lane_peer[0];
+        push_sequence = lane_sequence[0];
+        push_count    = {1'b0, lane_run[0]};
+        push_store    = lane_store[0];
+        push_error    = lane_error[0];
+        push_register = lane_payload[0];
+      end
+    end
+
+    assign spill_mark[channel] = spill & (spill_port[1:0] == 2'(channel));
+
+    rmp_reorder_walker #(
+      .CHANNEL(channel)
+    ) u_walker (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .push_valid       (push_valid[channel]),
+      .push_abort       (push_abort),
+      .push_peer        (push_peer),
+      .push_sequence    (push_sequence),
+      .push_count       (push_count),
+      .push_store       (push_store),
+      .push_error       (push_error),
+      .push_register    (push_register),
+      .push_east        (east_here),
+      .push_slot        (push_slot[channel]),
+      .room             (room[channel]),
+      .spill_valid      (spill_mark[channel]),
+      .spill_slot       (delivered_slot[spill_port]),
+      .taking_west      (taking_west),
+      .taking_east      (taking_east),
+      .tag_valid        (tag_valid),
+      .tag_key          (tag_key),
+      .tag_store        (tag_store),
+      .tag_error        (tag_error),
+      .free_valid       (tag_free_valid[channel]),
+      .free_index       (tag_free_index[channel]),
+      .purge_valid      (purge_valid[channel]),
+      .purge_peer       (purge_peer[channel]),
+      .finished         (walker_finished[channel]),
+      .read_request     (read_request[channel]),
+      .read_index       (read_index[channel]),
+      .read_grant       (read_grant[channel]),
+      .memory_data      (memory_data),
+      .west_payload     (frame_payload[channel]),
+      .east_payload     (frame_payload[channel + 4]),
+      .release_west     (release_west[channel]),
+      .release_east     (release_east[channel]),
+      .delivery_valid   (delivery_valid[channel]),
+      .delivery_ready   (delivery_ready[channel]),
+      .delivery_kind    (delivery_kind[2*channel +: 2]),
+      .delivery_peer    (delivery_peer[6*channel +: 6]),
+      .delivery_sequence(delivery_sequence[16*channel +: 16]),
+      .delivery_cause   (delivery_cause[2*channel +: 2]),
+      .delivery_store   (delivery_store[channel]),
+      .delivery_data    (delivery_data[512*channel +: 512])
+    );
+
+    assign taking[channel]     = taking_west;
+    assign taking[channel + 4] = taking_east;
+  end
+
+  assign abort_finished = |walker_finished;
+
+  // FRAME REGISTER STATE
+  // A frame register is freed by its decision, by the egress taking its
+  // frame, or by the payload write of a held or spilled frame.
+  for (genvar port = 0; port < 8; port++) begin : g_frame
+    localparam int LANE    = port / 4;
+    localparam int CHANNEL = port % 4;
+
+    logic       decided;
+    logic       kept;
+    logic       held;
+    logic       released;
+    logic       state_clock;
+    logic [2:0] slot;
+    logic [5:0] index;
+
+    assign decided  = lane_active[LANE] & (lane_channel[LANE] == 2'(CHANNEL));
+    assign kept     = decided & lane_deliver[LANE] & lane_payload[LANE];
+    assign held     = decided & lane_hold[LANE] & lane_payload[LANE];
+    assign released = (LANE == 0) ? release_west[CHANNEL] : release_east[CHANNEL];
+
+    assign frame_free[port] = (decided & lane_free[LANE]) | released | write_done[port];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        delivered[port] <= 1'b0;
+        generated[port] <= 1'b0;
+        pending[port]   <= 1'b0;
+      end else begin
+        delivered[port] <= kept | (delivered[port] & ~released & ~spill_select[port]);
+        generated[port] <= (generated[port] & ~released) | taking[port];
+        pending[port]   <= held | spill_select[port] | (pending[port] & ~write_done[port]);
+      end
+    end
+
+    rmp_clock_gate u_state_gate (
+      .clk        (clk),
+      .enable     (kept | held | spill_select[port]),
+      .test_enable(scan_en),
+      .gated_clk  (state_clock)
+    );
+
+    always_ff @(posedge state_clock) begin
+      if (kept)
+        slot <= push_slot[CHANNEL];
+      if (held)
+        index <= (LANE == 0) ? low_index : high_index;
+      else if (spill_select[port])
+        index <= spill_low ? low_index : high_index;
+    end
+
+    assign delivered_slot[port] = slot;
+    assign pending_index[port]  = index;
+  end
+
+  // RESPONSE TIMEOUT
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]     response_timeout;  // the tick uses a quarter of it
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]      timer_sent;
+  logic [3:0][5:0] timer_sent_peer;
+  logic [3:0][5:0] timer_advance;
+  logic [3:0][5:0] timer_advance_peer;
+  logic [3:0]      timer_clear;
+  logic [3:0][5:0] timer_clear_peer;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_timer_event
+    logic west_here;
+    logic east_here;
+    logic abort_here;
+    logic open_here;
+
+    assign west_here  = lane_active[0] & (lane_channel[0] == 2'(channel));
+    assign east_here  = lane_active[1] & (lane_channel[1] == 2'(channel));
+    assign abort_here = abort_active & (abort_unit_channel == 2'(channel));
+    assign open_here  = open_write & (open_unit_channel == 2'(channel));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        timer_sent[channel]    <= 1'b0;
+        timer_advance[channel] <= 6'd0;
+        timer_clear[channel]   <= 1'b0;
+        owed_valid[channel]    <= 1'b0;
+      end else begin
+        timer_sent[channel]    <= sent_valid[channel];
+        timer_advance[channel] <= west_here ? lane_advance[0] : east_here ? lane_advance[1] : 6'd0;
+        timer_clear[channel]   <= abort_here | open_here;
+        owed_valid[channel]    <= (west_here & lane_owed[0]) | (east_here & lane_owed[1]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      timer_sent_peer[channel]    <= sent_peer[6*channel +: 6];
+      timer_advance_peer[channel] <= east_here ? lane_peer[1] : lane_peer[0];
+      timer_clear_peer[channel]   <= abort_here ? abort_unit_peer : open_unit_peer;
+      owed_peer[6*channel +: 6]   <= east_here ? lane_peer[1] : lane_peer[0];
+    end
+  end
+
+  rmp_reorder_timer u_timer (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .tick_period     (response_timeout[15:2]),
+    .sent_valid      (timer_sent),
+    .sent_peer       (timer_sent_peer),
+    .advance_count   (timer_advance),
+    .advance_peer    (timer_advance_peer),
+    .clear_valid     (timer_clear),
+    .clear_peer      (timer_clear_peer),
+    .timeout_valid   (timeout_valid),
+    .timeout_channel (timeout_channel),
+    .timeout_peer    (timeout_peer)
+  );
+
+  // REGISTERS
+  logic [9:0] drops;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drops <= 10'd0;
+    else
+      drops <= {skid_dropped, lane_active[1] & lane_drop[1], lane_active[0] & lane_drop[0]};
+  end
+
+  rmp_reorder_regs u_regs (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_write   (ring_in_write),
+    .ring_in_addr    (ring_in_addr),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_write  (ring_out_write),
+    .ring_out_addr   (ring_out_addr),
+    .ring_out_data   (ring_out_data),
+    .response_timeout(response_timeout),
+    .drops           (drops),
+    .aborted         (abort_accepted)
+  );
+
+endmodule

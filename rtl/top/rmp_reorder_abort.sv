@@ -1,0 +1,123 @@
+// Abort of one peer: closing write-back and the run of errors for its outstanding requests.
+module rmp_reorder_abort (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // SEQUENCER
+  input  logic             abort_valid,
+  input  logic [1:0]       abort_channel,
+  input  logic [5:0]       abort_peer,
+  input  logic [15:0]      abort_end,
+  output logic             abort_done,
+  output logic             accepted,
+
+  // BANK READ
+  output logic             read_request,
+  output logic [1:0]       read_channel,
+  output logic [5:0]       read_peer,
+  input  logic             read_grant,
+
+  // BANK STATE
+  input  logic [3:0][5:0]  candidate_peer,
+  input  logic [3:0]       recent_valid,
+  input  logic [3:0][5:0]  recent_peer,
+  input  logic [3:0][56:0] recent_entry,
+  input  logic [3:0][56:0] previous_entry,
+  input  logic [3:0][56:0] bank_entry,
+
+  // DECISION
+  output logic             active,
+  output logic [1:0]       channel,
+  output logic [5:0]       peer,
+  output logic [56:0]      write_entry,
+  output logic [15:0]      first_sequence,
+  output logic [5:0]       error_count,
+
+  // WALKER
+  input  logic             finished
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ,
+    FIRST,
+    SECOND,
+    WAIT
+  } step_t;
+
+  step_t       step;
+  logic [15:0] end_sequence;
+
+  // SEQUENCE
+  // The request is held until abort_done, so it is not taken again in the
+  // cycle of the done pulse.
+  assign accepted = (step == IDLE) & abort_valid & ~abort_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step       <= IDLE;
+      abort_done <= 1'b0;
+    end else begin
+      abort_done <= (step == WAIT) & finished;
+      case (step)
+        IDLE:    if (accepted) step <= READ;
+        READ:    if (read_grant) step <= FIRST;
+        FIRST:   step <= SECOND;
+        SECOND:  step <= WAIT;
+        WAIT:    if (finished) step <= IDLE;
+        default: step <= IDLE;
+      endcase
+    end
+  end
+
+  logic request_clock;
+
+  rmp_clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (accepted),
+    .test_enable(scan_en),
+    .gated_clk  (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    channel      <= abort_channel;
+    peer         <= abort_peer;
+    end_sequence <= abort_end;
+  end
+
+  assign read_request = step == READ;
+  assign read_channel = channel;
+  assign read_peer    = peer;
+  assign active       = step == SECOND;
+
+  // FORWARDING SELECTS
+  logic match_recent;
+  logic match_previous;
+
+  always_ff @(posedge clk) begin
+    match_recent   <= peer == candidate_peer[channel];
+    match_previous <= recent_valid[channel] & (peer == recent_peer[channel]);
+  end
+
+  // DECISION
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [56:0] entry;  // only expected and session are used
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] outstanding;
+
+  always_comb begin
+    if (match_recent & recent_valid[channel])
+      entry = recent_entry[channel];
+    else if (match_previous)
+      entry = previous_entry[channel];
+    else
+      entry = bank_entry[channel];
+  end
+
+  assign first_sequence = entry[15:0];
+  assign outstanding    = end_sequence - entry[15:0];
+  assign error_count    = (outstanding <= 16'd32) ? outstanding[5:0] : 6'd0;
+  assign write_entry    = {1'b0, entry[55:48], 32'd0, end_sequence};
+
+endmodule

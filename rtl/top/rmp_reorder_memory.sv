@@ -1,0 +1,94 @@
+// Payload macros of the reorder window, with writes ahead of reads.
+module rmp_reorder_memory (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // WRITES FROM THE FRAME REGISTERS
+  input  logic [7:0]        write_request,
+  input  logic [7:0][5:0]   write_index,
+  input  logic [7:0][511:0] write_payload,
+  output logic [7:0]        write_done,
+
+  // READS FOR THE WALKERS
+  input  logic [3:0]        read_request,
+  input  logic [3:0][5:0]   read_index,
+  output logic [3:0]        read_grant,
+  output logic [511:0]      read_data
+);
+
+  // WRITE CHOICE
+  logic         writing;
+  logic [7:0]   write_select;
+  logic [5:0]   write_address;
+  logic [511:0] write_data;
+
+  always_comb begin
+    write_select = 8'd0;
+    for (int port = 7; port >= 0; port--) begin
+      if (write_request[port])
+        write_select = 8'd1 << port;
+    end
+  end
+
+  always_comb begin
+    write_address = 6'd0;
+    write_data    = 512'd0;
+    for (int port = 0; port < 8; port++) begin
+      write_address = write_address | (write_index[port] & {6{write_select[port]}});
+      write_data    = write_data | (write_payload[port] & {512{write_select[port]}});
+    end
+  end
+
+  assign writing    = |write_request;
+  assign write_done = write_select;
+
+  // READ CHOICE
+  // Round-robin from the channel after the last one served.
+  logic [1:0] last_read;
+  logic [1:0] read_channel;
+  logic       reading;
+
+  always_comb begin
+    read_channel = last_read;
+    for (int step = 4; step >= 1; step--) begin
+      if (read_request[2'(last_read + 2'(step))])
+        read_channel = 2'(last_read + 2'(step));
+    end
+  end
+
+  assign reading    = ~writing & |read_request;
+  assign read_grant = reading ? (4'd1 << read_channel) : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_read <= 2'd0;
+    else if (reading)
+      last_read <= read_channel;
+  end
+
+  // MACROS
+  logic       enable;
+  logic [5:0] address;
+
+  assign enable  = writing | reading;
+  assign address = writing ? write_address : read_index[read_channel];
+
+  rmp_sram_64x256 u_low (
+    .clk       (clk),
+    .enable    (enable),
+    .write     (writing),
+    .address   (address),
+    .write_data(write_data[255:0]),
+    .read_data (read_data[255:0])
+  );
+
+  rmp_sram_64x256 u_high (
+    .clk       (clk),
+    .enable    (enable),
+    .write     (writing),
+    .address   (address),
+    .write_data(write_data[511:256]),
+    .read_data (read_data[511:256])
+  );
+
+endmodule

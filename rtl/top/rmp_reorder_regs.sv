@@ -1,0 +1,119 @@
+// Configuration ring node of the reorder window: RESPONSE_TIMEOUT, DROP_COUNT and ABORT_COUNT.
+module rmp_reorder_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // RING
+  input  logic        ring_in_valid,
+  input  logic        ring_in_write,
+  input  logic [15:0] ring_in_addr,
+  input  logic [31:0] ring_in_data,
+  output logic        ring_out_valid,
+  output logic        ring_out_write,
+  output logic [15:0] ring_out_addr,
+  output logic [31:0] ring_out_data,
+
+  // REGISTERS
+  output logic [15:0] response_timeout,
+  input  logic [9:0]  drops,
+  input  logic        aborted
+);
+
+  localparam logic [15:0] RESPONSE_TIMEOUT_ADDRESS = 16'h0018;
+  localparam logic [15:0] DROP_COUNT_ADDRESS       = 16'h0030;
+  localparam logic [15:0] ABORT_COUNT_ADDRESS      = 16'h0034;
+
+  // RESPONSE TIMEOUT
+  logic timeout_write;
+  logic timeout_clock;
+
+  assign timeout_write = ring_in_valid & ring_in_write & (ring_in_addr == RESPONSE_TIMEOUT_ADDRESS);
+
+  rmp_clock_gate u_timeout_gate (
+    .clk        (clk),
+    .enable     (~rst_n | timeout_write),
+    .test_enable(scan_en),
+    .gated_clk  (timeout_clock)
+  );
+
+  always_ff @(posedge timeout_clock) begin
+    if (!rst_n)
+      response_timeout <= 16'd16384;
+    else
+      response_timeout <= ring_in_data[15:0];
+  end
+
+  // COUNTERS
+  logic [31:0] drop_count;
+  logic [31:0] abort_count;
+  logic [3:0]  drop_step;
+  logic [32:0] drop_sum;
+  logic        drop_clock;
+  logic        abort_clock;
+
+  always_comb begin
+    drop_step = 4'd0;
+    for (int source = 0; source < 10; source++)
+      drop_step = drop_step + {3'd0, drops[source]};
+  end
+
+  assign drop_sum = {1'b0, drop_count} + {29'd0, drop_step};
+
+  rmp_clock_gate u_drop_gate (
+    .clk        (clk),
+    .enable     (~rst_n | (|drops)),
+    .test_enable(scan_en),
+    .gated_clk  (drop_clock)
+  );
+
+  always_ff @(posedge drop_clock) begin
+    if (!rst_n)
+      drop_count <= 32'd0;
+    else
+      drop_count <= drop_sum[32] ? 32'hFFFF_FFFF : drop_sum[31:0];
+  end
+
+  rmp_clock_gate u_abort_gate (
+    .clk        (clk),
+    .enable     (~rst_n | (aborted & (abort_count != 32'hFFFF_FFFF))),
+    .test_enable(scan_en),
+    .gated_clk  (abort_clock)
+  );
+
+  always_ff @(posedge abort_clock) begin
+    if (!rst_n)
+      abort_count <= 32'd0;
+    else
+      abort_count <= abort_count + 32'd1;
+  end
+
+  // RING NODE
+  logic        ring_read;
+  logic [31:0] read_value;
+
+  assign ring_read = ring_in_valid & ~ring_in_write;
+
+  always_comb begin
+    case (ring_in_addr)
+      RESPONSE_TIMEOUT_ADDRESS: read_value = {16'd0, response_timeout};
+      DROP_COUNT_ADDRESS:       read_value = drop_count;
+      ABORT_COUNT_ADDRESS:      read_value = abort_count;
+      default:                  read_value = ring_in_data;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ring_out_valid <= 1'b0;
+    else
+      ring_out_valid <= ring_in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    ring_out_write <= ring_in_write;
+    ring_out_addr  <= ring_in_addr;
+    ring_out_data  <= ring_read ? read_value : ring_in_data;
+  end
+
+endmodule

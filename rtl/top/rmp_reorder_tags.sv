@@ -1,0 +1,103 @@
+// The 64 held tags of the reorder window and their first-free allocation.
+module rmp_reorder_tags (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // ALLOCATION
+  output logic              low_available,   // lowest free tag
+  output logic [5:0]        low_index,
+  output logic              high_available,  // highest free tag, when it is not the lowest
+  output logic [5:0]        high_index,
+
+  // WRITES
+  input  logic              low_write,
+  input  logic [23:0]       low_key,         // {channel, peer, sequence}
+  input  logic              low_store,
+  input  logic              low_error,
+  input  logic              high_write,
+  input  logic [23:0]       high_key,
+  input  logic              high_store,
+  input  logic              high_error,
+
+  // FREES
+  input  logic [3:0]        free_valid,
+  input  logic [3:0][5:0]   free_index,
+  input  logic              purge_valid,
+  input  logic [7:0]        purge_peer,      // {channel, peer}
+
+  // CONTENTS
+  output logic [63:0]       tag_valid,
+  output logic [63:0][23:0] tag_key,
+  output logic [63:0]       tag_store,
+  output logic [63:0]       tag_error
+);
+
+  // FIRST FREE
+  logic [63:0] vacant;
+
+  assign vacant = ~tag_valid;
+
+  always_comb begin
+    low_index  = 6'd0;
+    high_index = 6'd0;
+    for (int index = 63; index >= 0; index--) begin
+      if (vacant[index])
+        low_index = 6'(index);
+    end
+    for (int index = 0; index < 64; index++) begin
+      if (vacant[index])
+        high_index = 6'(index);
+    end
+  end
+
+  assign low_available  = |vacant;
+  assign high_available = low_available & (high_index != low_index);
+
+  // ENTRIES
+  for (genvar index = 0; index < 64; index++) begin : g_tag
+    logic        low_hit;
+    logic        high_hit;
+    logic        freed;
+    logic        entry_clock;
+    logic [23:0] key;
+    logic        store;
+    logic        error;
+
+    assign low_hit  = low_write & (low_index == 6'(index));
+    assign high_hit = high_write & (high_index == 6'(index));
+
+    always_comb begin
+      freed = purge_valid & (tag_key[index][23:16] == purge_peer);
+      for (int walker = 0; walker < 4; walker++) begin
+        if (free_valid[walker] && free_index[walker] == 6'(index))
+          freed = 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        tag_valid[index] <= 1'b0;
+      else
+        tag_valid[index] <= low_hit | high_hit | (tag_valid[index] & ~freed);
+    end
+
+    rmp_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (low_hit | high_hit),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      key   <= low_hit ? low_key : high_key;
+      store <= low_hit ? low_store : high_store;
+      error <= low_hit ? low_error : high_error;
+    end
+
+    assign tag_key[index]   = key;
+    assign tag_store[index] = store;
+    assign tag_error[index] = error;
+  end
+
+endmodule

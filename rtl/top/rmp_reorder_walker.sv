@@ -1,0 +1,384 @@
+// Delivery order list of one host channel and the walk that hands its frames to the egress.
+module rmp_reorder_walker #(
+  parameter int CHANNEL = 0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // LIST ENTRIES
+  input  logic              push_valid,
+  input  logic              push_abort,
+  input  logic [5:0]        push_peer,
+  input  logic [15:0]       push_sequence,
+  input  logic [5:0]        push_count,      // held run after an arrival, or errors of an abort
+  input  logic              push_store,
+  input  logic              push_error,
+  input  logic              push_register,   // the first frame waits in its frame register
+  input  logic              push_east,
+  output logic [2:0]        push_slot,
+  output logic              room,
+  input  logic              spill_valid,
+  input  logic [2:0]        spill_slot,
+  output logic              taking_west,
+  output logic              taking_east,
+
+  // TAGS
+  input  logic [63:0]       tag_valid,
+  input  logic [63:0][23:0] tag_key,
+  input  logic [63:0]       tag_store,
+  input  logic [63:0]       tag_error,
+  output logic              free_valid,
+  output logic [5:0]        free_index,
+  output logic              purge_valid,
+  output logic [5:0]        purge_peer,
+  output logic              finished,
+
+  // PAYLOAD MEMORY
+  output logic              read_request,
+  output logic [5:0]        read_index,
+  input  logic              read_grant,
+  input  logic [511:0]      memory_data,
+
+  // FRAME REGISTERS
+  input  logic [511:0]      west_payload,
+  input  logic [511:0]      east_payload,
+  output logic              release_west,
+  output logic              release_east,
+
+  // EGRESS
+  output logic              delivery_valid,
+  input  logic              delivery_ready,
+  output logic [1:0]        delivery_kind,
+  output logic [5:0]        delivery_peer,
+  output logic [15:0]       delivery_sequence,
+  output logic [1:0]        delivery_cause,
+  output logic              delivery_store,
+  output logic [511:0]      delivery_data
+);
+
+  localparam int DEPTH = 8;
+
+  localparam logic [2:0] FRAME_REGISTER = 3'd0;  // payload in the port's frame register
+  localparam logic [2:0] FRAME_TAG      = 3'd1;  // held in a tag, payload in the macros
+  localparam logic [2:0] FRAME_PLAIN    = 3'd2;  // store done or peer error, no payload
+  localparam logic [2:0] FRAME_ERROR    = 3'd3;  // abort error
+  localparam logic [2:0] FRAME_MARKER   = 3'd4;  // end of an abort, nothing delivered
+
+  localparam logic [1:0] KIND_DATA  = 2'd0;
+  localparam logic [1:0] KIND_STORE = 2'd1;
+  localparam logic [1:0] KIND_ERROR = 2'd2;
+
+  localparam logic [1:0] CAUSE_ABORTED = 2'd2;
+
+  // LIST
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [3:0]  count;
+  logic [32:0] entry [DEPTH];
+  logic [DEPTH-1:0] spilled;
+  logic        list_pop;
+
+  assign push_slot = write_pointer;
+  assign room      = count <= 4'(DEPTH - 3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer  <= 3'd0;
+      count         <= 4'd0;
+    end else begin
+      if (push_valid)
+        write_pointer <= write_pointer + 3'd1;
+      if (list_pop)
+        read_pointer <= read_pointer + 3'd1;
+      count <= count + {3'd0, push_valid} - {3'd0, list_pop};
+    end
+  end
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic        entry_clock;
+    logic        written;
+    logic [32:0] fields;
+
+    assign written = push_valid & (write_pointer == 3'(slot));
+
+    rmp_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (written),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      fields <= {push_east, push_register, push_error, push_store, push_abort, push_count, push_sequence, push_peer};
+    end
+
+    assign entry[slot] = fields;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        spilled[slot] <= 1'b0;
+      else if (written)
+        spilled[slot] <= 1'b0;
+      else if (spill_valid && spill_slot == 3'(slot))
+        spilled[slot] <= 1'b1;
+    end
+  end
+
+  // HEAD ENTRY
+  logic [32:0] head;
+  logic [5:0]  head_peer;
+  logic [15:0] head_sequence;
+  logic [5:0]  head_count;
+  logic        head_abort;
+  logic        head_store;
+  logic        head_error;
+  logic        head_register;
+  logic        head_east;
+  logic        head_spilled;
+
+  assign head          = entry[read_pointer];
+  assign head_peer     = head[5:0];
+  assign head_sequence = head[21:6];
+  assign head_count    = head[27:22];
+  assign head_abort    = head[28];
+  assign head_store    = head[29];
+  assign head_error    = head[30];
+  assign head_register = head[31];
+  assign head_east     = head[32];
+  assign head_spilled  = spilled[read_pointer];
+
+  // FRAME GENERATION
+  // An entry gives its frames one at a time: an arrival and then its held run,
+  // or the errors of an abort and then a marker that ends it.
+  logic [5:0]  position;
+  logic        generate_valid;
+  logic        generate_last;
+  logic        generate_move;
+  logic [2:0]  generate_frame;
+  logic        first_valid;
+  logic        first_move;
+  logic        second_valid;
+
+  assign generate_valid = count != 4'd0;
+  assign generate_last  = position == head_count;
+  assign first_move     = first_valid & ~second_valid;
+  assign generate_move  = generate_valid & (~first_valid | first_move);
+  assign list_pop       = generate_move & generate_last;
+
+  always_comb begin
+    if (head_abort)
+      generate_frame = generate_last ? FRAME_MARKER : FRAME_ERROR;
+    else if (position != 6'd0)
+      generate_frame = FRAME_TAG;
+    else if (!head_register)
+      generate_frame = FRAME_PLAIN;
+    else if (head_spilled)
+      generate_frame = FRAME_TAG;
+    else
+      generate_frame = FRAME_REGISTER;
+  end
+
+  assign taking_west = generate_move & (generate_frame == FRAME_REGISTER) & ~head_east;
+  assign taking_east = generate_move & (generate_frame == FRAME_REGISTER) & head_east;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      position <= 6'd0;
+    else if (generate_move)
+      position <= generate_last ? 6'd0 : position + 6'd1;
+  end
+
+  // FIRST STAGE
+  logic [2:0]  first_frame;
+  logic [5:0]  first_peer;
+  logic [15:0] first_sequence;
+  logic        first_store;
+  logic        first_error;
+  logic        first_east;
+  logic        first_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      first_valid <= 1'b0;
+    else
+      first_valid <= generate_move | (first_valid & ~first_move);
+  end
+
+  rmp_clock_gate u_first_gate (
+    .clk        (clk),
+    .enable     (generate_move),
+    .test_enable(scan_en),
+    .gated_clk  (first_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_frame    <= generate_frame;
+    first_peer     <= head_peer;
+    first_sequence <= head_sequence + 16'(position);
+    first_store    <= head_store;
+    first_error    <= head_error;
+    first_east     <= head_east;
+  end
+
+  // TAG MATCH
+  logic [63:0] match;
+  logic [5:0]  match_index;
+  logic        match_store;
+  logic        match_error;
+
+  for (genvar index = 0; index < 64; index++) begin : g_match
+    assign match[index] = tag_valid[index] & (tag_key[index] == {2'(CHANNEL), first_peer, first_sequence});
+  end
+
+  always_comb begin
+    match_index = 6'd0;
+    for (int index = 0; index < 64; index++) begin
+      if (match[index])
+        match_index = match_index | 6'(index);
+    end
+  end
+
+  assign match_store = |(match & tag_store);
+  assign match_error = |(match & tag_error);
+
+  // SECOND STAGE
+  logic [2:0]  second_frame;
+  logic [5:0]  second_peer;
+  logic [15:0] second_sequence;
+  logic        second_store;
+  logic        second_error;
+  logic        second_east;
+  logic [5:0]  second_index;
+  logic        second_clock;
+  logic        second_move;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      second_valid <= 1'b0;
+    else
+      second_valid <= first_move | (second_valid & ~second_move);
+  end
+
+  rmp_clock_gate u_second_gate (
+    .clk        (clk),
+    .enable     (first_move),
+    .test_enable(scan_en),
+    .gated_clk  (second_clock)
+  );
+
+  always_ff @(posedge second_clock) begin
+    second_frame    <= first_frame;
+    second_peer     <= first_peer;
+    second_sequence <= first_sequence;
+    second_store    <= (first_frame == FRAME_TAG) ? match_store : first_store;
+    second_error    <= (first_frame == FRAME_TAG) ? match_error : first_error;
+    second_east     <= first_east;
+    second_index    <= match_index;
+  end
+
+  // PRESENTATION
+  // A payload held in the macros is read in the cycle that the record moves
+  // up, so the data is registered before the egress sends its first data beat.
+  // A payload in a frame register is copied as the record moves up, which
+  // frees the register before the port's next frame but one arrives.
+  logic        present_valid;
+  logic [1:0]  present_kind;
+  logic [5:0]  present_peer;
+  logic [15:0] present_sequence;
+  logic [1:0]  present_cause;
+  logic        present_store;
+  logic        pop;
+  logic        second_ready;
+  logic        second_payload;
+  logic        second_marker;
+  logic        present_load;
+  logic        present_clock;
+
+  assign pop            = present_valid & delivery_ready;
+  assign second_ready   = second_valid & (~present_valid | pop);
+  assign second_payload = (second_frame == FRAME_TAG) & ~second_store & ~second_error;
+  assign second_marker  = second_frame == FRAME_MARKER;
+  assign read_request   = second_ready & second_payload;
+  assign read_index     = second_index;
+  assign second_move    = second_ready & (~second_payload | read_grant);
+  assign present_load   = second_move & ~second_marker;
+
+  assign free_valid  = second_move & (second_frame == FRAME_TAG);
+  assign free_index  = second_index;
+  assign finished    = second_move & second_marker;
+  assign purge_valid = finished;
+  assign purge_peer  = second_peer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      present_valid <= 1'b0;
+    else
+      present_valid <= present_load | (present_valid & ~pop);
+  end
+
+  rmp_clock_gate u_present_gate (
+    .clk        (clk),
+    .enable     (present_load),
+    .test_enable(scan_en),
+    .gated_clk  (present_clock)
+  );
+
+  always_ff @(posedge present_clock) begin
+    present_peer     <= second_peer;
+    present_sequence <= second_sequence;
+    present_store    <= (second_frame == FRAME_ERROR) ? 1'b0 : second_store;
+    present_cause    <= (second_frame == FRAME_ERROR) ? CAUSE_ABORTED : 2'd0;
+    if (second_frame == FRAME_ERROR || second_error)
+      present_kind <= KIND_ERROR;
+    else if (second_store)
+      present_kind <= KIND_STORE;
+    else
+      present_kind <= KIND_DATA;
+  end
+
+  // PAYLOAD CAPTURE
+  logic         memory_capture;
+  logic         register_capture;
+  logic         capture_clock;
+  logic [511:0] captured;
+
+  assign register_capture = present_load & (second_frame == FRAME_REGISTER);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      memory_capture <= 1'b0;
+    else
+      memory_capture <= second_move & second_payload;
+  end
+
+  rmp_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (memory_capture | register_capture),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    if (memory_capture)
+      captured <= memory_data;
+    else if (second_east)
+      captured <= east_payload;
+    else
+      captured <= west_payload;
+  end
+
+  // EGRESS RECORD
+  assign delivery_valid    = present_valid;
+  assign delivery_kind     = present_kind;
+  assign delivery_peer     = present_peer;
+  assign delivery_sequence = present_sequence;
+  assign delivery_cause    = present_cause;
+  assign delivery_store    = present_store;
+
+  assign delivery_data = captured;
+  assign release_west  = register_capture & ~second_east;
+  assign release_east  = register_capture & second_east;
+
+endmodule
