@@ -43,6 +43,11 @@ proc die_box {} {
   return [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 }
 
+proc core_box {} {
+  set core [$::block getCoreArea]
+  return [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+}
+
 # Gap between two boxes, zero when they touch or overlap
 proc box_gap {a b} {
   lassign $a ax0 ay0 ax1 ay1
@@ -377,10 +382,11 @@ proc rule_pins_covered {} {
   return [list pass $text "$count ports"]
 }
 
-# Macros form one group flush with the outer edge and with the north or south edge, pins facing inward
+# Macros form one group flush with the outer core edge and with the north or south core edge, pins
+# facing inward. The core, not the die, is the reference, because the rows and end caps keep a margin.
 proc rule_macro_group {masters count outer channel flush} {
   set macros [insts_of_masters $::block $masters]
-  set text "[llength $masters] masters as one group flush with the $outer edge, pins facing [opposite $outer]"
+  set text "[llength $masters] masters as one group flush with the $outer core edge, pins facing [opposite $outer]"
   if {[llength $macros] != $count} {
     return [list fail $text "found [llength $macros] of $count"]
   }
@@ -399,9 +405,9 @@ proc rule_macro_group {masters count outer channel flush} {
   set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
   set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
   set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-  lassign [die_box] die_x0 die_y0 die_x1 die_y1
-  set gaps [dict create west [expr {$x0 - $die_x0}] east [expr {$die_x1 - $x1}] \
-    south [expr {$y0 - $die_y0}] north [expr {$die_y1 - $y1}]]
+  lassign [core_box] core_x0 core_y0 core_x1 core_y1
+  set gaps [dict create west [expr {$x0 - $core_x0}] east [expr {$core_x1 - $x1}] \
+    south [expr {$y0 - $core_y0}] north [expr {$core_y1 - $y1}]]
   set outer_gap [um [dict get $gaps $outer]]
   set end_gap [um [expr {min([dict get $gaps south], [dict get $gaps north])}]]
   if {$outer in {north south}} {
@@ -431,7 +437,7 @@ proc rule_macro_group {masters count outer channel flush} {
     }
   }
 
-  set figure [format "%.2f um from the %s edge, %.2f um from the nearer end, %d of %d joined" \
+  set figure [format "%.2f um from the %s core edge, %.2f um from the nearer end, %d of %d joined" \
     $outer_gap $outer $end_gap [llength $reached] $count]
   if {[llength $facing]} {
     append figure ", [join $facing {, }]"
@@ -442,22 +448,22 @@ proc rule_macro_group {masters count outer channel flush} {
   return [list pass $text $figure]
 }
 
-# Each macro of a master stands within a distance of one die edge
+# Each macro of a master stands within a distance of one core edge
 proc rule_macro_edge {master count edge within} {
   set macros [insts_of_masters $::block [list $master]]
-  set text "$master within $within um of the $edge edge"
+  set text "$master within $within um of the $edge core edge"
   if {[llength $macros] != $count} {
     return [list fail $text "found [llength $macros] of $count"]
   }
-  lassign [die_box] die_x0 die_y0 die_x1 die_y1
+  lassign [core_box] core_x0 core_y0 core_x1 core_y1
   set worst 0.0
   foreach inst $macros {
     if {![is_placed $inst]} {
       return [list fail $text "[$inst getName] is not placed"]
     }
     lassign [box_of $inst] x0 y0 x1 y1
-    set gap [um [dict get [dict create west [expr {$x0 - $die_x0}] east [expr {$die_x1 - $x1}] \
-      south [expr {$y0 - $die_y0}] north [expr {$die_y1 - $y1}]] $edge]]
+    set gap [um [dict get [dict create west [expr {$x0 - $core_x0}] east [expr {$core_x1 - $x1}] \
+      south [expr {$y0 - $core_y0}] north [expr {$core_y1 - $y1}]] $edge]]
     set worst [expr {max($worst, $gap)}]
   }
   set status [expr {$worst <= $within ? "pass" : "fail"}]

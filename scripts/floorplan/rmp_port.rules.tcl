@@ -19,9 +19,9 @@ rule pins-south pin_side south {mac_* rx_clk rx_rst_n tx_clk tx_rst_n scan_*}
 rule pins-all pins_covered
 
 # MACROS
-# A macro counts as flush within 0.3 um, about one row, in case its origin is snapped to the row grid.
-# The 5 um channels between replay columns are the pin escapes that the flow keeps free of cells.
-rule replay-group macro_group {fakeram_256x128 fakeram_256x64} 4 west 5.0 0.3
+# A macro counts as flush within 0.3 um, about one row, because its origin is snapped to the track grid.
+# A replay SRAM joins the group within 6 um of another, which allows the 5 um pin escape channels and the snapping.
+rule replay-group macro_group {fakeram_256x128 fakeram_256x64} 4 west 6.0 0.3
 rule descriptors-north macro_edge fakeregfile_128x64 1 north 5.0
 
 # SCAN
