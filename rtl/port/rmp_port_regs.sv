@@ -55,7 +55,7 @@ module rmp_port_regs (
 
   assign write_access = transfer_valid & transfer_write;
   assign read_access  = transfer_valid & !transfer_write;
-  assign in_block     = transfer_addr[15:8] == {5'b10000, port_id};
+  assign in_block     = transfer_addr[15:8] == {5'b00010, port_id};
   assign timeout_hit  = transfer_addr == RETRY_TIMEOUT_ADDR;
   assign limit_hit    = transfer_addr == RETRY_LIMIT_ADDR;
 

@@ -121,7 +121,6 @@ module rmp_replay_engine (
   logic [SLOTS-1:0]       exhausted;
   logic [SLOTS-1:0]       release_slots;
   logic [SLOTS-1:0]       hit;
-  logic [SLOTS-1:0]       candidate;
   logic [SLOTS-1:0]       first;
   logic [SLOTS-1:0]       set_missing;
   logic                   queue_push;
@@ -179,30 +178,18 @@ module rmp_replay_engine (
     .slot_exhausted(exhausted),
     .release_slots (release_slots),
     .hit           (hit),
-    .candidate     (candidate),
     .first         (first)
   );
 
   // LOSS DETECTION
-  logic [SLOTS-1:0][4:0] seq_low;
-
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++)
-      seq_low[slot] = seq[slot][4:0];
-  end
-
   rmp_loss_detect #(
     .SLOTS(SLOTS)
   ) u_loss (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .record_valid  (record_valid),
-    .hit           (hit),
-    .candidate     (candidate),
-    .first         (first),
-    .record_ack_low(record_ack[4:0]),
-    .slot_seq_low  (seq_low),
-    .set_missing   (set_missing)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .hit        (hit),
+    .first      (first),
+    .set_missing(set_missing)
   );
 
   // DESCRIPTORS
@@ -387,14 +374,20 @@ module rmp_replay_engine (
     end
   end
 
-  assign queue_head   = queue_entries[queue_read];
-  assign resend_valid = queue_count != 3'd0;
+  assign queue_head = queue_entries[queue_read];
   assign {resend_seq, resend_session, resend_peer, resend_timeout, resend_long, resend_sends, resend_slot} = queue_head;
 
-  // The transmit side checks this before it resends, so a slot freed after it
-  // was queued is dropped from the queue instead.
+  // Both flags are registered from the same cycle, so the transmit side never
+  // sees a new head with the state of the old one. A slot freed after it was
+  // queued shows as not live and is dropped from the queue.
   always_ff @(posedge clk) begin
-    resend_live <= valid[resend_slot] & queued[resend_slot];
+    if (!rst_n) begin
+      resend_valid <= 1'b0;
+      resend_live  <= 1'b0;
+    end else begin
+      resend_valid <= queue_count != 3'd0;
+      resend_live  <= valid[resend_slot] & queued[resend_slot];
+    end
   end
 
   // FREE SLOT COUNT

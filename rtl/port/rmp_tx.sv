@@ -106,7 +106,7 @@ module rmp_tx (
 
   // FRAME CHOICE
   // Resends go first. After a resend entry is popped the head is ignored for
-  // two cycles, until the engine's queue has moved on.
+  // two cycles, until the engine's registered view of its queue has moved on.
   logic       busy;
   logic       gap;
   logic       resending;
