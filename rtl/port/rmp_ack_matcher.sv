@@ -81,7 +81,7 @@ module rmp_ack_matcher #(
 
     assign distance = slot_seq[slot] - record_ack;
 
-    always_comb begin
+    always @* begin
       if (tag_match)
         assert (!distance[15] || distance >= 16'hFFE0)
           else $error("slot %0d is more than 32 frames behind an ack of its peer", slot);

@@ -47,15 +47,17 @@ module rmp_port_regs (
   end
 
   // DECODE
-  logic write_access;
-  logic read_access;
-  logic in_block;
+  logic       write_access;
+  logic       read_access;
+  logic       in_block;
+  logic [7:0] offset;
   logic timeout_hit;
   logic limit_hit;
 
   assign write_access = transfer_valid & transfer_write;
   assign read_access  = transfer_valid & !transfer_write;
   assign in_block     = transfer_addr[15:8] == {5'b00010, port_id};
+  assign offset       = transfer_addr[7:0];
   assign timeout_hit  = transfer_addr == RETRY_TIMEOUT_ADDR;
   assign limit_hit    = transfer_addr == RETRY_LIMIT_ADDR;
 
@@ -133,13 +135,13 @@ module rmp_port_regs (
       read_value = {16'd0, retry_timeout};
     else if (limit_hit && port_id == 3'd0)
       read_value = {28'd0, retry_limit};
-    else if (in_block && transfer_addr[7:0] == RESEND_COUNT_ADDR)
+    else if (in_block && offset == RESEND_COUNT_ADDR)
       read_value = resend_count;
-    else if (in_block && transfer_addr[7:0] == TIMEOUT_COUNT_ADDR)
+    else if (in_block && offset == TIMEOUT_COUNT_ADDR)
       read_value = timeout_count;
-    else if (in_block && transfer_addr[7:0] == DISCARD_COUNT_ADDR)
+    else if (in_block && offset == DISCARD_COUNT_ADDR)
       read_value = discard_count;
-    else if (in_block && transfer_addr[7:0] == SLOTS_FREE_ADDR)
+    else if (in_block && offset == SLOTS_FREE_ADDR)
       read_value = {25'd0, free_slots};
     else
       read_hit = 1'b0;

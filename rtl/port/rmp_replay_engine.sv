@@ -336,18 +336,20 @@ module rmp_replay_engine (
   // RESEND QUEUE
   localparam int ENTRY_BITS = 43;
 
-  logic [QUEUE_ENTRIES-1:0][ENTRY_BITS-1:0] queue_entries;
+  wire [QUEUE_ENTRIES-1:0][ENTRY_BITS-1:0] queue_entries;
   logic [1:0]                               queue_write;
   logic [1:0]                               queue_read;
   logic [ENTRY_BITS-1:0]                    queue_head;
 
   for (genvar entry = 0; entry < QUEUE_ENTRIES; entry++) begin : g_queue
+    localparam logic [1:0] INDEX = entry;
+
     logic                  entry_clk;
     logic [ENTRY_BITS-1:0] stored;
 
     rmp_clock_gate u_gate (
       .clk        (clk),
-      .enable     (queue_push && queue_write == entry),
+      .enable     (queue_push && queue_write == INDEX),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );

@@ -182,15 +182,17 @@ module rmp_rx_elastic #(
   end
 
   // ENTRIES
-  logic [DEPTH-1:0][ENTRY_BITS-1:0] entries;
+  wire [DEPTH*ENTRY_BITS-1:0] entries;
 
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    localparam int ENTRY = index;
+
     logic                  entry_clk;
     logic [ENTRY_BITS-1:0] stored;
 
     rmp_clock_gate u_gate (
       .clk        (write_clk),
-      .enable     (write_enable && entry_of(write_position) == entry),
+      .enable     (write_enable && entry_of(write_position) == ENTRY),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
@@ -199,7 +201,7 @@ module rmp_rx_elastic #(
       stored <= {rx_error, rx_tag, rx_data};
     end
 
-    assign entries[entry] = stored;
+    assign entries[ENTRY*ENTRY_BITS +: ENTRY_BITS] = stored;
   end
 
   // READER
@@ -234,22 +236,33 @@ module rmp_rx_elastic #(
   );
 
   always_ff @(posedge beat_clk) begin
-    {beat_error, beat_tag, beat_data} <= entries[entry_of(read_position)];
+    {beat_error, beat_tag, beat_data} <= entries[entry_of(read_position) * ENTRY_BITS +: ENTRY_BITS];
   end
 
   // POINTER CHECKS
+  // The changed bits are taken into a variable first, since Icarus miscounts
+  // $countones of an expression of function results.
 `ifndef SYNTHESIS
+  position_t sequence_step;
+  position_t write_step;
+  position_t read_step;
+
   initial begin
     assert (DEPTH % 2 == 0 && DEPTH >= 2)
       else $error("EB_DEPTH must be even");
-    for (int position = 0; position < POSITIONS; position++)
-      assert ($countones(code_of(position_t'(position)) ^ code_of(next_position(position_t'(position)))) == 1)
+    for (int position = 0; position < POSITIONS; position++) begin
+      sequence_step = code_of(position_t'(position)) ^ code_of(next_position(position_t'(position)));
+      assert ($countones(sequence_step) == 1)
         else $error("pointer step from position %0d changes more than one bit", position);
+    end
   end
+
+  assign write_step = write_code ^ code_of(next_position(write_position));
+  assign read_step  = read_code ^ code_of(next_position(read_position));
 
   always @(posedge write_clk) begin
     if (write_enable)
-      assert ($countones(write_code ^ code_of(next_position(write_position))) == 1)
+      assert ($countones(write_step) == 1)
         else $error("write pointer step changes more than one bit");
     if (write_live)
       assert (int'(write_used) <= DEPTH)
@@ -258,7 +271,7 @@ module rmp_rx_elastic #(
 
   always @(posedge read_clk) begin
     if (pop)
-      assert ($countones(read_code ^ code_of(next_position(read_position))) == 1)
+      assert ($countones(read_step) == 1)
         else $error("read pointer step changes more than one bit");
   end
 `endif

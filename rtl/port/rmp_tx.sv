@@ -244,13 +244,23 @@ module rmp_tx (
     40'h02524D5000, current[5:4], current[11:6]  // destination
   };
 
+  logic [191:0] request_beat;
+  logic [191:0] first_payload;
+  logic [191:0] second_payload;
+  logic [191:0] last_payload;
+
+  assign request_beat   = {120'd0, previous[124:85], previous[84:53]};  // address, map
+  assign first_payload  = frame_long ? {current[63:0], previous} : 192'd0;
+  assign second_payload = {current, previous[127:64]};
+  assign last_payload   = {64'd0, current};
+
   always_comb begin
     case (issue_beat)
       3'd0:    built = header;
-      3'd1:    built = {120'd0, previous[124:85], previous[84:53]};
-      3'd2:    built = frame_long ? {current[63:0], previous} : 192'd0;
-      3'd3:    built = {current, previous[127:64]};
-      default: built = {64'd0, current};
+      3'd1:    built = request_beat;
+      3'd2:    built = first_payload;
+      3'd3:    built = second_payload;
+      default: built = last_payload;
     endcase
   end
 

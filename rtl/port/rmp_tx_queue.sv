@@ -46,29 +46,30 @@ module rmp_tx_queue (
   end
 
   // BEAT STORAGE
-  logic [FRAMES-1:0][BEATS-1:0][127:0] beats;
+  wire [FRAMES*BEATS-1:0][127:0] beats;  // frame f, beat b at f*BEATS+b
 
-  for (genvar frame = 0; frame < FRAMES; frame++) begin : g_frame
-    for (genvar beat = 0; beat < BEATS; beat++) begin : g_beat
-      logic         beat_clk;
-      logic [127:0] stored;
+  for (genvar entry = 0; entry < FRAMES * BEATS; entry++) begin : g_beat
+    localparam logic [1:0] FRAME = 2'(entry / BEATS);
+    localparam logic [2:0] BEAT  = 3'(entry % BEATS);
 
-      rmp_clock_gate u_gate (
-        .clk        (clk),
-        .enable     (in_valid && write_frame == frame && write_beat == beat),
-        .test_enable(scan_en),
-        .gated_clk  (beat_clk)
-      );
+    logic         beat_clk;
+    logic [127:0] stored;
 
-      always_ff @(posedge beat_clk) begin
-        stored <= in_data;
-      end
+    rmp_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (in_valid && write_frame == FRAME && write_beat == BEAT),
+      .test_enable(scan_en),
+      .gated_clk  (beat_clk)
+    );
 
-      assign beats[frame][beat] = stored;
+    always_ff @(posedge beat_clk) begin
+      stored <= in_data;
     end
+
+    assign beats[entry] = stored;
   end
 
-  assign read_data = beats[read_frame][read_beat];
+  assign read_data = beats[5'(read_frame) * 5'(BEATS) + 5'(read_beat)];
 
   // FRAME INFO
   logic [FRAMES-1:0]       frame_full;
