@@ -306,6 +306,7 @@ module rmp_port #(
   rmp_rx_parse u_rx_parse (
     .clk         (core_clk),
     .rst_n       (receive_core_reset_n),
+    .output_rst_n(core_reset_n),
     .scan_en     (scan_en),
     .channel     (port_id[1:0]),
     .beat_valid  (beat_valid),

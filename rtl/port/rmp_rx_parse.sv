@@ -2,6 +2,7 @@
 module rmp_rx_parse (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         output_rst_n,
   input  logic         scan_en,
   input  logic [1:0]   channel,
   input  logic         beat_valid,
@@ -159,17 +160,19 @@ module rmp_rx_parse (
   assign done_store = done & (header_type == STORE_RSP);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!output_rst_n)
       discard <= 1'b0;
     else
       discard <= (end_beat & !(in_frame & frame_good)) | (start_beat & in_frame);
   end
 
   // ACK RECORD
+  // Records and response beats are reset by the core reset only, so a
+  // receive reset never cuts a frame that has already passed its checks.
   logic record_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!output_rst_n)
       ack_valid <= 1'b0;
     else
       ack_valid <= done & header_ack_valid;
@@ -203,7 +206,7 @@ module rmp_rx_parse (
   assign header_beat = {90'b0, header_status, header_seq, header_session, header_peer, channel, header_type};
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!output_rst_n)
       payload_index <= '0;
     else if (done_read)
       payload_index <= 3'd1;
@@ -214,7 +217,7 @@ module rmp_rx_parse (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!output_rst_n)
       pending <= 1'b0;
     else if (done_store && (payload_index != 3'd0 || pending))
       pending <= 1'b1;
@@ -234,7 +237,7 @@ module rmp_rx_parse (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!output_rst_n) begin
       frame_valid <= 1'b0;
       frame_last  <= 1'b0;
     end else begin
@@ -262,7 +265,7 @@ module rmp_rx_parse (
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (output_rst_n) begin
       assert (!(done_read && (payload_index != 3'd0 || pending)))
         else $error("read response ended while the response output was busy");
     end
