@@ -1,0 +1,125 @@
+{
+ "top": "rmp_port",
+ "files": [
+  "rtl/lib/rmp_clock_gate.sv",
+  "rtl/lib/rmp_clock_mux.sv",
+  "rtl/lib/rmp_regfile_128x64.sv",
+  "rtl/lib/rmp_regfile_64x64.sv",
+  "rtl/lib/rmp_reset_sync.sv",
+  "rtl/lib/rmp_sram_256x128.sv",
+  "rtl/lib/rmp_sram_256x64.sv",
+  "rtl/lib/rmp_sram_64x256.sv",
+  "rtl/lib/rmp_sync.sv",
+  "rtl/port/rmp_ack_matcher.sv",
+  "rtl/port/rmp_loss_detect.sv",
+  "rtl/port/rmp_port.sv",
+  "rtl/port/rmp_port_regs.sv",
+  "rtl/port/rmp_replay_buffer.sv",
+  "rtl/port/rmp_replay_engine.sv",
+  "rtl/port/rmp_rx_elastic.sv",
+  "rtl/port/rmp_rx_parse.sv",
+  "rtl/port/rmp_saturating_counter.sv",
+  "rtl/port/rmp_slot_tags.sv",
+  "rtl/port/rmp_tx.sv",
+  "rtl/port/rmp_tx_queue.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 0.96,
+   "target_ns": 0.96
+  },
+  {
+   "port": "tx_clk",
+   "period_ns": 0.96,
+   "target_ns": 0.96
+  },
+  {
+   "port": "rx_clk",
+   "period_ns": 0.9599,
+   "target_ns": 0.9599
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "tx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rx_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "vettore_rmp_tb",
+  "files": [
+   "rtl/top/rmp_ack_router.sv",
+   "rtl/top/rmp_band_stage.sv",
+   "rtl/top/rmp_regs.sv",
+   "rtl/top/rmp_reorder.sv",
+   "rtl/top/rmp_reorder_abort.sv",
+   "rtl/top/rmp_reorder_lane.sv",
+   "rtl/top/rmp_reorder_memory.sv",
+   "rtl/top/rmp_reorder_port.sv",
+   "rtl/top/rmp_reorder_regs.sv",
+   "rtl/top/rmp_reorder_tags.sv",
+   "rtl/top/rmp_reorder_timer.sv",
+   "rtl/top/rmp_reorder_walker.sv",
+   "rtl/top/rmp_req_ingress.sv",
+   "rtl/top/rmp_rsp_egress.sv",
+   "rtl/top/rmp_sequencer.sv",
+   "rtl/top/rmp_sequencer_abort.sv",
+   "rtl/top/rmp_sequencer_ackqueue.sv",
+   "rtl/top/rmp_sequencer_channel.sv",
+   "rtl/top/rmp_sequencer_port.sv",
+   "rtl/top/rmp_sequencer_ring.sv",
+   "rtl/top/vettore_rmp.sv",
+   "tb/rmp_tb_pkg.sv",
+   "tb/rmp_tb_host.sv",
+   "tb/rmp_tb_peer.sv",
+   "tb/rmp_tb_registers.sv",
+   "tb/vettore_rmp_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "instance": "dut.u_port0",
+  "plusargs": [
+   "+test=workload"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/spec.rst",
+ "model": "tb/rmp_tb_pkg.sv",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram_256x64",
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/rmp_port/config.mk",
+  "sdc": [
+   "constraints/rmp_port.func.sdc",
+   "constraints/rmp_port.shift.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_store_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Management of the Router's Input Buffer for MPP Computers with a Double-Loop Hypercube Interconnect Network"
+  ]
+ }
+}

@@ -1,0 +1,37 @@
+include = "signoff/rmp_port.limits.toml"
+design = "designs/rmp_port.json"
+
+[files]
+synth = "build/flow/rmp_port/results/asap7/rmp_port/base/1_synth.v"
+odb = "build/flow/rmp_port/results/asap7/rmp_port/base/6_final.odb"
+gds = "build/flow/rmp_port/results/asap7/rmp_port/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rmp_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmp_port.shift.sdc"]
+
+# MACROS
+# The kit's models of these macros OR their writes or have other ports, so our own stand in.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
