@@ -124,21 +124,22 @@ module rmp_sequencer_channel #(
   logic [1:0]  rq_channel [4];
   logic [5:0]  rq_peer    [4];
   logic [39:0] rq_address [4];
-  logic [2:0]  rq_pool    [4];
+  logic [1:0]  rq_pool    [4];
   logic        request_fire;
   logic        request_pop;
   logic        issue_request;
   logic        squash;
+  logic        request_blocked;
   logic        replay_mode;
 
   // STORE DATA POOL
-  // A store holds its entry from the pop until its last beat leaves. Two
-  // ports each sending one store with the next one waiting, plus one in the
-  // pipeline, take five entries at the full store rate.
-  localparam int POOL_ENTRIES = 5;
+  // A store holds its entry from the pop until its last beat leaves. Four
+  // entries keep both ports busy at one store every three cycles, with a
+  // store waiting for each port's credit.
+  localparam int POOL_ENTRIES = 4;
 
   logic [POOL_ENTRIES-1:0] pool_busy;
-  logic [2:0]              pool_pick;
+  logic [1:0]              pool_pick;
   logic [511:0]            pool_data [POOL_ENTRIES];
   logic                    pool_take;
   logic [POOL_ENTRIES-1:0] pool_release;
@@ -153,7 +154,7 @@ module rmp_sequencer_channel #(
     pool_pick = '0;
     for (int entry = POOL_ENTRIES - 1; entry >= 0; entry--) begin
       if (pool_free[entry])
-        pool_pick = 3'(entry);
+        pool_pick = 2'(entry);
     end
   end
 
@@ -167,7 +168,7 @@ module rmp_sequencer_channel #(
     logic [1:0]  channel;
     logic [5:0]  peer;
     logic [39:0] address;
-    logic [2:0]  pool;
+    logic [1:0]  pool;
 
     rmp_clock_gate u_gate (
       .clk        (clk),
@@ -197,7 +198,7 @@ module rmp_sequencer_channel #(
 
     rmp_clock_gate u_gate (
       .clk        (clk),
-      .enable     (pool_take & (pool_pick == 3'(entry))),
+      .enable     (pool_take & (pool_pick == 2'(entry))),
       .test_enable(scan_en),
       .gated_clk  (entry_clock)
     );
@@ -669,7 +670,6 @@ module rmp_sequencer_channel #(
   logic        request_error;
   logic        request_error_commit;
   logic        request_send;
-  logic        request_blocked;
 
   assign b_request      = b_valid & (b_op == OP_REQUEST);
   assign head_opcode    = rq_opcode[rq_head];
@@ -891,18 +891,29 @@ module rmp_sequencer_channel #(
   // PORTS
   logic [1:0]   load_valid;
   logic [3:0]   backlog [2];
-  logic [2:0]   read_pool [2];
+  logic [1:0]   read_pool [2];
   logic [1:0]   read_beat [2];
   logic [127:0] read_word [2];
   logic [1:0]   release_port;
-  logic [2:0]   release_index [2];
+  logic [1:0]   release_index [2];
   logic [1:0]   probe_hit;
 
   assign load_valid[0] = (request_send & ~port_east) | (frame_send & ~ackframe_east) | open_fire;
   assign load_valid[1] = (request_send & port_east) | (frame_send & ackframe_east);
 
+  // Each pool entry is sent by one port at a time, so every entry picks its
+  // own beat first and each port then picks among four words, not sixteen.
+  logic [127:0] entry_word [POOL_ENTRIES];
+
+  for (genvar entry = 0; entry < POOL_ENTRIES; entry++) begin : g_word
+    logic [1:0] beat;
+
+    assign beat              = (read_pool[0] == 2'(entry)) ? read_beat[0] : read_beat[1];
+    assign entry_word[entry] = pool_data[entry][128*beat +: 128];
+  end
+
   for (genvar side = 0; side < 2; side++) begin : g_port
-    assign read_word[side] = pool_data[read_pool[side]][128*read_beat[side] +: 128];
+    assign read_word[side] = entry_word[read_pool[side]];
 
     rmp_sequencer_port #(
       .QUEUE_FRAMES(QUEUE_FRAMES)

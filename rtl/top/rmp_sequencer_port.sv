@@ -8,16 +8,16 @@ module rmp_sequencer_port #(
   input  logic         load_valid,
   input  logic [127:0] load_header,
   input  logic         load_store,
-  input  logic [2:0]   load_pool,
+  input  logic [1:0]   load_pool,
   input  logic [5:0]   load_peer,
   output logic         room,
   output logic [3:0]   backlog,
   input  logic         credit,
-  output logic [2:0]   read_pool,
+  output logic [1:0]   read_pool,
   output logic [1:0]   read_beat,
   input  logic [127:0] read_word,
   output logic         release_valid,
-  output logic [2:0]   release_pool,
+  output logic [1:0]   release_pool,
   input  logic [5:0]   probe_peer,
   output logic         probe_hit,
   output logic         frame_valid,
@@ -30,7 +30,7 @@ module rmp_sequencer_port #(
   // ready to leave as soon as the credit comes back.
   logic         pending_valid;
   logic         pending_store;
-  logic [2:0]   pending_pool;
+  logic [1:0]   pending_pool;
   logic [5:0]   pending_peer;
   logic [127:0] pending_header;
   logic         pending_clock;
@@ -39,7 +39,7 @@ module rmp_sequencer_port #(
   logic [3:0]   queued;  // frames sent down and not yet credited
 
   assign room    = ~pending_valid;
-  assign start   = ~active_valid & pending_valid & ((queued < 4'(QUEUE_FRAMES)) | credit);
+  assign start   = ~active_valid & pending_valid & (queued < 4'(QUEUE_FRAMES));
   assign backlog = queued + {3'd0, pending_valid};
 
   always_ff @(posedge clk) begin
@@ -72,7 +72,7 @@ module rmp_sequencer_port #(
 
   // DATA BEATS
   logic [1:0] active_beat;
-  logic [2:0] active_pool;
+  logic [1:0] active_pool;
   logic [5:0] active_peer;
   logic       active_clock;
 
@@ -110,29 +110,11 @@ module rmp_sequencer_port #(
 
   assign probe_hit = (pending_valid & (pending_peer == probe_peer)) | (active_valid & (active_peer == probe_peer));
 
-  // OUTPUT REGISTER
-  logic frame_clock;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_valid <= 1'b0;
-      frame_last  <= 1'b0;
-    end else begin
-      frame_valid <= active_valid | start;
-      frame_last  <= active_valid ? (active_beat == 2'd3) : ~pending_store;
-    end
-  end
-
-  rmp_clock_gate u_frame_gate (
-    .clk        (clk),
-    .enable     (active_valid | start),
-    .test_enable(scan_en),
-    .gated_clk  (frame_clock)
-  );
-
-  always_ff @(posedge frame_clock) begin
-    frame_data <= active_valid ? read_word : pending_header;
-  end
+  // OUTPUT
+  // The band stage registers the bus, so it leaves here without a register of its own
+  assign frame_valid = active_valid | start;
+  assign frame_last  = active_valid ? (active_beat == 2'd3) : ~pending_store;
+  assign frame_data  = active_valid ? read_word : pending_header;
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
