@@ -79,41 +79,27 @@ module rmp_reorder (
 
   // FRAME REGISTERS
   logic [7:0]        frame_waiting;
-  logic [7:0]        skid_taken;
   logic [7:0][5:0]   frame_peer;
   logic [7:0][7:0]   frame_session;
   logic [7:0][15:0]  frame_sequence;
   logic [7:0]        frame_store;
   logic [7:0]        frame_error;
-  logic [7:0][511:0] frame_payload;
   logic [7:0]        frame_pick;
-  logic [7:0]        frame_free;
   logic [7:0]        skid_dropped;
-
-  for (genvar port = 0; port < 8; port++) begin : g_port
-    rmp_reorder_port #(
-      .CHANNEL(port % 4)
-    ) u_port (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .enable        (running),
-      .beat_valid    (in_frame_valid[port]),
-      .beat_last     (in_frame_last[port]),
-      .beat_data     (in_frame_data[128*port +: 128]),
-      .waiting       (frame_waiting[port]),
-      .skid_taken    (skid_taken[port]),
-      .peer          (frame_peer[port]),
-      .session       (frame_session[port]),
-      .frame_sequence(frame_sequence[port]),
-      .store         (frame_store[port]),
-      .error         (frame_error[port]),
-      .payload       (frame_payload[port]),
-      .pick          (frame_pick[port]),
-      .free          (frame_free[port]),
-      .dropped       (skid_dropped[port])
-    );
-  end
+  logic [7:0]        exit_delivered;
+  logic [7:0]        exit_writing;
+  logic [7:0][2:0]   exit_slot;
+  logic [7:0][5:0]   exit_index;
+  logic [7:0][5:0]   exit_peer;
+  logic [7:0][15:0]  exit_sequence;
+  logic [7:0][511:0] exit_payload;
+  logic [7:0]        spill_wanted;
+  logic [7:0]        crowded;
+  logic [1:0]        lane_spill;
+  logic [7:0]        copied;
+  logic [7:0]        write_done;
+  logic [7:0]        spill_select;
+  logic [5:0]        spill_index;
 
   // HALF ARBITERS
   // The east arbiter leaves out the channel that the west picked, so that
@@ -244,7 +230,6 @@ module rmp_reorder (
   logic [1:0][4:0]  lane_run;
   logic [1:0]       lane_payload;
   logic [1:0]       lane_hold;
-  logic [1:0]       lane_free;
   logic [1:0]       lane_owed;
   logic [1:0]       lane_drop;
   logic [1:0][5:0]  lane_advance;
@@ -283,12 +268,17 @@ module rmp_reorder (
       .run           (lane_run[lane]),
       .payload       (lane_payload[lane]),
       .hold          (lane_hold[lane]),
-      .free_frame    (lane_free[lane]),
       .owed          (lane_owed[lane]),
       .drop          (lane_drop[lane]),
       .advance       (lane_advance[lane])
     );
   end
+
+  // SPILL AT THE DECISION
+  // A delivered frame whose port already holds a whole frame behind it goes
+  // to a tag at once through the deciding lane's own tag port.
+  assign lane_spill[0] = lane_active[0] & lane_deliver[0] & lane_payload[0] & crowded[{1'b0, lane_channel[0]}] & low_available;
+  assign lane_spill[1] = lane_active[1] & lane_deliver[1] & lane_payload[1] & crowded[{1'b1, lane_channel[1]}] & high_available;
 
   // ABORT
   logic        abort_active;
@@ -484,23 +474,11 @@ module rmp_reorder (
   logic [63:0]       tag_error;
 
   // SPILL
-  // A delivered frame that still waits for the egress when its port starts
-  // another frame moves into a tag and the macros. A tag write port that no
-  // decision uses in this cycle takes it.
-  logic [7:0]      delivered;
-  logic [7:0]      generated;
-  logic [7:0][2:0] delivered_slot;
-  logic [7:0]      pending;
-  logic [7:0][5:0] pending_index;
-  logic [7:0]      taking;
-  logic [7:0]      spill_wanted;
-  logic [7:0]      spill_select;
-  logic            spill_low;
-  logic            spill_high;
-  logic            spill;
-  logic [2:0]      spill_port;
-
-  assign spill_wanted = delivered & ~generated & skid_taken & ~taking;
+  // A tag write port that no decision uses in this cycle takes the spill.
+  logic       spill_low;
+  logic       spill_high;
+  logic       spill;
+  logic [2:0] spill_port;
 
   always_comb begin
     spill_port = 3'd0;
@@ -514,13 +492,14 @@ module rmp_reorder (
   assign spill_high   = |spill_wanted & ~spill_low & ~lane_active[1] & high_available;
   assign spill        = spill_low | spill_high;
   assign spill_select = spill ? (8'd1 << spill_port) : 8'd0;
+  assign spill_index  = spill_low ? low_index : high_index;
 
-  assign low_write  = (lane_active[0] & lane_hold[0]) | spill_low;
-  assign low_key    = spill_low ? {spill_port[1:0], frame_peer[spill_port], frame_sequence[spill_port]} : {lane_channel[0], lane_peer[0], lane_sequence[0]};
+  assign low_write  = (lane_active[0] & (lane_hold[0] | lane_spill[0])) | spill_low;
+  assign low_key    = spill_low ? {spill_port[1:0], exit_peer[spill_port], exit_sequence[spill_port]} : {lane_channel[0], lane_peer[0], lane_sequence[0]};
   assign low_store  = ~spill_low & lane_store[0];
   assign low_error  = ~spill_low & lane_error[0];
-  assign high_write = (lane_active[1] & lane_hold[1]) | spill_high;
-  assign high_key   = spill_high ? {spill_port[1:0], frame_peer[spill_port], frame_sequence[spill_port]} : {lane_channel[1], lane_peer[1], lane_sequence[1]};
+  assign high_write = (lane_active[1] & (lane_hold[1] | lane_spill[1])) | spill_high;
+  assign high_key   = spill_high ? {spill_port[1:0], exit_peer[spill_port], exit_sequence[spill_port]} : {lane_channel[1], lane_peer[1], lane_sequence[1]};
   assign high_store = ~spill_high & lane_store[1];
   assign high_error = ~spill_high & lane_error[1];
 
@@ -554,7 +533,6 @@ module rmp_reorder (
   );
 
   // PAYLOAD MEMORY
-  logic [7:0]      write_done;
   logic [3:0]      read_request;
   logic [3:0][5:0] read_index;
   logic [3:0]      read_grant;
@@ -563,9 +541,9 @@ module rmp_reorder (
   rmp_reorder_memory u_memory (
     .clk          (clk),
     .rst_n        (rst_n),
-    .write_request(pending),
-    .write_index  (pending_index),
-    .write_payload(frame_payload),
+    .write_request(exit_writing),
+    .write_index  (exit_index),
+    .write_payload(exit_payload),
     .write_done   (write_done),
     .read_request (read_request),
     .read_index   (read_index),
@@ -577,8 +555,6 @@ module rmp_reorder (
   logic [3:0]      push_valid;
   logic [3:0][2:0] push_slot;
   logic [3:0]      spill_mark;
-  logic [3:0]      release_west;
-  logic [3:0]      release_east;
   logic [3:0]      walker_finished;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_walker
@@ -592,8 +568,7 @@ module rmp_reorder (
     logic        push_store;
     logic        push_error;
     logic        push_register;
-    logic        taking_west;
-    logic        taking_east;
+    logic        push_spilled;
 
     assign west_here  = lane_active[0] & (lane_channel[0] == 2'(channel));
     assign east_here  = lane_active[1] & (lane_channel[1] == 2'(channel));
@@ -610,6 +585,7 @@ module rmp_reorder (
         push_store    = 1'b0;
         push_error    = 1'b0;
         push_register = 1'b0;
+        push_spilled  = 1'b0;
       end else if (east_here) begin
         push_peer     = lane_peer[1];
         push_sequence = lane_sequence[1];
@@ -617,6 +593,7 @@ module rmp_reorder (
         push_store    = lane_store[1];
         push_error    = lane_error[1];
         push_register = lane_payload[1];
+        push_spilled  = lane_spill[1];
       end else begin
         push_peer     = lane_peer[0];
         push_sequence = lane_sequence[0];
@@ -624,6 +601,7 @@ module rmp_reorder (
         push_store    = lane_store[0];
         push_error    = lane_error[0];
         push_register = lane_payload[0];
+        push_spilled  = lane_spill[0];
       end
     end
 
@@ -643,13 +621,12 @@ module rmp_reorder (
       .push_store       (push_store),
       .push_error       (push_error),
       .push_register    (push_register),
+      .push_spilled     (push_spilled),
       .push_east        (east_here),
       .push_slot        (push_slot[channel]),
       .room             (room[channel]),
       .spill_valid      (spill_mark[channel]),
-      .spill_slot       (delivered_slot[spill_port]),
-      .taking_west      (taking_west),
-      .taking_east      (taking_east),
+      .spill_slot       (exit_slot[spill_port]),
       .tag_valid        (tag_valid),
       .tag_key          (tag_key),
       .tag_store        (tag_store),
@@ -663,10 +640,12 @@ module rmp_reorder (
       .read_index       (read_index[channel]),
       .read_grant       (read_grant[channel]),
       .memory_data      (memory_data),
-      .west_payload     (frame_payload[channel]),
-      .east_payload     (frame_payload[channel + 4]),
-      .release_west     (release_west[channel]),
-      .release_east     (release_east[channel]),
+      .west_delivered   (exit_delivered[channel]),
+      .east_delivered   (exit_delivered[channel + 4]),
+      .west_payload     (exit_payload[channel]),
+      .east_payload     (exit_payload[channel + 4]),
+      .copy_west        (copied[channel]),
+      .copy_east        (copied[channel + 4]),
       .delivery_valid   (delivery_valid[channel]),
       .delivery_ready   (delivery_ready[channel]),
       .delivery_kind    (delivery_kind[2*channel +: 2]),
@@ -676,65 +655,56 @@ module rmp_reorder (
       .delivery_store   (delivery_store[channel]),
       .delivery_data    (delivery_data[512*channel +: 512])
     );
-
-    assign taking[channel]     = taking_west;
-    assign taking[channel + 4] = taking_east;
   end
 
   assign abort_finished = |walker_finished;
 
-  // FRAME REGISTER STATE
-  // A frame register is freed by its decision, by the egress taking its
-  // frame, or by the payload write of a held or spilled frame.
-  for (genvar port = 0; port < 8; port++) begin : g_frame
+  // PORTS
+  for (genvar port = 0; port < 8; port++) begin : g_port
     localparam int LANE    = port / 4;
     localparam int CHANNEL = port % 4;
 
-    logic       decided;
-    logic       kept;
-    logic       held;
-    logic       released;
-    logic       state_clock;
-    logic [2:0] slot;
-    logic [5:0] index;
+    logic decided;
 
-    assign decided  = lane_active[LANE] & (lane_channel[LANE] == 2'(CHANNEL));
-    assign kept     = decided & lane_deliver[LANE] & lane_payload[LANE];
-    assign held     = decided & lane_hold[LANE] & lane_payload[LANE];
-    assign released = (LANE == 0) ? release_west[CHANNEL] : release_east[CHANNEL];
+    assign decided = lane_active[LANE] & (lane_channel[LANE] == 2'(CHANNEL));
 
-    assign frame_free[port] = (decided & lane_free[LANE]) | released | write_done[port];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        delivered[port] <= 1'b0;
-        generated[port] <= 1'b0;
-        pending[port]   <= 1'b0;
-      end else begin
-        delivered[port] <= kept | (delivered[port] & ~released & ~spill_select[port]);
-        generated[port] <= (generated[port] & ~released) | taking[port];
-        pending[port]   <= held | spill_select[port] | (pending[port] & ~write_done[port]);
-      end
-    end
-
-    rmp_clock_gate u_state_gate (
-      .clk        (clk),
-      .enable     (kept | held | spill_select[port]),
-      .test_enable(scan_en),
-      .gated_clk  (state_clock)
+    rmp_reorder_port #(
+      .CHANNEL(CHANNEL)
+    ) u_port (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .enable        (running),
+      .beat_valid    (in_frame_valid[port]),
+      .beat_last     (in_frame_last[port]),
+      .beat_data     (in_frame_data[128*port +: 128]),
+      .dropped       (skid_dropped[port]),
+      .waiting       (frame_waiting[port]),
+      .peer          (frame_peer[port]),
+      .session       (frame_session[port]),
+      .frame_sequence(frame_sequence[port]),
+      .store         (frame_store[port]),
+      .error         (frame_error[port]),
+      .pick          (frame_pick[port]),
+      .crowded       (crowded[port]),
+      .decided       (decided),
+      .deliver       (lane_deliver[LANE] & lane_payload[LANE] & ~lane_spill[LANE]),
+      .hold          ((lane_hold[LANE] & lane_payload[LANE]) | lane_spill[LANE]),
+      .deliver_slot  (push_slot[CHANNEL]),
+      .hold_index    ((LANE == 0) ? low_index : high_index),
+      .exit_delivered(exit_delivered[port]),
+      .exit_writing  (exit_writing[port]),
+      .exit_slot     (exit_slot[port]),
+      .exit_index    (exit_index[port]),
+      .exit_peer     (exit_peer[port]),
+      .exit_sequence (exit_sequence[port]),
+      .exit_payload  (exit_payload[port]),
+      .spill_wanted  (spill_wanted[port]),
+      .copied        (copied[port]),
+      .written       (write_done[port]),
+      .spill         (spill_select[port]),
+      .spill_index   (spill_index)
     );
-
-    always_ff @(posedge state_clock) begin
-      if (kept)
-        slot <= push_slot[CHANNEL];
-      if (held)
-        index <= (LANE == 0) ? low_index : high_index;
-      else if (spill_select[port])
-        index <= spill_low ? low_index : high_index;
-    end
-
-    assign delivered_slot[port] = slot;
-    assign pending_index[port]  = index;
   end
 
   // RESPONSE TIMEOUT

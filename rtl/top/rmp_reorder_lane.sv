@@ -34,7 +34,6 @@ module rmp_reorder_lane (
   output logic [4:0]       run,
   output logic             payload,
   output logic             hold,
-  output logic             free_frame,
   output logic             owed,
   output logic             drop,
   output logic [5:0]       advance
@@ -160,7 +159,6 @@ module rmp_reorder_lane (
   assign drop       = usable & ~in_order & ~behind & ~(ahead & held) & ~hold;
   assign write      = deliver | hold;
   assign owed       = duplicate | deliver | hold;
-  assign free_frame = active & ~((deliver | hold) & payload);
   assign advance    = deliver ? step : 6'd0;
 
   always_comb begin

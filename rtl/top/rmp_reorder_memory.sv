@@ -17,17 +17,29 @@ module rmp_reorder_memory (
 );
 
   // WRITE CHOICE
+  // Round-robin from the port after the last one written.
   logic         writing;
+  logic [2:0]   last_write;
+  logic [2:0]   write_port;
   logic [7:0]   write_select;
   logic [5:0]   write_address;
   logic [511:0] write_data;
 
   always_comb begin
-    write_select = 8'd0;
-    for (int port = 7; port >= 0; port--) begin
-      if (write_request[port])
-        write_select = 8'd1 << port;
+    write_port = last_write;
+    for (int step = 8; step >= 1; step--) begin
+      if (write_request[3'(last_write + 3'(step))])
+        write_port = 3'(last_write + 3'(step));
     end
+  end
+
+  assign write_select = writing ? (8'd1 << write_port) : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_write <= 3'd0;
+    else if (writing)
+      last_write <= write_port;
   end
 
   always_comb begin

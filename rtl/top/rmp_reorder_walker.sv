@@ -15,13 +15,12 @@ module rmp_reorder_walker #(
   input  logic              push_store,
   input  logic              push_error,
   input  logic              push_register,   // the first frame waits in its frame register
+  input  logic              push_spilled,    // or was written to a tag at its decision
   input  logic              push_east,
   output logic [2:0]        push_slot,
   output logic              room,
   input  logic              spill_valid,
   input  logic [2:0]        spill_slot,
-  output logic              taking_west,
-  output logic              taking_east,
 
   // TAGS
   input  logic [63:0]       tag_valid,
@@ -41,10 +40,12 @@ module rmp_reorder_walker #(
   input  logic [511:0]      memory_data,
 
   // FRAME REGISTERS
+  input  logic              west_delivered,  // the port's oldest payload waits for this walker
+  input  logic              east_delivered,
   input  logic [511:0]      west_payload,
   input  logic [511:0]      east_payload,
-  output logic              release_west,
-  output logic              release_east,
+  output logic              copy_west,
+  output logic              copy_east,
 
   // EGRESS
   output logic              delivery_valid,
@@ -59,7 +60,6 @@ module rmp_reorder_walker #(
 
   localparam int DEPTH = 8;
 
-  localparam logic [2:0] FRAME_REGISTER = 3'd0;  // payload in the port's frame register
   localparam logic [2:0] FRAME_TAG      = 3'd1;  // held in a tag, payload in the macros
   localparam logic [2:0] FRAME_PLAIN    = 3'd2;  // store done or peer error, no payload
   localparam logic [2:0] FRAME_ERROR    = 3'd3;  // abort error
@@ -120,7 +120,7 @@ module rmp_reorder_walker #(
       if (!rst_n)
         spilled[slot] <= 1'b0;
       else if (written)
-        spilled[slot] <= 1'b0;
+        spilled[slot] <= push_spilled;
       else if (spill_valid && spill_slot == 3'(slot))
         spilled[slot] <= 1'b1;
     end
@@ -151,42 +151,46 @@ module rmp_reorder_walker #(
 
   // FRAME GENERATION
   // An entry gives its frames one at a time: an arrival and then its held run,
-  // or the errors of an abort and then a marker that ends it.
+  // or the errors of an abort and then a marker that ends it. An arrival whose
+  // payload still waits in its frame register goes straight to presentation
+  // once the stages ahead of it are empty, and is spilled by its port until then.
   logic [5:0]  position;
   logic        generate_valid;
   logic        generate_last;
   logic        generate_move;
   logic [2:0]  generate_frame;
+  logic        direct;
+  logic        direct_move;
   logic        first_valid;
   logic        first_move;
   logic        second_valid;
+  logic        present_valid;
+  logic        pop;
 
   assign generate_valid = count != 4'd0;
   assign generate_last  = position == head_count;
+  assign direct         = ~head_abort & (position == 6'd0) & head_register & ~head_spilled;
+  assign direct_move    = generate_valid & direct & ~first_valid & ~second_valid & (~present_valid | pop) & (head_east ? east_delivered : west_delivered);
   assign first_move     = first_valid & ~second_valid;
-  assign generate_move  = generate_valid & (~first_valid | first_move);
-  assign list_pop       = generate_move & generate_last;
+  assign generate_move  = generate_valid & ~direct & (~first_valid | first_move);
+  assign list_pop       = (generate_move | direct_move) & generate_last;
 
   always_comb begin
     if (head_abort)
       generate_frame = generate_last ? FRAME_MARKER : FRAME_ERROR;
-    else if (position != 6'd0)
-      generate_frame = FRAME_TAG;
-    else if (!head_register)
+    else if (position == 6'd0 && !head_register)
       generate_frame = FRAME_PLAIN;
-    else if (head_spilled)
-      generate_frame = FRAME_TAG;
     else
-      generate_frame = FRAME_REGISTER;
+      generate_frame = FRAME_TAG;
   end
 
-  assign taking_west = generate_move & (generate_frame == FRAME_REGISTER) & ~head_east;
-  assign taking_east = generate_move & (generate_frame == FRAME_REGISTER) & head_east;
+  assign copy_west = direct_move & ~head_east;
+  assign copy_east = direct_move & head_east;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       position <= 6'd0;
-    else if (generate_move)
+    else if (generate_move || direct_move)
       position <= generate_last ? 6'd0 : position + 6'd1;
   end
 
@@ -196,7 +200,6 @@ module rmp_reorder_walker #(
   logic [15:0] first_sequence;
   logic        first_store;
   logic        first_error;
-  logic        first_east;
   logic        first_clock;
 
   always_ff @(posedge clk) begin
@@ -219,7 +222,6 @@ module rmp_reorder_walker #(
     first_sequence <= head_sequence + 16'(position);
     first_store    <= head_store;
     first_error    <= head_error;
-    first_east     <= head_east;
   end
 
   // TAG MATCH
@@ -249,7 +251,6 @@ module rmp_reorder_walker #(
   logic [15:0] second_sequence;
   logic        second_store;
   logic        second_error;
-  logic        second_east;
   logic [5:0]  second_index;
   logic        second_clock;
   logic        second_move;
@@ -274,7 +275,6 @@ module rmp_reorder_walker #(
     second_sequence <= first_sequence;
     second_store    <= (first_frame == FRAME_TAG) ? match_store : first_store;
     second_error    <= (first_frame == FRAME_TAG) ? match_error : first_error;
-    second_east     <= first_east;
     second_index    <= match_index;
   end
 
@@ -283,13 +283,11 @@ module rmp_reorder_walker #(
   // up, so the data is registered before the egress sends its first data beat.
   // A payload in a frame register is copied as the record moves up, which
   // frees the register before the port's next frame but one arrives.
-  logic        present_valid;
   logic [1:0]  present_kind;
   logic [5:0]  present_peer;
   logic [15:0] present_sequence;
   logic [1:0]  present_cause;
   logic        present_store;
-  logic        pop;
   logic        second_ready;
   logic        second_payload;
   logic        second_marker;
@@ -303,7 +301,7 @@ module rmp_reorder_walker #(
   assign read_request   = second_ready & second_payload;
   assign read_index     = second_index;
   assign second_move    = second_ready & (~second_payload | read_grant);
-  assign present_load   = second_move & ~second_marker;
+  assign present_load   = (second_move & ~second_marker) | direct_move;
 
   assign free_valid  = second_move & (second_frame == FRAME_TAG);
   assign free_index  = second_index;
@@ -326,16 +324,24 @@ module rmp_reorder_walker #(
   );
 
   always_ff @(posedge present_clock) begin
-    present_peer     <= second_peer;
-    present_sequence <= second_sequence;
-    present_store    <= (second_frame == FRAME_ERROR) ? 1'b0 : second_store;
-    present_cause    <= (second_frame == FRAME_ERROR) ? CAUSE_ABORTED : 2'd0;
-    if (second_frame == FRAME_ERROR || second_error)
-      present_kind <= KIND_ERROR;
-    else if (second_store)
-      present_kind <= KIND_STORE;
-    else
-      present_kind <= KIND_DATA;
+    if (direct_move) begin
+      present_peer     <= head_peer;
+      present_sequence <= head_sequence;
+      present_store    <= 1'b0;
+      present_cause    <= 2'd0;
+      present_kind     <= KIND_DATA;
+    end else begin
+      present_peer     <= second_peer;
+      present_sequence <= second_sequence;
+      present_store    <= (second_frame == FRAME_ERROR) ? 1'b0 : second_store;
+      present_cause    <= (second_frame == FRAME_ERROR) ? CAUSE_ABORTED : 2'd0;
+      if (second_frame == FRAME_ERROR || second_error)
+        present_kind <= KIND_ERROR;
+      else if (second_store)
+        present_kind <= KIND_STORE;
+      else
+        present_kind <= KIND_DATA;
+    end
   end
 
   // PAYLOAD CAPTURE
@@ -344,7 +350,7 @@ module rmp_reorder_walker #(
   logic         capture_clock;
   logic [511:0] captured;
 
-  assign register_capture = present_load & (second_frame == FRAME_REGISTER);
+  assign register_capture = direct_move;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -363,7 +369,7 @@ module rmp_reorder_walker #(
   always_ff @(posedge capture_clock) begin
     if (memory_capture)
       captured <= memory_data;
-    else if (second_east)
+    else if (head_east)
       captured <= east_payload;
     else
       captured <= west_payload;
@@ -378,7 +384,5 @@ module rmp_reorder_walker #(
   assign delivery_store    = present_store;
 
   assign delivery_data = captured;
-  assign release_west  = register_capture & ~second_east;
-  assign release_east  = register_capture & second_east;
 
 endmodule
