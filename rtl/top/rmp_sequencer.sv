@@ -134,6 +134,7 @@ module rmp_sequencer #(
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
+    .enable         (sweep_done),
     .ring_in_valid  (ring_in_valid),
     .ring_in_write  (ring_in_write),
     .ring_in_addr   (ring_in_addr),

@@ -38,14 +38,7 @@ module rmp_sequencer_ackqueue #(
   assign first_session = in_valid[0] ? in_session[7:0] : in_session[15:8];
   assign second_valid  = &in_valid & ~same_record;
 
-  always_comb begin
-    if (!in_valid[0])
-      first_seq = in_seq[31:16];
-    else if (same_record && second_later)
-      first_seq = in_seq[31:16];
-    else
-      first_seq = in_seq[15:0];
-  end
+  assign first_seq = (!in_valid[0] || (same_record && second_later)) ? in_seq[31:16] : in_seq[15:0];
 
   // POINTERS
   logic [INDEX_BITS-1:0] head;

@@ -562,14 +562,9 @@ module rmp_sequencer_channel #(
       a_valid <= issue_fire & ~(squash & (issue_op == OP_REQUEST));
   end
 
-  always_comb begin
-    if (w0_valid && w0_address == a_peer)
-      a_context = w0_data[42:0];
-    else if (w1_valid && w1_address == a_peer)
-      a_context = w1_data;
-    else
-      a_context = context_read[42:0];
-  end
+  assign a_context = (w0_valid && w0_address == a_peer) ? w0_data[42:0]
+                   : (w1_valid && w1_address == a_peer) ? w1_data
+                   : context_read[42:0];
 
   assign a_is_request      = a_op == OP_REQUEST;
   assign a_state           = a_context[1:0];

@@ -113,7 +113,7 @@ module rmp_sequencer_port #(
   // OUTPUT
   // The band stage registers the bus, so it leaves here without a register of its own
   assign frame_valid = active_valid | start;
-  assign frame_last  = active_valid ? (active_beat == 2'd3) : ~pending_store;
+  assign frame_last  = active_valid ? (active_beat == 2'd3) : (pending_valid & ~pending_store);
   assign frame_data  = active_valid ? read_word : pending_header;
 
 `ifndef SYNTHESIS

@@ -3,6 +3,7 @@ module rmp_sequencer_ring (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         enable,
 
   // RING
   input  logic         ring_in_valid,
@@ -54,8 +55,9 @@ module rmp_sequencer_ring (
 
   assign is_write      = ring_in_valid & ring_in_write;
   assign is_read       = ring_in_valid & ~ring_in_write;
-  assign open_command  = is_write & (ring_in_addr == PEER_CMD_ADDRESS) & (ring_in_data[9:8] == COMMAND_OPEN);
-  assign close_command = is_write & (ring_in_addr == PEER_CMD_ADDRESS) & (ring_in_data[9:8] == COMMAND_CLOSE);
+  // A PEER_CMD before the sweep has ended is ignored, since the sweep would overwrite it
+  assign open_command  = is_write & (ring_in_addr == PEER_CMD_ADDRESS) & (ring_in_data[9:8] == COMMAND_OPEN) & enable;
+  assign close_command = is_write & (ring_in_addr == PEER_CMD_ADDRESS) & (ring_in_data[9:8] == COMMAND_CLOSE) & enable;
   assign status_read   = is_read & (ring_in_addr == PEER_STATUS_ADDRESS);
 
   // REGISTERS
@@ -103,7 +105,12 @@ module rmp_sequencer_ring (
     else begin
       case (step)
         IDLE:    if (open_command || status_read) step <= ISSUE;
-        ISSUE:   if (command_done[channel]) step <= command_opened[channel] ? OPENING : IDLE;
+        ISSUE: begin
+          if (command_done[channel] && command_opened[channel])
+            step <= OPENING;
+          else if (command_done[channel])
+            step <= IDLE;
+        end
         OPENING: if (open_done) step <= IDLE;
         default: step <= IDLE;
       endcase

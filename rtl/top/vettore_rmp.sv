@@ -1,0 +1,648 @@
+// VETTORE-RMP top level: host channels, sequencer, reorder window and the eight port partitions.
+module vettore_rmp (
+  // CLOCKS AND RESETS
+  input  logic          core_clk,
+  input  logic          tx_clk,
+  input  logic          rx_clk0,
+  input  logic          rx_clk1,
+  input  logic          rx_clk2,
+  input  logic          rx_clk3,
+  input  logic          rx_clk4,
+  input  logic          rx_clk5,
+  input  logic          rx_clk6,
+  input  logic          rx_clk7,
+  input  logic          reg_clk,
+  input  logic          scan_clk,
+  input  logic          core_rst_n,
+  input  logic          tx_rst_n,
+  input  logic          rx_rst_n0,
+  input  logic          rx_rst_n1,
+  input  logic          rx_rst_n2,
+  input  logic          rx_rst_n3,
+  input  logic          rx_rst_n4,
+  input  logic          rx_rst_n5,
+  input  logic          rx_rst_n6,
+  input  logic          rx_rst_n7,
+  input  logic          reg_rst_n,
+
+  // HOST NOC
+  input  logic [3:0]    noc_req_valid,
+  input  logic [1023:0] noc_req_data,
+  output logic [3:0]    noc_req_ready,
+  output logic [3:0]    noc_req_credit,
+  output logic [3:0]    noc_rsp_valid,
+  output logic [1023:0] noc_rsp_data,
+  input  logic [3:0]    noc_rsp_credit,
+
+  // MAC PORTS
+  output logic [191:0]  mac0_tx_data,
+  output logic [1:0]    mac0_tx_tag,
+  input  logic [191:0]  mac0_rx_data,
+  input  logic [1:0]    mac0_rx_tag,
+  input  logic          mac0_rx_error,
+  output logic [191:0]  mac1_tx_data,
+  output logic [1:0]    mac1_tx_tag,
+  input  logic [191:0]  mac1_rx_data,
+  input  logic [1:0]    mac1_rx_tag,
+  input  logic          mac1_rx_error,
+  output logic [191:0]  mac2_tx_data,
+  output logic [1:0]    mac2_tx_tag,
+  input  logic [191:0]  mac2_rx_data,
+  input  logic [1:0]    mac2_rx_tag,
+  input  logic          mac2_rx_error,
+  output logic [191:0]  mac3_tx_data,
+  output logic [1:0]    mac3_tx_tag,
+  input  logic [191:0]  mac3_rx_data,
+  input  logic [1:0]    mac3_rx_tag,
+  input  logic          mac3_rx_error,
+  output logic [191:0]  mac4_tx_data,
+  output logic [1:0]    mac4_tx_tag,
+  input  logic [191:0]  mac4_rx_data,
+  input  logic [1:0]    mac4_rx_tag,
+  input  logic          mac4_rx_error,
+  output logic [191:0]  mac5_tx_data,
+  output logic [1:0]    mac5_tx_tag,
+  input  logic [191:0]  mac5_rx_data,
+  input  logic [1:0]    mac5_rx_tag,
+  input  logic          mac5_rx_error,
+  output logic [191:0]  mac6_tx_data,
+  output logic [1:0]    mac6_tx_tag,
+  input  logic [191:0]  mac6_rx_data,
+  input  logic [1:0]    mac6_rx_tag,
+  input  logic          mac6_rx_error,
+  output logic [191:0]  mac7_tx_data,
+  output logic [1:0]    mac7_tx_tag,
+  input  logic [191:0]  mac7_rx_data,
+  input  logic [1:0]    mac7_rx_tag,
+  input  logic          mac7_rx_error,
+
+  // REGISTER PORT
+  input  logic          reg_req,
+  input  logic          reg_write,
+  input  logic [15:0]   reg_addr,
+  input  logic [31:0]   reg_wdata,
+  output logic          reg_ack,
+  output logic [31:0]   reg_rdata,
+
+  // SCAN
+  input  logic          scan_mode,
+  input  logic          scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [39:0]   scan_in,  // 39:32 reach the top's chains once they are stitched
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [39:0]   scan_out
+);
+
+  // CLOCK MUXES
+  // In shift every top clock is scan_clk. The partitions get the muxed core
+  // and transmit clocks and pick their own receive clock.
+  logic core_clock;
+  logic tx_clock;
+  logic reg_clock;
+
+  rmp_clock_mux u_core_clock_mux (
+    .clk0   (core_clk),
+    .clk1   (scan_clk),
+    .select (scan_mode),
+    .clk_out(core_clock)
+  );
+
+  rmp_clock_mux u_tx_clock_mux (
+    .clk0   (tx_clk),
+    .clk1   (scan_clk),
+    .select (scan_mode),
+    .clk_out(tx_clock)
+  );
+
+  rmp_clock_mux u_reg_clock_mux (
+    .clk0   (reg_clk),
+    .clk1   (scan_clk),
+    .select (scan_mode),
+    .clk_out(reg_clock)
+  );
+
+  // CORE RESET
+  // Either core_rst_n or tx_rst_n resets the core logic, because the replay
+  // state that the top tracks spans both clocks.
+  logic core_reset_n;
+
+  rmp_reset_sync u_core_reset (
+    .clk      (core_clock),
+    .rst_n_in (core_rst_n & tx_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(core_reset_n)
+  );
+
+  // PORT ARRAYS
+  logic [7:0]         rx_clk;
+  logic [7:0]         rx_rst_n;
+  logic [7:0][191:0]  mac_tx_data;
+  logic [7:0][1:0]    mac_tx_tag;
+  logic [7:0][191:0]  mac_rx_data;
+  logic [7:0][1:0]    mac_rx_tag;
+  logic [7:0]         mac_rx_error;
+
+  assign rx_clk       = {rx_clk7, rx_clk6, rx_clk5, rx_clk4, rx_clk3, rx_clk2, rx_clk1, rx_clk0};
+  assign rx_rst_n     = {rx_rst_n7, rx_rst_n6, rx_rst_n5, rx_rst_n4, rx_rst_n3, rx_rst_n2, rx_rst_n1, rx_rst_n0};
+  assign mac_rx_data  = {mac7_rx_data, mac6_rx_data, mac5_rx_data, mac4_rx_data, mac3_rx_data, mac2_rx_data, mac1_rx_data, mac0_rx_data};
+  assign mac_rx_tag   = {mac7_rx_tag, mac6_rx_tag, mac5_rx_tag, mac4_rx_tag, mac3_rx_tag, mac2_rx_tag, mac1_rx_tag, mac0_rx_tag};
+  assign mac_rx_error = {mac7_rx_error, mac6_rx_error, mac5_rx_error, mac4_rx_error, mac3_rx_error, mac2_rx_error, mac1_rx_error, mac0_rx_error};
+
+  assign mac0_tx_data = mac_tx_data[0];
+  assign mac1_tx_data = mac_tx_data[1];
+  assign mac2_tx_data = mac_tx_data[2];
+  assign mac3_tx_data = mac_tx_data[3];
+  assign mac4_tx_data = mac_tx_data[4];
+  assign mac5_tx_data = mac_tx_data[5];
+  assign mac6_tx_data = mac_tx_data[6];
+  assign mac7_tx_data = mac_tx_data[7];
+  assign mac0_tx_tag  = mac_tx_tag[0];
+  assign mac1_tx_tag  = mac_tx_tag[1];
+  assign mac2_tx_tag  = mac_tx_tag[2];
+  assign mac3_tx_tag  = mac_tx_tag[3];
+  assign mac4_tx_tag  = mac_tx_tag[4];
+  assign mac5_tx_tag  = mac_tx_tag[5];
+  assign mac6_tx_tag  = mac_tx_tag[6];
+  assign mac7_tx_tag  = mac_tx_tag[7];
+
+  // HOST CHANNELS
+  logic          sweep_done;
+  logic [3:0]    request_valid;
+  logic [3:0]    request_ready;
+  logic [7:0]    request_opcode;
+  logic [7:0]    request_channel;
+  logic [23:0]   request_peer;
+  logic [159:0]  request_address;
+  logic [2047:0] request_data;
+  logic [3:0]    delivery_valid;
+  logic [3:0]    delivery_ready;
+  logic [7:0]    delivery_kind;
+  logic [23:0]   delivery_peer;
+  logic [63:0]   delivery_sequence;
+  logic [7:0]    delivery_cause;
+  logic [3:0]    delivery_store;
+  logic [2047:0] delivery_data;
+  logic [3:0]    error_valid;
+  logic [3:0]    error_ready;
+  logic [7:0]    error_kind;
+  logic [23:0]   error_peer;
+  logic [63:0]   error_sequence;
+  logic [7:0]    error_cause;
+  logic [3:0]    error_store;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_channel
+    rmp_req_ingress u_ingress (
+      .clk            (core_clock),
+      .rst_n          (core_reset_n),
+      .scan_en        (scan_en),
+      .enable         (sweep_done),
+      .noc_valid      (noc_req_valid[channel]),
+      .noc_data       (noc_req_data[256*channel +: 256]),
+      .noc_ready      (noc_req_ready[channel]),
+      .noc_credit     (noc_req_credit[channel]),
+      .request_valid  (request_valid[channel]),
+      .request_ready  (request_ready[channel]),
+      .request_opcode (request_opcode[2*channel +: 2]),
+      .request_channel(request_channel[2*channel +: 2]),
+      .request_peer   (request_peer[6*channel +: 6]),
+      .request_address(request_address[40*channel +: 40]),
+      .request_data   (request_data[512*channel +: 512])
+    );
+
+    rmp_rsp_egress #(
+      .CHANNEL(channel)
+    ) u_egress (
+      .clk              (core_clock),
+      .rst_n            (core_reset_n),
+      .scan_en          (scan_en),
+      .noc_credit       (noc_rsp_credit[channel]),
+      .noc_valid        (noc_rsp_valid[channel]),
+      .noc_data         (noc_rsp_data[256*channel +: 256]),
+      .delivery_valid   (delivery_valid[channel]),
+      .delivery_ready   (delivery_ready[channel]),
+      .delivery_kind    (delivery_kind[2*channel +: 2]),
+      .delivery_peer    (delivery_peer[6*channel +: 6]),
+      .delivery_sequence(delivery_sequence[16*channel +: 16]),
+      .delivery_cause   (delivery_cause[2*channel +: 2]),
+      .delivery_store   (delivery_store[channel]),
+      .delivery_data    (delivery_data[512*channel +: 512]),
+      .error_valid      (error_valid[channel]),
+      .error_ready      (error_ready[channel]),
+      .error_kind       (error_kind[2*channel +: 2]),
+      .error_peer       (error_peer[6*channel +: 6]),
+      .error_sequence   (error_sequence[16*channel +: 16]),
+      .error_cause      (error_cause[2*channel +: 2]),
+      .error_store      (error_store[channel]),
+      .error_data       ('0)
+    );
+  end
+
+  // PARTITION BUSES, TOP SIDE
+  // Port p's buses sit in slice p. The dn_* side is what the top drives
+  // before the band stage, the up_* side what it reads after it.
+  logic [7:0]          dn_frame_valid;
+  logic [7:0]          dn_frame_last;
+  logic [1023:0]       dn_frame_data;
+  logic [7:0]          dn_ack_valid;
+  logic [47:0]         dn_ack_peer;
+  logic [63:0]         dn_ack_session;
+  logic [127:0]        dn_ack_seq;
+  logic [255:0]        dn_ack_map;
+  logic [7:0]          dn_abort_valid;
+  logic [47:0]         dn_abort_peer;
+  logic [63:0]         dn_abort_session;
+  logic [7:0]          dn_cfg_valid;
+  logic [7:0]          dn_cfg_write;
+  logic [7:0][15:0]    dn_cfg_addr;
+  logic [7:0][31:0]    dn_cfg_data;
+  logic [7:0]          up_frame_valid;
+  logic [7:0]          up_frame_last;
+  logic [1023:0]       up_frame_data;
+  logic [7:0]          up_tx_credit;
+  logic [7:0]          up_slot_free;
+  logic [7:0]          up_ack_valid;
+  logic [47:0]         up_ack_peer;
+  logic [63:0]         up_ack_session;
+  logic [127:0]        up_ack_seq;
+  logic [255:0]        up_ack_map;
+  logic [7:0]          up_abort_valid;
+  logic [47:0]         up_abort_peer;
+  logic [63:0]         up_abort_session;
+  logic [7:0]          up_cfg_valid;
+  logic [7:0]          up_cfg_write;
+  logic [7:0][15:0]    up_cfg_addr;
+  logic [7:0][31:0]    up_cfg_data;
+
+  // CONFIGURATION RING
+  // rmp_regs, the sequencer, the reorder window, then u_port0 to u_port7 and back
+  logic        regs_ring_valid;
+  logic        regs_ring_write;
+  logic [15:0] regs_ring_addr;
+  logic [31:0] regs_ring_data;
+  logic        sequencer_ring_valid;
+  logic        sequencer_ring_write;
+  logic [15:0] sequencer_ring_addr;
+  logic [31:0] sequencer_ring_data;
+  logic        reorder_ring_valid;
+  logic        reorder_ring_write;
+  logic [15:0] reorder_ring_addr;
+  logic [31:0] reorder_ring_data;
+
+  assign dn_cfg_valid[0] = reorder_ring_valid;
+  assign dn_cfg_write[0] = reorder_ring_write;
+  assign dn_cfg_addr[0]  = reorder_ring_addr;
+  assign dn_cfg_data[0]  = reorder_ring_data;
+
+  for (genvar port = 1; port < 8; port++) begin : g_ring
+    assign dn_cfg_valid[port] = up_cfg_valid[port-1];
+    assign dn_cfg_write[port] = up_cfg_write[port-1];
+    assign dn_cfg_addr[port]  = up_cfg_addr[port-1];
+    assign dn_cfg_data[port]  = up_cfg_data[port-1];
+  end
+
+  rmp_regs u_regs (
+    .reg_clk       (reg_clock),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .core_clk      (core_clock),
+    .core_rst_n    (core_reset_n),
+    .scan_mode     (scan_mode),
+    .ring_out_valid(regs_ring_valid),
+    .ring_out_write(regs_ring_write),
+    .ring_out_addr (regs_ring_addr),
+    .ring_out_data (regs_ring_data),
+    .ring_in_valid (up_cfg_valid[7]),
+    .ring_in_write (up_cfg_write[7]),
+    .ring_in_addr  (up_cfg_addr[7]),
+    .ring_in_data  (up_cfg_data[7])
+  );
+
+  // SEQUENCER AND REORDER WINDOW
+  logic [3:0]   piggy_request;
+  logic [23:0]  piggy_peer;
+  logic [3:0]   piggy_grant;
+  logic [3:0]   piggy_valid;
+  logic [63:0]  piggy_expected;
+  logic [127:0] piggy_map;
+  logic [31:0]  piggy_session;
+  logic [3:0]   sent_valid;
+  logic [23:0]  sent_peer;
+  logic         open_valid;
+  logic [1:0]   open_channel;
+  logic [5:0]   open_peer;
+  logic [15:0]  open_expected;
+  logic [7:0]   open_session;
+  logic         open_done;
+  logic         abort_valid;
+  logic [1:0]   abort_channel;
+  logic [5:0]   abort_peer;
+  logic [15:0]  abort_end;
+  logic         abort_done;
+  logic         timeout_valid;
+  logic [1:0]   timeout_channel;
+  logic [5:0]   timeout_peer;
+  logic [3:0]   owed_valid;
+  logic [23:0]  owed_peer;
+  logic [7:0]   ack_valid;
+  logic [47:0]  ack_peer;
+  logic [63:0]  ack_session;
+  logic [127:0] ack_seq;
+
+  rmp_sequencer u_sequencer (
+    .clk              (core_clock),
+    .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
+    .request_valid    (request_valid),
+    .request_ready    (request_ready),
+    .request_opcode   (request_opcode),
+    .request_channel  (request_channel),
+    .request_peer     (request_peer),
+    .request_address  (request_address),
+    .request_data     (request_data),
+    .sweep_done       (sweep_done),
+    .error_valid      (error_valid),
+    .error_ready      (error_ready),
+    .error_kind       (error_kind),
+    .error_peer       (error_peer),
+    .error_sequence   (error_sequence),
+    .error_cause      (error_cause),
+    .error_store      (error_store),
+    .piggy_request    (piggy_request),
+    .piggy_peer       (piggy_peer),
+    .piggy_grant      (piggy_grant),
+    .piggy_valid      (piggy_valid),
+    .piggy_expected   (piggy_expected),
+    .piggy_map        (piggy_map),
+    .piggy_session    (piggy_session),
+    .sent_valid       (sent_valid),
+    .sent_peer        (sent_peer),
+    .open_valid       (open_valid),
+    .open_channel     (open_channel),
+    .open_peer        (open_peer),
+    .open_expected    (open_expected),
+    .open_session     (open_session),
+    .open_done        (open_done),
+    .abort_valid      (abort_valid),
+    .abort_channel    (abort_channel),
+    .abort_peer       (abort_peer),
+    .abort_end        (abort_end),
+    .abort_done       (abort_done),
+    .timeout_valid    (timeout_valid),
+    .timeout_channel  (timeout_channel),
+    .timeout_peer     (timeout_peer),
+    .owed_valid       (owed_valid),
+    .owed_peer        (owed_peer),
+    .ack_valid        (ack_valid),
+    .ack_peer         (ack_peer),
+    .ack_session      (ack_session),
+    .ack_seq          (ack_seq),
+    .out_frame_valid  (dn_frame_valid),
+    .out_frame_last   (dn_frame_last),
+    .out_frame_data   (dn_frame_data),
+    .out_abort_valid  (dn_abort_valid),
+    .out_abort_peer   (dn_abort_peer),
+    .out_abort_session(dn_abort_session),
+    .up_tx_credit     (up_tx_credit),
+    .up_slot_free     (up_slot_free),
+    .up_abort_valid   (up_abort_valid),
+    .up_abort_peer    (up_abort_peer),
+    .up_abort_session (up_abort_session),
+    .ring_in_valid    (regs_ring_valid),
+    .ring_in_write    (regs_ring_write),
+    .ring_in_addr     (regs_ring_addr),
+    .ring_in_data     (regs_ring_data),
+    .ring_out_valid   (sequencer_ring_valid),
+    .ring_out_write   (sequencer_ring_write),
+    .ring_out_addr    (sequencer_ring_addr),
+    .ring_out_data    (sequencer_ring_data)
+  );
+
+  rmp_reorder u_reorder (
+    .clk              (core_clock),
+    .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
+    .sweep_done       (sweep_done),
+    .in_frame_valid   (up_frame_valid),
+    .in_frame_last    (up_frame_last),
+    .in_frame_data    (up_frame_data),
+    .delivery_valid   (delivery_valid),
+    .delivery_ready   (delivery_ready),
+    .delivery_kind    (delivery_kind),
+    .delivery_peer    (delivery_peer),
+    .delivery_sequence(delivery_sequence),
+    .delivery_cause   (delivery_cause),
+    .delivery_store   (delivery_store),
+    .delivery_data    (delivery_data),
+    .piggy_request    (piggy_request),
+    .piggy_peer       (piggy_peer),
+    .piggy_grant      (piggy_grant),
+    .piggy_valid      (piggy_valid),
+    .piggy_expected   (piggy_expected),
+    .piggy_map        (piggy_map),
+    .piggy_session    (piggy_session),
+    .sent_valid       (sent_valid),
+    .sent_peer        (sent_peer),
+    .open_valid       (open_valid),
+    .open_channel     (open_channel),
+    .open_peer        (open_peer),
+    .open_expected    (open_expected),
+    .open_session     (open_session),
+    .open_done        (open_done),
+    .abort_valid      (abort_valid),
+    .abort_channel    (abort_channel),
+    .abort_peer       (abort_peer),
+    .abort_end        (abort_end),
+    .abort_done       (abort_done),
+    .timeout_valid    (timeout_valid),
+    .timeout_channel  (timeout_channel),
+    .timeout_peer     (timeout_peer),
+    .owed_valid       (owed_valid),
+    .owed_peer        (owed_peer),
+    .ring_in_valid    (sequencer_ring_valid),
+    .ring_in_write    (sequencer_ring_write),
+    .ring_in_addr     (sequencer_ring_addr),
+    .ring_in_data     (sequencer_ring_data),
+    .ring_out_valid   (reorder_ring_valid),
+    .ring_out_write   (reorder_ring_write),
+    .ring_out_addr    (reorder_ring_addr),
+    .ring_out_data    (reorder_ring_data)
+  );
+
+  // ACK ROUTER
+  rmp_ack_router u_ack_router (
+    .clk        (core_clock),
+    .rst_n      (core_reset_n),
+    .in_valid   (up_ack_valid),
+    .in_peer    (up_ack_peer),
+    .in_session (up_ack_session),
+    .in_seq     (up_ack_seq),
+    .in_map     (up_ack_map),
+    .out_valid  (dn_ack_valid),
+    .out_peer   (dn_ack_peer),
+    .out_session(dn_ack_session),
+    .out_seq    (dn_ack_seq),
+    .out_map    (dn_ack_map),
+    .ack_valid  (ack_valid),
+    .ack_peer   (ack_peer),
+    .ack_session(ack_session),
+    .ack_seq    (ack_seq)
+  );
+
+  // PORT PARTITIONS
+  // Each port has one band stage each way on all of its buses, so every port
+  // sees the same latency. Valid bits sit in the low bits, the only ones
+  // that take a reset.
+  localparam int DOWN_WIDTH = 258;
+  localparam int UP_WIDTH   = 260;
+
+  for (genvar port = 0; port < 8; port++) begin : g_port
+    logic [DOWN_WIDTH-1:0] down_in;
+    logic [DOWN_WIDTH-1:0] down_out;
+    logic [UP_WIDTH-1:0]   up_in;
+    logic [UP_WIDTH-1:0]   up_out;
+
+    logic         port_frame_valid;
+    logic         port_frame_last;
+    logic [127:0] port_frame_data;
+    logic         port_ack_valid;
+    logic [5:0]   port_ack_peer;
+    logic [7:0]   port_ack_session;
+    logic [15:0]  port_ack_seq;
+    logic [31:0]  port_ack_map;
+    logic         port_abort_valid;
+    logic [5:0]   port_abort_peer;
+    logic [7:0]   port_abort_session;
+    logic         port_cfg_valid;
+    logic         port_cfg_write;
+    logic [15:0]  port_cfg_addr;
+    logic [31:0]  port_cfg_data;
+
+    logic         part_frame_valid;
+    logic         part_frame_last;
+    logic [127:0] part_frame_data;
+    logic         part_tx_credit;
+    logic         part_slot_free;
+    logic         part_ack_valid;
+    logic [5:0]   part_ack_peer;
+    logic [7:0]   part_ack_session;
+    logic [15:0]  part_ack_seq;
+    logic [31:0]  part_ack_map;
+    logic         part_abort_valid;
+    logic [5:0]   part_abort_peer;
+    logic [7:0]   part_abort_session;
+    logic         part_cfg_valid;
+    logic         part_cfg_write;
+    logic [15:0]  part_cfg_addr;
+    logic [31:0]  part_cfg_data;
+
+    // Down band stage
+    assign down_in = {dn_cfg_data[port], dn_cfg_addr[port], dn_cfg_write[port],
+                      dn_abort_session[8*port +: 8], dn_abort_peer[6*port +: 6],
+                      dn_ack_map[32*port +: 32], dn_ack_seq[16*port +: 16], dn_ack_session[8*port +: 8], dn_ack_peer[6*port +: 6],
+                      dn_frame_data[128*port +: 128], dn_frame_last[port],
+                      dn_cfg_valid[port], dn_abort_valid[port], dn_ack_valid[port], dn_frame_valid[port]};
+
+    rmp_band_stage #(
+      .WIDTH      (DOWN_WIDTH),
+      .RESET_WIDTH(4)
+    ) u_down_stage (
+      .clk  (core_clock),
+      .rst_n(core_reset_n),
+      .d    (down_in),
+      .q    (down_out)
+    );
+
+    assign {port_cfg_data, port_cfg_addr, port_cfg_write,
+            port_abort_session, port_abort_peer,
+            port_ack_map, port_ack_seq, port_ack_session, port_ack_peer,
+            port_frame_data, port_frame_last,
+            port_cfg_valid, port_abort_valid, port_ack_valid, port_frame_valid} = down_out;
+
+    // Partition
+    rmp_port u_port (
+      .core_clk        (core_clock),
+      .tx_clk          (tx_clock),
+      .rx_clk          (rx_clk[port]),
+      .core_rst_n      (core_rst_n),
+      .tx_rst_n        (tx_rst_n),
+      .rx_rst_n        (rx_rst_n[port]),
+      .port_id         (3'(port)),
+      .dn_frame_valid  (port_frame_valid),
+      .dn_frame_last   (port_frame_last),
+      .dn_frame_data   (port_frame_data),
+      .up_tx_credit    (part_tx_credit),
+      .up_slot_free    (part_slot_free),
+      .dn_ack_valid    (port_ack_valid),
+      .dn_ack_peer     (port_ack_peer),
+      .dn_ack_session  (port_ack_session),
+      .dn_ack_seq      (port_ack_seq),
+      .dn_ack_map      (port_ack_map),
+      .up_ack_valid    (part_ack_valid),
+      .up_ack_peer     (part_ack_peer),
+      .up_ack_session  (part_ack_session),
+      .up_ack_seq      (part_ack_seq),
+      .up_ack_map      (part_ack_map),
+      .up_frame_valid  (part_frame_valid),
+      .up_frame_last   (part_frame_last),
+      .up_frame_data   (part_frame_data),
+      .dn_abort_valid  (port_abort_valid),
+      .dn_abort_peer   (port_abort_peer),
+      .dn_abort_session(port_abort_session),
+      .up_abort_valid  (part_abort_valid),
+      .up_abort_peer   (part_abort_peer),
+      .up_abort_session(part_abort_session),
+      .dn_cfg_valid    (port_cfg_valid),
+      .dn_cfg_write    (port_cfg_write),
+      .dn_cfg_addr     (port_cfg_addr),
+      .dn_cfg_data     (port_cfg_data),
+      .up_cfg_valid    (part_cfg_valid),
+      .up_cfg_write    (part_cfg_write),
+      .up_cfg_addr     (part_cfg_addr),
+      .up_cfg_data     (part_cfg_data),
+      .mac_tx_data     (mac_tx_data[port]),
+      .mac_tx_tag      (mac_tx_tag[port]),
+      .mac_rx_data     (mac_rx_data[port]),
+      .mac_rx_tag      (mac_rx_tag[port]),
+      .mac_rx_error    (mac_rx_error[port]),
+      .scan_mode       (scan_mode),
+      .scan_en         (scan_en),
+      .scan_in         (scan_in[4*port +: 4]),
+      .scan_out        (scan_out[4*port +: 4])
+    );
+
+    // Up band stage
+    assign up_in = {part_cfg_data, part_cfg_addr, part_cfg_write,
+                    part_abort_session, part_abort_peer,
+                    part_ack_map, part_ack_seq, part_ack_session, part_ack_peer,
+                    part_frame_data, part_frame_last,
+                    part_slot_free, part_tx_credit,
+                    part_cfg_valid, part_abort_valid, part_ack_valid, part_frame_valid};
+
+    rmp_band_stage #(
+      .WIDTH      (UP_WIDTH),
+      .RESET_WIDTH(6)
+    ) u_up_stage (
+      .clk  (core_clock),
+      .rst_n(core_reset_n),
+      .d    (up_in),
+      .q    (up_out)
+    );
+
+    assign {up_cfg_data[port], up_cfg_addr[port], up_cfg_write[port],
+            up_abort_session[8*port +: 8], up_abort_peer[6*port +: 6],
+            up_ack_map[32*port +: 32], up_ack_seq[16*port +: 16], up_ack_session[8*port +: 8], up_ack_peer[6*port +: 6],
+            up_frame_data[128*port +: 128], up_frame_last[port],
+            up_slot_free[port], up_tx_credit[port],
+            up_cfg_valid[port], up_abort_valid[port], up_ack_valid[port], up_frame_valid[port]} = up_out;
+  end
+
+  // TOP SCAN CHAINS
+  // Stitched after placement, so the ports are tied off in the RTL.
+  assign scan_out[39:32] = '0;
+
+endmodule
