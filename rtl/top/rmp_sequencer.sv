@@ -107,15 +107,16 @@ module rmp_sequencer #(
   logic       owed_tick;
 
   assign tick_period = (ack_delay < 8'd2) ? 7'd1 : 7'(ack_delay >> 1);
-  assign owed_tick   = tick_count == 7'd0;
 
+  // The tick reaches all 256 peers, so it leaves a flop
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       tick_count <= '0;
-    else if (owed_tick)
-      tick_count <= tick_period - 7'd1;
-    else
-      tick_count <= tick_count - 7'd1;
+      owed_tick  <= 1'b0;
+    end else begin
+      tick_count <= (tick_count == 7'd0) ? tick_period - 7'd1 : tick_count - 7'd1;
+      owed_tick  <= tick_count == 7'd0;
+    end
   end
 
   // RING NODE
@@ -172,6 +173,7 @@ module rmp_sequencer #(
   logic [3:0]  unit_done;
   logic [63:0] unit_send;
   logic [31:0] unit_session;
+  logic [3:0]  drain_active;
   logic [3:0]  drain_clear;
   logic [3:0]  release_valid;
   logic [7:0]  release_session;
@@ -189,6 +191,7 @@ module rmp_sequencer #(
     .unit_done      (unit_done),
     .unit_send      (unit_send),
     .unit_session   (unit_session),
+    .drain_active   (drain_active),
     .drain_clear    (drain_clear),
     .release_valid  (release_valid),
     .release_session(release_session),
@@ -272,6 +275,7 @@ module rmp_sequencer #(
       .unit_done      (unit_done[channel]),
       .unit_send      (unit_send[16*channel +: 16]),
       .unit_session   (unit_session[8*channel +: 8]),
+      .drain_active   (drain_active[channel]),
       .drain_clear    (drain_clear[channel]),
       .release_valid  (release_valid[channel]),
       .release_session(release_session),

@@ -16,6 +16,7 @@ module rmp_sequencer_abort #(
   input  logic [3:0]  unit_done,
   input  logic [63:0] unit_send,
   input  logic [31:0] unit_session,
+  output logic [3:0]  drain_active,
   input  logic [3:0]  drain_clear,
   output logic [3:0]  release_valid,
   output logic [7:0]  release_session,
@@ -66,9 +67,10 @@ module rmp_sequencer_abort #(
 
   // SEQUENCE
   // The peer's state is read once it is aborting, so its send sequence is
-  // final. Its frames still queued on this side leave before dn_abort does,
-  // and the guard lets any retry-limit report raised before dn_abort come
-  // back and be filtered before the peer can be opened again.
+  // final. Its frame being sent on this side finishes, and a frame still
+  // waiting for a credit is dropped, before dn_abort goes out. The guard lets
+  // any retry-limit report raised before dn_abort come back and be filtered
+  // before the peer can be opened again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step        <= IDLE;
@@ -115,7 +117,8 @@ module rmp_sequencer_abort #(
   // PARTITIONS
   logic drained;
 
-  assign drained = (step == DRAIN) & drain_clear[channel];
+  assign drained      = (step == DRAIN) & drain_clear[channel];
+  assign drain_active = (step == DRAIN) ? channel_select : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -75,6 +75,7 @@ module rmp_sequencer_channel #(
   output logic         unit_done,
   output logic [15:0]  unit_send,
   output logic [7:0]   unit_session,
+  input  logic         drain_active,
   output logic         drain_clear,
   input  logic         release_valid,
   input  logic [7:0]   release_session,
@@ -892,6 +893,8 @@ module rmp_sequencer_channel #(
   logic [1:0]   release_port;
   logic [1:0]   release_index [2];
   logic [1:0]   probe_hit;
+  logic [1:0]   cancel_port;
+  logic [1:0]   cancel_index [2];
 
   assign load_valid[0] = (request_send & ~port_east) | (frame_send & ~ackframe_east) | open_fire;
   assign load_valid[1] = (request_send & port_east) | (frame_send & ackframe_east);
@@ -930,7 +933,10 @@ module rmp_sequencer_channel #(
       .release_valid(release_port[side]),
       .release_pool (release_index[side]),
       .probe_peer   (unit_peer),
+      .cancel       (drain_active),
       .probe_hit    (probe_hit[side]),
+      .cancel_release(cancel_port[side]),
+      .cancel_pool   (cancel_index[side]),
       .frame_valid  (frame_valid[side]),
       .frame_last   (frame_last[side]),
       .frame_data   (frame_data[128*side +: 128])
@@ -943,7 +949,10 @@ module rmp_sequencer_channel #(
 
   assign port_release = (POOL_ENTRIES'(release_port[0]) << release_index[0])
                       | (POOL_ENTRIES'(release_port[1]) << release_index[1]);
-  assign pool_release = port_release | (POOL_ENTRIES'(request_error_commit & head_store) << rq_pool[rq_head]);
+  assign pool_release = port_release
+                      | (POOL_ENTRIES'(cancel_port[0]) << cancel_index[0])
+                      | (POOL_ENTRIES'(cancel_port[1]) << cancel_index[1])
+                      | (POOL_ENTRIES'(request_error_commit & head_store) << rq_pool[rq_head]);
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin

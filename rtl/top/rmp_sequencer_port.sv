@@ -19,7 +19,10 @@ module rmp_sequencer_port #(
   output logic         release_valid,
   output logic [1:0]   release_pool,
   input  logic [5:0]   probe_peer,
+  input  logic         cancel,
   output logic         probe_hit,
+  output logic         cancel_release,
+  output logic [1:0]   cancel_pool,
   output logic         frame_valid,
   output logic         frame_last,
   output logic [127:0] frame_data
@@ -37,9 +40,18 @@ module rmp_sequencer_port #(
   logic         start;
   logic         active_valid;
   logic [3:0]   queued;  // frames sent down and not yet credited
+  logic         pending_match;
+  logic         cancel_valid;
+
+  // An aborting peer's frame still waiting here is dropped instead of sent,
+  // because its credit may never come while the port waits for free slots.
+  assign pending_match = pending_valid & (pending_peer == probe_peer);
+  assign cancel_valid   = cancel & pending_match;
+  assign cancel_release = cancel_valid & pending_store;
+  assign cancel_pool    = pending_pool;
 
   assign room    = ~pending_valid;
-  assign start   = ~active_valid & pending_valid & (queued < 4'(QUEUE_FRAMES));
+  assign start   = ~active_valid & pending_valid & (queued < 4'(QUEUE_FRAMES)) & ~cancel_valid;
   assign backlog = queued + {3'd0, pending_valid};
 
   always_ff @(posedge clk) begin
@@ -67,7 +79,7 @@ module rmp_sequencer_port #(
     if (!rst_n)
       pending_valid <= 1'b0;
     else
-      pending_valid <= load_valid | (pending_valid & ~start);
+      pending_valid <= load_valid | (pending_valid & ~start & ~cancel_valid);
   end
 
   // DATA BEATS
@@ -108,7 +120,7 @@ module rmp_sequencer_port #(
   assign release_valid = active_valid & (active_beat == 2'd3);
   assign release_pool  = active_pool;
 
-  assign probe_hit = (pending_valid & (pending_peer == probe_peer)) | (active_valid & (active_peer == probe_peer));
+  assign probe_hit = pending_match | (active_valid & (active_peer == probe_peer));
 
   // OUTPUT
   // The band stage registers the bus, so it leaves here without a register of its own
