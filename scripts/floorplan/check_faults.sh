@@ -8,7 +8,7 @@ shift 2
 mkdir -p "$out"
 
 run_check() {
-  CHECK_DB=$1 openroad -exit -no_init -threads 4 "$check" > "$2" 2>&1
+  CHECK_DB=$1 CHECK_FLOORPLAN_DB=$2 openroad -exit -no_init -threads 4 "$check" > "$3" 2>&1
 }
 
 # Rule name and verdict of every rule line
@@ -18,11 +18,12 @@ verdicts() {
 
 # GOOD DATABASE
 good=$CHECK_DB
+good_floorplan=${CHECK_FLOORPLAN_DB:-}
 if [[ ! -f $good ]]; then
   echo "FAIL no database at $good"
   exit 1
 fi
-run_check "$good" "$out/good.log"
+run_check "$good" "$good_floorplan" "$out/good.log"
 
 # ONE FAULT A CASE
 caught=0
@@ -31,17 +32,23 @@ for entry in "$@"; do
   case=${entry%%:*}
   rule=${entry#*:}
   bad=$out/$case.odb
-  rm -f "$bad"
+  bad_floorplan=$out/$case.floorplan.odb
+  rm -f "$bad" "$bad_floorplan"
 
-  FAULT_IN=$good FAULT_OUT=$bad openroad -exit -no_init -threads 4 "tests/cases/floorplan/$case.tcl" \
-    > "$out/$case.fault.log" 2>&1
+  # A case may break the floorplan database instead of the placed one
+  FAULT_IN=$good FAULT_OUT=$bad FAULT_FLOORPLAN_IN=$good_floorplan FAULT_FLOORPLAN_OUT=$bad_floorplan \
+    openroad -exit -no_init -threads 4 "tests/cases/floorplan/$case.tcl" > "$out/$case.fault.log" 2>&1
   if [[ ! -f $bad ]]; then
     echo "MISSED $case: no database written, see $out/$case.fault.log"
     missed=$((missed + 1))
     continue
   fi
 
-  run_check "$bad" "$out/$case.log"
+  floorplan=$good_floorplan
+  if [[ -f $bad_floorplan ]]; then
+    floorplan=$bad_floorplan
+  fi
+  run_check "$bad" "$floorplan" "$out/$case.log"
   status=$?
   before=$(verdicts "$out/good.log" | awk -v rule="$rule" '$1 == rule {print $2}')
   after=$(verdicts "$out/$case.log" | awk -v rule="$rule" '$1 == rule {print $2}')

@@ -1,6 +1,4 @@
 # INPUTS
-# CHECK_DB is the placed database, CHECK_FLOORPLAN_DB the floorplan it grew from,
-# CHECK_SETTINGS the flow's settings and CHECK_STAGE the stage that wrote CHECK_DB.
 foreach name {CHECK_DB CHECK_FLOORPLAN_DB CHECK_RULES CHECK_SETTINGS CHECK_STAGE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL rule inputs ($name is not set)"
@@ -196,7 +194,7 @@ proc is_scan_flop {master_name} {
 # RULES
 # Each returns {pass|fail text figure}.
 
-# Cells and macros over the core, as the specification sizes the partition
+# Logic cell area over the core area that the macros leave, on the floorplan database
 proc rule_utilization {target tolerance} {
   set path $::env(CHECK_FLOORPLAN_DB)
   if {![file readable $path]} {
@@ -222,12 +220,12 @@ proc rule_utilization {target tolerance} {
   if {$cell_area == 0} {
     error "no logic cells in $path"
   }
-  set utilization [expr {($cell_area + $macro_area) / $core_area}]
-  set free_utilization [expr {$cell_area / ($core_area - $macro_area)}]
+  set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+  set total_utilization [expr {($cell_area + $macro_area) / $core_area}]
   set status [expr {abs($utilization - $target) <= $tolerance + 1e-9 ? "pass" : "fail"}]
   set text [format "start utilization %.0f%% within %.0f points" [expr {100 * $target}] [expr {100 * $tolerance}]]
-  set figure [format "%.1f%%: cells %.0f um2, macros %.0f um2, core %.0f um2, cells over free core %.1f%%" \
-    [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $free_utilization}]]
+  set figure [format "%.1f%%: cells %.0f um2, macros %.0f um2, core %.0f um2, cells and macros over core %.1f%%" \
+    [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $total_utilization}]]
   return [list $status $text $figure]
 }
 

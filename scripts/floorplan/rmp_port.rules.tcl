@@ -1,7 +1,7 @@
 # UTILIZATION
-# The partition is sized for 54% of its core in cells and macros together. We accept two points
-# either way, about 300 um2 or 8% of the cells, because a few RTL changes move the cell area that
-# much and the outline is resized only when a synthesis leaves this band.
+# Logic cells start at 54% of the core that the macros leave. We accept two points either way,
+# about 4% of the cell area, because RTL changes move the cell area that much between landings
+# and the outline is resized only when a synthesis leaves this band.
 rule utilization utilization 0.54 0.02
 
 # KEEP-OUTS
