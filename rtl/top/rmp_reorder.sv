@@ -468,10 +468,12 @@ module rmp_reorder (
   logic [3:0][5:0]   purge_peer;
   logic              purge;
   logic [7:0]        purge_key;
-  logic [63:0]       tag_valid;
-  logic [63:0][23:0] tag_key;
-  logic [63:0]       tag_store;
-  logic [63:0]       tag_error;
+  logic [3:0]        lookup_request;
+  logic [3:0][21:0]  lookup_key;
+  logic [3:0]        lookup_grant;
+  logic [5:0]        lookup_index;
+  logic              lookup_store;
+  logic              lookup_error;
 
   // SPILL
   // A tag write port that no decision uses in this cycle takes the spill.
@@ -526,10 +528,12 @@ module rmp_reorder (
     .free_index    (tag_free_index),
     .purge_valid   (purge),
     .purge_peer    (purge_key),
-    .tag_valid     (tag_valid),
-    .tag_key       (tag_key),
-    .tag_store     (tag_store),
-    .tag_error     (tag_error)
+    .lookup_request(lookup_request),
+    .lookup_key    (lookup_key),
+    .lookup_grant  (lookup_grant),
+    .lookup_index  (lookup_index),
+    .lookup_store  (lookup_store),
+    .lookup_error  (lookup_error)
   );
 
   // PAYLOAD MEMORY
@@ -607,9 +611,7 @@ module rmp_reorder (
 
     assign spill_mark[channel] = spill & (spill_port[1:0] == 2'(channel));
 
-    rmp_reorder_walker #(
-      .CHANNEL(channel)
-    ) u_walker (
+    rmp_reorder_walker u_walker (
       .clk              (clk),
       .rst_n            (rst_n),
       .scan_en          (scan_en),
@@ -627,10 +629,12 @@ module rmp_reorder (
       .room             (room[channel]),
       .spill_valid      (spill_mark[channel]),
       .spill_slot       (exit_slot[spill_port]),
-      .tag_valid        (tag_valid),
-      .tag_key          (tag_key),
-      .tag_store        (tag_store),
-      .tag_error        (tag_error),
+      .lookup_request   (lookup_request[channel]),
+      .lookup_key       (lookup_key[channel]),
+      .lookup_grant     (lookup_grant[channel]),
+      .lookup_index     (lookup_index),
+      .lookup_store     (lookup_store),
+      .lookup_error     (lookup_error),
       .free_valid       (tag_free_valid[channel]),
       .free_index       (tag_free_index[channel]),
       .purge_valid      (purge_valid[channel]),

@@ -26,12 +26,19 @@ module rmp_reorder_tags (
   input  logic              purge_valid,
   input  logic [7:0]        purge_peer,      // {channel, peer}
 
-  // CONTENTS
-  output logic [63:0]       tag_valid,
-  output logic [63:0][23:0] tag_key,
-  output logic [63:0]       tag_store,
-  output logic [63:0]       tag_error
+  // LOOKUP FOR THE WALKERS
+  input  logic [3:0]        lookup_request,
+  input  logic [3:0][21:0]  lookup_key,      // {peer, sequence} of walker c's channel c
+  output logic [3:0]        lookup_grant,
+  output logic [5:0]        lookup_index,
+  output logic              lookup_store,
+  output logic              lookup_error
 );
+
+  logic [63:0]       tag_valid;
+  logic [63:0][23:0] tag_key;
+  logic [63:0]       tag_store;
+  logic [63:0]       tag_error;
 
   // FIRST FREE
   logic [63:0] vacant;
@@ -99,5 +106,46 @@ module rmp_reorder_tags (
     assign tag_store[index] = store;
     assign tag_error[index] = error;
   end
+
+  // LOOKUP
+  // One walker a cycle, round-robin from the channel after the last served.
+  // A walker asks only for a frame it knows is held, so exactly one tag matches.
+  logic [1:0]  last_lookup;
+  logic [1:0]  lookup_channel;
+  logic [23:0] key;
+  logic [63:0] match;
+
+  always_comb begin
+    lookup_channel = last_lookup;
+    for (int step = 4; step >= 1; step--) begin
+      if (lookup_request[2'(last_lookup + 2'(step))])
+        lookup_channel = 2'(last_lookup + 2'(step));
+    end
+  end
+
+  assign lookup_grant = (|lookup_request) ? (4'd1 << lookup_channel) : 4'd0;
+  assign key          = {lookup_channel, lookup_key[lookup_channel]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_lookup <= 2'd0;
+    else if (|lookup_request)
+      last_lookup <= lookup_channel;
+  end
+
+  for (genvar index = 0; index < 64; index++) begin : g_match
+    assign match[index] = tag_valid[index] & (tag_key[index] == key);
+  end
+
+  always_comb begin
+    lookup_index = 6'd0;
+    for (int index = 0; index < 64; index++) begin
+      if (match[index])
+        lookup_index = lookup_index | 6'(index);
+    end
+  end
+
+  assign lookup_store = |(match & tag_store);
+  assign lookup_error = |(match & tag_error);
 
 endmodule

@@ -1,7 +1,5 @@
 // Delivery order list of one host channel and the walk that hands its frames to the egress.
-module rmp_reorder_walker #(
-  parameter int CHANNEL = 0
-) (
+module rmp_reorder_walker (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -23,10 +21,12 @@ module rmp_reorder_walker #(
   input  logic [2:0]        spill_slot,
 
   // TAGS
-  input  logic [63:0]       tag_valid,
-  input  logic [63:0][23:0] tag_key,
-  input  logic [63:0]       tag_store,
-  input  logic [63:0]       tag_error,
+  output logic              lookup_request,
+  output logic [21:0]       lookup_key,      // {peer, sequence}
+  input  logic              lookup_grant,
+  input  logic [5:0]        lookup_index,
+  input  logic              lookup_store,
+  input  logic              lookup_error,
   output logic              free_valid,
   output logic [5:0]        free_index,
   output logic              purge_valid,
@@ -162,6 +162,7 @@ module rmp_reorder_walker #(
   logic        direct;
   logic        direct_move;
   logic        first_valid;
+  logic [2:0]  first_frame;
   logic        first_move;
   logic        second_valid;
   logic        present_valid;
@@ -171,7 +172,7 @@ module rmp_reorder_walker #(
   assign generate_last  = position == head_count;
   assign direct         = ~head_abort & (position == 6'd0) & head_register & ~head_spilled;
   assign direct_move    = generate_valid & direct & ~first_valid & ~second_valid & (~present_valid | pop) & (head_east ? east_delivered : west_delivered);
-  assign first_move     = first_valid & ~second_valid;
+  assign first_move     = first_valid & ~second_valid & ((first_frame != FRAME_TAG) | lookup_grant);
   assign generate_move  = generate_valid & ~direct & (~first_valid | first_move);
   assign list_pop       = (generate_move | direct_move) & generate_last;
 
@@ -195,7 +196,6 @@ module rmp_reorder_walker #(
   end
 
   // FIRST STAGE
-  logic [2:0]  first_frame;
   logic [5:0]  first_peer;
   logic [15:0] first_sequence;
   logic        first_store;
@@ -224,26 +224,9 @@ module rmp_reorder_walker #(
     first_error    <= head_error;
   end
 
-  // TAG MATCH
-  logic [63:0] match;
-  logic [5:0]  match_index;
-  logic        match_store;
-  logic        match_error;
-
-  for (genvar index = 0; index < 64; index++) begin : g_match
-    assign match[index] = tag_valid[index] & (tag_key[index] == {2'(CHANNEL), first_peer, first_sequence});
-  end
-
-  always_comb begin
-    match_index = 6'd0;
-    for (int index = 0; index < 64; index++) begin
-      if (match[index])
-        match_index = match_index | 6'(index);
-    end
-  end
-
-  assign match_store = |(match & tag_store);
-  assign match_error = |(match & tag_error);
+  // TAG LOOKUP
+  assign lookup_request = first_valid & ~second_valid & (first_frame == FRAME_TAG);
+  assign lookup_key     = {first_peer, first_sequence};
 
   // SECOND STAGE
   logic [2:0]  second_frame;
@@ -273,9 +256,9 @@ module rmp_reorder_walker #(
     second_frame    <= first_frame;
     second_peer     <= first_peer;
     second_sequence <= first_sequence;
-    second_store    <= (first_frame == FRAME_TAG) ? match_store : first_store;
-    second_error    <= (first_frame == FRAME_TAG) ? match_error : first_error;
-    second_index    <= match_index;
+    second_store    <= (first_frame == FRAME_TAG) ? lookup_store : first_store;
+    second_error    <= (first_frame == FRAME_TAG) ? lookup_error : first_error;
+    second_index    <= lookup_index;
   end
 
   // PRESENTATION
