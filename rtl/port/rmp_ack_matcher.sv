@@ -10,7 +10,7 @@ module rmp_ack_matcher #(
   input  logic [SLOTS-1:0]       slot_valid,
   input  logic [SLOTS-1:0][5:0]  slot_peer,
   input  logic [SLOTS-1:0][7:0]  slot_session,
-  input  logic [SLOTS-1:0][15:0] slot_seq,
+  input  logic [SLOTS-1:0][15:0] slot_window,
   input  logic [SLOTS-1:0]       slot_resent,
   input  logic [SLOTS-1:0]       slot_exhausted,
   output logic [SLOTS-1:0]       release_slots,
@@ -21,15 +21,17 @@ module rmp_ack_matcher #(
   // ROTATED MAP
   // Map bit i stands for frame ack+1+i. Rotating it once by ack+1 lets each
   // slot pick its bit with its own sequence bits as the select, which are
-  // ready at the start of the cycle.
+  // ready at the start of the cycle. The +1 is a fixed rotation.
+  logic [31:0] shifted;
   logic [4:0]  rotation;
   logic [31:0] rotated;
 
-  assign rotation = record_ack[4:0] + 5'd1;
+  assign shifted  = {record_map[30:0], record_map[31]};
+  assign rotation = record_ack[4:0];
 
   always_comb begin
     for (int position = 0; position < 32; position++)
-      rotated[position] = record_map[5'(position - int'(rotation))];
+      rotated[position] = shifted[5'(position) - rotation];
   end
 
   // WINDOW
@@ -37,49 +39,65 @@ module rmp_ack_matcher #(
   // session, since the sequencer stalls a peer at 32 unacknowledged frames. So
   // only distances from -32 to 32 need telling apart: a slot further behind
   // cannot occur, and one further ahead belongs to a stale record and is left
-  // alone. The distance plus 32 is taken from the low six bits, once the high
-  // bits match those of ack-32 or the next value.
-  logic [15:0] base;
-  logic [9:0]  base_next;
+  // alone. Each slot keeps its sequence plus 32 (slot_window), so the distance
+  // plus 32 is the low six bits of slot_window - ack once the high bits match
+  // those of the ack or exceed them by one. Both high-bit terms are formed on
+  // the slot side, which is ready early, so the ack reaches the compares
+  // through its fanout alone.
+  logic [9:0] ack_high;
+  logic [5:0] ack_low;
 
-  assign base      = record_ack - 16'd32;
-  assign base_next = base[15:6] + 10'd1;
+  assign ack_high = record_ack[15:6];
+  assign ack_low  = record_ack[5:0];
 
   // PER SLOT
+  // Only the compares with the ack are late, so they enter the last two
+  // gates before release.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic       tag_match;
+    logic [9:0] window_high;
+    logic [9:0] window_high_down;
     logic       same;
     logic       next;
     logic [6:0] low;
-    logic       window;
-    logic       top;
-    logic       behind;
-    logic       reach;
-    logic       expected;
     logic       map_bit;
-    logic       map_ack;
+    logic       low_zero;
+    logic       low_mapped;
+    logic       acked_in_window;
+    logic       same_acked;
+    logic       next_acked;
+    logic       same_hit;
+    logic       next_hit;
 
     assign tag_match = record_valid & slot_valid[slot]
                      & (slot_peer[slot] == record_peer) & (slot_session[slot] == record_session);
-    assign same      = slot_seq[slot][15:6] == base[15:6];
-    assign next      = slot_seq[slot][15:6] == base_next;
-    assign low       = {1'b0, slot_seq[slot][5:0]} - {1'b0, base[5:0]};
-    assign window    = (same & !low[6]) | (next & low[6]);
-    assign top       = next & (low == 7'd0);
-    assign behind    = window & !low[5];
-    assign expected  = window & (low[5:0] == 6'd32);
-    assign reach     = (window & low[5]) | top;
-    assign map_bit   = rotated[slot_seq[slot][4:0]];
-    assign map_ack   = reach & !expected & map_bit;
+    assign window_high      = slot_window[slot][15:6];
+    assign window_high_down = window_high - 10'd1;
+    assign same             = window_high == ack_high;
+    assign next             = window_high_down == ack_high;
+    assign low              = {1'b0, slot_window[slot][5:0]} - {1'b0, ack_low};
+    assign map_bit          = rotated[slot_window[slot][4:0]];
 
-    assign release_slots[slot] = tag_match & (behind | map_ack);
-    assign hit[slot]           = tag_match & map_ack;
-    assign first[slot]         = tag_match & expected & !slot_resent[slot] & !slot_exhausted[slot];
+    // Within the window the distance plus 32 is low[5:0]: below 32 is behind
+    // the cumulative ack, 32 is the expected frame, above 32 is in the map.
+    // Distance 32 itself shows as next with low zero.
+    assign low_zero        = low == 7'd0;
+    assign low_mapped      = low[5] & (low[4:0] != 5'd0) & map_bit;
+    assign acked_in_window = !low[5] | low_mapped;
+    assign same_acked      = !low[6] & acked_in_window;
+    assign next_acked      = (low[6] & acked_in_window) | (low_zero & map_bit);
+    assign same_hit        = !low[6] & low_mapped;
+    assign next_hit        = (low[6] & low_mapped) | (low_zero & map_bit);
+
+    assign release_slots[slot] = tag_match & ((same & same_acked) | (next & next_acked));
+    assign hit[slot]           = tag_match & ((same & same_hit) | (next & next_hit));
+    assign first[slot]         = tag_match & !slot_resent[slot] & !slot_exhausted[slot] & (low[5:0] == 6'd32)
+                               & ((same & !low[6]) | (next & low[6]));
 
 `ifndef SYNTHESIS
     logic [15:0] distance;
 
-    assign distance = slot_seq[slot] - record_ack;
+    assign distance = slot_window[slot] - 16'd32 - record_ack;
 
     always @* begin
       if (tag_match)

@@ -189,8 +189,8 @@ module rmp_port #(
   logic [2:0]   queued_frames;
   logic         buffer_enable;
   logic         buffer_write;
-  logic [6:0]   buffer_slot;
-  logic [2:0]   buffer_beat;
+  logic         buffer_bank;
+  logic [7:0]   buffer_address;
   logic [191:0] buffer_write_data;
   logic [191:0] buffer_read_data;
   logic [101:0] slot_busy;
@@ -198,6 +198,8 @@ module rmp_port #(
   logic         resend_valid;
   logic         resend_live;
   logic [6:0]   resend_slot;
+  logic         resend_bank;
+  logic [7:0]   resend_base;
   logic [3:0]   resend_sends;
   logic         resend_long;
   logic         resend_timeout;
@@ -231,8 +233,8 @@ module rmp_port #(
     .queued_frames    (queued_frames),
     .buffer_enable    (buffer_enable),
     .buffer_write     (buffer_write),
-    .buffer_slot      (buffer_slot),
-    .buffer_beat      (buffer_beat),
+    .buffer_bank      (buffer_bank),
+    .buffer_address   (buffer_address),
     .buffer_write_data(buffer_write_data),
     .buffer_read_data (buffer_read_data),
     .slot_busy        (slot_busy),
@@ -240,6 +242,8 @@ module rmp_port #(
     .resend_valid     (resend_valid),
     .resend_live      (resend_live),
     .resend_slot      (resend_slot),
+    .resend_bank      (resend_bank),
+    .resend_base      (resend_base),
     .resend_sends     (resend_sends),
     .resend_long      (resend_long),
     .resend_timeout   (resend_timeout),
@@ -265,8 +269,8 @@ module rmp_port #(
     .clk       (tx_clk),
     .enable    (buffer_enable),
     .write     (buffer_write),
-    .slot      (buffer_slot),
-    .beat      (buffer_beat),
+    .bank      (buffer_bank),
+    .address   (buffer_address),
     .write_data(buffer_write_data),
     .read_data (buffer_read_data)
   );
@@ -362,6 +366,8 @@ module rmp_port #(
     .resend_valid     (resend_valid),
     .resend_live      (resend_live),
     .resend_slot      (resend_slot),
+    .resend_bank      (resend_bank),
+    .resend_base      (resend_base),
     .resend_sends     (resend_sends),
     .resend_long      (resend_long),
     .resend_timeout   (resend_timeout),

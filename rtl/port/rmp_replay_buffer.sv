@@ -1,25 +1,13 @@
-// Replay buffer of 102 five-beat slots in two banks of 256 x 192 bits.
+// Replay buffer of 102 five-beat slots in two banks of 256 x 192 bits; rmp_slot_address places the slots.
 module rmp_replay_buffer (
   input  logic         clk,
   input  logic         enable,
   input  logic         write,
-  input  logic [6:0]   slot,
-  input  logic [2:0]   beat,
+  input  logic         bank,
+  input  logic [7:0]   address,
   input  logic [191:0] write_data,
   output logic [191:0] read_data
 );
-
-  localparam int BANK_SLOTS = 51;
-
-  // SLOT ADDRESS
-  // Slot s lives in bank s/51 at beat address (s%51)*5.
-  logic       bank;
-  logic [6:0] bank_slot;
-  logic [7:0] address;
-
-  assign bank      = slot >= 7'(BANK_SLOTS);
-  assign bank_slot = bank ? slot - 7'(BANK_SLOTS) : slot;
-  assign address   = 8'({bank_slot, 2'b00}) + 8'(bank_slot) + 8'(beat);
 
   // BANKS
   logic [127:0] bank0_low;

@@ -29,6 +29,8 @@ module rmp_replay_engine (
   output logic         resend_valid,
   output logic         resend_live,
   output logic [6:0]   resend_slot,
+  output logic         resend_bank,
+  output logic [7:0]   resend_base,
   output logic [3:0]   resend_sends,
   output logic         resend_long,
   output logic         resend_timeout,
@@ -51,37 +53,37 @@ module rmp_replay_engine (
 
   // RECORD CHOICE
   // The partner's record is applied in the cycle it leaves the input
-  // register. The own record waits in held_* for one cycle when they meet;
-  // records of one port are at least three cycles apart, so it never waits longer.
-  logic        held_valid;
-  logic [5:0]  held_peer;
-  logic [7:0]  held_session;
-  logic [15:0] held_seq;
-  logic [31:0] held_map;
-  logic        hold_own;
-  logic        held_clk;
-
-  assign hold_own = own_valid & (partner_valid | held_valid);
+  // register. The own record always passes through own_* first and is
+  // applied in the next cycle without a partner record, or the one after;
+  // records of one port are at least three cycles apart, so own_* is free
+  // again before the next one. The matcher then sees a two-way choice on a
+  // select straight from the input register.
+  logic        alt_valid;
+  logic [5:0]  alt_peer;
+  logic [7:0]  alt_session;
+  logic [15:0] alt_seq;
+  logic [31:0] alt_map;
+  logic        alt_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      held_valid <= 1'b0;
+      alt_valid <= 1'b0;
     else
-      held_valid <= hold_own | (held_valid & partner_valid);
+      alt_valid <= own_valid | (alt_valid & partner_valid);
   end
 
-  rmp_clock_gate u_held_gate (
+  rmp_clock_gate u_alt_gate (
     .clk        (clk),
-    .enable     (hold_own),
+    .enable     (own_valid),
     .test_enable(scan_en),
-    .gated_clk  (held_clk)
+    .gated_clk  (alt_clk)
   );
 
-  always_ff @(posedge held_clk) begin
-    held_peer    <= own_peer;
-    held_session <= own_session;
-    held_seq     <= own_seq;
-    held_map     <= own_map;
+  always_ff @(posedge alt_clk) begin
+    alt_peer    <= own_peer;
+    alt_session <= own_session;
+    alt_seq     <= own_seq;
+    alt_map     <= own_map;
   end
 
   logic        record_valid;
@@ -90,31 +92,17 @@ module rmp_replay_engine (
   logic [15:0] record_ack;
   logic [31:0] record_map;
 
-  always_comb begin
-    record_valid = partner_valid | held_valid | own_valid;
-    if (partner_valid) begin
-      record_peer    = partner_peer;
-      record_session = partner_session;
-      record_ack     = partner_seq;
-      record_map     = partner_map;
-    end else if (held_valid) begin
-      record_peer    = held_peer;
-      record_session = held_session;
-      record_ack     = held_seq;
-      record_map     = held_map;
-    end else begin
-      record_peer    = own_peer;
-      record_session = own_session;
-      record_ack     = own_seq;
-      record_map     = own_map;
-    end
-  end
+  assign record_valid   = partner_valid | alt_valid;
+  assign record_peer    = partner_valid ? partner_peer : alt_peer;
+  assign record_session = partner_valid ? partner_session : alt_session;
+  assign record_ack     = partner_valid ? partner_seq : alt_seq;
+  assign record_map     = partner_valid ? partner_map : alt_map;
 
   // SLOT TAGS
   logic [SLOTS-1:0]       valid;
   logic [SLOTS-1:0][5:0]  peer;
   logic [SLOTS-1:0][7:0]  session;
-  logic [SLOTS-1:0][15:0] seq;
+  logic [SLOTS-1:0][15:0] window;
   logic [SLOTS-1:0]       resent;
   logic [SLOTS-1:0]       missing;
   logic [SLOTS-1:0]       queued;
@@ -137,7 +125,7 @@ module rmp_replay_engine (
     .allocate_slot   (send_slot),
     .allocate_peer   (send_peer),
     .allocate_session(send_session),
-    .allocate_seq    (send_seq),
+    .allocate_window (send_seq + 16'd32),
     .resent_valid    (send_valid & !send_first),
     .resent_slot     (send_slot),
     .release_slots   (release_slots),
@@ -152,7 +140,7 @@ module rmp_replay_engine (
     .valid           (valid),
     .peer            (peer),
     .session         (session),
-    .seq             (seq),
+    .window          (window),
     .resent          (resent),
     .missing         (missing),
     .queued          (queued),
@@ -173,7 +161,7 @@ module rmp_replay_engine (
     .slot_valid    (valid),
     .slot_peer     (peer),
     .slot_session  (session),
-    .slot_seq      (seq),
+    .slot_window   (window),
     .slot_resent   (resent),
     .slot_exhausted(exhausted),
     .release_slots (release_slots),
@@ -237,16 +225,13 @@ module rmp_replay_engine (
 
   assign missing_ready = valid & missing & ~queued & ~exhausted;
 
-  always_comb begin
-    missing_found = 1'b0;
-    missing_slot  = '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (missing_ready[slot]) begin
-        missing_found = 1'b1;
-        missing_slot  = 7'(slot);
-      end
-    end
-  end
+  rmp_first_set #(
+    .WIDTH(SLOTS)
+  ) u_first_missing (
+    .bits (missing_ready),
+    .found(missing_found),
+    .index(missing_slot)
+  );
 
   assign pick_missing = missing_found & !read_missing & !decide_missing;
   assign scan_slot    = pick_missing ? missing_slot : walk_slot;
@@ -334,7 +319,18 @@ module rmp_replay_engine (
   end
 
   // RESEND QUEUE
-  localparam int ENTRY_BITS = 43;
+  // Entries carry the slot's replay buffer location, so that a resend can
+  // read its first beat in the cycle it starts.
+  localparam int ENTRY_BITS = 52;
+
+  logic       decide_bank;
+  logic [7:0] decide_base;
+
+  rmp_slot_address u_decide_address (
+    .slot(decide_slot),
+    .bank(decide_bank),
+    .base(decide_base)
+  );
 
   wire [QUEUE_ENTRIES-1:0][ENTRY_BITS-1:0] queue_entries;
   logic [1:0]                               queue_write;
@@ -356,7 +352,7 @@ module rmp_replay_engine (
 
     always_ff @(posedge entry_clk) begin
       stored <= {decide_seq, decide_session, decide_peer, decide_timed_out & !missing[decide_slot],
-                 decide_long, decide_sends, decide_slot};
+                 decide_long, decide_sends, decide_slot, decide_bank, decide_base};
     end
 
     assign queue_entries[entry] = stored;
@@ -377,7 +373,8 @@ module rmp_replay_engine (
   end
 
   assign queue_head = queue_entries[queue_read];
-  assign {resend_seq, resend_session, resend_peer, resend_timeout, resend_long, resend_sends, resend_slot} = queue_head;
+  assign {resend_seq, resend_session, resend_peer, resend_timeout, resend_long, resend_sends, resend_slot,
+          resend_bank, resend_base} = queue_head;
 
   // Both flags are registered from the same cycle, so the transmit side never
   // sees a new head with the state of the old one. A slot freed after it was
@@ -432,8 +429,8 @@ module rmp_replay_engine (
     if (rst_n) begin
       assert ((valid & partner_released) == '0)
         else $error("partner ack record not applied in the cycle after its input register");
-      assert (!(held_valid && partner_valid))
-        else $error("own ack record held for more than one cycle");
+      assert (!(own_valid && alt_valid && partner_valid))
+        else $error("own ack record overwritten before it was applied");
       assert (!(resend_pop && !resend_valid))
         else $error("pop of an empty resend queue");
     end

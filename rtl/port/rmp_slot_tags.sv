@@ -9,7 +9,7 @@ module rmp_slot_tags #(
   input  logic [6:0]             allocate_slot,
   input  logic [5:0]             allocate_peer,
   input  logic [7:0]             allocate_session,
-  input  logic [15:0]            allocate_seq,
+  input  logic [15:0]            allocate_window,  // sequence plus 32
   input  logic                   resent_valid,
   input  logic [6:0]             resent_slot,
   input  logic [SLOTS-1:0]       release_slots,
@@ -24,7 +24,7 @@ module rmp_slot_tags #(
   output logic [SLOTS-1:0]       valid,
   output logic [SLOTS-1:0][5:0]  peer,
   output logic [SLOTS-1:0][7:0]  session,
-  output logic [SLOTS-1:0][15:0] seq,
+  output logic [SLOTS-1:0][15:0] window,
   output logic [SLOTS-1:0]       resent,
   output logic [SLOTS-1:0]       missing,
   output logic [SLOTS-1:0]       queued,
@@ -46,7 +46,7 @@ module rmp_slot_tags #(
     logic        resend;
     logic [5:0]  slot_peer;
     logic [7:0]  slot_session;
-    logic [15:0] slot_seq;
+    logic [15:0] slot_window;
     logic        slot_valid;
     logic        slot_resent;
     logic        slot_missing;
@@ -68,39 +68,23 @@ module rmp_slot_tags #(
     always_ff @(posedge tag_clk) begin
       slot_peer    <= allocate_peer;
       slot_session <= allocate_session;
-      slot_seq     <= allocate_seq;
+      slot_window  <= allocate_window;
     end
 
+    // The release clears the flags through the last gate before each flop,
+    // because it arrives late from the ack matcher.
     always_ff @(posedge clk) begin
-      if (!rst_n || clear) begin
-        slot_valid     <= 1'b0;
-        slot_resent    <= 1'b0;
-        slot_missing   <= 1'b0;
-        slot_queued    <= 1'b0;
-        slot_exhausted <= 1'b0;
-      end else if (allocate) begin
-        slot_valid     <= 1'b1;
-        slot_resent    <= 1'b0;
-        slot_missing   <= 1'b0;
-        slot_queued    <= 1'b0;
-        slot_exhausted <= 1'b0;
-      end else if (resend) begin
-        slot_resent  <= 1'b1;
-        slot_missing <= 1'b0;
-        slot_queued  <= 1'b0;
-      end else begin
-        if (set_missing[slot] && slot_valid && !slot_resent)
-          slot_missing <= 1'b1;
-        if (queue_valid && queue_slot == slot)
-          slot_queued <= 1'b1;
-        if (exhaust_valid && exhaust_slot == slot)
-          slot_exhausted <= 1'b1;
-      end
+      slot_valid     <= rst_n & !clear & (slot_valid | allocate);
+      slot_resent    <= rst_n & !clear & !allocate & (slot_resent | resend);
+      slot_missing   <= rst_n & !clear & !allocate & !resend
+                      & (slot_missing | (set_missing[slot] & slot_valid & !slot_resent));
+      slot_queued    <= rst_n & !clear & !allocate & !resend & (slot_queued | (queue_valid & queue_slot == slot));
+      slot_exhausted <= rst_n & !clear & !allocate & (slot_exhausted | (exhaust_valid & exhaust_slot == slot));
     end
 
     assign peer[slot]      = slot_peer;
     assign session[slot]   = slot_session;
-    assign seq[slot]       = slot_seq;
+    assign window[slot]    = slot_window;
     assign valid[slot]     = slot_valid;
     assign resent[slot]    = slot_resent;
     assign missing[slot]   = slot_missing;

@@ -14,8 +14,8 @@ module rmp_tx (
   output logic [2:0]   queued_frames,
   output logic         buffer_enable,
   output logic         buffer_write,
-  output logic [6:0]   buffer_slot,
-  output logic [2:0]   buffer_beat,
+  output logic         buffer_bank,
+  output logic [7:0]   buffer_address,
   output logic [191:0] buffer_write_data,
   input  logic [191:0] buffer_read_data,
   input  logic [101:0] slot_busy,
@@ -23,6 +23,8 @@ module rmp_tx (
   input  logic         resend_valid,
   input  logic         resend_live,
   input  logic [6:0]   resend_slot,
+  input  logic         resend_bank,
+  input  logic [7:0]   resend_base,
   input  logic [3:0]   resend_sends,
   input  logic         resend_long,
   input  logic         resend_timeout,
@@ -90,19 +92,31 @@ module rmp_tx (
   // FIRST FREE SLOT
   // Registered, so it lags the busy vector by a cycle. A slot taken at a
   // frame start shows as busy three cycles later, before the next start.
+  logic       first_found;
+  logic [6:0] first_slot;
   logic       free_valid;
   logic [6:0] free_slot;
+  logic       free_bank;
+  logic [7:0] free_base;
+
+  rmp_first_set #(
+    .WIDTH(SLOTS)
+  ) u_first_free (
+    .bits (~slot_busy),
+    .found(first_found),
+    .index(first_slot)
+  );
 
   always_ff @(posedge clk) begin
-    free_valid <= 1'b0;
-    free_slot  <= '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (!slot_busy[slot]) begin
-        free_valid <= 1'b1;
-        free_slot  <= 7'(slot);
-      end
-    end
+    free_valid <= first_found;
+    free_slot  <= first_slot;
   end
+
+  rmp_slot_address u_free_address (
+    .slot(free_slot),
+    .bank(free_bank),
+    .base(free_base)
+  );
 
   // FRAME CHOICE
   // Resends go first. After a resend entry is popped the head is ignored for
@@ -113,7 +127,6 @@ module rmp_tx (
   logic       has_slot;
   logic       frame_long;
   logic [2:0] beat_index;
-  logic [6:0] frame_slot;
   logic [1:0] resend_hold;
   logic       choose;
   logic       take_resend;
@@ -172,7 +185,6 @@ module rmp_tx (
     resending  <= start_resend;
     has_slot   <= start_resend | needs_slot;
     frame_long <= start_resend ? resend_long : head_long;
-    frame_slot <= start_resend ? resend_slot : free_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -270,8 +282,6 @@ module rmp_tx (
   logic [1:0]   issued_tag;
   logic [191:0] issued_beat;
   logic         write_pending;
-  logic [6:0]   write_slot;
-  logic [2:0]   write_beat;
   logic         issue_resend;
 
   assign issue_resend = start_resend | (busy & resending);
@@ -292,17 +302,42 @@ module rmp_tx (
 
   always_ff @(posedge clk) begin
     issued_beat <= built;
-    write_slot  <= busy ? frame_slot : free_slot;
-    write_beat  <= issue_beat;
   end
 
-  // REPLAY BUFFER PORT
+  // REPLAY BUFFER ADDRESSES
+  // A new beat is written in the cycle after its issue, from write_address. A
+  // resend reads its first beat in the cycle it starts, straight from the
+  // address that the engine keeps with the queue entry, and the later beats
+  // from read_address.
+  logic       write_bank;
+  logic [7:0] write_address;
+  logic       read_bank;
+  logic [7:0] read_address;
+
+  always_ff @(posedge clk) begin
+    if (start_new) begin
+      write_bank    <= free_bank;
+      write_address <= free_base;
+    end else if (busy && !resending) begin
+      write_address <= write_address + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_resend) begin
+      read_bank    <= resend_bank;
+      read_address <= resend_base + 8'd1;
+    end else if (busy && resending) begin
+      read_address <= read_address + 8'd1;
+    end
+  end
+
   // A write of a new beat and a resend read never meet, because the idle beat
   // between frames leaves a free cycle.
   assign buffer_enable     = write_pending | issue_resend;
   assign buffer_write      = write_pending;
-  assign buffer_slot       = write_pending ? write_slot : (busy ? frame_slot : resend_slot);
-  assign buffer_beat       = write_pending ? write_beat : issue_beat;
+  assign buffer_bank       = write_pending ? write_bank : (busy ? read_bank : resend_bank);
+  assign buffer_address    = write_pending ? write_address : (busy ? read_address : resend_base);
   assign buffer_write_data = issued_beat;
 
   // MAC OUTPUT REGISTERS
