@@ -1,3 +1,4 @@
+# DATABASE
 if {![info exists ::env(CHECK_DB)] || ![file readable $::env(CHECK_DB)]} {
   puts "FAIL rule slvt-share (no readable database in CHECK_DB)"
   puts "0 passed, 1 failed"
