@@ -194,7 +194,7 @@ proc is_scan_flop {master_name} {
 # RULES
 # Each returns {pass|fail text figure}.
 
-# Logic cell area over the core area that the macros leave, on the floorplan database
+# Logic cell and macro area over the core area, on the floorplan database, as the plan sizes the partition
 proc rule_utilization {target tolerance} {
   set path $::env(CHECK_FLOORPLAN_DB)
   if {![file readable $path]} {
@@ -220,12 +220,12 @@ proc rule_utilization {target tolerance} {
   if {$cell_area == 0} {
     error "no logic cells in $path"
   }
-  set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-  set total_utilization [expr {($cell_area + $macro_area) / $core_area}]
+  set utilization [expr {($cell_area + $macro_area) / $core_area}]
+  set cell_utilization [expr {$cell_area / ($core_area - $macro_area)}]
   set status [expr {abs($utilization - $target) <= $tolerance + 1e-9 ? "pass" : "fail"}]
   set text [format "start utilization %.0f%% within %.0f points" [expr {100 * $target}] [expr {100 * $tolerance}]]
-  set figure [format "%.1f%%: cells %.0f um2, macros %.0f um2, core %.0f um2, cells and macros over core %.1f%%" \
-    [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $total_utilization}]]
+  set figure [format "%.1f%%: cells %.0f um2, macros %.0f um2, core %.0f um2, cells over the core the macros leave %.1f%%" \
+    [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $cell_utilization}]]
   return [list $status $text $figure]
 }
 

@@ -1,6 +1,5 @@
 # UTILIZATION
-# Logic cells start at 54% of the core that the macros leave. We accept two points either way,
-# about 4% of the cell area, because RTL changes move the cell area that much between landings
+# Logic cells and macros start at 54% of the core. We accept two points either way, because RTL changes move the cell area that much between landings
 # and the outline is resized only when a synthesis leaves this band.
 rule utilization utilization 0.54 0.02
 
