@@ -1,6 +1,7 @@
 # UTILIZATION
-# Logic cells and macros start at 54% of the core. We accept two points either way, because RTL changes move the cell area that much between landings
-# and the outline is resized only when a synthesis leaves this band.
+# Logic cells and macros start at 54% of the core. We accept two points either way, because RTL
+# changes move the cell area that much between landings and the outline is resized only when a
+# synthesis leaves this band.
 rule utilization utilization 0.54 0.02
 
 # KEEP-OUTS
