@@ -26,3 +26,7 @@ bench:
 
 mutants:
 	signoff run signoff/vettore_rmp.toml --only mutants --out $(BUILD)/signoff/ci_mutants
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci/steps.sh scripts/ci/steps.txt
