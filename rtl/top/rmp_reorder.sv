@@ -233,46 +233,79 @@ module rmp_reorder (
   logic [1:0]       lane_owed;
   logic [1:0]       lane_drop;
   logic [1:0][5:0]  lane_advance;
+  logic [2:0]       west_port;
+  logic [2:0]       east_port;
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic [2:0] port;
+  assign west_port = {1'b0, west_channel};
+  assign east_port = {1'b1, east_channel};
 
-    assign port = (lane == 0) ? {1'b0, west_channel} : {1'b1, east_channel};
+  rmp_reorder_lane u_west (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pick_valid    (west_valid),
+    .pick_channel  (west_channel),
+    .pick_peer     (frame_peer[west_port]),
+    .pick_sequence (frame_sequence[west_port]),
+    .pick_session  (frame_session[west_port]),
+    .pick_store    (frame_store[west_port]),
+    .pick_error    (frame_error[west_port]),
+    .candidate_peer(candidate_peer),
+    .recent_valid  (recent_valid),
+    .recent_peer   (recent_peer),
+    .recent_entry  (recent_entry),
+    .previous_entry(previous_entry),
+    .bank_entry    (bank_entry),
+    .tag_available (low_available),
+    .active        (lane_active[0]),
+    .channel       (lane_channel[0]),
+    .peer          (lane_peer[0]),
+    .frame_sequence(lane_sequence[0]),
+    .store         (lane_store[0]),
+    .error         (lane_error[0]),
+    .write         (lane_write[0]),
+    .write_entry   (lane_entry[0]),
+    .deliver       (lane_deliver[0]),
+    .run           (lane_run[0]),
+    .payload       (lane_payload[0]),
+    .hold          (lane_hold[0]),
+    .owed          (lane_owed[0]),
+    .drop          (lane_drop[0]),
+    .advance       (lane_advance[0])
+  );
 
-    rmp_reorder_lane u_lane (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .pick_valid    ((lane == 0) ? west_valid : east_valid),
-      .pick_channel  (port[1:0]),
-      .pick_peer     (frame_peer[port]),
-      .pick_sequence (frame_sequence[port]),
-      .pick_session  (frame_session[port]),
-      .pick_store    (frame_store[port]),
-      .pick_error    (frame_error[port]),
-      .candidate_peer(candidate_peer),
-      .recent_valid  (recent_valid),
-      .recent_peer   (recent_peer),
-      .recent_entry  (recent_entry),
-      .previous_entry(previous_entry),
-      .bank_entry    (bank_entry),
-      .tag_available ((lane == 0) ? low_available : high_available),
-      .active        (lane_active[lane]),
-      .channel       (lane_channel[lane]),
-      .peer          (lane_peer[lane]),
-      .frame_sequence(lane_sequence[lane]),
-      .store         (lane_store[lane]),
-      .error         (lane_error[lane]),
-      .write         (lane_write[lane]),
-      .write_entry   (lane_entry[lane]),
-      .deliver       (lane_deliver[lane]),
-      .run           (lane_run[lane]),
-      .payload       (lane_payload[lane]),
-      .hold          (lane_hold[lane]),
-      .owed          (lane_owed[lane]),
-      .drop          (lane_drop[lane]),
-      .advance       (lane_advance[lane])
-    );
-  end
+  rmp_reorder_lane u_east (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pick_valid    (east_valid),
+    .pick_channel  (east_channel),
+    .pick_peer     (frame_peer[east_port]),
+    .pick_sequence (frame_sequence[east_port]),
+    .pick_session  (frame_session[east_port]),
+    .pick_store    (frame_store[east_port]),
+    .pick_error    (frame_error[east_port]),
+    .candidate_peer(candidate_peer),
+    .recent_valid  (recent_valid),
+    .recent_peer   (recent_peer),
+    .recent_entry  (recent_entry),
+    .previous_entry(previous_entry),
+    .bank_entry    (bank_entry),
+    .tag_available (high_available),
+    .active        (lane_active[1]),
+    .channel       (lane_channel[1]),
+    .peer          (lane_peer[1]),
+    .frame_sequence(lane_sequence[1]),
+    .store         (lane_store[1]),
+    .error         (lane_error[1]),
+    .write         (lane_write[1]),
+    .write_entry   (lane_entry[1]),
+    .deliver       (lane_deliver[1]),
+    .run           (lane_run[1]),
+    .payload       (lane_payload[1]),
+    .hold          (lane_hold[1]),
+    .owed          (lane_owed[1]),
+    .drop          (lane_drop[1]),
+    .advance       (lane_advance[1])
+  );
 
   // SPILL AT THE DECISION
   // A delivered frame whose port already holds a whole frame behind it goes

@@ -128,11 +128,14 @@ module rmp_reorder_port #(
   assign candidate  = (state[older] == COMPLETE) ? older : ~older;
   assign waiting    = ~picked_any & (state[candidate] == COMPLETE);
 
-  assign peer           = header[candidate][5:0];
-  assign session        = header[candidate][13:6];
-  assign frame_sequence = header[candidate][29:14];
-  assign store          = header[candidate][30];
-  assign error          = header[candidate][31];
+  logic [31:0] candidate_header;
+
+  assign candidate_header = header[candidate];
+  assign peer             = candidate_header[5:0];
+  assign session          = candidate_header[13:6];
+  assign frame_sequence   = candidate_header[29:14];
+  assign store            = candidate_header[30];
+  assign error            = candidate_header[31];
 
   logic picked_register;
 
@@ -141,9 +144,12 @@ module rmp_reorder_port #(
 
   // PAYLOAD EXIT
   // Payloads leave oldest first: to the walker, to a hold write or to a spill.
-  logic exit;
-  logic exit_valid;
-  logic other_full;
+  logic        exit;
+  logic        exit_valid;
+  logic        other_full;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] exit_header;  // a spill needs only its peer and sequence
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign exit       = (state[older] == DELIVERED || state[older] == WRITING) ? older : ~older;
   assign exit_valid = (state[exit] == DELIVERED) | (state[exit] == WRITING);
@@ -152,8 +158,9 @@ module rmp_reorder_port #(
   assign exit_writing   = state[exit] == WRITING;
   assign exit_slot      = slot[exit];
   assign exit_index     = index[exit];
-  assign exit_peer      = header[exit][5:0];
-  assign exit_sequence  = header[exit][29:14];
+  assign exit_header    = header[exit];
+  assign exit_peer      = exit_header[5:0];
+  assign exit_sequence  = exit_header[29:14];
   assign exit_payload   = payload[exit];
 
   // A delivered frame that the walker has not copied is spilled once the

@@ -148,4 +148,16 @@ module rmp_reorder_tags (
   assign lookup_store = |(match & tag_store);
   assign lookup_error = |(match & tag_error);
 
+  // ALLOCATION AND LOOKUP CHECKS
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(low_write && !low_available) && !(high_write && !high_available))
+        else $error("tag written with no free tag");
+      assert (!(|lookup_request) || $onehot(match))
+        else $error("walker lookup of channel %0d found %0d tags", lookup_channel, $countones(match));
+    end
+  end
+`endif
+
 endmodule

@@ -368,4 +368,13 @@ module rmp_reorder_walker (
 
   assign delivery_data = captured;
 
+  // LIST AND LOOKUP CHECKS
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (!(push_valid && count == 4'(DEPTH) && !list_pop))
+        else $error("delivery order list pushed while full");
+  end
+`endif
+
 endmodule
