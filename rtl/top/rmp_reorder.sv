@@ -86,6 +86,7 @@ module rmp_reorder (
   logic [7:0]        frame_error;
   logic [7:0]        frame_pick;
   logic [7:0]        skid_dropped;
+  logic [7:0]        crowded;
   logic [7:0]        exit_delivered;
   logic [7:0]        exit_writing;
   logic [7:0][2:0]   exit_slot;
@@ -94,8 +95,6 @@ module rmp_reorder (
   logic [7:0][15:0]  exit_sequence;
   logic [7:0][511:0] exit_payload;
   logic [7:0]        spill_wanted;
-  logic [7:0]        crowded;
-  logic [1:0]        lane_spill;
   logic [7:0]        copied;
   logic [7:0]        write_done;
   logic [7:0]        spill_select;
@@ -123,14 +122,18 @@ module rmp_reorder (
   logic [1:0] east_channel;
   logic [3:0] west_takes;
   logic [3:0] east_takes;
+  logic [2:0] west_port;
+  logic [2:0] east_port;
 
   assign west_request = frame_waiting[3:0] & room & {4{running}};
   assign {west_valid, west_channel} = round_robin(west_request, west_last);
   assign west_takes = west_valid ? (4'd1 << west_channel) : 4'd0;
+  assign west_port  = {1'b0, west_channel};
 
   assign east_request = frame_waiting[7:4] & room & ~west_takes & {4{running}};
   assign {east_valid, east_channel} = round_robin(east_request, east_last);
   assign east_takes = east_valid ? (4'd1 << east_channel) : 4'd0;
+  assign east_port  = {1'b1, east_channel};
 
   assign frame_pick = {east_takes, west_takes};
 
@@ -159,10 +162,14 @@ module rmp_reorder (
   assign abort_takes      = abort_read_grant ? (4'd1 << abort_read_channel) : 4'd0;
 
   // BANKS
-  logic [3:0]       write_valid;
-  logic [3:0][5:0]  write_peer;
-  logic [3:0][56:0] write_entry;
-  logic [3:0][56:0] bank_entry;
+  // Write-backs reach a bank one cycle after their decision, from the
+  // channel's write-back record.
+  logic [3:0]       now_valid;
+  logic [3:0][5:0]  now_peer;
+  logic [3:0][56:0] now_entry;
+  logic [3:0]       now_delivered;
+  logic [3:0][4:0]  now_run;
+  logic [3:0][56:0] bank_data;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_bank
     logic        read_enable;
@@ -187,9 +194,9 @@ module rmp_reorder (
         read_address = abort_read_peer;
     end
 
-    assign bank_write         = sweep_active | write_valid[channel];
-    assign bank_write_address = sweep_active ? sweep_address : write_peer[channel];
-    assign bank_write_data    = sweep_active ? 64'd0 : {7'd0, write_entry[channel]};
+    assign bank_write         = sweep_active | now_valid[channel];
+    assign bank_write_address = sweep_active ? sweep_address : now_peer[channel];
+    assign bank_write_data    = sweep_active ? 64'd0 : {7'd0, now_entry[channel]};
 
     rmp_regfile_64x64 u_bank (
       .write_clk    (clk),
@@ -202,9 +209,7 @@ module rmp_reorder (
       .read_data    (read_data)
     );
 
-    always_ff @(posedge clk) begin
-      bank_entry[channel] <= read_data[56:0];
-    end
+    assign bank_data[channel] = read_data[56:0];
   end
 
   // ARRIVAL LANES
@@ -212,12 +217,22 @@ module rmp_reorder (
   logic [5:0]  low_index;
   logic        high_available;
   logic [5:0]  high_index;
-  logic [3:0][5:0]  candidate_peer;
+
+  logic [3:0]       ahead_valid;
+  logic [3:0][5:0]  ahead_peer;
+  logic [3:0][15:0] ahead_sequence;
+  logic [3:0][15:0] ahead_expected;
   logic [3:0]       recent_valid;
   logic [3:0][5:0]  recent_peer;
   logic [3:0][56:0] recent_entry;
   logic [3:0][56:0] previous_entry;
 
+  logic [1:0][3:0][1:0] lane_pending;
+  logic [1:0]       lane_deciding;
+  logic [1:0][1:0]  lane_deciding_channel;
+  logic [1:0][5:0]  lane_deciding_peer;
+  logic [1:0][15:0] lane_deciding_sequence;
+  logic [1:0][15:0] lane_deciding_expected;
   logic [1:0]       lane_active;
   logic [1:0][1:0]  lane_channel;
   logic [1:0][5:0]  lane_peer;
@@ -228,92 +243,121 @@ module rmp_reorder (
   logic [1:0][56:0] lane_entry;
   logic [1:0]       lane_deliver;
   logic [1:0][4:0]  lane_run;
-  logic [1:0]       lane_payload;
-  logic [1:0]       lane_hold;
+  logic [1:0]       lane_kept;
+  logic [1:0]       lane_written;
+  logic [1:0]       lane_tag_write;
+  logic [1:0][5:0]  lane_tag_index;
   logic [1:0]       lane_owed;
   logic [1:0]       lane_drop;
   logic [1:0][5:0]  lane_advance;
-  logic [2:0]       west_port;
-  logic [2:0]       east_port;
-
-  assign west_port = {1'b0, west_channel};
-  assign east_port = {1'b1, east_channel};
 
   rmp_reorder_lane u_west (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .pick_valid    (west_valid),
-    .pick_channel  (west_channel),
-    .pick_peer     (frame_peer[west_port]),
-    .pick_sequence (frame_sequence[west_port]),
-    .pick_session  (frame_session[west_port]),
-    .pick_store    (frame_store[west_port]),
-    .pick_error    (frame_error[west_port]),
-    .candidate_peer(candidate_peer),
-    .recent_valid  (recent_valid),
-    .recent_peer   (recent_peer),
-    .recent_entry  (recent_entry),
-    .previous_entry(previous_entry),
-    .bank_entry    (bank_entry),
-    .tag_available (low_available),
-    .active        (lane_active[0]),
-    .channel       (lane_channel[0]),
-    .peer          (lane_peer[0]),
-    .frame_sequence(lane_sequence[0]),
-    .store         (lane_store[0]),
-    .error         (lane_error[0]),
-    .write         (lane_write[0]),
-    .write_entry   (lane_entry[0]),
-    .deliver       (lane_deliver[0]),
-    .run           (lane_run[0]),
-    .payload       (lane_payload[0]),
-    .hold          (lane_hold[0]),
-    .owed          (lane_owed[0]),
-    .drop          (lane_drop[0]),
-    .advance       (lane_advance[0])
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .pick_valid       (west_valid),
+    .pick_channel     (west_channel),
+    .pick_peer        (frame_peer[west_port]),
+    .pick_sequence    (frame_sequence[west_port]),
+    .pick_session     (frame_session[west_port]),
+    .pick_store       (frame_store[west_port]),
+    .pick_error       (frame_error[west_port]),
+    .bank_data        (bank_data),
+    .ahead_valid      (ahead_valid),
+    .ahead_peer       (ahead_peer),
+    .ahead_sequence   (ahead_sequence),
+    .ahead_expected   (ahead_expected),
+    .now_valid        (now_valid),
+    .now_peer         (now_peer),
+    .now_entry        (now_entry),
+    .now_delivered    (now_delivered),
+    .now_run          (now_run),
+    .recent_valid     (recent_valid),
+    .recent_peer      (recent_peer),
+    .recent_entry     (recent_entry),
+    .previous_entry   (previous_entry),
+    .tag_available    (low_available),
+    .tag_index        (low_index),
+    .crowded          (crowded[3:0]),
+    .pending          (lane_pending[0]),
+    .deciding         (lane_deciding[0]),
+    .deciding_channel (lane_deciding_channel[0]),
+    .deciding_peer    (lane_deciding_peer[0]),
+    .deciding_sequence(lane_deciding_sequence[0]),
+    .deciding_expected(lane_deciding_expected[0]),
+    .active           (lane_active[0]),
+    .channel          (lane_channel[0]),
+    .peer             (lane_peer[0]),
+    .frame_sequence   (lane_sequence[0]),
+    .store            (lane_store[0]),
+    .error            (lane_error[0]),
+    .write            (lane_write[0]),
+    .write_entry      (lane_entry[0]),
+    .deliver          (lane_deliver[0]),
+    .run              (lane_run[0]),
+    .kept             (lane_kept[0]),
+    .written          (lane_written[0]),
+    .tag_write        (lane_tag_write[0]),
+    .tag_written      (lane_tag_index[0]),
+    .owed             (lane_owed[0]),
+    .drop             (lane_drop[0]),
+    .advance          (lane_advance[0])
   );
 
   rmp_reorder_lane u_east (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .pick_valid    (east_valid),
-    .pick_channel  (east_channel),
-    .pick_peer     (frame_peer[east_port]),
-    .pick_sequence (frame_sequence[east_port]),
-    .pick_session  (frame_session[east_port]),
-    .pick_store    (frame_store[east_port]),
-    .pick_error    (frame_error[east_port]),
-    .candidate_peer(candidate_peer),
-    .recent_valid  (recent_valid),
-    .recent_peer   (recent_peer),
-    .recent_entry  (recent_entry),
-    .previous_entry(previous_entry),
-    .bank_entry    (bank_entry),
-    .tag_available (high_available),
-    .active        (lane_active[1]),
-    .channel       (lane_channel[1]),
-    .peer          (lane_peer[1]),
-    .frame_sequence(lane_sequence[1]),
-    .store         (lane_store[1]),
-    .error         (lane_error[1]),
-    .write         (lane_write[1]),
-    .write_entry   (lane_entry[1]),
-    .deliver       (lane_deliver[1]),
-    .run           (lane_run[1]),
-    .payload       (lane_payload[1]),
-    .hold          (lane_hold[1]),
-    .owed          (lane_owed[1]),
-    .drop          (lane_drop[1]),
-    .advance       (lane_advance[1])
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .pick_valid       (east_valid),
+    .pick_channel     (east_channel),
+    .pick_peer        (frame_peer[east_port]),
+    .pick_sequence    (frame_sequence[east_port]),
+    .pick_session     (frame_session[east_port]),
+    .pick_store       (frame_store[east_port]),
+    .pick_error       (frame_error[east_port]),
+    .bank_data        (bank_data),
+    .ahead_valid      (ahead_valid),
+    .ahead_peer       (ahead_peer),
+    .ahead_sequence   (ahead_sequence),
+    .ahead_expected   (ahead_expected),
+    .now_valid        (now_valid),
+    .now_peer         (now_peer),
+    .now_entry        (now_entry),
+    .now_delivered    (now_delivered),
+    .now_run          (now_run),
+    .recent_valid     (recent_valid),
+    .recent_peer      (recent_peer),
+    .recent_entry     (recent_entry),
+    .previous_entry   (previous_entry),
+    .tag_available    (high_available),
+    .tag_index        (high_index),
+    .crowded          (crowded[7:4]),
+    .pending          (lane_pending[1]),
+    .deciding         (lane_deciding[1]),
+    .deciding_channel (lane_deciding_channel[1]),
+    .deciding_peer    (lane_deciding_peer[1]),
+    .deciding_sequence(lane_deciding_sequence[1]),
+    .deciding_expected(lane_deciding_expected[1]),
+    .active           (lane_active[1]),
+    .channel          (lane_channel[1]),
+    .peer             (lane_peer[1]),
+    .frame_sequence   (lane_sequence[1]),
+    .store            (lane_store[1]),
+    .error            (lane_error[1]),
+    .write            (lane_write[1]),
+    .write_entry      (lane_entry[1]),
+    .deliver          (lane_deliver[1]),
+    .run              (lane_run[1]),
+    .kept             (lane_kept[1]),
+    .written          (lane_written[1]),
+    .tag_write        (lane_tag_write[1]),
+    .tag_written      (lane_tag_index[1]),
+    .owed             (lane_owed[1]),
+    .drop             (lane_drop[1]),
+    .advance          (lane_advance[1])
   );
 
-  // SPILL AT THE DECISION
-  // A delivered frame whose port already holds a whole frame behind it goes
-  // to a tag at once through the deciding lane's own tag port.
-  assign lane_spill[0] = lane_active[0] & lane_deliver[0] & lane_payload[0] & crowded[{1'b0, lane_channel[0]}] & low_available;
-  assign lane_spill[1] = lane_active[1] & lane_deliver[1] & lane_payload[1] & crowded[{1'b1, lane_channel[1]}] & high_available;
-
   // ABORT
+  logic        abort_busy;
+  logic        abort_deciding;
   logic        abort_active;
   logic [1:0]  abort_unit_channel;
   logic [5:0]  abort_unit_peer;
@@ -337,12 +381,18 @@ module rmp_reorder (
     .read_channel  (abort_read_channel),
     .read_peer     (abort_read_peer),
     .read_grant    (abort_read_grant),
-    .candidate_peer(candidate_peer),
+    .bank_data     (bank_data),
+    .ahead_valid   (ahead_valid),
+    .ahead_peer    (ahead_peer),
+    .now_valid     (now_valid),
+    .now_peer      (now_peer),
+    .now_entry     (now_entry),
     .recent_valid  (recent_valid),
     .recent_peer   (recent_peer),
     .recent_entry  (recent_entry),
     .previous_entry(previous_entry),
-    .bank_entry    (bank_entry),
+    .busy          (abort_busy),
+    .deciding      (abort_deciding),
     .active        (abort_active),
     .channel       (abort_unit_channel),
     .peer          (abort_unit_peer),
@@ -357,6 +407,7 @@ module rmp_reorder (
   // so it never meets an arrival or abort write-back.
   logic        open_waiting;
   logic        open_write;
+  logic        open_presented;
   logic [1:0]  open_unit_channel;
   logic [5:0]  open_unit_peer;
   logic [15:0] open_unit_expected;
@@ -366,19 +417,21 @@ module rmp_reorder (
   logic [3:0]  deciding;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_deciding
-    assign deciding[channel] = (lane_active[0] & (lane_channel[0] == 2'(channel))) | (lane_active[1] & (lane_channel[1] == 2'(channel))) | (abort_active & (abort_unit_channel == 2'(channel)));
+    assign deciding[channel] = (lane_deciding[0] & (lane_deciding_channel[0] == 2'(channel))) | (lane_deciding[1] & (lane_deciding_channel[1] == 2'(channel))) | (abort_deciding & (abort_unit_channel == 2'(channel)));
   end
 
-  assign open_accept = ~open_waiting & open_valid & ~open_done;
+  assign open_accept = ~open_waiting & ~open_presented & open_valid & ~open_done;
   assign open_write  = open_waiting & ~deciding[open_unit_channel] & ~sweep_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      open_waiting <= 1'b0;
-      open_done    <= 1'b0;
+      open_waiting   <= 1'b0;
+      open_presented <= 1'b0;
+      open_done      <= 1'b0;
     end else begin
-      open_waiting <= open_accept | (open_waiting & ~open_write);
-      open_done    <= open_write;
+      open_waiting   <= open_accept | (open_waiting & ~open_write);
+      open_presented <= open_write;
+      open_done      <= open_presented;
     end
   end
 
@@ -396,37 +449,67 @@ module rmp_reorder (
     open_unit_session  <= open_session;
   end
 
-  // WRITE-BACKS AND FORWARDING
+  // WRITE-BACK RECORDS
+  // Per channel: the operation deciding in this cycle, the write-back now
+  // presented to the bank, and the two before it, for forwarding.
   for (genvar channel = 0; channel < 4; channel++) begin : g_write
+    logic west_deciding;
+    logic east_deciding;
     logic west_here;
     logic east_here;
     logic abort_here;
     logic open_here;
 
+    assign west_deciding = lane_deciding[0] & (lane_deciding_channel[0] == 2'(channel));
+    assign east_deciding = lane_deciding[1] & (lane_deciding_channel[1] == 2'(channel));
+
+    always_comb begin
+      if (west_deciding) begin
+        ahead_peer[channel]     = lane_deciding_peer[0];
+        ahead_sequence[channel] = lane_deciding_sequence[0];
+        ahead_expected[channel] = lane_deciding_expected[0];
+      end else if (east_deciding) begin
+        ahead_peer[channel]     = lane_deciding_peer[1];
+        ahead_sequence[channel] = lane_deciding_sequence[1];
+        ahead_expected[channel] = lane_deciding_expected[1];
+      end else if (deciding[channel]) begin
+        ahead_peer[channel]     = abort_unit_peer;
+        ahead_sequence[channel] = 16'd0;
+        ahead_expected[channel] = 16'd0;
+      end else begin
+        ahead_peer[channel]     = open_unit_peer;
+        ahead_sequence[channel] = 16'd0;
+        ahead_expected[channel] = open_unit_expected;
+      end
+    end
+
+    assign ahead_valid[channel] = deciding[channel] | (open_write & (open_unit_channel == 2'(channel)));
+
     assign west_here  = lane_active[0] & (lane_channel[0] == 2'(channel));
     assign east_here  = lane_active[1] & (lane_channel[1] == 2'(channel));
     assign abort_here = abort_active & (abort_unit_channel == 2'(channel));
-    assign open_here  = open_write & (open_unit_channel == 2'(channel));
+    assign open_here  = open_presented & (open_unit_channel == 2'(channel));
 
-    assign write_valid[channel] = (west_here & lane_write[0]) | (east_here & lane_write[1]) | abort_here | open_here;
+    assign now_valid[channel]     = (west_here & lane_write[0]) | (east_here & lane_write[1]) | abort_here | open_here;
+    assign now_delivered[channel] = (west_here & lane_deliver[0]) | (east_here & lane_deliver[1]);
 
     always_comb begin
       if (west_here) begin
-        candidate_peer[channel] = lane_peer[0];
-        write_peer[channel]     = lane_peer[0];
-        write_entry[channel]    = lane_entry[0];
+        now_peer[channel]  = lane_peer[0];
+        now_entry[channel] = lane_entry[0];
+        now_run[channel]   = lane_run[0];
       end else if (east_here) begin
-        candidate_peer[channel] = lane_peer[1];
-        write_peer[channel]     = lane_peer[1];
-        write_entry[channel]    = lane_entry[1];
+        now_peer[channel]  = lane_peer[1];
+        now_entry[channel] = lane_entry[1];
+        now_run[channel]   = lane_run[1];
       end else if (abort_here) begin
-        candidate_peer[channel] = abort_unit_peer;
-        write_peer[channel]     = abort_unit_peer;
-        write_entry[channel]    = abort_entry;
+        now_peer[channel]  = abort_unit_peer;
+        now_entry[channel] = abort_entry;
+        now_run[channel]   = 5'd0;
       end else begin
-        candidate_peer[channel] = open_unit_peer;
-        write_peer[channel]     = open_unit_peer;
-        write_entry[channel]    = {1'b1, open_unit_session, 32'd0, open_unit_expected};
+        now_peer[channel]  = open_unit_peer;
+        now_entry[channel] = {1'b1, open_unit_session, 32'd0, open_unit_expected};
+        now_run[channel]   = 5'd0;
       end
     end
 
@@ -434,12 +517,12 @@ module rmp_reorder (
       if (!rst_n)
         recent_valid[channel] <= 1'b0;
       else
-        recent_valid[channel] <= write_valid[channel];
+        recent_valid[channel] <= now_valid[channel];
     end
 
     always_ff @(posedge clk) begin
-      recent_peer[channel]    <= write_peer[channel];
-      recent_entry[channel]   <= write_entry[channel];
+      recent_peer[channel]    <= now_peer[channel];
+      recent_entry[channel]   <= now_entry[channel];
       previous_entry[channel] <= recent_entry[channel];
     end
   end
@@ -448,10 +531,11 @@ module rmp_reorder (
   // The answer comes two cycles after the grant and includes every
   // write-back presented up to the cycle before it.
   for (genvar channel = 0; channel < 4; channel++) begin : g_piggy
-    logic       granted;
-    logic [5:0] granted_peer;
-    logic       match_recent;
-    logic       match_previous;
+    logic        granted;
+    logic [5:0]  granted_peer;
+    logic        match_recent;
+    logic        match_previous;
+    logic [56:0] answered;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [56:0] entry;  // the open bit is not answered
     /* verilator lint_on UNUSEDSIGNAL */
@@ -468,17 +552,18 @@ module rmp_reorder (
 
     always_ff @(posedge clk) begin
       granted_peer   <= piggy_peer[6*channel +: 6];
-      match_recent   <= granted_peer == candidate_peer[channel];
+      match_recent   <= now_valid[channel] & (granted_peer == now_peer[channel]);
       match_previous <= recent_valid[channel] & (granted_peer == recent_peer[channel]);
+      answered       <= bank_data[channel];
     end
 
     always_comb begin
-      if (match_recent & recent_valid[channel])
+      if (match_recent)
         entry = recent_entry[channel];
       else if (match_previous)
         entry = previous_entry[channel];
       else
-        entry = bank_entry[channel];
+        entry = answered;
     end
 
     assign piggy_expected[16*channel +: 16] = entry[15:0];
@@ -486,15 +571,60 @@ module rmp_reorder (
     assign piggy_session[8*channel +: 8]    = entry[55:48];
   end
 
+  // SPILL
+  // A delivered frame still in its register when its port's other register
+  // fills goes to a tag. It takes the tag write port of a lane that decides
+  // nothing in this cycle, and the tag is written in the next.
+  logic        spill_low;
+  logic        spill_high;
+  logic        spill;
+  logic [2:0]  spill_port;
+  logic        spill_pending_low;
+  logic        spill_pending_high;
+  logic [5:0]  spill_pending_index;
+  logic [23:0] spill_pending_key;
+
+  always_comb begin
+    spill_port = 3'd0;
+    for (int port = 7; port >= 0; port--) begin
+      if (spill_wanted[port])
+        spill_port = 3'(port);
+    end
+  end
+
+  assign spill_low    = |spill_wanted & ~lane_deciding[0] & low_available;
+  assign spill_high   = |spill_wanted & ~spill_low & ~lane_deciding[1] & high_available;
+  assign spill        = spill_low | spill_high;
+  assign spill_select = spill ? (8'd1 << spill_port) : 8'd0;
+  assign spill_index  = spill_low ? low_index : high_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_pending_low  <= 1'b0;
+      spill_pending_high <= 1'b0;
+    end else begin
+      spill_pending_low  <= spill_low;
+      spill_pending_high <= spill_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spill_pending_index <= spill_index;
+    spill_pending_key   <= {spill_port[1:0], exit_peer[spill_port], exit_sequence[spill_port]};
+  end
+
   // HELD TAGS
   logic              low_write;
+  logic [5:0]        low_written;
   logic [23:0]       low_key;
   logic              low_store;
   logic              low_error;
   logic              high_write;
+  logic [5:0]        high_written;
   logic [23:0]       high_key;
   logic              high_store;
   logic              high_error;
+  logic [63:0]       reserved;
   logic [3:0]        tag_free_valid;
   logic [3:0][5:0]   tag_free_index;
   logic [3:0]        purge_valid;
@@ -508,35 +638,18 @@ module rmp_reorder (
   logic              lookup_store;
   logic              lookup_error;
 
-  // SPILL
-  // A tag write port that no decision uses in this cycle takes the spill.
-  logic       spill_low;
-  logic       spill_high;
-  logic       spill;
-  logic [2:0] spill_port;
+  assign low_write    = (lane_active[0] & lane_tag_write[0]) | spill_pending_low;
+  assign low_written  = spill_pending_low ? spill_pending_index : lane_tag_index[0];
+  assign low_key      = spill_pending_low ? spill_pending_key : {lane_channel[0], lane_peer[0], lane_sequence[0]};
+  assign low_store    = ~spill_pending_low & lane_store[0];
+  assign low_error    = ~spill_pending_low & lane_error[0];
+  assign high_write   = (lane_active[1] & lane_tag_write[1]) | spill_pending_high;
+  assign high_written = spill_pending_high ? spill_pending_index : lane_tag_index[1];
+  assign high_key     = spill_pending_high ? spill_pending_key : {lane_channel[1], lane_peer[1], lane_sequence[1]};
+  assign high_store   = ~spill_pending_high & lane_store[1];
+  assign high_error   = ~spill_pending_high & lane_error[1];
 
-  always_comb begin
-    spill_port = 3'd0;
-    for (int port = 7; port >= 0; port--) begin
-      if (spill_wanted[port])
-        spill_port = 3'(port);
-    end
-  end
-
-  assign spill_low    = |spill_wanted & ~lane_active[0] & low_available;
-  assign spill_high   = |spill_wanted & ~spill_low & ~lane_active[1] & high_available;
-  assign spill        = spill_low | spill_high;
-  assign spill_select = spill ? (8'd1 << spill_port) : 8'd0;
-  assign spill_index  = spill_low ? low_index : high_index;
-
-  assign low_write  = (lane_active[0] & (lane_hold[0] | lane_spill[0])) | spill_low;
-  assign low_key    = spill_low ? {spill_port[1:0], exit_peer[spill_port], exit_sequence[spill_port]} : {lane_channel[0], lane_peer[0], lane_sequence[0]};
-  assign low_store  = ~spill_low & lane_store[0];
-  assign low_error  = ~spill_low & lane_error[0];
-  assign high_write = (lane_active[1] & (lane_hold[1] | lane_spill[1])) | spill_high;
-  assign high_key   = spill_high ? {spill_port[1:0], exit_peer[spill_port], exit_sequence[spill_port]} : {lane_channel[1], lane_peer[1], lane_sequence[1]};
-  assign high_store = ~spill_high & lane_store[1];
-  assign high_error = ~spill_high & lane_error[1];
+  assign reserved = ({63'd0, low_write} << low_written) | ({63'd0, high_write} << high_written);
 
   assign purge     = |purge_valid;
   assign purge_key = purge_valid[0] ? {2'd0, purge_peer[0]} : purge_valid[1] ? {2'd1, purge_peer[1]} : purge_valid[2] ? {2'd2, purge_peer[2]} : {2'd3, purge_peer[3]};
@@ -545,15 +658,18 @@ module rmp_reorder (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .reserved      (reserved),
     .low_available (low_available),
     .low_index     (low_index),
     .high_available(high_available),
     .high_index    (high_index),
     .low_write     (low_write),
+    .low_written   (low_written),
     .low_key       (low_key),
     .low_store     (low_store),
     .low_error     (low_error),
     .high_write    (high_write),
+    .high_written  (high_written),
     .high_key      (high_key),
     .high_store    (high_store),
     .high_error    (high_error),
@@ -606,6 +722,7 @@ module rmp_reorder (
     logic        push_error;
     logic        push_register;
     logic        push_spilled;
+    logic [1:0]  pending;
 
     assign west_here  = lane_active[0] & (lane_channel[0] == 2'(channel));
     assign east_here  = lane_active[1] & (lane_channel[1] == 2'(channel));
@@ -629,20 +746,21 @@ module rmp_reorder (
         push_count    = {1'b0, lane_run[1]};
         push_store    = lane_store[1];
         push_error    = lane_error[1];
-        push_register = lane_payload[1];
-        push_spilled  = lane_spill[1];
+        push_register = lane_kept[1] | lane_written[1];
+        push_spilled  = lane_written[1];
       end else begin
         push_peer     = lane_peer[0];
         push_sequence = lane_sequence[0];
         push_count    = {1'b0, lane_run[0]};
         push_store    = lane_store[0];
         push_error    = lane_error[0];
-        push_register = lane_payload[0];
-        push_spilled  = lane_spill[0];
+        push_register = lane_kept[0] | lane_written[0];
+        push_spilled  = lane_written[0];
       end
     end
 
     assign spill_mark[channel] = spill & (spill_port[1:0] == 2'(channel));
+    assign pending = lane_pending[0][channel] + lane_pending[1][channel] + 2'(abort_busy & (abort_unit_channel == 2'(channel)));
 
     rmp_reorder_walker u_walker (
       .clk              (clk),
@@ -659,6 +777,7 @@ module rmp_reorder (
       .push_spilled     (push_spilled),
       .push_east        (east_here),
       .push_slot        (push_slot[channel]),
+      .pending          (pending),
       .room             (room[channel]),
       .spill_valid      (spill_mark[channel]),
       .spill_slot       (exit_slot[spill_port]),
@@ -725,10 +844,10 @@ module rmp_reorder (
       .pick          (frame_pick[port]),
       .crowded       (crowded[port]),
       .decided       (decided),
-      .deliver       (lane_deliver[LANE] & lane_payload[LANE] & ~lane_spill[LANE]),
-      .hold          ((lane_hold[LANE] & lane_payload[LANE]) | lane_spill[LANE]),
+      .deliver       (lane_kept[LANE]),
+      .hold          (lane_written[LANE]),
       .deliver_slot  (push_slot[CHANNEL]),
-      .hold_index    ((LANE == 0) ? low_index : high_index),
+      .hold_index    (lane_tag_index[LANE]),
       .exit_delivered(exit_delivered[port]),
       .exit_writing  (exit_writing[port]),
       .exit_slot     (exit_slot[port]),
@@ -748,14 +867,13 @@ module rmp_reorder (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]     response_timeout;  // the tick uses a quarter of it
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0]      timer_sent;
   logic [3:0][5:0] timer_sent_peer;
   logic [3:0][5:0] timer_advance;
   logic [3:0][5:0] timer_advance_peer;
   logic [3:0]      timer_clear;
   logic [3:0][5:0] timer_clear_peer;
 
-  for (genvar channel = 0; channel < 4; channel++) begin : g_timer_event
+  for (genvar channel = 0; channel < 4; channel++) begin : g_event
     logic west_here;
     logic east_here;
     logic abort_here;
@@ -764,55 +882,38 @@ module rmp_reorder (
     assign west_here  = lane_active[0] & (lane_channel[0] == 2'(channel));
     assign east_here  = lane_active[1] & (lane_channel[1] == 2'(channel));
     assign abort_here = abort_active & (abort_unit_channel == 2'(channel));
-    assign open_here  = open_write & (open_unit_channel == 2'(channel));
+    assign open_here  = open_presented & (open_unit_channel == 2'(channel));
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        timer_sent[channel]    <= 1'b0;
-        timer_advance[channel] <= 6'd0;
-        timer_clear[channel]   <= 1'b0;
-        owed_valid[channel]    <= 1'b0;
-      end else begin
-        timer_sent[channel]    <= sent_valid[channel];
-        timer_advance[channel] <= west_here ? lane_advance[0] : east_here ? lane_advance[1] : 6'd0;
-        timer_clear[channel]   <= abort_here | open_here;
-        owed_valid[channel]    <= (west_here & lane_owed[0]) | (east_here & lane_owed[1]);
-      end
-    end
+    assign timer_sent_peer[channel]    = sent_peer[6*channel +: 6];
+    assign timer_advance[channel]      = west_here ? lane_advance[0] : east_here ? lane_advance[1] : 6'd0;
+    assign timer_advance_peer[channel] = east_here ? lane_peer[1] : lane_peer[0];
+    assign timer_clear[channel]        = abort_here | open_here;
+    assign timer_clear_peer[channel]   = abort_here ? abort_unit_peer : open_unit_peer;
 
-    always_ff @(posedge clk) begin
-      timer_sent_peer[channel]    <= sent_peer[6*channel +: 6];
-      timer_advance_peer[channel] <= east_here ? lane_peer[1] : lane_peer[0];
-      timer_clear_peer[channel]   <= abort_here ? abort_unit_peer : open_unit_peer;
-      owed_peer[6*channel +: 6]   <= east_here ? lane_peer[1] : lane_peer[0];
-    end
+    assign owed_valid[channel]         = (west_here & lane_owed[0]) | (east_here & lane_owed[1]);
+    assign owed_peer[6*channel +: 6]   = east_here ? lane_peer[1] : lane_peer[0];
   end
 
   rmp_reorder_timer u_timer (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .tick_period     (response_timeout[15:2]),
-    .sent_valid      (timer_sent),
-    .sent_peer       (timer_sent_peer),
-    .advance_count   (timer_advance),
-    .advance_peer    (timer_advance_peer),
-    .clear_valid     (timer_clear),
-    .clear_peer      (timer_clear_peer),
-    .timeout_valid   (timeout_valid),
-    .timeout_channel (timeout_channel),
-    .timeout_peer    (timeout_peer)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .tick_period    (response_timeout[15:2]),
+    .sent_valid     (sent_valid),
+    .sent_peer      (timer_sent_peer),
+    .advance_count  (timer_advance),
+    .advance_peer   (timer_advance_peer),
+    .clear_valid    (timer_clear),
+    .clear_peer     (timer_clear_peer),
+    .timeout_valid  (timeout_valid),
+    .timeout_channel(timeout_channel),
+    .timeout_peer   (timeout_peer)
   );
 
   // REGISTERS
   logic [9:0] drops;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      drops <= 10'd0;
-    else
-      drops <= {skid_dropped, lane_active[1] & lane_drop[1], lane_active[0] & lane_drop[0]};
-  end
+  assign drops = {skid_dropped, lane_active[1] & lane_drop[1], lane_active[0] & lane_drop[0]};
 
   rmp_reorder_regs u_regs (
     .clk             (clk),

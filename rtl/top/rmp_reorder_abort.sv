@@ -18,15 +18,23 @@ module rmp_reorder_abort (
   output logic [5:0]       read_peer,
   input  logic             read_grant,
 
-  // BANK STATE
-  input  logic [3:0][5:0]  candidate_peer,
+  // BANK STATE, BY CHANNEL
+  input  logic [3:0][56:0] bank_data,
+  input  logic [3:0]       ahead_valid,
+  input  logic [3:0][5:0]  ahead_peer,
+  input  logic [3:0]       now_valid,
+  input  logic [3:0][5:0]  now_peer,
+  input  logic [3:0][56:0] now_entry,
   input  logic [3:0]       recent_valid,
   input  logic [3:0][5:0]  recent_peer,
   input  logic [3:0][56:0] recent_entry,
   input  logic [3:0][56:0] previous_entry,
-  input  logic [3:0][56:0] bank_entry,
 
-  // DECISION
+  // DECIDING OPERATION
+  output logic             busy,            // between the bank read and the outcome
+  output logic             deciding,
+
+  // OUTCOME
   output logic             active,
   output logic [1:0]       channel,
   output logic [5:0]       peer,
@@ -89,15 +97,20 @@ module rmp_reorder_abort (
   assign read_request = step == READ;
   assign read_channel = channel;
   assign read_peer    = peer;
-  assign active       = step == SECOND;
+  assign deciding     = step == SECOND;
+  assign busy         = (step == FIRST) | (step == SECOND) | active;
 
   // FORWARDING SELECTS
-  logic match_recent;
-  logic match_previous;
+  logic        match_ahead;
+  logic        match_recent;
+  logic        match_previous;
+  logic [56:0] bank_entry;
 
   always_ff @(posedge clk) begin
-    match_recent   <= peer == candidate_peer[channel];
-    match_previous <= recent_valid[channel] & (peer == recent_peer[channel]);
+    match_ahead    <= ahead_valid[channel] & (ahead_peer[channel] == peer);
+    match_recent   <= now_valid[channel] & (now_peer[channel] == peer);
+    match_previous <= recent_valid[channel] & (recent_peer[channel] == peer);
+    bank_entry     <= bank_data[channel];
   end
 
   // DECISION
@@ -107,17 +120,30 @@ module rmp_reorder_abort (
   logic [15:0] outstanding;
 
   always_comb begin
-    if (match_recent & recent_valid[channel])
+    if (match_ahead & now_valid[channel])
+      entry = now_entry[channel];
+    else if (match_recent)
       entry = recent_entry[channel];
     else if (match_previous)
       entry = previous_entry[channel];
     else
-      entry = bank_entry[channel];
+      entry = bank_entry;
   end
 
-  assign first_sequence = entry[15:0];
-  assign outstanding    = end_sequence - entry[15:0];
-  assign error_count    = (outstanding <= 16'd32) ? outstanding[5:0] : 6'd0;
-  assign write_entry    = {1'b0, entry[55:48], 32'd0, end_sequence};
+  assign outstanding = end_sequence - entry[15:0];
+
+  // OUTCOME REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      active <= 1'b0;
+    else
+      active <= step == SECOND;
+  end
+
+  always_ff @(posedge clk) begin
+    first_sequence <= entry[15:0];
+    error_count    <= (outstanding <= 16'd32) ? outstanding[5:0] : 6'd0;
+    write_entry    <= {1'b0, entry[55:48], 32'd0, end_sequence};
+  end
 
 endmodule

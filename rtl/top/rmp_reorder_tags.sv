@@ -5,6 +5,7 @@ module rmp_reorder_tags (
   input  logic              scan_en,
 
   // ALLOCATION
+  input  logic [63:0]       reserved,        // allocated, written in the next cycle
   output logic              low_available,   // lowest free tag
   output logic [5:0]        low_index,
   output logic              high_available,  // highest free tag, when it is not the lowest
@@ -12,10 +13,12 @@ module rmp_reorder_tags (
 
   // WRITES
   input  logic              low_write,
+  input  logic [5:0]        low_written,
   input  logic [23:0]       low_key,         // {channel, peer, sequence}
   input  logic              low_store,
   input  logic              low_error,
   input  logic              high_write,
+  input  logic [5:0]        high_written,
   input  logic [23:0]       high_key,
   input  logic              high_store,
   input  logic              high_error,
@@ -43,7 +46,7 @@ module rmp_reorder_tags (
   // FIRST FREE
   logic [63:0] vacant;
 
-  assign vacant = ~tag_valid;
+  assign vacant = ~tag_valid & ~reserved;
 
   always_comb begin
     low_index  = 6'd0;
@@ -71,8 +74,8 @@ module rmp_reorder_tags (
     logic        store;
     logic        error;
 
-    assign low_hit  = low_write & (low_index == 6'(index));
-    assign high_hit = high_write & (high_index == 6'(index));
+    assign low_hit  = low_write & (low_written == 6'(index));
+    assign high_hit = high_write & (high_written == 6'(index));
 
     always_comb begin
       freed = purge_valid & (tag_key[index][23:16] == purge_peer);
@@ -152,8 +155,8 @@ module rmp_reorder_tags (
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(low_write && !low_available) && !(high_write && !high_available))
-        else $error("tag written with no free tag");
+      assert (!(low_write && tag_valid[low_written]) && !(high_write && tag_valid[high_written]))
+        else $error("tag written while in use");
       assert (!(|lookup_request) || $onehot(match))
         else $error("walker lookup of channel %0d found %0d tags", lookup_channel, $countones(match));
     end

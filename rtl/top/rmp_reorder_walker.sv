@@ -16,6 +16,7 @@ module rmp_reorder_walker (
   input  logic              push_spilled,    // or was written to a tag at its decision
   input  logic              push_east,
   output logic [2:0]        push_slot,
+  input  logic [1:0]        pending,         // decisions of this channel that may still push
   output logic              room,
   input  logic              spill_valid,
   input  logic [2:0]        spill_slot,
@@ -80,7 +81,7 @@ module rmp_reorder_walker (
   logic        list_pop;
 
   assign push_slot = write_pointer;
-  assign room      = count <= 4'(DEPTH - 3);
+  assign room      = count + {2'd0, pending} < 4'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
