@@ -96,10 +96,16 @@ module rmp_reorder_lane (
   logic [15:0] previous_distance;
   logic [15:0] ahead_distance;
   logic [15:0] after_distance;
+  logic [56:0] bank_row;
+  logic [56:0] now_row;
+  logic [56:0] recent_row;
 
-  assign bank_distance     = first_sequence - bank_data[first_channel][15:0];
-  assign recent_distance   = first_sequence - now_entry[first_channel][15:0];
-  assign previous_distance = first_sequence - recent_entry[first_channel][15:0];
+  assign bank_row          = bank_data[first_channel];
+  assign now_row           = now_entry[first_channel];
+  assign recent_row        = recent_entry[first_channel];
+  assign bank_distance     = first_sequence - bank_row[15:0];
+  assign recent_distance   = first_sequence - now_row[15:0];
+  assign previous_distance = first_sequence - recent_row[15:0];
   assign ahead_distance    = first_sequence - ahead_expected[first_channel];
   assign after_distance    = first_sequence - ahead_sequence[first_channel] - 16'd1;
 
@@ -133,7 +139,7 @@ module rmp_reorder_lane (
     match_ahead       <= ahead_valid[first_channel] & (ahead_peer[first_channel] == first_peer);
     match_recent      <= now_valid[first_channel] & (now_peer[first_channel] == first_peer);
     match_previous    <= recent_valid[first_channel] & (recent_peer[first_channel] == first_peer);
-    bank_entry        <= bank_data[first_channel];
+    bank_entry        <= bank_row;
     distance_bank     <= bank_distance;
     distance_recent   <= recent_distance;
     distance_previous <= previous_distance;
