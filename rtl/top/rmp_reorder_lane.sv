@@ -97,8 +97,10 @@ module rmp_reorder_lane (
   logic [15:0] ahead_distance;
   logic [15:0] after_distance;
   logic [56:0] bank_row;
-  logic [56:0] now_row;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [56:0] now_row;     // only expected is compared here
   logic [56:0] recent_row;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign bank_row          = bank_data[first_channel];
   assign now_row           = now_entry[first_channel];
