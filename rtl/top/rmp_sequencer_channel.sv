@@ -589,6 +589,7 @@ module rmp_sequencer_channel #(
   logic [15:0] b_acked;
   logic        b_port;
   logic [15:0] b_plus;
+  logic [15:0] b_window;  // send - 32
   logic        b_stall_ack;
   logic        b_has_unacked;
   logic        b_ack_ok;
@@ -612,6 +613,7 @@ module rmp_sequencer_channel #(
     b_acked           <= a_acked;
     b_port            <= a_port;
     b_plus            <= a_plus_base + 16'd1;
+    b_window          <= a_send - 16'd32;
     b_stall_ack       <= |a_unacked[15:5];
     b_has_unacked     <= |a_unacked;
     b_ack_ok          <= ((a_state == STATE_OPEN) | (a_state == STATE_RESYNC)) & (a_session == a_context_session)
@@ -671,7 +673,10 @@ module rmp_sequencer_channel #(
   assign head_opcode    = rq_opcode[rq_head];
   assign head_store     = head_opcode == OPCODE_STORE;
   assign head_bad       = head_opcode[1] | (rq_channel[rq_head] != CHANNEL_FIELD);
-  assign stall_response = 16'(b_send - piggy_expected) >= 16'd32;
+  // Sends stop at 32 unanswered requests and expected never passes send, so
+  // the window is full exactly when expected equals send - 32. The equality
+  // keeps the late piggyback answer off a subtractor.
+  assign stall_response = piggy_expected == b_window;
 
   assign request_error        = b_request & (head_bad | (b_state == STATE_CLOSED));
   assign request_error_commit = request_error & ~error_valid;
@@ -959,6 +964,8 @@ module rmp_sequencer_channel #(
     if (rst_n) begin
       assert (!(b_valid && (b_op == OP_REQUEST || b_op == OP_ACKFRAME) && !piggy_valid))
         else $error("piggyback answer missing two cycles after its grant");
+      assert (!(b_request && piggy_valid && 16'(b_send - piggy_expected) > 16'd32))
+        else $error("more than 32 unanswered requests for a peer");
       assert (!(request_send && rq_count == 3'd0))
         else $error("request sent from an empty request queue");
       assert (!(pool_take && !pool_free[pool_pick]))
