@@ -1,6 +1,6 @@
 // Sequencer: numbers each peer's requests and passes them to the ports of their channel.
 module rmp_sequencer #(
-  parameter int QUEUE_FRAMES = 4
+  parameter int TX_CREDITS = 3
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -215,7 +215,7 @@ module rmp_sequencer #(
 
     rmp_sequencer_channel #(
       .CHANNEL     (channel),
-      .QUEUE_FRAMES(QUEUE_FRAMES)
+      .TX_CREDITS(TX_CREDITS)
     ) u_channel (
       .clk            (clk),
       .rst_n          (rst_n),

@@ -1,7 +1,7 @@
 // One host channel of the sequencer: peer context, request numbering and its two ports.
 module rmp_sequencer_channel #(
   parameter int CHANNEL      = 0,
-  parameter int QUEUE_FRAMES = 4
+  parameter int TX_CREDITS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -919,7 +919,7 @@ module rmp_sequencer_channel #(
     assign read_word[side] = entry_word[read_pool[side]];
 
     rmp_sequencer_port #(
-      .QUEUE_FRAMES(QUEUE_FRAMES)
+      .TX_CREDITS(TX_CREDITS)
     ) u_port (
       .clk          (clk),
       .rst_n        (rst_n),

@@ -1,6 +1,6 @@
 // Frame serializer and transmit backlog of one partition port, on the sequencer side.
 module rmp_sequencer_port #(
-  parameter int QUEUE_FRAMES = 4
+  parameter int TX_CREDITS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -51,7 +51,7 @@ module rmp_sequencer_port #(
   assign cancel_pool    = pending_pool;
 
   assign room    = ~pending_valid;
-  assign start   = ~active_valid & pending_valid & (queued < 4'(QUEUE_FRAMES)) & ~cancel_valid;
+  assign start   = ~active_valid & pending_valid & (queued < 4'(TX_CREDITS)) & ~cancel_valid;
   assign backlog = queued + {3'd0, pending_valid};
 
   always_ff @(posedge clk) begin
