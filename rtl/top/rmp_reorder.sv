@@ -100,6 +100,12 @@ module rmp_reorder (
   logic [7:0]        spill_select;
   logic [5:0]        spill_index;
 
+  logic       abort_read_request;
+  logic [1:0] abort_read_channel;
+  logic [5:0] abort_read_peer;
+  logic       abort_read_grant;
+  logic [3:0] abort_takes;
+
   // HALF ARBITERS
   // The east arbiter leaves out the channel that the west picked, so that
   // no bank is read twice in a cycle.
@@ -125,12 +131,35 @@ module rmp_reorder (
   logic [2:0] west_port;
   logic [2:0] east_port;
 
-  assign west_request = frame_waiting[3:0] & room & {4{running}};
+  // SPACING
+  // A frame is not picked in the cycle after an operation of the same peer
+  // on its channel, nor in the cycle after an abort's bank read on its
+  // channel, so that every decision finds the write-backs it depends on
+  // already presented.
+  logic       west_reading;
+  logic [1:0] west_reading_channel;
+  logic [5:0] west_reading_peer;
+  logic       east_reading;
+  logic [1:0] east_reading_channel;
+  logic [5:0] east_reading_peer;
+  logic       abort_blocking;
+  logic [3:0] west_spaced;
+  logic [3:0] east_spaced;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_spacing
+    logic blocked;
+
+    assign blocked              = abort_blocking & (abort_read_channel == 2'(channel));
+    assign west_spaced[channel] = ~blocked & ~(east_reading & (east_reading_channel == 2'(channel)) & (east_reading_peer == frame_peer[channel]));
+    assign east_spaced[channel] = ~blocked & ~(west_reading & (west_reading_channel == 2'(channel)) & (west_reading_peer == frame_peer[channel + 4]));
+  end
+
+  assign west_request = frame_waiting[3:0] & room & west_spaced & {4{running}};
   assign {west_valid, west_channel} = round_robin(west_request, west_last);
   assign west_takes = west_valid ? (4'd1 << west_channel) : 4'd0;
   assign west_port  = {1'b0, west_channel};
 
-  assign east_request = frame_waiting[7:4] & room & ~west_takes & {4{running}};
+  assign east_request = frame_waiting[7:4] & room & east_spaced & ~west_takes & {4{running}};
   assign {east_valid, east_channel} = round_robin(east_request, east_last);
   assign east_takes = east_valid ? (4'd1 << east_channel) : 4'd0;
   assign east_port  = {1'b1, east_channel};
@@ -151,11 +180,6 @@ module rmp_reorder (
 
   // BANK READ SCHEDULE
   // Arrivals first, then the sequencer's piggyback read, then the abort.
-  logic       abort_read_request;
-  logic [1:0] abort_read_channel;
-  logic [5:0] abort_read_peer;
-  logic       abort_read_grant;
-  logic [3:0] abort_takes;
 
   assign piggy_grant      = piggy_request & ~west_takes & ~east_takes & {4{~sweep_active}};
   assign abort_read_grant = abort_read_request & ~west_takes[abort_read_channel] & ~east_takes[abort_read_channel] & ~piggy_grant[abort_read_channel] & room[abort_read_channel] & running;
@@ -167,8 +191,6 @@ module rmp_reorder (
   logic [3:0]       now_valid;
   logic [3:0][5:0]  now_peer;
   logic [3:0][56:0] now_entry;
-  logic [3:0]       now_delivered;
-  logic [3:0][4:0]  now_run;
   logic [3:0][56:0] bank_data;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_bank
@@ -218,21 +240,13 @@ module rmp_reorder (
   logic        high_available;
   logic [5:0]  high_index;
 
-  logic [3:0]       ahead_valid;
-  logic [3:0][5:0]  ahead_peer;
-  logic [3:0][15:0] ahead_sequence;
-  logic [3:0][15:0] ahead_expected;
   logic [3:0]       recent_valid;
   logic [3:0][5:0]  recent_peer;
   logic [3:0][56:0] recent_entry;
   logic [3:0][56:0] previous_entry;
 
   logic [1:0][3:0][1:0] lane_pending;
-  logic [1:0]       lane_deciding;
-  logic [1:0][1:0]  lane_deciding_channel;
-  logic [1:0][5:0]  lane_deciding_peer;
-  logic [1:0][15:0] lane_deciding_sequence;
-  logic [1:0][15:0] lane_deciding_expected;
+  logic [1:0]           lane_deciding;
   logic [1:0]       lane_active;
   logic [1:0][1:0]  lane_channel;
   logic [1:0][5:0]  lane_peer;
@@ -261,29 +275,21 @@ module rmp_reorder (
     .pick_session     (frame_session[west_port]),
     .pick_store       (frame_store[west_port]),
     .pick_error       (frame_error[west_port]),
+    .reading          (west_reading),
+    .reading_channel  (west_reading_channel),
+    .reading_peer     (west_reading_peer),
     .bank_data        (bank_data),
-    .ahead_valid      (ahead_valid),
-    .ahead_peer       (ahead_peer),
-    .ahead_sequence   (ahead_sequence),
-    .ahead_expected   (ahead_expected),
     .now_valid        (now_valid),
     .now_peer         (now_peer),
     .now_entry        (now_entry),
-    .now_delivered    (now_delivered),
-    .now_run          (now_run),
     .recent_valid     (recent_valid),
     .recent_peer      (recent_peer),
     .recent_entry     (recent_entry),
-    .previous_entry   (previous_entry),
     .tag_available    (low_available),
     .tag_index        (low_index),
     .crowded          (crowded[3:0]),
     .pending          (lane_pending[0]),
     .deciding         (lane_deciding[0]),
-    .deciding_channel (lane_deciding_channel[0]),
-    .deciding_peer    (lane_deciding_peer[0]),
-    .deciding_sequence(lane_deciding_sequence[0]),
-    .deciding_expected(lane_deciding_expected[0]),
     .active           (lane_active[0]),
     .channel          (lane_channel[0]),
     .peer             (lane_peer[0]),
@@ -313,29 +319,21 @@ module rmp_reorder (
     .pick_session     (frame_session[east_port]),
     .pick_store       (frame_store[east_port]),
     .pick_error       (frame_error[east_port]),
+    .reading          (east_reading),
+    .reading_channel  (east_reading_channel),
+    .reading_peer     (east_reading_peer),
     .bank_data        (bank_data),
-    .ahead_valid      (ahead_valid),
-    .ahead_peer       (ahead_peer),
-    .ahead_sequence   (ahead_sequence),
-    .ahead_expected   (ahead_expected),
     .now_valid        (now_valid),
     .now_peer         (now_peer),
     .now_entry        (now_entry),
-    .now_delivered    (now_delivered),
-    .now_run          (now_run),
     .recent_valid     (recent_valid),
     .recent_peer      (recent_peer),
     .recent_entry     (recent_entry),
-    .previous_entry   (previous_entry),
     .tag_available    (high_available),
     .tag_index        (high_index),
     .crowded          (crowded[7:4]),
     .pending          (lane_pending[1]),
     .deciding         (lane_deciding[1]),
-    .deciding_channel (lane_deciding_channel[1]),
-    .deciding_peer    (lane_deciding_peer[1]),
-    .deciding_sequence(lane_deciding_sequence[1]),
-    .deciding_expected(lane_deciding_expected[1]),
     .active           (lane_active[1]),
     .channel          (lane_channel[1]),
     .peer             (lane_peer[1]),
@@ -357,7 +355,6 @@ module rmp_reorder (
 
   // ABORT
   logic        abort_busy;
-  logic        abort_deciding;
   logic        abort_active;
   logic [1:0]  abort_unit_channel;
   logic [5:0]  abort_unit_peer;
@@ -382,8 +379,6 @@ module rmp_reorder (
     .read_peer     (abort_read_peer),
     .read_grant    (abort_read_grant),
     .bank_data     (bank_data),
-    .ahead_valid   (ahead_valid),
-    .ahead_peer    (ahead_peer),
     .now_valid     (now_valid),
     .now_peer      (now_peer),
     .now_entry     (now_entry),
@@ -392,7 +387,7 @@ module rmp_reorder (
     .recent_entry  (recent_entry),
     .previous_entry(previous_entry),
     .busy          (abort_busy),
-    .deciding      (abort_deciding),
+    .blocking      (abort_blocking),
     .active        (abort_active),
     .channel       (abort_unit_channel),
     .peer          (abort_unit_peer),
@@ -403,8 +398,8 @@ module rmp_reorder (
   );
 
   // OPEN
-  // The open write takes a cycle in which no decision of its channel is made,
-  // so it never meets an arrival or abort write-back.
+  // The open write waits until no operation of its channel is in flight, so
+  // it never meets an arrival or abort write-back.
   logic        open_waiting;
   logic        open_write;
   logic        open_presented;
@@ -417,7 +412,7 @@ module rmp_reorder (
   logic [3:0]  deciding;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_deciding
-    assign deciding[channel] = (lane_deciding[0] & (lane_deciding_channel[0] == 2'(channel))) | (lane_deciding[1] & (lane_deciding_channel[1] == 2'(channel))) | (abort_deciding & (abort_unit_channel == 2'(channel)));
+    assign deciding[channel] = (lane_pending[0][channel] != 2'd0) | (lane_pending[1][channel] != 2'd0) | (abort_busy & (abort_unit_channel == 2'(channel)));
   end
 
   assign open_accept = ~open_waiting & ~open_presented & open_valid & ~open_done;
@@ -450,40 +445,13 @@ module rmp_reorder (
   end
 
   // WRITE-BACK RECORDS
-  // Per channel: the operation deciding in this cycle, the write-back now
-  // presented to the bank, and the two before it, for forwarding.
+  // Per channel: the write-back now presented to the bank and the two before
+  // it, for forwarding.
   for (genvar channel = 0; channel < 4; channel++) begin : g_write
-    logic west_deciding;
-    logic east_deciding;
     logic west_here;
     logic east_here;
     logic abort_here;
     logic open_here;
-
-    assign west_deciding = lane_deciding[0] & (lane_deciding_channel[0] == 2'(channel));
-    assign east_deciding = lane_deciding[1] & (lane_deciding_channel[1] == 2'(channel));
-
-    always_comb begin
-      if (west_deciding) begin
-        ahead_peer[channel]     = lane_deciding_peer[0];
-        ahead_sequence[channel] = lane_deciding_sequence[0];
-        ahead_expected[channel] = lane_deciding_expected[0];
-      end else if (east_deciding) begin
-        ahead_peer[channel]     = lane_deciding_peer[1];
-        ahead_sequence[channel] = lane_deciding_sequence[1];
-        ahead_expected[channel] = lane_deciding_expected[1];
-      end else if (deciding[channel]) begin
-        ahead_peer[channel]     = abort_unit_peer;
-        ahead_sequence[channel] = 16'd0;
-        ahead_expected[channel] = 16'd0;
-      end else begin
-        ahead_peer[channel]     = open_unit_peer;
-        ahead_sequence[channel] = 16'd0;
-        ahead_expected[channel] = open_unit_expected;
-      end
-    end
-
-    assign ahead_valid[channel] = deciding[channel] | (open_write & (open_unit_channel == 2'(channel)));
 
     assign west_here  = lane_active[0] & (lane_channel[0] == 2'(channel));
     assign east_here  = lane_active[1] & (lane_channel[1] == 2'(channel));
@@ -491,25 +459,20 @@ module rmp_reorder (
     assign open_here  = open_presented & (open_unit_channel == 2'(channel));
 
     assign now_valid[channel]     = (west_here & lane_write[0]) | (east_here & lane_write[1]) | abort_here | open_here;
-    assign now_delivered[channel] = (west_here & lane_deliver[0]) | (east_here & lane_deliver[1]);
 
     always_comb begin
       if (west_here) begin
         now_peer[channel]  = lane_peer[0];
         now_entry[channel] = lane_entry[0];
-        now_run[channel]   = lane_run[0];
       end else if (east_here) begin
         now_peer[channel]  = lane_peer[1];
         now_entry[channel] = lane_entry[1];
-        now_run[channel]   = lane_run[1];
       end else if (abort_here) begin
         now_peer[channel]  = abort_unit_peer;
         now_entry[channel] = abort_entry;
-        now_run[channel]   = 5'd0;
       end else begin
         now_peer[channel]  = open_unit_peer;
         now_entry[channel] = {1'b1, open_unit_session, 32'd0, open_unit_expected};
-        now_run[channel]   = 5'd0;
       end
     end
 

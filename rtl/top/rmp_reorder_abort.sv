@@ -20,8 +20,6 @@ module rmp_reorder_abort (
 
   // BANK STATE, BY CHANNEL
   input  logic [3:0][56:0] bank_data,
-  input  logic [3:0]       ahead_valid,
-  input  logic [3:0][5:0]  ahead_peer,
   input  logic [3:0]       now_valid,
   input  logic [3:0][5:0]  now_peer,
   input  logic [3:0][56:0] now_entry,
@@ -32,7 +30,7 @@ module rmp_reorder_abort (
 
   // DECIDING OPERATION
   output logic             busy,            // between the bank read and the outcome
-  output logic             deciding,
+  output logic             blocking,        // read in the previous cycle: no pick on its channel
 
   // OUTCOME
   output logic             active,
@@ -97,17 +95,15 @@ module rmp_reorder_abort (
   assign read_request = step == READ;
   assign read_channel = channel;
   assign read_peer    = peer;
-  assign deciding     = step == SECOND;
+  assign blocking     = step == FIRST;
   assign busy         = (step == FIRST) | (step == SECOND) | active;
 
   // FORWARDING SELECTS
-  logic        match_ahead;
   logic        match_recent;
   logic        match_previous;
   logic [56:0] bank_entry;
 
   always_ff @(posedge clk) begin
-    match_ahead    <= ahead_valid[channel] & (ahead_peer[channel] == peer);
     match_recent   <= now_valid[channel] & (now_peer[channel] == peer);
     match_previous <= recent_valid[channel] & (recent_peer[channel] == peer);
     bank_entry     <= bank_data[channel];
@@ -120,7 +116,7 @@ module rmp_reorder_abort (
   logic [15:0] outstanding;
 
   always_comb begin
-    if (match_ahead & now_valid[channel])
+    if (now_valid[channel] && now_peer[channel] == peer)
       entry = now_entry[channel];
     else if (match_recent)
       entry = recent_entry[channel];

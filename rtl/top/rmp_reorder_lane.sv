@@ -11,35 +11,25 @@ module rmp_reorder_lane (
   input  logic [7:0]       pick_session,
   input  logic             pick_store,
   input  logic             pick_error,
+  output logic             reading,         // picked in the previous cycle
+  output logic [1:0]       reading_channel,
+  output logic [5:0]       reading_peer,
 
   // BANK STATE, BY CHANNEL
   input  logic [3:0][56:0] bank_data,       // macro read data, in the cycle after the read
-  input  logic [3:0]       ahead_valid,     // the operation deciding in this cycle
-  input  logic [3:0][5:0]  ahead_peer,
-  input  logic [3:0][15:0] ahead_sequence,
-  input  logic [3:0][15:0] ahead_expected,  // its expected sequence unless it delivers
   input  logic [3:0]       now_valid,       // write-back presented in this cycle
   input  logic [3:0][5:0]  now_peer,
   input  logic [3:0][56:0] now_entry,
-  input  logic [3:0]       now_delivered,
-  input  logic [3:0][4:0]  now_run,
   input  logic [3:0]       recent_valid,    // presented one cycle ago
   input  logic [3:0][5:0]  recent_peer,
   input  logic [3:0][56:0] recent_entry,
-  input  logic [3:0][56:0] previous_entry,  // presented two cycles ago
 
   // DECISION RESOURCES
   input  logic             tag_available,
   input  logic [5:0]       tag_index,
   input  logic [3:0]       crowded,         // the port of this half holds a whole frame behind the picked one
-
-  // DECIDING OPERATION
   output logic [3:0][1:0]  pending,         // operations of each channel in this lane, for list room
   output logic             deciding,
-  output logic [1:0]       deciding_channel,
-  output logic [5:0]       deciding_peer,
-  output logic [15:0]      deciding_sequence,
-  output logic [15:0]      deciding_expected,
 
   // OUTCOME
   output logic             active,
@@ -86,49 +76,58 @@ module rmp_reorder_lane (
     first_error    <= pick_error;
   end
 
-  // DISTANCES
-  // The distance to expected is formed here against every entry that the
-  // decision may forward from, so the decision only selects one. Against
-  // the operation deciding now, both of its outcomes are prepared: expected
-  // unchanged, or moved past a delivered frame and its held run.
-  logic [15:0] bank_distance;
-  logic [15:0] recent_distance;
-  logic [15:0] previous_distance;
-  logic [15:0] ahead_distance;
-  logic [15:0] after_distance;
-  logic [56:0] bank_row;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [56:0] now_row;     // only expected is compared here
-  logic [56:0] recent_row;
-  /* verilator lint_on UNUSEDSIGNAL */
+  assign reading         = first_valid;
+  assign reading_channel = first_channel;
+  assign reading_peer    = first_peer;
 
-  assign bank_row          = bank_data[first_channel];
-  assign now_row           = now_entry[first_channel];
-  assign recent_row        = recent_entry[first_channel];
-  assign bank_distance     = first_sequence - bank_row[15:0];
-  assign recent_distance   = first_sequence - now_row[15:0];
-  assign previous_distance = first_sequence - recent_row[15:0];
-  assign ahead_distance    = first_sequence - ahead_expected[first_channel];
-  assign after_distance    = first_sequence - ahead_sequence[first_channel] - 16'd1;
+  // FORWARDED ENTRY
+  // The arbiters never pick a peer whose previous operation on the channel
+  // was picked one cycle earlier, so every write-back that this operation
+  // must see has been presented by now: in the bank, or in the write-backs
+  // of this cycle and the one before.
+  logic [56:0] bank_row;
+  logic [56:0] now_row;
+  logic [56:0] recent_row;
+  logic [56:0] found;
+  logic [15:0] found_distance;
+  logic [4:0]  found_run;
+
+  assign bank_row   = bank_data[first_channel];
+  assign now_row    = now_entry[first_channel];
+  assign recent_row = recent_entry[first_channel];
+
+  always_comb begin
+    if (now_valid[first_channel] && now_peer[first_channel] == first_peer)
+      found = now_row;
+    else if (recent_valid[first_channel] && recent_peer[first_channel] == first_peer)
+      found = recent_row;
+    else
+      found = bank_row;
+  end
+
+  assign found_distance = first_sequence - found[15:0];
+
+  // HELD RUN
+  always_comb begin
+    found_run = 5'd31;
+    for (int position = 30; position >= 0; position--) begin
+      if (!found[16 + position])
+        found_run = 5'(position);
+    end
+  end
 
   // SECOND STAGE
-  logic        match_ahead;
-  logic        match_recent;
-  logic        match_previous;
-  logic [56:0] bank_entry;
-  logic [15:0] distance_bank;
-  logic [15:0] distance_recent;
-  logic [15:0] distance_previous;
-  logic [15:0] distance_ahead;
-  logic [15:0] distance_after;
-  logic [15:0] next_sequence;
-  logic [7:0]  frame_session;
   logic        second_valid;
   logic [1:0]  second_channel;
   logic [5:0]  second_peer;
   logic [15:0] second_sequence;
+  logic [7:0]  frame_session;
   logic        second_store;
   logic        second_error;
+  logic [56:0] entry;
+  logic [15:0] distance;
+  logic [4:0]  held_run;
+  logic [15:0] next_sequence;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -138,74 +137,41 @@ module rmp_reorder_lane (
   end
 
   always_ff @(posedge clk) begin
-    match_ahead       <= ahead_valid[first_channel] & (ahead_peer[first_channel] == first_peer);
-    match_recent      <= now_valid[first_channel] & (now_peer[first_channel] == first_peer);
-    match_previous    <= recent_valid[first_channel] & (recent_peer[first_channel] == first_peer);
-    bank_entry        <= bank_row;
-    distance_bank     <= bank_distance;
-    distance_recent   <= recent_distance;
-    distance_previous <= previous_distance;
-    distance_ahead    <= ahead_distance;
-    distance_after    <= after_distance;
-    next_sequence     <= first_sequence + 16'd1;
-    second_channel    <= first_channel;
-    second_peer       <= first_peer;
-    second_sequence   <= first_sequence;
-    frame_session     <= first_session;
-    second_store      <= first_store;
-    second_error      <= first_error;
+    second_channel  <= first_channel;
+    second_peer     <= first_peer;
+    second_sequence <= first_sequence;
+    frame_session   <= first_session;
+    second_store    <= first_store;
+    second_error    <= first_error;
+    entry           <= found;
+    distance        <= found_distance;
+    held_run        <= found_run;
+    next_sequence   <= first_sequence + 16'd1;
   end
 
-  // FORWARDED ENTRY
-  logic        use_now;
-  logic [56:0] entry;
-  logic        entry_open;
-  logic [7:0]  entry_session;
-  logic [31:0] entry_map;
-  logic [15:0] entry_expected;
-  logic [15:0] distance;
-
-  assign use_now = match_ahead & now_valid[second_channel];
-
-  always_comb begin
-    if (use_now) begin
-      entry    = now_entry[second_channel];
-      distance = now_delivered[second_channel] ? distance_after - {11'd0, now_run[second_channel]} : distance_ahead;
-    end else if (match_recent) begin
-      entry    = recent_entry[second_channel];
-      distance = distance_recent;
-    end else if (match_previous) begin
-      entry    = previous_entry[second_channel];
-      distance = distance_previous;
-    end else begin
-      entry    = bank_entry;
-      distance = distance_bank;
-    end
-  end
-
-  assign entry_expected = entry[15:0];
-  assign entry_map      = entry[47:16];
-  assign entry_session  = entry[55:48];
-  assign entry_open     = entry[56];
+  assign deciding = second_valid;
 
   for (genvar index = 0; index < 4; index++) begin : g_pending
     assign pending[index] = 2'(first_valid & (first_channel == 2'(index))) + 2'(second_valid & (second_channel == 2'(index))) + 2'(active & (channel == 2'(index)));
   end
 
-  assign deciding          = second_valid;
-  assign deciding_channel  = second_channel;
-  assign deciding_peer     = second_peer;
-  assign deciding_sequence = second_sequence;
-  assign deciding_expected = entry_expected;
-
   // POSITION IN THE WINDOW
-  logic       in_order;
-  logic       ahead;
-  logic       behind;
-  logic [4:0] offset;
-  logic       held;
-  logic       usable;
-  logic       payload;
+  logic        entry_open;
+  logic [7:0]  entry_session;
+  logic [31:0] entry_map;
+  logic [15:0] entry_expected;
+  logic        in_order;
+  logic        ahead;
+  logic        behind;
+  logic [4:0]  offset;
+  logic        held;
+  logic        usable;
+  logic        payload;
+
+  assign entry_expected = entry[15:0];
+  assign entry_map      = entry[47:16];
+  assign entry_session  = entry[55:48];
+  assign entry_open     = entry[56];
 
   assign in_order = distance == 16'd0;
   assign ahead    = (distance != 16'd0) & (distance < 16'd32);
@@ -215,19 +181,9 @@ module rmp_reorder_lane (
   assign usable   = second_valid & entry_open & (frame_session == entry_session);
   assign payload  = ~second_store & ~second_error;
 
-  // HELD RUN
-  logic [4:0]  held_run;
   logic [5:0]  step;
   logic [31:0] run_map;
   logic [15:0] run_expected;
-
-  always_comb begin
-    held_run = 5'd31;
-    for (int position = 30; position >= 0; position--) begin
-      if (!entry_map[position])
-        held_run = 5'(position);
-    end
-  end
 
   assign step         = {1'b0, held_run} + 6'd1;
   assign run_map      = entry_map >> step;

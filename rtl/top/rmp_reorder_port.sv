@@ -21,7 +21,7 @@ module rmp_reorder_port #(
   output logic         store,
   output logic         error,
   input  logic         pick,
-  output logic         crowded,        // the frame being decided has a whole frame behind it
+  output logic         crowded,        // the frame being decided has a frame with data behind it
 
   // DECISION
   input  logic         decided,
@@ -50,24 +50,26 @@ module rmp_reorder_port #(
 
   typedef enum logic [2:0] {
     EMPTY,
-    FILLING,
-    COMPLETE,
+    WAITING,
     PICKED,
     DELIVERED,
     WRITING
-  } frame_state_t;
+  } phase_t;
 
-  frame_state_t [1:0] state;
-  logic               older;       // register whose frame arrived first
-  logic [1:0][31:0]   header;
-  logic [1:0][511:0]  payload;
-  logic [1:0][2:0]    slot;
-  logic [1:0][5:0]    index;
+  phase_t [1:0]      phase;
+  logic [1:0]        full;          // every beat of the frame is in
+  logic              older;         // register whose frame arrived first
+  logic [1:0][31:0]  header;
+  logic [1:0][511:0] payload;
+  logic [1:0][2:0]   slot;
+  logic [1:0][5:0]   index;
 
   // HEADER DECODE
+  // A frame is picked on its header, so its decision is made while the
+  // payload arrives. The parser passes up only checked, whole frames.
   logic       in_frame;
   logic       keep;
-  logic       target;              // register being filled
+  logic       target;               // register being filled
   logic [1:0] data_count;
   logic       header_beat;
   logic       header_read;
@@ -75,28 +77,21 @@ module rmp_reorder_port #(
   logic       header_usable;
   logic       free_register;
   logic       header_keep;
+  logic       data_beat;
   logic       complete;
+  logic       cut;
 
   assign header_beat   = beat_valid & ~in_frame;
   assign header_read   = beat_data[3:0] == READ_RSP;
   assign header_store  = beat_data[3:0] == STORE_RSP;
-  assign header_usable = enable & (header_read | header_store) & (beat_data[5:4] == 2'(CHANNEL));
-  assign free_register = (state[0] == EMPTY) ? 1'b0 : 1'b1;
-  assign header_keep   = header_beat & header_usable & (header_store == beat_last) & ((state[0] == EMPTY) | (state[1] == EMPTY));
-  assign dropped       = header_beat & header_usable & (header_store == beat_last) & ~header_keep;
-
-  // FRAME TRACKING
-  // A read response must end on its fourth data beat and a store response on
-  // its header; any other length is discarded up to its last beat.
-  logic       data_beat;
-  logic [1:0] completing;
+  assign header_usable = enable & (header_read | header_store) & (beat_data[5:4] == 2'(CHANNEL)) & (header_store == beat_last);
+  assign free_register = phase[0] != EMPTY;
+  assign header_keep   = header_beat & header_usable & ((phase[0] == EMPTY) | (phase[1] == EMPTY));
+  assign dropped       = header_beat & header_usable & ~header_keep;
 
   assign data_beat = beat_valid & in_frame & keep;
-  assign complete  = (header_keep & header_store) | (data_beat & beat_last & (data_count == 2'd3));
-
-  for (genvar register = 0; register < 2; register++) begin : g_complete
-    assign completing[register] = complete & ((header_beat ? free_register : target) == 1'(register));
-  end
+  assign complete  = data_beat & beat_last & (data_count == 2'd3);
+  assign cut       = data_beat & (beat_last ^ (data_count == 2'd3));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,7 +102,7 @@ module rmp_reorder_port #(
     end else begin
       if (header_beat) begin
         in_frame   <= ~beat_last;
-        keep       <= header_keep & header_read & ~beat_last;
+        keep       <= header_keep & header_read;
         data_count <= 2'd0;
         target     <= free_register;
       end else if (beat_valid) begin
@@ -121,59 +116,61 @@ module rmp_reorder_port #(
   // PICK CANDIDATE
   // Frames are picked oldest first and one at a time, so decisions come back
   // in arrival order.
-  logic candidate;
-  logic picked_any;
-
-  assign picked_any = (state[0] == PICKED) | (state[1] == PICKED);
-  assign candidate  = (state[older] == COMPLETE) ? older : ~older;
-  assign waiting    = ~picked_any & (state[candidate] == COMPLETE);
-
+  logic        candidate;
+  logic        picked_any;
   logic [31:0] candidate_header;
 
+  assign picked_any       = (phase[0] == PICKED) | (phase[1] == PICKED);
+  assign candidate        = (phase[older] == WAITING) ? older : ~older;
+  assign waiting          = ~picked_any & (phase[candidate] == WAITING);
   assign candidate_header = header[candidate];
-  assign peer             = candidate_header[5:0];
-  assign session          = candidate_header[13:6];
-  assign frame_sequence   = candidate_header[29:14];
-  assign store            = candidate_header[30];
-  assign error            = candidate_header[31];
 
-  logic picked_register;
+  assign peer           = candidate_header[5:0];
+  assign session        = candidate_header[13:6];
+  assign frame_sequence = candidate_header[29:14];
+  assign store          = candidate_header[30];
+  assign error          = candidate_header[31];
 
-  assign picked_register = state[1] == PICKED;
-  assign crowded         = ((state[~picked_register] != EMPTY) & (state[~picked_register] != FILLING)) | completing[~picked_register];
+  // FRAMES WITH DATA
+  logic [1:0] has_data;
+  logic       picked_register;
+
+  for (genvar register = 0; register < 2; register++) begin : g_data_in
+    assign has_data[register] = (phase[register] != EMPTY) & (full[register] | (in_frame & keep & (target == 1'(register)) & (data_count != 2'd0)));
+  end
+
+  assign picked_register = phase[1] == PICKED;
+  assign crowded         = has_data[~picked_register];
 
   // PAYLOAD EXIT
-  // Payloads leave oldest first: to the walker, to a hold write or to a spill.
+  // Payloads leave oldest first and whole: to the walker, to a hold write or
+  // to a spill.
   logic        exit;
-  logic        exit_valid;
-  logic        other_full;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] exit_header;  // a spill needs only its peer and sequence
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign exit       = (state[older] == DELIVERED || state[older] == WRITING) ? older : ~older;
-  assign exit_valid = (state[exit] == DELIVERED) | (state[exit] == WRITING);
+  assign exit        = (phase[older] == DELIVERED || phase[older] == WRITING) ? older : ~older;
+  assign exit_header = header[exit];
 
-  assign exit_delivered = state[exit] == DELIVERED;
-  assign exit_writing   = state[exit] == WRITING;
+  assign exit_delivered = (phase[exit] == DELIVERED) & full[exit];
+  assign exit_writing   = (phase[exit] == WRITING) & full[exit];
   assign exit_slot      = slot[exit];
   assign exit_index     = index[exit];
-  assign exit_header    = header[exit];
   assign exit_peer      = exit_header[5:0];
   assign exit_sequence  = exit_header[29:14];
   assign exit_payload   = payload[exit];
 
   // A delivered frame that the walker has not copied is spilled once the
-  // other register has a data beat in, which leaves the write at least three
-  // cycles before a third frame can start.
-  assign other_full   = (state[~exit] != EMPTY) & ~((state[~exit] == FILLING) & (data_count == 2'd0) & ~completing[~exit]);
-  assign spill_wanted = exit_delivered & other_full & ~copied;
+  // other register has data, which leaves the write several cycles before a
+  // third frame can start.
+  assign spill_wanted = exit_delivered & has_data[~exit] & ~copied;
 
-  // STATES
+  // REGISTERS
   for (genvar register = 0; register < 2; register++) begin : g_register
-    logic filled;
-    logic picked;
-    logic decided_here;
+    logic        filled;
+    logic        picked;
+    logic        decided_here;
     logic        exited;
     logic        header_clock;
     logic        record_clock;
@@ -183,27 +180,31 @@ module rmp_reorder_port #(
 
     assign filled       = header_keep & (free_register == 1'(register));
     assign picked       = pick & (candidate == 1'(register));
-    assign decided_here = decided & (state[register] == PICKED);
-    assign exited       = exit_valid & (exit == 1'(register)) & ((copied & exit_delivered) | (written & exit_writing));
+    assign decided_here = decided & (phase[register] == PICKED);
+    assign exited       = (exit == 1'(register)) & ((copied & exit_delivered) | (written & exit_writing));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        state[register] <= EMPTY;
+        phase[register] <= EMPTY;
+        full[register]  <= 1'b0;
       end else begin
-        if (completing[register])
-          state[register] <= COMPLETE;
-        else if (filled)
-          state[register] <= FILLING;
-        else if (state[register] == FILLING && beat_valid && in_frame && beat_last && target == 1'(register))
-          state[register] <= EMPTY;
+        if (filled)
+          phase[register] <= WAITING;
+        else if (cut && target == 1'(register) && phase[register] == WAITING)
+          phase[register] <= EMPTY;
         else if (picked)
-          state[register] <= PICKED;
+          phase[register] <= PICKED;
         else if (decided_here)
-          state[register] <= deliver ? DELIVERED : hold ? WRITING : EMPTY;
-        else if (spill & (exit == 1'(register)))
-          state[register] <= WRITING;
+          phase[register] <= deliver ? DELIVERED : hold ? WRITING : EMPTY;
+        else if (spill && exit == 1'(register))
+          phase[register] <= WRITING;
         else if (exited)
-          state[register] <= EMPTY;
+          phase[register] <= EMPTY;
+
+        if (filled)
+          full[register] <= header_store;
+        else if (complete && target == 1'(register))
+          full[register] <= 1'b1;
       end
     end
 
@@ -263,7 +264,16 @@ module rmp_reorder_port #(
     if (!rst_n)
       older <= 1'b0;
     else if (header_keep)
-      older <= (state[~free_register] == EMPTY) ? free_register : ~free_register;
+      older <= (phase[~free_register] == EMPTY) ? free_register : ~free_register;
   end
+
+  // CUT FRAME CHECK
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (!(cut && phase[target] != WAITING))
+        else $error("response frame cut short after its pick");
+  end
+`endif
 
 endmodule
