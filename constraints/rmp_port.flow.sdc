@@ -6,8 +6,8 @@ source constraints/rmp_port.func.sdc
 set_clock_groups -logically_exclusive -group rx_clk -group tx_clk
 
 # SCAN ENABLE
-# Shift mode gives scan_en 4 ns of a 10 ns period. In the flow it gets half a core period,
-# so that its tree to every scan flop and clock gate is built and repaired early.
+# Shift mode leaves scan_en 6 ns of a 10 ns period after the tester's 4 ns. The flow times it
+# from the core clock edge, so that its tree to every scan flop and clock gate is built early.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 480 [get_ports scan_en]
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

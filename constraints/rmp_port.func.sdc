@@ -34,12 +34,17 @@ set_load 4 [all_outputs]
 # Every dn_* input and up_* output is registered at the pins, and the band stage at the top is at most 400 um of wire away.
 # The top gets 60% of the period for that wire and the skew between levels, the partition's pin registers the other 40%.
 set outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {dn_* port_id*}]
+set core_inputs [get_ports dn_*]
 set core_outputs [get_ports up_*]
 set_input_delay {*}$outside -max 576 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 576 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
+
+# STATIC INPUTS
+# port_id is tied at the top, so no register launches it and it is timed from the clock edge
+set_input_delay {*}$outside -max 0 [get_ports port_id*]
+set_input_delay {*}$outside -min 0 [get_ports port_id*]
 
 # MAC TRANSMIT
 set outside [at_mean_arrival tx_clk]

@@ -19,7 +19,7 @@ openroad = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/$(2).tcl RUN_LOG_
 # STAGES
 # Each stage restarts from the saved database of the last stage whose inputs changed
 define block_stages
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) groute-$(1) report-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) repair-$(1) groute-$(1) report-$(1) picture-$(1)
 synth-$(1):
 	$$(call orfs,$(1)) synth
 	$$(call openroad,$(1),synth_report)
@@ -31,6 +31,11 @@ place-$(1): floorplan-$(1)
 	$$(call orfs,$(1)) place
 	$$(call openroad,$(1),place_report)
 	$$(call openroad,$(1),picture)
+
+# Timing repair on the placed database, for its report only: the clock tree starts from 3_place
+repair-$(1): place-$(1)
+	$$(call orfs,$(1)) $$(call results,$(1))/3_6_place_repair_timing.odb
+	$$(call openroad,$(1),place_report) REPORT_STAGE=3_6_place_repair_timing
 
 groute-$(1): place-$(1)
 	$$(call openroad,$(1),groute)
@@ -52,6 +57,7 @@ flow: groute-vettore_rmp
 abstract-rmp_port: place-rmp_port
 	$(call openroad,rmp_port,abstract) ABSTRACT_CORNER=slow
 	$(call openroad,rmp_port,abstract) ABSTRACT_CORNER=fast
+	$(call openroad,rmp_port,abstract) ABSTRACT_CORNER=typical
 
 synth-vettore_rmp: abstract-rmp_port
 

@@ -1,7 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place"}]
+load_design $stage.odb 3_place.sdc
 estimate_parasitics -placement
-set summary $::env(REPORTS_DIR)/place_summary.txt
+set summary $::env(REPORTS_DIR)/${stage}_summary.txt
 set report [open $summary w]
 
 # AREA AND CELLS

@@ -16,11 +16,14 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/rc.tcl
 
 # SYNTHESIS
 export PLANNED_CELLS = 23000
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv)) $(sort $(wildcard $(PROJECT_DIR)/rtl/port/*.sv))
+# RTL_DIR can name an exported snapshot, so that a run does not follow edits in progress
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/lib/*.sv)) $(sort $(wildcard $(RTL_DIR)/port/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/rmp_port.flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 960
@@ -30,8 +33,8 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-export DIE_AREA = 0 0 140.022 108
-export CORE_AREA = 0.216 0.54 139.806 107.46
+export DIE_AREA = 0 0 164.16 124.2
+export CORE_AREA = 0.216 0.54 163.944 123.66
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
 export MACRO_ROWS_HALO_X = 2.5
@@ -42,3 +45,7 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+
+# ABSTRACT
+export ABSTRACT_STAGE = 3_place
+export ABSTRACT_SDC = $(PROJECT_DIR)/constraints/rmp_port.func.sdc

@@ -1,0 +1,28 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+
+# ONE CORNER
+# With several corners loaded, every view gets the slow clock-to-output, which hides hold at the top
+set corner $::env(ABSTRACT_CORNER)
+switch $corner {
+  slow {set libraries $::env(SLOW_LIB_FILES)}
+  fast {set libraries $::env(FAST_LIB_FILES)}
+  typical {set libraries $::env(TYPICAL_LIB_FILES)}
+}
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
+
+# FUNCTIONAL CONSTRAINTS WITHOUT DRIVERS
+# write_timing_model counts an input's driving cell into every arc, so the views are written without them
+set ::rmp_abstract 1
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+set views $::env(RESULTS_DIR)
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $views/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,51 @@
+export DESIGN_NAME = vettore_rmp
+export DESIGN_NICKNAME = vettore_rmp
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+BLOCK_DIR = $(PROJECT_DIR)/flow/vettore_rmp
+export FLOW_LIB = $(PROJECT_DIR)/flow/lib
+
+# MACROS, PARTITIONS AND CORNERS
+# The port partition comes in as the abstract written from its own placed database
+MACROS = fakeram7_64x256 fakeregfile_64x64
+PARTITION_VIEWS = $(PROJECT_DIR)/build/flow/rmp_port/results/asap7/rmp_port/base
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(PARTITION_VIEWS)/rmp_port.lef
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(PARTITION_VIEWS)/rmp_port_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+KIT_MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(PARTITION_VIEWS)/rmp_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(PARTITION_VIEWS)/rmp_port_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(PARTITION_VIEWS)/rmp_port_typical.lib
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/rc.tcl
+
+# SYNTHESIS
+# rmp_port is not read: the partition's Liberty view stands for it
+export PLANNED_CELLS = 20000
+# RTL_DIR can name an exported snapshot, so that a run does not follow edits in progress
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/lib/*.sv)) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/vettore_rmp.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 960
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+export DIE_AREA = 0 0 1685.232 210.6
+export CORE_AREA = 0.432 0.54 1684.8 210.06
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
+export MACRO_ROWS_HALO_X = 2.5
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
