@@ -17,42 +17,50 @@ module rmp_reorder_memory (
 );
 
   // WRITE CHOICE
-  // Round-robin from the port after the last one written.
-  logic         writing;
+  // The port is chosen a cycle ahead, round-robin from the one after the
+  // last chosen, so the payload mux and the macro inputs start from flops.
+  // A chosen port keeps its payload until the write, which frees it.
+  logic [7:0]   eligible;
   logic [2:0]   last_write;
   logic [2:0]   write_port;
-  logic [7:0]   write_select;
+  logic [7:0]   chosen;
   logic [5:0]   write_address;
+  logic         writing;
   logic [511:0] write_data;
+
+  assign eligible = write_request & ~chosen;
 
   always_comb begin
     write_port = last_write;
     for (int step = 8; step >= 1; step--) begin
-      if (write_request[3'(last_write + 3'(step))])
+      if (eligible[3'(last_write + 3'(step))])
         write_port = 3'(last_write + 3'(step));
     end
   end
 
-  assign write_select = writing ? (8'd1 << write_port) : 8'd0;
-
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      chosen     <= 8'd0;
       last_write <= 3'd0;
-    else if (writing)
-      last_write <= write_port;
-  end
-
-  always_comb begin
-    write_address = 6'd0;
-    write_data    = 512'd0;
-    for (int port = 0; port < 8; port++) begin
-      write_address = write_address | (write_index[port] & {6{write_select[port]}});
-      write_data    = write_data | (write_payload[port] & {512{write_select[port]}});
+    end else begin
+      chosen <= (|eligible) ? (8'd1 << write_port) : 8'd0;
+      if (|eligible)
+        last_write <= write_port;
     end
   end
 
-  assign writing    = |write_request;
-  assign write_done = write_select;
+  always_ff @(posedge clk) begin
+    write_address <= write_index[write_port];
+  end
+
+  always_comb begin
+    write_data = 512'd0;
+    for (int port = 0; port < 8; port++)
+      write_data = write_data | (write_payload[port] & {512{chosen[port]}});
+  end
+
+  assign writing    = |chosen;
+  assign write_done = chosen;
 
   // READ CHOICE
   // Round-robin from the channel after the last one served.
@@ -68,7 +76,7 @@ module rmp_reorder_memory (
     end
   end
 
-  assign reading    = ~writing & |read_request;
+  assign reading    = ~(|write_request) & |read_request;
   assign read_grant = reading ? (4'd1 << read_channel) : 4'd0;
 
   always_ff @(posedge clk) begin
