@@ -107,6 +107,7 @@ module rmp_replay_engine (
   logic [SLOTS-1:0]       missing;
   logic [SLOTS-1:0]       queued;
   logic [SLOTS-1:0]       exhausted;
+  logic [SLOTS-1:0]       generation;
   logic [SLOTS-1:0]       release_slots;
   logic [SLOTS-1:0]       hit;
   logic [SLOTS-1:0]       first;
@@ -144,7 +145,8 @@ module rmp_replay_engine (
     .resent          (resent),
     .missing         (missing),
     .queued          (queued),
-    .exhausted       (exhausted)
+    .exhausted       (exhausted),
+    .generation      (generation)
   );
 
   assign slot_busy = valid;
@@ -321,7 +323,7 @@ module rmp_replay_engine (
   // RESEND QUEUE
   // Entries carry the slot's replay buffer location, so that a resend can
   // read its first beat in the cycle it starts.
-  localparam int ENTRY_BITS = 52;
+  localparam int ENTRY_BITS = 53;
 
   logic       decide_bank;
   logic [7:0] decide_base;
@@ -352,7 +354,7 @@ module rmp_replay_engine (
 
     always_ff @(posedge entry_clk) begin
       stored <= {decide_seq, decide_session, decide_peer, decide_timed_out & !missing[decide_slot],
-                 decide_long, decide_sends, decide_slot, decide_bank, decide_base};
+                 decide_long, decide_sends, decide_slot, decide_bank, decide_base, generation[decide_slot]};
     end
 
     assign queue_entries[entry] = stored;
@@ -373,19 +375,21 @@ module rmp_replay_engine (
   end
 
   assign queue_head = queue_entries[queue_read];
+  logic resend_generation;
+
   assign {resend_seq, resend_session, resend_peer, resend_timeout, resend_long, resend_sends, resend_slot,
-          resend_bank, resend_base} = queue_head;
+          resend_bank, resend_base, resend_generation} = queue_head;
 
   // Both flags are registered from the same cycle, so the transmit side never
-  // sees a new head with the state of the old one. A slot freed after it was
-  // queued shows as not live and is dropped from the queue.
+  // sees a new head with the state of the old one. A slot freed or taken
+  // again after it was queued shows as not live and is dropped from the queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resend_valid <= 1'b0;
       resend_live  <= 1'b0;
     end else begin
       resend_valid <= queue_count != 3'd0;
-      resend_live  <= valid[resend_slot] & queued[resend_slot];
+      resend_live  <= valid[resend_slot] & queued[resend_slot] & (generation[resend_slot] == resend_generation);
     end
   end
 

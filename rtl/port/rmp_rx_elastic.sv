@@ -182,7 +182,7 @@ module rmp_rx_elastic #(
   end
 
   // ENTRIES
-  wire [DEPTH*ENTRY_BITS-1:0] entries;
+  wire [DEPTH-1:0][ENTRY_BITS-1:0] entries;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     localparam int ENTRY = index;
@@ -201,7 +201,7 @@ module rmp_rx_elastic #(
       stored <= {rx_error, rx_tag, rx_data};
     end
 
-    assign entries[ENTRY*ENTRY_BITS +: ENTRY_BITS] = stored;
+    assign entries[ENTRY] = stored;
   end
 
   // READER
@@ -236,7 +236,7 @@ module rmp_rx_elastic #(
   );
 
   always_ff @(posedge beat_clk) begin
-    {beat_error, beat_tag, beat_data} <= entries[entry_of(read_position) * ENTRY_BITS +: ENTRY_BITS];
+    {beat_error, beat_tag, beat_data} <= entries[entry_of(read_position)];
   end
 
   // POINTER CHECKS

@@ -28,7 +28,8 @@ module rmp_slot_tags #(
   output logic [SLOTS-1:0]       resent,
   output logic [SLOTS-1:0]       missing,
   output logic [SLOTS-1:0]       queued,
-  output logic [SLOTS-1:0]       exhausted
+  output logic [SLOTS-1:0]       exhausted,
+  output logic [SLOTS-1:0]       generation
 );
 
   // ABORT OF A FRAME BEING STARTED
@@ -52,6 +53,7 @@ module rmp_slot_tags #(
     logic        slot_missing;
     logic        slot_queued;
     logic        slot_exhausted;
+    logic        slot_generation;
 
     assign allocate = allocate_valid & (allocate_slot == slot) & !allocate_aborted;
     assign resend   = resent_valid & (resent_slot == slot) & slot_valid;
@@ -71,15 +73,22 @@ module rmp_slot_tags #(
       slot_window  <= allocate_window;
     end
 
-    // The release clears the flags through the last gate before each flop,
-    // because it arrives late from the ack matcher.
+    // Only the valid bit takes the release, which arrives late from the ack
+    // matcher. The other flags are read only together with it and are
+    // cleared when the slot is taken again.
     always_ff @(posedge clk) begin
       slot_valid     <= rst_n & !clear & (slot_valid | allocate);
-      slot_resent    <= rst_n & !clear & !allocate & (slot_resent | resend);
-      slot_missing   <= rst_n & !clear & !allocate & !resend
+      slot_resent    <= rst_n & !allocate & (slot_resent | resend);
+      slot_missing   <= rst_n & !allocate & !resend
                       & (slot_missing | (set_missing[slot] & slot_valid & !slot_resent));
-      slot_queued    <= rst_n & !clear & !allocate & !resend & (slot_queued | (queue_valid & queue_slot == slot));
-      slot_exhausted <= rst_n & !clear & !allocate & (slot_exhausted | (exhaust_valid & exhaust_slot == slot));
+      slot_queued    <= rst_n & !allocate & !resend & (slot_queued | (queue_valid & queue_slot == slot));
+      slot_exhausted <= rst_n & !allocate & (slot_exhausted | (exhaust_valid & exhaust_slot == slot));
+    end
+
+    // Each use of a slot gets a new generation bit, so a resend queued for
+    // the slot's last frame is never taken for its next one.
+    always_ff @(posedge clk) begin
+      slot_generation <= rst_n & (slot_generation ^ allocate);
     end
 
     assign peer[slot]      = slot_peer;
@@ -90,6 +99,7 @@ module rmp_slot_tags #(
     assign missing[slot]   = slot_missing;
     assign queued[slot]    = slot_queued;
     assign exhausted[slot] = slot_exhausted;
+    assign generation[slot] = slot_generation;
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin

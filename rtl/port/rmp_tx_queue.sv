@@ -46,7 +46,7 @@ module rmp_tx_queue (
   end
 
   // BEAT STORAGE
-  wire [FRAMES*BEATS-1:0][127:0] beats;  // frame f, beat b at f*BEATS+b
+  wire [FRAMES-1:0][BEATS-1:0][127:0] beats;
 
   for (genvar entry = 0; entry < FRAMES * BEATS; entry++) begin : g_beat
     localparam logic [1:0] FRAME = 2'(entry / BEATS);
@@ -66,10 +66,13 @@ module rmp_tx_queue (
       stored <= in_data;
     end
 
-    assign beats[entry] = stored;
+    assign beats[FRAME][BEAT] = stored;
   end
 
-  assign read_data = beats[5'(read_frame) * 5'(BEATS) + 5'(read_beat)];
+  logic [BEATS-1:0][127:0] head_beats;
+
+  assign head_beats = beats[read_frame];
+  assign read_data  = head_beats[read_beat];
 
   // FRAME INFO
   logic [FRAMES-1:0]       frame_full;
