@@ -284,8 +284,25 @@ module rmp_sequencer_channel #(
   assign owed_set = {63'd0, owed_valid & enable} << owed_peer;
 
   // An ack read from the bank before a change was reported may be stale, so
-  // a change seen in the last two cycles keeps the peer owed.
-  assign owed_clear = {63'd0, carry_clear & ~(owed_seen_1 & (owed_peer_1 == carry_peer)) & ~(owed_seen_2 & (owed_peer_2 == carry_peer))} << carry_peer;
+  // a change seen since the piggyback read keeps the peer owed. The clear is
+  // applied a cycle late, off the decision path, and a change in that cycle
+  // still wins over it.
+  logic       clear_valid;
+  logic [5:0] clear_peer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      clear_valid <= 1'b0;
+    else
+      clear_valid <= carry_clear & ~(owed_valid & (owed_peer == carry_peer))
+                   & ~(owed_seen_1 & (owed_peer_1 == carry_peer)) & ~(owed_seen_2 & (owed_peer_2 == carry_peer));
+  end
+
+  always_ff @(posedge clk) begin
+    clear_peer <= carry_peer;
+  end
+
+  assign owed_clear = {63'd0, clear_valid} << clear_peer;
 
   for (genvar peer = 0; peer < 64; peer++) begin : g_owed
     logic [1:0] ticked;
@@ -320,16 +337,13 @@ module rmp_sequencer_channel #(
     owed_peer_2 <= owed_peer_1;
   end
 
-  always_comb begin
-    due_valid = 1'b0;
-    due_peer  = '0;
-    for (int peer = 63; peer >= 0; peer--) begin
-      if (owed_due[peer]) begin
-        due_valid = 1'b1;
-        due_peer  = 6'(peer);
-      end
-    end
-  end
+  rmp_sequencer_first #(
+    .WIDTH(64)
+  ) u_due_first (
+    .bits (owed_due),
+    .found(due_valid),
+    .index(due_peer)
+  );
 
   // ABORT REQUESTS
   // Retry-limit reports, response timeouts and close commands all mark the
@@ -378,16 +392,13 @@ module rmp_sequencer_channel #(
     end
   end
 
-  always_comb begin
-    abort_any  = 1'b0;
-    abort_pick = '0;
-    for (int peer = 63; peer >= 0; peer--) begin
-      if (abort_request[peer]) begin
-        abort_any  = 1'b1;
-        abort_pick = 6'(peer);
-      end
-    end
-  end
+  rmp_sequencer_first #(
+    .WIDTH(64)
+  ) u_abort_first (
+    .bits (abort_request),
+    .found(abort_any),
+    .index(abort_pick)
+  );
 
   // PEERS WAITING FOR THE ABORT UNIT
   logic [63:0] aborting;
@@ -401,16 +412,13 @@ module rmp_sequencer_channel #(
       aborting <= (aborting | ({63'd0, abort_fire} << b_peer)) & ~({63'd0, pending_clear} << pending_peer);
   end
 
-  always_comb begin
-    pending_valid = 1'b0;
-    pending_peer  = '0;
-    for (int peer = 63; peer >= 0; peer--) begin
-      if (aborting[peer]) begin
-        pending_valid = 1'b1;
-        pending_peer  = 6'(peer);
-      end
-    end
-  end
+  rmp_sequencer_first #(
+    .WIDTH(64)
+  ) u_pending_first (
+    .bits (aborting),
+    .found(pending_valid),
+    .index(pending_peer)
+  );
 
   // ISSUE
   // One operation a cycle reads the context bank. Two operations on one peer
@@ -592,6 +600,9 @@ module rmp_sequencer_channel #(
   logic [15:0] b_window;  // send - 32
   logic        b_stall_ack;
   logic        b_has_unacked;
+  logic        b_ack_live;
+  logic [15:0] b_distance;
+  logic [5:0]  b_unacked;
   logic        b_ack_ok;
   logic        b_ack_opens;
 
@@ -616,8 +627,9 @@ module rmp_sequencer_channel #(
     b_window          <= a_send - 16'd32;
     b_stall_ack       <= |a_unacked[15:5];
     b_has_unacked     <= |a_unacked;
-    b_ack_ok          <= ((a_state == STATE_OPEN) | (a_state == STATE_RESYNC)) & (a_session == a_context_session)
-                         & (a_distance != 16'd0) & (a_distance <= a_unacked);
+    b_ack_live        <= ((a_state == STATE_OPEN) | (a_state == STATE_RESYNC)) & (a_session == a_context_session);
+    b_distance        <= a_distance;
+    b_unacked         <= a_unacked[5:0];
     b_ack_opens       <= (a_state == STATE_RESYNC) & (a_sequence == a_send);
   end
 
@@ -627,6 +639,10 @@ module rmp_sequencer_channel #(
     else
       b_valid <= a_valid & ~(squash & a_is_request);
   end
+
+  // An ack is taken when it lies in (acked, send]. At most 32 frames are
+  // unacknowledged, so six bits of the distance are enough to compare.
+  assign b_ack_ok = b_ack_live & (b_distance[15:6] == 10'd0) & (b_distance[5:0] != 6'd0) & (b_distance[5:0] <= b_unacked);
 
   // Port state
   logic [1:0]  port_room;
