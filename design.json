@@ -11,6 +11,7 @@
   "rtl/lib/rmp_sram_64x256.sv",
   "rtl/lib/rmp_sync.sv",
   "rtl/port/rmp_ack_matcher.sv",
+  "rtl/port/rmp_first_set.sv",
   "rtl/port/rmp_loss_detect.sv",
   "rtl/port/rmp_port.sv",
   "rtl/port/rmp_port_regs.sv",
@@ -19,6 +20,7 @@
   "rtl/port/rmp_rx_elastic.sv",
   "rtl/port/rmp_rx_parse.sv",
   "rtl/port/rmp_saturating_counter.sv",
+  "rtl/port/rmp_slot_address.sv",
   "rtl/port/rmp_slot_tags.sv",
   "rtl/port/rmp_tx.sv",
   "rtl/port/rmp_tx_queue.sv",
@@ -40,6 +42,7 @@
   "rtl/top/rmp_sequencer_abort.sv",
   "rtl/top/rmp_sequencer_ackqueue.sv",
   "rtl/top/rmp_sequencer_channel.sv",
+  "rtl/top/rmp_sequencer_first.sv",
   "rtl/top/rmp_sequencer_port.sv",
   "rtl/top/rmp_sequencer_ring.sv",
   "rtl/top/vettore_rmp.sv"
@@ -170,7 +173,9 @@
    "tb/rmp_tb_pkg.sv",
    "tb/rmp_tb_host.sv",
    "tb/rmp_tb_peer.sv",
+   "tb/rmp_tb_peer_pkg.sv",
    "tb/rmp_tb_registers.sv",
+   "tb/rmp_tb_tests.sv",
    "tb/vettore_rmp_tb.sv"
   ],
   "inc": [],
