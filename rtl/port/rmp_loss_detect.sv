@@ -14,7 +14,7 @@ module rmp_loss_detect #(
   // frame of the peer on this port through its map. Such a frame was sent
   // after it on the same in-order link, so the first frame was lost. Later
   // losses of a burst are found one per round trip, or by their timeouts;
-  // comparing every slot with the highest map hit would cost about 4,000 cells.
+  // comparing every slot with the highest map hit cost about 4,700 cells.
 
   // MATCH RESULTS
   logic [SLOTS-1:0] stage_hit;

@@ -53,37 +53,37 @@ module rmp_replay_engine (
 
   // RECORD CHOICE
   // The partner's record is applied in the cycle it leaves the input
-  // register. The own record always passes through own_* first and is
-  // applied in the next cycle without a partner record, or the one after;
-  // records of one port are at least three cycles apart, so own_* is free
-  // again before the next one. The matcher then sees a two-way choice on a
-  // select straight from the input register.
-  logic        alt_valid;
-  logic [5:0]  alt_peer;
-  logic [7:0]  alt_session;
-  logic [15:0] alt_seq;
-  logic [31:0] alt_map;
-  logic        alt_clk;
+  // register. The own record always waits in waiting_* first and is applied
+  // in the next cycle, or in the one after when a partner record takes that
+  // cycle. Records of one port are at least three cycles apart, so waiting_*
+  // is free again before the next one, and the matcher sees a two-way choice
+  // on a select straight from the input register.
+  logic        waiting_valid;
+  logic [5:0]  waiting_peer;
+  logic [7:0]  waiting_session;
+  logic [15:0] waiting_seq;
+  logic [31:0] waiting_map;
+  logic        waiting_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      alt_valid <= 1'b0;
+      waiting_valid <= 1'b0;
     else
-      alt_valid <= own_valid | (alt_valid & partner_valid);
+      waiting_valid <= own_valid | (waiting_valid & partner_valid);
   end
 
-  rmp_clock_gate u_alt_gate (
+  rmp_clock_gate u_waiting_gate (
     .clk        (clk),
     .enable     (own_valid),
     .test_enable(scan_en),
-    .gated_clk  (alt_clk)
+    .gated_clk  (waiting_clk)
   );
 
-  always_ff @(posedge alt_clk) begin
-    alt_peer    <= own_peer;
-    alt_session <= own_session;
-    alt_seq     <= own_seq;
-    alt_map     <= own_map;
+  always_ff @(posedge waiting_clk) begin
+    waiting_peer    <= own_peer;
+    waiting_session <= own_session;
+    waiting_seq     <= own_seq;
+    waiting_map     <= own_map;
   end
 
   logic        record_valid;
@@ -92,11 +92,11 @@ module rmp_replay_engine (
   logic [15:0] record_ack;
   logic [31:0] record_map;
 
-  assign record_valid   = partner_valid | alt_valid;
-  assign record_peer    = partner_valid ? partner_peer : alt_peer;
-  assign record_session = partner_valid ? partner_session : alt_session;
-  assign record_ack     = partner_valid ? partner_seq : alt_seq;
-  assign record_map     = partner_valid ? partner_map : alt_map;
+  assign record_valid   = partner_valid | waiting_valid;
+  assign record_peer    = partner_valid ? partner_peer : waiting_peer;
+  assign record_session = partner_valid ? partner_session : waiting_session;
+  assign record_ack     = partner_valid ? partner_seq : waiting_seq;
+  assign record_map     = partner_valid ? partner_map : waiting_map;
 
   // SLOT TAGS
   logic [SLOTS-1:0]       valid;
@@ -338,6 +338,7 @@ module rmp_replay_engine (
   logic [1:0]                               queue_write;
   logic [1:0]                               queue_read;
   logic [ENTRY_BITS-1:0]                    queue_head;
+  logic                                     resend_generation;
 
   for (genvar entry = 0; entry < QUEUE_ENTRIES; entry++) begin : g_queue
     localparam logic [1:0] INDEX = entry;
@@ -375,7 +376,6 @@ module rmp_replay_engine (
   end
 
   assign queue_head = queue_entries[queue_read];
-  logic resend_generation;
 
   assign {resend_seq, resend_session, resend_peer, resend_timeout, resend_long, resend_sends, resend_slot,
           resend_bank, resend_base, resend_generation} = queue_head;
@@ -433,7 +433,7 @@ module rmp_replay_engine (
     if (rst_n) begin
       assert ((valid & partner_released) == '0)
         else $error("partner ack record not applied in the cycle after its input register");
-      assert (!(own_valid && alt_valid && partner_valid))
+      assert (!(own_valid && waiting_valid && partner_valid))
         else $error("own ack record overwritten before it was applied");
       assert (!(resend_pop && !resend_valid))
         else $error("pop of an empty resend queue");

@@ -198,8 +198,8 @@ module rmp_tx (
   end
 
   // SEND EVENT
-  // One event per frame that holds a slot, at its start: the engine sets or
-  // refreshes the slot's tag and the descriptor is written from it.
+  // Each frame that holds a slot gives one event at its start. The engine sets
+  // or refreshes the slot's tag from it, and the descriptor is written from it.
   logic send_clk;
 
   always_ff @(posedge clk) begin
