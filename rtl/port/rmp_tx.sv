@@ -55,6 +55,8 @@ module rmp_tx (
   localparam logic [3:0] ACK        = 4'd5;
 
   // QUEUE
+  logic         busy;       // issuing the beats of a frame
+  logic         resending;  // the frame being issued is a resend
   logic         head_valid;
   logic         head_dropped;
   logic         head_long;
@@ -83,6 +85,7 @@ module rmp_tx (
     .head_peer    (head_peer),
     .head_session (head_session),
     .head_seq     (head_seq),
+    .sending      (busy & !resending),
     .read_beat    (read_beat),
     .read_data    (current),
     .pop          (queue_pop),
@@ -121,9 +124,7 @@ module rmp_tx (
   // FRAME CHOICE
   // Resends go first. After a resend entry is popped the head is ignored for
   // two cycles, until the engine's registered view of its queue has moved on.
-  logic       busy;
   logic       gap;
-  logic       resending;
   logic       has_slot;
   logic       frame_long;
   logic [2:0] beat_index;
@@ -148,7 +149,7 @@ module rmp_tx (
   assign issue_last = busy ? (beat_index == (frame_long ? 3'd4 : 3'd2)) : 1'b0;
   assign read_beat  = issue_beat;
 
-  assign queue_pop = (choose & !take_resend & head_valid & head_dropped) | (busy & !resending & issue_last);
+  assign queue_pop = (choose & !take_resend & head_valid & head_dropped) | start_new;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,4 +1,4 @@
-// Transmit queue of whole frames from the sequencer, four frames of up to five beats.
+// Transmit queue of whole frames from the sequencer, three frames of up to five beats.
 module rmp_tx_queue (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,20 +16,26 @@ module rmp_tx_queue (
   output logic [5:0]   head_peer,
   output logic [7:0]   head_session,
   output logic [15:0]  head_seq,
+  input  logic         sending,
   input  logic [2:0]   read_beat,
   output logic [127:0] read_data,
   input  logic         pop,
   output logic [2:0]   queued_frames
 );
 
-  localparam int FRAMES = 4;
+  localparam int FRAMES = 3;  // TX_CREDITS
   localparam int BEATS  = 5;
 
   // WRITE POINTERS
   logic [1:0] write_frame;
   logic [2:0] write_beat;
   logic [1:0] read_frame;
+  logic [1:0] sending_frame;
   logic       header_beat;
+
+  function automatic logic [1:0] next_frame(input logic [1:0] frame);
+    return (frame == 2'(FRAMES - 1)) ? 2'd0 : frame + 2'd1;
+  endfunction
 
   assign header_beat = in_valid & (write_beat == 3'd0);
 
@@ -38,7 +44,7 @@ module rmp_tx_queue (
       write_frame <= '0;
       write_beat  <= '0;
     end else if (in_valid && in_last) begin
-      write_frame <= write_frame + 2'd1;
+      write_frame <= next_frame(write_frame);
       write_beat  <= '0;
     end else if (in_valid && write_beat != 3'(BEATS - 1)) begin
       write_beat <= write_beat + 3'd1;
@@ -69,10 +75,14 @@ module rmp_tx_queue (
     assign beats[FRAME][BEAT] = stored;
   end
 
-  logic [BEATS-1:0][127:0] head_beats;
+  // A frame leaves the queue and returns its credit when it starts, but its
+  // beats are read from sending_frame until its last one. The sequencer's
+  // next frame takes at least five cycles through the band to arrive, so it
+  // never overwrites a beat before it is read.
+  logic [BEATS-1:0][127:0] frame_beats;
 
-  assign head_beats = beats[read_frame];
-  assign read_data  = head_beats[read_beat];
+  assign frame_beats = beats[sending ? sending_frame : read_frame];
+  assign read_data   = frame_beats[read_beat];
 
   // FRAME INFO
   logic [FRAMES-1:0]       frame_full;
@@ -93,8 +103,8 @@ module rmp_tx_queue (
     logic [7:0]  stored_session;
     logic [15:0] stored_seq;
     logic        this_write;
-    logic this_read;
-    logic aborted;
+    logic        this_read;
+    logic        aborted;
 
     assign this_write = write_frame == frame;
     assign this_read  = read_frame == frame;
@@ -149,7 +159,12 @@ module rmp_tx_queue (
     if (!rst_n)
       read_frame <= '0;
     else if (pop)
-      read_frame <= read_frame + 2'd1;
+      read_frame <= next_frame(read_frame);
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop)
+      sending_frame <= read_frame;
   end
 
   assign head_valid   = frame_full[read_frame];
