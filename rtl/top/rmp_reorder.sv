@@ -235,6 +235,10 @@ module rmp_reorder (
   end
 
   // ARRIVAL LANES
+  logic [3:0]       unit_valid;
+  logic [3:0][1:0]  unit_channel;
+  logic [3:0][5:0]  unit_peer;
+  logic [3:0][56:0] unit_entry;
   logic        low_available;
   logic [5:0]  low_index;
   logic        high_available;
@@ -279,9 +283,10 @@ module rmp_reorder (
     .reading_channel  (west_reading_channel),
     .reading_peer     (west_reading_peer),
     .bank_data        (bank_data),
-    .now_valid        (now_valid),
-    .now_peer         (now_peer),
-    .now_entry        (now_entry),
+    .unit_valid       (unit_valid),
+    .unit_channel     (unit_channel),
+    .unit_peer        (unit_peer),
+    .unit_entry       (unit_entry),
     .recent_valid     (recent_valid),
     .recent_peer      (recent_peer),
     .recent_entry     (recent_entry),
@@ -323,9 +328,10 @@ module rmp_reorder (
     .reading_channel  (east_reading_channel),
     .reading_peer     (east_reading_peer),
     .bank_data        (bank_data),
-    .now_valid        (now_valid),
-    .now_peer         (now_peer),
-    .now_entry        (now_entry),
+    .unit_valid       (unit_valid),
+    .unit_channel     (unit_channel),
+    .unit_peer        (unit_peer),
+    .unit_entry       (unit_entry),
     .recent_valid     (recent_valid),
     .recent_peer      (recent_peer),
     .recent_entry     (recent_entry),
@@ -443,6 +449,13 @@ module rmp_reorder (
     open_unit_expected <= open_expected;
     open_unit_session  <= open_session;
   end
+
+  // WRITE-BACK UNITS
+  // The write-backs of this cycle by their source, for the lanes' compares.
+  assign unit_valid   = {open_presented, abort_active, lane_active[1] & lane_write[1], lane_active[0] & lane_write[0]};
+  assign unit_channel = {open_unit_channel, abort_unit_channel, lane_channel[1], lane_channel[0]};
+  assign unit_peer    = {open_unit_peer, abort_unit_peer, lane_peer[1], lane_peer[0]};
+  assign unit_entry   = {{1'b1, open_unit_session, 32'd0, open_unit_expected}, abort_entry, lane_entry[1], lane_entry[0]};
 
   // WRITE-BACK RECORDS
   // Per channel: the write-back now presented to the bank and the two before
@@ -597,6 +610,7 @@ module rmp_reorder (
   logic [3:0]        lookup_request;
   logic [3:0][21:0]  lookup_key;
   logic [3:0]        lookup_grant;
+  logic [3:0]        lookup_done;
   logic [5:0]        lookup_index;
   logic              lookup_store;
   logic              lookup_error;
@@ -643,6 +657,7 @@ module rmp_reorder (
     .lookup_request(lookup_request),
     .lookup_key    (lookup_key),
     .lookup_grant  (lookup_grant),
+    .lookup_done   (lookup_done),
     .lookup_index  (lookup_index),
     .lookup_store  (lookup_store),
     .lookup_error  (lookup_error)
@@ -747,6 +762,7 @@ module rmp_reorder (
       .lookup_request   (lookup_request[channel]),
       .lookup_key       (lookup_key[channel]),
       .lookup_grant     (lookup_grant[channel]),
+      .lookup_done      (lookup_done[channel]),
       .lookup_index     (lookup_index),
       .lookup_store     (lookup_store),
       .lookup_error     (lookup_error),
@@ -830,6 +846,7 @@ module rmp_reorder (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]     response_timeout;  // the tick uses a quarter of it
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]      timer_sent;
   logic [3:0][5:0] timer_sent_peer;
   logic [3:0][5:0] timer_advance;
   logic [3:0][5:0] timer_advance_peer;
@@ -847,14 +864,26 @@ module rmp_reorder (
     assign abort_here = abort_active & (abort_unit_channel == 2'(channel));
     assign open_here  = open_presented & (open_unit_channel == 2'(channel));
 
-    assign timer_sent_peer[channel]    = sent_peer[6*channel +: 6];
-    assign timer_advance[channel]      = west_here ? lane_advance[0] : east_here ? lane_advance[1] : 6'd0;
-    assign timer_advance_peer[channel] = east_here ? lane_peer[1] : lane_peer[0];
-    assign timer_clear[channel]        = abort_here | open_here;
-    assign timer_clear_peer[channel]   = abort_here ? abort_unit_peer : open_unit_peer;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        timer_sent[channel]    <= 1'b0;
+        timer_advance[channel] <= 6'd0;
+        timer_clear[channel]   <= 1'b0;
+      end else begin
+        timer_sent[channel]    <= sent_valid[channel];
+        timer_advance[channel] <= west_here ? lane_advance[0] : east_here ? lane_advance[1] : 6'd0;
+        timer_clear[channel]   <= abort_here | open_here;
+      end
+    end
 
-    assign owed_valid[channel]         = (west_here & lane_owed[0]) | (east_here & lane_owed[1]);
-    assign owed_peer[6*channel +: 6]   = east_here ? lane_peer[1] : lane_peer[0];
+    always_ff @(posedge clk) begin
+      timer_sent_peer[channel]    <= sent_peer[6*channel +: 6];
+      timer_advance_peer[channel] <= east_here ? lane_peer[1] : lane_peer[0];
+      timer_clear_peer[channel]   <= abort_here ? abort_unit_peer : open_unit_peer;
+    end
+
+    assign owed_valid[channel]       = (west_here & lane_owed[0]) | (east_here & lane_owed[1]);
+    assign owed_peer[6*channel +: 6] = east_here ? lane_peer[1] : lane_peer[0];
   end
 
   rmp_reorder_timer u_timer (
@@ -862,7 +891,7 @@ module rmp_reorder (
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .tick_period    (response_timeout[15:2]),
-    .sent_valid     (sent_valid),
+    .sent_valid     (timer_sent),
     .sent_peer      (timer_sent_peer),
     .advance_count  (timer_advance),
     .advance_peer   (timer_advance_peer),
@@ -876,7 +905,12 @@ module rmp_reorder (
   // REGISTERS
   logic [9:0] drops;
 
-  assign drops = {skid_dropped, lane_active[1] & lane_drop[1], lane_active[0] & lane_drop[0]};
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drops <= 10'd0;
+    else
+      drops <= {skid_dropped, lane_active[1] & lane_drop[1], lane_active[0] & lane_drop[0]};
+  end
 
   rmp_reorder_regs u_regs (
     .clk             (clk),

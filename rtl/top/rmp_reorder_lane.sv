@@ -17,10 +17,11 @@ module rmp_reorder_lane (
 
   // BANK STATE, BY CHANNEL
   input  logic [3:0][56:0] bank_data,       // macro read data, in the cycle after the read
-  input  logic [3:0]       now_valid,       // write-back presented in this cycle
-  input  logic [3:0][5:0]  now_peer,
-  input  logic [3:0][56:0] now_entry,
-  input  logic [3:0]       recent_valid,    // presented one cycle ago
+  input  logic [3:0]       unit_valid,      // write-backs presented in this cycle by the west lane,
+  input  logic [3:0][1:0]  unit_channel,    // the east lane, the abort and the open
+  input  logic [3:0][5:0]  unit_peer,
+  input  logic [3:0][56:0] unit_entry,
+  input  logic [3:0]       recent_valid,    // presented one cycle ago, by channel
   input  logic [3:0][5:0]  recent_peer,
   input  logic [3:0][56:0] recent_entry,
 
@@ -85,27 +86,48 @@ module rmp_reorder_lane (
   // was picked one cycle earlier, so every write-back that this operation
   // must see has been presented by now: in the bank, or in the write-backs
   // of this cycle and the one before.
-  logic [56:0] bank_row;
-  logic [56:0] now_row;
-  logic [56:0] recent_row;
-  logic [56:0] found;
-  logic [15:0] found_distance;
-  logic [4:0]  found_run;
+  logic [56:0]      bank_row;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [56:0]      recent_row;  // only expected is compared here
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]       unit_match;
+  logic [3:0][15:0] unit_distance;
+  logic             recent_match;
+  logic [56:0]      found;
+  logic [15:0]      found_distance;
+  logic [4:0]       found_run;
 
-  assign bank_row   = bank_data[first_channel];
-  assign now_row    = now_entry[first_channel];
-  assign recent_row = recent_entry[first_channel];
+  assign bank_row     = bank_data[first_channel];
+  assign recent_row   = recent_entry[first_channel];
+  assign recent_match = recent_valid[first_channel] & (recent_peer[first_channel] == first_peer);
 
-  always_comb begin
-    if (now_valid[first_channel] && now_peer[first_channel] == first_peer)
-      found = now_row;
-    else if (recent_valid[first_channel] && recent_peer[first_channel] == first_peer)
-      found = recent_row;
-    else
-      found = bank_row;
+  for (genvar unit = 0; unit < 4; unit++) begin : g_unit
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [56:0] row;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign row                 = unit_entry[unit];
+    assign unit_match[unit]    = unit_valid[unit] & (unit_channel[unit] == first_channel) & (unit_peer[unit] == first_peer);
+    assign unit_distance[unit] = first_sequence - row[15:0];
   end
 
-  assign found_distance = first_sequence - found[15:0];
+  // At most one unit writes a channel in a cycle, so the matches are one-hot.
+  always_comb begin
+    if (|unit_match) begin
+      found          = 57'd0;
+      found_distance = 16'd0;
+      for (int unit = 0; unit < 4; unit++) begin
+        found          = found | (unit_entry[unit] & {57{unit_match[unit]}});
+        found_distance = found_distance | (unit_distance[unit] & {16{unit_match[unit]}});
+      end
+    end else if (recent_match) begin
+      found          = recent_row;
+      found_distance = first_sequence - recent_row[15:0];
+    end else begin
+      found          = bank_row;
+      found_distance = first_sequence - bank_row[15:0];
+    end
+  end
 
   // HELD RUN
   always_comb begin

@@ -144,22 +144,33 @@ module rmp_reorder_port #(
 
   // PAYLOAD EXIT
   // Payloads leave oldest first and whole: to the walker, to a hold write or
-  // to a spill.
+  // to a spill. The exit is offered only once it has held for a cycle, so
+  // the wide payload mux is selected from a register.
   logic        exit;
+  logic        exit_held;
+  logic        exit_stable;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] exit_header;  // a spill needs only its peer and sequence
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign exit        = (phase[older] == DELIVERED || phase[older] == WRITING) ? older : ~older;
-  assign exit_header = header[exit];
+  assign exit_stable = exit == exit_held;
+  assign exit_header = header[exit_held];
 
-  assign exit_delivered = (phase[exit] == DELIVERED) & full[exit];
-  assign exit_writing   = (phase[exit] == WRITING) & full[exit];
-  assign exit_slot      = slot[exit];
-  assign exit_index     = index[exit];
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      exit_held <= 1'b0;
+    else
+      exit_held <= exit;
+  end
+
+  assign exit_delivered = (phase[exit] == DELIVERED) & full[exit] & exit_stable;
+  assign exit_writing   = (phase[exit] == WRITING) & full[exit] & exit_stable;
+  assign exit_slot      = slot[exit_held];
+  assign exit_index     = index[exit_held];
   assign exit_peer      = exit_header[5:0];
   assign exit_sequence  = exit_header[29:14];
-  assign exit_payload   = payload[exit];
+  assign exit_payload   = payload[exit_held];
 
   // A delivered frame that the walker has not copied is spilled once the
   // other register has data, which leaves the write several cycles before a

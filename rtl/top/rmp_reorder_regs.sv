@@ -45,24 +45,33 @@ module rmp_reorder_regs (
   end
 
   // COUNTERS
+  // The drops of a cycle are counted first and added in the next.
   logic [31:0] drop_count;
   logic [31:0] abort_count;
+  logic [3:0]  drop_sources;
   logic [3:0]  drop_step;
   logic [32:0] drop_sum;
   logic        drop_clock;
   logic        abort_clock;
 
   always_comb begin
-    drop_step = 4'd0;
+    drop_sources = 4'd0;
     for (int source = 0; source < 10; source++)
-      drop_step = drop_step + {3'd0, drops[source]};
+      drop_sources = drop_sources + {3'd0, drops[source]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drop_step <= 4'd0;
+    else
+      drop_step <= drop_sources;
   end
 
   assign drop_sum = {1'b0, drop_count} + {29'd0, drop_step};
 
   rmp_clock_gate u_drop_gate (
     .clk        (clk),
-    .enable     (~rst_n | (|drops)),
+    .enable     (~rst_n | (drop_step != 4'd0)),
     .test_enable(scan_en),
     .gated_clk  (drop_clock)
   );

@@ -5,7 +5,7 @@ module rmp_reorder_tags (
   input  logic              scan_en,
 
   // ALLOCATION
-  input  logic [63:0]       reserved,        // allocated, written in the next cycle
+  input  logic [63:0]       reserved,        // tags written in this cycle
   output logic              low_available,   // lowest free tag
   output logic [5:0]        low_index,
   output logic              high_available,  // highest free tag, when it is not the lowest
@@ -33,6 +33,7 @@ module rmp_reorder_tags (
   input  logic [3:0]        lookup_request,
   input  logic [3:0][21:0]  lookup_key,      // {peer, sequence} of walker c's channel c
   output logic [3:0]        lookup_grant,
+  output logic [3:0]        lookup_done,     // the answer, the cycle after the grant
   output logic [5:0]        lookup_index,
   output logic              lookup_store,
   output logic              lookup_error
@@ -44,25 +45,41 @@ module rmp_reorder_tags (
   logic [63:0]       tag_error;
 
   // FIRST FREE
+  // The candidates are found a cycle ahead. The ones offered in this cycle
+  // may be taken and written in the next, so they are left out.
   logic [63:0] vacant;
+  logic [5:0]  low_next;
+  logic [5:0]  high_next;
 
-  assign vacant = ~tag_valid & ~reserved;
+  assign vacant = ~tag_valid & ~reserved & ~({63'd0, low_available} << low_index) & ~({63'd0, high_available} << high_index);
 
   always_comb begin
-    low_index  = 6'd0;
-    high_index = 6'd0;
+    low_next  = 6'd0;
+    high_next = 6'd0;
     for (int index = 63; index >= 0; index--) begin
       if (vacant[index])
-        low_index = 6'(index);
+        low_next = 6'(index);
     end
     for (int index = 0; index < 64; index++) begin
       if (vacant[index])
-        high_index = 6'(index);
+        high_next = 6'(index);
     end
   end
 
-  assign low_available  = |vacant;
-  assign high_available = low_available & (high_index != low_index);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_available  <= 1'b0;
+      high_available <= 1'b0;
+    end else begin
+      low_available  <= |vacant;
+      high_available <= (|vacant) & (high_next != low_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    low_index  <= low_next;
+    high_index <= high_next;
+  end
 
   // ENTRIES
   for (genvar index = 0; index < 64; index++) begin : g_tag
@@ -112,11 +129,13 @@ module rmp_reorder_tags (
 
   // LOOKUP
   // One walker a cycle, round-robin from the channel after the last served.
-  // A walker asks only for a frame it knows is held, so exactly one tag matches.
+  // The granted key is registered and matched in the next cycle. A walker
+  // asks only for a frame it knows is held, so exactly one tag matches.
   logic [1:0]  last_lookup;
   logic [1:0]  lookup_channel;
   logic [23:0] key;
   logic [63:0] match;
+  logic        key_clock;
 
   always_comb begin
     lookup_channel = last_lookup;
@@ -127,13 +146,27 @@ module rmp_reorder_tags (
   end
 
   assign lookup_grant = (|lookup_request) ? (4'd1 << lookup_channel) : 4'd0;
-  assign key          = {lookup_channel, lookup_key[lookup_channel]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       last_lookup <= 2'd0;
-    else if (|lookup_request)
-      last_lookup <= lookup_channel;
+      lookup_done <= 4'd0;
+    end else begin
+      lookup_done <= lookup_grant;
+      if (|lookup_request)
+        last_lookup <= lookup_channel;
+    end
+  end
+
+  rmp_clock_gate u_key_gate (
+    .clk        (clk),
+    .enable     (|lookup_request),
+    .test_enable(scan_en),
+    .gated_clk  (key_clock)
+  );
+
+  always_ff @(posedge key_clock) begin
+    key <= {lookup_channel, lookup_key[lookup_channel]};
   end
 
   for (genvar index = 0; index < 64; index++) begin : g_match
@@ -157,8 +190,8 @@ module rmp_reorder_tags (
     if (rst_n) begin
       assert (!(low_write && tag_valid[low_written]) && !(high_write && tag_valid[high_written]))
         else $error("tag written while in use");
-      assert (!(|lookup_request) || $onehot(match))
-        else $error("walker lookup of channel %0d found %0d tags", lookup_channel, $countones(match));
+      assert (!(|lookup_done) || $onehot(match))
+        else $error("walker lookup of key %h found %0d tags", key, $countones(match));
     end
   end
 `endif

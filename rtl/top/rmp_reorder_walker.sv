@@ -25,6 +25,7 @@ module rmp_reorder_walker (
   output logic              lookup_request,
   output logic [21:0]       lookup_key,      // {peer, sequence}
   input  logic              lookup_grant,
+  input  logic              lookup_done,     // answer to this walker, the cycle after its grant
   input  logic [5:0]        lookup_index,
   input  logic              lookup_store,
   input  logic              lookup_error,
@@ -81,7 +82,14 @@ module rmp_reorder_walker (
   logic        list_pop;
 
   assign push_slot = write_pointer;
-  assign room      = count + {2'd0, pending} < 4'(DEPTH);
+
+  // Room is decided a cycle ahead, leaving space for a pick in between.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      room <= 1'b0;
+    else
+      room <= {1'b0, count} + {3'd0, pending} + 5'd2 <= 5'(DEPTH);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,6 +171,7 @@ module rmp_reorder_walker (
   logic        direct;
   logic        direct_move;
   logic        first_valid;
+  logic        first_found;
   logic [2:0]  first_frame;
   logic        first_move;
   logic        second_valid;
@@ -173,7 +182,7 @@ module rmp_reorder_walker (
   assign generate_last  = position == head_count;
   assign direct         = ~head_abort & (position == 6'd0) & head_register & ~head_spilled;
   assign direct_move    = generate_valid & direct & ~first_valid & ~second_valid & (~present_valid | pop) & (head_east ? east_delivered : west_delivered);
-  assign first_move     = first_valid & ~second_valid & ((first_frame != FRAME_TAG) | lookup_grant);
+  assign first_move     = first_valid & ~second_valid & ((first_frame != FRAME_TAG) | first_found);
   assign generate_move  = generate_valid & ~direct & (~first_valid | first_move);
   assign list_pop       = (generate_move | direct_move) & generate_last;
 
@@ -226,8 +235,38 @@ module rmp_reorder_walker (
   end
 
   // TAG LOOKUP
-  assign lookup_request = first_valid & ~second_valid & (first_frame == FRAME_TAG);
+  // The lookup takes two cycles, and its answer waits in the first stage.
+  logic       asked;
+  logic [5:0] found_index;
+  logic       found_store;
+  logic       found_error;
+  logic       found_clock;
+
+  assign lookup_request = first_valid & (first_frame == FRAME_TAG) & ~asked & ~first_found;
   assign lookup_key     = {first_peer, first_sequence};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      asked       <= 1'b0;
+      first_found <= 1'b0;
+    end else begin
+      asked       <= (asked | lookup_grant) & ~lookup_done;
+      first_found <= (first_found | lookup_done) & ~first_move;
+    end
+  end
+
+  rmp_clock_gate u_found_gate (
+    .clk        (clk),
+    .enable     (lookup_done),
+    .test_enable(scan_en),
+    .gated_clk  (found_clock)
+  );
+
+  always_ff @(posedge found_clock) begin
+    found_index <= lookup_index;
+    found_store <= lookup_store;
+    found_error <= lookup_error;
+  end
 
   // SECOND STAGE
   logic [2:0]  second_frame;
@@ -257,9 +296,9 @@ module rmp_reorder_walker (
     second_frame    <= first_frame;
     second_peer     <= first_peer;
     second_sequence <= first_sequence;
-    second_store    <= (first_frame == FRAME_TAG) ? lookup_store : first_store;
-    second_error    <= (first_frame == FRAME_TAG) ? lookup_error : first_error;
-    second_index    <= lookup_index;
+    second_store    <= (first_frame == FRAME_TAG) ? found_store : first_store;
+    second_error    <= (first_frame == FRAME_TAG) ? found_error : first_error;
+    second_index    <= found_index;
   end
 
   // PRESENTATION
