@@ -171,11 +171,11 @@
   "top": "vettore_rmp_tb",
   "files": [
    "tb/rmp_tb_pkg.sv",
+   "tb/rmp_tb_peer_pkg.sv",
+   "tb/rmp_tb_tests.sv",
    "tb/rmp_tb_host.sv",
    "tb/rmp_tb_peer.sv",
-   "tb/rmp_tb_peer_pkg.sv",
    "tb/rmp_tb_registers.sv",
-   "tb/rmp_tb_tests.sv",
    "tb/vettore_rmp_tb.sv"
   ],
   "inc": [],

@@ -86,11 +86,11 @@
    "rtl/top/rmp_sequencer_ring.sv",
    "rtl/top/vettore_rmp.sv",
    "tb/rmp_tb_pkg.sv",
+   "tb/rmp_tb_peer_pkg.sv",
+   "tb/rmp_tb_tests.sv",
    "tb/rmp_tb_host.sv",
    "tb/rmp_tb_peer.sv",
-   "tb/rmp_tb_peer_pkg.sv",
    "tb/rmp_tb_registers.sv",
-   "tb/rmp_tb_tests.sv",
    "tb/vettore_rmp_tb.sv"
   ],
   "inc": [],
