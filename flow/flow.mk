@@ -16,6 +16,9 @@ results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 # One OpenROAD session of our own on a block's results, with the block's settings
 openroad = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/$(2).tcl RUN_LOG_NAME_STEM=$(2)
 
+# True when a file is missing or older than the database it is made from
+stale = [ ! -f $(1) ] || [ $(2) -nt $(1) ]
+
 # STAGES
 # Each stage restarts from the saved database of the last stage whose inputs changed
 define block_stages
@@ -29,8 +32,8 @@ floorplan-$(1): synth-$(1)
 
 place-$(1): floorplan-$(1)
 	$$(call orfs,$(1)) place
-	$$(call openroad,$(1),place_report)
-	$$(call openroad,$(1),picture)
+	if $$(call stale,$$(FLOW_BUILD)/$(1)/$(1).png,$$(call results,$(1))/3_place.odb); then \
+	  $$(call openroad,$(1),place_report) && $$(call openroad,$(1),picture); fi
 
 # Timing repair on the placed database, for its report only: the clock tree starts from 3_place
 repair-$(1): place-$(1)
@@ -52,12 +55,14 @@ $(foreach block,rmp_port vettore_rmp,$(eval $(call block_stages,$(block))))
 flow: groute-vettore_rmp
 
 # PARTITION VIEWS
-# One corner a session, because with several loaded every view gets the slow clock-to-output
+# One corner a session, because with several loaded every view gets the slow clock-to-output.
+# They are written only when the placed database is newer, because each new view resynthesizes the top.
 .PHONY: abstract-rmp_port
 abstract-rmp_port: place-rmp_port
-	$(call openroad,rmp_port,abstract) ABSTRACT_CORNER=slow
-	$(call openroad,rmp_port,abstract) ABSTRACT_CORNER=fast
-	$(call openroad,rmp_port,abstract) ABSTRACT_CORNER=typical
+	if $(call stale,$(call results,rmp_port)/rmp_port_slow.lib,$(call results,rmp_port)/3_place.odb); then \
+	  $(call openroad,rmp_port,abstract) ABSTRACT_CORNER=slow && \
+	  $(call openroad,rmp_port,abstract) ABSTRACT_CORNER=fast && \
+	  $(call openroad,rmp_port,abstract) ABSTRACT_CORNER=typical; fi
 
 synth-vettore_rmp: abstract-rmp_port
 

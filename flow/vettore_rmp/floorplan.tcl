@@ -56,9 +56,10 @@ proc on_track {master x orientation} {
 }
 
 # PARTITIONS
-# Partitions in port order, found by their master. West to east ports 0 to 3, the centre column and ports 4 to 7, on the south edge
-# behind a 5 um margin with 10 um channels. The east four are mirrored so that their buses face
-# the centre. Whatever length the die has beyond that is the centre column.
+# The partitions are found by their master and taken in port order. West to east ports 0
+# to 3, the centre column and ports 4 to 7 stand on the south edge behind a 5 um margin with
+# 10 um channels. The east four are mirrored so that their buses face the centre. Whatever
+# length the die has beyond that is the centre column.
 set margin 5.0
 set channel 10.0
 set partitions [instances_of rmp_port]
