@@ -1,0 +1,1065 @@
+`timescale 1ns/1ps
+
+package rmp_tb_tests_pkg;
+
+  import rmp_tb_pkg::*;
+
+  // Test procedures live in a class because Verilator keeps class methods out of line; as module
+  // tasks they are inlined at every call and the test process grows to hundreds of thousands of lines.
+  class rmp_tb_tests;
+
+    // RUN CONTROL
+    longint release_cycle = 0;
+    bit traffic_on = 0;
+    int traffic_peers [CHANNELS][$];
+    int traffic_read_permille = 500;
+    int traffic_depth = 6;
+    int traffic_addresses = 8;
+    bit peer_start_known = 0;
+    logic [31:0] peer_start_value = '0;
+
+    task wait_cycles(int count);
+      repeat (count) @(core_edge);
+    endtask
+
+    // REGISTER ACCESS
+    task register_access(bit write, logic [15:0] address, logic [31:0] data,
+                         output logic [31:0] result, output bit abandoned);
+      int ticket;
+      register_command_t command;
+      command.write = write;
+      command.address = address;
+      command.data = data;
+      register_queue.push_back(command);
+      register_issued++;
+      ticket = register_issued;
+      while (register_done < ticket) @(core_edge);
+      result = register_result;
+      abandoned = register_abandoned;
+    endtask
+
+    task write_register(logic [15:0] address, logic [31:0] data);
+      logic [31:0] result;
+      bit abandoned;
+      register_access(1, address, data, result, abandoned);
+      if (abandoned) fail($sformatf("register write to %h was abandoned", address));
+    endtask
+
+    task read_register(logic [15:0] address, output logic [31:0] data);
+      bit abandoned;
+      register_access(0, address, '0, data, abandoned);
+      if (abandoned) fail($sformatf("register read of %h was abandoned", address));
+    endtask
+
+    task check_register(logic [15:0] address, logic [31:0] expected_value, string name);
+      logic [31:0] value;
+      read_register(address, value);
+      if (value !== expected_value) fail($sformatf("%s (%h) reads %h, expected %h", name, address, value, expected_value));
+    endtask
+
+    task configure(int retry_timeout, int retry_limit, int response_timeout, int ack_delay);
+      write_register(REG_RETRY_TIMEOUT, retry_timeout);
+      write_register(REG_RETRY_LIMIT, retry_limit);
+      write_register(REG_RESPONSE_TIMEOUT, response_timeout);
+      write_register(REG_ACK_DELAY, ack_delay);
+    endtask
+
+    // PEERS
+    function logic [31:0] peer_command(logic [1:0] command, int channel, int peer);
+      return {22'h0, command, 2'(channel), 6'(peer)};
+    endfunction
+
+    task open_peer(int channel, int peer, logic [15:0] start, logic [7:0] session_number, bit abortable);
+      logic [31:0] start_value;
+      start_value = {8'h0, session_number, start};
+      if (!peer_start_known || peer_start_value != start_value) begin
+        write_register(REG_PEER_START, start_value);
+        peer_start_known = 1;
+        peer_start_value = start_value;
+      end
+      write_register(REG_PEER_CMD, peer_command(COMMAND_OPEN, channel, peer));
+      peer_open[channel][peer] = 1;
+      abort_allowed[channel][peer] = abortable;
+      next_sequence[channel][peer] = start + 1;
+      peer_phase[channel][peer] = 0;
+      abort_seen[channel][peer] = 0;
+    endtask
+
+    task close_peer(int channel, int peer);
+      abort_allowed[channel][peer] = 1;
+      write_register(REG_PEER_CMD, peer_command(COMMAND_CLOSE, channel, peer));
+    endtask
+
+    task peer_status(int channel, int peer, output logic [31:0] status);
+      write_register(REG_PEER_SELECT, {24'h0, 2'(channel), 6'(peer)});
+      read_register(REG_PEER_STATUS, status);
+    endtask
+
+    task check_peer_state(int channel, int peer, int state, string when);
+      logic [31:0] status;
+      peer_status(channel, peer, status);
+      if (status[1:0] != 2'(state))
+        fail($sformatf("channel %0d peer %0d %s: PEER_STATUS state %0d, expected %0d",
+                       channel, peer, when, status[1:0], state));
+    endtask
+
+    task wait_peer_state(int channel, int peer, int state, int limit, output logic [31:0] status);
+      longint start;
+      start = cycle;
+      peer_status(channel, peer, status);
+      while (status[1:0] != 2'(state)) begin
+        if (cycle - start > limit) begin
+          fail($sformatf("channel %0d peer %0d: PEER_STATUS state %0d, waited %0d cycles for %0d",
+                         channel, peer, status[1:0], limit, state));
+          return;
+        end
+        wait_cycles(20);
+        read_register(REG_PEER_STATUS, status);
+      end
+    endtask
+
+    // Aborted peers are closed; the reference model follows once their requests have ended.
+    task mark_closed(int channel, int peer);
+      peer_open[channel][peer] = 0;
+      abort_allowed[channel][peer] = 0;
+      peer_phase[channel][peer] = 0;
+    endtask
+
+    // REQUESTS
+    task issue(int channel, logic [1:0] opcode, int peer, logic [39:0] address, logic [511:0] data);
+      request_t request;
+      request.opcode = opcode;
+      request.channel_field = 2'(channel);
+      request.peer = 6'(peer);
+      request.address = address;
+      request.data = data;
+      host_queue[channel].push_back(request);
+    endtask
+
+    task issue_read(int channel, int peer, int index);
+      issue(channel, OP_READ, peer, peer_address(peer, index), '0);
+    endtask
+
+    task issue_store(int channel, int peer, int index);
+      issue(channel, OP_STORE, peer, peer_address(peer, index), random_data());
+    endtask
+
+    task issue_random(int channel, int peer, int addresses, int read_permille);
+      if (chance(read_permille)) issue_read(channel, peer, random_below(addresses));
+      else issue_store(channel, peer, random_below(addresses));
+    endtask
+
+    function int channel_outstanding(int channel);
+      int total;
+      total = host_queue[channel].size() + bad_outstanding[channel].size();
+      for (int peer = 0; peer < peer_range; peer++) total += outstanding[channel][peer].size();
+      return total;
+    endfunction
+
+    task run_traffic();
+      while (traffic_on) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          if (traffic_peers[channel].size() > 0 && host_queue[channel].size() == 0
+              && channel_outstanding(channel) < traffic_depth)
+            issue_random(channel, traffic_peers[channel][random_below(traffic_peers[channel].size())],
+                         traffic_addresses, traffic_read_permille);
+        end
+        @(core_edge);
+      end
+    endtask
+
+    task start_traffic();
+      traffic_on = 1;
+      fork
+        run_traffic();
+      join_none
+    endtask
+
+    task wait_ended(int limit, string what);
+      longint start;
+      start = cycle;
+      while (!all_ended()) begin
+        if (cycle - start > limit) begin
+          for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (host_queue[channel].size() > 0 || bad_outstanding[channel].size() > 0)
+              $display("  channel %0d: %0d requests not taken, %0d bad requests unanswered",
+                       channel, host_queue[channel].size(), bad_outstanding[channel].size());
+            for (int peer = 0; peer < peer_range; peer++)
+              if (outstanding[channel][peer].size() > 0)
+                $display("  channel %0d peer %0d: %0d outstanding, next sequence %0d, oldest taken at cycle %0d",
+                         channel, peer, outstanding[channel][peer].size(), next_sequence[channel][peer],
+                         outstanding[channel][peer][0].accepted);
+          end
+          fail($sformatf("%s: requests still outstanding after %0d cycles", what, limit));
+          return;
+        end
+        @(core_edge);
+      end
+    endtask
+
+    // COUNTERS
+    task check_port_counters(logic [15:0] base, int expected_value, string name);
+      for (int port = 0; port < PORTS; port++)
+        check_register(base + 16'(port * 16'h100), expected_value, $sformatf("%s of port %0d", name, port));
+    endtask
+
+    task read_port_sum(logic [15:0] base, output int total);
+      logic [31:0] value;
+      total = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        read_register(base + 16'(port * 16'h100), value);
+        total += value;
+      end
+    endtask
+
+    task wait_slots_free(int limit);
+      longint start;
+      logic [31:0] value;
+      bit all_free;
+      start = cycle;
+      forever begin
+        all_free = 1;
+        for (int port = 0; port < PORTS; port++) begin
+          read_register(REG_SLOTS_FREE + 16'(port * 16'h100), value);
+          if (value != SLOTS) begin
+            all_free = 0;
+            if (cycle - start > limit)
+              fail($sformatf("port %0d: SLOTS_FREE %0d with nothing outstanding, expected %0d", port, value, SLOTS));
+          end
+        end
+        if (all_free || cycle - start > limit) return;
+        wait_cycles(200);
+      end
+    endtask
+
+    // RESETS
+    task wait_ready(string what);
+      longint start;
+      start = cycle;
+      while (ready_sample != 4'hF) begin
+        if (cycle - release_cycle > SWEEP_CYCLES + 40) begin
+          fail($sformatf("%s: noc_req_ready is %b %0d cycles after the reset release",
+                         what, ready_sample, cycle - release_cycle));
+          return;
+        end
+        @(core_edge);
+      end
+      @(core_edge);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (ready_rise_cycle[channel] - release_cycle < SWEEP_CYCLES)
+          fail($sformatf("%s: noc_req_ready[%0d] rose %0d cycles after the reset release, before the sweep ended",
+                         what, channel, ready_rise_cycle[channel] - release_cycle));
+    endtask
+
+    task power_up();
+      wait_cycles(100);
+      #0.3;
+      bench_core_reset_n = 1;
+      bench_tx_reset_n = 1;
+      bench_rx_reset_n = '1;
+      bench_reg_reset_n = 1;
+      release_cycle = cycle;
+      checking = 1;
+      wait_ready("power-up");
+    endtask
+
+    // Both resets clear the core and transmit logic; the host's credits and requests are void.
+    task core_reset(bit transmit, int length, bit first_cycle_access);
+      block_reset_window = 1;
+      traffic_on = 0;
+      @(core_edge);
+      #0.3;
+      if (transmit) bench_tx_reset_n = 0;
+      else bench_core_reset_n = 0;
+      wait_cycles(4);
+      if (ready_sample != 4'h0)
+        fail($sformatf("noc_req_ready is %b four cycles into a %s reset", ready_sample, transmit ? "tx_rst_n" : "core_rst_n"));
+      flush_for_core_reset();
+      peer_start_known = 0;
+      wait_cycles(length - 4);
+      if (first_cycle_access) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          host_speculative[channel] = 1;
+          issue_read(channel, 1, 0);
+        end
+      end
+      #0.3;
+      bench_core_reset_n = 1;
+      bench_tx_reset_n = 1;
+      release_cycle = cycle;
+      wait_ready(transmit ? "tx_rst_n" : "core_rst_n");
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (first_cycle_access && last_accept_cycle[channel] != ready_rise_cycle[channel])
+          fail($sformatf("channel %0d: request beat held through the sweep was not taken in the first ready cycle",
+                         channel));
+        host_speculative[channel] = 0;
+      end
+      block_reset_window = 0;
+    endtask
+
+    task check_reset_values(string when);
+      check_register(REG_RETRY_TIMEOUT, 1024, {"RETRY_TIMEOUT ", when});
+      check_register(REG_RETRY_LIMIT, 8, {"RETRY_LIMIT ", when});
+      check_register(REG_RESPONSE_TIMEOUT, 16384, {"RESPONSE_TIMEOUT ", when});
+      check_register(REG_ACK_DELAY, 32, {"ACK_DELAY ", when});
+      check_register(REG_SCRATCH, 0, {"SCRATCH ", when});
+      check_register(REG_DROP_COUNT, 0, {"DROP_COUNT ", when});
+      check_register(REG_ABORT_COUNT, 0, {"ABORT_COUNT ", when});
+    endtask
+
+    // THROUGHPUT
+    function real steady_rate(real times [$], real span);
+      int first;
+      int last;
+      if (times.size() < 20) return times.size() == 0 ? span : span / times.size();
+      first = times.size() / 4;
+      last = times.size() - times.size() / 8 - 1;
+      return (times[last] - times[first]) / (last - first);
+    endfunction
+
+    function real store_rate(int channel, real span);
+      real times [$];
+      foreach (store_accept_times[channel][index]) times.push_back(real'(store_accept_times[channel][index]));
+      return steady_rate(times, span);
+    endfunction
+
+    task sustained_stores(int count, int peers_per_channel, int first_peer,
+                          output real slowest_store, output real slowest_frame);
+      longint start;
+      real rate;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        store_accept_times[channel].delete();
+        for (int index = 0; index < count; index++)
+          issue_store(channel, first_peer + index % peers_per_channel, index % 64);
+      end
+      for (int port = 0; port < PORTS; port++) tx_frame_times[port].delete();
+      log_accepts = 1;
+      log_frames = 1;
+      start = cycle;
+      wait_ended(count * 12 + 4000, "sustained stores");
+      log_accepts = 0;
+      log_frames = 0;
+      slowest_store = 0.0;
+      slowest_frame = 0.0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        rate = store_rate(channel, real'(cycle - start));
+        if (rate > slowest_store) slowest_store = rate;
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        rate = steady_rate(tx_frame_times[port], real'(cycle - start));
+        if (rate > slowest_frame) slowest_frame = rate;
+      end
+    endtask
+
+    task sustained_reads(int count, int peers_per_channel, int first_peer, output real slowest_frame);
+      longint start;
+      real rate;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int index = 0; index < count; index++)
+          issue_read(channel, first_peer + index % peers_per_channel, index % 64);
+      for (int port = 0; port < PORTS; port++) rx_frame_times[port].delete();
+      log_frames = 1;
+      start = cycle;
+      wait_ended(count * 12 + 4000, "sustained reads");
+      log_frames = 0;
+      slowest_frame = 0.0;
+      for (int port = 0; port < PORTS; port++) begin
+        rate = steady_rate(rx_frame_times[port], real'(cycle - start));
+        if (rate > slowest_frame) slowest_frame = rate;
+      end
+    endtask
+
+    task set_delays(int west, int east);
+      for (int port = 0; port < PORTS; port++) begin
+        delay_down[port] = port < 4 ? west : east;
+        delay_up[port] = port < 4 ? west : east;
+      end
+    endtask
+
+    // DIRECTED
+    task test_directed();
+      logic [31:0] status;
+      logic [31:0] value;
+      request_t request;
+      int seen;
+      logic [15:0] unused [10] = '{16'h0008, 16'h000C, 16'h0038, 16'h0100, 16'h0FFC,
+                                   16'h1010, 16'h10FC, 16'h1800, 16'h2000, 16'hFFFC};
+
+      // registers after power-up
+      check_register(REG_ID, ID_VALUE, "ID");
+      check_reset_values("after power-up");
+      check_register(REG_PEER_START, 0, "PEER_START");
+      check_register(REG_PEER_SELECT, 0, "PEER_SELECT");
+      check_port_counters(REG_RESEND_COUNT, 0, "RESEND_COUNT");
+      check_port_counters(REG_TIMEOUT_COUNT, 0, "TIMEOUT_COUNT");
+      check_port_counters(REG_RX_DISCARD_COUNT, 0, "RX_DISCARD_COUNT");
+      check_port_counters(REG_SLOTS_FREE, SLOTS, "SLOTS_FREE");
+      foreach (unused[index]) check_register(unused[index], 0, "unused address");
+
+      // register writes
+      write_register(REG_SCRATCH, 32'hA5C3_0F1E);
+      check_register(REG_SCRATCH, 32'hA5C3_0F1E, "SCRATCH");
+      write_register(REG_ID, 32'h0);
+      check_register(REG_ID, ID_VALUE, "ID after a write");
+      write_register(REG_DROP_COUNT, 32'd5);
+      check_register(REG_DROP_COUNT, 0, "DROP_COUNT after a write");
+      write_register(REG_SLOTS_FREE + 16'h0300, 32'd7);
+      check_register(REG_SLOTS_FREE + 16'h0300, SLOTS, "SLOTS_FREE of port 3 after a write");
+      write_register(16'h0008, 32'hFFFF_FFFF);
+      check_register(16'h0008, 0, "unused address after a write");
+      configure(600, 6, 6000, 24);
+      check_register(REG_RETRY_TIMEOUT, 600, "RETRY_TIMEOUT");
+      check_register(REG_RETRY_LIMIT, 6, "RETRY_LIMIT");
+      check_register(REG_RESPONSE_TIMEOUT, 6000, "RESPONSE_TIMEOUT");
+      check_register(REG_ACK_DELAY, 24, "ACK_DELAY");
+      write_register(REG_PEER_SELECT, 32'h0000_00C5);
+      check_register(REG_PEER_SELECT, 32'h0000_00C5, "PEER_SELECT");
+
+      // requests to a closed peer
+      check_peer_state(0, 1, STATE_CLOSED, "after power-up");
+      issue_read(0, 1, 0);
+      issue_store(0, 1, 1);
+      wait_ended(2000, "requests to a closed peer");
+      if (responses_closed != 2) fail($sformatf("%0d closed-peer errors, expected 2", responses_closed));
+
+      // open two peers per channel, one of them close to the sequence wrap
+      for (int channel = 0; channel < CHANNELS; channel++) open_peer(channel, 1, 16'hFFF9, 8'h11, 0);
+      for (int channel = 0; channel < CHANNELS; channel++) open_peer(channel, 2, 16'h0100, 8'h12, 0);
+      check_register(REG_PEER_START, 32'h0012_0100, "PEER_START");
+      wait_peer_state(3, 2, STATE_OPEN, 3000, status);
+      if (status[15:8] != 8'h12 || status[31:16] != 16'h0101)
+        fail($sformatf("channel 3 peer 2 PEER_STATUS %h after the open, expected session 12 and next sequence 0101", status));
+      wait_peer_state(0, 1, STATE_OPEN, 3000, status);
+      if (status[15:8] != 8'h11 || status[31:16] != 16'hFFFA)
+        fail($sformatf("channel 0 peer 1 PEER_STATUS %h after the open, expected session 11 and next sequence fffa", status));
+
+      // stores and reads in order
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int peer = 1; peer <= 2; peer++) begin
+          issue_store(channel, peer, 0);
+          issue_read(channel, peer, 0);
+          issue_read(channel, peer, 1);
+          issue_store(channel, peer, 1);
+          issue_store(channel, peer, 1);
+          issue_read(channel, peer, 1);
+          issue_read(channel, peer, 0);
+          issue_read(channel, peer, 2);
+        end
+      end
+      wait_ended(4000, "stores and reads");
+
+      // bad opcodes and a peer of another channel
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        issue(channel, 2'd2, 1, peer_address(1, 0), '0);
+        issue(channel, 2'd3, 2, peer_address(2, 0), '0);
+        issue_read(channel, 1, 3);
+        request.opcode = OP_STORE;
+        request.channel_field = 2'((channel + 1) % CHANNELS);
+        request.peer = 6'd1;
+        request.address = peer_address(1, 4);
+        request.data = random_data();
+        host_queue[channel].push_back(request);
+        request.opcode = OP_READ;
+        request.channel_field = 2'((channel + 3) % CHANNELS);
+        request.peer = 6'd2;
+        host_queue[channel].push_back(request);
+        issue_read(channel, 2, 3);
+      end
+      wait_ended(3000, "bad requests");
+      if (responses_bad != 16) fail($sformatf("%0d bad-request errors, expected 16", responses_bad));
+
+      // an open of an open peer is ignored
+      write_register(REG_PEER_START, 32'h0013_0500);
+      peer_start_known = 0;
+      write_register(REG_PEER_CMD, peer_command(COMMAND_OPEN, 0, 1));
+      issue_store(0, 1, 2);
+      issue_read(0, 1, 2);
+      wait_ended(2000, "requests after an ignored open");
+      peer_status(0, 1, status);
+      if (status[1:0] != 2'(STATE_OPEN) || status[15:8] != 8'h11 || status[31:16] != next_sequence[0][1])
+        fail($sformatf("channel 0 peer 1 PEER_STATUS %h after an open of an open peer, expected open, session 11, next %h",
+                       status, next_sequence[0][1]));
+
+      // two arrivals of one peer in one cycle, with the same ack on both ports
+      batch_hold[1][2] = 1;
+      seen = requests_seen[1][2];
+      for (int index = 0; index < 8; index++) issue_read(1, 2, index % 3);
+      while (requests_seen[1][2] < seen + 8 && cycle < watchdog_cycles) @(core_edge);
+      wait_cycles(60);
+      batch_hold[1][2] = 0;
+      batch_release[1][2] = 1;
+      wait_ended(3000, "paired arrivals");
+
+      // back-to-back sends of one peer while its acks arrive
+      for (int index = 0; index < 40; index++) issue_store(2, 1, index % 5);
+      for (int index = 0; index < 5; index++) issue_read(2, 1, index);
+      wait_ended(3000, "one peer at full rate");
+
+      // close during traffic
+      abort_allowed[3][2] = 1;
+      for (int index = 0; index < 60; index++) issue_random(3, 2, 4, 500);
+      wait_cycles(40);
+      close_peer(3, 2);
+      wait_ended(4000, "close during traffic");
+      check_peer_state(3, 2, STATE_CLOSED, "after PEER_CMD close");
+      mark_closed(3, 2);
+      check_register(REG_ABORT_COUNT, 1, "ABORT_COUNT after one close");
+      issue_read(3, 2, 0);
+      wait_ended(2000, "request after the close");
+
+      // quiet state
+      wait_slots_free(3000);
+      check_port_counters(REG_RESEND_COUNT, 0, "RESEND_COUNT");
+      check_register(REG_DROP_COUNT, 0, "DROP_COUNT");
+    endtask
+
+    // RETRY EXHAUSTION
+    task test_retry_exhaust();
+      logic [31:0] status;
+      int resends;
+
+      configure(200, 4, 5000, 32);
+      open_peer(1, 5, 16'd100, 8'h21, 1);
+      open_peer(1, 6, 16'd7, 8'h22, 0);
+      kill_valid = 1;
+      kill_channel = 1;
+      kill_peer = 5;
+      kill_sequence = 16'd106;
+      kill_copies = 0;
+      for (int index = 0; index < 24; index++) begin
+        if (index % 2 == 0) issue_store(1, 5, index % 6);
+        else issue_read(1, 5, index % 6);
+        if (index % 2 == 0) issue_random(1, 6, 4, 500);
+      end
+      wait_ended(8000, "retry exhaustion");
+      if (!abort_seen[1][5]) fail("channel 1 peer 5 was not aborted by its lost frame");
+      else if (first_abort_sequence[1][5] != 16'd106)
+        fail($sformatf("channel 1 peer 5: the first abort error has sequence %0d, expected 106", first_abort_sequence[1][5]));
+      if (kill_copies != 4) fail($sformatf("the lost frame was sent %0d times with RETRY_LIMIT 4", kill_copies));
+      $display("retry exhaustion: lost frame sent %0d times, first abort error at sequence %0d",
+               kill_copies, first_abort_sequence[1][5]);
+      check_peer_state(1, 5, STATE_CLOSED, "after retry exhaustion");
+      mark_closed(1, 5);
+      check_register(REG_ABORT_COUNT, 1, "ABORT_COUNT after retry exhaustion");
+      read_port_sum(REG_RESEND_COUNT, resends);
+      if (resends < 3) fail($sformatf("RESEND_COUNT totals %0d, expected at least 3", resends));
+
+      // closed, then re-opened
+      issue_read(1, 5, 0);
+      wait_ended(2000, "request to the aborted peer");
+      kill_valid = 0;
+      open_peer(1, 5, 16'd900, 8'h23, 0);
+      for (int index = 0; index < 12; index++) issue_random(1, 5, 6, 500);
+      wait_ended(4000, "requests after the re-open");
+      wait_peer_state(1, 5, STATE_OPEN, 1000, status);
+      wait_slots_free(3000);
+    endtask
+
+    // ONE-WAY FAILURE
+    task test_one_way();
+      logic [31:0] status;
+      int aborted;
+
+      configure(200, 3, 1200, 32);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        open_peer(channel, 1, 16'd10, 8'h31, channel == 1 || channel == 2);
+        open_peer(channel, 2, 16'd10, 8'h31, channel == 1 || channel == 2);
+      end
+      wait_peer_state(3, 2, STATE_OPEN, 3000, status);
+      dead_up[1] = 1;
+      dead_down[6] = 1;
+      latency_limit = 1200 * 5 / 4 + 128;
+      for (int index = 0; index < 30; index++)
+        for (int channel = 0; channel < CHANNELS; channel++)
+          issue_random(channel, 1 + random_below(2), 6, 500);
+      wait_ended(12000, "one-way failure");
+      $display("one-way failure: longest request %0d cycles, limit %0d", worst_latency, latency_limit);
+      latency_limit = 0;
+
+      // restore the links and re-open what was aborted
+      dead_up[1] = 0;
+      dead_down[6] = 0;
+      aborted = 0;
+      for (int channel = 1; channel <= 2; channel++) begin
+        for (int peer = 1; peer <= 2; peer++) begin
+          if (abort_seen[channel][peer] || peer_phase[channel][peer] != 0) begin
+            aborted++;
+            check_peer_state(channel, peer, STATE_CLOSED, "after its abort");
+            mark_closed(channel, peer);
+            open_peer(channel, peer, 16'd500, 8'h32, 0);
+          end
+        end
+      end
+      if (aborted == 0) fail("no peer behind the failed links was aborted");
+      for (int index = 0; index < 8; index++)
+        for (int channel = 0; channel < CHANNELS; channel++)
+          issue_random(channel, 1 + random_below(2), 6, 500);
+      wait_ended(6000, "requests after the links returned");
+      wait_slots_free(4000);
+    endtask
+
+    // CORE AND TRANSMIT RESETS
+    task open_traffic_peers(logic [15:0] start, logic [7:0] session_number);
+      logic [31:0] status;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        traffic_peers[channel].delete();
+        for (int peer = 1; peer <= 2; peer++) begin
+          open_peer(channel, peer, start, session_number, 0);
+          traffic_peers[channel].push_back(peer);
+        end
+      end
+      wait_peer_state(3, 2, STATE_OPEN, 3000, status);
+    endtask
+
+    task check_after_reset(string when);
+      check_reset_values(when);
+      check_register(REG_SLOTS_FREE, SLOTS, {"SLOTS_FREE of port 0 ", when});
+      check_register(REG_SLOTS_FREE + 16'h0700, SLOTS, {"SLOTS_FREE of port 7 ", when});
+      check_peer_state(0, 1, STATE_CLOSED, when);
+      check_peer_state(3, 2, STATE_CLOSED, when);
+    endtask
+
+    task test_reset_core();
+      configure(300, 8, 8000, 32);
+      open_traffic_peers(16'h2000, 8'h41);
+      start_traffic();
+      wait_cycles(400 + random_below(100));
+      core_reset(0, CORE_RESET_CYCLES, 1);
+      wait_ended(2000, "requests in the first ready cycle after core_rst_n");
+      check_after_reset("after core_rst_n");
+
+      configure(300, 8, 8000, 32);
+      open_traffic_peers(16'h3000, 8'h42);
+      start_traffic();
+      wait_cycles(400 + random_below(100));
+      core_reset(1, CORE_RESET_CYCLES, 1);
+      wait_ended(2000, "requests in the first ready cycle after tx_rst_n");
+      check_after_reset("after tx_rst_n");
+
+      configure(300, 8, 8000, 32);
+      open_traffic_peers(16'h4000, 8'h43);
+      start_traffic();
+      wait_cycles(400);
+      traffic_on = 0;
+      wait_ended(6000, "traffic after both resets");
+      wait_slots_free(3000);
+    endtask
+
+    // RESETS OF EACH DOMAIN AND ALL TOGETHER
+    task all_resets();
+      int core_length;
+      int tx_length;
+      int reg_length;
+      int rx_length [PORTS];
+      int elapsed;
+      bit pending;
+
+      core_length = random_range(CORE_RESET_CYCLES, 40);
+      tx_length = random_range(CORE_RESET_CYCLES, 40);
+      reg_length = random_range(REG_RESET_CYCLES * 11, 140);
+      for (int port = 0; port < PORTS; port++) rx_length[port] = random_range(RX_RESET_CYCLES, 40);
+      $display("all resets: core %0d, tx %0d, reg %0d core cycles", core_length, tx_length, reg_length);
+
+      block_reset_window = 1;
+      traffic_on = 0;
+      @(core_edge);
+      #0.3;
+      bench_core_reset_n = 0;
+      bench_tx_reset_n = 0;
+      bench_rx_reset_n = '0;
+      bench_reg_reset_n = 0;
+      wait_cycles(4);
+      if (ready_sample != 4'h0) fail($sformatf("noc_req_ready is %b four cycles into all resets", ready_sample));
+      flush_for_core_reset();
+      peer_start_known = 0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        host_speculative[channel] = 1;
+        issue_read(channel, 2, 1);
+      end
+      elapsed = 4;
+      pending = 1;
+      while (pending) begin
+        @(core_edge);
+        #0.3;
+        elapsed++;
+        if (elapsed >= core_length) bench_core_reset_n = 1;
+        if (elapsed >= tx_length) bench_tx_reset_n = 1;
+        for (int port = 0; port < PORTS; port++) if (elapsed >= rx_length[port]) bench_rx_reset_n[port] = 1;
+        if (elapsed == core_length || elapsed == tx_length) release_cycle = cycle;
+        if (elapsed >= reg_length) bench_reg_reset_n = 1;
+        pending = !(bench_core_reset_n && bench_tx_reset_n && bench_rx_reset_n == '1);
+      end
+      wait_ready("all resets");
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (last_accept_cycle[channel] != ready_rise_cycle[channel])
+          fail($sformatf("channel %0d: request beat held through the sweep was not taken in the first ready cycle",
+                         channel));
+        host_speculative[channel] = 0;
+      end
+      block_reset_window = 0;
+      while (!bench_reg_reset_n) begin
+        @(core_edge);
+        #0.3;
+        elapsed++;
+        if (elapsed >= reg_length) bench_reg_reset_n = 1;
+      end
+    endtask
+
+    task test_resets();
+      logic [31:0] value;
+      logic [31:0] scratch;
+      bit abandoned;
+      int interrupted;
+      longint start;
+
+      configure(250, 8, 8000, 32);
+      peer_retry_timeout = 200;
+      traffic_read_permille = 700;
+      open_traffic_peers(16'h5000, 8'h51);
+      start_traffic();
+
+      // each receive reset alone, against each beat of a 5-beat frame
+      for (int step = 0; step < PORTS + 5; step++) begin
+        int port;
+        int offset;
+        int done;
+        port = step < PORTS ? step : 0;
+        offset = step < PORTS ? step % 6 : step - PORTS + 1;
+        done = rx_resets_done[port];
+        rx_reset_offset[port] = offset;
+        start = cycle;
+        while (rx_resets_done[port] == done && cycle - start < 3000) @(core_edge);
+        if (rx_resets_done[port] == done) fail($sformatf("port %0d: no 5-beat frame arrived for the receive reset", port));
+        wait_cycles(40);
+      end
+      traffic_on = 0;
+      wait_ended(10000, "traffic through the receive resets");
+
+      // register reset in each cycle of an access
+      scratch = 32'h1234_5678;
+      write_register(REG_SCRATCH, scratch);
+      interrupted = 0;
+      for (int offset = 1; offset <= 14; offset++) begin
+        register_reset_offset = offset;
+        register_access(1, REG_SCRATCH, 32'hD00D_0000 + offset, value, abandoned);
+        if (abandoned) begin
+          interrupted++;
+          register_access(0, REG_RETRY_TIMEOUT, '0, value, abandoned);
+          if (abandoned || value != 250)
+            fail($sformatf("RETRY_TIMEOUT reads %0d in the first access after reg_rst_n, expected 250", value));
+          read_register(REG_SCRATCH, value);
+          if (value != scratch && value != 32'hD00D_0000 + offset)
+            fail($sformatf("SCRATCH reads %h after an interrupted write of %h", value, 32'hD00D_0000 + offset));
+        end else begin
+          register_reset_offset = -1;
+        end
+        scratch = 32'h1234_0000 + offset;
+        write_register(REG_SCRATCH, scratch);
+        check_register(REG_SCRATCH, scratch, "SCRATCH after reg_rst_n");
+      end
+      if (interrupted < 6) fail($sformatf("only %0d register accesses were cut by reg_rst_n", interrupted));
+      $display("register resets: %0d accesses cut", interrupted);
+
+      // all resets together from a random point in the traffic
+      start_traffic();
+      wait_cycles(random_range(150, 450));
+      all_resets();
+      wait_ended(2000, "requests in the first ready cycle after all resets");
+      check_after_reset("after all resets");
+
+      configure(250, 8, 8000, 32);
+      open_traffic_peers(16'h6000, 8'h52);
+      start_traffic();
+      wait_cycles(500);
+      traffic_on = 0;
+      wait_ended(6000, "traffic after all resets");
+      wait_slots_free(3000);
+    endtask
+
+    // SKEW BETWEEN THE HALVES
+    task test_skew();
+      logic [31:0] status;
+      real store_cycles;
+      real frame_cycles;
+      int resends;
+
+      configure(1500, 8, 16384, 32);
+      set_delays(55, 35);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int peer = 1; peer <= 3; peer++) open_peer(channel, peer, 16'h4000, 8'h61, 0);
+      wait_peer_state(3, 3, STATE_OPEN, 3000, status);
+      sustained_stores(300, 3, 1, store_cycles, frame_cycles);
+      $display("skew phase 1, three peers, round trip about 100: store_cycles %0.3f, frame_cycles %0.3f",
+               store_cycles, frame_cycles);
+      if (store_cycles > 3.0) fail($sformatf("skew phase 1: store_cycles %0.3f is over 3.0", store_cycles));
+
+      set_delays(280, 260);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int peer = 4; peer <= 8; peer++) open_peer(channel, peer, 16'h4000, 8'h61, 0);
+      wait_peer_state(3, 8, STATE_OPEN, 3000, status);
+      sustained_stores(600, 8, 1, store_cycles, frame_cycles);
+      $display("skew phase 2, eight peers, round trip about 600: store_cycles %0.3f, frame_cycles %0.3f",
+               store_cycles, frame_cycles);
+      if (store_cycles > 3.0) fail($sformatf("skew phase 2: store_cycles %0.3f is over 3.0", store_cycles));
+      read_port_sum(REG_RESEND_COUNT, resends);
+      $display("skew: RESEND_COUNT totals %0d after phases 1 and 2", resends);
+      if (resends != 0) fail($sformatf("skew: %0d resends in an error-free run", resends));
+
+      set_delays(55, 35);
+      sustained_stores(200, 1, 1, store_cycles, frame_cycles);
+      read_port_sum(REG_RESEND_COUNT, resends);
+      $display("skew phase 3, one peer: store_cycles %0.3f, RESEND_COUNT totals %0d", store_cycles, resends);
+      wait_slots_free(3000);
+    endtask
+
+    // SUSTAINED WORKLOAD
+    task test_workload();
+      logic [31:0] status;
+      logic [31:0] dropped;
+      real store_cycles;
+      real transmit_cycles;
+      real receive_cycles;
+      int resends;
+
+      set_delays(50, 30);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int peer = 1; peer <= 3; peer++) open_peer(channel, peer, 16'h7FF0, 8'h71, 0);
+      wait_peer_state(3, 3, STATE_OPEN, 3000, status);
+      sustained_stores(450, 3, 1, store_cycles, transmit_cycles);
+      sustained_reads(450, 3, 1, receive_cycles);
+      read_register(REG_DROP_COUNT, dropped);
+      read_port_sum(REG_RESEND_COUNT, resends);
+      $display("workload: %0.3f cycles per store frame sent, %0.3f per read response received, on the slowest port",
+               transmit_cycles, receive_cycles);
+      $display("workload: %0d responses held (ahead of a gap at the MAC pins), DROP_COUNT %0d, RESEND_COUNT %0d",
+               held_arrivals, dropped, resends);
+      $display("workload: spilled responses are internal to the reorder window and not seen at the ports");
+      $display("FIGURE store_cycles %0.3f", store_cycles);
+      $display("FIGURE frame_cycles %0.3f", transmit_cycles > receive_cycles ? transmit_cycles : receive_cycles);
+      if (resends != 0) fail($sformatf("workload: %0d resends in an error-free run", resends));
+    endtask
+
+    // RANDOM LOSS, DUPLICATION AND DELAYS
+    task vary_delays();
+      for (int port = 0; port < PORTS; port++) begin
+        delay_down[port] = random_range(5, 150);
+        delay_up[port] = random_range(5, 150);
+      end
+    endtask
+
+    task test_random();
+      logic [31:0] value;
+      logic [31:0] status;
+      request_t request;
+      longint start;
+      longint last_change;
+      int base;
+      real rate;
+      int choice;
+
+      configure(1000, 8, 20000, 32);
+      peer_retry_timeout = 600;
+      peer_response_jitter = 30;
+      credit_hold_permille = 250;
+      for (int port = 0; port < PORTS; port++) begin
+        loss_down_permille[port] = 20;
+        loss_up_permille[port] = 20;
+        duplicate_down_permille[port] = 20;
+        duplicate_up_permille[port] = 20;
+        error_up_permille[port] = 10;
+        malformed_up_permille[port] = 5;
+      end
+      vary_delays();
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        host_gap_permille[channel] = 200;
+        for (int peer = 1; peer <= 3; peer++)
+          open_peer(channel, peer, 16'(random64()), 8'(random_range(1, 254)), 0);
+      end
+
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int index = 0; index < 150; index++) begin
+          choice = random_below(100);
+          request.peer = 6'(random_range(1, 3));
+          request.address = peer_address(request.peer, random_below(6));
+          request.data = random_data();
+          request.channel_field = 2'(channel);
+          request.opcode = choice < 44 ? OP_READ : OP_STORE;
+          if (choice >= 88 && choice < 92) request.opcode = 2'(random_range(2, 3));
+          if (choice >= 92 && choice < 96) request.channel_field = 2'((channel + random_range(1, 3)) % CHANNELS);
+          if (choice >= 96) request.peer = 6'd63;
+          if (choice >= 96) request.address = peer_address(63, 0);
+          host_queue[channel].push_back(request);
+        end
+      end
+
+      // status reads and new link delays while the requests run
+      start = cycle;
+      last_change = cycle;
+      while (!all_ended() && cycle - start < 40000) begin
+        if (cycle - last_change > 500) begin
+          vary_delays();
+          last_change = cycle;
+        end
+        peer_status(random_below(CHANNELS), random_range(1, 3), status);
+        if (status[1:0] != 2'(STATE_OPEN)) fail($sformatf("PEER_STATUS %h of an open peer during random traffic", status));
+        wait_cycles(random_range(20, 200));
+      end
+      wait_ended(1000, "random traffic");
+
+      // read runs at three consecutive link delays
+      for (int port = 0; port < PORTS; port++) begin
+        loss_down_permille[port] = 0;
+        loss_up_permille[port] = 0;
+        duplicate_down_permille[port] = 0;
+        duplicate_up_permille[port] = 0;
+        error_up_permille[port] = 0;
+        malformed_up_permille[port] = 0;
+      end
+      for (int channel = 0; channel < CHANNELS; channel++) host_gap_permille[channel] = 0;
+      credit_hold_permille = 0;
+      peer_response_jitter = 0;
+      base = random_range(20, 60);
+      for (int step = 0; step < 3; step++) begin
+        set_delays(base + step, base + step);
+        sustained_reads(120, 3, 1, rate);
+        $display("random: read run at link delay %0d, %0.3f cycles per response frame on the slowest port", base + step, rate);
+      end
+
+      for (int port = 0; port < PORTS; port++)
+        check_register(REG_RX_DISCARD_COUNT + 16'(port * 16'h100), injected_discards[port],
+                       $sformatf("RX_DISCARD_COUNT of port %0d", port));
+      wait_slots_free(6000);
+    endtask
+
+    // ACKS AHEAD OF RESPONSES
+    task test_ack_ahead();
+      logic [31:0] status;
+      logic [31:0] dropped;
+
+      configure(1024, 8, 8000, 32);
+      peer_ack_delay = 2;
+      peer_retry_timeout = 1500;
+      open_peer(0, 3, 16'hFFF0, 8'h81, 0);
+      open_peer(2, 1, 16'h0040, 8'h81, 0);
+      wait_peer_state(2, 1, STATE_OPEN, 3000, status);
+      late_valid = 1;
+      late_channel = 0;
+      late_peer = 3;
+      late_sequence = 16'hFFF1;
+      late_delay = 1200;
+      issue_read(0, 3, 0);
+      for (int index = 0; index < 90; index++) issue_random(0, 3, 8, 500);
+      for (int index = 0; index < 40; index++) issue_random(2, 1, 8, 500);
+      wait_ended(10000, "acks ahead of responses");
+      read_register(REG_DROP_COUNT, dropped);
+      $display("acks ahead: DROP_COUNT %0d, %0d resends by the peer model, %0d responses held at the pins",
+               dropped, peer_resends, held_arrivals);
+      if (dropped != 0) fail($sformatf("DROP_COUNT %0d with acks ahead of responses", dropped));
+      if (peer_resends != 0) fail($sformatf("the peer model resent %0d responses that the block did not ack", peer_resends));
+      wait_slots_free(3000);
+    endtask
+
+    // STALE SESSION
+    task test_stale_session();
+      logic [31:0] status;
+      longint open_done;
+      longint start;
+
+      configure(400, 8, 8000, 32);
+      open_peer(2, 7, 16'd50, 8'h91, 1);
+      wait_peer_state(2, 7, STATE_OPEN, 3000, status);
+      capture_valid = 1;
+      capture_channel = 2;
+      capture_peer = 7;
+      capture_sequence = 16'd51;
+      captured = 0;
+      issue_read(2, 7, 1);
+      start = cycle;
+      while (!captured && cycle - start < 2000) @(core_edge);
+      if (!captured) fail("the response of the first session was never sent");
+      capture_valid = 0;
+      close_peer(2, 7);
+      wait_ended(3000, "abort of the first session");
+      if (!abort_seen[2][7]) fail("the read of the first session did not end in an abort error");
+      check_peer_state(2, 7, STATE_CLOSED, "after the close");
+      mark_closed(2, 7);
+
+      // re-open with the same start, so that sequence 51 is used again
+      resync_drop[2][7] = 1;
+      forced_side[2][7] = 1;
+      open_peer(2, 7, 16'd50, 8'h92, 0);
+      open_done = cycle;
+      inject_count++;
+      start = cycle;
+      while (inject_arrival.size() < 1 && cycle - start < 1000) @(core_edge);
+      issue_read(2, 7, 2);
+      late_valid = 1;
+      late_channel = 2;
+      late_peer = 7;
+      late_sequence = 16'd51;
+      late_delay = 300;
+      start = cycle;
+      while (!(last_request_session[2][7] == 8'h92 && last_request_sequence[2][7] == 16'd51)
+             && cycle - start < 3000) @(core_edge);
+      inject_count++;
+      start = cycle;
+      while (inject_arrival.size() < 2 && cycle - start < 1000) @(core_edge);
+      if (inject_arrival.size() < 2) fail("the stale frame was not delivered twice");
+      else if (outstanding[2][7].size() != 1)
+        fail("the second stale frame arrived when the new read was not outstanding");
+      else if (inject_arrival[0] <= open_done)
+        fail("the first stale frame arrived before the re-open was written");
+      wait_ended(3000, "read of the new session");
+      late_valid = 0;
+      peer_status(2, 7, status);
+      if (status[1:0] != 2'(STATE_OPEN) || status[15:8] != 8'h92)
+        fail($sformatf("channel 2 peer 7 PEER_STATUS %h after the re-open, expected open with session 92", status));
+      $display("stale session: stale frame at cycles %0d and %0d, re-open written at cycle %0d",
+               inject_arrival[0], inject_arrival.size() > 1 ? inject_arrival[1] : -1, open_done);
+    endtask
+
+    // RESPONSE TIMEOUT
+    task test_slow_responder();
+      logic [31:0] status;
+      longint accepted;
+      longint start;
+      longint since_accept;
+      longint since_send;
+
+      configure(1024, 8, 800, 32);
+      peer_response_delay = 20;
+      open_peer(1, 1, 16'd300, 8'hA1, 0);
+      open_peer(1, 2, 16'd600, 8'hA2, 1);
+      wait_peer_state(1, 2, STATE_OPEN, 3000, status);
+      mute[1][2] = 1;
+      issue_read(1, 2, 0);
+      start = cycle;
+      while (outstanding[1][2].size() == 0 && cycle - start < 500) @(core_edge);
+      accepted = last_accept_cycle[1];
+
+      // the busy peer keeps four requests outstanding for over three timeouts
+      start = cycle;
+      while (cycle - start < 2600) begin
+        if (outstanding[1][1].size() + host_queue[1].size() < 4) issue_random(1, 1, 8, 500);
+        @(core_edge);
+      end
+      wait_ended(3000, "slow responder");
+      if (!abort_seen[1][2]) begin
+        fail("channel 1 peer 2 stopped answering and was not aborted");
+      end else begin
+        since_accept = first_abort_cycle[1][2] - accepted;
+        since_send = first_abort_cycle[1][2] - first_request_cycle[1][2];
+        $display("slow responder: abort error %0d cycles after the request was taken, %0d after it reached the MAC pins",
+                 since_accept, since_send);
+        if (since_accept < 800) fail($sformatf("peer aborted %0d cycles after its request was taken, under RESPONSE_TIMEOUT 800", since_accept));
+        if (first_request_cycle[1][2] < 0 || since_send > 1000 + 64)
+          fail($sformatf("peer aborted %0d cycles after its request was sent, over 1.25 x RESPONSE_TIMEOUT and 64 cycles", since_send));
+      end
+      check_register(REG_ABORT_COUNT, 1, "ABORT_COUNT after one response timeout");
+      check_peer_state(1, 2, STATE_CLOSED, "after its response timeout");
+      check_peer_state(1, 1, STATE_OPEN, "while answering");
+    endtask
+
+  endclass
+
+endpackage
