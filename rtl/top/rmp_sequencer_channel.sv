@@ -908,6 +908,7 @@ module rmp_sequencer_channel #(
   // PORTS
   logic [1:0]   load_valid;
   logic [3:0]   backlog [2];
+  logic [1:0]   read_active;
   logic [1:0]   read_pool [2];
   logic [1:0]   read_beat [2];
   logic [127:0] read_word [2];
@@ -922,12 +923,14 @@ module rmp_sequencer_channel #(
 
   // Each pool entry is sent by one port at a time, so every entry picks its
   // own beat first and each port then picks among four words, not sixteen.
+  // The west port's pool index stays behind after its frame, so it steers
+  // the beat only while that port is sending.
   logic [127:0] entry_word [POOL_ENTRIES];
 
   for (genvar entry = 0; entry < POOL_ENTRIES; entry++) begin : g_word
     logic [1:0] beat;
 
-    assign beat              = (read_pool[0] == 2'(entry)) ? read_beat[0] : read_beat[1];
+    assign beat              = (read_active[0] && read_pool[0] == 2'(entry)) ? read_beat[0] : read_beat[1];
     assign entry_word[entry] = pool_data[entry][128*beat +: 128];
   end
 
@@ -948,6 +951,7 @@ module rmp_sequencer_channel #(
       .room         (port_room[side]),
       .backlog      (backlog[side]),
       .credit       (tx_credit[side]),
+      .read_active  (read_active[side]),
       .read_pool    (read_pool[side]),
       .read_beat    (read_beat[side]),
       .read_word    (read_word[side]),
@@ -986,6 +990,8 @@ module rmp_sequencer_channel #(
         else $error("request sent from an empty request queue");
       assert (!(pool_take && !pool_free[pool_pick]))
         else $error("store data written over a busy pool entry");
+      assert (!(&read_active && read_pool[0] == read_pool[1]))
+        else $error("one store pool entry sent by both ports");
     end
   end
 `endif

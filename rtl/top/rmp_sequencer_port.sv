@@ -13,6 +13,7 @@ module rmp_sequencer_port #(
   output logic         room,
   output logic [3:0]   backlog,
   input  logic         credit,
+  output logic         read_active,
   output logic [1:0]   read_pool,
   output logic [1:0]   read_beat,
   input  logic [127:0] read_word,
@@ -115,6 +116,7 @@ module rmp_sequencer_port #(
     end
   end
 
+  assign read_active   = active_valid;
   assign read_pool     = active_pool;
   assign read_beat     = active_beat;
   assign release_valid = active_valid & (active_beat == 2'd3);
