@@ -132,26 +132,24 @@ module rmp_reorder (
   logic [2:0] east_port;
 
   // SPACING
-  // A frame is not picked in the cycle after an operation of the same peer
-  // on its channel, nor in the cycle after an abort's bank read on its
-  // channel, so that every decision finds the write-backs it depends on
-  // already presented.
-  logic       west_reading;
-  logic [1:0] west_reading_channel;
-  logic [5:0] west_reading_peer;
-  logic       east_reading;
-  logic [1:0] east_reading_channel;
-  logic [5:0] east_reading_peer;
-  logic       abort_blocking;
+  // A frame is not picked in the cycle after a pick of the same peer on its
+  // channel, nor while an abort waits to read its channel, so that every
+  // decision finds the write-backs it depends on already presented.
+  logic       west_read_valid;
+  logic [1:0] west_read_channel;
+  logic [5:0] west_read_peer;
+  logic       east_read_valid;
+  logic [1:0] east_read_channel;
+  logic [5:0] east_read_peer;
   logic [3:0] west_spaced;
   logic [3:0] east_spaced;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_spacing
     logic blocked;
 
-    assign blocked              = abort_blocking & (abort_read_channel == 2'(channel));
-    assign west_spaced[channel] = ~blocked & ~(east_reading & (east_reading_channel == 2'(channel)) & (east_reading_peer == frame_peer[channel]));
-    assign east_spaced[channel] = ~blocked & ~(west_reading & (west_reading_channel == 2'(channel)) & (west_reading_peer == frame_peer[channel + 4]));
+    assign blocked              = abort_read_request & (abort_read_channel == 2'(channel));
+    assign west_spaced[channel] = ~blocked & ~(east_read_valid & (east_read_channel == 2'(channel)) & (east_read_peer == frame_peer[channel]));
+    assign east_spaced[channel] = ~blocked & ~(west_read_valid & (west_read_channel == 2'(channel)) & (west_read_peer == frame_peer[channel + 4]));
   end
 
   assign west_request = frame_waiting[3:0] & room & west_spaced & {4{running}};
@@ -165,6 +163,47 @@ module rmp_reorder (
   assign east_port  = {1'b1, east_channel};
 
   assign frame_pick = {east_takes, west_takes};
+
+  // PICKED FRAMES
+  // A pick is registered and reads its bank in the next cycle.
+  logic [15:0] west_read_sequence;
+  logic [7:0]  west_read_session;
+  logic        west_read_store;
+  logic        west_read_error;
+  logic [15:0] east_read_sequence;
+  logic [7:0]  east_read_session;
+  logic        east_read_store;
+  logic        east_read_error;
+  logic [3:0]  west_reads;
+  logic [3:0]  east_reads;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_read_valid <= 1'b0;
+      east_read_valid <= 1'b0;
+    end else begin
+      west_read_valid <= west_valid;
+      east_read_valid <= east_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    west_read_channel  <= west_channel;
+    west_read_peer     <= frame_peer[west_port];
+    west_read_sequence <= frame_sequence[west_port];
+    west_read_session  <= frame_session[west_port];
+    west_read_store    <= frame_store[west_port];
+    west_read_error    <= frame_error[west_port];
+    east_read_channel  <= east_channel;
+    east_read_peer     <= frame_peer[east_port];
+    east_read_sequence <= frame_sequence[east_port];
+    east_read_session  <= frame_session[east_port];
+    east_read_store    <= frame_store[east_port];
+    east_read_error    <= frame_error[east_port];
+  end
+
+  assign west_reads = west_read_valid ? (4'd1 << west_read_channel) : 4'd0;
+  assign east_reads = east_read_valid ? (4'd1 << east_read_channel) : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -181,8 +220,8 @@ module rmp_reorder (
   // BANK READ SCHEDULE
   // Arrivals first, then the sequencer's piggyback read, then the abort.
 
-  assign piggy_grant      = piggy_request & ~west_takes & ~east_takes & {4{~sweep_active}};
-  assign abort_read_grant = abort_read_request & ~west_takes[abort_read_channel] & ~east_takes[abort_read_channel] & ~piggy_grant[abort_read_channel] & room[abort_read_channel] & running;
+  assign piggy_grant      = piggy_request & ~west_reads & ~east_reads & {4{~sweep_active}};
+  assign abort_read_grant = abort_read_request & ~west_reads[abort_read_channel] & ~east_reads[abort_read_channel] & ~piggy_grant[abort_read_channel] & room[abort_read_channel] & running;
   assign abort_takes      = abort_read_grant ? (4'd1 << abort_read_channel) : 4'd0;
 
   // BANKS
@@ -203,13 +242,13 @@ module rmp_reorder (
     logic [5:0]  bank_write_address;
     logic [63:0] bank_write_data;
 
-    assign read_enable = west_takes[channel] | east_takes[channel] | piggy_grant[channel] | abort_takes[channel];
+    assign read_enable = west_reads[channel] | east_reads[channel] | piggy_grant[channel] | abort_takes[channel];
 
     always_comb begin
-      if (west_takes[channel])
-        read_address = frame_peer[channel];
-      else if (east_takes[channel])
-        read_address = frame_peer[channel + 4];
+      if (west_reads[channel])
+        read_address = west_read_peer;
+      else if (east_reads[channel])
+        read_address = east_read_peer;
       else if (piggy_grant[channel])
         read_address = piggy_peer[6*channel +: 6];
       else
@@ -272,16 +311,13 @@ module rmp_reorder (
   rmp_reorder_lane u_west (
     .clk              (clk),
     .rst_n            (rst_n),
-    .pick_valid       (west_valid),
-    .pick_channel     (west_channel),
-    .pick_peer        (frame_peer[west_port]),
-    .pick_sequence    (frame_sequence[west_port]),
-    .pick_session     (frame_session[west_port]),
-    .pick_store       (frame_store[west_port]),
-    .pick_error       (frame_error[west_port]),
-    .reading          (west_reading),
-    .reading_channel  (west_reading_channel),
-    .reading_peer     (west_reading_peer),
+    .pick_valid       (west_read_valid),
+    .pick_channel     (west_read_channel),
+    .pick_peer        (west_read_peer),
+    .pick_sequence    (west_read_sequence),
+    .pick_session     (west_read_session),
+    .pick_store       (west_read_store),
+    .pick_error       (west_read_error),
     .bank_data        (bank_data),
     .unit_valid       (unit_valid),
     .unit_channel     (unit_channel),
@@ -317,16 +353,13 @@ module rmp_reorder (
   rmp_reorder_lane u_east (
     .clk              (clk),
     .rst_n            (rst_n),
-    .pick_valid       (east_valid),
-    .pick_channel     (east_channel),
-    .pick_peer        (frame_peer[east_port]),
-    .pick_sequence    (frame_sequence[east_port]),
-    .pick_session     (frame_session[east_port]),
-    .pick_store       (frame_store[east_port]),
-    .pick_error       (frame_error[east_port]),
-    .reading          (east_reading),
-    .reading_channel  (east_reading_channel),
-    .reading_peer     (east_reading_peer),
+    .pick_valid       (east_read_valid),
+    .pick_channel     (east_read_channel),
+    .pick_peer        (east_read_peer),
+    .pick_sequence    (east_read_sequence),
+    .pick_session     (east_read_session),
+    .pick_store       (east_read_store),
+    .pick_error       (east_read_error),
     .bank_data        (bank_data),
     .unit_valid       (unit_valid),
     .unit_channel     (unit_channel),
@@ -393,7 +426,6 @@ module rmp_reorder (
     .recent_entry  (recent_entry),
     .previous_entry(previous_entry),
     .busy          (abort_busy),
-    .blocking      (abort_blocking),
     .active        (abort_active),
     .channel       (abort_unit_channel),
     .peer          (abort_unit_peer),
@@ -549,16 +581,24 @@ module rmp_reorder (
 
   // SPILL
   // A delivered frame still in its register when its port's other register
-  // fills goes to a tag. It takes the tag write port of a lane that decides
-  // nothing in this cycle, and the tag is written in the next.
+  // fills goes to a tag. It is chosen from registers and carried out in the
+  // next cycle through a lane's tag write port, preferring a lane that decides
+  // nothing now. It is dropped, and chosen again, if that lane's outcome
+  // writes a tag after all or the walker copied the frame in the meantime.
+  // The walker does not copy a frame while its spill is under way.
   logic        spill_low;
   logic        spill_high;
-  logic        spill;
   logic [2:0]  spill_port;
   logic        spill_pending_low;
   logic        spill_pending_high;
+  logic [2:0]  spill_pending_port;
   logic [5:0]  spill_pending_index;
   logic [23:0] spill_pending_key;
+  logic [7:0]  copied_before;
+  logic        spill;
+  logic        spill_taken_low;
+  logic        spill_taken_high;
+  logic [7:0]  spill_blocked;
 
   always_comb begin
     spill_port = 3'd0;
@@ -568,26 +608,33 @@ module rmp_reorder (
     end
   end
 
-  assign spill_low    = |spill_wanted & ~lane_deciding[0] & low_available;
-  assign spill_high   = |spill_wanted & ~spill_low & ~lane_deciding[1] & high_available;
-  assign spill        = spill_low | spill_high;
-  assign spill_select = spill ? (8'd1 << spill_port) : 8'd0;
-  assign spill_index  = spill_low ? low_index : high_index;
+  assign spill_low  = |spill_wanted & low_available & ~(lane_deciding[0] & ~lane_deciding[1] & high_available) & ~spill_pending_low & ~spill_pending_high;
+  assign spill_high = |spill_wanted & ~spill_low & high_available & ~spill_pending_low & ~spill_pending_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_pending_low  <= 1'b0;
       spill_pending_high <= 1'b0;
+      copied_before      <= 8'd0;
     end else begin
       spill_pending_low  <= spill_low;
       spill_pending_high <= spill_high;
+      copied_before      <= copied;
     end
   end
 
   always_ff @(posedge clk) begin
-    spill_pending_index <= spill_index;
+    spill_pending_port  <= spill_port;
+    spill_pending_index <= spill_low ? low_index : high_index;
     spill_pending_key   <= {spill_port[1:0], exit_peer[spill_port], exit_sequence[spill_port]};
   end
+
+  assign spill_taken_low  = spill_pending_low & ~(lane_active[0] & lane_tag_write[0]) & ~copied_before[spill_pending_port];
+  assign spill_taken_high = spill_pending_high & ~(lane_active[1] & lane_tag_write[1]) & ~copied_before[spill_pending_port];
+  assign spill            = spill_taken_low | spill_taken_high;
+  assign spill_select  = spill ? (8'd1 << spill_pending_port) : 8'd0;
+  assign spill_index   = spill_pending_index;
+  assign spill_blocked = (spill_pending_low | spill_pending_high) ? (8'd1 << spill_pending_port) : 8'd0;
 
   // HELD TAGS
   logic              low_write;
@@ -615,16 +662,16 @@ module rmp_reorder (
   logic              lookup_store;
   logic              lookup_error;
 
-  assign low_write    = (lane_active[0] & lane_tag_write[0]) | spill_pending_low;
-  assign low_written  = spill_pending_low ? spill_pending_index : lane_tag_index[0];
-  assign low_key      = spill_pending_low ? spill_pending_key : {lane_channel[0], lane_peer[0], lane_sequence[0]};
-  assign low_store    = ~spill_pending_low & lane_store[0];
-  assign low_error    = ~spill_pending_low & lane_error[0];
-  assign high_write   = (lane_active[1] & lane_tag_write[1]) | spill_pending_high;
-  assign high_written = spill_pending_high ? spill_pending_index : lane_tag_index[1];
-  assign high_key     = spill_pending_high ? spill_pending_key : {lane_channel[1], lane_peer[1], lane_sequence[1]};
-  assign high_store   = ~spill_pending_high & lane_store[1];
-  assign high_error   = ~spill_pending_high & lane_error[1];
+  assign low_write    = (lane_active[0] & lane_tag_write[0]) | spill_taken_low;
+  assign low_written  = spill_taken_low ? spill_pending_index : lane_tag_index[0];
+  assign low_key      = spill_taken_low ? spill_pending_key : {lane_channel[0], lane_peer[0], lane_sequence[0]};
+  assign low_store    = ~spill_taken_low & lane_store[0];
+  assign low_error    = ~spill_taken_low & lane_error[0];
+  assign high_write   = (lane_active[1] & lane_tag_write[1]) | spill_taken_high;
+  assign high_written = spill_taken_high ? spill_pending_index : lane_tag_index[1];
+  assign high_key     = spill_taken_high ? spill_pending_key : {lane_channel[1], lane_peer[1], lane_sequence[1]};
+  assign high_store   = ~spill_taken_high & lane_store[1];
+  assign high_error   = ~spill_taken_high & lane_error[1];
 
   assign reserved = ({63'd0, low_write} << low_written) | ({63'd0, high_write} << high_written);
 
@@ -664,16 +711,26 @@ module rmp_reorder (
   );
 
   // PAYLOAD MEMORY
+  // A spill asks for its write in the cycle it is carried out, with its tag
+  // index, which its port registers only at the end of that cycle.
+  logic [7:0]      write_request;
+  logic [7:0][5:0] write_index;
   logic [3:0]      read_request;
   logic [3:0][5:0] read_index;
   logic [3:0]      read_grant;
   logic [511:0]    memory_data;
 
+  assign write_request = exit_writing | spill_select;
+
+  for (genvar port = 0; port < 8; port++) begin : g_write_index
+    assign write_index[port] = spill_select[port] ? spill_index : exit_index[port];
+  end
+
   rmp_reorder_memory u_memory (
     .clk          (clk),
     .rst_n        (rst_n),
-    .write_request(exit_writing),
-    .write_index  (exit_index),
+    .write_request(write_request),
+    .write_index  (write_index),
     .write_payload(exit_payload),
     .write_done   (write_done),
     .read_request (read_request),
@@ -700,7 +757,7 @@ module rmp_reorder (
     logic        push_error;
     logic        push_register;
     logic        push_spilled;
-    logic [1:0]  pending;
+    logic [2:0]  pending;
 
     assign west_here  = lane_active[0] & (lane_channel[0] == 2'(channel));
     assign east_here  = lane_active[1] & (lane_channel[1] == 2'(channel));
@@ -737,8 +794,8 @@ module rmp_reorder (
       end
     end
 
-    assign spill_mark[channel] = spill & (spill_port[1:0] == 2'(channel));
-    assign pending = lane_pending[0][channel] + lane_pending[1][channel] + 2'(abort_busy & (abort_unit_channel == 2'(channel)));
+    assign spill_mark[channel] = spill & (spill_pending_port[1:0] == 2'(channel));
+    assign pending = {1'b0, lane_pending[0][channel]} + {1'b0, lane_pending[1][channel]} + 3'(west_reads[channel]) + 3'(east_reads[channel]) + 3'(abort_busy & (abort_unit_channel == 2'(channel)));
 
     rmp_reorder_walker u_walker (
       .clk              (clk),
@@ -758,7 +815,7 @@ module rmp_reorder (
       .pending          (pending),
       .room             (room[channel]),
       .spill_valid      (spill_mark[channel]),
-      .spill_slot       (exit_slot[spill_port]),
+      .spill_slot       (exit_slot[spill_pending_port]),
       .lookup_request   (lookup_request[channel]),
       .lookup_key       (lookup_key[channel]),
       .lookup_grant     (lookup_grant[channel]),
@@ -775,8 +832,8 @@ module rmp_reorder (
       .read_index       (read_index[channel]),
       .read_grant       (read_grant[channel]),
       .memory_data      (memory_data),
-      .west_delivered   (exit_delivered[channel]),
-      .east_delivered   (exit_delivered[channel + 4]),
+      .west_delivered   (exit_delivered[channel] & ~spill_blocked[channel]),
+      .east_delivered   (exit_delivered[channel + 4] & ~spill_blocked[channel + 4]),
       .west_payload     (exit_payload[channel]),
       .east_payload     (exit_payload[channel + 4]),
       .copy_west        (copied[channel]),

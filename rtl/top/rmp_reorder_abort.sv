@@ -30,7 +30,6 @@ module rmp_reorder_abort (
 
   // DECIDING OPERATION
   output logic             busy,            // between the bank read and the outcome
-  output logic             blocking,        // read in the previous cycle: no pick on its channel
 
   // OUTCOME
   output logic             active,
@@ -95,7 +94,6 @@ module rmp_reorder_abort (
   assign read_request = step == READ;
   assign read_channel = channel;
   assign read_peer    = peer;
-  assign blocking     = step == FIRST;
   assign busy         = (step == FIRST) | (step == SECOND) | active;
 
   // FORWARDING SELECTS
@@ -126,9 +124,10 @@ module rmp_reorder_abort (
       entry = bank_entry;
   end
 
-  assign outstanding = end_sequence - entry[15:0];
+  // OUTCOME
+  // The entry found is registered, and the errors are counted from it.
+  logic [7:0] session;
 
-  // OUTCOME REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n)
       active <= 1'b0;
@@ -138,8 +137,11 @@ module rmp_reorder_abort (
 
   always_ff @(posedge clk) begin
     first_sequence <= entry[15:0];
-    error_count    <= (outstanding <= 16'd32) ? outstanding[5:0] : 6'd0;
-    write_entry    <= {1'b0, entry[55:48], 32'd0, end_sequence};
+    session        <= entry[55:48];
   end
+
+  assign outstanding = end_sequence - first_sequence;
+  assign error_count = (outstanding <= 16'd32) ? outstanding[5:0] : 6'd0;
+  assign write_entry = {1'b0, session, 32'd0, end_sequence};
 
 endmodule

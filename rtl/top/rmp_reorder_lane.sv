@@ -11,9 +11,6 @@ module rmp_reorder_lane (
   input  logic [7:0]       pick_session,
   input  logic             pick_store,
   input  logic             pick_error,
-  output logic             reading,         // picked in the previous cycle
-  output logic [1:0]       reading_channel,
-  output logic [5:0]       reading_peer,
 
   // BANK STATE, BY CHANNEL
   input  logic [3:0][56:0] bank_data,       // macro read data, in the cycle after the read
@@ -28,7 +25,7 @@ module rmp_reorder_lane (
   // DECISION RESOURCES
   input  logic             tag_available,
   input  logic [5:0]       tag_index,
-  input  logic [3:0]       crowded,         // the port of this half holds a whole frame behind the picked one
+  input  logic [3:0]       crowded,         // the picked frame has a frame with data behind it, by channel
   output logic [3:0][1:0]  pending,         // operations of each channel in this lane, for list room
   output logic             deciding,
 
@@ -77,13 +74,9 @@ module rmp_reorder_lane (
     first_error    <= pick_error;
   end
 
-  assign reading         = first_valid;
-  assign reading_channel = first_channel;
-  assign reading_peer    = first_peer;
-
   // FORWARDED ENTRY
   // The arbiters never pick a peer whose previous operation on the channel
-  // was picked one cycle earlier, so every write-back that this operation
+  // reads its bank one cycle earlier, so every write-back that this operation
   // must see has been presented by now: in the bank, or in the write-backs
   // of this cycle and the one before.
   logic [56:0]      bank_row;

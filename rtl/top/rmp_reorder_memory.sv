@@ -76,7 +76,19 @@ module rmp_reorder_memory (
     end
   end
 
-  assign reading    = ~(|write_request) & |read_request;
+  // Reads wait while any payload write is pending, seen a cycle late. A
+  // held or spilled payload is always requested several cycles before the
+  // walker can ask for it, so the late view is enough.
+  logic writes_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      writes_pending <= 1'b0;
+    else
+      writes_pending <= |write_request;
+  end
+
+  assign reading    = ~writes_pending & ~writing & |read_request;
   assign read_grant = reading ? (4'd1 << read_channel) : 4'd0;
 
   always_ff @(posedge clk) begin

@@ -155,7 +155,7 @@ module rmp_reorder_port #(
 
   assign exit        = (phase[older] == DELIVERED || phase[older] == WRITING) ? older : ~older;
   assign exit_stable = exit == exit_held;
-  assign exit_header = header[exit_held];
+  assign exit_header = header[exit];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -166,7 +166,7 @@ module rmp_reorder_port #(
 
   assign exit_delivered = (phase[exit] == DELIVERED) & full[exit] & exit_stable;
   assign exit_writing   = (phase[exit] == WRITING) & full[exit] & exit_stable;
-  assign exit_slot      = slot[exit_held];
+  assign exit_slot      = slot[exit];
   assign exit_index     = index[exit_held];
   assign exit_peer      = exit_header[5:0];
   assign exit_sequence  = exit_header[29:14];
@@ -174,8 +174,9 @@ module rmp_reorder_port #(
 
   // A delivered frame that the walker has not copied is spilled once the
   // other register has data, which leaves the write several cycles before a
-  // third frame can start.
-  assign spill_wanted = exit_delivered & has_data[~exit] & ~copied;
+  // third frame can start. The spill does not wait for the exit to hold,
+  // because its payload is read two cycles later at the earliest.
+  assign spill_wanted = (phase[exit] == DELIVERED) & full[exit] & has_data[~exit];
 
   // REGISTERS
   for (genvar register = 0; register < 2; register++) begin : g_register

@@ -72,36 +72,14 @@ module rmp_reorder_timer (
     timeout_peer    <= report_index[5:0];
   end
 
-  // SHARED UPDATE
-  // Each channel has at most one send and one delivery event a cycle, so the
-  // new counts are formed once per channel and written to the peers selected.
-  logic [255:0][5:0] count;
-  logic [3:0][5:0]   sent_value;
-  logic [3:0][5:0]   advance_value;
-  logic [3:0]        sent_idle;
-  logic [3:0][63:0]  sent_select;
-  logic [3:0][63:0]  advance_select;
-  logic [3:0][63:0]  clear_select;
+  // EVENT DECODE
+  logic [3:0][63:0] sent_select;
+  logic [3:0][63:0] advance_select;
+  logic [3:0][63:0] clear_select;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
-    logic [5:0] sent_count;
-    logic [5:0] advance_old;
-    logic [6:0] remaining;
-    logic       same;
-    logic       advancing;
-
-    assign sent_count  = count[64*channel + sent_peer[channel]];
-    assign advance_old = count[64*channel + advance_peer[channel]];
-    assign advancing   = advance_count[channel] != 6'd0;
-    assign same        = sent_valid[channel] & (sent_peer[channel] == advance_peer[channel]);
-    assign remaining   = {1'b0, advance_old} - {1'b0, advance_count[channel]} + {6'd0, same};
-
-    assign sent_idle[channel]     = sent_count == 6'd0;
-    assign sent_value[channel]    = (sent_count == 6'd63) ? sent_count : sent_count + 6'd1;
-    assign advance_value[channel] = remaining[6] ? 6'd0 : remaining[5:0];
-
     assign sent_select[channel]    = sent_valid[channel] ? (64'd1 << sent_peer[channel]) : 64'd0;
-    assign advance_select[channel] = advancing ? (64'd1 << advance_peer[channel]) : 64'd0;
+    assign advance_select[channel] = (advance_count[channel] != 6'd0) ? (64'd1 << advance_peer[channel]) : 64'd0;
     assign clear_select[channel]   = clear_valid[channel] ? (64'd1 << clear_peer[channel]) : 64'd0;
   end
 
@@ -113,6 +91,8 @@ module rmp_reorder_timer (
     logic       sent;
     logic       advancing;
     logic       cleared;
+    logic [6:0] remaining;
+    logic [5:0] next_count;
     logic [5:0] peer_count;
     logic [2:0] peer_age;
     logic       peer_clock;
@@ -120,6 +100,16 @@ module rmp_reorder_timer (
     assign sent      = sent_select[CHANNEL][PEER];
     assign advancing = advance_select[CHANNEL][PEER];
     assign cleared   = clear_select[CHANNEL][PEER];
+    assign remaining = {1'b0, peer_count} - {1'b0, advancing ? advance_count[CHANNEL] : 6'd0};
+
+    always_comb begin
+      if (remaining[6])
+        next_count = {5'd0, sent};
+      else if (sent && remaining[5:0] != 6'd63)
+        next_count = remaining[5:0] + 6'd1;
+      else
+        next_count = remaining[5:0];
+    end
 
     rmp_clock_gate u_peer_gate (
       .clk        (clk),
@@ -131,12 +121,10 @@ module rmp_reorder_timer (
     always_ff @(posedge peer_clock) begin
       if (!rst_n || cleared)
         peer_count <= 6'd0;
-      else if (advancing)
-        peer_count <= advance_value[CHANNEL];
-      else if (sent)
-        peer_count <= sent_value[CHANNEL];
+      else
+        peer_count <= next_count;
 
-      if (!rst_n || cleared || advancing || (sent && sent_idle[CHANNEL]))
+      if (!rst_n || cleared || advancing || (sent && peer_count == 6'd0))
         peer_age <= 3'd0;
       else if (report[index])
         peer_age <= AGE_REPORTED;
@@ -144,7 +132,6 @@ module rmp_reorder_timer (
         peer_age <= peer_age + 3'd1;
     end
 
-    assign count[index]   = peer_count;
     assign expired[index] = peer_age == AGE_EXPIRED;
   end
 

@@ -16,7 +16,7 @@ module rmp_reorder_walker (
   input  logic              push_spilled,    // or was written to a tag at its decision
   input  logic              push_east,
   output logic [2:0]        push_slot,
-  input  logic [1:0]        pending,         // decisions of this channel that may still push
+  input  logic [2:0]        pending,         // decisions of this channel that may still push
   output logic              room,
   input  logic              spill_valid,
   input  logic [2:0]        spill_slot,
@@ -88,7 +88,7 @@ module rmp_reorder_walker (
     if (!rst_n)
       room <= 1'b0;
     else
-      room <= {1'b0, count} + {3'd0, pending} + 5'd2 <= 5'(DEPTH);
+      room <= {1'b0, count} + {2'd0, pending} + 5'd2 <= 5'(DEPTH);
   end
 
   always_ff @(posedge clk) begin
