@@ -27,7 +27,10 @@ synth-$(1):
 	$$(call orfs,$(1)) synth
 	$$(call openroad,$(1),synth_report)
 
+# ORFS does not follow settings, so a newer config.mk restarts the block from its floorplan
 floorplan-$(1): synth-$(1)
+	if $$(call stale,$$(call results,$(1))/2_1_floorplan.odb,$$(CURDIR)/flow/$(1)/config.mk); then \
+	  rm -f $$(call results,$(1))/2_1_floorplan.odb; fi
 	$$(call orfs,$(1)) floorplan
 
 place-$(1): floorplan-$(1)

@@ -33,8 +33,8 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-export DIE_AREA = 0 0 164.16 124.2
-export CORE_AREA = 0.216 0.54 163.944 123.66
+export DIE_AREA = 0 0 178.848 135
+export CORE_AREA = 0.216 0.54 178.632 134.46
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
 export MACRO_ROWS_HALO_X = 2.5

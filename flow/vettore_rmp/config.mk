@@ -37,8 +37,8 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-export DIE_AREA = 0 0 1685.232 210.6
-export CORE_AREA = 0.432 0.54 1684.8 210.06
+export DIE_AREA = 0 0 1786.752 223.29
+export CORE_AREA = 0.432 0.54 1786.32 222.75
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
 export MACRO_ROWS_HALO_X = 2.5
