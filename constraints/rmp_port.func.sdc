@@ -42,8 +42,8 @@ set_output_delay {*}$outside -max 576 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # STATIC INPUTS
-# port_id is tied at the top, so no register launches it and it is timed from the clock edge
-set_input_delay {*}$outside -max 0 [get_ports port_id*]
+# port_id is tied at the top, so no register launches it. Its 100 ps stand for the tie cell and its wire.
+set_input_delay {*}$outside -max 100 [get_ports port_id*]
 set_input_delay {*}$outside -min 0 [get_ports port_id*]
 
 # MAC TRANSMIT
