@@ -107,8 +107,10 @@ module rmp_reorder (
   logic [3:0] abort_takes;
 
   // HALF ARBITERS
-  // The east arbiter leaves out the channel that the west picked, so that
-  // no bank is read twice in a cycle.
+  // When both ports of a channel wait, a priority bit per channel lets only
+  // one half ask for it, so the two arbiters work side by side and never
+  // read one bank twice in a cycle. The bit passes to the other half after
+  // each such pick.
   function automatic logic [2:0] round_robin(input logic [3:0] request, input logic [1:0] last);
     round_robin = {1'b0, last};
     for (int step = 4; step >= 1; step--) begin
@@ -148,16 +150,28 @@ module rmp_reorder (
     logic blocked;
 
     assign blocked              = abort_read_request & (abort_read_channel == 2'(channel));
-    assign west_spaced[channel] = ~blocked & ~(east_read_valid & (east_read_channel == 2'(channel)) & (east_read_peer == frame_peer[channel]));
-    assign east_spaced[channel] = ~blocked & ~(west_read_valid & (west_read_channel == 2'(channel)) & (west_read_peer == frame_peer[channel + 4]));
+    logic west_same;
+    logic east_same;
+
+    assign west_same            = west_read_valid & (west_read_channel == 2'(channel));
+    assign east_same            = east_read_valid & (east_read_channel == 2'(channel));
+    assign west_spaced[channel] = ~blocked & ~(west_same & (west_read_peer == frame_peer[channel])) & ~(east_same & (east_read_peer == frame_peer[channel]));
+    assign east_spaced[channel] = ~blocked & ~(west_same & (west_read_peer == frame_peer[channel + 4])) & ~(east_same & (east_read_peer == frame_peer[channel + 4]));
   end
 
-  assign west_request = frame_waiting[3:0] & room & west_spaced & {4{running}};
+  logic [3:0] west_wants;
+  logic [3:0] east_wants;
+  logic [3:0] east_first;
+
+  assign west_wants   = frame_waiting[3:0] & room & west_spaced & {4{running}};
+  assign east_wants   = frame_waiting[7:4] & room & east_spaced & {4{running}};
+  assign west_request = west_wants & ~(east_wants & east_first);
+  assign east_request = east_wants & ~(west_wants & ~east_first);
+
   assign {west_valid, west_channel} = round_robin(west_request, west_last);
   assign west_takes = west_valid ? (4'd1 << west_channel) : 4'd0;
   assign west_port  = {1'b0, west_channel};
 
-  assign east_request = frame_waiting[7:4] & room & east_spaced & ~west_takes & {4{running}};
   assign {east_valid, east_channel} = round_robin(east_request, east_last);
   assign east_takes = east_valid ? (4'd1 << east_channel) : 4'd0;
   assign east_port  = {1'b1, east_channel};
@@ -207,13 +221,15 @@ module rmp_reorder (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      west_last <= 2'd0;
-      east_last <= 2'd0;
+      west_last  <= 2'd0;
+      east_last  <= 2'd0;
+      east_first <= 4'd0;
     end else begin
       if (west_valid)
         west_last <= west_channel;
       if (east_valid)
         east_last <= east_channel;
+      east_first <= (east_first | (west_takes & east_wants)) & ~(east_takes & west_wants);
     end
   end
 
@@ -418,9 +434,12 @@ module rmp_reorder (
     .read_peer     (abort_read_peer),
     .read_grant    (abort_read_grant),
     .bank_data     (bank_data),
+    .unit_valid    (unit_valid),
+    .unit_channel  (unit_channel),
+    .unit_peer     (unit_peer),
+    .unit_entry    (unit_entry),
     .now_valid     (now_valid),
     .now_peer      (now_peer),
-    .now_entry     (now_entry),
     .recent_valid  (recent_valid),
     .recent_peer   (recent_peer),
     .recent_entry  (recent_entry),
@@ -673,7 +692,7 @@ module rmp_reorder (
   assign high_store   = ~spill_taken_high & lane_store[1];
   assign high_error   = ~spill_taken_high & lane_error[1];
 
-  assign reserved = ({63'd0, low_write} << low_written) | ({63'd0, high_write} << high_written);
+  assign reserved = ({63'd0, lane_active[0] & lane_tag_write[0]} << lane_tag_index[0]) | ({63'd0, lane_active[1] & lane_tag_write[1]} << lane_tag_index[1]) | ({63'd0, spill_pending_low | spill_pending_high} << spill_pending_index);
 
   assign purge     = |purge_valid;
   assign purge_key = purge_valid[0] ? {2'd0, purge_peer[0]} : purge_valid[1] ? {2'd1, purge_peer[1]} : purge_valid[2] ? {2'd2, purge_peer[2]} : {2'd3, purge_peer[3]};
@@ -858,7 +877,8 @@ module rmp_reorder (
 
     logic decided;
 
-    assign decided = lane_active[LANE] & (lane_channel[LANE] == 2'(CHANNEL));
+    // A frame without payload left its register at the pick.
+    assign decided = lane_active[LANE] & (lane_channel[LANE] == 2'(CHANNEL)) & ~lane_store[LANE] & ~lane_error[LANE];
 
     rmp_reorder_port #(
       .CHANNEL(CHANNEL)

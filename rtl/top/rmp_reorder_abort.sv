@@ -20,9 +20,12 @@ module rmp_reorder_abort (
 
   // BANK STATE, BY CHANNEL
   input  logic [3:0][56:0] bank_data,
-  input  logic [3:0]       now_valid,
+  input  logic [3:0]       unit_valid,      // write-backs presented in this cycle, by source
+  input  logic [3:0][1:0]  unit_channel,
+  input  logic [3:0][5:0]  unit_peer,
+  input  logic [3:0][56:0] unit_entry,
+  input  logic [3:0]       now_valid,       // and by channel
   input  logic [3:0][5:0]  now_peer,
-  input  logic [3:0][56:0] now_entry,
   input  logic [3:0]       recent_valid,
   input  logic [3:0][5:0]  recent_peer,
   input  logic [3:0][56:0] recent_entry,
@@ -113,10 +116,18 @@ module rmp_reorder_abort (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] outstanding;
 
+  logic [3:0] unit_match;
+
+  for (genvar unit = 0; unit < 4; unit++) begin : g_unit
+    assign unit_match[unit] = unit_valid[unit] & (unit_channel[unit] == channel) & (unit_peer[unit] == peer);
+  end
+
   always_comb begin
-    if (now_valid[channel] && now_peer[channel] == peer)
-      entry = now_entry[channel];
-    else if (match_recent)
+    if (|unit_match) begin
+      entry = 57'd0;
+      for (int unit = 0; unit < 4; unit++)
+        entry = entry | (unit_entry[unit] & {57{unit_match[unit]}});
+    end else if (match_recent)
       entry = recent_entry[channel];
     else if (match_previous)
       entry = previous_entry[channel];

@@ -115,7 +115,8 @@ module rmp_reorder_port #(
 
   // PICK CANDIDATE
   // Frames are picked oldest first and one at a time, so decisions come back
-  // in arrival order.
+  // in arrival order. A frame without payload (a store done or a peer error)
+  // leaves its register at the pick, since the lane takes its whole header.
   logic        candidate;
   logic        picked_any;
   logic [31:0] candidate_header;
@@ -205,7 +206,7 @@ module rmp_reorder_port #(
         else if (cut && target == 1'(register) && phase[register] == WAITING)
           phase[register] <= EMPTY;
         else if (picked)
-          phase[register] <= PICKED;
+          phase[register] <= (header[register][31:30] != 2'b00) ? EMPTY : PICKED;
         else if (decided_here)
           phase[register] <= deliver ? DELIVERED : hold ? WRITING : EMPTY;
         else if (spill && exit == 1'(register))
