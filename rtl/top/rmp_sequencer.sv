@@ -169,7 +169,6 @@ module rmp_sequencer #(
   logic [3:0]  pending_clear;
   logic [3:0]  unit_valid;
   logic        unit_close;
-  logic [5:0]  unit_peer;
   logic [3:0]  unit_done;
   logic [63:0] unit_send;
   logic [31:0] unit_session;
@@ -187,7 +186,6 @@ module rmp_sequencer #(
     .pending_clear  (pending_clear),
     .unit_valid     (unit_valid),
     .unit_close     (unit_close),
-    .unit_peer      (unit_peer),
     .unit_done      (unit_done),
     .unit_send      (unit_send),
     .unit_session   (unit_session),
@@ -271,7 +269,6 @@ module rmp_sequencer #(
       .pending_clear  (pending_clear[channel]),
       .unit_valid     (unit_valid[channel]),
       .unit_close     (unit_close),
-      .unit_peer      (unit_peer),
       .unit_done      (unit_done[channel]),
       .unit_send      (unit_send[16*channel +: 16]),
       .unit_session   (unit_session[8*channel +: 8]),

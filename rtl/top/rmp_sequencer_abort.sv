@@ -12,7 +12,6 @@ module rmp_sequencer_abort #(
   output logic [3:0]  pending_clear,
   output logic [3:0]  unit_valid,
   output logic        unit_close,
-  output logic [5:0]  unit_peer,
   input  logic [3:0]  unit_done,
   input  logic [63:0] unit_send,
   input  logic [31:0] unit_session,
@@ -45,6 +44,7 @@ module rmp_sequencer_abort #(
 
   step_t       step;
   logic [1:0]  channel;
+  logic [5:0]  unit_peer;
   logic [3:0]  channel_select;
   logic [7:0]  session;
   logic [4:0]  guard_count;

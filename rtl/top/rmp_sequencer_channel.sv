@@ -71,7 +71,6 @@ module rmp_sequencer_channel #(
   input  logic         pending_clear,
   input  logic         unit_valid,
   input  logic         unit_close,
-  input  logic [5:0]   unit_peer,
   output logic         unit_done,
   output logic [15:0]  unit_send,
   output logic [7:0]   unit_session,
@@ -344,6 +343,24 @@ module rmp_sequencer_channel #(
     .found(due_valid),
     .index(due_peer)
   );
+
+  // ABORT UNIT PEER
+  // The abort unit takes this channel's pending_peer when it clears it. Each
+  // channel keeps its own copy instead of reading the unit's register, which
+  // would otherwise fan out to about 150 loads across the four channels.
+  logic [5:0] unit_peer;
+  logic       unit_peer_clock;
+
+  rmp_clock_gate u_unit_peer_gate (
+    .clk        (clk),
+    .enable     (pending_clear),
+    .test_enable(scan_en),
+    .gated_clk  (unit_peer_clock)
+  );
+
+  always_ff @(posedge unit_peer_clock) begin
+    unit_peer <= pending_peer;
+  end
 
   // ABORT REQUESTS
   // Retry-limit reports, response timeouts and close commands all mark the
@@ -947,7 +964,6 @@ module rmp_sequencer_channel #(
       .load_header  (header),
       .load_store   (request_send & head_store),
       .load_pool    (rq_pool[rq_head]),
-      .load_peer    (b_peer),
       .room         (port_room[side]),
       .backlog      (backlog[side]),
       .credit       (tx_credit[side]),

@@ -9,7 +9,6 @@ module rmp_sequencer_port #(
   input  logic [127:0] load_header,
   input  logic         load_store,
   input  logic [1:0]   load_pool,
-  input  logic [5:0]   load_peer,
   output logic         room,
   output logic [3:0]   backlog,
   input  logic         credit,
@@ -46,7 +45,8 @@ module rmp_sequencer_port #(
 
   // An aborting peer's frame still waiting here is dropped instead of sent,
   // because its credit may never come while the port waits for free slots.
-  assign pending_match = pending_valid & (pending_peer == probe_peer);
+  assign pending_peer   = pending_header[11:6];
+  assign pending_match  = pending_valid & (pending_peer == probe_peer);
   assign cancel_valid   = cancel & pending_match;
   assign cancel_release = cancel_valid & pending_store;
   assign cancel_pool    = pending_pool;
@@ -73,7 +73,6 @@ module rmp_sequencer_port #(
     pending_header <= load_header;
     pending_store  <= load_store;
     pending_pool   <= load_pool;
-    pending_peer   <= load_peer;
   end
 
   always_ff @(posedge clk) begin
