@@ -192,6 +192,10 @@ package rmp_tb_peer_pkg;
       int port;
       link_frame_t copy;
       port = port_of(side);
+      if (trace_frames > 0) begin
+        trace_frames--;
+        $display("cycle %0d port %0d in: %s", cycle, port, describe_frame(frame.beats, frame.length));
+      end
       if (dead_up[port] || chance(loss_up_permille[port])) begin
         frames_lost++;
         return;
@@ -273,6 +277,7 @@ package rmp_tb_peer_pkg;
       while (response_sent[peer][responses_contiguous[peer][5:0]]
              && response_sent_sequence[peer][responses_contiguous[peer][5:0]] == responses_contiguous[peer])
         responses_contiguous[peer] = responses_contiguous[peer] + 1;
+      responses_sent_below[channel][peer] = responses_contiguous[peer];
       last_side[peer] = side;
       sent_any[peer] = 1;
       ack_owed[peer] = 0;
@@ -415,6 +420,8 @@ package rmp_tb_peer_pkg;
       if (sequence_before(response_limit[peer], ack))
         fail($sformatf("channel %0d peer %0d: response ack %0d is beyond the responses sent (%0d)",
                        channel, peer, ack, response_limit[peer]));
+      response_ack_seen[channel][peer] = ack;
+      response_map_seen[channel][peer] = map;
       for (int bit_index = 0; bit_index < map_range; bit_index++) begin
         sequence_number = ack + 16'(bit_index + 1);
         if (map[bit_index] && !(response_sent[peer][sequence_number[5:0]] && response_sent_sequence[peer][sequence_number[5:0]] == sequence_number))
@@ -473,6 +480,11 @@ package rmp_tb_peer_pkg;
       port = port_of(side);
       peer = header.peer;
       name = $sformatf("port %0d", port);
+
+      if (trace_frames > 0) begin
+        trace_frames--;
+        $display("cycle %0d port %0d out: %s", cycle, port, describe_frame(beats, length));
+      end
 
       // headers and format
       if (beats[0][47:0] != {PEER_MAC_PREFIX, 2'(channel), header.peer})
@@ -720,6 +732,7 @@ package rmp_tb_peer_pkg;
       logic [15:0] sequence_number;
       logic [15:0] distance;
       if (entry.marker) inject_arrival.push_back(cycle);
+
       frame_type = entry.data[115:112];
       peer = entry.data[123:118];
       frame_session = entry.data[131:124];

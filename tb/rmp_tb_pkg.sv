@@ -218,6 +218,12 @@ package rmp_tb_pkg;
   endfunction
 
   // MAC FRAME FIELDS
+  function automatic string describe_frame(frame_beats_t beats, int length);
+    return $sformatf("type %0d channel %0d peer %0d session %h sequence %0d ack %0d valid %0d map %h status %0d, %0d beats",
+                     beats[0][115:112], beats[0][117:116], beats[0][123:118], beats[0][131:124], beats[0][147:132],
+                     beats[0][163:148], beats[0][164], beats[1][31:0], beats[0][166:165], length);
+  endfunction
+
   function automatic frame_header_t decode_header(frame_beats_t beats);
     frame_header_t header;
     header.frame_type = beats[0][115:112];
@@ -319,10 +325,14 @@ package rmp_tb_pkg;
   int held_arrivals = 0;
   int rx_resets_done [PORTS];
   longint first_request_cycle [CHANNELS][PEERS];
+  logic [15:0] response_ack_seen [CHANNELS][PEERS];
+  logic [31:0] response_map_seen [CHANNELS][PEERS];
+  logic [15:0] responses_sent_below [CHANNELS][PEERS];
   logic [15:0] last_request_sequence [CHANNELS][PEERS];
   logic [7:0] last_request_session [CHANNELS][PEERS];
   int requests_seen [CHANNELS][PEERS];
   bit log_frames = 0;
+  int trace_frames = 0;
   real tx_frame_times [PORTS][$];
   real rx_frame_times [PORTS][$];
 
@@ -398,6 +408,9 @@ package rmp_tb_pkg;
         forced_side[channel][peer] = -1;
         resync_drop[channel][peer] = 0;
         first_request_cycle[channel][peer] = -1;
+        response_ack_seen[channel][peer] = '0;
+        response_map_seen[channel][peer] = '0;
+        responses_sent_below[channel][peer] = '0;
         last_request_sequence[channel][peer] = '0;
         last_request_session[channel][peer] = '0;
         requests_seen[channel][peer] = 0;
@@ -617,7 +630,11 @@ package rmp_tb_pkg;
              peer_requests_executed, peer_duplicates, peer_resends, peer_stale_frames, frames_lost, frames_duplicated);
   endfunction
 
+  bit finished = 0;
+
   function automatic void finish_run();
+    if (finished) return;
+    finished = 1;
     summary();
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s", first_error);

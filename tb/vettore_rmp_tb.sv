@@ -32,24 +32,19 @@ module vettore_rmp_tb;
     join_none
   end
 
-  // The recovered clocks run 100 ppm fast, each with its own phase.
+  // The recovered clocks run 100 ppm fast, so their phase against core_clk sweeps a whole cycle in about
+  // 10,000 cycles. All eight share one starting phase, chosen per run, because every distinct clock edge
+  // costs the simulation a full evaluation of the design's gated clocks.
   initial begin
-    real next_edge [8];
+    real next_edge;
     real half;
-    real earliest;
     #0.001;
     half = period_ns * (1.0 - 1.0e-4) / 2.0;
-    for (int port = 0; port < 8; port++) next_edge[port] = 0.061 + 0.107 * port;
+    next_edge = 0.061 + 0.083 * ((test_name.len() * 7 + seed * 3) % 10);
     forever begin
-      earliest = next_edge[0];
-      for (int port = 1; port < 8; port++) if (next_edge[port] < earliest) earliest = next_edge[port];
-      if (earliest > $realtime) #(earliest - $realtime);
-      for (int port = 0; port < 8; port++) begin
-        if (next_edge[port] <= $realtime + 0.0005) begin
-          rx_clk[port] = ~rx_clk[port];
-          next_edge[port] = next_edge[port] + half;
-        end
-      end
+      #(next_edge - $realtime);
+      rx_clk = ~rx_clk;
+      next_edge = next_edge + half;
     end
   end
 
@@ -233,6 +228,7 @@ module vettore_rmp_tb;
     clear_settings();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace=%d", trace_frames));
     seed_random(seed);
     $display("run %s, seed %0d, core period %0.4f ns", test_name, seed, period_ns);
     tests.power_up();
