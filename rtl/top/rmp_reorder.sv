@@ -619,12 +619,22 @@ module rmp_reorder (
   logic        spill_taken_high;
   logic [7:0]  spill_blocked;
 
+  // Round-robin from the port after the last spilled.
+  logic [2:0] last_spill;
+
   always_comb begin
-    spill_port = 3'd0;
-    for (int port = 7; port >= 0; port--) begin
-      if (spill_wanted[port])
-        spill_port = 3'(port);
+    spill_port = last_spill;
+    for (int step = 8; step >= 1; step--) begin
+      if (spill_wanted[3'(last_spill + 3'(step))])
+        spill_port = 3'(last_spill + 3'(step));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_spill <= 3'd0;
+    else if (spill_low || spill_high)
+      last_spill <= spill_port;
   end
 
   assign spill_low  = |spill_wanted & low_available & ~(lane_deciding[0] & ~lane_deciding[1] & high_available) & ~spill_pending_low & ~spill_pending_high;
@@ -680,6 +690,9 @@ module rmp_reorder (
   logic [5:0]        lookup_index;
   logic              lookup_store;
   logic              lookup_error;
+  logic [63:0]       tag_stored;
+  logic              stored_valid;
+  logic [5:0]        stored_index;
 
   assign low_write    = (lane_active[0] & lane_tag_write[0]) | spill_taken_low;
   assign low_written  = spill_taken_low ? spill_pending_index : lane_tag_index[0];
@@ -720,6 +733,9 @@ module rmp_reorder (
     .free_index    (tag_free_index),
     .purge_valid   (purge),
     .purge_peer    (purge_key),
+    .stored_valid  (stored_valid),
+    .stored_index  (stored_index),
+    .tag_stored    (tag_stored),
     .lookup_request(lookup_request),
     .lookup_key    (lookup_key),
     .lookup_grant  (lookup_grant),
@@ -752,6 +768,8 @@ module rmp_reorder (
     .write_index  (write_index),
     .write_payload(exit_payload),
     .write_done   (write_done),
+    .stored_valid (stored_valid),
+    .stored_index (stored_index),
     .read_request (read_request),
     .read_index   (read_index),
     .read_grant   (read_grant),
@@ -850,6 +868,7 @@ module rmp_reorder (
       .read_request     (read_request[channel]),
       .read_index       (read_index[channel]),
       .read_grant       (read_grant[channel]),
+      .tag_stored       (tag_stored),
       .memory_data      (memory_data),
       .west_delivered   (exit_delivered[channel] & ~spill_blocked[channel]),
       .east_delivered   (exit_delivered[channel + 4] & ~spill_blocked[channel + 4]),

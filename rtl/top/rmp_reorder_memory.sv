@@ -8,6 +8,8 @@ module rmp_reorder_memory (
   input  logic [7:0][5:0]   write_index,
   input  logic [7:0][511:0] write_payload,
   output logic [7:0]        write_done,
+  output logic              stored_valid,    // a payload reached the macros in this cycle
+  output logic [5:0]        stored_index,
 
   // READS FOR THE WALKERS
   input  logic [3:0]        read_request,
@@ -28,7 +30,10 @@ module rmp_reorder_memory (
   logic         writing;
   logic [511:0] write_data;
 
-  assign eligible = write_request & ~chosen;
+  // A write waits for one cycle when a read waits as well and had no turn.
+  logic read_turn;
+
+  assign eligible = (read_turn & |read_request) ? 8'd0 : write_request & ~chosen;
 
   always_comb begin
     write_port = last_write;
@@ -59,8 +64,10 @@ module rmp_reorder_memory (
       write_data = write_data | (write_payload[port] & {512{chosen[port]}});
   end
 
-  assign writing    = |chosen;
-  assign write_done = chosen;
+  assign writing      = |chosen;
+  assign write_done   = chosen;
+  assign stored_valid = writing;
+  assign stored_index = write_address;
 
   // READ CHOICE
   // Round-robin from the channel after the last one served.
@@ -76,26 +83,20 @@ module rmp_reorder_memory (
     end
   end
 
-  // Reads wait while any payload write is pending, seen a cycle late. A
-  // held or spilled payload is always requested several cycles before the
-  // walker can ask for it, so the late view is enough.
-  logic writes_pending;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      writes_pending <= 1'b0;
-    else
-      writes_pending <= |write_request;
-  end
-
-  assign reading    = ~writes_pending & ~writing & |read_request;
+  // A walker asks for a payload only once the tag table has seen it
+  // written, so reads need not wait for other ports' writes.
+  assign reading    = ~writing & |read_request;
   assign read_grant = reading ? (4'd1 << read_channel) : 4'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       last_read <= 2'd0;
-    else if (reading)
-      last_read <= read_channel;
+      read_turn <= 1'b0;
+    end else begin
+      if (reading)
+        last_read <= read_channel;
+      read_turn <= (|read_request) & ~reading & (|write_request);
+    end
   end
 
   // MACROS

@@ -29,6 +29,11 @@ module rmp_reorder_tags (
   input  logic              purge_valid,
   input  logic [7:0]        purge_peer,      // {channel, peer}
 
+  // PAYLOADS IN THE MACROS
+  input  logic              stored_valid,
+  input  logic [5:0]        stored_index,
+  output logic [63:0]       tag_stored,
+
   // LOOKUP FOR THE WALKERS
   input  logic [3:0]        lookup_request,
   input  logic [3:0][21:0]  lookup_key,      // {peer, sequence} of walker c's channel c
@@ -103,10 +108,13 @@ module rmp_reorder_tags (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
-        tag_valid[index] <= 1'b0;
-      else
-        tag_valid[index] <= low_hit | high_hit | (tag_valid[index] & ~freed);
+      if (!rst_n) begin
+        tag_valid[index]  <= 1'b0;
+        tag_stored[index] <= 1'b0;
+      end else begin
+        tag_valid[index]  <= low_hit | high_hit | (tag_valid[index] & ~freed);
+        tag_stored[index] <= (stored_valid & (stored_index == 6'(index))) | (tag_stored[index] & ~freed & ~low_hit & ~high_hit);
+      end
     end
 
     rmp_clock_gate u_entry_gate (

@@ -39,6 +39,7 @@ module rmp_reorder_walker (
   output logic              read_request,
   output logic [5:0]        read_index,
   input  logic              read_grant,
+  input  logic [63:0]       tag_stored,
   input  logic [511:0]      memory_data,
 
   // FRAME REGISTERS
@@ -321,7 +322,7 @@ module rmp_reorder_walker (
   assign second_ready   = second_valid & (~present_valid | pop);
   assign second_payload = (second_frame == FRAME_TAG) & ~second_store & ~second_error;
   assign second_marker  = second_frame == FRAME_MARKER;
-  assign read_request   = second_ready & second_payload;
+  assign read_request   = second_ready & second_payload & tag_stored[second_index];
   assign read_index     = second_index;
   assign second_move    = second_ready & (~second_payload | read_grant);
   assign present_load   = (second_move & ~second_marker) | direct_move;
