@@ -40,17 +40,54 @@ module rmp_sequencer_ackqueue #(
 
   assign first_seq = (!in_valid[0] || (same_record && second_later)) ? in_seq[31:16] : in_seq[15:0];
 
-  // POINTERS
+  // MERGE INTO A WAITING ENTRY
+  // A record of a peer that already has an entry waiting updates that entry
+  // to the later ack instead of taking a new one. A peer then holds at most
+  // one entry, and a busy bank spends one update on it however many records
+  // came. The head entry being taken in this cycle is left alone, because its
+  // value has already gone to the pipeline.
+  logic [DEPTH-1:0] entry_valid;
+  logic [DEPTH-1:0] entry_open;
+  logic [DEPTH-1:0] first_hit;
+  logic [DEPTH-1:0] second_hit;
+  logic [5:0]       entry_peer    [DEPTH];
+  logic [7:0]       entry_session [DEPTH];
+  logic [15:0]      entry_seq     [DEPTH];
+  logic [15:0]      first_hit_seq;
+  logic [15:0]      second_hit_seq;
+  logic [15:0]      first_merged;
+  logic [15:0]      second_merged;
+
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
   logic [INDEX_BITS:0]   count;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
+    assign entry_open[entry]   = entry_valid[entry] & ~(out_take & (head == INDEX_BITS'(entry)));
+    assign first_hit[entry]  = first_valid & entry_open[entry] & (entry_peer[entry] == first_peer) & (entry_session[entry] == first_session);
+    assign second_hit[entry] = second_valid & entry_open[entry] & (entry_peer[entry] == in_peer[11:6]) & (entry_session[entry] == in_session[15:8]);
+  end
+
+  always_comb begin
+    first_hit_seq  = '0;
+    second_hit_seq = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      first_hit_seq  = first_hit_seq | (first_hit[entry] ? entry_seq[entry] : 16'd0);
+      second_hit_seq = second_hit_seq | (second_hit[entry] ? entry_seq[entry] : 16'd0);
+    end
+  end
+
+  assign first_merged  = (16'(first_seq - first_hit_seq) < 16'h8000) ? first_seq : first_hit_seq;
+  assign second_merged = (16'(in_seq[31:16] - second_hit_seq) < 16'h8000) ? in_seq[31:16] : second_hit_seq;
+
+  // POINTERS
   logic                  write_first;
   logic                  write_second;
   logic [INDEX_BITS-1:0] second_index;
 
-  assign write_first  = first_valid & (count < (INDEX_BITS+1)'(DEPTH));
-  assign write_second = second_valid & (count < (INDEX_BITS+1)'(DEPTH - 1));
-  assign second_index = tail + 1'b1;
+  assign write_first  = first_valid & ~|first_hit & (count < (INDEX_BITS+1)'(DEPTH));
+  assign write_second = second_valid & ~|second_hit & ((count + (INDEX_BITS+1)'(write_first)) < (INDEX_BITS+1)'(DEPTH));
+  assign second_index = tail + INDEX_BITS'(write_first);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,24 +102,31 @@ module rmp_sequencer_ackqueue #(
   end
 
   // ENTRIES
-  logic [5:0]  entry_peer    [DEPTH];
-  logic [7:0]  entry_session [DEPTH];
-  logic [15:0] entry_seq     [DEPTH];
-
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic        entry_clock;
     logic        take_first;
     logic        take_second;
+    logic        taken;
     logic [5:0]  peer;
     logic [7:0]  session;
     logic [15:0] seq;
 
     assign take_first  = write_first & (tail == INDEX_BITS'(entry));
     assign take_second = write_second & (second_index == INDEX_BITS'(entry));
+    assign taken       = out_take & (head == INDEX_BITS'(entry));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        entry_valid[entry] <= 1'b0;
+      else if (take_first || take_second)
+        entry_valid[entry] <= 1'b1;
+      else if (taken)
+        entry_valid[entry] <= 1'b0;
+    end
 
     rmp_clock_gate u_gate (
       .clk        (clk),
-      .enable     (take_first | take_second),
+      .enable     (take_first | take_second | first_hit[entry] | second_hit[entry]),
       .test_enable(scan_en),
       .gated_clk  (entry_clock)
     );
@@ -92,10 +136,14 @@ module rmp_sequencer_ackqueue #(
         peer    <= first_peer;
         session <= first_session;
         seq     <= first_seq;
-      end else begin
+      end else if (take_second) begin
         peer    <= in_peer[11:6];
         session <= in_session[15:8];
         seq     <= in_seq[31:16];
+      end else if (first_hit[entry]) begin
+        seq <= first_merged;
+      end else begin
+        seq <= second_merged;
       end
     end
 
@@ -113,10 +161,12 @@ module rmp_sequencer_ackqueue #(
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(first_valid && !write_first) && !(second_valid && !write_second))
+      assert (!(first_valid && !write_first && !(|first_hit)) && !(second_valid && !write_second && !(|second_hit)))
         else $error("ack queue full, a cumulative ack was dropped");
       assert (!(out_take && count == '0))
         else $error("ack queue read while empty");
+      assert ($countones(first_hit) <= 1 && $countones(second_hit) <= 1)
+        else $error("ack queue holds two entries of one peer");
     end
   end
 `endif
