@@ -211,8 +211,7 @@
  "flow": {
   "config": "flow/vettore_rmp/config.mk",
   "sdc": [
-   "constraints/vettore_rmp.func.sdc",
-   "constraints/vettore_rmp.shift.sdc"
+   "constraints/vettore_rmp.func.sdc"
   ]
  },
  "goal": {

@@ -113,8 +113,7 @@
  "flow": {
   "config": "flow/rmp_port/config.mk",
   "sdc": [
-   "constraints/rmp_port.func.sdc",
-   "constraints/rmp_port.shift.sdc"
+   "constraints/rmp_port.func.sdc"
   ]
  },
  "goal": {

@@ -35,3 +35,38 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# PORT BUDGETS
+# The partition's own budgets. The top keeps 60% of the period for the band wire and the skew
+# between levels, and the partition's pin registers take the other 40%.
+[[timing.port]]
+name = ["dn_*", "up_*"]
+modes = ["func"]
+input_ns = [0.0, 0.576]
+output_ns = [0.0, 0.576]
+
+[[timing.port]]
+name = ["port_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["mac_tx_*"]
+modes = ["func"]
+output_ns = [0.0, 0.385]
+
+[[timing.port]]
+name = ["mac_rx_*"]
+modes = ["func"]
+input_ns = [0.0, 0.385]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
