@@ -73,6 +73,11 @@ set_max_delay 960 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # SCAN PORTS
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 100 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # The tester drives scan_in and reads scan_out only in shift mode, whose own constraints time them against scan_clk
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

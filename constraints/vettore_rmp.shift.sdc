@@ -11,6 +11,8 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 # Shift mode holds every scan flop on its SI input
 set_case_analysis 1 [get_ports scan_en]
+# The partitions' receive muxes take their tx_clk pins in shift, so the tester holds the recovered clocks low
+set_case_analysis 0 [get_ports rx_clk*]
 
 # DERATES
 set_timing_derate -early 0.95
