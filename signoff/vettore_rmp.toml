@@ -42,7 +42,7 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 name = "rmp_port"
 lef = "build/flow/rmp_port/results/asap7/rmp_port/base/rmp_port.lef"
 gds = "build/flow/rmp_port/results/asap7/rmp_port/base/6_final.gds"
-lib = { slow = "build/flow/rmp_port/results/asap7/rmp_port/base/rmp_port_slow.lib", fast = "build/flow/rmp_port/results/asap7/rmp_port/base/rmp_port_fast.lib" }
+lib = { slow = "build/flow/rmp_port/results/asap7/rmp_port/base/rmp_port_slow.lib", typical = "build/flow/rmp_port/results/asap7/rmp_port/base/rmp_port_typical.lib", fast = "build/flow/rmp_port/results/asap7/rmp_port/base/rmp_port_fast.lib" }
 
 # SCAN
 [[inserted]]
@@ -50,3 +50,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The tester drives scan_in and reads scan_out only in shift mode, so functional mode gives them a
+# zero budget at the core clock and a false path; shift mode holds them to the tester's 4 ns.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
