@@ -86,7 +86,6 @@ module rmp_reorder (
   logic [7:0]        frame_error;
   logic [7:0]        frame_pick;
   logic [7:0]        skid_dropped;
-  logic [7:0]        crowded;
   logic [7:0]        exit_delivered;
   logic [7:0]        exit_writing;
   logic [7:0][2:0]   exit_slot;
@@ -95,6 +94,8 @@ module rmp_reorder (
   logic [7:0][15:0]  exit_sequence;
   logic [7:0][511:0] exit_payload;
   logic [7:0]        spill_wanted;
+  logic [7:0]        spill_allowed;
+  logic [7:0]        next_copy;
   logic [7:0]        copied;
   logic [7:0]        write_done;
   logic [7:0]        spill_select;
@@ -344,7 +345,6 @@ module rmp_reorder (
     .recent_entry     (recent_entry),
     .tag_available    (low_available),
     .tag_index        (low_index),
-    .crowded          (crowded[3:0]),
     .pending          (lane_pending[0]),
     .deciding         (lane_deciding[0]),
     .active           (lane_active[0]),
@@ -386,7 +386,6 @@ module rmp_reorder (
     .recent_entry     (recent_entry),
     .tag_available    (high_available),
     .tag_index        (high_index),
-    .crowded          (crowded[7:4]),
     .pending          (lane_pending[1]),
     .deciding         (lane_deciding[1]),
     .active           (lane_active[1]),
@@ -604,7 +603,9 @@ module rmp_reorder (
   // next cycle through a lane's tag write port, preferring a lane that decides
   // nothing now. It is dropped, and chosen again, if that lane's outcome
   // writes a tag after all or the walker copied the frame in the meantime.
-  // The walker does not copy a frame while its spill is under way.
+  // The walker does not copy a frame while its spill is under way. A frame
+  // that its walker copies next, with no stage ahead of it, is not spilled,
+  // because the copy frees the register sooner.
   logic        spill_low;
   logic        spill_high;
   logic [2:0]  spill_port;
@@ -625,7 +626,7 @@ module rmp_reorder (
   always_comb begin
     spill_port = last_spill;
     for (int step = 8; step >= 1; step--) begin
-      if (spill_wanted[3'(last_spill + 3'(step))])
+      if (spill_allowed[3'(last_spill + 3'(step))])
         spill_port = 3'(last_spill + 3'(step));
     end
   end
@@ -637,8 +638,10 @@ module rmp_reorder (
       last_spill <= spill_port;
   end
 
-  assign spill_low  = |spill_wanted & low_available & ~(lane_deciding[0] & ~lane_deciding[1] & high_available) & ~spill_pending_low & ~spill_pending_high;
-  assign spill_high = |spill_wanted & ~spill_low & high_available & ~spill_pending_low & ~spill_pending_high;
+  assign spill_allowed = spill_wanted & ~next_copy;
+
+  assign spill_low  = |spill_allowed & low_available & ~(lane_deciding[0] & ~lane_deciding[1] & high_available) & ~spill_pending_low & ~spill_pending_high;
+  assign spill_high = |spill_allowed & ~spill_low & high_available & ~spill_pending_low & ~spill_pending_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -793,7 +796,6 @@ module rmp_reorder (
     logic        push_store;
     logic        push_error;
     logic        push_register;
-    logic        push_spilled;
     logic [2:0]  pending;
 
     assign west_here  = lane_active[0] & (lane_channel[0] == 2'(channel));
@@ -811,23 +813,20 @@ module rmp_reorder (
         push_store    = 1'b0;
         push_error    = 1'b0;
         push_register = 1'b0;
-        push_spilled  = 1'b0;
       end else if (east_here) begin
         push_peer     = lane_peer[1];
         push_sequence = lane_sequence[1];
         push_count    = {1'b0, lane_run[1]};
         push_store    = lane_store[1];
         push_error    = lane_error[1];
-        push_register = lane_kept[1] | lane_written[1];
-        push_spilled  = lane_written[1];
+        push_register = lane_kept[1];
       end else begin
         push_peer     = lane_peer[0];
         push_sequence = lane_sequence[0];
         push_count    = {1'b0, lane_run[0]};
         push_store    = lane_store[0];
         push_error    = lane_error[0];
-        push_register = lane_kept[0] | lane_written[0];
-        push_spilled  = lane_written[0];
+        push_register = lane_kept[0];
       end
     end
 
@@ -846,13 +845,13 @@ module rmp_reorder (
       .push_store       (push_store),
       .push_error       (push_error),
       .push_register    (push_register),
-      .push_spilled     (push_spilled),
       .push_east        (east_here),
       .push_slot        (push_slot[channel]),
       .pending          (pending),
       .room             (room[channel]),
       .spill_valid      (spill_mark[channel]),
       .spill_slot       (exit_slot[spill_pending_port]),
+      .spill_index      (spill_pending_index),
       .lookup_request   (lookup_request[channel]),
       .lookup_key       (lookup_key[channel]),
       .lookup_grant     (lookup_grant[channel]),
@@ -874,6 +873,8 @@ module rmp_reorder (
       .east_delivered   (exit_delivered[channel + 4] & ~spill_blocked[channel + 4]),
       .west_payload     (exit_payload[channel]),
       .east_payload     (exit_payload[channel + 4]),
+      .next_west        (next_copy[channel]),
+      .next_east        (next_copy[channel + 4]),
       .copy_west        (copied[channel]),
       .copy_east        (copied[channel + 4]),
       .delivery_valid   (delivery_valid[channel]),
@@ -917,7 +918,6 @@ module rmp_reorder (
       .store         (frame_store[port]),
       .error         (frame_error[port]),
       .pick          (frame_pick[port]),
-      .crowded       (crowded[port]),
       .decided       (decided),
       .deliver       (lane_kept[LANE]),
       .hold          (lane_written[LANE]),

@@ -25,7 +25,6 @@ module rmp_reorder_lane (
   // DECISION RESOURCES
   input  logic             tag_available,
   input  logic [5:0]       tag_index,
-  input  logic [3:0]       crowded,         // the picked frame has a frame with data behind it, by channel
   output logic [3:0][1:0]  pending,         // operations of each channel in this lane, for list room
   output logic             deciding,
 
@@ -41,7 +40,7 @@ module rmp_reorder_lane (
   output logic             deliver,
   output logic [4:0]       run,
   output logic             kept,            // payload stays in its frame register for the walker
-  output logic             written,         // payload goes to the macros: held, or spilled at once
+  output logic             written,         // payload goes to the macros
   output logic             tag_write,
   output logic [5:0]       tag_written,
   output logic             owed,
@@ -209,13 +208,11 @@ module rmp_reorder_lane (
   logic decide_deliver;
   logic decide_hold;
   logic decide_drop;
-  logic decide_spill;
 
   assign decide_duplicate = usable & (behind | (ahead & held));
   assign decide_deliver   = usable & in_order;
   assign decide_hold      = usable & ahead & ~held & tag_available;
   assign decide_drop      = usable & ~in_order & ~behind & ~(ahead & held) & ~decide_hold;
-  assign decide_spill     = decide_deliver & payload & crowded[second_channel] & tag_available;
 
   // OUTCOME REGISTERS
   always_ff @(posedge clk) begin
@@ -233,9 +230,9 @@ module rmp_reorder_lane (
       active    <= second_valid;
       write     <= decide_deliver | decide_hold;
       deliver   <= decide_deliver;
-      kept      <= decide_deliver & payload & ~decide_spill;
-      written   <= (decide_hold & payload) | decide_spill;
-      tag_write <= decide_hold | decide_spill;
+      kept      <= decide_deliver & payload;
+      written   <= decide_hold & payload;
+      tag_write <= decide_hold;
       owed      <= decide_duplicate | decide_deliver | decide_hold;
       drop      <= decide_drop;
       advance   <= decide_deliver ? step : 6'd0;

@@ -1,4 +1,4 @@
-// Payload macros of the reorder window, with writes ahead of reads.
+// Payload macros of the reorder window, with reads ahead of writes.
 module rmp_reorder_memory (
   input  logic              clk,
   input  logic              rst_n,
@@ -29,11 +29,14 @@ module rmp_reorder_memory (
   logic [5:0]   write_address;
   logic         writing;
   logic [511:0] write_data;
+  logic         reading;
 
-  // A write waits for one cycle when a read waits as well and had no turn.
-  logic read_turn;
+  // Reads go first, because a read that waits costs a response cycle on the
+  // host channel for good. A chosen write that lost its cycle to a read is
+  // carried out in the next one, ahead of the reads.
+  logic write_turn;
 
-  assign eligible = (read_turn & |read_request) ? 8'd0 : write_request & ~chosen;
+  assign eligible = write_request & ~chosen;
 
   always_comb begin
     write_port = last_write;
@@ -48,14 +51,17 @@ module rmp_reorder_memory (
       chosen     <= 8'd0;
       last_write <= 3'd0;
     end else begin
-      chosen <= (|eligible) ? (8'd1 << write_port) : 8'd0;
-      if (|eligible)
-        last_write <= write_port;
+      if (!(|chosen) || writing) begin
+        chosen <= (|eligible) ? (8'd1 << write_port) : 8'd0;
+        if (|eligible)
+          last_write <= write_port;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    write_address <= write_index[write_port];
+    if (!(|chosen) || writing)
+      write_address <= write_index[write_port];
   end
 
   always_comb begin
@@ -64,8 +70,8 @@ module rmp_reorder_memory (
       write_data = write_data | (write_payload[port] & {512{chosen[port]}});
   end
 
-  assign writing      = |chosen;
-  assign write_done   = chosen;
+  assign writing      = |chosen & (write_turn | ~|read_request);
+  assign write_done   = writing ? chosen : 8'd0;
   assign stored_valid = writing;
   assign stored_index = write_address;
 
@@ -73,7 +79,6 @@ module rmp_reorder_memory (
   // Round-robin from the channel after the last one served.
   logic [1:0] last_read;
   logic [1:0] read_channel;
-  logic       reading;
 
   always_comb begin
     read_channel = last_read;
@@ -90,12 +95,12 @@ module rmp_reorder_memory (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_read <= 2'd0;
-      read_turn <= 1'b0;
+      last_read  <= 2'd0;
+      write_turn <= 1'b0;
     end else begin
       if (reading)
         last_read <= read_channel;
-      read_turn <= (|read_request) & ~reading & (|write_request);
+      write_turn <= (|chosen) & ~writing;
     end
   end
 

@@ -21,7 +21,6 @@ module rmp_reorder_port #(
   output logic         store,
   output logic         error,
   input  logic         pick,
-  output logic         crowded,        // the frame being decided has a frame with data behind it
 
   // DECISION
   input  logic         decided,
@@ -134,14 +133,10 @@ module rmp_reorder_port #(
 
   // FRAMES WITH DATA
   logic [1:0] has_data;
-  logic       picked_register;
 
   for (genvar register = 0; register < 2; register++) begin : g_data_in
     assign has_data[register] = (phase[register] != EMPTY) & (full[register] | (in_frame & keep & (target == 1'(register)) & (data_count != 2'd0)));
   end
-
-  assign picked_register = phase[1] == PICKED;
-  assign crowded         = has_data[~picked_register];
 
   // PAYLOAD EXIT
   // Payloads leave oldest first and whole: to the walker, to a hold write or

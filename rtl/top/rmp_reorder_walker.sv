@@ -13,13 +13,13 @@ module rmp_reorder_walker (
   input  logic              push_store,
   input  logic              push_error,
   input  logic              push_register,   // the first frame waits in its frame register
-  input  logic              push_spilled,    // or was written to a tag at its decision
   input  logic              push_east,
   output logic [2:0]        push_slot,
   input  logic [2:0]        pending,         // decisions of this channel that may still push
   output logic              room,
   input  logic              spill_valid,
   input  logic [2:0]        spill_slot,
+  input  logic [5:0]        spill_index,
 
   // TAGS
   output logic              lookup_request,
@@ -47,6 +47,8 @@ module rmp_reorder_walker (
   input  logic              east_delivered,
   input  logic [511:0]      west_payload,
   input  logic [511:0]      east_payload,
+  output logic              next_west,       // the head waits for this port's oldest payload
+  output logic              next_east,
   output logic              copy_west,
   output logic              copy_east,
 
@@ -75,14 +77,17 @@ module rmp_reorder_walker (
   localparam logic [1:0] CAUSE_ABORTED = 2'd2;
 
   // LIST
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [3:0]  count;
-  logic [32:0] entry [DEPTH];
+  logic [2:0]       write_pointer;
+  logic [2:0]       read_pointer;
+  logic [3:0]       count;
+  logic [32:0]      entry [DEPTH];
   logic [DEPTH-1:0] spilled;
-  logic        list_pop;
+  logic [5:0]       spill_tag [DEPTH];
+  logic [32:0]      push_fields;
+  logic             list_pop;
 
-  assign push_slot = write_pointer;
+  assign push_slot   = write_pointer;
+  assign push_fields = {push_east, push_register, push_error, push_store, push_abort, push_count, push_sequence, push_peer};
 
   // Room is decided a cycle ahead, leaving space for a pick in between.
   always_ff @(posedge clk) begin
@@ -109,9 +114,13 @@ module rmp_reorder_walker (
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic        entry_clock;
     logic        written;
+    logic        marked;
+    logic        tag_clock;
     logic [32:0] fields;
+    logic [5:0]  index;
 
     assign written = push_valid & (write_pointer == 3'(slot));
+    assign marked  = spill_valid & (spill_slot == 3'(slot));
 
     rmp_clock_gate u_entry_gate (
       .clk        (clk),
@@ -121,7 +130,7 @@ module rmp_reorder_walker (
     );
 
     always_ff @(posedge entry_clock) begin
-      fields <= {push_east, push_register, push_error, push_store, push_abort, push_count, push_sequence, push_peer};
+      fields <= push_fields;
     end
 
     assign entry[slot] = fields;
@@ -130,14 +139,31 @@ module rmp_reorder_walker (
       if (!rst_n)
         spilled[slot] <= 1'b0;
       else if (written)
-        spilled[slot] <= push_spilled;
-      else if (spill_valid && spill_slot == 3'(slot))
+        spilled[slot] <= 1'b0;
+      else if (marked)
         spilled[slot] <= 1'b1;
     end
+
+    rmp_clock_gate u_tag_gate (
+      .clk        (clk),
+      .enable     (marked),
+      .test_enable(scan_en),
+      .gated_clk  (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      index <= spill_index;
+    end
+
+    assign spill_tag[slot] = index;
   end
 
   // HEAD ENTRY
+  // The head is a register loaded with the entry that the pointers will
+  // select next, so the walk does not start from the list read mux.
   logic [32:0] head;
+  logic [32:0] head_same;
+  logic [32:0] head_next;
   logic [5:0]  head_peer;
   logic [15:0] head_sequence;
   logic [5:0]  head_count;
@@ -147,8 +173,15 @@ module rmp_reorder_walker (
   logic        head_register;
   logic        head_east;
   logic        head_spilled;
+  logic [5:0]  head_index;
 
-  assign head          = entry[read_pointer];
+  assign head_same = (count == 4'd0) ? push_fields : entry[read_pointer];
+  assign head_next = (count == 4'd1) ? push_fields : entry[3'(read_pointer + 3'd1)];
+
+  always_ff @(posedge clk) begin
+    head <= list_pop ? head_next : head_same;
+  end
+
   assign head_peer     = head[5:0];
   assign head_sequence = head[21:6];
   assign head_count    = head[27:22];
@@ -158,12 +191,15 @@ module rmp_reorder_walker (
   assign head_register = head[31];
   assign head_east     = head[32];
   assign head_spilled  = spilled[read_pointer];
+  assign head_index    = spill_tag[read_pointer];
 
   // FRAME GENERATION
   // An entry gives its frames one at a time: an arrival and then its held run,
   // or the errors of an abort and then a marker that ends it. An arrival whose
   // payload still waits in its frame register goes straight to presentation
-  // once the stages ahead of it are empty, and is spilled by its port until then.
+  // once the stages ahead of it are empty, and the first frame of its run
+  // enters the lookup in the same cycle, so a run follows without a gap.
+  // A spilled arrival carries its tag and needs no lookup.
   logic [5:0]  position;
   logic        generate_valid;
   logic        generate_last;
@@ -171,21 +207,28 @@ module rmp_reorder_walker (
   logic [2:0]  generate_frame;
   logic        direct;
   logic        direct_move;
+  logic        pair_move;
+  logic        first_load;
   logic        first_valid;
   logic        first_found;
+  logic        first_indexed;
   logic [2:0]  first_frame;
   logic        first_move;
   logic        second_valid;
   logic        present_valid;
   logic        pop;
+  logic        lookup_answer;
 
   assign generate_valid = count != 4'd0;
   assign generate_last  = position == head_count;
   assign direct         = ~head_abort & (position == 6'd0) & head_register & ~head_spilled;
   assign direct_move    = generate_valid & direct & ~first_valid & ~second_valid & (~present_valid | pop) & (head_east ? east_delivered : west_delivered);
-  assign first_move     = first_valid & ~second_valid & ((first_frame != FRAME_TAG) | first_found);
+  assign pair_move      = direct_move & (head_count != 6'd0);
+  assign lookup_answer  = lookup_done & ~first_found;
+  assign first_move     = first_valid & ~second_valid & ((first_frame != FRAME_TAG) | first_indexed | first_found | lookup_answer);
   assign generate_move  = generate_valid & ~direct & (~first_valid | first_move);
-  assign list_pop       = (generate_move | direct_move) & generate_last;
+  assign first_load     = generate_move | pair_move;
+  assign list_pop       = (generate_move & generate_last) | (direct_move & (head_count <= 6'd1));
 
   always_comb begin
     if (head_abort)
@@ -196,14 +239,20 @@ module rmp_reorder_walker (
       generate_frame = FRAME_TAG;
   end
 
+  assign next_west = generate_valid & direct & ~first_valid & ~second_valid & ~head_east;
+  assign next_east = generate_valid & direct & ~first_valid & ~second_valid & head_east;
   assign copy_west = direct_move & ~head_east;
   assign copy_east = direct_move & head_east;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       position <= 6'd0;
-    else if (generate_move || direct_move)
-      position <= generate_last ? 6'd0 : position + 6'd1;
+    else if (list_pop)
+      position <= 6'd0;
+    else if (pair_move)
+      position <= 6'd2;
+    else if (generate_move)
+      position <= position + 6'd1;
   end
 
   // FIRST STAGE
@@ -211,39 +260,43 @@ module rmp_reorder_walker (
   logic [15:0] first_sequence;
   logic        first_store;
   logic        first_error;
+  logic [5:0]  first_index;
   logic        first_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       first_valid <= 1'b0;
     else
-      first_valid <= generate_move | (first_valid & ~first_move);
+      first_valid <= first_load | (first_valid & ~first_move);
   end
 
   rmp_clock_gate u_first_gate (
     .clk        (clk),
-    .enable     (generate_move),
+    .enable     (first_load),
     .test_enable(scan_en),
     .gated_clk  (first_clock)
   );
 
   always_ff @(posedge first_clock) begin
-    first_frame    <= generate_frame;
+    first_frame    <= direct ? FRAME_TAG : generate_frame;
     first_peer     <= head_peer;
-    first_sequence <= head_sequence + 16'(position);
+    first_sequence <= head_sequence + (direct ? 16'd1 : 16'(position));
     first_store    <= head_store;
     first_error    <= head_error;
+    first_indexed  <= ~direct & ~head_abort & (position == 6'd0) & head_register;
+    first_index    <= head_index;
   end
 
   // TAG LOOKUP
-  // The lookup takes two cycles, and its answer waits in the first stage.
+  // The lookup takes two cycles. Its answer moves the frame on at once, or
+  // waits in the first stage while the second is taken.
   logic       asked;
   logic [5:0] found_index;
   logic       found_store;
   logic       found_error;
   logic       found_clock;
 
-  assign lookup_request = first_valid & (first_frame == FRAME_TAG) & ~asked & ~first_found;
+  assign lookup_request = first_valid & (first_frame == FRAME_TAG) & ~first_indexed & ~asked & ~first_found;
   assign lookup_key     = {first_peer, first_sequence};
 
   always_ff @(posedge clk) begin
@@ -297,9 +350,25 @@ module rmp_reorder_walker (
     second_frame    <= first_frame;
     second_peer     <= first_peer;
     second_sequence <= first_sequence;
-    second_store    <= (first_frame == FRAME_TAG) ? found_store : first_store;
-    second_error    <= (first_frame == FRAME_TAG) ? found_error : first_error;
-    second_index    <= found_index;
+    if (first_frame != FRAME_TAG) begin
+      second_store <= first_store;
+      second_error <= first_error;
+    end else if (first_indexed) begin
+      second_store <= 1'b0;
+      second_error <= 1'b0;
+    end else if (lookup_answer) begin
+      second_store <= lookup_store;
+      second_error <= lookup_error;
+    end else begin
+      second_store <= found_store;
+      second_error <= found_error;
+    end
+    if (first_indexed)
+      second_index <= first_index;
+    else if (lookup_answer)
+      second_index <= lookup_index;
+    else
+      second_index <= found_index;
   end
 
   // PRESENTATION
