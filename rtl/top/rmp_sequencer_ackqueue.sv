@@ -21,7 +21,7 @@ module rmp_sequencer_ackqueue #(
 
   // SAME-CYCLE MERGE
   // Both ports of the channel can deliver a record of one peer in one cycle;
-  // they become one entry carrying the later of the two acks.
+  // they become one record carrying the later of the two acks.
   logic        same_record;
   logic        second_later;
   logic [15:0] first_seq;
@@ -40,53 +40,68 @@ module rmp_sequencer_ackqueue #(
 
   assign first_seq = (!in_valid[0] || (same_record && second_later)) ? in_seq[31:16] : in_seq[15:0];
 
+  // RECORD REGISTERS
+  // The records are registered before they meet the queued entries, so the
+  // merge above and the compare below fall in separate cycles. An update a
+  // cycle later only delays the end of a stall.
+  logic [1:0]  record_valid;
+  logic [5:0]  record_peer    [2];
+  logic [7:0]  record_session [2];
+  logic [15:0] record_seq     [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      record_valid <= '0;
+    else
+      record_valid <= {second_valid, first_valid};
+  end
+
+  // Fields are read only with their valid bit, so they take no reset
+  always_ff @(posedge clk) begin
+    record_peer[0]    <= first_peer;
+    record_session[0] <= first_session;
+    record_seq[0]     <= first_seq;
+    record_peer[1]    <= in_peer[11:6];
+    record_session[1] <= in_session[15:8];
+    record_seq[1]     <= in_seq[31:16];
+  end
+
   // MERGE INTO A WAITING ENTRY
-  // A record of a peer that already has an entry waiting updates that entry
+  // A record of a peer that already has an entry waiting raises that entry
   // to the later ack instead of taking a new one. A peer then holds at most
-  // one entry, and a busy bank spends one update on it however many records
-  // came. The head entry being taken in this cycle is left alone, because its
-  // value has already gone to the pipeline.
+  // one entry besides the head, and a busy bank spends one update on it
+  // however many records came. The head is never merged into, since it may
+  // be taken in this cycle, and testing for that would put the issue choice
+  // in front of the queue's write.
   logic [DEPTH-1:0] entry_valid;
   logic [DEPTH-1:0] entry_open;
-  logic [DEPTH-1:0] first_hit;
-  logic [DEPTH-1:0] second_hit;
+  logic [DEPTH-1:0] hit   [2];
+  logic [DEPTH-1:0] later [2];
   logic [5:0]       entry_peer    [DEPTH];
   logic [7:0]       entry_session [DEPTH];
   logic [15:0]      entry_seq     [DEPTH];
-  logic [15:0]      first_hit_seq;
-  logic [15:0]      second_hit_seq;
-  logic [15:0]      first_merged;
-  logic [15:0]      second_merged;
 
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
   logic [INDEX_BITS:0]   count;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
-    assign entry_open[entry]   = entry_valid[entry] & ~(out_take & (head == INDEX_BITS'(entry)));
-    assign first_hit[entry]  = first_valid & entry_open[entry] & (entry_peer[entry] == first_peer) & (entry_session[entry] == first_session);
-    assign second_hit[entry] = second_valid & entry_open[entry] & (entry_peer[entry] == in_peer[11:6]) & (entry_session[entry] == in_session[15:8]);
-  end
+    assign entry_open[entry] = entry_valid[entry] & (head != INDEX_BITS'(entry));
 
-  always_comb begin
-    first_hit_seq  = '0;
-    second_hit_seq = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      first_hit_seq  = first_hit_seq | (first_hit[entry] ? entry_seq[entry] : 16'd0);
-      second_hit_seq = second_hit_seq | (second_hit[entry] ? entry_seq[entry] : 16'd0);
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      assign hit[side][entry]   = record_valid[side] & entry_open[entry] & (entry_peer[entry] == record_peer[side])
+                                & (entry_session[entry] == record_session[side]);
+      assign later[side][entry] = 16'(record_seq[side] - entry_seq[entry]) < 16'h8000;
     end
   end
-
-  assign first_merged  = (16'(first_seq - first_hit_seq) < 16'h8000) ? first_seq : first_hit_seq;
-  assign second_merged = (16'(in_seq[31:16] - second_hit_seq) < 16'h8000) ? in_seq[31:16] : second_hit_seq;
 
   // POINTERS
   logic                  write_first;
   logic                  write_second;
   logic [INDEX_BITS-1:0] second_index;
 
-  assign write_first  = first_valid & ~|first_hit & (count < (INDEX_BITS+1)'(DEPTH));
-  assign write_second = second_valid & ~|second_hit & ((count + (INDEX_BITS+1)'(write_first)) < (INDEX_BITS+1)'(DEPTH));
+  assign write_first  = record_valid[0] & ~|hit[0] & (count < (INDEX_BITS+1)'(DEPTH));
+  assign write_second = record_valid[1] & ~|hit[1] & ((count + (INDEX_BITS+1)'(write_first)) < (INDEX_BITS+1)'(DEPTH));
   assign second_index = tail + INDEX_BITS'(write_first);
 
   always_ff @(posedge clk) begin
@@ -106,14 +121,18 @@ module rmp_sequencer_ackqueue #(
     logic        entry_clock;
     logic        take_first;
     logic        take_second;
+    logic        raise_first;
+    logic        raise_second;
     logic        taken;
     logic [5:0]  peer;
     logic [7:0]  session;
     logic [15:0] seq;
 
-    assign take_first  = write_first & (tail == INDEX_BITS'(entry));
-    assign take_second = write_second & (second_index == INDEX_BITS'(entry));
-    assign taken       = out_take & (head == INDEX_BITS'(entry));
+    assign take_first   = write_first & (tail == INDEX_BITS'(entry));
+    assign take_second  = write_second & (second_index == INDEX_BITS'(entry));
+    assign raise_first  = hit[0][entry] & later[0][entry];
+    assign raise_second = hit[1][entry] & later[1][entry];
+    assign taken        = out_take & (head == INDEX_BITS'(entry));
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -126,24 +145,24 @@ module rmp_sequencer_ackqueue #(
 
     rmp_clock_gate u_gate (
       .clk        (clk),
-      .enable     (take_first | take_second | first_hit[entry] | second_hit[entry]),
+      .enable     (take_first | take_second | raise_first | raise_second),
       .test_enable(scan_en),
       .gated_clk  (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
       if (take_first) begin
-        peer    <= first_peer;
-        session <= first_session;
-        seq     <= first_seq;
+        peer    <= record_peer[0];
+        session <= record_session[0];
+        seq     <= record_seq[0];
       end else if (take_second) begin
-        peer    <= in_peer[11:6];
-        session <= in_session[15:8];
-        seq     <= in_seq[31:16];
-      end else if (first_hit[entry]) begin
-        seq <= first_merged;
+        peer    <= record_peer[1];
+        session <= record_session[1];
+        seq     <= record_seq[1];
+      end else if (raise_first) begin
+        seq <= record_seq[0];
       end else begin
-        seq <= second_merged;
+        seq <= record_seq[1];
       end
     end
 
@@ -161,12 +180,12 @@ module rmp_sequencer_ackqueue #(
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(first_valid && !write_first && !(|first_hit)) && !(second_valid && !write_second && !(|second_hit)))
+      assert (!(record_valid[0] && !write_first && !(|hit[0])) && !(record_valid[1] && !write_second && !(|hit[1])))
         else $error("ack queue full, a cumulative ack was dropped");
       assert (!(out_take && count == '0))
         else $error("ack queue read while empty");
-      assert ($countones(first_hit) <= 1 && $countones(second_hit) <= 1)
-        else $error("ack queue holds two entries of one peer");
+      assert ($countones(hit[0]) <= 1 && $countones(hit[1]) <= 1)
+        else $error("ack queue holds two entries of one peer behind its head");
     end
   end
 `endif

@@ -370,7 +370,10 @@ module rmp_sequencer_channel #(
   logic [63:0] abort_set;
   logic [63:0] abort_clear;
   logic        abort_any;
+  logic [5:0]  abort_first;
+  logic        abort_waiting;
   logic [5:0]  abort_pick;
+  logic        abort_issued;
   logic        recent_valid;
   logic [5:0]  recent_peer;
   logic [7:0]  recent_session;
@@ -414,8 +417,26 @@ module rmp_sequencer_channel #(
   ) u_abort_first (
     .bits (abort_request),
     .found(abort_any),
-    .index(abort_pick)
+    .index(abort_first)
   );
+
+  // The pick is registered, so the priority tree and the issue choice fall
+  // in separate cycles. A pick issued in the cycle before is stale for one
+  // cycle and is skipped. A stale abort read would do no harm either, since
+  // it aborts only an open or resyncing peer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_waiting <= 1'b0;
+      abort_issued  <= 1'b0;
+    end else begin
+      abort_waiting <= abort_any;
+      abort_issued  <= abort_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    abort_pick <= abort_first;
+  end
 
   // PEERS WAITING FOR THE ABORT UNIT
   logic [63:0] aborting;
@@ -476,7 +497,7 @@ module rmp_sequencer_channel #(
 
   assign unit_ready          = unit_valid & ~unit_in_flight & ~clash(unit_peer, a_valid, a_peer);
   assign command_ready       = command_valid & ~command_in_flight & ~clash(command_peer, a_valid, a_peer);
-  assign abort_ready         = abort_any & ~clash(abort_pick, a_valid, a_peer);
+  assign abort_ready         = abort_waiting & ~abort_issued & ~clash(abort_pick, a_valid, a_peer);
   assign update_ready        = update_valid & ~clash(update_peer, a_valid, a_peer);
   assign frame_ready         = due_valid & ~frame_in_flight & ~clash(due_peer, a_valid, a_peer);
   assign request_ready_issue = (rq_count > rq_issued) & ~clash(rq_peer[rq_next], a_valid, a_peer);
@@ -530,7 +551,9 @@ module rmp_sequencer_channel #(
   assign issue_fire    = issue_valid & (~issue_piggy | piggy_grant);
   assign issue_request = issue_fire & (issue_op == OP_REQUEST);
   assign update_take   = issue_fire & (issue_op == OP_ACKUPDATE);
-  assign abort_issue   = issue_fire & (issue_op == OP_ABORT);
+  // Written from the priority order directly, which keeps the request side
+  // of the choice off the path back into the abort bitmap
+  assign abort_issue   = enable & abort_ready & ~unit_ready & ~command_ready;
 
   // CONTEXT BANK
   logic        w0_valid;
