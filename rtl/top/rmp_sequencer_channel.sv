@@ -271,6 +271,8 @@ module rmp_sequencer_channel #(
   logic [63:0] owed_set;
   logic [63:0] owed_clear;
   logic [63:0] owed_due;
+  logic        due_any;
+  logic [5:0]  due_first;
   logic        due_valid;
   logic [5:0]  due_peer;
   logic        owed_seen_1;
@@ -340,9 +342,22 @@ module rmp_sequencer_channel #(
     .WIDTH(64)
   ) u_due_first (
     .bits (owed_due),
-    .found(due_valid),
-    .index(due_peer)
+    .found(due_any),
+    .index(due_first)
   );
+
+  // The pick is registered, as for the abort bitmap below. A peer whose ACK
+  // frame was just issued stays out through frame_in_flight.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      due_valid <= 1'b0;
+    else
+      due_valid <= due_any;
+  end
+
+  always_ff @(posedge clk) begin
+    due_peer <= due_first;
+  end
 
   // ABORT UNIT PEER
   // The abort unit takes this channel's pending_peer when it clears it. Each
@@ -559,8 +574,7 @@ module rmp_sequencer_channel #(
   logic        w0_valid;
   logic [5:0]  w0_address;
   logic [63:0] w0_data;
-  logic        w1_valid;
-  logic [5:0]  w1_address;
+  logic        write_valid;
   logic [42:0] w1_data;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] context_read;  // bits 63:43 are spare
@@ -597,11 +611,19 @@ module rmp_sequencer_channel #(
     .gated_clk  (a_clock)
   );
 
+  // The forwarding choice is made in the issue cycle against the write-backs
+  // that will sit in w0 and w1 one cycle later, which keeps the address
+  // compares off the path from the bank's read data.
+  logic a_from_w0;
+  logic a_from_w1;
+
   always_ff @(posedge a_clock) begin
     a_op       <= issue_op;
     a_peer     <= issue_peer;
     a_session  <= issue_session;
     a_sequence <= issue_sequence;
+    a_from_w0  <= sweep_active ? (sweep_address == issue_peer) : (write_valid & (b_peer == issue_peer));
+    a_from_w1  <= w0_valid & (w0_address == issue_peer);
   end
 
   always_ff @(posedge clk) begin
@@ -611,8 +633,8 @@ module rmp_sequencer_channel #(
       a_valid <= issue_fire & ~(squash & (issue_op == OP_REQUEST));
   end
 
-  assign a_context = (w0_valid && w0_address == a_peer) ? w0_data[42:0]
-                   : (w1_valid && w1_address == a_peer) ? w1_data
+  assign a_context = a_from_w0 ? w0_data[42:0]
+                   : a_from_w1 ? w1_data
                    : context_read[42:0];
 
   assign a_is_request      = a_op == OP_REQUEST;
@@ -796,7 +818,6 @@ module rmp_sequencer_channel #(
   end
 
   // Context write-back
-  logic        write_valid;
   logic [1:0]  write_state;
   logic [7:0]  write_session;
   logic [15:0] write_send;
@@ -860,18 +881,14 @@ module rmp_sequencer_channel #(
   );
 
   always_ff @(posedge w1_clock) begin
-    w1_address <= w0_address;
-    w1_data    <= w0_data[42:0];
+    w1_data <= w0_data[42:0];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       w0_valid <= 1'b0;
-      w1_valid <= 1'b0;
-    end else begin
+    else
       w0_valid <= write_valid | sweep_active;
-      w1_valid <= w0_valid;
-    end
   end
 
   // Frame header
