@@ -120,7 +120,13 @@ move holds 4, against the 3/8 that the macros allow. Without skew every move
 holds one frame, which is 1/12. An in-order response that must wait for the
 egress while its port's frame registers are both taken is also written to
 the macros (a spill, see the reorder window below) and counts against the same
-3/8. The testbench prints the held, spilled and dropped counts of every run.
+3/8. The testbench prints the held and dropped counts of every run. Spills
+are not visible at the ports.
+
+The built window does not reach this yet. The workload run at commit 05a9726
+held 324 responses and dropped 1,362 (DROP_COUNT) in its sustained reads, and
+measured 43.6 cycles per read response on the slowest port (see Known
+limitations).
 
 Window and round trip
 ~~~~~~~~~~~~~~~~~~~~~
@@ -150,8 +156,13 @@ Peers and sequence numbers
 - Every frame and ack record carries the peer's 8-bit session, set by
   software at each open (PEER_START[23:16]). Frames, responses and acks of
   another session are discarded, and replay slot tags hold the session, so
-  an old ack never releases a new slot. Software must choose a session other
-  than the peer's previous one.
+  an old ack never releases a new slot.
+- Software must give each open a session that no frame in flight and no
+  peer state still carries. Incrementing the session at each open meets
+  this, with 256 values.
+- A frame must leave its link before its peer's sequence has advanced by
+  32,768 (half the sequence space), or it would read as new. At one frame
+  every 3 cycles that takes about 98,000 cycles, far beyond any link latency.
 
 Stalls
 ~~~~~~
@@ -194,42 +205,67 @@ Acks and loss
 ~~~~~~~~~~~~~
 
 - Every frame carries the cumulative ack (the next sequence expected) and a
-  32-bit map of the sequences after it that were received. An ack older than
-  the state it would update is ignored.
-- Loss is judged per port. A frame is missing only when a later frame of the
-  same peer sent on the same port has been acknowledged, because each link
-  delivers in order. A missing frame is resent at once. Any other frame is
-  resent only by its timeout, RETRY_TIMEOUT cycles after its last send.
-- A frame that has been sent RETRY_LIMIT times and needs another send aborts
-  its peer.
+  32-bit map of the sequences after it that were received.
+- Acks are applied monotonically. A cumulative ack at or below the acked
+  sequence updates nothing, but its map still releases the slots it covers.
+  The matcher acts only on slots whose sequence lies within 32 of the
+  record's ack, either way, and an assertion holds every live slot in that
+  range.
+- Loss is judged per port, because each link delivers in order, and one
+  record marks at most one slot missing. That is the slot of the frame at
+  the record's cumulative ack, and only if the frame was sent once on this
+  port and the same record's map acknowledges a later frame of the peer sent
+  on this port. A missing frame is resent at once. Later gaps in a burst are
+  found by later records or by their timeouts, and a frame that has already
+  been resent is resent again only by its timeout.
+- A frame is resent by timeout when RETRY_TIMEOUT cycles have passed since its
+  last send. The scan that finds it can add up to about 105 cycles.
+- RETRY_LIMIT counts every send of a frame, the first included. A frame that
+  has been sent RETRY_LIMIT times and needs another send aborts its peer. A
+  limit of 0 acts as 1.
 - When a peer's expected response sequence or map changes, or a duplicate
   response arrives, the peer owes an ack. If no request frame of that peer
-  carries it within ACK_DELAY cycles, the sequencer sends an ACK frame on the
-  peer's current port. ACK frames are not kept for replay. A duplicate makes
-  the peer owe an ack so that a lost ACK frame is repaired by the far end's
-  resend instead of running the far end into its retry limit.
+  carries it, the sequencer sends an ACK frame on the peer's current port
+  between ACK_DELAY/2 and ACK_DELAY cycles after the change. It uses the
+  other port of the channel only when the current port's pending frame
+  register is full. ACK frames carry sequence 0 and are not kept for replay.
+- A duplicate makes the peer owe an ack so that a lost ACK frame is repaired
+  by the far end's resend, instead of running the far end into its retry
+  limit. The far end must follow the same rule for our requests.
+- A resend repeats the stored frame exactly, with the piggyback ack it had
+  when it was first sent. A newer ack reaches the peer with the next request
+  or ACK frame.
 
 Abort
 ~~~~~
 
 A peer is aborted when one of its frames reaches the retry limit (reported by
 a partition on ``up_abort_*``), when its response timeout expires, or on
-PEER_CMD close.
+PEER_CMD close. One abort unit serves all four channels, one peer at a time.
 
 1. The peer goes to aborting. New requests for it wait at the head of the
-   channel.
+   channel, and its arrivals at the reorder window are discarded.
 2. Every outstanding request, expected to send - 1, is answered with an error
    (kind 2, cause 2) in sequence order through the reorder window's output,
-   behind any response of the peer already on its way to the egress.
-3. The peer's held tags are freed, and ``dn_abort_*`` frees its replay slots
-   and queued frames in both of its ports.
-4. The reorder raises ``abort_done`` once the egress has taken the last
-   error, and the sequencer closes the peer.
+   behind any response of the peer already on its way to the egress. The
+   peer's held tags are freed.
+3. The reorder raises ``abort_done`` once the egress has taken the last
+   error. A frame of the peer still waiting for a transmit credit is dropped,
+   and ``dn_abort_*`` then frees the peer's replay slots and queued frames in
+   both of its ports.
+4. After a guard of 16 cycles the sequencer closes the peer.
+
+Each partition reports an exhausted slot once on ``up_abort_*``, without its
+sequence. A report of a peer that is already aborting or closed does nothing.
+The sequencer keeps the last (peer, session) that it closed and drops reports
+of it, and the guard lets reports raised before ``dn_abort_*`` arrived come
+back and be dropped before the peer can be opened again.
 
 A request for a closed peer is answered at once with an error of cause 1. A
 bad request (opcode 2 or 3, or a channel field other than its channel) is
-answered at once with cause 3. An error ends a request on our side only. A
-store that ends in an error may or may not have been performed by the peer.
+answered at once with cause 3. Both errors carry sequence 0. An error ends a
+request on our side only. A store that ends in an error may or may not have
+been performed by the peer.
 
 Open
 ~~~~
@@ -247,6 +283,9 @@ open for a closed peer. An open of a peer that is not closed is ignored.
    cumulative ack reaches S+1. The peer is then open and its requests are
    numbered S+1, S+2 and so on.
 
+The register access of an open, and of a PEER_STATUS read, completes only
+once the channel has carried the operation out.
+
 Response timeout
 ~~~~~~~~~~~~~~~~
 
@@ -258,15 +297,38 @@ an age of 5 ticks the reorder raises ``timeout_*`` and the sequencer aborts
 the peer. Since the first tick comes between 0 and RESPONSE_TIMEOUT/4 after
 the restart, a peer is aborted between 1.0 and 1.25 times RESPONSE_TIMEOUT
 after its oldest unanswered request was sent or its last response arrived.
-The timer needs no bank write.
+The timer needs no bank write. Its count saturates at 63, which the 32-request
+stall never reaches.
 
 Model checking
 ~~~~~~~~~~~~~~
 
 The protocol above and the reorder pipeline below are model-checked in
-Murphi, as described in doc/model.rst, and ``make model`` runs both models.
-Any rule that a model changes is recorded in this section with the test that
-its counterexample became. No model result is recorded yet.
+Murphi, and ``make model`` runs both models. doc/model.rst gives their
+sizes, what they leave out and the run results at commit 93da9c0 (no error in
+any of the three runs). The models fixed or confirmed these rules, which the
+sections above state where they apply:
+
+- A duplicate arrival makes an ack owed, at both ends. Without it a lost ACK
+  frame after an abort leaves a response that is never released.
+- The reorder decision takes the bank write-back of the previous cycles of its
+  peer by forwarding. Without it a response that arrives on two consecutive
+  cycles of one half is delivered twice.
+- Software gives each open a session that nothing in flight still carries.
+- A frame leaves its link before half the sequence space is sent.
+- Acks are applied monotonically, and an older ack's map still releases
+  slots.
+- Arrivals for an aborting peer are discarded.
+
+The models also suggest that an ACK frame owed because of a duplicate should
+use the other port of the channel from the peer's previous ACK frame, so
+that it gets past a link that has failed one way. The models do not check
+this, and the RTL does not do it (see Known limitations).
+
+The directed bench cases that the model counterexamples call for are not
+written yet. Duplicated frames in the random runs, and the directed case of
+two arrivals of one peer in one cycle, exercise the same paths without
+aiming at them.
 
 Top units and pipelines
 -----------------------
@@ -296,32 +358,46 @@ acked        16     cumulative ack of the peer's frames
 port         1      port of the peer's last frame (0 west, 1 east)
 ===========  =====  ==============================================================
 
-Requests of one channel pass one pipeline, one request per cycle at most.
+Each channel has its own pipeline, which issues one bank operation a cycle.
+Requests, ack updates, ACK frames, opens, status reads and the abort steps
+all pass it.
 
 =====  ======================================================================
 cycle  step
 =====  ======================================================================
-S0     head request, sequencer bank read, piggyback request to the reorder
-S1     bank data registered
-S2     two cycles after the piggyback grant, stall checks, port choice, bank
-       write of send + 1 and port, ``sent_valid`` and the first down beat
+S0     issue: bank read, and for a request or ACK frame the piggyback request
+       to the reorder window. The operation issues only when it is granted.
+S1     merge: bank data, or a forwarded write-back of the same peer
+S2     decide: piggyback answer, stall checks, port choice, bank write of
+       send + 1 and port, ``sent_valid`` and the first down beat
 =====  ======================================================================
 
-The piggyback read is granted in the first cycle from S0 on in which no
-arrival of the channel takes the reorder bank. A request whose grant comes
-late holds the requests behind it. A stalled request is tried again after an
-ack update or an ``owed_valid`` of its peer.
-The write-backs of the two cycles before S2 are forwarded to it for the same
-peer, because a bank read returns the old data of an entry written in the
-same cycle.
+Two operations on one peer are never issued in adjacent cycles, so the two
+write-backs forwarded at S1 are all that an operation can miss in the bank.
+
+- Requests leave the ingress into a 4-entry request queue and stay there
+  until they are sent or answered. A request that has to wait (a stall, a
+  full port, a late grant) sends itself and every request issued behind it
+  back to be issued again, which keeps the channel in order. A waiting
+  request is retried whenever the issue slot is free.
+- Store data waits in a pool of four 512-bit entries per channel, which keeps
+  both ports busy at one store every three cycles.
+- Each port has a pending-frame register that waits for its transmit credit.
+  If the chosen port's register is full, the other usable port takes the
+  frame. This holds for ACK frames as well.
+- The unanswered-request stall is tested as an equality (expected equals
+  send - 32), which holds because sends stop at 32 unanswered requests and
+  expected never passes send. An assertion checks that invariant.
 
 Ack records from the router go into an eight-entry queue per channel. Two
-records of one peer in the same cycle become one entry carrying the later
-ack. An update reads the entry and writes back the new acked value two cycles
-later, in a cycle that no request, open or close uses. When four or more
-updates are queued they go ahead of the next request. A port gives at most
-one record every three cycles, so the queue never overflows, and an overflow
-is asserted as an error. A late update only delays the end of a stall.
+records of one peer in the same cycle become one record carrying the later
+ack. Records are registered before they meet the queue, and a record of a
+peer that already has an entry waiting raises that entry to the later ack
+instead of taking a new one, so a peer holds at most one entry besides the
+head. An update writes the new acked value two cycles after its read. A port
+gives at most one record every three cycles, so the queue never overflows,
+and an overflow is asserted as an error. A late update only delays the end of
+a stall.
 
 Reorder window
 ~~~~~~~~~~~~~~
@@ -340,54 +416,85 @@ open         1      the peer accepts responses
 ===========  =====  ==============================================================
 
 Each port's response beats are collected in one of two frame registers of
-that port (the frame register and its one-frame skid). A complete frame
-waits for its half's arbiter. The west arbiter picks among ports 0 to 3, and
-the east arbiter among those of ports 4 to 7 whose channel the west did not
-pick in the same cycle, so the two never take one bank in one cycle. Both are
-round-robin, and a waiting frame is picked within six cycles. A port starts
-a frame at most every three cycles, so a third frame never finds both
-registers waiting for a pick.
+that port. The parser passes up only checked, whole frames (asserted), so a
+frame can be picked on its header while its payload is still arriving. A
+frame whose header finds both registers of its port taken is dropped without
+an ack and counted in DROP_COUNT. A store completion or peer error has no
+payload and leaves its register at the pick.
+
+The west arbiter picks among ports 0 to 3 and the east arbiter among ports 4
+to 7, each round-robin over the channels. When both ports of one channel
+have a frame waiting, a priority bit per channel lets only one half ask for
+it, and the bit passes to the other half after each such pick. The two
+arbiters therefore never read one bank in the same cycle. A frame is not
+picked in the cycle after a pick of the same peer on its channel, nor while
+an abort waits to read its channel's bank, nor while its channel's delivery
+list has no room.
 
 =====  ======================================================================
 cycle  step
 =====  ======================================================================
-t      pick and reorder bank read of (channel, peer)
-t+1    bank data registered
-t+2    decision with forwarded write-backs, bank write-back, tag and payload
-       writes, delivery order entry
+t      pick by the half arbiter, registered
+t+1    reorder bank read of (channel, peer)
+t+2    bank data, replaced by the newest write-back of the same peer
+       presented in t+1 or t+2, registered
+t+3    decision, registered
+t+4    bank write-back, tag and list writes, payload write request
 =====  ======================================================================
 
-The decision in t+2 takes the newest of the bank data and the write-backs
-presented in cycles t and t+1 for the same peer (two-deep forwarding). Only
-one arrival of a channel decides in a cycle, so there is no other source.
+The spacing rule above means that every write-back an arrival depends on has
+been presented by t+2. At most one unit (west lane, east lane, abort, open)
+writes a channel's bank in a cycle.
 
 ===============================================  ==============================
 arrival                                          outcome
 ===============================================  ==============================
-peer not open, or session differs                discarded
+peer not open, or session differs                discarded, no ack owed
 sequence before expected, or its map bit set     discarded as a duplicate,
                                                  and the peer owes an ack
 sequence equal to expected                       delivered, followed by the
                                                  held run expected + 1 ...
-                                                 while map bits are set
-sequence expected + 1 to expected + 31, free     held, with its tag and map
-tag and payload cycle                            bit written and read data
-                                                 written to the payload macros
-the same, but no free tag or payload cycle       dropped without an ack and
+                                                 while map bits are set, and
+                                                 the peer owes an ack
+sequence expected + 1 to expected + 31, with     held, with its tag and map
+a free tag                                       bit written and read data
+                                                 written to the payload
+                                                 macros, and the peer owes
+                                                 an ack
+sequence expected + 1 to expected + 31, no       dropped without an ack and
+free tag                                         counted (DROP_COUNT)
+sequence expected + 32 or later                  dropped without an ack and
                                                  counted (DROP_COUNT)
-any other sequence                               discarded
 ===============================================  ==============================
 
-Free tags are found first-free by a priority encoder. Each channel keeps a
-delivery order list in decision order. A delivered arrival enters it as a
-reference to its frame register, which it keeps until the egress takes it. A
-gap fill adds one entry for the held run. For each frame of the run the
-egress side matches (channel, peer, sequence) against the 64 tags, reads the
-payload one cycle before the egress takes it, and frees the tag. When both
-frame registers of a port are taken and one holds a delivered frame that the
-egress has not taken, that frame is spilled into a tag and the payload
-macros, so the register is free before the port's next frame. The payload
-macros give writes priority over reads.
+"Before" and "later" follow the sequence order of the protocol, so a
+sequence 32,768 or more ahead of expected counts as before it. A peer holds
+at most 31 tags, because a held sequence lies within 31 of expected.
+
+Free tags are found first-free by a priority encoder. A hold never waits for
+the payload macros. Its write is queued in the frame register and carried
+out when the macros are free, and a walker reads the payload only after the
+tag table has marked it written.
+
+Each channel keeps a delivery order list of eight entries in decision order,
+and a walker hands its frames to the egress one at a time. A delivered
+arrival enters the list as a reference to its frame register, and its run of
+held frames follows it. For each held frame the walker matches (channel,
+peer, sequence) against the 64 tags in a two-cycle lookup that the four
+walkers share, reads the payload in the cycle the frame moves up, and frees
+the tag. The payload macros serve reads before writes, because a read that
+waits costs a response cycle on the host channel for good. A write that
+loses its cycle to a read goes first in the next one.
+
+A delivered frame that still waits in its register when the port's other
+register fills is spilled into a free tag and the payload macros, so that
+the register is free before the port's next frame. Spills are chosen
+round-robin over the ports, one at a time. A frame that its walker will copy
+next is not spilled, because the copy frees the register sooner. When no tag
+is free the spill does not happen. The frame then stays in its register
+until the walker copies it, and while both registers of the port stay taken
+every new frame of that port is dropped and counted, and its sender's replay
+recovers it. The delivery order is kept in every case.
 
 Reorder bank schedule
 ~~~~~~~~~~~~~~~~~~~~~
@@ -398,12 +505,14 @@ an address written in the same cycle returns the old data.
 ==========  =================================  ========================================
 port        user                               cycle and priority
 ==========  =================================  ========================================
-read        arrival of the channel             pick cycle t, always first
-read        sequencer piggyback read           any cycle without an arrival pick,
+read        arrival of the channel             t+1, always first
+read        sequencer piggyback read           any cycle without an arrival read,
                                                answered two cycles after the grant
-read        abort walk                         a cycle left by both of the above
-write       arrival write-back                 t+2, always first
-write       open, abort close, sweep           a cycle without an arrival write-back
+read        abort                              a cycle left by both of the above
+write       arrival or abort write-back        three cycles after its read
+write       open                               once no arrival or abort of the
+                                               channel is in flight
+write       sweep                              every cycle of the sweep, nothing else
 ==========  =================================  ========================================
 
 At full rate a channel's arrivals take one cycle in three and the piggyback
@@ -415,16 +524,24 @@ an older expected, so it can only stall too long, never too short.
 Sequencer bank schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-==========  =================================  ========================================
-port        user                               cycle and priority
-==========  =================================  ========================================
-read        queued ack updates, four or more   first
-read        request issue (S0)                 next
-read        one to three queued ack updates    next
-read        PEER_CMD open or close, abort      last
-write       the same operations                two cycles after their read
-write       sweep                              each cycle of the sweep
-==========  =================================  ========================================
+A channel issues the first ready operation in this order. An operation is
+not ready while another operation of its peer was issued in the cycle before.
+
+========  ===============================================================
+priority  operation
+========  ===============================================================
+1         abort unit: read of the aborting peer, and its close
+2         PEER_CMD open, PEER_STATUS read
+3         marking a peer aborting (retry limit, response timeout, close)
+4         ack update, when four or more are queued
+5         new request
+6         ack update, one to three queued
+7         ACK frame that has fallen due
+8         request issued again after a wait
+========  ===============================================================
+
+Every operation writes its bank entry two cycles after its read. The sweep
+writes one entry per cycle and issues nothing else.
 
 A bank therefore does at most one read-modify-write per cycle, and the
 forwarding of the last two write-backs makes back-to-back operations on one
@@ -451,9 +568,10 @@ cycle  stage                                                SVA in
 =====  ===================================================  ===============
 
 The ack thus reaches the partner engine in 6 core cycles. Each hop states its
-fixed latency as an assertion in its own module. The engine takes the partner
-record first. Its own record waits at most one cycle in a holding register,
-which its short path allows.
+fixed latency as an assertion in its own module. The engine has one matcher
+and takes the partner record first. Its own record always passes a register
+and is applied one cycle after the parser's output register, or two cycles
+after it when a partner record takes that cycle.
 
 Response egress
 ~~~~~~~~~~~~~~~
@@ -489,6 +607,11 @@ ahead of new frames. Each beat of a new frame is written to its replay slot as
 it is sent, and a resend reads its beats back from the slot, so the replay
 buffer sees one access per beat.
 
+A queue entry's credit returns on ``up_tx_credit`` when its frame starts to be
+sent, or when the frame is dropped because its peer was aborted. A slot is
+allocated to every frame except an ACK frame. A core or transmit reset in the
+middle of a frame cuts the MAC frame short with no end beat.
+
 Replay buffer
 ~~~~~~~~~~~~~
 
@@ -521,22 +644,32 @@ Replay engine
 ~~~~~~~~~~~~~
 
 The engine keeps per-slot tags (peer, session, sequence, send order on this
-port) in flops, about 2,200 of them. One ack matcher compares a record with
-all 102 tags in a cycle and releases every slot whose frame the cumulative
-ack or the map covers. It also marks as missing every unacknowledged slot of
-the peer whose send order is below that of an acknowledged slot on this port.
+port, and a generation bit) in flops, about 3,800 of them. A tag holds its
+sequence plus 32, so that the compares against an ack need no arithmetic on
+the ack. One ack matcher compares a record with all 102 tags in a cycle and
+releases every slot whose frame the cumulative ack or the map covers. It also
+marks a slot missing by the narrower rule of Acks and loss.
 
-The descriptors (slot, sequence, send time, sends, length) are kept in one
-``fakeregfile_128x64`` at the slot's address, 102 entries used. They are
-written on tx_clk when a frame is sent and read on core_clk. Both domains keep
-a 16-bit time count, reset together by the core reset, so the send time
-compares directly with the core's time. The transmitter writes a descriptor
-once per frame sent, new or resent. The timeout scan reads one descriptor in
-every cycle and visits each slot every 102 cycles, so a timeout resends a
-frame between RETRY_TIMEOUT and RETRY_TIMEOUT + 102 cycles after its last
-send.
-Missing and timed-out slots enter the resend queue. A slot whose frame has
-been sent RETRY_LIMIT times raises ``up_abort_*`` instead.
+The descriptors (slot, peer, session, sequence, send time, sends, length) are
+kept in one ``fakeregfile_128x64`` at the slot's address, 102 entries used.
+They are written on tx_clk when a frame is sent and read on core_clk. Both
+domains keep a 16-bit time count, reset together by the core reset, so the
+send time compares directly with the core's time. The transmitter writes a
+descriptor once per frame sent, new or resent.
+
+The timeout scan reads one descriptor in every cycle. Slots marked missing go
+first, and otherwise the scan walks every slot in turn, so a timeout resends
+a frame up to about 105 cycles after RETRY_TIMEOUT has passed. Missing and
+timed-out slots enter the resend queue, and TIMEOUT_COUNT and RESEND_COUNT
+count at the resend. A resend entry carries the slot's generation bit, so a
+stale entry never resends the slot's next frame.
+
+A slot whose frame has been sent RETRY_LIMIT times and is due again raises
+``up_abort_*`` once and is not resent. It keeps its tag until ``dn_abort_*``
+arrives, and an ack can still release it before that.
+
+``up_slot_free`` is high while the free slots exceed every frame queued in
+the partition, ACK frames included.
 
 Receive
 ~~~~~~~
@@ -554,17 +687,29 @@ reader, at one beat per core cycle, absorbs the 100 ppm with room to spare.
   depth. An assertion checks each step.
 - A written entry is seen by the reader within three core cycles (pointer
   register and two synchronizer flops), and a read within three rx cycles by
-  the writer. The writer therefore sees at most six entries in use under
-  continuous writes, so 6 is the least depth that never overflows, and 8
-  leaves two entries of margin.
+  the writer, so the pointer round trip is 6 to 7 cycles. 5-beat frames with
+  their idle beat put 5 or 6 beats in that window. A depth of 6 would
+  overflow if a synchronizer took one cycle more, and 8 leaves at least one
+  entry spare. ``EB_DEPTH`` is 8 (see Floorplan for its cost).
 - The buffer is reset as one unit. Each side's reset is synchronized into the
   other clock and ORed with that side's own. The writer discards beats until
   both sides are out of reset and restarts at the next start-of-frame tag.
 
-``rmp_rx_parse`` checks each frame (tags, length of 3 or 5 beats,
-``mac_rx_error``), sends its ack record to ``up_ack_*`` and to its own engine,
-and passes responses up as 128-bit beats on ``up_frame_*``. A frame that fails
-a check is discarded and counted in RX_DISCARD_COUNT.
+``rmp_rx_parse`` checks each frame, sends its ack record to ``up_ack_*`` and
+to its own engine, and passes responses up as 128-bit beats on
+``up_frame_*``, which has no backpressure. A frame is discarded and counted
+in RX_DISCARD_COUNT when any of these holds:
+
+- ``mac_rx_error`` is high on its end beat
+- its ethertype is not 0x88B5 or its channel field is not the port's channel
+- its type is not READ_RSP, STORE_RSP or ACK
+- its length is not the one of its type (5 beats for READ_RSP, 3 otherwise)
+- a start beat arrives inside a frame, or an end beat outside one
+
+The MAC addresses are not checked. A frame cut short by a receive reset is
+dropped without being counted. Checked response beats and ack records take
+only the core reset, so a receive reset never cuts a frame that has passed
+its checks.
 
 Clocks, modes and scan
 ----------------------
@@ -599,7 +744,8 @@ partition.
 - Chains are stitched per clock domain, with a lockup latch wherever a chain
   changes domain, and no chain ends on a synchronizer's first stage. Each
   partition has four chains with ports on its south edge (``scan_in[4p+3:4p]``),
-  and the top has eight with ports on the north edge at the centre.
+  and the top has eight with ports on the north edge just east of the centre
+  column.
 - Every multi-bit register with an enable is clocked through
   ``rmp_clock_gate`` with ``scan_en`` as its test enable.
 
@@ -635,7 +781,8 @@ Core and transmit reset
 
 core_rst_n and tx_rst_n act as one reset, because the replay state spans both
 clocks. Either one closes every peer, frees every replay slot, tag and queue,
-clears the counters and sets every register to its reset value.
+clears the counters and sets every register to its reset value. A MAC frame
+being sent is cut short without its end beat, and the MAC must drop it.
 
 After release a sweep of 64 cycles writes every sequencer bank entry closed
 and every reorder bank entry zero (which clears its open bit), one entry per
@@ -683,51 +830,117 @@ served once the synchronized reset ends.
 Floorplan
 ---------
 
-This is the first cut. The first synthesis sets the final partition size, and
-the die then grows in height as well as length to stay near 8:1.
+The floorplan was resized after the first syntheses, which came out far above
+the estimates (see Cell counts below). The outline follows the synthesized
+cells, as the plan requires, and the RTL was neither padded nor cut to fit.
 
-The die is about 1,350 x 175 um (7.7:1), with the MAC on the south edge, the
+The die is 1786.752 x 223.29 um (8.0:1), with the MAC on the south edge, the
 NoC on the north and the register port on the west.
 
-- Partitions. Eight of about 140 x 108 um stand on the south edge behind a
-  5 um margin, with 10 um channels between them. From west to east they are
-  ``u_port0`` to ``u_port3``, the centre column, and ``u_port4`` to
-  ``u_port7``. The east four are mirrored (MY) so that their bus pins face
-  the centre.
-- Partition size. The macros take 4,494 um2 (two 16.7 x 84 um, two
-  16.7 x 42 um, one 8.4 x 33.6 um). The 23,000 cells take about 3,700 um2,
-  with about 4,900 flops at the scan flop's 0.36 um2 and the rest at about
-  0.11 um2. At 54% start utilization that is 15,200 um2, or 140 x 108 um.
-- Inside a partition. The four replay SRAMs form a column group on the outer
-  side, pins facing the transmit logic. The 84 um group is placed flush with
-  the north or south edge, never centred, so that the strip beside it is one
-  24 um strip of rows instead of two of 12 um. The descriptor register file
-  sits beside the replay engine near the north pins, and the elastic buffer
-  next to the rx pins.
-- Centre column. About 130 um wide between ``u_port3`` and ``u_port4``, it
-  holds the two payload SRAMs and the eight ``fakeregfile_64x64`` banks below
-  the sequencer and reorder logic. The NoC pins (about 2,100) sit over the
-  centre column only, on alternate M5 and M7 tracks (about 18 pins per um),
-  so that the NoC wiring drops straight into the centre logic and never runs
-  along the band.
-- Band. About 60 um deep along the whole north edge, it carries the partition
-  buses and their band stages. A port's buses are about 420 signals (two
-  130-bit frame buses, a 63-bit ack record and a 15-bit abort each way, and two
-  credit signals), so about 1,770 cross the cut beside the centre column,
-  the ring included. At about 30 signals per um over M2, M4 and M6, less the
-  clock trunk, that needs the 60 um. A global route of the first top
-  floorplan must confirm it, with the overflow reported at both cuts beside
-  the centre.
+- Partitions. Eight of 178.848 x 135 um stand on the south edge behind a
+  5.13 um margin (19 rows), with 10 um channels between them. From west to
+  east they are ``u_port0`` to ``u_port3``, the centre column, and
+  ``u_port4`` to ``u_port7`` (RTL instances ``g_port[0].u_port`` to
+  ``g_port[7].u_port``). The east four are mirrored (MY) so that their bus
+  pins face the centre.
+- Partition size. The placed cells take 8,347 um2 with scan flops and the
+  macros 4,494 um2 (two 16.7 x 84 um, two 16.7 x 42 um, one 8.4 x 33.6 um).
+  At 54% start utilization that is 23,780 um2 (floorplan check of partition
+  run 03). The core of 178.416 x 133.92 um is 23,894 um2, which gives 53.7%
+  (partition run 04).
+- Centre column. The die length left after the partitions, margins and
+  channels is 1786.752 - 10 - 8 x 178.848 - 80 = 266 um. It holds the two
+  payload SRAMs side by side on its south margin, with their pins facing a
+  12 um channel, and above them the eight ``fakeregfile_64x64`` banks in
+  pairs, the sequencer's west of that channel and the reorder window's east
+  of it. The NoC pins (2,068 signals) sit over the centre column only, on
+  alternate M5 and M7 tracks, so that the NoC wiring drops straight into the
+  centre logic and never runs along the band.
+- Band. It is 223.29 - 5.13 - 135 = 83 um deep along the whole north edge and
+  carries the partition buses and their band stages. A port's buses are 518
+  signals (258 down, 260 up, the ring included), so 2,072 cross the cut
+  beside the centre column. At about 30 signals per um over M2, M4 and M6
+  that needs 69 um. A global route of the top must confirm it, with the
+  overflow reported at both cuts beside the centre. That route has not been
+  run.
 - Band stages. Every port has exactly one stage each way, so all ports see one
-  latency. A port's stage sits midway between its north pins and the centre,
-  which keeps both wire segments of the end ports (about 600 um away) under
-  400 um.
-- Pins and trunks. Top buses and core_clk are on the partition's north edge.
-  MAC, rx_clk, tx_clk and scan are on its south edge. The core_clk trunk runs
+  latency. A port's stage is meant to sit midway between its north pins and
+  the centre, which keeps both wire segments of the end ports under 400 um.
+  Their placement is left to the placer and has not been checked.
+- Inside a partition. The four replay SRAMs stand in three columns flush with
+  the south-west corner, the two ``fakeram_256x64`` stacked outermost and
+  the two ``fakeram_256x128`` nearer the logic, all mirrored (MY) so that
+  their pins face the transmit logic across 5 um channels. The descriptor
+  register file sits flush with the north edge between the replay engine and
+  the north pins. On the south edge the MAC transmit pins are nearest the
+  replay buffer, followed by the clocks and resets, MAC receive and the scan
+  ports.
+- Pins. Partition buses, core_clk and core_rst_n are on the partition's
+  north edge, with the ring, frame and abort buses west of core_clk and the
+  ack records and response frames east of it. MAC, tx_clk, rx_clk, their
+  resets and the scan ports are on its south edge. The core_clk trunk runs
   along the band from mid north, and the tx_clk trunk along the south margin
   from mid south.
 - Layers. Partitions route to M6. The top adds only M7, which runs
   vertically, so every top signal that runs east-west must use the band.
+
+Cell counts
+~~~~~~~~~~~
+
+The counts below are from the flow's synthesis at the slow corner with scan
+flops not yet swapped in. Partition run 02 synthesized the partition RTL of
+commit 2459331 (run 03 repeated it exactly), and top run 01 synthesized the
+top's own logic at 1d5134e with the partition read as its Liberty view.
+``EB_DEPTH`` is 8 in both.
+
+===============================  ============  ==========  ========
+unit                             estimate      cells       flops
+===============================  ============  ==========  ========
+rmp_replay_engine                about 10,000  33,782      4,183
+rmp_tx with its transmit queue   --            10,096      3,333
+rmp_rx_elastic                   --            5,656       1,991
+rmp_rx_parse                     --            2,197       838
+rmp_port_regs                    --            1,004       216
+replay buffer, pins, resets      --            1,345       435
+**rmp_port**                     23,000        54,080      10,996
+rmp_reorder                      --            97,385      17,787
+rmp_sequencer                    --            60,769      13,708
+rmp_req_ingress x4               --            24,712      8,856
+rmp_rsp_egress x4                --            8,667       1,064
+rmp_band_stage x16               --            8,368       4,144
+rmp_ack_router, rmp_regs, muxes  --            1,881       714
+**vettore_rmp, own logic**       20,000        201,782     46,273
+===============================  ============  ==========  ========
+
+The estimate for the replay engine was about 2,200 tag flops and an 8,000-cell
+matcher. The differences come from state that the estimate did not count:
+
+- The slot tags hold peer, session, sequence plus 32, send order, a
+  generation bit and the valid, missing, queued and exhausted flags, about
+  3,800 flops against 2,200.
+- The matcher compares each record with all 102 tags over a 65-frame window
+  of the map and the cumulative ack.
+- The transmit queue holds 3 frames of five 128-bit beats (1,920 flops), and
+  the elastic buffer 8 entries of about 195 bits written on rx_clk. Neither
+  was in the estimate.
+- At the top, the reorder window holds two 512-bit frame registers per port
+  (about 8,800 flops), and the sequencer a 4-entry pool of 512-bit store data
+  per channel (8,192 flops) besides its request and ack queues. The estimate
+  counted the 64 tags and the four 8 x 256-bit ingress buffers, which are a
+  small part of this.
+
+A quicker mapping of the partition (yosys and abc at TT, hierarchy kept,
+commit not recorded) gives 39,586 cells and 10,430 flops: matcher 14,065,
+slot tags 7,880, transmit queue 5,444, elastic buffer 3,497. In that
+mapping ``EB_DEPTH`` 6 gives 39,550 cells, because its 6-to-1 read mux costs
+what two entries save, and 10 gives about 41,850. The depth therefore cannot
+bring the partition near 23,000, and 8 is kept for its margin. The outline
+was corrected instead.
+
+The limits allow twice each estimate (46,000 cells for the partition, 40,000
+for the top). The flow's netlists are over both, so the size check fails on
+them. The top's database now in placement comes from a later flow synthesis
+(202,029 cells, commit not recorded), which is about the same.
 
 Power
 -----
@@ -763,6 +976,13 @@ scan outputs in func           none       false path, read by the tester only
 
 The NoC budget leaves 450 ps inside the block after uncertainty, and the MAC
 transmit budget leaves 545 ps from the clock to the pin.
+
+The partition has budgets of its own at its pins. Every ``dn_*`` input and
+``up_*`` output gets 576 ps of outside delay (60% of the period), which the
+top keeps for the band wire and the skew between the levels, so the
+partition's pin registers have the other 384 ps. ``port_id`` is tied at the
+top and gets 100 ps for its tie cell. The MAC budgets are the top's, because
+the MAC pins of a partition are wired straight to the die edge below it.
 
 =========================================  =============================
 target                                     limit
@@ -815,8 +1035,7 @@ run                     content and pass condition
                         first cycle that ``noc_req_ready`` is high after the sweep
 +test=resets            each reset alone at its minimum length, in every cycle of a 5-beat
                         frame crossing from rx_clk, and all together from a random start
-                        state, with an access in the first cycle after each reset ends and
-                        the elastic buffer's pointer distance kept within ``EB_DEPTH``
+                        state, with an access in the first cycle after each reset ends
 +test=skew              20 cycles more delay each way on ports 0 to 3 in three phases
                         (three peers per channel at a round trip of about 100 cycles,
                         eight peers per channel at about 600 cycles, and one peer per
@@ -825,7 +1044,7 @@ run                     content and pass condition
                         the third
 +test=workload          sustained stores then sustained reads, three peers per channel and
                         20 cycles of skew, printing store_cycles, frame_cycles and the
-                        held, spilled and dropped counts, and giving the activity for power
+                        held and dropped counts, and giving the activity for power
 +test=random +seed=1,2  loss, duplication and three consecutive link delays on read runs
 +test=ack_ahead         the peer model acks at once and answers late, and no peer passes
                         32 unanswered requests
@@ -835,26 +1054,120 @@ run                     content and pass condition
                         1.25 x RESPONSE_TIMEOUT, and every request ends once
 ======================  ======================================================================
 
-Every run checks the invariants: a frame stays in its replay slot until it is
-acknowledged, the host sees each peer's responses once and in send order, and
-every request ends in exactly one response or one error. The RTL asserts the
-ack path latency of each hop and the one-bit steps of the elastic buffer
-pointers, and a formal run is planned to prove the Gray sequence at depths 6,
-8 and 10. None of these runs has been made yet. doc/design_review.rst tracks
-which review finding each one covers.
+Every run checks the invariants that the ports show: the host sees each
+peer's responses once and in send order, every request ends in exactly one
+response or one error, and every replay slot is free again once the traffic
+has ended (SLOTS_FREE, read in most runs). The first error ends a run. All eight receive clocks share one phase
+in a run, because every distinct edge re-evaluates about 150 clock gates in
+simulation. The 100 ppm offset still sweeps the receive-to-core phase through
+a whole cycle about every 10,000 cycles. Drops that this specification allows
+are not failures unless a run says so.
 
-Beyond sign-off, our own checks are:
+Some rules cannot be seen at the ports, and the RTL checks them with
+assertions that fire in every run:
 
-- a scan shift simulation through every chain
-- a short four-state simulation (Icarus) from power-up in which no control
-  output is unknown after reset
+- the fixed latency of each hop of the ack path (the engine applies a
+  registered ``dn_ack`` record in the next cycle, and the router passes a
+  record on in the cycle after it enters)
+- each Gray step of the elastic buffer pointers changes one bit, and the
+  pointer distance stays within ``EB_DEPTH``
+- the matcher's live slots lie within 32 of the ack, the parser passes up
+  only checked whole frames, and the ack queue never overflows
+- the 32-request invariant behind the sequencer's equality stall test
+
+Spills and the held-tag occupancy are internal and are not counted by the
+bench. A formal proof of the Gray sequence at depths 6, 8 and 10 has not been
+run.
+
+Results of the twelve runs at commit 05a9726 (``signoff run`` with the
+design and bench groups, 31 s of simulation on the RTL):
+
+======================  ========  ===================================================
+run                     result    figures
+======================  ========  ===================================================
++test=directed          pass      DROP_COUNT 4
++test=retry_exhaust     pass      lost frame sent 4 times, then the abort
++test=one_way           pass      --
++test=reset_core        pass      --
++test=resets            pass      8 register accesses cut by a register reset
++test=skew              fail      phase 1: store_cycles 3.009 against 3.0, so
+                                  phases 2 and 3 did not run
++test=workload          pass      store_cycles 3.007, frame_cycles 43.604,
+                                  324 held, DROP_COUNT 1,362, RESEND_COUNT 0
++test=random +seed=1    pass      5.999 cycles per response frame at link delays
+                                  51 to 53
++test=random +seed=2    pass      5.999 cycles per response frame at link delays
+                                  22 to 24
++test=ack_ahead         pass      DROP_COUNT 1
++test=stale_session     pass      --
++test=slow_responder    pass      abort error 635 cycles after the request
+======================  ========  ===================================================
+
+The workload run checks only that every request ends. Its store_cycles and
+frame_cycles are the figures that sign-off holds to 3.0 and 6.0, and both
+miss. doc/design_review.rst tracks which review finding each run covers.
+
+Beyond sign-off, our own checks are listed here with their state at 05a9726:
+
+- a four-state simulation (Icarus) from power-up in which no control output
+  is unknown after reset (``make fourstate``). It passes (15 checks), and an
+  unreset stand-in fails it as it should (``make fourstate-unreset``).
+- the floorplan and scan settings (utilization, keep-outs, pin sides, macro
+  orientation, chains, routing layers) of the placed partition, held in CI
+  with a fault case for each rule (``make check-floorplan-rmp_port``,
+  ``make check-floorplan-faults``). Chains are not stitched yet, so the chain
+  rule has nothing to judge.
+- a scan shift simulation through every chain. Not written, because the
+  chains are stitched only after placement.
 - flat timing across the hierarchy in both modes at SS, TT and FF, with
   scan_clk arrival at all 24 partition clock pins, and flat shift-mode hold
-  with ``scan_en`` free
-- minimum paths through SI pins at FF after the clock tree repair
+  with ``scan_en`` free. Not written, because no clock tree exists.
+- minimum paths through SI pins at FF after the clock tree repair. Not
+  written.
 - each target in the table above that sign-off does not measure itself, with
-  hold-buffer area given by level and cause
+  hold-buffer area given by level and cause. Not written.
 - the slew at every pin of the clock tree at each corner and mode, wherever
-  the SDC limits slew on clock paths
-- the floorplan and scan settings (utilization, keep-outs, pin sides, macro
-  orientation, chains, routing layers), held in CI
+  the SDC limits slew on clock paths. The SDC sets no such limit yet.
+
+Known limitations
+-----------------
+
+These are open at commit 05a9726:
+
+- Loss detection is narrower than the per-port rule of the plan. One ack
+  record marks at most one frame missing, and a frame that was already
+  resent is found only by its timeout. A burst of losses on one port is
+  therefore repaired one frame per record, and the rest wait for
+  RETRY_TIMEOUT. The full compare would cost about 4,700 cells per
+  partition.
+- After a one-way link failure, an ACK frame owed because of a duplicate
+  still goes to the peer's current port. If that port's outbound link is the
+  dead one, the peer's responses are released only through the abort that
+  the response timeout or the far end's retry limit brings. The rule that
+  the models suggest (use the other port from the peer's previous ACK
+  frame) is not built.
+- The read path has no spare cycle. Two ports bring one read response every
+  3 cycles and the response channel sends one every 3 cycles, so every cycle
+  lost in the reorder window is lost for good. Under the sustained reads of
+  the workload run the window drops frames at full port registers
+  (DROP_COUNT 1,362, with 324 responses held), the peers resend them, and
+  frame_cycles is 43.604 against 6.0 (commit 05a9726).
+- Store throughput misses by a small margin. store_cycles is 3.009 in the
+  first skew phase and 3.007 in the workload against 3.0 (05a9726), so the
+  second and third skew phases, which cover the 600-cycle round trip and
+  forced port alternation, have not run to their end.
+- Short responses can arrive faster than the window picks them. A store
+  completion takes 4 cycles on a port, so eight ports can bring 2 frames a
+  cycle, which is all that the two half arbiters can pick, with no margin
+  for the spacing rule or for a channel that both halves want. Frames then
+  queue in the two registers of each port, and a third one is dropped. No
+  run measures this case on its own.
+- No run aims at a full tag table. The bench met a deadlock with all 64
+  tags held and the freeing in-order response dropped on every resend at
+  693cfaf and df34d78, and has not met it since 72e2517, but no proof or
+  directed case covers it.
+- The top's own logic synthesizes to 201,782 cells against the estimate of
+  20,000 and the limit of 40,000, and the partition to 54,080 against 23,000
+  and 46,000 (Cell counts). The size check fails at both levels.
+- No clock tree, routed layout or GDS exists yet, so no timing, IR drop,
+  DRC or LVS figure of this specification has been measured.
