@@ -116,7 +116,8 @@ bits        field        meaning
 [1:0]       kind         0 read data (two beats follow), 1 store done, 2 error
 [3:2]       channel      the request's channel
 [9:4]       peer         the request's peer
-[25:10]     sequence     the request's send sequence (0 for a bad request)
+[25:10]     sequence     the request's send sequence, 0 in the errors for a
+                         bad request or a closed peer
 [27:26]     cause        0 none, 1 peer closed, 2 peer aborted, 3 bad request
 [28]        store        1 when the request was a store; 0 in the errors
                          that end the requests of an aborted peer
@@ -127,9 +128,10 @@ Ordering seen by the host:
 
 - The responses of one peer come in the order in which its requests were
   accepted, each exactly once.
-- A bad request (opcode 2 or 3, or a wrong channel field) is answered at
-  once; its order against other peers' responses and against outstanding
-  responses of the peer it names is free.
+- A bad request (opcode 2 or 3, or a wrong channel field) and a request for
+  a closed peer are answered at once with an error carrying sequence 0.
+  Their order against other peers' responses, and against outstanding
+  responses of the peer a bad request names, is free.
 - Responses of different peers of one channel, and of different channels,
   have no order between them.
 
@@ -150,9 +152,15 @@ tag    name       meaning
 Frames are 3 beats (72 bytes, above the Ethernet minimum of 64 with the FCS)
 or 5 beats (120 bytes). The transmitter leaves at least one idle beat after
 every end beat, for the MAC's preamble, FCS and gap. A 5-beat frame therefore
-takes 6 cycles and a 3-beat frame 4. A received frame with ``macP_rx_error``
-high on its end beat, a missing start, a start inside a frame, or a length
-other than 3 or 5 beats is discarded and counted.
+takes 6 cycles and a 3-beat frame 4.
+
+A received frame is discarded and counted in RX_DISCARD_COUNT when
+``macP_rx_error`` is high on its end beat, when its ethertype is not 16'h88B5
+or its channel field is not the port's channel, when its type is not
+READ_RSP, STORE_RSP or ACK, or when its length is not 5 beats for READ_RSP
+and 3 for the others. An end beat outside a frame is counted, and so is a
+frame cut by a start beat inside it. The MAC addresses are not checked. A
+frame cut short by a receive reset is dropped and not counted.
 
 Frame beat 0:
 
@@ -215,15 +223,18 @@ address         access  reset      register
 ==============  ======  =========  ==================================================
 0x0000          RO      see text   ID: 0x524D5001
 0x0004          RW      0          SCRATCH
-0x0010          RW      1024       RETRY_TIMEOUT: core cycles before an
-                                   unacknowledged frame is resent (16 bits)
-0x0014          RW      8          RETRY_LIMIT: sends of one frame before the peer
-                                   is aborted (4 bits)
+0x0010          RW      1024       RETRY_TIMEOUT: core cycles from the last send
+                                   of an unacknowledged frame to its resend, to
+                                   which the scan adds up to about 105 (16 bits)
+0x0014          RW      8          RETRY_LIMIT: sends of one frame, the first
+                                   included, after which the peer is aborted
+                                   instead of a resend. 0 acts as 1 (4 bits)
 0x0018          RW      16384      RESPONSE_TIMEOUT: core cycles that a peer's oldest
                                    unanswered request may wait (16 bits)
-0x001C          RW      32         ACK_DELAY: core cycles that a peer's changed
-                                   response state may wait for a request frame
-                                   before an ACK frame carries it (8 bits)
+0x001C          RW      32         ACK_DELAY: an ACK frame carries a peer's
+                                   changed response state between ACK_DELAY/2
+                                   and ACK_DELAY core cycles after the change,
+                                   unless a request frame has carried it (8 bits)
 0x0020          RW      0          PEER_START: [15:0] start sequence and [23:16]
                                    session of the next open
 0x0024          WO      --         PEER_CMD: [7:0] peer as {channel, peer},
@@ -232,18 +243,25 @@ address         access  reset      register
 0x002C          RO      --         PEER_STATUS: [1:0] state (0 closed, 1 resync,
                                    2 open, 3 aborting), [15:8] session,
                                    [31:16] next send sequence
-0x0030          RO      0          DROP_COUNT: arrivals dropped by the reorder window
-0x0034          RO      0          ABORT_COUNT: peers aborted
-0x1000+0x100p   RO      0          RESEND_COUNT of port p
-0x1004+0x100p   RO      0          TIMEOUT_COUNT of port p: resends by timeout
-0x1008+0x100p   RO      0          RX_DISCARD_COUNT of port p
+0x0030          RO      0          DROP_COUNT: responses dropped by the reorder
+                                   window without an ack (no free tag, 32 or
+                                   more ahead of expected, or both frame
+                                   registers of the port taken)
+0x0034          RO      0          ABORT_COUNT: aborts taken by the sequencer
+0x1000+0x100p   RO      0          RESEND_COUNT of port p: every resend, counted
+                                   when it is sent
+0x1004+0x100p   RO      0          TIMEOUT_COUNT of port p: the resends among
+                                   them that a timeout caused
+0x1008+0x100p   RO      0          RX_DISCARD_COUNT of port p: received frames
+                                   discarded (see MAC ports)
 0x100C+0x100p   RO      102        SLOTS_FREE of port p
 ==============  ======  =========  ==================================================
 
 A core reset sets every register to its reset value. A register reset alone
 changes no register, because every register, SCRATCH included, is held in
-core_clk flops. Counters saturate and are cleared only by the core reset. Writes of the
-timeouts and limits take effect for frames sent after the write.
+core_clk flops. Counters saturate and are cleared only by the core reset. A
+write of RETRY_TIMEOUT or RETRY_LIMIT reaches each partition in ring order
+and applies from the next scan of each slot, to frames already sent as well.
 
 Where requests meet
 -------------------
@@ -251,28 +269,60 @@ Where requests meet
 ========================================  ==================================================
 case                                      outcome
 ========================================  ==================================================
-Two arrivals of one peer in one cycle     Cannot happen: the two half arbiters never pick
-                                          the same channel in one cycle.
+Responses of one peer on both ports of    The two half arbiters never pick one channel in
+its channel in one cycle                  the same cycle. A priority bit per channel
+                                          decides which half goes first, and the other
+                                          frame waits. A frame is also never picked in
+                                          the cycle after a pick of its own peer.
 An ack and a send on one peer in one      The send is numbered from the sequence before
-cycle                                     the ack; the ack's update of the acknowledged
-                                          sequence is queued and written in a cycle free
-                                          of the sequence increment, so a stall can end
-                                          one or more cycles late.
-Two acks for one slot in one cycle        Partner record first, own record one cycle later;
-(own and partner record)                  the second finds the slot free and does nothing.
-PEER_CMD open during traffic to the       The peer must be closed; an open of an open,
-same peer                                 resync or aborting peer is ignored.
-PEER_CMD close during traffic             The peer is aborted as for a retry limit: every
-                                          outstanding request ends with an error (cause 2).
-A response and its peer's abort           Whichever reaches the reorder window first wins;
-                                          the host sees exactly one of a response or an
+cycle                                     the ack. The ack's update of the acknowledged
+                                          sequence is queued and written in a later
+                                          cycle of the bank, so a stall can end one or
+                                          more cycles late.
+Acks of one peer from both ports of its   The two records become one carrying the later
+channel in one cycle (sequencer)          ack.
+Own and partner record for one slot in    The engine applies the partner record first and
+one cycle (replay engine)                 its own one cycle later. The second finds the
+                                          slot free and does nothing.
+An ack older than the acked sequence      The cumulative ack updates nothing. Its map still
+                                          releases the slots it covers.
+An ack for a slot that reached the        The ack releases the slot. A slot that is not
+retry limit, before ``dn_abort``          released is freed by ``dn_abort``.
+PEER_CMD open of a peer that is not       Ignored.
+closed, or any PEER_CMD during the sweep
+PEER_CMD close during traffic             The peer is aborted as for a retry limit. Every
+                                          outstanding request ends with an error
+                                          (cause 2).
+A request for an aborting peer            It waits at the head of its channel until the
+                                          peer is closed, and is then answered with an
+                                          error (cause 1, sequence 0).
+A response and its peer's abort           A response decided before the abort's bank
+                                          write is delivered. A response held in a tag
+                                          is freed by the abort and its request ends in
+                                          an error. A later response is discarded. The
+                                          host sees exactly one of a response or an
                                           error for each request.
-A bank wanted by two readers              Arrivals first, the piggyback read in a free
-                                          cycle; a late piggyback read delays a frame by
-                                          a cycle and loses nothing.
+A response of an old session after a      Discarded, and no ack is owed.
+re-open
+A duplicate response                      Discarded, and the peer owes an ack.
+A response 32 or more ahead of expected,  Dropped without an ack and counted in DROP_COUNT.
+or ahead of a gap with no free tag        The peer's replay sends it again.
+A response whose port has both frame      Dropped without an ack and counted in DROP_COUNT.
+registers taken
+A reorder bank wanted by several readers  Arrivals first, then the piggyback read, then
+                                          the abort. A late piggyback read delays a frame
+                                          by a cycle and loses nothing.
 Two ports of one channel with free slots  The frame goes to the port with the smaller
-                                          backlog; on a tie to the peer's previous port,
-                                          else the west port.
+                                          backlog. On a tie it goes to the peer's previous
+                                          port, or the west port. A peer with an
+                                          unacknowledged frame stays on that frame's port
+                                          unless the backlogs differ by more than one.
+The chosen port's pending frame           The other usable port of the channel takes the
+register is full                          frame, ACK frames included.
+A register write in progress at a core    It is held without ``reg_ack`` and performed
+reset                                     when the reset ends, so it may take effect
+                                          twice. PEER_CMD is the only write for which
+                                          this differs from one write.
 ========================================  ==================================================
 
 Partition ports (``rmp_port``)
@@ -295,7 +345,8 @@ port                        dir    clock      function
 ``dn_frame_last``           in     core_clk   last beat of the frame
 ``dn_frame_data[127:0]``    in     core_clk   frame beat
 ``up_tx_credit``            out    core_clk   one transmit queue entry freed
-``up_slot_free``            out    core_clk   free replay slots exceed queued frames
+``up_slot_free``            out    core_clk   free replay slots exceed queued frames,
+                                              ACK frames included
 ``dn_ack_valid``            in     core_clk   partner port's ack record
 ``dn_ack_peer[5:0]``        in     core_clk
 ``dn_ack_session[7:0]``     in     core_clk
@@ -306,13 +357,15 @@ port                        dir    clock      function
 ``up_ack_session[7:0]``     out    core_clk
 ``up_ack_seq[15:0]``        out    core_clk
 ``up_ack_map[31:0]``        out    core_clk
-``up_frame_valid``          out    core_clk   response beat to the reorder window
+``up_frame_valid``          out    core_clk   response beat to the reorder window,
+                                              checked whole frames only, no backpressure
 ``up_frame_last``           out    core_clk
 ``up_frame_data[127:0]``    out    core_clk
 ``dn_abort_valid``          in     core_clk   free every slot and queued frame of a peer
 ``dn_abort_peer[5:0]``      in     core_clk
 ``dn_abort_session[7:0]``   in     core_clk
-``up_abort_valid``          out    core_clk   a frame of this peer reached the retry limit
+``up_abort_valid``          out    core_clk   a frame of this peer reached the retry
+                                              limit, one pulse per slot
 ``up_abort_peer[5:0]``      out    core_clk
 ``up_abort_session[7:0]``   out    core_clk
 ``dn_cfg_valid``            in     core_clk   configuration ring in
