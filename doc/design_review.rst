@@ -7,8 +7,10 @@ concrete cases through the plan by reading and hand calculation. Nothing was
 simulated or run. Every finding below was held, and the plan and doc/spec.rst
 carry its fix.
 
-No test or run named here exists yet, so each is marked planned. A row is
-updated when its test lands.
+The last column gives each test or run and its state. Bench results are
+from the twelve runs at commit 05a9726, model results from the runs at
+93da9c0 (the models have not changed since), and flow figures from the run
+records named. A row marked planned has no test or run yet.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +34,8 @@ updated when its test lands.
        error in order, slots and tags are freed and the peer is closed.
        Requests to a closed peer get an error at once, and a re-open goes
        through an acknowledged RESYNC frame.
-     - +test=retry_exhaust and the message model (planned)
+     - +test=retry_exhaust passes at 05a9726. The message model covers
+       exhaustion, abort and re-open, with no error at 93da9c0.
    * - R2
      - A request can wait forever after its frame is acknowledged
      - One direction of one port fails at the peer. Our frames are acked
@@ -42,8 +45,9 @@ updated when its test lands.
      - serious
      - A response timeout per peer on its oldest unanswered request aborts
        the peer as in R1. A peer holds fewer than 32 tags.
-     - +test=one_way, and one-way link failure in the message model
-       (planned)
+     - +test=one_way passes at 05a9726. One-way link failure is in the message
+       model, with no error at 93da9c0. The ACK port after a one-way failure
+       stays open (spec, Known limitations).
    * - R3
      - A core reset alone loses frames and leaves the banks stale
      - Flops lose unacknowledged frames and held responses that the peers have
@@ -54,8 +58,8 @@ updated when its test lands.
      - A core reset closes every peer. A 64-cycle sweep writes every bank
        entry closed with NoC ready low and MAC receive discarded. The
        specification states what the host sees of each reset.
-     - +test=reset_core, and the four-state Icarus run from power-up
-       (planned)
+     - +test=reset_core passes at 05a9726. The four-state Icarus run from
+       power-up (make fourstate) passes, 15 checks, at 05a9726.
    * - R4
      - The elastic buffer breaks when one side is reset
      - With pointers at 11 and 9, a core reset alone clears the read pointer,
@@ -68,9 +72,9 @@ updated when its test lands.
        the other clock and ORed. The writer restarts at the next start of
        frame. Pointers use a cyclic Gray sequence that holds for any even
        depth.
-     - +test=resets, with each reset alone at its minimum length in every
-       cycle of a 5-beat frame and the pointer distance asserted, and the
-       one-bit step assertion proved at depths 6, 8 and 10 (planned)
+     - +test=resets passes at 05a9726, with the pointer distance and the
+       one-bit steps asserted in the RTL in every run, at depth 8 only. The
+       proof at depths 6, 8 and 10 is planned and has not been run.
    * - R5
      - Shift-mode case analysis hides gated scan hops from hold repair
      - With scan_en held at 1, OpenSTA passes no clock edge through the ICG,
@@ -79,8 +83,9 @@ updated when its test lands.
      - serious
      - The flow repairs with scan_en free. Only sign-off's shift SDC holds it
        at 1.
-     - Minimum paths through SI pins at FF after the clock tree repair, and
-       sign-off shift-mode hold at FF (planned)
+     - Planned. The flow SDC leaves scan_en free, but no clock tree exists, so
+       the SI minimum-path report and sign-off shift-mode hold at FF have not
+       been run.
    * - R6
      - Choosing the port by free replay slots loses throughput
      - With 20 cycles of round-trip difference between the halves, the rule
@@ -90,7 +95,8 @@ updated when its test lands.
      - The frame goes to the port that can start it first (smaller backlog),
        a port without a free slot is skipped, and a peer stays on its
        previous port unless the backlogs differ by more than one frame.
-     - +test=skew, first phase, store_cycles at most 3.0 (planned)
+     - +test=skew, first phase, fails at 05a9726 with store_cycles 3.009
+       against 3.0.
    * - R7
      - Frames still in flight on the other port look lost
      - A peer alternates between ports 0 and 4. Frame n+1 on port 4 is acked
@@ -99,7 +105,9 @@ updated when its test lands.
      - serious
      - Loss is judged per port. A frame is missing only when a later frame
        of the same peer on the same port is acked.
-     - +test=skew, first phase, no resend (planned)
+     - +test=skew does not reach its resend count at 05a9726, because the
+       first phase fails. +test=workload, with 20 cycles of skew and three
+       peers per channel, shows RESEND_COUNT 0.
    * - R8
      - The payload SRAMs cannot hold half of the arrivals at full rate
      - A held frame costs a write and a read of both single-port macros, so
@@ -109,9 +117,11 @@ updated when its test lands.
      - serious
      - Port affinity keeps normal traffic well under 3/8, and the
        specification derives about 1/8 for the workload. An arrival with no
-       free tag or payload cycle is dropped without an ack and counted.
-     - +test=workload with held, spilled and dropped counts, and +test=skew,
-       third phase, with every invariant held (planned)
+       free tag is dropped without an ack and counted. As built, a hold waits
+       for its payload write instead of being dropped.
+     - +test=workload passes its own checks at 05a9726 but misses the goal,
+       with frame_cycles 43.604 against 6.0, 324 held and DROP_COUNT 1,362.
+       The third skew phase is not reached.
    * - R9
      - A register-file bank gets several reads in one cycle
      - A reorder bank is wanted by the west arrival, the east arrival and the
@@ -121,16 +131,17 @@ updated when its test lands.
      - The half arbiters never pick one channel in the same cycle, the
        piggyback read takes free cycles, and ack updates are queued behind
        the increment. The pipeline model includes this schedule.
-     - Reorder pipeline model, and +test=random at three consecutive link
-       delays (planned)
+     - The reorder pipeline model has no error at 93da9c0 and found the bank
+       forwarding rule. +test=random, seeds 1 and 2, at three consecutive link
+       delays, passes at 05a9726.
    * - R10
      - Four-beat replay slots halve the stores in flight
      - A 5-beat store in two 4-beat slots leaves 64 stores per port, 384
        cycles of sending, against the 610 cycles that 512 beats should cover.
      - serious
      - 102 slots of 5 beats, one frame a slot.
-     - +test=skew, second phase, eight peers per channel at a round trip of
-       about 600 cycles, store_cycles at most 3.0 (planned)
+     - +test=skew, second phase, is not reached at 05a9726, because the first
+       phase fails.
    * - R11
      - Rules written per peer read as per connection
      - A remote node served from two channels under one name could hold 128
@@ -139,8 +150,9 @@ updated when its test lands.
      - serious
      - A peer belongs to one host channel, 64 per channel and 256 in all. A
        node reached from two channels is two peers.
-     - +test=directed, request naming a peer of another channel, and two
-       channels in the message model (planned)
+     - +test=directed, with a request naming a peer of another channel, passes
+       at 05a9726. The message model was cut to one channel to finish, so it
+       does not cover this. The reorder model has two channels.
    * - R12
      - The band is sized without the NoC wiring
      - The NoC's 2,100 signals spread over 400 um of the north edge also run
@@ -149,8 +161,9 @@ updated when its test lands.
      - serious
      - NoC pins sit over the centre column only, on alternate M5 and M7
        tracks. The band carries the partition buses only and is about 60 um.
-     - Global route of the first top floorplan, with overflow and layer use
-       at both cuts beside the centre column (planned)
+     - Planned. The band is now 83 um for 2,072 signals (run record rmp_port
+       02). Global placement of the top is running, and its global route has
+       not been run.
    * - R13
      - The partition outline cannot hold its cells at 54%
      - About 4,900 scan flops at 0.36 um2 take 60% of the room left beside
@@ -160,8 +173,10 @@ updated when its test lands.
      - One ack matcher per engine, partner record first and own record held
        one cycle. The partition is sized bottom-up to about 140 x 108 um and
        the die to about 1,350 x 175 um.
-     - Scan-swapped first synthesis of rmp_port with cells, flops and area by
-       module, and the CI floorplan check (planned)
+     - Run records rmp_port 01 and 02: 54,080 cells and 10,996 flops by
+       module, outline resized to 178.848 x 135 um at 54% start utilization
+       (run 04). The CI floorplan check judges that utilization, and its
+       result on run 04 is not recorded.
    * - R14
      - In shift, a partition's clock pins are out of phase
      - With the rx muxes beside the rx pins and core and tx arriving through
@@ -173,17 +188,16 @@ updated when its test lands.
        shift. scan_clk reaches the core and tx muxes with equal delay, and the
        remaining window goes into the partition's shift SDC as source
        latency.
-     - Flat shift-mode timing at FF and TT with both netlists and each
-       copy's parasitics, with scan_clk arrival at all 24 partition clock
-       pins (planned)
+     - Planned. It needs the clock trees and both routed netlists, which do
+       not exist yet.
    * - S1
      - Two-beat frames are below the Ethernet minimum
      - A read request, store completion or ack-only frame of 2 beats is 48
        bytes, under the 64 bytes that Ethernet requires with the FCS.
      - serious
      - Short frames are 3 beats (72 bytes) plus one idle beat.
-     - The bench's MAC model rejects any frame under 60 bytes before the FCS,
-       in every run (planned)
+     - The bench's peer model rejects any frame under 60 bytes in every run.
+       No run fails on it at 05a9726.
    * - S2
      - Unanswered requests are not held to the 32-entry response window
      - When acks run ahead of responses, a peer with 32 acknowledged but
@@ -192,7 +206,8 @@ updated when its test lands.
      - serious
      - A peer also stalls while 32 requests are unanswered. The sequencer
        reads the expected response sequence in its piggyback read.
-     - +test=ack_ahead, and the message model (planned)
+     - +test=ack_ahead passes at 05a9726. The message model covers both stall
+       conditions, with no error at 93da9c0.
    * - S3
      - Old frames are taken as new after a re-open
      - A response or ack from before a close arrives after the re-open with
@@ -201,7 +216,7 @@ updated when its test lands.
      - serious
      - Every frame, ack record and slot tag carries the peer's 8-bit session,
        set at each open, and other sessions are discarded.
-     - +test=stale_session (planned)
+     - +test=stale_session passes at 05a9726.
    * - S4
      - Asynchronous reset assertion corrupts the running domain
      - A reset asserted asynchronously near a clock edge reaches some flops
@@ -210,7 +225,8 @@ updated when its test lands.
      - serious
      - Assertion and release both pass two flops of each domain, flops use
        synchronous reset, and core and transmit resets act as one.
-     - +test=resets, and the crossings check (planned)
+     - +test=resets passes at 05a9726. Sign-off's crossings check has not been
+       run.
    * - S5
      - Shift-mode sign-off does not see hold on clock-gated scan flops
      - OpenSTA passes no edge through an ICG whose test enable is held at 1,
@@ -220,7 +236,7 @@ updated when its test lands.
      - make signoff runs our own flat shift-mode hold at SS, TT and FF on the
        extracted layout with scan_en unconstrained, and fails on any
        violation or any unclocked scan flop.
-     - Planned with the first routed layout, not yet run
+     - Planned with the first routed layout, not yet run.
    * - S6
      - The response timeout needs send times that are not stored
      - The send time of the oldest unanswered request was to be kept with
@@ -231,4 +247,4 @@ updated when its test lands.
      - A per-peer outstanding count and 3-bit age in flops, aged by a global
        tick every RESPONSE_TIMEOUT/4, abort the peer between 1.0 and 1.25
        times RESPONSE_TIMEOUT. No bank write is needed.
-     - +test=slow_responder (planned)
+     - +test=slow_responder passes at 05a9726.
