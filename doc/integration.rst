@@ -1,0 +1,230 @@
+VETTORE-RMP integration notes
+=============================
+
+VETTORE-RMP is placed in the chip as one hard block, ``vettore_rmp``, between
+the MAC row on its south side and the host NoC on its north side. Inside it,
+eight copies of one hardened partition, ``rmp_port``, stand along the south
+edge, and the top's own logic fills the centre column and the band along the
+north edge. The behaviour at the ports is specified in doc/interface.rst and
+the design in doc/spec.rst. These notes cover what the chip needs to place,
+clock, reset, test and power the block.
+
+Levels and instances
+--------------------
+
+=====================  =====================================  ====================  ==========
+level                  instances                              outline, um           layers
+=====================  =====================================  ====================  ==========
+``vettore_rmp``        the block                              1786.752 x 223.29     M1 to M7
+``rmp_port``           ``g_port[0].u_port`` to                178.848 x 135         M1 to M6
+                       ``g_port[7].u_port``
+=====================  =====================================  ====================  ==========
+
+Ports 0 to 3 are placed west of the centre column in R0, and ports 4 to 7 east
+of it mirrored (MY), so that every partition's bus pins face the centre. The
+top adds only M7, which runs north-south, over the partitions.
+
+The block holds 50 macros, all from the kit's fake SRAM and register-file
+set:
+
+===========================  =====  =======================================
+macro                        count  use
+===========================  =====  =======================================
+``fakeram_256x128``          16     replay buffer, two per partition
+``fakeram_256x64``           16     replay buffer, two per partition
+``fakeregfile_128x64``       8      replay descriptors, one per partition
+``fakeram7_64x256``          2      reorder payload, in the centre column
+``fakeregfile_64x64``        8      sequencer and reorder peer banks
+===========================  =====  =======================================
+
+The macro timing views of the kit are typical-only, so every timing figure
+that passes through a macro is an estimate until characterized views exist.
+
+Clocks
+------
+
+==============  =====================  ==========  ===========================================
+pin             enters                 period      notes
+==============  =====================  ==========  ===========================================
+``core_clk``    middle of north edge   960 ps      fabric PLL
+``tx_clk``      middle of south edge   960 ps      same PLL as core_clk, in phase at the pins,
+                                                   timed both ways
+``rx_clk0-7``   south edge, below      959.9 ps    recovered by each MAC, asynchronous. The
+                each partition                     MAC must drive its local reference while
+                                                   the link is down.
+``reg_clk``     west edge              10 ns       control bus, asynchronous
+``scan_clk``    middle of north edge,  10 ns       tester, shift mode only
+                beside core_clk
+==============  =====================  ==========  ===========================================
+
+Eleven clock muxes select scan_clk while ``scan_mode`` is high: core, tx and
+reg at the top, and one receive mux in each partition, which takes the
+partition's own tx_clk pin in shift. The tester holds ``rx_clk0-7`` low in
+shift mode. The core_clk trunk runs along the band from the middle of the
+north edge, and the tx_clk trunk along the south margin from the middle of
+the south edge. No clock tree has been built yet.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin. A reset may be asserted
+and released at any time, without regard to the clock, because both edges
+pass a two-flop synchronizer in every domain that it reaches. Every clock
+must run while its reset is asserted.
+
+================  ====================  ===================================================
+pin               minimum length        effect
+================  ====================  ===================================================
+``core_rst_n``    16 core cycles        core and transmit logic of the top and every
+``tx_rst_n``                            partition. Either pin resets both, and every
+                                        peer is closed.
+``rx_rst_n0-7``   16 core cycles        the receive path of one port
+``reg_rst_n``     8 reg_clk cycles      the register port and its handshake. The
+                                        registers keep their values.
+================  ====================  ===================================================
+
+At power-up we assert every reset with every clock running, hold them for the
+minimum lengths above, and release them in any order. After the core reset
+ends, a 64-cycle sweep clears the peer banks, and ``noc_req_ready`` rises
+only once it has finished. The host must wait for ``noc_req_ready`` rather
+than count cycles. Software then sets the timeouts and opens each peer with
+PEER_START and PEER_CMD, and polls PEER_STATUS until the peer is open.
+
+``scan_mode`` holds every synchronized reset inactive, so it must be low in
+functional use. A reset asserted while ``scan_mode`` is high has no effect.
+
+Scan
+----
+
+===================  =====  ================================================
+pin                  dir    use
+===================  =====  ================================================
+``scan_mode``        in     1 in test: every clock mux takes scan_clk
+``scan_en``          in     1 in shift, 0 in capture and functional use
+``scan_in[39:0]``    in     chain inputs, 4p to 4p+3 for partition p, 32 to
+                            39 for the top
+``scan_out[39:0]``   out    chain outputs, numbered as scan_in
+===================  =====  ================================================
+
+The functional mode holds ``scan_mode`` and ``scan_en`` at 0, and the shift
+mode holds both at 1. Each partition has four chains, with its pins on the
+partition's south edge and the block's pins straight below them. The top has
+eight chains with pins on the north edge just east of the centre column.
+Chains are stitched per clock domain with a lockup latch wherever a chain
+changes domain.
+
+At this commit the chains are not stitched. The flow swaps in the scan
+flops after the floorplan at both levels and leaves their SI pins open, and
+``scan_out`` is tied low in the RTL.
+
+Pins and budgets
+----------------
+
+=======  ==============================================================
+edge     pins
+=======  ==============================================================
+north    the host NoC (2,068 pins over the centre column only, on
+         alternate M5 and M7 tracks), ``core_clk``, ``scan_clk`` and
+         ``core_rst_n`` at the middle, top scan chains east of the
+         centre column
+south    each port's MAC pins, ``rx_clkP``, ``rx_rst_nP`` and chain pins
+         below its partition, on M5; ``tx_clk``, ``tx_rst_n``,
+         ``scan_mode`` and ``scan_en`` at the middle
+west     the register port, ``reg_clk`` and ``reg_rst_n``, on M4 and M6,
+         within the band's height
+east     none
+=======  ==============================================================
+
+The block is timed against these budgets, measured from the mean clock
+arrival at its registers. Every input is assumed driven by
+``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
+
+=====================  =========  ====================================
+interface              clock      outside delay
+=====================  =========  ====================================
+NoC, both ways         core_clk   480 ps
+MAC transmit           tx_clk     385 ps
+MAC receive            rx_clkP    385 ps
+register port          reg_clk    4 ns each way
+every port in shift    scan_clk   4 ns each way
+=====================  =========  ====================================
+
+The register handshake crosses into core_clk through synchronizers, with its
+fields held stable while ``reg_req`` is high. The raw resets are bounded to
+one core period and not timed for hold.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, with no power domains or
+switches. Its supply pins are the top's M7 straps (0.544 um wide at a 10.8 um
+pitch), which run north-south over the whole die. Under them the top has M5
+and M6 stripes at a 5.4 um pitch and M1 and M2 rails where its own cells sit.
+Each partition has rails on M1 and M2 and M5 and M6 stripes at a 5.4 um
+pitch, and its M6 stripes are the pins that the top's M7 straps connect to.
+The macros' supplies are M4 straps, reached from the M5 stripes above them.
+
+Static IR drop is budgeted at 1.5% of the supply in each level, 3% in all,
+at 1.5 mW per SRAM and 2.5 mW per ``fakeram_256x128`` or ``fakeram7_64x256``.
+It has not been analysed yet.
+
+Views and builds
+----------------
+
+The flow runs under make from the block's checkout. Results of a block are
+written under ``build/flow/BLOCK/results/asap7/BLOCK/base/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - view
+     - made by
+     - state
+   * - ``rmp_port`` synthesized netlist (``1_2_yosys.v``)
+     - ``make synth-rmp_port``
+     - built
+   * - ``rmp_port`` placed database (``3_place.odb``)
+     - ``make place-rmp_port``
+     - built
+   * - ``rmp_port.lef``, ``rmp_port_slow.lib``, ``rmp_port_fast.lib``,
+       ``rmp_port_typical.lib``
+     - ``make abstract-rmp_port``
+     - built, from the placed database
+   * - ``vettore_rmp`` netlist and placed database
+     - ``make place-vettore_rmp``
+     - placement in progress
+   * - top global route with the overflow at both cuts beside the centre
+     - ``make flow``
+     - not run
+   * - constraints for the functional and shift modes
+       (``constraints/*.func.sdc``, ``constraints/*.shift.sdc``), and the
+       flow's own (``constraints/*.flow.sdc``)
+     - in the checkout
+     - written
+   * - clock trees, routed databases, SPEF, GDS, and the LEF and Liberty of
+       ``vettore_rmp``
+     - none yet
+     - not built
+
+The partition views are written from the placed partition with estimated
+parasitics, so the top's timing against them is an estimate as well.
+
+Not yet delivered
+-----------------
+
+At this commit the block is not ready to hand over. We list what is missing
+so that chip integration can plan around it:
+
+- There is no clock tree, routed layout or GDS at either level, and no
+  Makefile target yet builds the hand-off views (GDS, LEF, Liberty,
+  netlist, SPEF) of ``vettore_rmp``.
+- No sign-off run has passed. The early sign-off checks pass on the placed
+  partition. The top's early run, made before the constraint changes of
+  64b7ef0 and 5a88c3e, failed on scan inputs without an input delay and on
+  two false paths without a written reason, and has not been run again.
+- The scan chains are not stitched, so no scan pattern or shift simulation
+  exists.
+- The cell counts are far above the estimates (201,782 at the top and
+  54,080 per partition, doc/spec.rst), and the throughput goals are missed.
+  The known limitations are listed at the end of doc/spec.rst.
