@@ -125,22 +125,22 @@ Checks
 ================================================  ========  ==========================================
 property                                          model     form
 ================================================  ========  ==========================================
-Each peer's responses reach the host once, in      both      assertion at every delivery and error
+Each peer's responses reach the host once, in     both      assertion at every delivery and error
 send order, and each error is for the oldest
 outstanding request
-A response carries the data of its own request     messages  assertion on the echoed request identity
-A slot is released only when the peer holds the    messages  assertion at every ack release
+A response carries the data of its own request    messages  assertion on the echoed request identity
+A slot is released only when the peer holds the   messages  assertion at every ack release
 frame, and every unacknowledged frame is in a
 slot or held by the peer
-A used slot belongs to its peer's current          messages  invariant
+A used slot belongs to its peer's current         messages  invariant
 session
-A response is released by the peer only when the   messages  assertion at every ack of an open peer
+A response is released by the peer only when the  messages  assertion at every ack of an open peer
 block holds it
-Held tags stay within the peer limit and are       reorder   invariants
+Held tags stay within the peer limit and are      reorder   invariants
 never left behind the delivered sequence
-At most one read and one write of a bank a cycle   reorder   assertion in every cycle
-Every request ends and all buffers drain           messages  liveness, reduced run
-Every channel can drain its requests               reorder   liveness, and stuttering deadlock check
+At most one read and one write of a bank a cycle  reorder   assertion in every cycle
+Every request ends and all buffers drain          messages  liveness, reduced run
+Every channel can drain its requests              reorder   liveness, and stuttering deadlock check
 ================================================  ========  ==========================================
 
 The liveness properties use rumur's ``liveness``, which requires that from
@@ -197,6 +197,10 @@ What the models leave out
   nondeterministic events between cycles, and does not model the timing of
   the piggyback answer or the starvation of a piggyback read by arrivals.
 - The timers are not modelled, only the events they cause.
+- The reorder model's pipeline has two stages. The RTL has five (pick, bank
+  read, merge, decide, write), with a spacing rule between picks of one peer,
+  spills of delivered frames into tags and a shared tag lookup, none of which
+  the model contains.
 
 Findings
 --------
@@ -210,12 +214,13 @@ Re-ack of duplicates (message model)
   a duplicate. A duplicate changes nothing, so no new ack is owed and the
   response is never released. A real peer would
   abort the session at its retry limit. The same happens in the other
-  direction to the block's own replay slots after a lost ACK frame. The rule
-  we propose, and which the model checks with ``REACK_DUPLICATES``: a
-  duplicate arrival (a request or RESYNC at the peer, a response at the block)
-  makes an ack owed, exactly as a change of the expected sequence or map
-  does. The bench case loses the last ACK frame of a burst with no further
-  requests and checks that the peer's resend is answered by an ACK frame.
+  direction to the block's own replay slots after a lost ACK frame. The rule,
+  which the model checks with ``REACK_DUPLICATES`` and the RTL follows, is
+  that a duplicate arrival (a request or RESYNC at the peer, a response at
+  the block) makes an ack owed, exactly as a change of the expected sequence
+  or map does. The bench case planned for it loses the last ACK frame of a
+  burst with no further requests and checks that the peer's resend is
+  answered by an ACK frame. It is not written yet.
 
 Ack port after a one-way failure (message model, by reasoning)
   The same trace sends the block's ACK frame to a port whose outbound link
@@ -223,8 +228,12 @@ Ack port after a one-way failure (message model, by reasoning)
   go the same way. The model lets an ACK frame use either port, so it does
   not check this. We propose that an ACK frame owed because of a duplicate
   uses the other port of the channel from the peer's previous ACK frame. The
-  bench case fails the east outbound link of a peer with no requests pending
-  and checks that its responses are released through the west port.
+  RTL does not do this. Its ACK frame uses the peer's current port and falls
+  back to the other port only when that port's pending frame register is
+  full, so the point stays open (see Known limitations in doc/spec.rst). The
+  bench case planned for it fails the east outbound link of a peer with no
+  requests pending and checks that its responses are released through the
+  west port.
 
 Bank read during write (reorder model)
   With ``FORWARD_BANK`` off the run fails within five cycles. A response of
@@ -233,17 +242,21 @@ Bank read during write (reorder model)
   the bank in the same cycle, and the macro returns the old value, so stage B
   delivers it again ("response without an outstanding request"). The RTL must
   forward the bank write of stage B to the arrival in stage B of the next
-  cycle for the same channel. The bench case sends one response twice, on
-  consecutive cycles of one half, and checks that the host receives it once.
+  cycle for the same channel. The RTL's longer pipeline forwards the
+  write-backs of the two cycles before its decision and never picks a peer
+  in the cycle after a pick of the same peer, for the same reason. The model
+  does not check that pipeline.
+  The bench case planned for it sends one response twice, on consecutive
+  cycles of one half, and checks that the host receives it once.
 
 Arrival behind unreleased held frames (reorder model)
   With ``HOLD_BEHIND_RELEASE`` off no violation is found at this size. The
   release of held frames lags by at most one cycle here, which is less than
   the two stages that a new in-order arrival needs. With 64 tags and four
   channels the release can lag further, and a bypassed arrival would then
-  overtake a held frame, so the rule stays. The bench case holds several
-  frames of two channels and then delivers the gap frames and the next
-  in-order frames back to back.
+  overtake a held frame, so the rule stays. The bench case planned for it
+  holds several frames of two channels and then delivers the gap frames and
+  the next in-order frames back to back.
 
 Model errors met while writing
   Three early counterexamples were errors of the model, not of the protocol:
