@@ -12,7 +12,8 @@ the timeouts.
 The block is built in ASAP7 at 1.0417 GHz (960 ps). It is a top level,
 ``vettore_rmp``, and eight copies of one hardened port partition,
 ``rmp_port``. Ports, beat formats, registers and the outcome of colliding
-requests are given in doc/interface.rst and are not repeated here.
+requests are given in doc/interface.rst and are not repeated here. Chip
+integration is covered in doc/integration.rst.
 
 Design
 ------
@@ -735,7 +736,8 @@ partition.
   three clocks then differ only by what the trees add.
 - The window that remains between core_clk and tx_clk at the partition pins
   is measured at the top and written into the partition's shift SDC as source
-  latency. Flat shift timing at FF and TT checks it.
+  latency. Flat shift timing at FF and TT checks it. Both wait for the first
+  clock tree, so the shift SDC carries no latency yet.
 - Sign-off's shift mode holds ``scan_mode`` = 1 and ``scan_en`` = 1 by case
   analysis, and func holds both at 0. The flow repairs with ``scan_en`` left
   free, because OpenSTA passes no clock edge through an ICG whose test enable
