@@ -500,45 +500,45 @@ module vettore_rmp (
   localparam int DOWN_WIDTH = 258;
   localparam int UP_WIDTH   = 260;
 
+  // Partition side of the band stages, indexed by port
+  logic [7:0]        port_frame_valid;
+  logic [7:0]        port_frame_last;
+  logic [7:0][127:0] port_frame_data;
+  logic [7:0]        port_ack_valid;
+  logic [7:0][5:0]   port_ack_peer;
+  logic [7:0][7:0]   port_ack_session;
+  logic [7:0][15:0]  port_ack_seq;
+  logic [7:0][31:0]  port_ack_map;
+  logic [7:0]        port_abort_valid;
+  logic [7:0][5:0]   port_abort_peer;
+  logic [7:0][7:0]   port_abort_session;
+  logic [7:0]        port_cfg_valid;
+  logic [7:0]        port_cfg_write;
+  logic [7:0][15:0]  port_cfg_addr;
+  logic [7:0][31:0]  port_cfg_data;
+  logic [7:0]        part_frame_valid;
+  logic [7:0]        part_frame_last;
+  logic [7:0][127:0] part_frame_data;
+  logic [7:0]        part_tx_credit;
+  logic [7:0]        part_slot_free;
+  logic [7:0]        part_ack_valid;
+  logic [7:0][5:0]   part_ack_peer;
+  logic [7:0][7:0]   part_ack_session;
+  logic [7:0][15:0]  part_ack_seq;
+  logic [7:0][31:0]  part_ack_map;
+  logic [7:0]        part_abort_valid;
+  logic [7:0][5:0]   part_abort_peer;
+  logic [7:0][7:0]   part_abort_session;
+  logic [7:0]        part_cfg_valid;
+  logic [7:0]        part_cfg_write;
+  logic [7:0][15:0]  part_cfg_addr;
+  logic [7:0][31:0]  part_cfg_data;
+
   for (genvar port = 0; port < 8; port++) begin : g_port
     logic [DOWN_WIDTH-1:0] down_in;
     logic [DOWN_WIDTH-1:0] down_out;
     logic [UP_WIDTH-1:0]   up_in;
     logic [UP_WIDTH-1:0]   up_out;
-
-    logic         port_frame_valid;
-    logic         port_frame_last;
-    logic [127:0] port_frame_data;
-    logic         port_ack_valid;
-    logic [5:0]   port_ack_peer;
-    logic [7:0]   port_ack_session;
-    logic [15:0]  port_ack_seq;
-    logic [31:0]  port_ack_map;
-    logic         port_abort_valid;
-    logic [5:0]   port_abort_peer;
-    logic [7:0]   port_abort_session;
-    logic         port_cfg_valid;
-    logic         port_cfg_write;
-    logic [15:0]  port_cfg_addr;
-    logic [31:0]  port_cfg_data;
-
-    logic         part_frame_valid;
-    logic         part_frame_last;
-    logic [127:0] part_frame_data;
-    logic         part_tx_credit;
-    logic         part_slot_free;
-    logic         part_ack_valid;
-    logic [5:0]   part_ack_peer;
-    logic [7:0]   part_ack_session;
-    logic [15:0]  part_ack_seq;
-    logic [31:0]  part_ack_map;
-    logic         part_abort_valid;
-    logic [5:0]   part_abort_peer;
-    logic [7:0]   part_abort_session;
-    logic         part_cfg_valid;
-    logic         part_cfg_write;
-    logic [15:0]  part_cfg_addr;
-    logic [31:0]  part_cfg_data;
 
     // Down band stage
     assign down_in = {dn_cfg_data[port], dn_cfg_addr[port], dn_cfg_write[port],
@@ -557,71 +557,19 @@ module vettore_rmp (
       .q    (down_out)
     );
 
-    assign {port_cfg_data, port_cfg_addr, port_cfg_write,
-            port_abort_session, port_abort_peer,
-            port_ack_map, port_ack_seq, port_ack_session, port_ack_peer,
-            port_frame_data, port_frame_last,
-            port_cfg_valid, port_abort_valid, port_ack_valid, port_frame_valid} = down_out;
-
-    // Partition
-    rmp_port u_port (
-      .core_clk        (core_clock),
-      .tx_clk          (tx_clock),
-      .rx_clk          (rx_clk[port]),
-      .core_rst_n      (core_rst_n),
-      .tx_rst_n        (tx_rst_n),
-      .rx_rst_n        (rx_rst_n[port]),
-      .port_id         (3'(port)),
-      .dn_frame_valid  (port_frame_valid),
-      .dn_frame_last   (port_frame_last),
-      .dn_frame_data   (port_frame_data),
-      .up_tx_credit    (part_tx_credit),
-      .up_slot_free    (part_slot_free),
-      .dn_ack_valid    (port_ack_valid),
-      .dn_ack_peer     (port_ack_peer),
-      .dn_ack_session  (port_ack_session),
-      .dn_ack_seq      (port_ack_seq),
-      .dn_ack_map      (port_ack_map),
-      .up_ack_valid    (part_ack_valid),
-      .up_ack_peer     (part_ack_peer),
-      .up_ack_session  (part_ack_session),
-      .up_ack_seq      (part_ack_seq),
-      .up_ack_map      (part_ack_map),
-      .up_frame_valid  (part_frame_valid),
-      .up_frame_last   (part_frame_last),
-      .up_frame_data   (part_frame_data),
-      .dn_abort_valid  (port_abort_valid),
-      .dn_abort_peer   (port_abort_peer),
-      .dn_abort_session(port_abort_session),
-      .up_abort_valid  (part_abort_valid),
-      .up_abort_peer   (part_abort_peer),
-      .up_abort_session(part_abort_session),
-      .dn_cfg_valid    (port_cfg_valid),
-      .dn_cfg_write    (port_cfg_write),
-      .dn_cfg_addr     (port_cfg_addr),
-      .dn_cfg_data     (port_cfg_data),
-      .up_cfg_valid    (part_cfg_valid),
-      .up_cfg_write    (part_cfg_write),
-      .up_cfg_addr     (part_cfg_addr),
-      .up_cfg_data     (part_cfg_data),
-      .mac_tx_data     (mac_tx_data[port]),
-      .mac_tx_tag      (mac_tx_tag[port]),
-      .mac_rx_data     (mac_rx_data[port]),
-      .mac_rx_tag      (mac_rx_tag[port]),
-      .mac_rx_error    (mac_rx_error[port]),
-      .scan_mode       (scan_mode),
-      .scan_en         (scan_en),
-      .scan_in         (scan_in[4*port +: 4]),
-      .scan_out        (scan_out[4*port +: 4])
-    );
+    assign {port_cfg_data[port], port_cfg_addr[port], port_cfg_write[port],
+            port_abort_session[port], port_abort_peer[port],
+            port_ack_map[port], port_ack_seq[port], port_ack_session[port], port_ack_peer[port],
+            port_frame_data[port], port_frame_last[port],
+            port_cfg_valid[port], port_abort_valid[port], port_ack_valid[port], port_frame_valid[port]} = down_out;
 
     // Up band stage
-    assign up_in = {part_cfg_data, part_cfg_addr, part_cfg_write,
-                    part_abort_session, part_abort_peer,
-                    part_ack_map, part_ack_seq, part_ack_session, part_ack_peer,
-                    part_frame_data, part_frame_last,
-                    part_slot_free, part_tx_credit,
-                    part_cfg_valid, part_abort_valid, part_ack_valid, part_frame_valid};
+    assign up_in = {part_cfg_data[port], part_cfg_addr[port], part_cfg_write[port],
+                    part_abort_session[port], part_abort_peer[port],
+                    part_ack_map[port], part_ack_seq[port], part_ack_session[port], part_ack_peer[port],
+                    part_frame_data[port], part_frame_last[port],
+                    part_slot_free[port], part_tx_credit[port],
+                    part_cfg_valid[port], part_abort_valid[port], part_ack_valid[port], part_frame_valid[port]};
 
     rmp_band_stage #(
       .WIDTH      (UP_WIDTH),
@@ -640,6 +588,416 @@ module vettore_rmp (
             up_slot_free[port], up_tx_credit[port],
             up_cfg_valid[port], up_abort_valid[port], up_ack_valid[port], up_frame_valid[port]} = up_out;
   end
+
+  // PARTITIONS
+  // The plan fixes the instance names u_port0 to u_port7, so they stand outside the band loop
+  rmp_port u_port0 (
+    .core_clk        (core_clock),
+    .tx_clk          (tx_clock),
+    .rx_clk          (rx_clk[0]),
+    .core_rst_n      (core_rst_n),
+    .tx_rst_n        (tx_rst_n),
+    .rx_rst_n        (rx_rst_n[0]),
+    .port_id         (3'd0),
+    .dn_frame_valid  (port_frame_valid[0]),
+    .dn_frame_last   (port_frame_last[0]),
+    .dn_frame_data   (port_frame_data[0]),
+    .up_tx_credit    (part_tx_credit[0]),
+    .up_slot_free    (part_slot_free[0]),
+    .dn_ack_valid    (port_ack_valid[0]),
+    .dn_ack_peer     (port_ack_peer[0]),
+    .dn_ack_session  (port_ack_session[0]),
+    .dn_ack_seq      (port_ack_seq[0]),
+    .dn_ack_map      (port_ack_map[0]),
+    .up_ack_valid    (part_ack_valid[0]),
+    .up_ack_peer     (part_ack_peer[0]),
+    .up_ack_session  (part_ack_session[0]),
+    .up_ack_seq      (part_ack_seq[0]),
+    .up_ack_map      (part_ack_map[0]),
+    .up_frame_valid  (part_frame_valid[0]),
+    .up_frame_last   (part_frame_last[0]),
+    .up_frame_data   (part_frame_data[0]),
+    .dn_abort_valid  (port_abort_valid[0]),
+    .dn_abort_peer   (port_abort_peer[0]),
+    .dn_abort_session(port_abort_session[0]),
+    .up_abort_valid  (part_abort_valid[0]),
+    .up_abort_peer   (part_abort_peer[0]),
+    .up_abort_session(part_abort_session[0]),
+    .dn_cfg_valid    (port_cfg_valid[0]),
+    .dn_cfg_write    (port_cfg_write[0]),
+    .dn_cfg_addr     (port_cfg_addr[0]),
+    .dn_cfg_data     (port_cfg_data[0]),
+    .up_cfg_valid    (part_cfg_valid[0]),
+    .up_cfg_write    (part_cfg_write[0]),
+    .up_cfg_addr     (part_cfg_addr[0]),
+    .up_cfg_data     (part_cfg_data[0]),
+    .mac_tx_data     (mac_tx_data[0]),
+    .mac_tx_tag      (mac_tx_tag[0]),
+    .mac_rx_data     (mac_rx_data[0]),
+    .mac_rx_tag      (mac_rx_tag[0]),
+    .mac_rx_error    (mac_rx_error[0]),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[3:0]),
+    .scan_out        (scan_out[3:0])
+  );
+
+  rmp_port u_port1 (
+    .core_clk        (core_clock),
+    .tx_clk          (tx_clock),
+    .rx_clk          (rx_clk[1]),
+    .core_rst_n      (core_rst_n),
+    .tx_rst_n        (tx_rst_n),
+    .rx_rst_n        (rx_rst_n[1]),
+    .port_id         (3'd1),
+    .dn_frame_valid  (port_frame_valid[1]),
+    .dn_frame_last   (port_frame_last[1]),
+    .dn_frame_data   (port_frame_data[1]),
+    .up_tx_credit    (part_tx_credit[1]),
+    .up_slot_free    (part_slot_free[1]),
+    .dn_ack_valid    (port_ack_valid[1]),
+    .dn_ack_peer     (port_ack_peer[1]),
+    .dn_ack_session  (port_ack_session[1]),
+    .dn_ack_seq      (port_ack_seq[1]),
+    .dn_ack_map      (port_ack_map[1]),
+    .up_ack_valid    (part_ack_valid[1]),
+    .up_ack_peer     (part_ack_peer[1]),
+    .up_ack_session  (part_ack_session[1]),
+    .up_ack_seq      (part_ack_seq[1]),
+    .up_ack_map      (part_ack_map[1]),
+    .up_frame_valid  (part_frame_valid[1]),
+    .up_frame_last   (part_frame_last[1]),
+    .up_frame_data   (part_frame_data[1]),
+    .dn_abort_valid  (port_abort_valid[1]),
+    .dn_abort_peer   (port_abort_peer[1]),
+    .dn_abort_session(port_abort_session[1]),
+    .up_abort_valid  (part_abort_valid[1]),
+    .up_abort_peer   (part_abort_peer[1]),
+    .up_abort_session(part_abort_session[1]),
+    .dn_cfg_valid    (port_cfg_valid[1]),
+    .dn_cfg_write    (port_cfg_write[1]),
+    .dn_cfg_addr     (port_cfg_addr[1]),
+    .dn_cfg_data     (port_cfg_data[1]),
+    .up_cfg_valid    (part_cfg_valid[1]),
+    .up_cfg_write    (part_cfg_write[1]),
+    .up_cfg_addr     (part_cfg_addr[1]),
+    .up_cfg_data     (part_cfg_data[1]),
+    .mac_tx_data     (mac_tx_data[1]),
+    .mac_tx_tag      (mac_tx_tag[1]),
+    .mac_rx_data     (mac_rx_data[1]),
+    .mac_rx_tag      (mac_rx_tag[1]),
+    .mac_rx_error    (mac_rx_error[1]),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[7:4]),
+    .scan_out        (scan_out[7:4])
+  );
+
+  rmp_port u_port2 (
+    .core_clk        (core_clock),
+    .tx_clk          (tx_clock),
+    .rx_clk          (rx_clk[2]),
+    .core_rst_n      (core_rst_n),
+    .tx_rst_n        (tx_rst_n),
+    .rx_rst_n        (rx_rst_n[2]),
+    .port_id         (3'd2),
+    .dn_frame_valid  (port_frame_valid[2]),
+    .dn_frame_last   (port_frame_last[2]),
+    .dn_frame_data   (port_frame_data[2]),
+    .up_tx_credit    (part_tx_credit[2]),
+    .up_slot_free    (part_slot_free[2]),
+    .dn_ack_valid    (port_ack_valid[2]),
+    .dn_ack_peer     (port_ack_peer[2]),
+    .dn_ack_session  (port_ack_session[2]),
+    .dn_ack_seq      (port_ack_seq[2]),
+    .dn_ack_map      (port_ack_map[2]),
+    .up_ack_valid    (part_ack_valid[2]),
+    .up_ack_peer     (part_ack_peer[2]),
+    .up_ack_session  (part_ack_session[2]),
+    .up_ack_seq      (part_ack_seq[2]),
+    .up_ack_map      (part_ack_map[2]),
+    .up_frame_valid  (part_frame_valid[2]),
+    .up_frame_last   (part_frame_last[2]),
+    .up_frame_data   (part_frame_data[2]),
+    .dn_abort_valid  (port_abort_valid[2]),
+    .dn_abort_peer   (port_abort_peer[2]),
+    .dn_abort_session(port_abort_session[2]),
+    .up_abort_valid  (part_abort_valid[2]),
+    .up_abort_peer   (part_abort_peer[2]),
+    .up_abort_session(part_abort_session[2]),
+    .dn_cfg_valid    (port_cfg_valid[2]),
+    .dn_cfg_write    (port_cfg_write[2]),
+    .dn_cfg_addr     (port_cfg_addr[2]),
+    .dn_cfg_data     (port_cfg_data[2]),
+    .up_cfg_valid    (part_cfg_valid[2]),
+    .up_cfg_write    (part_cfg_write[2]),
+    .up_cfg_addr     (part_cfg_addr[2]),
+    .up_cfg_data     (part_cfg_data[2]),
+    .mac_tx_data     (mac_tx_data[2]),
+    .mac_tx_tag      (mac_tx_tag[2]),
+    .mac_rx_data     (mac_rx_data[2]),
+    .mac_rx_tag      (mac_rx_tag[2]),
+    .mac_rx_error    (mac_rx_error[2]),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[11:8]),
+    .scan_out        (scan_out[11:8])
+  );
+
+  rmp_port u_port3 (
+    .core_clk        (core_clock),
+    .tx_clk          (tx_clock),
+    .rx_clk          (rx_clk[3]),
+    .core_rst_n      (core_rst_n),
+    .tx_rst_n        (tx_rst_n),
+    .rx_rst_n        (rx_rst_n[3]),
+    .port_id         (3'd3),
+    .dn_frame_valid  (port_frame_valid[3]),
+    .dn_frame_last   (port_frame_last[3]),
+    .dn_frame_data   (port_frame_data[3]),
+    .up_tx_credit    (part_tx_credit[3]),
+    .up_slot_free    (part_slot_free[3]),
+    .dn_ack_valid    (port_ack_valid[3]),
+    .dn_ack_peer     (port_ack_peer[3]),
+    .dn_ack_session  (port_ack_session[3]),
+    .dn_ack_seq      (port_ack_seq[3]),
+    .dn_ack_map      (port_ack_map[3]),
+    .up_ack_valid    (part_ack_valid[3]),
+    .up_ack_peer     (part_ack_peer[3]),
+    .up_ack_session  (part_ack_session[3]),
+    .up_ack_seq      (part_ack_seq[3]),
+    .up_ack_map      (part_ack_map[3]),
+    .up_frame_valid  (part_frame_valid[3]),
+    .up_frame_last   (part_frame_last[3]),
+    .up_frame_data   (part_frame_data[3]),
+    .dn_abort_valid  (port_abort_valid[3]),
+    .dn_abort_peer   (port_abort_peer[3]),
+    .dn_abort_session(port_abort_session[3]),
+    .up_abort_valid  (part_abort_valid[3]),
+    .up_abort_peer   (part_abort_peer[3]),
+    .up_abort_session(part_abort_session[3]),
+    .dn_cfg_valid    (port_cfg_valid[3]),
+    .dn_cfg_write    (port_cfg_write[3]),
+    .dn_cfg_addr     (port_cfg_addr[3]),
+    .dn_cfg_data     (port_cfg_data[3]),
+    .up_cfg_valid    (part_cfg_valid[3]),
+    .up_cfg_write    (part_cfg_write[3]),
+    .up_cfg_addr     (part_cfg_addr[3]),
+    .up_cfg_data     (part_cfg_data[3]),
+    .mac_tx_data     (mac_tx_data[3]),
+    .mac_tx_tag      (mac_tx_tag[3]),
+    .mac_rx_data     (mac_rx_data[3]),
+    .mac_rx_tag      (mac_rx_tag[3]),
+    .mac_rx_error    (mac_rx_error[3]),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[15:12]),
+    .scan_out        (scan_out[15:12])
+  );
+
+  rmp_port u_port4 (
+    .core_clk        (core_clock),
+    .tx_clk          (tx_clock),
+    .rx_clk          (rx_clk[4]),
+    .core_rst_n      (core_rst_n),
+    .tx_rst_n        (tx_rst_n),
+    .rx_rst_n        (rx_rst_n[4]),
+    .port_id         (3'd4),
+    .dn_frame_valid  (port_frame_valid[4]),
+    .dn_frame_last   (port_frame_last[4]),
+    .dn_frame_data   (port_frame_data[4]),
+    .up_tx_credit    (part_tx_credit[4]),
+    .up_slot_free    (part_slot_free[4]),
+    .dn_ack_valid    (port_ack_valid[4]),
+    .dn_ack_peer     (port_ack_peer[4]),
+    .dn_ack_session  (port_ack_session[4]),
+    .dn_ack_seq      (port_ack_seq[4]),
+    .dn_ack_map      (port_ack_map[4]),
+    .up_ack_valid    (part_ack_valid[4]),
+    .up_ack_peer     (part_ack_peer[4]),
+    .up_ack_session  (part_ack_session[4]),
+    .up_ack_seq      (part_ack_seq[4]),
+    .up_ack_map      (part_ack_map[4]),
+    .up_frame_valid  (part_frame_valid[4]),
+    .up_frame_last   (part_frame_last[4]),
+    .up_frame_data   (part_frame_data[4]),
+    .dn_abort_valid  (port_abort_valid[4]),
+    .dn_abort_peer   (port_abort_peer[4]),
+    .dn_abort_session(port_abort_session[4]),
+    .up_abort_valid  (part_abort_valid[4]),
+    .up_abort_peer   (part_abort_peer[4]),
+    .up_abort_session(part_abort_session[4]),
+    .dn_cfg_valid    (port_cfg_valid[4]),
+    .dn_cfg_write    (port_cfg_write[4]),
+    .dn_cfg_addr     (port_cfg_addr[4]),
+    .dn_cfg_data     (port_cfg_data[4]),
+    .up_cfg_valid    (part_cfg_valid[4]),
+    .up_cfg_write    (part_cfg_write[4]),
+    .up_cfg_addr     (part_cfg_addr[4]),
+    .up_cfg_data     (part_cfg_data[4]),
+    .mac_tx_data     (mac_tx_data[4]),
+    .mac_tx_tag      (mac_tx_tag[4]),
+    .mac_rx_data     (mac_rx_data[4]),
+    .mac_rx_tag      (mac_rx_tag[4]),
+    .mac_rx_error    (mac_rx_error[4]),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[19:16]),
+    .scan_out        (scan_out[19:16])
+  );
+
+  rmp_port u_port5 (
+    .core_clk        (core_clock),
+    .tx_clk          (tx_clock),
+    .rx_clk          (rx_clk[5]),
+    .core_rst_n      (core_rst_n),
+    .tx_rst_n        (tx_rst_n),
+    .rx_rst_n        (rx_rst_n[5]),
+    .port_id         (3'd5),
+    .dn_frame_valid  (port_frame_valid[5]),
+    .dn_frame_last   (port_frame_last[5]),
+    .dn_frame_data   (port_frame_data[5]),
+    .up_tx_credit    (part_tx_credit[5]),
+    .up_slot_free    (part_slot_free[5]),
+    .dn_ack_valid    (port_ack_valid[5]),
+    .dn_ack_peer     (port_ack_peer[5]),
+    .dn_ack_session  (port_ack_session[5]),
+    .dn_ack_seq      (port_ack_seq[5]),
+    .dn_ack_map      (port_ack_map[5]),
+    .up_ack_valid    (part_ack_valid[5]),
+    .up_ack_peer     (part_ack_peer[5]),
+    .up_ack_session  (part_ack_session[5]),
+    .up_ack_seq      (part_ack_seq[5]),
+    .up_ack_map      (part_ack_map[5]),
+    .up_frame_valid  (part_frame_valid[5]),
+    .up_frame_last   (part_frame_last[5]),
+    .up_frame_data   (part_frame_data[5]),
+    .dn_abort_valid  (port_abort_valid[5]),
+    .dn_abort_peer   (port_abort_peer[5]),
+    .dn_abort_session(port_abort_session[5]),
+    .up_abort_valid  (part_abort_valid[5]),
+    .up_abort_peer   (part_abort_peer[5]),
+    .up_abort_session(part_abort_session[5]),
+    .dn_cfg_valid    (port_cfg_valid[5]),
+    .dn_cfg_write    (port_cfg_write[5]),
+    .dn_cfg_addr     (port_cfg_addr[5]),
+    .dn_cfg_data     (port_cfg_data[5]),
+    .up_cfg_valid    (part_cfg_valid[5]),
+    .up_cfg_write    (part_cfg_write[5]),
+    .up_cfg_addr     (part_cfg_addr[5]),
+    .up_cfg_data     (part_cfg_data[5]),
+    .mac_tx_data     (mac_tx_data[5]),
+    .mac_tx_tag      (mac_tx_tag[5]),
+    .mac_rx_data     (mac_rx_data[5]),
+    .mac_rx_tag      (mac_rx_tag[5]),
+    .mac_rx_error    (mac_rx_error[5]),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[23:20]),
+    .scan_out        (scan_out[23:20])
+  );
+
+  rmp_port u_port6 (
+    .core_clk        (core_clock),
+    .tx_clk          (tx_clock),
+    .rx_clk          (rx_clk[6]),
+    .core_rst_n      (core_rst_n),
+    .tx_rst_n        (tx_rst_n),
+    .rx_rst_n        (rx_rst_n[6]),
+    .port_id         (3'd6),
+    .dn_frame_valid  (port_frame_valid[6]),
+    .dn_frame_last   (port_frame_last[6]),
+    .dn_frame_data   (port_frame_data[6]),
+    .up_tx_credit    (part_tx_credit[6]),
+    .up_slot_free    (part_slot_free[6]),
+    .dn_ack_valid    (port_ack_valid[6]),
+    .dn_ack_peer     (port_ack_peer[6]),
+    .dn_ack_session  (port_ack_session[6]),
+    .dn_ack_seq      (port_ack_seq[6]),
+    .dn_ack_map      (port_ack_map[6]),
+    .up_ack_valid    (part_ack_valid[6]),
+    .up_ack_peer     (part_ack_peer[6]),
+    .up_ack_session  (part_ack_session[6]),
+    .up_ack_seq      (part_ack_seq[6]),
+    .up_ack_map      (part_ack_map[6]),
+    .up_frame_valid  (part_frame_valid[6]),
+    .up_frame_last   (part_frame_last[6]),
+    .up_frame_data   (part_frame_data[6]),
+    .dn_abort_valid  (port_abort_valid[6]),
+    .dn_abort_peer   (port_abort_peer[6]),
+    .dn_abort_session(port_abort_session[6]),
+    .up_abort_valid  (part_abort_valid[6]),
+    .up_abort_peer   (part_abort_peer[6]),
+    .up_abort_session(part_abort_session[6]),
+    .dn_cfg_valid    (port_cfg_valid[6]),
+    .dn_cfg_write    (port_cfg_write[6]),
+    .dn_cfg_addr     (port_cfg_addr[6]),
+    .dn_cfg_data     (port_cfg_data[6]),
+    .up_cfg_valid    (part_cfg_valid[6]),
+    .up_cfg_write    (part_cfg_write[6]),
+    .up_cfg_addr     (part_cfg_addr[6]),
+    .up_cfg_data     (part_cfg_data[6]),
+    .mac_tx_data     (mac_tx_data[6]),
+    .mac_tx_tag      (mac_tx_tag[6]),
+    .mac_rx_data     (mac_rx_data[6]),
+    .mac_rx_tag      (mac_rx_tag[6]),
+    .mac_rx_error    (mac_rx_error[6]),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[27:24]),
+    .scan_out        (scan_out[27:24])
+  );
+
+  rmp_port u_port7 (
+    .core_clk        (core_clock),
+    .tx_clk          (tx_clock),
+    .rx_clk          (rx_clk[7]),
+    .core_rst_n      (core_rst_n),
+    .tx_rst_n        (tx_rst_n),
+    .rx_rst_n        (rx_rst_n[7]),
+    .port_id         (3'd7),
+    .dn_frame_valid  (port_frame_valid[7]),
+    .dn_frame_last   (port_frame_last[7]),
+    .dn_frame_data   (port_frame_data[7]),
+    .up_tx_credit    (part_tx_credit[7]),
+    .up_slot_free    (part_slot_free[7]),
+    .dn_ack_valid    (port_ack_valid[7]),
+    .dn_ack_peer     (port_ack_peer[7]),
+    .dn_ack_session  (port_ack_session[7]),
+    .dn_ack_seq      (port_ack_seq[7]),
+    .dn_ack_map      (port_ack_map[7]),
+    .up_ack_valid    (part_ack_valid[7]),
+    .up_ack_peer     (part_ack_peer[7]),
+    .up_ack_session  (part_ack_session[7]),
+    .up_ack_seq      (part_ack_seq[7]),
+    .up_ack_map      (part_ack_map[7]),
+    .up_frame_valid  (part_frame_valid[7]),
+    .up_frame_last   (part_frame_last[7]),
+    .up_frame_data   (part_frame_data[7]),
+    .dn_abort_valid  (port_abort_valid[7]),
+    .dn_abort_peer   (port_abort_peer[7]),
+    .dn_abort_session(port_abort_session[7]),
+    .up_abort_valid  (part_abort_valid[7]),
+    .up_abort_peer   (part_abort_peer[7]),
+    .up_abort_session(part_abort_session[7]),
+    .dn_cfg_valid    (port_cfg_valid[7]),
+    .dn_cfg_write    (port_cfg_write[7]),
+    .dn_cfg_addr     (port_cfg_addr[7]),
+    .dn_cfg_data     (port_cfg_data[7]),
+    .up_cfg_valid    (part_cfg_valid[7]),
+    .up_cfg_write    (part_cfg_write[7]),
+    .up_cfg_addr     (part_cfg_addr[7]),
+    .up_cfg_data     (part_cfg_data[7]),
+    .mac_tx_data     (mac_tx_data[7]),
+    .mac_tx_tag      (mac_tx_tag[7]),
+    .mac_rx_data     (mac_rx_data[7]),
+    .mac_rx_tag      (mac_rx_tag[7]),
+    .mac_rx_error    (mac_rx_error[7]),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[31:28]),
+    .scan_out        (scan_out[31:28])
+  );
 
   // TOP SCAN CHAINS
   // Stitched after placement, so the ports are tied off in the RTL.
