@@ -2,7 +2,7 @@ include = "signoff/rmp_port.limits.toml"
 design = "designs/rmp_port.json"
 
 [files]
-synth = "build/flow/rmp_port/results/asap7/rmp_port/base/1_synth.v"
+synth = "build/flow/rmp_port/results/asap7/rmp_port/base/1_2_yosys.v"
 odb = "build/flow/rmp_port/results/asap7/rmp_port/base/6_final.odb"
 gds = "build/flow/rmp_port/results/asap7/rmp_port/base/6_final.gds"
 

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/vettore_rmp/results/asap7/vettore_rmp/base/1_synth.v"
+synth = "build/flow/vettore_rmp/results/asap7/vettore_rmp/base/1_2_yosys.v"
 odb = "build/flow/vettore_rmp/results/asap7/vettore_rmp/base/6_final.odb"
 gds = "build/flow/vettore_rmp/results/asap7/vettore_rmp/base/6_final.gds"
 
