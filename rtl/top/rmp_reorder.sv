@@ -80,10 +80,6 @@ module rmp_reorder (
   // FRAME REGISTERS
   logic [7:0]        frame_waiting;
   logic [7:0][5:0]   frame_peer;
-  logic [7:0][7:0]   frame_session;
-  logic [7:0][15:0]  frame_sequence;
-  logic [7:0]        frame_store;
-  logic [7:0]        frame_error;
   logic [7:0]        frame_pick;
   logic [7:0]        skid_dropped;
   logic [7:0]        exit_delivered;
@@ -131,8 +127,6 @@ module rmp_reorder (
   logic [1:0] east_channel;
   logic [3:0] west_takes;
   logic [3:0] east_takes;
-  logic [2:0] west_port;
-  logic [2:0] east_port;
 
   // SPACING
   // A frame is not picked in the cycle after a pick of the same peer on its
@@ -171,16 +165,20 @@ module rmp_reorder (
 
   assign {west_valid, west_channel} = round_robin(west_request, west_last);
   assign west_takes = west_valid ? (4'd1 << west_channel) : 4'd0;
-  assign west_port  = {1'b0, west_channel};
 
   assign {east_valid, east_channel} = round_robin(east_request, east_last);
   assign east_takes = east_valid ? (4'd1 << east_channel) : 4'd0;
-  assign east_port  = {1'b1, east_channel};
 
   assign frame_pick = {east_takes, west_takes};
 
   // PICKED FRAMES
-  // A pick is registered and reads its bank in the next cycle.
+  // A pick is registered and reads its bank in the next cycle, with the
+  // frame's fields taken from the picked port's register.
+  logic [7:0][5:0]  picked_peer;
+  logic [7:0][7:0]  picked_session;
+  logic [7:0][15:0] picked_sequence;
+  logic [7:0]       picked_store;
+  logic [7:0]       picked_error;
   logic [15:0] west_read_sequence;
   logic [7:0]  west_read_session;
   logic        west_read_store;
@@ -203,19 +201,20 @@ module rmp_reorder (
   end
 
   always_ff @(posedge clk) begin
-    west_read_channel  <= west_channel;
-    west_read_peer     <= frame_peer[west_port];
-    west_read_sequence <= frame_sequence[west_port];
-    west_read_session  <= frame_session[west_port];
-    west_read_store    <= frame_store[west_port];
-    west_read_error    <= frame_error[west_port];
-    east_read_channel  <= east_channel;
-    east_read_peer     <= frame_peer[east_port];
-    east_read_sequence <= frame_sequence[east_port];
-    east_read_session  <= frame_session[east_port];
-    east_read_store    <= frame_store[east_port];
-    east_read_error    <= frame_error[east_port];
+    west_read_channel <= west_channel;
+    east_read_channel <= east_channel;
   end
+
+  assign west_read_peer     = picked_peer[{1'b0, west_read_channel}];
+  assign west_read_sequence = picked_sequence[{1'b0, west_read_channel}];
+  assign west_read_session  = picked_session[{1'b0, west_read_channel}];
+  assign west_read_store    = picked_store[{1'b0, west_read_channel}];
+  assign west_read_error    = picked_error[{1'b0, west_read_channel}];
+  assign east_read_peer     = picked_peer[{1'b1, east_read_channel}];
+  assign east_read_sequence = picked_sequence[{1'b1, east_read_channel}];
+  assign east_read_session  = picked_session[{1'b1, east_read_channel}];
+  assign east_read_store    = picked_store[{1'b1, east_read_channel}];
+  assign east_read_error    = picked_error[{1'b1, east_read_channel}];
 
   assign west_reads = west_read_valid ? (4'd1 << west_read_channel) : 4'd0;
   assign east_reads = east_read_valid ? (4'd1 << east_read_channel) : 4'd0;
@@ -760,9 +759,7 @@ module rmp_reorder (
 
   assign write_request = exit_writing | spill_select;
 
-  for (genvar port = 0; port < 8; port++) begin : g_write_index
-    assign write_index[port] = spill_select[port] ? spill_index : exit_index[port];
-  end
+  assign write_index = exit_index;
 
   rmp_reorder_memory u_memory (
     .clk          (clk),
@@ -913,11 +910,12 @@ module rmp_reorder (
       .dropped       (skid_dropped[port]),
       .waiting       (frame_waiting[port]),
       .peer          (frame_peer[port]),
-      .session       (frame_session[port]),
-      .frame_sequence(frame_sequence[port]),
-      .store         (frame_store[port]),
-      .error         (frame_error[port]),
       .pick          (frame_pick[port]),
+      .picked_peer    (picked_peer[port]),
+      .picked_session (picked_session[port]),
+      .picked_sequence(picked_sequence[port]),
+      .picked_store   (picked_store[port]),
+      .picked_error   (picked_error[port]),
       .decided       (decided),
       .deliver       (lane_kept[LANE]),
       .hold          (lane_written[LANE]),

@@ -89,9 +89,40 @@ module rmp_reorder_lane (
   logic [15:0]      found_distance;
   logic [4:0]       found_run;
 
+  logic [3:0][15:0] bank_distance;
+  logic [3:0][15:0] recent_distance;
+  logic [3:0][4:0]  bank_run;
+  logic [3:0][4:0]  recent_run;
+  logic [3:0][4:0]  unit_run;
+
+  // Held run behind expected: the number of map bits set from bit 0 on.
+  function automatic logic [4:0] run_length(input logic [30:0] map);
+    run_length = 5'd31;
+    for (int position = 30; position >= 0; position--) begin
+      if (!map[position])
+        run_length = 5'(position);
+    end
+  endfunction
+
   assign bank_row     = bank_data[first_channel];
   assign recent_row   = recent_entry[first_channel];
   assign recent_match = recent_valid[first_channel] & (recent_peer[first_channel] == first_peer);
+
+  // Distances and runs are taken against every channel's row and then
+  // selected, so neither waits for the channel mux.
+  for (genvar index = 0; index < 4; index++) begin : g_distance
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [56:0] bank_entry;
+    logic [56:0] recent_value;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign bank_entry             = bank_data[index];
+    assign recent_value           = recent_entry[index];
+    assign bank_distance[index]   = first_sequence - bank_entry[15:0];
+    assign recent_distance[index] = first_sequence - recent_value[15:0];
+    assign bank_run[index]        = run_length(bank_entry[46:16]);
+    assign recent_run[index]      = run_length(recent_value[46:16]);
+  end
 
   for (genvar unit = 0; unit < 4; unit++) begin : g_unit
     /* verilator lint_off UNUSEDSIGNAL */
@@ -101,6 +132,7 @@ module rmp_reorder_lane (
     assign row                 = unit_entry[unit];
     assign unit_match[unit]    = unit_valid[unit] & (unit_channel[unit] == first_channel) & (unit_peer[unit] == first_peer);
     assign unit_distance[unit] = first_sequence - row[15:0];
+    assign unit_run[unit]      = run_length(row[46:16]);
   end
 
   // At most one unit writes a channel in a cycle, so the matches are one-hot.
@@ -108,25 +140,20 @@ module rmp_reorder_lane (
     if (|unit_match) begin
       found          = 57'd0;
       found_distance = 16'd0;
+      found_run      = 5'd0;
       for (int unit = 0; unit < 4; unit++) begin
         found          = found | (unit_entry[unit] & {57{unit_match[unit]}});
         found_distance = found_distance | (unit_distance[unit] & {16{unit_match[unit]}});
+        found_run      = found_run | (unit_run[unit] & {5{unit_match[unit]}});
       end
     end else if (recent_match) begin
       found          = recent_row;
-      found_distance = first_sequence - recent_row[15:0];
+      found_distance = recent_distance[first_channel];
+      found_run      = recent_run[first_channel];
     end else begin
       found          = bank_row;
-      found_distance = first_sequence - bank_row[15:0];
-    end
-  end
-
-  // HELD RUN
-  always_comb begin
-    found_run = 5'd31;
-    for (int position = 30; position >= 0; position--) begin
-      if (!found[16 + position])
-        found_run = 5'(position);
+      found_distance = bank_distance[first_channel];
+      found_run      = bank_run[first_channel];
     end
   end
 

@@ -59,18 +59,17 @@ module rmp_reorder_memory (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!(|chosen) || writing)
-      write_address <= write_index[write_port];
-  end
-
+  // A chosen port holds its tag index from its hold or spill until the write.
   always_comb begin
-    write_data = 512'd0;
-    for (int port = 0; port < 8; port++)
-      write_data = write_data | (write_payload[port] & {512{chosen[port]}});
+    write_address = 6'd0;
+    write_data    = 512'd0;
+    for (int port = 0; port < 8; port++) begin
+      write_address = write_address | (write_index[port] & {6{chosen[port]}});
+      write_data    = write_data | (write_payload[port] & {512{chosen[port]}});
+    end
   end
 
-  assign writing      = |chosen & (write_turn | ~|read_request);
+  assign writing      = |chosen & ~reading;
   assign write_done   = writing ? chosen : 8'd0;
   assign stored_valid = writing;
   assign stored_index = write_address;
@@ -90,7 +89,7 @@ module rmp_reorder_memory (
 
   // A walker asks for a payload only once the tag table has seen it
   // written, so reads need not wait for other ports' writes.
-  assign reading    = ~writing & |read_request;
+  assign reading    = |read_request & ~(|chosen & write_turn);
   assign read_grant = reading ? (4'd1 << read_channel) : 4'd0;
 
   always_ff @(posedge clk) begin

@@ -16,11 +16,12 @@ module rmp_reorder_port #(
   // PICK
   output logic         waiting,
   output logic [5:0]   peer,
-  output logic [7:0]   session,
-  output logic [15:0]  frame_sequence,
-  output logic         store,
-  output logic         error,
   input  logic         pick,
+  output logic [5:0]   picked_peer,    // the frame picked in the previous cycle
+  output logic [7:0]   picked_session,
+  output logic [15:0]  picked_sequence,
+  output logic         picked_store,
+  output logic         picked_error,
 
   // DECISION
   input  logic         decided,
@@ -118,18 +119,36 @@ module rmp_reorder_port #(
   // leaves its register at the pick, since the lane takes its whole header.
   logic        candidate;
   logic        picked_any;
-  logic [31:0] candidate_header;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] candidate_header;  // only the peer is compared before the pick
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign picked_any       = (phase[0] == PICKED) | (phase[1] == PICKED);
   assign candidate        = (phase[older] == WAITING) ? older : ~older;
   assign waiting          = ~picked_any & (phase[candidate] == WAITING);
   assign candidate_header = header[candidate];
 
+  // The picked frame's fields are read from its register in the cycle after
+  // the pick. A register that a frame without payload leaves at the pick is
+  // refilled at the end of that cycle at the earliest.
+  logic        picked_register;
+  logic [31:0] picked_header;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      picked_register <= 1'b0;
+    else if (pick)
+      picked_register <= candidate;
+  end
+
+  assign picked_header   = header[picked_register];
+  assign picked_peer     = picked_header[5:0];
+  assign picked_session  = picked_header[13:6];
+  assign picked_sequence = picked_header[29:14];
+  assign picked_store    = picked_header[30];
+  assign picked_error    = picked_header[31];
+
   assign peer           = candidate_header[5:0];
-  assign session        = candidate_header[13:6];
-  assign frame_sequence = candidate_header[29:14];
-  assign store          = candidate_header[30];
-  assign error          = candidate_header[31];
 
   // FRAMES WITH DATA
   logic [1:0] has_data;
@@ -140,39 +159,42 @@ module rmp_reorder_port #(
 
   // PAYLOAD EXIT
   // Payloads leave oldest first and whole: to the walker, to a hold write or
-  // to a spill. The exit is offered only once it has held for a cycle, so
-  // the wide payload mux is selected from a register.
+  // to a spill. The exit register is offered from the cycle after it is
+  // chosen, so every exit output starts from flops. When the exit moves, the
+  // register it leaves is empty or not yet decided, so nothing is offered
+  // twice or out of order.
   logic        exit;
   logic        exit_held;
-  logic        exit_stable;
+  logic        exit_other;  // inverse copy that drives the payload mux, which keeps its load off exit_held
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] exit_header;  // a spill needs only its peer and sequence
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign exit        = (phase[older] == DELIVERED || phase[older] == WRITING) ? older : ~older;
-  assign exit_stable = exit == exit_held;
-  assign exit_header = header[exit];
+  assign exit_header = header[exit_held];
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      exit_held <= 1'b0;
-    else
-      exit_held <= exit;
+    if (!rst_n) begin
+      exit_held  <= 1'b0;
+      exit_other <= 1'b1;
+    end else begin
+      exit_held  <= exit;
+      exit_other <= ~exit;
+    end
   end
 
-  assign exit_delivered = (phase[exit] == DELIVERED) & full[exit] & exit_stable;
-  assign exit_writing   = (phase[exit] == WRITING) & full[exit] & exit_stable;
-  assign exit_slot      = slot[exit];
+  assign exit_delivered = (phase[exit_held] == DELIVERED) & full[exit_held];
+  assign exit_writing   = (phase[exit_held] == WRITING) & full[exit_held];
+  assign exit_slot      = slot[exit_held];
   assign exit_index     = index[exit_held];
   assign exit_peer      = exit_header[5:0];
   assign exit_sequence  = exit_header[29:14];
-  assign exit_payload   = payload[exit_held];
+  assign exit_payload   = exit_other ? payload[0] : payload[1];
 
   // A delivered frame that the walker has not copied is spilled once the
   // other register has data, which leaves the write several cycles before a
-  // third frame can start. The spill does not wait for the exit to hold,
-  // because its payload is read two cycles later at the earliest.
-  assign spill_wanted = (phase[exit] == DELIVERED) & full[exit] & has_data[~exit];
+  // third frame can start.
+  assign spill_wanted = exit_delivered & has_data[~exit_held];
 
   // REGISTERS
   for (genvar register = 0; register < 2; register++) begin : g_register
@@ -189,7 +211,7 @@ module rmp_reorder_port #(
     assign filled       = header_keep & (free_register == 1'(register));
     assign picked       = pick & (candidate == 1'(register));
     assign decided_here = decided & (phase[register] == PICKED);
-    assign exited       = (exit == 1'(register)) & ((copied & exit_delivered) | (written & exit_writing));
+    assign exited       = (exit_held == 1'(register)) & ((copied & exit_delivered) | (written & exit_writing));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -204,7 +226,7 @@ module rmp_reorder_port #(
           phase[register] <= (header[register][31:30] != 2'b00) ? EMPTY : PICKED;
         else if (decided_here)
           phase[register] <= deliver ? DELIVERED : hold ? WRITING : EMPTY;
-        else if (spill && exit == 1'(register))
+        else if (spill && exit_held == 1'(register))
           phase[register] <= WRITING;
         else if (exited)
           phase[register] <= EMPTY;
@@ -249,7 +271,7 @@ module rmp_reorder_port #(
 
     rmp_clock_gate u_record_gate (
       .clk        (clk),
-      .enable     ((decided_here & (deliver | hold)) | (spill & (exit == 1'(register)))),
+      .enable     ((decided_here & (deliver | hold)) | (spill & (exit_held == 1'(register)))),
       .test_enable(scan_en),
       .gated_clk  (record_clock)
     );

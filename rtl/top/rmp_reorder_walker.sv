@@ -178,8 +178,13 @@ module rmp_reorder_walker (
   assign head_same = (count == 4'd0) ? push_fields : entry[read_pointer];
   assign head_next = (count == 4'd1) ? push_fields : entry[3'(read_pointer + 3'd1)];
 
+  // An inverse copy of the east bit steers the payload capture, which keeps
+  // its 512 loads off the head register.
+  logic head_west;
+
   always_ff @(posedge clk) begin
-    head <= list_pop ? head_next : head_same;
+    head      <= list_pop ? head_next : head_same;
+    head_west <= list_pop ? ~head_next[32] : ~head_same[32];
   end
 
   assign head_peer     = head[5:0];
@@ -396,11 +401,31 @@ module rmp_reorder_walker (
   assign second_move    = second_ready & (~second_payload | read_grant);
   assign present_load   = (second_move & ~second_marker) | direct_move;
 
-  assign free_valid  = second_move & (second_frame == FRAME_TAG);
-  assign free_index  = second_index;
-  assign finished    = second_move & second_marker;
+  // The tag is freed a cycle after its read, which keeps the read grant off
+  // the tag table.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      free_valid <= 1'b0;
+    else
+      free_valid <= second_move & (second_frame == FRAME_TAG);
+  end
+
+  always_ff @(posedge clk) begin
+    free_index <= second_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      finished <= 1'b0;
+    else
+      finished <= second_move & second_marker;
+  end
+
+  always_ff @(posedge clk) begin
+    purge_peer <= second_peer;
+  end
+
   assign purge_valid = finished;
-  assign purge_peer  = second_peer;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -462,10 +487,10 @@ module rmp_reorder_walker (
   always_ff @(posedge capture_clock) begin
     if (memory_capture)
       captured <= memory_data;
-    else if (head_east)
-      captured <= east_payload;
-    else
+    else if (head_west)
       captured <= west_payload;
+    else
+      captured <= east_payload;
   end
 
   // EGRESS RECORD
