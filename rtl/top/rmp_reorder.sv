@@ -174,7 +174,6 @@ module rmp_reorder (
   // PICKED FRAMES
   // A pick is registered and reads its bank in the next cycle, with the
   // frame's fields taken from the picked port's register.
-  logic [7:0][5:0]  picked_peer;
   logic [7:0][7:0]  picked_session;
   logic [7:0][15:0] picked_sequence;
   logic [7:0]       picked_store;
@@ -200,17 +199,19 @@ module rmp_reorder (
     end
   end
 
+  // The peer is registered at the pick from the candidate, because the
+  // spacing compare and the bank address both want it early in the cycle.
   always_ff @(posedge clk) begin
     west_read_channel <= west_channel;
     east_read_channel <= east_channel;
+    west_read_peer    <= frame_peer[{1'b0, west_channel}];
+    east_read_peer    <= frame_peer[{1'b1, east_channel}];
   end
 
-  assign west_read_peer     = picked_peer[{1'b0, west_read_channel}];
   assign west_read_sequence = picked_sequence[{1'b0, west_read_channel}];
   assign west_read_session  = picked_session[{1'b0, west_read_channel}];
   assign west_read_store    = picked_store[{1'b0, west_read_channel}];
   assign west_read_error    = picked_error[{1'b0, west_read_channel}];
-  assign east_read_peer     = picked_peer[{1'b1, east_read_channel}];
   assign east_read_sequence = picked_sequence[{1'b1, east_read_channel}];
   assign east_read_session  = picked_session[{1'b1, east_read_channel}];
   assign east_read_store    = picked_store[{1'b1, east_read_channel}];
@@ -306,6 +307,10 @@ module rmp_reorder (
 
   logic [1:0][3:0][1:0] lane_pending;
   logic [1:0]           lane_deciding;
+  logic [1:0][1:0]      lane_deciding_channel;
+  logic [1:0][5:0]      lane_deciding_peer;
+  logic [3:0][1:0]      unit_next_channel;
+  logic [3:0][5:0]      unit_next_peer;
   logic [1:0]       lane_active;
   logic [1:0][1:0]  lane_channel;
   logic [1:0][5:0]  lane_peer;
@@ -336,16 +341,18 @@ module rmp_reorder (
     .pick_error       (west_read_error),
     .bank_data        (bank_data),
     .unit_valid       (unit_valid),
-    .unit_channel     (unit_channel),
-    .unit_peer        (unit_peer),
     .unit_entry       (unit_entry),
-    .recent_valid     (recent_valid),
-    .recent_peer      (recent_peer),
+    .unit_next_channel(unit_next_channel),
+    .unit_next_peer   (unit_next_peer),
+    .now_valid        (now_valid),
+    .now_peer         (now_peer),
     .recent_entry     (recent_entry),
     .tag_available    (low_available),
     .tag_index        (low_index),
     .pending          (lane_pending[0]),
     .deciding         (lane_deciding[0]),
+    .deciding_channel (lane_deciding_channel[0]),
+    .deciding_peer    (lane_deciding_peer[0]),
     .active           (lane_active[0]),
     .channel          (lane_channel[0]),
     .peer             (lane_peer[0]),
@@ -377,16 +384,18 @@ module rmp_reorder (
     .pick_error       (east_read_error),
     .bank_data        (bank_data),
     .unit_valid       (unit_valid),
-    .unit_channel     (unit_channel),
-    .unit_peer        (unit_peer),
     .unit_entry       (unit_entry),
-    .recent_valid     (recent_valid),
-    .recent_peer      (recent_peer),
+    .unit_next_channel(unit_next_channel),
+    .unit_next_peer   (unit_next_peer),
+    .now_valid        (now_valid),
+    .now_peer         (now_peer),
     .recent_entry     (recent_entry),
     .tag_available    (high_available),
     .tag_index        (high_index),
     .pending          (lane_pending[1]),
     .deciding         (lane_deciding[1]),
+    .deciding_channel (lane_deciding_channel[1]),
+    .deciding_peer    (lane_deciding_peer[1]),
     .active           (lane_active[1]),
     .channel          (lane_channel[1]),
     .peer             (lane_peer[1]),
@@ -506,6 +515,29 @@ module rmp_reorder (
   assign unit_peer    = {open_unit_peer, abort_unit_peer, lane_peer[1], lane_peer[0]};
   assign unit_entry   = {{1'b1, open_unit_session, 32'd0, open_unit_expected}, abort_entry, lane_entry[1], lane_entry[0]};
 
+  // The abort and open units keep their channel and peer for several cycles
+  // before they present a write-back, so their present values serve as the
+  // next cycle's.
+  assign unit_next_channel = {open_unit_channel, abort_unit_channel, lane_deciding_channel[1], lane_deciding_channel[0]};
+  assign unit_next_peer    = {open_unit_peer, abort_unit_peer, lane_deciding_peer[1], lane_deciding_peer[0]};
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int unit = 0; unit < 4; unit++) begin
+        assert (!unit_valid[unit] || u_west.unit_same[unit] == ((unit_channel[unit] == u_west.first_channel) && (unit_peer[unit] == u_west.first_peer)))
+          else $error("west lane forwarding compare differs for unit %0d", unit);
+        assert (!unit_valid[unit] || u_east.unit_same[unit] == ((unit_channel[unit] == u_east.first_channel) && (unit_peer[unit] == u_east.first_peer)))
+          else $error("east lane forwarding compare differs for unit %0d", unit);
+      end
+      assert (!u_west.first_valid || u_west.recent_same == (recent_valid[u_west.first_channel] && recent_peer[u_west.first_channel] == u_west.first_peer))
+        else $error("west lane recent compare differs");
+      assert (!u_east.first_valid || u_east.recent_same == (recent_valid[u_east.first_channel] && recent_peer[u_east.first_channel] == u_east.first_peer))
+        else $error("east lane recent compare differs");
+    end
+  end
+`endif
+
   // WRITE-BACK RECORDS
   // Per channel: the write-back now presented to the bank and the two before
   // it, for forwarding.
@@ -601,10 +633,10 @@ module rmp_reorder (
   // fills goes to a tag. It is chosen from registers and carried out in the
   // next cycle through a lane's tag write port, preferring a lane that decides
   // nothing now. It is dropped, and chosen again, if that lane's outcome
-  // writes a tag after all or the walker copied the frame in the meantime.
-  // The walker does not copy a frame while its spill is under way. A frame
-  // that its walker copies next, with no stage ahead of it, is not spilled,
-  // because the copy frees the register sooner.
+  // writes a tag after all. A frame that its walker copies next, with no
+  // stage ahead of it, is not spilled, because the copy frees the register
+  // sooner. The walker copies only such a frame and never one whose spill is
+  // under way, so a chosen spill cannot lose its frame to a copy.
   logic        spill_low;
   logic        spill_high;
   logic [2:0]  spill_port;
@@ -613,7 +645,6 @@ module rmp_reorder (
   logic [2:0]  spill_pending_port;
   logic [5:0]  spill_pending_index;
   logic [23:0] spill_pending_key;
-  logic [7:0]  copied_before;
   logic        spill;
   logic        spill_taken_low;
   logic        spill_taken_high;
@@ -646,11 +677,9 @@ module rmp_reorder (
     if (!rst_n) begin
       spill_pending_low  <= 1'b0;
       spill_pending_high <= 1'b0;
-      copied_before      <= 8'd0;
     end else begin
       spill_pending_low  <= spill_low;
       spill_pending_high <= spill_high;
-      copied_before      <= copied;
     end
   end
 
@@ -660,8 +689,16 @@ module rmp_reorder (
     spill_pending_key   <= {spill_port[1:0], exit_peer[spill_port], exit_sequence[spill_port]};
   end
 
-  assign spill_taken_low  = spill_pending_low & ~(lane_active[0] & lane_tag_write[0]) & ~copied_before[spill_pending_port];
-  assign spill_taken_high = spill_pending_high & ~(lane_active[1] & lane_tag_write[1]) & ~copied_before[spill_pending_port];
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (!((spill_low || spill_high) && copied[spill_port]))
+        else $error("frame copied in the cycle of its spill choice");
+  end
+`endif
+
+  assign spill_taken_low  = spill_pending_low & ~(lane_active[0] & lane_tag_write[0]);
+  assign spill_taken_high = spill_pending_high & ~(lane_active[1] & lane_tag_write[1]);
   assign spill            = spill_taken_low | spill_taken_high;
   assign spill_select  = spill ? (8'd1 << spill_pending_port) : 8'd0;
   assign spill_index   = spill_pending_index;
@@ -911,7 +948,6 @@ module rmp_reorder (
       .waiting       (frame_waiting[port]),
       .peer          (frame_peer[port]),
       .pick          (frame_pick[port]),
-      .picked_peer    (picked_peer[port]),
       .picked_session (picked_session[port]),
       .picked_sequence(picked_sequence[port]),
       .picked_store   (picked_store[port]),

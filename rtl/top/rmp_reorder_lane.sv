@@ -15,18 +15,20 @@ module rmp_reorder_lane (
   // BANK STATE, BY CHANNEL
   input  logic [3:0][56:0] bank_data,       // macro read data, in the cycle after the read
   input  logic [3:0]       unit_valid,      // write-backs presented in this cycle by the west lane,
-  input  logic [3:0][1:0]  unit_channel,    // the east lane, the abort and the open
-  input  logic [3:0][5:0]  unit_peer,
-  input  logic [3:0][56:0] unit_entry,
-  input  logic [3:0]       recent_valid,    // presented one cycle ago, by channel
-  input  logic [3:0][5:0]  recent_peer,
-  input  logic [3:0][56:0] recent_entry,
+  input  logic [3:0][56:0] unit_entry,      // the east lane, the abort and the open
+  input  logic [3:0][1:0]  unit_next_channel,  // the units' channel and peer in the next cycle
+  input  logic [3:0][5:0]  unit_next_peer,
+  input  logic [3:0]       now_valid,       // write-backs presented in this cycle, by channel
+  input  logic [3:0][5:0]  now_peer,
+  input  logic [3:0][56:0] recent_entry,    // presented one cycle ago, by channel
 
   // DECISION RESOURCES
   input  logic             tag_available,
   input  logic [5:0]       tag_index,
   output logic [3:0][1:0]  pending,         // operations of each channel in this lane, for list room
   output logic             deciding,
+  output logic [1:0]       deciding_channel,
+  output logic [5:0]       deciding_peer,
 
   // OUTCOME
   output logic             active,
@@ -49,8 +51,14 @@ module rmp_reorder_lane (
 );
 
   // FIRST STAGE
+  // The forwarding compares are made against the write-back sources of the
+  // next cycle and registered with the pick, so the first stage starts its
+  // entry select from flops.
   logic        first_valid;
   logic [1:0]  first_channel;
+  logic [3:0]  first_select;    // one-hot copy of the channel for the row selects
+  logic [3:0]  unit_same;
+  logic        recent_same;
   logic [5:0]  first_peer;
   logic [15:0] first_sequence;
   logic [7:0]  first_session;
@@ -66,6 +74,8 @@ module rmp_reorder_lane (
 
   always_ff @(posedge clk) begin
     first_channel  <= pick_channel;
+    first_select   <= 4'd1 << pick_channel;
+    recent_same    <= now_valid[pick_channel] & (now_peer[pick_channel] == pick_peer);
     first_peer     <= pick_peer;
     first_sequence <= pick_sequence;
     first_session  <= pick_session;
@@ -104,9 +114,22 @@ module rmp_reorder_lane (
     end
   endfunction
 
-  assign bank_row     = bank_data[first_channel];
-  assign recent_row   = recent_entry[first_channel];
-  assign recent_match = recent_valid[first_channel] & (recent_peer[first_channel] == first_peer);
+  for (genvar unit = 0; unit < 4; unit++) begin : g_same
+    always_ff @(posedge clk) begin
+      unit_same[unit] <= (unit_next_channel[unit] == pick_channel) & (unit_next_peer[unit] == pick_peer);
+    end
+  end
+
+  always_comb begin
+    bank_row   = 57'd0;
+    recent_row = 57'd0;
+    for (int index = 0; index < 4; index++) begin
+      bank_row   = bank_row | (bank_data[index] & {57{first_select[index]}});
+      recent_row = recent_row | (recent_entry[index] & {57{first_select[index]}});
+    end
+  end
+
+  assign recent_match = recent_same;
 
   // Distances and runs are taken against every channel's row and then
   // selected, so neither waits for the channel mux.
@@ -130,7 +153,7 @@ module rmp_reorder_lane (
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign row                 = unit_entry[unit];
-    assign unit_match[unit]    = unit_valid[unit] & (unit_channel[unit] == first_channel) & (unit_peer[unit] == first_peer);
+    assign unit_match[unit]    = unit_valid[unit] & unit_same[unit];
     assign unit_distance[unit] = first_sequence - row[15:0];
     assign unit_run[unit]      = run_length(row[46:16]);
   end
@@ -146,14 +169,16 @@ module rmp_reorder_lane (
         found_distance = found_distance | (unit_distance[unit] & {16{unit_match[unit]}});
         found_run      = found_run | (unit_run[unit] & {5{unit_match[unit]}});
       end
-    end else if (recent_match) begin
-      found          = recent_row;
-      found_distance = recent_distance[first_channel];
-      found_run      = recent_run[first_channel];
     end else begin
-      found          = bank_row;
-      found_distance = bank_distance[first_channel];
-      found_run      = bank_run[first_channel];
+      found          = recent_match ? recent_row : bank_row;
+      found_distance = 16'd0;
+      found_run      = 5'd0;
+      for (int index = 0; index < 4; index++) begin
+        if (first_select[index]) begin
+          found_distance = found_distance | (recent_match ? recent_distance[index] : bank_distance[index]);
+          found_run      = found_run | (recent_match ? recent_run[index] : bank_run[index]);
+        end
+      end
     end
   end
 
@@ -190,7 +215,9 @@ module rmp_reorder_lane (
     next_sequence   <= first_sequence + 16'd1;
   end
 
-  assign deciding = second_valid;
+  assign deciding         = second_valid;
+  assign deciding_channel = second_channel;
+  assign deciding_peer    = second_peer;
 
   for (genvar index = 0; index < 4; index++) begin : g_pending
     assign pending[index] = 2'(first_valid & (first_channel == 2'(index))) + 2'(second_valid & (second_channel == 2'(index))) + 2'(active & (channel == 2'(index)));

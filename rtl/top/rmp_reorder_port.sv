@@ -17,8 +17,7 @@ module rmp_reorder_port #(
   output logic         waiting,
   output logic [5:0]   peer,
   input  logic         pick,
-  output logic [5:0]   picked_peer,    // the frame picked in the previous cycle
-  output logic [7:0]   picked_session,
+  output logic [7:0]   picked_session, // the frame picked in the previous cycle
   output logic [15:0]  picked_sequence,
   output logic         picked_store,
   output logic         picked_error,
@@ -57,7 +56,9 @@ module rmp_reorder_port #(
   } phase_t;
 
   phase_t [1:0]      phase;
+  phase_t [1:0]      phase_next;
   logic [1:0]        full;          // every beat of the frame is in
+  logic [1:0]        full_next;
   logic              older;         // register whose frame arrived first
   logic [1:0][31:0]  header;
   logic [1:0][511:0] payload;
@@ -132,7 +133,9 @@ module rmp_reorder_port #(
   // the pick. A register that a frame without payload leaves at the pick is
   // refilled at the end of that cycle at the earliest.
   logic        picked_register;
-  logic [31:0] picked_header;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] picked_header;  // the lane registers the peer at the pick
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -142,7 +145,6 @@ module rmp_reorder_port #(
   end
 
   assign picked_header   = header[picked_register];
-  assign picked_peer     = picked_header[5:0];
   assign picked_session  = picked_header[13:6];
   assign picked_sequence = picked_header[29:14];
   assign picked_store    = picked_header[30];
@@ -173,18 +175,22 @@ module rmp_reorder_port #(
   assign exit        = (phase[older] == DELIVERED || phase[older] == WRITING) ? older : ~older;
   assign exit_header = header[exit_held];
 
+  // The exit's state is registered from the next phase of the register that
+  // the exit moves to, so the walker and the spill choice start from flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      exit_held  <= 1'b0;
-      exit_other <= 1'b1;
+      exit_held      <= 1'b0;
+      exit_other     <= 1'b1;
+      exit_delivered <= 1'b0;
+      exit_writing   <= 1'b0;
     end else begin
-      exit_held  <= exit;
-      exit_other <= ~exit;
+      exit_held      <= exit;
+      exit_other     <= ~exit;
+      exit_delivered <= (phase_next[exit] == DELIVERED) & full_next[exit];
+      exit_writing   <= (phase_next[exit] == WRITING) & full_next[exit];
     end
   end
 
-  assign exit_delivered = (phase[exit_held] == DELIVERED) & full[exit_held];
-  assign exit_writing   = (phase[exit_held] == WRITING) & full[exit_held];
   assign exit_slot      = slot[exit_held];
   assign exit_index     = index[exit_held];
   assign exit_peer      = exit_header[5:0];
@@ -213,28 +219,37 @@ module rmp_reorder_port #(
     assign decided_here = decided & (phase[register] == PICKED);
     assign exited       = (exit_held == 1'(register)) & ((copied & exit_delivered) | (written & exit_writing));
 
+    always_comb begin
+      if (filled)
+        phase_next[register] = WAITING;
+      else if (cut && target == 1'(register) && phase[register] == WAITING)
+        phase_next[register] = EMPTY;
+      else if (picked)
+        phase_next[register] = (header[register][31:30] != 2'b00) ? EMPTY : PICKED;
+      else if (decided_here)
+        phase_next[register] = deliver ? DELIVERED : hold ? WRITING : EMPTY;
+      else if (spill && exit_held == 1'(register))
+        phase_next[register] = WRITING;
+      else if (exited)
+        phase_next[register] = EMPTY;
+      else
+        phase_next[register] = phase[register];
+
+      if (filled)
+        full_next[register] = header_store;
+      else if (complete && target == 1'(register))
+        full_next[register] = 1'b1;
+      else
+        full_next[register] = full[register];
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         phase[register] <= EMPTY;
         full[register]  <= 1'b0;
       end else begin
-        if (filled)
-          phase[register] <= WAITING;
-        else if (cut && target == 1'(register) && phase[register] == WAITING)
-          phase[register] <= EMPTY;
-        else if (picked)
-          phase[register] <= (header[register][31:30] != 2'b00) ? EMPTY : PICKED;
-        else if (decided_here)
-          phase[register] <= deliver ? DELIVERED : hold ? WRITING : EMPTY;
-        else if (spill && exit_held == 1'(register))
-          phase[register] <= WRITING;
-        else if (exited)
-          phase[register] <= EMPTY;
-
-        if (filled)
-          full[register] <= header_store;
-        else if (complete && target == 1'(register))
-          full[register] <= 1'b1;
+        phase[register] <= phase_next[register];
+        full[register]  <= full_next[register];
       end
     end
 
@@ -297,12 +312,15 @@ module rmp_reorder_port #(
       older <= (phase[~free_register] == EMPTY) ? free_register : ~free_register;
   end
 
-  // CUT FRAME CHECK
+  // CUT FRAME AND EXIT CHECKS
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (rst_n)
+    if (rst_n) begin
       assert (!(cut && phase[target] != WAITING))
         else $error("response frame cut short after its pick");
+      assert (exit_delivered == ((phase[exit_held] == DELIVERED) & full[exit_held]) && exit_writing == ((phase[exit_held] == WRITING) & full[exit_held]))
+        else $error("registered exit state differs from its register");
+    end
   end
 `endif
 

@@ -58,16 +58,39 @@ module rmp_reorder_tags (
 
   assign vacant = ~tag_valid & ~reserved & ~({63'd0, low_available} << low_index) & ~({63'd0, high_available} << high_index);
 
+  // Both ends of the free set are found in two levels of eight, since a
+  // single 64-way priority chain is far too deep for the cycle.
+  logic [7:0]      group_vacant;
+  logic [7:0][2:0] group_low;
+  logic [7:0][2:0] group_high;
+
+  for (genvar group = 0; group < 8; group++) begin : g_group
+    assign group_vacant[group] = |vacant[8*group +: 8];
+
+    always_comb begin
+      group_low[group]  = 3'd0;
+      group_high[group] = 3'd0;
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        if (vacant[8*group + bit_index])
+          group_low[group] = 3'(bit_index);
+      end
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        if (vacant[8*group + bit_index])
+          group_high[group] = 3'(bit_index);
+      end
+    end
+  end
+
   always_comb begin
     low_next  = 6'd0;
     high_next = 6'd0;
-    for (int index = 63; index >= 0; index--) begin
-      if (vacant[index])
-        low_next = 6'(index);
+    for (int group = 7; group >= 0; group--) begin
+      if (group_vacant[group])
+        low_next = {3'(group), group_low[group]};
     end
-    for (int index = 0; index < 64; index++) begin
-      if (vacant[index])
-        high_next = 6'(index);
+    for (int group = 0; group < 8; group++) begin
+      if (group_vacant[group])
+        high_next = {3'(group), group_high[group]};
     end
   end
 

@@ -40,31 +40,57 @@ module rmp_reorder_timer (
   end
 
   // EXPIRED PEERS
-  // Each channel finds its first expired peer and a choice among the channels
-  // is registered. The reported peer's age changes a cycle later, so a new
-  // choice waits two cycles after a report to avoid reporting a peer twice.
+  // The expired flags are registered before each channel finds its first
+  // expired peer, and a choice among the channels is registered after that.
+  // The reported peer's age changes a cycle after the report and reaches the
+  // choice three cycles later, so a new choice waits three cycles after a
+  // report to avoid reporting a peer twice.
   logic [3:0][63:0] expired;
+  logic [3:0][63:0] expired_seen;
   logic [3:0]       found;
   logic [3:0][5:0]  found_peer;
   logic [3:0]       candidate;
   logic [3:0][5:0]  candidate_peer;
-  logic [1:0]       reported;
+  logic [2:0]       reported;
   logic [3:0]       report_channel;
   logic [5:0]       report_peer;
   logic [3:0]       marked_channel;
   logic [5:0]       marked_peer;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      expired_seen <= '0;
+    else
+      expired_seen <= expired;
+  end
+
+  // The first expired peer is found in two levels of eight, since a single
+  // 64-way priority chain is far too deep for the cycle.
   for (genvar channel = 0; channel < 4; channel++) begin : g_search
-    always_comb begin
-      found[channel]      = 1'b0;
-      found_peer[channel] = 6'd0;
-      for (int peer = 63; peer >= 0; peer--) begin
-        if (expired[channel][peer]) begin
-          found[channel]      = 1'b1;
-          found_peer[channel] = 6'(peer);
+    logic [7:0]      group_found;
+    logic [7:0][2:0] group_first;
+
+    for (genvar group = 0; group < 8; group++) begin : g_group
+      assign group_found[group] = |expired_seen[channel][8*group +: 8];
+
+      always_comb begin
+        group_first[group] = 3'd0;
+        for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+          if (expired_seen[channel][8*group + bit_index])
+            group_first[group] = 3'(bit_index);
         end
       end
     end
+
+    always_comb begin
+      found_peer[channel] = 6'd0;
+      for (int group = 7; group >= 0; group--) begin
+        if (group_found[group])
+          found_peer[channel] = {3'(group), group_first[group]};
+      end
+    end
+
+    assign found[channel] = |group_found;
   end
 
   always_ff @(posedge clk) begin
@@ -82,7 +108,7 @@ module rmp_reorder_timer (
     report_channel = 4'd0;
     report_peer    = 6'd0;
     for (int channel = 3; channel >= 0; channel--) begin
-      if (candidate[channel] && reported == 2'd0) begin
+      if (candidate[channel] && reported == 3'd0) begin
         report_channel = 4'd1 << channel;
         report_peer    = candidate_peer[channel];
       end
@@ -91,11 +117,11 @@ module rmp_reorder_timer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reported       <= 2'd0;
+      reported       <= 3'd0;
       timeout_valid  <= 1'b0;
       marked_channel <= 4'd0;
     end else begin
-      reported       <= {reported[0], |report_channel};
+      reported       <= {reported[1:0], |report_channel};
       timeout_valid  <= |report_channel;
       marked_channel <= report_channel;
     end
@@ -110,10 +136,26 @@ module rmp_reorder_timer (
   // COUNTS
   // Each channel has one sent and one advance event a cycle at most, so the
   // arithmetic is shared by the channel's peers and only the result is
-  // steered to the peer that an event names.
+  // steered to the peer that an event names. The old counts are read a
+  // cycle before the update, and a read of a peer that is being updated in
+  // that cycle takes the new count instead.
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     logic [63:0][5:0] count;
     logic [63:0][2:0] age;
+    logic             read_sent;
+    logic [5:0]       read_sent_peer;
+    logic [5:0]       read_advance_count;
+    logic [5:0]       read_advance_peer;
+    logic             read_clear;
+    logic [5:0]       read_clear_peer;
+    logic [5:0]       read_sent_old;
+    logic [5:0]       read_advance_old;
+    logic             update_sent;
+    logic [5:0]       update_sent_peer;
+    logic [5:0]       update_advance_count;
+    logic [5:0]       update_advance_peer;
+    logic             update_clear;
+    logic [5:0]       update_clear_peer;
     logic [5:0]       sent_old;
     logic [5:0]       advance_old;
     logic             same_peer;
@@ -122,11 +164,60 @@ module rmp_reorder_timer (
     logic [5:0]       sent_result;
     logic             advancing;
 
-    assign advancing   = advance_count[channel] != 6'd0;
-    assign same_peer   = sent_valid[channel] & (sent_peer[channel] == advance_peer[channel]);
-    assign sent_old    = count[sent_peer[channel]];
-    assign advance_old = count[advance_peer[channel]];
-    assign remaining   = {1'b0, advance_old} - {1'b0, advance_count[channel]};
+    // READ
+    assign read_sent          = sent_valid[channel];
+    assign read_sent_peer     = sent_peer[channel];
+    assign read_advance_count = advance_count[channel];
+    assign read_advance_peer  = advance_peer[channel];
+    assign read_clear         = clear_valid[channel];
+    assign read_clear_peer    = clear_peer[channel];
+
+    always_comb begin
+      if (update_clear && update_clear_peer == read_sent_peer)
+        read_sent_old = 6'd0;
+      else if (advancing && update_advance_peer == read_sent_peer)
+        read_sent_old = advance_result;
+      else if (update_sent && update_sent_peer == read_sent_peer)
+        read_sent_old = sent_result;
+      else
+        read_sent_old = count[read_sent_peer];
+    end
+
+    always_comb begin
+      if (update_clear && update_clear_peer == read_advance_peer)
+        read_advance_old = 6'd0;
+      else if (advancing && update_advance_peer == read_advance_peer)
+        read_advance_old = advance_result;
+      else if (update_sent && update_sent_peer == read_advance_peer)
+        read_advance_old = sent_result;
+      else
+        read_advance_old = count[read_advance_peer];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        update_sent          <= 1'b0;
+        update_advance_count <= 6'd0;
+        update_clear         <= 1'b0;
+      end else begin
+        update_sent          <= read_sent;
+        update_advance_count <= read_advance_count;
+        update_clear         <= read_clear;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      update_sent_peer    <= read_sent_peer;
+      update_advance_peer <= read_advance_peer;
+      update_clear_peer   <= read_clear_peer;
+      sent_old            <= read_sent_old;
+      advance_old         <= read_advance_old;
+    end
+
+    // UPDATE
+    assign advancing = update_advance_count != 6'd0;
+    assign same_peer = update_sent & (update_sent_peer == update_advance_peer);
+    assign remaining = {1'b0, advance_old} - {1'b0, update_advance_count};
 
     always_comb begin
       if (remaining[6])
@@ -146,9 +237,9 @@ module rmp_reorder_timer (
       logic reporting;
       logic peer_clock;
 
-      assign sent      = sent_valid[channel] & (sent_peer[channel] == 6'(peer));
-      assign advanced  = advancing & (advance_peer[channel] == 6'(peer));
-      assign cleared   = clear_valid[channel] & (clear_peer[channel] == 6'(peer));
+      assign sent      = update_sent & (update_sent_peer == 6'(peer));
+      assign advanced  = advancing & (update_advance_peer == 6'(peer));
+      assign cleared   = update_clear & (update_clear_peer == 6'(peer));
       assign reporting = marked_channel[channel] & (marked_peer == 6'(peer));
 
       rmp_clock_gate u_peer_gate (

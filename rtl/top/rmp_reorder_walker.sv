@@ -82,6 +82,7 @@ module rmp_reorder_walker (
   logic [3:0]       count;
   logic [32:0]      entry [DEPTH];
   logic [DEPTH-1:0] spilled;
+  logic [DEPTH-1:0] spilled_next;
   logic [5:0]       spill_tag [DEPTH];
   logic [32:0]      push_fields;
   logic             list_pop;
@@ -135,13 +136,13 @@ module rmp_reorder_walker (
 
     assign entry[slot] = fields;
 
+    assign spilled_next[slot] = ~written & (marked | spilled[slot]);
+
     always_ff @(posedge clk) begin
       if (!rst_n)
         spilled[slot] <= 1'b0;
-      else if (written)
-        spilled[slot] <= 1'b0;
-      else if (marked)
-        spilled[slot] <= 1'b1;
+      else
+        spilled[slot] <= spilled_next[slot];
     end
 
     rmp_clock_gate u_tag_gate (
@@ -182,9 +183,12 @@ module rmp_reorder_walker (
   // its 512 loads off the head register.
   logic head_west;
 
+  // The spill mark of the head is registered the same way, from the marks
+  // that land at the end of this cycle.
   always_ff @(posedge clk) begin
-    head      <= list_pop ? head_next : head_same;
-    head_west <= list_pop ? ~head_next[32] : ~head_same[32];
+    head         <= list_pop ? head_next : head_same;
+    head_west    <= list_pop ? ~head_next[32] : ~head_same[32];
+    head_spilled <= list_pop ? spilled_next[3'(read_pointer + 3'd1)] : spilled_next[read_pointer];
   end
 
   assign head_peer     = head[5:0];
@@ -195,7 +199,6 @@ module rmp_reorder_walker (
   assign head_error    = head[30];
   assign head_register = head[31];
   assign head_east     = head[32];
-  assign head_spilled  = spilled[read_pointer];
   assign head_index    = spill_tag[read_pointer];
 
   // FRAME GENERATION
@@ -506,9 +509,12 @@ module rmp_reorder_walker (
   // LIST AND LOOKUP CHECKS
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (rst_n)
+    if (rst_n) begin
       assert (!(push_valid && count == 4'(DEPTH) && !list_pop))
         else $error("delivery order list pushed while full");
+      assert (count == 4'd0 || head_spilled == spilled[read_pointer])
+        else $error("registered head spill mark differs from the list");
+    end
   end
 `endif
 
