@@ -312,6 +312,7 @@ module rmp_reorder (
   logic [3:0][1:0]      unit_next_channel;
   logic [3:0][5:0]      unit_next_peer;
   logic [1:0]       lane_active;
+  logic [1:0][3:0]  lane_select;
   logic [1:0][1:0]  lane_channel;
   logic [1:0][5:0]  lane_peer;
   logic [1:0][15:0] lane_sequence;
@@ -354,6 +355,7 @@ module rmp_reorder (
     .deciding_channel (lane_deciding_channel[0]),
     .deciding_peer    (lane_deciding_peer[0]),
     .active           (lane_active[0]),
+    .active_select    (lane_select[0]),
     .channel          (lane_channel[0]),
     .peer             (lane_peer[0]),
     .frame_sequence   (lane_sequence[0]),
@@ -397,6 +399,7 @@ module rmp_reorder (
     .deciding_channel (lane_deciding_channel[1]),
     .deciding_peer    (lane_deciding_peer[1]),
     .active           (lane_active[1]),
+    .active_select    (lane_select[1]),
     .channel          (lane_channel[1]),
     .peer             (lane_peer[1]),
     .frame_sequence   (lane_sequence[1]),
@@ -418,6 +421,7 @@ module rmp_reorder (
   // ABORT
   logic        abort_busy;
   logic        abort_active;
+  logic [3:0]  abort_select;
   logic [1:0]  abort_unit_channel;
   logic [5:0]  abort_unit_peer;
   logic [56:0] abort_entry;
@@ -453,6 +457,7 @@ module rmp_reorder (
     .previous_entry(previous_entry),
     .busy          (abort_busy),
     .active        (abort_active),
+    .active_select (abort_select),
     .channel       (abort_unit_channel),
     .peer          (abort_unit_peer),
     .write_entry   (abort_entry),
@@ -547,9 +552,9 @@ module rmp_reorder (
     logic abort_here;
     logic open_here;
 
-    assign west_here  = lane_active[0] & (lane_channel[0] == 2'(channel));
-    assign east_here  = lane_active[1] & (lane_channel[1] == 2'(channel));
-    assign abort_here = abort_active & (abort_unit_channel == 2'(channel));
+    assign west_here  = lane_select[0][channel];
+    assign east_here  = lane_select[1][channel];
+    assign abort_here = abort_select[channel];
     assign open_here  = open_presented & (open_unit_channel == 2'(channel));
 
     assign now_valid[channel]     = (west_here & lane_write[0]) | (east_here & lane_write[1]) | abort_here | open_here;
@@ -653,12 +658,26 @@ module rmp_reorder (
   // Round-robin from the port after the last spilled.
   logic [2:0] last_spill;
 
+  // The key is gathered with a one-hot copy of the choice, which spares the
+  // binary port number its 22-bit mux.
+  logic [7:0]  spill_choice;
+  logic [23:0] spill_key;
+
   always_comb begin
-    spill_port = last_spill;
+    spill_port   = last_spill;
+    spill_choice = 8'd0;
     for (int step = 8; step >= 1; step--) begin
-      if (spill_allowed[3'(last_spill + 3'(step))])
-        spill_port = 3'(last_spill + 3'(step));
+      if (spill_allowed[3'(last_spill + 3'(step))]) begin
+        spill_port   = 3'(last_spill + 3'(step));
+        spill_choice = 8'd1 << 3'(last_spill + 3'(step));
+      end
     end
+  end
+
+  always_comb begin
+    spill_key = 24'd0;
+    for (int port = 0; port < 8; port++)
+      spill_key = spill_key | ({2'(port), exit_peer[port], exit_sequence[port]} & {24{spill_choice[port]}});
   end
 
   always_ff @(posedge clk) begin
@@ -686,7 +705,7 @@ module rmp_reorder (
   always_ff @(posedge clk) begin
     spill_pending_port  <= spill_port;
     spill_pending_index <= spill_low ? low_index : high_index;
-    spill_pending_key   <= {spill_port[1:0], exit_peer[spill_port], exit_sequence[spill_port]};
+    spill_pending_key   <= spill_key;
   end
 
 `ifndef SYNTHESIS
@@ -832,9 +851,9 @@ module rmp_reorder (
     logic        push_register;
     logic [2:0]  pending;
 
-    assign west_here  = lane_active[0] & (lane_channel[0] == 2'(channel));
-    assign east_here  = lane_active[1] & (lane_channel[1] == 2'(channel));
-    assign abort_here = abort_active & (abort_unit_channel == 2'(channel));
+    assign west_here  = lane_select[0][channel];
+    assign east_here  = lane_select[1][channel];
+    assign abort_here = abort_select[channel];
 
     assign push_valid[channel] = (west_here & lane_deliver[0]) | (east_here & lane_deliver[1]) | abort_here;
     assign push_abort          = abort_here;
@@ -932,7 +951,7 @@ module rmp_reorder (
     logic decided;
 
     // A frame without payload left its register at the pick.
-    assign decided = lane_active[LANE] & (lane_channel[LANE] == 2'(CHANNEL)) & ~lane_store[LANE] & ~lane_error[LANE];
+    assign decided = lane_select[LANE][CHANNEL] & ~lane_store[LANE] & ~lane_error[LANE];
 
     rmp_reorder_port #(
       .CHANNEL(CHANNEL)
@@ -989,9 +1008,9 @@ module rmp_reorder (
     logic abort_here;
     logic open_here;
 
-    assign west_here  = lane_active[0] & (lane_channel[0] == 2'(channel));
-    assign east_here  = lane_active[1] & (lane_channel[1] == 2'(channel));
-    assign abort_here = abort_active & (abort_unit_channel == 2'(channel));
+    assign west_here  = lane_select[0][channel];
+    assign east_here  = lane_select[1][channel];
+    assign abort_here = abort_select[channel];
     assign open_here  = open_presented & (open_unit_channel == 2'(channel));
 
     always_ff @(posedge clk) begin

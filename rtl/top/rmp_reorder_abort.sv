@@ -36,6 +36,7 @@ module rmp_reorder_abort (
 
   // OUTCOME
   output logic             active,
+  output logic [3:0]       active_select,   // one-hot copy of active and channel
   output logic [1:0]       channel,
   output logic [5:0]       peer,
   output logic [56:0]      write_entry,
@@ -140,10 +141,13 @@ module rmp_reorder_abort (
   logic [7:0] session;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      active <= 1'b0;
-    else
-      active <= step == SECOND;
+    if (!rst_n) begin
+      active        <= 1'b0;
+      active_select <= 4'd0;
+    end else begin
+      active        <= step == SECOND;
+      active_select <= (step == SECOND) ? (4'd1 << channel) : 4'd0;
+    end
   end
 
   always_ff @(posedge clk) begin

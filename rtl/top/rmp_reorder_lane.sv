@@ -32,6 +32,7 @@ module rmp_reorder_lane (
 
   // OUTCOME
   output logic             active,
+  output logic [3:0]       active_select,   // one-hot copy of active and channel
   output logic [1:0]       channel,
   output logic [5:0]       peer,
   output logic [15:0]      frame_sequence,
@@ -120,12 +121,25 @@ module rmp_reorder_lane (
     end
   end
 
+  logic [15:0] bank_distance_row;
+  logic [15:0] recent_distance_row;
+  logic [4:0]  bank_run_row;
+  logic [4:0]  recent_run_row;
+
   always_comb begin
-    bank_row   = 57'd0;
-    recent_row = 57'd0;
+    bank_row            = 57'd0;
+    recent_row          = 57'd0;
+    bank_distance_row   = 16'd0;
+    recent_distance_row = 16'd0;
+    bank_run_row        = 5'd0;
+    recent_run_row      = 5'd0;
     for (int index = 0; index < 4; index++) begin
-      bank_row   = bank_row | (bank_data[index] & {57{first_select[index]}});
-      recent_row = recent_row | (recent_entry[index] & {57{first_select[index]}});
+      bank_row            = bank_row | (bank_data[index] & {57{first_select[index]}});
+      recent_row          = recent_row | (recent_entry[index] & {57{first_select[index]}});
+      bank_distance_row   = bank_distance_row | (bank_distance[index] & {16{first_select[index]}});
+      recent_distance_row = recent_distance_row | (recent_distance[index] & {16{first_select[index]}});
+      bank_run_row        = bank_run_row | (bank_run[index] & {5{first_select[index]}});
+      recent_run_row      = recent_run_row | (recent_run[index] & {5{first_select[index]}});
     end
   end
 
@@ -169,16 +183,14 @@ module rmp_reorder_lane (
         found_distance = found_distance | (unit_distance[unit] & {16{unit_match[unit]}});
         found_run      = found_run | (unit_run[unit] & {5{unit_match[unit]}});
       end
+    end else if (recent_match) begin
+      found          = recent_row;
+      found_distance = recent_distance_row;
+      found_run      = recent_run_row;
     end else begin
-      found          = recent_match ? recent_row : bank_row;
-      found_distance = 16'd0;
-      found_run      = 5'd0;
-      for (int index = 0; index < 4; index++) begin
-        if (first_select[index]) begin
-          found_distance = found_distance | (recent_match ? recent_distance[index] : bank_distance[index]);
-          found_run      = found_run | (recent_match ? recent_run[index] : bank_run[index]);
-        end
-      end
+      found          = bank_row;
+      found_distance = bank_distance_row;
+      found_run      = bank_run_row;
     end
   end
 
@@ -271,7 +283,8 @@ module rmp_reorder_lane (
   // OUTCOME REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active    <= 1'b0;
+      active        <= 1'b0;
+      active_select <= 4'd0;
       write     <= 1'b0;
       deliver   <= 1'b0;
       kept      <= 1'b0;
@@ -281,7 +294,8 @@ module rmp_reorder_lane (
       drop      <= 1'b0;
       advance   <= 6'd0;
     end else begin
-      active    <= second_valid;
+      active        <= second_valid;
+      active_select <= second_valid ? (4'd1 << second_channel) : 4'd0;
       write     <= decide_deliver | decide_hold;
       deliver   <= decide_deliver;
       kept      <= decide_deliver & payload;

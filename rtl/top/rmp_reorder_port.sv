@@ -167,7 +167,9 @@ module rmp_reorder_port #(
   // twice or out of order.
   logic        exit;
   logic        exit_held;
-  logic        exit_other;  // inverse copy that drives the payload mux, which keeps its load off exit_held
+  logic        exit_other;  // inverse copies that drive the payload mux, which keeps its load off exit_held
+  logic        exit_other_high;
+  logic        other_filling;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] exit_header;  // a spill needs only its peer and sequence
   /* verilator lint_on UNUSEDSIGNAL */
@@ -183,24 +185,35 @@ module rmp_reorder_port #(
       exit_other     <= 1'b1;
       exit_delivered <= 1'b0;
       exit_writing   <= 1'b0;
+      other_filling  <= 1'b0;
     end else begin
       exit_held      <= exit;
       exit_other     <= ~exit;
       exit_delivered <= (phase_next[exit] == DELIVERED) & full_next[exit];
       exit_writing   <= (phase_next[exit] == WRITING) & full_next[exit];
+      other_filling  <= has_data[~exit_held] & (exit == exit_held);
     end
+  end
+
+  // The upper half of the payload has its own select. It has no reset, so
+  // synthesis keeps it apart from exit_other.
+  always_ff @(posedge clk) begin
+    exit_other_high <= ~exit;
   end
 
   assign exit_slot      = slot[exit_held];
   assign exit_index     = index[exit_held];
   assign exit_peer      = exit_header[5:0];
   assign exit_sequence  = exit_header[29:14];
-  assign exit_payload   = exit_other ? payload[0] : payload[1];
+  assign exit_payload[255:0]   = exit_other ? payload[0][255:0] : payload[1][255:0];
+  assign exit_payload[511:256] = exit_other_high ? payload[0][511:256] : payload[1][511:256];
 
   // A delivered frame that the walker has not copied is spilled once the
   // other register has data, which leaves the write several cycles before a
-  // third frame can start.
-  assign spill_wanted = exit_delivered & has_data[~exit_held];
+  // third frame can start. The other register's data is seen a cycle late
+  // and only while the exit stays, because the spill choice starts from
+  // flops.
+  assign spill_wanted = exit_delivered & other_filling;
 
   // REGISTERS
   for (genvar register = 0; register < 2; register++) begin : g_register

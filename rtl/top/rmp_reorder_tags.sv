@@ -165,6 +165,7 @@ module rmp_reorder_tags (
   logic [1:0]  last_lookup;
   logic [1:0]  lookup_channel;
   logic [23:0] key;
+  logic [23:0] key_inverse;  // the upper 32 tags compare against this copy, which halves the key's load
   logic [63:0] match;
   logic        key_clock;
 
@@ -197,11 +198,16 @@ module rmp_reorder_tags (
   );
 
   always_ff @(posedge key_clock) begin
-    key <= {lookup_channel, lookup_key[lookup_channel]};
+    key         <= {lookup_channel, lookup_key[lookup_channel]};
+    key_inverse <= ~{lookup_channel, lookup_key[lookup_channel]};
   end
 
   for (genvar index = 0; index < 64; index++) begin : g_match
-    assign match[index] = tag_valid[index] & (tag_key[index] == key);
+    if (index < 32) begin : g_true
+      assign match[index] = tag_valid[index] & (tag_key[index] == key);
+    end else begin : g_inverse
+      assign match[index] = tag_valid[index] & (tag_key[index] == ~key_inverse);
+    end
   end
 
   always_comb begin

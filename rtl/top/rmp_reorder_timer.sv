@@ -24,19 +24,23 @@ module rmp_reorder_timer (
 
   // EPOCH TICK
   // The count is compared, not reloaded, so a new RESPONSE_TIMEOUT applies at
-  // once. A period below 1 ticks every cycle.
+  // once. A period below 1 ticks every cycle. The tick that ages the peers is
+  // registered, a cycle after the count wraps, to keep the compare off the
+  // 256 ages.
   logic [13:0] tick_count;
+  logic        wrap;
   logic        tick;
 
-  assign tick = tick_count >= tick_period - 14'd1 || tick_period == 14'd0;
+  assign wrap = tick_count >= tick_period - 14'd1 || tick_period == 14'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       tick_count <= 14'd0;
-    else if (tick)
-      tick_count <= 14'd0;
-    else
-      tick_count <= tick_count + 14'd1;
+      tick       <= 1'b0;
+    end else begin
+      tick_count <= wrap ? 14'd0 : tick_count + 14'd1;
+      tick       <= wrap;
+    end
   end
 
   // EXPIRED PEERS

@@ -179,15 +179,24 @@ module rmp_reorder_walker (
   assign head_same = (count == 4'd0) ? push_fields : entry[read_pointer];
   assign head_next = (count == 4'd1) ? push_fields : entry[3'(read_pointer + 3'd1)];
 
-  // An inverse copy of the east bit steers the payload capture, which keeps
-  // its 512 loads off the head register.
+  // Inverse copies of the east bit steer the payload capture, which keeps
+  // its 512 loads off the head register. Only the lower copy is reset, so
+  // synthesis keeps the two apart.
   logic head_west;
+  logic head_west_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      head_west <= 1'b1;
+    else
+      head_west <= list_pop ? ~head_next[32] : ~head_same[32];
+    head_west_high <= list_pop ? ~head_next[32] : ~head_same[32];
+  end
 
   // The spill mark of the head is registered the same way, from the marks
   // that land at the end of this cycle.
   always_ff @(posedge clk) begin
     head         <= list_pop ? head_next : head_same;
-    head_west    <= list_pop ? ~head_next[32] : ~head_same[32];
     head_spilled <= list_pop ? spilled_next[3'(read_pointer + 3'd1)] : spilled_next[read_pointer];
   end
 
@@ -467,6 +476,7 @@ module rmp_reorder_walker (
 
   // PAYLOAD CAPTURE
   logic         memory_capture;
+  logic         memory_capture_high;  // copy for the upper half, without reset to keep it apart
   logic         register_capture;
   logic         capture_clock;
   logic [511:0] captured;
@@ -480,6 +490,10 @@ module rmp_reorder_walker (
       memory_capture <= second_move & second_payload;
   end
 
+  always_ff @(posedge clk) begin
+    memory_capture_high <= second_move & second_payload;
+  end
+
   rmp_clock_gate u_capture_gate (
     .clk        (clk),
     .enable     (memory_capture | register_capture),
@@ -489,11 +503,18 @@ module rmp_reorder_walker (
 
   always_ff @(posedge capture_clock) begin
     if (memory_capture)
-      captured <= memory_data;
+      captured[255:0] <= memory_data[255:0];
     else if (head_west)
-      captured <= west_payload;
+      captured[255:0] <= west_payload[255:0];
     else
-      captured <= east_payload;
+      captured[255:0] <= east_payload[255:0];
+
+    if (memory_capture_high)
+      captured[511:256] <= memory_data[511:256];
+    else if (head_west_high)
+      captured[511:256] <= west_payload[511:256];
+    else
+      captured[511:256] <= east_payload[511:256];
   end
 
   // EGRESS RECORD
