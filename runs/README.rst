@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that decided something. Figures are at the slow corner (SS, 0.63 V,
+100 C) with 30 ps of setup uncertainty and 5% derates, from the flow's own reports. No
+run has a clock tree yet, so hold is not judged, and nothing has been routed in detail,
+so there is no DRC count. Each record beside this file gives the cause, the fix and the
+report lines.
+
+=============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
+run                            RTL          stage         WNS                  TNS        hold         overflow   DRC    cell area
+=============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
+rmp_port-01 164 x 124 um       cdf1ed3+     placed        -352.6 ps            -264.5 ns  not judged   not run    none   7,620 um2
+rmp_port-02 164 x 124 um       2459331      placed        -159.7 ps            -58.6 ns   not judged   not run    none   7,542 um2
+rmp_port-02, place repair      2459331      repaired      -3.0 ps              -10.1 ps   not judged   not run    none   13,135 um2 \*
+rmp_port-04 178.8 x 135 um     8b8fd54      placed        -153.4 ps            -63.3 ns   not judged   not run    none   13,168 um2 \*
+rmp_port-04, place repair      8b8fd54      repaired      -0.4 ps              -0.4 ps    not judged   not run    none   13,180 um2 \*
+vettore_rmp-01                 1d5134e      synthesized   not timed            not timed  not judged   not run    none   27,520 um2
+vettore_rmp-02                 see record   placed        -790.1 ps            -1,717 ns  not judged   see record none   see record
+bench-01                       b2e4dbc      RTL bench     11 of 12 runs pass
+=============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
+
+\* Design area as the flow reports it, macros included.
+
+Pictures: rmp_port_placed.png (the partition after placement, replay SRAMs on the west
+edge, descriptor regfile at the north edge) and vettore_rmp_placed.png (the top after
+placement, eight partitions on the south edge, the centre column between u_port3 and
+u_port4). Both are written by ``make picture-rmp_port`` and ``make picture-vettore_rmp``.
