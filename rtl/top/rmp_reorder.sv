@@ -75,7 +75,14 @@ module rmp_reorder (
     end
   end
 
-  assign running = sweep_done & ~sweep_active;
+  // Arrivals are taken from the cycle after both sweeps have ended. The
+  // enable is registered because it reaches every port's header logic.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      running <= 1'b0;
+    else
+      running <= sweep_done & (~sweep_active | (sweep_address == 6'd63));
+  end
 
   // FRAME REGISTERS
   logic [7:0]        frame_waiting;
@@ -663,13 +670,25 @@ module rmp_reorder (
   logic [7:0]  spill_choice;
   logic [23:0] spill_key;
 
+  // The first port above the last one spilled wins, else the first port
+  // from 0. Both searches run side by side instead of in one rotating chain.
+  logic [7:0] spill_above;
+  logic [7:0] spill_search;
+
+  always_comb begin
+    for (int port = 0; port < 8; port++)
+      spill_above[port] = spill_allowed[port] & (3'(port) > last_spill);
+  end
+
+  assign spill_search = (|spill_above) ? spill_above : spill_allowed;
+
   always_comb begin
     spill_port   = last_spill;
     spill_choice = 8'd0;
-    for (int step = 8; step >= 1; step--) begin
-      if (spill_allowed[3'(last_spill + 3'(step))]) begin
-        spill_port   = 3'(last_spill + 3'(step));
-        spill_choice = 8'd1 << 3'(last_spill + 3'(step));
+    for (int port = 7; port >= 0; port--) begin
+      if (spill_search[port]) begin
+        spill_port   = 3'(port);
+        spill_choice = 8'd1 << port;
       end
     end
   end

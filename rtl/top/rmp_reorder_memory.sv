@@ -26,6 +26,7 @@ module rmp_reorder_memory (
   logic [2:0]   last_write;
   logic [2:0]   write_port;
   logic [7:0]   chosen;
+  logic [7:0]   chosen_high;  // copy that steers the upper half of the data, without reset to keep it apart
   logic [5:0]   write_address;
   logic         writing;
   logic [511:0] write_data;
@@ -38,11 +39,22 @@ module rmp_reorder_memory (
 
   assign eligible = write_request & ~chosen;
 
+  // The first port above the last one chosen wins, else the first from 0.
+  logic [7:0] eligible_above;
+  logic [7:0] write_search;
+
+  always_comb begin
+    for (int port = 0; port < 8; port++)
+      eligible_above[port] = eligible[port] & (3'(port) > last_write);
+  end
+
+  assign write_search = (|eligible_above) ? eligible_above : eligible;
+
   always_comb begin
     write_port = last_write;
-    for (int step = 8; step >= 1; step--) begin
-      if (eligible[3'(last_write + 3'(step))])
-        write_port = 3'(last_write + 3'(step));
+    for (int port = 7; port >= 0; port--) begin
+      if (write_search[port])
+        write_port = 3'(port);
     end
   end
 
@@ -59,13 +71,18 @@ module rmp_reorder_memory (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!(|chosen) || writing)
+      chosen_high <= (|eligible) ? (8'd1 << write_port) : 8'd0;
+  end
+
   // A chosen port holds its tag index from its hold or spill until the write.
   always_comb begin
     write_address = 6'd0;
     write_data    = 512'd0;
     for (int port = 0; port < 8; port++) begin
       write_address = write_address | (write_index[port] & {6{chosen[port]}});
-      write_data    = write_data | (write_payload[port] & {512{chosen[port]}});
+      write_data    = write_data | (write_payload[port] & {{256{chosen_high[port]}}, {256{chosen[port]}}});
     end
   end
 

@@ -80,6 +80,7 @@ module rmp_reorder_walker (
   logic [2:0]       write_pointer;
   logic [2:0]       read_pointer;
   logic [3:0]       count;
+  logic [3:0]       count_next;
   logic [32:0]      entry [DEPTH];
   logic [DEPTH-1:0] spilled;
   logic [DEPTH-1:0] spilled_next;
@@ -98,6 +99,8 @@ module rmp_reorder_walker (
       room <= {1'b0, count} + {2'd0, pending} + 5'd2 <= 5'(DEPTH);
   end
 
+  assign count_next = count + {3'd0, push_valid} - {3'd0, list_pop};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
@@ -108,7 +111,7 @@ module rmp_reorder_walker (
         write_pointer <= write_pointer + 3'd1;
       if (list_pop)
         read_pointer <= read_pointer + 3'd1;
-      count <= count + {3'd0, push_valid} - {3'd0, list_pop};
+      count <= count_next;
     end
   end
 
@@ -195,9 +198,15 @@ module rmp_reorder_walker (
 
   // The spill mark of the head is registered the same way, from the marks
   // that land at the end of this cycle.
+  logic [32:0] head_load;
+  logic        head_spilled_load;
+
+  assign head_load         = list_pop ? head_next : head_same;
+  assign head_spilled_load = list_pop ? spilled_next[3'(read_pointer + 3'd1)] : spilled_next[read_pointer];
+
   always_ff @(posedge clk) begin
-    head         <= list_pop ? head_next : head_same;
-    head_spilled <= list_pop ? spilled_next[3'(read_pointer + 3'd1)] : spilled_next[read_pointer];
+    head         <= head_load;
+    head_spilled <= head_spilled_load;
   end
 
   assign head_peer     = head[5:0];
@@ -256,20 +265,47 @@ module rmp_reorder_walker (
       generate_frame = FRAME_TAG;
   end
 
-  assign next_west = generate_valid & direct & ~first_valid & ~second_valid & ~head_east;
-  assign next_east = generate_valid & direct & ~first_valid & ~second_valid & head_east;
   assign copy_west = direct_move & ~head_east;
   assign copy_east = direct_move & head_east;
+
+  logic [5:0] position_next;
+
+  always_comb begin
+    if (list_pop)
+      position_next = 6'd0;
+    else if (pair_move)
+      position_next = 6'd2;
+    else if (generate_move)
+      position_next = position + 6'd1;
+    else
+      position_next = position;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       position <= 6'd0;
-    else if (list_pop)
-      position <= 6'd0;
-    else if (pair_move)
-      position <= 6'd2;
-    else if (generate_move)
-      position <= position + 6'd1;
+    else
+      position <= position_next;
+  end
+
+  // NEXT COPY
+  // Whether the head will wait for a frame register's payload is registered
+  // from the next state, because the spill choice across all ports starts
+  // from it.
+  logic       first_valid_next;
+  logic       second_valid_next;
+  logic       next_ready;
+
+  assign next_ready = (count_next != 4'd0) & ~head_load[28] & (position_next == 6'd0) & head_load[31] & ~head_spilled_load & ~first_valid_next & ~second_valid_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_west <= 1'b0;
+      next_east <= 1'b0;
+    end else begin
+      next_west <= next_ready & ~head_load[32];
+      next_east <= next_ready & head_load[32];
+    end
   end
 
   // FIRST STAGE
@@ -280,11 +316,13 @@ module rmp_reorder_walker (
   logic [5:0]  first_index;
   logic        first_clock;
 
+  assign first_valid_next = first_load | (first_valid & ~first_move);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       first_valid <= 1'b0;
     else
-      first_valid <= first_load | (first_valid & ~first_move);
+      first_valid <= first_valid_next;
   end
 
   rmp_clock_gate u_first_gate (
@@ -349,11 +387,13 @@ module rmp_reorder_walker (
   logic        second_clock;
   logic        second_move;
 
+  assign second_valid_next = first_move | (second_valid & ~second_move);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       second_valid <= 1'b0;
     else
-      second_valid <= first_move | (second_valid & ~second_move);
+      second_valid <= second_valid_next;
   end
 
   rmp_clock_gate u_second_gate (
@@ -535,6 +575,8 @@ module rmp_reorder_walker (
         else $error("delivery order list pushed while full");
       assert (count == 4'd0 || head_spilled == spilled[read_pointer])
         else $error("registered head spill mark differs from the list");
+      assert (next_west == (generate_valid & direct & ~first_valid & ~second_valid & ~head_east) && next_east == (generate_valid & direct & ~first_valid & ~second_valid & head_east))
+        else $error("registered next copy differs from the head");
     end
   end
 `endif
