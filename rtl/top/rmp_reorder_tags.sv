@@ -45,6 +45,24 @@ module rmp_reorder_tags (
 );
 
   logic [63:0]       tag_valid;
+
+  // PURGE
+  // The purge of an aborted peer's tags is registered before it meets the 64
+  // compares. No tag of that peer can be written in the meantime, because
+  // its arrivals are discarded from the abort's write-back on.
+  logic       purging;
+  logic [7:0] purging_peer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      purging <= 1'b0;
+    else
+      purging <= purge_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    purging_peer <= purge_peer;
+  end
   logic [63:0][23:0] tag_key;
   logic [63:0]       tag_store;
   logic [63:0]       tag_error;
@@ -123,7 +141,7 @@ module rmp_reorder_tags (
     assign high_hit = high_write & (high_written == 6'(index));
 
     always_comb begin
-      freed = purge_valid & (tag_key[index][23:16] == purge_peer);
+      freed = purging & (tag_key[index][23:16] == purging_peer);
       for (int walker = 0; walker < 4; walker++) begin
         if (free_valid[walker] && free_index[walker] == 6'(index))
           freed = 1'b1;
