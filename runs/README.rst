@@ -13,14 +13,20 @@ run                            RTL          stage         WNS                  T
 rmp_port-01 164 x 124 um       cdf1ed3+     placed        -352.6 ps            -264.5 ns  not judged   not run    none   7,620 um2
 rmp_port-02 164 x 124 um       2459331      placed        -159.7 ps            -58.6 ns   not judged   not run    none   7,542 um2
 rmp_port-02, place repair      2459331      repaired      -3.0 ps              -10.1 ps   not judged   not run    none   13,135 um2 \*
-rmp_port-04 178.8 x 135 um     8b8fd54      placed        -153.4 ps            -63.3 ns   not judged   not run    none   13,168 um2 \*
-rmp_port-04, place repair      8b8fd54      repaired      -0.4 ps              -0.4 ps    not judged   not run    none   13,180 um2 \*
+rmp_port-04 178.8 x 135 um     8b8fd54+     placed        -153.4 ps            -63.3 ns   not judged   not run    none   13,168 um2 \*
+rmp_port-04, place repair      8b8fd54+     repaired      -0.4 ps              -0.4 ps    not judged   not run    none   13,180 um2 \*
 vettore_rmp-01                 1d5134e      synthesized   not timed            not timed  not judged   not run    none   27,520 um2
-vettore_rmp-02                 see record   placed        -790.1 ps            -1,717 ns  not judged   see record none   see record
-bench-01                       b2e4dbc      RTL bench     11 of 12 runs pass
+vettore_rmp-02                 see record   placed        -790.1 ps            -1,717 ns  not judged   not run    none   233,124 um2 \*
+vettore_rmp-02 global route    see record   stopped       not reached          none       not judged   unread     none   233,124 um2 \*
+reorder-01 window estimate     12509e3      own placing   -1,479 ps            -3,750 ns  not judged   not run    none   78,136 cells
+reorder-01 window estimate     0b5aa24      own placing   -763 ps              -1,230 ns  not judged   not run    none   78,291 cells
+bench-01, 11 of 12 runs pass   43660b9      RTL bench     not timed            not timed  not judged   not run    none   not counted
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
+
+\+ The working tree of about 06:10, whose partition RTL was that of 8b8fd54; the flow's
+snapshot of the tree was not recorded.
 
 Pictures: rmp_port_placed.png (the partition after placement, replay SRAMs on the west
 edge, descriptor regfile at the north edge) and vettore_rmp_placed.png (the top after
