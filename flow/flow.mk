@@ -19,6 +19,11 @@ openroad = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/$(2).tcl RUN_LOG_
 # True when a file is missing or older than the database it is made from
 stale = [ ! -f $(1) ] || [ $(2) -nt $(1) ]
 
+# A global route of a placed floorplan is a congestion probe. On the first top floorplan each
+# of the router's rounds against overflow took two to three minutes and 24 had not converged,
+# so the probe stops after ten and reports what overflows.
+GROUTE_ITERATIONS ?= 10
+
 # STAGES
 # Each stage restarts from the saved database of the last stage whose inputs changed
 define block_stages
@@ -44,7 +49,7 @@ repair-$(1): place-$(1)
 	$$(call openroad,$(1),place_report) REPORT_STAGE=3_6_place_repair_timing
 
 groute-$(1): place-$(1)
-	$$(call openroad,$(1),groute)
+	$$(call openroad,$(1),groute) GROUTE_ITERATIONS=$$(GROUTE_ITERATIONS)
 
 report-$(1):
 	$$(call openroad,$(1),place_report)

@@ -3,7 +3,7 @@ load_design 3_place.odb 3_place.sdc
 source $::env(FASTROUTE_TCL)
 
 set report_file $::env(REPORTS_DIR)/groute_cuts.txt
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -verbose -congestion_iterations $::env(GROUTE_ITERATIONS) \
   -congestion_report_file $::env(REPORTS_DIR)/groute_congestion.rpt
 
 # OVERFLOW AT THE CUTS
