@@ -90,6 +90,31 @@ foreach partition [lrange $partitions 4 7] {
 set band_south [expr {$partition_south + $partition_height}]
 utl::info FLW 943 "Centre column [format %.1f $centre_west] to [format %.1f $centre_east] um, band from [format %.1f $band_south] um."
 
+# CHANNELS
+# Soft blockages keep global placement out of the 10 um channels beside every partition up to
+# the band, so that the band's wiring can turn down into them and into the centre column. The
+# first top route overflowed at the corners where the band meets the channels beside the centre.
+set edges {}
+foreach partition $partitions {
+  set box [[$block findInst $partition] getBBox]
+  lappend edges [list [$box xMin] [$box xMax]]
+}
+set edges [lsort -integer -index 0 $edges]
+set channel_bottom [$core yMin]
+set channel_top [ord::microns_to_dbu $band_south]
+for {set index 0} {$index < 7} {incr index} {
+  set west_edge [lindex $edges $index 1]
+  set east_edge [lindex $edges [expr {$index + 1}] 0]
+  if {$index == 3} {
+    set centre_blockages [list $west_edge [ord::microns_to_dbu $centre_west] [ord::microns_to_dbu $centre_east] $east_edge]
+    foreach {from to} $centre_blockages {
+      [odb::dbBlockage_create $block $from $channel_bottom $to $channel_top] setSoft
+    }
+    continue
+  }
+  [odb::dbBlockage_create $block $west_edge $channel_bottom $east_edge $channel_top] setSoft
+}
+
 # REORDER PAYLOAD
 # The two halves of each payload side by side on the south margin of the centre column, pins
 # facing each other across a shared channel that runs north into the reorder logic.
