@@ -17,7 +17,7 @@ rmp_port-04 178.8 x 135 um     8b8fd54+     placed        -153.4 ps            -
 rmp_port-04, place repair      8b8fd54+     repaired      -0.4 ps              -0.4 ps    not judged   not run    none   13,180 um2 \*
 vettore_rmp-01                 1d5134e      synthesized   not timed            not timed  not judged   not run    none   27,520 um2
 vettore_rmp-02                 see record   placed        -790.1 ps            -1,717 ns  not judged   not run    none   233,124 um2 \*
-vettore_rmp-02 global route    see record   stopped       not reached          none       not judged   unread     none   233,124 um2 \*
+vettore_rmp-02 global route    see record   groute        not timed            none       not judged   147        none   233,124 um2 \*
 reorder-01 window estimate     12509e3      own placing   -1,479 ps            -3,750 ns  not judged   not run    none   78,136 cells
 reorder-01 window estimate     0b5aa24      own placing   -763 ps              -1,230 ns  not judged   not run    none   78,291 cells
 bench-01, 11 of 12 runs pass   43660b9      RTL bench     not timed            not timed  not judged   not run    none   not counted

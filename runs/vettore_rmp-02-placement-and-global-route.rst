@@ -50,3 +50,24 @@ WNS at SS                             not timed       -790.1 ps
 TNS at SS                             not timed       -1,717 ns
 overflow at the centre cuts           not run         not measured
 ====================================  ==============  ==============
+
+Global route, second try
+------------------------
+
+With the extra rounds against overflow capped at ten (a9b33ee), the global route of the
+same placed top finished in 28 minutes and reported the cuts beside the centre column:
+
+.. code-block:: text
+
+   Total         29488826       7882243           26.73%            10 / 11 / 147
+   cut              layer   capacity     usage  overflow
+   west of centre   M2          5725      2989         0
+   west of centre   M4          4652      2476         0
+   west of centre   M6          3489      2001         1
+   east of centre   M2          5725      2957         3
+   east of centre   M4          4652      2470         2
+   east of centre   M6          3489      2112         0
+
+The band carries its signals at about half of its capacity at both cuts, so its width
+holds. The 147 overflows sit at the band's corners beside the centre column, which the
+soft blockages of 242d47b address; that floorplan has not been placed or routed yet.
