@@ -96,6 +96,8 @@ module rmp_reorder (
   logic [7:0][5:0]   exit_peer;
   logic [7:0][15:0]  exit_sequence;
   logic [7:0][511:0] exit_payload;
+  logic [7:0]        exit_source;
+  logic [7:0][1:0][511:0] register_payload;
   logic [7:0]        spill_wanted;
   logic [7:0]        spill_allowed;
   logic [7:0]        next_copy;
@@ -839,9 +841,11 @@ module rmp_reorder (
   rmp_reorder_memory u_memory (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .write_request(write_request),
     .write_index  (write_index),
-    .write_payload(exit_payload),
+    .write_source (exit_source),
+    .write_payload(register_payload),
     .write_done   (write_done),
     .stored_valid (stored_valid),
     .stored_index (stored_index),
@@ -1002,6 +1006,8 @@ module rmp_reorder (
       .exit_peer     (exit_peer[port]),
       .exit_sequence (exit_sequence[port]),
       .exit_payload  (exit_payload[port]),
+      .exit_source   (exit_source[port]),
+      .register_payload(register_payload[port]),
       .spill_wanted  (spill_wanted[port]),
       .copied        (copied[port]),
       .written       (write_done[port]),

@@ -1,41 +1,36 @@
 // Payload macros of the reorder window, with reads ahead of writes.
 module rmp_reorder_memory (
-  input  logic              clk,
-  input  logic              rst_n,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // WRITES FROM THE FRAME REGISTERS
-  input  logic [7:0]        write_request,
-  input  logic [7:0][5:0]   write_index,
-  input  logic [7:0][511:0] write_payload,
-  output logic [7:0]        write_done,
-  output logic              stored_valid,    // a payload reached the macros in this cycle
-  output logic [5:0]        stored_index,
+  input  logic [7:0]             write_request,
+  input  logic [7:0][5:0]        write_index,
+  input  logic [7:0]             write_source,    // frame register that holds the port's payload
+  input  logic [7:0][1:0][511:0] write_payload,
+  output logic [7:0]             write_done,
+  output logic                   stored_valid,    // a payload reached the macros in this cycle
+  output logic [5:0]             stored_index,
 
   // READS FOR THE WALKERS
-  input  logic [3:0]        read_request,
-  input  logic [3:0][5:0]   read_index,
-  output logic [3:0]        read_grant,
-  output logic [511:0]      read_data
+  input  logic [3:0]             read_request,
+  input  logic [3:0][5:0]        read_index,
+  output logic [3:0]             read_grant,
+  output logic [511:0]           read_data
 );
 
   // WRITE CHOICE
   // The port is chosen a cycle ahead, round-robin from the one after the
-  // last chosen, so the payload mux and the macro inputs start from flops.
-  // A chosen port keeps its payload until the write, which frees it.
-  logic [7:0]   eligible;
-  logic [2:0]   last_write;
-  logic [2:0]   write_port;
-  logic [7:0]   chosen;
-  logic [7:0]   chosen_high;  // copy that steers the upper half of the data, without reset to keep it apart
-  logic [5:0]   write_address;
-  logic         writing;
-  logic [511:0] write_data;
-  logic         reading;
-
-  // Reads go first, because a read that waits costs a response cycle on the
-  // host channel for good. A chosen write that lost its cycle to a read is
-  // carried out in the next one, ahead of the reads.
-  logic write_turn;
+  // last chosen, so the payload mux starts from flops. A chosen port keeps
+  // its payload until it is taken into the write stage, which frees it.
+  logic [7:0] eligible;
+  logic [2:0] last_write;
+  logic [2:0] write_port;
+  logic [7:0] chosen;
+  logic       taking;
+  logic       writing;
+  logic       reading;
 
   assign eligible = write_request & ~chosen;
 
@@ -58,38 +53,111 @@ module rmp_reorder_memory (
     end
   end
 
+  logic choose;
+
+  assign choose = ~(|chosen) | taking;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chosen     <= 8'd0;
       last_write <= 3'd0;
-    end else begin
-      if (!(|chosen) || writing) begin
-        chosen <= (|eligible) ? (8'd1 << write_port) : 8'd0;
-        if (|eligible)
-          last_write <= write_port;
-      end
+    end else if (choose) begin
+      chosen <= (|eligible) ? (8'd1 << write_port) : 8'd0;
+      if (|eligible)
+        last_write <= write_port;
     end
   end
+
+  // SOURCE SELECTS
+  // The chosen frame register is kept one-hot in eight copies, each
+  // steering 64 bits of the payload mux, so that no select fans out to the
+  // whole word. The copies are kept apart in synthesis.
+  logic [15:0] source_next;
+
+  always_comb begin
+    source_next = 16'd0;
+    for (int port = 0; port < 8; port++) begin
+      if (|eligible && write_port == 3'(port))
+        source_next[2*port +: 2] = write_source[port] ? 2'b10 : 2'b01;
+    end
+  end
+
+  (* keep *) logic [7:0][15:0] source;
+  logic                         source_clock;
+
+  rmp_clock_gate u_source_gate (
+    .clk        (clk),
+    .enable     (choose),
+    .test_enable(scan_en),
+    .gated_clk  (source_clock)
+  );
+
+  always_ff @(posedge source_clock) begin
+    source <= {8{source_next}};
+  end
+
+  logic [5:0]   take_address;
+  logic [511:0] take_data;
+
+  always_comb begin
+    take_address = 6'd0;
+    for (int port = 0; port < 8; port++)
+      take_address = take_address | (write_index[port] & {6{chosen[port]}});
+  end
+
+  logic [8191:0] payloads;
+
+  assign payloads = write_payload;
+
+  for (genvar part = 0; part < 8; part++) begin : g_take
+    logic [15:0] select;
+    logic [63:0] data;
+
+    assign select = source[part];
+
+    always_comb begin
+      data = 64'd0;
+      for (int index = 0; index < 16; index++)
+        data = data | (payloads[512*index + 64*part +: 64] & {64{select[index]}});
+    end
+
+    assign take_data[64*part +: 64] = data;
+  end
+
+  // WRITE STAGE
+  // The macro's setup and the wire to it leave no room for the payload mux,
+  // so the chosen payload is registered first and written from here. The
+  // tag table marks a payload stored only when the macro write happens,
+  // which keeps every read of it behind the write.
+  logic         staged;
+  logic [5:0]   staged_address;
+  logic [511:0] staged_data;
+  logic         stage_clock;
+
+  assign taking = |chosen & (~staged | writing);
 
   always_ff @(posedge clk) begin
-    if (!(|chosen) || writing)
-      chosen_high <= (|eligible) ? (8'd1 << write_port) : 8'd0;
+    if (!rst_n)
+      staged <= 1'b0;
+    else
+      staged <= taking | (staged & ~writing);
   end
 
-  // A chosen port holds its tag index from its hold or spill until the write.
-  always_comb begin
-    write_address = 6'd0;
-    write_data    = 512'd0;
-    for (int port = 0; port < 8; port++) begin
-      write_address = write_address | (write_index[port] & {6{chosen[port]}});
-      write_data    = write_data | (write_payload[port] & {{256{chosen_high[port]}}, {256{chosen[port]}}});
-    end
+  rmp_clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (taking),
+    .test_enable(scan_en),
+    .gated_clk  (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    staged_address <= take_address;
+    staged_data    <= take_data;
   end
 
-  assign writing      = |chosen & ~reading;
-  assign write_done   = writing ? chosen : 8'd0;
+  assign write_done   = taking ? chosen : 8'd0;
   assign stored_valid = writing;
-  assign stored_index = write_address;
+  assign stored_index = staged_address;
 
   // READ CHOICE
   // Round-robin from the channel after the last one served.
@@ -104,9 +172,14 @@ module rmp_reorder_memory (
     end
   end
 
-  // A walker asks for a payload only once the tag table has seen it
-  // written, so reads need not wait for other ports' writes.
-  assign reading    = |read_request & ~(|chosen & write_turn);
+  // Reads go first, because a read that waits costs a response cycle on the
+  // host channel for good. A staged write that lost its cycle to a read is
+  // carried out in the next one, ahead of the reads. A walker asks for a
+  // payload only once the tag table has seen it written.
+  logic write_turn;
+
+  assign reading    = |read_request & ~(staged & write_turn);
+  assign writing    = staged & ~reading;
   assign read_grant = reading ? (4'd1 << read_channel) : 4'd0;
 
   always_ff @(posedge clk) begin
@@ -116,7 +189,7 @@ module rmp_reorder_memory (
     end else begin
       if (reading)
         last_read <= read_channel;
-      write_turn <= (|chosen) & ~writing;
+      write_turn <= staged & ~writing;
     end
   end
 
@@ -125,14 +198,14 @@ module rmp_reorder_memory (
   logic [5:0] address;
 
   assign enable  = writing | reading;
-  assign address = writing ? write_address : read_index[read_channel];
+  assign address = writing ? staged_address : read_index[read_channel];
 
   rmp_sram_64x256 u_low (
     .clk       (clk),
     .enable    (enable),
     .write     (writing),
     .address   (address),
-    .write_data(write_data[255:0]),
+    .write_data(staged_data[255:0]),
     .read_data (read_data[255:0])
   );
 
@@ -141,8 +214,19 @@ module rmp_reorder_memory (
     .enable    (enable),
     .write     (writing),
     .address   (address),
-    .write_data(write_data[511:256]),
+    .write_data(staged_data[511:256]),
     .read_data (read_data[511:256])
   );
+
+  // WRITE STAGE CHECKS
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n && |chosen) begin
+      for (int port = 0; port < 8; port++)
+        assert ((source[0][2*port +: 2] != 2'b00) == chosen[port] && source[0][2*port +: 2] != 2'b11 && source[7] == source[0])
+          else $error("payload source select differs from the chosen port");
+    end
+  end
+`endif
 
 endmodule

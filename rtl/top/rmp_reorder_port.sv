@@ -37,6 +37,8 @@ module rmp_reorder_port #(
   output logic [5:0]   exit_peer,
   output logic [15:0]  exit_sequence,
   output logic [511:0] exit_payload,
+  output logic         exit_source,    // register of the exit, for the payload write
+  output logic [1:0][511:0] register_payload,
   output logic         spill_wanted,
   input  logic         copied,
   input  logic         written,
@@ -201,6 +203,8 @@ module rmp_reorder_port #(
     exit_other_high <= ~exit;
   end
 
+  assign exit_source      = exit_held;
+  assign register_payload = payload;
   assign exit_slot      = slot[exit_held];
   assign exit_index     = index[exit_held];
   assign exit_peer      = exit_header[5:0];
