@@ -1,0 +1,158 @@
+set measure_name clock_tree
+source [file join [file dirname [info script]] load.tcl]
+load_design
+
+if {!$measure_tree_built} {
+  measure_stop clock-tree "stage $measure_stage has no clock tree, so no latency can be read"
+}
+set insertion_limit 595.0
+set core_skew_limit 100.0
+set partition_skew_limit 80.0
+set tag "$measure_mode $measure_corner"
+
+# The latency is taken midway between the early and the late arrival, so that the SDC's 5% derates do not widen it
+proc latency {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# {latest earliest spread} of a list of {time name} pairs, as text
+proc spread_of {arrivals} {
+  set sorted [lsort -real -index 0 $arrivals]
+  lassign [lindex $sorted 0] early_time early_name
+  lassign [lindex $sorted end] late_time late_name
+  return [list $late_time $late_name $early_time $early_name [expr {$late_time - $early_time}]]
+}
+
+# SHIFT MODE
+# scan_clk at the 24 partition clock pins, read at the first cells inside each copy
+if {$measure_mode eq "shift"} {
+  if {$measure_block ne "vettore_rmp"} {
+    measure_stop shift-arrival "the partition clock pins are measured at the top"
+  }
+  set arrivals {}
+  set expected 0
+  foreach inst $partitions {
+    foreach port {core_clk tx_clk rx_clk} {
+      set pin [get_pins $inst/$port]
+      set loads {}
+      set pins [$pin connected_pin_iterator]
+      while {[$pins has_next]} {
+        set other [$pins next]
+        set name [get_full_name $other]
+        if {[$other is_leaf] && [$other is_load] && [string first "$inst/" $name] == 0} {
+          lappend loads $other
+        }
+      }
+      $pins finish
+      set times {}
+      foreach load $loads {
+        if {"scan_clk" in [clock_names $load] && [set time [latency $load]] ne ""} {
+          lappend times $time
+        }
+      }
+      if {$port ne "rx_clk"} {
+        incr expected
+      }
+      if {![llength $times]} {
+        measure_info shift-arrival "$inst/$port none ([llength $loads] loads inside, no scan_clk)"
+        continue
+      }
+      set time [tcl::mathfunc::max {*}$times]
+      lappend arrivals [list $time $inst/$port]
+      measure_info shift-arrival [format "%s %.1f ps" $inst/$port $time]
+    }
+  }
+
+  # The receive pins are held low in shift, where each copy's receive mux takes its tx_clk pin
+  set clocked [llength [lsearch -all -not -glob -index 1 $arrivals */rx_clk]]
+  measure_judge [expr {$clocked == $expected && $expected == 16}] shift-arrival \
+    "$clocked of $expected core_clk and tx_clk pins of the partitions carry scan_clk ($tag)"
+  if {[llength $arrivals]} {
+    lassign [spread_of $arrivals] late_time late_name early_time early_name spread
+    measure_info shift-spread [format "%.1f ps over %d pins, from %.1f ps at %s to %.1f ps at %s (%s)" \
+      $spread [llength $arrivals] $early_time $early_name $late_time $late_name $tag]
+  }
+  measure_close
+}
+
+# FUNCTIONAL MODE
+# Every sink's latency, grouped by clock and by the partition copy that holds it
+set groups [dict create]
+set unclocked {}
+set sinks [clock_sinks]
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  set clocks [clock_names $pin]
+  set time [latency $pin]
+  if {![llength $clocks] || $time eq ""} {
+    lappend unclocked $name
+    continue
+  }
+  foreach clock $clocks {
+    dict lappend groups [list $clock [partition_of $name]] [list $time $name]
+  }
+}
+measure_judge [expr {[llength $unclocked] == 0}] sinks \
+  "[llength $unclocked] of [llength $sinks] register and macro clock pins without a clock ([lrange $unclocked 0 2])"
+
+proc arrivals_of {clock_pattern {partition *}} {
+  set found {}
+  dict for {key arrivals} $::groups {
+    lassign $key clock holder
+    if {[string match $clock_pattern $clock] && [string match $partition $holder]} {
+      lappend found {*}$arrivals
+    }
+  }
+  return $found
+}
+
+# CORE CLOCK THROUGH THE HIERARCHY
+# At the partition the latency counts from its own core_clk pin, and the top adds its trunk
+set core [arrivals_of core_clk]
+if {![llength $core]} {
+  measure_stop core_clk "no sink is clocked by core_clk"
+}
+lassign [spread_of $core] late_time late_name early_time early_name spread
+measure_judge [expr {$late_time <= $insertion_limit}] core_clk-insertion \
+  [format "%.1f ps at %s, at most %.0f ps (%d sinks, %s)" $late_time $late_name $insertion_limit [llength $core] $tag]
+measure_judge [expr {$spread <= $core_skew_limit}] core_clk-skew \
+  [format "%.1f ps, from %.1f ps at %s to %.1f ps at %s, at most %.0f ps (%s)" \
+    $spread $early_time $early_name $late_time $late_name $core_skew_limit $tag]
+
+# TRANSMIT AND RECEIVE CLOCKS IN EACH PARTITION
+set holders [expr {$measure_block eq "vettore_rmp" ? $partitions : {""}}]
+foreach holder $holders {
+  set index [expr {$holder eq "" ? "" : [string range $holder end end]}]
+  set label [expr {$holder eq "" ? $measure_block : $holder}]
+  foreach clock [list tx_clk rx_clk$index] {
+    set arrivals [arrivals_of $clock $holder]
+    if {![llength $arrivals]} {
+      measure_fail $clock-skew "$label: no sink is clocked by $clock"
+      continue
+    }
+    lassign [spread_of $arrivals] late_time late_name early_time early_name spread
+    measure_judge [expr {$spread <= $partition_skew_limit}] $clock-skew \
+      [format "%s %.1f ps, from %.1f ps at %s to %.1f ps at %s, at most %.0f ps (%d sinks, %s)" $label \
+        $spread $early_time $early_name $late_time $late_name $partition_skew_limit [llength $arrivals] $tag]
+  }
+}
+
+# OTHER CLOCKS
+dict for {key arrivals} $groups {
+  lassign $key clock holder
+  if {$clock eq "core_clk" || ($holder ne "" && [regexp {^(tx_clk|rx_clk\d*)$} $clock])} {
+    continue
+  }
+  if {$holder eq "" && $measure_block eq "rmp_port" && [regexp {^(tx_clk|rx_clk)$} $clock]} {
+    continue
+  }
+  lassign [spread_of $arrivals] late_time late_name early_time early_name spread
+  measure_info $clock-latency [format "%s %.1f to %.1f ps over %d sinks (%s)" \
+    [expr {$holder eq "" ? $measure_block : $holder}] $early_time $late_time [llength $arrivals] $tag]
+}
+measure_close

@@ -1,0 +1,65 @@
+set measure_name flat_timing
+source [file join [file dirname [info script]] load.tcl]
+if {$measure_block ne "vettore_rmp"} {
+  measure_stop flat "flat timing is read at the top, which holds the partitions"
+}
+load_design
+set tag "$measure_mode $measure_corner"
+set path_count 12
+
+# SLACK
+# Setup is judged at the slow corner and hold at every corner, in both modes
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+foreach value [list $setup_wns $setup_tns $hold_wns $hold_tns] {
+  if {![string is double -strict $value] || abs($value) > 1e12} {
+    measure_stop flat-slack "cannot read a slack ($setup_wns $setup_tns $hold_wns $hold_tns, $tag)"
+  }
+}
+set setup_figure [format "WNS %.1f ps, TNS %.1f ps (%s)" $setup_wns $setup_tns $tag]
+if {$measure_corner eq "SS"} {
+  measure_judge [expr {$setup_wns >= 0}] flat-setup $setup_figure
+} else {
+  measure_info flat-setup "$setup_figure, judged at SS only"
+}
+measure_judge [expr {$hold_wns >= 0}] flat-hold [format "WNS %.1f ps, TNS %.1f ps (%s)" $hold_wns $hold_tns $tag]
+
+# PATHS ACROSS A PARTITION EDGE
+# Every path through a pin of a partition copy, from the top into a copy, out of it, or from one copy to another
+set edges {}
+foreach inst $partitions {
+  lappend edges {*}[get_pins $inst/*]
+}
+if {![llength $edges]} {
+  measure_stop flat-edges "no partition pin found"
+}
+# Paths of one bus are alike, so only the worst path of each pair of start and end buses is listed
+foreach side {max min} {
+  set kind [dict get {max setup min hold} $side]
+  set ends [find_timing_paths -through $edges -path_delay $side -group_path_count 1000 \
+    -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    measure_fail flat-edge-$kind "no constrained path crosses a partition edge ($tag)"
+    continue
+  }
+  set listed [dict create]
+  foreach end $ends {
+    set start [get_full_name [get_property $end startpoint]]
+    set finish [get_full_name [get_property $end endpoint]]
+    set bus_pair [regsub -all {\[\d+\]} "$start $finish" {[*]}]
+    if {[dict exists $listed $bus_pair]} {
+      continue
+    }
+    if {[dict size $listed] == $path_count} {
+      break
+    }
+    dict set listed $bus_pair 1
+    set launch [get_property [get_property $end startpoint_clock] full_name]
+    set capture [get_property [get_property $end endpoint_clock] full_name]
+    measure_info flat-edge-$kind [format "%.1f ps from %s (%s) to %s (%s), %s" \
+      [get_property $end slack] $start $launch $finish $capture $tag]
+  }
+}
+measure_close
