@@ -95,8 +95,8 @@ module rmp_reorder (
   logic [7:0][5:0]   exit_index;
   logic [7:0][5:0]   exit_peer;
   logic [7:0][15:0]  exit_sequence;
-  logic [7:0][511:0] exit_payload;
   logic [7:0]        exit_source;
+  logic [7:0]        exit_next;
   logic [7:0][1:0][511:0] register_payload;
   logic [7:0]        spill_wanted;
   logic [7:0]        spill_allowed;
@@ -320,7 +320,6 @@ module rmp_reorder (
   logic [1:0][5:0]      lane_deciding_peer;
   logic [3:0][1:0]      unit_next_channel;
   logic [3:0][5:0]      unit_next_peer;
-  logic [1:0]       lane_active;
   logic [1:0][3:0]  lane_select;
   logic [1:0][1:0]  lane_channel;
   logic [1:0][5:0]  lane_peer;
@@ -363,7 +362,6 @@ module rmp_reorder (
     .deciding         (lane_deciding[0]),
     .deciding_channel (lane_deciding_channel[0]),
     .deciding_peer    (lane_deciding_peer[0]),
-    .active           (lane_active[0]),
     .active_select    (lane_select[0]),
     .channel          (lane_channel[0]),
     .peer             (lane_peer[0]),
@@ -407,7 +405,6 @@ module rmp_reorder (
     .deciding         (lane_deciding[1]),
     .deciding_channel (lane_deciding_channel[1]),
     .deciding_peer    (lane_deciding_peer[1]),
-    .active           (lane_active[1]),
     .active_select    (lane_select[1]),
     .channel          (lane_channel[1]),
     .peer             (lane_peer[1]),
@@ -524,7 +521,7 @@ module rmp_reorder (
 
   // WRITE-BACK UNITS
   // The write-backs of this cycle by their source, for the lanes' compares.
-  assign unit_valid   = {open_presented, abort_active, lane_active[1] & lane_write[1], lane_active[0] & lane_write[0]};
+  assign unit_valid   = {open_presented, abort_active, lane_write[1], lane_write[0]};
   assign unit_channel = {open_unit_channel, abort_unit_channel, lane_channel[1], lane_channel[0]};
   assign unit_peer    = {open_unit_peer, abort_unit_peer, lane_peer[1], lane_peer[0]};
   assign unit_entry   = {{1'b1, open_unit_session, 32'd0, open_unit_expected}, abort_entry, lane_entry[1], lane_entry[0]};
@@ -600,15 +597,19 @@ module rmp_reorder (
 
   // PIGGYBACK ANSWERS
   // The answer comes two cycles after the grant and includes every
-  // write-back presented up to the cycle before it.
+  // write-back presented up to the cycle before it. It is chosen at the end
+  // of that cycle and registered, so the sequencer takes it from flops. The
+  // peer compares are made a cycle ahead against each unit's next
+  // write-back, as in the lanes.
   for (genvar channel = 0; channel < 4; channel++) begin : g_piggy
     logic        granted;
-    logic [5:0]  granted_peer;
-    logic        match_recent;
-    logic        match_previous;
-    logic [56:0] answered;
+    logic [5:0]  granted_peer;  // for the forwarding check
+    logic [3:0]  unit_here;
+    logic [3:0]  unit_match;
+    logic        recent_here;
+    logic [56:0] unit_found;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [56:0] entry;  // the open bit is not answered
+    logic [56:0] answer;  // the open bit is not answered
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
@@ -622,24 +623,41 @@ module rmp_reorder (
     end
 
     always_ff @(posedge clk) begin
-      granted_peer   <= piggy_peer[6*channel +: 6];
-      match_recent   <= now_valid[channel] & (granted_peer == now_peer[channel]);
-      match_previous <= recent_valid[channel] & (granted_peer == recent_peer[channel]);
-      answered       <= bank_data[channel];
+      granted_peer <= piggy_peer[6*channel +: 6];
+      for (int unit = 0; unit < 4; unit++)
+        unit_here[unit] <= (unit_next_channel[unit] == 2'(channel)) & (unit_next_peer[unit] == piggy_peer[6*channel +: 6]);
+      recent_here <= now_valid[channel] & (now_peer[channel] == piggy_peer[6*channel +: 6]);
     end
+
+    assign unit_match = unit_valid & unit_here;
 
     always_comb begin
-      if (match_recent)
-        entry = recent_entry[channel];
-      else if (match_previous)
-        entry = previous_entry[channel];
-      else
-        entry = answered;
+      unit_found = 57'd0;
+      for (int unit = 0; unit < 4; unit++)
+        unit_found = unit_found | (unit_entry[unit] & {57{unit_match[unit]}});
     end
 
-    assign piggy_expected[16*channel +: 16] = entry[15:0];
-    assign piggy_map[32*channel +: 32]      = entry[47:16];
-    assign piggy_session[8*channel +: 8]    = entry[55:48];
+    always_ff @(posedge clk) begin
+      if (|unit_match)
+        answer <= unit_found;
+      else if (recent_here)
+        answer <= recent_entry[channel];
+      else
+        answer <= bank_data[channel];
+    end
+
+    assign piggy_expected[16*channel +: 16] = answer[15:0];
+    assign piggy_map[32*channel +: 32]      = answer[47:16];
+    assign piggy_session[8*channel +: 8]    = answer[55:48];
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (rst_n && granted) begin
+        assert ((|unit_match) == (now_valid[channel] && now_peer[channel] == granted_peer) && recent_here == (recent_valid[channel] && recent_peer[channel] == granted_peer))
+          else $error("piggyback forwarding compare differs on channel %0d", channel);
+      end
+    end
+`endif
   end
 
   // SPILL
@@ -695,10 +713,16 @@ module rmp_reorder (
     end
   end
 
+  logic [2:0] spill_slot;
+  logic [2:0] spill_pending_slot;
+
   always_comb begin
-    spill_key = 24'd0;
-    for (int port = 0; port < 8; port++)
-      spill_key = spill_key | ({2'(port), exit_peer[port], exit_sequence[port]} & {24{spill_choice[port]}});
+    spill_key  = 24'd0;
+    spill_slot = 3'd0;
+    for (int port = 0; port < 8; port++) begin
+      spill_key  = spill_key | ({2'(port), exit_peer[port], exit_sequence[port]} & {24{spill_choice[port]}});
+      spill_slot = spill_slot | (exit_slot[port] & {3{spill_choice[port]}});
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -713,13 +737,17 @@ module rmp_reorder (
   assign spill_low  = |spill_allowed & low_available & ~(lane_deciding[0] & ~lane_deciding[1] & high_available) & ~spill_pending_low & ~spill_pending_high;
   assign spill_high = |spill_allowed & ~spill_low & high_available & ~spill_pending_low & ~spill_pending_high;
 
+  // The pending spill is also kept one-hot by port, which serves the
+  // walkers' copy tests and the write choice without a decode.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_pending_low  <= 1'b0;
       spill_pending_high <= 1'b0;
+      spill_blocked      <= 8'd0;
     end else begin
       spill_pending_low  <= spill_low;
       spill_pending_high <= spill_high;
+      spill_blocked      <= (spill_low | spill_high) ? spill_choice : 8'd0;
     end
   end
 
@@ -727,22 +755,27 @@ module rmp_reorder (
     spill_pending_port  <= spill_port;
     spill_pending_index <= spill_low ? low_index : high_index;
     spill_pending_key   <= spill_key;
+    spill_pending_slot  <= spill_slot;
   end
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (rst_n)
+    if (rst_n) begin
       assert (!((spill_low || spill_high) && copied[spill_port]))
         else $error("frame copied in the cycle of its spill choice");
+      assert (!spill || spill_pending_slot == exit_slot[spill_pending_port])
+        else $error("spilled frame left its list slot before the spill");
+      assert (spill_blocked == ((spill_pending_low || spill_pending_high) ? (8'd1 << spill_pending_port) : 8'd0))
+        else $error("one-hot pending spill differs from its port");
+    end
   end
 `endif
 
-  assign spill_taken_low  = spill_pending_low & ~(lane_active[0] & lane_tag_write[0]);
-  assign spill_taken_high = spill_pending_high & ~(lane_active[1] & lane_tag_write[1]);
+  assign spill_taken_low  = spill_pending_low & ~(lane_tag_write[0]);
+  assign spill_taken_high = spill_pending_high & ~(lane_tag_write[1]);
   assign spill            = spill_taken_low | spill_taken_high;
-  assign spill_select  = spill ? (8'd1 << spill_pending_port) : 8'd0;
+  assign spill_select  = spill ? spill_blocked : 8'd0;
   assign spill_index   = spill_pending_index;
-  assign spill_blocked = (spill_pending_low | spill_pending_high) ? (8'd1 << spill_pending_port) : 8'd0;
 
   // HELD TAGS
   logic              low_write;
@@ -770,21 +803,22 @@ module rmp_reorder (
   logic              lookup_store;
   logic              lookup_error;
   logic [63:0]       tag_stored;
+  logic              lookup_stored;
   logic              stored_valid;
   logic [5:0]        stored_index;
 
-  assign low_write    = (lane_active[0] & lane_tag_write[0]) | spill_taken_low;
+  assign low_write    = (lane_tag_write[0]) | spill_taken_low;
   assign low_written  = spill_taken_low ? spill_pending_index : lane_tag_index[0];
   assign low_key      = spill_taken_low ? spill_pending_key : {lane_channel[0], lane_peer[0], lane_sequence[0]};
   assign low_store    = ~spill_taken_low & lane_store[0];
   assign low_error    = ~spill_taken_low & lane_error[0];
-  assign high_write   = (lane_active[1] & lane_tag_write[1]) | spill_taken_high;
+  assign high_write   = (lane_tag_write[1]) | spill_taken_high;
   assign high_written = spill_taken_high ? spill_pending_index : lane_tag_index[1];
   assign high_key     = spill_taken_high ? spill_pending_key : {lane_channel[1], lane_peer[1], lane_sequence[1]};
   assign high_store   = ~spill_taken_high & lane_store[1];
   assign high_error   = ~spill_taken_high & lane_error[1];
 
-  assign reserved = ({63'd0, lane_active[0] & lane_tag_write[0]} << lane_tag_index[0]) | ({63'd0, lane_active[1] & lane_tag_write[1]} << lane_tag_index[1]) | ({63'd0, spill_pending_low | spill_pending_high} << spill_pending_index);
+  assign reserved = ({63'd0, lane_tag_write[0]} << lane_tag_index[0]) | ({63'd0, lane_tag_write[1]} << lane_tag_index[1]) | ({63'd0, spill_pending_low | spill_pending_high} << spill_pending_index);
 
   assign purge     = |purge_valid;
   assign purge_key = purge_valid[0] ? {2'd0, purge_peer[0]} : purge_valid[1] ? {2'd1, purge_peer[1]} : purge_valid[2] ? {2'd2, purge_peer[2]} : {2'd3, purge_peer[3]};
@@ -821,12 +855,14 @@ module rmp_reorder (
     .lookup_done   (lookup_done),
     .lookup_index  (lookup_index),
     .lookup_store  (lookup_store),
-    .lookup_error  (lookup_error)
+    .lookup_error  (lookup_error),
+    .lookup_stored (lookup_stored)
   );
 
   // PAYLOAD MEMORY
-  // A spill asks for its write in the cycle it is carried out, with its tag
-  // index, which its port registers only at the end of that cycle.
+  // A spill asks for its write while it is pending, so the lanes' tag writes
+  // stay off the write choice. Its port registers the tag index at the end
+  // of that cycle, and the write stage takes it in the next at the earliest.
   logic [7:0]      write_request;
   logic [7:0][5:0] write_index;
   logic [3:0]      read_request;
@@ -834,7 +870,7 @@ module rmp_reorder (
   logic [3:0]      read_grant;
   logic [511:0]    memory_data;
 
-  assign write_request = exit_writing | spill_select;
+  assign write_request = exit_writing | spill_blocked;
 
   assign write_index = exit_index;
 
@@ -843,6 +879,7 @@ module rmp_reorder (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write_request(write_request),
+    .write_ready  (exit_writing),
     .write_index  (write_index),
     .write_source (exit_source),
     .write_payload(register_payload),
@@ -906,7 +943,7 @@ module rmp_reorder (
       end
     end
 
-    assign spill_mark[channel] = spill & (spill_pending_port[1:0] == 2'(channel));
+    assign spill_mark[channel] = spill_select[channel] | spill_select[channel + 4];
     assign pending = {1'b0, lane_pending[0][channel]} + {1'b0, lane_pending[1][channel]} + 3'(west_reads[channel]) + 3'(east_reads[channel]) + 3'(abort_busy & (abort_unit_channel == 2'(channel)));
 
     rmp_reorder_walker u_walker (
@@ -926,7 +963,7 @@ module rmp_reorder (
       .pending          (pending),
       .room             (room[channel]),
       .spill_valid      (spill_mark[channel]),
-      .spill_slot       (exit_slot[spill_pending_port]),
+      .spill_slot       (spill_pending_slot),
       .spill_index      (spill_pending_index),
       .lookup_request   (lookup_request[channel]),
       .lookup_key       (lookup_key[channel]),
@@ -935,6 +972,7 @@ module rmp_reorder (
       .lookup_index     (lookup_index),
       .lookup_store     (lookup_store),
       .lookup_error     (lookup_error),
+      .lookup_stored    (lookup_stored),
       .free_valid       (tag_free_valid[channel]),
       .free_index       (tag_free_index[channel]),
       .purge_valid      (purge_valid[channel]),
@@ -944,11 +982,15 @@ module rmp_reorder (
       .read_index       (read_index[channel]),
       .read_grant       (read_grant[channel]),
       .tag_stored       (tag_stored),
+      .stored_valid     (stored_valid),
+      .stored_index     (stored_index),
       .memory_data      (memory_data),
       .west_delivered   (exit_delivered[channel] & ~spill_blocked[channel]),
       .east_delivered   (exit_delivered[channel + 4] & ~spill_blocked[channel + 4]),
-      .west_payload     (exit_payload[channel]),
-      .east_payload     (exit_payload[channel + 4]),
+      .west_payloads    (register_payload[channel]),
+      .east_payloads    (register_payload[channel + 4]),
+      .west_exit_next   (exit_next[channel]),
+      .east_exit_next   (exit_next[channel + 4]),
       .next_west        (next_copy[channel]),
       .next_east        (next_copy[channel + 4]),
       .copy_west        (copied[channel]),
@@ -962,6 +1004,14 @@ module rmp_reorder (
       .delivery_store   (delivery_store[channel]),
       .delivery_data    (delivery_data[512*channel +: 512])
     );
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (rst_n && u_walker.direct_move)
+        assert (u_walker.copy_select[0] == {u_walker.head_east & exit_source[channel + 4], u_walker.head_east & ~exit_source[channel + 4], ~u_walker.head_east & exit_source[channel], ~u_walker.head_east & ~exit_source[channel]} && u_walker.copy_select[3] == u_walker.copy_select[0])
+          else $error("walker copy select differs from the port's exit on channel %0d", channel);
+    end
+`endif
   end
 
   assign abort_finished = |walker_finished;
@@ -1005,8 +1055,8 @@ module rmp_reorder (
       .exit_index    (exit_index[port]),
       .exit_peer     (exit_peer[port]),
       .exit_sequence (exit_sequence[port]),
-      .exit_payload  (exit_payload[port]),
       .exit_source   (exit_source[port]),
+      .exit_next     (exit_next[port]),
       .register_payload(register_payload[port]),
       .spill_wanted  (spill_wanted[port]),
       .copied        (copied[port]),
@@ -1083,7 +1133,7 @@ module rmp_reorder (
     if (!rst_n)
       drops <= 10'd0;
     else
-      drops <= {skid_dropped, lane_active[1] & lane_drop[1], lane_active[0] & lane_drop[0]};
+      drops <= {skid_dropped, lane_drop[1], lane_drop[0]};
   end
 
   rmp_reorder_regs u_regs (

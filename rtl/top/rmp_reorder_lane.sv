@@ -31,8 +31,7 @@ module rmp_reorder_lane (
   output logic [5:0]       deciding_peer,
 
   // OUTCOME
-  output logic             active,
-  output logic [3:0]       active_select,   // one-hot copy of active and channel
+  output logic [3:0]       active_select,   // one-hot copy of the outcome's channel
   output logic [1:0]       channel,
   output logic [5:0]       peer,
   output logic [15:0]      frame_sequence,
@@ -56,6 +55,7 @@ module rmp_reorder_lane (
   // next cycle and registered with the pick, so the first stage starts its
   // entry select from flops.
   logic        first_valid;
+  logic        active;          // an outcome is presented
   logic [1:0]  first_channel;
   logic [3:0]  first_select;    // one-hot copy of the channel for the row selects
   logic [3:0]  unit_same;
@@ -320,5 +320,14 @@ module rmp_reorder_lane (
     else
       write_entry <= {entry_open, entry_session, entry_map | (32'd1 << offset), entry_expected};
   end
+
+  // OUTCOME CHECKS
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (active || !(write || deliver || tag_write || drop || owed))
+        else $error("lane outcome without an active decision");
+  end
+`endif
 
 endmodule

@@ -6,6 +6,7 @@ module rmp_reorder_memory (
 
   // WRITES FROM THE FRAME REGISTERS
   input  logic [7:0]             write_request,
+  input  logic [7:0]             write_ready,     // the port's payload waits for its write
   input  logic [7:0][5:0]        write_index,
   input  logic [7:0]             write_source,    // frame register that holds the port's payload
   input  logic [7:0][1:0][511:0] write_payload,
@@ -53,9 +54,14 @@ module rmp_reorder_memory (
     end
   end
 
+  // A spill asks for its write in the cycle it is carried out, before the
+  // lanes have said whether it goes ahead. A chosen port that does not show
+  // a payload waiting in the next cycle lost its spill, and is dropped.
+  logic chosen_ready;
   logic choose;
 
-  assign choose = ~(|chosen) | taking;
+  assign chosen_ready = |(chosen & write_ready);
+  assign choose       = ~chosen_ready | taking;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,7 +77,7 @@ module rmp_reorder_memory (
   // SOURCE SELECTS
   // The chosen frame register is kept one-hot in eight copies, each
   // steering 64 bits of the payload mux, so that no select fans out to the
-  // whole word. The copies are kept apart in synthesis.
+  // whole word. The keep attribute stops synthesis from merging them.
   logic [15:0] source_next;
 
   always_comb begin
@@ -82,8 +88,8 @@ module rmp_reorder_memory (
     end
   end
 
-  (* keep *) logic [7:0][15:0] source;
-  logic                         source_clock;
+  logic [7:0][15:0] source;
+  logic             source_clock;
 
   rmp_clock_gate u_source_gate (
     .clk        (clk),
@@ -92,8 +98,10 @@ module rmp_reorder_memory (
     .gated_clk  (source_clock)
   );
 
-  always_ff @(posedge source_clock) begin
-    source <= {8{source_next}};
+  for (genvar copy = 0; copy < 8; copy++) begin : g_source
+    (* keep *) always_ff @(posedge source_clock) begin
+      source[copy] <= source_next;
+    end
   end
 
   logic [5:0]   take_address;
@@ -134,7 +142,7 @@ module rmp_reorder_memory (
   logic [511:0] staged_data;
   logic         stage_clock;
 
-  assign taking = |chosen & (~staged | writing);
+  assign taking = chosen_ready & (~staged | writing);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -221,7 +229,7 @@ module rmp_reorder_memory (
   // WRITE STAGE CHECKS
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (rst_n && |chosen) begin
+    if (rst_n && chosen_ready) begin
       for (int port = 0; port < 8; port++)
         assert ((source[0][2*port +: 2] != 2'b00) == chosen[port] && source[0][2*port +: 2] != 2'b11 && source[7] == source[0])
           else $error("payload source select differs from the chosen port");

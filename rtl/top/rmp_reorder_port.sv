@@ -36,8 +36,8 @@ module rmp_reorder_port #(
   output logic [5:0]   exit_index,
   output logic [5:0]   exit_peer,
   output logic [15:0]  exit_sequence,
-  output logic [511:0] exit_payload,
   output logic         exit_source,    // register of the exit, for the payload write
+  output logic         exit_next,      // register of the exit in the next cycle
   output logic [1:0][511:0] register_payload,
   output logic         spill_wanted,
   input  logic         copied,
@@ -59,6 +59,7 @@ module rmp_reorder_port #(
 
   phase_t [1:0]      phase;
   phase_t [1:0]      phase_next;
+  phase_t [1:0]      settled_next;  // next phase without the pick
   logic [1:0]        full;          // every beat of the frame is in
   logic [1:0]        full_next;
   logic              older;         // register whose frame arrived first
@@ -169,8 +170,6 @@ module rmp_reorder_port #(
   // twice or out of order.
   logic        exit;
   logic        exit_held;
-  logic        exit_other;  // inverse copies that drive the payload mux, which keeps its load off exit_held
-  logic        exit_other_high;
   logic        other_filling;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] exit_header;  // a spill needs only its peer and sequence
@@ -181,36 +180,30 @@ module rmp_reorder_port #(
 
   // The exit's state is registered from the next phase of the register that
   // the exit moves to, so the walker and the spill choice start from flops.
+  // A pick turns a waiting frame into one that is neither delivered nor
+  // written, so the next phase is taken without it, which keeps the
+  // arbiters off this path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       exit_held      <= 1'b0;
-      exit_other     <= 1'b1;
       exit_delivered <= 1'b0;
       exit_writing   <= 1'b0;
       other_filling  <= 1'b0;
     end else begin
       exit_held      <= exit;
-      exit_other     <= ~exit;
-      exit_delivered <= (phase_next[exit] == DELIVERED) & full_next[exit];
-      exit_writing   <= (phase_next[exit] == WRITING) & full_next[exit];
+      exit_delivered <= (settled_next[exit] == DELIVERED) & full_next[exit];
+      exit_writing   <= (settled_next[exit] == WRITING) & full_next[exit];
       other_filling  <= has_data[~exit_held] & (exit == exit_held);
     end
   end
 
-  // The upper half of the payload has its own select. It has no reset, so
-  // synthesis keeps it apart from exit_other.
-  always_ff @(posedge clk) begin
-    exit_other_high <= ~exit;
-  end
-
   assign exit_source      = exit_held;
+  assign exit_next        = exit;
   assign register_payload = payload;
   assign exit_slot      = slot[exit_held];
   assign exit_index     = index[exit_held];
   assign exit_peer      = exit_header[5:0];
   assign exit_sequence  = exit_header[29:14];
-  assign exit_payload[255:0]   = exit_other ? payload[0][255:0] : payload[1][255:0];
-  assign exit_payload[511:256] = exit_other_high ? payload[0][511:256] : payload[1][511:256];
 
   // A delivered frame that the walker has not copied is spilled once the
   // other register has data, which leaves the write several cycles before a
@@ -251,6 +244,19 @@ module rmp_reorder_port #(
         phase_next[register] = EMPTY;
       else
         phase_next[register] = phase[register];
+
+      if (filled)
+        settled_next[register] = WAITING;
+      else if (cut && target == 1'(register) && phase[register] == WAITING)
+        settled_next[register] = EMPTY;
+      else if (decided_here)
+        settled_next[register] = deliver ? DELIVERED : hold ? WRITING : EMPTY;
+      else if (spill && exit_held == 1'(register))
+        settled_next[register] = WRITING;
+      else if (exited)
+        settled_next[register] = EMPTY;
+      else
+        settled_next[register] = phase[register];
 
       if (filled)
         full_next[register] = header_store;

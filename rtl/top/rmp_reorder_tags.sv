@@ -41,10 +41,14 @@ module rmp_reorder_tags (
   output logic [3:0]        lookup_done,     // the answer, the cycle after the grant
   output logic [5:0]        lookup_index,
   output logic              lookup_store,
-  output logic              lookup_error
+  output logic              lookup_error,
+  output logic              lookup_stored
 );
 
   logic [63:0]       tag_valid;
+  logic [63:0]       stored_soon;  // stored by the end of this cycle
+
+  assign stored_soon = tag_stored | ({63'd0, stored_valid} << stored_index);
 
   // PURGE
   // The purge of an aborted peer's tags is registered before it meets the 64
@@ -182,10 +186,12 @@ module rmp_reorder_tags (
   // asks only for a frame it knows is held, so exactly one tag matches.
   logic [1:0]  last_lookup;
   logic [1:0]  lookup_channel;
-  logic [23:0] key;
-  logic [23:0] key_inverse;  // the upper 32 tags compare against this copy, which halves the key's load
   logic [63:0] match;
   logic        key_clock;
+
+  // The key is held in four copies, one for each sixteen tags, which keeps
+  // its load low. The keep attribute stops synthesis from merging them.
+  logic [3:0][23:0] key;
 
   always_comb begin
     lookup_channel = last_lookup;
@@ -215,17 +221,14 @@ module rmp_reorder_tags (
     .gated_clk  (key_clock)
   );
 
-  always_ff @(posedge key_clock) begin
-    key         <= {lookup_channel, lookup_key[lookup_channel]};
-    key_inverse <= ~{lookup_channel, lookup_key[lookup_channel]};
+  for (genvar copy = 0; copy < 4; copy++) begin : g_key
+    (* keep *) always_ff @(posedge key_clock) begin
+      key[copy] <= {lookup_channel, lookup_key[lookup_channel]};
+    end
   end
 
   for (genvar index = 0; index < 64; index++) begin : g_match
-    if (index < 32) begin : g_true
-      assign match[index] = tag_valid[index] & (tag_key[index] == key);
-    end else begin : g_inverse
-      assign match[index] = tag_valid[index] & (tag_key[index] == ~key_inverse);
-    end
+    assign match[index] = tag_valid[index] & (tag_key[index] == key[index / 16]);
   end
 
   always_comb begin
@@ -236,8 +239,9 @@ module rmp_reorder_tags (
     end
   end
 
-  assign lookup_store = |(match & tag_store);
-  assign lookup_error = |(match & tag_error);
+  assign lookup_store  = |(match & tag_store);
+  assign lookup_error  = |(match & tag_error);
+  assign lookup_stored = |(match & stored_soon);
 
   // ALLOCATION AND LOOKUP CHECKS
 `ifndef SYNTHESIS
@@ -246,7 +250,7 @@ module rmp_reorder_tags (
       assert (!(low_write && tag_valid[low_written]) && !(high_write && tag_valid[high_written]))
         else $error("tag written while in use");
       assert (!(|lookup_done) || $onehot(match))
-        else $error("walker lookup of key %h found %0d tags", key, $countones(match));
+        else $error("walker lookup of key %h found %0d tags", key[0], $countones(match));
     end
   end
 `endif

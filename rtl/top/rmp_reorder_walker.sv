@@ -29,6 +29,7 @@ module rmp_reorder_walker (
   input  logic [5:0]        lookup_index,
   input  logic              lookup_store,
   input  logic              lookup_error,
+  input  logic              lookup_stored,
   output logic              free_valid,
   output logic [5:0]        free_index,
   output logic              purge_valid,
@@ -40,13 +41,17 @@ module rmp_reorder_walker (
   output logic [5:0]        read_index,
   input  logic              read_grant,
   input  logic [63:0]       tag_stored,
+  input  logic              stored_valid,    // a payload reaches the macros in this cycle
+  input  logic [5:0]        stored_index,
   input  logic [511:0]      memory_data,
 
   // FRAME REGISTERS
   input  logic              west_delivered,  // the port's oldest payload waits for this walker
   input  logic              east_delivered,
-  input  logic [511:0]      west_payload,
-  input  logic [511:0]      east_payload,
+  input  logic [1:0][511:0] west_payloads,   // both frame registers of each port
+  input  logic [1:0][511:0] east_payloads,
+  input  logic              west_exit_next,  // register of each port's exit in the next cycle
+  input  logic              east_exit_next,
   output logic              next_west,       // the head waits for this port's oldest payload
   output logic              next_east,
   output logic              copy_west,
@@ -182,20 +187,6 @@ module rmp_reorder_walker (
   assign head_same = (count == 4'd0) ? push_fields : entry[read_pointer];
   assign head_next = (count == 4'd1) ? push_fields : entry[3'(read_pointer + 3'd1)];
 
-  // Inverse copies of the east bit steer the payload capture, which keeps
-  // its 512 loads off the head register. Only the lower copy is reset, so
-  // synthesis keeps the two apart.
-  logic head_west;
-  logic head_west_high;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      head_west <= 1'b1;
-    else
-      head_west <= list_pop ? ~head_next[32] : ~head_same[32];
-    head_west_high <= list_pop ? ~head_next[32] : ~head_same[32];
-  end
-
   // The spill mark of the head is registered the same way, from the marks
   // that land at the end of this cycle.
   logic [32:0] head_load;
@@ -241,6 +232,7 @@ module rmp_reorder_walker (
   logic [2:0]  first_frame;
   logic        first_move;
   logic        second_valid;
+  logic        second_move;
   logic        present_valid;
   logic        pop;
   logic        lookup_answer;
@@ -292,11 +284,18 @@ module rmp_reorder_walker (
   // Whether the head will wait for a frame register's payload is registered
   // from the next state, because the spill choice across all ports starts
   // from it.
+  // Both outcomes of the direct copy are prepared, so the copy decides last.
+  // Without the copy the head stays, and with it the head pops only when no
+  // run follows, because a run fills the first stage.
   logic       first_valid_next;
   logic       second_valid_next;
   logic       next_ready;
+  logic       stay_ready;
+  logic       pop_ready;
 
-  assign next_ready = (count_next != 4'd0) & ~head_load[28] & (position_next == 6'd0) & head_load[31] & ~head_spilled_load & ~first_valid_next & ~second_valid_next;
+  assign stay_ready = ~(generate_valid & ~direct) & (~second_valid | second_move) & (position == 6'd0) & (push_valid | count != 4'd0) & ~head_same[28] & head_same[31] & ~spilled_next[read_pointer];
+  assign pop_ready  = (head_count == 6'd0) & (push_valid | count > 4'd1) & ~head_next[28] & head_next[31] & ~spilled_next[3'(read_pointer + 3'd1)];
+  assign next_ready = ~first_valid & (direct_move ? pop_ready : stay_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -385,7 +384,7 @@ module rmp_reorder_walker (
   logic        second_error;
   logic [5:0]  second_index;
   logic        second_clock;
-  logic        second_move;
+  logic        second_stored;
 
   assign second_valid_next = first_move | (second_valid & ~second_move);
 
@@ -428,6 +427,29 @@ module rmp_reorder_walker (
       second_index <= found_index;
   end
 
+  // The stored mark of the second stage's tag is registered, so a read
+  // request starts from flops. A held tag is never freed before its read,
+  // so the mark only ever sets.
+  logic first_stored;
+
+  // The macro write of this cycle is compared apart from the table, because
+  // it comes late in the cycle.
+  always_comb begin
+    if (first_indexed)
+      first_stored = tag_stored[first_index] | (stored_valid & (stored_index == first_index));
+    else if (lookup_answer)
+      first_stored = lookup_stored;
+    else
+      first_stored = tag_stored[found_index] | (stored_valid & (stored_index == found_index));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      second_stored <= 1'b0;
+    else
+      second_stored <= first_move ? first_stored : (tag_stored[second_index] | (stored_valid & (stored_index == second_index)));
+  end
+
   // PRESENTATION
   // A payload held in the macros is read in the cycle that the record moves
   // up, so the data is registered before the egress sends its first data beat.
@@ -448,7 +470,7 @@ module rmp_reorder_walker (
   assign second_ready   = second_valid & (~present_valid | pop);
   assign second_payload = (second_frame == FRAME_TAG) & ~second_store & ~second_error;
   assign second_marker  = second_frame == FRAME_MARKER;
-  assign read_request   = second_ready & second_payload & tag_stored[second_index];
+  assign read_request   = second_ready & second_payload & second_stored;
   assign read_index     = second_index;
   assign second_move    = second_ready & (~second_payload | read_grant);
   assign present_load   = (second_move & ~second_marker) | direct_move;
@@ -515,23 +537,27 @@ module rmp_reorder_walker (
   end
 
   // PAYLOAD CAPTURE
-  logic         memory_capture;
-  logic         memory_capture_high;  // copy for the upper half, without reset to keep it apart
-  logic         register_capture;
-  logic         capture_clock;
-  logic [511:0] captured;
+  // The frame register to copy is selected one-hot from the next head and
+  // the ports' next exits, registered in four copies of 128 bits each. The
+  // keep attribute stops synthesis from merging them.
+  logic            memory_capture;
+  logic            register_capture;
+  logic            capture_clock;
+  logic [511:0]    captured;
+  logic            head_west_load;
+  logic [3:0]      copy_select_next;
+  logic [3:0][3:0] copy_select;
+  logic [3:0]      memory_select;
 
   assign register_capture = direct_move;
+  assign head_west_load   = ~head_load[32];
+  assign copy_select_next = {~head_west_load & east_exit_next, ~head_west_load & ~east_exit_next, head_west_load & west_exit_next, head_west_load & ~west_exit_next};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       memory_capture <= 1'b0;
     else
       memory_capture <= second_move & second_payload;
-  end
-
-  always_ff @(posedge clk) begin
-    memory_capture_high <= second_move & second_payload;
   end
 
   rmp_clock_gate u_capture_gate (
@@ -541,20 +567,21 @@ module rmp_reorder_walker (
     .gated_clk  (capture_clock)
   );
 
-  always_ff @(posedge capture_clock) begin
-    if (memory_capture)
-      captured[255:0] <= memory_data[255:0];
-    else if (head_west)
-      captured[255:0] <= west_payload[255:0];
-    else
-      captured[255:0] <= east_payload[255:0];
+  for (genvar copy = 0; copy < 4; copy++) begin : g_capture
+    (* keep *) always_ff @(posedge clk) begin
+      copy_select[copy]   <= copy_select_next;
+      memory_select[copy] <= second_move & second_payload;
+    end
 
-    if (memory_capture_high)
-      captured[511:256] <= memory_data[511:256];
-    else if (head_west_high)
-      captured[511:256] <= west_payload[511:256];
-    else
-      captured[511:256] <= east_payload[511:256];
+    always_ff @(posedge capture_clock) begin
+      if (memory_select[copy])
+        captured[128*copy +: 128] <= memory_data[128*copy +: 128];
+      else
+        captured[128*copy +: 128] <= (west_payloads[0][128*copy +: 128] & {128{copy_select[copy][0]}})
+                                   | (west_payloads[1][128*copy +: 128] & {128{copy_select[copy][1]}})
+                                   | (east_payloads[0][128*copy +: 128] & {128{copy_select[copy][2]}})
+                                   | (east_payloads[1][128*copy +: 128] & {128{copy_select[copy][3]}});
+    end
   end
 
   // EGRESS RECORD
@@ -573,8 +600,12 @@ module rmp_reorder_walker (
     if (rst_n) begin
       assert (!(push_valid && count == 4'(DEPTH) && !list_pop))
         else $error("delivery order list pushed while full");
+      assert (!(second_valid && second_payload) || second_stored == tag_stored[second_index])
+        else $error("registered stored mark differs from the tag table");
       assert (count == 4'd0 || head_spilled == spilled[read_pointer])
         else $error("registered head spill mark differs from the list");
+      assert (next_ready == ((count_next != 4'd0) & ~head_load[28] & (position_next == 6'd0) & head_load[31] & ~head_spilled_load & ~first_valid_next & ~second_valid_next))
+        else $error("next copy outcome differs from the next state");
       assert (next_west == (generate_valid & direct & ~first_valid & ~second_valid & ~head_east) && next_east == (generate_valid & direct & ~first_valid & ~second_valid & head_east))
         else $error("registered next copy differs from the head");
     end
