@@ -11,3 +11,8 @@ set_clock_groups -logically_exclusive -group rx_clk -group tx_clk
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# In shift the receive flops take the partition's tx_clk through their mux, and that path is
+# timed. Against rx_clk itself, whose period differs by 100 ppm, the timer would find a sliver
+# of a cycle for a signal that never changes in functional mode.
+set_false_path -from [get_ports scan_en] -to [get_clocks rx_clk]

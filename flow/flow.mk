@@ -19,6 +19,9 @@ openroad = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/$(2).tcl RUN_LOG_
 # True when a file is missing or older than the database it is made from
 stale = [ ! -f $(1) ] || [ $(2) -nt $(1) ]
 
+# Stages follow the content of their inputs, not their dates (see flow/lib/stamp.sh)
+stamp = $(CURDIR)/flow/lib/stamp.sh $(1) $(call results,$(1))
+
 # A global route of a placed floorplan is a congestion probe. On the first top floorplan each
 # of the router's rounds against overflow took two to three minutes and 24 had not converged,
 # so the probe stops after ten and reports what overflows.
@@ -29,13 +32,11 @@ GROUTE_ITERATIONS ?= 10
 define block_stages
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) repair-$(1) groute-$(1) report-$(1) picture-$(1)
 synth-$(1):
+	$$(call stamp,$(1))
 	$$(call orfs,$(1)) synth
 	$$(call openroad,$(1),synth_report)
 
-# ORFS does not follow settings, so a newer config.mk restarts the block from its floorplan
 floorplan-$(1): synth-$(1)
-	if $$(call stale,$$(call results,$(1))/2_1_floorplan.odb,$$(CURDIR)/flow/$(1)/config.mk); then \
-	  rm -f $$(call results,$(1))/2_1_floorplan.odb; fi
 	$$(call orfs,$(1)) floorplan
 
 place-$(1): floorplan-$(1)
@@ -53,6 +54,17 @@ groute-$(1): place-$(1)
 
 report-$(1):
 	$$(call openroad,$(1),place_report)
+
+# Clock tree, routing and GDS
+.PHONY: cts-$(1) route-$(1) final-$(1)
+cts-$(1): place-$(1)
+	$$(call orfs,$(1)) cts
+
+route-$(1): cts-$(1)
+	$$(call orfs,$(1)) route
+
+final-$(1): route-$(1)
+	$$(call orfs,$(1)) finish
 
 picture-$(1):
 	$$(call openroad,$(1),picture)

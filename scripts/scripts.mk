@@ -42,7 +42,7 @@ $(foreach block,rmp_port vettore_rmp,$(eval $(call block_checks,$(block))))
 # FAULT CASES
 # Each case breaks one rule of the placed partition, and must fail that rule and no other.
 FLOORPLAN_FAULTS = cells_removed:utilization halo_cell:keepouts pin_edge:pins-north port_stray:pins-all \
-  sram_turn:replay-group regfile_drop:descriptors-north scan_unswap:scan-flops layer_raise:layers
+  sram_turn:replay-group regfile_drop:descriptors-north scan_unswap:scan-flops chain_cut:chains layer_raise:layers
 .PHONY: check-floorplan-faults
 check-floorplan-faults:
 	$(call check_settings,rmp_port)

@@ -36,6 +36,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
+# Each chain that changes clock domain holds the last bit of the old domain for half a cycle
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
+
 # PORT BUDGETS
 # The partition's own budgets. The top keeps 60% of the period for the band wire and the skew
 # between levels, and the partition's pin registers take the other 40%.
@@ -70,3 +76,11 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# POWER
+# SRAM powers as the specification states them: 2.5 mW for each 256x128, 1.5 mW for the others
+[power]
+mode = "func"
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeregfile_128x64 = 1.5

@@ -51,6 +51,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
+# Each chain that changes clock domain holds the last bit of the old domain for half a cycle
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
+
 # SCAN PORTS IN FUNCTIONAL MODE
 # The tester drives scan_in and reads scan_out only in shift mode, so functional mode gives them a
 # zero budget at the core clock and a false path; shift mode holds them to the tester's 4 ns.

@@ -17,9 +17,20 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 # FUNCTIONAL CONSTRAINTS WITHOUT DRIVERS
 # write_timing_model counts an input's driving cell into every arc, so the views are written without them
 set ::rmp_abstract 1
+set stage $::env(ABSTRACT_STAGE)
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ABSTRACT_SDC)
+
+# PARASITICS
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set views $::env(RESULTS_DIR)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $views/$::env(DESIGN_NAME)_$corner.lib

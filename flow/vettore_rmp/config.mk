@@ -49,3 +49,19 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+export SCAN_CHAINS = 8
+export SCAN_FIRST_PORT = 32
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
+
+# CLOCK TREE
+# Timing is repaired in the hook, after the SDC is read again with the tree's arrivals
+export FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_LIB)/clock_pre.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export CLOCK_BALANCE = core_clk tx_clk
+
+# ROUTING
+export SKIP_REPORT_METRICS = 1

@@ -27,8 +27,8 @@ rule descriptors-north macro_edge fakeregfile_128x64 1 north 5.0
 # SCAN
 rule scan-flops scan_flops
 rule chains chains 4
-not_judged chains {2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp} \
-  "chains are stitched by location after global placement"
+not_judged chains {2_floorplan 3_1_place_gp_skip_io 3_2_place_iop} \
+  "chains are stitched by location at the end of global placement"
 
 # LAYERS
 rule layers routing_layer M6

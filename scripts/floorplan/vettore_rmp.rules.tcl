@@ -28,8 +28,8 @@ rule pins-register pin_side west {reg_*}
 # Each partition chain passes through the top from scan_in to scan_out, beside the top's own eight.
 rule scan-flops scan_flops
 rule chains chains 40
-not_judged chains {2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp} \
-  "chains are stitched by location after global placement"
+not_judged chains {2_floorplan 3_1_place_gp_skip_io 3_2_place_iop} \
+  "chains are stitched by location at the end of global placement"
 
 # LAYERS
 rule layers routing_layer M7

@@ -17,6 +17,26 @@ set connections {}
 foreach pin {D CLK QN} {
   lappend connections $pin [[$flop findITerm $pin] getNet]
 }
+
+# Once chains exist, the chain closes around the flop so that only the swap rule sees it
+set scan_net [[$flop findITerm SI] getNet]
+set chain_loads {}
+foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    lappend chain_loads $iterm
+  }
+}
+foreach bterm [[[$flop findITerm QN] getNet] getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    lappend chain_loads $bterm
+  }
+}
+if {$scan_net ne "NULL"} {
+  foreach load $chain_loads {
+    $load disconnect
+    $load connect $scan_net
+  }
+}
 set name [$flop getName]
 set box [$flop getBBox]
 odb::dbInst_destroy $flop

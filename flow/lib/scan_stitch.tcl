@@ -1,0 +1,210 @@
+# SCAN CHAINS
+# Stitched by location after global placement. Flops are grouped by the clock root that
+# feeds them (a clock port or a clock mux), each group is walked in strips across the core,
+# and the walk is cut into SCAN_CHAINS chains of equal length. A lockup latch on the launching
+# domain's root clock sits wherever a chain changes domain. A synchronizer's first stage is
+# always followed by its own second stage, so no chain ends on it and its output reaches only
+# that stage.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(SCAN_CHAINS)
+set first_port $::env(SCAN_FIRST_PORT)
+set strip [expr {int(5.4 * [$block getDbUnitsPerMicron])}]
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# Clock root of a clock pin, through clock gates, buffers and clock muxes
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $net]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq {}} {
+      utl::error FLW 910 "Clock net [$net getName] has no driver."
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match AO22* $master]} {
+      # A clock mux: the domain takes the name of its functional clock, A1
+      return [list [lindex [clock_root [[$inst findITerm A1] getNet]] 0] $net]
+    } else {
+      utl::error FLW 911 "Clock net [$net getName] is driven by [$inst getName] ($master)."
+    }
+  }
+  utl::error FLW 912 "Clock net [$net getName] is more than 32 cells from its root."
+}
+
+# Flops that a QN output reaches through at most two gates (an inverter and the reset gate)
+proc next_flops {inst} {
+  set found {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  set depths [list 0]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $load
+      } elseif {![string match SDF* $master] && [lindex $depths $index] < 2} {
+        foreach output [$load getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+            lappend depths [expr {[lindex $depths $index] + 1}]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# DOMAINS AND SYNCHRONIZER PAIRS
+set domains {}
+array set root_net {}
+array set members {}
+array set second_stage {}
+set seconds {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [clock_root [[$inst findITerm CLK] getNet]] domain net
+  if {![info exists root_net($domain)]} {
+    set root_net($domain) $net
+    lappend domains $domain
+    set members($domain) {}
+  }
+  lappend members($domain) $inst
+
+  # rmp_sync and rmp_reset_sync name their first stage "stage"
+  if {[regexp {/stage(\\\[[0-9]+\\\])?\$} [$inst getName]]} {
+    set next [next_flops $inst]
+    if {[llength $next] != 1} {
+      utl::error FLW 913 "Synchronizer stage [$inst getName] drives [llength $next] flops, not one."
+    }
+    set second_stage([$inst getName]) [lindex $next 0]
+    lappend seconds [[lindex $next 0] getName]
+  }
+}
+set seconds [lsort $seconds]
+
+# WALK BY LOCATION
+# Each domain is walked in strips of one power-stripe pitch, alternating direction
+set order {}
+foreach domain $domains {
+  set points {}
+  foreach inst $members($domain) {
+    if {[lsearch -sorted $seconds [$inst getName]] >= 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $strip}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend points [list $row $key $inst]
+  }
+  foreach point [lsort -integer -index 0 [lsort -integer -index 1 $points]] {
+    set inst [lindex $point 2]
+    lappend order [list $domain $inst]
+    if {[info exists second_stage([$inst getName])]} {
+      lappend order [list $domain $second_stage([$inst getName])]
+    }
+  }
+}
+
+# CUT INTO CHAINS
+# A cut never falls between the two stages of a synchronizer
+set total [llength $order]
+set length [expr {($total + $chain_count - 1) / $chain_count}]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set end [expr {min($start + $length, $total)}]
+  if {$end < $total && [info exists second_stage([[lindex $order $end-1 1] getName])]} {
+    incr end
+  }
+  lappend chains [lrange $order $start $end-1]
+  set start $end
+}
+
+# STITCH
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set lockups 0
+set chain 0
+foreach elements $chains {
+  set port_index [expr {$first_port + $chain}]
+  set scan_in [$block findBTerm "scan_in\[$port_index\]"]
+  set scan_out [$block findBTerm "scan_out\[$port_index\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    utl::error FLW 914 "No scan port pair with index $port_index."
+  }
+
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$port_index\]"]
+    $scan_in connect $net
+  }
+
+  set previous {}
+  set position 0
+  foreach element $elements {
+    lassign $element domain inst
+    if {$previous ne {} && $previous ne $domain} {
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$position"]
+      $latch setLocation {*}[$inst getLocation]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect $root_net($previous)
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_${position}_q"]
+      [$latch findITerm Q] connect $net
+      puts $report "$chain $position [$latch getName] DLLx1_ASAP7_75t_R $previous"
+      incr position
+      incr lockups
+    }
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    puts $report "$chain $position [$inst getName] [[$inst getMaster] getName] $domain"
+    incr position
+    set net [[$inst findITerm QN] getNet]
+    set previous $domain
+  }
+
+  # The RTL ties the scan outputs low until the chains exist
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set tie_driver [driver_of $tie_net]
+    if {[llength [$tie_net getITerms]] == 1 && $tie_driver ne {}} {
+      odb::dbInst_destroy [$tie_driver getInst]
+    }
+    if {[llength [$tie_net getITerms]] == 0} {
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  incr chain
+}
+close $report
+
+foreach domain $domains {
+  utl::info FLW 915 "Scan domain $domain: [llength $members($domain)] flops."
+}
+utl::info FLW 916 "Stitched $total flops into $chain_count chains of up to $length with $lockups lockup latches."

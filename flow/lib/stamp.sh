@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Usage: stamp.sh BLOCK RESULTS_DIR [accept]
+# Stages restart when the content of their inputs changes, not their dates. ORFS itself
+# follows dates, so unchanged inputs have their results touched newer than the sources,
+# and changed ones have their results removed from the first stage they feed.
+# accept takes the results as they are for the present inputs.
+set -euo pipefail
+block=$1
+results=$2
+mode=${3:-check}
+project=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$project"
+
+digest() {
+  local files=()
+  for pattern in "$@"; do
+    for file in $pattern; do
+      [ -f "$file" ] && files+=("$file")
+    done
+  done
+  if [ ${#files[@]} -eq 0 ]; then
+    echo "stamp: no input files for $block" >&2
+    exit 1
+  fi
+  sha256sum "${files[@]}" | sha256sum | cut -d' ' -f1
+}
+
+# INPUTS BY STAGE
+# Synthesis reads the RTL and the config's lines above its floorplan section
+if [ "$block" = rmp_port ]; then
+  rtl="rtl/lib/*.sv rtl/port/*.sv"
+else
+  rtl="rtl/lib/*.sv rtl/top/*.sv"
+fi
+settings=$(sed -n '1,/^# FLOORPLAN/p' "flow/$block/config.mk" | sha256sum | cut -d' ' -f1)
+declare -A inputs
+inputs[1]=$( (digest $rtl; echo "$settings") | sha256sum | cut -d' ' -f1)
+inputs[2]=$(digest "flow/$block/config.mk" "constraints/$block.*.sdc" flow/lib/floorplan.tcl flow/lib/scan.tcl \
+  flow/lib/rc.tcl "flow/$block/floorplan.tcl" "flow/$block/pdn.tcl")
+inputs[3]=$(digest flow/lib/scan_stitch.tcl)
+inputs[4]=$(digest flow/lib/clock_pre.tcl flow/lib/clock_post.tcl "flow/$block/clock.tcl")
+inputs[6]=$(digest "flow/$block/eco.tcl")
+
+mkdir -p "$results"
+if [ "$mode" = check ]; then
+  for stage in 1 2 3 4 6; do
+    old=$(cat "$results/.inputs_$stage" 2>/dev/null || true)
+    if [ "${inputs[$stage]}" != "$old" ]; then
+      echo "stamp: $block inputs of stage $stage changed, restarting there"
+      find "$results" -maxdepth 1 -type f -name "[$stage-6]_*" -delete
+      break
+    fi
+  done
+
+  # Touch what is left in stage order, one second apart, none in the future
+  now=$(date +%s)
+  index=-200
+  for file in $(find "$results" -maxdepth 1 -type f -name '[1-6]_*' | sort); do
+    touch -d "@$((now + index))" "$file"
+    index=$((index + 1))
+  done
+fi
+
+for stage in 1 2 3 4 6; do
+  echo "${inputs[$stage]}" > "$results/.inputs_$stage"
+done
