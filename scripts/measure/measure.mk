@@ -23,7 +23,7 @@ define measure_sessions
 	for mode in $(3); do \
 	  for corner in $(or $(5),$(MEASURE_CORNERS)); do \
 	    log=$(MEASURE_OUT)/$(2)/$(1).$$mode.$$corner.log; \
-	    $(call measure_env,$(2)) MEASURE_CORNER=$$corner MEASURE_MODE=$$mode $(4) scripts/measure/$(1).tcl > $$log 2>&1; \
+	    $(call measure_env,$(2)) MEASURE_CORNER=$$corner MEASURE_MODE=$$mode $(4) scripts/measure/$(1).tcl > $$log 2>&1 || true; \
 	    grep -E '^(PASS|FAIL|INFO) |^$(1): ' $$log || true; \
 	    tail -n 1 $$log | grep -Eqx '$(1): [0-9]+ passed, 0 failed' || { echo "FAILED $$log"; status=1; }; \
 	  done; \
