@@ -315,7 +315,6 @@ module rmp_reorder (
   logic [3:0][56:0] previous_entry;
 
   logic [1:0][3:0][1:0] lane_pending;
-  logic [1:0]           lane_deciding;
   logic [1:0][1:0]      lane_deciding_channel;
   logic [1:0][5:0]      lane_deciding_peer;
   logic [3:0][1:0]      unit_next_channel;
@@ -333,6 +332,7 @@ module rmp_reorder (
   logic [1:0]       lane_kept;
   logic [1:0]       lane_written;
   logic [1:0]       lane_tag_write;
+  logic [1:0]       lane_holding;
   logic [1:0][5:0]  lane_tag_index;
   logic [1:0]       lane_owed;
   logic [1:0]       lane_drop;
@@ -359,7 +359,6 @@ module rmp_reorder (
     .tag_available    (low_available),
     .tag_index        (low_index),
     .pending          (lane_pending[0]),
-    .deciding         (lane_deciding[0]),
     .deciding_channel (lane_deciding_channel[0]),
     .deciding_peer    (lane_deciding_peer[0]),
     .active_select    (lane_select[0]),
@@ -375,6 +374,7 @@ module rmp_reorder (
     .kept             (lane_kept[0]),
     .written          (lane_written[0]),
     .tag_write        (lane_tag_write[0]),
+    .holding          (lane_holding[0]),
     .tag_written      (lane_tag_index[0]),
     .owed             (lane_owed[0]),
     .drop             (lane_drop[0]),
@@ -402,7 +402,6 @@ module rmp_reorder (
     .tag_available    (high_available),
     .tag_index        (high_index),
     .pending          (lane_pending[1]),
-    .deciding         (lane_deciding[1]),
     .deciding_channel (lane_deciding_channel[1]),
     .deciding_peer    (lane_deciding_peer[1]),
     .active_select    (lane_select[1]),
@@ -418,6 +417,7 @@ module rmp_reorder (
     .kept             (lane_kept[1]),
     .written          (lane_written[1]),
     .tag_write        (lane_tag_write[1]),
+    .holding          (lane_holding[1]),
     .tag_written      (lane_tag_index[1]),
     .owed             (lane_owed[1]),
     .drop             (lane_drop[1]),
@@ -663,9 +663,8 @@ module rmp_reorder (
   // SPILL
   // A delivered frame still in its register when its port's other register
   // fills goes to a tag. It is chosen from registers and carried out in the
-  // next cycle through a lane's tag write port, preferring a lane that decides
-  // nothing now. It is dropped, and chosen again, if that lane's outcome
-  // writes a tag after all. A frame that its walker copies next, with no
+  // next cycle through the tag write port of a lane whose outcome of this
+  // cycle writes no tag, so it always goes ahead. A frame that its walker copies next, with no
   // stage ahead of it, is not spilled, because the copy frees the register
   // sooner. The walker copies only such a frame and never one whose spill is
   // under way, so a chosen spill cannot lose its frame to a copy.
@@ -678,8 +677,6 @@ module rmp_reorder (
   logic [5:0]  spill_pending_index;
   logic [23:0] spill_pending_key;
   logic        spill;
-  logic        spill_taken_low;
-  logic        spill_taken_high;
   logic [7:0]  spill_blocked;
 
   // Round-robin from the port after the last spilled.
@@ -734,8 +731,8 @@ module rmp_reorder (
 
   assign spill_allowed = spill_wanted & ~next_copy;
 
-  assign spill_low  = |spill_allowed & low_available & ~(lane_deciding[0] & ~lane_deciding[1] & high_available) & ~spill_pending_low & ~spill_pending_high;
-  assign spill_high = |spill_allowed & ~spill_low & high_available & ~spill_pending_low & ~spill_pending_high;
+  assign spill_low  = |spill_allowed & low_available & ~lane_holding[0] & ~spill_pending_low & ~spill_pending_high;
+  assign spill_high = |spill_allowed & ~spill_low & high_available & ~lane_holding[1] & ~spill_pending_low & ~spill_pending_high;
 
   // The pending spill is also kept one-hot by port, which serves the
   // walkers' copy tests and the write choice without a decode.
@@ -767,13 +764,13 @@ module rmp_reorder (
         else $error("spilled frame left its list slot before the spill");
       assert (spill_blocked == ((spill_pending_low || spill_pending_high) ? (8'd1 << spill_pending_port) : 8'd0))
         else $error("one-hot pending spill differs from its port");
+      assert (!(spill_pending_low && lane_tag_write[0]) && !(spill_pending_high && lane_tag_write[1]))
+        else $error("spill meets a lane's tag write");
     end
   end
 `endif
 
-  assign spill_taken_low  = spill_pending_low & ~(lane_tag_write[0]);
-  assign spill_taken_high = spill_pending_high & ~(lane_tag_write[1]);
-  assign spill            = spill_taken_low | spill_taken_high;
+  assign spill         = spill_pending_low | spill_pending_high;
   assign spill_select  = spill ? spill_blocked : 8'd0;
   assign spill_index   = spill_pending_index;
 
@@ -807,16 +804,16 @@ module rmp_reorder (
   logic              stored_valid;
   logic [5:0]        stored_index;
 
-  assign low_write    = (lane_tag_write[0]) | spill_taken_low;
-  assign low_written  = spill_taken_low ? spill_pending_index : lane_tag_index[0];
-  assign low_key      = spill_taken_low ? spill_pending_key : {lane_channel[0], lane_peer[0], lane_sequence[0]};
-  assign low_store    = ~spill_taken_low & lane_store[0];
-  assign low_error    = ~spill_taken_low & lane_error[0];
-  assign high_write   = (lane_tag_write[1]) | spill_taken_high;
-  assign high_written = spill_taken_high ? spill_pending_index : lane_tag_index[1];
-  assign high_key     = spill_taken_high ? spill_pending_key : {lane_channel[1], lane_peer[1], lane_sequence[1]};
-  assign high_store   = ~spill_taken_high & lane_store[1];
-  assign high_error   = ~spill_taken_high & lane_error[1];
+  assign low_write    = lane_tag_write[0] | spill_pending_low;
+  assign low_written  = spill_pending_low ? spill_pending_index : lane_tag_index[0];
+  assign low_key      = spill_pending_low ? spill_pending_key : {lane_channel[0], lane_peer[0], lane_sequence[0]};
+  assign low_store    = ~spill_pending_low & lane_store[0];
+  assign low_error    = ~spill_pending_low & lane_error[0];
+  assign high_write   = lane_tag_write[1] | spill_pending_high;
+  assign high_written = spill_pending_high ? spill_pending_index : lane_tag_index[1];
+  assign high_key     = spill_pending_high ? spill_pending_key : {lane_channel[1], lane_peer[1], lane_sequence[1]};
+  assign high_store   = ~spill_pending_high & lane_store[1];
+  assign high_error   = ~spill_pending_high & lane_error[1];
 
   assign reserved = ({63'd0, lane_tag_write[0]} << lane_tag_index[0]) | ({63'd0, lane_tag_write[1]} << lane_tag_index[1]) | ({63'd0, spill_pending_low | spill_pending_high} << spill_pending_index);
 

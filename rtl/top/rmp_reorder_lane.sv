@@ -26,7 +26,6 @@ module rmp_reorder_lane (
   input  logic             tag_available,
   input  logic [5:0]       tag_index,
   output logic [3:0][1:0]  pending,         // operations of each channel in this lane, for list room
-  output logic             deciding,
   output logic [1:0]       deciding_channel,
   output logic [5:0]       deciding_peer,
 
@@ -44,6 +43,7 @@ module rmp_reorder_lane (
   output logic             kept,            // payload stays in its frame register for the walker
   output logic             written,         // payload goes to the macros
   output logic             tag_write,
+  output logic             holding,         // the outcome of this cycle writes a tag
   output logic [5:0]       tag_written,
   output logic             owed,
   output logic             drop,
@@ -227,7 +227,6 @@ module rmp_reorder_lane (
     next_sequence   <= first_sequence + 16'd1;
   end
 
-  assign deciding         = second_valid;
   assign deciding_channel = second_channel;
   assign deciding_peer    = second_peer;
 
@@ -279,6 +278,7 @@ module rmp_reorder_lane (
   assign decide_deliver   = usable & in_order;
   assign decide_hold      = usable & ahead & ~held & tag_available;
   assign decide_drop      = usable & ~in_order & ~behind & ~(ahead & held) & ~decide_hold;
+  assign holding          = decide_hold;
 
   // OUTCOME REGISTERS
   always_ff @(posedge clk) begin

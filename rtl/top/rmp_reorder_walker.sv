@@ -384,6 +384,7 @@ module rmp_reorder_walker (
   logic        second_error;
   logic [5:0]  second_index;
   logic        second_clock;
+  logic        second_payload;  // the frame's payload is read from the macros
   logic        second_stored;
 
   assign second_valid_next = first_move | (second_valid & ~second_move);
@@ -407,17 +408,21 @@ module rmp_reorder_walker (
     second_peer     <= first_peer;
     second_sequence <= first_sequence;
     if (first_frame != FRAME_TAG) begin
-      second_store <= first_store;
-      second_error <= first_error;
+      second_store   <= first_store;
+      second_error   <= first_error;
+      second_payload <= 1'b0;
     end else if (first_indexed) begin
-      second_store <= 1'b0;
-      second_error <= 1'b0;
+      second_store   <= 1'b0;
+      second_error   <= 1'b0;
+      second_payload <= 1'b1;
     end else if (lookup_answer) begin
-      second_store <= lookup_store;
-      second_error <= lookup_error;
+      second_store   <= lookup_store;
+      second_error   <= lookup_error;
+      second_payload <= ~lookup_store & ~lookup_error;
     end else begin
-      second_store <= found_store;
-      second_error <= found_error;
+      second_store   <= found_store;
+      second_error   <= found_error;
+      second_payload <= ~found_store & ~found_error;
     end
     if (first_indexed)
       second_index <= first_index;
@@ -461,14 +466,12 @@ module rmp_reorder_walker (
   logic [1:0]  present_cause;
   logic        present_store;
   logic        second_ready;
-  logic        second_payload;
   logic        second_marker;
   logic        present_load;
   logic        present_clock;
 
   assign pop            = present_valid & delivery_ready;
   assign second_ready   = second_valid & (~present_valid | pop);
-  assign second_payload = (second_frame == FRAME_TAG) & ~second_store & ~second_error;
   assign second_marker  = second_frame == FRAME_MARKER;
   assign read_request   = second_ready & second_payload & second_stored;
   assign read_index     = second_index;
@@ -600,6 +603,8 @@ module rmp_reorder_walker (
     if (rst_n) begin
       assert (!(push_valid && count == 4'(DEPTH) && !list_pop))
         else $error("delivery order list pushed while full");
+      assert (!second_valid || second_payload == ((second_frame == FRAME_TAG) & ~second_store & ~second_error))
+        else $error("registered payload mark differs from the second stage");
       assert (!(second_valid && second_payload) || second_stored == tag_stored[second_index])
         else $error("registered stored mark differs from the tag table");
       assert (count == 4'd0 || head_spilled == spilled[read_pointer])
