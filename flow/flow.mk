@@ -75,14 +75,15 @@ $(foreach block,rmp_port vettore_rmp,$(eval $(call block_stages,$(block))))
 flow: groute-vettore_rmp
 
 # PARTITION VIEWS
-# One corner a session, because with several loaded every view gets the slow clock-to-output.
-# They are written only when the placed database is newer, because each new view resynthesizes the top.
+# Written from the routed partition with its extracted parasitics, one corner a session, because
+# with several loaded every view gets the slow clock-to-output. They are written only when the
+# routed database is newer, because each new view resynthesizes the top.
 .PHONY: abstract-rmp_port
-abstract-rmp_port: place-rmp_port
-	if $(call stale,$(call results,rmp_port)/rmp_port_slow.lib,$(call results,rmp_port)/3_place.odb); then \
-	  $(call openroad,rmp_port,abstract) ABSTRACT_CORNER=slow && \
-	  $(call openroad,rmp_port,abstract) ABSTRACT_CORNER=fast && \
-	  $(call openroad,rmp_port,abstract) ABSTRACT_CORNER=typical; fi
+abstract-rmp_port: final-rmp_port
+	if $(call stale,$(call results,rmp_port)/rmp_port_slow.lib,$(call results,rmp_port)/6_final.odb); then \
+	  for corner in slow fast typical; do \
+	    $(call openroad,rmp_port,abstract) ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$$corner || exit 1; \
+	  done; fi
 
 synth-vettore_rmp: abstract-rmp_port
 

@@ -32,18 +32,26 @@ if [ "$block" = rmp_port ]; then
 else
   rtl="rtl/lib/*.sv rtl/top/*.sv"
 fi
-settings=$(sed -n '1,/^# FLOORPLAN/p' "flow/$block/config.mk" | sha256sum | cut -d' ' -f1)
+config="flow/$block/config.mk"
+
+# One section of the config, from its capitalized heading to the next
+section() {
+  awk -v name="# $1" '/^# [A-Z ,]+$/ { on = ($0 == name) } on' "$config" | sha256sum | cut -d' ' -f1
+}
+
 declare -A inputs
-inputs[1]=$( (digest $rtl; echo "$settings") | sha256sum | cut -d' ' -f1)
-inputs[2]=$(digest "flow/$block/config.mk" "constraints/$block.*.sdc" flow/lib/floorplan.tcl flow/lib/scan.tcl \
-  flow/lib/rc.tcl "flow/$block/floorplan.tcl" "flow/$block/pdn.tcl")
-inputs[3]=$(digest flow/lib/scan_stitch.tcl)
-inputs[4]=$(digest flow/lib/clock_pre.tcl flow/lib/clock_post.tcl "flow/$block/clock.tcl")
+inputs[1]=$( (digest $rtl; sed -n '1,/^# FLOORPLAN$/p' "$config") | sha256sum | cut -d' ' -f1)
+inputs[2]=$( (digest "constraints/$block.*.sdc" flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/rc.tcl \
+  "flow/$block/floorplan.tcl" "flow/$block/pdn.tcl"; section FLOORPLAN) | sha256sum | cut -d' ' -f1)
+inputs[3]=$( (digest flow/lib/scan_stitch.tcl; section PLACEMENT) | sha256sum | cut -d' ' -f1)
+inputs[4]=$( (digest flow/lib/clock_pre.tcl flow/lib/clock_post.tcl "flow/$block/clock.tcl"; section "CLOCK TREE") \
+  | sha256sum | cut -d' ' -f1)
+inputs[5]=$(section ROUTING)
 inputs[6]=$(digest "flow/$block/eco.tcl")
 
 mkdir -p "$results"
 if [ "$mode" = check ]; then
-  for stage in 1 2 3 4 6; do
+  for stage in 1 2 3 4 5 6; do
     old=$(cat "$results/.inputs_$stage" 2>/dev/null || true)
     if [ "${inputs[$stage]}" != "$old" ]; then
       echo "stamp: $block inputs of stage $stage changed, restarting there"
@@ -61,6 +69,6 @@ if [ "$mode" = check ]; then
   done
 fi
 
-for stage in 1 2 3 4 6; do
+for stage in 1 2 3 4 5 6; do
   echo "${inputs[$stage]}" > "$results/.inputs_$stage"
 done

@@ -63,5 +63,5 @@ export CLOCK_BALANCE = core_clk tx_clk
 export SKIP_REPORT_METRICS = 1
 
 # ABSTRACT
-export ABSTRACT_STAGE = 3_place
+export ABSTRACT_STAGE ?= 6_final
 export ABSTRACT_SDC = $(PROJECT_DIR)/constraints/rmp_port.func.sdc
