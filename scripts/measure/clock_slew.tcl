@@ -1,10 +1,11 @@
 set measure_name clock_slew
 source [file join [file dirname [info script]] load.tcl]
-load_design
 
 if {!$measure_tree_built} {
   measure_stop clock-slew "stage $measure_stage has no clock tree"
 }
+load_design
+
 set tag "$measure_mode $measure_corner"
 
 # CLOCK NETS

@@ -1,10 +1,11 @@
 set measure_name clock_tree
 source [file join [file dirname [info script]] load.tcl]
-load_design
 
 if {!$measure_tree_built} {
   measure_stop clock-tree "stage $measure_stage has no clock tree, so no latency can be read"
 }
+load_design
+
 set insertion_limit 595.0
 set core_skew_limit 100.0
 set partition_skew_limit 80.0
@@ -20,7 +21,7 @@ proc latency {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# {latest earliest spread} of a list of {time name} pairs, as text
+# The latest and the earliest of a list of {time pin} pairs, and the spread between them
 proc spread_of {arrivals} {
   set sorted [lsort -real -index 0 $arrivals]
   lassign [lindex $sorted 0] early_time early_name

@@ -84,7 +84,7 @@ proc signal_iterms {inst direction} {
 # WHAT A CHAIN DRIVES
 # Forward through combinational cells to registers, clock gates, macros, partition pins and output ports
 proc trace_loads {iterms bterms} {
-  set found [dict create scan 0 macro 0 boundary 0 clocks {} cut 0]
+  set found [dict create scan 0 data 0 macro 0 boundary 0 clocks {} cut 0]
   set queue {}
   set seen [dict create]
   foreach bterm $bterms {
@@ -112,7 +112,9 @@ proc trace_loads {iterms bterms} {
     } elseif {[is_endpoint $inst]} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         dict set found scan 1
+        continue
       }
+      dict set found data 1
       dict set found clocks [lsort -unique [concat [dict get $found clocks] [dict get $::clocks_of [$inst getId]]]]
     } else {
       foreach output [signal_iterms $inst out] {
@@ -188,7 +190,7 @@ proc driver_of {net} {
   return "NULL"
 }
 
-set causes {scan sram boundary crossing other}
+set causes {crossing boundary sram scan other}
 foreach cause $causes {
   set count($cause) 0
   set area($cause) 0.0
@@ -240,12 +242,12 @@ dict for {id inst} $holds {
       }
     }
   }
-  if {[dict get $ends scan]} {
-    set cause scan
-  } elseif {[dict get $ends macro]} {
+  if {[dict get $ends macro]} {
     set cause sram
   } elseif {[dict get $ends boundary] || [dict get $starts boundary]} {
     set cause boundary
+  } elseif {[dict get $ends scan] && ![dict get $ends data]} {
+    set cause scan
   } elseif {$crossing} {
     set cause crossing
   } else {
@@ -258,8 +260,8 @@ dict for {id inst} $holds {
 }
 
 # REPORT
-# A chain that feeds several kinds of endpoint counts once, under the first of: scan hop, macro input,
-# partition boundary, clock-domain crossing, other.
+# A chain that feeds several kinds of endpoint counts once, under the first of: macro input, partition
+# boundary, scan hop (SI pins only), clock-domain crossing between its launching and its data endpoints, other.
 set labels {scan "scan hops (SI pins)" sram "SRAM and register-file inputs" boundary "partition boundary (ports)"
   crossing "clock-domain crossings" other "other"}
 set hold_area 0.0

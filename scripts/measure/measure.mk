@@ -1,14 +1,14 @@
 # LAYOUT MEASUREMENTS
-# What the sign-off command does not measure, on the routed layout of each level.
-# MEASURE_STAGE=4_cts MEASURE_SOURCE=database measures a partition's database before routing, with estimated wires.
+# MEASURE_STAGE=4_cts MEASURE_SOURCE=database reads a partition's database before routing, with estimated wires
 FLOW_HOME ?= /opt/orfs/flow
 MEASURE_STAGE ?= 6_final
 MEASURE_SOURCE ?= netlist
 MEASURE_CORNERS ?= SS TT FF
 MEASURE_CPUS ?= 14
+MEASURE_FLOW ?= $(BUILD)/flow
 MEASURE_OUT = $(BUILD)/measure
 
-measure_env = MEASURE_BLOCK=$(1) MEASURE_FLOW=$(BUILD)/flow MEASURE_STAGE=$(MEASURE_STAGE) \
+measure_env = MEASURE_BLOCK=$(1) MEASURE_FLOW=$(MEASURE_FLOW) MEASURE_STAGE=$(MEASURE_STAGE) \
   MEASURE_SOURCE=$(MEASURE_SOURCE) FLOW_HOME=$(FLOW_HOME)
 measure_openroad = taskset -c $(MEASURE_CPUS) openroad -exit -no_init -threads 2
 measure_sta = taskset -c $(MEASURE_CPUS) sta -no_init -no_splash -threads 2 -exit
