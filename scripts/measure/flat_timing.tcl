@@ -1,5 +1,6 @@
 set measure_name flat_timing
 source [file join [file dirname [info script]] load.tcl]
+
 if {$measure_block ne "vettore_rmp"} {
   measure_stop flat "flat timing is read at the top, which holds the partitions"
 }
@@ -25,6 +26,14 @@ if {$measure_corner eq "SS"} {
   measure_info flat-setup "$setup_figure, judged at SS only"
 }
 measure_judge [expr {$hold_wns >= 0}] flat-hold [format "WNS %.1f ps, TNS %.1f ps (%s)" $hold_wns $hold_tns $tag]
+
+# An unclocked start, such as a constant or an input without a delay, has no clock
+proc clock_of {clock} {
+  if {$clock in {"" NULL}} {
+    return "unclocked"
+  }
+  return [get_property $clock full_name]
+}
 
 # PATHS ACROSS A PARTITION EDGE
 # Every path through a pin of a partition copy, from the top into a copy, out of it, or from one copy to another
@@ -56,8 +65,8 @@ foreach side {max min} {
       break
     }
     dict set listed $bus_pair 1
-    set launch [get_property [get_property $end startpoint_clock] full_name]
-    set capture [get_property [get_property $end endpoint_clock] full_name]
+    set launch [clock_of [get_property $end startpoint_clock]]
+    set capture [clock_of [get_property $end endpoint_clock]]
     measure_info flat-edge-$kind [format "%.1f ps from %s (%s) to %s (%s), %s" \
       [get_property $end slack] $start $launch $finish $capture $tag]
   }

@@ -1,5 +1,6 @@
 set measure_name hold_buffers
 source [file join [file dirname [info script]] load.tcl]
+
 if {!$measure_tree_built} {
   measure_stop hold-share "stage $measure_stage comes before hold repair"
 }
