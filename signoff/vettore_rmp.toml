@@ -65,3 +65,49 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "rmp_rx_elastic"
+text = ["else if (write_beat && write_full)"]
+reason = "The writer overflows only when the recovered clock outruns the reader for about 40,000 cycles with no idle beat. Every MAC frame ends with an idle beat, so the writer fills at most 5 entries in 6 cycles while the reader takes one beat a cycle."
+
+[[coverage.exclude]]
+module = "rmp_reorder_port"
+text = ["else if (cut && target == 1'(register) && phase[register] == WAITING)"]
+reason = "rmp_rx_parse passes up only whole checked frames, which it asserts, and the up_frame path is cleared by the same core reset as this register, so no READ_RSP reaches the window cut short."
+
+[[coverage.exclude]]
+module = "rmp_reorder_regs"
+text = ["drop_count <= drop_sum[32]"]
+reason = "DROP_COUNT saturates only after 2^32 drops, far beyond any simulation."
+
+[[coverage.exclude]]
+module = "rmp_reorder_timer"
+text = ["if (remaining[6])"]
+reason = "A peer's count is cleared only at its open or abort, after which its old arrivals are discarded, and the window advances only over responses to requests already counted, so an advance never exceeds the count."
+
+[[coverage.exclude]]
+module = "rmp_reorder_timer"
+text = ["assign sent_result = (sent_old == 6'd63)"]
+reason = "The count saturates at 63, which the 32-request stall never lets a peer reach."
+
+[[coverage.exclude]]
+module = "rmp_sequencer_channel"
+text = ["a_from_w0  <= sweep_active ?"]
+reason = "The channel issues nothing until the sweep has ended, and this register loads only at an issue, so it never sees sweep_active."
+
+[[coverage.exclude]]
+module = "rmp_reorder_abort"
+text = ["default: step <= IDLE;"]
+reason = "The step register is loaded only with its named codes, so no input reaches the default item."
+
+[[coverage.exclude]]
+module = "rmp_sequencer_abort"
+text = ["default: step <= IDLE;"]
+reason = "The step register is loaded only with its named codes, so no input reaches the default item."
+
+[[coverage.exclude]]
+module = "rmp_sequencer_ring"
+text = ["default: step <= IDLE;"]
+reason = "The step register is loaded only with its named codes, so no input reaches the default item."

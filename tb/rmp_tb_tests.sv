@@ -504,16 +504,24 @@ package rmp_tb_tests_pkg;
       for (int index = 0; index < 5; index++) issue_read(2, 1, index);
       wait_ended(3000, "one peer at full rate");
 
-      // close during traffic
-      abort_allowed[3][2] = 1;
-      for (int index = 0; index < 60; index++) issue_random(3, 2, 4, 500);
+      // both peers of a channel closed in turn during traffic, so that each abort meets the other
+      // peer's arrivals at the reorder bank
+      abort_allowed[0][1] = 1;
+      abort_allowed[0][2] = 1;
+      for (int index = 0; index < 60; index++) begin
+        issue_random(0, 2, 4, 500);
+        issue_read(0, 1, index % 4);
+      end
       wait_cycles(40);
-      close_peer(3, 2);
+      close_peer(0, 2);
+      close_peer(0, 1);
       wait_ended(4000, "close during traffic");
-      check_peer_state(3, 2, STATE_CLOSED, "after PEER_CMD close");
-      mark_closed(3, 2);
-      check_register(REG_ABORT_COUNT, 1, "ABORT_COUNT after one close");
-      issue_read(3, 2, 0);
+      check_peer_state(0, 2, STATE_CLOSED, "after PEER_CMD close");
+      check_peer_state(0, 1, STATE_CLOSED, "after PEER_CMD close");
+      mark_closed(0, 2);
+      mark_closed(0, 1);
+      check_register(REG_ABORT_COUNT, 2, "ABORT_COUNT after two closes");
+      issue_read(0, 2, 0);
       wait_ended(2000, "request after the close");
 
       // quiet state
