@@ -95,9 +95,9 @@ module rmp_reorder (
   logic [7:0][5:0]   exit_index;
   logic [7:0][5:0]   exit_peer;
   logic [7:0][15:0]  exit_sequence;
-  logic [7:0]        exit_source;
-  logic [7:0]        exit_next;
-  logic [7:0][1:0][511:0] register_payload;
+  logic [7:0][1:0]   exit_source;
+  logic [7:0][1:0]   exit_next;
+  logic [7:0][2:0][511:0] register_payload;
   logic [7:0]        spill_wanted;
   logic [7:0]        spill_allowed;
   logic [7:0]        next_copy;
@@ -107,6 +107,7 @@ module rmp_reorder (
   logic [5:0]        spill_index;
 
   logic       abort_read_request;
+  logic [3:0] abort_blocking;
   logic [1:0] abort_read_channel;
   logic [5:0] abort_read_peer;
   logic       abort_read_grant;
@@ -153,7 +154,7 @@ module rmp_reorder (
   for (genvar channel = 0; channel < 4; channel++) begin : g_spacing
     logic blocked;
 
-    assign blocked              = abort_read_request & (abort_read_channel == 2'(channel));
+    assign blocked              = abort_blocking[channel];
     logic west_same;
     logic east_same;
 
@@ -447,6 +448,7 @@ module rmp_reorder (
     .abort_done    (abort_done),
     .accepted      (abort_accepted),
     .read_request  (abort_read_request),
+    .read_blocking (abort_blocking),
     .read_channel  (abort_read_channel),
     .read_peer     (abort_read_peer),
     .read_grant    (abort_read_grant),
@@ -729,10 +731,10 @@ module rmp_reorder (
       last_spill <= spill_port;
   end
 
-  assign spill_allowed = spill_wanted & ~next_copy;
+  assign spill_allowed = spill_wanted & ~next_copy & ~spill_blocked;
 
-  assign spill_low  = |spill_allowed & low_available & ~lane_holding[0] & ~spill_pending_low & ~spill_pending_high;
-  assign spill_high = |spill_allowed & ~spill_low & high_available & ~lane_holding[1] & ~spill_pending_low & ~spill_pending_high;
+  assign spill_low  = |spill_allowed & low_available & ~lane_holding[0];
+  assign spill_high = |spill_allowed & ~spill_low & high_available & ~lane_holding[1];
 
   // The pending spill is also kept one-hot by port, which serves the
   // walkers' copy tests and the write choice without a decode.
@@ -785,7 +787,6 @@ module rmp_reorder (
   logic [23:0]       high_key;
   logic              high_store;
   logic              high_error;
-  logic [63:0]       reserved;
   logic [3:0]        tag_free_valid;
   logic [3:0][5:0]   tag_free_index;
   logic [3:0]        purge_valid;
@@ -797,10 +798,10 @@ module rmp_reorder (
   logic [3:0]        lookup_grant;
   logic [3:0]        lookup_done;
   logic [5:0]        lookup_index;
+  logic [63:0]       lookup_match;
   logic              lookup_store;
   logic              lookup_error;
   logic [63:0]       tag_stored;
-  logic              lookup_stored;
   logic              stored_valid;
   logic [5:0]        stored_index;
 
@@ -815,7 +816,6 @@ module rmp_reorder (
   assign high_store   = ~spill_pending_high & lane_store[1];
   assign high_error   = ~spill_pending_high & lane_error[1];
 
-  assign reserved = ({63'd0, lane_tag_write[0]} << lane_tag_index[0]) | ({63'd0, lane_tag_write[1]} << lane_tag_index[1]) | ({63'd0, spill_pending_low | spill_pending_high} << spill_pending_index);
 
   assign purge     = |purge_valid;
   assign purge_key = purge_valid[0] ? {2'd0, purge_peer[0]} : purge_valid[1] ? {2'd1, purge_peer[1]} : purge_valid[2] ? {2'd2, purge_peer[2]} : {2'd3, purge_peer[3]};
@@ -824,7 +824,6 @@ module rmp_reorder (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .reserved      (reserved),
     .low_available (low_available),
     .low_index     (low_index),
     .high_available(high_available),
@@ -851,9 +850,9 @@ module rmp_reorder (
     .lookup_grant  (lookup_grant),
     .lookup_done   (lookup_done),
     .lookup_index  (lookup_index),
+    .lookup_match  (lookup_match),
     .lookup_store  (lookup_store),
-    .lookup_error  (lookup_error),
-    .lookup_stored (lookup_stored)
+    .lookup_error  (lookup_error)
   );
 
   // PAYLOAD MEMORY
@@ -967,9 +966,9 @@ module rmp_reorder (
       .lookup_grant     (lookup_grant[channel]),
       .lookup_done      (lookup_done[channel]),
       .lookup_index     (lookup_index),
+      .lookup_match     (lookup_match),
       .lookup_store     (lookup_store),
       .lookup_error     (lookup_error),
-      .lookup_stored    (lookup_stored),
       .free_valid       (tag_free_valid[channel]),
       .free_index       (tag_free_index[channel]),
       .purge_valid      (purge_valid[channel]),
@@ -979,8 +978,6 @@ module rmp_reorder (
       .read_index       (read_index[channel]),
       .read_grant       (read_grant[channel]),
       .tag_stored       (tag_stored),
-      .stored_valid     (stored_valid),
-      .stored_index     (stored_index),
       .memory_data      (memory_data),
       .west_delivered   (exit_delivered[channel] & ~spill_blocked[channel]),
       .east_delivered   (exit_delivered[channel + 4] & ~spill_blocked[channel + 4]),
@@ -1005,7 +1002,7 @@ module rmp_reorder (
 `ifndef SYNTHESIS
     always @(posedge clk) begin
       if (rst_n && u_walker.direct_move)
-        assert (u_walker.copy_select[0] == {u_walker.head_east & exit_source[channel + 4], u_walker.head_east & ~exit_source[channel + 4], ~u_walker.head_east & exit_source[channel], ~u_walker.head_east & ~exit_source[channel]} && u_walker.copy_select[3] == u_walker.copy_select[0])
+        assert (u_walker.copy_select[0] == {(3'd1 << exit_source[channel + 4]) & {3{u_walker.head_east}}, (3'd1 << exit_source[channel]) & {3{~u_walker.head_east}}} && u_walker.copy_select[7] == u_walker.copy_select[0])
           else $error("walker copy select differs from the port's exit on channel %0d", channel);
     end
 `endif

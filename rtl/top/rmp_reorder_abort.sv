@@ -14,6 +14,7 @@ module rmp_reorder_abort (
 
   // BANK READ
   output logic             read_request,
+  output logic [3:0]       read_blocking,   // one-hot copy of the request and its channel
   output logic [1:0]       read_channel,
   output logic [5:0]       read_peer,
   input  logic             read_grant,
@@ -95,6 +96,17 @@ module rmp_reorder_abort (
     end_sequence <= abort_end;
   end
 
+  // The read request is also kept one-hot by channel, so the arbiters'
+  // spacing takes it from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_blocking <= 4'd0;
+    else if (accepted)
+      read_blocking <= 4'd1 << abort_channel;
+    else if (read_grant)
+      read_blocking <= 4'd0;
+  end
+
   assign read_request = step == READ;
   assign read_channel = channel;
   assign read_peer    = peer;
@@ -158,5 +170,14 @@ module rmp_reorder_abort (
   assign outstanding = end_sequence - first_sequence;
   assign error_count = (outstanding <= 16'd32) ? outstanding[5:0] : 6'd0;
   assign write_entry = {1'b0, session, 32'd0, end_sequence};
+
+  // READ REQUEST CHECK
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (read_blocking == ((step == READ) ? (4'd1 << channel) : 4'd0))
+        else $error("one-hot abort read request differs from its step");
+  end
+`endif
 
 endmodule

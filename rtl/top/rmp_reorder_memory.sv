@@ -8,8 +8,8 @@ module rmp_reorder_memory (
   input  logic [7:0]             write_request,
   input  logic [7:0]             write_ready,     // the port's payload waits for its write
   input  logic [7:0][5:0]        write_index,
-  input  logic [7:0]             write_source,    // frame register that holds the port's payload
-  input  logic [7:0][1:0][511:0] write_payload,
+  input  logic [7:0][1:0]        write_source,    // frame register that holds the port's payload
+  input  logic [7:0][2:0][511:0] write_payload,
   output logic [7:0]             write_done,
   output logic                   stored_valid,    // a payload reached the macros in this cycle
   output logic [5:0]             stored_index,
@@ -78,17 +78,17 @@ module rmp_reorder_memory (
   // The chosen frame register is kept one-hot in eight copies, each
   // steering 64 bits of the payload mux, so that no select fans out to the
   // whole word. The keep attribute stops synthesis from merging them.
-  logic [15:0] source_next;
+  logic [23:0] source_next;
 
   always_comb begin
-    source_next = 16'd0;
+    source_next = 24'd0;
     for (int port = 0; port < 8; port++) begin
       if (|eligible && write_port == 3'(port))
-        source_next[2*port +: 2] = write_source[port] ? 2'b10 : 2'b01;
+        source_next[3*port +: 3] = 3'd1 << write_source[port];
     end
   end
 
-  logic [7:0][15:0] source;
+  logic [7:0][23:0] source;
   logic             source_clock;
 
   rmp_clock_gate u_source_gate (
@@ -113,19 +113,19 @@ module rmp_reorder_memory (
       take_address = take_address | (write_index[port] & {6{chosen[port]}});
   end
 
-  logic [8191:0] payloads;
+  logic [12287:0] payloads;
 
   assign payloads = write_payload;
 
   for (genvar part = 0; part < 8; part++) begin : g_take
-    logic [15:0] select;
+    logic [23:0] select;
     logic [63:0] data;
 
     assign select = source[part];
 
     always_comb begin
       data = 64'd0;
-      for (int index = 0; index < 16; index++)
+      for (int index = 0; index < 24; index++)
         data = data | (payloads[512*index + 64*part +: 64] & {64{select[index]}});
     end
 
@@ -231,7 +231,7 @@ module rmp_reorder_memory (
   always @(posedge clk) begin
     if (rst_n && chosen_ready) begin
       for (int port = 0; port < 8; port++)
-        assert ((source[0][2*port +: 2] != 2'b00) == chosen[port] && source[0][2*port +: 2] != 2'b11 && source[7] == source[0])
+        assert ((source[0][3*port +: 3] != 3'd0) == chosen[port] && $countones(source[0][3*port +: 3]) <= 1 && source[7] == source[0])
           else $error("payload source select differs from the chosen port");
     end
   end

@@ -1,50 +1,52 @@
-// Collects one port's response beats into its two frame registers and tracks each frame to its exit.
+// Collects one port's response beats into its three frame registers and tracks each frame to its exit.
 module rmp_reorder_port #(
   parameter int CHANNEL = 0
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         enable,
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              enable,
 
   // RESPONSE BEATS
-  input  logic         beat_valid,
-  input  logic         beat_last,
-  input  logic [127:0] beat_data,
-  output logic         dropped,
+  input  logic              beat_valid,
+  input  logic              beat_last,
+  input  logic [127:0]      beat_data,
+  output logic              dropped,
 
   // PICK
-  output logic         waiting,
-  output logic [5:0]   peer,
-  input  logic         pick,
-  output logic [7:0]   picked_session, // the frame picked in the previous cycle
-  output logic [15:0]  picked_sequence,
-  output logic         picked_store,
-  output logic         picked_error,
+  output logic              waiting,
+  output logic [5:0]        peer,
+  input  logic              pick,
+  output logic [7:0]        picked_session, // the frame picked in the previous cycle
+  output logic [15:0]       picked_sequence,
+  output logic              picked_store,
+  output logic              picked_error,
 
   // DECISION
-  input  logic         decided,
-  input  logic         deliver,        // kept for the walker
-  input  logic         hold,           // kept for a payload write
-  input  logic [2:0]   deliver_slot,
-  input  logic [5:0]   hold_index,
+  input  logic              decided,
+  input  logic              deliver,        // kept for the walker
+  input  logic              hold,           // kept for a payload write
+  input  logic [2:0]        deliver_slot,
+  input  logic [5:0]        hold_index,
 
   // PAYLOAD EXIT
-  output logic         exit_delivered,
-  output logic         exit_writing,
-  output logic [2:0]   exit_slot,
-  output logic [5:0]   exit_index,
-  output logic [5:0]   exit_peer,
-  output logic [15:0]  exit_sequence,
-  output logic         exit_source,    // register of the exit, for the payload write
-  output logic         exit_next,      // register of the exit in the next cycle
-  output logic [1:0][511:0] register_payload,
-  output logic         spill_wanted,
-  input  logic         copied,
-  input  logic         written,
-  input  logic         spill,
-  input  logic [5:0]   spill_index
+  output logic              exit_delivered,
+  output logic              exit_writing,
+  output logic [2:0]        exit_slot,
+  output logic [5:0]        exit_index,
+  output logic [5:0]        exit_peer,
+  output logic [15:0]       exit_sequence,
+  output logic [1:0]        exit_source,    // register of the exit, for the payload write
+  output logic [1:0]        exit_next,      // register of the exit in the next cycle
+  output logic [2:0][511:0] register_payload,
+  output logic              spill_wanted,
+  input  logic              copied,
+  input  logic              written,
+  input  logic              spill,
+  input  logic [5:0]        spill_index
 );
+
+  localparam int REGISTERS = 3;
 
   localparam logic [3:0] READ_RSP  = 4'd3;
   localparam logic [3:0] STORE_RSP = 4'd4;
@@ -57,40 +59,70 @@ module rmp_reorder_port #(
     WRITING
   } phase_t;
 
-  phase_t [1:0]      phase;
-  phase_t [1:0]      phase_next;
-  phase_t [1:0]      settled_next;  // next phase without the pick
-  logic [1:0]        full;          // every beat of the frame is in
-  logic [1:0]        full_next;
-  logic              older;         // register whose frame arrived first
-  logic [1:0][31:0]  header;
-  logic [1:0][511:0] payload;
-  logic [1:0][2:0]   slot;
-  logic [1:0][5:0]   index;
+  phase_t [REGISTERS-1:0]            phase;
+  phase_t [REGISTERS-1:0]            phase_next;
+  phase_t [REGISTERS-1:0]            settled_next;  // next phase without the pick
+  logic [REGISTERS-1:0]              full;          // every beat of the frame is in
+  logic [REGISTERS-1:0]              full_next;
+  logic [REGISTERS*REGISTERS-1:0]    earlier;       // bit i*REGISTERS+j: frame i arrived before frame j
+  logic [REGISTERS-1:0][31:0]        header;
+  logic [REGISTERS-1:0][511:0]       payload;
+  logic [REGISTERS-1:0][2:0]         slot;
+  logic [REGISTERS-1:0][5:0]         index;
+
+  // The oldest frame of a set of registers, one-hot.
+  function automatic logic [REGISTERS-1:0] oldest(input logic [REGISTERS-1:0] member, input logic [REGISTERS*REGISTERS-1:0] order);
+    for (int first = 0; first < REGISTERS; first++) begin
+      oldest[first] = member[first];
+      for (int other = 0; other < REGISTERS; other++) begin
+        if (other != first && member[other] && !order[first*REGISTERS + other])
+          oldest[first] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic logic [1:0] encode(input logic [REGISTERS-1:0] select);
+    encode = 2'd0;
+    for (int register = 0; register < REGISTERS; register++) begin
+      if (select[register])
+        encode = encode | 2'(register);
+    end
+  endfunction
 
   // HEADER DECODE
   // A frame is picked on its header, so its decision is made while the
   // payload arrives. The parser passes up only checked, whole frames.
-  logic       in_frame;
-  logic       keep;
-  logic       target;               // register being filled
-  logic [1:0] data_count;
-  logic       header_beat;
-  logic       header_read;
-  logic       header_store;
-  logic       header_usable;
-  logic       free_register;
-  logic       header_keep;
-  logic       data_beat;
-  logic       complete;
-  logic       cut;
+  logic                 in_frame;
+  logic                 keep;
+  logic [1:0]           target;          // register being filled
+  logic [1:0]           data_count;
+  logic                 header_beat;
+  logic                 header_read;
+  logic                 header_store;
+  logic                 header_usable;
+  logic [REGISTERS-1:0] empty;
+  logic [REGISTERS-1:0] free_select;     // lowest empty register
+  logic [1:0]           free_register;
+  logic                 header_keep;
+  logic                 data_beat;
+  logic                 complete;
+  logic                 cut;
 
+  always_comb begin
+    free_select = '0;
+    for (int register = REGISTERS - 1; register >= 0; register--) begin
+      empty[register] = phase[register] == EMPTY;
+      if (empty[register])
+        free_select = REGISTERS'(1) << register;
+    end
+  end
+
+  assign free_register = encode(free_select);
   assign header_beat   = beat_valid & ~in_frame;
   assign header_read   = beat_data[3:0] == READ_RSP;
   assign header_store  = beat_data[3:0] == STORE_RSP;
   assign header_usable = enable & (header_read | header_store) & (beat_data[5:4] == 2'(CHANNEL)) & (header_store == beat_last);
-  assign free_register = phase[0] != EMPTY;
-  assign header_keep   = header_beat & header_usable & ((phase[0] == EMPTY) | (phase[1] == EMPTY));
+  assign header_keep   = header_beat & header_usable & (|empty);
   assign dropped       = header_beat & header_usable & ~header_keep;
 
   assign data_beat = beat_valid & in_frame & keep;
@@ -102,7 +134,7 @@ module rmp_reorder_port #(
       in_frame   <= 1'b0;
       keep       <= 1'b0;
       data_count <= 2'd0;
-      target     <= 1'b0;
+      target     <= 2'd0;
     end else begin
       if (header_beat) begin
         in_frame   <= ~beat_last;
@@ -117,32 +149,64 @@ module rmp_reorder_port #(
     end
   end
 
+  // ARRIVAL ORDER
+  // A new frame is younger than every frame already held.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      earlier <= '0;
+    else if (header_keep) begin
+      for (int first = 0; first < REGISTERS; first++) begin
+        for (int other = 0; other < REGISTERS; other++) begin
+          if (free_select[other] && first != other)
+            earlier[first*REGISTERS + other] <= 1'b1;
+          else if (free_select[first])
+            earlier[first*REGISTERS + other] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // PICK CANDIDATE
   // Frames are picked oldest first and one at a time, so decisions come back
   // in arrival order. A frame without payload (a store done or a peer error)
   // leaves its register at the pick, since the lane takes its whole header.
-  logic        candidate;
-  logic        picked_any;
+  logic [REGISTERS-1:0] waiting_set;
+  logic [REGISTERS-1:0] candidate_select;
+  logic [1:0]           candidate;
+  logic                 picked_any;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] candidate_header;  // only the peer is compared before the pick
+  logic [31:0]          candidate_header;  // only the peer is compared before the pick
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign picked_any       = (phase[0] == PICKED) | (phase[1] == PICKED);
-  assign candidate        = (phase[older] == WAITING) ? older : ~older;
-  assign waiting          = ~picked_any & (phase[candidate] == WAITING);
-  assign candidate_header = header[candidate];
+  always_comb begin
+    picked_any = 1'b0;
+    for (int register = 0; register < REGISTERS; register++) begin
+      waiting_set[register] = phase[register] == WAITING;
+      picked_any            = picked_any | (phase[register] == PICKED);
+    end
+  end
+
+  assign candidate_select = oldest(waiting_set, earlier);
+  assign candidate        = encode(candidate_select);
+  assign waiting          = ~picked_any & (|waiting_set);
+
+  always_comb begin
+    candidate_header = 32'd0;
+    for (int register = 0; register < REGISTERS; register++)
+      candidate_header = candidate_header | (header[register] & {32{candidate_select[register]}});
+  end
 
   // The picked frame's fields are read from its register in the cycle after
   // the pick. A register that a frame without payload leaves at the pick is
   // refilled at the end of that cycle at the earliest.
-  logic        picked_register;
+  logic [1:0]  picked_register;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] picked_header;  // the lane registers the peer at the pick
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      picked_register <= 1'b0;
+      picked_register <= 2'd0;
     else if (pick)
       picked_register <= candidate;
   end
@@ -153,30 +217,57 @@ module rmp_reorder_port #(
   assign picked_store    = picked_header[30];
   assign picked_error    = picked_header[31];
 
-  assign peer           = candidate_header[5:0];
+  assign peer = candidate_header[5:0];
 
   // FRAMES WITH DATA
-  logic [1:0] has_data;
+  logic [REGISTERS-1:0] has_data;
 
-  for (genvar register = 0; register < 2; register++) begin : g_data_in
-    assign has_data[register] = (phase[register] != EMPTY) & (full[register] | (in_frame & keep & (target == 1'(register)) & (data_count != 2'd0)));
+  for (genvar register = 0; register < REGISTERS; register++) begin : g_data_in
+    assign has_data[register] = (phase[register] != EMPTY) & (full[register] | (in_frame & keep & (target == 2'(register)) & (data_count != 2'd0)));
   end
 
   // PAYLOAD EXIT
   // Payloads leave oldest first and whole: to the walker, to a hold write or
-  // to a spill. The exit register is offered from the cycle after it is
-  // chosen, so every exit output starts from flops. When the exit moves, the
-  // register it leaves is empty or not yet decided, so nothing is offered
-  // twice or out of order.
-  logic        exit;
-  logic        exit_held;
-  logic        other_filling;
+  // to a spill. The exit is the oldest frame that is delivered, written or
+  // picked, because decided frames are always older than undecided ones.
+  // It is offered from the cycle after it is chosen, so every exit output
+  // starts from flops. When the exit moves, the register it leaves is empty,
+  // so nothing is offered twice or out of order.
+  logic [REGISTERS-1:0] exit_set;
+  logic [REGISTERS-1:0] exit_select;
+  logic [1:0]           exit;
+  logic [1:0]           exit_held;
+  logic                 others_taken;
+  logic                 others_data;
+  logic                 other_filling;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] exit_header;  // a spill needs only its peer and sequence
+  logic [31:0]          exit_header;  // a spill needs only its peer and sequence
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign exit        = (phase[older] == DELIVERED || phase[older] == WRITING) ? older : ~older;
+  always_comb begin
+    for (int register = 0; register < REGISTERS; register++)
+      exit_set[register] = (phase[register] == DELIVERED) | (phase[register] == WRITING) | (phase[register] == PICKED);
+  end
+
+  assign exit_select = oldest(exit_set, earlier);
+  assign exit        = encode(exit_select);
   assign exit_header = header[exit_held];
+
+  // A delivered frame that the walker has not copied is spilled once both
+  // other registers are taken and one of them has data, which leaves the
+  // write several cycles before a fourth frame can start. The others are
+  // seen a cycle late and only while the exit stays, because the spill
+  // choice starts from flops.
+  always_comb begin
+    others_taken = 1'b1;
+    others_data  = 1'b0;
+    for (int register = 0; register < REGISTERS; register++) begin
+      if (exit_held != 2'(register)) begin
+        others_taken = others_taken & (phase[register] != EMPTY);
+        others_data  = others_data | has_data[register];
+      end
+    end
+  end
 
   // The exit's state is registered from the next phase of the register that
   // the exit moves to, so the walker and the spill choice start from flops.
@@ -185,7 +276,7 @@ module rmp_reorder_port #(
   // arbiters off this path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      exit_held      <= 1'b0;
+      exit_held      <= 2'd0;
       exit_delivered <= 1'b0;
       exit_writing   <= 1'b0;
       other_filling  <= 1'b0;
@@ -193,27 +284,21 @@ module rmp_reorder_port #(
       exit_held      <= exit;
       exit_delivered <= (settled_next[exit] == DELIVERED) & full_next[exit];
       exit_writing   <= (settled_next[exit] == WRITING) & full_next[exit];
-      other_filling  <= has_data[~exit_held] & (exit == exit_held);
+      other_filling  <= others_taken & others_data & (exit == exit_held);
     end
   end
 
   assign exit_source      = exit_held;
   assign exit_next        = exit;
   assign register_payload = payload;
-  assign exit_slot      = slot[exit_held];
-  assign exit_index     = index[exit_held];
-  assign exit_peer      = exit_header[5:0];
-  assign exit_sequence  = exit_header[29:14];
-
-  // A delivered frame that the walker has not copied is spilled once the
-  // other register has data, which leaves the write several cycles before a
-  // third frame can start. The other register's data is seen a cycle late
-  // and only while the exit stays, because the spill choice starts from
-  // flops.
-  assign spill_wanted = exit_delivered & other_filling;
+  assign exit_slot        = slot[exit_held];
+  assign exit_index       = index[exit_held];
+  assign exit_peer        = exit_header[5:0];
+  assign exit_sequence    = exit_header[29:14];
+  assign spill_wanted     = exit_delivered & other_filling;
 
   // REGISTERS
-  for (genvar register = 0; register < 2; register++) begin : g_register
+  for (genvar register = 0; register < REGISTERS; register++) begin : g_register
     logic        filled;
     logic        picked;
     logic        decided_here;
@@ -224,21 +309,21 @@ module rmp_reorder_port #(
     logic [2:0]  list_slot;
     logic [5:0]  tag_index;
 
-    assign filled       = header_keep & (free_register == 1'(register));
-    assign picked       = pick & (candidate == 1'(register));
+    assign filled       = header_keep & free_select[register];
+    assign picked       = pick & candidate_select[register];
     assign decided_here = decided & (phase[register] == PICKED);
-    assign exited       = (exit_held == 1'(register)) & ((copied & exit_delivered) | (written & exit_writing));
+    assign exited       = (exit_held == 2'(register)) & ((copied & exit_delivered) | (written & exit_writing));
 
     always_comb begin
       if (filled)
         phase_next[register] = WAITING;
-      else if (cut && target == 1'(register) && phase[register] == WAITING)
+      else if (cut && target == 2'(register) && phase[register] == WAITING)
         phase_next[register] = EMPTY;
       else if (picked)
         phase_next[register] = (header[register][31:30] != 2'b00) ? EMPTY : PICKED;
       else if (decided_here)
         phase_next[register] = deliver ? DELIVERED : hold ? WRITING : EMPTY;
-      else if (spill && exit_held == 1'(register))
+      else if (spill && exit_held == 2'(register))
         phase_next[register] = WRITING;
       else if (exited)
         phase_next[register] = EMPTY;
@@ -247,11 +332,11 @@ module rmp_reorder_port #(
 
       if (filled)
         settled_next[register] = WAITING;
-      else if (cut && target == 1'(register) && phase[register] == WAITING)
+      else if (cut && target == 2'(register) && phase[register] == WAITING)
         settled_next[register] = EMPTY;
       else if (decided_here)
         settled_next[register] = deliver ? DELIVERED : hold ? WRITING : EMPTY;
-      else if (spill && exit_held == 1'(register))
+      else if (spill && exit_held == 2'(register))
         settled_next[register] = WRITING;
       else if (exited)
         settled_next[register] = EMPTY;
@@ -260,7 +345,7 @@ module rmp_reorder_port #(
 
       if (filled)
         full_next[register] = header_store;
-      else if (complete && target == 1'(register))
+      else if (complete && target == 2'(register))
         full_next[register] = 1'b1;
       else
         full_next[register] = full[register];
@@ -295,7 +380,7 @@ module rmp_reorder_port #(
 
       rmp_clock_gate u_data_gate (
         .clk        (clk),
-        .enable     (data_beat & (target == 1'(register)) & (data_count == 2'(part))),
+        .enable     (data_beat & (target == 2'(register)) & (data_count == 2'(part))),
         .test_enable(scan_en),
         .gated_clk  (data_clock)
       );
@@ -309,7 +394,7 @@ module rmp_reorder_port #(
 
     rmp_clock_gate u_record_gate (
       .clk        (clk),
-      .enable     ((decided_here & (deliver | hold)) | (spill & (exit_held == 1'(register)))),
+      .enable     ((decided_here & (deliver | hold)) | (spill & (exit_held == 2'(register)))),
       .test_enable(scan_en),
       .gated_clk  (record_clock)
     );
@@ -327,15 +412,14 @@ module rmp_reorder_port #(
     assign index[register] = tag_index;
   end
 
-  // ARRIVAL ORDER
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      older <= 1'b0;
-    else if (header_keep)
-      older <= (phase[~free_register] == EMPTY) ? free_register : ~free_register;
+  // CUT FRAME, ORDER AND EXIT CHECKS
+  logic [REGISTERS-1:0] taken;
+
+  always_comb begin
+    for (int register = 0; register < REGISTERS; register++)
+      taken[register] = phase[register] != EMPTY;
   end
 
-  // CUT FRAME AND EXIT CHECKS
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (rst_n) begin
@@ -343,6 +427,8 @@ module rmp_reorder_port #(
         else $error("response frame cut short after its pick");
       assert (exit_delivered == ((phase[exit_held] == DELIVERED) & full[exit_held]) && exit_writing == ((phase[exit_held] == WRITING) & full[exit_held]))
         else $error("registered exit state differs from its register");
+      assert (taken == 0 || $onehot(oldest(taken, earlier)))
+        else $error("frame registers have no single oldest frame");
     end
   end
 `endif

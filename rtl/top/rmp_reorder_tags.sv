@@ -5,7 +5,6 @@ module rmp_reorder_tags (
   input  logic              scan_en,
 
   // ALLOCATION
-  input  logic [63:0]       reserved,        // tags written in this cycle
   output logic              low_available,   // lowest free tag
   output logic [5:0]        low_index,
   output logic              high_available,  // highest free tag, when it is not the lowest
@@ -40,15 +39,12 @@ module rmp_reorder_tags (
   output logic [3:0]        lookup_grant,
   output logic [3:0]        lookup_done,     // the answer, the cycle after the grant
   output logic [5:0]        lookup_index,
+  output logic [63:0]       lookup_match,    // the same tag, one-hot
   output logic              lookup_store,
-  output logic              lookup_error,
-  output logic              lookup_stored
+  output logic              lookup_error
 );
 
   logic [63:0]       tag_valid;
-  logic [63:0]       stored_soon;  // stored by the end of this cycle
-
-  assign stored_soon = tag_stored | ({63'd0, stored_valid} << stored_index);
 
   // PURGE
   // The purge of an aborted peer's tags is registered before it meets the 64
@@ -73,12 +69,18 @@ module rmp_reorder_tags (
 
   // FIRST FREE
   // The candidates are found a cycle ahead. The ones offered in this cycle
-  // may be taken and written in the next, so they are left out.
+  // may be taken and written in the next, and every tag written in this
+  // cycle was offered in the previous one, so both are left out. Both sets
+  // are kept one-hot in flops.
   logic [63:0] vacant;
+  logic [63:0] offered;
+  logic [63:0] offered_before;
   logic [5:0]  low_next;
   logic [5:0]  high_next;
+  logic        low_next_valid;
+  logic        high_next_valid;
 
-  assign vacant = ~tag_valid & ~reserved & ~({63'd0, low_available} << low_index) & ~({63'd0, high_available} << high_index);
+  assign vacant = ~tag_valid & ~offered & ~offered_before;
 
   // Both ends of the free set are found in two levels of eight, since a
   // single 64-way priority chain is far too deep for the cycle.
@@ -86,8 +88,11 @@ module rmp_reorder_tags (
   logic [7:0][2:0] group_low;
   logic [7:0][2:0] group_high;
 
+  logic [7:0]      group_pair;  // two or more vacant in the group
+
   for (genvar group = 0; group < 8; group++) begin : g_group
     assign group_vacant[group] = |vacant[8*group +: 8];
+    assign group_pair[group]   = group_vacant[group] & (group_low[group] != group_high[group]);
 
     always_comb begin
       group_low[group]  = 3'd0;
@@ -116,13 +121,20 @@ module rmp_reorder_tags (
     end
   end
 
+  assign low_next_valid  = |group_vacant;
+  assign high_next_valid = (|group_pair) | (|(group_vacant & (group_vacant - 8'd1)));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       low_available  <= 1'b0;
       high_available <= 1'b0;
+      offered        <= 64'd0;
+      offered_before <= 64'd0;
     end else begin
-      low_available  <= |vacant;
-      high_available <= (|vacant) & (high_next != low_next);
+      low_available  <= low_next_valid;
+      high_available <= high_next_valid;
+      offered        <= ({63'd0, low_next_valid} << low_next) | ({63'd0, high_next_valid} << high_next);
+      offered_before <= offered;
     end
   end
 
@@ -239,9 +251,9 @@ module rmp_reorder_tags (
     end
   end
 
+  assign lookup_match  = match;
   assign lookup_store  = |(match & tag_store);
   assign lookup_error  = |(match & tag_error);
-  assign lookup_stored = |(match & stored_soon);
 
   // ALLOCATION AND LOOKUP CHECKS
 `ifndef SYNTHESIS
@@ -249,6 +261,10 @@ module rmp_reorder_tags (
     if (rst_n) begin
       assert (!(low_write && tag_valid[low_written]) && !(high_write && tag_valid[high_written]))
         else $error("tag written while in use");
+      assert (!(low_write && !offered_before[low_written]) && !(high_write && !offered_before[high_written]))
+        else $error("tag written without an offer in the cycle before");
+      assert (offered == (({63'd0, low_available} << low_index) | ({63'd0, high_available} << high_index)))
+        else $error("one-hot offered tags differ from the candidates");
       assert (!(|lookup_done) || $onehot(match))
         else $error("walker lookup of key %h found %0d tags", key[0], $countones(match));
     end

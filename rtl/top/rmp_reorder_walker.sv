@@ -27,9 +27,9 @@ module rmp_reorder_walker (
   input  logic              lookup_grant,
   input  logic              lookup_done,     // answer to this walker, the cycle after its grant
   input  logic [5:0]        lookup_index,
+  input  logic [63:0]       lookup_match,
   input  logic              lookup_store,
   input  logic              lookup_error,
-  input  logic              lookup_stored,
   output logic              free_valid,
   output logic [5:0]        free_index,
   output logic              purge_valid,
@@ -41,17 +41,15 @@ module rmp_reorder_walker (
   output logic [5:0]        read_index,
   input  logic              read_grant,
   input  logic [63:0]       tag_stored,
-  input  logic              stored_valid,    // a payload reaches the macros in this cycle
-  input  logic [5:0]        stored_index,
   input  logic [511:0]      memory_data,
 
   // FRAME REGISTERS
   input  logic              west_delivered,  // the port's oldest payload waits for this walker
   input  logic              east_delivered,
-  input  logic [1:0][511:0] west_payloads,   // both frame registers of each port
-  input  logic [1:0][511:0] east_payloads,
-  input  logic              west_exit_next,  // register of each port's exit in the next cycle
-  input  logic              east_exit_next,
+  input  logic [2:0][511:0] west_payloads,   // every frame register of each port
+  input  logic [2:0][511:0] east_payloads,
+  input  logic [1:0]        west_exit_next,  // register of each port's exit in the next cycle
+  input  logic [1:0]        east_exit_next,
   output logic              next_west,       // the head waits for this port's oldest payload
   output logic              next_east,
   output logic              copy_west,
@@ -104,7 +102,13 @@ module rmp_reorder_walker (
       room <= {1'b0, count} + {2'd0, pending} + 5'd2 <= 5'(DEPTH);
   end
 
-  assign count_next = count + {3'd0, push_valid} - {3'd0, list_pop};
+  // Both steps are prepared, so the late push and pop only select.
+  logic [3:0] count_up;
+  logic [3:0] count_down;
+
+  assign count_up   = count + 4'd1;
+  assign count_down = count - 4'd1;
+  assign count_next = (push_valid == list_pop) ? count : push_valid ? count_up : count_down;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -385,6 +389,8 @@ module rmp_reorder_walker (
   logic [5:0]  second_index;
   logic        second_clock;
   logic        second_payload;  // the frame's payload is read from the macros
+  logic [5:0]  loaded_index;
+  logic [63:0] second_select;
   logic        second_stored;
 
   assign second_valid_next = first_move | (second_valid & ~second_move);
@@ -424,36 +430,36 @@ module rmp_reorder_walker (
       second_error   <= found_error;
       second_payload <= ~found_store & ~found_error;
     end
-    if (first_indexed)
-      second_index <= first_index;
-    else if (lookup_answer)
-      second_index <= lookup_index;
-    else
-      second_index <= found_index;
+    second_index <= loaded_index;
   end
 
-  // The stored mark of the second stage's tag is registered, so a read
-  // request starts from flops. A held tag is never freed before its read,
-  // so the mark only ever sets.
-  logic first_stored;
-
-  // The macro write of this cycle is compared apart from the table, because
-  // it comes late in the cycle.
+  // The second stage's tag is also kept one-hot, so the stored test is an
+  // AND-OR over flops and the read request needs no index mux.
   always_comb begin
     if (first_indexed)
-      first_stored = tag_stored[first_index] | (stored_valid & (stored_index == first_index));
+      loaded_index = first_index;
     else if (lookup_answer)
-      first_stored = lookup_stored;
+      loaded_index = lookup_index;
     else
-      first_stored = tag_stored[found_index] | (stored_valid & (stored_index == found_index));
+      loaded_index = found_index;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      second_stored <= 1'b0;
-    else
-      second_stored <= first_move ? first_stored : (tag_stored[second_index] | (stored_valid & (stored_index == second_index)));
+  logic [63:0] found_select;
+
+  always_ff @(posedge found_clock) begin
+    found_select <= lookup_match;
   end
+
+  always_ff @(posedge second_clock) begin
+    if (first_indexed)
+      second_select <= 64'd1 << first_index;
+    else if (lookup_answer)
+      second_select <= lookup_match;
+    else
+      second_select <= found_select;
+  end
+
+  assign second_stored = |(tag_stored & second_select);
 
   // PRESENTATION
   // A payload held in the macros is read in the cycle that the record moves
@@ -541,20 +547,20 @@ module rmp_reorder_walker (
 
   // PAYLOAD CAPTURE
   // The frame register to copy is selected one-hot from the next head and
-  // the ports' next exits, registered in four copies of 128 bits each. The
+  // the ports' next exits, registered in eight copies of 64 bits each. The
   // keep attribute stops synthesis from merging them.
   logic            memory_capture;
   logic            register_capture;
   logic            capture_clock;
   logic [511:0]    captured;
   logic            head_west_load;
-  logic [3:0]      copy_select_next;
-  logic [3:0][3:0] copy_select;
-  logic [3:0]      memory_select;
+  logic [5:0]      copy_select_next;
+  logic [7:0][5:0] copy_select;
+  logic [7:0]      memory_select;
 
   assign register_capture = direct_move;
   assign head_west_load   = ~head_load[32];
-  assign copy_select_next = {~head_west_load & east_exit_next, ~head_west_load & ~east_exit_next, head_west_load & west_exit_next, head_west_load & ~west_exit_next};
+  assign copy_select_next = {(3'd1 << east_exit_next) & {3{~head_west_load}}, (3'd1 << west_exit_next) & {3{head_west_load}}};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -570,7 +576,7 @@ module rmp_reorder_walker (
     .gated_clk  (capture_clock)
   );
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_capture
+  for (genvar copy = 0; copy < 8; copy++) begin : g_capture
     (* keep *) always_ff @(posedge clk) begin
       copy_select[copy]   <= copy_select_next;
       memory_select[copy] <= second_move & second_payload;
@@ -578,12 +584,14 @@ module rmp_reorder_walker (
 
     always_ff @(posedge capture_clock) begin
       if (memory_select[copy])
-        captured[128*copy +: 128] <= memory_data[128*copy +: 128];
+        captured[64*copy +: 64] <= memory_data[64*copy +: 64];
       else
-        captured[128*copy +: 128] <= (west_payloads[0][128*copy +: 128] & {128{copy_select[copy][0]}})
-                                   | (west_payloads[1][128*copy +: 128] & {128{copy_select[copy][1]}})
-                                   | (east_payloads[0][128*copy +: 128] & {128{copy_select[copy][2]}})
-                                   | (east_payloads[1][128*copy +: 128] & {128{copy_select[copy][3]}});
+        captured[64*copy +: 64] <= (west_payloads[0][64*copy +: 64] & {64{copy_select[copy][0]}})
+                                 | (west_payloads[1][64*copy +: 64] & {64{copy_select[copy][1]}})
+                                 | (west_payloads[2][64*copy +: 64] & {64{copy_select[copy][2]}})
+                                 | (east_payloads[0][64*copy +: 64] & {64{copy_select[copy][3]}})
+                                 | (east_payloads[1][64*copy +: 64] & {64{copy_select[copy][4]}})
+                                 | (east_payloads[2][64*copy +: 64] & {64{copy_select[copy][5]}});
     end
   end
 
@@ -605,8 +613,8 @@ module rmp_reorder_walker (
         else $error("delivery order list pushed while full");
       assert (!second_valid || second_payload == ((second_frame == FRAME_TAG) & ~second_store & ~second_error))
         else $error("registered payload mark differs from the second stage");
-      assert (!(second_valid && second_payload) || second_stored == tag_stored[second_index])
-        else $error("registered stored mark differs from the tag table");
+      assert (!(second_valid && second_payload) || second_select == (64'd1 << second_index))
+        else $error("one-hot second stage tag differs from its index");
       assert (count == 4'd0 || head_spilled == spilled[read_pointer])
         else $error("registered head spill mark differs from the list");
       assert (next_ready == ((count_next != 4'd0) & ~head_load[28] & (position_next == 6'd0) & head_load[31] & ~head_spilled_load & ~first_valid_next & ~second_valid_next))
