@@ -44,7 +44,8 @@ foreach inst $partitions {
 if {![llength $edges]} {
   measure_stop flat-edges "no partition pin found"
 }
-# Paths of one bus are alike, so only the worst path of each pair of start and end buses is listed
+# Paths of one bus, or of one bus in each copy, are alike, so only the worst path of each such pair of
+# start and end is listed
 foreach side {max min} {
   set kind [dict get {max setup min hold} $side]
   set ends [find_timing_paths -through $edges -path_delay $side -group_path_count 1000 \
@@ -57,7 +58,7 @@ foreach side {max min} {
   foreach end $ends {
     set start [get_full_name [get_property $end startpoint]]
     set finish [get_full_name [get_property $end endpoint]]
-    set bus_pair [regsub -all {\[\d+\]} "$start $finish" {[*]}]
+    set bus_pair [regsub -all {\[\d+\]} [regsub -all {\m(u_port|mac)\d} "$start $finish" {\1*}] {[*]}]
     if {[dict exists $listed $bus_pair]} {
       continue
     }
