@@ -70,12 +70,12 @@ output_ns = [0.0, 0.0]
 [[coverage.exclude]]
 module = "rmp_rx_elastic"
 text = ["else if (write_beat && write_full)"]
-reason = "The writer overflows only when the recovered clock outruns the reader for about 40,000 cycles with no idle beat. Every MAC frame ends with an idle beat, so the writer fills at most 5 entries in 6 cycles while the reader takes one beat a cycle."
+reason = "The writer fills at most 5 entries in 6 cycles, because every MAC frame ends with an idle beat, and the reader takes one beat every cycle. Only a stream with no idle beat, which the MAC framing never sends, could fill the buffer, and then only after about 10,000 cycles, since the recovered clock is at most 100 ppm fast."
 
 [[coverage.exclude]]
 module = "rmp_reorder_port"
 text = ["else if (cut && target == 1'(register) && phase[register] == WAITING)"]
-reason = "rmp_rx_parse passes up only whole checked frames, which it asserts, and the up_frame path is cleared by the same core reset as this register, so no READ_RSP reaches the window cut short."
+reason = "rmp_rx_parse passes up only whole checked frames, which it asserts, so no READ_RSP reaches the window cut short."
 
 [[coverage.exclude]]
 module = "rmp_reorder_regs"
