@@ -9,6 +9,8 @@ THREADS ?= 8
 -include flow/flow.mk
 -include scripts/fourstate/fourstate.mk
 -include scripts/scripts.mk
+-include scripts/scan/scan.mk
+-include scripts/measure/measure.mk
 
 .PHONY: help ci lock bench mutants early early-rmp_port early-vettore_rmp views signoff
 
@@ -40,14 +42,14 @@ early-vettore_rmp: synth-vettore_rmp
 	  --out $(BUILD)/signoff/early_vettore_rmp
 
 # HAND-OFF VIEWS
-# The partition's LEF and Liberty come from its placed database until the routed flow exists
-views: abstract-rmp_port synth-vettore_rmp
+# The partition's LEF and Liberty come from its routed database, one corner a session
+views: abstract-rmp_port
 
 # SIGN-OFF, WHOLE
-# Every level from a clean checkout as far as the flow goes today, then the full sign-off of each level
-signoff: flow abstract-rmp_port fourstate check-floorplan-rmp_port check-floorplan-vettore_rmp
-	signoff run signoff/rmp_port.toml --out $(BUILD)/signoff/rmp_port
-	signoff run signoff/vettore_rmp.toml --out $(BUILD)/signoff/vettore_rmp
+# Every level from a clean checkout to GDS, our own measurements, then the full sign-off of each
+# level. Each step runs even when an earlier one fails, and the summary lists what failed.
+signoff:
+	scripts/ci/steps.sh scripts/signoff_steps.txt
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -37,3 +37,14 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
+
+# TREE LATENCY
+# The top delays each partition's clock pins so that the partition's registers meet its own
+if {$corner eq "slow" && $stage eq "6_final"} {
+  set latency [open $views/$::env(DESIGN_NAME)_clock.txt w]
+  foreach clock {core_clk tx_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    puts $latency "$clock [format %.1f [expr {[dict get $means slow] * 1e12}]]"
+  }
+  close $latency
+}

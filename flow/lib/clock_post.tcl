@@ -138,6 +138,11 @@ if {[llength $balanced] == 2} {
   }
 }
 
+# PARTITION CLOCK PINS
+if {[info exists ::env(CLOCK_PARTITION_LATENCY)]} {
+  source $::env(FLOW_LIB)/clock_partitions.tcl
+}
+
 # TIMING REPAIR
 # One pass of hold repair visits each endpoint once, and the scan hops behind clock gates need more
 repair_timing_helper

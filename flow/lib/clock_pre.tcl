@@ -1,10 +1,11 @@
 # MACRO CLOCK PINS
-# The tree builder puts macros on a tree of their own, clocked well before the flops that
+# The tree builder puts SRAMs on a tree of their own, clocked well before the flops that
 # talk to them. Their clock pins leave the net here and join a leaf of the register tree
 # once it is built.
 set ::macro_clock_pins {}
+# Hardened partitions stay on the tree: their pins are delayed after it is built
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![string match fake* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -27,10 +27,12 @@ digest() {
 
 # INPUTS BY STAGE
 # Synthesis reads the RTL and the config's lines above its floorplan section
+# RTL_DIR can name an exported snapshot of the RTL, as in the block's config
+source_dir=${RTL_DIR:-rtl}
 if [ "$block" = rmp_port ]; then
-  rtl="rtl/lib/*.sv rtl/port/*.sv"
+  rtl="$source_dir/lib/*.sv $source_dir/port/*.sv"
 else
-  rtl="rtl/lib/*.sv rtl/top/*.sv"
+  rtl="$source_dir/lib/*.sv $source_dir/top/*.sv"
 fi
 config="flow/$block/config.mk"
 

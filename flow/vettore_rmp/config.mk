@@ -62,6 +62,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 export CLOCK_BALANCE = core_clk tx_clk
+export CLOCK_PARTITION_LATENCY = $(PARTITION_VIEWS)/rmp_port_clock.txt
 
 # ROUTING
 export SKIP_REPORT_METRICS = 1

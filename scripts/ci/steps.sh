@@ -6,7 +6,10 @@ pending_file=signoff/pending
 passed=0
 failed=0
 listed=0
-log_folder=build/ci
+steps=${1:-scripts/ci/steps.txt}
+label=$(basename "$steps" .txt)
+[[ $label == steps ]] && label=ci
+log_folder=build/$label
 mkdir -p "$log_folder"
 
 while read -r name command; do
@@ -25,8 +28,8 @@ while read -r name command; do
   fi
   tail -n 15 "$log_folder/$name.log"
   echo "=== $name: $result in $(( $(date +%s) - start )) s"
-done < "${1:-scripts/ci/steps.txt}"
+done < "$steps"
 
 echo "unlisted failures: $failed, listed misses: $listed"
-echo "ci: $passed passed, $((failed + listed)) failed"
+echo "$label: $passed passed, $((failed + listed)) failed"
 [[ $failed -eq 0 ]]
