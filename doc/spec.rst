@@ -762,6 +762,56 @@ partition.
 - Every multi-bit register with an enable is clocked through
   ``rmp_clock_gate`` with ``scan_en`` as its test enable.
 
+Scan chains
+~~~~~~~~~~~
+
+Every flop becomes the ``SDFH`` scan flop of its drive after the floorplan,
+and the chains are stitched at the end of global placement
+(``flow/lib/scan_stitch.tcl``):
+
+- Each flop's domain is the clock root it traces back to through clock gates,
+  buffers and clock muxes (a clock port, or the functional input of a mux).
+- Each domain is walked in strips of 5.4 um (the power-stripe pitch),
+  alternating direction, and the walks are joined in the order core_clk,
+  tx_clk, rx_clk (partition) or core_clk, tx_clk, reg_clk (top).
+- The joined walk is cut into chains of equal length: four in a partition
+  (2,608 flops each) and eight at the top. A ``DLLx1`` lockup latch on the
+  launching domain's root clock sits wherever a chain changes domain. The
+  partition has two.
+- The first stage of every ``rmp_sync`` and ``rmp_reset_sync`` is followed
+  in its chain by its own second stage, so the first stage's output reaches
+  only that stage and no chain ends on it.
+- ``SDFH`` has only an inverted output, so a pattern is inverted at every
+  flop and passes the lockup latches unchanged. ``scan_chains.txt`` beside
+  the database lists each chain in order, and the scan flush
+  (``make scan-flush-rmp_port``) shifts a pattern through every chain of the
+  layout's netlist and checks it at each scan output.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built for the functional clocks (``scan_mode`` held at 0 while
+they are built), with ``BUFx12_ASAP7_75t_L`` only and clock wires estimated on
+M5 (``flow/lib/clock_pre.tcl``, ``flow/lib/clock_post.tcl``):
+
+- SRAM and register-file clock pins are taken off the net before the tree is
+  built, because the builder would give them a tree of their own that is
+  clocked well before their flops. Afterwards each pin gets a ``BUFx12`` of
+  its own beside it, fed from the input of the nearest leaf buffer of its
+  register tree, so it sees that leaf's arrival with a sharp edge.
+- core_clk and tx_clk are timed both ways, so after the tree the earlier of
+  the two gets ``BUFx12`` stages at its root until their mean register
+  arrivals at SS are within a stage (0.5 ps apart in the partition).
+- At the top the partitions stay on the tree as sinks. Each partition pin is
+  then delayed to the top's mean register arrival less the partition's own
+  tree latency, which the partition's slow view writes beside it
+  (``rmp_port_clock.txt``). If a pin is already later than that, the top's
+  register tree is delayed at its root instead.
+- Timing is repaired after the flow SDC is read again with the tree built,
+  so that the port budgets take the tree's mean arrival as their reference.
+  Hold is repaired with a margin of 15 ps, in two passes, since one pass
+  visits each endpoint once and the scan hops behind clock gates need more.
+
 Resets
 ------
 

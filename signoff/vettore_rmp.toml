@@ -66,6 +66,13 @@ modes = ["func"]
 input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 
+# POWER
+# SRAM powers as the specification states them; each partition counts with its own run's power
+[power]
+mode = "func"
+macro_mw.fakeram7_64x256 = 2.5
+macro_mw.fakeregfile_64x64 = 1.5
+
 # COVERAGE
 [[coverage.exclude]]
 module = "rmp_rx_elastic"
