@@ -18,6 +18,14 @@ module rmp_ack_router (
   output logic [127:0] ack_seq
 );
 
+  // LOCAL RESET
+  logic reset_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // RECORD REGISTERS
   logic [7:0]   valid;
   logic [47:0]  peer;
@@ -25,14 +33,16 @@ module rmp_ack_router (
   logic [127:0] seq;
   logic [255:0] map;
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       valid <= '0;
     else
       valid <= in_valid;
   end
 
   // Fields are read only with their valid bit, so they take no reset
+  (* keep *)
   always_ff @(posedge clk) begin
     peer    <= in_peer;
     session <= in_session;
@@ -49,10 +59,22 @@ module rmp_ack_router (
   assign out_map     = {map[127:0], map[255:128]};
 
   // SEQUENCER
-  assign ack_valid   = valid;
-  assign ack_peer    = peer;
-  assign ack_session = session;
-  assign ack_seq     = seq;
+  // The sequencer's records come from a second, kept set of registers, so
+  // the first set can stand by the band and this one by the sequencer.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      ack_valid <= '0;
+    else
+      ack_valid <= in_valid;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    ack_peer    <= in_peer;
+    ack_session <= in_session;
+    ack_seq     <= in_seq;
+  end
 
   // LATENCY CHECK
 `ifndef SYNTHESIS
@@ -60,7 +82,7 @@ module rmp_ack_router (
   logic [61:0]  entered_record [8];
 
   always @(posedge clk) begin
-    entered_valid <= rst_n ? in_valid : '0;
+    entered_valid <= reset_n ? in_valid : '0;
   end
 
   for (genvar port = 0; port < 8; port++) begin : g_latency
@@ -72,7 +94,7 @@ module rmp_ack_router (
 
     // A record leaves the cycle after it enters and is never held
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_n) begin
         assert (out_valid[PARTNER] == entered_valid[port] && ack_valid[port] == entered_valid[port])
           else $error("ack record of port %0d held or lost in the router", port);
         if (entered_valid[port])

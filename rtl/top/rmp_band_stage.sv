@@ -9,9 +9,20 @@ module rmp_band_stage #(
   output logic [WIDTH-1:0] q
 );
 
+  // LOCAL RESET
+  // The core reset is registered here, beside the stage, so that the
+  // synchronizer in the centre drives one flop per stage across the band.
+  // The flop is kept, since synthesis would otherwise merge every copy.
+  logic reset_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // CONTROL BITS, RESET
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       q[RESET_WIDTH-1:0] <= '0;
     else
       q[RESET_WIDTH-1:0] <= d[RESET_WIDTH-1:0];

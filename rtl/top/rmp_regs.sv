@@ -76,6 +76,15 @@ module rmp_regs (
   end
 
   // CORE CLOCK SIDE
+  // The core reset is registered here, so the unit puts one load on the
+  // synchronizer in the centre. Every unit's copy acts in the same cycle.
+  logic core_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
   // A reset of the register port alone clears the handshake here too. The ring
   // itself is cleared only by the core reset, so ring_busy waits for a transfer
   // still in flight and its answer is dropped.
@@ -94,7 +103,7 @@ module rmp_regs (
     .rst_n_out(reg_core_rst_n)
   );
 
-  assign handshake_rst_n = core_rst_n & reg_core_rst_n;
+  assign handshake_rst_n = core_reset_n & reg_core_rst_n;
 
   rmp_sync #(
     .WIDTH(1)
@@ -134,7 +143,7 @@ module rmp_regs (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
+    if (!core_reset_n)
       ring_busy <= 1'b0;
     else if (inject)
       ring_busy <= 1'b1;
@@ -154,7 +163,7 @@ module rmp_regs (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
+    if (!core_reset_n)
       scratch <= '0;
     else if (inject && request_write && request_addr == SCRATCH_ADDRESS)
       scratch <= request_wdata;
@@ -174,7 +183,7 @@ module rmp_regs (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
+    if (!core_reset_n)
       ring_out_valid <= 1'b0;
     else
       ring_out_valid <= inject;

@@ -44,17 +44,22 @@ module rmp_req_ingress (
 
   // CHANNEL OPEN
   // A beat in flight when ready falls is dropped with the rest, because the
-  // host counts its credits as void from that cycle on.
+  // host counts its credits as void from that cycle on. The sequencer's
+  // enable is registered here first, because it comes from across the centre.
   logic open;
-
-  assign open = noc_ready & enable;
+  logic enabled;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      enabled   <= 1'b0;
       noc_ready <= 1'b0;
-    else
-      noc_ready <= enable;
+    end else begin
+      enabled   <= enable;
+      noc_ready <= enabled;
+    end
   end
+
+  assign open = noc_ready & enabled;
 
   // BEAT ORDER
   logic       take;

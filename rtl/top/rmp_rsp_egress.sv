@@ -22,8 +22,7 @@ module rmp_rsp_egress #(
   input  logic [5:0]   error_peer,
   input  logic [15:0]  error_sequence,
   input  logic [1:0]   error_cause,
-  input  logic         error_store,
-  input  logic [511:0] error_data
+  input  logic         error_store
 );
 
   localparam int CREDITS = 8;
@@ -41,58 +40,63 @@ module rmp_rsp_egress #(
   end
 
   // SOURCE CHOICE
-  // A source is held for the whole response and released with its last beat.
+  // The source that may start the next response is held in a register, so
+  // neither ready depends on the other source's valid. It passes to the other
+  // source after a response when that source waits, or in an idle header cycle.
   logic [1:0] data_beat;  // 0 before a header, 1 and 2 before the data beats
-  logic       error_turn;
-  logic       serving_error;
-  logic       pick_error;
   logic       from_error;
+  logic       owner_valid;
+  logic       other_valid;
 
-  assign pick_error = error_valid & (~delivery_valid | error_turn);
-  assign from_error = (data_beat == 2'd0) ? pick_error : serving_error;
+  assign owner_valid = from_error ? error_valid : delivery_valid;
+  assign other_valid = from_error ? delivery_valid : error_valid;
 
   logic [1:0]   kind;
   logic [5:0]   peer;
   logic [15:0]  sequence_number;
   logic [1:0]   cause;
   logic         store;
-  logic [511:0] data;
 
   assign kind            = from_error ? error_kind : delivery_kind;
   assign peer            = from_error ? error_peer : delivery_peer;
   assign sequence_number = from_error ? error_sequence : delivery_sequence;
   assign cause           = from_error ? error_cause : delivery_cause;
   assign store           = from_error ? error_store : delivery_store;
-  assign data            = from_error ? error_data : delivery_data;
 
   // BEAT SEQUENCE
   logic [3:0] credits;
+  logic       credit_ready;
   logic       header_send;
   logic       data_send;
   logic       send;
   logic       last_beat;
+  logic       delivery_header;
+  logic       error_header;
 
-  assign header_send = (data_beat == 2'd0) & (credits != 4'd0) & (delivery_valid | error_valid);
-  assign data_send   = (data_beat != 2'd0) & (credits != 4'd0);
-  assign send        = header_send | data_send;
-  assign last_beat   = (header_send & (kind != KIND_READ_DATA)) | (data_send & (data_beat == 2'd2));
+  assign credit_ready = credits != 4'd0;
+  assign header_send  = (data_beat == 2'd0) & credit_ready & owner_valid;
+  assign data_send    = (data_beat != 2'd0) & credit_ready;
+  assign send         = header_send | data_send;
+  assign last_beat    = (header_send & (kind != KIND_READ_DATA)) | (data_send & (data_beat == 2'd2));
 
-  assign delivery_ready = last_beat & ~from_error;
-  assign error_ready    = last_beat & from_error;
+  // Each ready is built from its own source's fields alone
+  assign delivery_header = (data_beat == 2'd0) & delivery_valid & (delivery_kind != KIND_READ_DATA);
+  assign error_header    = (data_beat == 2'd0) & error_valid & (error_kind != KIND_READ_DATA);
+  assign delivery_ready  = ~from_error & credit_ready & (delivery_header | (data_beat == 2'd2));
+  assign error_ready     = from_error & credit_ready & error_header;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_beat     <= 2'd0;
-      error_turn    <= 1'b0;
-      serving_error <= 1'b0;
+      data_beat  <= 2'd0;
+      from_error <= 1'b0;
     end else begin
-      if (header_send) begin
-        data_beat     <= (kind == KIND_READ_DATA) ? 2'd1 : 2'd0;
-        error_turn    <= ~pick_error;
-        serving_error <= pick_error;
-      end else if (data_send) begin
+      if (header_send)
+        data_beat <= (kind == KIND_READ_DATA) ? 2'd1 : 2'd0;
+      else if (data_send)
         data_beat <= (data_beat == 2'd2) ? 2'd0 : 2'd2;
-      end
+
+      if ((last_beat || (data_beat == 2'd0 && !owner_valid)) && other_valid)
+        from_error <= ~from_error;
     end
   end
 
@@ -111,8 +115,9 @@ module rmp_rsp_egress #(
 
   assign header = {227'd0, store, cause, sequence_number, peer, CHANNEL_FIELD, kind};
 
-  assign beat = (data_beat == 2'd1) ? data[255:0] :
-                (data_beat == 2'd2) ? data[511:256] :
+  // Errors carry no data beats, so data beats always come from the delivery
+  assign beat = (data_beat == 2'd1) ? delivery_data[255:0] :
+                (data_beat == 2'd2) ? delivery_data[511:256] :
                 header;
 
   rmp_clock_gate u_beat_gate (
@@ -149,6 +154,9 @@ module rmp_rsp_egress #(
     if (rst_n && data_beat != 2'd0)
       assert ((from_error ? error_valid : delivery_valid) && kind == previous_kind && peer == previous_peer && sequence_number == previous_sequence)
         else $error("response source dropped or changed its record before the last beat");
+    if (rst_n && error_valid)
+      assert (error_kind != KIND_READ_DATA)
+        else $error("error record with read data, which the egress never sends from that source");
     if (rst_n)
       assert (credits <= 4'(CREDITS))
         else $error("response credits returned beyond the eight that the host holds");

@@ -84,6 +84,19 @@ module rmp_sequencer #(
 
   localparam logic [1:0] KIND_ERROR = 2'd2;
 
+  // LOCAL RESETS
+  // The core reset is registered once for each channel and once for the rest
+  // of the sequencer, so each copy drives only its own part of the unit. Every
+  // registered copy in the top acts in the same cycle.
+  logic       reset_n;
+  logic [3:0] channel_reset_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n         <= rst_n;
+    channel_reset_n <= {4{rst_n}};
+  end
+
   // SWEEP
   // After reset every context entry is written closed before any request is
   // taken, because the banks power up undefined.
@@ -94,10 +107,34 @@ module rmp_sequencer #(
   assign sweep_done   = sweep_count[6];
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       sweep_count <= '0;
     else if (sweep_active)
       sweep_count <= sweep_count + 7'd1;
+  end
+
+  // Each channel takes its own registered copy of the sweep and the enable,
+  // one cycle behind the count, because the enable alone has about a
+  // thousand loads. The ingress registers sweep_done once more, so no
+  // request reaches a channel before its copy of the enable is high.
+  logic [3:0]      channel_sweep;
+  logic [3:0][5:0] channel_sweep_address;
+  logic [3:0]      channel_enable;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      channel_sweep  <= '0;
+      channel_enable <= '0;
+    end else begin
+      channel_sweep  <= {4{sweep_active}};
+      channel_enable <= {4{sweep_done}};
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    channel_sweep_address <= {4{sweep_count[5:0]}};
   end
 
   // ACK EPOCH
@@ -110,7 +147,7 @@ module rmp_sequencer #(
 
   // The tick reaches all 256 peers, so it leaves a flop
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       tick_count <= '0;
       owed_tick  <= 1'b0;
     end else begin
@@ -133,7 +170,7 @@ module rmp_sequencer #(
 
   rmp_sequencer_ring u_ring (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .enable         (sweep_done),
     .ring_in_valid  (ring_in_valid),
@@ -179,7 +216,7 @@ module rmp_sequencer #(
 
   rmp_sequencer_abort u_abort (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .pending_valid  (pending_valid),
     .pending_peer   (pending_peer),
@@ -216,11 +253,11 @@ module rmp_sequencer #(
       .TX_CREDITS(TX_CREDITS)
     ) u_channel (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (channel_reset_n[channel]),
       .scan_en        (scan_en),
-      .sweep_active   (sweep_active),
-      .sweep_address  (sweep_count[5:0]),
-      .enable         (sweep_done),
+      .sweep_active   (channel_sweep[channel]),
+      .sweep_address  (channel_sweep_address[channel]),
+      .enable         (channel_enable[channel]),
       .request_valid  (request_valid[channel]),
       .request_ready  (request_ready[channel]),
       .request_opcode (request_opcode[2*channel +: 2]),
@@ -252,7 +289,7 @@ module rmp_sequencer #(
       .report_valid   ({up_abort_valid[EAST], up_abort_valid[WEST]} & {2{sweep_done}}),
       .report_peer    ({up_abort_peer[6*EAST +: 6], up_abort_peer[6*WEST +: 6]}),
       .report_session ({up_abort_session[8*EAST +: 8], up_abort_session[8*WEST +: 8]}),
-      .timeout_valid  (timeout_valid & (timeout_channel == 2'(channel))),
+      .timeout_valid  (timeout_valid & (timeout_channel == 2'(channel)) & sweep_done),
       .timeout_peer   (timeout_peer),
       .close_valid    (close_valid[channel]),
       .close_peer     (close_peer),

@@ -127,6 +127,8 @@ module rmp_sequencer_abort #(
       notify_valid <= drained ? {channel_select, channel_select} : 8'd0;
   end
 
+  // One copy per port, kept apart, so each drives a single band stage
+  (* keep *)
   always_ff @(posedge clk) begin
     notify_peer    <= {8{unit_peer}};
     notify_session <= {8{session}};

@@ -81,12 +81,15 @@ module rmp_sequencer_ackqueue #(
   logic [7:0]       entry_session [DEPTH];
   logic [15:0]      entry_seq     [DEPTH];
 
-  logic [INDEX_BITS-1:0] head;
-  logic [INDEX_BITS-1:0] tail;
-  logic [INDEX_BITS:0]   count;
+  logic [INDEX_BITS:0] count;
+
+  // Head and tail are held one-hot, so no pointer decode sits on the match,
+  // write or output paths
+  logic [DEPTH-1:0] head_at;
+  logic [DEPTH-1:0] tail_at;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
-    assign entry_open[entry] = entry_valid[entry] & (head != INDEX_BITS'(entry));
+    assign entry_open[entry] = entry_valid[entry] & ~head_at[entry];
 
     for (genvar side = 0; side < 2; side++) begin : g_side
       assign hit[side][entry]   = record_valid[side] & entry_open[entry] & (entry_peer[entry] == record_peer[side])
@@ -96,23 +99,28 @@ module rmp_sequencer_ackqueue #(
   end
 
   // POINTERS
-  logic                  write_first;
-  logic                  write_second;
-  logic [INDEX_BITS-1:0] second_index;
+  // The queue never fills (see the check below), so a write takes no count
+  // test and its slot comes straight from the tail.
+  logic write_first;
+  logic write_second;
 
-  assign write_first  = record_valid[0] & ~|hit[0] & (count < (INDEX_BITS+1)'(DEPTH));
-  assign write_second = record_valid[1] & ~|hit[1] & ((count + (INDEX_BITS+1)'(write_first)) < (INDEX_BITS+1)'(DEPTH));
-  assign second_index = tail + INDEX_BITS'(write_first);
+  assign write_first  = record_valid[0] & ~|hit[0];
+  assign write_second = record_valid[1] & ~|hit[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head  <= '0;
-      tail  <= '0;
-      count <= '0;
+      count   <= '0;
+      head_at <= DEPTH'(1);
+      tail_at <= DEPTH'(1);
     end else begin
-      head  <= head + INDEX_BITS'(out_take);
-      tail  <= tail + INDEX_BITS'(write_first) + INDEX_BITS'(write_second);
-      count <= count + (INDEX_BITS+1)'(write_first) + (INDEX_BITS+1)'(write_second) - (INDEX_BITS+1)'(out_take);
+      count   <= count + (INDEX_BITS+1)'(write_first) + (INDEX_BITS+1)'(write_second) - (INDEX_BITS+1)'(out_take);
+      if (out_take)
+        head_at <= {head_at[DEPTH-2:0], head_at[DEPTH-1]};
+      case ({write_second, write_first})
+        2'b01, 2'b10: tail_at <= {tail_at[DEPTH-2:0], tail_at[DEPTH-1]};
+        2'b11:        tail_at <= {tail_at[DEPTH-3:0], tail_at[DEPTH-1:DEPTH-2]};
+        default:      tail_at <= tail_at;
+      endcase
     end
   end
 
@@ -128,11 +136,11 @@ module rmp_sequencer_ackqueue #(
     logic [7:0]  session;
     logic [15:0] seq;
 
-    assign take_first   = write_first & (tail == INDEX_BITS'(entry));
-    assign take_second  = write_second & (second_index == INDEX_BITS'(entry));
+    assign take_first   = write_first & tail_at[entry];
+    assign take_second  = write_second & (write_first ? tail_at[(entry + DEPTH - 1) % DEPTH] : tail_at[entry]);
     assign raise_first  = hit[0][entry] & later[0][entry];
     assign raise_second = hit[1][entry] & later[1][entry];
-    assign taken        = out_take & (head == INDEX_BITS'(entry));
+    assign taken        = out_take & head_at[entry];
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -172,16 +180,25 @@ module rmp_sequencer_ackqueue #(
   end
 
   assign out_valid   = count != '0;
-  assign out_peer    = entry_peer[head];
-  assign out_session = entry_session[head];
-  assign out_seq     = entry_seq[head];
+  always_comb begin
+    out_peer    = '0;
+    out_session = '0;
+    out_seq     = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      out_peer    = out_peer | (entry_peer[entry] & {6{head_at[entry]}});
+      out_session = out_session | (entry_session[entry] & {8{head_at[entry]}});
+      out_seq     = out_seq | (entry_seq[entry] & {16{head_at[entry]}});
+    end
+  end
   assign urgent      = count >= (INDEX_BITS+1)'(DEPTH / 2);
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(record_valid[0] && !write_first && !(|hit[0])) && !(record_valid[1] && !write_second && !(|hit[1])))
-        else $error("ack queue full, a cumulative ack was dropped");
+      assert (count + (INDEX_BITS+1)'(write_first) + (INDEX_BITS+1)'(write_second) <= (INDEX_BITS+1)'(DEPTH))
+        else $error("ack queue overflow, a cumulative ack was written over a waiting one");
+      assert ($countones(head_at) == 1 && $countones(tail_at) == 1)
+        else $error("ack queue one-hot pointers out of step");
       assert (!(out_take && count == '0))
         else $error("ack queue read while empty");
       assert ($countones(hit[0]) <= 1 && $countones(hit[1]) <= 1)

@@ -120,6 +120,7 @@ module rmp_sequencer_channel #(
   logic [1:0]  rq_tail;
   logic [2:0]  rq_count;
   logic [2:0]  rq_issued;
+  logic [1:0]  rq_next;    // rq_head + rq_issued, kept as its own register
   logic [1:0]  rq_opcode  [4];
   logic [1:0]  rq_channel [4];
   logic [5:0]  rq_peer    [4];
@@ -223,15 +224,19 @@ module rmp_sequencer_channel #(
       rq_tail     <= '0;
       rq_count    <= '0;
       rq_issued   <= '0;
+      rq_next     <= '0;
       replay_mode <= 1'b0;
     end else begin
       rq_head  <= rq_head + 2'(request_pop);
       rq_tail  <= rq_tail + 2'(request_fire);
       rq_count <= rq_count + 3'(request_fire) - 3'(request_pop);
-      if (squash)
+      if (squash) begin
         rq_issued <= '0;
-      else
+        rq_next   <= rq_head;
+      end else begin
         rq_issued <= rq_issued + 3'(issue_request) - 3'(request_pop);
+        rq_next   <= rq_next + 2'(issue_request);
+      end
       if (request_blocked)
         replay_mode <= 1'b1;
       else if (request_pop)
@@ -275,14 +280,29 @@ module rmp_sequencer_channel #(
   logic [5:0]  due_first;
   logic        due_valid;
   logic [5:0]  due_peer;
-  logic        owed_seen_1;
-  logic        owed_seen_2;
-  logic [5:0]  owed_peer_1;
-  logic [5:0]  owed_peer_2;
+  logic        owed_seen;
+  logic [5:0]  owed_seen_peer;
   logic        carry_clear;
   logic [5:0]  carry_peer;
 
-  assign owed_set = {63'd0, owed_valid & enable} << owed_peer;
+  // Change reports are registered where they enter, one cycle late. The
+  // clear below therefore checks the registered report and the one before
+  // it, which are the reports of the read cycle and the cycle after.
+  logic       changed_valid;
+  logic [5:0] changed_peer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      changed_valid <= 1'b0;
+    else
+      changed_valid <= owed_valid & enable;
+  end
+
+  always_ff @(posedge clk) begin
+    changed_peer <= owed_peer;
+  end
+
+  assign owed_set = {63'd0, changed_valid} << changed_peer;
 
   // An ack read from the bank before a change was reported may be stale, so
   // a change seen since the piggyback read keeps the peer owed. The clear is
@@ -295,8 +315,7 @@ module rmp_sequencer_channel #(
     if (!rst_n)
       clear_valid <= 1'b0;
     else
-      clear_valid <= carry_clear & ~(owed_valid & (owed_peer == carry_peer))
-                   & ~(owed_seen_1 & (owed_peer_1 == carry_peer)) & ~(owed_seen_2 & (owed_peer_2 == carry_peer));
+      clear_valid <= carry_clear & ~(changed_valid & (changed_peer == carry_peer)) & ~(owed_seen & (owed_seen_peer == carry_peer));
   end
 
   always_ff @(posedge clk) begin
@@ -324,18 +343,14 @@ module rmp_sequencer_channel #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      owed_seen_1 <= 1'b0;
-      owed_seen_2 <= 1'b0;
-    end else begin
-      owed_seen_1 <= owed_valid & enable;
-      owed_seen_2 <= owed_seen_1;
-    end
+    if (!rst_n)
+      owed_seen <= 1'b0;
+    else
+      owed_seen <= changed_valid;
   end
 
   always_ff @(posedge clk) begin
-    owed_peer_1 <= owed_peer;
-    owed_peer_2 <= owed_peer_1;
+    owed_seen_peer <= changed_peer;
   end
 
   rmp_sequencer_first #(
@@ -395,21 +410,42 @@ module rmp_sequencer_channel #(
   logic [1:0]  report_keep;
   logic        abort_issue;
 
-  for (genvar side = 0; side < 2; side++) begin : g_report
-    assign report_keep[side] = report_valid[side] & ~(recent_valid & (report_peer[6*side +: 6] == recent_peer) & (report_session[8*side +: 8] == recent_session));
+  // Reports come from the band stages of both ports, so they are registered
+  // before the filter. A report taken a cycle later is still filtered, since
+  // the recent peer is written in the cycle of the release.
+  logic [1:0]  reported_valid;
+  logic [11:0] reported_peer;
+  logic [15:0] reported_session;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reported_valid <= '0;
+    else
+      reported_valid <= report_valid;
   end
 
-  assign abort_set = ({63'd0, report_keep[0]} << report_peer[5:0])
-                   | ({63'd0, report_keep[1]} << report_peer[11:6])
+  always_ff @(posedge clk) begin
+    reported_peer    <= report_peer;
+    reported_session <= report_session;
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : g_report
+    assign report_keep[side] = reported_valid[side] & ~(recent_valid & (reported_peer[6*side +: 6] == recent_peer) & (reported_session[8*side +: 8] == recent_session));
+  end
+
+  assign abort_set = ({63'd0, report_keep[0]} << reported_peer[5:0])
+                   | ({63'd0, report_keep[1]} << reported_peer[11:6])
                    | ({63'd0, timeout_valid} << timeout_peer)
                    | ({63'd0, close_valid} << close_peer);
 
   assign abort_clear = ({63'd0, abort_issue} << abort_pick) | ({63'd0, release_valid} << unit_peer);
 
+  // Every source of a set or a clear is already held off until the sweep
+  // has ended, so the bitmap takes no enable of its own
   always_ff @(posedge clk) begin
     if (!rst_n)
       abort_request <= '0;
-    else if (enable)
+    else
       abort_request <= (abort_request | abort_set) & ~abort_clear;
   end
 
@@ -486,7 +522,6 @@ module rmp_sequencer_channel #(
   logic        command_in_flight;
   logic        frame_in_flight;
 
-  logic [1:0]  rq_next;
   logic        unit_ready;
   logic        command_ready;
   logic        abort_ready;
@@ -507,8 +542,6 @@ module rmp_sequencer_channel #(
   function automatic logic clash(input logic [5:0] peer, input logic valid, input logic [5:0] other);
     return valid & (peer == other);
   endfunction
-
-  assign rq_next = rq_head + rq_issued[1:0];
 
   assign unit_ready          = unit_valid & ~unit_in_flight & ~clash(unit_peer, a_valid, a_peer);
   assign command_ready       = command_valid & ~command_in_flight & ~clash(command_peer, a_valid, a_peer);
@@ -562,10 +595,15 @@ module rmp_sequencer_channel #(
 
   assign issue_piggy   = (issue_op == OP_REQUEST) | (issue_op == OP_ACKFRAME);
   assign piggy_request = issue_valid & issue_piggy;
-  assign piggy_peer    = issue_peer;
+  // Only a request or an ACK frame reads the reorder bank, so the read
+  // address is chosen between those two alone, off the full priority chain.
+  // An ACK frame issues exactly when it is ready and no new request is.
+  assign piggy_peer    = (frame_ready & ~request_normal) ? due_peer : rq_peer[rq_next];
   assign issue_fire    = issue_valid & (~issue_piggy | piggy_grant);
   assign issue_request = issue_fire & (issue_op == OP_REQUEST);
-  assign update_take   = issue_fire & (issue_op == OP_ACKUPDATE);
+  // An ack update needs no piggyback read, so its take leaves out the grant,
+  // which comes back late from the reorder window
+  assign update_take   = issue_valid & (issue_op == OP_ACKUPDATE);
   // Written from the priority order directly, which keeps the request side
   // of the choice off the path back into the abort bitmap
   assign abort_issue   = enable & abort_ready & ~unit_ready & ~command_ready;
@@ -604,9 +642,11 @@ module rmp_sequencer_channel #(
   logic [15:0] a_distance;
   logic [15:0] a_plus_base;
 
+  // Stage A loads on every issue, granted or not, which keeps the late grant
+  // off the gate's enable. Its fields are read only with a_valid.
   rmp_clock_gate u_a_gate (
     .clk        (clk),
-    .enable     (issue_fire),
+    .enable     (issue_valid),
     .test_enable(scan_en),
     .gated_clk  (a_clock)
   );
@@ -802,11 +842,11 @@ module rmp_sequencer_channel #(
       command_in_flight <= 1'b0;
       frame_in_flight   <= 1'b0;
     end else begin
-      if (issue_fire && (issue_op == OP_ABORT_READ || issue_op == OP_CLOSE))
+      if (issue_valid && (issue_op == OP_ABORT_READ || issue_op == OP_CLOSE))
         unit_in_flight <= 1'b1;
       else if (unit_done)
         unit_in_flight <= 1'b0;
-      if (issue_fire && (issue_op == OP_OPEN || issue_op == OP_STATUS))
+      if (issue_valid && (issue_op == OP_OPEN || issue_op == OP_STATUS))
         command_in_flight <= 1'b1;
       else if (b_open || b_status)
         command_in_flight <= 1'b0;
@@ -967,7 +1007,6 @@ module rmp_sequencer_channel #(
   logic [3:0]   backlog [2];
   logic [1:0]   read_active;
   logic [1:0]   read_pool [2];
-  logic [1:0]   read_beat [2];
   logic [127:0] read_word [2];
   logic [1:0]   release_port;
   logic [1:0]   release_index [2];
@@ -978,21 +1017,16 @@ module rmp_sequencer_channel #(
   assign load_valid[0] = (request_send & ~port_east) | (frame_send & ~ackframe_east) | open_fire;
   assign load_valid[1] = (request_send & port_east) | (frame_send & ackframe_east);
 
-  // Each pool entry is sent by one port at a time, so every entry picks its
-  // own beat first and each port then picks among four words, not sixteen.
-  // The west port's pool index stays behind after its frame, so it steers
-  // the beat only while that port is sending.
-  logic [127:0] entry_word [POOL_ENTRIES];
-
-  for (genvar entry = 0; entry < POOL_ENTRIES; entry++) begin : g_word
-    logic [1:0] beat;
-
-    assign beat              = (read_active[0] && read_pool[0] == 2'(entry)) ? read_beat[0] : read_beat[1];
-    assign entry_word[entry] = pool_data[entry][128*beat +: 128];
-  end
+  // Each port picks its store word by an AND-OR over all sixteen words of the
+  // pool, with the one-hot select that the port registered a cycle ahead.
+  logic [15:0] read_select [2];
 
   for (genvar side = 0; side < 2; side++) begin : g_port
-    assign read_word[side] = entry_word[read_pool[side]];
+    always_comb begin
+      read_word[side] = '0;
+      for (int word = 0; word < 16; word++)
+        read_word[side] = read_word[side] | (pool_data[word / 4][128*(word % 4) +: 128] & {128{read_select[side][word]}});
+    end
 
     rmp_sequencer_port #(
       .TX_CREDITS(TX_CREDITS)
@@ -1009,7 +1043,7 @@ module rmp_sequencer_channel #(
       .credit       (tx_credit[side]),
       .read_active  (read_active[side]),
       .read_pool    (read_pool[side]),
-      .read_beat    (read_beat[side]),
+      .read_select  (read_select[side]),
       .read_word    (read_word[side]),
       .release_valid(release_port[side]),
       .release_pool (release_index[side]),
@@ -1038,6 +1072,10 @@ module rmp_sequencer_channel #(
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (rst_n) begin
+      assert (rq_next == rq_head + rq_issued[1:0])
+        else $error("request queue issue pointer out of step");
+      assert (!(piggy_request && piggy_peer != issue_peer))
+        else $error("piggyback read address differs from the issued peer");
       assert (!(b_valid && (b_op == OP_REQUEST || b_op == OP_ACKFRAME) && !piggy_valid))
         else $error("piggyback answer missing two cycles after its grant");
       assert (!(b_request && piggy_valid && 16'(b_send - piggy_expected) > 16'd32))

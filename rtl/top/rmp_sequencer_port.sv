@@ -14,7 +14,7 @@ module rmp_sequencer_port #(
   input  logic         credit,
   output logic         read_active,
   output logic [1:0]   read_pool,
-  output logic [1:0]   read_beat,
+  output logic [15:0]  read_select,
   input  logic [127:0] read_word,
   output logic         release_valid,
   output logic [1:0]   release_pool,
@@ -115,9 +115,31 @@ module rmp_sequencer_port #(
     end
   end
 
+  // WORD SELECT
+  // The store word that leaves in the next cycle is chosen a cycle ahead and
+  // held one-hot (pool entry times four plus beat), so the output multiplexer
+  // has a registered select and no compare in front of it.
+  logic [15:0] next_select;
+
+  always_comb begin
+    next_select = '0;
+    if (active_valid) begin
+      if (active_beat != 2'd3)
+        next_select[{active_pool, active_beat + 2'd1}] = 1'b1;
+    end else if (start && pending_store) begin
+      next_select[{pending_pool, 2'd0}] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_select <= '0;
+    else
+      read_select <= next_select;
+  end
+
   assign read_active   = active_valid;
   assign read_pool     = active_pool;
-  assign read_beat     = active_beat;
   assign release_valid = active_valid & (active_beat == 2'd3);
   assign release_pool  = active_pool;
 
@@ -127,7 +149,7 @@ module rmp_sequencer_port #(
   // The band stage registers the bus, so it leaves here without a register of its own
   assign frame_valid = active_valid | start;
   assign frame_last  = active_valid ? (active_beat == 2'd3) : (pending_valid & ~pending_store);
-  assign frame_data  = active_valid ? read_word : pending_header;
+  assign frame_data  = read_word | (active_valid ? 128'd0 : pending_header);
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
@@ -136,6 +158,8 @@ module rmp_sequencer_port #(
         else $error("frame loaded into a port that had no room");
       assert (!(credit && queued == 4'd0))
         else $error("transmit credit returned with no frame outstanding");
+      assert (read_select == (active_valid ? 16'(1) << {active_pool, active_beat} : 16'd0))
+        else $error("store word select out of step with the active beat");
     end
   end
 `endif

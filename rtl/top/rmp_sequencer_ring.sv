@@ -46,6 +46,27 @@ module rmp_sequencer_ring (
   localparam logic [1:0]  COMMAND_OPEN        = 2'd1;
   localparam logic [1:0]  COMMAND_CLOSE       = 2'd2;
 
+  // INPUT REGISTERS
+  // The transfer is registered before it is decoded, so the wire from
+  // rmp_regs carries no logic.
+  logic        in_valid;
+  logic        in_write;
+  logic [15:0] in_addr;
+  logic [31:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      in_valid <= 1'b0;
+    else
+      in_valid <= ring_in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    in_write <= ring_in_write;
+    in_addr  <= ring_in_addr;
+    in_data  <= ring_in_data;
+  end
+
   // DECODE
   logic is_write;
   logic is_read;
@@ -53,12 +74,12 @@ module rmp_sequencer_ring (
   logic close_command;
   logic status_read;
 
-  assign is_write      = ring_in_valid & ring_in_write;
-  assign is_read       = ring_in_valid & ~ring_in_write;
+  assign is_write      = in_valid & in_write;
+  assign is_read       = in_valid & ~in_write;
   // A PEER_CMD before the sweep has ended is ignored, since the sweep would overwrite it
-  assign open_command  = is_write & (ring_in_addr == PEER_CMD_ADDRESS) & (ring_in_data[9:8] == COMMAND_OPEN) & enable;
-  assign close_command = is_write & (ring_in_addr == PEER_CMD_ADDRESS) & (ring_in_data[9:8] == COMMAND_CLOSE) & enable;
-  assign status_read   = is_read & (ring_in_addr == PEER_STATUS_ADDRESS);
+  assign open_command  = is_write & (in_addr == PEER_CMD_ADDRESS) & (in_data[9:8] == COMMAND_OPEN) & enable;
+  assign close_command = is_write & (in_addr == PEER_CMD_ADDRESS) & (in_data[9:8] == COMMAND_CLOSE) & enable;
+  assign status_read   = is_read & (in_addr == PEER_STATUS_ADDRESS);
 
   // REGISTERS
   logic [23:0] peer_start;
@@ -70,12 +91,12 @@ module rmp_sequencer_ring (
       peer_start  <= '0;
       peer_select <= '0;
     end else if (is_write) begin
-      if (ring_in_addr == ACK_DELAY_ADDRESS)
-        ack_delay <= ring_in_data[7:0];
-      if (ring_in_addr == PEER_START_ADDRESS)
-        peer_start <= ring_in_data[23:0];
-      if (ring_in_addr == PEER_SELECT_ADDRESS)
-        peer_select <= ring_in_data[7:0];
+      if (in_addr == ACK_DELAY_ADDRESS)
+        ack_delay <= in_data[7:0];
+      if (in_addr == PEER_START_ADDRESS)
+        peer_start <= in_data[23:0];
+      if (in_addr == PEER_SELECT_ADDRESS)
+        peer_select <= in_data[7:0];
     end
   end
 
@@ -126,12 +147,12 @@ module rmp_sequencer_ring (
 
   always_ff @(posedge slot_clock) begin
     command_open    <= open_command;
-    channel         <= open_command ? ring_in_data[7:6] : peer_select[7:6];
-    command_peer    <= open_command ? ring_in_data[5:0] : peer_select[5:0];
+    channel         <= open_command ? in_data[7:6] : peer_select[7:6];
+    command_peer    <= open_command ? in_data[5:0] : peer_select[5:0];
     command_start   <= peer_start[15:0];
     command_session <= peer_start[23:16];
-    held_addr       <= ring_in_addr;
-    held_data       <= ring_in_data;
+    held_addr       <= in_addr;
+    held_data       <= in_data;
   end
 
   assign command_valid = (step == ISSUE) ? channel_select : 4'd0;
@@ -150,27 +171,27 @@ module rmp_sequencer_ring (
     if (!rst_n)
       close_valid <= '0;
     else
-      close_valid <= close_command ? (4'd1 << ring_in_data[7:6]) : 4'd0;
+      close_valid <= close_command ? (4'd1 << in_data[7:6]) : 4'd0;
   end
 
   always_ff @(posedge clk) begin
-    close_peer <= ring_in_data[5:0];
+    close_peer <= in_data[5:0];
   end
 
   // RING OUT
   logic        pass;
   logic [31:0] local_value;
 
-  assign pass = ring_in_valid & ~open_command & ~status_read;
+  assign pass = in_valid & ~open_command & ~status_read;
 
   always_comb begin
-    local_value = ring_in_data;
+    local_value = in_data;
     if (is_read) begin
-      case (ring_in_addr)
+      case (in_addr)
         ACK_DELAY_ADDRESS:   local_value = {24'd0, ack_delay};
         PEER_START_ADDRESS:  local_value = {8'd0, peer_start};
         PEER_SELECT_ADDRESS: local_value = {24'd0, peer_select};
-        default:             local_value = ring_in_data;
+        default:             local_value = in_data;
       endcase
     end
   end
@@ -183,8 +204,8 @@ module rmp_sequencer_ring (
   end
 
   always_ff @(posedge clk) begin
-    ring_out_write <= finish ? command_open : ring_in_write;
-    ring_out_addr  <= finish ? held_addr : ring_in_addr;
+    ring_out_write <= finish ? command_open : in_write;
+    ring_out_addr  <= finish ? held_addr : in_addr;
     ring_out_data  <= finish ? (command_open ? held_data : command_status[32*channel +: 32]) : local_value;
   end
 

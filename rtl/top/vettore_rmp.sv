@@ -123,7 +123,10 @@ module vettore_rmp (
 
   // CORE RESET
   // Either core_rst_n or tx_rst_n resets the core logic, because the replay
-  // state that the top tracks spans both clocks.
+  // state that the top tracks spans both clocks. The host channels take the
+  // synchronized reset directly, so noc_req_ready falls at the third edge.
+  // Every other unit registers it once more where it stands, which spares a
+  // tree across the band and delays those units by exactly one cycle.
   logic core_reset_n;
 
   rmp_reset_sync u_core_reset (
@@ -232,8 +235,7 @@ module vettore_rmp (
       .error_peer       (error_peer[6*channel +: 6]),
       .error_sequence   (error_sequence[16*channel +: 16]),
       .error_cause      (error_cause[2*channel +: 2]),
-      .error_store      (error_store[channel]),
-      .error_data       ('0)
+      .error_store      (error_store[channel])
     );
   end
 
@@ -422,9 +424,16 @@ module vettore_rmp (
     .ring_out_data    (sequencer_ring_data)
   );
 
+  logic reorder_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    reorder_reset_n <= core_reset_n;
+  end
+
   rmp_reorder u_reorder (
     .clk              (core_clock),
-    .rst_n            (core_reset_n),
+    .rst_n            (reorder_reset_n),
     .scan_en          (scan_en),
     .sweep_done       (sweep_done),
     .in_frame_valid   (up_frame_valid),
