@@ -29,8 +29,32 @@ proc spread_of {arrivals} {
   return [list $late_time $late_name $early_time $early_name [expr {$late_time - $early_time}]]
 }
 
+# PARTITION CLOCK PINS
+# A clock's arrival at a pin of a partition copy, read at the first cells inside the copy
+proc pin_arrival {inst port clock} {
+  set loads {}
+  set pins [[get_pins $inst/$port] connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_leaf] && [$other is_load] && [string first "$inst/" [get_full_name $other]] == 0} {
+      lappend loads $other
+    }
+  }
+  $pins finish
+  set times {}
+  foreach load $loads {
+    if {$clock in [clock_names $load] && [set time [latency $load]] ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return [list "" [llength $loads]]
+  }
+  return [list [tcl::mathfunc::max {*}$times] [llength $loads]]
+}
+
 # SHIFT MODE
-# scan_clk at the 24 partition clock pins, read at the first cells inside each copy
+# scan_clk at the 24 partition clock pins
 if {$measure_mode eq "shift"} {
   if {$measure_block ne "vettore_rmp"} {
     measure_stop shift-arrival "the partition clock pins are measured at the top"
@@ -39,31 +63,14 @@ if {$measure_mode eq "shift"} {
   set expected 0
   foreach inst $partitions {
     foreach port {core_clk tx_clk rx_clk} {
-      set pin [get_pins $inst/$port]
-      set loads {}
-      set pins [$pin connected_pin_iterator]
-      while {[$pins has_next]} {
-        set other [$pins next]
-        set name [get_full_name $other]
-        if {[$other is_leaf] && [$other is_load] && [string first "$inst/" $name] == 0} {
-          lappend loads $other
-        }
-      }
-      $pins finish
-      set times {}
-      foreach load $loads {
-        if {"scan_clk" in [clock_names $load] && [set time [latency $load]] ne ""} {
-          lappend times $time
-        }
-      }
       if {$port ne "rx_clk"} {
         incr expected
       }
-      if {![llength $times]} {
-        measure_info shift-arrival "$inst/$port none ([llength $loads] loads inside, no scan_clk)"
+      lassign [pin_arrival $inst $port scan_clk] time loads
+      if {$time eq ""} {
+        measure_info shift-arrival "$inst/$port none ($loads loads inside, no scan_clk)"
         continue
       }
-      set time [tcl::mathfunc::max {*}$times]
       lappend arrivals [list $time $inst/$port]
       measure_info shift-arrival [format "%s %.1f ps" $inst/$port $time]
     }
@@ -79,6 +86,27 @@ if {$measure_mode eq "shift"} {
       $spread [llength $arrivals] $early_time $early_name $late_time $late_name $tag]
   }
   measure_close
+}
+
+# TRUNKS
+# The top's core_clk and tx_clk trunks end at one insertion target at every partition pin
+if {$measure_block eq "vettore_rmp"} {
+  foreach port {core_clk tx_clk} {
+    set arrivals {}
+    foreach inst $partitions {
+      lassign [pin_arrival $inst $port $port] time loads
+      if {$time eq ""} {
+        measure_fail $port-trunk "$inst/$port has no $port arrival ($loads loads inside)"
+        continue
+      }
+      lappend arrivals [list $time $inst/$port]
+    }
+    if {[llength $arrivals]} {
+      lassign [spread_of $arrivals] late_time late_name early_time early_name spread
+      measure_info $port-trunk [format "%.1f to %.1f ps at the %d partition pins, from %s to %s (%s)" \
+        $early_time $late_time [llength $arrivals] $early_name $late_name $tag]
+    }
+  }
 }
 
 # FUNCTIONAL MODE
