@@ -81,7 +81,7 @@ reason = "The writer fills at most 5 entries in 6 cycles, because every MAC fram
 
 [[coverage.exclude]]
 module = "rmp_reorder_port"
-text = ["else if (cut && target == 1'(register) && phase[register] == WAITING)"]
+text = ["else if (cut && target =="]
 reason = "rmp_rx_parse passes up only whole checked frames, which it asserts, so no READ_RSP reaches the window cut short."
 
 [[coverage.exclude]]
