@@ -123,6 +123,26 @@ module rmp_regs (
     .q    (answer_seen)
   );
 
+  // The transfer comes back from the east end of the ring, so it is
+  // registered before it meets the handshake and the answer register.
+  logic        returned_valid;
+  logic        returned_write;
+  logic [15:0] returned_addr;
+  logic [31:0] returned_data;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n)
+      returned_valid <= 1'b0;
+    else
+      returned_valid <= ring_in_valid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    returned_write <= ring_in_write;
+    returned_addr  <= ring_in_addr;
+    returned_data  <= ring_in_data;
+  end
+
   assign inject = handshake_rst_n & request_seen & ~answer_level & ~answer_pending & ~ring_busy;
 
   always_ff @(posedge core_clk) begin
@@ -132,10 +152,10 @@ module rmp_regs (
     end else begin
       if (inject)
         answer_pending <= 1'b1;
-      else if (ring_in_valid)
+      else if (returned_valid)
         answer_pending <= 1'b0;
 
-      if (ring_in_valid && answer_pending)
+      if (returned_valid && answer_pending)
         answer_level <= 1'b1;
       else if (!request_seen)
         answer_level <= 1'b0;
@@ -147,7 +167,7 @@ module rmp_regs (
       ring_busy <= 1'b0;
     else if (inject)
       ring_busy <= 1'b1;
-    else if (ring_in_valid)
+    else if (returned_valid)
       ring_busy <= 1'b0;
   end
 
@@ -158,8 +178,8 @@ module rmp_regs (
   logic [31:0] scratch;
 
   always_ff @(posedge core_clk) begin
-    if (ring_in_valid && answer_pending)
-      answer_data <= ring_in_data;
+    if (returned_valid && answer_pending)
+      answer_data <= returned_data;
   end
 
   always_ff @(posedge core_clk) begin
@@ -198,8 +218,8 @@ module rmp_regs (
   // RING RETURN CHECK
 `ifndef SYNTHESIS
   always @(posedge core_clk) begin
-    if (handshake_rst_n && ring_in_valid && answer_pending)
-      assert (ring_in_addr == request_addr && ring_in_write == request_write)
+    if (handshake_rst_n && returned_valid && answer_pending)
+      assert (returned_addr == request_addr && returned_write == request_write)
         else $error("configuration ring returned another transfer");
   end
 `endif

@@ -117,8 +117,18 @@ module rmp_sequencer_abort #(
   // PARTITIONS
   logic drained;
 
-  assign drained      = (step == DRAIN) & drain_clear[channel];
-  assign drain_active = (step == DRAIN) ? channel_select : 4'd0;
+  assign drained = (step == DRAIN) & drain_clear[channel];
+
+  // drain_active is held in its own register, set on the way into DRAIN,
+  // because it gates the ports' frame start on its way to the band stages
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drain_active <= '0;
+    else if (((step == REORDER) && abort_done) || ((step == DRAIN) && !drain_clear[channel]))
+      drain_active <= channel_select;
+    else
+      drain_active <= '0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -133,6 +143,14 @@ module rmp_sequencer_abort #(
     notify_peer    <= {8{unit_peer}};
     notify_session <= {8{session}};
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (drain_active == ((step == DRAIN) ? channel_select : 4'd0))
+        else $error("drain register out of step with the abort unit");
+  end
+`endif
 
   assign release_valid   = (step == GUARD) & (guard_count == 5'(GUARD_CYCLES - 1)) ? channel_select : 4'd0;
   assign release_session = session;
