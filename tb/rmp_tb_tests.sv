@@ -504,8 +504,8 @@ package rmp_tb_tests_pkg;
       for (int index = 0; index < 5; index++) issue_read(2, 1, index);
       wait_ended(3000, "one peer at full rate");
 
-      // both peers of a channel closed in turn during traffic, so that each abort meets the other
-      // peer's arrivals at the reorder bank
+      // both peers of a channel closed in turn during reads, so that the aborts meet arrivals at the
+      // reorder bank
       abort_allowed[0][1] = 1;
       abort_allowed[0][2] = 1;
       for (int index = 0; index < 60; index++) begin
@@ -513,8 +513,8 @@ package rmp_tb_tests_pkg;
         issue_read(0, 1, index % 4);
       end
       wait_cycles(40);
-      close_peer(0, 2);
       close_peer(0, 1);
+      close_peer(0, 2);
       wait_ended(4000, "close during traffic");
       check_peer_state(0, 2, STATE_CLOSED, "after PEER_CMD close");
       check_peer_state(0, 1, STATE_CLOSED, "after PEER_CMD close");
