@@ -65,7 +65,7 @@ scan-flush-rmp_port: $(SCAN_BUILD)/cells.v
 # from scan_in[4p+3:4p] to scan_out[4p+3:4p].
 SCAN_TOP_CHAIN_OPTIONS = --chains $(SCAN_TOP_CHAINS):32 $(foreach port,0 1 2 3 4 5 6 7,--chains $(SCAN_PORT_CHAINS):$(shell echo $$((4 * $(port)))))
 
-# The top and eight partitions, about 680,000 cells over some 5,900 cycles, take Icarus more than an hour.
+# The top and eight partitions, about 680,000 cells over some 5,900 cycles, took Icarus 90 minutes of CPU.
 scan-flush-vettore_rmp: SCAN_TIMEOUT = 10800
 scan-flush-vettore_rmp: $(SCAN_BUILD)/cells.v
 	rm -rf $(SCAN_BUILD)/vettore_rmp
