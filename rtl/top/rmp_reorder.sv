@@ -58,6 +58,24 @@ module rmp_reorder (
   output logic [31:0]   ring_out_data
 );
 
+  // LOCAL RESETS
+  // The reset is registered once more for each unit of the window, so that
+  // no copy drives more than one unit. Every copy acts in the same cycle,
+  // one cycle after the reset input. The flops are kept, since synthesis
+  // would otherwise merge them.
+  logic       reset_n;
+  logic [7:1] unit_reset_n;
+  logic [3:0] walker_reset_n;
+  logic [7:0] port_reset_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n        <= rst_n;
+    unit_reset_n   <= {7{rst_n}};
+    walker_reset_n <= {4{rst_n}};
+    port_reset_n   <= {8{rst_n}};
+  end
+
   // SWEEP
   // Every bank entry is written zero after a core reset, which also closes
   // every peer, because the macros come up undefined.
@@ -66,7 +84,7 @@ module rmp_reorder (
   logic       running;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sweep_active  <= 1'b1;
       sweep_address <= 6'd0;
     end else if (sweep_active) begin
@@ -78,7 +96,7 @@ module rmp_reorder (
   // Arrivals are taken from the cycle after both sweeps have ended. The
   // enable is registered because it reaches every port's header logic.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       running <= 1'b0;
     else
       running <= sweep_done & (~sweep_active | (sweep_address == 6'd63));
@@ -200,7 +218,7 @@ module rmp_reorder (
   logic [3:0]  east_reads;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       west_read_valid <= 1'b0;
       east_read_valid <= 1'b0;
     end else begin
@@ -231,7 +249,7 @@ module rmp_reorder (
   assign east_reads = east_read_valid ? (4'd1 << east_read_channel) : 4'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       west_last  <= 2'd0;
       east_last  <= 2'd0;
       east_first <= 4'd0;
@@ -341,7 +359,7 @@ module rmp_reorder (
 
   rmp_reorder_lane u_west (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_reset_n[1]),
     .pick_valid       (west_read_valid),
     .pick_channel     (west_read_channel),
     .pick_peer        (west_read_peer),
@@ -384,7 +402,7 @@ module rmp_reorder (
 
   rmp_reorder_lane u_east (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_reset_n[2]),
     .pick_valid       (east_read_valid),
     .pick_channel     (east_read_channel),
     .pick_peer        (east_read_peer),
@@ -439,7 +457,7 @@ module rmp_reorder (
 
   rmp_reorder_abort u_abort (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_reset_n[3]),
     .scan_en       (scan_en),
     .abort_valid   (abort_valid),
     .abort_channel (abort_channel),
@@ -496,7 +514,7 @@ module rmp_reorder (
   assign open_write  = open_waiting & ~deciding[open_unit_channel] & ~sweep_active;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       open_waiting   <= 1'b0;
       open_presented <= 1'b0;
       open_done      <= 1'b0;
@@ -536,7 +554,7 @@ module rmp_reorder (
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_n) begin
       for (int unit = 0; unit < 4; unit++) begin
         assert (!unit_valid[unit] || u_west.unit_same[unit] == ((unit_channel[unit] == u_west.first_channel) && (unit_peer[unit] == u_west.first_peer)))
           else $error("west lane forwarding compare differs for unit %0d", unit);
@@ -584,7 +602,7 @@ module rmp_reorder (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!reset_n)
         recent_valid[channel] <= 1'b0;
       else
         recent_valid[channel] <= now_valid[channel];
@@ -615,7 +633,7 @@ module rmp_reorder (
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         granted              <= 1'b0;
         piggy_valid[channel] <= 1'b0;
       end else begin
@@ -654,7 +672,7 @@ module rmp_reorder (
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-      if (rst_n && granted) begin
+      if (reset_n && granted) begin
         assert ((|unit_match) == (now_valid[channel] && now_peer[channel] == granted_peer) && recent_here == (recent_valid[channel] && recent_peer[channel] == granted_peer))
           else $error("piggyback forwarding compare differs on channel %0d", channel);
       end
@@ -725,7 +743,7 @@ module rmp_reorder (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       last_spill <= 3'd0;
     else if (spill_low || spill_high)
       last_spill <= spill_port;
@@ -739,7 +757,7 @@ module rmp_reorder (
   // The pending spill is also kept one-hot by port, which serves the
   // walkers' copy tests and the write choice without a decode.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       spill_pending_low  <= 1'b0;
       spill_pending_high <= 1'b0;
       spill_blocked      <= 8'd0;
@@ -759,7 +777,7 @@ module rmp_reorder (
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_n) begin
       assert (!((spill_low || spill_high) && copied[spill_port]))
         else $error("frame copied in the cycle of its spill choice");
       assert (!spill || spill_pending_slot == exit_slot[spill_pending_port])
@@ -778,13 +796,13 @@ module rmp_reorder (
 
   // HELD TAGS
   logic              low_write;
-  logic [5:0]        low_written;
-  logic [23:0]       low_key;
+  logic [3:0][5:0]   low_written;
+  logic [3:0][23:0]  low_key;
   logic              low_store;
   logic              low_error;
   logic              high_write;
-  logic [5:0]        high_written;
-  logic [23:0]       high_key;
+  logic [3:0][5:0]   high_written;
+  logic [3:0][23:0]  high_key;
   logic              high_store;
   logic              high_error;
   logic [3:0]        tag_free_valid;
@@ -804,17 +822,45 @@ module rmp_reorder (
   logic [63:0]       tag_stored;
   logic              stored_valid;
   logic [5:0]        stored_index;
+  logic [63:0]       stored_select;
+
+  // The written tag and key reach all 64 entries, so the pending spill's
+  // lane marks are kept in four copies, each steering them for 16 tags.
+  logic [3:0] spill_low_copy;
+  logic [3:0] spill_high_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      spill_low_copy  <= 4'd0;
+      spill_high_copy <= 4'd0;
+    end else begin
+      spill_low_copy  <= {4{spill_low}};
+      spill_high_copy <= {4{spill_high}};
+    end
+  end
+
+  for (genvar group = 0; group < 4; group++) begin : g_tag_write
+    assign low_written[group]  = spill_low_copy[group] ? spill_pending_index : lane_tag_index[0];
+    assign low_key[group]      = spill_low_copy[group] ? spill_pending_key : {lane_channel[0], lane_peer[0], lane_sequence[0]};
+    assign high_written[group] = spill_high_copy[group] ? spill_pending_index : lane_tag_index[1];
+    assign high_key[group]     = spill_high_copy[group] ? spill_pending_key : {lane_channel[1], lane_peer[1], lane_sequence[1]};
+  end
 
   assign low_write    = lane_tag_write[0] | spill_pending_low;
-  assign low_written  = spill_pending_low ? spill_pending_index : lane_tag_index[0];
-  assign low_key      = spill_pending_low ? spill_pending_key : {lane_channel[0], lane_peer[0], lane_sequence[0]};
   assign low_store    = ~spill_pending_low & lane_store[0];
   assign low_error    = ~spill_pending_low & lane_error[0];
   assign high_write   = lane_tag_write[1] | spill_pending_high;
-  assign high_written = spill_pending_high ? spill_pending_index : lane_tag_index[1];
-  assign high_key     = spill_pending_high ? spill_pending_key : {lane_channel[1], lane_peer[1], lane_sequence[1]};
   assign high_store   = ~spill_pending_high & lane_store[1];
   assign high_error   = ~spill_pending_high & lane_error[1];
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (reset_n)
+      assert (spill_low_copy == {4{spill_pending_low}} && spill_high_copy == {4{spill_pending_high}})
+        else $error("kept spill lane copies differ from the pending spill");
+  end
+`endif
 
 
   assign purge     = |purge_valid;
@@ -822,7 +868,7 @@ module rmp_reorder (
 
   rmp_reorder_tags u_tags (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_reset_n[4]),
     .scan_en       (scan_en),
     .low_available (low_available),
     .low_index     (low_index),
@@ -872,7 +918,7 @@ module rmp_reorder (
 
   rmp_reorder_memory u_memory (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_reset_n[5]),
     .scan_en      (scan_en),
     .write_request(write_request),
     .write_ready  (exit_writing),
@@ -887,6 +933,8 @@ module rmp_reorder (
     .read_grant   (read_grant),
     .read_data    (memory_data)
   );
+
+  assign stored_select = 64'd1 << stored_index;
 
   // DELIVERY ORDER AND EGRESS
   logic [3:0]      push_valid;
@@ -944,7 +992,7 @@ module rmp_reorder (
 
     rmp_reorder_walker u_walker (
       .clk              (clk),
-      .rst_n            (rst_n),
+      .rst_n            (walker_reset_n[channel]),
       .scan_en          (scan_en),
       .push_valid       (push_valid[channel]),
       .push_abort       (push_abort),
@@ -978,6 +1026,8 @@ module rmp_reorder (
       .read_index       (read_index[channel]),
       .read_grant       (read_grant[channel]),
       .tag_stored       (tag_stored),
+      .stored_valid     (stored_valid),
+      .stored_select    (stored_select),
       .memory_data      (memory_data),
       .west_delivered   (exit_delivered[channel] & ~spill_blocked[channel]),
       .east_delivered   (exit_delivered[channel + 4] & ~spill_blocked[channel + 4]),
@@ -1001,7 +1051,7 @@ module rmp_reorder (
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-      if (rst_n && u_walker.direct_move)
+      if (reset_n && u_walker.direct_move)
         assert (u_walker.copy_select[0] == {(3'd1 << exit_source[channel + 4]) & {3{u_walker.head_east}}, (3'd1 << exit_source[channel]) & {3{~u_walker.head_east}}} && u_walker.copy_select[7] == u_walker.copy_select[0])
           else $error("walker copy select differs from the port's exit on channel %0d", channel);
     end
@@ -1024,7 +1074,7 @@ module rmp_reorder (
       .CHANNEL(CHANNEL)
     ) u_port (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (port_reset_n[port]),
       .scan_en       (scan_en),
       .enable        (running),
       .beat_valid    (in_frame_valid[port]),
@@ -1083,7 +1133,7 @@ module rmp_reorder (
     assign open_here  = open_presented & (open_unit_channel == 2'(channel));
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         timer_sent[channel]    <= 1'b0;
         timer_advance[channel] <= 6'd0;
         timer_clear[channel]   <= 1'b0;
@@ -1106,7 +1156,7 @@ module rmp_reorder (
 
   rmp_reorder_timer u_timer (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_reset_n[6]),
     .scan_en        (scan_en),
     .tick_period    (response_timeout[15:2]),
     .sent_valid     (timer_sent),
@@ -1124,7 +1174,7 @@ module rmp_reorder (
   logic [9:0] drops;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       drops <= 10'd0;
     else
       drops <= {skid_dropped, lane_drop[1], lane_drop[0]};
@@ -1132,7 +1182,7 @@ module rmp_reorder (
 
   rmp_reorder_regs u_regs (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (unit_reset_n[7]),
     .scan_en         (scan_en),
     .ring_in_valid   (ring_in_valid),
     .ring_in_write   (ring_in_write),

@@ -62,6 +62,7 @@ module rmp_reorder_lane (
   logic        recent_same;
   logic [5:0]  first_peer;
   logic [15:0] first_sequence;
+  logic [4:0][15:0] sequence_copy;  // one per channel row, one for the units
   logic [7:0]  first_session;
   logic        first_store;
   logic        first_error;
@@ -71,6 +72,12 @@ module rmp_reorder_lane (
       first_valid <= 1'b0;
     else
       first_valid <= pick_valid;
+  end
+
+  // The sequence feeds twelve subtractors, so each group takes its own kept copy
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sequence_copy <= {5{pick_sequence}};
   end
 
   always_ff @(posedge clk) begin
@@ -105,6 +112,18 @@ module rmp_reorder_lane (
   logic [3:0][4:0]  bank_run;
   logic [3:0][4:0]  recent_run;
   logic [3:0][4:0]  unit_run;
+
+  // Sequence distance, with the upper byte taken for both borrows of the
+  // lower one, which halves the borrow chain.
+  function automatic logic [15:0] difference(input logic [15:0] minuend, input logic [15:0] subtrahend);
+    logic [8:0] low;
+    logic [7:0] high;
+    logic [7:0] high_borrow;
+    low         = {1'b0, minuend[7:0]} - {1'b0, subtrahend[7:0]};
+    high        = minuend[15:8] - subtrahend[15:8];
+    high_borrow = minuend[15:8] + ~subtrahend[15:8];
+    difference  = {low[8] ? high_borrow : high, low[7:0]};
+  endfunction
 
   // Held run behind expected: the number of map bits set from bit 0 on.
   function automatic logic [4:0] run_length(input logic [30:0] map);
@@ -155,8 +174,8 @@ module rmp_reorder_lane (
 
     assign bank_entry             = bank_data[index];
     assign recent_value           = recent_entry[index];
-    assign bank_distance[index]   = first_sequence - bank_entry[15:0];
-    assign recent_distance[index] = first_sequence - recent_value[15:0];
+    assign bank_distance[index]   = difference(sequence_copy[index], bank_entry[15:0]);
+    assign recent_distance[index] = difference(sequence_copy[index], recent_value[15:0]);
     assign bank_run[index]        = run_length(bank_entry[46:16]);
     assign recent_run[index]      = run_length(recent_value[46:16]);
   end
@@ -168,7 +187,7 @@ module rmp_reorder_lane (
 
     assign row                 = unit_entry[unit];
     assign unit_match[unit]    = unit_valid[unit] & unit_same[unit];
-    assign unit_distance[unit] = first_sequence - row[15:0];
+    assign unit_distance[unit] = difference(sequence_copy[4], row[15:0]);
     assign unit_run[unit]      = run_length(row[46:16]);
   end
 
@@ -324,9 +343,12 @@ module rmp_reorder_lane (
   // OUTCOME CHECKS
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (rst_n)
+    if (rst_n) begin
       assert (active || !(write || deliver || tag_write || drop || owed))
         else $error("lane outcome without an active decision");
+      assert (!second_valid || distance == second_sequence - entry[15:0])
+        else $error("split distance differs from the sequence difference");
+    end
   end
 `endif
 

@@ -46,12 +46,10 @@ module rmp_reorder_regs (
 
   // COUNTERS
   // The drops of a cycle are counted first and added in the next.
-  logic [31:0] drop_count;
   logic [31:0] abort_count;
   logic [3:0]  drop_sources;
   logic [3:0]  drop_step;
-  logic [32:0] drop_sum;
-  logic        drop_clock;
+  logic        drop_moved;
   logic        abort_clock;
 
   always_comb begin
@@ -61,26 +59,74 @@ module rmp_reorder_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      drop_step <= 4'd0;
-    else
-      drop_step <= drop_sources;
+    if (!rst_n) begin
+      drop_step  <= 4'd0;
+      drop_moved <= 1'b0;
+    end else begin
+      drop_step  <= drop_sources;
+      drop_moved <= drop_step != 4'd0;
+    end
   end
 
-  assign drop_sum = {1'b0, drop_count} + {29'd0, drop_step};
+  // DROP_COUNT is kept as a low byte and an upper part that takes the
+  // byte's carry one cycle later, which keeps the wide adder off the count.
+  // A carry needs at least 25 cycles of drops, so one is never pending when
+  // the next is made. The register reads the low byte a cycle late, so the
+  // value read is always the exact count of the cycle before.
+  logic [7:0]  drop_low;
+  logic [7:0]  drop_low_seen;
+  logic [23:0] drop_upper;
+  logic        drop_carry;
+  logic        drop_upper_full;   // drop_upper is all ones
+  logic [8:0]  drop_low_sum;
+  logic        drop_low_clock;
+  logic        drop_upper_clock;
 
-  rmp_clock_gate u_drop_gate (
+  assign drop_low_sum = {1'b0, drop_low} + {5'd0, drop_step};
+
+  rmp_clock_gate u_drop_low_gate (
     .clk        (clk),
     .enable     (~rst_n | (drop_step != 4'd0)),
     .test_enable(scan_en),
-    .gated_clk  (drop_clock)
+    .gated_clk  (drop_low_clock)
   );
 
-  always_ff @(posedge drop_clock) begin
+  // Saturates at 2^32 - 1
+  always_ff @(posedge drop_low_clock) begin
     if (!rst_n)
-      drop_count <= 32'd0;
+      drop_low <= 8'd0;
+    else if (drop_low_sum[8] && drop_upper_full)
+      drop_low <= 8'hFF;
     else
-      drop_count <= drop_sum[32] ? 32'hFFFF_FFFF : drop_sum[31:0];
+      drop_low <= drop_low_sum[7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drop_carry <= 1'b0;
+    else
+      drop_carry <= (drop_step != 4'd0) & drop_low_sum[8] & ~drop_upper_full;
+  end
+
+  rmp_clock_gate u_drop_upper_gate (
+    .clk        (clk),
+    .enable     (~rst_n | drop_moved),
+    .test_enable(scan_en),
+    .gated_clk  (drop_upper_clock)
+  );
+
+  always_ff @(posedge drop_upper_clock) begin
+    if (!rst_n) begin
+      drop_low_seen   <= 8'd0;
+      drop_upper      <= 24'd0;
+      drop_upper_full <= 1'b0;
+    end else begin
+      drop_low_seen <= drop_low;
+      if (drop_carry) begin
+        drop_upper      <= drop_upper + 24'd1;
+        drop_upper_full <= drop_upper == 24'hFFFFFE;
+      end
+    end
   end
 
   rmp_clock_gate u_abort_gate (
@@ -106,7 +152,7 @@ module rmp_reorder_regs (
   always_comb begin
     case (ring_in_addr)
       RESPONSE_TIMEOUT_ADDRESS: read_value = {16'd0, response_timeout};
-      DROP_COUNT_ADDRESS:       read_value = drop_count;
+      DROP_COUNT_ADDRESS:       read_value = {drop_upper, drop_low_seen};
       ABORT_COUNT_ADDRESS:      read_value = abort_count;
       default:                  read_value = ring_in_data;
     endcase

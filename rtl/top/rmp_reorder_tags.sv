@@ -12,13 +12,13 @@ module rmp_reorder_tags (
 
   // WRITES
   input  logic              low_write,
-  input  logic [5:0]        low_written,
-  input  logic [23:0]       low_key,         // {channel, peer, sequence}
+  input  logic [3:0][5:0]   low_written,     // one copy per 16 tags
+  input  logic [3:0][23:0]  low_key,         // {channel, peer, sequence}, one copy per 16 tags
   input  logic              low_store,
   input  logic              low_error,
   input  logic              high_write,
-  input  logic [5:0]        high_written,
-  input  logic [23:0]       high_key,
+  input  logic [3:0][5:0]   high_written,
+  input  logic [3:0][23:0]  high_key,
   input  logic              high_store,
   input  logic              high_error,
 
@@ -49,20 +49,24 @@ module rmp_reorder_tags (
   // PURGE
   // The purge of an aborted peer's tags is registered before it meets the 64
   // compares. No tag of that peer can be written in the meantime, because
-  // its arrivals are discarded from the abort's write-back on.
-  logic       purging;
-  logic [7:0] purging_peer;
+  // its arrivals are discarded from the abort's write-back on. The purge is
+  // kept in four copies, each for 16 tags.
+  logic [3:0]      purging;
+  logic [3:0][7:0] purging_peer;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n)
-      purging <= 1'b0;
+      purging <= 4'd0;
     else
-      purging <= purge_valid;
+      purging <= {4{purge_valid}};
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    purging_peer <= purge_peer;
+    purging_peer <= {4{purge_peer}};
   end
+
   logic [63:0][23:0] tag_key;
   logic [63:0]       tag_store;
   logic [63:0]       tag_error;
@@ -153,11 +157,11 @@ module rmp_reorder_tags (
     logic        store;
     logic        error;
 
-    assign low_hit  = low_write & (low_written == 6'(index));
-    assign high_hit = high_write & (high_written == 6'(index));
+    assign low_hit  = low_write & (low_written[index/16] == 6'(index));
+    assign high_hit = high_write & (high_written[index/16] == 6'(index));
 
     always_comb begin
-      freed = purging & (tag_key[index][23:16] == purging_peer);
+      freed = purging[index/16] & (tag_key[index][23:16] == purging_peer[index/16]);
       for (int walker = 0; walker < 4; walker++) begin
         if (free_valid[walker] && free_index[walker] == 6'(index))
           freed = 1'b1;
@@ -182,7 +186,7 @@ module rmp_reorder_tags (
     );
 
     always_ff @(posedge entry_clock) begin
-      key   <= low_hit ? low_key : high_key;
+      key   <= low_hit ? low_key[index/16] : high_key[index/16];
       store <= low_hit ? low_store : high_store;
       error <= low_hit ? low_error : high_error;
     end
@@ -259,9 +263,9 @@ module rmp_reorder_tags (
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(low_write && tag_valid[low_written]) && !(high_write && tag_valid[high_written]))
+      assert (!(low_write && tag_valid[low_written[0]]) && !(high_write && tag_valid[high_written[0]]))
         else $error("tag written while in use");
-      assert (!(low_write && !offered_before[low_written]) && !(high_write && !offered_before[high_written]))
+      assert (!(low_write && !offered_before[low_written[0]]) && !(high_write && !offered_before[high_written[0]]))
         else $error("tag written without an offer in the cycle before");
       assert (offered == (({63'd0, low_available} << low_index) | ({63'd0, high_available} << high_index)))
         else $error("one-hot offered tags differ from the candidates");

@@ -29,18 +29,24 @@ module rmp_reorder_timer (
   // 256 ages.
   logic [13:0] tick_count;
   logic        wrap;
-  logic        tick;
+  logic [7:0]  tick_copy;   // one per 32 peers
 
   assign wrap = tick_count >= tick_period - 14'd1 || tick_period == 14'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       tick_count <= 14'd0;
-      tick       <= 1'b0;
-    end else begin
+    else
       tick_count <= wrap ? 14'd0 : tick_count + 14'd1;
-      tick       <= wrap;
-    end
+  end
+
+  // The copies are kept, since synthesis would otherwise merge them
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tick_copy <= 8'd0;
+    else
+      tick_copy <= {8{wrap}};
   end
 
   // EXPIRED PEERS
@@ -240,7 +246,11 @@ module rmp_reorder_timer (
       logic cleared;
       logic reporting;
       logic peer_clock;
+      logic tick;
+      logic [5:0] peer_count;
+      logic [2:0] peer_age;
 
+      assign tick      = tick_copy[2*channel + peer/32];
       assign sent      = update_sent & (update_sent_peer == 6'(peer));
       assign advanced  = advancing & (update_advance_peer == 6'(peer));
       assign cleared   = update_clear & (update_clear_peer == 6'(peer));
@@ -255,19 +265,22 @@ module rmp_reorder_timer (
 
       always_ff @(posedge peer_clock) begin
         if (!rst_n || cleared)
-          count[peer] <= 6'd0;
+          peer_count <= 6'd0;
         else if (advanced)
-          count[peer] <= advance_result;
+          peer_count <= advance_result;
         else if (sent)
-          count[peer] <= sent_result;
+          peer_count <= sent_result;
 
-        if (!rst_n || cleared || advanced || (sent && count[peer] == 6'd0))
-          age[peer] <= 3'd0;
+        if (!rst_n || cleared || advanced || (sent && peer_count == 6'd0))
+          peer_age <= 3'd0;
         else if (reporting)
-          age[peer] <= AGE_REPORTED;
-        else if (tick && count[peer] != 6'd0 && age[peer] < AGE_EXPIRED)
-          age[peer] <= age[peer] + 3'd1;
+          peer_age <= AGE_REPORTED;
+        else if (tick && peer_count != 6'd0 && peer_age < AGE_EXPIRED)
+          peer_age <= peer_age + 3'd1;
       end
+
+      assign count[peer] = peer_count;
+      assign age[peer]   = peer_age;
 
       assign expired[channel][peer] = age[peer] == AGE_EXPIRED;
     end

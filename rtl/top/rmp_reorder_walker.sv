@@ -41,6 +41,8 @@ module rmp_reorder_walker (
   output logic [5:0]        read_index,
   input  logic              read_grant,
   input  logic [63:0]       tag_stored,
+  input  logic              stored_valid,    // a payload reaches the macros in this cycle
+  input  logic [63:0]       stored_select,   // its tag, one-hot
   input  logic [511:0]      memory_data,
 
   // FRAME REGISTERS
@@ -171,6 +173,52 @@ module rmp_reorder_walker (
     assign spill_tag[slot] = index;
   end
 
+  // READ SELECTS
+  // The read pointer and the entry after it are also kept one-hot, each in
+  // its own register, and the list counts of zero and one as flags, so the
+  // head muxes start from flops without a pointer decode.
+  logic [DEPTH-1:0] read_here;
+  logic [DEPTH-1:0] read_after;
+  logic             count_zero;
+  logic             count_one;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_here  <= DEPTH'(1);
+      read_after <= DEPTH'(2);
+      count_zero <= 1'b1;
+      count_one  <= 1'b0;
+    end else begin
+      if (list_pop) begin
+        read_here  <= {read_here[DEPTH-2:0], read_here[DEPTH-1]};
+        read_after <= {read_after[DEPTH-2:0], read_after[DEPTH-1]};
+      end
+      count_zero <= count_next == 4'd0;
+      count_one  <= count_next == 4'd1;
+    end
+  end
+
+  logic [32:0] entry_here;
+  logic [32:0] entry_after;
+  logic        spilled_here;
+  logic        spilled_after;
+  logic [5:0]  tag_here;
+
+  always_comb begin
+    entry_here    = '0;
+    entry_after   = '0;
+    spilled_here  = 1'b0;
+    spilled_after = 1'b0;
+    tag_here      = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      entry_here    = entry_here | (entry[slot] & {33{read_here[slot]}});
+      entry_after   = entry_after | (entry[slot] & {33{read_after[slot]}});
+      spilled_here  = spilled_here | (spilled_next[slot] & read_here[slot]);
+      spilled_after = spilled_after | (spilled_next[slot] & read_after[slot]);
+      tag_here      = tag_here | (spill_tag[slot] & {6{read_here[slot]}});
+    end
+  end
+
   // HEAD ENTRY
   // The head is a register loaded with the entry that the pointers will
   // select next, so the walk does not start from the list read mux.
@@ -188,8 +236,8 @@ module rmp_reorder_walker (
   logic        head_spilled;
   logic [5:0]  head_index;
 
-  assign head_same = (count == 4'd0) ? push_fields : entry[read_pointer];
-  assign head_next = (count == 4'd1) ? push_fields : entry[3'(read_pointer + 3'd1)];
+  assign head_same = count_zero ? push_fields : entry_here;
+  assign head_next = count_one ? push_fields : entry_after;
 
   // The spill mark of the head is registered the same way, from the marks
   // that land at the end of this cycle.
@@ -197,7 +245,7 @@ module rmp_reorder_walker (
   logic        head_spilled_load;
 
   assign head_load         = list_pop ? head_next : head_same;
-  assign head_spilled_load = list_pop ? spilled_next[3'(read_pointer + 3'd1)] : spilled_next[read_pointer];
+  assign head_spilled_load = list_pop ? spilled_after : spilled_here;
 
   always_ff @(posedge clk) begin
     head         <= head_load;
@@ -212,7 +260,7 @@ module rmp_reorder_walker (
   assign head_error    = head[30];
   assign head_register = head[31];
   assign head_east     = head[32];
-  assign head_index    = spill_tag[read_pointer];
+  assign head_index    = tag_here;
 
   // FRAME GENERATION
   // An entry gives its frames one at a time: an arrival and then its held run,
@@ -297,8 +345,8 @@ module rmp_reorder_walker (
   logic       stay_ready;
   logic       pop_ready;
 
-  assign stay_ready = ~(generate_valid & ~direct) & (~second_valid | second_move) & (position == 6'd0) & (push_valid | count != 4'd0) & ~head_same[28] & head_same[31] & ~spilled_next[read_pointer];
-  assign pop_ready  = (head_count == 6'd0) & (push_valid | count > 4'd1) & ~head_next[28] & head_next[31] & ~spilled_next[3'(read_pointer + 3'd1)];
+  assign stay_ready = ~(generate_valid & ~direct) & (~second_valid | second_move) & (position == 6'd0) & (push_valid | ~count_zero) & ~head_same[28] & head_same[31] & ~spilled_here;
+  assign pop_ready  = (head_count == 6'd0) & (push_valid | ~(count_zero | count_one)) & ~head_next[28] & head_next[31] & ~spilled_after;
   assign next_ready = ~first_valid & (direct_move ? pop_ready : stay_ready);
 
   always_ff @(posedge clk) begin
@@ -450,16 +498,44 @@ module rmp_reorder_walker (
     found_select <= lookup_match;
   end
 
-  always_ff @(posedge second_clock) begin
+  logic [63:0] loaded_select;
+
+  always_comb begin
     if (first_indexed)
-      second_select <= 64'd1 << first_index;
+      loaded_select = 64'd1 << first_index;
     else if (lookup_answer)
-      second_select <= lookup_match;
+      loaded_select = lookup_match;
     else
-      second_select <= found_select;
+      loaded_select = found_select;
   end
 
-  assign second_stored = |(tag_stored & second_select);
+  always_ff @(posedge second_clock) begin
+    second_select <= loaded_select;
+  end
+
+  // The stored test is registered for the frame that will be in the second
+  // stage, so the read request starts from flops. The macro write of this
+  // cycle is matched apart and ORed in the next, because the write itself
+  // is decided late. A held tag is neither freed nor written again while
+  // its frame waits here.
+  logic        table_stored;
+  logic        write_match;
+  logic        wrote;
+
+  // Both outcomes of the move are reduced first, so the move picks one bit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_stored <= 1'b0;
+      write_match  <= 1'b0;
+      wrote        <= 1'b0;
+    end else begin
+      table_stored <= first_move ? |(tag_stored & loaded_select) : |(tag_stored & second_select);
+      write_match  <= first_move ? |(stored_select & loaded_select) : |(stored_select & second_select);
+      wrote        <= stored_valid;
+    end
+  end
+
+  assign second_stored = table_stored | (wrote & write_match);
 
   // PRESENTATION
   // A payload held in the macros is read in the cycle that the record moves
@@ -615,8 +691,12 @@ module rmp_reorder_walker (
         else $error("registered payload mark differs from the second stage");
       assert (!(second_valid && second_payload) || second_select == (64'd1 << second_index))
         else $error("one-hot second stage tag differs from its index");
+      assert (!(second_valid && second_payload) || second_stored == |(tag_stored & second_select))
+        else $error("registered stored test differs from the tag table");
       assert (count == 4'd0 || head_spilled == spilled[read_pointer])
         else $error("registered head spill mark differs from the list");
+      assert (read_here == (DEPTH'(1) << read_pointer) && read_after == (DEPTH'(1) << 3'(read_pointer + 3'd1)) && count_zero == (count == 4'd0) && count_one == (count == 4'd1))
+        else $error("one-hot read selects or count flags differ from the pointer and count");
       assert (next_ready == ((count_next != 4'd0) & ~head_load[28] & (position_next == 6'd0) & head_load[31] & ~head_spilled_load & ~first_valid_next & ~second_valid_next))
         else $error("next copy outcome differs from the next state");
       assert (next_west == (generate_valid & direct & ~first_valid & ~second_valid & ~head_east) && next_east == (generate_valid & direct & ~first_valid & ~second_valid & head_east))
