@@ -90,6 +90,7 @@ package rmp_tb_peer_pkg;
     logic [7:0] arrival_session [PEERS];
     bit arrival_mark [PEERS][64];
     logic [15:0] arrival_mark_sequence [PEERS][64];
+    longint ack_due_from [PEERS];
 
     function int port_of(int side);
       return side == 0 ? west : east;
@@ -113,6 +114,7 @@ package rmp_tb_peer_pkg;
         ack_owed_since[peer] = 0;
         arrival_expected[peer] = '0;
         arrival_session[peer] = '0;
+        ack_due_from[peer] = -1;
         for (int index = 0; index < slot_range; index++) begin
           record_valid[peer][index] = 0;
           record_held[peer][index] = 0;
@@ -325,6 +327,7 @@ package rmp_tb_peer_pkg;
       parked[peer].delete();
       arrival_expected[peer] = start + 1;
       arrival_session[peer] = new_session;
+      ack_due_from[peer] = -1;
     endfunction
 
     function void execute(int peer, logic [5:0] index);
@@ -470,6 +473,20 @@ package rmp_tb_peer_pkg;
       down_link[side].push_back(arrival);
     endfunction
 
+    // Timed from the response's start beat at the receive pins, so the block's own latency only
+    // widens the lower bound.
+    function void ack_arrived(int peer, logic [3:0] frame_type);
+      longint waited;
+      waited = cycle - ack_due_from[peer];
+      ack_due_from[peer] = -1;
+      if (frame_type == TYPE_ACK && waited < longint'(ack_check_delay / 2))
+        fail($sformatf("channel %0d peer %0d: ACK frame %0d cycles after the response reached the pins, under ACK_DELAY/2 (%0d)",
+                       channel, peer, waited, ack_check_delay / 2));
+      if (ack_waits == 0 || waited < ack_wait_shortest) ack_wait_shortest = waited;
+      if (waited > ack_wait_longest) ack_wait_longest = waited;
+      ack_waits++;
+    endfunction
+
     function void frame_received(int side, frame_beats_t beats, int length);
       frame_header_t header;
       int port;
@@ -507,6 +524,11 @@ package rmp_tb_peer_pkg;
         fail($sformatf("%s: ACK frame with sequence %0d", name, header.sequence_number));
       if (header.frame_type == TYPE_RESYNC && side != 0)
         fail($sformatf("%s: RESYNC for peer %0d on the east port", name, peer));
+
+      // ack timing
+      if (ack_check_delay > 0 && ack_due_from[peer] >= 0 && header.ack_valid && header.session == arrival_session[peer]
+          && !sequence_before(header.ack, arrival_expected[peer]))
+        ack_arrived(peer, header.frame_type);
 
       // statistics
       if (header.frame_type == TYPE_RESYNC) begin
@@ -655,6 +677,17 @@ package rmp_tb_peer_pkg;
         end
       end
 
+      // acks owed by the block
+      if (ack_check_delay > 0) begin
+        for (int index = 0; index < peer_range; index++) begin
+          if (ack_due_from[index] >= 0 && cycle - ack_due_from[index] > longint'(ack_check_delay + ack_check_slack)) begin
+            fail($sformatf("channel %0d peer %0d: no ack of the response that reached the pins at cycle %0d within ACK_DELAY (%0d) and %0d cycles",
+                           channel, index, ack_due_from[index], ack_check_delay, ack_check_slack));
+            ack_due_from[index] = -1;
+          end
+        end
+      end
+
       // own resends of unacknowledged responses
       if (cycle % 16 == longint'(channel)) begin
         for (int index = 0; index < peer_range; index++) begin
@@ -740,6 +773,7 @@ package rmp_tb_peer_pkg;
       if (entry.bad || entry.length != 3'(frame_length(frame_type))) return;
       if (frame_type != TYPE_READ_RSP && frame_type != TYPE_STORE_RSP) return;
       if (frame_session != arrival_session[peer]) return;
+      if (ack_check_delay > 0 && ack_due_from[peer] < 0) ack_due_from[peer] = cycle;
       distance = sequence_number - arrival_expected[peer];
       if (distance == 0) begin
         arrival_expected[peer] = arrival_expected[peer] + 1;

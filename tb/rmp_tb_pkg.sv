@@ -14,6 +14,7 @@ package rmp_tb_pkg;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RX_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 8;
+  localparam int ACK_SLACK_CYCLES = 80;     // receive pins to owed ack, and ACK frame issue to transmit pins
 
   // REGISTER MAP
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -288,6 +289,11 @@ package rmp_tb_pkg;
   int peer_response_delay = 4;
   int peer_response_jitter = 0;
   int peer_retry_timeout = 600;
+  int ack_check_delay = 0;                 // ACK_DELAY while the block's ACK frames are timed, else 0
+  int ack_check_slack = 0;
+  longint ack_wait_shortest = 0;
+  longint ack_wait_longest = 0;
+  int ack_waits = 0;
   bit mute [CHANNELS][PEERS];
   bit batch_hold [CHANNELS][PEERS];
   bit batch_release [CHANNELS][PEERS];

@@ -975,6 +975,26 @@ package rmp_tb_tests_pkg;
       if (peer_resends > dropped)
         fail($sformatf("the peer model resent %0d responses and DROP_COUNT is %0d, so held or delivered responses went unacked",
                        peer_resends, dropped));
+
+      // ACK frames: one read at a time, so no request frame can carry the ack
+      configure(1024, 8, 8000, 200);
+      open_peer(0, 10, 16'h0300, 8'h82, 0);
+      open_peer(1, 4, 16'h0200, 8'h82, 0);
+      wait_peer_state(1, 4, STATE_OPEN, 3000, status);
+      wait_cycles(300);
+      ack_check_delay = 200;
+      ack_check_slack = ACK_SLACK_CYCLES;
+      for (int round = 0; round < 5; round++) begin
+        issue_read(0, 3, round);
+        issue_read(0, 10, round);
+        issue_read(1, 4, round);
+        wait_ended(2000, "single reads");
+        wait_cycles(240 + random_below(100));
+      end
+      ack_check_delay = 0;
+      $display("acks ahead: %0d acks of single responses, %0d to %0d cycles after the response reached the pins",
+               ack_waits, ack_wait_shortest, ack_wait_longest);
+      if (ack_waits < 15) fail($sformatf("%0d acks of single responses seen, expected 15", ack_waits));
       wait_slots_free(3000);
     endtask
 
@@ -1038,45 +1058,83 @@ package rmp_tb_tests_pkg;
     endtask
 
     // RESPONSE TIMEOUT
-    task test_slow_responder();
-      logic [31:0] status;
-      longint accepted;
-      longint start;
+    task check_timeout(int channel, int peer, longint accepted);
       longint since_accept;
       longint since_send;
+      if (!abort_seen[channel][peer]) begin
+        fail($sformatf("channel %0d peer %0d stopped answering and was not aborted", channel, peer));
+        return;
+      end
+      since_accept = first_abort_cycle[channel][peer] - accepted;
+      since_send = first_abort_cycle[channel][peer] - first_request_cycle[channel][peer];
+      $display("slow responder: channel %0d peer %0d abort error %0d cycles after the request was taken, %0d after it reached the MAC pins",
+               channel, peer, since_accept, since_send);
+      if (since_accept < 600)
+        fail($sformatf("channel %0d peer %0d aborted %0d cycles after its request was taken, under RESPONSE_TIMEOUT 600",
+                       channel, peer, since_accept));
+      if (first_request_cycle[channel][peer] < 0 || since_send > 750 + 64)
+        fail($sformatf("channel %0d peer %0d aborted %0d cycles after its request was sent, over 1.25 x RESPONSE_TIMEOUT and 64 cycles",
+                       channel, peer, since_send));
+      check_peer_state(channel, peer, STATE_CLOSED, "after its response timeout");
+    endtask
+
+    task test_slow_responder();
+      logic [31:0] status;
+      int muted_channel [3] = '{1, 0, 1};
+      int muted_peer [3] = '{2, 0, 0};
+      longint accepted [3];
+      longint start;
 
       configure(1024, 8, 600, 32);
       peer_response_delay = 20;
-      open_peer(1, 1, 16'd300, 8'hA1, 0);
-      open_peer(1, 2, 16'd600, 8'hA2, 1);
+      for (int channel = 0; channel <= 1; channel++) begin
+        open_peer(channel, 1, 16'd300, 8'hA1, 0);
+        open_peer(channel, 2 * channel, 16'd600, 8'hA2, 1);
+      end
+      open_peer(1, 0, 16'd900, 8'hA3, 1);
       wait_peer_state(1, 2, STATE_OPEN, 3000, status);
-      mute[1][2] = 1;
-      issue_read(1, 2, 0);
-      start = cycle;
-      while (outstanding[1][2].size() == 0 && cycle - start < 500) @(core_edge);
-      accepted = last_accept_cycle[1];
+      wait_peer_state(0, 0, STATE_OPEN, 3000, status);
+      wait_peer_state(1, 0, STATE_OPEN, 3000, status);
 
-      // the busy peer keeps four requests outstanding for two and a half timeouts
+      // the muted peers get one read each, 150 cycles apart, so that their aborts do not queue
+      for (int index = 0; index < 3; index++) begin
+        mute[muted_channel[index]][muted_peer[index]] = 1;
+        issue_read(muted_channel[index], muted_peer[index], 0);
+        start = cycle;
+        while (outstanding[muted_channel[index]][muted_peer[index]].size() == 0 && cycle - start < 500) @(core_edge);
+        accepted[index] = last_accept_cycle[muted_channel[index]];
+        if (index < 2) wait_cycles(150);
+      end
+
+      // the busy peers keep four requests outstanding for two and a half timeouts
       start = cycle;
       while (cycle - start < 1500) begin
-        if (outstanding[1][1].size() + host_queue[1].size() < 4) issue_random(1, 1, 8, 500);
+        for (int channel = 0; channel <= 1; channel++)
+          if (outstanding[channel][1].size() + host_queue[channel].size() < 4) issue_random(channel, 1, 8, 500);
         @(core_edge);
       end
       wait_ended(3000, "slow responder");
-      if (!abort_seen[1][2]) begin
-        fail("channel 1 peer 2 stopped answering and was not aborted");
-      end else begin
-        since_accept = first_abort_cycle[1][2] - accepted;
-        since_send = first_abort_cycle[1][2] - first_request_cycle[1][2];
-        $display("slow responder: abort error %0d cycles after the request was taken, %0d after it reached the MAC pins",
-                 since_accept, since_send);
-        if (since_accept < 600) fail($sformatf("peer aborted %0d cycles after its request was taken, under RESPONSE_TIMEOUT 600", since_accept));
-        if (first_request_cycle[1][2] < 0 || since_send > 750 + 64)
-          fail($sformatf("peer aborted %0d cycles after its request was sent, over 1.25 x RESPONSE_TIMEOUT and 64 cycles", since_send));
-      end
-      check_register(REG_ABORT_COUNT, 1, "ABORT_COUNT after one response timeout");
-      check_peer_state(1, 2, STATE_CLOSED, "after its response timeout");
+      for (int index = 0; index < 3; index++) check_timeout(muted_channel[index], muted_peer[index], accepted[index]);
+      check_register(REG_ABORT_COUNT, 3, "ABORT_COUNT after three response timeouts");
       check_peer_state(1, 1, STATE_OPEN, "while answering");
+      check_peer_state(0, 1, STATE_OPEN, "while answering");
+
+      // nothing outstanding for 1.5 timeouts after a re-open and after busy traffic
+      mark_closed(1, 0);
+      mute[1][0] = 0;
+      open_peer(1, 0, 16'd950, 8'hA4, 0);
+      wait_peer_state(1, 0, STATE_OPEN, 3000, status);
+      issue_read(1, 0, 1);
+      wait_ended(2000, "read after the re-open");
+      wait_cycles(900);
+      check_peer_state(1, 0, STATE_OPEN, "idle after its re-open");
+      check_peer_state(1, 1, STATE_OPEN, "idle after traffic");
+      check_peer_state(0, 1, STATE_OPEN, "idle after traffic");
+      issue_read(1, 0, 2);
+      issue_read(1, 1, 2);
+      issue_read(0, 1, 2);
+      wait_ended(2000, "reads after the idle time");
+      check_register(REG_ABORT_COUNT, 3, "ABORT_COUNT after the idle time");
     endtask
 
   endclass
