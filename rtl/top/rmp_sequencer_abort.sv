@@ -106,8 +106,30 @@ module rmp_sequencer_abort #(
     end
   end
 
-  assign unit_valid = ((step == READ) | (step == CLOSE)) ? channel_select : 4'd0;
-  assign unit_close = step == CLOSE;
+  // unit_valid and unit_close are set on the way into READ and CLOSE, like
+  // drain_active, because they lead the channels' issue choice
+  logic closing;
+
+  assign closing = (step == GUARD) & (guard_count == 5'(GUARD_CYCLES - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_valid <= '0;
+      unit_close <= 1'b0;
+    end else if (pick) begin
+      unit_valid <= pending_clear;
+      unit_close <= 1'b0;
+    end else if (((step == READ) || (step == CLOSE)) && !unit_done[channel]) begin
+      unit_valid <= channel_select;
+      unit_close <= step == CLOSE;
+    end else if (closing) begin
+      unit_valid <= channel_select;
+      unit_close <= 1'b1;
+    end else begin
+      unit_valid <= '0;
+      unit_close <= 1'b0;
+    end
+  end
 
   // REORDER WINDOW
   assign abort_valid   = step == REORDER;
@@ -146,13 +168,16 @@ module rmp_sequencer_abort #(
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (rst_n)
+    if (rst_n) begin
       assert (drain_active == ((step == DRAIN) ? channel_select : 4'd0))
         else $error("drain register out of step with the abort unit");
+      assert (unit_valid == (((step == READ) || (step == CLOSE)) ? channel_select : 4'd0) && unit_close == (step == CLOSE))
+        else $error("unit registers out of step with the abort unit");
+    end
   end
 `endif
 
-  assign release_valid   = (step == GUARD) & (guard_count == 5'(GUARD_CYCLES - 1)) ? channel_select : 4'd0;
+  assign release_valid   = closing ? channel_select : 4'd0;
   assign release_session = session;
 
 endmodule

@@ -14,6 +14,8 @@ module rmp_sequencer_ackqueue #(
   output logic [7:0]   out_session,
   output logic [15:0]  out_seq,
   input  logic         out_take,
+  output logic         out_load,   // the head register loads in this cycle
+  output logic [5:0]   next_peer,  // peer it loads
   output logic         urgent
 );
 
@@ -88,12 +90,36 @@ module rmp_sequencer_ackqueue #(
   logic [DEPTH-1:0] head_at;
   logic [DEPTH-1:0] tail_at;
 
+  // Peer and session are compared a cycle ahead, as the records are
+  // registered, against what each entry will hold once this cycle's writes
+  // are in. Only the write select is left behind the compares.
+  logic [DEPTH-1:0] match [2];
+  logic [DEPTH-1:0] take_first_at;
+  logic [DEPTH-1:0] take_second_at;
+  logic [13:0]      incoming_key [2];
+  logic [13:0]      record_key   [2];
+
+  assign incoming_key[0] = {first_peer, first_session};
+  assign incoming_key[1] = {in_peer[11:6], in_session[15:8]};
+
+  for (genvar side = 0; side < 2; side++) begin : g_key
+    assign record_key[side] = {record_peer[side], record_session[side]};
+  end
+
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
     assign entry_open[entry] = entry_valid[entry] & ~head_at[entry];
 
     for (genvar side = 0; side < 2; side++) begin : g_side
-      assign hit[side][entry]   = record_valid[side] & entry_open[entry] & (entry_peer[entry] == record_peer[side])
-                                & (entry_session[entry] == record_session[side]);
+      always_ff @(posedge clk) begin
+        if (take_first_at[entry])
+          match[side][entry] <= record_key[0] == incoming_key[side];
+        else if (take_second_at[entry])
+          match[side][entry] <= record_key[1] == incoming_key[side];
+        else
+          match[side][entry] <= {entry_peer[entry], entry_session[entry]} == incoming_key[side];
+      end
+
+      assign hit[side][entry]   = record_valid[side] & entry_open[entry] & match[side][entry];
       assign later[side][entry] = 16'(record_seq[side] - entry_seq[entry]) < 16'h8000;
     end
   end
@@ -107,14 +133,19 @@ module rmp_sequencer_ackqueue #(
   assign write_first  = record_valid[0] & ~|hit[0];
   assign write_second = record_valid[1] & ~|hit[1];
 
+  // The count after the writes is prepared, so the late load only selects
+  logic [INDEX_BITS:0] count_written;
+
+  assign count_written = count + (INDEX_BITS+1)'(write_first) + (INDEX_BITS+1)'(write_second);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count   <= '0;
       head_at <= DEPTH'(1);
       tail_at <= DEPTH'(1);
     end else begin
-      count   <= count + (INDEX_BITS+1)'(write_first) + (INDEX_BITS+1)'(write_second) - (INDEX_BITS+1)'(out_take);
-      if (out_take)
+      count   <= out_load ? count_written - (INDEX_BITS+1)'(1) : count_written;
+      if (out_load)
         head_at <= {head_at[DEPTH-2:0], head_at[DEPTH-1]};
       case ({write_second, write_first})
         2'b01, 2'b10: tail_at <= {tail_at[DEPTH-2:0], tail_at[DEPTH-1]};
@@ -138,9 +169,12 @@ module rmp_sequencer_ackqueue #(
 
     assign take_first   = write_first & tail_at[entry];
     assign take_second  = write_second & (write_first ? tail_at[(entry + DEPTH - 1) % DEPTH] : tail_at[entry]);
+
+    assign take_first_at[entry]  = take_first;
+    assign take_second_at[entry] = take_second;
     assign raise_first  = hit[0][entry] & later[0][entry];
     assign raise_second = hit[1][entry] & later[1][entry];
-    assign taken        = out_take & head_at[entry];
+    assign taken        = out_load & head_at[entry];
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -179,17 +213,49 @@ module rmp_sequencer_ackqueue #(
     assign entry_seq[entry]     = seq;
   end
 
-  assign out_valid   = count != '0;
+  // HEAD REGISTER
+  // The record offered to the issue choice sits in its own register, so the
+  // one-hot head mux and its fanout stay off the choice. A record takes one
+  // cycle more to reach the issue, which only delays the end of a stall.
+  logic [5:0]  head_peer;
+  logic [7:0]  head_session;
+  logic [15:0] head_seq;
+  logic        head_clock;
+
   always_comb begin
-    out_peer    = '0;
-    out_session = '0;
-    out_seq     = '0;
+    head_peer    = '0;
+    head_session = '0;
+    head_seq     = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      out_peer    = out_peer | (entry_peer[entry] & {6{head_at[entry]}});
-      out_session = out_session | (entry_session[entry] & {8{head_at[entry]}});
-      out_seq     = out_seq | (entry_seq[entry] & {16{head_at[entry]}});
+      head_peer    = head_peer | (entry_peer[entry] & {6{head_at[entry]}});
+      head_session = head_session | (entry_session[entry] & {8{head_at[entry]}});
+      head_seq     = head_seq | (entry_seq[entry] & {16{head_at[entry]}});
     end
   end
+
+  assign out_load  = (~out_valid | out_take) & (count != '0);
+  assign next_peer = head_peer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else if (out_take || !out_valid)
+      out_valid <= count != '0;
+  end
+
+  rmp_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (out_load),
+    .test_enable(scan_en),
+    .gated_clk  (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    out_peer    <= head_peer;
+    out_session <= head_session;
+    out_seq     <= head_seq;
+  end
+
   assign urgent      = count >= (INDEX_BITS+1)'(DEPTH / 2);
 
 `ifndef SYNTHESIS
@@ -199,8 +265,12 @@ module rmp_sequencer_ackqueue #(
         else $error("ack queue overflow, a cumulative ack was written over a waiting one");
       assert ($countones(head_at) == 1 && $countones(tail_at) == 1)
         else $error("ack queue one-hot pointers out of step");
-      assert (!(out_take && count == '0))
+      assert (!(out_take && !out_valid))
         else $error("ack queue read while empty");
+      for (int entry = 0; entry < DEPTH; entry++)
+        for (int side = 0; side < 2; side++)
+          assert (!(entry_valid[entry] && match[side][entry] != ({entry_peer[entry], entry_session[entry]} == record_key[side])))
+            else $error("ack queue match flag out of step");
       assert ($countones(hit[0]) <= 1 && $countones(hit[1]) <= 1)
         else $error("ack queue holds two entries of one peer behind its head");
     end

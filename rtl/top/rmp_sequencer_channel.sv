@@ -218,6 +218,13 @@ module rmp_sequencer_channel #(
       pool_busy <= (pool_busy & ~pool_release) | (POOL_ENTRIES'(pool_take) << pool_pick);
   end
 
+  // Both counts are prepared, so the late issue only selects
+  logic [2:0] issued_stay;
+  logic [2:0] issued_step;
+
+  assign issued_stay = rq_issued - 3'(request_pop);
+  assign issued_step = rq_issued + 3'd1 - 3'(request_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rq_head     <= '0;
@@ -233,9 +240,11 @@ module rmp_sequencer_channel #(
       if (squash) begin
         rq_issued <= '0;
         rq_next   <= rq_head;
+      end else if (issue_request) begin
+        rq_issued <= issued_step;
+        rq_next   <= rq_next + 2'd1;
       end else begin
-        rq_issued <= rq_issued + 3'(issue_request) - 3'(request_pop);
-        rq_next   <= rq_next + 2'(issue_request);
+        rq_issued <= issued_stay;
       end
       if (request_blocked)
         replay_mode <= 1'b1;
@@ -250,6 +259,8 @@ module rmp_sequencer_channel #(
   logic [7:0]  update_session;
   logic [15:0] update_seq;
   logic        update_take;
+  logic        update_load;
+  logic [5:0]  update_next_peer;
   logic        update_urgent;
 
   rmp_sequencer_ackqueue u_ackqueue (
@@ -265,6 +276,8 @@ module rmp_sequencer_channel #(
     .out_session(update_session),
     .out_seq    (update_seq),
     .out_take   (update_take),
+    .out_load   (update_load),
+    .next_peer  (update_next_peer),
     .urgent     (update_urgent)
   );
 
@@ -539,16 +552,50 @@ module rmp_sequencer_channel #(
   logic        issue_piggy;
   logic        issue_fire;
 
-  function automatic logic clash(input logic [5:0] peer, input logic valid, input logic [5:0] other);
-    return valid & (peer == other);
-  endfunction
+  // Clash flags
+  // Each source's peer of the next cycle is compared with the peer issued in
+  // this one, and the registered result stands for the compare with a_peer.
+  // A command is taken only once it has been held for a cycle, because its
+  // peer is loaded in the ring in the cycle before it is offered.
+  logic       command_held;
+  logic       unit_match;
+  logic       command_match;
+  logic       abort_match;
+  logic       update_match;
+  logic       frame_match;
+  logic [3:0] request_match;
 
-  assign unit_ready          = unit_valid & ~unit_in_flight & ~clash(unit_peer, a_valid, a_peer);
-  assign command_ready       = command_valid & ~command_in_flight & ~clash(command_peer, a_valid, a_peer);
-  assign abort_ready         = abort_waiting & ~abort_issued & ~clash(abort_pick, a_valid, a_peer);
-  assign update_ready        = update_valid & ~clash(update_peer, a_valid, a_peer);
-  assign frame_ready         = due_valid & ~frame_in_flight & ~clash(due_peer, a_valid, a_peer);
-  assign request_ready_issue = (rq_count > rq_issued) & ~clash(rq_peer[rq_next], a_valid, a_peer);
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      command_held <= 1'b0;
+    else
+      command_held <= command_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    unit_match    <= pending_clear ? (pending_peer == issue_peer) : (unit_peer == issue_peer);
+    command_match <= command_peer == issue_peer;
+    abort_match   <= abort_first == issue_peer;
+    update_match  <= update_load ? (update_next_peer == issue_peer) : (update_peer == issue_peer);
+    frame_match   <= due_first == issue_peer;
+  end
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_request_match
+    logic written;
+
+    assign written = request_fire & (rq_tail == 2'(entry));
+
+    always_ff @(posedge clk) begin
+      request_match[entry] <= written ? (request_peer == issue_peer) : (rq_peer[entry] == issue_peer);
+    end
+  end
+
+  assign unit_ready          = unit_valid & ~unit_in_flight & ~(a_valid & unit_match);
+  assign command_ready       = command_valid & command_held & ~command_in_flight & ~(a_valid & command_match);
+  assign abort_ready         = abort_waiting & ~abort_issued & ~(a_valid & abort_match);
+  assign update_ready        = update_valid & ~(a_valid & update_match);
+  assign frame_ready         = due_valid & ~frame_in_flight & ~(a_valid & frame_match);
+  assign request_ready_issue = (rq_count > rq_issued) & ~(a_valid & request_match[rq_next]);
   assign request_normal      = request_ready_issue & ~replay_mode;
   assign request_replay      = request_ready_issue & replay_mode & (rq_issued == 3'd0);
 
@@ -654,16 +701,29 @@ module rmp_sequencer_channel #(
   // The forwarding choice is made in the issue cycle against the write-backs
   // that will sit in w0 and w1 one cycle later, which keeps the address
   // compares off the path from the bank's read data.
-  logic a_from_w0;
-  logic a_from_w1;
+  // The selects are kept in four copies, one for each field group of the
+  // context, so the merge mux sees no fanout tree.
+  logic       from_w0;
+  logic       from_w1;
+  logic [3:0] a_from_w0;
+  logic [3:0] a_from_w1;
+
+  assign from_w0 = sweep_active ? (sweep_address == issue_peer) : (write_valid & (b_peer == issue_peer));
+  assign from_w1 = w0_valid & (w0_address == issue_peer);
 
   always_ff @(posedge a_clock) begin
     a_op       <= issue_op;
     a_peer     <= issue_peer;
     a_session  <= issue_session;
     a_sequence <= issue_sequence;
-    a_from_w0  <= sweep_active ? (sweep_address == issue_peer) : (write_valid & (b_peer == issue_peer));
-    a_from_w1  <= w0_valid & (w0_address == issue_peer);
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_from
+    (* keep *)
+    always_ff @(posedge a_clock) begin
+      a_from_w0[copy] <= from_w0;
+      a_from_w1[copy] <= from_w1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -673,9 +733,11 @@ module rmp_sequencer_channel #(
       a_valid <= issue_fire & ~(squash & (issue_op == OP_REQUEST));
   end
 
-  assign a_context = a_from_w0 ? w0_data[42:0]
-                   : a_from_w1 ? w1_data
-                   : context_read[42:0];
+  // Field groups: state and session, send, acked, port
+  assign a_context[9:0]   = a_from_w0[0] ? w0_data[9:0]   : a_from_w1[0] ? w1_data[9:0]   : context_read[9:0];
+  assign a_context[25:10] = a_from_w0[1] ? w0_data[25:10] : a_from_w1[1] ? w1_data[25:10] : context_read[25:10];
+  assign a_context[41:26] = a_from_w0[2] ? w0_data[41:26] : a_from_w1[2] ? w1_data[41:26] : context_read[41:26];
+  assign a_context[42]    = a_from_w0[3] ? w0_data[42]    : a_from_w1[3] ? w1_data[42]    : context_read[42];
 
   assign a_is_request      = a_op == OP_REQUEST;
   assign a_state           = a_context[1:0];
@@ -1019,13 +1081,16 @@ module rmp_sequencer_channel #(
 
   // Each port picks its store word by an AND-OR over all sixteen words of the
   // pool, with the one-hot select that the port registered a cycle ahead.
-  logic [15:0] read_select [2];
+  // Every 32-bit quarter of the word takes its own copy of the select.
+  logic [63:0] read_select [2];
 
   for (genvar side = 0; side < 2; side++) begin : g_port
     always_comb begin
       read_word[side] = '0;
-      for (int word = 0; word < 16; word++)
-        read_word[side] = read_word[side] | (pool_data[word / 4][128*(word % 4) +: 128] & {128{read_select[side][word]}});
+      for (int quarter = 0; quarter < 4; quarter++)
+        for (int word = 0; word < 16; word++)
+          read_word[side][32*quarter +: 32] = read_word[side][32*quarter +: 32]
+                                            | (pool_data[word / 4][128*(word % 4) + 32*quarter +: 32] & {32{read_select[side][16*quarter + word]}});
     end
 
     rmp_sequencer_port #(
@@ -1080,6 +1145,18 @@ module rmp_sequencer_channel #(
         else $error("piggyback answer missing two cycles after its grant");
       assert (!(b_request && piggy_valid && 16'(b_send - piggy_expected) > 16'd32))
         else $error("more than 32 unanswered requests for a peer");
+      assert (!(a_valid === 1'b1 && unit_valid === 1'b1 && unit_match != (unit_peer == a_peer)))
+        else $error("abort unit clash flag out of step");
+      assert (!(a_valid === 1'b1 && command_valid === 1'b1 && command_held === 1'b1 && command_match != (command_peer == a_peer)))
+        else $error("command clash flag out of step");
+      assert (!(a_valid === 1'b1 && abort_waiting === 1'b1 && abort_match != (abort_pick == a_peer)))
+        else $error("abort pick clash flag out of step");
+      assert (!(a_valid === 1'b1 && update_valid === 1'b1 && update_match != (update_peer == a_peer)))
+        else $error("ack update clash flag out of step");
+      assert (!(a_valid === 1'b1 && due_valid === 1'b1 && frame_match != (due_peer == a_peer)))
+        else $error("ACK frame clash flag out of step");
+      assert (!(a_valid === 1'b1 && rq_count > rq_issued && request_match[rq_next] != (rq_peer[rq_next] == a_peer)))
+        else $error("request clash flag out of step");
       assert (!(request_send && rq_count == 3'd0))
         else $error("request sent from an empty request queue");
       assert (!(pool_take && !pool_free[pool_pick]))

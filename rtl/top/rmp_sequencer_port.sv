@@ -14,7 +14,7 @@ module rmp_sequencer_port #(
   input  logic         credit,
   output logic         read_active,
   output logic [1:0]   read_pool,
-  output logic [15:0]  read_select,
+  output logic [63:0]  read_select,  // four copies, one for each 32-bit quarter
   input  logic [127:0] read_word,
   output logic         release_valid,
   output logic [1:0]   release_pool,
@@ -131,11 +131,16 @@ module rmp_sequencer_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      read_select <= '0;
-    else
-      read_select <= next_select;
+  // Each quarter of the word has its own kept copy of the select, which
+  // cuts the load on every select flop from 128 to 32
+  for (genvar copy = 0; copy < 4; copy++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        read_select[16*copy +: 16] <= '0;
+      else
+        read_select[16*copy +: 16] <= next_select;
+    end
   end
 
   assign read_active   = active_valid;
@@ -158,7 +163,7 @@ module rmp_sequencer_port #(
         else $error("frame loaded into a port that had no room");
       assert (!(credit && queued == 4'd0))
         else $error("transmit credit returned with no frame outstanding");
-      assert (read_select == (active_valid ? 16'(1) << {active_pool, active_beat} : 16'd0))
+      assert (read_select == {4{active_valid ? 16'(1) << {active_pool, active_beat} : 16'd0}})
         else $error("store word select out of step with the active beat");
     end
   end
