@@ -44,7 +44,11 @@ if {$corner eq "slow" && $stage eq "6_final"} {
   set latency [open $views/$::env(DESIGN_NAME)_clock.txt w]
   foreach clock {core_clk tx_clk} {
     lassign [::clock_arrival::measure $clock] name pins means
-    puts $latency "$clock [format %.1f [expr {[dict get $means slow] * 1e12}]]"
+    # One corner is loaded, under the timer's default corner name
+    if {[dict size $means] != 1} {
+      utl::error FLW 940 "Expected one corner's arrival for $clock, found [dict keys $means]."
+    }
+    puts $latency "$clock [format %.1f [expr {[lindex [dict values $means] 0] * 1e12}]]"
   }
   close $latency
 }

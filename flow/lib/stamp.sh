@@ -65,7 +65,9 @@ if [ "$mode" = check ]; then
   # Touch what is left in stage order, one second apart, none in the future
   now=$(date +%s)
   index=-200
-  for file in $(find "$results" -maxdepth 1 -type f -name '[1-6]_*' | sort); do
+  # ORFS also makes some targets from stage logs, so each log is touched with its stage
+  logs=${results/\/results\//\/logs\/}
+  for file in $(find "$results" "$logs" -maxdepth 1 -type f -name '[1-6]_*' 2>/dev/null | sort -t/ -k1 | awk -F/ '{print $NF, $0}' | sort | cut -d' ' -f2); do
     touch -d "@$((now + index))" "$file"
     index=$((index + 1))
   done
