@@ -1170,7 +1170,8 @@ The workload run checks only that every request ends. Its store_cycles and
 frame_cycles are the figures that sign-off holds to 3.0 and 6.0, and both
 miss. doc/design_review.rst tracks which review finding each run covers.
 
-Beyond sign-off, our own checks are listed here with their state at 05a9726:
+Beyond sign-off, our own checks are listed here with their state on the routed
+partition of run rmp_port-05:
 
 - a four-state simulation (Icarus) from power-up in which no control output
   is unknown after reset (``make fourstate``). It passes (15 checks), and an
@@ -1178,19 +1179,24 @@ Beyond sign-off, our own checks are listed here with their state at 05a9726:
 - the floorplan and scan settings (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers) of the placed partition, held in CI
   with a fault case for each rule (``make check-floorplan-rmp_port``,
-  ``make check-floorplan-faults``). Chains are not stitched yet, so the chain
-  rule has nothing to judge.
-- a scan shift simulation through every chain. Not written, because the
-  chains are stitched only after placement.
-- flat timing across the hierarchy in both modes at SS, TT and FF, with
-  scan_clk arrival at all 24 partition clock pins, and flat shift-mode hold
-  with ``scan_en`` free. Not written, because no clock tree exists.
-- minimum paths through SI pins at FF after the clock tree repair. Not
-  written.
-- each target in the table above that sign-off does not measure itself, with
-  hold-buffer area given by level and cause. Not written.
-- the slew at every pin of the clock tree at each corner and mode, wherever
-  the SDC limits slew on clock paths. The SDC sets no such limit yet.
+  ``make check-floorplan-faults``). All ten rules pass, and each of the nine
+  fault cases fails its own rule.
+- a scan shift simulation through every chain of the layout's netlist
+  (``make scan-flush-rmp_port``, ``make scan-flush-vettore_rmp``). The four
+  partition chains pass on the routed netlist, and a cut chain fails it
+  (``make scan-flush-fault``). The top's target has not run on a database
+  of the flow's own.
+- clock insertion and skew, clock-pin slew, hold-buffer area by level and
+  cause, and flat timing across the hierarchy in both modes at SS, TT and FF
+  (``make measure-rmp_port``, ``make measure-vettore_rmp``, each with a fault
+  case in ``make measure-faults``). On the partition the tx_clk skew misses
+  at SS (93.0 ps against 80 ps) and the hold buffers take 10.95% of the cell
+  area at the clock tree, against 10%. The top's scripts have no clock tree
+  to read yet.
+- the SLVT share (``make slvt-rmp_port``): 0%.
+- the slew at every pin of the clock tree at each corner and mode. The SDC
+  sets no clock-path slew limit, so the script holds every pin to its
+  Liberty limit. All pins pass on the partition's clock tree.
 
 Known limitations
 -----------------
@@ -1240,5 +1246,25 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   20,000 and the planned 40,000, so the top fails the size check (at most 1.5
   times the planned cells). The partition synthesizes to 54,681 against the
   estimate of 23,000 and passes it (at most 1.5 times 46,000).
-- No clock tree, routed layout or GDS exists yet, so no timing, IR drop,
-  DRC or LVS figure of this specification has been measured.
+- The partition has a GDS (run rmp_port-05) whose DRC and LVS pass, but
+  its whole sign-off fails on the rows of signoff/pending. The top has no
+  clock tree, route or GDS. Its own logic places as 248,014 cells, and the
+  partition's detailed route needed 22 GB for about 73,000 instances, so the
+  top's would need about 70 GB on a 47 GB machine. The top must shrink
+  before it can be routed.
+- The read throughput swings with the arrival phase. At 22f5894 the workload
+  gives frame_cycles 11.9, and the reorder window's owner measured 11.4 to
+  44 over seeds, which move only the first clock edge. Once a frame is
+  dropped at full frame registers, the peer's later responses hold tags until
+  its resend, the 64 tags run out and later arrivals are dropped too. Flow
+  control from the window's backlog to the sequencer's issue, or more frame
+  registers and payload bandwidth, is the change this needs.
+- The coverage check of sign-off stops on the skew miss. On a scratch copy
+  with that run's miss turned into a pass, and the elastic buffer's
+  ``entries`` bus unpacked, the runs reach 99.9% of lines and 99.8% of
+  branches. The unpacked bus is needed because Verilator's coverage build
+  reads a stale value of the packed one. That RTL change has not been made,
+  because the routed partition was being signed off.
+- After reset the sequencer's abort bitmap holds unknowns in the four-state
+  simulation (its masks are shifted by unreset peer registers). No control
+  output is unknown, and the assertions that read it compare with ===.

@@ -1,11 +1,10 @@
 Runs
 ====
 
-One row per run that decided something. Figures are at the slow corner (SS, 0.63 V,
-100 C) with 30 ps of setup uncertainty and 5% derates, from the flow's own reports. No
-run has a clock tree yet, so hold is not judged, and nothing has been routed in detail,
-so there is no DRC count. Each record beside this file gives the cause, the fix and the
-report lines.
+One row per run that decided something. Setup figures are at the slow corner (SS,
+0.63 V, 100 C) with 30 ps of setup uncertainty and 5% derates; hold at FF. Until
+rmp_port-05 they come from the flow's own reports; the routed row of rmp_port-05 is
+sign-off's. Each record beside this file gives the cause, the fix and the report lines.
 
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 run                            RTL          stage         WNS                  TNS        hold         overflow   DRC    cell area
@@ -21,14 +20,21 @@ vettore_rmp-02 global route    see record   groute        not timed            n
 reorder-01 window estimate     12509e3      own placing   -1,479 ps            -3,750 ns  not judged   not run    none   78,136 cells
 reorder-01 window estimate     0b5aa24      own placing   -763 ps              -1,230 ns  not judged   not run    none   78,291 cells
 bench-01, 11 of 12 runs pass   43660b9      RTL bench     not timed            not timed  not judged   not run    none   not counted
+rmp_port-05, clock tree        26937c0      4_cts         -0.4 ps              --         +14.2 ps     --         none   13,180 um2 \*
+rmp_port-05, global route      26937c0      5_1_grt       +0.1 ps              0.0        +15.0 ps     0          none   --
+rmp_port-05, routed, sign-off  26937c0      6_final       -44.3 ps             --         -368 ps +    --         1      9,655.5 um2
+vettore_rmp-03                 9c80d34      placed        -422.5 ps            -123 ns    not judged   not run    none   236,779 um2 \*
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
 
+\+ Shift mode, on the MAC receive inputs; functional hold passed at every corner.
+
 \+ The working tree of about 06:10, whose partition RTL was that of 8b8fd54; the flow's
 snapshot of the tree was not recorded.
 
-Pictures: rmp_port_placed.png (the partition after placement, replay SRAMs on the west
+Pictures: rmp_port_routed.png (the routed partition of run 05, written by the flow's
+final report), rmp_port_placed.png (the partition after placement, replay SRAMs on the west
 edge, descriptor regfile at the north edge) and vettore_rmp_placed.png (the top after
-placement, eight partitions on the south edge, the centre column between u_port3 and
+placement in run 03, eight partitions on the south edge, the centre column between u_port3 and
 u_port4). Both are written by ``make picture-rmp_port`` and ``make picture-vettore_rmp``.

@@ -1,6 +1,9 @@
 include = "signoff/rmp_port.limits.toml"
 design = "designs/rmp_port.json"
 
+# core_clk and tx_clk come from one PLL and are in phase at the pins, and the SDC times them both ways
+related_clocks = [["core_clk", "tx_clk"]]
+
 [files]
 synth = "build/flow/rmp_port/results/asap7/rmp_port/base/1_2_yosys.v"
 odb = "build/flow/rmp_port/results/asap7/rmp_port/base/6_final.odb"
@@ -28,6 +31,61 @@ model = ["rtl/macros/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# The partition is tested by the top's bench, whose other macros need their models here too
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_elastic.read_code", "u_rx_elastic.read_position[3]", "u_rx_elastic.write_code", "u_rx_elastic.write_position[3]"]
+reason = "elastic buffer pointers in a cyclic Gray code, each bit through rmp_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_core_from_tx.stage", "u_rx_from_tx.stage", "u_tx_from_tx.stage"]
+reason = "raw transmit reset, asserted and released through rmp_reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_core_from_rx.stage", "u_rx_from_rx.stage"]
+reason = "raw receive reset, asserted and released through rmp_reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_from_core.stage", "u_rx_from_core.stage", "u_tx_from_core.stage"]
+reason = "raw core reset, asserted and released through rmp_reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rx_elastic.read_running"]
+reason = "the reader's running flag stops the writer side through rmp_sync, as its reset"
+
+# The last flop of chain 3 is an elastic-buffer entry, and its output is also scan_out[3]
+[[crossing]]
+scheme = "other"
+from = ["u_rx_elastic.g_entry[*].stored"]
+to = ["scan_out[3]"]
+reason = "scan output, false path in functional mode and read by the tester only in shift"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_elastic.g_entry[*].stored"]
+reason = "an entry is written on rx_clk and read on core_clk only once the synchronized write pointer has passed it"
+
+[[crossing]]
+scheme = "static"
+from = ["port_id"]
+reason = "tied at the top"
 
 # SCAN
 [[inserted]]
