@@ -83,9 +83,11 @@ records named. A row marked planned has no test or run yet.
      - serious
      - The flow repairs with scan_en free. Only sign-off's shift SDC holds it
        at 1.
-     - Planned. The flow SDC leaves scan_en free, but no clock tree exists, so
-       the SI minimum-path report and sign-off shift-mode hold at FF have not
-       been run.
+     - Run on the partition (rmp_port-05). The flow repaired 10,965 hold
+       endpoints after its tree, most of them SI hops. Sign-off's functional
+       hold passes at SS, TT and FF, and its shift-mode hold fails only on the
+       MAC receive inputs (-368 ps at SS, 201 endpoints), which the flow
+       repairs against functional budgets. The top has no tree yet.
    * - R6
      - Choosing the port by free replay slots loses throughput
      - With 20 cycles of round-trip difference between the halves, the rule
@@ -188,8 +190,10 @@ records named. A row marked planned has no test or run yet.
        shift. scan_clk reaches the core and tx muxes with equal delay, and the
        remaining window goes into the partition's shift SDC as source
        latency.
-     - Planned. It needs the clock trees and both routed netlists, which do
-       not exist yet.
+     - Partly built. The rx mux is inside the partition and the partition's
+       trees exist (rmp_port-05). The top's clock tree, the scan_clk arrival
+       at the 24 partition pins and flat timing need the top's tree, which
+       does not exist yet.
    * - S1
      - Two-beat frames are below the Ethernet minimum
      - A read request, store completion or ack-only frame of 2 beats is 48
@@ -236,7 +240,9 @@ records named. A row marked planned has no test or run yet.
      - make signoff runs our own flat shift-mode hold at SS, TT and FF on the
        extracted layout with scan_en unconstrained, and fails on any
        violation or any unclocked scan flop.
-     - Planned with the first routed layout, not yet run.
+     - Written, not yet run on a layout. The measurement scripts hold scan_en
+       at 1 on the SE pins only (so clock gates keep passing edges), and flat
+       timing across the levels needs the routed top.
    * - S6
      - The response timeout needs send times that are not stored
      - The send time of the oldest unanswered request was to be kept with

@@ -606,6 +606,46 @@ round trip of the ring is about 36 core cycles (three top nodes, and four
 registers per partition). Every register, SCRATCH included, is held in
 core_clk flops.
 
+Registers added for timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing rounds up to 22f5894 and ead448f added register stages that change these
+latencies and rules. The bench passes with all of them except the skew run's known
+miss.
+
+- Core reset. The ingresses and egresses take the synchronized reset directly, so
+  ``noc_req_ready`` still falls at the third core edge. The sequencer, the ack router,
+  the core side of ``rmp_regs`` and every band stage register it once and leave reset
+  at the fourth edge. The reorder window registers it once more and leaves reset at
+  the fifth, and its bank sweep ends a cycle later. The minimum reset lengths are
+  unchanged, since the partitions' chain is still the longest.
+- After a core reset each channel takes its own copy of the sweep's end one cycle
+  behind the count, and the ingress registers its enable again, so
+  ``noc_req_ready`` rises two cycles later than before.
+- A configuration ring round trip takes about 38 cycles (36 before), and an open or
+  status read of a peer issues on the second cycle it is offered.
+- Retry-limit reports reach the abort bitmap one cycle later, well inside the
+  16-cycle guard. Reorder change reports are registered at the sequencer, so an ACK
+  frame can fall due one cycle later.
+- An ack record reaches the sequencer's issue one cycle later (record register,
+  queue entry, head register). The ack queue holds eight entries and the head
+  register, and the priority rule for ack updates counts the entries behind the head.
+- The response egress keeps the source allowed to start next in a register and
+  alternates after each response while the other source waits. Switching after an
+  idle header cycle costs one cycle. Error records carry no data beats (asserted).
+- The reorder window has three frame registers per port. A frame is dropped and
+  counted only when its header finds all three taken, and frames are picked oldest
+  first. A delivered frame at the exit is spilled when both other registers are taken
+  and one of them has data. A spill is chosen only for a lane that writes no tag in
+  that cycle, so it always goes ahead.
+- Payload writes into the reorder macros pass a registered stage that frees the frame
+  register. A staged write that loses its cycle to a read goes first in the next. A
+  payload is marked stored at the macro write, so a hold reaches the macros at the
+  earliest two cycles after its port shows it waiting.
+- A tag offered and not taken is offered again at the earliest two cycles later. The
+  piggyback answer comes from flops, two cycles after the grant as before.
+- A DROP_COUNT read returns the count as it stood one cycle earlier.
+
 Port partition
 --------------
 
