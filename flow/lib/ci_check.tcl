@@ -24,6 +24,7 @@ foreach line [split $sdc_log \n] {
 estimate_parasitics -placement
 with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
 set unstitched 0
+set chain_starts 0
 set bounded 0
 foreach line [split $unconstrained \n] {
   if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
@@ -34,6 +35,17 @@ foreach line [split $unconstrained \n] {
     incr unstitched
     continue
   }
+
+  # A chain's first SI hangs on its scan_in port, whose functional paths are false, and the SI
+  # behind a lockup latch takes the latch's half cycle. Shift mode times both against scan_clk.
+  if {[llength $pin] && [get_property $pin lib_pin_name] eq "SI"} {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    set from_port [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]
+    if {$from_port || ($driver ne "" && [string match scan_lockup_* [get_full_name [get_property $driver instance]]])} {
+      incr chain_starts
+      continue
+    }
+  }
   set paths [find_timing_paths -to $pin -path_delay max]
   if {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e30} {
     incr bounded
@@ -42,6 +54,7 @@ foreach line [split $unconstrained \n] {
   lappend failures "unconstrained endpoint $endpoint"
 }
 puts "$bounded endpoints are timed by set_max_delay alone"
+puts "$chain_starts scan inputs after a scan port or a lockup latch are left to shift mode"
 if {$unstitched} {
   puts "NOT JUDGED $unstitched scan inputs, which have no driver until the chains are stitched"
 }
