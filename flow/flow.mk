@@ -78,11 +78,15 @@ flow: groute-vettore_rmp
 # Written from the routed partition with its extracted parasitics, one corner a session, because
 # with several loaded every view gets the slow clock-to-output. They are written only when the
 # routed database is newer, because each new view resynthesizes the top.
+# CI gives the top views of the placed partition (PARTITION_VIEW_STAGE=3_place), which need no route.
+PARTITION_VIEW_STAGE ?= 6_final
+partition_view_step = $(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),final-rmp_port,place-rmp_port)
+
 .PHONY: abstract-rmp_port
-abstract-rmp_port: final-rmp_port
-	if $(call stale,$(call results,rmp_port)/rmp_port_slow.lib,$(call results,rmp_port)/6_final.odb); then \
+abstract-rmp_port: $(partition_view_step)
+	if $(call stale,$(call results,rmp_port)/rmp_port_slow.lib,$(call results,rmp_port)/$(PARTITION_VIEW_STAGE).odb); then \
 	  for corner in slow fast typical; do \
-	    $(call openroad,rmp_port,abstract) ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$$corner || exit 1; \
+	    $(call openroad,rmp_port,abstract) ABSTRACT_STAGE=$(PARTITION_VIEW_STAGE) ABSTRACT_CORNER=$$corner || exit 1; \
 	  done; fi
 
 synth-vettore_rmp: abstract-rmp_port
