@@ -149,14 +149,12 @@ module rmp_port #(
   assign receive_rx_reset_n   = rx_from_core & rx_from_tx & rx_from_rx;
 
   // INPUT PIN REGISTERS
+  // The partner ack record itself is registered in the replay engine, after
+  // its choice against the waiting own record.
   logic         frame_valid;
   logic         frame_last;
   logic [127:0] frame_data;
   logic         partner_valid;
-  logic [5:0]   partner_peer;
-  logic [7:0]   partner_session;
-  logic [15:0]  partner_seq;
-  logic [31:0]  partner_map;
   logic         abort_valid;
   logic [5:0]   abort_peer;
   logic [7:0]   abort_session;
@@ -174,14 +172,10 @@ module rmp_port #(
   end
 
   always_ff @(posedge core_clk) begin
-    frame_last      <= dn_frame_last;
-    frame_data      <= dn_frame_data;
-    partner_peer    <= dn_ack_peer;
-    partner_session <= dn_ack_session;
-    partner_seq     <= dn_ack_seq;
-    partner_map     <= dn_ack_map;
-    abort_peer      <= dn_abort_peer;
-    abort_session   <= dn_abort_session;
+    frame_last    <= dn_frame_last;
+    frame_data    <= dn_frame_data;
+    abort_peer    <= dn_abort_peer;
+    abort_session <= dn_abort_session;
   end
 
   // TRANSMIT
@@ -337,52 +331,53 @@ module rmp_port #(
   logic [6:0]  free_slots;
 
   rmp_replay_engine u_replay_engine (
-    .clk              (core_clk),
-    .tx_clk           (tx_clk),
-    .rst_n            (core_reset_n),
-    .scan_en          (scan_en),
-    .partner_valid    (partner_valid),
-    .partner_peer     (partner_peer),
-    .partner_session  (partner_session),
-    .partner_seq      (partner_seq),
-    .partner_map      (partner_map),
-    .own_valid        (record_valid),
-    .own_peer         (record_peer),
-    .own_session      (record_session),
-    .own_seq          (record_seq),
-    .own_map          (record_map),
-    .abort_valid      (abort_valid),
-    .abort_peer       (abort_peer),
-    .abort_session    (abort_session),
-    .send_valid       (send_valid),
-    .send_first       (send_first),
-    .send_slot        (send_slot),
-    .send_peer        (send_peer),
-    .send_session     (send_session),
-    .send_seq         (send_seq),
-    .send_sends       (send_sends),
-    .send_long        (send_long),
-    .send_time        (send_time),
-    .resend_valid     (resend_valid),
-    .resend_live      (resend_live),
-    .resend_slot      (resend_slot),
-    .resend_bank      (resend_bank),
-    .resend_base      (resend_base),
-    .resend_sends     (resend_sends),
-    .resend_long      (resend_long),
-    .resend_timeout   (resend_timeout),
-    .resend_peer      (resend_peer),
-    .resend_session   (resend_session),
-    .resend_seq       (resend_seq),
-    .resend_pop       (resend_pop),
-    .slot_busy        (slot_busy),
-    .now              (now),
-    .retry_timeout    (retry_timeout),
-    .retry_limit      (retry_limit),
-    .exhausted_valid  (exhausted_valid),
-    .exhausted_peer   (exhausted_peer),
-    .exhausted_session(exhausted_session),
-    .free_slots       (free_slots)
+    .clk                (core_clk),
+    .tx_clk             (tx_clk),
+    .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
+    .partner_pin_valid  (dn_ack_valid),
+    .partner_pin_peer   (dn_ack_peer),
+    .partner_pin_session(dn_ack_session),
+    .partner_pin_seq    (dn_ack_seq),
+    .partner_pin_map    (dn_ack_map),
+    .partner_valid      (partner_valid),
+    .own_valid          (record_valid),
+    .own_peer           (record_peer),
+    .own_session        (record_session),
+    .own_seq            (record_seq),
+    .own_map            (record_map),
+    .abort_valid        (abort_valid),
+    .abort_peer         (abort_peer),
+    .abort_session      (abort_session),
+    .send_valid         (send_valid),
+    .send_first         (send_first),
+    .send_slot          (send_slot),
+    .send_peer          (send_peer),
+    .send_session       (send_session),
+    .send_seq           (send_seq),
+    .send_sends         (send_sends),
+    .send_long          (send_long),
+    .send_time          (send_time),
+    .resend_valid       (resend_valid),
+    .resend_live        (resend_live),
+    .resend_slot        (resend_slot),
+    .resend_bank        (resend_bank),
+    .resend_base        (resend_base),
+    .resend_sends       (resend_sends),
+    .resend_long        (resend_long),
+    .resend_timeout     (resend_timeout),
+    .resend_peer        (resend_peer),
+    .resend_session     (resend_session),
+    .resend_seq         (resend_seq),
+    .resend_pop         (resend_pop),
+    .slot_busy          (slot_busy),
+    .now                (now),
+    .retry_timeout      (retry_timeout),
+    .retry_limit        (retry_limit),
+    .exhausted_valid    (exhausted_valid),
+    .exhausted_peer     (exhausted_peer),
+    .exhausted_session  (exhausted_session),
+    .free_slots         (free_slots)
   );
 
   // REGISTERS

@@ -4,11 +4,12 @@ module rmp_replay_engine (
   input  logic         tx_clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         partner_pin_valid,
+  input  logic [5:0]   partner_pin_peer,
+  input  logic [7:0]   partner_pin_session,
+  input  logic [15:0]  partner_pin_seq,
+  input  logic [31:0]  partner_pin_map,
   input  logic         partner_valid,
-  input  logic [5:0]   partner_peer,
-  input  logic [7:0]   partner_session,
-  input  logic [15:0]  partner_seq,
-  input  logic [31:0]  partner_map,
   input  logic         own_valid,
   input  logic [5:0]   own_peer,
   input  logic [7:0]   own_session,
@@ -52,24 +53,34 @@ module rmp_replay_engine (
   localparam int QUEUE_ENTRIES = 4;
 
   // RECORD CHOICE
-  // The partner's record is applied in the cycle it leaves the input
-  // register. The own record always waits in waiting_* first and is applied
-  // in the next cycle, or in the one after when a partner record takes that
-  // cycle. Records of one port are at least three cycles apart, so waiting_*
-  // is free again before the next one, and the matcher sees a two-way choice
-  // on a select straight from the input register.
+  // The partner's record is applied in the cycle after it reaches the pins.
+  // The own record always waits in waiting_* first and is applied in the
+  // next cycle, or in the one after when a partner record takes that cycle.
+  // Records of one port are at least three cycles apart, so waiting_* is free
+  // again before the next one.
   logic        waiting_valid;
   logic [5:0]  waiting_peer;
   logic [7:0]  waiting_session;
   logic [15:0] waiting_seq;
   logic [31:0] waiting_map;
   logic        waiting_clk;
+  logic        waiting_next_valid;
+  logic [5:0]  waiting_next_peer;
+  logic [7:0]  waiting_next_session;
+  logic [15:0] waiting_next_seq;
+  logic [31:0] waiting_next_map;
+
+  assign waiting_next_valid   = own_valid | (waiting_valid & partner_valid);
+  assign waiting_next_peer    = own_valid ? own_peer : waiting_peer;
+  assign waiting_next_session = own_valid ? own_session : waiting_session;
+  assign waiting_next_seq     = own_valid ? own_seq : waiting_seq;
+  assign waiting_next_map     = own_valid ? own_map : waiting_map;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       waiting_valid <= 1'b0;
     else
-      waiting_valid <= own_valid | (waiting_valid & partner_valid);
+      waiting_valid <= waiting_next_valid;
   end
 
   rmp_clock_gate u_waiting_gate (
@@ -86,17 +97,29 @@ module rmp_replay_engine (
     waiting_map     <= own_map;
   end
 
+  // The choice between the partner record at the pins and the next waiting
+  // record is made a cycle early and registered, because the matcher's fanout
+  // to every slot leaves no time for the select in the cycle of the match.
+  // These flops replace the partner record's input register.
   logic        record_valid;
   logic [5:0]  record_peer;
   logic [7:0]  record_session;
   logic [15:0] record_ack;
   logic [31:0] record_map;
 
-  assign record_valid   = partner_valid | waiting_valid;
-  assign record_peer    = partner_valid ? partner_peer : waiting_peer;
-  assign record_session = partner_valid ? partner_session : waiting_session;
-  assign record_ack     = partner_valid ? partner_seq : waiting_seq;
-  assign record_map     = partner_valid ? partner_map : waiting_map;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      record_valid <= 1'b0;
+    else
+      record_valid <= partner_pin_valid | waiting_next_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    record_peer    <= partner_pin_valid ? partner_pin_peer : waiting_next_peer;
+    record_session <= partner_pin_valid ? partner_pin_session : waiting_next_session;
+    record_ack     <= partner_pin_valid ? partner_pin_seq : waiting_next_seq;
+    record_map     <= partner_pin_valid ? partner_pin_map : waiting_next_map;
+  end
 
   // SLOT TAGS
   logic [SLOTS-1:0]       valid;

@@ -182,7 +182,7 @@ module rmp_rx_elastic #(
   end
 
   // ENTRIES
-  wire [DEPTH-1:0][ENTRY_BITS-1:0] entries;
+  wire [ENTRY_BITS-1:0] entries [DEPTH];
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     localparam int ENTRY = index;
