@@ -19,8 +19,11 @@ module rmp_reorder_timer (
   output logic [5:0]      timeout_peer
 );
 
-  localparam logic [2:0] AGE_EXPIRED  = 3'd5;
-  localparam logic [2:0] AGE_REPORTED = 3'd6;
+  // The age counts ticks in a Johnson code, so a tick only shifts it. Ages
+  // 0 to 5 run 000, 001, 011, 111, 110, 100, and a reported peer holds 010.
+  localparam logic [2:0] AGE_NEW      = 3'b000;
+  localparam logic [2:0] AGE_EXPIRED  = 3'b100;
+  localparam logic [2:0] AGE_REPORTED = 3'b010;
 
   // EPOCH TICK
   // The count is compared, not reloaded, so a new RESPONSE_TIMEOUT applies at
@@ -50,15 +53,16 @@ module rmp_reorder_timer (
   end
 
   // EXPIRED PEERS
-  // The expired flags are registered before each channel finds its first
-  // expired peer, and a choice among the channels is registered after that.
-  // The reported peer's age changes a cycle after the report and reaches the
-  // choice three cycles later, so a new choice waits three cycles after a
-  // report to avoid reporting a peer twice.
+  // Each channel finds its first expired peer and registers it, the result
+  // is registered once more, and a choice among the channels is registered
+  // after that. The reported peer's age changes a cycle after the report and
+  // reaches the choice three cycles later, so a new choice waits three cycles
+  // after a report to avoid reporting a peer twice.
   logic [3:0][63:0] expired;
-  logic [3:0][63:0] expired_seen;
   logic [3:0]       found;
   logic [3:0][5:0]  found_peer;
+  logic [3:0]       found_seen;
+  logic [3:0][5:0]  found_seen_peer;
   logic [3:0]       candidate;
   logic [3:0][5:0]  candidate_peer;
   logic [2:0]       reported;
@@ -67,13 +71,6 @@ module rmp_reorder_timer (
   logic [3:0]       marked_channel;
   logic [5:0]       marked_peer;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      expired_seen <= '0;
-    else
-      expired_seen <= expired;
-  end
-
   // The first expired peer is found in two levels of eight, since a single
   // 64-way priority chain is far too deep for the cycle.
   for (genvar channel = 0; channel < 4; channel++) begin : g_search
@@ -81,12 +78,12 @@ module rmp_reorder_timer (
     logic [7:0][2:0] group_first;
 
     for (genvar group = 0; group < 8; group++) begin : g_group
-      assign group_found[group] = |expired_seen[channel][8*group +: 8];
+      assign group_found[group] = |expired[channel][8*group +: 8];
 
       always_comb begin
         group_first[group] = 3'd0;
         for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-          if (expired_seen[channel][8*group + bit_index])
+          if (expired[channel][8*group + bit_index])
             group_first[group] = 3'(bit_index);
         end
       end
@@ -104,14 +101,18 @@ module rmp_reorder_timer (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      candidate <= 4'd0;
-    else
-      candidate <= found;
+    if (!rst_n) begin
+      found_seen <= 4'd0;
+      candidate  <= 4'd0;
+    end else begin
+      found_seen <= found;
+      candidate  <= found_seen;
+    end
   end
 
   always_ff @(posedge clk) begin
-    candidate_peer <= found_peer;
+    found_seen_peer <= found_peer;
+    candidate_peer  <= found_seen_peer;
   end
 
   always_comb begin
@@ -143,6 +144,16 @@ module rmp_reorder_timer (
     marked_peer     <= report_peer;
   end
 
+  // One-hot peer select, from two decoded halves of the peer number
+  function automatic logic [63:0] decode(input logic valid, input logic [5:0] peer);
+    logic [7:0] upper;
+    logic [7:0] lower;
+    upper = valid ? (8'd1 << peer[5:3]) : 8'd0;
+    lower = 8'd1 << peer[2:0];
+    for (int index = 0; index < 64; index++)
+      decode[index] = upper[index / 8] & lower[index % 8];
+  endfunction
+
   // COUNTS
   // Each channel has one sent and one advance event a cycle at most, so the
   // arithmetic is shared by the channel's peers and only the result is
@@ -151,13 +162,8 @@ module rmp_reorder_timer (
   // that cycle takes the new count instead.
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     logic [63:0][5:0] count;
-    logic [63:0][2:0] age;
-    logic             read_sent;
     logic [5:0]       read_sent_peer;
-    logic [5:0]       read_advance_count;
     logic [5:0]       read_advance_peer;
-    logic             read_clear;
-    logic [5:0]       read_clear_peer;
     logic [5:0]       read_sent_old;
     logic [5:0]       read_advance_old;
     logic             update_sent;
@@ -172,15 +178,34 @@ module rmp_reorder_timer (
     logic [6:0]       remaining;
     logic [5:0]       advance_result;
     logic [5:0]       sent_result;
+    logic             sent_first;      // the sent peer had nothing outstanding
     logic             advancing;
+    logic [63:0]      sent_select;
+    logic [63:0]      advance_select;
+    logic [63:0]      clear_select;
+    logic [63:0]      report_select;
 
     // READ
-    assign read_sent          = sent_valid[channel];
-    assign read_sent_peer     = sent_peer[channel];
-    assign read_advance_count = advance_count[channel];
-    assign read_advance_peer  = advance_peer[channel];
-    assign read_clear         = clear_valid[channel];
-    assign read_clear_peer    = clear_peer[channel];
+    // The two counts are read through one-hot AND-OR selects, which cost far
+    // less than two 64-way binary muxes.
+    logic [63:0] read_sent_select;
+    logic [63:0] read_advance_select;
+    logic [5:0]  read_sent_count;
+    logic [5:0]  read_advance_count;
+
+    assign read_sent_peer      = sent_peer[channel];
+    assign read_advance_peer   = advance_peer[channel];
+    assign read_sent_select    = decode(1'b1, read_sent_peer);
+    assign read_advance_select = decode(1'b1, read_advance_peer);
+
+    always_comb begin
+      read_sent_count    = 6'd0;
+      read_advance_count = 6'd0;
+      for (int peer = 0; peer < 64; peer++) begin
+        read_sent_count    = read_sent_count | (count[peer] & {6{read_sent_select[peer]}});
+        read_advance_count = read_advance_count | (count[peer] & {6{read_advance_select[peer]}});
+      end
+    end
 
     always_comb begin
       if (update_clear && update_clear_peer == read_sent_peer)
@@ -190,7 +215,7 @@ module rmp_reorder_timer (
       else if (update_sent && update_sent_peer == read_sent_peer)
         read_sent_old = sent_result;
       else
-        read_sent_old = count[read_sent_peer];
+        read_sent_old = read_sent_count;
     end
 
     always_comb begin
@@ -201,7 +226,7 @@ module rmp_reorder_timer (
       else if (update_sent && update_sent_peer == read_advance_peer)
         read_advance_old = sent_result;
       else
-        read_advance_old = count[read_advance_peer];
+        read_advance_old = read_advance_count;
     end
 
     always_ff @(posedge clk) begin
@@ -210,24 +235,25 @@ module rmp_reorder_timer (
         update_advance_count <= 6'd0;
         update_clear         <= 1'b0;
       end else begin
-        update_sent          <= read_sent;
-        update_advance_count <= read_advance_count;
-        update_clear         <= read_clear;
+        update_sent          <= sent_valid[channel];
+        update_advance_count <= advance_count[channel];
+        update_clear         <= clear_valid[channel];
       end
     end
 
     always_ff @(posedge clk) begin
       update_sent_peer    <= read_sent_peer;
       update_advance_peer <= read_advance_peer;
-      update_clear_peer   <= read_clear_peer;
+      update_clear_peer   <= clear_peer[channel];
       sent_old            <= read_sent_old;
       advance_old         <= read_advance_old;
     end
 
     // UPDATE
-    assign advancing = update_advance_count != 6'd0;
-    assign same_peer = update_sent & (update_sent_peer == update_advance_peer);
-    assign remaining = {1'b0, advance_old} - {1'b0, update_advance_count};
+    assign advancing  = update_advance_count != 6'd0;
+    assign same_peer  = update_sent & (update_sent_peer == update_advance_peer);
+    assign remaining  = {1'b0, advance_old} - {1'b0, update_advance_count};
+    assign sent_first = sent_old == 6'd0;
 
     always_comb begin
       if (remaining[6])
@@ -240,49 +266,66 @@ module rmp_reorder_timer (
 
     assign sent_result = (sent_old == 6'd63) ? sent_old : sent_old + 6'd1;
 
+    // A clear of the same peer wins over both events, so the values that the
+    // peers take are zeroed here once instead of in every peer.
+    logic [5:0] advance_value;
+    logic [5:0] sent_value;
+
+    assign advance_value = (update_clear && update_clear_peer == update_advance_peer) ? 6'd0 : advance_result;
+    assign sent_value    = (update_clear && update_clear_peer == update_sent_peer) ? 6'd0 : sent_result;
+
+    assign sent_select    = decode(update_sent, update_sent_peer);
+    assign advance_select = decode(advancing, update_advance_peer);
+    assign clear_select   = decode(update_clear, update_clear_peer);
+    assign report_select  = decode(marked_channel[channel], marked_peer);
+
     for (genvar peer = 0; peer < 64; peer++) begin : g_peer
-      logic sent;
-      logic advanced;
-      logic cleared;
-      logic reporting;
-      logic peer_clock;
-      logic tick;
+      logic       sent;
+      logic       advanced;
+      logic       cleared;
+      logic       restart;
+      logic       aging;
+      logic       count_clock;
+      logic       age_clock;
       logic [5:0] peer_count;
       logic [2:0] peer_age;
 
-      assign tick      = tick_copy[2*channel + peer/32];
-      assign sent      = update_sent & (update_sent_peer == 6'(peer));
-      assign advanced  = advancing & (update_advance_peer == 6'(peer));
-      assign cleared   = update_clear & (update_clear_peer == 6'(peer));
-      assign reporting = marked_channel[channel] & (marked_peer == 6'(peer));
+      assign sent     = sent_select[peer];
+      assign advanced = advance_select[peer];
+      assign cleared  = clear_select[peer];
+      assign restart  = cleared | advanced | (sent & sent_first);
+      assign aging    = tick_copy[2*channel + peer/32] & (peer_count != 6'd0) & (peer_age != AGE_EXPIRED) & (peer_age != AGE_REPORTED);
 
-      rmp_clock_gate u_peer_gate (
+      rmp_clock_gate u_count_gate (
         .clk        (clk),
-        .enable     (~rst_n | cleared | advanced | sent | reporting | tick),
+        .enable     (~rst_n | cleared | advanced | sent),
         .test_enable(scan_en),
-        .gated_clk  (peer_clock)
+        .gated_clk  (count_clock)
       );
 
-      always_ff @(posedge peer_clock) begin
-        if (!rst_n || cleared)
-          peer_count <= 6'd0;
-        else if (advanced)
-          peer_count <= advance_result;
-        else if (sent)
-          peer_count <= sent_result;
+      always_ff @(posedge count_clock) begin
+        peer_count <= (advance_value & {6{advanced & rst_n}}) | (sent_value & {6{sent & ~advanced & rst_n}});
+      end
 
-        if (!rst_n || cleared || advanced || (sent && peer_count == 6'd0))
-          peer_age <= 3'd0;
-        else if (reporting)
+      rmp_clock_gate u_age_gate (
+        .clk        (clk),
+        .enable     (~rst_n | restart | report_select[peer] | aging),
+        .test_enable(scan_en),
+        .gated_clk  (age_clock)
+      );
+
+      always_ff @(posedge age_clock) begin
+        if (!rst_n || restart)
+          peer_age <= AGE_NEW;
+        else if (report_select[peer])
           peer_age <= AGE_REPORTED;
-        else if (tick && peer_count != 6'd0 && peer_age < AGE_EXPIRED)
-          peer_age <= peer_age + 3'd1;
+        else
+          peer_age <= {peer_age[1:0], ~peer_age[2]};
       end
 
       assign count[peer] = peer_count;
-      assign age[peer]   = peer_age;
 
-      assign expired[channel][peer] = age[peer] == AGE_EXPIRED;
+      assign expired[channel][peer] = peer_age == AGE_EXPIRED;
     end
   end
 
