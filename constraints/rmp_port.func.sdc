@@ -12,8 +12,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 if {![info exists ::rmp_test_pins_free]} {
   # Functional mode holds the receive mux on rx_clk and the synchronized resets live
   set_case_analysis 0 [get_ports scan_mode]
-  # Functional mode holds every scan flop on its D input
-  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode holds every scan flop on its D input. The views leave scan_en free, so
+  # that the top finds the arcs of its scan inputs into the chains.
+  if {![info exists ::rmp_abstract]} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # DERATES
@@ -73,11 +76,21 @@ set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # SCAN PORTS
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 100 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 100 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# The tester drives scan_in and reads scan_out only in shift mode, whose own constraints time them against scan_clk
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The flow plans chains 0 and 1 on core_clk, chain 2 on tx_clk and chain 3 on rx_clk (SCAN_CHAIN_DOMAINS),
+# so each scan port pair counts from its own chain's clock.
+foreach {clock bits} {core_clk {0 1} tx_clk 2 rx_clk 3} {
+  set outside [at_mean_arrival $clock]
+  foreach bit $bits {
+    set_input_delay {*}$outside -max 100 [get_ports "scan_in\[$bit\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$bit\]"]
+    set_output_delay {*}$outside -max 100 [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$bit\]"]
+  }
+}
+# The tester drives scan_in and reads scan_out only in shift mode, whose own constraints time them against scan_clk.
+# Functional mode holds scan_en at 0, so no SI value is ever taken. The views keep these arcs, so that the top's
+# own false paths on its scan ports find them.
+if {![info exists ::rmp_abstract]} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}

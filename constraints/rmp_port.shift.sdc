@@ -33,6 +33,13 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
+# MAC RECEIVE IN SHIFT
+# The tester holds the MAC receive inputs low in shift. Every receive flop then takes SI, yet the
+# kit's scan flop keeps a hold check at D with no condition on SE, which a changing MAC input
+# would fail by the receive tree's latency. The scan flush bench changes every functional input in
+# each shift cycle and finds every chain intact, so the value held here is not what keeps them.
+set_case_analysis 0 [get_ports {mac_rx_*}]
+
 # RESETS
 # Raw resets are asynchronous and reach only the first stage of each rmp_reset_sync, so they are bounded instead of timed
 set resets [get_ports {core_rst_n tx_rst_n rx_rst_n}]

@@ -73,11 +73,25 @@ set_max_delay 960 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # SCAN PORTS
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 100 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 100 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# The tester drives scan_in and reads scan_out only in shift mode, whose own constraints time them against scan_clk
+# Each scan port pair counts from its chain's clock. Partition p holds chains 4p to 4p+3 on core_clk,
+# core_clk, tx_clk and its own rx_clk; the top's chains 32 to 38 run on core_clk and 39 on reg_clk.
+proc scan_budget {clock bits} {
+  set outside [at_mean_arrival $clock]
+  foreach bit $bits {
+    set_input_delay {*}$outside -max 100 [get_ports "scan_in\[$bit\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$bit\]"]
+    set_output_delay {*}$outside -max 100 [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$bit\]"]
+  }
+}
+for {set port 0} {$port < 8} {incr port} {
+  scan_budget core_clk [list [expr {4 * $port}] [expr {4 * $port + 1}]]
+  scan_budget tx_clk [expr {4 * $port + 2}]
+  scan_budget rx_clk$port [expr {4 * $port + 3}]
+}
+scan_budget core_clk {32 33 34 35 36 37 38}
+scan_budget reg_clk 39
+# The tester drives scan_in and reads scan_out only in shift mode, whose own constraints time them against scan_clk.
+# Functional mode holds scan_en at 0, so no SI value is ever taken.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

@@ -111,11 +111,14 @@ mode holds both at 1. Each partition has four chains, with its pins on the
 partition's south edge and the block's pins straight below them. The top has
 eight chains with pins on the north edge just east of the centre column.
 Chains are stitched per clock domain with a lockup latch wherever a chain
-changes domain.
+changes domain. Partition chains 0 and 1 run on core_clk, chain 2 on tx_clk
+and chain 3 on the partition's rx_clk, and the functional SDC counts each scan
+port from its chain's clock. The top's chains 32 to 38 run on core_clk and 39
+on reg_clk. In shift the tester holds every MAC receive input low.
 
-At this commit the chains are not stitched. The flow swaps in the scan
-flops after the floorplan at both levels and leaves their SI pins open, and
-``scan_out`` is tied low in the RTL.
+The RTL ties ``scan_out`` low. The flow swaps in the scan flops after the
+floorplan and stitches the chains at the end of global placement, at both
+levels.
 
 Pins and budgets
 ----------------

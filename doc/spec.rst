@@ -795,7 +795,7 @@ partition.
   is held at 1 and would leave the scan hops behind clock gates without hold
   repair.
 - Chains are stitched per clock domain, with a lockup latch wherever a chain
-  changes domain, and no chain ends on a synchronizer's first stage. Each
+  changes domain (none in a partition), and no chain ends on a synchronizer's first stage. Each
   partition has four chains with ports on its south edge (``scan_in[4p+3:4p]``),
   and the top has eight with ports on the north edge just east of the centre
   column.
@@ -812,17 +812,31 @@ and the chains are stitched at the end of global placement
 - Each flop's domain is the clock root it traces back to through clock gates,
   buffers and clock muxes (a clock port, or the functional input of a mux).
 - Each domain is walked in strips of 5.4 um (the power-stripe pitch),
-  alternating direction, and the walks are joined in the order core_clk,
-  tx_clk, rx_clk (partition) or core_clk, tx_clk, reg_clk (top).
-- The joined walk is cut into chains of equal length: four in a partition
-  (2,608 flops each) and eight at the top. A ``DLLx1`` lockup latch on the
-  launching domain's root clock sits wherever a chain changes domain. The
-  partition has two.
+  alternating direction.
+- The config plans the clock of each chain (``SCAN_CHAIN_DOMAINS``), and
+  each domain's walk is cut into its chains of equal length. A partition has
+  chains 0 and 1 on core_clk, chain 2 on tx_clk and chain 3 on rx_clk (2,993,
+  2,992, 2,663 and 1,782 flops at 3f5c94b), so no partition chain changes
+  domain and none needs a lockup latch. The top has seven chains on core_clk
+  and chain 39 on reg_clk.
+- A domain that the plan gives no chain joins the shortest chain behind a
+  ``DLLx1`` lockup latch on its launching domain's root clock.
+- Each scan port meets a ``BUFx2`` of its own beside its pin, so that no
+  port drives or loads a flop directly.
+- The functional SDC gives each scan port pair its chain's clock, so the
+  path from a scan input to its chain's first SI stays inside one clock.
+  Functional mode holds ``scan_en`` at 0, so no SI value is ever taken, and
+  those paths are false there.
+- In shift the tester holds the MAC receive inputs low (case analysis),
+  because the kit's scan flop keeps a hold check at D with no condition on
+  SE, which a changing MAC input would fail by the length of the receive
+  tree. The scan flush changes every functional input in every shift cycle,
+  the recovered clocks and raw resets included, and finds every chain intact.
 - The first stage of every ``rmp_sync`` and ``rmp_reset_sync`` is followed
   in its chain by its own second stage, so the first stage's output reaches
   only that stage and no chain ends on it.
 - ``SDFH`` has only an inverted output, so a pattern is inverted at every
-  flop and passes the lockup latches unchanged. ``scan_chains.txt`` beside
+  flop and passes any lockup latch unchanged. ``scan_chains.txt`` beside
   the database lists each chain in order, and the scan flush
   (``make scan-flush-rmp_port``) shifts a pattern through every chain of the
   layout's netlist and checks it at each scan output.

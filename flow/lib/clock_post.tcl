@@ -22,6 +22,15 @@ proc tree_root_of {net} {
   return {}
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} {
@@ -44,6 +53,7 @@ foreach inst [$block getInsts] {
 
 # A buffer of its own beside the pin takes the leaf buffer's input, so the macro sees the
 # leaf's arrival with a sharp edge instead of a long leaf wire.
+set macro_drivers {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -78,6 +88,7 @@ foreach entry $::macro_clock_pins {
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
   $iterm connect $net
+  lappend macro_drivers [list $driver "$inst_name/$pin_name"]
   utl::info FLW 922 "$inst_name/$pin_name driven from the input of [$best getName], [expr {$best_distance / 1000.0}] um away."
 }
 global_connect
@@ -118,6 +129,157 @@ proc delay_clock {clock count} {
     $iterm connect $net
   }
   global_connect
+}
+
+# MACRO CLOCK ARRIVALS
+# A macro pin that comes more than half a stage after its clock's mean register arrival
+# takes its buffer's input one level further up the tree, at most three levels.
+proc slow_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise 1]
+  if {[dict size $found] != 1} {
+    utl::error FLW 925 "$pin_name has [dict size $found] clocks, not one."
+  }
+  set clock [lindex [dict keys $found] 0]
+  return [list $clock [expr {[dict get $found $clock slow] * 1e12}]]
+}
+
+for {set round 0} {$round < 3 && [llength $macro_drivers] > 0} {incr round} {
+  set moved 0
+  foreach entry $macro_drivers {
+    lassign $entry driver pin_name
+    lassign [slow_arrival $pin_name] clock arrival
+    set late [expr {$arrival - [mean_arrival $clock]}]
+    set tap [[$driver findITerm A] getNet]
+    set upstream [driver_of $tap]
+    if {$late < 15 || $upstream eq {} || ![regexp {^BUF} [[[$upstream getInst] getMaster] getName]]} {
+      continue
+    }
+    set above [[[$upstream getInst] findITerm A] getNet]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $above
+    utl::info FLW 926 "$pin_name was [format %.1f $late] ps after the mean of $clock, so its buffer moves to [$above getName]."
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# PORT REGISTERS NEAR THE MEAN
+# Registers on port paths must clock within 5% of the period of their tree's mean. Those of
+# the clocks in CLOCK_PORT_ALIGN that come early get BUFx12 stages of their own on each leaf.
+set aligned [expr {[info exists ::env(CLOCK_PORT_ALIGN)] ? $::env(CLOCK_PORT_ALIGN) : {}}]
+if {[llength $aligned] > 0} {
+  # Registers that a port reaches through logic, or that reach a port, found in the netlist
+  proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|ICG)} [$master getName]]}]
+  }
+  set port_registers {}
+  set clock_nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_nets [get_full_name $source]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_nets || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list $net]
+    set seen [dict create [$net getName] 1]
+    for {set index 0} {$index < [llength $queue] && $index < 4000} {incr index} {
+      foreach iterm [[lindex $queue $index] getITerms] {
+        set inst [$iterm getInst]
+        set direction [$iterm getIoType]
+        if {($forward && $direction ne "INPUT") || (!$forward && $direction ne "OUTPUT")} {
+          continue
+        }
+        if {[is_register $inst]} {
+          dict set port_registers [string map {\\ {}} [$inst getName]] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other getIoType] eq $direction || [dict exists $seen [$other_net getName]]} {
+            continue
+          }
+          if {[$other_net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          dict set seen [$other_net getName] 1
+          lappend queue $other_net
+        }
+      }
+    }
+  }
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set stage_delay 28.0
+  foreach clock $aligned {
+    set mean [mean_arrival $clock]
+    array unset early
+    set matched 0
+    dict for {pin corners} [dict get $latencies $clock] {
+      # The timer's names carry no escapes, the database's do
+      set inst_name [string map {\\ {}} [get_full_name [$pin instance]]]
+      if {![dict exists $port_registers $inst_name]} {
+        continue
+      }
+      incr matched
+      set gap [expr {$mean - [dict get $corners slow] * 1e12}]
+      if {$gap < $stage_delay / 2} {
+        continue
+      }
+      set inst [dict get $port_registers $inst_name]
+      set iterm [$inst findITerm [get_name [$pin port]]]
+      lappend early([[$iterm getNet] getName]) [list $iterm $gap]
+    }
+    if {$matched == 0} {
+      utl::error FLW 929 "No register of $clock lies on a port path."
+    }
+    utl::info FLW 928 "$matched registers of $clock on port paths, [array size early] of their leaf nets early."
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    foreach net_name [array names early] {
+      set gaps {}
+      set sum_x 0
+      set sum_y 0
+      foreach entry $early($net_name) {
+        lassign $entry iterm gap
+        lappend gaps $gap
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $gaps]
+      set stages [expr {min(3, int(round([tcl::mathop::+ {*}$gaps] / $count / $stage_delay)))}]
+      if {$stages == 0} {
+        continue
+      }
+      set net [$block findNet $net_name]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $master "port_clock_[llength [$block getInsts]]"]
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "[$buffer getName]_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+      }
+      foreach entry $early($net_name) {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      utl::info FLW 927 "$count port registers of $clock on $net_name get $stages stages."
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
 }
 
 # CORE AND TRANSMIT IN PHASE

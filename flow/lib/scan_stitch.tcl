@@ -1,8 +1,8 @@
 # SCAN CHAINS
 # Stitched by location after global placement. Flops are grouped by the clock root that
 # feeds them (a clock port or a clock mux), each group is walked in strips across the core,
-# and the walk is cut into SCAN_CHAINS chains of equal length. A lockup latch on the launching
-# domain's root clock sits wherever a chain changes domain. A synchronizer's first stage is
+# and each domain's walk is cut into its share of the SCAN_CHAINS chains. A lockup latch on the
+# launching domain's root clock sits wherever a chain changes domain. A synchronizer's first stage is
 # always followed by its own second stage, so no chain ends on it and its output reaches only
 # that stage.
 set block [ord::get_db_block]
@@ -110,6 +110,7 @@ set seconds [lsort $seconds]
 # Each domain is walked in strips of one power-stripe pitch, alternating direction
 set order {}
 foreach domain $domains {
+  set walk($domain) {}
   set points {}
   foreach inst $members($domain) {
     if {[lsearch -sorted $seconds [$inst getName]] >= 0} {
@@ -122,26 +123,132 @@ foreach domain $domains {
   }
   foreach point [lsort -integer -index 0 [lsort -integer -index 1 $points]] {
     set inst [lindex $point 2]
-    lappend order [list $domain $inst]
+    lappend walk($domain) [list $domain $inst]
     if {[info exists second_stage([$inst getName])]} {
-      lappend order [list $domain $second_stage([$inst getName])]
+      lappend walk($domain) [list $domain $second_stage([$inst getName])]
     }
+  }
+  lappend order {*}$walk($domain)
+}
+
+# CHAINS PER DOMAIN
+# SCAN_CHAIN_DOMAINS plans the domain of each chain, in port order, so that the SDC can give each
+# scan port its chain's clock. Without it each domain gets chains in proportion to its flops, at
+# least one if it holds half a chain's worth. A domain without a chain joins the shortest one
+# behind a lockup latch. A cut never falls between the two stages of a synchronizer.
+set total [llength $order]
+set large {}
+set small {}
+if {[info exists ::env(SCAN_CHAIN_DOMAINS)] && [llength $::env(SCAN_CHAIN_DOMAINS)] > 0} {
+  # The config plans one clock domain for each chain
+  if {[llength $::env(SCAN_CHAIN_DOMAINS)] != $chain_count} {
+    utl::error FLW 917 "SCAN_CHAIN_DOMAINS names [llength $::env(SCAN_CHAIN_DOMAINS)] chains, not $chain_count."
+  }
+  foreach domain $::env(SCAN_CHAIN_DOMAINS) {
+    if {[lsearch -exact $domains $domain] < 0} {
+      utl::error FLW 917 "SCAN_CHAIN_DOMAINS names $domain, which clocks no scan flop."
+    }
+    if {[lsearch -exact $large $domain] < 0} {
+      lappend large $domain
+      set allotted($domain) 0
+    }
+    incr allotted($domain)
+  }
+  foreach domain $domains {
+    if {[lsearch -exact $large $domain] < 0} {
+      lappend small $domain
+    }
+  }
+} else {
+  set sizes {}
+  foreach domain $domains {
+    lappend sizes [list [llength $walk($domain)] $domain]
+  }
+  set remainders {}
+  foreach entry [lsort -integer -decreasing -index 0 $sizes] {
+    lassign $entry size domain
+    set share [expr {double($size) * $chain_count / $total}]
+    if {$share >= 0.5 && [llength $large] < $chain_count} {
+      lappend large $domain
+      set allotted($domain) [expr {max(1, int($share))}]
+      lappend remainders [list [expr {$share - $allotted($domain)}] $domain]
+    } else {
+      lappend small $domain
+    }
+  }
+  set spare $chain_count
+  foreach domain $large {
+    incr spare -$allotted($domain)
+  }
+  foreach entry [lsort -real -decreasing -index 0 $remainders] {
+    if {$spare <= 0} {
+      break
+    }
+    incr allotted([lindex $entry 1])
+    incr spare -1
+  }
+  if {$spare != 0} {
+    utl::error FLW 917 "Scan chain allotment left $spare of $chain_count chains over."
   }
 }
 
-# CUT INTO CHAINS
-# A cut never falls between the two stages of a synchronizer
-set total [llength $order]
-set length [expr {($total + $chain_count - 1) / $chain_count}]
-set chains {}
-set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set end [expr {min($start + $length, $total)}]
-  if {$end < $total && [info exists second_stage([[lindex $order $end-1 1] getName])]} {
-    incr end
+set plan {}
+if {[info exists ::env(SCAN_CHAIN_DOMAINS)] && [llength $::env(SCAN_CHAIN_DOMAINS)] > 0} {
+  set plan $::env(SCAN_CHAIN_DOMAINS)
+} else {
+  foreach domain $large {
+    lappend plan {*}[lrepeat $allotted($domain) $domain]
   }
-  lappend chains [lrange $order $start $end-1]
-  set start $end
+}
+foreach domain $large {
+  set domain_walk $walk($domain)
+  set domain_total [llength $domain_walk]
+  set piece_length [expr {($domain_total + $allotted($domain) - 1) / $allotted($domain)}]
+  set pieces($domain) {}
+  set start 0
+  for {set piece 0} {$piece < $allotted($domain)} {incr piece} {
+    set end [expr {min($start + $piece_length, $domain_total)}]
+    if {$end < $domain_total && [info exists second_stage([[lindex $domain_walk $end-1 1] getName])]} {
+      incr end
+    }
+    lappend pieces($domain) [lrange $domain_walk $start $end-1]
+    set start $end
+  }
+}
+set chains {}
+foreach domain $plan {
+  lappend chains [lindex $pieces($domain) 0]
+  set pieces($domain) [lrange $pieces($domain) 1 end]
+}
+foreach domain $small {
+  set shortest 0
+  for {set index 1} {$index < [llength $chains]} {incr index} {
+    if {[llength [lindex $chains $index]] < [llength [lindex $chains $shortest]]} {
+      set shortest $index
+    }
+  }
+  lset chains $shortest [concat [lindex $chains $shortest] $walk($domain)]
+}
+set length 0
+foreach elements $chains {
+  if {[llength $elements] == 0} {
+    utl::error FLW 918 "A scan chain came out empty."
+  }
+  set length [expr {max($length, [llength $elements])}]
+}
+
+# Each scan port meets a buffer of its own beside its pin
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+proc pin_location {bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+      set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+      return [list $x $y]
+    }
+  }
+  utl::error FLW 919 "Scan port [$bterm getName] has no pin."
 }
 
 # STITCH
@@ -156,11 +263,17 @@ foreach elements $chains {
     utl::error FLW 914 "No scan port pair with index $port_index."
   }
 
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$port_index\]"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$port_index\]"]
+    $scan_in connect $port_net
   }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$port_index"]
+  $buffer setLocation {*}[pin_location $scan_in]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_buffered_$port_index"]
+  [$buffer findITerm Y] connect $net
 
   set previous {}
   set position 0
@@ -187,18 +300,36 @@ foreach elements $chains {
     set previous $domain
   }
 
-  # The RTL ties the scan outputs low until the chains exist
+  # The RTL ties the scan outputs low until the chains exist. The tie cell and any buffer
+  # behind it go once the port leaves them.
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
-  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-    set tie_driver [driver_of $tie_net]
-    if {[llength [$tie_net getITerms]] == 1 && $tie_driver ne {}} {
-      odb::dbInst_destroy [$tie_driver getInst]
-    }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$port_index"]
+  $buffer setLocation {*}[pin_location $scan_out]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_buffered_$port_index"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  while {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     if {[llength [$tie_net getITerms]] == 0} {
       odb::dbNet_destroy $tie_net
+      break
     }
+    set tie_driver [driver_of $tie_net]
+    if {[llength [$tie_net getITerms]] != 1 || $tie_driver eq {}} {
+      break
+    }
+    set tie_inst [$tie_driver getInst]
+    set input_net "NULL"
+    foreach iterm [$tie_inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+        set input_net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $tie_inst
+    odb::dbNet_destroy $tie_net
+    set tie_net $input_net
   }
   incr chain
 }

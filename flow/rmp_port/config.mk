@@ -44,8 +44,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
+# Repair leaves a fifth of the slew limit for the routed wires, which added up to 13 ps over it
+export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = 4
+export SCAN_CHAIN_DOMAINS = core_clk core_clk tx_clk rx_clk
 export SCAN_FIRST_PORT = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 
@@ -56,11 +59,17 @@ export PRE_CTS_TCL = $(FLOW_LIB)/clock_pre.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 15
+# 15 ps left every scan hop a hold buffer (8.5% of the cell area); the routed ECO mends what 8 ps misses
+export HOLD_SLACK_MARGIN = 8
 export CLOCK_BALANCE = core_clk tx_clk
+export CLOCK_PORT_ALIGN = rx_clk
 
 # ROUTING
 export SKIP_REPORT_METRICS = 1
+
+# ROUTE REPAIR
+# Hold is repaired again on the extracted layout, with a few ps for the difference from sign-off
+export ECO_HOLD_MARGIN = 4
 
 # ABSTRACT
 export ABSTRACT_STAGE ?= 6_final

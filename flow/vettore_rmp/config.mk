@@ -48,8 +48,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+# Repair leaves a fifth of the slew limit for the routed wires
+export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.55
 export SCAN_CHAINS = 8
+export SCAN_CHAIN_DOMAINS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk reg_clk
 export SCAN_FIRST_PORT = 32
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 
@@ -60,9 +63,14 @@ export PRE_CTS_TCL = $(FLOW_LIB)/clock_pre.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 15
+# The routed repair round mends what 8 ps misses, as in the partition
+export HOLD_SLACK_MARGIN = 8
 export CLOCK_BALANCE = core_clk tx_clk
 export CLOCK_PARTITION_LATENCY = $(PARTITION_VIEWS)/rmp_port_clock.txt
 
 # ROUTING
 export SKIP_REPORT_METRICS = 1
+
+# ROUTE REPAIR
+# Hold is repaired again on the extracted layout, with a few ps for the difference from sign-off
+export ECO_HOLD_MARGIN = 4

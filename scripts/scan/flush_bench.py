@@ -118,14 +118,18 @@ def main():
     cycles = longest + WINDOW
 
     # CONNECTIONS
+    # Every other input, the recovered clocks and raw resets too, takes fresh random bits each
+    # cycle, so a flop that captures its D input in shift shows as wrong bits in its chain.
     connections = []
+    functional = 0
     for name, (direction, port_width) in ports.items():
         if name in arguments.clock:
             value = "scan_clk"
         elif name in ("scan_mode", "scan_en", "scan_in", "scan_out"):
             value = name
         elif direction == "input":
-            value = f"{port_width}'d0"
+            value = f"functional[{functional} +: {port_width}]"
+            functional += port_width
         elif direction == "output":
             value = ""
         else:
@@ -149,6 +153,7 @@ def main():
         connections=",\n".join(connections),
         table="\n".join(table),
         name_width=name_width,
+        functional_width=32 * (functional // 32 + 1),
     )
     with open(arguments.output, "w") as output:
         output.write(bench)
@@ -167,6 +172,7 @@ module scan_flush_tb;
   reg                scan_en;
   reg  [CHAINS-1:0]  scan_in;
   wire [CHAINS-1:0]  scan_out;
+  reg  [{functional_width}-1:0] functional;
 
   {module} dut (
 {connections}
@@ -213,12 +219,21 @@ module scan_flush_tb;
   reg expected;
   integer passed;
   integer failed;
+  integer word;
+  integer seed;
+
+  task scramble;
+    for (word = 0; word < {functional_width}; word = word + 32)
+      functional[word +: 32] = $random(seed);
+  endtask
 
   initial begin
     scan_clk  = 1'b0;
     scan_mode = 1'b1;
     scan_en   = 1'b1;
     scan_in   = {{CHAINS{{1'b0}}}};
+    seed      = 1;
+    scramble;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       wrong[chain]   = 0;
       checked[chain] = 0;
@@ -247,6 +262,7 @@ module scan_flush_tb;
         if (cycle + 1 < CYCLES)
           scan_in[chain] = stream[chain][cycle + 1];
       end
+      scramble;
     end
 
     // RESULTS

@@ -49,7 +49,7 @@ define scan_simulate
 	timeout $(SCAN_TIMEOUT) taskset -c $(SCAN_CPUS) vvp -n $(1)/bench.vvp 2>&1 | tee $(1)/run.log
 endef
 
-.PHONY: scan-flush-rmp_port scan-flush-vettore_rmp scan-flush-fault
+.PHONY: scan-flush-rmp_port scan-flush-vettore_rmp scan-flush-fault scan-flush-capture
 
 # PARTITION
 # Standing alone, its core_clk and tx_clk pins carry the scan clock. Its rx mux takes tx_clk in shift.
@@ -85,3 +85,13 @@ scan-flush-fault: $(SCAN_BUILD)/cells.v
 	  --module rmp_port --clock core_clk --clock tx_clk --chains $(SCAN_PORT_CHAINS):0)
 	grep -q '^FAIL chain 1:' $(SCAN_BUILD)/fault/run.log
 	grep -qx 'scan: 3 passed, 1 failed' $(SCAN_BUILD)/fault/run.log
+
+# The partition with one receive flop held out of shift must fail the chain that holds it, since
+# the MAC inputs change every cycle of the shift.
+scan-flush-capture: $(SCAN_BUILD)/cells.v
+	rm -rf $(SCAN_BUILD)/capture
+	$(call scan_netlist,$(SCAN_BUILD)/capture,$(SCAN_PORT_DB),$(SCAN_PORT_CHAINS),$(CURDIR)/tests/cases/scan/functional_capture.tcl)
+	grep -q 'FLW-0933' $(SCAN_BUILD)/capture/netlist.log
+	$(call scan_simulate,$(SCAN_BUILD)/capture,$(SCAN_BUILD)/capture/netlist.v, \
+	  --module rmp_port --clock core_clk --clock tx_clk --chains $(SCAN_PORT_CHAINS):0)
+	grep -qx 'scan: 3 passed, 1 failed' $(SCAN_BUILD)/capture/run.log
