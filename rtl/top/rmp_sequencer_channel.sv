@@ -193,9 +193,13 @@ module rmp_sequencer_channel #(
     assign rq_pool[entry]    = pool;
   end
 
+  // Store words are kept inverted. The flops that have a scan twin give only
+  // an inverted output, so the word select then takes them without an
+  // inverter on each of the 2,048 bits, and the inversion is made once for
+  // each input bit instead.
   for (genvar entry = 0; entry < POOL_ENTRIES; entry++) begin : g_pool
     logic         entry_clock;
-    logic [511:0] data;
+    logic [511:0] data;  // inverted
 
     rmp_clock_gate u_gate (
       .clk        (clk),
@@ -205,10 +209,10 @@ module rmp_sequencer_channel #(
     );
 
     always_ff @(posedge entry_clock) begin
-      data <= request_data;
+      data <= ~request_data;
     end
 
-    assign pool_data[entry] = data;
+    assign pool_data[entry] = ~data;
   end
 
   always_ff @(posedge clk) begin
