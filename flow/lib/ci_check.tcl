@@ -36,12 +36,14 @@ foreach line [split $unconstrained \n] {
     continue
   }
 
-  # A chain's first SI hangs on its scan_in port, whose functional paths are false, and the SI
-  # behind a lockup latch takes the latch's half cycle. Shift mode times both against scan_clk.
+  # A chain's first SI hangs on its scan_in port's buffer, and the port's functional paths are
+  # false. The SI behind a lockup latch takes the latch's half cycle. Shift mode times both
+  # against scan_clk.
   if {[llength $pin] && [get_property $pin lib_pin_name] eq "SI"} {
     set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
     set from_port [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]
-    if {$from_port || ($driver ne "" && [string match scan_lockup_* [get_full_name [get_property $driver instance]]])} {
+    set driver_name [expr {$driver eq "" ? "" : [get_full_name [$driver instance]]}]
+    if {$from_port || [string match scan_lockup_* $driver_name] || [string match scan_in_buffer_* $driver_name]} {
       incr chain_starts
       continue
     }
