@@ -113,9 +113,7 @@ module rmp_reorder (
   logic [7:0][5:0]   exit_index;
   logic [7:0][5:0]   exit_peer;
   logic [7:0][15:0]  exit_sequence;
-  logic [7:0][1:0]   exit_source;
-  logic [7:0][1:0]   exit_next;
-  logic [7:0][2:0][511:0] register_payload;
+  logic [7:0][511:0] exit_payload;
   logic [7:0]        spill_wanted;
   logic [7:0]        spill_allowed;
   logic [7:0]        next_copy;
@@ -357,6 +355,37 @@ module rmp_reorder (
   logic [1:0]       lane_drop;
   logic [1:0][5:0]  lane_advance;
 
+  // HELD RUNS
+  // The held run behind expected, the number of map bits set from bit 0 on,
+  // of every row that a lane may take. It does not depend on the frame, so
+  // it is counted once for both lanes.
+  function automatic logic [4:0] run_length(input logic [30:0] map);
+    run_length = 5'd31;
+    for (int position = 30; position >= 0; position--) begin
+      if (!map[position])
+        run_length = 5'(position);
+    end
+  endfunction
+
+  logic [3:0][4:0] bank_run;
+  logic [3:0][4:0] recent_run;
+  logic [3:0][4:0] unit_run;
+
+  for (genvar index = 0; index < 4; index++) begin : g_run
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [56:0] bank_row;
+    logic [56:0] recent_row;
+    logic [56:0] unit_row;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign bank_row          = bank_data[index];
+    assign recent_row        = recent_entry[index];
+    assign unit_row          = unit_entry[index];
+    assign bank_run[index]   = run_length(bank_row[46:16]);
+    assign recent_run[index] = run_length(recent_row[46:16]);
+    assign unit_run[index]   = run_length(unit_row[46:16]);
+  end
+
   rmp_reorder_lane u_west (
     .clk              (clk),
     .rst_n            (unit_reset_n[1]),
@@ -375,6 +404,9 @@ module rmp_reorder (
     .now_valid        (now_valid),
     .now_peer         (now_peer),
     .recent_entry     (recent_entry),
+    .bank_run         (bank_run),
+    .unit_run         (unit_run),
+    .recent_run       (recent_run),
     .tag_available    (low_available),
     .tag_index        (low_index),
     .pending          (lane_pending[0]),
@@ -418,6 +450,9 @@ module rmp_reorder (
     .now_valid        (now_valid),
     .now_peer         (now_peer),
     .recent_entry     (recent_entry),
+    .bank_run         (bank_run),
+    .unit_run         (unit_run),
+    .recent_run       (recent_run),
     .tag_available    (high_available),
     .tag_index        (high_index),
     .pending          (lane_pending[1]),
@@ -923,8 +958,7 @@ module rmp_reorder (
     .write_request(write_request),
     .write_ready  (exit_writing),
     .write_index  (write_index),
-    .write_source (exit_source),
-    .write_payload(register_payload),
+    .write_payload(exit_payload),
     .write_done   (write_done),
     .stored_valid (stored_valid),
     .stored_index (stored_index),
@@ -1031,10 +1065,8 @@ module rmp_reorder (
       .memory_data      (memory_data),
       .west_delivered   (exit_delivered[channel] & ~spill_blocked[channel]),
       .east_delivered   (exit_delivered[channel + 4] & ~spill_blocked[channel + 4]),
-      .west_payloads    (register_payload[channel]),
-      .east_payloads    (register_payload[channel + 4]),
-      .west_exit_next   (exit_next[channel]),
-      .east_exit_next   (exit_next[channel + 4]),
+      .west_payload     (exit_payload[channel]),
+      .east_payload     (exit_payload[channel + 4]),
       .next_west        (next_copy[channel]),
       .next_east        (next_copy[channel + 4]),
       .copy_west        (copied[channel]),
@@ -1052,7 +1084,7 @@ module rmp_reorder (
 `ifndef SYNTHESIS
     always @(posedge clk) begin
       if (reset_n && u_walker.direct_move)
-        assert (u_walker.copy_select[0] == {(3'd1 << exit_source[channel + 4]) & {3{u_walker.head_east}}, (3'd1 << exit_source[channel]) & {3{~u_walker.head_east}}} && u_walker.copy_select[7] == u_walker.copy_select[0])
+        assert (u_walker.east_select == {8{u_walker.head_east}} && u_walker.west_select == {8{~u_walker.head_east}})
           else $error("walker copy select differs from the port's exit on channel %0d", channel);
     end
 `endif
@@ -1099,9 +1131,7 @@ module rmp_reorder (
       .exit_index    (exit_index[port]),
       .exit_peer     (exit_peer[port]),
       .exit_sequence (exit_sequence[port]),
-      .exit_source   (exit_source[port]),
-      .exit_next     (exit_next[port]),
-      .register_payload(register_payload[port]),
+      .exit_payload  (exit_payload[port]),
       .spill_wanted  (spill_wanted[port]),
       .copied        (copied[port]),
       .written       (write_done[port]),

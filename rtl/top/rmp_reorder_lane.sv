@@ -21,6 +21,9 @@ module rmp_reorder_lane (
   input  logic [3:0]       now_valid,       // write-backs presented in this cycle, by channel
   input  logic [3:0][5:0]  now_peer,
   input  logic [3:0][56:0] recent_entry,    // presented one cycle ago, by channel
+  input  logic [3:0][4:0]  bank_run,        // held run behind expected of each row above
+  input  logic [3:0][4:0]  unit_run,
+  input  logic [3:0][4:0]  recent_run,
 
   // DECISION RESOURCES
   input  logic             tag_available,
@@ -109,9 +112,6 @@ module rmp_reorder_lane (
 
   logic [3:0][15:0] bank_distance;
   logic [3:0][15:0] recent_distance;
-  logic [3:0][4:0]  bank_run;
-  logic [3:0][4:0]  recent_run;
-  logic [3:0][4:0]  unit_run;
 
   // Sequence distance, with the upper byte taken for both borrows of the
   // lower one, which halves the borrow chain.
@@ -123,15 +123,6 @@ module rmp_reorder_lane (
     high        = minuend[15:8] - subtrahend[15:8];
     high_borrow = minuend[15:8] + ~subtrahend[15:8];
     difference  = {low[8] ? high_borrow : high, low[7:0]};
-  endfunction
-
-  // Held run behind expected: the number of map bits set from bit 0 on.
-  function automatic logic [4:0] run_length(input logic [30:0] map);
-    run_length = 5'd31;
-    for (int position = 30; position >= 0; position--) begin
-      if (!map[position])
-        run_length = 5'(position);
-    end
   endfunction
 
   for (genvar unit = 0; unit < 4; unit++) begin : g_same
@@ -165,7 +156,8 @@ module rmp_reorder_lane (
   assign recent_match = recent_same;
 
   // Distances and runs are taken against every channel's row and then
-  // selected, so neither waits for the channel mux.
+  // selected, so neither waits for the channel mux. The runs do not depend
+  // on the frame, so both lanes share them.
   for (genvar index = 0; index < 4; index++) begin : g_distance
     /* verilator lint_off UNUSEDSIGNAL */
     logic [56:0] bank_entry;
@@ -176,8 +168,6 @@ module rmp_reorder_lane (
     assign recent_value           = recent_entry[index];
     assign bank_distance[index]   = difference(sequence_copy[index], bank_entry[15:0]);
     assign recent_distance[index] = difference(sequence_copy[index], recent_value[15:0]);
-    assign bank_run[index]        = run_length(bank_entry[46:16]);
-    assign recent_run[index]      = run_length(recent_value[46:16]);
   end
 
   for (genvar unit = 0; unit < 4; unit++) begin : g_unit
@@ -188,7 +178,6 @@ module rmp_reorder_lane (
     assign row                 = unit_entry[unit];
     assign unit_match[unit]    = unit_valid[unit] & unit_same[unit];
     assign unit_distance[unit] = difference(sequence_copy[4], row[15:0]);
-    assign unit_run[unit]      = run_length(row[46:16]);
   end
 
   // At most one unit writes a channel in a cycle, so the matches are one-hot.

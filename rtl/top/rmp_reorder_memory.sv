@@ -8,8 +8,7 @@ module rmp_reorder_memory (
   input  logic [7:0]             write_request,
   input  logic [7:0]             write_ready,     // the port's payload waits for its write
   input  logic [7:0][5:0]        write_index,
-  input  logic [7:0][1:0]        write_source,    // frame register that holds the port's payload
-  input  logic [7:0][2:0][511:0] write_payload,
+  input  logic [7:0][511:0]      write_payload,   // each port's oldest payload
   output logic [7:0]             write_done,
   output logic                   stored_valid,    // a payload reached the macros in this cycle
   output logic [5:0]             stored_index,
@@ -75,21 +74,16 @@ module rmp_reorder_memory (
   end
 
   // SOURCE SELECTS
-  // The chosen frame register is kept one-hot in eight copies, each
-  // steering 64 bits of the payload mux, so that no select fans out to the
-  // whole word. The keep attribute stops synthesis from merging them.
-  logic [23:0] source_next;
-
-  always_comb begin
-    source_next = 24'd0;
-    for (int port = 0; port < 8; port++) begin
-      if (|eligible && write_port == 3'(port))
-        source_next[3*port +: 3] = 3'd1 << write_source[port];
-    end
-  end
-
-  logic [7:0][23:0] source;
+  // The chosen port is kept one-hot in eight copies, each steering 64 bits
+  // of the payload mux, so that no select fans out to the whole word. The
+  // keep attribute stops synthesis from merging them. A chosen port's exit
+  // stays the same until its payload is taken, so the port's exit payload
+  // is the one to write.
+  logic [7:0]       source_next;
+  logic [7:0][7:0]  source;
   logic             source_clock;
+
+  assign source_next = (|eligible) ? (8'd1 << write_port) : 8'd0;
 
   rmp_clock_gate u_source_gate (
     .clk        (clk),
@@ -113,20 +107,21 @@ module rmp_reorder_memory (
       take_address = take_address | (write_index[port] & {6{chosen[port]}});
   end
 
-  logic [12287:0] payloads;
-
-  assign payloads = write_payload;
-
   for (genvar part = 0; part < 8; part++) begin : g_take
-    logic [23:0] select;
-    logic [63:0] data;
+    logic [7:0]       select;
+    logic [7:0][63:0] masked;
+    logic [63:0]      data;
 
     assign select = source[part];
 
+    for (genvar port = 0; port < 8; port++) begin : g_mask
+      assign masked[port] = write_payload[port][64*part +: 64] & {64{select[port]}};
+    end
+
     always_comb begin
       data = 64'd0;
-      for (int index = 0; index < 24; index++)
-        data = data | (payloads[512*index + 64*part +: 64] & {64{select[index]}});
+      for (int port = 0; port < 8; port++)
+        data = data | masked[port];
     end
 
     assign take_data[64*part +: 64] = data;
@@ -229,11 +224,9 @@ module rmp_reorder_memory (
   // WRITE STAGE CHECKS
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (rst_n && chosen_ready) begin
-      for (int port = 0; port < 8; port++)
-        assert ((source[0][3*port +: 3] != 3'd0) == chosen[port] && $countones(source[0][3*port +: 3]) <= 1 && source[7] == source[0])
-          else $error("payload source select differs from the chosen port");
-    end
+    if (rst_n && chosen_ready)
+      assert (source[0] == chosen && source[7] == source[0])
+        else $error("payload source select differs from the chosen port");
   end
 `endif
 

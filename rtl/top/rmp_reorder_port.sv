@@ -36,9 +36,7 @@ module rmp_reorder_port #(
   output logic [5:0]        exit_index,
   output logic [5:0]        exit_peer,
   output logic [15:0]       exit_sequence,
-  output logic [1:0]        exit_source,    // register of the exit, for the payload write
-  output logic [1:0]        exit_next,      // register of the exit in the next cycle
-  output logic [2:0][511:0] register_payload,
+  output logic [511:0]      exit_payload,
   output logic              spill_wanted,
   input  logic              copied,
   input  logic              written,
@@ -288,14 +286,37 @@ module rmp_reorder_port #(
     end
   end
 
-  assign exit_source      = exit_held;
-  assign exit_next        = exit;
-  assign register_payload = payload;
   assign exit_slot        = slot[exit_held];
   assign exit_index       = index[exit_held];
   assign exit_peer        = exit_header[5:0];
   assign exit_sequence    = exit_header[29:14];
   assign spill_wanted     = exit_delivered & other_filling;
+
+  // EXIT PAYLOAD
+  // The walker copies and the payload write takes only the exit's payload,
+  // so it is selected here once for both. The exit is kept one-hot in eight
+  // copies, each steering 64 bits. The keep attribute stops synthesis from
+  // merging them.
+  logic [7:0][REGISTERS-1:0] exit_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    exit_copy <= {8{REGISTERS'(1) << exit}};
+  end
+
+  for (genvar part = 0; part < 8; part++) begin : g_exit_part
+    logic [REGISTERS-1:0][63:0] masked;
+
+    for (genvar register = 0; register < REGISTERS; register++) begin : g_mask
+      assign masked[register] = payload[register][64*part +: 64] & {64{exit_copy[part][register]}};
+    end
+
+    always_comb begin
+      exit_payload[64*part +: 64] = 64'd0;
+      for (int register = 0; register < REGISTERS; register++)
+        exit_payload[64*part +: 64] = exit_payload[64*part +: 64] | masked[register];
+    end
+  end
 
   // REGISTERS
   for (genvar register = 0; register < REGISTERS; register++) begin : g_register
@@ -429,6 +450,8 @@ module rmp_reorder_port #(
         else $error("registered exit state differs from its register");
       assert (taken == 0 || $onehot(oldest(taken, earlier)))
         else $error("frame registers have no single oldest frame");
+      assert (exit_copy[0] == REGISTERS'(1) << exit_held && exit_copy[7] == exit_copy[0])
+        else $error("kept exit selects differ from the registered exit");
     end
   end
 `endif

@@ -185,10 +185,11 @@ module rmp_reorder_tags (
       .gated_clk  (entry_clock)
     );
 
+    // The two writes always take different tags, so the hits select by AND-OR
     always_ff @(posedge entry_clock) begin
-      key   <= low_hit ? low_key[index/16] : high_key[index/16];
-      store <= low_hit ? low_store : high_store;
-      error <= low_hit ? low_error : high_error;
+      key   <= (low_key[index/16] & {24{low_hit}}) | (high_key[index/16] & {24{high_hit}});
+      store <= (low_store & low_hit) | (high_store & high_hit);
+      error <= (low_error & low_hit) | (high_error & high_hit);
     end
 
     assign tag_key[index]   = key;
@@ -265,6 +266,8 @@ module rmp_reorder_tags (
     if (rst_n) begin
       assert (!(low_write && tag_valid[low_written[0]]) && !(high_write && tag_valid[high_written[0]]))
         else $error("tag written while in use");
+      assert (!(low_write && high_write && low_written[0] == high_written[0]))
+        else $error("both tag writes take one tag");
       assert (!(low_write && !offered_before[low_written[0]]) && !(high_write && !offered_before[high_written[0]]))
         else $error("tag written without an offer in the cycle before");
       assert (offered == (({63'd0, low_available} << low_index) | ({63'd0, high_available} << high_index)))

@@ -144,12 +144,13 @@ module rmp_reorder_timer (
     marked_peer     <= report_peer;
   end
 
-  // One-hot peer select, from two decoded halves of the peer number
-  function automatic logic [63:0] decode(input logic valid, input logic [5:0] peer);
+  // One-hot peer select, from two decoded halves of the peer number. All
+  // selects every peer.
+  function automatic logic [63:0] decode(input logic valid, input logic all, input logic [5:0] peer);
     logic [7:0] upper;
     logic [7:0] lower;
-    upper = valid ? (8'd1 << peer[5:3]) : 8'd0;
-    lower = 8'd1 << peer[2:0];
+    upper = all ? 8'hFF : valid ? (8'd1 << peer[5:3]) : 8'd0;
+    lower = all ? 8'hFF : 8'd1 << peer[2:0];
     for (int index = 0; index < 64; index++)
       decode[index] = upper[index / 8] & lower[index % 8];
   endfunction
@@ -195,8 +196,8 @@ module rmp_reorder_timer (
 
     assign read_sent_peer      = sent_peer[channel];
     assign read_advance_peer   = advance_peer[channel];
-    assign read_sent_select    = decode(1'b1, read_sent_peer);
-    assign read_advance_select = decode(1'b1, read_advance_peer);
+    assign read_sent_select    = decode(1'b1, 1'b0, read_sent_peer);
+    assign read_advance_select = decode(1'b1, 1'b0, read_advance_peer);
 
     always_comb begin
       read_sent_count    = 6'd0;
@@ -267,17 +268,19 @@ module rmp_reorder_timer (
     assign sent_result = (sent_old == 6'd63) ? sent_old : sent_old + 6'd1;
 
     // A clear of the same peer wins over both events, so the values that the
-    // peers take are zeroed here once instead of in every peer.
+    // peers take are zeroed here once instead of in every peer. The reset
+    // acts as a clear of every peer through the two halves of the clear
+    // decode, which keeps it off the 512 clock gates.
     logic [5:0] advance_value;
     logic [5:0] sent_value;
 
-    assign advance_value = (update_clear && update_clear_peer == update_advance_peer) ? 6'd0 : advance_result;
-    assign sent_value    = (update_clear && update_clear_peer == update_sent_peer) ? 6'd0 : sent_result;
+    assign advance_value = (!rst_n || (update_clear && update_clear_peer == update_advance_peer)) ? 6'd0 : advance_result;
+    assign sent_value    = (!rst_n || (update_clear && update_clear_peer == update_sent_peer)) ? 6'd0 : sent_result;
 
-    assign sent_select    = decode(update_sent, update_sent_peer);
-    assign advance_select = decode(advancing, update_advance_peer);
-    assign clear_select   = decode(update_clear, update_clear_peer);
-    assign report_select  = decode(marked_channel[channel], marked_peer);
+    assign sent_select    = decode(update_sent, 1'b0, update_sent_peer);
+    assign advance_select = decode(advancing, 1'b0, update_advance_peer);
+    assign clear_select   = decode(update_clear, ~rst_n, update_clear_peer);
+    assign report_select  = decode(marked_channel[channel], 1'b0, marked_peer);
 
     for (genvar peer = 0; peer < 64; peer++) begin : g_peer
       logic       sent;
@@ -298,24 +301,24 @@ module rmp_reorder_timer (
 
       rmp_clock_gate u_count_gate (
         .clk        (clk),
-        .enable     (~rst_n | cleared | advanced | sent),
+        .enable     (cleared | advanced | sent),
         .test_enable(scan_en),
         .gated_clk  (count_clock)
       );
 
       always_ff @(posedge count_clock) begin
-        peer_count <= (advance_value & {6{advanced & rst_n}}) | (sent_value & {6{sent & ~advanced & rst_n}});
+        peer_count <= (advance_value & {6{advanced}}) | (sent_value & {6{sent & ~advanced}});
       end
 
       rmp_clock_gate u_age_gate (
         .clk        (clk),
-        .enable     (~rst_n | restart | report_select[peer] | aging),
+        .enable     (restart | report_select[peer] | aging),
         .test_enable(scan_en),
         .gated_clk  (age_clock)
       );
 
       always_ff @(posedge age_clock) begin
-        if (!rst_n || restart)
+        if (restart)
           peer_age <= AGE_NEW;
         else if (report_select[peer])
           peer_age <= AGE_REPORTED;

@@ -48,10 +48,8 @@ module rmp_reorder_walker (
   // FRAME REGISTERS
   input  logic              west_delivered,  // the port's oldest payload waits for this walker
   input  logic              east_delivered,
-  input  logic [2:0][511:0] west_payloads,   // every frame register of each port
-  input  logic [2:0][511:0] east_payloads,
-  input  logic [1:0]        west_exit_next,  // register of each port's exit in the next cycle
-  input  logic [1:0]        east_exit_next,
+  input  logic [511:0]      west_payload,    // each port's oldest payload
+  input  logic [511:0]      east_payload,
   output logic              next_west,       // the head waits for this port's oldest payload
   output logic              next_east,
   output logic              copy_west,
@@ -622,21 +620,18 @@ module rmp_reorder_walker (
   end
 
   // PAYLOAD CAPTURE
-  // The frame register to copy is selected one-hot from the next head and
-  // the ports' next exits, registered in eight copies of 64 bits each. The
-  // keep attribute stops synthesis from merging them.
-  logic            memory_capture;
-  logic            register_capture;
-  logic            capture_clock;
-  logic [511:0]    captured;
-  logic            head_west_load;
-  logic [5:0]      copy_select_next;
-  logic [7:0][5:0] copy_select;
-  logic [7:0]      memory_select;
+  // The source to copy from is registered one-hot, from the macro read and
+  // the next head, in eight copies each steering 64 bits. The keep
+  // attribute stops synthesis from merging them.
+  logic         memory_capture;
+  logic         register_capture;
+  logic         capture_clock;
+  logic [511:0] captured;
+  logic [7:0]   memory_select;
+  logic [7:0]   east_select;
+  logic [7:0]   west_select;
 
   assign register_capture = direct_move;
-  assign head_west_load   = ~head_load[32];
-  assign copy_select_next = {(3'd1 << east_exit_next) & {3{~head_west_load}}, (3'd1 << west_exit_next) & {3{head_west_load}}};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -654,20 +649,15 @@ module rmp_reorder_walker (
 
   for (genvar copy = 0; copy < 8; copy++) begin : g_capture
     (* keep *) always_ff @(posedge clk) begin
-      copy_select[copy]   <= copy_select_next;
       memory_select[copy] <= second_move & second_payload;
+      east_select[copy]   <= ~(second_move & second_payload) & head_load[32];
+      west_select[copy]   <= ~(second_move & second_payload) & ~head_load[32];
     end
 
     always_ff @(posedge capture_clock) begin
-      if (memory_select[copy])
-        captured[64*copy +: 64] <= memory_data[64*copy +: 64];
-      else
-        captured[64*copy +: 64] <= (west_payloads[0][64*copy +: 64] & {64{copy_select[copy][0]}})
-                                 | (west_payloads[1][64*copy +: 64] & {64{copy_select[copy][1]}})
-                                 | (west_payloads[2][64*copy +: 64] & {64{copy_select[copy][2]}})
-                                 | (east_payloads[0][64*copy +: 64] & {64{copy_select[copy][3]}})
-                                 | (east_payloads[1][64*copy +: 64] & {64{copy_select[copy][4]}})
-                                 | (east_payloads[2][64*copy +: 64] & {64{copy_select[copy][5]}});
+      captured[64*copy +: 64] <= (memory_data[64*copy +: 64] & {64{memory_select[copy]}})
+                               | (east_payload[64*copy +: 64] & {64{east_select[copy]}})
+                               | (west_payload[64*copy +: 64] & {64{west_select[copy]}});
     end
   end
 
