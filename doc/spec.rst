@@ -97,6 +97,13 @@ held costs one write and one read, and arrivals come at 4/3 per cycle, so the
 held share h must satisfy 2 x 4/3 x h <= 1, that is h <= 3/8. A store
 completion has no payload and is held in its tag alone.
 
+The macros therefore cannot take every payload as it arrives. At least 5/8
+of the read responses must pass the window in flops, so each port keeps its
+own frame registers (three of 512 bits) and each channel's walker one more
+for the response that the egress is sending. These registers are most of
+the window's flops. The walker and the payload write take only a port's
+oldest frame, so the port selects that frame's payload once for both.
+
 A response is held only when it reaches the window before an earlier response
 of the same peer. Each link delivers in order, so this happens only after the
 far end moves a peer from one port to the other. We take the far end to
@@ -416,12 +423,12 @@ session      8      the peer's session
 open         1      the peer accepts responses
 ===========  =====  ==============================================================
 
-Each port's response beats are collected in one of two frame registers of
+Each port's response beats are collected in one of three frame registers of
 that port. The parser passes up only checked, whole frames (asserted), so a
 frame can be picked on its header while its payload is still arriving. A
-frame whose header finds both registers of its port taken is dropped without
-an ack and counted in DROP_COUNT. A store completion or peer error has no
-payload and leaves its register at the pick.
+frame whose header finds all three registers of its port taken is dropped
+without an ack and counted in DROP_COUNT. A store completion or peer error
+has no payload and leaves its register at the pick.
 
 The west arbiter picks among ports 0 to 3 and the east arbiter among ports 4
 to 7, each round-robin over the channels. When both ports of one channel
