@@ -1104,7 +1104,7 @@ module rmp_sequencer_channel #(
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .load_valid   (load_valid[side]),
-      .load_header  (header),
+      .load_header_n(~header),
       .load_store   (request_send & head_store),
       .load_pool    (rq_pool[rq_head]),
       .room         (port_room[side]),

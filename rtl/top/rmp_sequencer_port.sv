@@ -6,7 +6,7 @@ module rmp_sequencer_port #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         load_valid,
-  input  logic [127:0] load_header,
+  input  logic [127:0] load_header_n,  // inverted
   input  logic         load_store,
   input  logic [1:0]   load_pool,
   output logic         room,
@@ -30,18 +30,24 @@ module rmp_sequencer_port #(
 
   // PENDING FRAME
   // A committed frame waits here for a transmit credit, so the next frame is
-  // ready to leave as soon as the credit comes back.
+  // ready to leave as soon as the credit comes back. The header arrives and
+  // is held inverted, like the store pool's words, so the flops' inverted
+  // output feeds the beat multiplexer directly and the inversion falls into
+  // the channel's header logic.
   logic         pending_valid;
   logic         pending_store;
   logic [1:0]   pending_pool;
   logic [5:0]   pending_peer;
   logic [127:0] pending_header;
+  logic [127:0] pending_header_n;  // inverted
   logic         pending_clock;
   logic         start;
   logic         active_valid;
   logic [3:0]   queued;  // frames sent down and not yet credited
   logic         pending_match;
   logic         cancel_valid;
+
+  assign pending_header = ~pending_header_n;
 
   // An aborting peer's frame still waiting here is dropped instead of sent,
   // because its credit may never come while the port waits for free slots.
@@ -70,7 +76,7 @@ module rmp_sequencer_port #(
   );
 
   always_ff @(posedge pending_clock) begin
-    pending_header <= load_header;
+    pending_header_n <= load_header_n;
     pending_store  <= load_store;
     pending_pool   <= load_pool;
   end
