@@ -388,8 +388,16 @@ write-backs forwarded at S1 are all that an operation can miss in the bank.
   full port, a late grant) sends itself and every request issued behind it
   back to be issued again, which keeps the channel in order. A waiting
   request is retried whenever the issue slot is free.
-- Store data waits in a pool of four 512-bit entries per channel, which keeps
-  both ports busy at one store every three cycles.
+- Store data waits in a pool of four 512-bit entries per channel. A store
+  holds its entry from the pop until its last data beat leaves, which takes
+  at least eight cycles, and longer while its port still sends the frame
+  before it. Each port therefore needs an entry for the frame it sends and
+  one for the frame behind it. A trial with three entries (on commit 933a397)
+  gave 3.208 cycles per store in the workload and 3.223 in the first phase of
+  the skew run.
+- The pool's words and each port's pending header are held inverted. The
+  scan flops have only an inverted output, and the beat multiplexer takes it
+  without an inverter on every bit.
 - Each port has a pending-frame register that waits for its transmit credit.
   If the chosen port's register is full, the other usable port takes the
   frame. This holds for ACK frames as well.
