@@ -20,10 +20,11 @@ module rmp_reorder_timer (
 );
 
   // The age counts ticks in a Johnson code, so a tick only shifts it. Ages
-  // 0 to 5 run 000, 001, 011, 111, 110, 100, and a reported peer holds 010.
+  // 0 to 5 run 000, 100, 110, 111, 011, 001, and a reported peer holds 101,
+  // so an age that no longer counts is told by its two low bits.
   localparam logic [2:0] AGE_NEW      = 3'b000;
-  localparam logic [2:0] AGE_EXPIRED  = 3'b100;
-  localparam logic [2:0] AGE_REPORTED = 3'b010;
+  localparam logic [2:0] AGE_EXPIRED  = 3'b001;
+  localparam logic [2:0] AGE_REPORTED = 3'b101;
 
   // EPOCH TICK
   // The count is compared, not reloaded, so a new RESPONSE_TIMEOUT applies at
@@ -297,7 +298,7 @@ module rmp_reorder_timer (
       assign advanced = advance_select[peer];
       assign cleared  = clear_select[peer];
       assign restart  = cleared | advanced | (sent & sent_first);
-      assign aging    = tick_copy[2*channel + peer/32] & (peer_count != 6'd0) & (peer_age != AGE_EXPIRED) & (peer_age != AGE_REPORTED);
+      assign aging    = tick_copy[2*channel + peer/32] & (peer_count != 6'd0) & ~(peer_age[0] & ~peer_age[1]);
 
       rmp_clock_gate u_count_gate (
         .clk        (clk),
@@ -323,7 +324,7 @@ module rmp_reorder_timer (
         else if (report_select[peer])
           peer_age <= AGE_REPORTED;
         else
-          peer_age <= {peer_age[1:0], ~peer_age[2]};
+          peer_age <= {~peer_age[0], peer_age[2:1]};
       end
 
       assign count[peer] = peer_count;
