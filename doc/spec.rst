@@ -492,6 +492,12 @@ the payload macros. Its write is queued in the frame register and carried
 out when the macros are free, and a walker reads the payload only after the
 tag table has marked it written.
 
+A tag keeps only the low 9 bits of its sequence. The live tags of one peer
+lie within the delivery list's eight entries of up to 32 responses and the
+31 responses ahead of expected, which is under 300 sequences, so the
+shortened key never matches two tags. Simulation checks every lookup
+against the full sequence.
+
 Each channel keeps a delivery order list of eight entries in decision order,
 and a walker hands its frames to the egress one at a time. A delivered
 arrival enters the list as a reference to its frame register, and its run of

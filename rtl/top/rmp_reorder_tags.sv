@@ -67,7 +67,13 @@ module rmp_reorder_tags (
     purging_peer <= {4{purge_peer}};
   end
 
-  logic [63:0][23:0] tag_key;
+  // A tag keeps only the low bits of its sequence. The live tags of one
+  // peer lie within the delivery list's 8 entries of up to 32 responses and
+  // the 31 ahead of expected, so they are always less than 512 apart and the
+  // shortened key never matches two of them.
+  localparam int KEY_BITS = 17;  // {channel, peer, sequence[8:0]}
+
+  logic [63:0][KEY_BITS-1:0] tag_key;
   logic [63:0]       tag_store;
   logic [63:0]       tag_error;
 
@@ -153,7 +159,7 @@ module rmp_reorder_tags (
     logic        high_hit;
     logic        freed;
     logic        entry_clock;
-    logic [23:0] key;
+    logic [KEY_BITS-1:0] key;
     logic        store;
     logic        error;
 
@@ -161,7 +167,7 @@ module rmp_reorder_tags (
     assign high_hit = high_write & (high_written[index/16] == 6'(index));
 
     always_comb begin
-      freed = purging[index/16] & (tag_key[index][23:16] == purging_peer[index/16]);
+      freed = purging[index/16] & (tag_key[index][KEY_BITS-1:9] == purging_peer[index/16]);
       for (int walker = 0; walker < 4; walker++) begin
         if (free_valid[walker] && free_index[walker] == 6'(index))
           freed = 1'b1;
@@ -187,7 +193,7 @@ module rmp_reorder_tags (
 
     // The two writes always take different tags, so the hits select by AND-OR
     always_ff @(posedge entry_clock) begin
-      key   <= (low_key[index/16] & {24{low_hit}}) | (high_key[index/16] & {24{high_hit}});
+      key   <= ({low_key[index/16][23:16], low_key[index/16][8:0]} & {KEY_BITS{low_hit}}) | ({high_key[index/16][23:16], high_key[index/16][8:0]} & {KEY_BITS{high_hit}});
       store <= (low_store & low_hit) | (high_store & high_hit);
       error <= (low_error & low_hit) | (high_error & high_hit);
     end
@@ -208,7 +214,10 @@ module rmp_reorder_tags (
 
   // The key is held in four copies, one for each sixteen tags, which keeps
   // its load low. The keep attribute stops synthesis from merging them.
-  logic [3:0][23:0] key;
+  logic [3:0][KEY_BITS-1:0] key;
+  logic [21:0]              granted_key;
+
+  assign granted_key = lookup_key[lookup_channel];
 
   always_comb begin
     lookup_channel = last_lookup;
@@ -240,7 +249,7 @@ module rmp_reorder_tags (
 
   for (genvar copy = 0; copy < 4; copy++) begin : g_key
     (* keep *) always_ff @(posedge key_clock) begin
-      key[copy] <= {lookup_channel, lookup_key[lookup_channel]};
+      key[copy] <= {lookup_channel, granted_key[21:16], granted_key[8:0]};
     end
   end
 
@@ -262,6 +271,21 @@ module rmp_reorder_tags (
 
   // ALLOCATION AND LOOKUP CHECKS
 `ifndef SYNTHESIS
+  // The full sequences, kept here only to check the shortened keys
+  logic [63:0][15:0] full_sequence;
+  logic [15:0]       lookup_sequence;
+
+  always @(posedge clk) begin
+    for (int index = 0; index < 64; index++) begin
+      if (low_write && low_written[0] == 6'(index))
+        full_sequence[index] <= low_key[0][15:0];
+      if (high_write && high_written[0] == 6'(index))
+        full_sequence[index] <= high_key[0][15:0];
+    end
+    if (|lookup_request)
+      lookup_sequence <= granted_key[15:0];
+  end
+
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(low_write && tag_valid[low_written[0]]) && !(high_write && tag_valid[high_written[0]]))
@@ -274,6 +298,8 @@ module rmp_reorder_tags (
         else $error("one-hot offered tags differ from the candidates");
       assert (!(|lookup_done) || $onehot(match))
         else $error("walker lookup of key %h found %0d tags", key[0], $countones(match));
+      assert (!(|lookup_done) || full_sequence[lookup_index] == lookup_sequence)
+        else $error("shortened tag key matched sequence %h for %h", full_sequence[lookup_index], lookup_sequence);
     end
   end
 `endif
