@@ -65,7 +65,7 @@ module rmp_reorder_lane (
   logic        recent_same;
   logic [5:0]  first_peer;
   logic [15:0] first_sequence;
-  logic [4:0][15:0] sequence_copy;  // one per channel row, one for the units
+  logic [4:0][15:0] sequence_copy;  // one per bank row, one for the write-backs
   logic [7:0]  first_session;
   logic        first_store;
   logic        first_error;
@@ -77,7 +77,8 @@ module rmp_reorder_lane (
       first_valid <= pick_valid;
   end
 
-  // The sequence feeds twelve subtractors, so each group takes its own kept copy
+  // The sequence feeds nine subtractors, so the bank rows and the write-backs
+  // take their own kept copies
   (* keep *)
   always_ff @(posedge clk) begin
     sequence_copy <= {5{pick_sequence}};
@@ -103,6 +104,7 @@ module rmp_reorder_lane (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [56:0]      recent_row;  // only expected is compared here
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [56:0]      unit_row;
   logic [3:0]       unit_match;
   logic [3:0][15:0] unit_distance;
   logic             recent_match;
@@ -111,7 +113,6 @@ module rmp_reorder_lane (
   logic [4:0]       found_run;
 
   logic [3:0][15:0] bank_distance;
-  logic [3:0][15:0] recent_distance;
 
   // Sequence distance, with the upper byte taken for both borrows of the
   // lower one, which halves the borrow chain.
@@ -133,21 +134,21 @@ module rmp_reorder_lane (
 
   logic [15:0] bank_distance_row;
   logic [15:0] recent_distance_row;
+  logic [15:0] unit_distance_row;
   logic [4:0]  bank_run_row;
   logic [4:0]  recent_run_row;
+  logic [4:0]  unit_run_row;
 
   always_comb begin
     bank_row            = 57'd0;
     recent_row          = 57'd0;
     bank_distance_row   = 16'd0;
-    recent_distance_row = 16'd0;
     bank_run_row        = 5'd0;
     recent_run_row      = 5'd0;
     for (int index = 0; index < 4; index++) begin
       bank_row            = bank_row | (bank_data[index] & {57{first_select[index]}});
       recent_row          = recent_row | (recent_entry[index] & {57{first_select[index]}});
       bank_distance_row   = bank_distance_row | (bank_distance[index] & {16{first_select[index]}});
-      recent_distance_row = recent_distance_row | (recent_distance[index] & {16{first_select[index]}});
       bank_run_row        = bank_run_row | (bank_run[index] & {5{first_select[index]}});
       recent_run_row      = recent_run_row | (recent_run[index] & {5{first_select[index]}});
     end
@@ -155,19 +156,18 @@ module rmp_reorder_lane (
 
   assign recent_match = recent_same;
 
-  // Distances and runs are taken against every channel's row and then
-  // selected, so neither waits for the channel mux. The runs do not depend
-  // on the frame, so both lanes share them.
+  // The distances to the bank's rows and to the write-backs are taken
+  // against every row and then selected, because the macro data and the
+  // matches come late. The recent write-backs come from flops, so their row
+  // is selected first and subtracted once. The runs do not depend on the
+  // frame, so both lanes share them.
   for (genvar index = 0; index < 4; index++) begin : g_distance
     /* verilator lint_off UNUSEDSIGNAL */
     logic [56:0] bank_entry;
-    logic [56:0] recent_value;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign bank_entry             = bank_data[index];
-    assign recent_value           = recent_entry[index];
-    assign bank_distance[index]   = difference(sequence_copy[index], bank_entry[15:0]);
-    assign recent_distance[index] = difference(sequence_copy[index], recent_value[15:0]);
+    assign bank_entry           = bank_data[index];
+    assign bank_distance[index] = difference(sequence_copy[index], bank_entry[15:0]);
   end
 
   for (genvar unit = 0; unit < 4; unit++) begin : g_unit
@@ -182,15 +182,23 @@ module rmp_reorder_lane (
 
   // At most one unit writes a channel in a cycle, so the matches are one-hot.
   always_comb begin
+    unit_row          = 57'd0;
+    unit_distance_row = 16'd0;
+    unit_run_row      = 5'd0;
+    for (int unit = 0; unit < 4; unit++) begin
+      unit_row          = unit_row | (unit_entry[unit] & {57{unit_match[unit]}});
+      unit_distance_row = unit_distance_row | (unit_distance[unit] & {16{unit_match[unit]}});
+      unit_run_row      = unit_run_row | (unit_run[unit] & {5{unit_match[unit]}});
+    end
+  end
+
+  assign recent_distance_row = difference(sequence_copy[4], recent_row[15:0]);
+
+  always_comb begin
     if (|unit_match) begin
-      found          = 57'd0;
-      found_distance = 16'd0;
-      found_run      = 5'd0;
-      for (int unit = 0; unit < 4; unit++) begin
-        found          = found | (unit_entry[unit] & {57{unit_match[unit]}});
-        found_distance = found_distance | (unit_distance[unit] & {16{unit_match[unit]}});
-        found_run      = found_run | (unit_run[unit] & {5{unit_match[unit]}});
-      end
+      found          = unit_row;
+      found_distance = unit_distance_row;
+      found_run      = unit_run_row;
     end else if (recent_match) begin
       found          = recent_row;
       found_distance = recent_distance_row;
