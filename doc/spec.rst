@@ -395,9 +395,12 @@ write-backs forwarded at S1 are all that an operation can miss in the bank.
   one for the frame behind it. A trial with three entries (on commit 933a397)
   gave 3.208 cycles per store in the workload and 3.223 in the first phase of
   the skew run.
-- The pool's words and each port's pending header are held inverted. The
-  scan flops have only an inverted output, and the beat multiplexer takes it
-  without an inverter on every bit.
+- An entry is sent by one port at most, so each entry first picks the word
+  of its beat and each port then picks its entry. Both one-hot selects are
+  registered a cycle ahead.
+- Each port's pending header is held inverted. The scan flops have only an
+  inverted output, and the beat multiplexer takes it without an inverter on
+  every bit.
 - Each port has a pending-frame register that waits for its transmit credit.
   If the chosen port's register is full, the other usable port takes the
   frame. This holds for ACK frames as well.

@@ -193,13 +193,9 @@ module rmp_sequencer_channel #(
     assign rq_pool[entry]    = pool;
   end
 
-  // Store words are kept inverted. The flops that have a scan twin give only
-  // an inverted output, so the word select then takes them without an
-  // inverter on each of the 2,048 bits, and the inversion is made once for
-  // each input bit instead.
   for (genvar entry = 0; entry < POOL_ENTRIES; entry++) begin : g_pool
     logic         entry_clock;
-    logic [511:0] data;  // inverted
+    logic [511:0] data;
 
     rmp_clock_gate u_gate (
       .clk        (clk),
@@ -209,10 +205,10 @@ module rmp_sequencer_channel #(
     );
 
     always_ff @(posedge entry_clock) begin
-      data <= ~request_data;
+      data <= request_data;
     end
 
-    assign pool_data[entry] = ~data;
+    assign pool_data[entry] = data;
   end
 
   always_ff @(posedge clk) begin
@@ -1083,18 +1079,50 @@ module rmp_sequencer_channel #(
   assign load_valid[0] = (request_send & ~port_east) | (frame_send & ~ackframe_east) | open_fire;
   assign load_valid[1] = (request_send & port_east) | (frame_send & ackframe_east);
 
-  // Each port picks its store word by an AND-OR over all sixteen words of the
-  // pool, with the one-hot select that the port registered a cycle ahead.
-  // Every 32-bit quarter of the word takes its own copy of the select.
-  logic [63:0] read_select [2];
+  // STORE WORD SELECT
+  // An entry is sent by one port at most, so each entry first picks the word
+  // of its beat and each port then picks its entry, two AND-ORs of four in
+  // place of one of sixteen for each port. Both one-hot selects are
+  // registered a cycle ahead from the ports' next words, and every 32-bit
+  // quarter of the word takes its own copy of them.
+  logic [15:0]      next_select [2];
+  logic [63:0]      entry_beat;  // {entry, beat} for each quarter
+  logic [31:0]      port_entry;  // {side, entry} for each quarter
+  logic [127:0]     entry_word [POOL_ENTRIES];
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_beat[16*copy +: 16] <= '0;
+        port_entry[8*copy +: 8]   <= '0;
+      end else begin
+        entry_beat[16*copy +: 16] <= next_select[0] | next_select[1];
+        for (int entry = 0; entry < POOL_ENTRIES; entry++) begin
+          port_entry[8*copy + entry]     <= |next_select[0][4*entry +: 4];
+          port_entry[8*copy + 4 + entry] <= |next_select[1][4*entry +: 4];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < POOL_ENTRIES; entry++) begin
+      entry_word[entry] = '0;
+      for (int quarter = 0; quarter < 4; quarter++)
+        for (int beat = 0; beat < 4; beat++)
+          entry_word[entry][32*quarter +: 32] = entry_word[entry][32*quarter +: 32]
+                                              | (pool_data[entry][128*beat + 32*quarter +: 32] & {32{entry_beat[16*quarter + 4*entry + beat]}});
+    end
+  end
 
   for (genvar side = 0; side < 2; side++) begin : g_port
     always_comb begin
       read_word[side] = '0;
       for (int quarter = 0; quarter < 4; quarter++)
-        for (int word = 0; word < 16; word++)
+        for (int entry = 0; entry < POOL_ENTRIES; entry++)
           read_word[side][32*quarter +: 32] = read_word[side][32*quarter +: 32]
-                                            | (pool_data[word / 4][128*(word % 4) + 32*quarter +: 32] & {32{read_select[side][16*quarter + word]}});
+                                            | (entry_word[entry][32*quarter +: 32] & {32{port_entry[8*quarter + 4*side + entry]}});
     end
 
     rmp_sequencer_port #(
@@ -1112,7 +1140,7 @@ module rmp_sequencer_channel #(
       .credit       (tx_credit[side]),
       .read_active  (read_active[side]),
       .read_pool    (read_pool[side]),
-      .read_select  (read_select[side]),
+      .next_select  (next_select[side]),
       .read_word    (read_word[side]),
       .release_valid(release_port[side]),
       .release_pool (release_index[side]),

@@ -14,7 +14,7 @@ module rmp_sequencer_port #(
   input  logic         credit,
   output logic         read_active,
   output logic [1:0]   read_pool,
-  output logic [63:0]  read_select,  // four copies, one for each 32-bit quarter
+  output logic [15:0]  next_select,  // one-hot {entry, beat} of the word that leaves in the next cycle
   input  logic [127:0] read_word,
   output logic         release_valid,
   output logic [1:0]   release_pool,
@@ -31,9 +31,9 @@ module rmp_sequencer_port #(
   // PENDING FRAME
   // A committed frame waits here for a transmit credit, so the next frame is
   // ready to leave as soon as the credit comes back. The header arrives and
-  // is held inverted, like the store pool's words, so the flops' inverted
-  // output feeds the beat multiplexer directly and the inversion falls into
-  // the channel's header logic.
+  // is held inverted. The flops that have a scan twin give only an inverted
+  // output, which then feeds the beat multiplexer directly, and the
+  // inversion falls into the channel's header logic.
   logic         pending_valid;
   logic         pending_store;
   logic [1:0]   pending_pool;
@@ -121,12 +121,9 @@ module rmp_sequencer_port #(
     end
   end
 
-  // WORD SELECT
-  // The store word that leaves in the next cycle is chosen a cycle ahead and
-  // held one-hot (pool entry times four plus beat), so the output multiplexer
-  // has a registered select and no compare in front of it.
-  logic [15:0] next_select;
-
+  // NEXT WORD
+  // The store word that leaves in the next cycle is chosen a cycle ahead, so
+  // the channel can register its one-hot select.
   always_comb begin
     next_select = '0;
     if (active_valid) begin
@@ -134,18 +131,6 @@ module rmp_sequencer_port #(
         next_select[{active_pool, active_beat + 2'd1}] = 1'b1;
     end else if (start && pending_store) begin
       next_select[{pending_pool, 2'd0}] = 1'b1;
-    end
-  end
-
-  // Each quarter of the word has its own kept copy of the select, which
-  // cuts the load on every select flop from 128 to 32
-  for (genvar copy = 0; copy < 4; copy++) begin : g_select
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        read_select[16*copy +: 16] <= '0;
-      else
-        read_select[16*copy +: 16] <= next_select;
     end
   end
 
@@ -163,13 +148,19 @@ module rmp_sequencer_port #(
   assign frame_data  = read_word | (active_valid ? 128'd0 : pending_header);
 
 `ifndef SYNTHESIS
+  logic [15:0] select_seen;
+
+  always @(posedge clk) begin
+    select_seen <= rst_n ? next_select : 16'd0;
+  end
+
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(load_valid && !room))
         else $error("frame loaded into a port that had no room");
       assert (!(credit && queued == 4'd0))
         else $error("transmit credit returned with no frame outstanding");
-      assert (read_select == {4{active_valid ? 16'(1) << {active_pool, active_beat} : 16'd0}})
+      assert (select_seen == (active_valid ? 16'(1) << {active_pool, active_beat} : 16'd0))
         else $error("store word select out of step with the active beat");
     end
   end
