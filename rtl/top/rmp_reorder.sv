@@ -300,7 +300,7 @@ module rmp_reorder (
 
     assign bank_write         = sweep_active | now_valid[channel];
     assign bank_write_address = sweep_active ? sweep_address : now_peer[channel];
-    assign bank_write_data    = sweep_active ? 64'd0 : {7'd0, now_entry[channel]};
+    assign bank_write_data    = {7'd0, now_entry[channel]};
 
     rmp_regfile_64x64 u_bank (
       .write_clk    (clk),
@@ -620,21 +620,24 @@ module rmp_reorder (
 
     assign now_valid[channel]     = (west_here & lane_write[0]) | (east_here & lane_write[1]) | abort_here | open_here;
 
-    always_comb begin
-      if (west_here) begin
-        now_peer[channel]  = lane_peer[0];
-        now_entry[channel] = lane_entry[0];
-      end else if (east_here) begin
-        now_peer[channel]  = lane_peer[1];
-        now_entry[channel] = lane_entry[1];
-      end else if (abort_here) begin
-        now_peer[channel]  = abort_unit_peer;
-        now_entry[channel] = abort_entry;
-      end else begin
-        now_peer[channel]  = open_unit_peer;
-        now_entry[channel] = {1'b1, open_unit_session, 32'd0, open_unit_expected};
-      end
+    // The four sources never meet on one channel, so they are merged by
+    // AND-OR. With none of them the record is zero, which the sweep writes.
+    assign now_peer[channel]  = (lane_peer[0] & {6{west_here}})
+                              | (lane_peer[1] & {6{east_here}})
+                              | (abort_unit_peer & {6{abort_here}})
+                              | (open_unit_peer & {6{open_here}});
+    assign now_entry[channel] = (lane_entry[0] & {57{west_here}})
+                              | (lane_entry[1] & {57{east_here}})
+                              | (abort_entry & {57{abort_here}})
+                              | ({1'b1, open_unit_session, 32'd0, open_unit_expected} & {57{open_here}});
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (reset_n)
+        assert ($countones({west_here, east_here, abort_here, open_here}) <= 1 && !(sweep_active && (west_here || east_here || abort_here || open_here)))
+          else $error("write-back sources meet on channel %0d", channel);
     end
+`endif
 
     always_ff @(posedge clk) begin
       if (!reset_n)
