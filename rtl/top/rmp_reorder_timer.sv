@@ -188,24 +188,29 @@ module rmp_reorder_timer (
     logic [63:0]      report_select;
 
     // READ
-    // The two counts are read through one-hot AND-OR selects, which cost far
-    // less than two 64-way binary muxes.
-    logic [63:0] read_sent_select;
-    logic [63:0] read_advance_select;
-    logic [5:0]  read_sent_count;
-    logic [5:0]  read_advance_count;
+    // The two counts are read through one-hot AND-OR selects in two levels,
+    // first within each group of eight peers and then across the groups,
+    // which cost far less than two 64-way binary muxes.
+    logic [7:0][5:0] sent_group;
+    logic [7:0][5:0] advance_group;
+    logic [5:0]      read_sent_count;
+    logic [5:0]      read_advance_count;
 
-    assign read_sent_peer      = sent_peer[channel];
-    assign read_advance_peer   = advance_peer[channel];
-    assign read_sent_select    = decode(1'b1, 1'b0, read_sent_peer);
-    assign read_advance_select = decode(1'b1, 1'b0, read_advance_peer);
+    assign read_sent_peer    = sent_peer[channel];
+    assign read_advance_peer = advance_peer[channel];
 
     always_comb begin
+      sent_group         = '0;
+      advance_group      = '0;
       read_sent_count    = 6'd0;
       read_advance_count = 6'd0;
       for (int peer = 0; peer < 64; peer++) begin
-        read_sent_count    = read_sent_count | (count[peer] & {6{read_sent_select[peer]}});
-        read_advance_count = read_advance_count | (count[peer] & {6{read_advance_select[peer]}});
+        sent_group[peer / 8]    = sent_group[peer / 8] | (count[peer] & {6{read_sent_peer[2:0] == 3'(peer % 8)}});
+        advance_group[peer / 8] = advance_group[peer / 8] | (count[peer] & {6{read_advance_peer[2:0] == 3'(peer % 8)}});
+      end
+      for (int group = 0; group < 8; group++) begin
+        read_sent_count    = read_sent_count | (sent_group[group] & {6{read_sent_peer[5:3] == 3'(group)}});
+        read_advance_count = read_advance_count | (advance_group[group] & {6{read_advance_peer[5:3] == 3'(group)}});
       end
     end
 
