@@ -102,7 +102,10 @@ of the read responses must pass the window in flops, so each port keeps its
 own frame registers (three of 512 bits) and each channel's walker one more
 for the response that the egress is sending. These registers are most of
 the window's flops. The walker and the payload write take only a port's
-oldest frame, so the port selects that frame's payload once for both.
+oldest frame, so the port selects that frame's payload once for both. The
+payload leaves the port inverted, and the walker's copy and the payload
+macros hold it inverted, because the kit's scan flops have only an inverted
+output and no inverter is then needed behind them.
 
 A response is held only when it reaches the window before an earlier response
 of the same peer. Each link delivers in order, so this happens only after the
@@ -1341,8 +1344,14 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   with that run's miss turned into a pass, and the elastic buffer's
   ``entries`` bus unpacked, the runs reach 99.9% of lines and 99.8% of
   branches. The unpacked bus is needed because Verilator's coverage build
-  reads a stale value of the packed one. That RTL change has not been made,
-  because the routed partition was being signed off.
+  reads a stale value of the packed one, and it is in the RTL since 3f5c94b.
+- Every ASAP7 scan flop has only an inverted output, so synthesis maps each
+  register to ``DFFHQNx1`` with an ``INVx1`` behind it, and ABC can absorb
+  that inverter only where logic follows. The top's netlist at 8c64cfe holds
+  29,942 ``INVx1`` for its 55,883 flops, 15% of its 196,172 cells.
+  Registers that feed registers can hold their value inverted instead (the
+  sequencer's pending header does so since f5e5ccd); no flow step does this
+  for the rest yet.
 - After reset the sequencer's abort bitmap holds unknowns in the four-state
   simulation (its masks are shifted by unreset peer registers). No control
   output is unknown, and the assertions that read it compare with ===.

@@ -60,10 +60,12 @@ report-$(1):
 cts-$(1): place-$(1)
 	$$(call orfs,$(1)) cts
 
-# The repair round on the routed database replaces 5_route.odb, from which the finish starts
+# The repair round on the routed database replaces 5_route.odb, from which the finish starts.
+# A block turns it on with ROUTE_REPAIR = 1 in its config.
 route-$(1): cts-$(1)
 	$$(call orfs,$(1)) route
-	if $$(call stale,$$(call results,$(1))/5_4_eco.odb,$$(call results,$(1))/5_3_fillcell.odb); then \
+	if grep -q '^export ROUTE_REPAIR = 1' flow/$(1)/config.mk && \
+	  $$(call stale,$$(call results,$(1))/5_4_eco.odb,$$(call results,$(1))/5_3_fillcell.odb); then \
 	  $$(call openroad,$(1),route_repair) && \
 	  cp $$(call results,$(1))/5_4_eco.odb $$(call results,$(1))/5_route.odb; fi
 

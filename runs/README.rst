@@ -24,6 +24,7 @@ rmp_port-05, clock tree        26937c0      4_cts         -0.4 ps              -
 rmp_port-05, global route      26937c0      5_1_grt       +0.1 ps              0.0        +15.0 ps     0          none   --
 rmp_port-05, routed, sign-off  26937c0      6_final       -44.3 ps             --         -368 ps +    --         1      9,655.5 um2
 vettore_rmp-03                 9c80d34      placed        -422.5 ps            -123 ns    not judged   not run    none   236,779 um2 \*
+vettore_rmp-04                 8c64cfe      placed        -638.4 ps            -370 ns    not judged   not run    none   237,901 um2 \*
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
@@ -36,5 +37,5 @@ snapshot of the tree was not recorded.
 Pictures: rmp_port_routed.png (the routed partition of run 05, written by the flow's
 final report), rmp_port_placed.png (the partition after placement, replay SRAMs on the west
 edge, descriptor regfile at the north edge) and vettore_rmp_placed.png (the top after
-placement in run 03, eight partitions on the south edge, the centre column between u_port3 and
+placement in run 04, eight partitions on the south edge, the centre column between u_port3 and
 u_port4). Both are written by ``make picture-rmp_port`` and ``make picture-vettore_rmp``.

@@ -68,6 +68,9 @@ export CLOCK_PORT_ALIGN = rx_clk
 export SKIP_REPORT_METRICS = 1
 
 # ROUTE REPAIR
+# Off: in its first run (rmp_port-06) the incremental global route handed the detailed router
+# guides for every net, which it then drew again over the routed wires (1.9 million markers).
+export ROUTE_REPAIR = 0
 # Hold is repaired again on the extracted layout, with a few ps for the difference from sign-off
 export ECO_HOLD_MARGIN = 4
 

@@ -72,5 +72,8 @@ export CLOCK_PARTITION_LATENCY = $(PARTITION_VIEWS)/rmp_port_clock.txt
 export SKIP_REPORT_METRICS = 1
 
 # ROUTE REPAIR
+# Off: in its first run (rmp_port-06) the incremental global route handed the detailed router
+# guides for every net, which it then drew again over the routed wires (1.9 million markers).
+export ROUTE_REPAIR = 0
 # Hold is repaired again on the extracted layout, with a few ps for the difference from sign-off
 export ECO_HOLD_MARGIN = 4
