@@ -113,7 +113,7 @@ module rmp_reorder (
   logic [7:0][5:0]   exit_index;
   logic [7:0][5:0]   exit_peer;
   logic [7:0][15:0]  exit_sequence;
-  logic [7:0][511:0] exit_payload;
+  logic [7:0][511:0] exit_payload_n;
   logic [7:0]        spill_wanted;
   logic [7:0]        spill_allowed;
   logic [7:0]        next_copy;
@@ -666,8 +666,9 @@ module rmp_reorder (
     logic [3:0]  unit_match;
     logic        recent_here;
     logic [56:0] unit_found;
+    logic [56:0] found;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [56:0] answer;  // the open bit is not answered
+    logic [56:0] answer_n;  // inverted, and the open bit is not answered
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
@@ -695,18 +696,24 @@ module rmp_reorder (
         unit_found = unit_found | (unit_entry[unit] & {57{unit_match[unit]}});
     end
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (|unit_match)
-        answer <= unit_found;
+        found = unit_found;
       else if (recent_here)
-        answer <= recent_entry[channel];
+        found = recent_entry[channel];
       else
-        answer <= bank_data[channel];
+        found = bank_data[channel];
     end
 
-    assign piggy_expected[16*channel +: 16] = answer[15:0];
-    assign piggy_map[32*channel +: 32]      = answer[47:16];
-    assign piggy_session[8*channel +: 8]    = answer[55:48];
+    // The answer is held inverted, so the kit's inverted-output flops drive
+    // the sequencer with no inverter behind them.
+    always_ff @(posedge clk) begin
+      answer_n <= ~found;
+    end
+
+    assign piggy_expected[16*channel +: 16] = ~answer_n[15:0];
+    assign piggy_map[32*channel +: 32]      = ~answer_n[47:16];
+    assign piggy_session[8*channel +: 8]    = ~answer_n[55:48];
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
@@ -948,27 +955,27 @@ module rmp_reorder (
   logic [3:0]      read_request;
   logic [3:0][5:0] read_index;
   logic [3:0]      read_grant;
-  logic [511:0]    memory_data;
+  logic [511:0]    memory_data_n;
 
   assign write_request = exit_writing | spill_blocked;
 
   assign write_index = exit_index;
 
   rmp_reorder_memory u_memory (
-    .clk          (clk),
-    .rst_n        (unit_reset_n[5]),
-    .scan_en      (scan_en),
-    .write_request(write_request),
-    .write_ready  (exit_writing),
-    .write_index  (write_index),
-    .write_payload(exit_payload),
-    .write_done   (write_done),
-    .stored_valid (stored_valid),
-    .stored_index (stored_index),
-    .read_request (read_request),
-    .read_index   (read_index),
-    .read_grant   (read_grant),
-    .read_data    (memory_data)
+    .clk            (clk),
+    .rst_n          (unit_reset_n[5]),
+    .scan_en        (scan_en),
+    .write_request  (write_request),
+    .write_ready    (exit_writing),
+    .write_index    (write_index),
+    .write_payload_n(exit_payload_n),
+    .write_done     (write_done),
+    .stored_valid   (stored_valid),
+    .stored_index   (stored_index),
+    .read_request   (read_request),
+    .read_index     (read_index),
+    .read_grant     (read_grant),
+    .read_data_n    (memory_data_n)
   );
 
   assign stored_select = 64'd1 << stored_index;
@@ -1065,11 +1072,11 @@ module rmp_reorder (
       .tag_stored       (tag_stored),
       .stored_valid     (stored_valid),
       .stored_select    (stored_select),
-      .memory_data      (memory_data),
+      .memory_data_n    (memory_data_n),
       .west_delivered   (exit_delivered[channel] & ~spill_blocked[channel]),
       .east_delivered   (exit_delivered[channel + 4] & ~spill_blocked[channel + 4]),
-      .west_payload     (exit_payload[channel]),
-      .east_payload     (exit_payload[channel + 4]),
+      .west_payload_n   (exit_payload_n[channel]),
+      .east_payload_n   (exit_payload_n[channel + 4]),
       .next_west        (next_copy[channel]),
       .next_east        (next_copy[channel + 4]),
       .copy_west        (copied[channel]),
@@ -1134,7 +1141,7 @@ module rmp_reorder (
       .exit_index    (exit_index[port]),
       .exit_peer     (exit_peer[port]),
       .exit_sequence (exit_sequence[port]),
-      .exit_payload  (exit_payload[port]),
+      .exit_payload_n(exit_payload_n[port]),
       .spill_wanted  (spill_wanted[port]),
       .copied        (copied[port]),
       .written       (write_done[port]),

@@ -8,7 +8,7 @@ module rmp_reorder_memory (
   input  logic [7:0]             write_request,
   input  logic [7:0]             write_ready,     // the port's payload waits for its write
   input  logic [7:0][5:0]        write_index,
-  input  logic [7:0][511:0]      write_payload,   // each port's oldest payload
+  input  logic [7:0][511:0]      write_payload_n, // each port's oldest payload, inverted
   output logic [7:0]             write_done,
   output logic                   stored_valid,    // a payload reached the macros in this cycle
   output logic [5:0]             stored_index,
@@ -17,7 +17,7 @@ module rmp_reorder_memory (
   input  logic [3:0]             read_request,
   input  logic [3:0][5:0]        read_index,
   output logic [3:0]             read_grant,
-  output logic [511:0]           read_data
+  output logic [511:0]           read_data_n      // inverted
 );
 
   // WRITE CHOICE
@@ -99,7 +99,7 @@ module rmp_reorder_memory (
   end
 
   logic [5:0]   take_address;
-  logic [511:0] take_data;
+  logic [511:0] take_data_n;  // inverted
 
   always_comb begin
     take_address = 6'd0;
@@ -115,7 +115,7 @@ module rmp_reorder_memory (
     assign select = source[part];
 
     for (genvar port = 0; port < 8; port++) begin : g_mask
-      assign masked[port] = write_payload[port][64*part +: 64] & {64{select[port]}};
+      assign masked[port] = write_payload_n[port][64*part +: 64] & {64{select[port]}};
     end
 
     always_comb begin
@@ -124,14 +124,16 @@ module rmp_reorder_memory (
         data = data | masked[port];
     end
 
-    assign take_data[64*part +: 64] = data;
+    assign take_data_n[64*part +: 64] = data;
   end
 
   // WRITE STAGE
   // The macro's setup and the wire to it leave no room for the payload mux,
   // so the chosen payload is registered first and written from here. The
   // tag table marks a payload stored only when the macro write happens,
-  // which keeps every read of it behind the write.
+  // which keeps every read of it behind the write. The macros hold every
+  // payload inverted, as the ports pass it, and the stage holds it true, so
+  // the kit's inverted-output flops drive the macros directly.
   logic         staged;
   logic [5:0]   staged_address;
   logic [511:0] staged_data;
@@ -155,7 +157,7 @@ module rmp_reorder_memory (
 
   always_ff @(posedge stage_clock) begin
     staged_address <= take_address;
-    staged_data    <= take_data;
+    staged_data    <= ~take_data_n;
   end
 
   assign write_done   = taking ? chosen : 8'd0;
@@ -208,8 +210,8 @@ module rmp_reorder_memory (
     .enable    (enable),
     .write     (writing),
     .address   (address),
-    .write_data(staged_data[255:0]),
-    .read_data (read_data[255:0])
+    .write_data(~staged_data[255:0]),
+    .read_data (read_data_n[255:0])
   );
 
   rmp_sram_64x256 u_high (
@@ -217,8 +219,8 @@ module rmp_reorder_memory (
     .enable    (enable),
     .write     (writing),
     .address   (address),
-    .write_data(staged_data[511:256]),
-    .read_data (read_data[511:256])
+    .write_data(~staged_data[511:256]),
+    .read_data (read_data_n[511:256])
   );
 
   // WRITE STAGE CHECKS

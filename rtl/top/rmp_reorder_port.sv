@@ -36,7 +36,7 @@ module rmp_reorder_port #(
   output logic [5:0]        exit_index,
   output logic [5:0]        exit_peer,
   output logic [15:0]       exit_sequence,
-  output logic [511:0]      exit_payload,
+  output logic [511:0]      exit_payload_n,  // inverted
   output logic              spill_wanted,
   input  logic              copied,
   input  logic              written,
@@ -296,7 +296,9 @@ module rmp_reorder_port #(
   // The walker copies and the payload write takes only the exit's payload,
   // so it is selected here once for both. The exit is kept one-hot in eight
   // copies, each steering 64 bits. The keep attribute stops synthesis from
-  // merging them.
+  // merging them. The payload leaves inverted, because the kit's scan flops
+  // have only an inverted output, so the select takes those outputs with no
+  // inverter behind them.
   logic [7:0][REGISTERS-1:0] exit_copy;
 
   (* keep *)
@@ -311,11 +313,15 @@ module rmp_reorder_port #(
       assign masked[register] = payload[register][64*part +: 64] & {64{exit_copy[part][register]}};
     end
 
+    logic [63:0] selected;
+
     always_comb begin
-      exit_payload[64*part +: 64] = 64'd0;
+      selected = 64'd0;
       for (int register = 0; register < REGISTERS; register++)
-        exit_payload[64*part +: 64] = exit_payload[64*part +: 64] | masked[register];
+        selected = selected | masked[register];
     end
+
+    assign exit_payload_n[64*part +: 64] = ~selected;
   end
 
   // REGISTERS

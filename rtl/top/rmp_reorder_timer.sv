@@ -145,6 +145,17 @@ module rmp_reorder_timer (
     marked_peer     <= report_peer;
   end
 
+  // PEER RESET
+  // The reset reaches the peers through a register of its own, a cycle late
+  // at both ends, which keeps the window's reset tree off their 512 clock
+  // gates. It acts as a clear of every peer, and a count read while it is
+  // set is 0.
+  logic clear_all;
+
+  always_ff @(posedge clk) begin
+    clear_all <= ~rst_n;
+  end
+
   // One-hot peer select, from two decoded halves of the peer number. All
   // selects every peer.
   function automatic logic [63:0] decode(input logic valid, input logic all, input logic [5:0] peer);
@@ -215,7 +226,7 @@ module rmp_reorder_timer (
     end
 
     always_comb begin
-      if (update_clear && update_clear_peer == read_sent_peer)
+      if (clear_all || (update_clear && update_clear_peer == read_sent_peer))
         read_sent_old = 6'd0;
       else if (advancing && update_advance_peer == read_sent_peer)
         read_sent_old = advance_result;
@@ -226,7 +237,7 @@ module rmp_reorder_timer (
     end
 
     always_comb begin
-      if (update_clear && update_clear_peer == read_advance_peer)
+      if (clear_all || (update_clear && update_clear_peer == read_advance_peer))
         read_advance_old = 6'd0;
       else if (advancing && update_advance_peer == read_advance_peer)
         read_advance_old = advance_result;
@@ -274,18 +285,16 @@ module rmp_reorder_timer (
     assign sent_result = (sent_old == 6'd63) ? sent_old : sent_old + 6'd1;
 
     // A clear of the same peer wins over both events, so the values that the
-    // peers take are zeroed here once instead of in every peer. The reset
-    // acts as a clear of every peer through the two halves of the clear
-    // decode, which keeps it off the 512 clock gates.
+    // peers take are zeroed here once instead of in every peer.
     logic [5:0] advance_value;
     logic [5:0] sent_value;
 
-    assign advance_value = (!rst_n || (update_clear && update_clear_peer == update_advance_peer)) ? 6'd0 : advance_result;
-    assign sent_value    = (!rst_n || (update_clear && update_clear_peer == update_sent_peer)) ? 6'd0 : sent_result;
+    assign advance_value = (clear_all || (update_clear && update_clear_peer == update_advance_peer)) ? 6'd0 : advance_result;
+    assign sent_value    = (clear_all || (update_clear && update_clear_peer == update_sent_peer)) ? 6'd0 : sent_result;
 
     assign sent_select    = decode(update_sent, 1'b0, update_sent_peer);
     assign advance_select = decode(advancing, 1'b0, update_advance_peer);
-    assign clear_select   = decode(update_clear, ~rst_n, update_clear_peer);
+    assign clear_select   = decode(update_clear, clear_all, update_clear_peer);
     assign report_select  = decode(marked_channel[channel], 1'b0, marked_peer);
 
     for (genvar peer = 0; peer < 64; peer++) begin : g_peer

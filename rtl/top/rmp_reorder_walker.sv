@@ -43,13 +43,13 @@ module rmp_reorder_walker (
   input  logic [63:0]       tag_stored,
   input  logic              stored_valid,    // a payload reaches the macros in this cycle
   input  logic [63:0]       stored_select,   // its tag, one-hot
-  input  logic [511:0]      memory_data,
+  input  logic [511:0]      memory_data_n,   // inverted
 
   // FRAME REGISTERS
   input  logic              west_delivered,  // the port's oldest payload waits for this walker
   input  logic              east_delivered,
-  input  logic [511:0]      west_payload,    // each port's oldest payload
-  input  logic [511:0]      east_payload,
+  input  logic [511:0]      west_payload_n,  // each port's oldest payload, inverted
+  input  logic [511:0]      east_payload_n,
   output logic              next_west,       // the head waits for this port's oldest payload
   output logic              next_east,
   output logic              copy_west,
@@ -622,11 +622,13 @@ module rmp_reorder_walker (
   // PAYLOAD CAPTURE
   // The source to copy from is registered one-hot, from the macro read and
   // the next head, in eight copies each steering 64 bits. The keep
-  // attribute stops synthesis from merging them.
+  // attribute stops synthesis from merging them. The payload is held
+  // inverted, so the kit's inverted-output flops drive the egress with no
+  // inverter behind them.
   logic         memory_capture;
   logic         register_capture;
   logic         capture_clock;
-  logic [511:0] captured;
+  logic [511:0] captured_n;  // inverted
   logic [7:0]   memory_select;
   logic [7:0]   east_select;
   logic [7:0]   west_select;
@@ -655,9 +657,9 @@ module rmp_reorder_walker (
     end
 
     always_ff @(posedge capture_clock) begin
-      captured[64*copy +: 64] <= (memory_data[64*copy +: 64] & {64{memory_select[copy]}})
-                               | (east_payload[64*copy +: 64] & {64{east_select[copy]}})
-                               | (west_payload[64*copy +: 64] & {64{west_select[copy]}});
+      captured_n[64*copy +: 64] <= ~((~memory_data_n[64*copy +: 64] & {64{memory_select[copy]}})
+                                   | (~east_payload_n[64*copy +: 64] & {64{east_select[copy]}})
+                                   | (~west_payload_n[64*copy +: 64] & {64{west_select[copy]}}));
     end
   end
 
@@ -669,7 +671,7 @@ module rmp_reorder_walker (
   assign delivery_cause    = present_cause;
   assign delivery_store    = present_store;
 
-  assign delivery_data = captured;
+  assign delivery_data = ~captured_n;
 
   // LIST AND LOOKUP CHECKS
 `ifndef SYNTHESIS
