@@ -61,6 +61,10 @@ package rmp_tb_peer_pkg;
     pending_t pending [$];
     pending_t parked [PEERS][$];
     link_frame_t captured_frame;
+    bit tail_armed = 0;
+    pending_t tail_item;
+    logic [15:0] tail_last_sequence;
+    longint tail_start_edge = -1;
     int injections_done = 0;
 
     // RECEIVE PINS
@@ -72,6 +76,14 @@ package rmp_tb_peer_pkg;
     logic [15:0] pin_seen_sequence [PEERS][64];
     arrival_t down_link [2][$];
     longint down_release [2];
+
+    // REQUESTS HELD UNREAD
+    arrival_t parked_requests [PEERS][$];
+    int parked_side [PEERS][$];
+    bit counted [PEERS][64];
+    logic [15:0] counted_sequence [PEERS][64];
+    int counted_port [PEERS][64];
+    bit dropped_once [PEERS][64];
 
     // TRANSMIT PINS
     link_frame_t up_link [2][$];
@@ -134,6 +146,10 @@ package rmp_tb_peer_pkg;
           pin_seen_sequence[peer][index] = '0;
           arrival_mark[peer][index] = 0;
           arrival_mark_sequence[peer][index] = '0;
+          counted[peer][index] = 0;
+          counted_sequence[peer][index] = '0;
+          counted_port[peer][index] = 0;
+          dropped_once[peer][index] = 0;
         end
       end
       captured_frame = '0;
@@ -394,6 +410,10 @@ package rmp_tb_peer_pkg;
         return;
       end
 
+      if (counted[peer][index] && counted_sequence[peer][index] == header.sequence_number) begin
+        counted[peer][index] = 0;
+        unacked_frames[counted_port[peer][index]]--;
+      end
       record_valid[peer][index] = 1;
       record_sequence[peer][index] = header.sequence_number;
       record_type[peer][index] = header.frame_type;
@@ -543,6 +563,13 @@ package rmp_tb_peer_pkg;
         first = !(pin_seen[peer][header.sequence_number[5:0]] && pin_seen_sequence[peer][header.sequence_number[5:0]] == header.sequence_number);
         pin_seen[peer][header.sequence_number[5:0]] = 1;
         pin_seen_sequence[peer][header.sequence_number[5:0]] = header.sequence_number;
+        if (first && count_unacked) begin
+          unacked_frames[port]++;
+          counted[peer][header.sequence_number[5:0]] = 1;
+          counted_sequence[peer][header.sequence_number[5:0]] = header.sequence_number;
+          counted_port[peer][header.sequence_number[5:0]] = port;
+          dropped_once[peer][header.sequence_number[5:0]] = 0;
+        end
         if (log_frames && first && header.frame_type == TYPE_STORE_REQ)
           tx_frame_times[port].push_back($realtime / period_ns);
       end
@@ -618,6 +645,60 @@ package rmp_tb_peer_pkg;
       endcase
     endfunction
 
+    // REQUESTS HELD UNREAD
+    function void deliver(int side, arrival_t arrival);
+      logic [3:0] frame_type;
+      int peer;
+      frame_type = arrival.beats[0][115:112];
+      peer = arrival.beats[0][123:118];
+      if ((frame_type == TYPE_READ_REQ || frame_type == TYPE_STORE_REQ)
+          && (hold_requests[channel][peer] || parked_requests[peer].size() > 0)) begin
+        parked_requests[peer].push_back(arrival);
+        parked_side[peer].push_back(side);
+      end else begin
+        process_frame(arrival);
+      end
+    endfunction
+
+    // In each read of held frames the peer loses one first copy, the oldest one with a later frame of
+    // the same port in the same read. One record marks only the frame at its cumulative ack missing, and
+    // only while the later frame's slot is still in use, so a second loss would wait for its timeout.
+    function void read_parked(int peer);
+      int count;
+      int lost;
+      logic [15:0] sequence_number;
+      logic [5:0] index;
+      arrival_t arrival;
+      int side;
+
+      count = parked_requests[peer].size();
+      if (hold_requests[channel][peer] && hold_pass[channel][peer] < count) count = hold_pass[channel][peer];
+      hold_pass[channel][peer] = 0;
+      lost = -1;
+      if (drop_first_copies) begin
+        for (int position = 0; position < count && lost < 0; position++) begin
+          sequence_number = parked_requests[peer][position].beats[0][147:132];
+          index = sequence_number[5:0];
+          if (counted[peer][index] && counted_sequence[peer][index] == sequence_number && !dropped_once[peer][index])
+            for (int later = position + 1; later < count; later++)
+              if (parked_side[peer][later] == parked_side[peer][position]) lost = position;
+        end
+      end
+
+      for (int position = 0; position < count; position++) begin
+        arrival = parked_requests[peer].pop_front();
+        side = parked_side[peer].pop_front();
+        if (position == lost) begin
+          sequence_number = arrival.beats[0][147:132];
+          dropped_once[peer][sequence_number[5:0]] = 1;
+          first_copies_dropped[port_of(side)]++;
+          frames_lost++;
+        end else begin
+          process_frame(arrival);
+        end
+      end
+    endfunction
+
     // PEER CLOCK
     function void core_step(logic [191:0] west_data, logic [1:0] west_tag, logic [191:0] east_data, logic [1:0] east_tag);
       int peer;
@@ -636,7 +717,11 @@ package rmp_tb_peer_pkg;
 
       for (int link = 0; link < 2; link++)
         while (down_link[link].size() > 0 && down_link[link][0].release_at <= cycle)
-          process_frame(down_link[link].pop_front());
+          deliver(link, down_link[link].pop_front());
+
+      for (int index = 0; index < peer_range; index++)
+        if (parked_requests[index].size() > 0 && (hold_pass[channel][index] > 0 || !hold_requests[channel][index]))
+          read_parked(index);
 
       while (pending.size() > 0 && pending[0].due <= cycle) begin
         item = pending.pop_front();
@@ -647,9 +732,17 @@ package rmp_tb_peer_pkg;
         end
       end
 
-      // parked responses leave in pairs, one on each port
+      // parked responses leave in pairs, one on each port, or all but the first on the east port with
+      // the first one on the west port tail_gap cycles behind the last
       for (int index = 0; index < peer_range; index++) begin
-        if (batch_release[channel][index]) begin
+        if (batch_release[channel][index] && tail_pair[channel][index] && parked[index].size() > 1) begin
+          batch_release[channel][index] = 0;
+          tail_item = parked[index].pop_front();
+          tail_last_sequence = parked[index][parked[index].size() - 1].sequence_number;
+          tail_armed = 1;
+          tail_start_edge = -1;
+          while (parked[index].size() > 0) send_response(parked[index].pop_front(), 1);
+        end else if (batch_release[channel][index]) begin
           batch_release[channel][index] = 0;
           side = 0;
           while (parked[index].size() > 0) begin
@@ -713,6 +806,10 @@ package rmp_tb_peer_pkg;
       int port;
       port = port_of(side);
       rx_edges[side]++;
+      if (side == 0 && tail_armed && tail_start_edge >= 0 && rx_edges[0] >= tail_start_edge + longint'(tail_gap)) begin
+        tail_armed = 0;
+        send_response(tail_item, 0);
+      end
 
       entry = '0;
       entry.tag = TAG_IDLE;
@@ -727,6 +824,9 @@ package rmp_tb_peer_pkg;
       end else if (up_link[side].size() > 0) begin
         serial_frame[side] = up_link[side].pop_front();
         serial_active[side] = 1;
+        if (side == 1 && tail_armed && serial_frame[side].beats[0][123:118] == tail_item.peer
+            && serial_frame[side].beats[0][147:132] == tail_last_sequence)
+          tail_start_edge = rx_edges[1];
         serial_position[side] = 0;
         entry.data = serial_frame[side].beats[0];
         entry.tag = TAG_START;

@@ -297,8 +297,13 @@ package rmp_tb_pkg;
   bit mute [CHANNELS][PEERS];
   bit batch_hold [CHANNELS][PEERS];
   bit batch_release [CHANNELS][PEERS];
+  bit tail_pair [CHANNELS][PEERS];         // release the first parked response last, on the west port
+  int tail_gap = 3;                        // receive cycles from the start of the run's last frame
   int forced_side [CHANNELS][PEERS];
   int resync_drop [CHANNELS][PEERS];
+  bit hold_requests [CHANNELS][PEERS];     // request frames wait unread at the peer
+  int hold_pass [CHANNELS][PEERS];         // waiting frames to read now, oldest first
+  bit drop_first_copies = 0;               // each read of held frames loses one first copy
 
   bit kill_valid = 0;
   int kill_channel = 0;
@@ -328,6 +333,9 @@ package rmp_tb_pkg;
   int frames_lost = 0;
   int frames_duplicated = 0;
   int injected_discards [PORTS];
+  bit count_unacked = 0;
+  int unacked_frames [PORTS];              // request frames sent on the port and not yet received by the peer
+  int first_copies_dropped [PORTS];
   int held_arrivals = 0;
   int rx_resets_done [PORTS];
   longint first_request_cycle [CHANNELS][PEERS];
@@ -398,6 +406,8 @@ package rmp_tb_pkg;
       dead_up[port] = 0;
       rx_reset_offset[port] = -1;
       injected_discards[port] = 0;
+      unacked_frames[port] = 0;
+      first_copies_dropped[port] = 0;
       rx_resets_done[port] = 0;
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -411,8 +421,11 @@ package rmp_tb_pkg;
         mute[channel][peer] = 0;
         batch_hold[channel][peer] = 0;
         batch_release[channel][peer] = 0;
+        tail_pair[channel][peer] = 0;
         forced_side[channel][peer] = -1;
         resync_drop[channel][peer] = 0;
+        hold_requests[channel][peer] = 0;
+        hold_pass[channel][peer] = 0;
         first_request_cycle[channel][peer] = -1;
         response_ack_seen[channel][peer] = '0;
         response_map_seen[channel][peer] = '0;

@@ -17,6 +17,8 @@ package rmp_tb_tests_pkg;
     int traffic_addresses = 8;
     bit peer_start_known = 0;
     logic [31:0] peer_start_value = '0;
+    int held_peers [CHANNELS] = '{4, 7, 2, 6};
+    bit held_peers_open = 0;
 
     task wait_cycles(int count);
       repeat (count) @(core_edge);
@@ -92,6 +94,13 @@ package rmp_tb_tests_pkg;
       next_sequence[channel][peer] = start + 1;
       peer_phase[channel][peer] = 0;
       abort_seen[channel][peer] = 0;
+    endtask
+
+    task open_held_peers();
+      for (int peer = 3; peer <= 7; peer++)
+        for (int channel = 0; channel < CHANNELS; channel++)
+          if (peer <= held_peers[channel]) open_peer(channel, peer, 16'h0200, 8'h14, 0);
+      held_peers_open = 1;
     endtask
 
     task close_peer(int channel, int peer);
@@ -223,6 +232,32 @@ package rmp_tb_tests_pkg;
         read_register(base + 16'(port * 16'h100), value);
         total += value;
       end
+    endtask
+
+    function int total_unacked();
+      int total;
+      total = 0;
+      for (int port = 0; port < PORTS; port++) total += unacked_frames[port];
+      return total;
+    endfunction
+
+    task wait_frames_settled();
+      int last;
+      longint start;
+      last = -1;
+      start = cycle;
+      while ((cycle - start < 60 || last <= 0) && cycle < watchdog_cycles) begin
+        @(core_edge);
+        if (total_unacked() != last) start = cycle;
+        last = total_unacked();
+      end
+    endtask
+
+    // Slots in use must match the request frames that the peers have not received, at a quiet moment.
+    task check_slots_held(string when);
+      for (int port = 0; port < PORTS; port++)
+        check_register(REG_SLOTS_FREE + 16'(port * 16'h100), SLOTS - unacked_frames[port],
+                       $sformatf("SLOTS_FREE of port %0d %s", port, when));
     endtask
 
     task wait_slots_free(int limit);
@@ -396,6 +431,7 @@ package rmp_tb_tests_pkg;
       request_t request;
       int seen;
       logic [15:0] unused [3] = '{16'h0038, 16'h10FC, 16'h1800};
+      longint start;
 
       // registers after power-up
       check_register(REG_ID, ID_VALUE, "ID");
@@ -504,6 +540,59 @@ package rmp_tb_tests_pkg;
       for (int index = 0; index < 5; index++) issue_read(2, 1, index);
       wait_ended(3000, "one peer at full rate");
 
+      // more peers for the held frames below, opened while the next step runs
+      fork
+        open_held_peers();
+      join_none
+
+      // a held run of sixteen completed through the forwarding path: the gap response reaches the west
+      // port three cycles behind the last of the run on the east port, so its decision takes the run's
+      // last write-back from the cycle before instead of the bank
+      batch_hold[0][1] = 1;
+      tail_pair[0][1] = 1;
+      seen = requests_seen[0][1];
+      for (int index = 0; index < 17; index++) issue_store(0, 1, index % 4);
+      while (requests_seen[0][1] < seen + 17 && cycle < watchdog_cycles) @(core_edge);
+      wait_cycles(40);
+      batch_hold[0][1] = 0;
+      batch_release[0][1] = 1;
+      wait_ended(2000, "held run completed by forwarding");
+      tail_pair[0][1] = 0;
+
+      // replay slots held by unread frames, with both ports of channel 1 filled to the last slot, and one
+      // first copy of each peer lost in each read, where only the ack map shows it
+      start = cycle;
+      configure(4000, 6, 6000, 24);
+      count_unacked = 1;
+      drop_first_copies = 1;
+      while (!held_peers_open && cycle < watchdog_cycles) @(core_edge);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int peer = 1; peer <= held_peers[channel]; peer++) begin
+          hold_requests[channel][peer] = 1;
+          forced_side[channel][peer] = peer % 2;
+        end
+        for (int index = 0; index < 31; index++)
+          for (int peer = 1; peer <= held_peers[channel]; peer++) issue_random(channel, peer, 4, 500);
+      end
+      wait_frames_settled();
+      $display("directed: request frames held per port %p", unacked_frames);
+      for (int port = 0; port < PORTS; port++)
+        if (unacked_frames[port] > SLOTS) fail($sformatf("port %0d: %0d request frames held in %0d replay slots", port, unacked_frames[port], SLOTS));
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int peer = 1; peer <= held_peers[channel]; peer++) hold_pass[channel][peer] = 3;
+      wait_frames_settled();
+      check_slots_held("with three frames of each peer read");
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int peer = 1; peer <= held_peers[channel]; peer++) hold_requests[channel][peer] = 0;
+      wait_ended(2500, "requests with lost first copies, under RETRY_TIMEOUT");
+      if (total_unacked() != 0) fail($sformatf("request frames never reached the peer: %p", unacked_frames));
+      count_unacked = 0;
+      drop_first_copies = 0;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int peer = 1; peer <= held_peers[channel]; peer++) forced_side[channel][peer] = -1;
+      $display("directed: first copies lost per port %p, %0d cycles", first_copies_dropped, cycle - start);
+      configure(600, 6, 6000, 24);
+
       // both peers of a channel closed in turn during reads, so that the aborts meet arrivals at the
       // reorder bank
       abort_allowed[0][1] = 1;
@@ -526,7 +615,9 @@ package rmp_tb_tests_pkg;
 
       // quiet state
       wait_slots_free(3000);
-      check_port_counters(REG_RESEND_COUNT, 0, "RESEND_COUNT", 1);
+      for (int port = 0; port < PORTS; port++)
+        check_register(REG_RESEND_COUNT + 16'(port * 16'h100), first_copies_dropped[port],
+                       $sformatf("RESEND_COUNT of port %0d, one for each lost first copy", port));
       read_register(REG_DROP_COUNT, value);
       $display("directed: DROP_COUNT %0d, %0d resends by the peer model", value, peer_resends);
     endtask
@@ -979,6 +1070,7 @@ package rmp_tb_tests_pkg;
       // ACK frames: one read at a time, so no request frame can carry the ack
       configure(1024, 8, 8000, 200);
       open_peer(0, 10, 16'h0300, 8'h82, 0);
+      open_peer(0, 44, 16'h0300, 8'h82, 0);
       open_peer(1, 4, 16'h0200, 8'h82, 0);
       wait_peer_state(1, 4, STATE_OPEN, 3000, status);
       wait_cycles(300);
@@ -987,6 +1079,7 @@ package rmp_tb_tests_pkg;
       for (int round = 0; round < 5; round++) begin
         issue_read(0, 3, round);
         issue_read(0, 10, round);
+        issue_read(0, 44, round);
         issue_read(1, 4, round);
         wait_ended(2000, "single reads");
         wait_cycles(240 + random_below(100));
@@ -994,7 +1087,7 @@ package rmp_tb_tests_pkg;
       ack_check_delay = 0;
       $display("acks ahead: %0d acks of single responses, %0d to %0d cycles after the response reached the pins",
                ack_waits, ack_wait_shortest, ack_wait_longest);
-      if (ack_waits < 15) fail($sformatf("%0d acks of single responses seen, expected 15", ack_waits));
+      if (ack_waits < 20) fail($sformatf("%0d acks of single responses seen, expected 20", ack_waits));
       wait_slots_free(3000);
     endtask
 
@@ -1081,18 +1174,18 @@ package rmp_tb_tests_pkg;
     task test_slow_responder();
       logic [31:0] status;
       int muted_channel [3] = '{1, 0, 1};
-      int muted_peer [3] = '{2, 0, 0};
+      int muted_peer [3] = '{50, 0, 0};
+      int busy_peer [2] = '{1, 49};
       longint accepted [3];
       longint start;
 
       configure(1024, 8, 600, 32);
       peer_response_delay = 20;
-      for (int channel = 0; channel <= 1; channel++) begin
-        open_peer(channel, 1, 16'd300, 8'hA1, 0);
-        open_peer(channel, 2 * channel, 16'd600, 8'hA2, 1);
-      end
+      for (int channel = 0; channel <= 1; channel++) open_peer(channel, busy_peer[channel], 16'd300, 8'hA1, 0);
+      open_peer(0, 0, 16'd600, 8'hA2, 1);
+      open_peer(1, 50, 16'd600, 8'hA2, 1);
       open_peer(1, 0, 16'd900, 8'hA3, 1);
-      wait_peer_state(1, 2, STATE_OPEN, 3000, status);
+      wait_peer_state(1, 50, STATE_OPEN, 3000, status);
       wait_peer_state(0, 0, STATE_OPEN, 3000, status);
       wait_peer_state(1, 0, STATE_OPEN, 3000, status);
 
@@ -1106,17 +1199,19 @@ package rmp_tb_tests_pkg;
         if (index < 2) wait_cycles(150);
       end
 
-      // the busy peers keep four requests outstanding for two and a half timeouts
+      // the busy peers keep four requests outstanding for two and a half timeouts, one of them beside a
+      // muted peer in the same group of eight
       start = cycle;
       while (cycle - start < 1500) begin
         for (int channel = 0; channel <= 1; channel++)
-          if (outstanding[channel][1].size() + host_queue[channel].size() < 4) issue_random(channel, 1, 8, 500);
+          if (outstanding[channel][busy_peer[channel]].size() + host_queue[channel].size() < 4)
+            issue_random(channel, busy_peer[channel], 8, 500);
         @(core_edge);
       end
       wait_ended(3000, "slow responder");
       for (int index = 0; index < 3; index++) check_timeout(muted_channel[index], muted_peer[index], accepted[index]);
       check_register(REG_ABORT_COUNT, 3, "ABORT_COUNT after three response timeouts");
-      check_peer_state(1, 1, STATE_OPEN, "while answering");
+      check_peer_state(1, 49, STATE_OPEN, "while answering");
       check_peer_state(0, 1, STATE_OPEN, "while answering");
 
       // nothing outstanding for 1.5 timeouts after a re-open and after busy traffic
@@ -1128,10 +1223,10 @@ package rmp_tb_tests_pkg;
       wait_ended(2000, "read after the re-open");
       wait_cycles(900);
       check_peer_state(1, 0, STATE_OPEN, "idle after its re-open");
-      check_peer_state(1, 1, STATE_OPEN, "idle after traffic");
+      check_peer_state(1, 49, STATE_OPEN, "idle after traffic");
       check_peer_state(0, 1, STATE_OPEN, "idle after traffic");
       issue_read(1, 0, 2);
-      issue_read(1, 1, 2);
+      issue_read(1, 49, 2);
       issue_read(0, 1, 2);
       wait_ended(2000, "reads after the idle time");
       check_register(REG_ABORT_COUNT, 3, "ABORT_COUNT after the idle time");
