@@ -65,7 +65,7 @@ cts-$(1): place-$(1)
 route-$(1): cts-$(1)
 	$$(call orfs,$(1)) route
 	if grep -q '^export ROUTE_REPAIR = 1' flow/$(1)/config.mk && \
-	  $$(call stale,$$(call results,$(1))/5_4_eco.odb,$$(call results,$(1))/5_3_fillcell.odb); then \
+	  { $$(call stale,$$(call results,$(1))/5_4_eco.odb,$$(call results,$(1))/5_3_fillcell.odb); }; then \
 	  $$(call openroad,$(1),route_repair) && \
 	  cp $$(call results,$(1))/5_4_eco.odb $$(call results,$(1))/5_route.odb; fi
 
