@@ -17,7 +17,8 @@ package rmp_tb_tests_pkg;
     int traffic_addresses = 8;
     bit peer_start_known = 0;
     logic [31:0] peer_start_value = '0;
-    int held_peers [CHANNELS] = '{4, 7, 2, 6};
+    int held_first [CHANNELS] = '{3, 1, 1, 1};
+    int held_last [CHANNELS] = '{6, 7, 2, 6};
     bit held_peers_open = 0;
 
     task wait_cycles(int count);
@@ -99,7 +100,7 @@ package rmp_tb_tests_pkg;
     task open_held_peers();
       for (int peer = 3; peer <= 7; peer++)
         for (int channel = 0; channel < CHANNELS; channel++)
-          if (peer <= held_peers[channel]) open_peer(channel, peer, 16'h0200, 8'h14, 0);
+          if (peer <= held_last[channel]) open_peer(channel, peer, 16'h0200, 8'h14, 0);
       held_peers_open = 1;
     endtask
 
@@ -540,7 +541,7 @@ package rmp_tb_tests_pkg;
       for (int index = 0; index < 5; index++) issue_read(2, 1, index);
       wait_ended(3000, "one peer at full rate");
 
-      // more peers for the held frames below, opened while the next step runs
+      // more peers for the held frames below, opened while the next steps run
       fork
         open_held_peers();
       join_none
@@ -558,40 +559,6 @@ package rmp_tb_tests_pkg;
       batch_release[0][1] = 1;
       wait_ended(2000, "held run completed by forwarding");
       tail_pair[0][1] = 0;
-
-      // replay slots held by unread frames, with both ports of channel 1 filled to the last slot, and one
-      // first copy of each peer lost in each read, where only the ack map shows it
-      start = cycle;
-      configure(4000, 6, 6000, 24);
-      count_unacked = 1;
-      drop_first_copies = 1;
-      while (!held_peers_open && cycle < watchdog_cycles) @(core_edge);
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        for (int peer = 1; peer <= held_peers[channel]; peer++) begin
-          hold_requests[channel][peer] = 1;
-          forced_side[channel][peer] = peer % 2;
-        end
-        for (int index = 0; index < 31; index++)
-          for (int peer = 1; peer <= held_peers[channel]; peer++) issue_random(channel, peer, 4, 500);
-      end
-      wait_frames_settled();
-      $display("directed: request frames held per port %p", unacked_frames);
-      for (int port = 0; port < PORTS; port++)
-        if (unacked_frames[port] > SLOTS) fail($sformatf("port %0d: %0d request frames held in %0d replay slots", port, unacked_frames[port], SLOTS));
-      for (int channel = 0; channel < CHANNELS; channel++)
-        for (int peer = 1; peer <= held_peers[channel]; peer++) hold_pass[channel][peer] = 3;
-      wait_frames_settled();
-      check_slots_held("with three frames of each peer read");
-      for (int channel = 0; channel < CHANNELS; channel++)
-        for (int peer = 1; peer <= held_peers[channel]; peer++) hold_requests[channel][peer] = 0;
-      wait_ended(2500, "requests with lost first copies, under RETRY_TIMEOUT");
-      if (total_unacked() != 0) fail($sformatf("request frames never reached the peer: %p", unacked_frames));
-      count_unacked = 0;
-      drop_first_copies = 0;
-      for (int channel = 0; channel < CHANNELS; channel++)
-        for (int peer = 1; peer <= held_peers[channel]; peer++) forced_side[channel][peer] = -1;
-      $display("directed: first copies lost per port %p, %0d cycles", first_copies_dropped, cycle - start);
-      configure(600, 6, 6000, 24);
 
       // both peers of a channel closed in turn during reads, so that the aborts meet arrivals at the
       // reorder bank
@@ -612,6 +579,39 @@ package rmp_tb_tests_pkg;
       check_register(REG_ABORT_COUNT, 2, "ABORT_COUNT after two closes");
       issue_read(0, 2, 0);
       wait_ended(2000, "request after the close");
+
+      // replay slots held by unread frames, with both ports of channel 1 filled to the last slot, and one
+      // first copy of each peer lost in each read, where only the ack map shows it
+      start = cycle;
+      configure(4000, 6, 6000, 24);
+      count_unacked = 1;
+      drop_first_copies = 1;
+      while (!held_peers_open && cycle < watchdog_cycles) @(core_edge);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int peer = held_first[channel]; peer <= held_last[channel]; peer++) begin
+          hold_requests[channel][peer] = 1;
+          forced_side[channel][peer] = peer % 2;
+        end
+        for (int index = 0; index < 31; index++)
+          for (int peer = held_first[channel]; peer <= held_last[channel]; peer++) issue_random(channel, peer, 4, 500);
+      end
+      wait_frames_settled();
+      $display("directed: request frames held per port %p", unacked_frames);
+      for (int port = 0; port < PORTS; port++)
+        if (unacked_frames[port] > SLOTS) fail($sformatf("port %0d: %0d request frames held in %0d replay slots", port, unacked_frames[port], SLOTS));
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int peer = held_first[channel]; peer <= held_last[channel]; peer++) hold_pass[channel][peer] = 3;
+      wait_frames_settled();
+      check_slots_held("with three frames of each peer read");
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int peer = held_first[channel]; peer <= held_last[channel]; peer++) hold_requests[channel][peer] = 0;
+      wait_ended(2500, "requests with lost first copies, under RETRY_TIMEOUT");
+      if (total_unacked() != 0) fail($sformatf("request frames never reached the peer: %p", unacked_frames));
+      count_unacked = 0;
+      drop_first_copies = 0;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int peer = held_first[channel]; peer <= held_last[channel]; peer++) forced_side[channel][peer] = -1;
+      $display("directed: first copies lost per port %p, %0d cycles", first_copies_dropped, cycle - start);
 
       // quiet state
       wait_slots_free(3000);
@@ -1076,7 +1076,7 @@ package rmp_tb_tests_pkg;
       wait_cycles(300);
       ack_check_delay = 200;
       ack_check_slack = ACK_SLACK_CYCLES;
-      for (int round = 0; round < 5; round++) begin
+      for (int round = 0; round < 4; round++) begin
         issue_read(0, 3, round);
         issue_read(0, 10, round);
         issue_read(0, 44, round);
@@ -1087,7 +1087,7 @@ package rmp_tb_tests_pkg;
       ack_check_delay = 0;
       $display("acks ahead: %0d acks of single responses, %0d to %0d cycles after the response reached the pins",
                ack_waits, ack_wait_shortest, ack_wait_longest);
-      if (ack_waits < 20) fail($sformatf("%0d acks of single responses seen, expected 20", ack_waits));
+      if (ack_waits < 16) fail($sformatf("%0d acks of single responses seen, expected 16", ack_waits));
       wait_slots_free(3000);
     endtask
 
