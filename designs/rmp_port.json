@@ -105,9 +105,11 @@
  "spec": "doc/spec.rst",
  "model": "tb/rmp_tb_pkg.sv",
  "macros": [
+  "fakeram7_64x256",
   "fakeram_256x128",
   "fakeram_256x64",
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "fakeregfile_64x64"
  ],
  "platform": "asap7",
  "flow": {

@@ -70,13 +70,6 @@ scheme = "reset"
 from = ["u_rx_elastic.read_running"]
 reason = "the reader's running flag stops the writer side through rmp_sync, as its reset"
 
-# The last flop of chain 3 is an elastic-buffer entry, and its output is also scan_out[3]
-[[crossing]]
-scheme = "other"
-from = ["u_rx_elastic.g_entry[*].stored"]
-to = ["scan_out[3]"]
-reason = "scan output, false path in functional mode and read by the tester only in shift"
-
 [[crossing]]
 scheme = "qualified"
 from = ["u_rx_elastic.g_entry[*].stored"]
@@ -93,12 +86,6 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
-
-# Each chain that changes clock domain holds the last bit of the old domain for half a cycle
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain changes clock domain"
 
 # PORT BUDGETS
 # The partition's own budgets. The top keeps 60% of the period for the band wire and the skew

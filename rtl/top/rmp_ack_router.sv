@@ -80,9 +80,15 @@ module rmp_ack_router (
 `ifndef SYNTHESIS
   logic [7:0]   entered_valid;
   logic [61:0]  entered_record [8];
+  logic         reset_seen = 1'b0;  // gate-level runs start from random register values
 
   always @(posedge clk) begin
     entered_valid <= reset_n ? in_valid : '0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
   end
 
   for (genvar port = 0; port < 8; port++) begin : g_latency
@@ -94,7 +100,7 @@ module rmp_ack_router (
 
     // A record leaves the cycle after it enters and is never held
     always @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && reset_seen) begin
         assert (out_valid[PARTNER] == entered_valid[port] && ack_valid[port] == entered_valid[port])
           else $error("ack record of port %0d held or lost in the router", port);
         if (entered_valid[port])

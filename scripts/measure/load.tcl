@@ -223,14 +223,39 @@ proc check_annotation {} {
     return
   }
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set report [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $report -> missing]
       || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
     measure_stop parasitics "cannot read the annotation report: [string range $report 0 200]"
   }
-  measure_judge [expr {$missing == 0 && $partial == 0}] parasitics \
-    "$missing drivers without parasitics and $partial partly without"
+
+  # Outputs that drive nothing have no wire to annotate: the tree's dummy loads and unused SRAM data bits
+  set floating 0
+  set loaded {}
+  # A driver's line has one leading space; the loads listed under a partly annotated one have more
+  foreach line [split $report \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      measure_stop parasitics "cannot find the unannotated driver $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0
+        || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] == 0} {
+      incr floating
+      continue
+    }
+    lappend loaded $name
+  }
+  if {$floating + [llength $loaded] != $missing + $partial} {
+    measure_stop parasitics "listed [expr {$floating + [llength $loaded]}] unannotated drivers, counted [expr {$missing + $partial}]"
+  }
+  measure_info floating "$floating unannotated drivers whose outputs drive nothing"
+  measure_judge [expr {[llength $loaded] == 0}] parasitics \
+    "[llength $loaded] loaded drivers without parasitics or partly without ([lrange $loaded 0 4])"
 }
 
 # SINKS
@@ -291,6 +316,6 @@ proc load_design {} {
     check_partition_names
   }
   read_mode
-  check_annotation
   apply_fault
+  check_annotation
 }

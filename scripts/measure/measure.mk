@@ -80,9 +80,9 @@ define measure_fault
 endef
 
 .PHONY: measure-faults measure-fault-clock_late_leaf measure-fault-clock_overload measure-fault-hold_every_flop \
-  measure-fault-flat_slow_edge
+  measure-fault-flat_slow_edge measure-fault-unannotated_wire
 measure-faults: measure-fault-clock_late_leaf measure-fault-clock_overload measure-fault-hold_every_flop \
-  measure-fault-flat_slow_edge
+  measure-fault-flat_slow_edge measure-fault-unannotated_wire
 
 measure-fault-clock_late_leaf:
 	$(call measure_fault,clock_tree,rmp_port,SS,func,$(measure_timer),clock_late_leaf,core_clk-skew)
@@ -92,6 +92,9 @@ measure-fault-clock_overload:
 
 measure-fault-hold_every_flop:
 	$(call measure_fault,hold_buffers,rmp_port,TT,func,$(measure_openroad),hold_every_flop,hold-share)
+
+measure-fault-unannotated_wire:
+	$(call measure_fault,clock_tree,rmp_port,SS,func,$(measure_timer),unannotated_wire,parasitics)
 
 measure-fault-flat_slow_edge:
 	$(call measure_fault,flat_timing,vettore_rmp,SS,func,$(measure_sta),flat_slow_edge,flat-setup)
