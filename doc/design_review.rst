@@ -83,11 +83,12 @@ records named. A row marked planned has no test or run yet.
      - serious
      - The flow repairs with scan_en free. Only sign-off's shift SDC holds it
        at 1.
-     - Run on the partition (rmp_port-05). The flow repaired 10,965 hold
-       endpoints after its tree, most of them SI hops. Sign-off's functional
-       hold passes at SS, TT and FF, and its shift-mode hold fails only on the
-       MAC receive inputs (-368 ps at SS, 201 endpoints), which the flow
-       repairs against functional budgets. The top has no tree yet.
+     - Run on the partition (rmp_port-05, rmp_port-06). At rmp_port-06 the
+       flow repaired 6,242 hold endpoints after its tree, most of them SI
+       hops. Sign-off's functional hold passes at SS, TT and FF, and its
+       shift-mode hold fails only from scan_in[3] into the receive chain's
+       first SI (-405 ps at SS, 6 endpoints), a port path that the flow times
+       in functional mode only. The top has no tree yet.
    * - R6
      - Choosing the port by free replay slots loses throughput
      - With 20 cycles of round-trip difference between the halves, the rule
@@ -191,7 +192,8 @@ records named. A row marked planned has no test or run yet.
        remaining window goes into the partition's shift SDC as source
        latency.
      - Partly built. The rx mux is inside the partition and the partition's
-       trees exist (rmp_port-05). The top's clock tree, the scan_clk arrival
+       trees exist (rmp_port-05, rmp_port-06); the scan flush shifts every
+       partition chain on the tx_clk pin with the recovered clock changing. The top's clock tree, the scan_clk arrival
        at the 24 partition pins and flat timing need the top's tree, which
        does not exist yet.
    * - S1

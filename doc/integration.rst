@@ -190,28 +190,29 @@ written under ``build/flow/BLOCK/results/asap7/BLOCK/base/``.
    * - ``rmp_port`` placed database (``3_place.odb``)
      - ``make place-rmp_port``
      - built
+   * - ``rmp_port`` routed database, netlist, SPEF and GDS (``6_final.*``)
+     - ``make final-rmp_port``
+     - built (run rmp_port-06), not signed off
    * - ``rmp_port.lef``, ``rmp_port_slow.lib``, ``rmp_port_fast.lib``,
        ``rmp_port_typical.lib``
      - ``make abstract-rmp_port``
-     - built, from the placed database
+     - built from the routed database with its SPEF, one corner a session
    * - ``vettore_rmp`` netlist and placed database
      - ``make place-vettore_rmp``
-     - placement in progress
-   * - top global route with the overflow at both cuts beside the centre
-     - ``make flow``
-     - not run
+     - built (run vettore_rmp-04)
    * - constraints for the functional and shift modes
        (``constraints/*.func.sdc``, ``constraints/*.shift.sdc``), and the
        flow's own (``constraints/*.flow.sdc``)
      - in the checkout
      - written
-   * - clock trees, routed databases, SPEF, GDS, and the LEF and Liberty of
+   * - clock tree, routed database, SPEF, GDS, LEF and Liberty of
        ``vettore_rmp``
-     - none yet
+     - ``make final-vettore_rmp``
      - not built
 
-The partition views are written from the placed partition with estimated
-parasitics, so the top's timing against them is an estimate as well.
+The partition views keep ``scan_en`` free and the scan arcs, so that the top
+finds the paths of its scan ports into the chains. CI writes them from the
+placed partition, with estimated parasitics.
 
 Not yet delivered
 -----------------
@@ -219,15 +220,11 @@ Not yet delivered
 At this commit the block is not ready to hand over. We list what is missing
 so that chip integration can plan around it:
 
-- There is no clock tree, routed layout or GDS at either level, and no
-  Makefile target yet builds the hand-off views (GDS, LEF, Liberty,
-  netlist, SPEF) of ``vettore_rmp``.
-- No sign-off run has passed. The early sign-off checks pass on the placed
-  partition. The top's early run, made before the constraint changes of
-  64b7ef0 and 5a88c3e, failed on scan inputs without an input delay and on
-  two false paths without a written reason, and has not been run again.
-- The scan chains are not stitched, so no scan pattern or shift simulation
-  exists.
-- The cell counts are far above the estimates (201,782 at the top and
-  54,080 per partition, doc/spec.rst), and the throughput goals are missed.
+- The partition has a GDS whose DRC and LVS pass, but its whole sign-off
+  fails on the rows of signoff/pending (run rmp_port-06).
+- The top has no clock tree, routed layout or GDS. Its own logic places as
+  233,907 cells, and its detailed route would need about 70 GB on this
+  47 GB machine.
+- The cell counts are far above the estimates (196,172 at the top and
+  54,728 per partition), and the throughput goals are missed.
   The known limitations are listed at the end of doc/spec.rst.

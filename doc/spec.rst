@@ -1252,7 +1252,7 @@ frame_cycles are the figures that sign-off holds to 3.0 and 6.0, and both
 miss. doc/design_review.rst tracks which review finding each run covers.
 
 Beyond sign-off, our own checks are listed here with their state on the routed
-partition of run rmp_port-05:
+partition of run rmp_port-06:
 
 - a four-state simulation (Icarus) from power-up in which no control output
   is unknown after reset (``make fourstate``). It passes (15 checks), and an
@@ -1261,19 +1261,23 @@ partition of run rmp_port-05:
   orientation, chains, routing layers) of the placed partition, held in CI
   with a fault case for each rule (``make check-floorplan-rmp_port``,
   ``make check-floorplan-faults``). All ten rules pass, and each of the nine
-  fault cases fails its own rule.
+  fault cases fails its own rule. On the routed database of rmp_port-06 all
+  eleven rules pass.
 - a scan shift simulation through every chain of the layout's netlist
-  (``make scan-flush-rmp_port``, ``make scan-flush-vettore_rmp``). The four
-  partition chains pass on the routed netlist, and a cut chain fails it
-  (``make scan-flush-fault``). The top's target has not run on a database
-  of the flow's own.
+  (``make scan-flush-rmp_port``, ``make scan-flush-vettore_rmp``), with every
+  functional input changed in every shift cycle. The four partition chains
+  pass on the routed netlist, and a cut chain (``make scan-flush-fault``) and
+  a receive flop held out of shift (``make scan-flush-capture``) fail it. The
+  top's target has not run on a database of the flow's own.
 - clock insertion and skew, clock-pin slew, hold-buffer area by level and
   cause, and flat timing across the hierarchy in both modes at SS, TT and FF
   (``make measure-rmp_port``, ``make measure-vettore_rmp``, each with a fault
-  case in ``make measure-faults``). On the partition the tx_clk skew misses
-  at SS (93.0 ps against 80 ps) and the hold buffers take 10.95% of the cell
-  area at the clock tree, against 10%. The top's scripts have no clock tree
-  to read yet.
+  case in ``make measure-faults``). On the partition every figure passes:
+  core_clk 314.1 ps of insertion and 60.6 ps of skew, tx_clk skew 77.4 ps and
+  rx_clk skew 19.2 ps at SS, hold buffers 6.70% of the cell area. Outputs that
+  drive nothing (the tree's dummy loads, unused SRAM data bits) are left out
+  of the parasitics check, and a wire without parasitics fails it. The top's
+  scripts have no clock tree to read yet.
 - the SLVT share (``make slvt-rmp_port``): 0%.
 - the slew at every pin of the clock tree at each corner and mode. The SDC
   sets no clock-path slew limit, so the script holds every pin to its
@@ -1323,16 +1327,22 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   tags held and the freeing in-order response dropped on every resend at
   693cfaf and df34d78, and has not met it since 72e2517, but no proof or
   directed case covers it.
-- The top's own logic synthesizes to 201,782 cells against the estimate of
-  20,000 and the planned 40,000, so the top fails the size check (at most 1.5
-  times the planned cells). The partition synthesizes to 54,681 against the
-  estimate of 23,000 and passes it (at most 1.5 times 46,000).
-- The partition has a GDS (run rmp_port-05) whose DRC and LVS pass, but
-  its whole sign-off fails on the rows of signoff/pending. The top has no
-  clock tree, route or GDS. Its own logic places as 248,014 cells, and the
-  partition's detailed route needed 22 GB for about 73,000 instances, so the
-  top's would need about 70 GB on a 47 GB machine. The top must shrink
+- The top's own logic synthesizes to 196,172 cells at 8c64cfe against the
+  estimate of 20,000 and the planned 40,000, so the top fails the size check
+  (at most 1.5 times the planned cells). The partition synthesizes to 54,728
+  against the estimate of 23,000 and passes it (at most 1.5 times 46,000).
+- The partition has a GDS (run rmp_port-06) whose DRC and LVS pass, but its
+  whole sign-off fails on the rows of signoff/pending: setup -10.9 ps, the
+  scan input's shift hold into the receive chain (-405 ps), ten clock pins at
+  64 ps at TT, four data pins at 329 ps, one router marker, and gate-level
+  runs that stop on RTL assertions checking registers before reset. The top
+  has no clock tree, route or GDS. Its own logic places as 233,907 cells, and
+  the partition's detailed route needed 24 GB for about 73,000 instances, so
+  the top's would need about 70 GB on a 47 GB machine. The top must shrink
   before it can be routed.
+- The repair round on a routed database (``flow/lib/route_repair.tcl``) is
+  off: in its one run the incremental global route gave the detailed router
+  guides for every net, which it drew again over the routed wires.
 - The read throughput swings with the arrival phase. At 22f5894 the workload
   gives frame_cycles 11.9, and the reorder window's owner measured 11.4 to
   44 over seeds, which move only the first clock edge. Once a frame is

@@ -23,19 +23,29 @@ bench-01, 11 of 12 runs pass   43660b9      RTL bench     not timed            n
 rmp_port-05, clock tree        26937c0      4_cts         -0.4 ps              --         +14.2 ps     --         none   13,180 um2 \*
 rmp_port-05, global route      26937c0      5_1_grt       +0.1 ps              0.0        +15.0 ps     0          none   --
 rmp_port-05, routed, sign-off  26937c0      6_final       -44.3 ps             --         -368 ps +    --         1      9,655.5 um2
+rmp_port-06, clock tree        3f5c94b      4_cts         -0.2 ps              --         +8.0 ps      --         none   --
+rmp_port-06, global route      3f5c94b      5_1_grt       not kept             --         not kept     0          none   --
+rmp_port-06, routed, sign-off  3f5c94b      6_final       -10.9 ps             --         -405 ps +    --         1      9,126.1 um2
 vettore_rmp-03                 9c80d34      placed        -422.5 ps            -123 ns    not judged   not run    none   236,779 um2 \*
 vettore_rmp-04                 8c64cfe      placed        -638.4 ps            -370 ns    not judged   not run    none   237,901 um2 \*
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
 
-\+ Shift mode, on the MAC receive inputs; functional hold passed at every corner.
+\+ Shift mode, functional hold passed at every corner: on the MAC receive inputs at
+rmp_port-05, from scan_in[3] into the receive chain at rmp_port-06.
 
 \+ The working tree of about 06:10, whose partition RTL was that of 8b8fd54; the flow's
 snapshot of the tree was not recorded.
 
-Pictures: rmp_port_routed.png (the routed partition of run 05, written by the flow's
+Pictures: rmp_port_routed.png (the routed partition of run 06, written by the flow's
 final report), rmp_port_placed.png (the partition after placement, replay SRAMs on the west
 edge, descriptor regfile at the north edge) and vettore_rmp_placed.png (the top after
 placement in run 04, eight partitions on the south edge, the centre column between u_port3 and
 u_port4). Both are written by ``make picture-rmp_port`` and ``make picture-vettore_rmp``.
+
+runs/signoff.csv holds the main figures of the partition's whole sign-off run at
+rmp_port-06, written by ``signoff run --record``; sign-off's record check compares
+later runs with it. The second whole run on that layout ended SIGNOFF OPEN: 21 checks
+pass, and coverage, mutants, gatesim, routing, slack, clocks and electrical fail only on
+rows of signoff/pending.
