@@ -80,14 +80,16 @@ module rmp_ack_router (
 `ifndef SYNTHESIS
   logic [7:0]   entered_valid;
   logic [61:0]  entered_record [8];
-  logic         reset_seen = 1'b0;  // gate-level runs start from random register values
+  logic [7:0]   reset_history = '1;
+  logic         reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
 
   always @(posedge clk) begin
     entered_valid <= reset_n ? in_valid : '0;
   end
 
   always @(posedge clk) begin
-    if (!reset_n)
+    reset_history <= {reset_history[6:0], reset_n};
+    if (reset_history == '0)
       reset_seen <= 1'b1;
   end
 

@@ -217,8 +217,17 @@ module rmp_regs (
 
   // RING RETURN CHECK
 `ifndef SYNTHESIS
+  logic [7:0] reset_history = '1;
+  logic       reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+
   always @(posedge core_clk) begin
-    if (handshake_rst_n && returned_valid && answer_pending)
+    reset_history <= {reset_history[6:0], handshake_rst_n};
+    if (reset_history == '0)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (handshake_rst_n && reset_seen && returned_valid && answer_pending)
       assert (returned_addr == request_addr && returned_write == request_write)
         else $error("configuration ring returned another transfer");
   end

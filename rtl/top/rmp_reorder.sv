@@ -588,8 +588,17 @@ module rmp_reorder (
   assign unit_next_peer    = {open_unit_peer, abort_unit_peer, lane_deciding_peer[1], lane_deciding_peer[0]};
 
 `ifndef SYNTHESIS
+  logic [7:0] reset_history = '1;
+  logic       reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    reset_history <= {reset_history[6:0], reset_n};
+    if (reset_history == '0)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_n && reset_seen) begin
       for (int unit = 0; unit < 4; unit++) begin
         assert (!unit_valid[unit] || u_west.unit_same[unit] == ((unit_channel[unit] == u_west.first_channel) && (unit_peer[unit] == u_west.first_peer)))
           else $error("west lane forwarding compare differs for unit %0d", unit);
@@ -633,7 +642,7 @@ module rmp_reorder (
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-      if (reset_n)
+      if (reset_n && reset_seen)
         assert ($countones({west_here, east_here, abort_here, open_here}) <= 1 && !(sweep_active && (west_here || east_here || abort_here || open_here)))
           else $error("write-back sources meet on channel %0d", channel);
     end
@@ -717,7 +726,7 @@ module rmp_reorder (
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-      if (reset_n && granted) begin
+      if (reset_n && reset_seen && granted) begin
         assert ((|unit_match) == (now_valid[channel] && now_peer[channel] == granted_peer) && recent_here == (recent_valid[channel] && recent_peer[channel] == granted_peer))
           else $error("piggyback forwarding compare differs on channel %0d", channel);
       end
@@ -822,7 +831,7 @@ module rmp_reorder (
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!((spill_low || spill_high) && copied[spill_port]))
         else $error("frame copied in the cycle of its spill choice");
       assert (!spill || spill_pending_slot == exit_slot[spill_pending_port])
@@ -901,7 +910,7 @@ module rmp_reorder (
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (reset_n)
+    if (reset_n && reset_seen)
       assert (spill_low_copy == {4{spill_pending_low}} && spill_high_copy == {4{spill_pending_high}})
         else $error("kept spill lane copies differ from the pending spill");
   end
@@ -1093,7 +1102,7 @@ module rmp_reorder (
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-      if (reset_n && u_walker.direct_move)
+      if (reset_n && reset_seen && u_walker.direct_move)
         assert (u_walker.east_select == {8{u_walker.head_east}} && u_walker.west_select == {8{~u_walker.head_east}})
           else $error("walker copy select differs from the port's exit on channel %0d", channel);
     end

@@ -339,8 +339,17 @@ module rmp_reorder_lane (
 
   // OUTCOME CHECKS
 `ifndef SYNTHESIS
+  logic [7:0] reset_history = '1;
+  logic       reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == '0)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (active || !(write || deliver || tag_write || drop || owed))
         else $error("lane outcome without an active decision");
       assert (!second_valid || distance == second_sequence - entry[15:0])

@@ -225,8 +225,17 @@ module rmp_reorder_memory (
 
   // WRITE STAGE CHECKS
 `ifndef SYNTHESIS
+  logic [7:0] reset_history = '1;
+  logic       reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+
   always @(posedge clk) begin
-    if (rst_n && chosen_ready)
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == '0)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && chosen_ready)
       assert (source[0] == chosen && source[7] == source[0])
         else $error("payload source select differs from the chosen port");
   end

@@ -448,8 +448,17 @@ module rmp_reorder_port #(
   end
 
 `ifndef SYNTHESIS
+  logic [7:0] reset_history = '1;
+  logic       reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == '0)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(cut && phase[target] != WAITING))
         else $error("response frame cut short after its pick");
       assert (exit_delivered == ((phase[exit_held] == DELIVERED) & full[exit_held]) && exit_writing == ((phase[exit_held] == WRITING) & full[exit_held]))

@@ -271,6 +271,15 @@ module rmp_reorder_tags (
 
   // ALLOCATION AND LOOKUP CHECKS
 `ifndef SYNTHESIS
+  logic [7:0] reset_history = '1;
+  logic       reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == '0)
+      reset_seen <= 1'b1;
+  end
+
   // The full sequences, kept here only to check the shortened keys
   logic [63:0][15:0] full_sequence;
   logic [15:0]       lookup_sequence;
@@ -287,7 +296,7 @@ module rmp_reorder_tags (
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(low_write && tag_valid[low_written[0]]) && !(high_write && tag_valid[high_written[0]]))
         else $error("tag written while in use");
       assert (!(low_write && high_write && low_written[0] == high_written[0]))

@@ -675,8 +675,17 @@ module rmp_reorder_walker (
 
   // LIST AND LOOKUP CHECKS
 `ifndef SYNTHESIS
+  logic [7:0] reset_history = '1;
+  logic       reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == '0)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push_valid && count == 4'(DEPTH) && !list_pop))
         else $error("delivery order list pushed while full");
       assert (!second_valid || second_payload == ((second_frame == FRAME_TAG) & ~second_store & ~second_error))

@@ -203,7 +203,15 @@ module rmp_req_ingress (
 
   // HOST CREDIT CHECK
 `ifndef SYNTHESIS
-  int beats_held;
+  int         beats_held;
+  logic [7:0] reset_history = '1;
+  logic       reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == '0)
+      reset_seen <= 1'b1;
+  end
 
   always @(posedge clk) begin
     if (!rst_n || !open)
@@ -213,7 +221,7 @@ module rmp_req_ingress (
   end
 
   always @(posedge clk) begin
-    if (rst_n && open)
+    if (rst_n && reset_seen && open)
       assert (beats_held <= CREDITS)
         else $error("request beats beyond the host's credits");
   end

@@ -143,6 +143,14 @@ module rmp_rsp_egress #(
   logic [1:0]  previous_kind;
   logic [5:0]  previous_peer;
   logic [15:0] previous_sequence;
+  logic [7:0]  reset_history = '1;
+  logic        reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == '0)
+      reset_seen <= 1'b1;
+  end
 
   always @(posedge clk) begin
     previous_kind     <= kind;
@@ -151,13 +159,13 @@ module rmp_rsp_egress #(
   end
 
   always @(posedge clk) begin
-    if (rst_n && data_beat != 2'd0)
+    if (rst_n && reset_seen && data_beat != 2'd0)
       assert ((from_error ? error_valid : delivery_valid) && kind == previous_kind && peer == previous_peer && sequence_number == previous_sequence)
         else $error("response source dropped or changed its record before the last beat");
-    if (rst_n && error_valid)
+    if (rst_n && reset_seen && error_valid)
       assert (error_kind != KIND_READ_DATA)
         else $error("error record with read data, which the egress never sends from that source");
-    if (rst_n)
+    if (rst_n && reset_seen)
       assert (credits <= 4'(CREDITS))
         else $error("response credits returned beyond the eight that the host holds");
   end

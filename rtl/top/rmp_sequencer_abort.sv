@@ -167,8 +167,17 @@ module rmp_sequencer_abort #(
   end
 
 `ifndef SYNTHESIS
+  logic [7:0] reset_history = '1;
+  logic       reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == '0)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (drain_active == ((step == DRAIN) ? channel_select : 4'd0))
         else $error("drain register out of step with the abort unit");
       assert (unit_valid == (((step == READ) || (step == CLOSE)) ? channel_select : 4'd0) && unit_close == (step == CLOSE))

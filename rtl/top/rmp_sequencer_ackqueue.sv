@@ -259,8 +259,17 @@ module rmp_sequencer_ackqueue #(
   assign urgent      = count >= (INDEX_BITS+1)'(DEPTH / 2);
 
 `ifndef SYNTHESIS
+  logic [7:0] reset_history = '1;
+  logic       reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == '0)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (count + (INDEX_BITS+1)'(write_first) + (INDEX_BITS+1)'(write_second) <= (INDEX_BITS+1)'(DEPTH))
         else $error("ack queue overflow, a cumulative ack was written over a waiting one");
       assert ($countones(head_at) == 1 && $countones(tail_at) == 1)

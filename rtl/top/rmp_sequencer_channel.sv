@@ -1167,8 +1167,17 @@ module rmp_sequencer_channel #(
                       | (POOL_ENTRIES'(request_error_commit & head_store) << rq_pool[rq_head]);
 
 `ifndef SYNTHESIS
+  logic [7:0] reset_history = '1;
+  logic       reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == '0)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (rq_next == rq_head + rq_issued[1:0])
         else $error("request queue issue pointer out of step");
       assert (!(piggy_request && piggy_peer != issue_peer))

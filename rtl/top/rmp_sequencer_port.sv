@@ -149,13 +149,21 @@ module rmp_sequencer_port #(
 
 `ifndef SYNTHESIS
   logic [15:0] select_seen;
+  logic [7:0]  reset_history = '1;
+  logic        reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == '0)
+      reset_seen <= 1'b1;
+  end
 
   always @(posedge clk) begin
     select_seen <= rst_n ? next_select : 16'd0;
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(load_valid && !room))
         else $error("frame loaded into a port that had no room");
       assert (!(credit && queued == 4'd0))
