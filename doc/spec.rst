@@ -650,7 +650,9 @@ miss.
   behind the count, and the ingress registers its enable again, so
   ``noc_req_ready`` rises two cycles later than before.
 - A configuration ring round trip takes about 38 cycles (36 before), and an open or
-  status read of a peer issues on the second cycle it is offered.
+  status read of a peer issues on the second cycle it is offered. The channel
+  registers its answer to the ring node, so an open or status read leaves the node one
+  cycle after the channel has carried it out.
 - Retry-limit reports reach the abort bitmap one cycle later, well inside the
   16-cycle guard. Reorder change reports are registered at the sequencer, so an ACK
   frame can fall due one cycle later.

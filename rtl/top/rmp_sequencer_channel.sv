@@ -591,7 +591,7 @@ module rmp_sequencer_channel #(
   end
 
   assign unit_ready          = unit_valid & ~unit_in_flight & ~(a_valid & unit_match);
-  assign command_ready       = command_valid & command_held & ~command_in_flight & ~(a_valid & command_match);
+  assign command_ready       = command_valid & command_held & ~command_in_flight & ~command_done & ~(a_valid & command_match);
   assign abort_ready         = abort_waiting & ~abort_issued & ~(a_valid & abort_match);
   assign update_ready        = update_valid & ~(a_valid & update_match);
   assign frame_ready         = due_valid & ~frame_in_flight & ~(a_valid & frame_match);
@@ -649,8 +649,10 @@ module rmp_sequencer_channel #(
   assign issue_fire    = issue_valid & (~issue_piggy | piggy_grant);
   assign issue_request = issue_fire & (issue_op == OP_REQUEST);
   // An ack update needs no piggyback read, so its take leaves out the grant,
-  // which comes back late from the reorder window
-  assign update_take   = issue_valid & (issue_op == OP_ACKUPDATE);
+  // which comes back late from the reorder window. It is written from the
+  // ready terms directly, off the encoded choice, because the ack queue's
+  // head load hangs on it.
+  assign update_take   = enable & ~unit_ready & ~command_ready & ~abort_ready & update_ready & (update_urgent | ~request_normal);
   // Written from the priority order directly, which keeps the request side
   // of the choice off the path back into the abort bitmap
   assign abort_issue   = enable & abort_ready & ~unit_ready & ~command_ready;
@@ -887,8 +889,20 @@ module rmp_sequencer_channel #(
   assign abort_fire   = b_valid & (b_op == OP_ABORT) & ((b_state == STATE_OPEN) | (b_state == STATE_RESYNC));
   assign close_fire   = b_valid & (b_op == OP_CLOSE);
 
-  assign command_done   = (b_open & ((b_state != STATE_CLOSED) | open_fire)) | b_status;
-  assign command_opened = open_fire;
+  // The answer to the ring node is registered, because the node sits far
+  // from the channel. A done answer blocks the command for that cycle, since
+  // the node still offers it until it has seen the answer. The status comes
+  // from stage B flops, and the node registers it in the cycle of the read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_done   <= 1'b0;
+      command_opened <= 1'b0;
+    end else begin
+      command_done   <= (b_open & ((b_state != STATE_CLOSED) | open_fire)) | b_status;
+      command_opened <= open_fire;
+    end
+  end
+
   assign command_status = {b_send, b_context_session, 6'd0, b_state};
 
   assign unit_done    = b_valid & ((b_op == OP_ABORT_READ) | (b_op == OP_CLOSE));

@@ -121,6 +121,28 @@ module rmp_sequencer_port #(
     end
   end
 
+  // A copy of active_valid steers the 128-bit header mask alone, so the
+  // release and the start do not wait behind that fanout. The keep
+  // attribute stops synthesis from merging the two.
+  logic active_mask;
+
+  (* keep *) always_ff @(posedge active_clock) begin
+    if (!rst_n)
+      active_mask <= 1'b0;
+    else if (active_valid)
+      active_mask <= active_beat != 2'd3;
+    else
+      active_mask <= 1'b1;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (active_mask == active_valid)
+        else $error("header mask copy differs from active_valid");
+  end
+`endif
+
   // NEXT WORD
   // The store word that leaves in the next cycle is chosen a cycle ahead, so
   // the channel can register its one-hot select.
@@ -145,7 +167,7 @@ module rmp_sequencer_port #(
   // The band stage registers the bus, so it leaves here without a register of its own
   assign frame_valid = active_valid | start;
   assign frame_last  = active_valid ? (active_beat == 2'd3) : (pending_valid & ~pending_store);
-  assign frame_data  = read_word | (active_valid ? 128'd0 : pending_header);
+  assign frame_data  = read_word | (active_mask ? 128'd0 : pending_header);
 
 `ifndef SYNTHESIS
   logic [15:0] select_seen;

@@ -112,13 +112,41 @@ module rmp_sequencer_ring (
 
   step_t       step;
   logic [1:0]  channel;
-  logic [3:0]  channel_select;
+  logic [3:0]  issue_select;  // one-hot channel while the step is ISSUE
+  logic        answer_done;
+  logic        answer_opened;
+  logic [31:0] answer_status;
   logic        finish;
   logic        slot_clock;
   logic [15:0] held_addr;
   logic [31:0] held_data;
 
-  assign channel_select = 4'd1 << channel;
+  // The channels register their answers, since they sit far from this node,
+  // and the one-hot issue select picks them with an AND-OR. The status is
+  // taken in every cycle of ISSUE, so it holds the channel's value from the
+  // cycle before its registered done.
+  logic        status_clock;
+  logic [31:0] status_now;
+
+  assign answer_done   = |(issue_select & command_done);
+  assign answer_opened = |(issue_select & command_opened);
+
+  always_comb begin
+    status_now = 32'd0;
+    for (int index = 0; index < 4; index++)
+      status_now = status_now | (command_status[32*index +: 32] & {32{issue_select[index]}});
+  end
+
+  rmp_clock_gate u_status_gate (
+    .clk        (clk),
+    .enable     (|issue_select),
+    .test_enable(scan_en),
+    .gated_clk  (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
+    answer_status <= status_now;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -127,15 +155,24 @@ module rmp_sequencer_ring (
       case (step)
         IDLE:    if (open_command || status_read) step <= ISSUE;
         ISSUE: begin
-          if (command_done[channel] && command_opened[channel])
+          if (answer_done && answer_opened)
             step <= OPENING;
-          else if (command_done[channel])
+          else if (answer_done)
             step <= IDLE;
         end
         OPENING: if (open_done) step <= IDLE;
         default: step <= IDLE;
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      issue_select <= 4'd0;
+    else if ((step == IDLE) && (open_command || status_read))
+      issue_select <= 4'd1 << (open_command ? in_data[7:6] : peer_select[7:6]);
+    else if (answer_done)
+      issue_select <= 4'd0;
   end
 
   rmp_clock_gate u_slot_gate (
@@ -155,8 +192,8 @@ module rmp_sequencer_ring (
     held_data       <= in_data;
   end
 
-  assign command_valid = (step == ISSUE) ? channel_select : 4'd0;
-  assign finish        = ((step == ISSUE) & command_done[channel] & ~command_opened[channel]) | ((step == OPENING) & open_done);
+  assign command_valid = issue_select;
+  assign finish        = (answer_done & ~answer_opened) | ((step == OPENING) & open_done);
 
   // The open reaches the reorder window after the channel has written the
   // peer's context and queued its RESYNC frame.
@@ -206,7 +243,7 @@ module rmp_sequencer_ring (
   always_ff @(posedge clk) begin
     ring_out_write <= finish ? command_open : in_write;
     ring_out_addr  <= finish ? held_addr : in_addr;
-    ring_out_data  <= finish ? (command_open ? held_data : command_status[32*channel +: 32]) : local_value;
+    ring_out_data  <= finish ? (command_open ? held_data : answer_status) : local_value;
   end
 
 endmodule
