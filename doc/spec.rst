@@ -662,6 +662,9 @@ miss.
 - The response egress keeps the source allowed to start next in a register and
   alternates after each response while the other source waits. Switching after an
   idle header cycle costs one cycle. Error records carry no data beats (asserted).
+  The two terms of its delivery ready (a header cycle with a credit, the last data
+  beat with a credit) are flags registered from its next state, so the walker's
+  payload read waits on no credit arithmetic. The egress behaves as before.
 - The reorder window has three frame registers per port. A frame is dropped and
   counted only when its header finds all three taken, and frames are picked oldest
   first. A delivered frame at the exit is spilled when both other registers are taken

@@ -124,7 +124,6 @@ module rmp_reorder (
 
   logic       abort_read_request;
   logic [3:0] abort_blocking;
-  logic [1:0] abort_read_channel;
   logic [5:0] abort_read_peer;
   logic       abort_read_grant;
   logic [3:0] abort_takes;
@@ -264,8 +263,13 @@ module rmp_reorder (
   // Arrivals first, then the sequencer's piggyback read, then the abort.
 
   assign piggy_grant      = piggy_request & ~west_reads & ~east_reads & {4{~sweep_active}};
-  assign abort_read_grant = abort_read_request & ~west_reads[abort_read_channel] & ~east_reads[abort_read_channel] & ~piggy_grant[abort_read_channel] & room[abort_read_channel] & running;
-  assign abort_takes      = abort_read_grant ? (4'd1 << abort_read_channel) : 4'd0;
+  // The abort's one-hot request is cleared of arrivals from flops first, so
+  // the sequencer's late piggyback request meets it in the last gate.
+  logic [3:0] abort_open;
+
+  assign abort_open       = abort_blocking & ~west_reads & ~east_reads & room & {4{abort_read_request & running}};
+  assign abort_takes      = abort_open & ~(piggy_request & {4{~sweep_active}});
+  assign abort_read_grant = |abort_takes;
 
   // BANKS
   // Write-backs reach a bank one cycle after their decision, from the
@@ -502,7 +506,6 @@ module rmp_reorder (
     .accepted      (abort_accepted),
     .read_request  (abort_read_request),
     .read_blocking (abort_blocking),
-    .read_channel  (abort_read_channel),
     .read_peer     (abort_read_peer),
     .read_grant    (abort_read_grant),
     .bank_data     (bank_data),

@@ -15,7 +15,6 @@ module rmp_reorder_abort (
   // BANK READ
   output logic             read_request,
   output logic [3:0]       read_blocking,   // one-hot copy of the request and its channel
-  output logic [1:0]       read_channel,
   output logic [5:0]       read_peer,
   input  logic             read_grant,
 
@@ -108,7 +107,6 @@ module rmp_reorder_abort (
   end
 
   assign read_request = step == READ;
-  assign read_channel = channel;
   assign read_peer    = peer;
   assign busy         = (step == FIRST) | (step == SECOND) | active;
 

@@ -165,15 +165,32 @@ module rmp_reorder_memory (
   assign stored_index = staged_address;
 
   // READ CHOICE
-  // Round-robin from the channel after the last one served.
-  logic [1:0] last_read;
-  logic [1:0] read_channel;
+  // Round-robin from the channel after the last one served. Each channel is
+  // picked one-hot against the requests that come before it in this turn's
+  // order, so the macro address is an AND-OR of the walkers' indices and no
+  // encoded channel lies on the late request path.
+  logic [1:0]      last_read;
+  logic [1:0]      read_channel;
+  logic [3:0]      read_pick;
+  logic [3:0][1:0] read_order;  // place of each channel in this turn
+
+  for (genvar index = 0; index < 4; index++) begin : g_read_pick
+    logic [3:0] ahead;  // channels served before this one
+
+    assign read_order[index] = 2'(index) - last_read - 2'd1;
+
+    for (genvar other = 0; other < 4; other++) begin : g_ahead
+      assign ahead[other] = read_order[other] < read_order[index];
+    end
+
+    assign read_pick[index] = read_request[index] & ~|(read_request & ahead);
+  end
 
   always_comb begin
     read_channel = last_read;
-    for (int step = 4; step >= 1; step--) begin
-      if (read_request[2'(last_read + 2'(step))])
-        read_channel = 2'(last_read + 2'(step));
+    for (int index = 0; index < 4; index++) begin
+      if (read_pick[index])
+        read_channel = 2'(index);
     end
   end
 
@@ -185,7 +202,7 @@ module rmp_reorder_memory (
 
   assign reading    = |read_request & ~(staged & write_turn);
   assign writing    = staged & ~reading;
-  assign read_grant = reading ? (4'd1 << read_channel) : 4'd0;
+  assign read_grant = read_pick & {4{~(staged & write_turn)}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,9 +218,16 @@ module rmp_reorder_memory (
   // MACROS
   logic       enable;
   logic [5:0] address;
+  logic [5:0] read_address;
+
+  always_comb begin
+    read_address = 6'd0;
+    for (int index = 0; index < 4; index++)
+      read_address = read_address | (read_index[index] & {6{read_grant[index]}});
+  end
 
   assign enable  = writing | reading;
-  assign address = writing ? staged_address : read_index[read_channel];
+  assign address = read_address | (staged_address & {6{~reading}});
 
   rmp_sram_64x256 u_low (
     .clk       (clk),

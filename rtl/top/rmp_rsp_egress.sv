@@ -70,7 +70,6 @@ module rmp_rsp_egress #(
   logic       data_send;
   logic       send;
   logic       last_beat;
-  logic       delivery_header;
   logic       error_header;
 
   assign credit_ready = credits != 4'd0;
@@ -79,34 +78,61 @@ module rmp_rsp_egress #(
   assign send         = header_send | data_send;
   assign last_beat    = (header_send & (kind != KIND_READ_DATA)) | (data_send & (data_beat == 2'd2));
 
-  // Each ready is built from its own source's fields alone
-  assign delivery_header = (data_beat == 2'd0) & delivery_valid & (delivery_kind != KIND_READ_DATA);
+  // Each ready is built from its own source's fields alone. The delivery's
+  // terms come from flags registered off the next state, because the walker
+  // decides its payload read on this ready.
+  logic       header_open;  // delivery owns a header cycle with a credit
+  logic       last_open;    // delivery's last data beat with a credit
+  logic [1:0] data_beat_next;
+  logic       from_error_next;
+  logic [3:0] credits_next;
+
   assign error_header    = (data_beat == 2'd0) & error_valid & (error_kind != KIND_READ_DATA);
-  assign delivery_ready  = ~from_error & credit_ready & (delivery_header | (data_beat == 2'd2));
+  assign delivery_ready  = (header_open & delivery_valid & (delivery_kind != KIND_READ_DATA)) | last_open;
   assign error_ready     = from_error & credit_ready & error_header;
+
+  always_comb begin
+    data_beat_next = data_beat;
+    if (header_send)
+      data_beat_next = (kind == KIND_READ_DATA) ? 2'd1 : 2'd0;
+    else if (data_send)
+      data_beat_next = (data_beat == 2'd2) ? 2'd0 : 2'd2;
+  end
+
+  assign from_error_next = ((last_beat || (data_beat == 2'd0 && !owner_valid)) && other_valid) ? ~from_error : from_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_beat  <= 2'd0;
       from_error <= 1'b0;
     end else begin
-      if (header_send)
-        data_beat <= (kind == KIND_READ_DATA) ? 2'd1 : 2'd0;
-      else if (data_send)
-        data_beat <= (data_beat == 2'd2) ? 2'd0 : 2'd2;
-
-      if ((last_beat || (data_beat == 2'd0 && !owner_valid)) && other_valid)
-        from_error <= ~from_error;
+      data_beat  <= data_beat_next;
+      from_error <= from_error_next;
     end
   end
 
   // CREDITS
+  assign credits_next = credits - {3'd0, send} + {3'd0, credit_returned};
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      credits <= 4'(CREDITS);
-    else
-      credits <= credits - {3'd0, send} + {3'd0, credit_returned};
+    if (!rst_n) begin
+      credits     <= 4'(CREDITS);
+      header_open <= 1'b1;
+      last_open   <= 1'b0;
+    end else begin
+      credits     <= credits_next;
+      header_open <= ~from_error_next & (credits_next != 4'd0) & (data_beat_next == 2'd0);
+      last_open   <= ~from_error_next & (credits_next != 4'd0) & (data_beat_next == 2'd2);
+    end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (header_open == (~from_error & credit_ready & (data_beat == 2'd0)) && last_open == (~from_error & credit_ready & (data_beat == 2'd2)))
+        else $error("registered delivery ready terms differ from the beat state");
+  end
+`endif
 
   // OUTPUT REGISTERS
   logic [255:0] header;
