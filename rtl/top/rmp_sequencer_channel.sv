@@ -446,12 +446,15 @@ module rmp_sequencer_channel #(
     assign report_keep[side] = reported_valid[side] & ~(recent_valid & (reported_peer[6*side +: 6] == recent_peer) & (reported_session[8*side +: 8] == recent_session));
   end
 
-  assign abort_set = ({63'd0, report_keep[0]} << reported_peer[5:0])
-                   | ({63'd0, report_keep[1]} << reported_peer[11:6])
-                   | ({63'd0, timeout_valid} << timeout_peer)
-                   | ({63'd0, close_valid} << close_peer);
+  // Each decode is gated by its valid rather than shifting the valid in, so
+  // that a peer register still unknown after reset leaves the bitmap known
+  // in four-state simulation. The logic is the same.
+  assign abort_set = (report_keep[0] ? (64'd1 << reported_peer[5:0]) : 64'd0)
+                   | (report_keep[1] ? (64'd1 << reported_peer[11:6]) : 64'd0)
+                   | (timeout_valid ? (64'd1 << timeout_peer) : 64'd0)
+                   | (close_valid ? (64'd1 << close_peer) : 64'd0);
 
-  assign abort_clear = ({63'd0, abort_issue} << abort_pick) | ({63'd0, release_valid} << unit_peer);
+  assign abort_clear = (abort_issue ? (64'd1 << abort_pick) : 64'd0) | (release_valid ? (64'd1 << unit_peer) : 64'd0);
 
   // Every source of a set or a clear is already held off until the sweep
   // has ended, so the bitmap takes no enable of its own
