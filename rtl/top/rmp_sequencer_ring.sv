@@ -246,4 +246,13 @@ module rmp_sequencer_ring (
     ring_out_data  <= finish ? (command_open ? held_data : answer_status) : local_value;
   end
 
+  // ISSUE SELECT CHECK
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (issue_select == ((step == ISSUE) ? (4'd1 << channel) : 4'd0))
+        else $error("one-hot issue select differs from the command step");
+  end
+`endif
+
 endmodule
