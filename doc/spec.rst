@@ -650,7 +650,9 @@ miss.
   behind the count, and the ingress registers its enable again, so
   ``noc_req_ready`` rises two cycles later than before.
 - A configuration ring round trip takes about 38 cycles (36 before), and an open or
-  status read of a peer issues on the second cycle it is offered.
+  status read of a peer issues on the second cycle it is offered. The channel
+  registers its answer to the ring node, so an open or status read leaves the node one
+  cycle after the channel has carried it out.
 - Retry-limit reports reach the abort bitmap one cycle later, well inside the
   16-cycle guard. Reorder change reports are registered at the sequencer, so an ACK
   frame can fall due one cycle later.
@@ -660,6 +662,9 @@ miss.
 - The response egress keeps the source allowed to start next in a register and
   alternates after each response while the other source waits. Switching after an
   idle header cycle costs one cycle. Error records carry no data beats (asserted).
+  The two terms of its delivery ready (a header cycle with a credit, the last data
+  beat with a credit) are flags registered from its next state, so the walker's
+  payload read waits on no credit arithmetic. The egress behaves as before.
 - The reorder window has three frame registers per port. A frame is dropped and
   counted only when its header finds all three taken, and frames are picked oldest
   first. A delivered frame at the exit is spilled when both other registers are taken
