@@ -126,14 +126,6 @@ module rmp_rsp_egress #(
     end
   end
 
-`ifndef SYNTHESIS
-  always @(posedge clk) begin
-    if (rst_n)
-      assert (header_open == (~from_error & credit_ready & (data_beat == 2'd0)) && last_open == (~from_error & credit_ready & (data_beat == 2'd2)))
-        else $error("registered delivery ready terms differ from the beat state");
-  end
-`endif
-
   // OUTPUT REGISTERS
   logic [255:0] header;
   logic [255:0] beat;
@@ -194,6 +186,12 @@ module rmp_rsp_egress #(
     if (rst_n && reset_seen)
       assert (credits <= 4'(CREDITS))
         else $error("response credits returned beyond the eight that the host holds");
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen)
+      assert (header_open == (~from_error & credit_ready & (data_beat == 2'd0)) && last_open == (~from_error & credit_ready & (data_beat == 2'd2)))
+        else $error("registered delivery ready terms differ from the beat state");
   end
 `endif
 

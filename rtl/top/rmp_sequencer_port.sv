@@ -135,14 +135,6 @@ module rmp_sequencer_port #(
       active_mask <= 1'b1;
   end
 
-`ifndef SYNTHESIS
-  always @(posedge clk) begin
-    if (rst_n)
-      assert (active_mask == active_valid)
-        else $error("header mask copy differs from active_valid");
-  end
-`endif
-
   // NEXT WORD
   // The store word that leaves in the next cycle is chosen a cycle ahead, so
   // the channel can register its one-hot select.
@@ -193,6 +185,12 @@ module rmp_sequencer_port #(
       assert (select_seen == (active_valid ? 16'(1) << {active_pool, active_beat} : 16'd0))
         else $error("store word select out of step with the active beat");
     end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen)
+      assert (active_mask == active_valid)
+        else $error("header mask copy differs from active_valid");
   end
 `endif
 

@@ -248,8 +248,17 @@ module rmp_sequencer_ring (
 
   // ISSUE SELECT CHECK
 `ifndef SYNTHESIS
+  logic [7:0] reset_history = '1;
+  logic       reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+
   always @(posedge clk) begin
-    if (rst_n)
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == '0)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen)
       assert (issue_select == ((step == ISSUE) ? (4'd1 << channel) : 4'd0))
         else $error("one-hot issue select differs from the command step");
   end
