@@ -23,9 +23,12 @@ module rmp_tb_peer #(
   import rmp_tb_pkg::*;
   import rmp_tb_peer_pkg::*;
 
-  rmp_tb_peer_model model = new(CHANNEL);
+  rmp_tb_peer_model model;
 
+  // The model is built here and not in its declaration, because its constructor reads the package's
+  // loop bounds, which a declaration's initializer can see before they are set.
   initial begin
+    model = new(CHANNEL);
     west_rx_data = '0;
     west_rx_tag = TAG_IDLE;
     west_rx_error = 0;

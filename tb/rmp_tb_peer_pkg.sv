@@ -84,6 +84,8 @@ package rmp_tb_peer_pkg;
     logic [15:0] counted_sequence [PEERS][64];
     int counted_port [PEERS][64];
     bit dropped_once [PEERS][64];
+    logic [15:0] lost_sequence [PEERS];
+    longint lost_at [PEERS];
 
     // TRANSMIT PINS
     link_frame_t up_link [2][$];
@@ -127,6 +129,8 @@ package rmp_tb_peer_pkg;
         arrival_expected[peer] = '0;
         arrival_session[peer] = '0;
         ack_due_from[peer] = -1;
+        lost_sequence[peer] = '0;
+        lost_at[peer] = -1;
         for (int index = 0; index < slot_range; index++) begin
           record_valid[peer][index] = 0;
           record_held[peer][index] = 0;
@@ -575,6 +579,18 @@ package rmp_tb_peer_pkg;
       end
 
       // targeted drops
+      if ((header.frame_type == TYPE_READ_REQ || header.frame_type == TYPE_STORE_REQ) && lost_at[peer] >= 0
+          && header.sequence_number == lost_sequence[peer]) begin
+        resend_gaps.push_back(cycle - lost_at[peer]);
+        lost_at[peer] = -1;
+      end else if ((header.frame_type == TYPE_READ_REQ || header.frame_type == TYPE_STORE_REQ) && first
+                   && lose_next_request[channel][peer]) begin
+        lose_next_request[channel][peer] = 0;
+        lost_sequence[peer] = header.sequence_number;
+        lost_at[peer] = cycle;
+        frames_lost++;
+        return;
+      end
       if (kill_valid && kill_channel == channel && kill_peer == peer && kill_sequence == header.sequence_number
           && (header.frame_type == TYPE_READ_REQ || header.frame_type == TYPE_STORE_REQ)) begin
         kill_copies++;
@@ -646,13 +662,22 @@ package rmp_tb_peer_pkg;
     endfunction
 
     // REQUESTS HELD UNREAD
+    // The resend of a lost first copy is read at once, so that the next read can show the next loss.
     function void deliver(int side, arrival_t arrival);
       logic [3:0] frame_type;
       int peer;
+      logic [15:0] sequence_number;
+      logic [5:0] index;
+      bit request;
+      bit resend;
       frame_type = arrival.beats[0][115:112];
       peer = arrival.beats[0][123:118];
-      if ((frame_type == TYPE_READ_REQ || frame_type == TYPE_STORE_REQ)
-          && (hold_requests[channel][peer] || parked_requests[peer].size() > 0)) begin
+      sequence_number = arrival.beats[0][147:132];
+      index = sequence_number[5:0];
+      request = frame_type == TYPE_READ_REQ || frame_type == TYPE_STORE_REQ;
+      resend = request && dropped_once[peer][index] && counted[peer][index] && counted_sequence[peer][index] == sequence_number;
+      if (resend) copies_awaited--;
+      if (request && !resend && (hold_requests[channel][peer] || parked_requests[peer].size() > 0)) begin
         parked_requests[peer].push_back(arrival);
         parked_side[peer].push_back(side);
       end else begin
@@ -692,6 +717,7 @@ package rmp_tb_peer_pkg;
           sequence_number = arrival.beats[0][147:132];
           dropped_once[peer][sequence_number[5:0]] = 1;
           first_copies_dropped[port_of(side)]++;
+          copies_awaited++;
           frames_lost++;
         end else begin
           process_frame(arrival);
@@ -732,8 +758,8 @@ package rmp_tb_peer_pkg;
         end
       end
 
-      // parked responses leave in pairs, one on each port, or all but the first on the east port with
-      // the first one on the west port tail_gap cycles behind the last
+      // parked responses leave in pairs, one on each port, or all on the port that batch_side names, or
+      // all but the first on the east port with the first one on the west port tail_gap cycles behind the last
       for (int index = 0; index < peer_range; index++) begin
         if (batch_release[channel][index] && tail_pair[channel][index] && parked[index].size() > 1) begin
           batch_release[channel][index] = 0;
@@ -744,10 +770,10 @@ package rmp_tb_peer_pkg;
           while (parked[index].size() > 0) send_response(parked[index].pop_front(), 1);
         end else if (batch_release[channel][index]) begin
           batch_release[channel][index] = 0;
-          side = 0;
+          side = batch_side[channel][index] >= 0 ? batch_side[channel][index] : 0;
           while (parked[index].size() > 0) begin
             send_response(parked[index].pop_front(), side);
-            side = 1 - side;
+            if (batch_side[channel][index] < 0) side = 1 - side;
           end
         end
       end

@@ -15,6 +15,8 @@ package rmp_tb_pkg;
   localparam int RX_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 8;
   localparam int ACK_SLACK_CYCLES = 80;     // receive pins to owed ack, and ACK frame issue to transmit pins
+  localparam int SCAN_CYCLES = 105;         // added by the timeout scan to RETRY_TIMEOUT
+  localparam int MISSING_RESEND_CYCLES = 120;  // read at the peer to the resend its ack map calls for, over 8-cycle links
 
   // REGISTER MAP
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -139,6 +141,8 @@ package rmp_tb_pkg;
   logic bench_tx_reset_n = 0;
   logic [7:0] bench_rx_reset_n = '0;
   logic bench_reg_reset_n = 0;
+  logic bench_scan_mode = 0;
+  bit scan_capture = 0;                    // scan_clk follows core_clk, and the peers send on it
   real period_ns = 0.96;
   longint cycle = 0;
   bit checking = 0;
@@ -297,6 +301,7 @@ package rmp_tb_pkg;
   bit mute [CHANNELS][PEERS];
   bit batch_hold [CHANNELS][PEERS];
   bit batch_release [CHANNELS][PEERS];
+  int batch_side [CHANNELS][PEERS];        // port side of every released response, or -1 to alternate
   bit tail_pair [CHANNELS][PEERS];         // release the first parked response last, on the west port
   int tail_gap = 3;                        // receive cycles from the start of the run's last frame
   int forced_side [CHANNELS][PEERS];
@@ -304,6 +309,9 @@ package rmp_tb_pkg;
   bit hold_requests [CHANNELS][PEERS];     // request frames wait unread at the peer
   int hold_pass [CHANNELS][PEERS];         // waiting frames to read now, oldest first
   bit drop_first_copies = 0;               // each read of held frames loses one first copy
+  int copies_awaited = 0;                  // first copies lost in reads of held frames and not yet resent
+  bit lose_next_request [CHANNELS][PEERS]; // the next request frame's first copy is lost, with nothing after it
+  longint resend_gaps [$];                 // cycles from each such lost copy to its resend, at the pins
 
   bit kill_valid = 0;
   int kill_channel = 0;
@@ -421,6 +429,8 @@ package rmp_tb_pkg;
         mute[channel][peer] = 0;
         batch_hold[channel][peer] = 0;
         batch_release[channel][peer] = 0;
+        batch_side[channel][peer] = -1;
+        lose_next_request[channel][peer] = 0;
         tail_pair[channel][peer] = 0;
         forced_side[channel][peer] = -1;
         resync_drop[channel][peer] = 0;

@@ -19,6 +19,7 @@ package rmp_tb_tests_pkg;
     logic [31:0] peer_start_value = '0;
     int held_first [CHANNELS] = '{3, 1, 1, 1};
     int held_last [CHANNELS] = '{6, 7, 2, 6};
+    logic [15:0] held_start [CHANNELS] = '{16'h0200, 16'h0250, 16'h0200, 16'h0200};
     bit held_peers_open = 0;
 
     task wait_cycles(int count);
@@ -98,9 +99,8 @@ package rmp_tb_tests_pkg;
     endtask
 
     task open_held_peers();
-      for (int peer = 3; peer <= 7; peer++)
-        for (int channel = 0; channel < CHANNELS; channel++)
-          if (peer <= held_last[channel]) open_peer(channel, peer, 16'h0200, 8'h14, 0);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int peer = 3; peer <= held_last[channel]; peer++) open_peer(channel, peer, held_start[channel], 8'h14, 0);
       held_peers_open = 1;
     endtask
 
@@ -536,6 +536,19 @@ package rmp_tb_tests_pkg;
       batch_release[1][2] = 1;
       wait_ended(3000, "paired arrivals");
 
+      // read responses back to back on one receive port
+      batch_hold[2][2] = 1;
+      batch_side[2][2] = 1;
+      seen = requests_seen[2][2];
+      for (int index = 0; index < 24; index++) issue_read(2, 2, index % 3);
+      while (requests_seen[2][2] < seen + 24 && cycle < watchdog_cycles) @(core_edge);
+      wait_cycles(60);
+      batch_hold[2][2] = 0;
+      batch_release[2][2] = 1;
+      wait_ended(3000, "read responses back to back");
+      batch_side[2][2] = -1;
+      check_register(REG_RX_DISCARD_COUNT + 16'h0600, 0, "RX_DISCARD_COUNT of port 6 after read responses back to back");
+
       // back-to-back sends of one peer while its acks arrive
       for (int index = 0; index < 40; index++) issue_store(2, 1, index % 5);
       for (int index = 0; index < 5; index++) issue_read(2, 1, index);
@@ -580,8 +593,9 @@ package rmp_tb_tests_pkg;
       issue_read(0, 2, 0);
       wait_ended(2000, "request after the close");
 
-      // replay slots held by unread frames, with both ports of channel 1 filled to the last slot, and one
-      // first copy of each peer lost in each read, where only the ack map shows it
+      // replay slots held by unread frames, with both ports of channel 1 filled to the last slot, and every
+      // other first copy lost in reads of two frames, where only the ack map shows it. Channel 1 starts its
+      // held peers at 0x0250, so that their acks stay below 0x0280 while their frames reach past 0x0260.
       start = cycle;
       configure(4000, 6, 6000, 24);
       count_unacked = 1;
@@ -593,16 +607,46 @@ package rmp_tb_tests_pkg;
           forced_side[channel][peer] = peer % 2;
         end
         for (int index = 0; index < 31; index++)
-          for (int peer = held_first[channel]; peer <= held_last[channel]; peer++) issue_random(channel, peer, 4, 500);
+          for (int peer = held_first[channel]; peer <= held_last[channel]; peer++)
+            if (channel != 1 || index < 28) issue_random(channel, peer, 4, 500);
       end
       wait_frames_settled();
-      $display("directed: request frames held per port %p", unacked_frames);
-      for (int port = 0; port < PORTS; port++)
-        if (unacked_frames[port] > SLOTS) fail($sformatf("port %0d: %0d request frames held in %0d replay slots", port, unacked_frames[port], SLOTS));
-      for (int channel = 0; channel < CHANNELS; channel++)
-        for (int peer = held_first[channel]; peer <= held_last[channel]; peer++) hold_pass[channel][peer] = 3;
+
+      // The last requests of channel 1 go one at a time, so that each port is offered its last slot with
+      // no frame queued in it.
+      for (int index = 28; index < 31; index++)
+        for (int peer = held_first[1]; peer <= held_last[1]; peer++) begin
+          issue_random(1, peer, 4, 500);
+          wait_cycles(40);
+        end
       wait_frames_settled();
-      check_slots_held("with three frames of each peer read");
+      $display("directed: request frames held per port %p", unacked_frames);
+      for (int port = 0; port < PORTS; port++) begin
+        if (unacked_frames[port] > SLOTS) fail($sformatf("port %0d: %0d request frames held in %0d replay slots", port, unacked_frames[port], SLOTS));
+        if ((held_last[port % 4] - held_first[port % 4] + 1) * 31 > 2 * SLOTS && unacked_frames[port] != SLOTS)
+          fail($sformatf("port %0d: %0d request frames held while more wait, expected every one of %0d slots taken",
+                         port, unacked_frames[port], SLOTS));
+      end
+
+      // Each read must bring the resend of its lost copy before the next read, far inside RETRY_TIMEOUT.
+      // Channels 2 and 3 begin with a read of one frame, so that they lose the odd frames of each peer
+      // where channels 0 and 1 lose the even ones.
+      for (int pass = 0; pass < 16; pass++) begin
+        longint read_cycle;
+        for (int channel = 0; channel < CHANNELS; channel++)
+          for (int peer = held_first[channel]; peer <= held_last[channel]; peer++)
+            hold_pass[channel][peer] = (pass == 0 && channel >= 2) ? 1 : 2;
+        wait_cycles(2);
+        read_cycle = cycle;
+        while (copies_awaited > 0 && cycle - read_cycle < MISSING_RESEND_CYCLES) @(core_edge);
+        if (copies_awaited > 0)
+          fail($sformatf("read %0d of held frames: %0d lost first copies not resent within %0d cycles",
+                         pass, copies_awaited, MISSING_RESEND_CYCLES));
+        if (pass == 0) begin
+          wait_frames_settled();
+          check_slots_held("with two frames of each peer read");
+        end
+      end
       for (int channel = 0; channel < CHANNELS; channel++)
         for (int peer = held_first[channel]; peer <= held_last[channel]; peer++) hold_requests[channel][peer] = 0;
       wait_ended(2500, "requests with lost first copies, under RETRY_TIMEOUT");
@@ -620,14 +664,59 @@ package rmp_tb_tests_pkg;
                        $sformatf("RESEND_COUNT of port %0d, one for each lost first copy", port));
       read_register(REG_DROP_COUNT, value);
       $display("directed: DROP_COUNT %0d, %0d resends by the peer model", value, peer_resends);
+
+      // Scan capture: with scan_mode high and scan_en low, scan_clk drives every flop, and each
+      // partition's receive side takes its tx_clk pin, so traffic passes whatever the receive clocks do.
+      // The register port is left idle, since its clock changes too.
+      wait_cycles(40);
+      @(core_edge);
+      #0.3;
+      scan_capture = 1;
+      @(core_edge);
+      #0.3;
+      bench_scan_mode = 1;
+      wait_cycles(10);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int index = 0; index < 6; index++) issue_random(channel, held_first[channel], 4, 500);
+      wait_ended(2000, "requests in scan capture");
+      wait_cycles(40);
+      @(core_edge);
+      #0.3;
+      bench_scan_mode = 0;
+      @(core_edge);
+      #0.3;
+      scan_capture = 0;
+      wait_cycles(10);
     endtask
 
     // RETRY EXHAUSTION
     task test_retry_exhaust();
       logic [31:0] status;
       int resends;
+      longint longest;
 
+      // timeout resends, one lost first copy at a time in each channel with no later frame to show it
       configure(200, 4, 5000, 32);
+      for (int channel = 0; channel < CHANNELS; channel++) open_peer(channel, 9, 16'd40, 8'h24, 0);
+      wait_peer_state(3, 9, STATE_OPEN, 3000, status);
+      resend_gaps.delete();
+      for (int round = 0; round < 6; round++) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          wait_cycles(random_below(60));
+          lose_next_request[channel][9] = 1;
+          issue_read(channel, 9, round);
+        end
+        wait_ended(1000, "reads with a lost first copy");
+      end
+      longest = 0;
+      foreach (resend_gaps[index]) if (resend_gaps[index] > longest) longest = resend_gaps[index];
+      $display("retry exhaustion: %0d timeout resends, the latest %0d cycles after its lost copy, RETRY_TIMEOUT 200",
+               resend_gaps.size(), longest);
+      if (resend_gaps.size() != 6 * CHANNELS)
+        fail($sformatf("%0d timeout resends of %0d lost first copies", resend_gaps.size(), 6 * CHANNELS));
+      if (longest > 200 + SCAN_CYCLES)
+        fail($sformatf("a lost first copy was resent %0d cycles after it, over RETRY_TIMEOUT and %0d", longest, SCAN_CYCLES));
+
       open_peer(1, 5, 16'd100, 8'h21, 1);
       open_peer(1, 6, 16'd7, 8'h22, 0);
       kill_valid = 1;

@@ -48,6 +48,16 @@ module vettore_rmp_tb;
     end
   end
 
+  // In scan capture the block's flops all run on scan_clk, here core_clk itself, so the peers send on
+  // core_clk. The receive clock pins then carry core_clk inverted, which the block must ignore.
+  logic scan_clock;
+  logic [7:0] rx_pin_clk;
+  logic [7:0] peer_rx_clk;
+
+  assign scan_clock = scan_capture ? core_clk : scan_clk;
+  assign rx_pin_clk = scan_capture ? {8{~core_clk}} : rx_clk;
+  assign peer_rx_clk = scan_capture ? {8{core_clk}} : rx_clk;
+
   always @(posedge core_clk) begin
     ready_sample = noc_req_ready;
     cycle <= cycle + 1;
@@ -81,24 +91,26 @@ module vettore_rmp_tb;
   logic [31:0] reg_wdata;
   logic reg_ack;
   logic [31:0] reg_rdata;
-  logic scan_mode = 0;
+  logic scan_mode;
   logic scan_en = 0;
   logic [39:0] scan_in = '0;
   logic [39:0] scan_out;
 
+  assign scan_mode = bench_scan_mode;
+
   vettore_rmp dut (
     .core_clk       (core_clk),
     .tx_clk         (tx_clk),
-    .rx_clk0        (rx_clk[0]),
-    .rx_clk1        (rx_clk[1]),
-    .rx_clk2        (rx_clk[2]),
-    .rx_clk3        (rx_clk[3]),
-    .rx_clk4        (rx_clk[4]),
-    .rx_clk5        (rx_clk[5]),
-    .rx_clk6        (rx_clk[6]),
-    .rx_clk7        (rx_clk[7]),
+    .rx_clk0        (rx_pin_clk[0]),
+    .rx_clk1        (rx_pin_clk[1]),
+    .rx_clk2        (rx_pin_clk[2]),
+    .rx_clk3        (rx_pin_clk[3]),
+    .rx_clk4        (rx_pin_clk[4]),
+    .rx_clk5        (rx_pin_clk[5]),
+    .rx_clk6        (rx_pin_clk[6]),
+    .rx_clk7        (rx_pin_clk[7]),
     .reg_clk        (reg_clk),
-    .scan_clk       (scan_clk),
+    .scan_clk       (scan_clock),
     .core_rst_n     (core_rst_n),
     .tx_rst_n       (tx_rst_n),
     .rx_rst_n0      (rx_rst_n[0]),
@@ -188,8 +200,8 @@ module vettore_rmp_tb;
       .west_tx_tag     (mac_tx_tag[channel]),
       .east_tx_data    (mac_tx_data[channel+4]),
       .east_tx_tag     (mac_tx_tag[channel+4]),
-      .west_rx_clk     (rx_clk[channel]),
-      .east_rx_clk     (rx_clk[channel+4]),
+      .west_rx_clk     (peer_rx_clk[channel]),
+      .east_rx_clk     (peer_rx_clk[channel+4]),
       .west_rx_data    (mac_rx_data[channel]),
       .west_rx_tag     (mac_rx_tag[channel]),
       .west_rx_error   (mac_rx_error[channel]),
