@@ -98,7 +98,17 @@
   "seconds": 40,
   "instance": "dut.u_port0",
   "plusargs": [
-   "+test=workload"
+   "+test=directed",
+   "+test=retry_exhaust",
+   "+test=one_way",
+   "+test=reset_core",
+   "+test=resets",
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=ack_ahead",
+   "+test=stale_session",
+   "+test=slow_responder"
   ],
   "timescale": "1ns/1ps"
  },
