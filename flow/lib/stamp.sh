@@ -49,7 +49,8 @@ inputs[3]=$( (digest flow/lib/scan_stitch.tcl; section PLACEMENT) | sha256sum | 
 inputs[4]=$( (digest flow/lib/clock_pre.tcl flow/lib/clock_post.tcl "flow/$block/clock.tcl"; section "CLOCK TREE") \
   | sha256sum | cut -d' ' -f1)
 inputs[5]=$(section ROUTING)
-inputs[6]=$( (digest "flow/$block/eco.tcl" flow/lib/route_repair.tcl; section "ROUTE REPAIR") | sha256sum | cut -d' ' -f1)
+inputs[6]=$( (digest "flow/$block/eco.tcl" flow/lib/route_edits.tcl flow/lib/route_repair_shift.tcl \
+  flow/lib/route_repair.tcl; section "ROUTE REPAIR") | sha256sum | cut -d' ' -f1)
 
 mkdir -p "$results"
 if [ "$mode" = check ]; then
@@ -60,7 +61,7 @@ if [ "$mode" = check ]; then
       find "$results" -maxdepth 1 -type f -name "[$stage-6]_*" -delete
       # The repair round on the routed database writes 5_4_eco.odb and 5_route.odb
       if [ "$stage" = 6 ]; then
-        rm -f "$results/5_4_eco.odb" "$results/5_route.odb"
+        rm -f "$results/5_4_shift.odb" "$results/5_4_eco.odb" "$results/5_route.odb"
       fi
       break
     fi

@@ -68,11 +68,19 @@ export CLOCK_PORT_ALIGN = rx_clk
 export SKIP_REPORT_METRICS = 1
 
 # ROUTE REPAIR
-# Off: in its first run (rmp_port-06) the incremental global route handed the detailed router
-# guides for every net, which it then drew again over the routed wires (1.9 million markers).
+# Two rounds on the routed database: shift mode first (the receive mux input and hold from the
+# tester's side), then functional slews, clock dummy loads, hold and setup, and a new detailed
+# route of every net from the guides of an incremental global route. Off: in rmp_port-07 the
+# repairs met timing, but the router's result, read back, broke the spacing and via enclosure
+# rules at about 22,000 places that its own last iteration did not report.
 export ROUTE_REPAIR = 0
-# Hold is repaired again on the extracted layout, with a few ps for the difference from sign-off
-export ECO_HOLD_MARGIN = 4
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/rmp_port.shift.sdc
+# Margins for the difference that drawing every net again makes (within 7 ps on other blocks)
+export ECO_HOLD_MARGIN = 8
+export ECO_SETUP_MARGIN = 10
+# Clock slew at SS above which a leaf net loses its dummy load; sign-off allows 60 ps at TT,
+# which was 64 ps at TT for 68 ps at SS at rmp_port-06
+export CLOCK_SLEW_REPAIR = 60
 
 # ABSTRACT
 export ABSTRACT_STAGE ?= 6_final

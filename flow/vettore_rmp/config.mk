@@ -72,8 +72,10 @@ export CLOCK_PARTITION_LATENCY = $(PARTITION_VIEWS)/rmp_port_clock.txt
 export SKIP_REPORT_METRICS = 1
 
 # ROUTE REPAIR
-# Off: in its first run (rmp_port-06) the incremental global route handed the detailed router
-# guides for every net, which it then drew again over the routed wires (1.9 million markers).
+# Off until the top is routed. The rounds are those of the partition (flow/lib/route_repair_shift.tcl
+# and route_repair.tcl), with the top's shift SDC.
 export ROUTE_REPAIR = 0
-# Hold is repaired again on the extracted layout, with a few ps for the difference from sign-off
-export ECO_HOLD_MARGIN = 4
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/vettore_rmp.shift.sdc
+export ECO_HOLD_MARGIN = 8
+export ECO_SETUP_MARGIN = 10
+export CLOCK_SLEW_REPAIR = 60
