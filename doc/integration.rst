@@ -223,8 +223,8 @@ so that chip integration can plan around it:
 - The partition has a GDS whose DRC and LVS pass, but its whole sign-off
   fails on the rows of signoff/pending (run rmp_port-06).
 - The top has no clock tree, routed layout or GDS. Its own logic places as
-  233,907 cells, and its detailed route would need about 70 GB on this
-  47 GB machine.
-- The cell counts are far above the estimates (196,172 at the top and
+  201,275 cells (vettore_rmp-05), and its detailed route would need about
+  65 GB on this 47 GB machine.
+- The cell counts are far above the estimates (182,219 at the top and
   54,728 per partition), and the throughput goals are missed.
   The known limitations are listed at the end of doc/spec.rst.

@@ -1318,10 +1318,13 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   third skew phase, forced port alternation, has not run to its end. The
   window drops nothing in that run; the misses trace to ACK frames and to
   piggyback reads waiting behind arrivals for the reorder bank.
-- The reorder window misses timing. Its own placed estimate at SS (no gate
-  sizing) is -763 ps at 0b5aa24 and -899 ps at 43660b9, the difference being
-  placement noise on the payload write into the macros. The placed top of
-  run vettore_rmp-02, on an older tree, has a worst slack of -790 ps.
+- The reorder window and the sequencer miss timing. Placed alone at SS without
+  gate sizing, the window reaches -482 ps at ae2214e (the lane's held-run count
+  into the walker's head) and the sequencer -416 ps at 7ed12de (the ack queue's
+  record match into its write pointer). The timing changes of dc479df and
+  ae2214e took the paths from the ring's channel select into the channels' issue
+  from -475 to -173 ps and the walker's payload address from -69 to -22 ps in
+  those unit placements.
 - Short responses can arrive faster than the window picks them. A store
   completion takes 4 cycles on a port, so eight ports can bring 2 frames a
   cycle, which is all that the two half arbiters can pick, with no margin
@@ -1332,22 +1335,31 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   tags held and the freeing in-order response dropped on every resend at
   693cfaf and df34d78, and has not met it since 72e2517, but no proof or
   directed case covers it.
-- The top's own logic synthesizes to 196,172 cells at 8c64cfe against the
-  estimate of 20,000 and the planned 40,000, so the top fails the size check
-  (at most 1.5 times the planned cells). The partition synthesizes to 54,728
-  against the estimate of 23,000 and passes it (at most 1.5 times 46,000).
-- The partition has a GDS (run rmp_port-06) whose DRC and LVS pass, but its
-  whole sign-off fails on the rows of signoff/pending: setup -10.9 ps, the
-  scan input's shift hold into the receive chain (-405 ps), ten clock pins at
-  64 ps at TT, four data pins at 329 ps, one router marker, and gate-level
-  runs that stop on RTL assertions checking registers before reset. The top
-  has no clock tree, route or GDS. Its own logic places as 233,907 cells, and
-  the partition's detailed route needed 24 GB for about 73,000 instances, so
-  the top's would need about 70 GB on a 47 GB machine. The top must shrink
+- The top's own logic synthesizes to 182,219 cells (55,336 flops) at 30f6a02
+  against the estimate of 20,000 and the planned 40,000, so the top fails the
+  size check (at most 1.5 times the planned cells). The reorder window holds
+  84,119 of them and the sequencer 58,077, most of them in the frame registers
+  that the payload rate needs (see Reorder payload share). The partition
+  synthesizes to 54,728 against the estimate of 23,000 and passes it (at most
+  1.5 times 46,000).
+- The partition has a GDS (run rmp_port-06) whose DRC and LVS pass. Its whole
+  sign-off, with the partition's bench of eleven runs, passes gate-level runs
+  and coverage and fails on the rows of signoff/pending: setup -10.9 ps, the scan
+  input's shift hold into the receive chain (-405 ps), ten clock pins at 64 ps at
+  TT, four data pins at 329 ps, one router marker, and mutants 24 of 30. The top
+  has no clock tree, route or GDS. Its own logic places as 201,275 cells,
+  and the partition's detailed route needed 24 GB for about 73,000 instances, so
+  the top's would need about 65 GB on a 47 GB machine. The top must shrink
   before it can be routed.
-- The repair round on a routed database (``flow/lib/route_repair.tcl``) is
-  off: in its one run the incremental global route gave the detailed router
-  guides for every net, which it drew again over the routed wires.
+- The repair rounds on a routed database (``flow/lib/route_repair_shift.tcl``
+  and ``route_repair.tcl``) are off. In run rmp_port-07 they found and met the
+  partition's timing and slew misses: the tree builder's 14 delay buffers ahead
+  of the receive mux's tx_clk input (the receive registers came 330 ps late in
+  shift) and a dummy load on a slow leaf net. The detailed router could not take
+  its own routing back from the database, and its new route of every net broke
+  the spacing and via rules at about 22,000 places, so the partition stays on
+  the layout of run 06. Removing those delay buffers and dummy loads belongs in
+  the clock tree step of the next full run.
 - The read throughput swings with the arrival phase. At 22f5894 the workload
   gives frame_cycles 11.9, and the reorder window's owner measured 11.4 to
   44 over seeds, which move only the first clock edge. Once a frame is

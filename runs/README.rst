@@ -28,12 +28,16 @@ rmp_port-06, global route      3f5c94b      5_1_grt       not kept             -
 rmp_port-06, routed, sign-off  3f5c94b      6_final       -10.9 ps             --         -405 ps +    --         1      9,126.1 um2
 vettore_rmp-03                 9c80d34      placed        -422.5 ps            -123 ns    not judged   not run    none   236,779 um2 \*
 vettore_rmp-04                 8c64cfe      placed        -638.4 ps            -370 ns    not judged   not run    none   237,901 um2 \*
+rmp_port-07, repair rounds     3f5c94b      routed again  -23.3 ps             --         -5.5 ps +    --         22k    9,152.3 um2
+vettore_rmp-05                 30f6a02      placed        -450.1 ps            -80.6 ns   not judged   not run    none   234,023 um2 \*
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
 
 \+ Shift mode, functional hold passed at every corner: on the MAC receive inputs at
-rmp_port-05, from scan_in[3] into the receive chain at rmp_port-06.
+rmp_port-05, from scan_in[3] into the receive chain at rmp_port-06, from scan_in[0] at FF
+at rmp_port-07. The DRC count of rmp_port-07 is sign-off's, about 22,000 rule breaks in
+the routing read back; that layout was not kept.
 
 \+ The working tree of about 06:10, whose partition RTL was that of 8b8fd54; the flow's
 snapshot of the tree was not recorded.
@@ -41,7 +45,7 @@ snapshot of the tree was not recorded.
 Pictures: rmp_port_routed.png (the routed partition of run 06, written by the flow's
 final report), rmp_port_placed.png (the partition after placement, replay SRAMs on the west
 edge, descriptor regfile at the north edge) and vettore_rmp_placed.png (the top after
-placement in run 04, eight partitions on the south edge, the centre column between u_port3 and
+placement in run 05, eight partitions on the south edge, the centre column between u_port3 and
 u_port4). Both are written by ``make picture-rmp_port`` and ``make picture-vettore_rmp``.
 
 runs/signoff.csv holds the main figures of the partition's whole sign-off run at
