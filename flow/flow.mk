@@ -57,8 +57,13 @@ report-$(1):
 
 # Clock tree, routing and GDS
 .PHONY: cts-$(1) route-$(1) final-$(1)
+# A block with a SHIFT_SDC has its shift hold repaired after the tree, in a session of its own
 cts-$(1): place-$(1)
 	$$(call orfs,$(1)) cts
+	if grep -q '^export SHIFT_SDC' flow/$(1)/config.mk && \
+	  { $$(call stale,$$(call results,$(1))/4_2_shift.odb,$$(call results,$(1))/4_1_cts.odb); }; then \
+	  $$(call openroad,$(1),clock_shift) && \
+	  cp $$(call results,$(1))/4_2_shift.odb $$(call results,$(1))/4_cts.odb; fi
 
 # The repair rounds on the routed database replace 5_route.odb, from which the finish starts.
 # A block turns it on with ROUTE_REPAIR = 1 in its config.

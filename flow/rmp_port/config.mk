@@ -44,8 +44,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
-# Repair leaves a fifth of the slew limit for the routed wires, which added up to 13 ps over it
-export SLEW_MARGIN = 20
+# Repair leaves 30% of the slew limit for the routed wires. At rmp_port-06 a fifth left four pins
+# in the replay tags 2.7% over the limit once routed.
+export SLEW_MARGIN = 30
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = 4
 export SCAN_CHAIN_DOMAINS = core_clk core_clk tx_clk rx_clk
@@ -58,11 +59,19 @@ export FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_LIB)/clock_pre.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# No dummy loads: at rmp_port-06 an INVx6 hung on a light leaf net left its ten registers' clock
+# pins at 64 ps at TT, against 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -dont_use_dummy_load
+# Setup is repaired 20 ps past zero at the tree and at global route: at rmp_port-06 a clock gate's
+# enable met at global route and missed by 10.9 ps in sign-off
+export SETUP_SLACK_MARGIN = 20
 # 15 ps left every scan hop a hold buffer (8.5% of the cell area); the routed ECO mends what 8 ps misses
 export HOLD_SLACK_MARGIN = 8
 export CLOCK_BALANCE = core_clk tx_clk
 export CLOCK_PORT_ALIGN = rx_clk
+# Shift hold is repaired in a session of its own after the tree, with the shift constraints
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/rmp_port.shift.sdc
+export SHIFT_PORT_HOLD_MARGIN = 15
 
 # ROUTING
 export SKIP_REPORT_METRICS = 1
@@ -74,7 +83,6 @@ export SKIP_REPORT_METRICS = 1
 # repairs met timing, but the router's result, read back, broke the spacing and via enclosure
 # rules at about 22,000 places that its own last iteration did not report.
 export ROUTE_REPAIR = 0
-export SHIFT_SDC = $(PROJECT_DIR)/constraints/rmp_port.shift.sdc
 # Margins for the difference that drawing every net again makes (within 7 ps on other blocks)
 export ECO_HOLD_MARGIN = 8
 export ECO_SETUP_MARGIN = 10

@@ -67,15 +67,17 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 8
 export CLOCK_BALANCE = core_clk tx_clk
 export CLOCK_PARTITION_LATENCY = $(PARTITION_VIEWS)/rmp_port_clock.txt
+# Shift hold is repaired in a session of its own after the tree, as in the partition
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/vettore_rmp.shift.sdc
+export SHIFT_PORT_HOLD_MARGIN = 15
 
 # ROUTING
 export SKIP_REPORT_METRICS = 1
 
 # ROUTE REPAIR
 # Off until the top is routed. The rounds are those of the partition (flow/lib/route_repair_shift.tcl
-# and route_repair.tcl), with the top's shift SDC.
+# and route_repair.tcl), with the top's shift SDC of the clock tree section.
 export ROUTE_REPAIR = 0
-export SHIFT_SDC = $(PROJECT_DIR)/constraints/vettore_rmp.shift.sdc
 export ECO_HOLD_MARGIN = 8
 export ECO_SETUP_MARGIN = 10
 export CLOCK_SLEW_REPAIR = 60
