@@ -560,6 +560,11 @@ includes the write-backs presented up to the cycle before it. A change after
 that is carried by the next frame or an ACK frame. The stall check may see
 an older expected, so it can only stall too long, never too short.
 
+The window tells each channel from flops whether its bank is free for the
+piggyback read in this cycle (no arrival read and no sweep). A piggyback
+request is granted exactly when that flag is high, so the sequencer issues
+on the flag and waits for no grant from the window.
+
 Sequencer bank schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -23,7 +23,7 @@ module rmp_reorder (
   // SEQUENCER
   input  logic [3:0]    piggy_request,
   input  logic [23:0]   piggy_peer,
-  output logic [3:0]    piggy_grant,
+  output logic [3:0]    piggy_free,
   output logic [3:0]    piggy_valid,
   output logic [63:0]   piggy_expected,
   output logic [127:0]  piggy_map,
@@ -261,14 +261,20 @@ module rmp_reorder (
 
   // BANK READ SCHEDULE
   // Arrivals first, then the sequencer's piggyback read, then the abort.
+  // The sequencer takes the free flag, which comes from flops, in place of
+  // the grant, so its late request makes no round trip through the window.
+  logic [3:0] piggy_grant;
 
-  assign piggy_grant      = piggy_request & ~west_reads & ~east_reads & {4{~sweep_active}};
+  assign piggy_free       = ~west_reads & ~east_reads & {4{~sweep_active}};
+  assign piggy_grant      = piggy_request & piggy_free;
   // The abort's one-hot request is cleared of arrivals from flops first, so
-  // the sequencer's late piggyback request meets it in the last gate.
+  // the sequencer's late piggyback request meets it in the last gate. The
+  // window runs only once the sweep has ended, so an open abort read needs
+  // no sweep term against the request.
   logic [3:0] abort_open;
 
   assign abort_open       = abort_blocking & ~west_reads & ~east_reads & room & {4{abort_read_request & running}};
-  assign abort_takes      = abort_open & ~(piggy_request & {4{~sweep_active}});
+  assign abort_takes      = abort_open & ~piggy_request;
   assign abort_read_grant = |abort_takes;
 
   // BANKS
@@ -282,6 +288,7 @@ module rmp_reorder (
   for (genvar channel = 0; channel < 4; channel++) begin : g_bank
     logic        read_enable;
     logic [5:0]  read_address;
+    logic [5:0]  other_address;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [63:0] read_data;  // bits 63:57 spare
     /* verilator lint_on UNUSEDSIGNAL */
@@ -289,18 +296,20 @@ module rmp_reorder (
     logic [5:0]  bank_write_address;
     logic [63:0] bank_write_data;
 
-    assign read_enable = west_reads[channel] | east_reads[channel] | piggy_grant[channel] | abort_takes[channel];
+    // The piggyback request arrives last, so it meets the address and enable
+    // in their final gate. An open abort read already excludes arrivals.
+    assign read_enable = west_reads[channel] | east_reads[channel] | abort_open[channel] | piggy_grant[channel];
 
     always_comb begin
       if (west_reads[channel])
-        read_address = west_read_peer;
+        other_address = west_read_peer;
       else if (east_reads[channel])
-        read_address = east_read_peer;
-      else if (piggy_grant[channel])
-        read_address = piggy_peer[6*channel +: 6];
+        other_address = east_read_peer;
       else
-        read_address = abort_read_peer;
+        other_address = abort_read_peer;
     end
+
+    assign read_address = piggy_grant[channel] ? piggy_peer[6*channel +: 6] : other_address;
 
     assign bank_write         = sweep_active | now_valid[channel];
     assign bank_write_address = sweep_active ? sweep_address : now_peer[channel];
@@ -612,6 +621,8 @@ module rmp_reorder (
         else $error("west lane recent compare differs");
       assert (!u_east.first_valid || u_east.recent_same == (recent_valid[u_east.first_channel] && recent_peer[u_east.first_channel] == u_east.first_peer))
         else $error("east lane recent compare differs");
+      assert (!(running && sweep_active))
+        else $error("window running during its sweep");
     end
   end
 `endif

@@ -28,7 +28,7 @@ module rmp_sequencer #(
   // REORDER WINDOW
   output logic [3:0]    piggy_request,
   output logic [23:0]   piggy_peer,
-  input  logic [3:0]    piggy_grant,
+  input  logic [3:0]    piggy_free,
   input  logic [3:0]    piggy_valid,
   input  logic [63:0]   piggy_expected,
   input  logic [127:0]  piggy_map,
@@ -272,7 +272,7 @@ module rmp_sequencer #(
       .error_store    (error_store[channel]),
       .piggy_request  (piggy_request[channel]),
       .piggy_peer     (piggy_peer[6*channel +: 6]),
-      .piggy_grant    (piggy_grant[channel]),
+      .piggy_free     (piggy_free[channel]),
       .piggy_valid    (piggy_valid[channel]),
       .piggy_expected (piggy_expected[16*channel +: 16]),
       .piggy_map      (piggy_map[32*channel +: 32]),

@@ -29,7 +29,7 @@ module rmp_sequencer_channel #(
   // REORDER WINDOW
   output logic         piggy_request,
   output logic [5:0]   piggy_peer,
-  input  logic         piggy_grant,
+  input  logic         piggy_free,
   input  logic         piggy_valid,
   input  logic [15:0]  piggy_expected,
   input  logic [31:0]  piggy_map,
@@ -568,11 +568,27 @@ module rmp_sequencer_channel #(
   logic       frame_match;
   logic [3:0] request_match;
 
+  // The ring node sits across the centre, so the issue takes its command
+  // from copies registered here. The node drops the command in the cycle
+  // after a done answer, so the held flag drops with that answer and stands
+  // for the valid of this cycle as well as the last.
+  logic        held_open;
+  logic [5:0]  held_peer;
+  logic [15:0] held_start;
+  logic [7:0]  held_session;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       command_held <= 1'b0;
     else
-      command_held <= command_valid;
+      command_held <= command_valid & ~command_done;
+  end
+
+  always_ff @(posedge clk) begin
+    held_open    <= command_open;
+    held_peer    <= command_peer;
+    held_start   <= command_start;
+    held_session <= command_session;
   end
 
   always_ff @(posedge clk) begin
@@ -594,7 +610,7 @@ module rmp_sequencer_channel #(
   end
 
   assign unit_ready          = unit_valid & ~unit_in_flight & ~(a_valid & unit_match);
-  assign command_ready       = command_valid & command_held & ~command_in_flight & ~command_done & ~(a_valid & command_match);
+  assign command_ready       = command_held & ~command_in_flight & ~command_done & ~(a_valid & command_match);
   assign abort_ready         = abort_waiting & ~abort_issued & ~(a_valid & abort_match);
   assign update_ready        = update_valid & ~(a_valid & update_match);
   assign frame_ready         = due_valid & ~frame_in_flight & ~(a_valid & frame_match);
@@ -615,10 +631,10 @@ module rmp_sequencer_channel #(
       issue_peer  = unit_peer;
     end else if (command_ready) begin
       issue_valid    = 1'b1;
-      issue_op       = command_open ? OP_OPEN : OP_STATUS;
-      issue_peer     = command_peer;
-      issue_session  = command_session;
-      issue_sequence = command_start;
+      issue_op       = held_open ? OP_OPEN : OP_STATUS;
+      issue_peer     = held_peer;
+      issue_session  = held_session;
+      issue_sequence = held_start;
     end else if (abort_ready) begin
       issue_valid = 1'b1;
       issue_op    = OP_ABORT;
@@ -649,12 +665,11 @@ module rmp_sequencer_channel #(
   // address is chosen between those two alone, off the full priority chain.
   // An ACK frame issues exactly when it is ready and no new request is.
   assign piggy_peer    = (frame_ready & ~request_normal) ? due_peer : rq_peer[rq_next];
-  assign issue_fire    = issue_valid & (~issue_piggy | piggy_grant);
+  assign issue_fire    = issue_valid & (~issue_piggy | piggy_free);
   assign issue_request = issue_fire & (issue_op == OP_REQUEST);
-  // An ack update needs no piggyback read, so its take leaves out the grant,
-  // which comes back late from the reorder window. It is written from the
-  // ready terms directly, off the encoded choice, because the ack queue's
-  // head load hangs on it.
+  // An ack update needs no piggyback read, so its take leaves out the
+  // window's free flag. It is written from the ready terms directly, off
+  // the encoded choice, because the ack queue's head load hangs on it.
   assign update_take   = enable & ~unit_ready & ~command_ready & ~abort_ready & update_ready & (update_urgent | ~request_normal);
   // Written from the priority order directly, which keeps the request side
   // of the choice off the path back into the abort bitmap
@@ -1207,6 +1222,8 @@ module rmp_sequencer_channel #(
         else $error("abort unit clash flag out of step");
       assert (!(a_valid === 1'b1 && command_valid === 1'b1 && command_held === 1'b1 && command_match != (command_peer == a_peer)))
         else $error("command clash flag out of step");
+      assert (!(command_held && (!command_valid || held_open != command_open || held_peer != command_peer || held_start != command_start || held_session != command_session)))
+        else $error("held command differs from the ring node's");
       assert (!(a_valid === 1'b1 && abort_waiting === 1'b1 && abort_match != (abort_pick == a_peer)))
         else $error("abort pick clash flag out of step");
       assert (!(a_valid === 1'b1 && update_valid === 1'b1 && update_match != (update_peer == a_peer)))

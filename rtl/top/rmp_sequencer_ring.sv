@@ -240,10 +240,17 @@ module rmp_sequencer_ring (
       ring_out_valid <= pass | finish;
   end
 
+  // The fields follow the held command for as long as it is held, since no
+  // other transfer is on the ring then. This keeps the channels' late done
+  // answer on the valid flop alone.
+  logic holding;
+
+  assign holding = step != IDLE;
+
   always_ff @(posedge clk) begin
-    ring_out_write <= finish ? command_open : in_write;
-    ring_out_addr  <= finish ? held_addr : in_addr;
-    ring_out_data  <= finish ? (command_open ? held_data : answer_status) : local_value;
+    ring_out_write <= holding ? command_open : in_write;
+    ring_out_addr  <= holding ? held_addr : in_addr;
+    ring_out_data  <= holding ? (command_open ? held_data : answer_status) : local_value;
   end
 
   // ISSUE SELECT CHECK
@@ -258,9 +265,12 @@ module rmp_sequencer_ring (
   end
 
   always @(posedge clk) begin
-    if (rst_n && reset_seen)
+    if (rst_n && reset_seen) begin
       assert (issue_select == ((step == ISSUE) ? (4'd1 << channel) : 4'd0))
         else $error("one-hot issue select differs from the command step");
+      assert (!(holding && in_valid))
+        else $error("ring transfer arrived while a command is held");
+    end
   end
 `endif
 

@@ -327,7 +327,7 @@ module vettore_rmp (
   // SEQUENCER AND REORDER WINDOW
   logic [3:0]   piggy_request;
   logic [23:0]  piggy_peer;
-  logic [3:0]   piggy_grant;
+  logic [3:0]   piggy_free;
   logic [3:0]   piggy_valid;
   logic [63:0]  piggy_expected;
   logic [127:0] piggy_map;
@@ -376,7 +376,7 @@ module vettore_rmp (
     .error_store      (error_store),
     .piggy_request    (piggy_request),
     .piggy_peer       (piggy_peer),
-    .piggy_grant      (piggy_grant),
+    .piggy_free       (piggy_free),
     .piggy_valid      (piggy_valid),
     .piggy_expected   (piggy_expected),
     .piggy_map        (piggy_map),
@@ -449,7 +449,7 @@ module vettore_rmp (
     .delivery_data    (delivery_data),
     .piggy_request    (piggy_request),
     .piggy_peer       (piggy_peer),
-    .piggy_grant      (piggy_grant),
+    .piggy_free       (piggy_free),
     .piggy_valid      (piggy_valid),
     .piggy_expected   (piggy_expected),
     .piggy_map        (piggy_map),
