@@ -399,8 +399,13 @@ write-backs forwarded at S1 are all that an operation can miss in the bank.
   gave 3.208 cycles per store in the workload and 3.223 in the first phase of
   the skew run.
 - An entry is sent by one port at most, so each entry first picks the word
-  of its beat and each port then picks its entry. Both one-hot selects are
-  registered a cycle ahead.
+  of its beat and each port then picks its entry. The word is picked a
+  cycle ahead from the ports' next selects and registered in the channel,
+  so each down beat leaves the sequencer one gate after its flops and the
+  wire to an end port's band stage carries no select logic. A waiting
+  store's first word is picked without the abort probe. When the probe
+  drops the frame instead, no beat is valid in the next cycle, so that word
+  goes nowhere.
 - Each port's pending header is held inverted. The scan flops have only an
   inverted output, and the beat multiplexer takes it without an inverter on
   every bit.

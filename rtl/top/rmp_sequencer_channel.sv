@@ -1114,47 +1114,39 @@ module rmp_sequencer_channel #(
   // STORE WORD SELECT
   // An entry is sent by one port at most, so each entry first picks the word
   // of its beat and each port then picks its entry, two AND-ORs of four in
-  // place of one of sixteen for each port. Both one-hot selects are
-  // registered a cycle ahead from the ports' next words, and every 32-bit
-  // quarter of the word takes its own copy of them.
+  // place of one of sixteen for each port. The word is picked a cycle ahead
+  // from the ports' next selects and registered here, because the beat
+  // crosses to the end ports' band stages with no time left for the select.
   logic [15:0]      next_select [2];
-  logic [63:0]      entry_beat;  // {entry, beat} for each quarter
-  logic [31:0]      port_entry;  // {side, entry} for each quarter
+  logic [15:0]      entry_beat;  // {entry, beat}
+  logic [7:0]       port_entry;  // {side, entry}
   logic [127:0]     entry_word [POOL_ENTRIES];
+  logic [127:0]     next_word [2];
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_select
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        entry_beat[16*copy +: 16] <= '0;
-        port_entry[8*copy +: 8]   <= '0;
-      end else begin
-        entry_beat[16*copy +: 16] <= next_select[0] | next_select[1];
-        for (int entry = 0; entry < POOL_ENTRIES; entry++) begin
-          port_entry[8*copy + entry]     <= |next_select[0][4*entry +: 4];
-          port_entry[8*copy + 4 + entry] <= |next_select[1][4*entry +: 4];
-        end
-      end
-    end
+  assign entry_beat = next_select[0] | next_select[1];
+
+  for (genvar entry = 0; entry < POOL_ENTRIES; entry++) begin : g_select
+    assign port_entry[entry]     = |next_select[0][4*entry +: 4];
+    assign port_entry[4 + entry] = |next_select[1][4*entry +: 4];
   end
 
   always_comb begin
     for (int entry = 0; entry < POOL_ENTRIES; entry++) begin
       entry_word[entry] = '0;
-      for (int quarter = 0; quarter < 4; quarter++)
-        for (int beat = 0; beat < 4; beat++)
-          entry_word[entry][32*quarter +: 32] = entry_word[entry][32*quarter +: 32]
-                                              | (pool_data[entry][128*beat + 32*quarter +: 32] & {32{entry_beat[16*quarter + 4*entry + beat]}});
+      for (int beat = 0; beat < 4; beat++)
+        entry_word[entry] = entry_word[entry] | (pool_data[entry][128*beat +: 128] & {128{entry_beat[4*entry + beat]}});
     end
   end
 
   for (genvar side = 0; side < 2; side++) begin : g_port
     always_comb begin
-      read_word[side] = '0;
-      for (int quarter = 0; quarter < 4; quarter++)
-        for (int entry = 0; entry < POOL_ENTRIES; entry++)
-          read_word[side][32*quarter +: 32] = read_word[side][32*quarter +: 32]
-                                            | (entry_word[entry][32*quarter +: 32] & {32{port_entry[8*quarter + 4*side + entry]}});
+      next_word[side] = '0;
+      for (int entry = 0; entry < POOL_ENTRIES; entry++)
+        next_word[side] = next_word[side] | (entry_word[entry] & {128{port_entry[4*side + entry]}});
+    end
+
+    always_ff @(posedge clk) begin
+      read_word[side] <= next_word[side];
     end
 
     rmp_sequencer_port #(

@@ -122,28 +122,31 @@ module rmp_sequencer_port #(
   end
 
   // A copy of active_valid steers the 128-bit header mask alone, so the
-  // release and the start do not wait behind that fanout. The keep
-  // attribute stops synthesis from merging the two.
+  // release, the start and the next word select do not wait behind that
+  // fanout. The copy runs on the ungated clock with its own next-state
+  // logic, because synthesis merged it into active_valid when both were
+  // written alike, whatever the keep attribute said.
   logic active_mask;
 
-  (* keep *) always_ff @(posedge active_clock) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       active_mask <= 1'b0;
-    else if (active_valid)
-      active_mask <= active_beat != 2'd3;
     else
-      active_mask <= 1'b1;
+      active_mask <= active_valid ? (active_beat != 2'd3) : (start & pending_store);
   end
 
   // NEXT WORD
   // The store word that leaves in the next cycle is chosen a cycle ahead, so
-  // the channel can register its one-hot select.
+  // the channel can register it. A waiting store's first word is chosen
+  // without the abort probe, which keeps that compare off the select. When
+  // the probe drops the frame instead, no beat is valid in the next cycle,
+  // so the word that it brings goes nowhere.
   always_comb begin
     next_select = '0;
     if (active_valid) begin
       if (active_beat != 2'd3)
         next_select[{active_pool, active_beat + 2'd1}] = 1'b1;
-    end else if (start && pending_store) begin
+    end else if (pending_valid && pending_store && (queued < 4'(TX_CREDITS))) begin
       next_select[{pending_pool, 2'd0}] = 1'b1;
     end
   end
@@ -182,8 +185,10 @@ module rmp_sequencer_port #(
         else $error("frame loaded into a port that had no room");
       assert (!(credit && queued == 4'd0))
         else $error("transmit credit returned with no frame outstanding");
-      assert (select_seen == (active_valid ? 16'(1) << {active_pool, active_beat} : 16'd0))
+      assert (!active_valid || select_seen == 16'(1) << {active_pool, active_beat})
         else $error("store word select out of step with the active beat");
+      assert (!(frame_valid && !active_valid && read_word != 128'd0))
+        else $error("store word present on a header beat");
     end
   end
 
