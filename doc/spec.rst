@@ -1335,6 +1335,22 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   ae2214e took the paths from the ring's channel select into the channels' issue
   from -475 to -173 ps and the walker's payload address from -69 to -22 ps in
   those unit placements.
+- The placed top misses timing. Run vettore_rmp-05 (8a50f5b) gave -450.1 ps at
+  SS before repair, through the ring node's channel select into the reorder
+  bank address. The channels now take their commands from local copies, the
+  sequencer issues a piggyback read on the window's free flag, the store words
+  leave the sequencer from flops, each walker's tag lookup request leaves a
+  flop, and the egress's delivery ready leaves out the walker's valid. The top
+  has not been placed with these changes. Two of the run's misses are wire.
+  The response beats of port 0 leave their band stage, which sits beside the
+  partition, and reach the window 856 ps after the clock edge, so the frame
+  register logic behind them misses by up to 271 ps, and a bare flop there
+  would still miss by about 63 ps. A register where the beats enter the
+  window was tried, but it moved the workload's frame_cycles from 11.891 to
+  18.609 and the skew run's store_cycles from 3.005 to 3.019, so it is not in
+  the RTL. The flop of ``noc_req_credit[1]`` drives its pin directly but was
+  placed 248 um west of it, towards the logic that feeds its input, and
+  misses the 480 ps budget by 176.8 ps.
 - Short responses can arrive faster than the window picks them. A store
   completion takes 4 cycles on a port, so eight ports can bring 2 frames a
   cycle, which is all that the two half arbiters can pick, with no margin

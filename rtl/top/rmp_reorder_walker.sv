@@ -400,7 +400,22 @@ module rmp_reorder_walker (
   logic       found_error;
   logic       found_clock;
 
-  assign lookup_request = first_valid & (first_frame == FRAME_TAG) & ~first_indexed & ~asked & ~first_found;
+  // The request leaves a flop, because the tag table sits across the window
+  // from the walkers. It is registered from the next state of its terms.
+  logic lookup_wanted;
+  logic tag_loaded;
+
+  assign tag_loaded = direct | ((generate_frame == FRAME_TAG) & ~(~head_abort & (position == 6'd0) & head_register));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lookup_wanted <= 1'b0;
+    else
+      lookup_wanted <= first_valid_next & (first_load ? tag_loaded : (first_frame == FRAME_TAG) & ~first_indexed)
+                     & ~((asked | lookup_grant) & ~lookup_done) & ~((first_found | lookup_done) & ~first_move);
+  end
+
+  assign lookup_request = lookup_wanted;
   assign lookup_key     = {first_peer, first_sequence};
 
   always_ff @(posedge clk) begin
@@ -702,6 +717,8 @@ module rmp_reorder_walker (
         else $error("next copy outcome differs from the next state");
       assert (next_west == (generate_valid & direct & ~first_valid & ~second_valid & ~head_east) && next_east == (generate_valid & direct & ~first_valid & ~second_valid & head_east))
         else $error("registered next copy differs from the head");
+      assert (lookup_request == (first_valid & (first_frame == FRAME_TAG) & ~first_indexed & ~asked & ~first_found))
+        else $error("registered lookup request differs from the first stage");
     end
   end
 `endif

@@ -80,7 +80,9 @@ module rmp_rsp_egress #(
 
   // Each ready is built from its own source's fields alone. The delivery's
   // terms come from flags registered off the next state, because the walker
-  // decides its payload read on this ready.
+  // decides its payload read on this ready. The delivery ready leaves out the
+  // walker's valid, which the walker adds itself, so the walker's valid
+  // flop does not pass through here and back.
   logic       header_open;  // delivery owns a header cycle with a credit
   logic       last_open;    // delivery's last data beat with a credit
   logic [1:0] data_beat_next;
@@ -88,7 +90,7 @@ module rmp_rsp_egress #(
   logic [3:0] credits_next;
 
   assign error_header    = (data_beat == 2'd0) & error_valid & (error_kind != KIND_READ_DATA);
-  assign delivery_ready  = (header_open & delivery_valid & (delivery_kind != KIND_READ_DATA)) | last_open;
+  assign delivery_ready  = (header_open & (delivery_kind != KIND_READ_DATA)) | last_open;
   assign error_ready     = from_error & credit_ready & error_header;
 
   always_comb begin
