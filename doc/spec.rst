@@ -674,7 +674,9 @@ miss.
   idle header cycle costs one cycle. Error records carry no data beats (asserted).
   The two terms of its delivery ready (a header cycle with a credit, the last data
   beat with a credit) are flags registered from its next state, so the walker's
-  payload read waits on no credit arithmetic. The egress behaves as before.
+  payload read waits on no credit arithmetic. The walker takes both flags and
+  combines them with its own valid and kind, so nothing of its own passes
+  through the egress and back. The egress behaves as before.
 - The reorder window has three frame registers per port. A frame is dropped and
   counted only when its header finds all three taken, and frames are picked oldest
   first. A delivered frame at the exit is spilled when both other registers are taken
@@ -1340,8 +1342,9 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   bank address. The channels now take their commands from local copies, the
   sequencer issues a piggyback read on the window's free flag, the store words
   leave the sequencer from flops, each walker's tag lookup request leaves a
-  flop, and the egress's delivery ready leaves out the walker's valid. The top
-  has not been placed with these changes. Two of the run's misses are wire.
+  flop, and each walker builds its delivery ready from the egress's flags.
+  The top has not been placed with these changes. Two of the run's misses are
+  wire.
   The response beats of port 0 leave their band stage, which sits beside the
   partition, and reach the window 856 ps after the clock edge, so the frame
   register logic behind them misses by up to 271 ps, and a bare flop there

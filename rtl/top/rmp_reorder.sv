@@ -12,7 +12,7 @@ module rmp_reorder (
 
   // DELIVERIES TO THE EGRESS
   output logic [3:0]    delivery_valid,
-  input  logic [3:0]    delivery_ready,
+  input  logic [7:0]    delivery_open,
   output logic [7:0]    delivery_kind,
   output logic [23:0]   delivery_peer,
   output logic [63:0]   delivery_sequence,
@@ -1105,7 +1105,7 @@ module rmp_reorder (
       .copy_west        (copied[channel]),
       .copy_east        (copied[channel + 4]),
       .delivery_valid   (delivery_valid[channel]),
-      .delivery_ready   (delivery_ready[channel]),
+      .delivery_open    (delivery_open[2*channel +: 2]),
       .delivery_kind    (delivery_kind[2*channel +: 2]),
       .delivery_peer    (delivery_peer[6*channel +: 6]),
       .delivery_sequence(delivery_sequence[16*channel +: 16]),

@@ -57,7 +57,7 @@ module rmp_reorder_walker (
 
   // EGRESS
   output logic              delivery_valid,
-  input  logic              delivery_ready,
+  input  logic [1:0]        delivery_open,   // {last data beat, header} open at the egress
   output logic [1:0]        delivery_kind,
   output logic [5:0]        delivery_peer,
   output logic [15:0]       delivery_sequence,
@@ -565,7 +565,7 @@ module rmp_reorder_walker (
   logic        present_load;
   logic        present_clock;
 
-  assign pop            = present_valid & delivery_ready;
+  assign pop            = present_valid & (delivery_open[1] | (delivery_open[0] & (present_kind != KIND_DATA)));
   assign second_ready   = second_valid & (~present_valid | pop);
   assign second_marker  = second_frame == FRAME_MARKER;
   assign read_request   = second_ready & second_payload & second_stored;

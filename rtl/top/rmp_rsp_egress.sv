@@ -9,7 +9,7 @@ module rmp_rsp_egress #(
   output logic         noc_valid,
   output logic [255:0] noc_data,
   input  logic         delivery_valid,
-  output logic         delivery_ready,
+  output logic [1:0]   delivery_open,  // {last data beat, header} open with a credit
   input  logic [1:0]   delivery_kind,
   input  logic [5:0]   delivery_peer,
   input  logic [15:0]  delivery_sequence,
@@ -79,10 +79,9 @@ module rmp_rsp_egress #(
   assign last_beat    = (header_send & (kind != KIND_READ_DATA)) | (data_send & (data_beat == 2'd2));
 
   // Each ready is built from its own source's fields alone. The delivery's
-  // terms come from flags registered off the next state, because the walker
-  // decides its payload read on this ready. The delivery ready leaves out the
-  // walker's valid, which the walker adds itself, so the walker's valid
-  // flop does not pass through here and back.
+  // terms are flags registered off the next state, and the walker combines
+  // them with its own kind and valid, because it decides its payload read on
+  // them and its own flops should not pass through here and back.
   logic       header_open;  // delivery owns a header cycle with a credit
   logic       last_open;    // delivery's last data beat with a credit
   logic [1:0] data_beat_next;
@@ -90,7 +89,7 @@ module rmp_rsp_egress #(
   logic [3:0] credits_next;
 
   assign error_header    = (data_beat == 2'd0) & error_valid & (error_kind != KIND_READ_DATA);
-  assign delivery_ready  = (header_open & (delivery_kind != KIND_READ_DATA)) | last_open;
+  assign delivery_open   = {last_open, header_open};
   assign error_ready     = from_error & credit_ready & error_header;
 
   always_comb begin

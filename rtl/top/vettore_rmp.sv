@@ -178,7 +178,7 @@ module vettore_rmp (
   logic [159:0]  request_address;
   logic [2047:0] request_data;
   logic [3:0]    delivery_valid;
-  logic [3:0]    delivery_ready;
+  logic [7:0]    delivery_open;
   logic [7:0]    delivery_kind;
   logic [23:0]   delivery_peer;
   logic [63:0]   delivery_sequence;
@@ -222,7 +222,7 @@ module vettore_rmp (
       .noc_valid        (noc_rsp_valid[channel]),
       .noc_data         (noc_rsp_data[256*channel +: 256]),
       .delivery_valid   (delivery_valid[channel]),
-      .delivery_ready   (delivery_ready[channel]),
+      .delivery_open    (delivery_open[2*channel +: 2]),
       .delivery_kind    (delivery_kind[2*channel +: 2]),
       .delivery_peer    (delivery_peer[6*channel +: 6]),
       .delivery_sequence(delivery_sequence[16*channel +: 16]),
@@ -440,7 +440,7 @@ module vettore_rmp (
     .in_frame_last    (up_frame_last),
     .in_frame_data    (up_frame_data),
     .delivery_valid   (delivery_valid),
-    .delivery_ready   (delivery_ready),
+    .delivery_open    (delivery_open),
     .delivery_kind    (delivery_kind),
     .delivery_peer    (delivery_peer),
     .delivery_sequence(delivery_sequence),
