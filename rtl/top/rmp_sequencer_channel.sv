@@ -722,13 +722,15 @@ module rmp_sequencer_channel #(
   // that will sit in w0 and w1 one cycle later, which keeps the address
   // compares off the path from the bank's read data.
   // The selects are kept in four copies, one for each field group of the
-  // context, so the merge mux sees no fanout tree.
+  // context, so the merge mux sees no fanout tree. The w0 compare leaves out
+  // whether stage B writes back, which is decided late in the issue cycle.
+  // Stage A takes that from w0_valid, which holds it then.
   logic       from_w0;
   logic       from_w1;
   logic [3:0] a_from_w0;
   logic [3:0] a_from_w1;
 
-  assign from_w0 = sweep_active ? (sweep_address == issue_peer) : (write_valid & (b_peer == issue_peer));
+  assign from_w0 = sweep_active ? (sweep_address == issue_peer) : (b_peer == issue_peer);
   assign from_w1 = w0_valid & (w0_address == issue_peer);
 
   always_ff @(posedge a_clock) begin
@@ -754,10 +756,10 @@ module rmp_sequencer_channel #(
   end
 
   // Field groups: state and session, send, acked, port
-  assign a_context[9:0]   = a_from_w0[0] ? w0_data[9:0]   : a_from_w1[0] ? w1_data[9:0]   : context_read[9:0];
-  assign a_context[25:10] = a_from_w0[1] ? w0_data[25:10] : a_from_w1[1] ? w1_data[25:10] : context_read[25:10];
-  assign a_context[41:26] = a_from_w0[2] ? w0_data[41:26] : a_from_w1[2] ? w1_data[41:26] : context_read[41:26];
-  assign a_context[42]    = a_from_w0[3] ? w0_data[42]    : a_from_w1[3] ? w1_data[42]    : context_read[42];
+  assign a_context[9:0]   = (a_from_w0[0] & w0_valid) ? w0_data[9:0]   : a_from_w1[0] ? w1_data[9:0]   : context_read[9:0];
+  assign a_context[25:10] = (a_from_w0[1] & w0_valid) ? w0_data[25:10] : a_from_w1[1] ? w1_data[25:10] : context_read[25:10];
+  assign a_context[41:26] = (a_from_w0[2] & w0_valid) ? w0_data[41:26] : a_from_w1[2] ? w1_data[41:26] : context_read[41:26];
+  assign a_context[42]    = (a_from_w0[3] & w0_valid) ? w0_data[42]    : a_from_w1[3] ? w1_data[42]    : context_read[42];
 
   assign a_is_request      = a_op == OP_REQUEST;
   assign a_state           = a_context[1:0];
@@ -1193,6 +1195,7 @@ module rmp_sequencer_channel #(
 `ifndef SYNTHESIS
   logic [7:0] reset_history = '1;
   logic       reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+  logic       forward_check;      // the w0 forwarding choice with the write-back's valid, as made at the issue
 
   always @(posedge clk) begin
     reset_history <= {reset_history[6:0], rst_n};
@@ -1201,7 +1204,14 @@ module rmp_sequencer_channel #(
   end
 
   always @(posedge clk) begin
+    if (issue_valid)
+      forward_check <= sweep_active ? (sweep_address == issue_peer) : (write_valid & (b_peer == issue_peer));
+  end
+
+  always @(posedge clk) begin
     if (rst_n && reset_seen) begin
+      assert (!a_valid || (a_from_w0 & {4{w0_valid}}) == {4{forward_check}})
+        else $error("w0 forwarding choice differs from the one made at the issue");
       assert (rq_next == rq_head + rq_issued[1:0])
         else $error("request queue issue pointer out of step");
       assert (!(piggy_request && piggy_peer != issue_peer))
