@@ -59,7 +59,23 @@ module rmp_sequencer_port #(
 
   assign room    = ~pending_valid;
   assign start   = ~active_valid & pending_valid & (queued < 4'(TX_CREDITS)) & ~cancel_valid;
-  assign backlog = queued + {3'd0, pending_valid};
+
+  // The backlog (queued plus pending) is registered from its next state, so
+  // the channel's port choice starts from flops. A start only moves a frame
+  // from pending to queued, and a load finds pending empty, so both sums are
+  // prepared and the late load only selects.
+  logic [3:0] backlog_kept;
+  logic [3:0] backlog_loaded;
+
+  assign backlog_kept   = queued - {3'd0, credit} + {3'd0, pending_valid & ~cancel_valid};
+  assign backlog_loaded = queued - {3'd0, credit} + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      backlog <= '0;
+    else
+      backlog <= load_valid ? backlog_loaded : backlog_kept;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -185,6 +201,8 @@ module rmp_sequencer_port #(
         else $error("frame loaded into a port that had no room");
       assert (!(credit && queued == 4'd0))
         else $error("transmit credit returned with no frame outstanding");
+      assert (backlog == queued + {3'd0, pending_valid})
+        else $error("registered backlog differs from queued and pending frames");
       assert (!active_valid || select_seen == 16'(1) << {active_pool, active_beat})
         else $error("store word select out of step with the active beat");
       assert (!(frame_valid && !active_valid && read_word != 128'd0))
