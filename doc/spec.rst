@@ -1341,10 +1341,10 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   SS before repair, through the ring node's channel select into the reorder
   bank address. The channels now take their commands from local copies, the
   sequencer issues a piggyback read on the window's free flag, the store words
-  leave the sequencer from flops, each walker's tag lookup request leaves a
-  flop, and each walker builds its delivery ready from the egress's flags.
-  The top has not been placed with these changes. Two of the run's misses are
-  wire.
+  and the port backlogs leave flops, the forwarding select leaves out the
+  write-back's late valid, each walker's tag lookup request leaves a flop, and
+  each walker builds its delivery ready from the egress's flags. The top has
+  not been placed with these changes. Two of the run's misses are wire.
   The response beats of port 0 leave their band stage, which sits beside the
   partition, and reach the window 856 ps after the clock edge, so the frame
   register logic behind them misses by up to 271 ps, and a bare flop there
