@@ -399,8 +399,13 @@ write-backs forwarded at S1 are all that an operation can miss in the bank.
   gave 3.208 cycles per store in the workload and 3.223 in the first phase of
   the skew run.
 - An entry is sent by one port at most, so each entry first picks the word
-  of its beat and each port then picks its entry. Both one-hot selects are
-  registered a cycle ahead.
+  of its beat and each port then picks its entry. The word is picked a
+  cycle ahead from the ports' next selects and registered in the channel,
+  so each down beat leaves the sequencer one gate after its flops and the
+  wire to an end port's band stage carries no select logic. A waiting
+  store's first word is picked without the abort probe. When the probe
+  drops the frame instead, no beat is valid in the next cycle, so that word
+  goes nowhere.
 - Each port's pending header is held inverted. The scan flops have only an
   inverted output, and the beat multiplexer takes it without an inverter on
   every bit.
@@ -560,6 +565,11 @@ includes the write-backs presented up to the cycle before it. A change after
 that is carried by the next frame or an ACK frame. The stall check may see
 an older expected, so it can only stall too long, never too short.
 
+The window tells each channel from flops whether its bank is free for the
+piggyback read in this cycle (no arrival read and no sweep). A piggyback
+request is granted exactly when that flag is high, so the sequencer issues
+on the flag and waits for no grant from the window.
+
 Sequencer bank schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -664,7 +674,9 @@ miss.
   idle header cycle costs one cycle. Error records carry no data beats (asserted).
   The two terms of its delivery ready (a header cycle with a credit, the last data
   beat with a credit) are flags registered from its next state, so the walker's
-  payload read waits on no credit arithmetic. The egress behaves as before.
+  payload read waits on no credit arithmetic. The walker takes both flags and
+  combines them with its own valid and kind, so nothing of its own passes
+  through the egress and back. The egress behaves as before.
 - The reorder window has three frame registers per port. A frame is dropped and
   counted only when its header finds all three taken, and frames are picked oldest
   first. A delivered frame at the exit is spilled when both other registers are taken
@@ -1325,6 +1337,23 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   ae2214e took the paths from the ring's channel select into the channels' issue
   from -475 to -173 ps and the walker's payload address from -69 to -22 ps in
   those unit placements.
+- The placed top misses timing. Run vettore_rmp-05 (8a50f5b) gave -450.1 ps at
+  SS before repair, through the ring node's channel select into the reorder
+  bank address. The channels now take their commands from local copies, the
+  sequencer issues a piggyback read on the window's free flag, the store words
+  and the port backlogs leave flops, the forwarding select leaves out the
+  write-back's late valid, each walker's tag lookup request leaves a flop, and
+  each walker builds its delivery ready from the egress's flags. The top has
+  not been placed with these changes. Two of the run's misses are wire.
+  The response beats of port 0 leave their band stage, which sits beside the
+  partition, and reach the window 856 ps after the clock edge, so the frame
+  register logic behind them misses by up to 271 ps, and a bare flop there
+  would still miss by about 63 ps. A register where the beats enter the
+  window was tried, but it moved the workload's frame_cycles from 11.891 to
+  18.609 and the skew run's store_cycles from 3.005 to 3.019, so it is not in
+  the RTL. The flop of ``noc_req_credit[1]`` drives its pin directly but was
+  placed 248 um west of it, towards the logic that feeds its input, and
+  misses the 480 ps budget by 176.8 ps.
 - Short responses can arrive faster than the window picks them. A store
   completion takes 4 cycles on a port, so eight ports can bring 2 frames a
   cycle, which is all that the two half arbiters can pick, with no margin

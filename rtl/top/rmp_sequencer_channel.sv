@@ -29,7 +29,7 @@ module rmp_sequencer_channel #(
   // REORDER WINDOW
   output logic         piggy_request,
   output logic [5:0]   piggy_peer,
-  input  logic         piggy_grant,
+  input  logic         piggy_free,
   input  logic         piggy_valid,
   input  logic [15:0]  piggy_expected,
   input  logic [31:0]  piggy_map,
@@ -568,11 +568,27 @@ module rmp_sequencer_channel #(
   logic       frame_match;
   logic [3:0] request_match;
 
+  // The ring node sits across the centre, so the issue takes its command
+  // from copies registered here. The node drops the command in the cycle
+  // after a done answer, so the held flag drops with that answer and stands
+  // for the valid of this cycle as well as the last.
+  logic        held_open;
+  logic [5:0]  held_peer;
+  logic [15:0] held_start;
+  logic [7:0]  held_session;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       command_held <= 1'b0;
     else
-      command_held <= command_valid;
+      command_held <= command_valid & ~command_done;
+  end
+
+  always_ff @(posedge clk) begin
+    held_open    <= command_open;
+    held_peer    <= command_peer;
+    held_start   <= command_start;
+    held_session <= command_session;
   end
 
   always_ff @(posedge clk) begin
@@ -594,7 +610,7 @@ module rmp_sequencer_channel #(
   end
 
   assign unit_ready          = unit_valid & ~unit_in_flight & ~(a_valid & unit_match);
-  assign command_ready       = command_valid & command_held & ~command_in_flight & ~command_done & ~(a_valid & command_match);
+  assign command_ready       = command_held & ~command_in_flight & ~command_done & ~(a_valid & command_match);
   assign abort_ready         = abort_waiting & ~abort_issued & ~(a_valid & abort_match);
   assign update_ready        = update_valid & ~(a_valid & update_match);
   assign frame_ready         = due_valid & ~frame_in_flight & ~(a_valid & frame_match);
@@ -615,10 +631,10 @@ module rmp_sequencer_channel #(
       issue_peer  = unit_peer;
     end else if (command_ready) begin
       issue_valid    = 1'b1;
-      issue_op       = command_open ? OP_OPEN : OP_STATUS;
-      issue_peer     = command_peer;
-      issue_session  = command_session;
-      issue_sequence = command_start;
+      issue_op       = held_open ? OP_OPEN : OP_STATUS;
+      issue_peer     = held_peer;
+      issue_session  = held_session;
+      issue_sequence = held_start;
     end else if (abort_ready) begin
       issue_valid = 1'b1;
       issue_op    = OP_ABORT;
@@ -649,12 +665,11 @@ module rmp_sequencer_channel #(
   // address is chosen between those two alone, off the full priority chain.
   // An ACK frame issues exactly when it is ready and no new request is.
   assign piggy_peer    = (frame_ready & ~request_normal) ? due_peer : rq_peer[rq_next];
-  assign issue_fire    = issue_valid & (~issue_piggy | piggy_grant);
+  assign issue_fire    = issue_valid & (~issue_piggy | piggy_free);
   assign issue_request = issue_fire & (issue_op == OP_REQUEST);
-  // An ack update needs no piggyback read, so its take leaves out the grant,
-  // which comes back late from the reorder window. It is written from the
-  // ready terms directly, off the encoded choice, because the ack queue's
-  // head load hangs on it.
+  // An ack update needs no piggyback read, so its take leaves out the
+  // window's free flag. It is written from the ready terms directly, off
+  // the encoded choice, because the ack queue's head load hangs on it.
   assign update_take   = enable & ~unit_ready & ~command_ready & ~abort_ready & update_ready & (update_urgent | ~request_normal);
   // Written from the priority order directly, which keeps the request side
   // of the choice off the path back into the abort bitmap
@@ -707,13 +722,15 @@ module rmp_sequencer_channel #(
   // that will sit in w0 and w1 one cycle later, which keeps the address
   // compares off the path from the bank's read data.
   // The selects are kept in four copies, one for each field group of the
-  // context, so the merge mux sees no fanout tree.
+  // context, so the merge mux sees no fanout tree. The w0 compare leaves out
+  // whether stage B writes back, which is decided late in the issue cycle.
+  // Stage A takes that from w0_valid, which holds it then.
   logic       from_w0;
   logic       from_w1;
   logic [3:0] a_from_w0;
   logic [3:0] a_from_w1;
 
-  assign from_w0 = sweep_active ? (sweep_address == issue_peer) : (write_valid & (b_peer == issue_peer));
+  assign from_w0 = sweep_active ? (sweep_address == issue_peer) : (b_peer == issue_peer);
   assign from_w1 = w0_valid & (w0_address == issue_peer);
 
   always_ff @(posedge a_clock) begin
@@ -739,10 +756,10 @@ module rmp_sequencer_channel #(
   end
 
   // Field groups: state and session, send, acked, port
-  assign a_context[9:0]   = a_from_w0[0] ? w0_data[9:0]   : a_from_w1[0] ? w1_data[9:0]   : context_read[9:0];
-  assign a_context[25:10] = a_from_w0[1] ? w0_data[25:10] : a_from_w1[1] ? w1_data[25:10] : context_read[25:10];
-  assign a_context[41:26] = a_from_w0[2] ? w0_data[41:26] : a_from_w1[2] ? w1_data[41:26] : context_read[41:26];
-  assign a_context[42]    = a_from_w0[3] ? w0_data[42]    : a_from_w1[3] ? w1_data[42]    : context_read[42];
+  assign a_context[9:0]   = (a_from_w0[0] & w0_valid) ? w0_data[9:0]   : a_from_w1[0] ? w1_data[9:0]   : context_read[9:0];
+  assign a_context[25:10] = (a_from_w0[1] & w0_valid) ? w0_data[25:10] : a_from_w1[1] ? w1_data[25:10] : context_read[25:10];
+  assign a_context[41:26] = (a_from_w0[2] & w0_valid) ? w0_data[41:26] : a_from_w1[2] ? w1_data[41:26] : context_read[41:26];
+  assign a_context[42]    = (a_from_w0[3] & w0_valid) ? w0_data[42]    : a_from_w1[3] ? w1_data[42]    : context_read[42];
 
   assign a_is_request      = a_op == OP_REQUEST;
   assign a_state           = a_context[1:0];
@@ -1099,47 +1116,39 @@ module rmp_sequencer_channel #(
   // STORE WORD SELECT
   // An entry is sent by one port at most, so each entry first picks the word
   // of its beat and each port then picks its entry, two AND-ORs of four in
-  // place of one of sixteen for each port. Both one-hot selects are
-  // registered a cycle ahead from the ports' next words, and every 32-bit
-  // quarter of the word takes its own copy of them.
+  // place of one of sixteen for each port. The word is picked a cycle ahead
+  // from the ports' next selects and registered here, because the beat
+  // crosses to the end ports' band stages with no time left for the select.
   logic [15:0]      next_select [2];
-  logic [63:0]      entry_beat;  // {entry, beat} for each quarter
-  logic [31:0]      port_entry;  // {side, entry} for each quarter
+  logic [15:0]      entry_beat;  // {entry, beat}
+  logic [7:0]       port_entry;  // {side, entry}
   logic [127:0]     entry_word [POOL_ENTRIES];
+  logic [127:0]     next_word [2];
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_select
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        entry_beat[16*copy +: 16] <= '0;
-        port_entry[8*copy +: 8]   <= '0;
-      end else begin
-        entry_beat[16*copy +: 16] <= next_select[0] | next_select[1];
-        for (int entry = 0; entry < POOL_ENTRIES; entry++) begin
-          port_entry[8*copy + entry]     <= |next_select[0][4*entry +: 4];
-          port_entry[8*copy + 4 + entry] <= |next_select[1][4*entry +: 4];
-        end
-      end
-    end
+  assign entry_beat = next_select[0] | next_select[1];
+
+  for (genvar entry = 0; entry < POOL_ENTRIES; entry++) begin : g_select
+    assign port_entry[entry]     = |next_select[0][4*entry +: 4];
+    assign port_entry[4 + entry] = |next_select[1][4*entry +: 4];
   end
 
   always_comb begin
     for (int entry = 0; entry < POOL_ENTRIES; entry++) begin
       entry_word[entry] = '0;
-      for (int quarter = 0; quarter < 4; quarter++)
-        for (int beat = 0; beat < 4; beat++)
-          entry_word[entry][32*quarter +: 32] = entry_word[entry][32*quarter +: 32]
-                                              | (pool_data[entry][128*beat + 32*quarter +: 32] & {32{entry_beat[16*quarter + 4*entry + beat]}});
+      for (int beat = 0; beat < 4; beat++)
+        entry_word[entry] = entry_word[entry] | (pool_data[entry][128*beat +: 128] & {128{entry_beat[4*entry + beat]}});
     end
   end
 
   for (genvar side = 0; side < 2; side++) begin : g_port
     always_comb begin
-      read_word[side] = '0;
-      for (int quarter = 0; quarter < 4; quarter++)
-        for (int entry = 0; entry < POOL_ENTRIES; entry++)
-          read_word[side][32*quarter +: 32] = read_word[side][32*quarter +: 32]
-                                            | (entry_word[entry][32*quarter +: 32] & {32{port_entry[8*quarter + 4*side + entry]}});
+      next_word[side] = '0;
+      for (int entry = 0; entry < POOL_ENTRIES; entry++)
+        next_word[side] = next_word[side] | (entry_word[entry] & {128{port_entry[4*side + entry]}});
+    end
+
+    always_ff @(posedge clk) begin
+      read_word[side] <= next_word[side];
     end
 
     rmp_sequencer_port #(
@@ -1186,6 +1195,7 @@ module rmp_sequencer_channel #(
 `ifndef SYNTHESIS
   logic [7:0] reset_history = '1;
   logic       reset_seen = 1'b0;  // eight cycles of reset, since gate-level runs start from random register values
+  logic       forward_check;      // the w0 forwarding choice with the write-back's valid, as made at the issue
 
   always @(posedge clk) begin
     reset_history <= {reset_history[6:0], rst_n};
@@ -1194,7 +1204,14 @@ module rmp_sequencer_channel #(
   end
 
   always @(posedge clk) begin
+    if (issue_valid)
+      forward_check <= sweep_active ? (sweep_address == issue_peer) : (write_valid & (b_peer == issue_peer));
+  end
+
+  always @(posedge clk) begin
     if (rst_n && reset_seen) begin
+      assert (!a_valid || (a_from_w0 & {4{w0_valid}}) == {4{forward_check}})
+        else $error("w0 forwarding choice differs from the one made at the issue");
       assert (rq_next == rq_head + rq_issued[1:0])
         else $error("request queue issue pointer out of step");
       assert (!(piggy_request && piggy_peer != issue_peer))
@@ -1207,6 +1224,8 @@ module rmp_sequencer_channel #(
         else $error("abort unit clash flag out of step");
       assert (!(a_valid === 1'b1 && command_valid === 1'b1 && command_held === 1'b1 && command_match != (command_peer == a_peer)))
         else $error("command clash flag out of step");
+      assert (!(command_held && (!command_valid || held_open != command_open || held_peer != command_peer || held_start != command_start || held_session != command_session)))
+        else $error("held command differs from the ring node's");
       assert (!(a_valid === 1'b1 && abort_waiting === 1'b1 && abort_match != (abort_pick == a_peer)))
         else $error("abort pick clash flag out of step");
       assert (!(a_valid === 1'b1 && update_valid === 1'b1 && update_match != (update_peer == a_peer)))
