@@ -1,4 +1,4 @@
-// Collects one port's response beats into its three frame registers and tracks each frame to its exit.
+// Collects one port's response beats into its four frame registers and tracks each frame to its exit.
 module rmp_reorder_port #(
   parameter int CHANNEL = 0
 ) (
@@ -44,7 +44,7 @@ module rmp_reorder_port #(
   input  logic [5:0]        spill_index
 );
 
-  localparam int REGISTERS = 3;
+  localparam int REGISTERS = 4;
 
   localparam logic [3:0] READ_RSP  = 4'd3;
   localparam logic [3:0] STORE_RSP = 4'd4;
@@ -59,7 +59,6 @@ module rmp_reorder_port #(
 
   phase_t [REGISTERS-1:0]            phase;
   phase_t [REGISTERS-1:0]            phase_next;
-  phase_t [REGISTERS-1:0]            settled_next;  // next phase without the pick
   logic [REGISTERS-1:0]              full;          // every beat of the frame is in
   logic [REGISTERS-1:0]              full_next;
   logic [REGISTERS*REGISTERS-1:0]    earlier;       // bit i*REGISTERS+j: frame i arrived before frame j
@@ -169,53 +168,86 @@ module rmp_reorder_port #(
   // in arrival order. A frame without payload (a store done or a peer error)
   // leaves its register at the pick, since the lane takes its whole header.
   logic [REGISTERS-1:0] waiting_set;
-  logic [REGISTERS-1:0] candidate_select;
-  logic [1:0]           candidate;
-  logic                 picked_any;
+  logic [REGISTERS-1:0] waiting_kept;    // waiting frames that stay into the next cycle, the pick aside
+  logic [REGISTERS-1:0] kept_oldest;
+  logic [REGISTERS-1:0] candidate_next;
+  logic [5:0]           peer_next;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0]          candidate_header;  // only the peer is compared before the pick
+  logic [31:0]          kept_header;     // only the peer is offered before the pick
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [REGISTERS-1:0] candidate_select;
+  logic                 candidate_valid;
+  logic                 picked_any;
+  logic                 picked_last;
 
   always_comb begin
     picked_any = 1'b0;
     for (int register = 0; register < REGISTERS; register++) begin
-      waiting_set[register] = phase[register] == WAITING;
-      picked_any            = picked_any | (phase[register] == PICKED);
+      waiting_set[register]  = phase[register] == WAITING;
+      waiting_kept[register] = waiting_set[register] & ~(cut & (target == 2'(register)));
+      picked_any             = picked_any | (phase[register] == PICKED);
     end
   end
 
-  assign candidate_select = oldest(waiting_set, earlier);
-  assign candidate        = encode(candidate_select);
-  assign waiting          = ~picked_any & (|waiting_set);
+  // The candidate and its peer are registered from the next state, so the
+  // arbiters start from flops. A frame that arrives now is younger than any
+  // that stays. In the cycle after a pick the registered candidate may still
+  // be the frame just picked, so nothing is offered then.
+  assign kept_oldest    = oldest(waiting_kept, earlier);
+  assign candidate_next = (|waiting_kept) ? kept_oldest : (free_select & {REGISTERS{header_keep}});
 
   always_comb begin
-    candidate_header = 32'd0;
+    kept_header = 32'd0;
     for (int register = 0; register < REGISTERS; register++)
-      candidate_header = candidate_header | (header[register] & {32{candidate_select[register]}});
+      kept_header = kept_header | (header[register] & {32{kept_oldest[register]}});
   end
 
+  assign peer_next = (|waiting_kept) ? kept_header[5:0] : beat_data[11:6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_select <= '0;
+      candidate_valid  <= 1'b0;
+      picked_last      <= 1'b0;
+    end else begin
+      candidate_select <= candidate_next;
+      candidate_valid  <= (|waiting_kept) | header_keep;
+      picked_last      <= pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    peer <= peer_next;
+  end
+
+  assign waiting = ~picked_any & ~picked_last & candidate_valid;
+
   // The picked frame's fields are read from its register in the cycle after
-  // the pick. A register that a frame without payload leaves at the pick is
-  // refilled at the end of that cycle at the earliest.
-  logic [1:0]  picked_register;
+  // the pick, through a one-hot copy of the candidate. A register that a
+  // frame without payload leaves at the pick is refilled at the end of that
+  // cycle at the earliest.
+  logic [REGISTERS-1:0] picked_select;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] picked_header;  // the lane registers the peer at the pick
+  logic [31:0]          picked_header;  // the lane registers the peer at the pick
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      picked_register <= 2'd0;
+      picked_select <= '0;
     else if (pick)
-      picked_register <= candidate;
+      picked_select <= candidate_select;
   end
 
-  assign picked_header   = header[picked_register];
+  always_comb begin
+    picked_header = 32'd0;
+    for (int register = 0; register < REGISTERS; register++)
+      picked_header = picked_header | (header[register] & {32{picked_select[register]}});
+  end
+
   assign picked_session  = picked_header[13:6];
   assign picked_sequence = picked_header[29:14];
   assign picked_store    = picked_header[30];
   assign picked_error    = picked_header[31];
-
-  assign peer = candidate_header[5:0];
 
   // FRAMES WITH DATA
   logic [REGISTERS-1:0] has_data;
@@ -232,6 +264,8 @@ module rmp_reorder_port #(
   // starts from flops. When the exit moves, the register it leaves is empty,
   // so nothing is offered twice or out of order.
   logic [REGISTERS-1:0] exit_set;
+  logic [REGISTERS-1:0] delivered_next;  // each register's next state, for the exit
+  logic [REGISTERS-1:0] writing_next;
   logic [REGISTERS-1:0] exit_select;
   logic [1:0]           exit;
   logic [1:0]           exit_held;
@@ -251,9 +285,9 @@ module rmp_reorder_port #(
   assign exit        = encode(exit_select);
   assign exit_header = header[exit_held];
 
-  // A delivered frame that the walker has not copied is spilled once both
-  // other registers are taken and one of them has data, which leaves the
-  // write several cycles before a fourth frame can start. The others are
+  // A delivered frame that the walker has not copied is spilled once the
+  // other registers are all taken and one of them has data, which leaves the
+  // write several cycles before a fifth frame can start. The others are
   // seen a cycle late and only while the exit stays, because the spill
   // choice starts from flops.
   always_comb begin
@@ -269,9 +303,6 @@ module rmp_reorder_port #(
 
   // The exit's state is registered from the next phase of the register that
   // the exit moves to, so the walker and the spill choice start from flops.
-  // A pick turns a waiting frame into one that is neither delivered nor
-  // written, so the next phase is taken without it, which keeps the
-  // arbiters off this path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       exit_held      <= 2'd0;
@@ -280,8 +311,8 @@ module rmp_reorder_port #(
       other_filling  <= 1'b0;
     end else begin
       exit_held      <= exit;
-      exit_delivered <= (settled_next[exit] == DELIVERED) & full_next[exit];
-      exit_writing   <= (settled_next[exit] == WRITING) & full_next[exit];
+      exit_delivered <= |(exit_select & delivered_next);
+      exit_writing   <= |(exit_select & writing_next);
       other_filling  <= others_taken & others_data & (exit == exit_held);
     end
   end
@@ -358,25 +389,31 @@ module rmp_reorder_port #(
         phase_next[register] = phase[register];
 
       if (filled)
-        settled_next[register] = WAITING;
-      else if (cut && target == 2'(register) && phase[register] == WAITING)
-        settled_next[register] = EMPTY;
-      else if (decided_here)
-        settled_next[register] = deliver ? DELIVERED : hold ? WRITING : EMPTY;
-      else if (spill && exit_held == 2'(register))
-        settled_next[register] = WRITING;
-      else if (exited)
-        settled_next[register] = EMPTY;
-      else
-        settled_next[register] = phase[register];
-
-      if (filled)
         full_next[register] = header_store;
       else if (complete && target == 2'(register))
         full_next[register] = 1'b1;
       else
         full_next[register] = full[register];
     end
+
+    // The exit is never an empty or a waiting register, so its next state
+    // leaves out the fill, the cut and the pick, which keeps the header
+    // decode and the arbiters off it.
+    logic [2:0] exit_phase_next;
+
+    always_comb begin
+      if (decided_here)
+        exit_phase_next = deliver ? DELIVERED : hold ? WRITING : EMPTY;
+      else if (spill && exit_held == 2'(register))
+        exit_phase_next = WRITING;
+      else if (exited)
+        exit_phase_next = EMPTY;
+      else
+        exit_phase_next = phase[register];
+    end
+
+    assign delivered_next[register] = (exit_phase_next == DELIVERED) & (full[register] | (complete & (target == 2'(register))));
+    assign writing_next[register]   = (exit_phase_next == WRITING) & (full[register] | (complete & (target == 2'(register))));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
