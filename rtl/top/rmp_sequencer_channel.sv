@@ -288,6 +288,7 @@ module rmp_sequencer_channel #(
   logic [1:0]  owed_count [64];
   logic [63:0] owed_set;
   logic [63:0] owed_clear;
+  logic [63:0] owed_restart;
   logic [63:0] owed_due;
   logic        due_any;
   logic [5:0]  due_first;
@@ -318,24 +319,33 @@ module rmp_sequencer_channel #(
   assign owed_set = {63'd0, changed_valid} << changed_peer;
 
   // An ack read from the bank before a change was reported may be stale, so
-  // a change seen since the piggyback read keeps the peer owed. The clear is
-  // applied a cycle late, off the decision path, and a change in that cycle
-  // still wins over it.
+  // a change seen since the piggyback read keeps the peer owed, and its count
+  // starts again from that change, since everything before it was carried.
+  // The clear is applied a cycle late, off the decision path, and a change
+  // in that cycle still wins over it.
   logic       clear_valid;
+  logic       restart_valid;
   logic [5:0] clear_peer;
+  logic       carry_stale;
+
+  assign carry_stale = (changed_valid & (changed_peer == carry_peer)) | (owed_seen & (owed_seen_peer == carry_peer));
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      clear_valid <= 1'b0;
-    else
-      clear_valid <= carry_clear & ~(changed_valid & (changed_peer == carry_peer)) & ~(owed_seen & (owed_seen_peer == carry_peer));
+    if (!rst_n) begin
+      clear_valid   <= 1'b0;
+      restart_valid <= 1'b0;
+    end else begin
+      clear_valid   <= carry_clear & ~carry_stale;
+      restart_valid <= carry_clear & carry_stale;
+    end
   end
 
   always_ff @(posedge clk) begin
     clear_peer <= carry_peer;
   end
 
-  assign owed_clear = {63'd0, clear_valid} << clear_peer;
+  assign owed_clear   = {63'd0, clear_valid} << clear_peer;
+  assign owed_restart = {63'd0, restart_valid} << clear_peer;
 
   for (genvar peer = 0; peer < 64; peer++) begin : g_owed
     logic [1:0] ticked;
@@ -347,9 +357,11 @@ module rmp_sequencer_channel #(
       if (!rst_n)
         owed_count[peer] <= 2'd0;
       else if (owed_set[peer])
-        owed_count[peer] <= (owed_count[peer] == 2'd0 || owed_clear[peer]) ? 2'd1 : ticked;
+        owed_count[peer] <= (owed_count[peer] == 2'd0 || owed_clear[peer] || owed_restart[peer]) ? 2'd1 : ticked;
       else if (owed_clear[peer])
         owed_count[peer] <= 2'd0;
+      else if (owed_restart[peer])
+        owed_count[peer] <= 2'd1;
       else
         owed_count[peer] <= ticked;
     end
@@ -871,6 +883,7 @@ module rmp_sequencer_channel #(
   assign request_blocked      = b_request & ~head_bad & ((b_state != STATE_OPEN) | b_stall_ack | stall_response);
 
   // Other outcomes
+  logic b_frame_due;
   logic b_frame;
   logic frame_live;
   logic frame_send;
@@ -881,10 +894,20 @@ module rmp_sequencer_channel #(
   logic b_status;
   logic close_fire;
 
+  // The due test is read from stage A and corrected for a clear or restart
+  // applied at the end of that cycle, which keeps the 64-way select off the
+  // decision.
+  always_ff @(posedge clk) begin
+    b_frame_due <= owed_due[a_peer] & ~((clear_valid | restart_valid) & (clear_peer == a_peer));
+  end
+
   assign b_frame      = b_valid & (b_op == OP_ACKFRAME);
   assign frame_live   = (b_state == STATE_OPEN) | (b_state == STATE_RESYNC);
-  assign frame_send   = b_frame & frame_live & ackframe_found;
-  assign frame_done   = b_frame & (~frame_live | ackframe_found);
+  // An ACK frame waits for a cycle free of requests, so a request of its peer
+  // may carry the ack first. The frame then finds the peer no longer due and
+  // is dropped here, and it leaves the owed count alone.
+  assign frame_send   = b_frame & frame_live & ackframe_found & b_frame_due;
+  assign frame_done   = b_frame & (~frame_live | ackframe_found) & b_frame_due;
   assign update_write = b_valid & (b_op == OP_ACKUPDATE) & b_ack_ok;
   assign b_open       = b_valid & (b_op == OP_OPEN);
   assign open_fire    = b_open & (b_state == STATE_CLOSED) & port_room[0] & slot_free[0];
