@@ -195,10 +195,13 @@ module rmp_reorder_memory (
   end
 
   // Reads go first, because a read that waits costs a response cycle on the
-  // host channel for good. A staged write that lost its cycle to a read is
-  // carried out in the next one, ahead of the reads. A walker asks for a
-  // payload only once the tag table has seen it written.
+  // host channel for good. A staged write goes ahead of the reads only once it
+  // has lost three cycles in a row to them, since taking turns after every
+  // lost cycle leaves the walkers every other cycle just when the window is
+  // behind. A walker asks for a payload only once the tag table has seen it
+  // written.
   logic write_turn;
+  logic [1:0] write_waited;  // cycles in a row that the staged write lost
 
   assign reading    = |read_request & ~(staged & write_turn);
   assign writing    = staged & ~reading;
@@ -208,10 +211,12 @@ module rmp_reorder_memory (
     if (!rst_n) begin
       last_read  <= 2'd0;
       write_turn <= 1'b0;
+      write_waited <= 2'd0;
     end else begin
       if (reading)
         last_read <= read_channel;
-      write_turn <= staged & ~writing;
+      write_turn <= staged & ~writing & (write_waited == 2'd2);
+      write_waited <= (staged & ~writing) ? write_waited + 2'(write_waited != 2'd2) : 2'd0;
     end
   end
 
