@@ -99,7 +99,7 @@ completion has no payload and is held in its tag alone.
 
 The macros therefore cannot take every payload as it arrives. At least 5/8
 of the read responses must pass the window in flops, so each port keeps its
-own frame registers (three of 512 bits) and each channel's walker one more
+own frame registers (four of 512 bits) and each channel's walker one more
 for the response that the egress is sending. These registers are most of
 the window's flops. The walker and the payload write take only a port's
 oldest frame, so the port selects that frame's payload once for both. The
@@ -129,14 +129,15 @@ delay each way than ports 4 to 7.
 The held share of the workload is therefore about 1/8, and at most 1/6 if a
 move holds 4, against the 3/8 that the macros allow. Without skew every move
 holds one frame, which is 1/12. An in-order response that must wait for the
-egress while its port's frame registers are both taken is also written to
+egress while its port's frame registers are all taken is also written to
 the macros (a spill, see the reorder window below) and counts against the same
 3/8. The testbench prints the held and dropped counts of every run. Spills
 are not visible at the ports.
 
-The built window does not reach this yet. The workload run at commit 05a9726
-held 324 responses and dropped 1,362 (DROP_COUNT) in its sustained reads, and
-measured 43.6 cycles per read response on the slowest port (see Known
+With four frame registers per port (since 9cee451) the window keeps up with the
+workload. Its run at commit 6a9289e held 346 responses, dropped one and measured
+7.150 cycles per read response on the slowest port (7.013 to 7.150 over
+seeds 1, 2 and 4). What remains above 6.0 is spent at the far end (see Known
 limitations).
 
 Window and round trip
@@ -410,6 +411,15 @@ write-backs forwarded at S1 are all that an operation can miss in the bank.
 - The unanswered-request stall is tested as an equality (expected equals
   send - 32), which holds because sends stop at 32 unanswered requests and
   expected never passes send. An assertion checks that invariant.
+- A peer's owed ack is counted in epoch ticks of ACK_DELAY/2 from the oldest
+  change that no frame has carried. A request carries every change made
+  before its piggyback read. When a change is reported in the cycle of that
+  read or the next, the peer stays owed and its count starts again from that
+  change, since the older ones were carried.
+- An ACK frame waits for an issue cycle that no request takes, so a request
+  of the same peer can carry the ack while the frame is on its way. At its
+  decision the frame checks that the peer is still due, and it is dropped
+  without clearing anything when it is not.
 
 Ack records from the router go into an eight-entry queue per channel. Two
 records of one peer in the same cycle become one record carrying the later
@@ -437,12 +447,19 @@ session      8      the peer's session
 open         1      the peer accepts responses
 ===========  =====  ==============================================================
 
-Each port's response beats are collected in one of three frame registers of
+Each port's response beats are collected in one of four frame registers of
 that port. The parser passes up only checked, whole frames (asserted), so a
 frame can be picked on its header while its payload is still arriving. A
-frame whose header finds all three registers of its port taken is dropped
+frame whose header finds all four registers of its port taken is dropped
 without an ack and counted in DROP_COUNT. A store completion or peer error
 has no payload and leaves its register at the pick.
+
+Each port offers its oldest waiting frame and that frame's peer from
+registers loaded from the port's next state, so the arbiters start from
+flops. A port offers nothing in the cycle after a pick, because its
+registered offer may still name the frame just picked. A frame with payload
+stays picked until its decision anyway, so only store completions that wait
+back to back on one port are slowed, to one pick every two cycles.
 
 The west arbiter picks among ports 0 to 3 and the east arbiter among ports 4
 to 7, each round-robin over the channels. When both ports of one channel
@@ -511,16 +528,19 @@ held frames follows it. For each held frame the walker matches (channel,
 peer, sequence) against the 64 tags in a two-cycle lookup that the four
 walkers share, reads the payload in the cycle the frame moves up, and frees
 the tag. The payload macros serve reads before writes, because a read that
-waits costs a response cycle on the host channel for good. A write that
-loses its cycle to a read goes first in the next one.
+waits costs a response cycle on the host channel for good. A staged write
+goes ahead of the reads only once it has lost three cycles in a row to them.
+Taking turns after every lost cycle, as before 6a9289e, left the walkers every
+other cycle once the window had fallen behind, and the workload then dropped
+194 frames in seed 1 (1 since).
 
 A delivered frame that still waits in its register when the port's other
-register fills is spilled into a free tag and the payload macros, so that
+registers fill is spilled into a free tag and the payload macros, so that
 the register is free before the port's next frame. Spills are chosen
 round-robin over the ports, one at a time. A frame that its walker will copy
 next is not spilled, because the copy frees the register sooner. When no tag
 is free the spill does not happen. The frame then stays in its register
-until the walker copies it, and while both registers of the port stay taken
+until the walker copies it, and while all registers of the port stay taken
 every new frame of that port is dropped and counted, and its sender's replay
 recovers it. The delivery order is kept in every case.
 
@@ -665,13 +685,13 @@ miss.
   The two terms of its delivery ready (a header cycle with a credit, the last data
   beat with a credit) are flags registered from its next state, so the walker's
   payload read waits on no credit arithmetic. The egress behaves as before.
-- The reorder window has three frame registers per port. A frame is dropped and
-  counted only when its header finds all three taken, and frames are picked oldest
-  first. A delivered frame at the exit is spilled when both other registers are taken
-  and one of them has data. A spill is chosen only for a lane that writes no tag in
-  that cycle, so it always goes ahead.
+- The reorder window has four frame registers per port (three before 9cee451). A frame
+  is dropped and counted only when its header finds all four taken, and frames are
+  picked oldest first. A delivered frame at the exit is spilled when the other three
+  registers are taken and one of them has data. A spill is chosen only for a lane that
+  writes no tag in that cycle, so it always goes ahead.
 - Payload writes into the reorder macros pass a registered stage that frees the frame
-  register. A staged write that loses its cycle to a read goes first in the next. A
+  register. A staged write goes ahead of the reads after three lost cycles. A
   payload is marked stored at the macro write, so a hold reaches the macros at the
   earliest two cycles after its port shows it waiting.
 - A tag offered and not taken is offered again at the earliest two cycles later. The
@@ -1228,33 +1248,35 @@ Spills and the held-tag occupancy are internal and are not counted by the
 bench. A formal proof of the Gray sequence at depths 6, 8 and 10 has not been
 run.
 
-Results of the twelve runs at commit 05a9726 (``signoff run`` with the
-design and bench groups, 31 s of simulation on the RTL):
+Results of the twelve runs at commit 6a9289e (``signoff run`` with the
+design and bench groups, 40 s of simulation on the RTL):
 
 ======================  ========  ===================================================
 run                     result    figures
 ======================  ========  ===================================================
-+test=directed          pass      DROP_COUNT 4
++test=directed          pass      DROP_COUNT 0
 +test=retry_exhaust     pass      lost frame sent 4 times, then the abort
 +test=one_way           pass      --
 +test=reset_core        pass      --
 +test=resets            pass      8 register accesses cut by a register reset
-+test=skew              fail      phase 1: store_cycles 3.009 against 3.0, so
-                                  phases 2 and 3 did not run
-+test=workload          pass      store_cycles 3.007, frame_cycles 43.604,
-                                  324 held, DROP_COUNT 1,362, RESEND_COUNT 0
++test=skew              pass      store_cycles 3.000 in phases 1 and 2, 5.107 in
+                                  phase 3, RESEND_COUNT 0
++test=workload          pass      store_cycles 3.000, frame_cycles 7.150,
+                                  346 held, DROP_COUNT 1, RESEND_COUNT 0
 +test=random +seed=1    pass      5.999 cycles per response frame at link delays
-                                  51 to 53
+                                  32 to 34
 +test=random +seed=2    pass      5.999 cycles per response frame at link delays
                                   22 to 24
-+test=ack_ahead         pass      DROP_COUNT 1
++test=ack_ahead         pass      DROP_COUNT 0
 +test=stale_session     pass      --
-+test=slow_responder    pass      abort error 635 cycles after the request
++test=slow_responder    pass      abort errors 706 to 710 cycles after the
+                                  request
 ======================  ========  ===================================================
 
 The workload run checks only that every request ends. Its store_cycles and
-frame_cycles are the figures that sign-off holds to 3.0 and 6.0, and both
-miss. doc/design_review.rst tracks which review finding each run covers.
+frame_cycles are the figures that sign-off holds to 3.0 and 6.0. store_cycles
+meets its limit and frame_cycles misses it (see Known limitations).
+doc/design_review.rst tracks which review finding each run covers.
 
 Beyond sign-off, our own checks are listed here with their state on the routed
 partition of run rmp_port-06:
@@ -1305,19 +1327,34 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   the response timeout or the far end's retry limit brings. The rule that
   the models suggest (use the other port from the peer's previous ACK
   frame) is not built.
-- The read path has no spare cycle. Two ports bring one read response every
-  3 cycles and the response channel sends one every 3 cycles, so every cycle
-  lost in the reorder window is lost for good. Under the sustained reads of
-  the workload run the window drops frames at full port registers
-  (DROP_COUNT 1,362, with 324 responses held, at 05a9726), the peers resend
-  them, and frame_cycles is 27.9 against 6.0 (43660b9; 43.604 at 05a9726).
-  A decision lane per channel, or a third frame register per port, is the
-  change this needs.
-- Store throughput misses by a small margin. store_cycles is 3.016 in the
-  second skew phase and 3.007 in the workload against 3.0 (43660b9), so the
-  third skew phase, forced port alternation, has not run to its end. The
-  window drops nothing in that run; the misses trace to ACK frames and to
-  piggyback reads waiting behind arrivals for the reorder bank.
+- The workload's frame_cycles is 7.150 against 6.0 at 6a9289e (7.013 to 7.150
+  over seeds 1, 2 and 4, with at most one drop; 11.9 to 19.4 at 8a50f5b, with
+  up to 1,070 drops). The window no longer loses the frames. The rest is
+  spent on the peer's links: when the sequencer moves a peer's read requests
+  to the other port of its channel because the first port's pending frame
+  register is full, a request can overtake the one before it on the faster
+  link, and the peer model then sends an ACK frame (4 cycles of its link) for
+  the request it holds. About ten of these fall in each port's measured span.
+  Keeping each read request on its peer's port removes them, but the links
+  then run with no pause, and the read path has no spare cycle: two ports
+  bring one read response every 3 cycles and the response channel sends one
+  every 3 cycles, so a backlog in the window drains only while arrivals
+  pause. On a scratch copy of 6a9289e with that rule the window fell behind in
+  seed 1 and dropped 128 frames (frame_cycles 10.7), while seed 4 reached
+  6.610 with no drop. Keeping the port needs a window that loses no response
+  cycle to the payload macros, for which the walkers would need a payload
+  read ahead of the egress.
+- A drop in the sustained reads still costs far more than its frame. The
+  peer's later responses hold tags until its resend, the 64 tags run out and
+  later arrivals are dropped too. A cap of 40 to 90 outstanding reads per
+  channel in the sequencer, tried on a scratch copy with three frame
+  registers, did not prevent it, because the peer model queues the responses
+  it owes and the window's backlog never drains while both links are full.
+- store_cycles meets 3.0 in the workload and in both skew phases since 742884f.
+  Before it, ACK frames that a request had already made needless still went
+  out, and a change reported during a request's piggyback read kept the
+  oldest change's count, so ACK frames fell in the second skew phase
+  (store_cycles 3.005 to 3.032).
 - The reorder window and the sequencer miss timing. Placed alone at SS without
   gate sizing, the window reaches -482 ps at ae2214e (the lane's held-run count
   into the walker's head) and the sequencer -416 ps at 7ed12de (the ack queue's
@@ -1329,7 +1366,7 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   completion takes 4 cycles on a port, so eight ports can bring 2 frames a
   cycle, which is all that the two half arbiters can pick, with no margin
   for the spacing rule or for a channel that both halves want. Frames then
-  queue in the two registers of each port, and a third one is dropped. No
+  queue in the four registers of each port, and a fifth one is dropped. No
   run measures this case on its own.
 - No run aims at a full tag table. The bench met a deadlock with all 64
   tags held and the freeing in-order response dropped on every resend at
@@ -1339,7 +1376,11 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   against the estimate of 20,000 and the planned 40,000, so the top fails the
   size check (at most 1.5 times the planned cells). The reorder window holds
   84,119 of them and the sequencer 58,077, most of them in the frame registers
-  that the payload rate needs (see Reorder payload share). The partition
+  that the payload rate needs (see Reorder payload share). The fourth frame
+  register per port (9cee451) adds 9,451 cells and 4,688 flops to the window in a
+  unit synthesis (73,070 cells and 26,398 flops before, 82,521 and 31,086
+  after), and the ACK frame rules (742884f) 1,009 cells and 8 flops to the
+  sequencer (49,121 cells and 15,486 flops before). The partition
   synthesizes to 54,728 against the estimate of 23,000 and passes it (at most
   1.5 times 46,000).
 - The partition has a GDS (run rmp_port-06) whose DRC and LVS pass. Its whole
@@ -1360,15 +1401,9 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   the spacing and via rules at about 22,000 places, so the partition stays on
   the layout of run 06. Removing those delay buffers and dummy loads belongs in
   the clock tree step of the next full run.
-- The read throughput swings with the arrival phase. At 22f5894 the workload
-  gives frame_cycles 11.9, and the reorder window's owner measured 11.4 to
-  44 over seeds, which move only the first clock edge. Once a frame is
-  dropped at full frame registers, the peer's later responses hold tags until
-  its resend, the 64 tags run out and later arrivals are dropped too. Flow
-  control from the window's backlog to the sequencer's issue, or more frame
-  registers and payload bandwidth, is the change this needs.
-- The coverage check of sign-off stops on the skew miss. On a scratch copy
-  with that run's miss turned into a pass, and the elastic buffer's
+- The coverage check of sign-off stopped on the skew miss until 742884f, and it
+  has not been run since. On a scratch copy with that run's miss turned into
+  a pass, and the elastic buffer's
   ``entries`` bus unpacked, the runs reach 99.9% of lines and 99.8% of
   branches. The unpacked bus is needed because Verilator's coverage build
   reads a stale value of the packed one, and it is in the RTL since 3f5c94b.
