@@ -143,7 +143,7 @@ module rmp_sequencer #(
   logic [6:0] tick_period;
   logic       owed_tick;
 
-  assign tick_period = (ack_delay < 8'd2) ? 7'd1 : 7'(ack_delay >> 1);
+  assign tick_period = (ack_delay < 8'd4) ? 7'd1 : 7'(ack_delay >> 2);
 
   // The tick reaches all 256 peers, so it leaves a flop
   always_ff @(posedge clk) begin

@@ -283,9 +283,11 @@ module rmp_sequencer_channel #(
 
   // OWED ACKS
   // Each peer counts epoch ticks since its response state changed: 1 owed,
-  // 2 one tick seen, 3 due. A tick comes every ACK_DELAY/2 cycles, so an ACK
-  // frame falls due between ACK_DELAY/2 and ACK_DELAY after the change.
-  logic [1:0]  owed_count [64];
+  // 2 to 4 one to three ticks seen, 5 due. A tick comes every ACK_DELAY/4
+  // cycles, so an ACK frame falls due between 3/4 ACK_DELAY and ACK_DELAY
+  // after the change. Falling due late leaves the peer's next request the
+  // most time to carry the ack, which a channel of eight peers needs.
+  logic [2:0]  owed_count [64];
   logic [63:0] owed_set;
   logic [63:0] owed_clear;
   logic [63:0] owed_restart;
@@ -348,20 +350,20 @@ module rmp_sequencer_channel #(
   assign owed_restart = {63'd0, restart_valid} << clear_peer;
 
   for (genvar peer = 0; peer < 64; peer++) begin : g_owed
-    logic [1:0] ticked;
+    logic [2:0] ticked;
 
-    assign ticked         = (owed_tick && (owed_count[peer] == 2'd1 || owed_count[peer] == 2'd2)) ? owed_count[peer] + 2'd1 : owed_count[peer];
-    assign owed_due[peer] = owed_count[peer] == 2'd3;
+    assign ticked         = (owed_tick && (owed_count[peer] != 3'd0) && (owed_count[peer] != 3'd5)) ? owed_count[peer] + 3'd1 : owed_count[peer];
+    assign owed_due[peer] = owed_count[peer] == 3'd5;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
-        owed_count[peer] <= 2'd0;
+        owed_count[peer] <= 3'd0;
       else if (owed_set[peer])
-        owed_count[peer] <= (owed_count[peer] == 2'd0 || owed_clear[peer] || owed_restart[peer]) ? 2'd1 : ticked;
+        owed_count[peer] <= (owed_count[peer] == 3'd0 || owed_clear[peer] || owed_restart[peer]) ? 3'd1 : ticked;
       else if (owed_clear[peer])
-        owed_count[peer] <= 2'd0;
+        owed_count[peer] <= 3'd0;
       else if (owed_restart[peer])
-        owed_count[peer] <= 2'd1;
+        owed_count[peer] <= 3'd1;
       else
         owed_count[peer] <= ticked;
     end
