@@ -135,9 +135,9 @@ the macros (a spill, see the reorder window below) and counts against the same
 are not visible at the ports.
 
 With four frame registers per port (since 9cee451) the window keeps up with the
-workload. Its run at commit 6a9289e held 346 responses, dropped one and measured
-7.150 cycles per read response on the slowest port (7.013 to 7.150 over
-seeds 1, 2 and 4). What remains above 6.0 is spent at the far end (see Known
+workload. Its run at commit 132fec4 held 332 responses, dropped none and measured
+7.026 cycles per read response on the slowest port (6.959 to 7.026 over
+seeds 1, 2 and 4, with at most two drops). What remains above 6.0 is spent at the far end (see Known
 limitations).
 
 Window and round trip
@@ -238,7 +238,8 @@ Acks and loss
 - When a peer's expected response sequence or map changes, or a duplicate
   response arrives, the peer owes an ack. If no request frame of that peer
   carries it, the sequencer sends an ACK frame on the peer's current port
-  between ACK_DELAY/2 and ACK_DELAY cycles after the change. It uses the
+  between 3/4 ACK_DELAY and ACK_DELAY cycles after the change (3 to 4 cycles
+  for an ACK_DELAY below 4). It uses the
   other port of the channel only when the current port's pending frame
   register is full. ACK frames carry sequence 0 and are not kept for replay.
 - A duplicate makes the peer owe an ack so that a lost ACK frame is repaired
@@ -411,11 +412,15 @@ write-backs forwarded at S1 are all that an operation can miss in the bank.
 - The unanswered-request stall is tested as an equality (expected equals
   send - 32), which holds because sends stop at 32 unanswered requests and
   expected never passes send. An assertion checks that invariant.
-- A peer's owed ack is counted in epoch ticks of ACK_DELAY/2 from the oldest
-  change that no frame has carried. A request carries every change made
-  before its piggyback read. When a change is reported in the cycle of that
-  read or the next, the peer stays owed and its count starts again from that
-  change, since the older ones were carried.
+- A peer's owed ack is counted in epoch ticks of ACK_DELAY/4 from the oldest
+  change that no frame has carried, and falls due at the fourth tick. Ticks of
+  ACK_DELAY/2 and a due at the second (before 132fec4) let an ACK frame fall
+  due 16 cycles after a change (ACK_DELAY 32), while each of eight peers gets
+  a request every 24 cycles, and the second skew phase gave 3.003 in seeds 2
+  to 4. A request carries every change made before its piggyback read. When a
+  change is reported in the cycle of that read or the next, the peer stays
+  owed and its count starts again from that change, since the older ones were
+  carried.
 - An ACK frame waits for an issue cycle that no request takes, so a request
   of the same peer can carry the ack while the frame is on its way. At its
   decision the frame checks that the peer is still due, and it is dropped
@@ -532,7 +537,7 @@ waits costs a response cycle on the host channel for good. A staged write
 goes ahead of the reads only once it has lost three cycles in a row to them.
 Taking turns after every lost cycle, as before 6a9289e, left the walkers every
 other cycle once the window had fallen behind, and the workload then dropped
-194 frames in seed 1 (1 since).
+194 frames in seed 1 (1 at 6a9289e, none at 132fec4).
 
 A delivered frame that still waits in its register when the port's other
 registers fill is spilled into a free tag and the payload macros, so that
@@ -1248,7 +1253,7 @@ Spills and the held-tag occupancy are internal and are not counted by the
 bench. A formal proof of the Gray sequence at depths 6, 8 and 10 has not been
 run.
 
-Results of the twelve runs at commit 6a9289e (``signoff run`` with the
+Results of the twelve runs at commit 132fec4 (``signoff run`` with the
 design and bench groups, 40 s of simulation on the RTL):
 
 ======================  ========  ===================================================
@@ -1261,13 +1266,14 @@ run                     result    figures
 +test=resets            pass      8 register accesses cut by a register reset
 +test=skew              pass      store_cycles 3.000 in phases 1 and 2, 5.107 in
                                   phase 3, RESEND_COUNT 0
-+test=workload          pass      store_cycles 3.000, frame_cycles 7.150,
-                                  346 held, DROP_COUNT 1, RESEND_COUNT 0
++test=workload          pass      store_cycles 3.000, frame_cycles 7.026,
+                                  332 held, DROP_COUNT 0, RESEND_COUNT 0
 +test=random +seed=1    pass      5.999 cycles per response frame at link delays
-                                  32 to 34
+                                  26 to 28
 +test=random +seed=2    pass      5.999 cycles per response frame at link delays
-                                  22 to 24
-+test=ack_ahead         pass      DROP_COUNT 0
+                                  51 to 53
++test=ack_ahead         pass      DROP_COUNT 0, acks of single responses 189 to
+                                  228 cycles after the pins (ACK_DELAY 200)
 +test=stale_session     pass      --
 +test=slow_responder    pass      abort errors 706 to 710 cycles after the
                                   request
@@ -1327,9 +1333,9 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   the response timeout or the far end's retry limit brings. The rule that
   the models suggest (use the other port from the peer's previous ACK
   frame) is not built.
-- The workload's frame_cycles is 7.150 against 6.0 at 6a9289e (7.013 to 7.150
-  over seeds 1, 2 and 4, with at most one drop; 11.9 to 19.4 at 8a50f5b, with
-  up to 1,070 drops). The window no longer loses the frames. The rest is
+- The workload's frame_cycles is 7.026 against 6.0 at 132fec4 (6.959 to 7.026
+  over seeds 1, 2 and 4, with at most two drops; 11.9 to 19.4 at 8a50f5b,
+  with up to 1,070 drops). The window no longer loses the frames. The rest is
   spent on the peer's links: when the sequencer moves a peer's read requests
   to the other port of its channel because the first port's pending frame
   register is full, a request can overtake the one before it on the faster
@@ -1350,11 +1356,11 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   channel in the sequencer, tried on a scratch copy with three frame
   registers, did not prevent it, because the peer model queues the responses
   it owes and the window's backlog never drains while both links are full.
-- store_cycles meets 3.0 in the workload and in both skew phases since 742884f.
-  Before it, ACK frames that a request had already made needless still went
-  out, and a change reported during a request's piggyback read kept the
-  oldest change's count, so ACK frames fell in the second skew phase
-  (store_cycles 3.005 to 3.032).
+- store_cycles meets 3.0 in the workload and in both skew phases, in seeds 1
+  to 4, since 132fec4. Before 742884f, ACK frames that a request had already made
+  needless still went out, and a change reported during a request's
+  piggyback read kept the oldest change's count, so ACK frames fell in the
+  second skew phase (store_cycles 3.005 to 3.040).
 - The reorder window and the sequencer miss timing. Placed alone at SS without
   gate sizing, the window reaches -482 ps at ae2214e (the lane's held-run count
   into the walker's head) and the sequencer -416 ps at 7ed12de (the ack queue's
@@ -1379,8 +1385,9 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   that the payload rate needs (see Reorder payload share). The fourth frame
   register per port (9cee451) adds 9,451 cells and 4,688 flops to the window in a
   unit synthesis (73,070 cells and 26,398 flops before, 82,521 and 31,086
-  after), and the ACK frame rules (742884f) 1,009 cells and 8 flops to the
-  sequencer (49,121 cells and 15,486 flops before). The partition
+  after), and the ACK frame rules (742884f, 132fec4) 4,230 cells and 264
+  flops to the sequencer (49,121 cells and 15,486 flops before, 53,351 and
+  15,750 after). The partition
   synthesizes to 54,728 against the estimate of 23,000 and passes it (at most
   1.5 times 46,000).
 - The partition has a GDS (run rmp_port-06) whose DRC and LVS pass. Its whole
