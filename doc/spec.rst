@@ -1335,19 +1335,21 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   frame) is not built.
 - The workload's frame_cycles is 7.026 against 6.0 at 132fec4 (6.959 to 7.026
   over seeds 1, 2 and 4, with at most two drops; 11.9 to 19.4 at 8a50f5b,
-  with up to 1,070 drops). The window no longer loses the frames. The rest is
+  with up to 1,070 drops). The window drops at most two frames. The rest is
   spent on the peer's links: when the sequencer moves a peer's read requests
   to the other port of its channel because the first port's pending frame
   register is full, a request can overtake the one before it on the faster
   link, and the peer model then sends an ACK frame (4 cycles of its link) for
   the request it holds. About ten of these fall in each port's measured span.
-  Keeping each read request on its peer's port removes them, but the links
-  then run with no pause, and the read path has no spare cycle: two ports
+  Making a read request wait for its peer's port instead removes most of
+  them, but the links then run with no pause, and the read path has no spare cycle: two ports
   bring one read response every 3 cycles and the response channel sends one
   every 3 cycles, so a backlog in the window drains only while arrivals
-  pause. On a scratch copy of 6a9289e with that rule the window fell behind in
-  seed 1 and dropped 128 frames (frame_cycles 10.7), while seed 4 reached
-  6.610 with no drop. Keeping the port needs a window that loses no response
+  pause. On a scratch copy of 132fec4 with that rule, seeds 1 and 2 reached
+  6.555 and 6.547 with no drop, but in seed 4 the window fell behind and
+  dropped 105 frames (frame_cycles 10.5). Moves on a backlog difference of
+  more than one frame still left four to ten of those ACK frames in each
+  port's span. Keeping the port needs a window that loses no response
   cycle to the payload macros, for which the walkers would need a payload
   read ahead of the egress.
 - A drop in the sustained reads still costs far more than its frame. The
