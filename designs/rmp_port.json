@@ -103,6 +103,7 @@
    "+test=one_way",
    "+test=reset_core",
    "+test=resets",
+   "+test=skew",
    "+test=workload",
    "+test=random +seed=1",
    "+test=random +seed=2",
