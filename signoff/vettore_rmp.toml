@@ -86,7 +86,7 @@ reason = "rmp_rx_parse passes up only whole checked frames, which it asserts, so
 
 [[coverage.exclude]]
 module = "rmp_reorder_regs"
-text = ["drop_count <= drop_sum[32]"]
+text = ["else if (drop_low_sum[8] && drop_upper_full)"]
 reason = "DROP_COUNT saturates only after 2^32 drops, far beyond any simulation."
 
 [[coverage.exclude]]
@@ -101,8 +101,8 @@ reason = "The count saturates at 63, which the 32-request stall never lets a pee
 
 [[coverage.exclude]]
 module = "rmp_sequencer_channel"
-text = ["a_from_w0  <= sweep_active ?"]
-reason = "The channel issues nothing until the sweep has ended, and this register loads only at an issue, so it never sees sweep_active."
+text = ["forward_check <= sweep_active ?"]
+reason = "The channel issues nothing until the sweep has ended, and this assertion's copy of the forwarding choice loads only at an issue, so it never sees sweep_active."
 
 [[coverage.exclude]]
 module = "rmp_reorder_abort"
