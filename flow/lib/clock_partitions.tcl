@@ -51,47 +51,60 @@ proc delay_pin {iterm count prefix} {
   $iterm connect $net
 }
 
+# Pins of each clock on every partition
+set pins {}
 foreach clock [dict keys $partition_latency] {
-  set latency [dict get $partition_latency $clock]
-  set target [expr {[mean_arrival $clock] - $latency}]
-
-  # Pins of this clock on every partition
-  set pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
-      lappend pins [$inst findITerm $clock]
+      dict lappend pins $clock [$inst findITerm $clock]
     }
   }
+}
 
-  # Top tree later if any pin is already late
-  set late 0.0
-  foreach iterm $pins {
+# Every pin counts from the reference clock's top registers, since the partition balances its
+# other trees against that one. The top clocks no register of its own on tx_clk.
+set reference $::env(CLOCK_PARTITION_REFERENCE)
+proc pin_target {clock} {
+  upvar reference reference partition_latency partition_latency
+  return [expr {[mean_arrival $reference] - [dict get $partition_latency $clock]}]
+}
+
+# Top tree later if any pin is already late
+set late 0.0
+foreach clock [dict keys $partition_latency] {
+  set target [pin_target $clock]
+  foreach iterm [dict get $pins $clock] {
     set arrival [pin_arrival "[[$iterm getInst] getName]/$clock" $clock]
     set late [expr {max($late, $arrival - $target)}]
   }
-  set root_stages [expr {int(ceil($late / $stage_ps))}]
-  if {$root_stages > 0} {
-    set root [tree_root_of [[lindex $pins 0] getNet]]
-    set root_buffer [$block findInst "clkbuf_regs_0_$root"]
-    if {$root_buffer eq "NULL"} {
-      utl::error FLW 933 "No register-tree root buffer for $clock."
-    }
-    delay_pin [$root_buffer findITerm A] $root_stages "clock_top_delay_$clock"
-    estimate_parasitics -placement
-    set target [expr {[mean_arrival $clock] - $latency}]
+}
+set root_stages [expr {int(ceil($late / $stage_ps))}]
+if {$root_stages > 0} {
+  set root [tree_root_of [[lindex [dict get $pins $reference] 0] getNet]]
+  set root_buffer [$block findInst "clkbuf_regs_0_$root"]
+  if {$root_buffer eq "NULL"} {
+    utl::error FLW 933 "No register-tree root buffer for $reference."
   }
-  utl::info FLW 934 "$clock: top registers [format %.1f [mean_arrival $clock]] ps, partition tree $latency ps, pin target [format %.1f $target] ps, $root_stages stages at the top root."
+  delay_pin [$root_buffer findITerm A] $root_stages "clock_top_delay_$reference"
+  estimate_parasitics -placement
+}
 
-  # Each pin up to the target
-  foreach iterm $pins {
+# Each pin up to its target
+foreach clock [dict keys $partition_latency] {
+  set target [pin_target $clock]
+  utl::info FLW 934 "$clock: $reference top registers [format %.1f [mean_arrival $reference]] ps, partition tree [dict get $partition_latency $clock] ps, pin target [format %.1f $target] ps, $root_stages stages at the top root."
+  foreach iterm [dict get $pins $clock] {
     set name "[[$iterm getInst] getName]/$clock"
     set stages [expr {int(round(($target - [pin_arrival $name $clock]) / $stage_ps))}]
     if {$stages > 0} {
       delay_pin $iterm $stages "clock_pin_delay_[[$iterm getInst] getName]_$clock"
     }
   }
-  estimate_parasitics -placement
-  foreach iterm $pins {
+}
+estimate_parasitics -placement
+foreach clock [dict keys $partition_latency] {
+  set target [pin_target $clock]
+  foreach iterm [dict get $pins $clock] {
     set name "[[$iterm getInst] getName]/$clock"
     utl::info FLW 935 "$name at [format %.1f [pin_arrival $name $clock]] ps against [format %.1f $target] ps."
   }

@@ -65,8 +65,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The routed repair round mends what 8 ps misses, as in the partition
 export HOLD_SLACK_MARGIN = 8
-export CLOCK_BALANCE = core_clk tx_clk
+# The top clocks no register on tx_clk: both clocks' partition pins are set from the top's
+# core_clk registers, which also gives the two trunks one insertion target
 export CLOCK_PARTITION_LATENCY = $(PARTITION_VIEWS)/rmp_port_clock.txt
+export CLOCK_PARTITION_REFERENCE = core_clk
 # Shift hold is repaired in a session of its own after the tree, as in the partition
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/vettore_rmp.shift.sdc
 export SHIFT_PORT_HOLD_MARGIN = 15
