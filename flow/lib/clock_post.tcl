@@ -305,6 +305,74 @@ if {[info exists ::env(CLOCK_PARTITION_LATENCY)]} {
   source $::env(FLOW_LIB)/clock_partitions.tcl
 }
 
+# SLOW LEAVES
+# A gated clock whose registers stand far apart gets long leaf wires and a slow edge: at
+# rmp_port-08 the 54 registers of u_rx_parse/header_clk, 68 um apart in height, saw 60.2 ps at
+# TT against 60. A leaf net over CLOCK_LEAF_SLEW at SS has its farther half of loads moved to
+# a second BUFx12 on the same input, placed at their centre.
+if {[info exists ::env(CLOCK_LEAF_SLEW)]} {
+  estimate_parasitics -placement
+  set limit $::env(CLOCK_LEAF_SLEW)
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set slow_leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set worst 0.0
+    foreach iterm [$output getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lappend loads $iterm
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $limit && [llength $loads] >= 4} {
+      lappend slow_leaves [list $inst $loads $worst]
+    }
+  }
+  foreach entry $slow_leaves {
+    lassign $entry inst loads worst
+    lassign [$inst getLocation] x y
+    set ranked {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      lappend ranked [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm $load_x $load_y]
+    }
+    set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      incr sum_x [lindex $load 2]
+      incr sum_y [lindex $load 3]
+    }
+    set buffer [odb::dbInst_create $block $master "clock_leaf_split_[llength [$block getInsts]]"]
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    set net [odb::dbNet_create $block "[$buffer getName]_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach load $far {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    utl::info FLW 936 "[$inst getName]: [format %.1f $worst] ps at SS, [llength $far] of [llength $loads] loads moved to [$buffer getName]."
+  }
+  utl::info FLW 937 "[llength $slow_leaves] clock leaf nets split."
+  global_connect
+  estimate_parasitics -placement
+}
+
 # TIMING REPAIR
 # One pass of hold repair visits each endpoint once, and the scan hops behind clock gates need more
 repair_timing_helper

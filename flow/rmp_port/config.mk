@@ -65,13 +65,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 # Setup is repaired 20 ps past zero at the tree and at global route: at rmp_port-06 a clock gate's
 # enable met at global route and missed by 10.9 ps in sign-off
 export SETUP_SLACK_MARGIN = 20
-# 15 ps left every scan hop a hold buffer (8.5% of the cell area); the routed ECO mends what 8 ps misses
-export HOLD_SLACK_MARGIN = 8
+# 15 ps left every scan hop a hold buffer (8.5% of the cell area); 8 ps left six endpoints at
+# -3.7 ps at FF once routed (rmp_port-08)
+export HOLD_SLACK_MARGIN = 12
 export CLOCK_BALANCE = core_clk tx_clk
 export CLOCK_PORT_ALIGN = rx_clk
 # Shift hold is repaired in a session of its own after the tree, with the shift constraints
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/rmp_port.shift.sdc
-export SHIFT_PORT_HOLD_MARGIN = 15
+# 15 ps at placement estimates left scan_in[0] at -10.4 ps at FF once routed (rmp_port-08)
+export SHIFT_PORT_HOLD_MARGIN = 50
+# Clock leaf nets slower than this at SS, in ps, are split (flow/lib/clock_post.tcl)
+export CLOCK_LEAF_SLEW = 45
 
 # ROUTING
 export SKIP_REPORT_METRICS = 1

@@ -42,7 +42,10 @@ lassign [macro_size fakeram_256x64] column_width narrow_height
 lassign [macro_size fakeram_256x128] column_width wide_height
 
 place_macro -macro_name [lindex $narrow 0] -location [list $core_west $macro_south] -orientation MY
-place_macro -macro_name [lindex $narrow 1] -location [list $core_west [expr {$macro_south + $narrow_height}]] -orientation MY
+# The upper SRAM's rd_out[0] pin sits 48 nm above its south edge, so a flush stack left its wire
+# too close to the lower SRAM (an M4 spacing marker at rmp_port-05 to -08)
+set stack_gap 0.96
+place_macro -macro_name [lindex $narrow 1] -location [list $core_west [expr {$macro_south + $narrow_height + $stack_gap}]] -orientation MY
 set x [on_grid [expr {$core_west + $column_width + $channel}] 0.054]
 place_macro -macro_name [lindex $wide 1] -location [list $x $macro_south] -orientation MY
 set x [on_grid [expr {$x + $column_width + $channel}] 0.054]
