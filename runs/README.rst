@@ -30,13 +30,21 @@ vettore_rmp-03                 9c80d34      placed        -422.5 ps            -
 vettore_rmp-04                 8c64cfe      placed        -638.4 ps            -370 ns    not judged   not run    none   237,901 um2 \*
 rmp_port-07, repair rounds     3f5c94b      routed again  -23.3 ps             --         -5.5 ps +    --         22k    9,152.3 um2
 vettore_rmp-05                 30f6a02      placed        -450.1 ps            -80.6 ns   not judged   not run    none   234,023 um2 \*
+vettore_rmp-05, place repair   30f6a02      repaired      -53.8 ps             -4.8 ns    not judged   not run    none   234,227 um2 \*
+rmp_port-08, clock tree        3f5c94b      4_cts         +21.4 ps             --         +8.0 ps      --         none   --
+rmp_port-08, global route      3f5c94b      5_1_grt       +20.3 ps             0.0        +8.0 ps      0          none   --
+rmp_port-08, routed, sign-off  3f5c94b      6_final       +5.3 ps              --         -10.4 ps +   --         1      9,094.4 um2
+vettore_rmp-06, clock tree     30f6a02      stopped       not timed            --         not judged   not run    none   --
+vettore_rmp-07                 6219912      placed        -644.9 ps            -83.3 ns   not judged   not run    none   236,044 um2 \*
+vettore_rmp-08                 e7e4061      placed        -1,882.6 ps          -541 ns    not judged   not run    none   243,111 um2 \*
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
 
 \+ Shift mode, functional hold passed at every corner: on the MAC receive inputs at
 rmp_port-05, from scan_in[3] into the receive chain at rmp_port-06, from scan_in[0] at FF
-at rmp_port-07. The DRC count of rmp_port-07 is sign-off's, about 22,000 rule breaks in
+at rmp_port-07. At rmp_port-08 shift hold is -10.4 ps at FF from scan_in[0], and
+functional hold -3.7 ps at FF on six endpoints. The DRC count of rmp_port-07 is sign-off's, about 22,000 rule breaks in
 the routing read back; that layout was not kept.
 
 \+ The working tree of about 06:10, whose partition RTL was that of 8b8fd54; the flow's
