@@ -192,14 +192,14 @@ written under ``build/flow/BLOCK/results/asap7/BLOCK/base/``.
      - built
    * - ``rmp_port`` routed database, netlist, SPEF and GDS (``6_final.*``)
      - ``make final-rmp_port``
-     - built (run rmp_port-06), not signed off
+     - built (run rmp_port-08), not signed off
    * - ``rmp_port.lef``, ``rmp_port_slow.lib``, ``rmp_port_fast.lib``,
        ``rmp_port_typical.lib``
      - ``make abstract-rmp_port``
      - built from the routed database with its SPEF, one corner a session
    * - ``vettore_rmp`` netlist and placed database
      - ``make place-vettore_rmp``
-     - built (run vettore_rmp-04)
+     - built (runs vettore_rmp-05 to -08)
    * - constraints for the functional and shift modes
        (``constraints/*.func.sdc``, ``constraints/*.shift.sdc``), and the
        flow's own (``constraints/*.flow.sdc``)
@@ -220,11 +220,12 @@ Not yet delivered
 At this commit the block is not ready to hand over. We list what is missing
 so that chip integration can plan around it:
 
-- The partition has a GDS whose DRC and LVS pass, but its whole sign-off
-  fails on the rows of signoff/pending (run rmp_port-06).
+- The partition has a GDS whose DRC and LVS pass, and its whole sign-off
+  ends open on the rows of signoff/pending (run rmp_port-08).
 - The top has no clock tree, routed layout or GDS. Its own logic places as
-  201,275 cells (vettore_rmp-05), and its detailed route would need about
-  65 GB on this 47 GB machine.
-- The cell counts are far above the estimates (182,219 at the top and
-  54,728 per partition), and the throughput goals are missed.
+  254,843 cells (vettore_rmp-08), and by the partition's 24 GB its detailed
+  route would need about 65 GB on this 47 GB machine.
+- The cell counts are far above the estimates (207,480 at the top and
+  54,728 per partition), and the read throughput goal is missed
+  (frame_cycles 7.026 against 6.0).
   The known limitations are listed at the end of doc/spec.rst.

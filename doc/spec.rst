@@ -1297,7 +1297,7 @@ meets its limit and frame_cycles misses it (see Known limitations).
 doc/design_review.rst tracks which review finding each run covers.
 
 Beyond sign-off, our own checks are listed here with their state on the routed
-partition of run rmp_port-06:
+partition of run rmp_port-08:
 
 - a four-state simulation (Icarus) from power-up in which no control output
   is unknown after reset (``make fourstate``). It passes (15 checks), and an
@@ -1306,7 +1306,7 @@ partition of run rmp_port-06:
   orientation, chains, routing layers) of the placed partition, held in CI
   with a fault case for each rule (``make check-floorplan-rmp_port``,
   ``make check-floorplan-faults``). All ten rules pass, and each of the nine
-  fault cases fails its own rule. On the routed database of rmp_port-06 all
+  fault cases fails its own rule. On the routed database of rmp_port-08 all
   eleven rules pass.
 - a scan shift simulation through every chain of the layout's netlist
   (``make scan-flush-rmp_port``, ``make scan-flush-vettore_rmp``), with every
@@ -1318,9 +1318,9 @@ partition of run rmp_port-06:
   cause, and flat timing across the hierarchy in both modes at SS, TT and FF
   (``make measure-rmp_port``, ``make measure-vettore_rmp``, each with a fault
   case in ``make measure-faults``). On the partition every figure passes:
-  core_clk 314.1 ps of insertion and 60.6 ps of skew, tx_clk skew 77.4 ps and
-  rx_clk skew 19.2 ps at SS, hold buffers 6.70% of the cell area. Outputs that
-  drive nothing (the tree's dummy loads, unused SRAM data bits) are left out
+  core_clk 331.9 ps of insertion and 55.2 ps of skew, tx_clk skew 74.9 ps and
+  rx_clk skew 22.6 ps at SS, hold buffers 6.98% of the cell area. Outputs that
+  drive nothing (such as unused SRAM data bits) are left out
   of the parasitics check, and a wire without parasitics fails it. The top's
   scripts have no clock tree to read yet.
 - the SLVT share (``make slvt-rmp_port``): 0%.
@@ -1388,8 +1388,14 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   sequencer issues a piggyback read on the window's free flag, the store words
   and the port backlogs leave flops, the forwarding select leaves out the
   write-back's late valid, each walker's tag lookup request leaves a flop, and
-  each walker builds its delivery ready from the egress's flags. The top has
-  not been placed with these changes. Two of the run's misses are wire.
+  each walker builds its delivery ready from the egress's flags. The stock
+  repair after placement took run 05's placement to -53.8 ps (vettore_rmp-05,
+  30f6a02), 6 ps short of the placement target. Placed with these changes
+  (vettore_rmp-07, 6219912) the top gave -644.9 ps before repair, because the
+  placer put the band stages of ports 7 and 0 far from their partitions, and
+  with the four frame registers per port as well (vettore_rmp-08, e7e4061) it
+  gave -1,882.6 ps, with the centre logic spread into the band. Neither repair
+  finished. Two of run 05's misses are wire.
   The response beats of port 0 leave their band stage, which sits beside the
   partition, and reach the window 856 ps after the clock edge, so the frame
   register logic behind them misses by up to 271 ps, and a bare flop there
@@ -1409,9 +1415,11 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   tags held and the freeing in-order response dropped on every resend at
   693cfaf and df34d78, and has not met it since 72e2517, but no proof or
   directed case covers it.
-- The top's own logic synthesizes to 182,219 cells (55,336 flops) at 30f6a02
-  against the estimate of 20,000 and the planned 40,000, so the top fails the
-  size check (at most 1.5 times the planned cells). The reorder window holds
+- The top's own logic synthesizes to 207,480 cells (61,097 flops) at e7e4061,
+  and to 182,219 cells (55,336 flops) at 30f6a02, against the estimate of
+  20,000 and the planned 40,000, so the top fails the size check (at most 1.5
+  times the planned cells). At e7e4061 the window holds 103,254 of them and
+  the sequencer 64,231. The reorder window holds
   84,119 of them and the sequencer 58,077, most of them in the frame registers
   that the payload rate needs (see Reorder payload share). The fourth frame
   register per port (9cee451) adds 9,451 cells and 4,688 flops to the window in a
@@ -1421,12 +1429,15 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   15,750 after). The partition
   synthesizes to 54,728 against the estimate of 23,000 and passes it (at most
   1.5 times 46,000).
-- The partition has a GDS (run rmp_port-06) whose DRC and LVS pass. Its whole
-  sign-off, with the partition's bench of eleven runs, passes gate-level runs
-  and coverage and fails on the rows of signoff/pending: setup -10.9 ps, the scan
-  input's shift hold into the receive chain (-405 ps), ten clock pins at 64 ps at
-  TT, four data pins at 329 ps, one router marker, and mutants 24 of 30. The top
-  has no clock tree, route or GDS. Its own logic places as 201,275 cells,
+- The partition has a GDS (run rmp_port-08) whose DRC and LVS pass. Its whole
+  sign-off, with the partition's bench of twelve runs, passes setup, data slew,
+  gate-level runs and coverage and ends open on the rows of signoff/pending:
+  hold -3.7 ps at FF on six endpoints, the scan input's shift hold -10.4 ps at
+  FF, four clock pins at 60.164 ps at TT, one router marker beside the stacked
+  SRAMs, and mutants 24 of 30. The top has no clock tree, route or GDS. Its
+  first clock tree put the top's core_clk registers at a mean of 1,324.5 ps at
+  SS behind 605 delay buffers of the tree builder's latency balancing, and was
+  stopped (vettore_rmp-06). Its own logic places as 201,275 cells,
   and the partition's detailed route needed 24 GB for about 73,000 instances, so
   the top's would need about 65 GB on a 47 GB machine. The top must shrink
   before it can be routed.
@@ -1437,13 +1448,11 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   shift) and a dummy load on a slow leaf net. The detailed router could not take
   its own routing back from the database, and its new route of every net broke
   the spacing and via rules at about 22,000 places, so the partition stays on
-  the layout of run 06. Removing those delay buffers and dummy loads belongs in
-  the clock tree step of the next full run.
-- The coverage check of sign-off stopped on the skew miss until 742884f, and it
-  has not been run since. On a scratch copy with that run's miss turned into
-  a pass, and the elastic buffer's
-  ``entries`` bus unpacked, the runs reach 99.9% of lines and 99.8% of
-  branches. The unpacked bus is needed because Verilator's coverage build
+  the layout of run 06. Run rmp_port-08 removes those delay buffers and builds
+  the tree without dummy loads in the clock tree step itself.
+- The coverage check of sign-off stopped on the skew miss until 742884f. At
+  f2f834f it passes on the top with 99.7% of lines and 99.3% of branches. The
+  elastic buffer's ``entries`` bus is unpacked for it. The unpacked bus is needed because Verilator's coverage build
   reads a stale value of the packed one, and it is in the RTL since 3f5c94b.
 - Every ASAP7 scan flop has only an inverted output, so synthesis maps each
   register to ``DFFHQNx1`` with an ``INVx1`` behind it, and ABC can absorb
