@@ -50,14 +50,14 @@ the routing read back; that layout was not kept.
 \+ The working tree of about 06:10, whose partition RTL was that of 8b8fd54; the flow's
 snapshot of the tree was not recorded.
 
-Pictures: rmp_port_routed.png (the routed partition of run 06, written by the flow's
+Pictures: rmp_port_routed.png (the routed partition of run 08, written by the flow's
 final report), rmp_port_placed.png (the partition after placement, replay SRAMs on the west
 edge, descriptor regfile at the north edge) and vettore_rmp_placed.png (the top after
 placement in run 05, eight partitions on the south edge, the centre column between u_port3 and
 u_port4). Both are written by ``make picture-rmp_port`` and ``make picture-vettore_rmp``.
 
 runs/signoff.csv holds the main figures of the partition's whole sign-off run at
-rmp_port-06, written by ``signoff run --record``; sign-off's record check compares
-later runs with it. The second whole run on that layout ended SIGNOFF OPEN: 21 checks
-pass, and coverage, mutants, gatesim, routing, slack, clocks and electrical fail only on
-rows of signoff/pending.
+rmp_port-08 with the RTL of e7e4061 around it, written by ``signoff run --record``;
+sign-off's record check compares later runs with it. That run ended SIGNOFF OPEN: 23
+checks pass, and mutants, routing, slack and clocks fail only on rows of
+signoff/pending.
