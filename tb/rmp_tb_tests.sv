@@ -1018,6 +1018,7 @@ package rmp_tb_tests_pkg;
       real transmit_cycles;
       real receive_cycles;
       int resends;
+      int seen;
 
       set_delays(50, 30);
       for (int channel = 0; channel < CHANNELS; channel++)
@@ -1035,6 +1036,17 @@ package rmp_tb_tests_pkg;
       $display("FIGURE store_cycles %0.3f", store_cycles);
       $display("FIGURE frame_cycles %0.3f", transmit_cycles > receive_cycles ? transmit_cycles : receive_cycles);
       if (resends != 0) fail($sformatf("workload: %0d resends in an error-free run", resends));
+
+      // Bad requests on channel 1 while its read data waits for response credits that the host returns
+      // slowly, so that credits run out inside a read's data beats with an error waiting.
+      credit_hold_permille = 750;
+      seen = responses_normal;
+      for (int index = 0; index < 24; index++) issue_read(1, 1 + index % 3, index % 4);
+      while (responses_normal == seen && cycle < watchdog_cycles) @(core_edge);
+      for (int index = 0; index < 12; index++)
+        issue(1, 2'(2 + index % 2), 1 + index % 3, peer_address(1 + index % 3, 0), '0);
+      wait_ended(3000, "read data and errors under held credits");
+      credit_hold_permille = 0;
     endtask
 
     // RANDOM LOSS, DUPLICATION AND DELAYS
