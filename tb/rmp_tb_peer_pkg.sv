@@ -104,6 +104,7 @@ package rmp_tb_peer_pkg;
     logic [7:0] arrival_session [PEERS];
     bit arrival_mark [PEERS][64];
     logic [15:0] arrival_mark_sequence [PEERS][64];
+    longint arrival_mark_cycle [PEERS][64];
     longint ack_due_from [PEERS];
 
     function int port_of(int side);
@@ -511,6 +512,29 @@ package rmp_tb_peer_pkg;
       ack_waits++;
     endfunction
 
+    // A response held beyond the gap is counted as missing when the last ack of its peer, taken at the
+    // expected sequence, leaves it out longer than map_check_cycles after it reached the pins. Only
+    // the window's own drops may explain a miss.
+    function void check_map(int peer);
+      logic [15:0] ack;
+      logic [31:0] map;
+      logic [15:0] offset;
+      ack = response_ack_seen[channel][peer];
+      map = response_map_seen[channel][peer];
+      if (ack != arrival_expected[peer]) return;
+      for (int index = 0; index < 64; index++) begin
+        if (arrival_mark[peer][index] && cycle - arrival_mark_cycle[peer][index] > longint'(map_check_cycles)) begin
+          offset = arrival_mark_sequence[peer][index] - ack - 16'd1;
+          if (offset < 16'd32 && !map[offset[4:0]]) begin
+            if (map_misses == 0)
+              $display("channel %0d peer %0d: response %0d held since cycle %0d is missing from the map at cycle %0d",
+                       channel, peer, arrival_mark_sequence[peer][index], arrival_mark_cycle[peer][index], cycle);
+            map_misses++;
+          end
+        end
+      end
+    endfunction
+
     function void frame_received(int side, frame_beats_t beats, int length);
       frame_header_t header;
       int port;
@@ -807,6 +831,11 @@ package rmp_tb_peer_pkg;
         end
       end
 
+      // held responses named in the map
+      if (map_check_cycles > 0 && cycle % 16 == longint'(channel))
+        for (int index = 0; index < peer_range; index++)
+          if (open_state[index]) check_map(index);
+
       // own resends of unacknowledged responses
       if (cycle % 16 == longint'(channel)) begin
         for (int index = 0; index < peer_range; index++) begin
@@ -912,6 +941,7 @@ package rmp_tb_peer_pkg;
                                           && arrival_mark_sequence[peer][sequence_number[5:0]] == sequence_number)) begin
         arrival_mark[peer][sequence_number[5:0]] = 1;
         arrival_mark_sequence[peer][sequence_number[5:0]] = sequence_number;
+        arrival_mark_cycle[peer][sequence_number[5:0]] = cycle;
         held_arrivals++;
       end
     endfunction

@@ -295,6 +295,8 @@ package rmp_tb_pkg;
   int peer_retry_timeout = 600;
   int ack_check_delay = 0;                 // ACK_DELAY while the block's ACK frames are timed, else 0
   int ack_check_slack = 0;
+  int map_check_cycles = 0;                // ACK_DELAY and slack while held responses are checked in the map, else 0
+  int map_misses = 0;
   longint ack_wait_shortest = 0;
   longint ack_wait_longest = 0;
   int ack_waits = 0;

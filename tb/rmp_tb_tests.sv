@@ -1157,13 +1157,18 @@ package rmp_tb_tests_pkg;
       late_peer = 3;
       late_sequence = 16'hFFF1;
       late_delay = 700;
+      map_check_cycles = 32 + ACK_SLACK_CYCLES;
       issue_read(0, 3, 0);
       for (int index = 0; index < 70; index++) issue_random(0, 3, 8, 500);
       for (int index = 0; index < 30; index++) issue_random(2, 1, 8, 500);
       wait_ended(10000, "acks ahead of responses");
+      map_check_cycles = 0;
       read_register(REG_DROP_COUNT, dropped);
-      $display("acks ahead: DROP_COUNT %0d, %0d resends by the peer model, %0d responses held at the pins",
-               dropped, peer_resends, held_arrivals);
+      $display("acks ahead: DROP_COUNT %0d, %0d resends by the peer model, %0d responses held at the pins, %0d map misses",
+               dropped, peer_resends, held_arrivals, map_misses);
+      if (map_misses > 0 && dropped == 0)
+        fail($sformatf("held responses missing from the last ack map in %0d checks, later than ACK_DELAY and slack, with DROP_COUNT 0",
+                       map_misses));
       if (peer_resends > dropped)
         fail($sformatf("the peer model resent %0d responses and DROP_COUNT is %0d, so held or delivered responses went unacked",
                        peer_resends, dropped));
