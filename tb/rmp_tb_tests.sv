@@ -629,13 +629,13 @@ package rmp_tb_tests_pkg;
       end
 
       // Each read must bring the resend of its lost copy before the next read, far inside RETRY_TIMEOUT.
-      // Channels 2 and 3 begin with a read of one frame, so that they lose the odd frames of each peer
-      // where channels 0 and 1 lose the even ones.
+      // Channels 1 and 3 begin with a read of one frame, so that they lose the odd frames of each peer
+      // where channels 0 and 2 lose the even ones.
       for (int pass = 0; pass < 16; pass++) begin
         longint read_cycle;
         for (int channel = 0; channel < CHANNELS; channel++)
           for (int peer = held_first[channel]; peer <= held_last[channel]; peer++)
-            hold_pass[channel][peer] = (pass == 0 && channel >= 2) ? 1 : 2;
+            hold_pass[channel][peer] = (pass == 0 && channel % 2 == 1) ? 1 : 2;
         wait_cycles(2);
         read_cycle = cycle;
         while (copies_awaited > 0 && cycle - read_cycle < MISSING_RESEND_CYCLES) @(core_edge);
@@ -1018,6 +1018,7 @@ package rmp_tb_tests_pkg;
       real transmit_cycles;
       real receive_cycles;
       int resends;
+      int seen;
 
       set_delays(50, 30);
       for (int channel = 0; channel < CHANNELS; channel++)
@@ -1035,6 +1036,17 @@ package rmp_tb_tests_pkg;
       $display("FIGURE store_cycles %0.3f", store_cycles);
       $display("FIGURE frame_cycles %0.3f", transmit_cycles > receive_cycles ? transmit_cycles : receive_cycles);
       if (resends != 0) fail($sformatf("workload: %0d resends in an error-free run", resends));
+
+      // Bad requests on channel 1 while its read data waits for response credits that the host returns
+      // slowly, so that credits run out inside a read's data beats with an error waiting.
+      credit_hold_permille = 750;
+      seen = responses_normal;
+      for (int index = 0; index < 24; index++) issue_read(1, 1 + index % 3, index % 4);
+      while (responses_normal == seen && cycle < watchdog_cycles) @(core_edge);
+      for (int index = 0; index < 12; index++)
+        issue(1, 2'(2 + index % 2), 1 + index % 3, peer_address(1 + index % 3, 0), '0);
+      wait_ended(3000, "read data and errors under held credits");
+      credit_hold_permille = 0;
     endtask
 
     // RANDOM LOSS, DUPLICATION AND DELAYS
@@ -1145,13 +1157,18 @@ package rmp_tb_tests_pkg;
       late_peer = 3;
       late_sequence = 16'hFFF1;
       late_delay = 700;
+      map_check_cycles = 32 + ACK_SLACK_CYCLES;
       issue_read(0, 3, 0);
       for (int index = 0; index < 70; index++) issue_random(0, 3, 8, 500);
       for (int index = 0; index < 30; index++) issue_random(2, 1, 8, 500);
       wait_ended(10000, "acks ahead of responses");
+      map_check_cycles = 0;
       read_register(REG_DROP_COUNT, dropped);
-      $display("acks ahead: DROP_COUNT %0d, %0d resends by the peer model, %0d responses held at the pins",
-               dropped, peer_resends, held_arrivals);
+      $display("acks ahead: DROP_COUNT %0d, %0d resends by the peer model, %0d responses held at the pins, %0d map misses",
+               dropped, peer_resends, held_arrivals, map_misses);
+      if (map_misses > 0 && dropped == 0)
+        fail($sformatf("held responses missing from the last ack map in %0d checks, later than ACK_DELAY and slack, with DROP_COUNT 0",
+                       map_misses));
       if (peer_resends > dropped)
         fail($sformatf("the peer model resent %0d responses and DROP_COUNT is %0d, so held or delivered responses went unacked",
                        peer_resends, dropped));
