@@ -1211,7 +1211,9 @@ run                     content and pass condition
 ======================  ======================================================================
 +test=directed          every opcode, bad requests, every register, open, close, requests to
                         a closed peer, a peer of another channel, each row of the collision
-                        table in doc/interface.rst
+                        table in doc/interface.rst; lost first copies (even frames on
+                        channels 0 and 2, odd on 1 and 3) resent within 120 cycles of the
+                        read that shows them
 +test=retry_exhaust     one frame dropped on every try while later ones are acked, so the
                         peer aborts and every request ends once, then the peer is re-opened
                         and works
@@ -1230,10 +1232,12 @@ run                     content and pass condition
                         the third
 +test=workload          sustained stores then sustained reads, three peers per channel and
                         20 cycles of skew, printing store_cycles, frame_cycles and the
-                        held and dropped counts, and giving the activity for power
+                        held and dropped counts, and giving the activity for power; then
+                        reads and bad requests on channel 1 with response credits held back
 +test=random +seed=1,2  loss, duplication and three consecutive link delays on read runs
 +test=ack_ahead         the peer model acks at once and answers late, and no peer passes
-                        32 unanswered requests
+                        32 unanswered requests; with DROP_COUNT at 0, every response held
+                        longer than ACK_DELAY + 80 cycles is named in its peer's last ack
 +test=stale_session     frames and acks of the old session arrive after a re-open and are
                         discarded
 +test=slow_responder    one peer stops answering and is aborted between 1.0 and
