@@ -192,7 +192,7 @@ written under ``build/flow/BLOCK/results/asap7/BLOCK/base/``.
      - built
    * - ``rmp_port`` routed database, netlist, SPEF and GDS (``6_final.*``)
      - ``make final-rmp_port``
-     - built (run rmp_port-08), not signed off
+     - built (run rmp_port-09), not signed off
    * - ``rmp_port.lef``, ``rmp_port_slow.lib``, ``rmp_port_fast.lib``,
        ``rmp_port_typical.lib``
      - ``make abstract-rmp_port``
@@ -221,7 +221,8 @@ At this commit the block is not ready to hand over. We list what is missing
 so that chip integration can plan around it:
 
 - The partition has a GDS whose DRC and LVS pass, and its whole sign-off
-  ends open on the rows of signoff/pending (run rmp_port-08).
+  misses only on the rows of signoff/pending (run rmp_port-09): shift hold on
+  one scan input path and the mutants.
 - The top has no clock tree, routed layout or GDS. Its own logic places as
   254,843 cells (vettore_rmp-08), and by the partition's 24 GB its detailed
   route would need about 65 GB on this 47 GB machine.

@@ -1301,7 +1301,7 @@ meets its limit and frame_cycles misses it (see Known limitations).
 doc/design_review.rst tracks which review finding each run covers.
 
 Beyond sign-off, our own checks are listed here with their state on the routed
-partition of run rmp_port-08:
+partition of run rmp_port-09:
 
 - a four-state simulation (Icarus) from power-up in which no control output
   is unknown after reset (``make fourstate``). It passes (15 checks), and an
@@ -1310,7 +1310,7 @@ partition of run rmp_port-08:
   orientation, chains, routing layers) of the placed partition, held in CI
   with a fault case for each rule (``make check-floorplan-rmp_port``,
   ``make check-floorplan-faults``). All ten rules pass, and each of the nine
-  fault cases fails its own rule. On the routed database of rmp_port-08 all
+  fault cases fails its own rule. On the routed database of rmp_port-09 all
   eleven rules pass.
 - a scan shift simulation through every chain of the layout's netlist
   (``make scan-flush-rmp_port``, ``make scan-flush-vettore_rmp``), with every
@@ -1322,8 +1322,8 @@ partition of run rmp_port-08:
   cause, and flat timing across the hierarchy in both modes at SS, TT and FF
   (``make measure-rmp_port``, ``make measure-vettore_rmp``, each with a fault
   case in ``make measure-faults``). On the partition every figure passes:
-  core_clk 331.9 ps of insertion and 55.2 ps of skew, tx_clk skew 74.9 ps and
-  rx_clk skew 22.6 ps at SS, hold buffers 6.98% of the cell area. Outputs that
+  core_clk 335.9 ps of insertion and 47.2 ps of skew, tx_clk skew 65.9 ps and
+  rx_clk skew 21.6 ps at SS, hold buffers 8.22% of the cell area. Outputs that
   drive nothing (such as unused SRAM data bits) are left out
   of the parasitics check, and a wire without parasitics fails it. The top's
   scripts have no clock tree to read yet.
@@ -1433,12 +1433,11 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   15,750 after). The partition
   synthesizes to 54,728 against the estimate of 23,000 and passes it (at most
   1.5 times 46,000).
-- The partition has a GDS (run rmp_port-08) whose DRC and LVS pass. Its whole
-  sign-off, with the partition's bench of twelve runs, passes setup, data slew,
-  gate-level runs and coverage and ends open on the rows of signoff/pending:
-  hold -3.7 ps at FF on six endpoints, the scan input's shift hold -10.4 ps at
-  FF, four clock pins at 60.164 ps at TT, one router marker beside the stacked
-  SRAMs, and mutants 24 of 30. The top has no clock tree, route or GDS. Its
+- The partition has a GDS (run rmp_port-09) whose DRC, LVS and routing checks
+  pass. Its whole sign-off, with the partition's bench of twelve runs, passes
+  functional timing, slews, gate-level runs and coverage, and misses on the rows
+  of signoff/pending: the scan input's shift hold, -18.4 ps at SS on the path
+  from scan_in[0] to the first register of its chain, and mutants 23 of 30. The top has no clock tree, route or GDS. Its
   first clock tree put the top's core_clk registers at a mean of 1,324.5 ps at
   SS behind 605 delay buffers of the tree builder's latency balancing, and was
   stopped (vettore_rmp-06). Its own logic places as 201,275 cells,

@@ -34,6 +34,9 @@ vettore_rmp-05, place repair   30f6a02      repaired      -53.8 ps             -
 rmp_port-08, clock tree        3f5c94b      4_cts         +21.4 ps             --         +8.0 ps      --         none   --
 rmp_port-08, global route      3f5c94b      5_1_grt       +20.3 ps             0.0        +8.0 ps      0          none   --
 rmp_port-08, routed, sign-off  3f5c94b      6_final       +5.3 ps              --         -10.4 ps +   --         1      9,094.4 um2
+rmp_port-09, clock tree        3f5c94b      4_cts         +20.2 ps             --         +12.0 ps     --         none   --
+rmp_port-09, global route      3f5c94b      5_1_grt       +20.2 ps             0.0        +12.0 ps     0          none   --
+rmp_port-09, routed, sign-off  3f5c94b      6_final       +14.3 ps             --         -18.4 ps +   --         0      9,228.3 um2
 vettore_rmp-06, clock tree     30f6a02      stopped       not timed            --         not judged   not run    none   --
 vettore_rmp-07                 6219912      placed        -644.9 ps            -83.3 ns   not judged   not run    none   236,044 um2 \*
 vettore_rmp-08                 e7e4061      placed        -1,882.6 ps          -541 ns    not judged   not run    none   243,111 um2 \*
@@ -44,20 +47,21 @@ vettore_rmp-08                 e7e4061      placed        -1,882.6 ps          -
 \+ Shift mode, functional hold passed at every corner: on the MAC receive inputs at
 rmp_port-05, from scan_in[3] into the receive chain at rmp_port-06, from scan_in[0] at FF
 at rmp_port-07. At rmp_port-08 shift hold is -10.4 ps at FF from scan_in[0], and
-functional hold -3.7 ps at FF on six endpoints. The DRC count of rmp_port-07 is sign-off's, about 22,000 rule breaks in
+functional hold -3.7 ps at FF on six endpoints; at rmp_port-09 functional hold passes and
+shift hold is -18.4 ps at SS from scan_in[0]. The DRC count of rmp_port-07 is sign-off's, about 22,000 rule breaks in
 the routing read back; that layout was not kept.
 
 \+ The working tree of about 06:10, whose partition RTL was that of 8b8fd54; the flow's
 snapshot of the tree was not recorded.
 
-Pictures: rmp_port_routed.png (the routed partition of run 08, written by the flow's
+Pictures: rmp_port_routed.png (the routed partition of run 09, written by the flow's
 final report), rmp_port_placed.png (the partition after placement, replay SRAMs on the west
 edge, descriptor regfile at the north edge) and vettore_rmp_placed.png (the top after
 placement in run 05, eight partitions on the south edge, the centre column between u_port3 and
 u_port4). Both are written by ``make picture-rmp_port`` and ``make picture-vettore_rmp``.
 
 runs/signoff.csv holds the main figures of the partition's whole sign-off run at
-rmp_port-08 with the RTL of e7e4061 around it, written by ``signoff run --record``;
-sign-off's record check compares later runs with it. That run ended SIGNOFF OPEN: 23
-checks pass, and mutants, routing, slack and clocks fail only on rows of
-signoff/pending.
+rmp_port-09 with the RTL and bench of 8c27abe around it, written by ``signoff run
+--record``; sign-off's record check compares later runs with it. That run passed 23
+checks; slack, clocks and routing failed only on pending rows of run 08 that nothing
+failed under any more, and those rows are removed (see the run's record).
