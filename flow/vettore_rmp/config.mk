@@ -90,6 +90,9 @@ export SKIP_REPORT_METRICS = 1
 # on eight threads for the partition's 67,597 nets, and the top has about four times as many.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+# The stock antenna repair after the first route left no routes behind on the overflowing top
+# (EST-0005 at vettore_rmp-10). Without it the stage wrote its database in 41 minutes at 26.2 GB.
+export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/groute_pre.tcl
 export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

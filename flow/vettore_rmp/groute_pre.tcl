@@ -21,7 +21,6 @@ utl::info FLW 939 "Default rule on $cleared tree nets."
 # With SKIP_INCREMENTAL_REPAIR = 1 and RECOVER_POWER = 0 the stock script changes nothing
 # between its incremental start and end after the first route. At vettore_rmp-10 that end
 # stopped on the overflow the first route had kept (GRT-0116), so both calls are skipped.
-# The stage then still stopped at the parasitic estimate after the antenna step (EST-0005).
 rename ::global_route ::global_route_stock
 proc ::global_route {args} {
   if {"-start_incremental" in $args || "-end_incremental" in $args} {
