@@ -66,6 +66,11 @@ measure-flat_timing:
 measure-hold_buffers-vettore_rmp:
 	$(call measure_sessions,hold_buffers,vettore_rmp,func,$(measure_openroad),TT)
 
+# Hold misses by kind on a database and the SDC that the flow wrote with it (MEASURE_SOURCE=database, MEASURE_STAGE=4_cts)
+.PHONY: measure-hold_kinds-vettore_rmp
+measure-hold_kinds-vettore_rmp:
+	$(call measure_sessions,hold_kinds,vettore_rmp,func,$(measure_openroad),SS FF)
+
 # FAULT CASES
 # $(1) script, $(2) block, $(3) corner, $(4) mode, $(5) tool, $(6) case, $(7) item. A case passes only when
 # the script fails that item on the broken design and still reaches its closing line.
