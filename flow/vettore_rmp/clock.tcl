@@ -1,6 +1,13 @@
 # TRUNK TAPS AND PARTITION PINS
 source $::env(CLOCK_TRUNK_POST)
 
+# SCAN ORDER
+# The chains were stitched by location before the tree. With SCAN_RESTITCH = 1 each chain's
+# flops are ordered again by their clock arrival, ahead of any repair.
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  source $::env(FLOW_LIB)/scan_restitch.tcl
+}
+
 # REPAIR LEFT OUT
 # At vettore_rmp-10 setup repair after the tree stood at -772.2 ps after 3,100 iterations with
 # 5,685 endpoints failing (its -max_iterations bound did not stop it), and hold repair found

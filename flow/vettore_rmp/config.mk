@@ -73,6 +73,8 @@ export HOLD_SLACK_MARGIN = 8
 export CLOCK_SETUP_REPAIR = 0
 export CLOCK_HOLD_REPAIR = 0
 export SHIFT_REPAIR = 0
+# The chains are ordered again by clock arrival once the tree exists (flow/lib/scan_restitch.tcl)
+export SCAN_RESTITCH = 1
 # The top clocks no register on tx_clk: both clocks' partition pins are set from the top's
 # core_clk registers, which also gives the two trunks one insertion target
 export TRUNK_PARTITION_LATENCY = $(PARTITION_VIEWS)/rmp_port_clock.txt
