@@ -47,9 +47,12 @@ inputs[1]=$( (digest $rtl; sed -n '1,/^# FLOORPLAN$/p' "$config") | sha256sum | 
 inputs[2]=$( (digest "constraints/$block.*.sdc" flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/rc.tcl \
   "flow/$block/floorplan.tcl" "flow/$block/pdn.tcl"; section FLOORPLAN) | sha256sum | cut -d' ' -f1)
 inputs[3]=$( (digest flow/lib/scan_stitch.tcl; section PLACEMENT) | sha256sum | cut -d' ' -f1)
-inputs[4]=$( (digest flow/lib/clock_pre.tcl flow/lib/clock_post.tcl flow/lib/clock_edits.tcl \
-  flow/lib/clock_shift.tcl \
-  "flow/$block/clock.tcl" "flow/$block/trunk*.tcl"; section "CLOCK TREE") \
+# The scan order after the tree counts only for a block whose clock hook sources it
+clock_files="flow/lib/clock_pre.tcl flow/lib/clock_post.tcl flow/lib/clock_edits.tcl flow/lib/clock_shift.tcl"
+if grep -q scan_restitch.tcl "flow/$block/clock.tcl"; then
+  clock_files="$clock_files flow/lib/scan_restitch.tcl"
+fi
+inputs[4]=$( (digest $clock_files "flow/$block/clock.tcl" "flow/$block/trunk*.tcl"; section "CLOCK TREE") \
   | sha256sum | cut -d' ' -f1)
 if [ -f "flow/$block/groute_pre.tcl" ]; then
   inputs[5]=$( (digest "flow/$block/groute_pre.tcl"; section ROUTING) | sha256sum | cut -d' ' -f1)
