@@ -50,7 +50,10 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 # Repair leaves a fifth of the slew limit for the routed wires
 export SLEW_MARGIN = 20
-export PLACE_DENSITY = 0.55
+# At 0.55 the window and the sequencer packed around the centre column and placed at -1,225.1 ps
+# with 137,472 of the placer's routing overflow. At 0.40 they spread along the band, at
+# -396.8 ps and 10,788, and 0.33 was slower again (-633.5 ps, vettore_rmp-12).
+export PLACE_DENSITY = 0.40
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_DOMAINS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk reg_clk
 export SCAN_FIRST_PORT = 32
