@@ -227,9 +227,9 @@ What failed or went unchecked
 * After the restitch, ``scan_chains.txt`` describes the tree database and later ones, not
   ``3_place.odb``. A flush of the placed database, which the flush uses when no routed one
   exists, would no longer match the list.
-* ``flow/lib/stamp.sh`` does not digest ``flow/lib/scan_restitch.tcl``, so a change to that
-  file alone does not restart the clock tree stage. A change of SCAN_RESTITCH in the
-  config's CLOCK TREE section does.
+* At the commit of this run ``flow/lib/stamp.sh`` did not digest
+  ``flow/lib/scan_restitch.tcl``, so a change to that file alone did not restart the clock
+  tree stage. From bec9f67 it does, for a block whose clock hook sources it.
 * Of the 52 scan hops worse than -20 ps at FF only the worst was reported in full.
 * The check after the rewiring (FLW-0991) has not been seen to fail, since the bad list
   stops the run before it.
