@@ -1049,8 +1049,11 @@ The floorplan was resized after the first syntheses, which came out far above
 the estimates (see Cell counts below). The outline follows the synthesized
 cells, as the plan requires, and the RTL was neither padded nor cut to fit.
 
-The die is 1786.752 x 223.29 um (8.0:1), with the MAC on the south edge, the
-NoC on the north and the register port on the west.
+The die is 1786.752 x 250.02 um (7.15:1), with the MAC on the south edge, the
+NoC on the north and the register port on the west. It was 223.29 um tall
+(8.0:1) until run vettore_rmp-12, whose global route of the placed top
+overflowed in the band east of the centre column. The length is fixed by the
+partitions and the centre column below, so the band could only grow in height.
 
 - Partitions. Eight of 178.848 x 135 um stand on the south edge behind a
   5.13 um margin (19 rows), with 10 um channels between them. From west to
@@ -1071,13 +1074,16 @@ NoC on the north and the register port on the west.
   of it. The NoC pins (2,068 signals) sit over the centre column only, on
   alternate M5 and M7 tracks, so that the NoC wiring drops straight into the
   centre logic and never runs along the band.
-- Band. It is 223.29 - 5.13 - 135 = 83 um deep along the whole north edge and
-  carries the partition buses and their band stages. A port's buses are 518
-  signals (258 down, 260 up, the ring included), so 2,072 cross the cut
-  beside the centre column. At about 30 signals per um over M2, M4 and M6
-  that needs 69 um. A global route of the top must confirm it, with the
-  overflow reported at both cuts beside the centre. That route has not been
-  run.
+- Band. It is 250.02 - 5.13 - 135 = 110 um deep along the whole north edge and
+  carries the partition buses and their band stages, and most of the window's
+  and the sequencer's logic, which the centre column cannot hold. A port's
+  buses are 518 signals (258 down, 260 up, the ring included), so 2,072 cross
+  the cut beside the centre column. At about 30 signals per um over M2, M4
+  and M6 that needs 69 um. In the global route probe of run vettore_rmp-12
+  (ten rounds, 110 um band) the cuts beside the centre used 55 to 69% of
+  their horizontal tracks, with 302 overflowing edges on M2, M4 and M6 at the
+  east cut and none at the west one. Most of the overflow lies just east of
+  the centre column, where the window's ports meet its tag table and walkers.
 - Band stages. Every port has exactly one stage each way, so all ports see one
   latency. A port's stage is meant to sit midway between its north pins and
   the centre, which keeps both wire segments of the end ports under 400 um.

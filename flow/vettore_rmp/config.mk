@@ -37,8 +37,12 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-export DIE_AREA = 0 0 1786.752 223.29
-export CORE_AREA = 0.432 0.54 1786.32 222.75
+# The length is set by the partitions and the centre column. The height was 223.29 um (8.0:1)
+# until vettore_rmp-12, where the band's horizontal wiring east of the centre column overflowed
+# by 66,988 gcell edges after ten rounds; 26.73 um more band (926 rows, 7.15:1) took that to
+# 10,607 on the same RTL and density.
+export DIE_AREA = 0 0 1786.752 250.02
+export CORE_AREA = 0.432 0.54 1786.32 249.48
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
 export MACRO_ROWS_HALO_X = 2.5
