@@ -91,13 +91,13 @@ export SHIFT_PORT_HOLD_MARGIN = 15
 
 # ROUTING
 export SKIP_REPORT_METRICS = 1
-# The first route of the top is taken to GDS as it comes. The probe of vettore_rmp-09 still
-# overflowed after ten rounds (32,676 gcell edges), so global route stops after three and keeps
-# its overflow. Repair at global route is left out, since setup is far from met. The detailed
-# router stops after its first iteration with whatever violations remain, without antenna
-# rounds, each of which would route the whole top again. Its first iteration took 19 minutes
-# on eight threads for the partition's 67,597 nets, and the top has about four times as many.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
+# Global route keeps its overflow after ten rounds, about 35 minutes on eight threads, which
+# on the 250 um die left 10,607 gcell edges in the probe of vettore_rmp-12. Repair at global
+# route is left out, since setup is far from met. The detailed router, which starts only from
+# a route without overflow, stops after its first iteration without antenna rounds, each of
+# which would route the whole top again. Its first iteration took 19 minutes on eight
+# threads for the partition's 67,597 nets, and the top has about four times as many.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # The stock antenna repair after the first route left no routes behind on the overflowing top
 # (EST-0005 at vettore_rmp-10). Without it the stage wrote its database in 41 minutes at 26.2 GB.
