@@ -91,13 +91,14 @@ export SHIFT_PORT_HOLD_MARGIN = 15
 
 # ROUTING
 export SKIP_REPORT_METRICS = 1
-# Global route keeps its overflow after ten rounds, about 35 minutes on eight threads, which
-# on the 250 um die left 10,607 gcell edges in the probe of vettore_rmp-12. Repair at global
-# route is left out, since setup is far from met. The detailed router, which starts only from
-# a route without overflow, stops after its first iteration without antenna rounds, each of
-# which would route the whole top again. Its first iteration took 19 minutes on eight
-# threads for the partition's 67,597 nets, and the top has about four times as many.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Global route takes ten rounds against overflow, about 35 minutes on eight threads, which on
+# the 250 um die left 10,607 gcell edges in the probe of vettore_rmp-12. A route that still
+# overflows stops the stage (GRT-0116) with 5_1_grt-failed.odb and its congestion report, so
+# that detailed routing never starts from it. Repair at global route is left out, since setup
+# is far from met. The detailed router stops after its first iteration without antenna
+# rounds, each of which would route the whole top again. Its first iteration took 19 minutes
+# on eight threads for the partition's 67,597 nets, and the top has about four times as many.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # The stock antenna repair after the first route left no routes behind on the overflowing top
 # (EST-0005 at vettore_rmp-10). Without it the stage wrote its database in 41 minutes at 26.2 GB.
