@@ -1081,7 +1081,7 @@ partitions and the centre column below, so the band could only grow in height.
   the cut beside the centre column. At about 30 signals per um over M2, M4
   and M6 that needs 69 um. In the global route probe of run vettore_rmp-12
   (ten rounds, 110 um band) the cuts beside the centre used 55 to 69% of
-  their horizontal tracks, with 302 overflowing edges on M2, M4 and M6 at the
+  their horizontal tracks, with 402 overflowing edges on M2, M4 and M6 at the
   east cut and none at the west one. Most of the overflow lies just east of
   the centre column, where the window's ports meet its tag table and walkers.
 - Band stages. Every port has exactly one stage each way, so all ports see one
