@@ -49,9 +49,21 @@ vettore_rmp-10                 1e978a3      placed        -1,393.3 ps          -
 vettore_rmp-10, tree, no fix   1e978a3      4_cts         -1,410.9 ps          --         -245.2 ps    not run    none   --
 vettore_rmp-10 global route    1e978a3      5_1_grt       not timed            --         not judged   125,059    none   --
 rmp_port-11, tree settings     3f5c94b      4_cts again   +20.4 ps             --         +12.0 ps     not run    none   --
+vettore_rmp-11, scan order     1e978a3      4_cts again   -1,410.7 ps          --         -143.8 ps    not run    none   --
+vettore_rmp-12, density 0.55   592b0b7      placed        -1,225.1 ps          -216 ns    not judged   not run    none   240,152 um2 \*
+vettore_rmp-12, density 0.40   592b0b7      placed        -396.8 ps            -177 ns    not judged   66,988 p   none   237,950 um2 \*
+vettore_rmp-12, density 0.33   592b0b7      placed        -633.5 ps            -562 ns    not judged   stopped    none   238,961 um2 \*
+vettore_rmp-12, 250 um die     592b0b7      placed        -489.2 ps            -369 ns    not judged   10,607 p   none   238,877 um2 \*
+vettore_rmp-12, tree, 223 um   592b0b7      4_cts         -990.7 ps            --         -212.0 ps    not run    none   --
+vettore_rmp-12, tree, 250 um   592b0b7      4_cts         -1,243.5 ps          --         -250.3 ps    not run    none   --
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
+
+p Overflow of the global route probe of the placed database, ten rounds.
+
+The top's tree rows give the tree stage's own worst hold over its two corners, which at
+vettore_rmp-10 and 11 came at SS.
 
 \+ Shift mode, functional hold passed at every corner: on the MAC receive inputs at
 rmp_port-05, from scan_in[3] into the receive chain at rmp_port-06, from scan_in[0] at FF
