@@ -247,7 +247,11 @@ proc keepout_zones {} {
         [expr {$x1 + [$halo xMax]}] [expr {$y1 + [$halo yMax]}]]
     }
   }
+  # A soft blockage only steers global placement, and the top's channels keep their rows
   foreach blockage [$::block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
     set box [$blockage getBBox]
     lappend zones [list "blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -577,8 +581,9 @@ proc rule_scan_flops {} {
 
 # Follow an input pin back through buffers and inverters to the driving port or pin
 proc trace_back {iterm} {
+  # Placement buffers the top's scan_en as a string of 65 buffers along the die
   set term [net_driver [$iterm getNet]]
-  for {set step 0} {$step < 64} {incr step} {
+  for {set step 0} {$step < 1024} {incr step} {
     if {$term eq "NULL" || [is_bterm $term]} {
       return $term
     }
