@@ -112,6 +112,18 @@ line in 40 minutes and was stopped:
 
    0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -489.195 |  -143143.1 |  -368587.7 |   3957
 
+Floorplan check
+---------------
+
+``make check-floorplan-vettore_rmp`` on the 250 um placement first ended with 12 passed and
+2 failed, and so did the 223 um placement (run 10's placement failed the first of them
+too). The 11,102 rows "in blockage" are the rows under the soft blockages that keep global
+placement out of the channels, which only steer placement. The 381 flops with SE
+"elsewhere" (706 on the 223 um die) reach scan_en through a string of 65 placement buffers,
+one more than the trace followed. From 9b052de the check leaves soft blockages out of the
+keep-outs and traces up to 1,024 buffers; it then passes 14 of 14 on the 250 um placement,
+and the partition's fault cases are all still caught.
+
 What failed or went unchecked
 -----------------------------
 
@@ -122,6 +134,8 @@ What failed or went unchecked
 * One placement of each setting, so the timing differences between them include the
   placer's own spread, which was not measured.
 * The 0.33 probe stopped in the router (GRT-0229) and was not investigated.
+* Placement buffers scan_en as a string of 65 buffers along the die rather than a tree.
+  Shift mode was not timed on it.
 * The cause of the hot spot at x = 1,040 to 1,060 um is inferred from where the units sit,
   not from the nets that overflow there.
 * The run 10 tree was taken through the global route stage with the antenna step off
