@@ -104,6 +104,25 @@ at 722.4 to 750.0 ps against 740.0, and without repair setup was -1,243.5 ps and
 -250.3 ps. The restitch took the hops over 20 ps late from 7,223 to 11 at SS and 5,951 to
 42 at FF, for 357.3 mm of scan wire against 147.9 mm and 466 hop buffers.
 
+Global route of the 250 um tree
+-------------------------------
+
+The route stage's global route (flow of bdbb073: ten rounds, the tree nets without their
+rule but the trunk's 46 nets with ``clock_trunk_2w2s``, eight threads) took its first ten
+rounds in about 50 minutes beside the other jobs. At the fifth round its congestion report
+summed 35,058 of overflow over its gcells, 82% of it between x = 1,000 and 1,100 um. After
+the tenth round the router took the trunk's rule off one net and started ten more rounds:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 9/10
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: net122784
+   [INFO GRT-0102] Start extra iteration 1/10
+
+It would do that for each of the 46 trunk nets while the overflow lasts, so we stopped it.
+No database was written. A global route of the top therefore needs either a route without
+overflow or the trunk's rule off while it overflows.
+
 Timing repair on the placed database (``make repair-vettore_rmp``, four threads), tried on
 the 250 um placement to see how far repair reaches, reported no iteration after its first
 line in 40 minutes and was stopped:
@@ -138,6 +157,8 @@ What failed or went unchecked
   Shift mode was not timed on it.
 * The cause of the hot spot at x = 1,040 to 1,060 um is inferred from where the units sit,
   not from the nets that overflow there.
+* The route stage of the 250 um tree was stopped in the router's rule loop, so the tree's
+  own nets were never routed to an end.
 * The run 10 tree was taken through the global route stage with the antenna step off
   (5981c95): it wrote ``5_1_grt.odb`` after 41 minutes on four threads at 26.2 GB, with the
   125,059 overflowing edges of its three rounds. That database was not routed further.
