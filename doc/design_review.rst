@@ -92,7 +92,10 @@ records named. A row marked planned has no test or run yet.
        repair and two delay cells behind each scan input, shift hold passes at
        every corner (+6.7 ps at FF). At the top the tree of vettore_rmp-10
        left 45,326 hold endpoints failing, worst -245.2 ps on scan inputs, and
-       its repair was stopped after 10,800 buffers, so it is not judged there.
+       its repair was stopped after 10,800 buffers. Ordering the top's chains
+       again by clock arrival after the tree took the failing scan hops from
+       18,632 to 778 at FF on that tree (vettore_rmp-11). Shift hold at the
+       top is not judged, since hold repair has not run there.
    * - R6
      - Choosing the port by free replay slots loses throughput
      - With 20 cycles of round-trip difference between the halves, the rule

@@ -228,14 +228,15 @@ so that chip integration can plan around it:
   The top's bench alone catches 26 of its 30 mutants (592b0b7), as a release
   counts them. Its views (LEF and one Liberty file a corner) come from that
   layout.
-- The top has no signed-off layout. Run vettore_rmp-10 took the frozen RTL
-  through a clock tree without timing repair and into routing
-  (global route 125,059 overflowing gcell edges, no detailed route or GDS). Its timing after the tree is -1,410.9 ps setup and
-  -245.2 ps hold at placement estimates.
+- The top has no signed-off layout. Run vettore_rmp-12 took the RTL of
+  592b0b7 through a clock tree without timing repair on the 250 um die. Its
+  placement leaves 10,607 overflowing gcell edges in a global route probe,
+  and it has no detailed route or GDS. Its timing after the tree is
+  -1,243.5 ps setup and -250.3 ps hold at placement estimates.
 - core_clk insertion cannot meet 595 ps on this die as built: the best trunk
   measured reaches the partition pins at about 400 ps and the partition's own
   tree takes 289 to 336 ps (runs vettore_rmp-10 and rmp_port-11).
-- The cell counts are far above the estimates (207,607 at the top and
+- The cell counts are far above the estimates (204,878 at the top and
   54,728 per partition), and the read throughput goal is missed by 0.9%
   (frame_cycles 6.054 against 6.0).
   The known limitations are listed at the end of doc/spec.rst.

@@ -1522,7 +1522,7 @@ commit      reason                                change
                                                   peer (commits fb950e8 to 6cefc1d)
 ==========  ====================================  ==========================================
 
-The top's layout of run vettore_rmp-10 is of the RTL as frozen (1e978a3), not of
+Run vettore_rmp-10 placed the RTL as frozen (1e978a3); run vettore_rmp-12 placed
 592b0b7.
 
 Known limitations
@@ -1650,17 +1650,21 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   mutants and 15 of 20 in control logic (592b0b7), as a release counts them,
   exactly at the bar. Two ``HB4xp67_ASAP7_75t_R`` behind each scan input
   buffer took shift hold from -18.4 ps at SS (rmp_port-09) to +6.7 ps at FF.
-- The top has no signed-off layout. Run vettore_rmp-10 placed the frozen RTL
-  (-1,393.3 ps before repair) and built its tree without any timing repair
-  after placement, since setup repair stood at -772.2 ps after 3,100
-  iterations and hold repair found 45,326 endpoints failing by up to
-  245.2 ps. After the tree setup is -1,410.9 ps and hold -245.2 ps.
-  Its global route ends with 125,059 overflowing gcell edges after three
-  rounds, and it has no detailed route or GDS.
-- The top's hold misses after the tree are worst on scan inputs. Its chains
-  are stitched by location before the tree, so a hop can go from a late branch
-  to an early one below the taps; the endpoints have not been sorted by kind,
-  and neither restitching nor hold repair has been run.
+- The top has no signed-off layout. Run vettore_rmp-12 placed 592b0b7 at a
+  density of 0.40 (-396.8 ps before repair on the 223 um die, -489.2 ps on
+  the 250 um die) and built its tree without timing repair, since at run
+  vettore_rmp-10 setup repair stood at -772.2 ps after 3,100 iterations.
+  After the tree setup is -1,243.5 ps and hold -250.3 ps. A global route
+  probe of the placement leaves 10,607 overflowing gcell edges after ten
+  rounds, almost all just east of the centre column, and the route stage's
+  global route of the tree was stopped while the router took the trunk's
+  rule off its nets one at a time. It has no detailed route or GDS.
+- The top's hold misses after the tree are now mostly functional: short
+  paths into registers behind late clock gates in the ingress units and the
+  sequencer, and the MAC receive inputs at the partition pins, whose input
+  delay counts from the ideal rx_clk edge. Scan hops were most of them until
+  the chains were ordered again by clock arrival after the tree (run
+  vettore_rmp-11). Hold repair has not been run at the top.
 - The repair rounds on a routed database (``flow/lib/route_repair_shift.tcl``
   and ``route_repair.tcl``) are off. In run rmp_port-07 they found and met the
   partition's timing and slew misses: the tree builder's 14 delay buffers ahead
