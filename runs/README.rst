@@ -56,7 +56,7 @@ vettore_rmp-12, density 0.33   592b0b7      placed        -633.5 ps            -
 vettore_rmp-12, 250 um die     592b0b7      placed        -489.2 ps            -369 ns    not judged   10,607 p   none   238,877 um2 \*
 vettore_rmp-12, tree, 223 um   592b0b7      4_cts         -990.7 ps            --         -212.0 ps    not run    none   --
 vettore_rmp-12, tree, 250 um   592b0b7      4_cts         -1,243.5 ps          --         -250.3 ps    not run    none   --
-vettore_rmp-12, groute, 250 um 592b0b7      5_1_grt       not timed            --         not judged   stopped    none   --
+vettore_rmp-12, grt, 250 um    592b0b7      5_1_grt       not timed            --         not judged   stopped    none   --
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
