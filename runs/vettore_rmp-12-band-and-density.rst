@@ -123,6 +123,13 @@ It would do that for each of the 46 trunk nets while the overflow lasts, so we s
 No database was written. A global route of the top therefore needs either a route without
 overflow or the trunk's rule off while it overflows.
 
+We then ran the stage again with the trunk's rule taken off as well, on a scratch copy of
+``groute_pre.tcl`` (not committed). Its fifth-round report summed 34,538 (35,058 with the
+rule), and it reached its tenth round without taking any rule off, but that round had not
+ended after 57 minutes, when the session's time ran out and it was stopped. A probe of the
+250 um placement with 25 rounds, run beside it on four threads to see how the overflow
+falls after ten, was stopped in its 23rd round for the same reason.
+
 Timing repair on the placed database (``make repair-vettore_rmp``, four threads), tried on
 the 250 um placement to see how far repair reaches, reported no iteration after its first
 line in 40 minutes and was stopped:
@@ -157,8 +164,11 @@ What failed or went unchecked
   Shift mode was not timed on it.
 * The cause of the hot spot at x = 1,040 to 1,060 um is inferred from where the units sit,
   not from the nets that overflow there.
-* The route stage of the 250 um tree was stopped in the router's rule loop, so the tree's
-  own nets were never routed to an end.
+* Neither global route of the 250 um tree ended (the first in the router's rule loop, the
+  second at the session's end), so the tree's overflow after ten rounds is not known.
+* The top's scan flush (``make scan-flush-vettore_rmp SCAN_TOP_STAGE=4_cts``) was started on
+  the 250 um tree with the reordered chains and stopped unfinished after two hours of
+  Icarus, so the new chains have not been flushed.
 * The run 10 tree was taken through the global route stage with the antenna step off
   (5981c95): it wrote ``5_1_grt.odb`` after 41 minutes on four threads at 26.2 GB, with the
   125,059 overflowing edges of its three rounds. That database was not routed further.
