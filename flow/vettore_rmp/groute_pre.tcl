@@ -17,6 +17,20 @@ foreach net [$block getNets] {
 }
 utl::info FLW 939 "Default rule on $cleared tree nets."
 
+# TAPS ON THE SITE GRID
+# trunk.tcl holds each core_clk tap FIRM at the centre of its sinks, which is off the site grid,
+# and the legalizer leaves FIRM cells where they are: at vettore_rmp-15, 23 of the 25 taps
+# failed the placement check here (DPL-0006), and put on the nearest site two of them overlapped
+# a cell or left the rows. The tree is built by now, so the taps are legalized with the rest.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    lappend taps $inst
+  }
+}
+utl::info FLW 949 "[llength $taps] FIRM clock taps legalized with the other cells."
+
 # STRAY CELLS UNDER THE PARTITIONS
 # The rows of the south margin are there for the MAC port buffers, the tx_clk trunk and the
 # scan_en string, all of which reach a port, a partition pin or a clock net, directly or through
@@ -91,9 +105,10 @@ dict for {inst unused} $margin {
   $inst setLocation [lindex [$inst getLocation] 0] [expr {$band_south + [ord::microns_to_dbu 1.0]}]
   incr moved
 }
-if {$moved} {
-  detailed_placement
-  check_placement
+detailed_placement
+check_placement
+foreach inst $taps {
+  $inst setPlacementStatus FIRM
 }
 utl::info FLW 948 "$moved stray cells moved out of the margin under the partitions."
 
