@@ -228,11 +228,10 @@ so that chip integration can plan around it:
   The top's bench alone catches 26 of its 30 mutants (592b0b7), as a release
   counts them. Its views (LEF and one Liberty file a corner) come from that
   layout.
-- The top has no signed-off layout. Run vettore_rmp-12 took the RTL of
-  592b0b7 through a clock tree without timing repair on the 250 um die. Its
-  placement leaves 10,607 overflowing gcell edges in a global route probe,
-  and it has no detailed route or GDS. Its timing after the tree is
-  -1,243.5 ps setup and -250.3 ps hold at placement estimates.
+- The top has no signed-off layout. Run vettore_rmp-16 routed the RTL of
+  592b0b7 on the 2000.16 x 250.02 um die without timing repair and streamed
+  it to GDS, with 1,013 of the detailed router's violations left.
+  Its sign-off has not run.
 - core_clk insertion cannot meet 595 ps on this die as built: the best trunk
   measured reaches the partition pins at about 400 ps and the partition's own
   tree takes 289 to 336 ps (runs vettore_rmp-10 and rmp_port-11).

@@ -1676,9 +1676,11 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   taps by sink count of run vettore_rmp-14. The route stage's global route of the
   tree ends without overflow. The detailed router grew past the machine's
   47 GB in its first iteration on ten threads and on four, with about 30
-  million cuts of the power grid's rail vias in its shapes. The rail vias
-  now have one cut every 0.54 um (2 million cuts). The top has no detailed
-  route or GDS.
+  million cuts of the power grid's rail vias in its shapes. With one rail
+  cut every 0.54 um (2 million cuts) run vettore_rmp-16 routed the top in
+  four iterations (3 h 42 min, 44.3 GB at peak) and left 1,013 of the
+  router's violations, most where the centre column meets the band, and
+  streamed it to GDS. Its sign-off has not run.
 - The top's MAC budgets count from the ideal tx_clk and rx_clk edges, since
   no top register is clocked by those clocks and ``at_mean_arrival`` leaves
   the partitions out. In the partition's own timing the same budgets count

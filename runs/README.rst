@@ -63,11 +63,16 @@ vettore_rmp-13, grt            592b0b7      5_1_grt       not timed            -
 vettore_rmp-13, droute         592b0b7      stopped       not timed            --         not judged   0          --     --
 vettore_rmp-14, taps by count  592b0b7      4_cts         -1,613.8 ps          --         -617.2 ps    not run    none   --
 vettore_rmp-15, rebuild        592b0b7      4_cts         -1,613.8 ps          --         -617.2 ps    not run    none   --
+vettore_rmp-16, grt            592b0b7      5_1_grt       not timed            --         not judged   0          none   --
+vettore_rmp-16, droute r       592b0b7      6_final       not timed            --         not judged   --         1,013  --
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
 
 p Overflow of the global route probe of the placed database, ten rounds.
+
+r The DRC figure is the detailed router's own count after its last iteration, not
+sign-off's.
 
 The top's tree rows give the tree stage's own worst hold over its two corners, which at
 vettore_rmp-10 and 11 came at SS.
@@ -83,7 +88,8 @@ the routing read back; that layout was not kept.
 snapshot of the tree was not recorded.
 
 Pictures: rmp_port_routed.png (the routed partition of run 10, written by the flow's
-final report), rmp_port_placed.png (the partition after placement, replay SRAMs on the west
+final report), vettore_rmp_routed.png (the routed top of run 16, the flow's final report's
+image scaled to 2,400 pixels), rmp_port_placed.png (the partition after placement, replay SRAMs on the west
 edge, descriptor regfile at the north edge) and vettore_rmp_placed.png (the top after
 placement in run 10, eight partitions on the south edge, the centre column between u_port3 and
 u_port4). Both are written by ``make picture-rmp_port`` and ``make picture-vettore_rmp``.

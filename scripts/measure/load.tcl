@@ -238,11 +238,15 @@ proc check_annotation {} {
     if {![regexp {^ (\S+)$} $line -> name]} {
       continue
     }
+    # A top input port drives the top net of its own name
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
+    if {[llength $pin] > 0} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]] > 0} {
+      set net [get_nets -quiet $name]
+    } else {
       measure_stop parasitics "cannot find the unannotated driver $name"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] == 0
         || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] == 0} {
       incr floating
