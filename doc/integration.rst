@@ -230,8 +230,9 @@ so that chip integration can plan around it:
   layout.
 - The top has no signed-off layout. Run vettore_rmp-16 routed the RTL of
   592b0b7 on the 2000.16 x 250.02 um die without timing repair and streamed
-  it to GDS, with 1,013 of the detailed router's violations left.
-  Its sign-off has not run.
+  it to GDS, with 1,013 of the detailed router's violations left. Flat
+  timing gives -1,557.7 ps setup at SS and -750.6 ps hold at FF. Its
+  sign-off has not run.
 - core_clk insertion cannot meet 595 ps on this die as built: the best trunk
   measured reaches the partition pins at about 400 ps and the partition's own
   tree takes 289 to 336 ps (runs vettore_rmp-10 and rmp_port-11).

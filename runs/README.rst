@@ -64,7 +64,7 @@ vettore_rmp-13, droute         592b0b7      stopped       not timed            -
 vettore_rmp-14, taps by count  592b0b7      4_cts         -1,613.8 ps          --         -617.2 ps    not run    none   --
 vettore_rmp-15, rebuild        592b0b7      4_cts         -1,613.8 ps          --         -617.2 ps    not run    none   --
 vettore_rmp-16, grt            592b0b7      5_1_grt       not timed            --         not judged   0          none   --
-vettore_rmp-16, droute r       592b0b7      6_final       not timed            --         not judged   --         1,013  --
+vettore_rmp-16, droute r       592b0b7      6_final       -1,557.7 ps flat     -1,651 ns  -750.6 ps f  --         1,013  --
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
@@ -73,6 +73,10 @@ p Overflow of the global route probe of the placed database, ten rounds.
 
 r The DRC figure is the detailed router's own count after its last iteration, not
 sign-off's.
+
+f Flat timing by scripts/measure/flat_timing.tcl through both netlists and every copy's
+SPEF, hold at FF; its parasitics check failed on 3,734 partly annotated drivers (see the
+record).
 
 The top's tree rows give the tree stage's own worst hold over its two corners, which at
 vettore_rmp-10 and 11 came at SS.

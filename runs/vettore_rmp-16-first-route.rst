@@ -117,9 +117,43 @@ reading a slack:
 OpenSTA lists the top input port ``rx_clk0`` among the unannotated drivers, although the
 top's SPEF holds its net (``*P rx_clk0 I`` to ``u_port0``'s ``rx_clk`` pin, 94.9 ohm); the
 net ends on the partition's pin, whose wires are in the partition's own SPEF. The script
-looked the driver up as a pin only; it now takes a port's net by the port's name. Whether
-such a port then counts as loaded and fails the check was not known at this commit, and
-no slack of the routed top is recorded here.
+looked the driver up as a pin only; it now takes a port's net by the port's name. The
+third try ran through (func mode, SS and FF, and the clock tree script at SS, about 25
+minutes and 11.5 GB each). Its parasitics check fails: 3,734 loaded drivers, among them
+``rx_clk0`` to ``rx_clk7``, count as partly unannotated, so part of their wire is timed
+ideal and the figures below are somewhat optimistic on those nets. Which nets they are
+beyond the first five was not examined.
+
+.. code-block:: text
+
+   FAIL parasitics 3734 loaded drivers without parasitics or partly without (rx_clk0 rx_clk1 rx_clk2 rx_clk3 rx_clk4)
+   FAIL flat-setup WNS -1557.7 ps, TNS -1650873.9 ps (func SS)
+   FAIL flat-hold WNS -1004.9 ps, TNS -6838365.6 ps (func SS)
+   FAIL flat-hold WNS -750.6 ps, TNS -7702786.2 ps (func FF)
+   INFO flat-edge-setup -768.2 ps from u_port7/u_regs/ring_out_valid$_SDFF_PN0_/QN (core_clk) to g_port[7].u_up_stage/q[3]$_SDFF_PN0_/D (core_clk), func SS
+   INFO flat-edge-hold -73.8 ps from g_port[4].u_down_stage/q[200]$_DFF_P_/QN (core_clk) to u_port4/abort_peer[5]$_DFF_P_/D (core_clk), func FF
+   INFO core_clk-trunk 775.3 to 898.9 ps at the 8 partition pins, from u_port7/core_clk to u_port4/core_clk (func SS)
+   INFO tx_clk-trunk 590.3 to 625.5 ps at the 8 partition pins, from u_port0/tx_clk to u_port5/tx_clk (func SS)
+   FAIL core_clk-insertion 1821.1 ps at u_sequencer/u_ring/held_addr[14]$_DFF_P_/CLK, at most 595 ps (108877 sinks, func SS)
+   FAIL core_clk-skew 849.9 ps, from 971.3 ps at g_port[7].u_down_stage/q[7]$_DFF_P_/CLK to 1821.1 ps at u_sequencer/u_ring/held_addr[14]$_DFF_P_/CLK, at most 100 ps (func SS)
+
+==================================  =======================  ======================
+item                                after the tree (run 14)  routed, flat (run 16)
+==================================  =======================  ======================
+setup WNS at SS                     -1,613.8 ps              -1,557.7 ps
+hold WNS                            -617.2 ps                -1,004.9 SS, -750.6 FF
+latest core_clk register, SS        1,560.4 ps               1,821.1 ps
+core_clk at the partition pins, SS  --                       775.3 to 898.9 ps
+tx_clk at the partition pins, SS    --                       590.3 to 625.5 ps
+tx_clk and rx_clk skew per copy     --                       67.2 and 21.6 ps, met
+==================================  =======================  ======================
+
+The tree run's figures are the flow's, on placement estimates of the top alone; the routed
+ones are flat, through both netlists and every copy's parasitics. The latest register is
+again one behind the ring's slot gate clone. The core_clk and tx_clk trunks, meant to
+reach the partition pins at one target, differ by about 200 ps and spread over 124 ps on
+core_clk; that was not examined further. Shift mode, TT and the hold-buffer and clock slew
+scripts were not run on this layout.
 
 What failed or went unchecked
 -----------------------------
@@ -134,8 +168,8 @@ What failed or went unchecked
 * Peak memory of 44.3 GB leaves under 3 GB of the machine's 47 GB. Nothing else may run
   beside the detailed router on this top.
 * The full ``signoff run`` of the top, its scan flush on the routed netlist, the clock
-  tree, clock slew and hold-buffer scripts and the shift-mode flat timing were not run on
-  this layout in this run.
+  slew and hold-buffer scripts, flat timing in shift mode and at TT, and the clock tree
+  script at TT and FF were not run on this layout in this run.
 * The tap that moved 22.2 um when the taps were legalized was not identified, and the
   tree was not rebalanced after the move.
 * Which of the tree builder's steps makes the clock gate clones (``clone_1`` to
