@@ -74,7 +74,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # SCAN PORTS
 # Each scan port pair counts from its chain's clock. Partition p holds chains 4p to 4p+3 on core_clk,
-# core_clk, tx_clk and its own rx_clk; the top's chains 32 to 38 run on core_clk and 39 on reg_clk.
+# core_clk, tx_clk and its own rx_clk; the top's chains 32 to 38 run on core_clk, and 39 on reg_clk
+# and then, behind a lockup latch, on tx_clk through the MAC transmit registers.
 proc scan_budget {clock bits} {
   set outside [at_mean_arrival $clock]
   foreach bit $bits {

@@ -8,6 +8,7 @@ module rmp_reorder (
   // RESPONSE FRAMES FROM THE PORTS
   input  logic [7:0]    in_frame_valid,
   input  logic [7:0]    in_frame_last,
+  input  logic [7:0]    in_frame_usable,  // a header beat's type, channel and length fit its port
   input  logic [1023:0] in_frame_data,
 
   // DELIVERIES TO THE EGRESS
@@ -1144,6 +1145,7 @@ module rmp_reorder (
       .enable        (running),
       .beat_valid    (in_frame_valid[port]),
       .beat_last     (in_frame_last[port]),
+      .beat_usable   (in_frame_usable[port]),
       .beat_data     (in_frame_data[128*port +: 128]),
       .dropped       (skid_dropped[port]),
       .waiting       (frame_waiting[port]),

@@ -10,6 +10,7 @@ module rmp_reorder_port #(
   // RESPONSE BEATS
   input  logic              beat_valid,
   input  logic              beat_last,
+  input  logic              beat_usable,    // the header test below, made ahead of the band stage
   input  logic [127:0]      beat_data,
   output logic              dropped,
 
@@ -97,6 +98,8 @@ module rmp_reorder_port #(
   logic                 header_read;
   logic                 header_store;
   logic                 header_usable;
+  logic                 header_arrived;  // the late signals from the band stage, taken first
+  logic                 header_open;
   logic [REGISTERS-1:0] empty;
   logic [REGISTERS-1:0] free_select;     // lowest empty register
   logic [1:0]           free_register;
@@ -114,13 +117,15 @@ module rmp_reorder_port #(
     end
   end
 
-  assign free_register = encode(free_select);
-  assign header_beat   = beat_valid & ~in_frame;
-  assign header_read   = beat_data[3:0] == READ_RSP;
-  assign header_store  = beat_data[3:0] == STORE_RSP;
-  assign header_usable = enable & (header_read | header_store) & (beat_data[5:4] == 2'(CHANNEL)) & (header_store == beat_last);
-  assign header_keep   = header_beat & header_usable & (|empty);
-  assign dropped       = header_beat & header_usable & ~header_keep;
+  assign free_register  = encode(free_select);
+  assign header_beat    = beat_valid & ~in_frame;
+  assign header_read    = beat_data[3:0] == READ_RSP;
+  assign header_store   = beat_data[3:0] == STORE_RSP;
+  assign header_usable  = enable & beat_usable;
+  assign header_arrived = beat_valid & beat_usable;
+  assign header_open    = ~in_frame & enable;
+  assign header_keep    = header_arrived & header_open & (|empty);
+  assign dropped        = header_beat & header_usable & ~header_keep;
 
   assign data_beat = beat_valid & in_frame & keep;
   assign complete  = data_beat & beat_last & (data_count == 2'd3);
@@ -380,7 +385,7 @@ module rmp_reorder_port #(
     logic [2:0]  list_slot;
     logic [5:0]  tag_index;
 
-    assign filled       = header_keep & free_select[register];
+    assign filled       = header_arrived & header_open & free_select[register];
     assign picked       = pick & candidate_select[register];
     assign decided_here = decided & (phase[register] == PICKED);
     assign exited       = (exit_held == 2'(register)) & ((copied & exit_delivered) | (written & exit_writing));
@@ -518,6 +523,8 @@ module rmp_reorder_port #(
     if (rst_n && reset_seen) begin
       assert (!(cut && phase[target] != WAITING))
         else $error("response frame cut short after its pick");
+      assert (!header_beat || beat_usable == ((header_read | header_store) & (beat_data[5:4] == 2'(CHANNEL)) & (header_store == beat_last)))
+        else $error("band stage header flag differs from the header beat");
       assert (exit_delivered == ((phase[exit_held] == DELIVERED) & full[exit_held]) && exit_writing == ((phase[exit_held] == WRITING) & full[exit_held]))
         else $error("registered exit state differs from its register");
       assert (taken == 0 || $onehot(oldest(taken, earlier)))

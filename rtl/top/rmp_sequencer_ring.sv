@@ -132,7 +132,6 @@ module rmp_sequencer_ring (
   logic        answer_opened;
   logic [31:0] answer_status;
   logic        finish;
-  logic        slot_clock;
   logic [15:0] held_addr;
   logic [31:0] held_data;
 
@@ -190,21 +189,19 @@ module rmp_sequencer_ring (
       issue_select <= 4'd0;
   end
 
-  rmp_clock_gate u_slot_gate (
-    .clk        (clk),
-    .enable     (open_command | status_read),
-    .test_enable(scan_en),
-    .gated_clk  (slot_clock)
-  );
-
-  always_ff @(posedge slot_clock) begin
-    command_open    <= open_command;
-    channel         <= open_command ? in_data[7:6] : peer_select[7:6];
-    command_peer    <= open_command ? in_data[5:0] : peer_select[5:0];
-    command_start   <= peer_start[15:0];
-    command_session <= peer_start[23:16];
-    held_addr       <= in_addr;
-    held_data       <= in_data;
+  // The slot registers load by enable, not behind a clock gate. They stand beside the
+  // channels and the window across the band, so a gate needed copies there, each with a
+  // clock earlier than its registers' and the enable's long wire into it.
+  always_ff @(posedge clk) begin
+    if (open_command || status_read) begin
+      command_open    <= open_command;
+      channel         <= open_command ? in_data[7:6] : peer_select[7:6];
+      command_peer    <= open_command ? in_data[5:0] : peer_select[5:0];
+      command_start   <= peer_start[15:0];
+      command_session <= peer_start[23:16];
+      held_addr       <= in_addr;
+      held_data       <= in_data;
+    end
   end
 
   assign command_valid = issue_select;

@@ -139,6 +139,8 @@ module vettore_rmp (
   // PORT ARRAYS
   logic [7:0]         rx_clk;
   logic [7:0]         rx_rst_n;
+  logic [7:0][191:0]  port_tx_data;
+  logic [7:0][1:0]    port_tx_tag;
   logic [7:0][191:0]  mac_tx_data;
   logic [7:0][1:0]    mac_tx_tag;
   logic [7:0][191:0]  mac_rx_data;
@@ -150,6 +152,17 @@ module vettore_rmp (
   assign mac_rx_data  = {mac7_rx_data, mac6_rx_data, mac5_rx_data, mac4_rx_data, mac3_rx_data, mac2_rx_data, mac1_rx_data, mac0_rx_data};
   assign mac_rx_tag   = {mac7_rx_tag, mac6_rx_tag, mac5_rx_tag, mac4_rx_tag, mac3_rx_tag, mac2_rx_tag, mac1_rx_tag, mac0_rx_tag};
   assign mac_rx_error = {mac7_rx_error, mac6_rx_error, mac5_rx_error, mac4_rx_error, mac3_rx_error, mac2_rx_error, mac1_rx_error, mac0_rx_error};
+
+  // MAC TRANSMIT REGISTERS
+  // Each MAC output leaves a top register on tx_clk beside its pin, a cycle after the
+  // partition's own output register. Sign-off counts the 385 ps output budget from the mean
+  // arrival of the top's tx_clk registers; the partitions' registers, behind their Liberty
+  // views, do not count there. The tag needs no reset: the partition holds it idle for the
+  // whole reset, which is longer than this one cycle.
+  always_ff @(posedge tx_clock) begin
+    mac_tx_data <= port_tx_data;
+    mac_tx_tag  <= port_tx_tag;
+  end
 
   assign mac0_tx_data = mac_tx_data[0];
   assign mac1_tx_data = mac_tx_data[1];
@@ -259,6 +272,7 @@ module vettore_rmp (
   logic [7:0][31:0]    dn_cfg_data;
   logic [7:0]          up_frame_valid;
   logic [7:0]          up_frame_last;
+  logic [7:0]          up_frame_usable;
   logic [1023:0]       up_frame_data;
   logic [7:0]          up_tx_credit;
   logic [7:0]          up_slot_free;
@@ -302,6 +316,25 @@ module vettore_rmp (
     assign dn_cfg_data[port]  = up_cfg_data[port-1];
   end
 
+  // RING RETURN
+  // The ring comes back from u_port7 at the east end to rmp_regs at the west edge, about
+  // 1.8 mm, so it passes two stages in the band on the way.
+  logic [2:0][49:0] ring_return;
+
+  assign ring_return[0] = {up_cfg_data[7], up_cfg_addr[7], up_cfg_write[7], up_cfg_valid[7]};
+
+  for (genvar stage = 0; stage < 2; stage++) begin : g_ring_return
+    rmp_band_stage #(
+      .WIDTH      (50),
+      .RESET_WIDTH(1)
+    ) u_stage (
+      .clk  (core_clock),
+      .rst_n(core_reset_n),
+      .d    (ring_return[stage]),
+      .q    (ring_return[stage+1])
+    );
+  end
+
   rmp_regs u_regs (
     .reg_clk       (reg_clock),
     .reg_rst_n     (reg_rst_n),
@@ -318,10 +351,10 @@ module vettore_rmp (
     .ring_out_write(regs_ring_write),
     .ring_out_addr (regs_ring_addr),
     .ring_out_data (regs_ring_data),
-    .ring_in_valid (up_cfg_valid[7]),
-    .ring_in_write (up_cfg_write[7]),
-    .ring_in_addr  (up_cfg_addr[7]),
-    .ring_in_data  (up_cfg_data[7])
+    .ring_in_valid (ring_return[2][0]),
+    .ring_in_write (ring_return[2][1]),
+    .ring_in_addr  (ring_return[2][17:2]),
+    .ring_in_data  (ring_return[2][49:18])
   );
 
   // SEQUENCER AND REORDER WINDOW
@@ -438,6 +471,7 @@ module vettore_rmp (
     .sweep_done       (sweep_done),
     .in_frame_valid   (up_frame_valid),
     .in_frame_last    (up_frame_last),
+    .in_frame_usable  (up_frame_usable),
     .in_frame_data    (up_frame_data),
     .delivery_valid   (delivery_valid),
     .delivery_open    (delivery_open),
@@ -506,8 +540,10 @@ module vettore_rmp (
   // Each port has one band stage each way on all of its buses, so every port
   // sees the same latency. Valid bits sit in the low bits, the only ones
   // that take a reset.
+  localparam logic [3:0] READ_RSP  = 4'd3;
+  localparam logic [3:0] STORE_RSP = 4'd4;
   localparam int DOWN_WIDTH = 258;
-  localparam int UP_WIDTH   = 260;
+  localparam int UP_WIDTH   = 261;
 
   // Partition side of the band stages, indexed by port
   logic [7:0]        port_frame_valid;
@@ -573,7 +609,19 @@ module vettore_rmp (
             port_cfg_valid[port], port_abort_valid[port], port_ack_valid[port], port_frame_valid[port]} = down_out;
 
     // Up band stage
-    assign up_in = {part_cfg_data[port], part_cfg_addr[port], part_cfg_write[port],
+    // The window's header test is made here, ahead of the stage, so that each frame register's
+    // enable in the window takes one flag from the band stage instead of the beat's type and
+    // channel, which arrive late from the end ports.
+    logic frame_read;
+    logic frame_store;
+    logic frame_usable;
+
+    assign frame_read   = part_frame_data[port][3:0] == READ_RSP;
+    assign frame_store  = part_frame_data[port][3:0] == STORE_RSP;
+    assign frame_usable = (frame_read | frame_store) & (part_frame_data[port][5:4] == 2'(port % 4)) & (frame_store == part_frame_last[port]);
+
+    assign up_in = {frame_usable,
+                    part_cfg_data[port], part_cfg_addr[port], part_cfg_write[port],
                     part_abort_session[port], part_abort_peer[port],
                     part_ack_map[port], part_ack_seq[port], part_ack_session[port], part_ack_peer[port],
                     part_frame_data[port], part_frame_last[port],
@@ -590,7 +638,8 @@ module vettore_rmp (
       .q    (up_out)
     );
 
-    assign {up_cfg_data[port], up_cfg_addr[port], up_cfg_write[port],
+    assign {up_frame_usable[port],
+            up_cfg_data[port], up_cfg_addr[port], up_cfg_write[port],
             up_abort_session[8*port +: 8], up_abort_peer[6*port +: 6],
             up_ack_map[32*port +: 32], up_ack_seq[16*port +: 16], up_ack_session[8*port +: 8], up_ack_peer[6*port +: 6],
             up_frame_data[128*port +: 128], up_frame_last[port],
@@ -640,8 +689,8 @@ module vettore_rmp (
     .up_cfg_write    (part_cfg_write[0]),
     .up_cfg_addr     (part_cfg_addr[0]),
     .up_cfg_data     (part_cfg_data[0]),
-    .mac_tx_data     (mac_tx_data[0]),
-    .mac_tx_tag      (mac_tx_tag[0]),
+    .mac_tx_data     (port_tx_data[0]),
+    .mac_tx_tag      (port_tx_tag[0]),
     .mac_rx_data     (mac_rx_data[0]),
     .mac_rx_tag      (mac_rx_tag[0]),
     .mac_rx_error    (mac_rx_error[0]),
@@ -691,8 +740,8 @@ module vettore_rmp (
     .up_cfg_write    (part_cfg_write[1]),
     .up_cfg_addr     (part_cfg_addr[1]),
     .up_cfg_data     (part_cfg_data[1]),
-    .mac_tx_data     (mac_tx_data[1]),
-    .mac_tx_tag      (mac_tx_tag[1]),
+    .mac_tx_data     (port_tx_data[1]),
+    .mac_tx_tag      (port_tx_tag[1]),
     .mac_rx_data     (mac_rx_data[1]),
     .mac_rx_tag      (mac_rx_tag[1]),
     .mac_rx_error    (mac_rx_error[1]),
@@ -742,8 +791,8 @@ module vettore_rmp (
     .up_cfg_write    (part_cfg_write[2]),
     .up_cfg_addr     (part_cfg_addr[2]),
     .up_cfg_data     (part_cfg_data[2]),
-    .mac_tx_data     (mac_tx_data[2]),
-    .mac_tx_tag      (mac_tx_tag[2]),
+    .mac_tx_data     (port_tx_data[2]),
+    .mac_tx_tag      (port_tx_tag[2]),
     .mac_rx_data     (mac_rx_data[2]),
     .mac_rx_tag      (mac_rx_tag[2]),
     .mac_rx_error    (mac_rx_error[2]),
@@ -793,8 +842,8 @@ module vettore_rmp (
     .up_cfg_write    (part_cfg_write[3]),
     .up_cfg_addr     (part_cfg_addr[3]),
     .up_cfg_data     (part_cfg_data[3]),
-    .mac_tx_data     (mac_tx_data[3]),
-    .mac_tx_tag      (mac_tx_tag[3]),
+    .mac_tx_data     (port_tx_data[3]),
+    .mac_tx_tag      (port_tx_tag[3]),
     .mac_rx_data     (mac_rx_data[3]),
     .mac_rx_tag      (mac_rx_tag[3]),
     .mac_rx_error    (mac_rx_error[3]),
@@ -844,8 +893,8 @@ module vettore_rmp (
     .up_cfg_write    (part_cfg_write[4]),
     .up_cfg_addr     (part_cfg_addr[4]),
     .up_cfg_data     (part_cfg_data[4]),
-    .mac_tx_data     (mac_tx_data[4]),
-    .mac_tx_tag      (mac_tx_tag[4]),
+    .mac_tx_data     (port_tx_data[4]),
+    .mac_tx_tag      (port_tx_tag[4]),
     .mac_rx_data     (mac_rx_data[4]),
     .mac_rx_tag      (mac_rx_tag[4]),
     .mac_rx_error    (mac_rx_error[4]),
@@ -895,8 +944,8 @@ module vettore_rmp (
     .up_cfg_write    (part_cfg_write[5]),
     .up_cfg_addr     (part_cfg_addr[5]),
     .up_cfg_data     (part_cfg_data[5]),
-    .mac_tx_data     (mac_tx_data[5]),
-    .mac_tx_tag      (mac_tx_tag[5]),
+    .mac_tx_data     (port_tx_data[5]),
+    .mac_tx_tag      (port_tx_tag[5]),
     .mac_rx_data     (mac_rx_data[5]),
     .mac_rx_tag      (mac_rx_tag[5]),
     .mac_rx_error    (mac_rx_error[5]),
@@ -946,8 +995,8 @@ module vettore_rmp (
     .up_cfg_write    (part_cfg_write[6]),
     .up_cfg_addr     (part_cfg_addr[6]),
     .up_cfg_data     (part_cfg_data[6]),
-    .mac_tx_data     (mac_tx_data[6]),
-    .mac_tx_tag      (mac_tx_tag[6]),
+    .mac_tx_data     (port_tx_data[6]),
+    .mac_tx_tag      (port_tx_tag[6]),
     .mac_rx_data     (mac_rx_data[6]),
     .mac_rx_tag      (mac_rx_tag[6]),
     .mac_rx_error    (mac_rx_error[6]),
@@ -997,8 +1046,8 @@ module vettore_rmp (
     .up_cfg_write    (part_cfg_write[7]),
     .up_cfg_addr     (part_cfg_addr[7]),
     .up_cfg_data     (part_cfg_data[7]),
-    .mac_tx_data     (mac_tx_data[7]),
-    .mac_tx_tag      (mac_tx_tag[7]),
+    .mac_tx_data     (port_tx_data[7]),
+    .mac_tx_tag      (port_tx_tag[7]),
     .mac_rx_data     (mac_rx_data[7]),
     .mac_rx_tag      (mac_rx_tag[7]),
     .mac_rx_error    (mac_rx_error[7]),
