@@ -90,8 +90,8 @@ export CLOCK_HOLD_REPAIR = 0
 export SHIFT_REPAIR = 0
 # The chains are ordered again by clock arrival once the tree exists (flow/lib/scan_restitch.tcl)
 export SCAN_RESTITCH = 1
-# The top clocks no register on tx_clk: both clocks' partition pins are set from the top's
-# core_clk registers, which also gives the two trunks one insertion target
+# The top's only tx_clk registers are the MAC transmit registers, so both clocks' partition pins
+# are set from the top's core_clk registers, which also gives the two trunks one insertion target
 export TRUNK_PARTITION_LATENCY = $(PARTITION_VIEWS)/rmp_port_clock.txt
 # Shift hold is repaired in a session of its own after the tree, as in the partition
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/vettore_rmp.shift.sdc

@@ -364,25 +364,35 @@ foreach entry $::trunk_partition_pins {
 utl::info FLW 988 "core_clk spine of [expr {[llength $::trunk_spine(west)] + [llength $::trunk_spine(east)] - 2}] buffers, [llength $::trunk_taps] taps and [llength $::trunk_partition_pins] partition pins."
 
 # TRANSMIT TRUNK
-# In the south margin, 2 um above the core's edge, from the tx_clk mux to each partition's pin
+# In the south margin, 2 um above the core's edge, from the tx_clk mux to each partition's pin.
+# The top's own tx_clk registers are the MAC transmit registers, which stand between each
+# partition and its pins.
 set tx_net [output_net u_tx_clock_mux/u_mux]
 set tx_mux [[driver_of_net $tx_net] getInst]
 lassign [$tx_mux getLocation] tx_mux_x tx_mux_y
 set tx_mux_x [ord::dbu_to_microns $tx_mux_x]
 set tx_y [expr {[ord::dbu_to_microns [$core yMin]] + 2.0}]
 set tx_pins {}
+set tx_registers {}
 foreach iterm [$tx_net getITerms] {
   if {[$iterm getIoType] eq "OUTPUT"} {
     continue
   }
-  if {![is_partition [$iterm getInst]]} {
-    utl::error FLW 972 "tx_clk reaches [[$iterm getInst] getName], which is not a partition."
+  set inst [$iterm getInst]
+  if {[is_partition $inst]} {
+    lappend tx_pins [list [pin_x $iterm] $iterm]
+  } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend tx_registers $iterm
+  } else {
+    utl::error FLW 972 "tx_clk reaches [$inst getName], which is neither a partition nor a scan flop."
   }
-  lappend tx_pins [list [pin_x $iterm] $iterm]
 }
 set tx_pins [lsort -real -index 0 $tx_pins]
 foreach entry $tx_pins {
   [lindex $entry 1] disconnect
+}
+foreach iterm $tx_registers {
+  $iterm disconnect
 }
 set tx_root [trunk_buffer clock_trunk_tx_root $tx_mux_x $tx_y $tx_net]
 set tx_leaves {}
@@ -394,6 +404,34 @@ foreach entry $tx_pins output $tx_outputs {
   [lindex $entry 1] connect $output
 }
 utl::info FLW 973 "tx_clk trunk to [llength $tx_pins] partition pins."
+
+# TRANSMIT TAPS
+# Each partition's MAC transmit registers get a tap on the trunk net of that partition's pin,
+# placed at their centre and held FIRM like the core taps. The builder makes their trees.
+set tx_groups [dict create]
+foreach iterm $tx_registers {
+  lassign [location_of [$iterm getInst]] x y
+  set nearest 0
+  for {set index 1} {$index < [llength $tx_pins]} {incr index} {
+    if {abs([lindex $tx_pins $index 0] - $x) < abs([lindex $tx_pins $nearest 0] - $x)} {
+      set nearest $index
+    }
+  }
+  dict lappend tx_groups $nearest [list $x $y $iterm]
+}
+set tx_tap_nets {}
+dict for {index group} $tx_groups {
+  set inst_name [[[lindex $tx_pins $index 1] getInst] getName]
+  set name clock_trunk_tap_tx_$inst_name
+  lassign [bounding_centre $group] x y
+  set net [trunk_buffer $name $x $y [lindex $tx_outputs $index]]
+  [$block findInst $name] setPlacementStatus FIRM
+  foreach entry $group {
+    [lindex $entry 2] connect $net
+  }
+  lappend tx_tap_nets [$net getName]
+  utl::info FLW 995 "tx_clk tap of $inst_name at ([format %.1f $x], [format %.1f $y]) um: [llength $group] registers."
+}
 
 # TRUNK WIRES
 # Double width and spacing on every routing layer. The estimate takes the single width of M6,
@@ -422,7 +460,7 @@ utl::info FLW 984 "Trunk rule clock_trunk_2w2s on [llength $trunk_nets] nets."
 # TREES BELOW THE TAPS
 # The builder takes only the nets it is given: the taps, the register port's clock and every
 # gated clock below them. Without the list it would buffer the trunks again.
-set clock_nets $tap_nets
+set clock_nets [concat $tap_nets $tx_tap_nets]
 lappend clock_nets [[output_net u_reg_clock_mux/u_mux] getName]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
