@@ -154,6 +154,11 @@ or 5 beats (120 bytes). The transmitter leaves at least one idle beat after
 every end beat, for the MAC's preamble, FCS and gap. A 5-beat frame therefore
 takes 6 cycles and a 3-beat frame 4.
 
+``macP_tx_data`` and ``macP_tx_tag`` come straight from flops on tx_clk beside
+the pins, a cycle after the partition's own output register. They carry no
+reset: during a core or transmit reset the partition drives idle beats, which
+reach the pins one cycle later.
+
 A received frame is discarded and counted in RX_DISCARD_COUNT when
 ``macP_rx_error`` is high on its end beat, when its ethertype is not 16'h88B5
 or its channel field is not the port's channel, when its type is not
@@ -412,8 +417,8 @@ STORE_REQ down and READ_RSP up carry four more beats, payload bits
 up only as ack records; RESYNC and ACK frames go down as one beat.
 
 The configuration ring carries one transfer at a time from ``rmp_regs``
-through the top's units and the eight partitions, in port order, and back.
-A transfer is ``{valid, write, addr, data}`` for one cycle at each node, which
+through the top's units and the eight partitions, in port order, and back
+from ``u_port7`` through two band stages. A transfer is ``{valid, write, addr, data}`` for one cycle at each node, which
 registers it before passing it on. A node whose address range matches updates
 its register on a write and replaces ``data`` with the register's value on a
 read. Every node also takes writes to RETRY_TIMEOUT and RETRY_LIMIT, so that

@@ -697,7 +697,11 @@ miss.
 - After a core reset each channel takes its own copy of the sweep's end one cycle
   behind the count, and the ingress registers its enable again, so
   ``noc_req_ready`` rises two cycles later than before.
-- A configuration ring round trip takes about 39 cycles (36 before), and an open or
+- A configuration ring round trip takes about 41 cycles (36 before the timing rounds).
+  Since d6e745c the transfer comes back from ``u_port7`` at the east end to
+  ``rmp_regs`` at the west edge, about 1.8 mm, through two band stages
+  (``g_ring_return``), since in one cycle it missed by 475.9 ps at run
+  vettore_rmp-20. An open or
   status read of a peer issues on the second cycle it is offered. The channel
   registers its answer to the ring node, so an open or status read leaves the node one
   cycle after the channel has carried it out. The reorder window's node registers each
@@ -741,7 +745,14 @@ Transmit
 ``rmp_tx`` takes frames from the transmit queue (``TX_CREDITS`` = 3 frames of
 128-bit down beats), builds the Ethernet and fabric headers (beat formats in
 doc/interface.rst) and drives the MAC through output registers. Resends go
-ahead of new frames. Each beat of a new frame is written to its replay slot as
+ahead of new frames. At the top each MAC output passes one more register on
+tx_clk, beside its pins, so a beat leaves the die one tx_clk cycle after the
+partition's output register (d6e745c). Sign-off counts the 385 ps transmit
+budget from the mean arrival of the top's own tx_clk registers; the
+partitions' registers lie behind their Liberty views and do not count. Before
+these registers the top had none, so the budget counted from the ideal edge
+and every MAC output missed it by the tx_clk tree (-665.4 ps after the tree of
+run vettore_rmp-20). Each beat of a new frame is written to its replay slot as
 it is sent, and a resend reads its beats back from the slot, so the replay
 buffer sees one access per beat.
 
@@ -904,7 +915,9 @@ and the chains are stitched at the end of global placement
   chains 0 and 1 on core_clk, chain 2 on tx_clk and chain 3 on rx_clk (2,993,
   2,992, 2,663 and 1,782 flops at 3f5c94b), so no partition chain changes
   domain and none needs a lockup latch. The top has seven chains on core_clk
-  and chain 39 on reg_clk.
+  and chain 39 on reg_clk. The top's MAC transmit registers (d6e745c) are its
+  only tx_clk flops and have no chain of their own, so they join chain 39
+  behind a lockup latch, as the next item describes.
 - A domain that the plan gives no chain joins the shortest chain behind a
   ``DLLx1`` lockup latch on its launching domain's root clock.
 - Each scan port meets a ``BUFx2`` of its own beside its pin, so that no
@@ -951,7 +964,9 @@ M5 (``flow/lib/clock_pre.tcl``, ``flow/lib/clock_post.tcl``):
   only the end partitions see the whole length. Clock nets that drive no
   register are routed on M6 and M7 (``MIN_CLK_ROUTING_LAYER``) and estimated
   on single-width M6. tx_clk runs as a binary tree along the south margin
-  straight to the eight partition pins, with the same buffers.
+  straight to the eight partition pins, with the same buffers. Each
+  partition's MAC transmit registers get a tap of their own on the trunk net
+  of that partition's pin, at their centre, and the builder makes their tree.
 - Each clock gate is moved to the centre of its registers before the tree,
   and a gate whose registers spread over more than one column gets a copy in
   each further column. Gates and clock muxes are held fixed while the builder
@@ -1565,6 +1580,13 @@ de43130     gate-level runs of the synthesized    the assertions of six partitio
             (run vettore_rmp-20): bit 0 of        stores only the bad-request bit, and the
             error_cause, a constant in a flop     cause is decoded from it; the output is
             without reset, had no partner         unchanged
+d6e745c     tree stage report of vettore_rmp-20   MAC transmit registers at the top; two
+            (MAC outputs -665.4 ps, the ring      band stages on the ring's return; the
+            slot gate copies' enable -757.4 ps,   ring's slot registers load by enable, not
+            the ring into ``rmp_regs``            behind a gate; the window's header test
+            -475.9 ps, the window's header        is made ahead of the up band stage and
+            gates -566.0 ps)                      arrives as one flag per port (the window
+                                                  asserts that it equals its own test)
 ==========  ====================================  ==========================================
 
 Run vettore_rmp-10 placed the RTL as frozen (1e978a3); run vettore_rmp-12 placed
