@@ -64,7 +64,8 @@ export PLACE_DENSITY = 0.40
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_DOMAINS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk reg_clk
 export SCAN_FIRST_PORT = 32
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/stages.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/stages_release.tcl
 
 # CLOCK TREE
 # Timing is repaired in the hook, after the SDC is read again with the tree's arrivals

@@ -115,53 +115,6 @@ for {set index 0} {$index < 7} {incr index} {
   [odb::dbBlockage_create $block $west_edge $channel_bottom $east_edge $channel_top] setSoft
 }
 
-# UP BAND STAGES
-# Left to the placer, each port's up band stage stood beside its partition, and the end ports'
-# response beats then crossed 700 to 900 um of band from the stage into the window within a
-# cycle (-283.4 ps placed at vettore_rmp-21). The leg from the partition's pins to the stage
-# has about 740 ps for wire and the leg on into the window about 510, so the stages of the
-# three outer ports on each side are held in small regions halfway to the centre column. The
-# two stages of the ring's return stand at a third and two thirds of the way from port 7's
-# stage to the west edge, where the register port is. The down stages stay by the partitions,
-# whose inputs are the tighter leg.
-proc stage_region {name prefix x y} {
-  set block [ord::get_db_block]
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
-      lappend members $inst
-    }
-  }
-  if {[llength $members] == 0} {
-    utl::error FLW 946 "No instance under $prefix for $name."
-  }
-  set half_width 12.0
-  set half_height 15.0
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [ord::microns_to_dbu [expr {$x - $half_width}]] [ord::microns_to_dbu [expr {$y - $half_height}]] \
-    [ord::microns_to_dbu [expr {$x + $half_width}]] [ord::microns_to_dbu [expr {$y + $half_height}]]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  utl::info FLW 947 "$name: [llength $members] cells held at ([format %.1f $x], [format %.1f $y]) um."
-}
-
-set stage_y [expr {$band_south + 20.0}]
-foreach port {0 1 2 5 6 7} {
-  set box [[$block findInst [lindex $partitions $port]] getBBox]
-  set partition_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set edge [expr {$port < 4 ? $centre_west : $centre_east}]
-  set stage_x($port) [expr {($partition_x + $edge) / 2.0}]
-  stage_region up_stage_$port "g_port\[$port\].u_up_stage/" $stage_x($port) $stage_y
-}
-set return_y [expr {$band_south + 60.0}]
-foreach stage {0 1} fraction {0.6667 0.3333} {
-  set x [expr {$core_west + ($stage_x(7) - $core_west) * $fraction}]
-  stage_region ring_return_$stage "g_ring_return\[$stage\].u_stage/" $x $return_y
-}
-
 # REORDER PAYLOAD
 # The two halves of each payload side by side on the south margin of the centre column, pins
 # facing each other across a shared channel that runs north into the reorder logic.
