@@ -718,13 +718,14 @@ package rmp_tb_tests_pkg;
       end
 
       // Each read must bring the resend of its lost copy before the next read, far inside RETRY_TIMEOUT.
-      // Channels 1 and 3 begin with a read of one frame, so that they lose the odd frames of each peer
-      // where channels 0 and 2 lose the even ones.
+      // Channel 1 and the odd peers of channel 3 begin with a read of one frame, so that they lose the odd
+      // frames of each peer where the others lose the even ones. Both orders then meet on each port of
+      // channel 3, whose peers interleave in its slots.
       for (int pass = 0; pass < 16; pass++) begin
         longint read_cycle;
         for (int channel = 0; channel < CHANNELS; channel++)
           for (int peer = held_first[channel]; peer <= held_last[channel]; peer++)
-            hold_pass[channel][peer] = (pass == 0 && channel % 2 == 1) ? 1 : 2;
+            hold_pass[channel][peer] = (pass == 0 && channel % 2 == 1 && !(channel == 3 && peer % 2 == 0)) ? 1 : 2;
         wait_cycles(2);
         read_cycle = cycle;
         while (copies_awaited > 0 && cycle - read_cycle < MISSING_RESEND_CYCLES) @(core_edge);
