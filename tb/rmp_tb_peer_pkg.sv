@@ -900,9 +900,13 @@ package rmp_tb_peer_pkg;
         end else begin
           serial_active[side] = 0;
         end
-      end else if (up_link[side].size() > 0) begin
+      end else if (up_link[side].size() > 0 && rx_edges[side] >= start_edge[port]) begin
         serial_frame[side] = up_link[side].pop_front();
         serial_active[side] = 1;
+        if (start_edge[port] >= 0) begin
+          started_edge[port] = rx_edges[side] + longint'(line_delay[side]);
+          start_edge[port] = -1;
+        end
         if (side == 1 && tail_armed && serial_frame[side].beats[0][123:118] == tail_item.peer
             && serial_frame[side].beats[0][147:132] == tail_last_sequence)
           tail_start_edge = rx_edges[1];

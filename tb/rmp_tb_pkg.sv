@@ -153,6 +153,7 @@ package rmp_tb_pkg;
   logic bench_scan_mode = 0;
   bit scan_capture = 0;                    // scan_clk follows core_clk, and the peers send on it
   real period_ns = 0.96;
+  longint slip_edge = -1;                  // receive clock edge written a core cycle later than the one before
   longint cycle = 0;
   bit checking = 0;
   bit block_reset_window = 0;
@@ -298,6 +299,8 @@ package rmp_tb_pkg;
   bit dead_down [PORTS];
   bit dead_up [PORTS];
   int rx_reset_offset [PORTS];
+  longint start_edge [PORTS];              // earliest receive clock edge for the next frame to start at the pins
+  longint started_edge [PORTS];            // receive clock edge at which that frame's start beat left the model
   int peer_ack_delay = 4;
   int peer_response_delay = 4;
   int peer_response_jitter = 0;
@@ -426,6 +429,8 @@ package rmp_tb_pkg;
       dead_down[port] = 0;
       dead_up[port] = 0;
       rx_reset_offset[port] = -1;
+      start_edge[port] = -1;
+      started_edge[port] = -1;
       injected_discards[port] = 0;
       unacked_frames[port] = 0;
       first_copies_dropped[port] = 0;

@@ -1296,6 +1296,26 @@ package rmp_tb_tests_pkg;
       longint open_done;
       longint start;
 
+      // A read response on port 4 across the core cycle that the slow receive clocks skip, placed so that
+      // the parser gets its two middle beats with an empty cycle between them.
+      forced_side[0][5] = 1;
+      open_peer(0, 5, 16'd700, 8'h94, 0);
+      wait_peer_state(0, 5, STATE_OPEN, 3000, status);
+      if (slip_edge < 0 || cycle > slip_edge - 120) begin
+        fail($sformatf("receive clock slip at edge %0d leaves no time for the read at cycle %0d", slip_edge, cycle));
+        return;
+      end
+      while (cycle < slip_edge - 120) @(core_edge);
+      // The start beat leaves five edges ahead of slip_edge, because the receive pin register and the
+      // buffer write take two edges before a beat is written.
+      start_edge[4] = slip_edge - 5 - delay_up[4];
+      issue_read(0, 5, 0);
+      wait_ended(2000, "read response across the receive clock slip");
+      if (started_edge[4] != slip_edge - 5)
+        fail($sformatf("the read response left for port 4 at receive edge %0d, planned for %0d", started_edge[4], slip_edge - 5));
+      check_register(REG_RX_DISCARD_COUNT + 16'h0400, 0, "RX_DISCARD_COUNT of port 4 after the receive clock slip");
+      $display("stale session: read response on port 4 across the receive clock slip at edge %0d", slip_edge);
+
       configure(400, 8, 8000, 32);
       open_peer(2, 7, 16'd50, 8'h91, 1);
       wait_peer_state(2, 7, STATE_OPEN, 3000, status);

@@ -39,14 +39,48 @@ module vettore_rmp_tb;
     real next_edge;
     real half;
     #0.001;
-    half = period_ns * (1.0 - 1.0e-4) / 2.0;
-    next_edge = 0.061 + 0.083 * ((test_name.len() * 7 + seed * 3) % 10);
-    forever begin
-      #(next_edge - $realtime);
-      rx_clk = ~rx_clk;
-      next_edge = next_edge + half;
+    if (test_name == "stale_session") begin
+      slow_receive_clocks();
+    end else begin
+      half = period_ns * (1.0 - 1.0e-4) / 2.0;
+      next_edge = 0.061 + 0.083 * ((test_name.len() * 7 + seed * 3) % 10);
+      forever begin
+        #(next_edge - $realtime);
+        rx_clk = ~rx_clk;
+        next_edge = next_edge + half;
+      end
     end
   end
+
+  // In the stale_session run the recovered clocks run 100 ppm slow instead, so once in 10,000 cycles a
+  // core cycle passes without a receive edge. The first edge is placed to make that happen near receive
+  // edge SLIP_TARGET, and slip_edge names the edge after it. Edges are kept on whole picoseconds, so that
+  // the search below sees the times that the simulator uses.
+  localparam int SLIP_TARGET = 850;
+
+  task automatic slow_receive_clocks();
+    real half_ps;
+    real ideal_ps;
+    real core_half_ps;
+    longint edge_ps;
+    longint core_edges;
+    longint previous_core_edges;
+    half_ps = period_ns * 1000.0 * (1.0 + 1.0e-4) / 2.0;
+    core_half_ps = period_ns * 500.0;
+    ideal_ps = core_half_ps + 2.0 * core_half_ps - (SLIP_TARGET * (2.0 * half_ps - 2.0 * core_half_ps));
+    previous_core_edges = 0;
+    for (int index = 0; index < SLIP_TARGET + 200 && slip_edge < 0; index++) begin
+      edge_ps = longint'(ideal_ps + half_ps * (2 * index));
+      core_edges = edge_ps < longint'(core_half_ps) ? 0 : (edge_ps - longint'(core_half_ps)) / longint'(2.0 * core_half_ps) + 1;
+      if (index > 0 && core_edges - previous_core_edges == 2) slip_edge = index + 1;
+      previous_core_edges = core_edges;
+    end
+    for (longint toggle = 0; ; toggle++) begin
+      edge_ps = longint'(ideal_ps + half_ps * toggle);
+      #(edge_ps / 1000.0 - $realtime);
+      rx_clk = ~rx_clk;
+    end
+  endtask
 
   // In scan capture the block's flops all run on scan_clk, here core_clk itself, so the peers send on
   // core_clk. The receive clock pins then carry core_clk inverted, which the block must ignore.
