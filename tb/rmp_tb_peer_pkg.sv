@@ -85,8 +85,8 @@ package rmp_tb_peer_pkg;
     logic [15:0] counted_sequence [PEERS][64];
     int counted_port [PEERS][64];
     bit dropped_once [PEERS][64];
-    logic [15:0] lost_sequence [PEERS];
-    longint lost_at [PEERS];
+    logic [15:0] lost_sequence [PEERS][64];
+    longint lost_at [PEERS][64];
 
     // TRANSMIT PINS
     link_frame_t up_link [2][$];
@@ -131,8 +131,6 @@ package rmp_tb_peer_pkg;
         arrival_expected[peer] = '0;
         arrival_session[peer] = '0;
         ack_due_from[peer] = -1;
-        lost_sequence[peer] = '0;
-        lost_at[peer] = -1;
         for (int index = 0; index < slot_range; index++) begin
           record_valid[peer][index] = 0;
           record_held[peer][index] = 0;
@@ -156,6 +154,8 @@ package rmp_tb_peer_pkg;
           counted_sequence[peer][index] = '0;
           counted_port[peer][index] = 0;
           dropped_once[peer][index] = 0;
+          lost_sequence[peer][index] = '0;
+          lost_at[peer][index] = -1;
         end
       end
       captured_frame = '0;
@@ -624,15 +624,19 @@ package rmp_tb_peer_pkg;
       end
 
       // targeted drops
-      if ((header.frame_type == TYPE_READ_REQ || header.frame_type == TYPE_STORE_REQ) && lost_at[peer] >= 0
-          && header.sequence_number == lost_sequence[peer]) begin
-        resend_gaps.push_back(cycle - lost_at[peer]);
-        lost_at[peer] = -1;
+      if ((header.frame_type == TYPE_READ_REQ || header.frame_type == TYPE_STORE_REQ)
+          && lost_at[peer][header.sequence_number[5:0]] >= 0
+          && header.sequence_number == lost_sequence[peer][header.sequence_number[5:0]]) begin
+        resend_gaps.push_back(cycle - lost_at[peer][header.sequence_number[5:0]]);
+        resend_gap_channels.push_back(channel);
+        lost_awaited[channel]--;
+        lost_at[peer][header.sequence_number[5:0]] = -1;
       end else if ((header.frame_type == TYPE_READ_REQ || header.frame_type == TYPE_STORE_REQ) && first
-                   && lose_next_request[channel][peer]) begin
-        lose_next_request[channel][peer] = 0;
-        lost_sequence[peer] = header.sequence_number;
-        lost_at[peer] = cycle;
+                   && lose_next_request[channel][peer] > 0) begin
+        lose_next_request[channel][peer]--;
+        lost_sequence[peer][header.sequence_number[5:0]] = header.sequence_number;
+        lost_at[peer][header.sequence_number[5:0]] = cycle;
+        lost_awaited[channel]++;
         frames_lost++;
         return;
       end

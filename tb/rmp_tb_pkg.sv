@@ -324,8 +324,10 @@ package rmp_tb_pkg;
   int hold_pass [CHANNELS][PEERS];         // waiting frames to read now, oldest first
   bit drop_first_copies = 0;               // each read of held frames loses one first copy
   int copies_awaited = 0;                  // first copies lost in reads of held frames and not yet resent
-  bit lose_next_request [CHANNELS][PEERS]; // the next request frame's first copy is lost, with nothing after it
+  int lose_next_request [CHANNELS][PEERS]; // the next request frames' first copies are lost, with nothing after them
   longint resend_gaps [$];                 // cycles from each such lost copy to its resend, at the pins
+  int resend_gap_channels [$];             // channel of each of those resends
+  int lost_awaited [CHANNELS];             // such lost copies not yet resent
   ack_record_t faulty_records [CHANNELS][$];  // sent as ACK frames in place of the peer's own ack and map
   int faulty_records_delivered [CHANNELS];     // their end beats at the receive pins
 
@@ -437,6 +439,7 @@ package rmp_tb_pkg;
       rx_resets_done[port] = 0;
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
+      lost_awaited[channel] = 0;
       host_busy[channel] = 0;
       host_speculative[channel] = 0;
       host_gap_permille[channel] = 0;

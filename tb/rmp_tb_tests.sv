@@ -786,29 +786,62 @@ package rmp_tb_tests_pkg;
     task test_retry_exhaust();
       logic [31:0] status;
       int resends;
+      int seen;
       longint longest;
+      longint start;
 
-      // timeout resends, one lost first copy at a time in each channel with no later frame to show it
+      // Timeout resends of lost first copies with no later frame to show them, one at a time in each
+      // channel. Channel 2 loses three reads of peer 9 at a time, all on port 2, while peer 10 keeps both
+      // of its ports sending stores until they are resent, so that every timeout falls due on a busy port.
+      // Stores are used there because a read waits for the port of its peer's unacknowledged frame.
       configure(200, 4, 5000, 32);
       for (int channel = 0; channel < CHANNELS; channel++) open_peer(channel, 9, 16'd40, 8'h24, 0);
-      wait_peer_state(3, 9, STATE_OPEN, 3000, status);
+      open_peer(2, 10, 16'd40, 8'h24, 0);
+      wait_peer_state(2, 10, STATE_OPEN, 3000, status);
+      traffic_peers[2].delete();
+      traffic_peers[2].push_back(10);
+      traffic_read_permille = 0;
+      traffic_depth = 24;
       resend_gaps.delete();
+      resend_gap_channels.delete();
       for (int round = 0; round < 6; round++) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
           wait_cycles(random_below(60));
-          lose_next_request[channel][9] = 1;
+          lose_next_request[channel][9] = channel == 2 ? 3 : 1;
           issue_read(channel, 9, round);
+          if (channel == 2) begin
+            for (int index = 1; index < 3; index++) begin
+              seen = requests_seen[2][9];
+              start = cycle;
+              while (requests_seen[2][9] == seen && cycle - start < 400) @(core_edge);
+              if (requests_seen[2][9] == seen) fail("a read of channel 2 peer 9 never reached the pins");
+              issue_read(2, 9, round + 8 * index);
+            end
+          end
         end
+        start_traffic();
+        start = cycle;
+        while (lost_awaited[2] > 0 && cycle - start < 1000) @(core_edge);
+        traffic_on = 0;
         wait_ended(1000, "reads with a lost first copy");
       end
+      traffic_peers[2].delete();
+      traffic_read_permille = 500;
+      traffic_depth = 6;
+
+      // A resend on channel 2 may wait for a store in progress (6 cycles) and for the two reads found
+      // before it (4 cycles each).
       longest = 0;
-      foreach (resend_gaps[index]) if (resend_gaps[index] > longest) longest = resend_gaps[index];
+      foreach (resend_gaps[index]) begin
+        if (resend_gaps[index] > longest) longest = resend_gaps[index];
+        if (resend_gaps[index] > 200 + SCAN_CYCLES + (resend_gap_channels[index] == 2 ? 14 : 0))
+          fail($sformatf("a lost first copy on channel %0d was resent %0d cycles after it, over RETRY_TIMEOUT and %0d",
+                         resend_gap_channels[index], resend_gaps[index], SCAN_CYCLES));
+      end
       $display("retry exhaustion: %0d timeout resends, the latest %0d cycles after its lost copy, RETRY_TIMEOUT 200",
                resend_gaps.size(), longest);
-      if (resend_gaps.size() != 6 * CHANNELS)
-        fail($sformatf("%0d timeout resends of %0d lost first copies", resend_gaps.size(), 6 * CHANNELS));
-      if (longest > 200 + SCAN_CYCLES)
-        fail($sformatf("a lost first copy was resent %0d cycles after it, over RETRY_TIMEOUT and %0d", longest, SCAN_CYCLES));
+      if (resend_gaps.size() != 6 * (CHANNELS + 2))
+        fail($sformatf("%0d timeout resends of %0d lost first copies", resend_gaps.size(), 6 * (CHANNELS + 2)));
 
       open_peer(1, 5, 16'd100, 8'h21, 1);
       open_peer(1, 6, 16'd7, 8'h22, 0);
