@@ -1424,6 +1424,28 @@ mutants group of sign-off on the top at a57c924 (on a checkout of that
 commit, 1,146 s on three cores) catches 28 of 30 mutants and 15 of 20 in
 control logic, as it did before the faulty records.
 
+At 531ee6a the mutants group on the top catches 27 of 30 mutants and 17 of 20
+in control logic (on a checkout of that commit, 1,081 s on four cores). Six
+survivors of the draw remain, and none of them changes what the ports show:
+
+- a frame register's full flag of port 3 stuck at 1 (``rmp_reorder_port``),
+  because a read response is decided no earlier than the cycle of its last
+  beat, and the spill test would differ only with two more registers of the
+  port in their header cycle at once
+- the status gate of the sequencer's ring node enabled in every cycle
+  (``rmp_sequencer_ring``), which changes the status register only while no
+  status read waits for it
+- the scan clock input of port 6's receive clock mux inverted, which acts only
+  in scan mode and there moves the receive side by half a cycle that the
+  elastic buffer absorbs
+- the restart of a channel 2 peer's age at its first request stuck at 0
+  (``rmp_reorder_timer``), since every event that empties a count already
+  restarts the age and an empty count never ages
+- bit 1 of the abort guard count inverted (``rmp_sequencer_abort``), with which
+  the count still reaches 15 in the sixteenth guard cycle
+- bit 1 of the transmit queue's read pointer stuck at 0 in its increment
+  (``rmp_tx_queue``), which only frames 0 and 1 reach
+
 Partition bench
 ~~~~~~~~~~~~~~~
 
