@@ -153,6 +153,7 @@ package rmp_tb_pkg;
   logic bench_scan_mode = 0;
   bit scan_capture = 0;                    // scan_clk follows core_clk, and the peers send on it
   real period_ns = 0.96;
+  longint slip_edge = -1;                  // receive clock edge written a core cycle later than the one before
   longint cycle = 0;
   bit checking = 0;
   bit block_reset_window = 0;
@@ -298,6 +299,8 @@ package rmp_tb_pkg;
   bit dead_down [PORTS];
   bit dead_up [PORTS];
   int rx_reset_offset [PORTS];
+  longint start_edge [PORTS];              // earliest receive clock edge for the next frame to start at the pins
+  longint started_edge [PORTS];            // receive clock edge at which that frame's start beat left the model
   int peer_ack_delay = 4;
   int peer_response_delay = 4;
   int peer_response_jitter = 0;
@@ -321,8 +324,10 @@ package rmp_tb_pkg;
   int hold_pass [CHANNELS][PEERS];         // waiting frames to read now, oldest first
   bit drop_first_copies = 0;               // each read of held frames loses one first copy
   int copies_awaited = 0;                  // first copies lost in reads of held frames and not yet resent
-  bit lose_next_request [CHANNELS][PEERS]; // the next request frame's first copy is lost, with nothing after it
+  int lose_next_request [CHANNELS][PEERS]; // the next request frames' first copies are lost, with nothing after them
   longint resend_gaps [$];                 // cycles from each such lost copy to its resend, at the pins
+  int resend_gap_channels [$];             // channel of each of those resends
+  int lost_awaited [CHANNELS];             // such lost copies not yet resent
   ack_record_t faulty_records [CHANNELS][$];  // sent as ACK frames in place of the peer's own ack and map
   int faulty_records_delivered [CHANNELS];     // their end beats at the receive pins
 
@@ -426,12 +431,15 @@ package rmp_tb_pkg;
       dead_down[port] = 0;
       dead_up[port] = 0;
       rx_reset_offset[port] = -1;
+      start_edge[port] = -1;
+      started_edge[port] = -1;
       injected_discards[port] = 0;
       unacked_frames[port] = 0;
       first_copies_dropped[port] = 0;
       rx_resets_done[port] = 0;
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
+      lost_awaited[channel] = 0;
       host_busy[channel] = 0;
       host_speculative[channel] = 0;
       host_gap_permille[channel] = 0;

@@ -718,13 +718,14 @@ package rmp_tb_tests_pkg;
       end
 
       // Each read must bring the resend of its lost copy before the next read, far inside RETRY_TIMEOUT.
-      // Channels 1 and 3 begin with a read of one frame, so that they lose the odd frames of each peer
-      // where channels 0 and 2 lose the even ones.
+      // Channel 1 and the odd peers of channel 3 begin with a read of one frame, so that they lose the odd
+      // frames of each peer where the others lose the even ones. Both orders then meet on each port of
+      // channel 3, whose peers interleave in its slots.
       for (int pass = 0; pass < 16; pass++) begin
         longint read_cycle;
         for (int channel = 0; channel < CHANNELS; channel++)
           for (int peer = held_first[channel]; peer <= held_last[channel]; peer++)
-            hold_pass[channel][peer] = (pass == 0 && channel % 2 == 1) ? 1 : 2;
+            hold_pass[channel][peer] = (pass == 0 && channel % 2 == 1 && !(channel == 3 && peer % 2 == 0)) ? 1 : 2;
         wait_cycles(2);
         read_cycle = cycle;
         while (copies_awaited > 0 && cycle - read_cycle < MISSING_RESEND_CYCLES) @(core_edge);
@@ -785,29 +786,62 @@ package rmp_tb_tests_pkg;
     task test_retry_exhaust();
       logic [31:0] status;
       int resends;
+      int seen;
       longint longest;
+      longint start;
 
-      // timeout resends, one lost first copy at a time in each channel with no later frame to show it
+      // Timeout resends of lost first copies with no later frame to show them, one at a time in each
+      // channel. Channel 2 loses three reads of peer 9 at a time, all on port 2, while peer 10 keeps both
+      // of its ports sending stores until they are resent, so that every timeout falls due on a busy port.
+      // Stores are used there because a read waits for the port of its peer's unacknowledged frame.
       configure(200, 4, 5000, 32);
       for (int channel = 0; channel < CHANNELS; channel++) open_peer(channel, 9, 16'd40, 8'h24, 0);
-      wait_peer_state(3, 9, STATE_OPEN, 3000, status);
+      open_peer(2, 10, 16'd40, 8'h24, 0);
+      wait_peer_state(2, 10, STATE_OPEN, 3000, status);
+      traffic_peers[2].delete();
+      traffic_peers[2].push_back(10);
+      traffic_read_permille = 0;
+      traffic_depth = 24;
       resend_gaps.delete();
+      resend_gap_channels.delete();
       for (int round = 0; round < 6; round++) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
           wait_cycles(random_below(60));
-          lose_next_request[channel][9] = 1;
+          lose_next_request[channel][9] = channel == 2 ? 3 : 1;
           issue_read(channel, 9, round);
+          if (channel == 2) begin
+            for (int index = 1; index < 3; index++) begin
+              seen = requests_seen[2][9];
+              start = cycle;
+              while (requests_seen[2][9] == seen && cycle - start < 400) @(core_edge);
+              if (requests_seen[2][9] == seen) fail("a read of channel 2 peer 9 never reached the pins");
+              issue_read(2, 9, round + 8 * index);
+            end
+          end
         end
+        start_traffic();
+        start = cycle;
+        while (lost_awaited[2] > 0 && cycle - start < 1000) @(core_edge);
+        traffic_on = 0;
         wait_ended(1000, "reads with a lost first copy");
       end
+      traffic_peers[2].delete();
+      traffic_read_permille = 500;
+      traffic_depth = 6;
+
+      // A resend on channel 2 may wait for a store in progress (6 cycles) and for the two reads found
+      // before it (4 cycles each).
       longest = 0;
-      foreach (resend_gaps[index]) if (resend_gaps[index] > longest) longest = resend_gaps[index];
+      foreach (resend_gaps[index]) begin
+        if (resend_gaps[index] > longest) longest = resend_gaps[index];
+        if (resend_gaps[index] > 200 + SCAN_CYCLES + (resend_gap_channels[index] == 2 ? 14 : 0))
+          fail($sformatf("a lost first copy on channel %0d was resent %0d cycles after it, over RETRY_TIMEOUT and %0d",
+                         resend_gap_channels[index], resend_gaps[index], SCAN_CYCLES));
+      end
       $display("retry exhaustion: %0d timeout resends, the latest %0d cycles after its lost copy, RETRY_TIMEOUT 200",
                resend_gaps.size(), longest);
-      if (resend_gaps.size() != 6 * CHANNELS)
-        fail($sformatf("%0d timeout resends of %0d lost first copies", resend_gaps.size(), 6 * CHANNELS));
-      if (longest > 200 + SCAN_CYCLES)
-        fail($sformatf("a lost first copy was resent %0d cycles after it, over RETRY_TIMEOUT and %0d", longest, SCAN_CYCLES));
+      if (resend_gaps.size() != 6 * (CHANNELS + 2))
+        fail($sformatf("%0d timeout resends of %0d lost first copies", resend_gaps.size(), 6 * (CHANNELS + 2)));
 
       open_peer(1, 5, 16'd100, 8'h21, 1);
       open_peer(1, 6, 16'd7, 8'h22, 0);
@@ -1294,6 +1328,26 @@ package rmp_tb_tests_pkg;
       logic [31:0] status;
       longint open_done;
       longint start;
+
+      // A read response on port 4 across the core cycle that the slow receive clocks skip, placed so that
+      // the parser gets its two middle beats with an empty cycle between them.
+      forced_side[0][5] = 1;
+      open_peer(0, 5, 16'd700, 8'h94, 0);
+      wait_peer_state(0, 5, STATE_OPEN, 3000, status);
+      if (slip_edge < 0 || cycle > slip_edge - 120) begin
+        fail($sformatf("receive clock slip at edge %0d leaves no time for the read at cycle %0d", slip_edge, cycle));
+        return;
+      end
+      while (cycle < slip_edge - 120) @(core_edge);
+      // The start beat leaves five edges ahead of slip_edge, because the receive pin register and the
+      // buffer write take two edges before a beat is written.
+      start_edge[4] = slip_edge - 5 - delay_up[4];
+      issue_read(0, 5, 0);
+      wait_ended(2000, "read response across the receive clock slip");
+      if (started_edge[4] != slip_edge - 5)
+        fail($sformatf("the read response left for port 4 at receive edge %0d, planned for %0d", started_edge[4], slip_edge - 5));
+      check_register(REG_RX_DISCARD_COUNT + 16'h0400, 0, "RX_DISCARD_COUNT of port 4 after the receive clock slip");
+      $display("stale session: read response on port 4 across the receive clock slip at edge %0d", slip_edge);
 
       configure(400, 8, 8000, 32);
       open_peer(2, 7, 16'd50, 8'h91, 1);
