@@ -1305,13 +1305,16 @@ run                     content and pass condition
 +test=directed          every opcode, bad requests, every register, open, close, requests to
                         a closed peer, a peer of another channel, each row of the collision
                         table in doc/interface.rst; lost first copies (even frames on
-                        channels 0 and 2, odd on 1 and 3) resent within 120 cycles of the
-                        read that shows them; ack records of a faulty peer on port 3
+                        channels 0 and 2 and on channel 3's even peers, odd frames on
+                        channel 1 and channel 3's odd peers) resent within 120 cycles of
+                        the read that shows them; ack records of a faulty peer on port 3
                         (below), each releasing exactly the frames that its ack and map
                         name, with no resend and every request answered
 +test=retry_exhaust     one frame dropped on every try while later ones are acked, so the
                         peer aborts and every request ends once, then the peer is re-opened
-                        and works
+                        and works; on channel 2 three reads at a time lost on port 2 while
+                        another peer keeps both ports sending, each resent within
+                        RETRY_TIMEOUT + 105 cycles and the frames ahead of it
 +test=one_way           one direction of one port dead, and every request ends within
                         1.25 x RESPONSE_TIMEOUT
 +test=reset_core        core_rst_n and tx_rst_n alone in mid-traffic, and a request in the
@@ -1334,7 +1337,9 @@ run                     content and pass condition
                         32 unanswered requests; with DROP_COUNT at 0, every response held
                         longer than ACK_DELAY + 80 cycles is named in its peer's last ack
 +test=stale_session     frames and acks of the old session arrive after a re-open and are
-                        discarded
+                        discarded; the recovered clocks run 100 ppm slow, and a read
+                        response on port 4 whose middle beats straddle the core cycle
+                        without a receive edge is kept (RX_DISCARD_COUNT of port 4 stays 0)
 +test=slow_responder    one peer stops answering and is aborted between 1.0 and
                         1.25 x RESPONSE_TIMEOUT, and every request ends once
 ======================  ======================================================================
