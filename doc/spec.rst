@@ -869,7 +869,8 @@ clock       source                   period     relation
 core_clk    fabric PLL, mid north    960 ps     main clock
 tx_clk      same PLL, mid south      960 ps     synchronous, in phase at the pins,
                                                 timed both ways
-rx_clk0-7   recovered, south edge    959.9 ps   asynchronous (960 ps less 100 ppm)
+rx_clk0-7   recovered, south edge    959.9 ps   asynchronous, 960 ps within 100 ppm; timed
+                                                at its shortest period
 reg_clk     control bus, west edge   10 ns      asynchronous
 scan_clk    tester                   10 ns      shift mode only
 ==========  =======================  =========  ======================================
