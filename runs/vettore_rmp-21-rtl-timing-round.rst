@@ -3,8 +3,8 @@ vettore_rmp 21: MAC transmit registers, ring return stages and the window's head
 
 Run 20's tree stage left four classes of path that no repair could reach. We changed the RTL
 for each (d6e745c, after the freeze, with run 20's tree stage report as the reason), took the
-new netlist through synthesis, placement, the tree and global route with run 20's settings,
-and checked the synthesized netlist against the RTL with sign-off's ``rtl`` check.
+new netlist through synthesis, placement and the tree with run 20's settings, tried global
+route, and checked the synthesized netlist against the RTL with sign-off's ``rtl`` check.
 
 Cause
 -----
@@ -101,10 +101,32 @@ The worst groups after the tree:
   (-11.9 to +23.5 ps at run 20), since each transmit tap loads the trunk net of its
   partition's pin.
 
+Global route
+------------
+
+Global route did not converge. After ten rounds against overflow its congestion report named
+16,437 gcell edges (37 at run 20), and we stopped it in its twelfth extra round:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+           srcs: net:mac3_tx_data[133]
+           comment: capacity:0 usage:1 overflow:1
+           bbox = (703.3800, 31.9200) - (703.9500, 32.4900) on Layer -
+
+Nearly every edge carries a MAC transmit net of port 4, 3 or 0 (8,097, 6,241 and 5,859
+mentions), between x = 0 and 100 um, 600 and 800 um and 1,200 and 1,400 um, below y = 50 um.
+The south margin under the partitions is 4.6 um, most of it inside the partitions' halo, so
+the placer put those ports' transmit registers into the 10 um channels beside the partitions
+and the corners of the centre column, up to 79 um north of the pins, and their nets then run
+along channels that carry the band's wiring down. The registers need rows of their own below
+each partition's MAC pins, which the present margin does not give.
+
 What failed or was not checked
 ------------------------------
 
 * No repair ran after the tree (``CLOCK_SETUP_REPAIR`` and ``CLOCK_HOLD_REPAIR`` are 0).
+* Global route was stopped without a result; the layout was not timed after it.
 * The end ports' up band stages and the ring's return stages are placed by hand in run 22.
 * The gate enables behind the end ports' band stages are not fixed: they need a second band
   stage for the end ports, as the plan allows (one per 400 um).
