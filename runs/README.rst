@@ -73,11 +73,23 @@ vettore_rmp-20, names          9563403      placed        -314.5 ps            -
 vettore_rmp-20, tree           9563403      4_cts         -766.0 ps            -1,492 ns  -117.1 ps    not run    none   241,683 um2 \*
 vettore_rmp-20, grt            9563403      5_1_grt       not timed            --         not judged   0          none   --
 rmp_port-13, sign-off again    9563403      6_final       +12.3 ps             --         +6.1 ps      --         0      9,228.6 um2
+vettore_rmp-21, RTL round      d6e745c      placed        -283.4 ps s          -47.2 ns   not judged   not run    none   239,317 um2 \*
+vettore_rmp-21, tree           d6e745c      4_cts         -610.4 ps s          -509 ns    -113.8 ps    not run    none   242,375 um2 \*
+vettore_rmp-21, grt            d6e745c      stopped       not timed            --         not judged   16,437 g   none   --
+vettore_rmp-22, stages placed  d6e745c      placed        -348.4 ps s          -57.1 ns   not judged   not run    none   238,928 um2 \*
+vettore_rmp-22, tree           d6e745c      4_cts         -621.8 ps s          -366 ns    -113.7 ps    not run    none   241,899 um2 \*
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
 
 p Overflow of the global route probe of the placed database, ten rounds.
+
+s Worst functional endpoint; scan hops between transmit registers, which only the flow times
+(shift runs at 10 ns and sign-off's functional mode holds scan_en at 0), reach -449.6 ps
+placed and -1,302.7 ps after the tree at run 21, and -1,438.7 ps after the tree at run 22.
+
+g Gcell edges in the congestion report after ten rounds against overflow; the route was
+stopped in its twelfth extra round.
 
 r DRC rules broken in the windows that sign-off drew (1,046 of 5,226), none of them broken by stock blocks.
 
@@ -105,7 +117,7 @@ Pictures: rmp_port_routed.png (the routed partition of run 10, written by the fl
 final report), vettore_rmp_routed.png (the routed top of run 16, the flow's final report's
 image scaled to 2,400 pixels), rmp_port_placed.png (the partition after placement, replay SRAMs on the west
 edge, descriptor regfile at the north edge) and vettore_rmp_placed.png (the top after
-placement in run 10, eight partitions on the south edge, the centre column between u_port3 and
+placement in run 22, eight partitions on the south edge, the centre column between u_port3 and
 u_port4). Both are written by ``make picture-rmp_port`` and ``make picture-vettore_rmp``.
 
 runs/signoff.csv holds the main figures of the partition's whole sign-off run at
