@@ -1759,7 +1759,18 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   router's violations, most where the centre column meets the band, and
   streamed it to GDS. Its full sign-off (run vettore_rmp-17) ends in
   SIGNOFF FAIL; the rows in signoff/pending give each miss.
-- The top's MAC budgets count from the ideal tx_clk and rx_clk edges, since
+- The MAC transmit registers of d6e745c have no rows of their own. The south
+  margin under the partitions is 4.6 um and mostly inside their halo, so the
+  placer put the registers of ports 0, 3 and 4 into the channels beside the
+  partitions, and the global route of run vettore_rmp-21 overflowed there
+  (16,437 gcell edges after ten rounds). They need rows below each
+  partition's MAC pins.
+- Placing the outer ports' up band stages halfway to the centre column (run
+  vettore_rmp-22) shortens the window's paths but lengthens the east ports'
+  slot-free bit into the sequencer's pending gates (-621.8 ps after the tree).
+  The window's data gates behind the end ports' stages stay near -450 ps.
+- Until d6e745c the top's MAC transmit budget counted from the ideal tx_clk
+  edge, and its receive budgets still count from the ideal rx_clk edges, since
   no top register is clocked by those clocks and ``at_mean_arrival`` leaves
   the partitions out. In the partition's own timing the same budgets count
   from its registers. At the top the transmit outputs therefore carry the
