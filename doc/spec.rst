@@ -1759,6 +1759,10 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   router's violations, most where the centre column meets the band, and
   streamed it to GDS. Its full sign-off (run vettore_rmp-17) ends in
   SIGNOFF FAIL; the rows in signoff/pending give each miss.
+- The bench's twelve runs take 48 to 59 s of simulation together on this
+  machine (9ac06ea, depending on its load), against 40 s. Most of their
+  cycles are register accesses, each about 125 core cycles through the
+  handshake synchronizers and the configuration ring.
 - The MAC transmit registers of d6e745c have no rows of their own. The south
   margin under the partitions is 4.6 um and mostly inside their halo, so the
   placer put the registers of ports 0, 3 and 4 into the channels beside the
