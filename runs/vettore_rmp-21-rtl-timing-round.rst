@@ -122,6 +122,23 @@ and the corners of the centre column, up to 79 um north of the pins, and their n
 along channels that carry the band's wiring down. The registers need rows of their own below
 each partition's MAC pins, which the present margin does not give.
 
+Tool rows tried again
+---------------------
+
+Beside this run, two of sign-off's tool rows were tried again on run 16's routed layout with
+signoff 1.6d:
+
+.. code-block:: text
+
+   OPEN  gatesim      12 of 24 items passed, 745 s
+           fail final/test=directed: ... power-up: noc_req_ready is 0000 105 cycles after the reset release
+
+The synthesized netlist's twelve runs pass and the routed netlist's fail as in run 17. The
+timing audit alone (``--only clocks,constrained,sdc,exceptions``, two cores) wrote its first
+census of 5,343 ports in about 2 h 15 min, about 40 a minute against 23 beside a whole
+sign-off run, and had reached 1,713 ports of its second census when we stopped it after
+5 h 8 min, with the shift session still to come.
+
 What failed or was not checked
 ------------------------------
 
