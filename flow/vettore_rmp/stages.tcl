@@ -60,3 +60,62 @@ foreach stage {0 1} fraction {0.6667 0.3333} {
   set x [expr {$core_west + ($stage_x(7) - $core_west) * $fraction}]
   stage_move "g_ring_return\[$stage\].u_stage/" $x [expr {$band_south + 60.0}]
 }
+
+# MAC TRANSMIT REGISTERS
+# Left to the placer, the transmit registers of ports 0, 3 and 4 went into the channels beside
+# their partitions, and their nets overflowed the channels' global route by 16,437 gcell edges
+# (vettore_rmp-21). Each register, with any inverter between it and its MAC pin, is held below
+# its pin in the south margin's rows, spread over the rows between the tx_clk trunk and the
+# partitions' halo, and released with the band stages.
+set core_south [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set margin_rows {3 4 5 6 7 8}
+set held 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^mac[0-7]_tx_(data|tag)} [$bterm getName]]} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set net [$bterm getNet]
+  set cells {}
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend cells $driver
+    if {[[$driver getMaster] isSequential]} {
+      break
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set net $input
+  }
+  if {[llength $cells] == 0 || ![[[lindex $cells end] getMaster] isSequential]} {
+    utl::error FLW 951 "[$bterm getName] is not driven by a register through at most two cells."
+  }
+  set row [lindex $margin_rows [expr {$held % [llength $margin_rows]}]]
+  set row_y [expr {$core_south + $row * 0.27}]
+  foreach inst $cells {
+    $inst setLocation [ord::microns_to_dbu [expr {round(($pin_x - 0.5) / 0.054) * 0.054}]] [ord::microns_to_dbu $row_y]
+    $inst setPlacementStatus FIRM
+    lappend ::stage_cells [$inst getName]
+  }
+  incr held
+}
+if {$held != 8 * 194} {
+  utl::error FLW 953 "Expected 1,552 MAC transmit pins, found $held."
+}
+utl::info FLW 952 "$held MAC transmit registers held below their pins."
