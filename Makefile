@@ -50,8 +50,9 @@ early-vettore_rmp: synth-vettore_rmp
 	  --out $(BUILD)/signoff/early_vettore_rmp
 
 # HAND-OFF VIEWS
-# The partition's LEF and Liberty come from its routed database, one corner a session
-views: abstract-rmp_port
+# LEF and Liberty of both levels from their routed databases, one corner a session, and the
+# top's routed netlist, SPEF and GDS
+views: abstract-rmp_port abstract-vettore_rmp
 
 # SIGN-OFF, WHOLE
 # Every level from a clean checkout to GDS, our own measurements, then the full sign-off of each

@@ -27,7 +27,11 @@ set_timing_derate -cell_delay -early 0.90 $macros
 set_timing_derate -cell_delay -late 1.10 $macros
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's views are written without drivers, since write_timing_model counts an input's
+# driving cell into every arc
+if {![info exists ::rmp_abstract]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # NOC

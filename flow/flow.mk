@@ -103,6 +103,16 @@ abstract-rmp_port: $(partition_view_step)
 
 synth-vettore_rmp: abstract-rmp_port
 
+# TOP VIEWS
+# The top's LEF and Liberty come from its routed database with its SPEF, one corner a session
+# as for the partition; its netlist, SPEF and GDS are the finish stage's 6_final.*
+.PHONY: abstract-vettore_rmp
+abstract-vettore_rmp: final-vettore_rmp
+	if $(call stale,$(call results,vettore_rmp)/vettore_rmp_slow.lib,$(call results,vettore_rmp)/6_final.odb); then \
+	  for corner in slow fast typical; do \
+	    $(call openroad,vettore_rmp,abstract) ABSTRACT_CORNER=$$corner || exit 1; \
+	  done; fi
+
 # CONTINUOUS INTEGRATION
 # The partition through global placement, then the checks that stop a landing
 .PHONY: ci-flow

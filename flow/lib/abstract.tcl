@@ -40,9 +40,9 @@ if {$corner eq "slow"} {
 
 # TREE LATENCY
 # The top delays each partition's clock pins so that the partition's registers meet its own
-if {$corner eq "slow" && $stage eq "6_final"} {
+if {$corner eq "slow" && $stage eq "6_final" && [info exists ::env(ABSTRACT_LATENCY_CLOCKS)]} {
   set latency [open $views/$::env(DESIGN_NAME)_clock.txt w]
-  foreach clock {core_clk tx_clk} {
+  foreach clock $::env(ABSTRACT_LATENCY_CLOCKS) {
     lassign [::clock_arrival::measure $clock] name pins means
     # One corner is loaded, under the timer's default corner name
     if {[dict size $means] != 1} {

@@ -100,3 +100,4 @@ export CLOCK_SLEW_REPAIR = 60
 # ABSTRACT
 export ABSTRACT_STAGE ?= 6_final
 export ABSTRACT_SDC = $(PROJECT_DIR)/constraints/rmp_port.func.sdc
+export ABSTRACT_LATENCY_CLOCKS = core_clk tx_clk

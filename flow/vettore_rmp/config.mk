@@ -127,3 +127,8 @@ export CLOCK_SLEW_REPAIR = 60
 # FINISH
 # The partition's own GDS goes into the top's; the kit's fake SRAMs have none
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/6_final.gds
+
+# ABSTRACT
+# The views for chip integration, written from the routed top (make abstract-vettore_rmp)
+export ABSTRACT_STAGE ?= 6_final
+export ABSTRACT_SDC = $(PROJECT_DIR)/constraints/vettore_rmp.func.sdc
