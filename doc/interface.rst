@@ -114,7 +114,8 @@ Response header beat:
 bits        field        meaning
 ==========  ===========  =====================================================
 [1:0]       kind         0 read data (two beats follow), 1 store done, 2 error
-[3:2]       channel      the request's channel
+[3:2]       channel      the request's channel; for a request whose channel
+                         field is wrong, the channel on which it arrived
 [9:4]       peer         the request's peer
 [25:10]     sequence     the request's send sequence, 0 in the errors for a
                          bad request or a closed peer
@@ -131,7 +132,11 @@ Ordering seen by the host:
 - A bad request (opcode 2 or 3, or a wrong channel field) and a request for
   a closed peer are answered at once with an error carrying sequence 0.
   Their order against other peers' responses, and against outstanding
-  responses of the peer a bad request names, is free.
+  responses of the peer a bad request names, is free. A bad request gets
+  cause 3 whatever the state of the peer it names.
+- A response with status 1 (error at the peer) ends its request as an error
+  (kind 2) with cause 0, the request's sequence and store flag, and no data
+  beats.
 - Responses of different peers of one channel, and of different channels,
   have no order between them.
 
@@ -164,8 +169,10 @@ A received frame is discarded and counted in RX_DISCARD_COUNT when
 or its channel field is not the port's channel, when its type is not
 READ_RSP, STORE_RSP or ACK, or when its length is not 5 beats for READ_RSP
 and 3 for the others. An end beat outside a frame is counted, and so is a
-frame cut by a start beat inside it. The MAC addresses are not checked. A
-frame cut short by a receive reset is dropped and not counted.
+frame cut by a start beat inside it, which begins a new frame. A middle beat
+outside a frame is ignored and not counted. The MAC addresses are not
+checked. A frame cut by a reset is dropped and not counted, while bad frames
+during the sweep are counted as at any time.
 
 Frame beat 0:
 
@@ -221,7 +228,8 @@ The register port is a four-phase handshake on reg_clk. The host drives
 block performs the access and raises ``reg_ack``, with ``reg_rdata`` valid for
 a read. The host lowers ``reg_req`` and the block lowers ``reg_ack``. Fields
 must stay stable while ``reg_req`` is high. A read of an unused address
-returns 0 and a write to it is ignored.
+returns 0 and a write to it is ignored. Every address that the table does not
+list, unaligned ones included, is unused.
 
 ==============  ======  =========  ==================================================
 address         access  reset      register
@@ -235,22 +243,27 @@ address         access  reset      register
                                    included, after which the peer is aborted
                                    instead of a resend. 0 acts as 1 (4 bits)
 0x0018          RW      16384      RESPONSE_TIMEOUT: core cycles that a peer's oldest
-                                   unanswered request may wait (16 bits)
+                                   unanswered request may wait (16 bits, at
+                                   least 4)
 0x001C          RW      32         ACK_DELAY: an ACK frame carries a peer's
-                                   changed response state between ACK_DELAY/2
-                                   and ACK_DELAY core cycles after the change,
-                                   unless a request frame has carried it (8 bits)
+                                   changed response state between 3 and 4 ticks
+                                   of floor(ACK_DELAY/4) cycles (1 cycle for an
+                                   ACK_DELAY below 4) after the change, unless a
+                                   request frame has carried it (8 bits)
 0x0020          RW      0          PEER_START: [15:0] start sequence and [23:16]
                                    session of the next open
 0x0024          WO      --         PEER_CMD: [7:0] peer as {channel, peer},
-                                   [9:8] command: 1 open, 2 close
+                                   [9:8] command: 1 open, 2 close. Commands 0
+                                   and 3, and a close of a closed or aborting
+                                   peer, are ignored. Reads 0
 0x0028          RW      0          PEER_SELECT: {channel, peer} that PEER_STATUS reads
 0x002C          RO      --         PEER_STATUS: [1:0] state (0 closed, 1 resync,
                                    2 open, 3 aborting), [15:8] session,
-                                   [31:16] next send sequence
+                                   [31:16] next send sequence (S+1 from the
+                                   open on)
 0x0030          RO      0          DROP_COUNT: responses dropped by the reorder
                                    window without an ack (no free tag, 32 or
-                                   more ahead of expected, or both frame
+                                   more ahead of expected, or all four frame
                                    registers of the port taken)
 0x0034          RO      0          ABORT_COUNT: aborts taken by the sequencer
 0x1000+0x100p   RO      0          RESEND_COUNT of port p: every resend, counted
@@ -264,9 +277,10 @@ address         access  reset      register
 
 A core reset sets every register to its reset value. A register reset alone
 changes no register, because every register, SCRATCH included, is held in
-core_clk flops. Counters saturate and are cleared only by the core reset. A
-write of RETRY_TIMEOUT or RETRY_LIMIT reaches each partition in ring order
-and applies from the next scan of each slot, to frames already sent as well.
+core_clk flops. Counters are 32 bits, saturate at 0xFFFFFFFF and are cleared
+only by the core reset. A write of RETRY_TIMEOUT or RETRY_LIMIT reaches each
+partition in ring order and applies from the next scan of each slot, to frames
+already sent as well.
 
 Where requests meet
 -------------------
@@ -312,7 +326,7 @@ re-open
 A duplicate response                      Discarded, and the peer owes an ack.
 A response 32 or more ahead of expected,  Dropped without an ack and counted in DROP_COUNT.
 or ahead of a gap with no free tag        The peer's replay sends it again.
-A response whose port has both frame      Dropped without an ack and counted in DROP_COUNT.
+A response whose port has all four frame  Dropped without an ack and counted in DROP_COUNT.
 registers taken
 A reorder bank wanted by several readers  Arrivals first, then the piggyback read, then
                                           the abort. A late piggyback read delays a frame
@@ -357,7 +371,8 @@ port                        dir    clock      function
 ``dn_ack_session[7:0]``     in     core_clk
 ``dn_ack_seq[15:0]``        in     core_clk
 ``dn_ack_map[31:0]``        in     core_clk
-``up_ack_valid``            out    core_clk   this port's ack record
+``up_ack_valid``            out    core_clk   this port's ack record; a frame with
+                                              ack valid 0 gives no ack record
 ``up_ack_peer[5:0]``        out    core_clk
 ``up_ack_session[7:0]``     out    core_clk
 ``up_ack_seq[15:0]``        out    core_clk
@@ -366,7 +381,10 @@ port                        dir    clock      function
                                               checked whole frames only, no backpressure
 ``up_frame_last``           out    core_clk
 ``up_frame_data[127:0]``    out    core_clk
-``dn_abort_valid``          in     core_clk   free every slot and queued frame of a peer
+``dn_abort_valid``          in     core_clk   free every slot and queued frame of a
+                                              peer; a resend of the peer may still
+                                              start up to two cycles after
+                                              dn_abort_* reaches the partition's pins
 ``dn_abort_peer[5:0]``      in     core_clk
 ``dn_abort_session[7:0]``   in     core_clk
 ``up_abort_valid``          out    core_clk   a frame of this peer reached the retry

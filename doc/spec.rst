@@ -75,13 +75,15 @@ payload fills 2.67 beats of 192 bits, so a store takes 5 beats. The idle beat
 covers the MAC's preamble, FCS and gap. A 3-beat frame is 72 bytes, which is
 above the Ethernet minimum.
 
-A channel's two ports carry one store every 3 cycles, which is exactly what
-the host channel delivers. There is no spare cycle on the transmit side, so
-we never send an ACK frame while a request frame can carry the ack, and the
-port choice must keep both ports busy. Reads are limited in the same way on
-the receive side, where two ports bring one read response every 3 cycles and
-the response channel sends one every 3 cycles. Read requests and store
-completions need only 4 cycles and leave a third of their port free.
+A channel's two ports carry one store every 3 cycles, which is exactly what the
+host channel delivers. The rate holds while every owed ack rides on a request of
+its peer; each ACK frame costs its port 4 cycles of stores. There is no spare
+cycle on the transmit side, so we never send an ACK frame while a request frame
+can carry the ack, and the port choice must keep both ports busy. Reads are
+limited in the same way on the receive side, where two ports bring one read
+response every 3 cycles and the response channel sends one every 3 cycles. Read
+requests and store completions need only 4 cycles and leave a third of their
+port free.
 
 Because the response channel has no spare cycle either, the reorder window
 must hand a response to the egress in every third cycle while one is ready.
@@ -248,8 +250,8 @@ Acks and loss
 - When a peer's expected response sequence or map changes, or a duplicate
   response arrives, the peer owes an ack. If no request frame of that peer
   carries it, the sequencer sends an ACK frame on the peer's current port
-  between 3/4 ACK_DELAY and ACK_DELAY cycles after the change (3 to 4 cycles
-  for an ACK_DELAY below 4). It uses the
+  between 3 and 4 ticks of floor(ACK_DELAY/4) cycles (1 cycle for an
+  ACK_DELAY below 4) after the change. It uses the
   other port of the channel only when the current port's pending frame
   register is full. ACK frames carry sequence 0 and are not kept for replay.
 - A duplicate makes the peer owe an ack so that a lost ACK frame is repaired
@@ -286,7 +288,8 @@ back and be dropped before the peer can be opened again.
 
 A request for a closed peer is answered at once with an error of cause 1. A
 bad request (opcode 2 or 3, or a channel field other than its channel) is
-answered at once with cause 3. Both errors carry sequence 0. An error ends a
+answered at once with cause 3, whatever the state of the peer it names. Both
+errors carry sequence 0. An error ends a
 request on our side only. A store that ends in an error may or may not have
 been performed by the peer.
 
@@ -296,9 +299,10 @@ Open
 Software writes PEER_START (start sequence S, session N) and then PEER_CMD
 open for a closed peer. An open of a peer that is not closed is ignored.
 
-1. The sequencer writes the peer's entry in resync state with send and acked
-   both S, and the reorder entry is written with expected S+1, map 0,
-   session N and its open bit set.
+1. The sequencer writes the peer's entry in resync state with acked S and
+   send S+1, the RESYNC frame taking S, and the reorder entry is written
+   with expected S+1, map 0, session N and its open bit set. The open's
+   register access completes after that write.
 2. A RESYNC frame with sequence S and session N is sent on the west port of
    the channel and kept in a replay slot like any frame. It is acknowledged
    like a request and answered by no response.
@@ -320,6 +324,7 @@ an age of 5 ticks the reorder raises ``timeout_*`` and the sequencer aborts
 the peer. Since the first tick comes between 0 and RESPONSE_TIMEOUT/4 after
 the restart, a peer is aborted between 1.0 and 1.25 times RESPONSE_TIMEOUT
 after its oldest unanswered request was sent or its last response arrived.
+A peer whose timeout comes while other aborts wait is aborted after them.
 The timer needs no bank write. Its count saturates at 63, which the 32-request
 stall never reaches.
 
