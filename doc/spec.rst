@@ -1179,8 +1179,8 @@ matcher. The differences come from state that the estimate did not count:
 - The transmit queue holds 3 frames of five 128-bit beats (1,920 flops), and
   the elastic buffer 8 entries of about 195 bits written on rx_clk. Neither
   was in the estimate.
-- At the top, the reorder window holds two 512-bit frame registers per port
-  (about 8,800 flops), and the sequencer a 4-entry pool of 512-bit store data
+- At the top, the reorder window holds four 512-bit frame registers per port
+  (16,384 payload flops), and the sequencer a 4-entry pool of 512-bit store data
   per channel (8,192 flops) besides its request and ack queues. The estimate
   counted the 64 tags and the four 8 x 256-bit ingress buffers, which are a
   small part of this.
