@@ -200,19 +200,29 @@ written under ``build/flow/BLOCK/results/asap7/BLOCK/base/``.
        ``rmp_port_typical.lib``
      - ``make abstract-rmp_port``
      - built from the routed database with its SPEF, one corner a session
-   * - ``vettore_rmp`` netlist and placed database
+   * - ``vettore_rmp`` synthesized netlist and placed database
      - ``make place-vettore_rmp``
-     - built (runs vettore_rmp-05 to -09)
+     - built (runs vettore_rmp-05 to -22)
    * - constraints for the functional and shift modes
        (``constraints/*.func.sdc``, ``constraints/*.shift.sdc``), and the
        flow's own (``constraints/*.flow.sdc``)
      - in the checkout
      - written
-   * - clock tree, routed database, SPEF, GDS, LEF and Liberty of
-       ``vettore_rmp``
+   * - ``vettore_rmp`` clock tree, routed database, netlist, SPEF and GDS
+       (``6_final.*``)
      - ``make final-vettore_rmp``
-     - a first clock tree (run vettore_rmp-09, stopped in its repair);
-       the rest not built
+     - built once, with the router's violations left and no timing repair
+       (run vettore_rmp-16); not signed off
+   * - ``vettore_rmp.lef``, ``vettore_rmp_slow.lib``,
+       ``vettore_rmp_fast.lib``, ``vettore_rmp_typical.lib``
+     - ``make abstract-vettore_rmp``
+     - written from the routed database with its SPEF, one corner a
+       session; not yet built, since no routed top of the present RTL
+       exists
+   * - every view above
+     - ``make views``
+     - both levels' LEF and Liberty and the top's routed netlist, SPEF
+       and GDS
 
 The partition views keep ``scan_en`` free and the scan arcs, so that the top
 finds the paths of its scan ports into the chains. CI writes them from the
