@@ -107,6 +107,8 @@ package rmp_tb_peer_pkg;
     logic [15:0] arrival_mark_sequence [PEERS][64];
     longint arrival_mark_cycle [PEERS][64];
     longint ack_due_from [PEERS];
+    pin_frame_t receive_header [2];
+    bit receive_header_valid [2];
 
     function int port_of(int side);
       return side == 0 ? west : east;
@@ -175,6 +177,8 @@ package rmp_tb_peer_pkg;
         reset_armed[side] = 0;
         reset_asserted[side] = 0;
         reset_start[side] = 0.0;
+        receive_header[side] = '0;
+        receive_header_valid[side] = 0;
       end
     endfunction
 
@@ -571,6 +575,7 @@ package rmp_tb_peer_pkg;
         trace_frames--;
         $display("cycle %0d port %0d out: %s", cycle, port, describe_frame(beats, length));
       end
+      if (log_pins) transmit_log[port].push_back(pin_frame(beats[0], beats[1], length, cycle - longint'(length - 1)));
 
       // headers and format
       if (beats[0][47:0] != {PEER_MAC_PREFIX, 2'(channel), header.peer})
@@ -639,6 +644,21 @@ package rmp_tb_peer_pkg;
         lost_awaited[channel]++;
         frames_lost++;
         return;
+      end
+      // one first copy lost, then that of a later frame on the other port
+      if ((header.frame_type == TYPE_READ_REQ || header.frame_type == TYPE_STORE_REQ) && first
+          && split_pass[channel][peer] >= 0) begin
+        if (split_lost_port[channel].size() == 0 && split_pass[channel][peer] > 0) begin
+          split_pass[channel][peer]--;
+        end else if (split_lost_port[channel].size() == 0
+                     || (split_lost_port[channel][0] != port
+                         && sequence_before(split_lost_sequence[channel][0], header.sequence_number))) begin
+          split_lost_port[channel].push_back(port);
+          split_lost_sequence[channel].push_back(header.sequence_number);
+          if (split_lost_port[channel].size() == 2) split_pass[channel][peer] = -1;
+          frames_lost++;
+          return;
+        end
       end
       if (kill_valid && kill_channel == channel && kill_peer == peer && kill_sequence == header.sequence_number
           && (header.frame_type == TYPE_READ_REQ || header.frame_type == TYPE_STORE_REQ)) begin
@@ -943,6 +963,17 @@ package rmp_tb_peer_pkg;
         if (out.tag == TAG_END && out.forged) faulty_records_delivered[channel]++;
       end
       if (out.tag == TAG_START) note_arrival(side, out);
+
+      // the map is in the second beat
+      if (log_pins && receive_header_valid[side] && out.tag != TAG_IDLE) begin
+        receive_header[side].map = out.data[31:0];
+        receive_log[port].push_back(receive_header[side]);
+        receive_header_valid[side] = 0;
+      end
+      if (log_pins && out.tag == TAG_START) begin
+        receive_header[side] = pin_frame(out.data, '0, out.length, cycle);
+        receive_header_valid[side] = 1;
+      end
       return out;
     endfunction
 

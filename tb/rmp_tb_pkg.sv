@@ -134,6 +134,18 @@ package rmp_tb_pkg;
     logic [31:0] data;
   } register_command_t;
 
+  typedef struct packed {
+    longint start;                         // core cycle of the start beat
+    logic [3:0] frame_type;
+    logic [5:0] peer;
+    logic [7:0] session;
+    logic [15:0] sequence_number;
+    logic [15:0] ack;
+    logic ack_valid;
+    logic [31:0] map;
+    logic [2:0] length;
+  } pin_frame_t;
+
   // Loop bounds read from variables keep Verilator from unrolling the loops over peers and slots,
   // which would otherwise multiply the generated C++ by the array sizes.
   int peer_range = PEERS;
@@ -279,6 +291,20 @@ package rmp_tb_pkg;
     return beats;
   endfunction
 
+  function automatic pin_frame_t pin_frame(logic [191:0] first_beat, logic [191:0] second_beat, int length, longint start);
+    pin_frame_t frame;
+    frame.start = start;
+    frame.frame_type = first_beat[115:112];
+    frame.peer = first_beat[123:118];
+    frame.session = first_beat[131:124];
+    frame.sequence_number = first_beat[147:132];
+    frame.ack = first_beat[163:148];
+    frame.ack_valid = first_beat[164];
+    frame.map = second_beat[31:0];
+    frame.length = 3'(length);
+    return frame;
+  endfunction
+
   function automatic int frame_length(logic [3:0] frame_type);
     return (frame_type == TYPE_READ_RSP || frame_type == TYPE_STORE_REQ) ? 5 : 3;
   endfunction
@@ -330,6 +356,12 @@ package rmp_tb_pkg;
   int lost_awaited [CHANNELS];             // such lost copies not yet resent
   ack_record_t faulty_records [CHANNELS][$];  // sent as ACK frames in place of the peer's own ack and map
   int faulty_records_delivered [CHANNELS];     // their end beats at the receive pins
+  int split_pass [CHANNELS][PEERS];        // first copies to pass before one is lost and then the next on the other port, or -1
+  int split_lost_port [CHANNELS][$];       // port and sequence of each first copy lost that way
+  logic [15:0] split_lost_sequence [CHANNELS][$];
+  bit log_pins = 0;
+  pin_frame_t transmit_log [PORTS][$];     // every frame at the MAC transmit pins, resends included
+  pin_frame_t receive_log [PORTS][$];      // every frame at the MAC receive pins
 
   bit kill_valid = 0;
   int kill_channel = 0;
@@ -452,6 +484,7 @@ package rmp_tb_pkg;
         batch_release[channel][peer] = 0;
         batch_side[channel][peer] = -1;
         lose_next_request[channel][peer] = 0;
+        split_pass[channel][peer] = -1;
         tail_pair[channel][peer] = 0;
         forced_side[channel][peer] = -1;
         resync_drop[channel][peer] = 0;
