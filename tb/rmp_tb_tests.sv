@@ -1484,6 +1484,202 @@ package rmp_tb_tests_pkg;
       check_register(REG_ABORT_COUNT, 3, "ABORT_COUNT after the idle time");
     endtask
 
+    // FRAMES AT THE PINS
+    function int copies_before(int port, int peer, logic [15:0] sequence_number, longint limit);
+      int copies;
+      copies = 0;
+      foreach (transmit_log[port][index])
+        if (transmit_log[port][index].start < limit && is_copy(transmit_log[port][index], peer, sequence_number)) copies++;
+      return copies;
+    endfunction
+
+    function bit is_copy(pin_frame_t frame, int peer, logic [15:0] sequence_number);
+      return (frame.frame_type == TYPE_READ_REQ || frame.frame_type == TYPE_STORE_REQ)
+             && frame.peer == 6'(peer) && frame.sequence_number == sequence_number;
+    endfunction
+
+    // Start of the first copy after a cycle, or -1.
+    function longint copy_after(int port, int peer, logic [15:0] sequence_number, longint after);
+      foreach (transmit_log[port][index])
+        if (transmit_log[port][index].start > after && is_copy(transmit_log[port][index], peer, sequence_number))
+          return transmit_log[port][index].start;
+      return -1;
+    endfunction
+
+    // The records of both ports of a channel, oldest first.
+    function void channel_records(int channel, int peer, logic [7:0] session_number, ref pin_frame_t records [$],
+                                  ref int ports [$]);
+      int position [2];
+      int side;
+      pin_frame_t frame;
+      records.delete();
+      ports.delete();
+      position = '{0, 0};
+      forever begin
+        side = -1;
+        for (int candidate = 0; candidate < 2; candidate++)
+          if (position[candidate] < receive_log[channel + 4 * candidate].size()
+              && (side < 0 || receive_log[channel + 4 * candidate][position[candidate]].start
+                              < receive_log[channel + 4 * side][position[side]].start))
+            side = candidate;
+        if (side < 0) return;
+        frame = receive_log[channel + 4 * side][position[side]];
+        position[side]++;
+        if (frame.ack_valid && frame.peer == 6'(peer) && frame.session == session_number) begin
+          records.push_back(frame);
+          ports.push_back(channel + 4 * side);
+        end
+      end
+    endfunction
+
+    // Start of the first record of a peer with this cumulative ack on either port of a channel, or -1.
+    function longint first_record(int channel, int peer, logic [7:0] session_number, logic [15:0] ack, output int port);
+      pin_frame_t records [$];
+      int ports [$];
+      channel_records(channel, peer, session_number, records, ports);
+      port = -1;
+      foreach (records[index])
+        if (records[index].ack == ack) begin
+          port = ports[index];
+          return records[index].start;
+        end
+      return -1;
+    endfunction
+
+    // A record marks the frame at its cumulative ack missing on a port where that frame was sent once and
+    // where a later frame that its map acknowledges was sent, and the frame must then be resent at once.
+    // The first such record of each frame sets its deadline. Returns how many frames the rule covered.
+    function int check_missing_resends(int channel, int peer, logic [7:0] session_number, string name);
+      pin_frame_t records [$];
+      int record_ports [$];
+      logic [15:0] covered [$];
+      int covered_port [$];
+      logic [15:0] later;
+      logic [15:0] witness;
+      longint first_copy;
+      longint resend;
+      bit seen;
+      bit witnessed;
+      int port;
+
+      channel_records(channel, peer, session_number, records, record_ports);
+      foreach (records[index]) begin
+        for (int side = 0; side < 2; side++) begin
+          port = channel + 4 * side;
+          seen = 0;
+          foreach (covered[entry]) if (covered[entry] == records[index].ack && covered_port[entry] == port) seen = 1;
+          if (seen || copies_before(port, peer, records[index].ack, records[index].start) != 1) continue;
+          first_copy = copy_after(port, peer, records[index].ack, -1);
+          witness = '0;
+          witnessed = 0;
+          for (int bit_index = 0; bit_index < map_range && !witnessed; bit_index++) begin
+            later = records[index].ack + 16'(bit_index + 1);
+            if (records[index].map[bit_index] && copy_after(port, peer, later, -1) > first_copy) begin
+              witnessed = 1;
+              witness = later;
+            end
+          end
+          if (!witnessed) continue;
+          covered.push_back(records[index].ack);
+          covered_port.push_back(port);
+          resend = copy_after(port, peer, records[index].ack, first_copy);
+          if (resend < 0 && cycle <= records[index].start + MISSING_RESEND_CYCLES) continue;
+          if (resend < 0 || resend > records[index].start + MISSING_RESEND_CYCLES)
+            fail($sformatf("%s: frame %0d, sent once on port %0d, was not resent within %0d cycles of the ack record at cycle %0d on port %0d (cumulative ack %0d, map %h), which acknowledges frame %0d sent after it on port %0d; a missing frame must be resent at once (%s)",
+                           name, records[index].ack, port, MISSING_RESEND_CYCLES, records[index].start, record_ports[index],
+                           records[index].ack, records[index].map, witness, port,
+                           resend < 0 ? "no resend yet" : $sformatf("resent at cycle %0d, %0d after the record and %0d after its first copy",
+                                                                 resend, resend - records[index].start, resend - first_copy)));
+        end
+      end
+      return covered.size();
+    endfunction
+
+    // LOSS BEHIND A RELEASED FRAME
+    // A burst of stores spreads a peer over both ports. The first copy of frame a is lost on its port P and
+    // then that of the next frame b on the other port Q. Later frames of both ports arrive, so the peer's acks
+    // show a missing on P while their maps release Q's later frames. Once a is resent, the cumulative ack
+    // reaches b, whose later frames on Q were released by the earlier records.
+    task test_split_loss();
+      logic [31:0] status;
+      int peer;
+      logic [7:0] session_number;
+      longint start;
+      longint record_start [CHANNELS];
+      int record_port [CHANNELS];
+      longint first_copy;
+      bit waiting;
+      int covered;
+
+      peer = 12;
+      session_number = 8'hB1;
+      configure(3000, 15, 16384, 32);
+      peer_response_delay = 6;
+      for (int port = 0; port < PORTS; port++) begin
+        delay_down[port] = random_range(5, 30);
+        delay_up[port] = random_range(5, 30);
+      end
+      for (int channel = 0; channel < CHANNELS; channel++) open_peer(channel, peer, 16'h0800, session_number, 0);
+      wait_peer_state(3, peer, STATE_OPEN, 3000, status);
+
+      log_pins = 1;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        split_pass[channel][peer] = channel;
+        for (int index = 0; index < 8; index++) issue_store(channel, peer, index);
+      end
+      start = cycle;
+      while (cycle - start < 600 && (split_lost_port[0].size() < 2 || split_lost_port[1].size() < 2
+                                     || split_lost_port[2].size() < 2 || split_lost_port[3].size() < 2))
+        @(core_edge);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (split_lost_port[channel].size() < 2) begin
+          fail($sformatf("split loss, channel %0d: %0d first copies lost of the two planned, so the stores never reached both ports after the first loss",
+                         channel, split_lost_port[channel].size()));
+          return;
+        end
+
+      // every record checked as it comes, until the one whose cumulative ack is b has had its time
+      for (int channel = 0; channel < CHANNELS; channel++) record_start[channel] = -1;
+      start = cycle;
+      waiting = 1;
+      while (waiting && cycle - start < 1500) begin
+        wait_cycles(16);
+        waiting = 0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          void'(check_missing_resends(channel, peer, session_number, $sformatf("split loss, channel %0d peer %0d", channel, peer)));
+          if (record_start[channel] < 0)
+            record_start[channel] = first_record(channel, peer, session_number, split_lost_sequence[channel][1],
+                                                 record_port[channel]);
+          if (record_start[channel] < 0 || cycle <= record_start[channel] + MISSING_RESEND_CYCLES) waiting = 1;
+        end
+      end
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (record_start[channel] < 0) begin
+          fail($sformatf("split loss, channel %0d: no ack record with cumulative ack %0d within 1500 cycles, so frame %0d lost on port %0d was not repaired",
+                         channel, split_lost_sequence[channel][1], split_lost_sequence[channel][0], split_lost_port[channel][0]));
+          return;
+        end
+        covered = check_missing_resends(channel, peer, session_number, $sformatf("split loss, channel %0d peer %0d", channel, peer));
+        if (covered < 2)
+          fail($sformatf("split loss, channel %0d: the missing-frame rule covered %0d of the two lost frames (%0d on port %0d, %0d on port %0d)",
+                         channel, covered, split_lost_sequence[channel][0], split_lost_port[channel][0],
+                         split_lost_sequence[channel][1], split_lost_port[channel][1]));
+      end
+
+      wait_ended(2500, "stores after the split loss");
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        void'(check_missing_resends(channel, peer, session_number, $sformatf("split loss, channel %0d peer %0d", channel, peer)));
+        first_copy = copy_after(split_lost_port[channel][1], peer, split_lost_sequence[channel][1], -1);
+        $display("split loss, channel %0d: frame %0d lost on port %0d and frame %0d on port %0d; the first record with cumulative ack %0d reached port %0d at cycle %0d, and frame %0d was resent %0d cycles later (bound %0d)",
+                 channel, split_lost_sequence[channel][0], split_lost_port[channel][0], split_lost_sequence[channel][1],
+                 split_lost_port[channel][1], split_lost_sequence[channel][1], record_port[channel], record_start[channel],
+                 split_lost_sequence[channel][1],
+                 copy_after(split_lost_port[channel][1], peer, split_lost_sequence[channel][1], first_copy) - record_start[channel],
+                 MISSING_RESEND_CYCLES);
+      end
+      log_pins = 0;
+    endtask
+
   endclass
 
 endpackage
