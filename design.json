@@ -194,7 +194,8 @@
    "+test=ack_ahead",
    "+test=stale_session",
    "+test=slow_responder",
-   "+test=split_loss"
+   "+test=split_loss",
+   "+test=timeout_scan"
   ],
   "timescale": "1ns/1ps"
  },

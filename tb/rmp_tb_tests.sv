@@ -1680,6 +1680,114 @@ package rmp_tb_tests_pkg;
       log_pins = 0;
     endtask
 
+    // TIMEOUT SCAN WITH A FULL RESEND QUEUE
+    // Between one copy of a frame and the next at the transmit pins, the time past RETRY_TIMEOUT in which
+    // the port sent no other frame is the time the scan took to find the frame. Each frame counts as its
+    // beats and the idle beat after it. The worst copy of the port is returned, as a message if it fails.
+    function string check_timeout_resends(int port, int peer, int retry_timeout, ref longint worst_late,
+                                          ref longint worst_idle);
+      pin_frame_t frame;
+      longint next_copy;
+      longint due;
+      longint late;
+      longint busy;
+      longint overlap_start;
+      longint overlap_end;
+      longint port_idle;
+      string message;
+      port_idle = -1;
+      message = "";
+      foreach (transmit_log[port][index]) begin
+        frame = transmit_log[port][index];
+        if (!is_copy(frame, peer, frame.sequence_number)) continue;
+        next_copy = copy_after(port, peer, frame.sequence_number, frame.start);
+        if (next_copy < 0) continue;
+        due = frame.start + retry_timeout;
+        late = next_copy - due;
+        busy = 0;
+        foreach (transmit_log[port][other]) begin
+          if (other == index || transmit_log[port][other].start == next_copy) continue;
+          overlap_start = transmit_log[port][other].start > due ? transmit_log[port][other].start : due;
+          overlap_end = transmit_log[port][other].start + transmit_log[port][other].length + 1;
+          if (overlap_end > next_copy) overlap_end = next_copy;
+          if (overlap_end > overlap_start) busy += overlap_end - overlap_start;
+        end
+        if (late > worst_late) worst_late = late;
+        if (late - busy > worst_idle) worst_idle = late - busy;
+        if (late - busy > SCAN_CYCLES && late - busy > port_idle) begin
+          port_idle = late - busy;
+          message = $sformatf("timeout scan, port %0d: frame %0d was resent at cycle %0d, %0d cycles after it fell due at cycle %0d (sent at cycle %0d, RETRY_TIMEOUT %0d), while the port sent other frames for only %0d of them; a due frame must be resent within the scan's %0d cycles and the port time of the frames ahead of it",
+                              port, frame.sequence_number, next_copy, late, due, frame.start, retry_timeout, busy, SCAN_CYCLES);
+        end
+      end
+      return message;
+    endfunction
+
+    // Every request frame of one peer per channel is lost on both ports for three timeouts and 700 cycles,
+    // so that every frame falls due again and again while the resend queue is full.
+    task test_timeout_scan();
+      logic [31:0] status;
+      int peer;
+      int retry_timeout;
+      longint start;
+      longint worst_late;
+      longint worst_idle;
+      int copies [PORTS];
+      logic [31:0] resends;
+      string message;
+      string first_message;
+
+      peer = 20;
+      retry_timeout = 160;
+      configure(retry_timeout, 15, 16384, 32);
+      set_delays(8, 8);
+      for (int channel = 0; channel < CHANNELS; channel++) open_peer(channel, peer, 16'h0A00, 8'hB2, 0);
+      wait_peer_state(3, peer, STATE_OPEN, 3000, status);
+
+      log_pins = 1;
+      for (int port = 0; port < PORTS; port++) dead_down[port] = 1;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int index = 0; index < 30; index++) issue_random(channel, peer, 8, 500);
+      start = cycle;
+      while (transmit_log[0].size() == 0 && cycle - start < 400) @(core_edge);
+      if (transmit_log[0].size() == 0) begin
+        fail("timeout scan: no frame reached port 0 within 400 cycles of the requests");
+        return;
+      end
+      wait_cycles(3 * retry_timeout + 700);
+      for (int port = 0; port < PORTS; port++) dead_down[port] = 0;
+      wait_ended(4000, "requests after the lost copies");
+
+      worst_late = 0;
+      worst_idle = 0;
+      first_message = "";
+      for (int port = 0; port < PORTS; port++) begin
+        message = check_timeout_resends(port, peer, retry_timeout, worst_late, worst_idle);
+        if (message != "") $display("%s", message);
+        if (message != "" && first_message == "") first_message = message;
+      end
+      $display("timeout scan: a resend at most %0d cycles past RETRY_TIMEOUT %0d, of which at most %0d with the port idle (bound %0d)",
+               worst_late, retry_timeout, worst_idle, SCAN_CYCLES);
+      if (first_message != "") fail(first_message);
+
+      // every copy after the first is a resend
+      for (int port = 0; port < PORTS; port++) begin
+        copies[port] = 0;
+        foreach (transmit_log[port][index])
+          if (is_copy(transmit_log[port][index], peer, transmit_log[port][index].sequence_number)
+              && copy_after(port, peer, transmit_log[port][index].sequence_number, -1) != transmit_log[port][index].start)
+            copies[port]++;
+        read_register(REG_RESEND_COUNT + 16'(port * 16'h100), resends);
+        if (resends != 32'(copies[port]))
+          fail($sformatf("timeout scan: RESEND_COUNT of port %0d reads %0d, and the port sent %0d copies after the first",
+                         port, resends, copies[port]));
+      end
+      message = "";
+      for (int port = 0; port < PORTS; port++) message = {message, $sformatf(" %0d", copies[port])};
+      $display("timeout scan: copies after the first on ports 0 to 7:%s, as RESEND_COUNT reads", message);
+      log_pins = 0;
+    endtask
+
   endclass
 
 endpackage

@@ -291,6 +291,7 @@ module vettore_rmp_tb;
       "stale_session": tests.test_stale_session();
       "slow_responder": tests.test_slow_responder();
       "split_loss": tests.test_split_loss();
+      "timeout_scan": tests.test_timeout_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
