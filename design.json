@@ -193,7 +193,9 @@
    "+test=random +seed=2",
    "+test=ack_ahead",
    "+test=stale_session",
-   "+test=slow_responder"
+   "+test=slow_responder",
+   "+test=split_loss",
+   "+test=timeout_scan"
   ],
   "timescale": "1ns/1ps"
  },
