@@ -807,6 +807,16 @@ package rmp_tb_peer_pkg;
         end
       end
 
+      // paced responses leave from behind the first parked one, which stays back
+      for (int index = 0; index < peer_range; index++) begin
+        while (paced_send[channel][index] > 0 && parked[index].size() > 1) begin
+          item = parked[index][1];
+          parked[index].delete(1);
+          send_response(item, paced_side[channel][index]);
+          paced_send[channel][index]--;
+        end
+      end
+
       // parked responses leave in pairs, one on each port, or all on the port that batch_side names, or
       // all but the first on the east port with the first one on the west port tail_gap cycles behind the last
       for (int index = 0; index < peer_range; index++) begin

@@ -318,6 +318,8 @@ package rmp_tb_pkg;
   int batch_side [CHANNELS][PEERS];        // port side of every released response, or -1 to alternate
   bit tail_pair [CHANNELS][PEERS];         // release the first parked response last, on the west port
   int tail_gap = 3;                        // receive cycles from the start of the run's last frame
+  int paced_send [CHANNELS][PEERS];        // parked responses to send now, from behind the first one
+  int paced_side [CHANNELS][PEERS];        // port side of those responses
   int forced_side [CHANNELS][PEERS];
   int resync_drop [CHANNELS][PEERS];
   bit hold_requests [CHANNELS][PEERS];     // request frames wait unread at the peer
@@ -387,6 +389,8 @@ package rmp_tb_pkg;
   longint ready_rise_cycle [CHANNELS];
   bit log_accepts = 0;
   longint store_accept_times [CHANNELS][$];
+  bit log_responses = 0;
+  longint response_times [CHANNELS][$];    // cycles of the normal responses ended while logged
   longint last_accept_cycle [CHANNELS];
 
   // REFERENCE MODEL
@@ -453,6 +457,8 @@ package rmp_tb_pkg;
         batch_side[channel][peer] = -1;
         lose_next_request[channel][peer] = 0;
         tail_pair[channel][peer] = 0;
+        paced_send[channel][peer] = 0;
+        paced_side[channel][peer] = 0;
         forced_side[channel][peer] = -1;
         resync_drop[channel][peer] = 0;
         hold_requests[channel][peer] = 0;
@@ -616,6 +622,7 @@ package rmp_tb_pkg;
     case (outcome)
       OUTCOME_NORMAL: begin
         responses_normal++;
+        if (log_responses) response_times[channel].push_back(cycle);
         if (kind == KIND_READ_DATA && entry.opcode != OP_READ)
           fail($sformatf("%s: read data for a store, sequence %0d", name, sequence_number));
         if (kind == KIND_STORE_DONE && entry.opcode != OP_STORE)
