@@ -193,7 +193,8 @@
    "+test=random +seed=2",
    "+test=ack_ahead",
    "+test=stale_session",
-   "+test=slow_responder"
+   "+test=slow_responder",
+   "+test=held_tags"
   ],
   "timescale": "1ns/1ps"
  },

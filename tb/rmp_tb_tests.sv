@@ -1484,6 +1484,109 @@ package rmp_tb_tests_pkg;
       check_register(REG_ABORT_COUNT, 3, "ABORT_COUNT after the idle time");
     endtask
 
+    // HELD TAGS
+    // Each of three peers has 32 reads outstanding and answers all but the first ahead of its gap, 31, 31
+    // and 2 responses, one every spacing cycles on alternate ports. Nothing else is held, so every one of
+    // the 64 arrivals finds a free tag and must be held, the last one in the last free tag.
+    task held_tag_round(int spacing);
+      int channels [3] = '{0, 1, 2};
+      int peers [3] = '{20, 21, 22};
+      int ahead [3] = '{31, 31, 2};
+      int seen [3];
+      logic [15:0] first [3];
+      logic [31:0] expected_map;
+      logic [31:0] missing;
+      logic [31:0] drops_before;
+      logic [31:0] drops_after;
+      int arrivals_before;
+      int left_out;
+      int sent;
+      int channel;
+      int peer;
+      longint start;
+
+      read_register(REG_DROP_COUNT, drops_before);
+      for (int index = 0; index < 3; index++) begin
+        channel = channels[index];
+        peer = peers[index];
+        batch_hold[channel][peer] = 1;
+        first[index] = next_sequence[channel][peer];
+        seen[index] = requests_seen[channel][peer];
+        for (int request = 0; request < WINDOW; request++) issue_read(channel, peer, request % 8);
+      end
+      start = cycle;
+      for (int index = 0; index < 3; index++)
+        while (requests_seen[channels[index]][peers[index]] < seen[index] + WINDOW && cycle - start < 2000) @(core_edge);
+      for (int index = 0; index < 3; index++)
+        if (requests_seen[channels[index]][peers[index]] < seen[index] + WINDOW) begin
+          fail($sformatf("held tags: channel %0d peer %0d sent %0d of its %0d reads", channels[index], peers[index],
+                         requests_seen[channels[index]][peers[index]] - seen[index], WINDOW));
+          return;
+        end
+      wait_cycles(60);
+
+      // responses ahead of the gaps, taken in turn from the three peers
+      arrivals_before = held_arrivals;
+      sent = 0;
+      for (int step = 0; step < WINDOW - 1; step++) begin
+        for (int index = 0; index < 3; index++) begin
+          if (step < ahead[index]) begin
+            paced_side[channels[index]][peers[index]] = sent % 2;
+            paced_send[channels[index]][peers[index]]++;
+            sent++;
+            wait_cycles(spacing);
+          end
+        end
+      end
+      start = cycle;
+      while (held_arrivals < arrivals_before + sent && cycle - start < 500) @(core_edge);
+      if (held_arrivals != arrivals_before + sent) begin
+        fail($sformatf("held tags: %0d of the %0d responses ahead of a gap reached the pins", held_arrivals - arrivals_before, sent));
+        return;
+      end
+
+      // every arrival must show in the next ack map of its peer
+      wait_cycles(settings[3] + ACK_SLACK_CYCLES);
+      left_out = 0;
+      for (int index = 0; index < 3; index++) begin
+        channel = channels[index];
+        peer = peers[index];
+        expected_map = (32'd1 << ahead[index]) - 32'd1;
+        missing = response_ack_seen[channel][peer] == first[index] ? expected_map & ~response_map_seen[channel][peer] : expected_map;
+        left_out += $countones(missing);
+        $display("held tags, %0d cycles apart: channel %0d peer %0d acked %0d map %h, expected %0d map %h",
+                 spacing, channel, peer, response_ack_seen[channel][peer], response_map_seen[channel][peer],
+                 first[index], expected_map);
+      end
+      read_register(REG_DROP_COUNT, drops_after);
+      $display("held tags, %0d cycles apart: %0d responses ahead of a gap, %0d left out of the ack maps, DROP_COUNT %0d to %0d",
+               spacing, sent, left_out, drops_before, drops_after);
+      if (drops_after != drops_before || left_out != 0)
+        fail($sformatf("held tags, %0d cycles apart: %0d of %0d responses ahead of a gap were dropped (DROP_COUNT %0d to %0d, %0d left out of the ack maps), while a response expected + 1 to expected + 31 that finds a free tag must be held, and 64 tags serve these 64",
+                       spacing, drops_after - drops_before, sent, drops_before, drops_after, left_out));
+
+      // the withheld responses close every gap, on one port each so that none is held
+      for (int index = 0; index < 3; index++) begin
+        batch_hold[channels[index]][peers[index]] = 0;
+        batch_side[channels[index]][peers[index]] = 0;
+        batch_release[channels[index]][peers[index]] = 1;
+      end
+      wait_ended(3000, "reads after the gaps closed");
+      for (int index = 0; index < 3; index++) batch_side[channels[index]][peers[index]] = -1;
+      check_register(REG_DROP_COUNT, drops_before, $sformatf("DROP_COUNT after the held tags at %0d cycles apart", spacing));
+    endtask
+
+    task test_held_tags();
+      logic [31:0] status;
+      open_peer(0, 20, 16'hFFE8, 8'hB1, 0);
+      open_peer(1, 21, 16'hFFE8, 8'hB1, 0);
+      open_peer(2, 22, 16'hFFE8, 8'hB1, 0);
+      wait_peer_state(2, 22, STATE_OPEN, 3000, status);
+      held_tag_round(30);
+      held_tag_round(6);
+      $display("held tags: all 64 responses ahead of a gap held at 30 and at 6 cycles apart, DROP_COUNT 0");
+    endtask
+
   endclass
 
 endpackage

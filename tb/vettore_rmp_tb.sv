@@ -290,6 +290,7 @@ module vettore_rmp_tb;
       "ack_ahead": tests.test_ack_ahead();
       "stale_session": tests.test_stale_session();
       "slow_responder": tests.test_slow_responder();
+      "held_tags": tests.test_held_tags();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
