@@ -194,7 +194,8 @@
    "+test=ack_ahead",
    "+test=stale_session",
    "+test=slow_responder",
-   "+test=held_tags"
+   "+test=held_tags",
+   "+test=random_reads"
   ],
   "timescale": "1ns/1ps"
  },

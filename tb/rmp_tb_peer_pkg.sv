@@ -621,6 +621,7 @@ package rmp_tb_peer_pkg;
         end
         if (log_frames && first && header.frame_type == TYPE_STORE_REQ)
           tx_frame_times[port].push_back($realtime / period_ns);
+        if (log_responses && first && header.frame_type == TYPE_READ_REQ) read_requests_logged[port]++;
       end
 
       // targeted drops

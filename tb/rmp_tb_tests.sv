@@ -1587,6 +1587,80 @@ package rmp_tb_tests_pkg;
       $display("held tags: all 64 responses ahead of a gap held at 30 and at 6 cycles apart, DROP_COUNT 0");
     endtask
 
+    // READS TO RANDOM PEERS
+    // The figure of a channel runs from the first to the last read response that ends in the window.
+    // Each response takes three beats, so it is exactly 3.0 when no response cycle is lost in between.
+    // The link delays change while the reads go on, and the warm-up covers the change.
+    task random_read_phase(int west, int east, output real slowest, output int slowest_channel);
+      longint span;
+      int count;
+      real rate;
+      string line;
+
+      set_delays(west, east);
+      for (int channel = 0; channel < CHANNELS; channel++) response_times[channel].delete();
+      wait_cycles(2000);
+      for (int port = 0; port < PORTS; port++) read_requests_logged[port] = 0;
+      log_responses = 1;
+      wait_cycles(6000);
+      log_responses = 0;
+      line = "";
+      for (int port = 0; port < PORTS; port++)
+        line = {line, $sformatf(" %0.2f", read_requests_logged[port] > 0 ? 6000.0 / read_requests_logged[port] : 6000.0)};
+      $display("random reads, links %0d and %0d: cycles per read request sent on ports 0 to 7:%s", west, east, line);
+
+      slowest = 0.0;
+      slowest_channel = 0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        count = response_times[channel].size();
+        span = count > 1 ? response_times[channel][count - 1] - response_times[channel][0] : 0;
+        rate = count > 1 ? real'(span) / real'(count - 1) : 6000.0;
+        $display("random reads, links %0d and %0d: channel %0d, %0d read responses in 6000 cycles, %0d cycles first to last, %0.4f cycles per response, %0d cycles lost",
+                 west, east, channel, count, span, rate, count > 1 ? span - 3 * (count - 1) : 0);
+        if (rate > slowest) begin
+          slowest = rate;
+          slowest_channel = channel;
+        end
+      end
+    endtask
+
+    task test_random_reads();
+      logic [31:0] status;
+      logic [31:0] dropped;
+      real slowest [2];
+      int slowest_channel [2];
+
+      // The peer model times its own resends from when it queues a response, and its queue can hold
+      // several hundred cycles of responses here, so its timeout is kept out of this loss-free run.
+      peer_response_delay = 0;
+      peer_ack_delay = 96;
+      peer_retry_timeout = 20000;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        traffic_peers[channel].delete();
+        for (int peer = 1; peer <= 8; peer++) begin
+          open_peer(channel, peer, 16'h2400, 8'hC1, 0);
+          traffic_peers[channel].push_back(peer);
+        end
+      end
+      wait_peer_state(3, 8, STATE_OPEN, 3000, status);
+      traffic_read_permille = 1000;
+      traffic_depth = 1 << 30;
+      traffic_addresses = 64;
+
+      start_traffic();
+      random_read_phase(10, 10, slowest[0], slowest_channel[0]);
+      random_read_phase(30, 10, slowest[1], slowest_channel[1]);
+      traffic_on = 0;
+      wait_ended(4000, "reads to random peers");
+      read_register(REG_DROP_COUNT, dropped);
+      $display("random reads: DROP_COUNT %0d, %0d resends by the peer model", dropped, peer_resends);
+      if (slowest[0] > 3.0 || slowest[1] > 3.0)
+        fail($sformatf("random reads: %0.4f cycles per read response on channel %0d with 10-cycle links, %0.4f on channel %0d with 20 more on ports 0 to 3, while a host channel must carry one read response every 3 cycles",
+                       slowest[0], slowest_channel[0], slowest[1], slowest_channel[1]));
+      else
+        $display("random reads: 3.0000 cycles per read response on every channel with both link settings");
+    endtask
+
   endclass
 
 endpackage

@@ -291,6 +291,7 @@ module vettore_rmp_tb;
       "stale_session": tests.test_stale_session();
       "slow_responder": tests.test_slow_responder();
       "held_tags": tests.test_held_tags();
+      "random_reads": tests.test_random_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
