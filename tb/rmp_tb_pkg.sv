@@ -391,7 +391,7 @@ package rmp_tb_pkg;
   longint store_accept_times [CHANNELS][$];
   bit log_responses = 0;
   longint response_times [CHANNELS][$];    // cycles of the normal responses ended while logged
-  int read_requests_logged [PORTS];         // first copies of read requests at the transmit pins meanwhile
+  int read_requests_logged [PORTS];        // first copies of read requests at the transmit pins meanwhile
   longint last_accept_cycle [CHANNELS];
 
   // REFERENCE MODEL

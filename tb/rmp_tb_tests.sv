@@ -1562,7 +1562,7 @@ package rmp_tb_tests_pkg;
       $display("held tags, %0d cycles apart: %0d responses ahead of a gap, %0d left out of the ack maps, DROP_COUNT %0d to %0d",
                spacing, sent, left_out, drops_before, drops_after);
       if (drops_after != drops_before || left_out != 0)
-        fail($sformatf("held tags, %0d cycles apart: %0d of %0d responses ahead of a gap were dropped (DROP_COUNT %0d to %0d, %0d left out of the ack maps), while a response expected + 1 to expected + 31 that finds a free tag must be held, and 64 tags serve these 64",
+        fail($sformatf("held tags, %0d cycles apart: %0d of %0d responses ahead of a gap dropped (DROP_COUNT %0d to %0d, %0d missing from the ack maps), where a response expected + 1 to expected + 31 that finds a free tag must be held",
                        spacing, drops_after - drops_before, sent, drops_before, drops_after, left_out));
 
       // the withheld responses close every gap, on one port each so that none is held
