@@ -195,7 +195,9 @@
    "+test=stale_session",
    "+test=slow_responder",
    "+test=split_loss",
-   "+test=timeout_scan"
+   "+test=timeout_scan",
+   "+test=held_tags",
+   "+test=random_reads"
   ],
   "timescale": "1ns/1ps"
  },

@@ -626,6 +626,7 @@ package rmp_tb_peer_pkg;
         end
         if (log_frames && first && header.frame_type == TYPE_STORE_REQ)
           tx_frame_times[port].push_back($realtime / period_ns);
+        if (log_responses && first && header.frame_type == TYPE_READ_REQ) read_requests_logged[port]++;
       end
 
       // targeted drops
@@ -824,6 +825,16 @@ package rmp_tb_peer_pkg;
         if (open_state[peer] && session[peer] == item.session) begin
           if (batch_hold[channel][peer]) parked[peer].push_back(item);
           else send_response(item, -1);
+        end
+      end
+
+      // paced responses leave from behind the first parked one, which stays back
+      for (int index = 0; index < peer_range; index++) begin
+        while (paced_send[channel][index] > 0 && parked[index].size() > 1) begin
+          item = parked[index][1];
+          parked[index].delete(1);
+          send_response(item, paced_side[channel][index]);
+          paced_send[channel][index]--;
         end
       end
 

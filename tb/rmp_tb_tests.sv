@@ -1788,6 +1788,183 @@ package rmp_tb_tests_pkg;
       log_pins = 0;
     endtask
 
+    // HELD TAGS
+    // Each of three peers has 32 reads outstanding and answers all but the first ahead of its gap, 31, 31
+    // and 2 responses, one every spacing cycles on alternate ports. Nothing else is held, so every one of
+    // the 64 arrivals finds a free tag and must be held, the last one in the last free tag.
+    task held_tag_round(int spacing);
+      int channels [3] = '{0, 1, 2};
+      int peers [3] = '{20, 21, 22};
+      int ahead [3] = '{31, 31, 2};
+      int seen [3];
+      logic [15:0] first [3];
+      logic [31:0] expected_map;
+      logic [31:0] missing;
+      logic [31:0] drops_before;
+      logic [31:0] drops_after;
+      int arrivals_before;
+      int left_out;
+      int sent;
+      int channel;
+      int peer;
+      longint start;
+
+      read_register(REG_DROP_COUNT, drops_before);
+      for (int index = 0; index < 3; index++) begin
+        channel = channels[index];
+        peer = peers[index];
+        batch_hold[channel][peer] = 1;
+        first[index] = next_sequence[channel][peer];
+        seen[index] = requests_seen[channel][peer];
+        for (int request = 0; request < WINDOW; request++) issue_read(channel, peer, request % 8);
+      end
+      start = cycle;
+      for (int index = 0; index < 3; index++)
+        while (requests_seen[channels[index]][peers[index]] < seen[index] + WINDOW && cycle - start < 2000) @(core_edge);
+      for (int index = 0; index < 3; index++)
+        if (requests_seen[channels[index]][peers[index]] < seen[index] + WINDOW) begin
+          fail($sformatf("held tags: channel %0d peer %0d sent %0d of its %0d reads", channels[index], peers[index],
+                         requests_seen[channels[index]][peers[index]] - seen[index], WINDOW));
+          return;
+        end
+      wait_cycles(60);
+
+      // responses ahead of the gaps, taken in turn from the three peers
+      arrivals_before = held_arrivals;
+      sent = 0;
+      for (int step = 0; step < WINDOW - 1; step++) begin
+        for (int index = 0; index < 3; index++) begin
+          if (step < ahead[index]) begin
+            paced_side[channels[index]][peers[index]] = sent % 2;
+            paced_send[channels[index]][peers[index]]++;
+            sent++;
+            wait_cycles(spacing);
+          end
+        end
+      end
+      start = cycle;
+      while (held_arrivals < arrivals_before + sent && cycle - start < 500) @(core_edge);
+      if (held_arrivals != arrivals_before + sent) begin
+        fail($sformatf("held tags: %0d of the %0d responses ahead of a gap reached the pins", held_arrivals - arrivals_before, sent));
+        return;
+      end
+
+      // every arrival must show in the next ack map of its peer
+      wait_cycles(settings[3] + ACK_SLACK_CYCLES);
+      left_out = 0;
+      for (int index = 0; index < 3; index++) begin
+        channel = channels[index];
+        peer = peers[index];
+        expected_map = (32'd1 << ahead[index]) - 32'd1;
+        missing = response_ack_seen[channel][peer] == first[index] ? expected_map & ~response_map_seen[channel][peer] : expected_map;
+        left_out += $countones(missing);
+        $display("held tags, %0d cycles apart: channel %0d peer %0d acked %0d map %h, expected %0d map %h",
+                 spacing, channel, peer, response_ack_seen[channel][peer], response_map_seen[channel][peer],
+                 first[index], expected_map);
+      end
+      read_register(REG_DROP_COUNT, drops_after);
+      $display("held tags, %0d cycles apart: %0d responses ahead of a gap, %0d left out of the ack maps, DROP_COUNT %0d to %0d",
+               spacing, sent, left_out, drops_before, drops_after);
+      if (drops_after != drops_before || left_out != 0)
+        fail($sformatf("held tags, %0d cycles apart: %0d of %0d responses ahead of a gap dropped (DROP_COUNT %0d to %0d, %0d missing from the ack maps), where a response expected + 1 to expected + 31 that finds a free tag must be held",
+                       spacing, drops_after - drops_before, sent, drops_before, drops_after, left_out));
+
+      // the withheld responses close every gap, on one port each so that none is held
+      for (int index = 0; index < 3; index++) begin
+        batch_hold[channels[index]][peers[index]] = 0;
+        batch_side[channels[index]][peers[index]] = 0;
+        batch_release[channels[index]][peers[index]] = 1;
+      end
+      wait_ended(3000, "reads after the gaps closed");
+      for (int index = 0; index < 3; index++) batch_side[channels[index]][peers[index]] = -1;
+      check_register(REG_DROP_COUNT, drops_before, $sformatf("DROP_COUNT after the held tags at %0d cycles apart", spacing));
+    endtask
+
+    task test_held_tags();
+      logic [31:0] status;
+      open_peer(0, 20, 16'hFFE8, 8'hB1, 0);
+      open_peer(1, 21, 16'hFFE8, 8'hB1, 0);
+      open_peer(2, 22, 16'hFFE8, 8'hB1, 0);
+      wait_peer_state(2, 22, STATE_OPEN, 3000, status);
+      held_tag_round(30);
+      held_tag_round(6);
+      $display("held tags: all 64 responses ahead of a gap held at 30 and at 6 cycles apart, DROP_COUNT 0");
+    endtask
+
+    // READS TO RANDOM PEERS
+    // The figure of a channel runs from the first to the last read response that ends in the window.
+    // Each response takes three beats, so it is exactly 3.0 when no response cycle is lost in between.
+    // The link delays change while the reads go on, and the warm-up covers the change.
+    task random_read_phase(int west, int east, output real slowest, output int slowest_channel);
+      longint span;
+      int count;
+      real rate;
+      string line;
+
+      set_delays(west, east);
+      for (int channel = 0; channel < CHANNELS; channel++) response_times[channel].delete();
+      wait_cycles(2000);
+      for (int port = 0; port < PORTS; port++) read_requests_logged[port] = 0;
+      log_responses = 1;
+      wait_cycles(6000);
+      log_responses = 0;
+      line = "";
+      for (int port = 0; port < PORTS; port++)
+        line = {line, $sformatf(" %0.2f", read_requests_logged[port] > 0 ? 6000.0 / read_requests_logged[port] : 6000.0)};
+      $display("random reads, links %0d and %0d: cycles per read request sent on ports 0 to 7:%s", west, east, line);
+
+      slowest = 0.0;
+      slowest_channel = 0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        count = response_times[channel].size();
+        span = count > 1 ? response_times[channel][count - 1] - response_times[channel][0] : 0;
+        rate = count > 1 ? real'(span) / real'(count - 1) : 6000.0;
+        $display("random reads, links %0d and %0d: channel %0d, %0d read responses in 6000 cycles, %0d cycles first to last, %0.4f cycles per response, %0d cycles lost",
+                 west, east, channel, count, span, rate, count > 1 ? span - 3 * (count - 1) : 0);
+        if (rate > slowest) begin
+          slowest = rate;
+          slowest_channel = channel;
+        end
+      end
+    endtask
+
+    task test_random_reads();
+      logic [31:0] status;
+      logic [31:0] dropped;
+      real slowest [2];
+      int slowest_channel [2];
+
+      // The peer model times its own resends from when it queues a response, and its queue can hold
+      // several hundred cycles of responses here, so its timeout is kept out of this loss-free run.
+      peer_response_delay = 0;
+      peer_ack_delay = 96;
+      peer_retry_timeout = 20000;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        traffic_peers[channel].delete();
+        for (int peer = 1; peer <= 8; peer++) begin
+          open_peer(channel, peer, 16'h2400, 8'hC1, 0);
+          traffic_peers[channel].push_back(peer);
+        end
+      end
+      wait_peer_state(3, 8, STATE_OPEN, 3000, status);
+      traffic_read_permille = 1000;
+      traffic_depth = 1 << 30;
+      traffic_addresses = 64;
+
+      start_traffic();
+      random_read_phase(10, 10, slowest[0], slowest_channel[0]);
+      random_read_phase(30, 10, slowest[1], slowest_channel[1]);
+      traffic_on = 0;
+      wait_ended(4000, "reads to random peers");
+      read_register(REG_DROP_COUNT, dropped);
+      $display("random reads: DROP_COUNT %0d, %0d resends by the peer model", dropped, peer_resends);
+      if (slowest[0] > 3.0 || slowest[1] > 3.0)
+        fail($sformatf("random reads: %0.4f cycles per read response on channel %0d with 10-cycle links, %0.4f on channel %0d with 20 more on ports 0 to 3, while a host channel must carry one read response every 3 cycles",
+                       slowest[0], slowest_channel[0], slowest[1], slowest_channel[1]));
+      else
+        $display("random reads: 3.0000 cycles per read response on every channel with both link settings");
+    endtask
+
   endclass
 
 endpackage

@@ -292,6 +292,8 @@ module vettore_rmp_tb;
       "slow_responder": tests.test_slow_responder();
       "split_loss": tests.test_split_loss();
       "timeout_scan": tests.test_timeout_scan();
+      "held_tags": tests.test_held_tags();
+      "random_reads": tests.test_random_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
