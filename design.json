@@ -183,21 +183,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=directed",
-   "+test=retry_exhaust",
+   "+test=retry_exhaust,timeout_scan",
    "+test=one_way",
    "+test=reset_core",
    "+test=resets",
-   "+test=skew",
+   "+test=skew,random_reads",
    "+test=workload",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=ack_ahead",
-   "+test=stale_session",
-   "+test=slow_responder",
-   "+test=split_loss",
-   "+test=timeout_scan",
-   "+test=held_tags",
-   "+test=random_reads"
+   "+test=ack_ahead,held_tags",
+   "+test=stale_session,split_loss",
+   "+test=slow_responder"
   ],
   "timescale": "1ns/1ps"
  },

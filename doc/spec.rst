@@ -1300,6 +1300,10 @@ response, its order per peer and the end of every request. The partition is
 tested where it stands, by the top's bench, and by a bench of its own for
 inputs that the top never gives it.
 
+Sign-off allows the bench twelve runs, so a run can hold several tests, named in
+``+test=`` with commas between them. Each test after the first starts from a core
+reset with the bench's settings cleared, as at power-up.
+
 ``FIGURE store_cycles`` is the core cycles per store accepted on the slowest
 host channel in steady state. ``FIGURE frame_cycles`` is the core cycles per
 64-byte frame on the slowest port and direction, counting each frame once
@@ -1348,6 +1352,28 @@ run                     content and pass condition
                         without a receive edge is kept (RX_DISCARD_COUNT of port 4 stays 0)
 +test=slow_responder    one peer stops answering and is aborted between 1.0 and
                         1.25 x RESPONSE_TIMEOUT, and every request ends once
+timeout_scan            after retry_exhaust: one peer per channel with 30 reads and stores,
+                        RETRY_TIMEOUT 160, 8-cycle links, every frame to the peer lost on
+                        both ports for 3 x RETRY_TIMEOUT + 700 cycles; each next copy of a
+                        frame within RETRY_TIMEOUT + 105 cycles plus the time its port spent
+                        sending other frames, RESEND_COUNT equal to the copies seen at the
+                        pins, and every request answered with no abort
+random_reads            after skew: eight peers per channel answering at once on the port
+                        our rule picks and sending an ACK frame only after 96 cycles, reads
+                        back to back to peers chosen at random, with 10-cycle links and then
+                        20 cycles more on ports 0 to 3; at most 3.0 cycles per read response
+                        on the slowest channel over 6,000 cycles after 2,000 of warm-up, in
+                        each setting
+held_tags               after ack_ahead: three peers on channels 0 to 2 with 32 reads each,
+                        31, 31 and 2 responses ahead of their withheld first ones, 30 and
+                        then 6 cycles apart on alternate ports; DROP_COUNT unchanged and
+                        every such response in its peer's ack map, then every read ends
+split_loss              after stale_session: one peer per channel, bursts of 8 stores over
+                        both ports, RETRY_TIMEOUT 3000, links of 5 to 30 cycles, the first
+                        copy of one frame lost on one port and then of a later frame on the
+                        other; every ack record that finds a frame at its cumulative ack
+                        sent once on a port whose later frame its map acknowledges is
+                        followed by that frame's resend within 120 cycles
 ======================  ======================================================================
 
 What each faulty record must release follows from the rules of Acks and loss.

@@ -32,6 +32,9 @@ module vettore_rmp_tb;
     join_none
   end
 
+  // Tests of this run, in order (see MAIN)
+  string test_names [$];
+
   // The recovered clocks run 100 ppm fast, so their phase against core_clk sweeps a whole cycle in about
   // 10,000 cycles. All eight share one starting phase, chosen per run, because every distinct clock edge
   // costs the simulation a full evaluation of the design's gated clocks.
@@ -39,7 +42,7 @@ module vettore_rmp_tb;
     real next_edge;
     real half;
     #0.001;
-    if (test_name == "stale_session") begin
+    if (test_names.size() > 0 && test_names[0] == "stale_session") begin
       slow_receive_clocks();
     end else begin
       half = period_ns * (1.0 - 1.0e-4) / 2.0;
@@ -52,7 +55,7 @@ module vettore_rmp_tb;
     end
   end
 
-  // In the stale_session run the recovered clocks run 100 ppm slow instead, so once in 10,000 cycles a
+  // When stale_session is a run's first test the recovered clocks run 100 ppm slow instead, so once in 10,000 cycles a
   // core cycle passes without a receive edge. The first edge is placed to make that happen near receive
   // edge SLIP_TARGET, and slip_edge names the edge after it. Edges are kept on whole picoseconds, so that
   // the search below sees the times that the simulator uses.
@@ -268,8 +271,11 @@ module vettore_rmp_tb;
   end
 
   // MAIN
+  // A run can hold several tests, named in +test= with commas between them. Each test after the
+  // first starts from a core reset with the bench's settings cleared, as at power-up.
   initial begin
     rmp_tb_tests tests;
+    int from;
     tests = new();
     clear_settings();
     void'($value$plusargs("test=%s", test_name));
@@ -277,25 +283,43 @@ module vettore_rmp_tb;
     void'($value$plusargs("trace=%d", trace_frames));
     seed_random(seed);
     $display("run %s, seed %0d, core period %0.4f ns", test_name, seed, period_ns);
+
+    // TEST NAMES
+    from = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        test_names.push_back(test_name.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
+
     tests.power_up();
-    case (test_name)
-      "directed": tests.test_directed();
-      "retry_exhaust": tests.test_retry_exhaust();
-      "one_way": tests.test_one_way();
-      "reset_core": tests.test_reset_core();
-      "resets": tests.test_resets();
-      "skew": tests.test_skew();
-      "workload": tests.test_workload();
-      "random": tests.test_random();
-      "ack_ahead": tests.test_ack_ahead();
-      "stale_session": tests.test_stale_session();
-      "slow_responder": tests.test_slow_responder();
-      "split_loss": tests.test_split_loss();
-      "timeout_scan": tests.test_timeout_scan();
-      "held_tags": tests.test_held_tags();
-      "random_reads": tests.test_random_reads();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[index]) begin
+      if (index > 0) begin
+        tests.wait_ended(20000, {"requests before ", test_names[index]});
+        $display("test %s", test_names[index]);
+        clear_settings();
+        tests.core_reset(0, 20, 0);
+      end
+      case (test_names[index])
+        "directed": tests.test_directed();
+        "retry_exhaust": tests.test_retry_exhaust();
+        "one_way": tests.test_one_way();
+        "reset_core": tests.test_reset_core();
+        "resets": tests.test_resets();
+        "skew": tests.test_skew();
+        "workload": tests.test_workload();
+        "random": tests.test_random();
+        "ack_ahead": tests.test_ack_ahead();
+        "stale_session": tests.test_stale_session();
+        "slow_responder": tests.test_slow_responder();
+        "split_loss": tests.test_split_loss();
+        "timeout_scan": tests.test_timeout_scan();
+        "held_tags": tests.test_held_tags();
+        "random_reads": tests.test_random_reads();
+        default: fail($sformatf("unknown test %s", test_names[index]));
+      endcase
+    end
     finish_run();
   end
 
