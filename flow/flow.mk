@@ -19,6 +19,11 @@ openroad = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/$(2).tcl RUN_LOG_
 # True when a file is missing or older than the database it is made from
 stale = [ ! -f $(1) ] || [ $(2) -nt $(1) ]
 
+# Views follow the content of the database they are written from, since stamp.sh touches every
+# stage's results: a digest of the database is kept beside the views and compared
+views_current = { [ -f $(1) ] && [ "$$(cat $(1).source 2>/dev/null)" = "$$(sha256sum < $(2) | cut -d' ' -f1)" ]; }
+views_record = sha256sum < $(2) | cut -d' ' -f1 > $(1).source
+
 # Stages follow the content of their inputs, not their dates (see flow/lib/stamp.sh)
 stamp = $(CURDIR)/flow/lib/stamp.sh $(1) $(call results,$(1))
 
@@ -89,17 +94,18 @@ flow: groute-vettore_rmp
 # PARTITION VIEWS
 # Written from the routed partition with its extracted parasitics, one corner a session, because
 # with several loaded every view gets the slow clock-to-output. They are written only when the
-# routed database is newer, because each new view resynthesizes the top.
+# database's content changes, because each new view resynthesizes the top.
 # CI gives the top views of the placed partition (PARTITION_VIEW_STAGE=3_place), which need no route.
 PARTITION_VIEW_STAGE ?= 6_final
 partition_view_step = $(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),final-rmp_port,place-rmp_port)
 
 .PHONY: abstract-rmp_port
 abstract-rmp_port: $(partition_view_step)
-	if $(call stale,$(call results,rmp_port)/rmp_port_slow.lib,$(call results,rmp_port)/$(PARTITION_VIEW_STAGE).odb); then \
+	if ! $(call views_current,$(call results,rmp_port)/rmp_port_slow.lib,$(call results,rmp_port)/$(PARTITION_VIEW_STAGE).odb); then \
 	  for corner in slow fast typical; do \
 	    $(call openroad,rmp_port,abstract) ABSTRACT_STAGE=$(PARTITION_VIEW_STAGE) ABSTRACT_CORNER=$$corner || exit 1; \
-	  done; fi
+	  done; \
+	  $(call views_record,$(call results,rmp_port)/rmp_port_slow.lib,$(call results,rmp_port)/$(PARTITION_VIEW_STAGE).odb); fi
 
 synth-vettore_rmp: abstract-rmp_port
 
@@ -108,10 +114,11 @@ synth-vettore_rmp: abstract-rmp_port
 # as for the partition; its netlist, SPEF and GDS are the finish stage's 6_final.*
 .PHONY: abstract-vettore_rmp
 abstract-vettore_rmp: final-vettore_rmp
-	if $(call stale,$(call results,vettore_rmp)/vettore_rmp_slow.lib,$(call results,vettore_rmp)/6_final.odb); then \
+	if ! $(call views_current,$(call results,vettore_rmp)/vettore_rmp_slow.lib,$(call results,vettore_rmp)/6_final.odb); then \
 	  for corner in slow fast typical; do \
 	    $(call openroad,vettore_rmp,abstract) ABSTRACT_CORNER=$$corner || exit 1; \
-	  done; fi
+	  done; \
+	  $(call views_record,$(call results,vettore_rmp)/vettore_rmp_slow.lib,$(call results,vettore_rmp)/6_final.odb); fi
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement, then the checks that stop a landing
