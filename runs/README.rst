@@ -78,6 +78,7 @@ vettore_rmp-21, tree           d6e745c      4_cts         -610.4 ps s          -
 vettore_rmp-21, grt            d6e745c      stopped       not timed            --         not judged   16,437 g   none   --
 vettore_rmp-22, stages placed  d6e745c      placed        -348.4 ps s          -57.1 ns   not judged   not run    none   238,928 um2 \*
 vettore_rmp-22, tree           d6e745c      4_cts         -621.8 ps s          -366 ns    -113.7 ps    not run    none   241,899 um2 \*
+vettore_rmp-23, MAC rows       d6e745c      placed        -328.9 ps s t        -55.7 ns   not judged   276 p      none   238,842 um2 \*
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
@@ -87,6 +88,9 @@ p Overflow of the global route probe of the placed database, ten rounds.
 s Worst functional endpoint; scan hops between transmit registers, which only the flow times
 (shift runs at 10 ns and sign-off's functional mode holds scan_en at 0), reach -449.6 ps
 placed and -1,302.7 ps after the tree at run 21, and -1,438.7 ps after the tree at run 22.
+
+t Worst register path; the placed partition's views, with no tree, put -413.3 ps on the raw
+core reset into ``u_port7`` (see the record).
 
 g Gcell edges in the congestion report after ten rounds against overflow; the route was
 stopped in its twelfth extra round.
