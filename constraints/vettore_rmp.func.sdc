@@ -74,8 +74,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # SCAN PORTS
 # Each scan port pair counts from its chain's clock. Partition p holds chains 4p to 4p+3 on core_clk,
-# core_clk, tx_clk and its own rx_clk; the top's chains 32 to 38 run on core_clk, and 39 on reg_clk
-# and then, behind a lockup latch, on tx_clk through the MAC transmit registers.
+# core_clk, tx_clk and its own rx_clk. The top's chains 32 to 37 run on core_clk, 38 on tx_clk
+# through the MAC transmit registers, and 39 on reg_clk.
 proc scan_budget {clock bits} {
   set outside [at_mean_arrival $clock]
   foreach bit $bits {
@@ -90,7 +90,8 @@ for {set port 0} {$port < 8} {incr port} {
   scan_budget tx_clk [expr {4 * $port + 2}]
   scan_budget rx_clk$port [expr {4 * $port + 3}]
 }
-scan_budget core_clk {32 33 34 35 36 37 38}
+scan_budget core_clk {32 33 34 35 36 37}
+scan_budget tx_clk 38
 scan_budget reg_clk 39
 # The tester drives scan_in and reads scan_out only in shift mode, whose own constraints time them against scan_clk.
 # Functional mode holds scan_en at 0, so no SI value is ever taken.

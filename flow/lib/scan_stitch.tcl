@@ -133,9 +133,11 @@ foreach domain $domains {
 
 # CHAINS PER DOMAIN
 # SCAN_CHAIN_DOMAINS plans the domain of each chain, in port order, so that the SDC can give each
-# scan port its chain's clock. Without it each domain gets chains in proportion to its flops, at
-# least one if it holds half a chain's worth. A domain without a chain joins the shortest one
-# behind a lockup latch. A cut never falls between the two stages of a synchronizer.
+# scan port its chain's clock. A plan must give every domain a chain of its own, because the
+# shortest chain that a left-over domain would join may run on a clock asynchronous to it. Without
+# a plan each domain gets chains in proportion to its flops, at least one if it holds half a
+# chain's worth, and a domain without a chain joins the shortest one behind a lockup latch. A cut
+# never falls between the two stages of a synchronizer.
 set total [llength $order]
 set large {}
 set small {}
@@ -156,7 +158,7 @@ if {[info exists ::env(SCAN_CHAIN_DOMAINS)] && [llength $::env(SCAN_CHAIN_DOMAIN
   }
   foreach domain $domains {
     if {[lsearch -exact $large $domain] < 0} {
-      lappend small $domain
+      utl::error FLW 917 "SCAN_CHAIN_DOMAINS gives no chain to $domain, which clocks [llength $members($domain)] scan flops."
     }
   }
 } else {

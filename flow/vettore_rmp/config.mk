@@ -62,7 +62,11 @@ export SLEW_MARGIN = 20
 # -396.8 ps and 10,788, and 0.33 was slower again (-633.5 ps, vettore_rmp-12).
 export PLACE_DENSITY = 0.40
 export SCAN_CHAINS = 8
-export SCAN_CHAIN_DOMAINS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk reg_clk
+# The MAC transmit registers, the top's only tx_clk flops, take chain 38 and the register port's
+# flops chain 39, so no chain changes domain. The six core_clk chains are a sixth longer than seven
+# would be. On a core_clk chain the transmit registers would sit behind a lockup latch, whose path
+# into the first of them has half a functional cycle.
+export SCAN_CHAIN_DOMAINS = core_clk core_clk core_clk core_clk core_clk core_clk tx_clk reg_clk
 export SCAN_FIRST_PORT = 32
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/stages.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/stages_release.tcl
