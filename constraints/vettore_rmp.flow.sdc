@@ -8,3 +8,16 @@ set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # A mux passes either scan_clk or its functional clock, never both
 set_clock_groups -logically_exclusive -group scan_clk -group [get_clocks {core_clk tx_clk reg_clk rx_clk*}]
+
+# SCAN ENABLE
+# Shift mode leaves scan_en 6 ns of a 10 ns period after the tester's 4 ns. The flow times it
+# from the core clock edge, so that its tree to every scan flop, clock gate and partition pin is
+# built and repaired early. Its paths to the reg_clk flops take the bound from core_clk to reg_clk.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# In shift the partitions' receive flops take their tx_clk pins through the receive mux, and that
+# path is timed. Against rx_clkP itself, whose period differs by 100 ppm, the timer would find a
+# sliver of a cycle for a signal that never changes in functional mode.
+set_false_path -from [get_ports scan_en] -to [get_clocks rx_clk*]

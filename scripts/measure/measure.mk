@@ -50,9 +50,10 @@ measure-hold_buffers-rmp_port:
 
 # TOP
 # Clock trees, slews and timing are read flat, through both netlists and each copy's parasitics
-.PHONY: measure-clock_tree-vettore_rmp measure-clock_slew-vettore_rmp measure-flat_timing measure-hold_buffers-vettore_rmp
+.PHONY: measure-clock_tree-vettore_rmp measure-clock_slew-vettore_rmp measure-flat_timing measure-hold_buffers-vettore_rmp \
+  measure-scan_enable-vettore_rmp
 measure-vettore_rmp: measure-clock_tree-vettore_rmp measure-clock_slew-vettore_rmp measure-flat_timing \
-  measure-hold_buffers-vettore_rmp slvt-vettore_rmp
+  measure-scan_enable-vettore_rmp measure-hold_buffers-vettore_rmp slvt-vettore_rmp
 
 measure-clock_tree-vettore_rmp:
 	$(call measure_sessions,clock_tree,vettore_rmp,func shift,$(measure_sta))
@@ -62,6 +63,10 @@ measure-clock_slew-vettore_rmp:
 
 measure-flat_timing:
 	$(call measure_sessions,flat_timing,vettore_rmp,func shift,$(measure_sta))
+
+# The tester's scan enable in shift, judged at SS like every setup check
+measure-scan_enable-vettore_rmp:
+	$(call measure_sessions,scan_enable,vettore_rmp,shift,$(measure_timer),SS)
 
 measure-hold_buffers-vettore_rmp:
 	$(call measure_sessions,hold_buffers,vettore_rmp,func,$(measure_openroad),TT)
@@ -85,9 +90,11 @@ define measure_fault
 endef
 
 .PHONY: measure-faults measure-fault-clock_late_leaf measure-fault-clock_overload measure-fault-hold_every_flop \
-  measure-fault-flat_slow_edge measure-fault-unannotated_wire
+  measure-fault-flat_slow_edge measure-fault-unannotated_wire measure-fault-receive_slow_pointer \
+  measure-fault-scan_enable_late
 measure-faults: measure-fault-clock_late_leaf measure-fault-clock_overload measure-fault-hold_every_flop \
-  measure-fault-flat_slow_edge measure-fault-unannotated_wire
+  measure-fault-flat_slow_edge measure-fault-unannotated_wire measure-fault-receive_slow_pointer \
+  measure-fault-scan_enable_late
 
 measure-fault-clock_late_leaf:
 	$(call measure_fault,clock_tree,rmp_port,SS,func,$(measure_timer),clock_late_leaf,core_clk-skew)
@@ -103,3 +110,10 @@ measure-fault-unannotated_wire:
 
 measure-fault-flat_slow_edge:
 	$(call measure_fault,flat_timing,vettore_rmp,SS,func,$(measure_sta),flat_slow_edge,flat-setup)
+
+measure-fault-receive_slow_pointer:
+	$(call measure_fault,flat_timing,vettore_rmp,SS,func,$(measure_sta),receive_slow_pointer,flat-receive)
+
+# The scan enable script reads the partition alone as it reads the flat top, and the partition's database comes first
+measure-fault-scan_enable_late:
+	$(call measure_fault,scan_enable,rmp_port,SS,shift,$(measure_timer),scan_enable_late,scan-enable)
