@@ -113,11 +113,27 @@ The functional mode holds ``scan_mode`` and ``scan_en`` at 0, and the shift
 mode holds both at 1. Each partition has four chains, with its pins on the
 partition's south edge and the block's pins straight below them. The top has
 eight chains with pins on the north edge just east of the centre column.
-Chains are stitched per clock domain with a lockup latch wherever a chain
-changes domain. Partition chains 0 and 1 run on core_clk, chain 2 on tx_clk
-and chain 3 on the partition's rx_clk, and the functional SDC counts each scan
-port from its chain's clock. The top's chains 32 to 38 run on core_clk and 39
-on reg_clk. In shift the tester holds every MAC receive input low.
+Chains are stitched per clock domain, and every domain has chains of its own,
+so no chain changes domain and the block holds no lockup latch. In shift every
+chain runs on scan_clk. The functional SDC counts each scan port from the
+functional clock of its chain:
+
+============  ========  ===========================================  ============  =======
+chains        clock     holds                                        flops         lockups
+============  ========  ===========================================  ============  =======
+4p, 4p+1      core_clk  partition p, its core_clk flops              2,993, 2,992  none
+4p+2          tx_clk    partition p, its tx_clk flops                2,663         none
+4p+3          rx_clkP   partition p, its receive flops               1,782         none
+32 to 37      core_clk  the top's core_clk flops                     10,171 each   none
+38            tx_clk    the top's MAC transmit registers             1,552         none
+39            reg_clk   the register port's reg_clk flops            87            none
+============  ========  ===========================================  ============  =======
+
+The counts are those of doc/spec.rst, where their source is given. The longest
+chain, one of the top's six on core_clk, sets the shift length of a pattern.
+In shift the tester holds every MAC receive input low, and it must drive
+``scan_en`` within the same 4 ns as every other input, because the block's
+scan enable tree is allowed the remaining 6 ns of the 10 ns period.
 
 The RTL ties ``scan_out`` low. The flow swaps in the scan flops after the
 floorplan and stitches the chains at the end of global placement, at both

@@ -892,11 +892,18 @@ partition.
   free, because OpenSTA passes no clock edge through an ICG whose test enable
   is held at 1 and would leave the scan hops behind clock gates without hold
   repair.
-- Chains are stitched per clock domain, with a lockup latch wherever a chain
-  changes domain (none in a partition), and no chain ends on a synchronizer's first stage. Each
-  partition has four chains with ports on its south edge (``scan_in[4p+3:4p]``),
-  and the top has eight with ports on the north edge just east of the centre
-  column.
+- The tester drives ``scan_en`` with the same 4 ns as every other input in
+  shift, so its tree must reach every SE pin of a scan flop or clock gate
+  within the remaining 6 ns of the 10 ns period. Both flow SDCs time it from
+  core_clk with no input delay, so that the flow builds and repairs that tree
+  against one core period. ``make measure-scan_enable-vettore_rmp`` reads its
+  setup slack at every SE pin of the flat top in shift at SS and fails when
+  one is late.
+- Chains are stitched per clock domain, and every domain has chains of its
+  own, so no chain changes domain and neither level has a lockup latch. No
+  chain ends on a synchronizer's first stage. Each partition has four chains
+  with ports on its south edge (``scan_in[4p+3:4p]``), and the top has eight
+  with ports on the north edge just east of the centre column.
 - Every multi-bit register with an enable is clocked through
   ``rmp_clock_gate`` with ``scan_en`` as its test enable.
 
@@ -912,15 +919,13 @@ and the chains are stitched at the end of global placement
 - Each domain is walked in strips of 5.4 um (the power-stripe pitch),
   alternating direction.
 - The config plans the clock of each chain (``SCAN_CHAIN_DOMAINS``), and
-  each domain's walk is cut into its chains of equal length. A partition has
-  chains 0 and 1 on core_clk, chain 2 on tx_clk and chain 3 on rx_clk (2,993,
-  2,992, 2,663 and 1,782 flops at 3f5c94b), so no partition chain changes
-  domain and none needs a lockup latch. The top has seven chains on core_clk
-  and chain 39 on reg_clk. The top's MAC transmit registers (d6e745c) are its
-  only tx_clk flops and have no chain of their own, so they join chain 39
-  behind a lockup latch, as the next item describes.
-- A domain that the plan gives no chain joins the shortest chain behind a
-  ``DLLx1`` lockup latch on its launching domain's root clock.
+  each domain's walk is cut into its chains of equal length. The chains are
+  listed in the table below.
+- A plan must give every domain that clocks a scan flop a chain of its own,
+  or the stitch stops (FLW-0917). The shortest chain, which a left-over
+  domain would otherwise join behind a ``DLLx1`` lockup latch, can run on an
+  asynchronous clock. Only a stitch without a plan still joins small domains
+  that way.
 - Each scan port meets a ``BUFx2`` of its own beside its pin, so that no
   port drives or loads a flop directly.
 - The functional SDC gives each scan port pair its chain's clock, so the
@@ -936,10 +941,38 @@ and the chains are stitched at the end of global placement
   in its chain by its own second stage, so the first stage's output reaches
   only that stage and no chain ends on it.
 - ``SDFH`` has only an inverted output, so a pattern is inverted at every
-  flop and passes any lockup latch unchanged. ``scan_chains.txt`` beside
-  the database lists each chain in order, and the scan flush
-  (``make scan-flush-rmp_port``) shifts a pattern through every chain of the
-  layout's netlist and checks it at each scan output.
+  flop. ``scan_chains.txt`` beside the database lists each chain in order,
+  and the scan flush (``make scan-flush-rmp_port``) shifts a pattern through
+  every chain of the layout's netlist and checks it at each scan output.
+
+In shift every chain runs on scan_clk. The clock in the table is the
+functional clock of the chain's flops, against which the functional SDC
+counts the chain's scan ports.
+
+========  ========  ============================================  ============  =======
+chains    clock     holds                                         flops         lockups
+========  ========  ============================================  ============  =======
+4p, 4p+1  core_clk  partition p: replay engine, receive parse,    2,993, 2,992  none
+                    read side of the elastic buffer
+4p+2      tx_clk    partition p: transmit path                    2,663         none
+4p+3      rx_clkP   partition p: MAC receive registers, write     1,782         none
+                    side of the elastic buffer
+32 to 37  core_clk  the top's core_clk flops, cut from one walk   10,171 each   none
+                    by location
+38        tx_clk    the MAC transmit registers of the eight       1,552         none
+                    ports
+39        reg_clk   the register port's reg_clk flops             87            none
+========  ========  ============================================  ============  =======
+
+The partition's counts are those of its stitch at 3f5c94b. The top's come from
+``scan_stitch.tcl`` run with this plan on a copy of the top's database of the
+RTL of d6e745c before its chains (``3_2_place_iop.odb``). With the earlier plan
+the same database gave seven core_clk chains of 8,718 flops, and chain 39 held
+the 87 reg_clk flops, a lockup latch and the 1,552 transmit registers. A chain
+of the transmit registers' own lengthens the longest chain by 17%. A core_clk
+chain could take them instead, behind a lockup latch on core_clk, but that
+latch's path into the first transmit register would have half a functional
+cycle.
 
 Clock trees
 ~~~~~~~~~~~

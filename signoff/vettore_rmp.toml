@@ -92,8 +92,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
-# Each of the top's own chains stays in one clock domain, so the top has no lockup latch; the
-# partitions' lockup latches are inside their hardened layout.
+# SCAN CHAINS
+# Every chain stays in one clock domain, so neither the top nor a partition holds a lockup latch
+# and no latch is allowed here. In shift all of them run on scan_clk.
+#   chain         clock     lockups  holds
+#   4p, 4p+1      core_clk  none     partition p, its core_clk flops
+#   4p+2          tx_clk    none     partition p, its tx_clk flops
+#   4p+3          rx_clkP   none     partition p, its receive flops
+#   32 to 37      core_clk  none     the top's core_clk flops, 10,171 each
+#   38            tx_clk    none     the MAC transmit registers of the eight ports, 1,552 flops
+#   39            reg_clk   none     the register port's reg_clk flops, 87
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The tester drives scan_in and reads scan_out only in shift mode, so functional mode gives them a
