@@ -27,6 +27,47 @@ if {$measure_corner eq "SS"} {
 }
 measure_judge [expr {$hold_wns >= 0}] flat-hold [format "WNS %.1f ps, TNS %.1f ps (%s)" $hold_wns $hold_tns $tag]
 
+# RECEIVE CROSSINGS
+# Each copy's paths between its rx_clk and core_clk, within the partition's bounds. Both ways
+# must have a path, or the bounds in the flat session no longer meet the elastic buffer.
+if {$measure_mode eq "func"} {
+  set worst ""
+  set missing {}
+  foreach inst $partitions {
+    set port [string range $inst end end]
+    set figures {}
+    foreach {from to} [list rx_clk$port core_clk core_clk rx_clk$port] {
+      set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count 1]
+      if {![llength $ends]} {
+        lappend missing "$from to $to"
+        continue
+      }
+      set end [lindex $ends 0]
+      set slack [get_property $end slack]
+      if {![string is double -strict $slack] || abs($slack) > 1e12} {
+        lappend missing "$from to $to"
+        continue
+      }
+      lappend figures [format "%s to %s %.1f ps" $from $to $slack]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+      }
+    }
+    measure_info flat-receive "$inst: [join $figures {, }] ($tag)"
+  }
+  if {[llength $missing] || $worst eq ""} {
+    measure_fail flat-receive "no bounded path for [join $missing {, }] ($tag)"
+  } else {
+    lassign $worst slack start finish
+    set figure [format "worst %.1f ps from %s to %s (%s)" $slack $start $finish $tag]
+    if {$measure_corner eq "SS"} {
+      measure_judge [expr {$slack >= 0}] flat-receive $figure
+    } else {
+      measure_info flat-receive "$figure, judged at SS only"
+    }
+  }
+}
+
 # An unclocked start, such as a constant or an input without a delay, has no clock
 proc clock_of {clock} {
   if {$clock in {"" NULL}} {

@@ -134,6 +134,7 @@ proc load_netlists {} {
   }
   link_design $::measure_block
   set ::partitions [expr {$::measure_block eq "vettore_rmp" ? [partition_instances] : {}}]
+  set ::measure_flat [expr {$::measure_block eq "vettore_rmp"}]
 
   if {$::measure_routed} {
     if {$::measure_block eq "vettore_rmp"} {
@@ -196,6 +197,12 @@ proc read_mode {} {
   }
   cd $::measure_root
   source [require_file constraints/$::measure_block.$::measure_mode.sdc]
+
+  # Read flat, the partitions' receive crossings need the bounds of the partition's own SDC
+  if {[info exists ::measure_flat] && $::measure_flat && $::measure_mode eq "func"} {
+    source [require_file constraints/vettore_rmp.flat.sdc]
+    measure_info receive-crossings "[llength $receive_exceptions] exceptions of the partition on each of rx_clk0 to rx_clk7"
+  }
   if {$::measure_tree_built} {
     set_propagated_clock [all_clocks]
   }
