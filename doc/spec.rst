@@ -898,7 +898,11 @@ partition.
   core_clk with no input delay, so that the flow builds and repairs that tree
   against one core period. ``make measure-scan_enable-vettore_rmp`` reads its
   setup slack at every SE pin of the flat top in shift at SS and fails when
-  one is late.
+  one is late. At the top only a setup repair rebuilds that tree, and it waits
+  for ``CLOCK_SETUP_REPAIR``. The top placed with the flow of 7f17f23, where
+  scan_en was not yet timed, fails the measurement: ``repair_design`` strung
+  its buffers along the die, so scan_en reached its latest SE pin 8,358.3 ps
+  after the port at SS (placement estimates) and 2,236 pins were late.
 - Chains are stitched per clock domain, and every domain has chains of its
   own, so no chain changes domain and neither level has a lockup latch. No
   chain ends on a synchronizer's first stage. Each partition has four chains
