@@ -30,7 +30,9 @@ measure_judge [expr {$hold_wns >= 0}] flat-hold [format "WNS %.1f ps, TNS %.1f p
 # RECEIVE CROSSINGS
 # Each copy's paths between its rx_clk and core_clk, within the partition's bounds. Both ways
 # must have a path, or the bounds in the flat session no longer meet the elastic buffer.
-if {$measure_mode eq "func"} {
+if {$measure_mode eq "func" && !([info exists measure_flat] && $measure_flat)} {
+  measure_fail flat-receive "the partitions are read as Liberty views, which hide their receive crossings ($tag)"
+} elseif {$measure_mode eq "func"} {
   set worst ""
   set missing {}
   foreach inst $partitions {
