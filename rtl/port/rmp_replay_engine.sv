@@ -247,6 +247,7 @@ module rmp_replay_engine (
   logic             read_stale;
   logic [6:0]       read_slot;
   logic             decide_missing;
+  logic             refused;
 
   assign missing_ready = valid & missing & ~queued & ~exhausted;
 
@@ -261,9 +262,14 @@ module rmp_replay_engine (
   assign pick_missing = missing_found & !read_missing & !decide_missing;
   assign scan_slot    = pick_missing ? missing_slot : walk_slot;
 
+  // A due slot that the full resend queue refuses sends the walk back to it.
+  // Walking on would leave it for a whole lap, in which the lower slots fall
+  // due again and fill the queue ahead of it.
   always_ff @(posedge clk) begin
     if (!rst_n)
       walk_slot <= '0;
+    else if (refused)
+      walk_slot <= decide_slot;
     else if (!pick_missing)
       walk_slot <= (walk_slot == 7'(SLOTS - 1)) ? 7'd0 : walk_slot + 7'd1;
   end
@@ -330,6 +336,7 @@ module rmp_replay_engine (
   assign exhaust    = due & (decide_sends >= retry_limit);
   assign queue_full = queue_count == 3'(QUEUE_ENTRIES);
   assign queue_push = due & !exhaust & !queue_full;
+  assign refused    = due & !exhaust & queue_full & !decide_missing;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
