@@ -15,7 +15,8 @@ module rmp_ack_matcher #(
   input  logic [SLOTS-1:0]       slot_exhausted,
   output logic [SLOTS-1:0]       release_slots,
   output logic [SLOTS-1:0]       hit,
-  output logic [SLOTS-1:0]       first
+  output logic [SLOTS-1:0]       first,
+  output logic [31:0]            rotated_map   // map bit of each value of sequence bits 4:0
 );
 
   // ROTATED MAP
@@ -33,6 +34,8 @@ module rmp_ack_matcher #(
     for (int position = 0; position < 32; position++)
       rotated[position] = shifted[5'(position) - rotation];
   end
+
+  assign rotated_map = rotated;
 
   // WINDOW
   // A live slot is never more than 32 frames behind any ack of its peer and

@@ -134,6 +134,7 @@ module rmp_replay_engine (
   logic [SLOTS-1:0]       release_slots;
   logic [SLOTS-1:0]       hit;
   logic [SLOTS-1:0]       first;
+  logic [31:0]            rotated_map;
   logic [SLOTS-1:0]       set_missing;
   logic                   queue_push;
   logic                   exhaust;
@@ -191,18 +192,34 @@ module rmp_replay_engine (
     .slot_exhausted(exhausted),
     .release_slots (release_slots),
     .hit           (hit),
-    .first         (first)
+    .first         (first),
+    .rotated_map   (rotated_map)
   );
 
   // LOSS DETECTION
+  // A tag holds its sequence plus 32, which leaves bits 4:0 as they are
+  logic [SLOTS-1:0][4:0] slot_sequence;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_sequence
+    assign slot_sequence[slot] = window[slot][4:0];
+  end
+
   rmp_loss_detect #(
     .SLOTS(SLOTS)
   ) u_loss (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .hit        (hit),
-    .first      (first),
-    .set_missing(set_missing)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .record_valid (record_valid),
+    .record_peer  (record_peer),
+    .record_ack   (record_ack[6:0]),
+    .rotated_map  (rotated_map),
+    .hit          (hit),
+    .first        (first),
+    .slot_sequence(slot_sequence),
+    .abort_valid  (abort_valid),
+    .abort_peer   (abort_peer),
+    .set_missing  (set_missing)
   );
 
   // DESCRIPTORS
