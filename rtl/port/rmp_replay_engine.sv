@@ -134,6 +134,7 @@ module rmp_replay_engine (
   logic [SLOTS-1:0]       release_slots;
   logic [SLOTS-1:0]       hit;
   logic [SLOTS-1:0]       first;
+  logic [31:0]            rotated_map;
   logic [SLOTS-1:0]       set_missing;
   logic                   queue_push;
   logic                   exhaust;
@@ -191,18 +192,34 @@ module rmp_replay_engine (
     .slot_exhausted(exhausted),
     .release_slots (release_slots),
     .hit           (hit),
-    .first         (first)
+    .first         (first),
+    .rotated_map   (rotated_map)
   );
 
   // LOSS DETECTION
+  // A tag holds its sequence plus 32, which leaves bits 4:0 as they are
+  logic [SLOTS-1:0][4:0] slot_sequence;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_sequence
+    assign slot_sequence[slot] = window[slot][4:0];
+  end
+
   rmp_loss_detect #(
     .SLOTS(SLOTS)
   ) u_loss (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .hit        (hit),
-    .first      (first),
-    .set_missing(set_missing)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .record_valid (record_valid),
+    .record_peer  (record_peer),
+    .record_ack   (record_ack[6:0]),
+    .rotated_map  (rotated_map),
+    .hit          (hit),
+    .first        (first),
+    .slot_sequence(slot_sequence),
+    .abort_valid  (abort_valid),
+    .abort_peer   (abort_peer),
+    .set_missing  (set_missing)
   );
 
   // DESCRIPTORS
@@ -247,6 +264,7 @@ module rmp_replay_engine (
   logic             read_stale;
   logic [6:0]       read_slot;
   logic             decide_missing;
+  logic             refused;
 
   assign missing_ready = valid & missing & ~queued & ~exhausted;
 
@@ -261,9 +279,14 @@ module rmp_replay_engine (
   assign pick_missing = missing_found & !read_missing & !decide_missing;
   assign scan_slot    = pick_missing ? missing_slot : walk_slot;
 
+  // A due slot that the full resend queue refuses sends the walk back to it.
+  // Walking on would leave it for a whole lap, in which the lower slots fall
+  // due again and fill the queue ahead of it.
   always_ff @(posedge clk) begin
     if (!rst_n)
       walk_slot <= '0;
+    else if (refused)
+      walk_slot <= decide_slot;
     else if (!pick_missing)
       walk_slot <= (walk_slot == 7'(SLOTS - 1)) ? 7'd0 : walk_slot + 7'd1;
   end
@@ -330,6 +353,7 @@ module rmp_replay_engine (
   assign exhaust    = due & (decide_sends >= retry_limit);
   assign queue_full = queue_count == 3'(QUEUE_ENTRIES);
   assign queue_push = due & !exhaust & !queue_full;
+  assign refused    = due & !exhaust & queue_full & !decide_missing;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
