@@ -33,8 +33,10 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-export DIE_AREA = 0 0 178.848 135
-export CORE_AREA = 0.216 0.54 178.632 134.46
+# The loss detection's per-peer record (685be3d) took the cells from 52.5% to 56.4% of the core;
+# 23 rows more height bring them back to 54%, and the top's die grows by as much
+export DIE_AREA = 0 0 178.848 141.21
+export CORE_AREA = 0.216 0.54 178.632 140.67
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
 export MACRO_ROWS_HALO_X = 2.5

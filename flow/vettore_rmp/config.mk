@@ -44,8 +44,10 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/synth_names.tcl
 # took that to 10,607, nearly all where the centre column meets the east band. The length beyond
 # the partitions and channels is the centre column, so 8.0:1 widens it from 266 to 479 um, which
 # took the probe to 321 (vettore_rmp-13).
-export DIE_AREA = 0 0 2000.16 250.02
-export CORE_AREA = 0.432 0.54 1999.728 249.48
+# The partitions grew by 6.21 um in height at 685be3d, and the die with them, so that the band
+# keeps its 109.9 um
+export DIE_AREA = 0 0 2000.16 256.23
+export CORE_AREA = 0.432 0.54 1999.728 255.69
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
 export MACRO_ROWS_HALO_X = 2.5
