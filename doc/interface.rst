@@ -238,7 +238,9 @@ address         access  reset      register
 0x0004          RW      0          SCRATCH
 0x0010          RW      1024       RETRY_TIMEOUT: core cycles from the last send
                                    of an unacknowledged frame to its resend, to
-                                   which the scan adds up to about 105 (16 bits)
+                                   which the scan adds up to about 105 and the
+                                   port time of the resends queued ahead of it
+                                   (16 bits)
 0x0014          RW      8          RETRY_LIMIT: sends of one frame, the first
                                    included, after which the peer is aborted
                                    instead of a resend. 0 acts as 1 (4 bits)

@@ -239,11 +239,14 @@ Acks and loss
   record marks at most one slot missing. That is the slot of the frame at
   the record's cumulative ack, and only if the frame was sent once on this
   port and the same record's map acknowledges a later frame of the peer sent
-  on this port. A missing frame is resent at once. Later gaps in a burst are
+  on this port. That later frame counts even after an earlier record has
+  released its slot, because each port keeps per peer the highest sequence
+  on it that a map has acknowledged. A missing frame is resent at once. Later gaps in a burst are
   found by later records or by their timeouts, and a frame that has already
   been resent is resent again only by its timeout.
 - A frame is resent by timeout when RETRY_TIMEOUT cycles have passed since its
-  last send. The scan that finds it can add up to about 105 cycles.
+  last send. The scan that finds it can add up to about 105 cycles, plus the
+  port time of the resends queued ahead of it.
 - RETRY_LIMIT counts every send of a frame, the first included. A frame that
   has been sent RETRY_LIMIT times and needs another send aborts its peer. A
   limit of 0 acts as 1.
@@ -797,12 +800,15 @@ without synchronizers.
 Replay engine
 ~~~~~~~~~~~~~
 
-The engine keeps per-slot tags (peer, session, sequence, send order on this
-port, and a generation bit) in flops, about 3,800 of them. A tag holds its
+The engine keeps per-slot tags (peer, session, sequence and a generation bit)
+in flops, about 3,800 of them. A tag holds its
 sequence plus 32, so that the compares against an ack need no arithmetic on
 the ack. One ack matcher compares a record with all 102 tags in a cycle and
 releases every slot whose frame the cumulative ack or the map covers. It also
-marks a slot missing by the narrower rule of Acks and loss.
+marks a slot missing by the narrower rule of Acks and loss. Loss detection
+keeps, for each of the 64 peers, the highest sequence on this port that a map
+has acknowledged (7 bits and a valid flag), found two cycles after the match
+and dropped by the first record whose cumulative ack passes it.
 
 The descriptors (slot, peer, session, sequence, send time, sends, length) are
 kept in one ``fakeregfile_128x64`` at the slot's address, 102 entries used.
@@ -812,8 +818,10 @@ send time compares directly with the core's time. The transmitter writes a
 descriptor once per frame sent, new or resent.
 
 The timeout scan reads one descriptor in every cycle. Slots marked missing go
-first, and otherwise the scan walks every slot in turn, so a timeout resends
-a frame up to about 105 cycles after RETRY_TIMEOUT has passed. Missing and
+first, and otherwise the scan walks every slot in turn. A due slot that the
+full resend queue refuses sends the walk back to it. A timeout therefore
+resends a frame up to about 105 cycles after RETRY_TIMEOUT, plus the port time
+of the resends queued ahead of it. Missing and
 timed-out slots enter the resend queue, and TIMEOUT_COUNT and RESEND_COUNT
 count at the resend. A resend entry carries the slot's generation bit, so a
 stale entry never resends the slot's next frame.
@@ -1654,8 +1662,9 @@ for the frame_cycles figure of the workload run. From here a change to rtl/
 needs a reason from a report, a review finding or a failing test, named in its
 commit message. The open reports that already call for changes are the top's
 timing paths inside the sequencer and the reorder window and the clock-gate
-enables after the top's tree (see Known limitations). The partition's logic is
-unchanged since 3f5c94b; only its assertions changed since (de43130).
+enables after the top's tree (see Known limitations). After the freeze the
+partition's logic changed only in the replay engine's loss detection and
+timeout walk (685be3d, f106147); its assertions changed in de43130.
 
 Changes after the freeze:
 
@@ -1683,6 +1692,14 @@ d6e745c     tree stage report of vettore_rmp-20   MAC transmit registers at the 
             -475.9 ps, the window's header        is made ahead of the up band stage and
             gates -566.0 ps)                      arrives as one flag per port (the window
                                                   asserts that it equals its own test)
+f106147     a due frame starved behind lower      a due slot that the full resend queue
+            slots while the resend queue was      refuses sends the timeout walk back to it
+            full (up to 1,187 cycles past
+            RETRY_TIMEOUT)
+685be3d     a lost frame at the cumulative ack    loss detection keeps per peer the highest
+            was not marked missing when its       sequence on the port that a map has
+            port's later frame had already been   acknowledged, and that record's map bit
+            released (resent only by timeout)     counts as a hit
 ==========  ====================================  ==========================================
 
 Run vettore_rmp-10 placed the RTL as frozen (1e978a3); run vettore_rmp-12 placed
@@ -1696,8 +1713,8 @@ These are open at commit 43660b9 (bench) unless a figure names another:
 - Loss detection is narrower than the per-port rule of the plan. One ack
   record marks at most one frame missing, and a frame that was already
   resent is found only by its timeout. A burst of losses on one port is
-  therefore repaired one frame per record, and the rest wait for
-  RETRY_TIMEOUT. The full compare would cost about 4,700 cells per
+  therefore repaired one frame per round trip, as each lost frame reaches the
+  cumulative ack, and a lost resend waits for RETRY_TIMEOUT. The full compare would cost about 4,700 cells per
   partition.
 - After a one-way link failure, an ACK frame owed because of a duplicate
   still goes to the peer's current port. If that port's outbound link is the
@@ -1806,8 +1823,9 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   after), and the ACK frame rules (742884f, 132fec4) 4,230 cells and 264
   flops to the sequencer (49,121 cells and 15,486 flops before, 53,351 and
   15,750 after). The partition
-  synthesizes to 54,728 against the estimate of 23,000 and passes it (at most
-  1.5 times 46,000).
+  synthesizes to 61,436 at 685be3d (54,728 before its loss detection kept a
+  record per peer) against the estimate of 23,000 and passes it (at most 1.5
+  times 46,000).
 - The partition has a GDS (run rmp_port-10), and its whole sign-off at
   3e55e56 ends in SIGNOFF PASS. The top's bench alone catches 26 of its 30
   mutants and 15 of 20 in control logic (592b0b7), as a release counts them,
