@@ -29,6 +29,7 @@ module rmp_reorder_lane (
   input  logic             tag_available,
   input  logic [5:0]       tag_index,
   output logic [3:0][1:0]  pending,         // operations of each channel in this lane, for list room
+  output logic             deciding,        // a decision is made in this cycle
   output logic [1:0]       deciding_channel,
   output logic [5:0]       deciding_peer,
 
@@ -243,6 +244,7 @@ module rmp_reorder_lane (
     next_sequence   <= first_sequence + 16'd1;
   end
 
+  assign deciding         = second_valid;
   assign deciding_channel = second_channel;
   assign deciding_peer    = second_peer;
 

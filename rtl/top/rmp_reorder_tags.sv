@@ -5,9 +5,11 @@ module rmp_reorder_tags (
   input  logic              scan_en,
 
   // ALLOCATION
-  output logic              low_available,   // lowest free tag
+  input  logic              low_deciding,    // a lane decides in this cycle
+  input  logic              high_deciding,
+  output logic              low_available,   // the tag offered to the west lane
   output logic [5:0]        low_index,
-  output logic              high_available,  // highest free tag, when it is not the lowest
+  output logic              high_available,  // the tag offered to the east lane
   output logic [5:0]        high_index,
 
   // WRITES
@@ -78,19 +80,20 @@ module rmp_reorder_tags (
   logic [63:0]       tag_error;
 
   // FIRST FREE
-  // The candidates are found a cycle ahead. The ones offered in this cycle
-  // may be taken and written in the next, and every tag written in this
-  // cycle was offered in the previous one, so both are left out. Both sets
-  // are kept one-hot in flops.
+  // Each lane keeps the tag it was offered until it takes it, and holds a
+  // spare tag for the cycle after a take. Whether a tag was taken is known
+  // only a cycle later, from the tag write, so that write selects between
+  // the kept tag and the spare here and the lanes still start from flops.
+  // The kept and spare tags of both lanes are marked reserved and left out
+  // of the candidates, which are found a cycle ahead.
   logic [63:0] vacant;
-  logic [63:0] offered;
-  logic [63:0] offered_before;
+  logic [63:0] reserved;
   logic [5:0]  low_next;
   logic [5:0]  high_next;
   logic        low_next_valid;
   logic        high_next_valid;
 
-  assign vacant = ~tag_valid & ~offered & ~offered_before;
+  assign vacant = ~tag_valid & ~reserved;
 
   // Both ends of the free set are found in two levels of eight, since a
   // single 64-way priority chain is far too deep for the cycle.
@@ -134,23 +137,118 @@ module rmp_reorder_tags (
   assign low_next_valid  = |group_vacant;
   assign high_next_valid = (|group_pair) | (|(group_vacant & (group_vacant - 8'd1)));
 
+  // OFFERS
+  logic       low_kept;
+  logic [5:0] low_kept_index;
+  logic       high_kept;
+  logic [5:0] high_kept_index;
+  logic       low_spare;
+  logic [5:0] low_spare_index;
+  logic       high_spare;
+  logic [5:0] high_spare_index;
+  logic       low_from_spare;
+  logic       high_from_spare;
+  logic       low_own;
+  logic [5:0] low_own_index;
+  logic       high_own;
+  logic [5:0] high_own_index;
+  logic       to_high;
+  logic       to_low;
+
+  assign low_from_spare  = low_write | ~low_kept;
+  assign high_from_spare = high_write | ~high_kept;
+  assign low_own         = low_from_spare ? low_spare : low_kept;
+  assign low_own_index   = low_from_spare ? low_spare_index : low_kept_index;
+  assign high_own        = high_from_spare ? high_spare : high_kept;
+  assign high_own_index  = high_from_spare ? high_spare_index : high_kept_index;
+
+  // A lane left without a tag of its own takes the other lane's, when only
+  // it decides in this cycle. When both lanes decide and one tag is free,
+  // the lane that holds it keeps it.
+  assign to_high = ~high_own & high_deciding & ~low_deciding;
+  assign to_low  = ~low_own & low_deciding & ~high_deciding;
+
+  assign low_available  = to_low ? high_own : low_own & ~to_high;
+  assign low_index      = to_low ? high_own_index : low_own_index;
+  assign high_available = to_high ? low_own : high_own & ~to_low;
+  assign high_index     = to_high ? low_own_index : high_own_index;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      low_available  <= 1'b0;
-      high_available <= 1'b0;
-      offered        <= 64'd0;
-      offered_before <= 64'd0;
+      low_kept  <= 1'b0;
+      high_kept <= 1'b0;
     end else begin
-      low_available  <= low_next_valid;
-      high_available <= high_next_valid;
-      offered        <= ({63'd0, low_next_valid} << low_next) | ({63'd0, high_next_valid} << high_next);
-      offered_before <= offered;
+      low_kept  <= low_available;
+      high_kept <= high_available;
     end
   end
 
   always_ff @(posedge clk) begin
-    low_index  <= low_next;
-    high_index <= high_next;
+    low_kept_index  <= low_index;
+    high_kept_index <= high_index;
+  end
+
+  // SPARES
+  // A spare is replaced once it has been offered, or while it is empty.
+  // When both are replaced and one tag is vacant, it goes to the west lane.
+  logic       low_refill;
+  logic       high_refill;
+  logic       high_next_taken;
+  logic       low_spare_clock;
+  logic       high_spare_clock;
+  logic [63:0] low_mark;
+  logic [63:0] high_mark;
+  logic [63:0] written_now;
+
+  assign low_refill      = low_from_spare | ~low_spare;
+  assign high_refill     = high_from_spare | ~high_spare;
+  assign high_next_taken = low_refill ? high_next_valid : low_next_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_spare  <= 1'b0;
+      high_spare <= 1'b0;
+    end else begin
+      if (low_refill)
+        low_spare <= low_next_valid;
+      if (high_refill)
+        high_spare <= high_next_taken;
+    end
+  end
+
+  rmp_clock_gate u_low_spare_gate (
+    .clk        (clk),
+    .enable     (low_refill),
+    .test_enable(scan_en),
+    .gated_clk  (low_spare_clock)
+  );
+
+  rmp_clock_gate u_high_spare_gate (
+    .clk        (clk),
+    .enable     (high_refill),
+    .test_enable(scan_en),
+    .gated_clk  (high_spare_clock)
+  );
+
+  always_ff @(posedge low_spare_clock) begin
+    low_spare_index <= low_next;
+  end
+
+  always_ff @(posedge high_spare_clock) begin
+    high_spare_index <= high_next;
+  end
+
+  // RESERVED SET
+  // A kept tag leaves the set when it is written, and a spare moves to the
+  // kept tags when it is offered, so the set stays the four tags above.
+  assign low_mark  = {63'd0, low_refill & low_next_valid} << low_next;
+  assign high_mark = {63'd0, high_refill & high_next_taken} << high_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reserved <= 64'd0;
+    else
+      reserved <= (reserved & ~written_now) | low_mark | high_mark;
   end
 
   // ENTRIES
@@ -165,6 +263,7 @@ module rmp_reorder_tags (
 
     assign low_hit  = low_write & (low_written[index/16] == 6'(index));
     assign high_hit = high_write & (high_written[index/16] == 6'(index));
+    assign written_now[index] = low_hit | high_hit;
 
     always_comb begin
       freed = purging[index/16] & (tag_key[index][KEY_BITS-1:9] == purging_peer[index/16]);
@@ -301,10 +400,17 @@ module rmp_reorder_tags (
         else $error("tag written while in use");
       assert (!(low_write && high_write && low_written[0] == high_written[0]))
         else $error("both tag writes take one tag");
-      assert (!(low_write && !offered_before[low_written[0]]) && !(high_write && !offered_before[high_written[0]]))
+      assert (!(low_write && !(low_kept && low_kept_index == low_written[0])) && !(high_write && !(high_kept && high_kept_index == high_written[0])))
         else $error("tag written without an offer in the cycle before");
-      assert (offered == (({63'd0, low_available} << low_index) | ({63'd0, high_available} << high_index)))
-        else $error("one-hot offered tags differ from the candidates");
+      assert (reserved == (({63'd0, low_kept} << low_kept_index) | ({63'd0, high_kept} << high_kept_index)
+                           | ({63'd0, low_spare} << low_spare_index) | ({63'd0, high_spare} << high_spare_index)))
+        else $error("reserved tags differ from the kept and spare tags");
+      assert ($countones(reserved) == 32'(low_kept) + 32'(high_kept) + 32'(low_spare) + 32'(high_spare))
+        else $error("kept and spare tags overlap");
+      assert ((reserved & tag_valid) == 64'd0)
+        else $error("reserved tag in use");
+      assert (!(low_available && high_available && low_index == high_index))
+        else $error("one tag offered to both lanes");
       assert (!(|lookup_done) || $onehot(match))
         else $error("walker lookup of key %h found %0d tags", key[0], $countones(match));
       assert (!(|lookup_done) || full_sequence[lookup_index] == lookup_sequence)
