@@ -154,6 +154,8 @@ module rmp_reorder_tags (
   logic [5:0] high_own_index;
   logic       to_high;
   logic       to_low;
+  logic       borrow_high;
+  logic       borrow_low;
 
   assign low_from_spare  = low_write | ~low_kept;
   assign high_from_spare = high_write | ~high_kept;
@@ -162,16 +164,37 @@ module rmp_reorder_tags (
   assign high_own        = high_from_spare ? high_spare : high_kept;
   assign high_own_index  = high_from_spare ? high_spare_index : high_kept_index;
 
-  // A lane left without a tag of its own takes the other lane's, when only
-  // it decides in this cycle. When both lanes decide and one tag is free,
-  // the lane that holds it keeps it.
-  assign to_high = ~high_own & high_deciding & ~low_deciding;
-  assign to_low  = ~low_own & low_deciding & ~high_deciding;
+  // A lane left without a tag of its own takes the other lane's offer when
+  // only it decides in this cycle, or the other lane's spare when both
+  // decide. When both decide and one tag is free, the lane that holds it
+  // keeps it.
+  assign to_high     = ~high_own & high_deciding & ~low_deciding;
+  assign to_low      = ~low_own & low_deciding & ~high_deciding;
+  assign borrow_high = ~high_own & high_deciding & low_deciding & ~low_from_spare & low_spare;
+  assign borrow_low  = ~low_own & low_deciding & high_deciding & ~high_from_spare & high_spare;
 
-  assign low_available  = to_low ? high_own : low_own & ~to_high;
-  assign low_index      = to_low ? high_own_index : low_own_index;
-  assign high_available = to_high ? low_own : high_own & ~to_low;
-  assign high_index     = to_high ? low_own_index : high_own_index;
+  always_comb begin
+    low_available  = low_own & ~to_high;
+    low_index      = low_own_index;
+    high_available = high_own & ~to_low;
+    high_index     = high_own_index;
+    if (to_low) begin
+      low_available = high_own;
+      low_index     = high_own_index;
+    end
+    if (borrow_low) begin
+      low_available = 1'b1;
+      low_index     = high_spare_index;
+    end
+    if (to_high) begin
+      high_available = low_own;
+      high_index     = low_own_index;
+    end
+    if (borrow_high) begin
+      high_available = 1'b1;
+      high_index     = low_spare_index;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,8 +212,9 @@ module rmp_reorder_tags (
   end
 
   // SPARES
-  // A spare is replaced once it has been offered, or while it is empty.
-  // When both are replaced and one tag is vacant, it goes to the west lane.
+  // A spare is replaced once it has been offered to either lane, or while
+  // it is empty. When both are replaced and one tag is vacant, it goes to
+  // the west lane.
   logic       low_refill;
   logic       high_refill;
   logic       high_next_taken;
@@ -200,8 +224,8 @@ module rmp_reorder_tags (
   logic [63:0] high_mark;
   logic [63:0] written_now;
 
-  assign low_refill      = low_from_spare | ~low_spare;
-  assign high_refill     = high_from_spare | ~high_spare;
+  assign low_refill      = low_from_spare | ~low_spare | borrow_high;
+  assign high_refill     = high_from_spare | ~high_spare | borrow_low;
   assign high_next_taken = low_refill ? high_next_valid : low_next_valid;
 
   always_ff @(posedge clk) begin
