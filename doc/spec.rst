@@ -212,9 +212,8 @@ A read request of a peer with an unacknowledged frame waits for that frame's
 port instead of moving, while the port has free slots. A moved read can pass
 the one before it on the slower link, and the far end then answers the gap
 with an ACK frame, which takes the place of a response on its link. In the
-workload that cost up to one cycle in seven of a response link. The read
-waits at most four tries, so that a channel never keeps all its peers on one
-port, and then goes where the rules above send it. A store still moves,
+workload that cost up to one cycle in seven of a response link. After four
+such tries in a row the read goes where the rules above send it. A store still moves,
 because the host channel needs both ports for its stores (store_cycles was
 3.154 on a scratch copy where stores waited as well).
 
@@ -541,7 +540,12 @@ sequence expected + 32 or later                  dropped without an ack and
 sequence 32,768 or more ahead of expected counts as before it. A peer holds
 at most 31 tags, because a held sequence lies within 31 of expected.
 
-Free tags are found first-free by a priority encoder. A hold never waits for
+Free tags are found a cycle ahead from both ends of the table. Each lane keeps
+its offered tag until it takes it and holds a spare. A lane without a tag takes
+the other lane's offer when only it decides, or its spare when both decide. An
+arrival ahead of its gap is dropped for want of a tag only when none is free,
+when the one free tag is offered to the other lane in the same cycle, or when
+the tag was freed in the cycle before. A hold never waits for
 the payload macros. Its write is queued in the frame register and carried
 out when the macros are free, and a walker reads the payload only after the
 tag table has marked it written.
@@ -740,7 +744,8 @@ miss.
   register. A staged write goes ahead of the reads after three lost cycles. A
   payload is marked stored at the macro write, so a hold reaches the macros at the
   earliest two cycles after its port shows it waiting.
-- A tag offered and not taken is offered again at the earliest two cycles later. The
+- A tag offered and not taken stays offered to its lane, and a freed tag is offered
+  from the second cycle after its free. The
   piggyback answer comes from flops, two cycles after the grant as before.
 - A DROP_COUNT read returns the count as it stood one cycle earlier.
 
