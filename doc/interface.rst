@@ -264,7 +264,7 @@ address         access  reset      register
                                    [31:16] next send sequence (S+1 from the
                                    open on)
 0x0030          RO      0          DROP_COUNT: responses dropped by the reorder
-                                   window without an ack (no free tag, 32 or
+                                   window without an ack (no tag offered, 32 or
                                    more ahead of expected, or all four frame
                                    registers of the port taken)
 0x0034          RO      0          ABORT_COUNT: aborts taken by the sequencer
@@ -330,6 +330,8 @@ A response 32 or more ahead of expected,  Dropped without an ack and counted in 
 or ahead of a gap with no free tag        The peer's replay sends it again.
 A response whose port has all four frame  Dropped without an ack and counted in DROP_COUNT.
 registers taken
+Two responses ahead of their gaps         The lane offered the tag holds its response; the
+decided in one cycle with one tag free    other is dropped and counted in DROP_COUNT.
 A reorder bank wanted by several readers  Arrivals first, then the piggyback read, then
                                           the abort. A late piggyback read delays a frame
                                           by a cycle and loses nothing.

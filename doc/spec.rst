@@ -1705,6 +1705,9 @@ f106147     a due frame starved behind lower      a due slot that the full resen
             was not marked missing when its       sequence on the port that a map has
             port's later frame had already been   acknowledged, and that record's map bit
             released (resent only by timeout)     counts as a hit
+18b26ec,    arrivals ahead of a gap were dropped  each reorder lane keeps its offered tag
+42f5eb8     while tags were free (2 to 4 of 64)   and a spare; a lane without a tag takes
+                                                  the other lane's offer or spare
 ==========  ====================================  ==========================================
 
 Run vettore_rmp-10 placed the RTL as frozen (1e978a3); run vettore_rmp-12 placed
