@@ -99,7 +99,7 @@
   "instance": "dut.u_port0",
   "plusargs": [
    "+test=directed",
-   "+test=retry_exhaust",
+   "+test=retry_exhaust,timeout_scan",
    "+test=one_way",
    "+test=reset_core",
    "+test=resets",
@@ -107,8 +107,8 @@
    "+test=workload",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=ack_ahead",
-   "+test=stale_session",
+   "+test=ack_ahead,held_tags",
+   "+test=stale_session,split_loss",
    "+test=slow_responder"
   ],
   "timescale": "1ns/1ps"
