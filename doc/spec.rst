@@ -1722,8 +1722,25 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   record marks at most one frame missing, and a frame that was already
   resent is found only by its timeout. A burst of losses on one port is
   therefore repaired one frame per round trip, as each lost frame reaches the
-  cumulative ack, and a lost resend waits for RETRY_TIMEOUT. The full compare would cost about 4,700 cells per
-  partition.
+  cumulative ack, and a lost resend waits for RETRY_TIMEOUT. The full compare
+  would cost about 4,700 cells per partition.
+- Reads to peers chosen at random miss one response per 3 cycles: the
+  bench's ``random_reads`` gives 3.26 cycles on the slowest channel with
+  10-cycle links and 3.33 with 20 cycles more on ports 0 to 3 (42f5eb8). A
+  read of a peer with an unacknowledged frame waits up to four tries for
+  that frame's port, and each held try squashes the reads issued behind it.
+  Queuing the read on that port at once reaches about 3.01 with short links
+  but lets the window collapse at full rate with the longer ones
+  (runs/bench-02-read-issue.rst). Over 40,000 cycles with peers in turn, a
+  channel's peers also end on one port, at about 4.1 cycles per read.
+- An arrival ahead of its gap can still be dropped beside a free tag in two
+  cases: both lanes decide in a cycle with one tag free, and the lane that
+  holds it does not hold its arrival; or the tag was freed in the cycle
+  before.
+- The top's flat timing with the partitions' receive bounds
+  (constraints/vettore_rmp.flat.sdc) and its scan_en window have been
+  judged only on synthesized or placed netlists, since no routed top of the
+  present RTL exists.
 - After a one-way link failure, an ACK frame owed because of a duplicate
   still goes to the peer's current port. If that port's outbound link is the
   dead one, the peer's responses are released only through the abort that
