@@ -250,22 +250,22 @@ Not yet delivered
 At this commit the block is not ready to hand over. We list what is missing
 so that chip integration can plan around it:
 
-- The partition is signed off (run rmp_port-10, SIGNOFF PASS at 3e55e56).
-  The top's bench alone catches 26 of its 30 mutants (592b0b7), as a release
-  counts them. Its views (LEF and one Liberty file a corner) come from that
-  layout.
-- The top has no signed-off layout. Run vettore_rmp-16 routed the RTL of
-  592b0b7 on the 2000.16 x 250.02 um die without timing repair and streamed
-  it to GDS, with 1,013 of the detailed router's violations left. Its full
-  sign-off (run vettore_rmp-17) ends in SIGNOFF FAIL: setup -1,557.7 ps at
-  SS and hold -715.0 ps at FF, 3,909 slew misses, 53 shorts and fourteen
-  DRC rules broken where the router left its violations, and the size. The
-  scan flush passes all 40 chains of the routed netlist, and the four-state
-  power-up run of the routed netlists passes.
+- The partition's sign-off (SIGNOFF PASS, runs rmp_port-12 and 13) is of
+  its RTL before the loss detection record of 685be3d. The present RTL is
+  laid out on the 178.848 x 141.21 um outline (run rmp_port-14) and not yet
+  signed off, so its views are not yet written from a routed database.
+- The top has no signed-off layout and no routed layout of the present RTL.
+  Run vettore_rmp-16 routed the RTL of 592b0b7 on the 2000.16 x 250.02 um die
+  without timing repair, with 1,013 of the detailed router's violations
+  left, and its full sign-off (run vettore_rmp-17) ends in SIGNOFF FAIL. The
+  die is now 2000.16 x 256.23 um.
+- Reads to peers chosen at random reach 3.26 to 3.33 cycles per read
+  response on a channel against 3.0 (the bench's ``random_reads``, which
+  fails).
 - core_clk insertion cannot meet 595 ps on this die as built: the best trunk
   measured reaches the partition pins at about 400 ps and the partition's own
   tree takes 289 to 336 ps (runs vettore_rmp-10 and rmp_port-11).
-- The cell counts are far above the estimates (204,878 at the top and
-  54,728 per partition), and the read throughput goal is missed by 0.9%
-  (frame_cycles 6.054 against 6.0).
+- The cell counts are far above the estimates (211,251 at the top and
+  61,436 per partition), and the read throughput goal is missed by 0.9%
+  (frame_cycles 6.053 against 6.0).
   The known limitations are listed at the end of doc/spec.rst.
