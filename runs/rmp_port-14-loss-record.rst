@@ -36,7 +36,7 @@ global route, setup                       met                 met (no endpoint
                                                               below 0)
 cells after global route, taps aside      not kept            76,744 (60% of
                                                               the core)
-routed setup at sign-off                  +12.3 ps            @ROUTED@
+routed setup at sign-off                  +12.3 ps            not routed
 ========================================  ==================  ==================
 
 The repair at global route ended 21.9 ps short of its 20 ps setup margin at its worst
@@ -46,6 +46,8 @@ stage's own report shows no negative slack at SS.
 What failed or was not checked
 ------------------------------
 
-* @DETAIL@
+* Detailed routing (eight threads, beside two other flow runs) ended its first iteration
+  at 27,986 violations after about 26 minutes and was stopped at the end of the session at
+  80% of its second, with 8,872; rmp_port-10's router took 91 minutes to none.
 * The partition's views, its sign-off and the top's use of them wait for the routed
   database.
