@@ -917,10 +917,12 @@ partition.
   against one core period. ``make measure-scan_enable-vettore_rmp`` reads its
   setup slack at every SE pin of the flat top in shift at SS and fails when
   one is late. At the top only a setup repair rebuilds that tree, and it waits
-  for ``CLOCK_SETUP_REPAIR``. The top placed with the flow of 7f17f23, where
-  scan_en was not yet timed, fails the measurement: ``repair_design`` strung
-  its buffers along the die, so scan_en reached its latest SE pin 8,358.3 ps
-  after the port at SS (placement estimates) and 2,236 pins were late.
+  for ``CLOCK_SETUP_REPAIR``. On the top placed with this SDC (run
+  vettore_rmp-24) the measurement passes, with the latest pin at 1,660.3 ps
+  at SS on placement estimates (8,358.3 ps when scan_en was untimed), but
+  against one core period scan_en is then the design's worst endpoint
+  (-788.5 ps), and that placement's global route overflows in the south
+  margin, where its tree ends at the MAC transmit registers.
 - Chains are stitched per clock domain, and every domain has chains of its
   own, so no chain changes domain and neither level has a lockup latch. No
   chain ends on a synchronizer's first stage. Each partition has four chains

@@ -82,8 +82,8 @@ vettore_rmp-23, MAC rows       d6e745c      placed        -328.9 ps s t        -
 rmp_port-14, loss record       685be3d      placed        -86.95 ps            -7.1 ns    not judged   not run    none   13,663 um2 \*
 rmp_port-14, tree              685be3d      4_cts         +19.52 ps            --         +12.00 ps    not run    none   --
 rmp_port-14, global route      685be3d      5_1_grt       met                  0.0        not judged   0          none   15,068 um2 \*
-rmp_port-14, detailed route    685be3d      stopped d     not judged           --         not judged   --         8,872  --
-vettore_rmp-24, present RTL    42f5eb8      placed        -218.9 ps s e        -7,795 ns  not judged   @P24@      none   247,868 um2 \*
+rmp_port-14, detailed route    685be3d      stopped d     not judged           --         not judged   --         4,105  --
+vettore_rmp-24, present RTL    42f5eb8      placed        -218.9 ps s e        -7,795 ns  not judged   46,386 p   none   247,868 um2 \*
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
@@ -97,8 +97,8 @@ placed and -1,302.7 ps after the tree at run 21, and -1,438.7 ps after the tree 
 t Worst register path; the placed partition's views, with no tree, put -413.3 ps on the raw
 core reset into ``u_port7`` (see the record).
 
-d The detailed router's own count in its second iteration (at 80% of it) when it was
-stopped at the end of the session; the first ended at 27,986.
+d The detailed router's own count halfway through its third iteration, when it was
+stopped at the end of the session; the first two ended at 27,986 and 4,440.
 
 e Worst register path; the scan_en endpoints, which the flow now times against core_clk,
 reach -788.5 ps and make up nearly all of the TNS.

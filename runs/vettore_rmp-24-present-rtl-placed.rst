@@ -49,6 +49,21 @@ What failed or was not checked
 
 * The partition views are those of the placed partition of run rmp_port-14, whose routed
   database was not ready; the tree stage needs the routed views and their latency file, so
-  nothing after placement ran except the global route probe @PROBE@.
+  nothing after placement ran except the global route probe.
 * Functional TNS is not separated from the scan_en endpoints in the flow's report.
 * No timing repair ran at placement.
+* The global route probe overflows badly, where run 23's left 276 edges:
+
+  .. code-block:: text
+
+     M2             8092561       2824729           34.91%            10 /  1 / 32320
+     M3            10572390       2535646           23.98%             1 /  4 / 7685
+     Total         44763438       10504009           23.47%            22 /  8 / 46386
+
+  Of the congestion report's 16,027 boxes, 14,271 lie below y = 20 um, in the south margin
+  under ports 1 to 3 and 5 to 7, on buffer nets and the MAC transmit nets. The design area
+  is 247,868 um2 against run 23's 238,842. The likely cause is the scan_en timing of this
+  run: against one core period its 63,656 endpoints are the most critical of the design,
+  so timing-driven placement weights and sizes its tree, whose end lies in the margin at
+  the transmit registers. Not yet tried: timing scan_en from scan_clk with the tester's
+  4 ns in the flow SDC, the shift window itself, so that it weighs no more than it needs.
