@@ -98,7 +98,7 @@ t Worst register path; the placed partition's views, with no tree, put -413.3 ps
 core reset into ``u_port7`` (see the record).
 
 d The detailed router's own count halfway through its third iteration, when it was
-stopped at the end of the session; the first two ended at 27,986 and 4,440.
+stopped unfinished; the first two ended at 27,986 and 4,440.
 
 e Worst register path; the scan_en endpoints, which the flow now times against core_clk,
 reach -788.5 ps and make up nearly all of the TNS.

@@ -47,8 +47,8 @@ What failed or was not checked
 ------------------------------
 
 * Detailed routing (eight threads, beside two other flow runs) ended its first iteration
-  at 27,986 violations after about 26 minutes and its second at 4,440, and was stopped at
-  the end of the session halfway through its third, at 4,105; rmp_port-10's router took 91
+  at 27,986 violations after about 26 minutes and its second at 4,440, and was stopped
+  unfinished halfway through its third, at 4,105; rmp_port-10's router took 91
   minutes to none.
 * The partition's views, its sign-off and the top's use of them wait for the routed
   database.
