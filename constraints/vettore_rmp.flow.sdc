@@ -10,11 +10,11 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_clock_groups -logically_exclusive -group scan_clk -group [get_clocks {core_clk tx_clk reg_clk rx_clk*}]
 
 # SCAN ENABLE
-# Shift mode leaves scan_en 6 ns of a 10 ns period after the tester's 4 ns. The flow times it
-# from the core clock edge, so that its tree to every scan flop, clock gate and partition pin is
-# built and repaired early. Its paths to the reg_clk flops take the bound from core_clk to reg_clk.
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 0 [get_ports scan_en]
+# Shift mode leaves scan_en 6 ns of the 10 ns scan_clk period after the tester's 4 ns, and the
+# flow times it so: its tree spans the whole die, which one core period cannot cross. Against
+# the functional clocks it is not timed, since each clock mux passes only one of them.
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # In shift the partitions' receive flops take their tx_clk pins through the receive mux, and that
