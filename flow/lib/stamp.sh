@@ -72,6 +72,13 @@ if [ "$mode" = check ]; then
     if [ "${inputs[$stage]}" != "$old" ]; then
       echo "stamp: $block inputs of stage $stage changed, restarting there"
       find "$results" -maxdepth 1 -type f -name "[$stage-6]_*" -delete
+      # ORFS takes the SDC into the synthesis results, and the floorplan reads it from there,
+      # so a changed SDC goes in as a new 1_2_yosys.sdc and 1_synth.odb is written again
+      # from the same netlist
+      if [ "$stage" = 2 ]; then
+        cp "constraints/$block.flow.sdc" "$results/1_2_yosys.sdc"
+        rm -f "$results/1_synth.odb" "$results/1_synth.sdc"
+      fi
       # The repair round on the routed database writes 5_4_eco.odb and 5_route.odb
       if [ "$stage" = 6 ]; then
         rm -f "$results/5_4_shift.odb" "$results/5_4_eco.odb" "$results/5_route.odb"
