@@ -1408,7 +1408,7 @@ timeout_scan            after retry_exhaust: one peer per channel with 30 reads 
                         RETRY_TIMEOUT 160, 8-cycle links, every frame to the peer lost on
                         both ports for 3 x RETRY_TIMEOUT + 700 cycles; each next copy of a
                         frame within RETRY_TIMEOUT + 105 cycles plus the time its port spent
-                        sending other frames, RESEND_COUNT equal to the copies seen at the
+                        sending other resends, RESEND_COUNT equal to the copies seen at the
                         pins, and every request answered with no abort
 random_reads            after skew: eight peers per channel answering at once on the port
                         our rule picks and sending an ACK frame only after 96 cycles, reads

@@ -1682,8 +1682,9 @@ package rmp_tb_tests_pkg;
 
     // TIMEOUT SCAN WITH A FULL RESEND QUEUE
     // Between one copy of a frame and the next at the transmit pins, the time past RETRY_TIMEOUT in which
-    // the port sent no other frame is the time the scan took to find the frame. Each frame counts as its
-    // beats and the idle beat after it. The worst copy of the port is returned, as a message if it fails.
+    // the port sent no other resend is the time the scan took to find the frame. Each resend counts as its
+    // beats and the idle beat after it, and a first copy counts as idle time. The worst copy of the port is
+    // returned, as a message if it fails.
     function string check_timeout_resends(int port, int peer, int retry_timeout, ref longint worst_late,
                                           ref longint worst_idle);
       pin_frame_t frame;
@@ -1707,6 +1708,8 @@ package rmp_tb_tests_pkg;
         busy = 0;
         foreach (transmit_log[port][other]) begin
           if (other == index || transmit_log[port][other].start == next_copy) continue;
+          if (!is_copy(transmit_log[port][other], peer, transmit_log[port][other].sequence_number)
+              || copy_after(port, peer, transmit_log[port][other].sequence_number, -1) == transmit_log[port][other].start) continue;
           overlap_start = transmit_log[port][other].start > due ? transmit_log[port][other].start : due;
           overlap_end = transmit_log[port][other].start + transmit_log[port][other].length + 1;
           if (overlap_end > next_copy) overlap_end = next_copy;
@@ -1716,7 +1719,7 @@ package rmp_tb_tests_pkg;
         if (late - busy > worst_idle) worst_idle = late - busy;
         if (late - busy > SCAN_CYCLES && late - busy > port_idle) begin
           port_idle = late - busy;
-          message = $sformatf("timeout scan, port %0d: frame %0d was resent at cycle %0d, %0d cycles after it fell due at cycle %0d (sent at cycle %0d, RETRY_TIMEOUT %0d), while the port sent other frames for only %0d of them; a due frame must be resent within the scan's %0d cycles and the port time of the frames ahead of it",
+          message = $sformatf("timeout scan, port %0d: frame %0d was resent at cycle %0d, %0d cycles after it fell due at cycle %0d (sent at cycle %0d, RETRY_TIMEOUT %0d), while the port sent other resends for only %0d of them; a due frame must be resent within the scan's %0d cycles and the port time of the resends ahead of it",
                               port, frame.sequence_number, next_copy, late, due, frame.start, retry_timeout, busy, SCAN_CYCLES);
         end
       end
