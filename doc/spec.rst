@@ -1417,9 +1417,10 @@ random_reads            after skew: eight peers per channel answering at once on
                         on the slowest channel over 6,000 cycles after 2,000 of warm-up, in
                         each setting
 held_tags               after ack_ahead: three peers on channels 0 to 2 with 32 reads each,
-                        31, 31 and 2 responses ahead of their withheld first ones, 30 and
-                        then 6 cycles apart on alternate ports; DROP_COUNT unchanged and
-                        every such response in its peer's ack map, then every read ends
+                        31, 31 and 2 responses ahead of their withheld first ones, 30, 6
+                        and 40 cycles apart on alternate ports, then 12 cycles apart after a
+                        core reset; DROP_COUNT unchanged and every such response in its
+                        peer's ack map, then every read ends
 split_loss              after stale_session: one peer per channel, bursts of 8 stores over
                         both ports, RETRY_TIMEOUT 3000, links of 5 to 30 cycles, the first
                         copy of one frame lost on one port and then of a later frame on the

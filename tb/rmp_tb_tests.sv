@@ -1891,7 +1891,16 @@ package rmp_tb_tests_pkg;
       wait_peer_state(2, 22, STATE_OPEN, 3000, status);
       held_tag_round(30);
       held_tag_round(6);
-      $display("held tags: all 64 responses ahead of a gap held at 30 and at 6 cycles apart, DROP_COUNT 0");
+      held_tag_round(40);
+
+      // the tags that a core reset frees
+      core_reset(0, CORE_RESET_CYCLES, 0);
+      open_peer(0, 20, 16'h0100, 8'hB2, 0);
+      open_peer(1, 21, 16'h0100, 8'hB2, 0);
+      open_peer(2, 22, 16'h0100, 8'hB2, 0);
+      wait_peer_state(2, 22, STATE_OPEN, 3000, status);
+      held_tag_round(12);
+      $display("held tags: all 64 responses ahead of a gap held at 30, 6 and 40 cycles apart, and at 12 after a core reset, DROP_COUNT unchanged");
     endtask
 
     // READS TO RANDOM PEERS
