@@ -100,7 +100,7 @@
   "plusargs": [
    "+test=directed",
    "+test=retry_exhaust,timeout_scan",
-   "+test=one_way",
+   "+test=one_way,loss_records",
    "+test=reset_core",
    "+test=resets",
    "+test=skew",

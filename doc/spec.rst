@@ -1425,8 +1425,23 @@ split_loss              after stale_session: one peer per channel, bursts of 8 s
                         both ports, RETRY_TIMEOUT 3000, links of 5 to 30 cycles, the first
                         copy of one frame lost on one port and then of a later frame on the
                         other; every ack record that finds a frame at its cumulative ack
-                        sent once on a port whose later frame its map acknowledges is
-                        followed by that frame's resend within 120 cycles
+                        sent once on a port whose later frame its map acknowledges, where
+                        no earlier record acknowledged that frame, is followed by the
+                        frame's resend within 120 cycles (the missing-frame rule)
+loss_records            after one_way: 16 peers per channel, each peer number on one channel,
+                        starts 5 apart and RETRY_TIMEOUT 20000; six batches of stores in
+                        bursts of 4, held unread by the peer model while ack records set by
+                        the test release and mark them. In batches 1 and 2 (4 stores a
+                        peer) a record below every frame releases the second held frame of
+                        each port, and after the records of all other peers each port's
+                        first held frame goes at a cumulative ack with a map naming only
+                        the released frame. In batches 3 and 4 the two records of a peer
+                        arrive together, one on each port, the second from 7 cycles ahead
+                        to 8 behind. In batches 5 and 6 (12 stores a peer) each record has
+                        a held frame at its cumulative ack and names the next held frame on
+                        its port, preferring slots that no such record reached. Every frame
+                        that the missing-frame rule covers is resent within 120 cycles, and
+                        every store ends
 ======================  ======================================================================
 
 What each faulty record must release follows from the rules of Acks and loss.

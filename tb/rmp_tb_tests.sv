@@ -1560,10 +1560,20 @@ package rmp_tb_tests_pkg;
       longint resend;
       bit seen;
       bit witnessed;
+      bit acknowledged;
+      logic [15:0] offset;
       int port;
 
       channel_records(channel, peer, session_number, records, record_ports);
       foreach (records[index]) begin
+        // a frame that an earlier record acknowledged has left its slot
+        acknowledged = 0;
+        for (int earlier = 0; earlier < index; earlier++) begin
+          offset = records[index].ack - records[earlier].ack - 16'd1;
+          if (sequence_before(records[index].ack, records[earlier].ack) || (offset < 16'd32 && records[earlier].map[offset[4:0]]))
+            acknowledged = 1;
+        end
+        if (acknowledged) continue;
         for (int side = 0; side < 2; side++) begin
           port = channel + 4 * side;
           seen = 0;
@@ -1901,6 +1911,369 @@ package rmp_tb_tests_pkg;
       wait_peer_state(2, 22, STATE_OPEN, 3000, status);
       held_tag_round(12);
       $display("held tags: all 64 responses ahead of a gap held at 30, 6 and 40 cycles apart, and at 12 after a core reset, DROP_COUNT unchanged");
+    endtask
+
+    // LOSS RECORDS OVER MANY PEERS
+    // Each of 16 peers per channel holds its stores unread, so that ack records set by the test decide
+    // what every port's loss detection sees. Sides are 0 (west port) and 1 (east port).
+    localparam int RECORD_PEERS = 16;
+    localparam int STORES_PER_BATCH = 4;
+    localparam int HIT_STORES = 12;
+    int stores_issued;
+    logic [15:0] held_frames [CHANNELS][PEERS][2][$];  // first copies of a batch still held, in send order
+    int held_position [CHANNELS][PEERS][2][$];         // their place in the port's send order of the batch
+    logic [15:0] record_ack [CHANNELS][PEERS];         // cumulative ack of the peer's last record
+    bit hit_position [PORTS][SLOTS];                   // places whose frame a record has found by a hit
+    bit entry_tested [PORTS][PEERS];                   // entries used after the records of other peers
+    int marks_planned [CHANNELS];
+    int faulty_sent [CHANNELS];                        // records of this test queued on each channel
+    logic [15:0] entry_frame [CHANNELS][PEERS][2];     // highest frame of each port that a map released
+    bit entry_known [CHANNELS][PEERS][2];
+
+    // Every peer number is used on one channel, so every port's record of each number is reached on
+    // one of the four port pairs.
+    function int record_peer(int channel, int index);
+      return 4 * index + (4 - channel) % 4;
+    endfunction
+
+    // Starts 5 apart give each peer's frames, and so its entries, values of their own.
+    function logic [15:0] record_start(int index);
+      return 16'hFFF0 + 16'(5 * index);
+    endfunction
+
+    // The stores of a batch are issued in bursts of four, in turn over the peers. Stores move between the
+    // ports of a channel with the backlogs, where reads would wait for their peer's port, so each peer's
+    // frames take both ports.
+    task record_batch(int stores, int shift, logic [7:0] session_number, string what);
+      longint start;
+      int seen [CHANNELS][RECORD_PEERS];
+      int peer;
+      int port;
+      int place [PORTS];
+      pin_frame_t frame;
+
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int index = 0; index < RECORD_PEERS; index++) begin
+          peer = record_peer(channel, index);
+          seen[channel][index] = requests_seen[channel][peer];
+          hold_requests[channel][peer] = 1;
+          for (int side = 0; side < 2; side++) begin
+            held_frames[channel][peer][side].delete();
+            held_position[channel][peer][side].delete();
+          end
+        end
+      // the last frame of the batch before, which the peer has acknowledged, lies below every new one
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int index = 0; index < RECORD_PEERS; index++)
+          record_ack[channel][record_peer(channel, index)] = record_start(index) + 16'(stores_issued);
+      stores_issued += stores;
+      start = cycle;
+      for (int round = 0; round < stores; round += 4)
+        for (int turn = 0; turn < RECORD_PEERS; turn++)
+          for (int channel = 0; channel < CHANNELS; channel++)
+            for (int burst = 0; burst < 4; burst++)
+              issue_store(channel, record_peer(channel, (turn + shift) % RECORD_PEERS), round + burst);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int index = 0; index < RECORD_PEERS; index++)
+          while (requests_seen[channel][record_peer(channel, index)] < seen[channel][index] + stores
+                 && cycle - start < 3000) @(core_edge);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int index = 0; index < RECORD_PEERS; index++)
+          if (requests_seen[channel][record_peer(channel, index)] < seen[channel][index] + stores) begin
+            fail($sformatf("loss records, %s: channel %0d peer %0d sent %0d of its %0d stores", what, channel,
+                           record_peer(channel, index), requests_seen[channel][record_peer(channel, index)] - seen[channel][index], stores));
+            return;
+          end
+
+      // every slot was free at the start, so a frame's place in its port's send order is its slot
+      for (port = 0; port < PORTS; port++) begin
+        place[port] = 0;
+        foreach (transmit_log[port][index]) begin
+          frame = transmit_log[port][index];
+          if (frame.start < start || frame.session != session_number
+              || !(frame.frame_type == TYPE_READ_REQ || frame.frame_type == TYPE_STORE_REQ)) continue;
+          if (copy_after(port, frame.peer, frame.sequence_number, -1) != frame.start) continue;
+          held_frames[port % 4][frame.peer][port / 4].push_back(frame.sequence_number);
+          held_position[port % 4][frame.peer][port / 4].push_back(place[port]);
+          place[port]++;
+        end
+      end
+    endtask
+
+    // The test keeps what each record releases: frames below its ack, the frame at its ack (then resent),
+    // and the frames that its map names.
+    function void release_held(int channel, int peer, logic [15:0] ack, logic [31:0] map);
+      logic [15:0] offset;
+      for (int side = 0; side < 2; side++)
+        for (int index = held_frames[channel][peer][side].size() - 1; index >= 0; index--) begin
+          offset = held_frames[channel][peer][side][index] - ack - 16'd1;
+          if (!sequence_before(ack, held_frames[channel][peer][side][index]) || (offset < 16'd32 && map[offset[4:0]])) begin
+            held_frames[channel][peer][side].delete(index);
+            held_position[channel][peer][side].delete(index);
+          end
+        end
+    endfunction
+
+    task record_to(int channel, int peer, int side, logic [15:0] ack, logic [31:0] map);
+      send_record(channel, peer, side, ack, map);
+      faulty_sent[channel]++;
+      record_ack[channel][peer] = ack;
+      release_held(channel, peer, ack, map);
+    endtask
+
+    function logic [31:0] map_of(logic [15:0] ack, logic [15:0] sequence_number);
+      logic [15:0] offset;
+      offset = sequence_number - ack - 16'd1;
+      return offset < 16'd32 ? 32'd1 << offset[4:0] : 32'd0;
+    endfunction
+
+    task records_delivered(string what);
+      longint start;
+      start = cycle;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        while (faulty_records_delivered[channel] != faulty_sent[channel] && cycle - start < 1000) @(core_edge);
+        if (faulty_records_delivered[channel] != faulty_sent[channel]) begin
+          fail($sformatf("loss records, %s: %0d of %0d ack records reached the receive pins of channel %0d", what,
+                         faulty_records_delivered[channel], faulty_sent[channel], channel));
+          return;
+        end
+      end
+      wait_cycles(60);
+    endtask
+
+    // One round of records found by a hit: to each peer, its lowest held frame above its last ack whose
+    // place no hit has reached yet (else the lowest one) as the cumulative ack, and the map naming the next
+    // held frame on the same port. Returns the records sent.
+    task hit_round(string what, output int sent);
+      int peer;
+      int side;
+      int pick;
+      int best_side;
+      int best;
+      logic [15:0] frame;
+      sent = 0;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int index = 0; index < RECORD_PEERS; index++) begin
+          peer = record_peer(channel, index);
+          best = -1;
+          best_side = 0;
+          for (int pass = 0; pass < 2 && best < 0; pass++)
+            for (side = 0; side < 2; side++)
+              for (pick = 0; pick + 1 < held_frames[channel][peer][side].size(); pick++) begin
+                frame = held_frames[channel][peer][side][pick];
+                if (!sequence_before(record_ack[channel][peer], frame)) continue;
+                if (pass == 0 && hit_position[channel + 4 * side][held_position[channel][peer][side][pick]]) continue;
+                if (held_frames[channel][peer][side][pick + 1] - frame > 16'd32) continue;
+                if (best < 0 || sequence_before(frame, held_frames[channel][peer][best_side][best])) begin
+                  best = pick;
+                  best_side = side;
+                end
+                break;
+              end
+          if (best < 0) continue;
+          hit_position[channel + 4 * best_side][held_position[channel][peer][best_side][best]] = 1;
+          marks_planned[channel]++;
+          record_to(channel, peer, (index + sent) % 2, held_frames[channel][peer][best_side][best],
+                    map_of(held_frames[channel][peer][best_side][best], held_frames[channel][peer][best_side][best + 1]));
+          sent++;
+        end
+      records_delivered(what);
+    endtask
+
+    task release_batch(logic [7:0] session_number, string what);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int index = 0; index < RECORD_PEERS; index++) hold_requests[channel][record_peer(channel, index)] = 0;
+      wait_ended(4000, {"loss records, stores after ", what});
+    endtask
+
+    task check_record_resends(logic [7:0] session_number);
+      int covered [CHANNELS];
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        covered[channel] = 0;
+        for (int index = 0; index < RECORD_PEERS; index++)
+          covered[channel] += check_missing_resends(channel, record_peer(channel, index), session_number,
+                                                    $sformatf("loss records, channel %0d peer %0d", channel, record_peer(channel, index)));
+        if (covered[channel] < marks_planned[channel])
+          fail($sformatf("loss records, channel %0d: the missing-frame rule covered %0d frames of the %0d planned",
+                         channel, covered[channel], marks_planned[channel]));
+      end
+      $display("loss records: the missing-frame rule covered %0d, %0d, %0d and %0d frames on channels 0 to 3, each resent within %0d cycles of its record",
+               covered[0], covered[1], covered[2], covered[3], MISSING_RESEND_CYCLES);
+    endtask
+
+    // A record whose cumulative ack lies below every held frame and whose map names the second held frame
+    // of each port, which releases that frame and makes it the port's entry for the peer.
+    task entry_record(int channel, int index, int side);
+      int peer;
+      logic [15:0] below;
+      logic [31:0] map;
+      peer = record_peer(channel, index);
+      below = record_ack[channel][peer];
+      map = '0;
+      for (int port_side = 0; port_side < 2; port_side++) begin
+        entry_known[channel][peer][port_side] = held_frames[channel][peer][port_side].size() >= 2;
+        if (entry_known[channel][peer][port_side]) begin
+          entry_frame[channel][peer][port_side] = held_frames[channel][peer][port_side][1];
+          map |= map_of(below, entry_frame[channel][peer][port_side]);
+        end
+      end
+      record_to(channel, peer, side, below, map);
+    endtask
+
+    // The port side, other than skip, whose first held frame is the lowest of those below their entry, or -1
+    function int entry_side(int channel, int index, int skip);
+      int peer;
+      int lower;
+      peer = record_peer(channel, index);
+      lower = -1;
+      for (int side = 0; side < 2; side++)
+        if (side != skip && entry_known[channel][peer][side] && held_frames[channel][peer][side].size() >= 1
+            && sequence_before(held_frames[channel][peer][side][0], entry_frame[channel][peer][side])
+            && (lower < 0 || sequence_before(held_frames[channel][peer][side][0], held_frames[channel][peer][lower][0])))
+          lower = side;
+      return lower;
+    endfunction
+
+    // That first held frame as the cumulative ack, with a map naming only the entry: the frame is missing,
+    // and only the entry shows it
+    task missing_by_entry(int channel, int index, int side, int record_side);
+      int peer;
+      peer = record_peer(channel, index);
+      marks_planned[channel]++;
+      record_to(channel, peer, record_side, held_frames[channel][peer][side][0],
+                map_of(held_frames[channel][peer][side][0], entry_frame[channel][peer][side]));
+    endtask
+
+    // Every peer gets its entries before any peer's entry is used.
+    task entry_batch(int stores, int shift, int batch, logic [7:0] session_number);
+      int first_side [CHANNELS][RECORD_PEERS];
+      int side;
+      int sent;
+      string what;
+      what = batch == 0 ? "first batch" : "second batch";
+      record_batch(stores, shift, session_number, what);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int index = 0; index < RECORD_PEERS; index++) entry_record(channel, index, index % 2);
+      records_delivered("entries");
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int index = 0; index < RECORD_PEERS; index++) begin
+          first_side[channel][index] = entry_side(channel, index, -1);
+          if (first_side[channel][index] >= 0) begin
+            entry_tested[channel + 4 * first_side[channel][index]][record_peer(channel, index)] = 1;
+            missing_by_entry(channel, index, first_side[channel][index], index % 2);
+          end
+        end
+      records_delivered("entries after other peers");
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int index = 0; index < RECORD_PEERS; index++) begin
+          side = entry_side(channel, index, first_side[channel][index]);
+          if (side >= 0) begin
+            entry_tested[channel + 4 * side][record_peer(channel, index)] = 1;
+            missing_by_entry(channel, index, side, 1 - index % 2);
+          end
+        end
+      records_delivered("entries of the second port");
+      do hit_round(what, sent); while (sent > 0);
+      release_batch(session_number, {"the ", what});
+    endtask
+
+    task test_loss_records();
+      logic [31:0] status;
+      logic [7:0] session_number;
+      int sent;
+      int side;
+      int offset;
+      int pair_side [CHANNELS][RECORD_PEERS];
+      int entry_first [CHANNELS][RECORD_PEERS];
+      int places [PORTS];
+      string line;
+
+      session_number = 8'hB4;
+      // The window may drop some of the responses that arrive when a batch is read, so the peer model's
+      // replay is kept short.
+      peer_retry_timeout = 300;
+      configure(20000, 8, 20000, 32);
+      for (int channel = 0; channel < CHANNELS; channel++) faulty_sent[channel] = faulty_records_delivered[channel];
+      for (int index = 0; index < RECORD_PEERS; index++)
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          open_peer(channel, record_peer(channel, index), record_start(index), session_number, 0);
+        end
+      wait_peer_state(3, record_peer(3, RECORD_PEERS - 1), STATE_OPEN, 3000, status);
+      for (int port = 0; port < PORTS; port++) begin
+        transmit_log[port].delete();
+        receive_log[port].delete();
+        for (int slot = 0; slot < SLOTS; slot++) hit_position[port][slot] = 0;
+        for (int peer = 0; peer < PEERS; peer++) entry_tested[port][peer] = 0;
+      end
+      for (int channel = 0; channel < CHANNELS; channel++) marks_planned[channel] = 0;
+      stores_issued = 0;
+      log_pins = 1;
+
+      // FIRST AND SECOND BATCHES
+      // The second batch issues the peers in another order, which moves their frames to other slots.
+      entry_batch(STORES_PER_BATCH, 0, 0, session_number);
+      entry_batch(STORES_PER_BATCH, 1, 1, session_number);
+
+      // THIRD AND FOURTH BATCHES
+      // The entry record and the record that needs its entry arrive together, one on each port, with the
+      // second one up to 7 cycles ahead of the first or up to 8 behind at the pins, and with the entry's port
+      // taking the first record as its own or from its partner. In some pairs the port then takes the two
+      // records in consecutive cycles. The third batch finds the entries on the west ports, the fourth on
+      // the east ones.
+      for (int batch = 3; batch <= 4; batch++) begin
+        record_batch(STORES_PER_BATCH, 0, session_number, batch == 3 ? "third batch" : "fourth batch");
+        for (int index = 0; index < RECORD_PEERS; index++) begin
+          for (int channel = 0; channel < CHANNELS; channel++) begin
+            pair_side[channel][index] = held_frames[channel][record_peer(channel, index)][batch - 3].size() >= 2 ? batch - 3 : -1;
+            offset = index % 2 == 0 ? index / 2 - 7 : index / 2 + 1;
+            entry_first[channel][index] = index % 2 == 0 ? batch - 3 : 4 - batch;
+            delay_up[channel + 4 * entry_first[channel][index]] = 10;
+            delay_up[channel + 4 * (1 - entry_first[channel][index])] = 10 + offset;
+          end
+          wait_cycles(2);
+          for (int channel = 0; channel < CHANNELS; channel++) begin
+            entry_record(channel, index, entry_first[channel][index]);
+            if (pair_side[channel][index] >= 0)
+              missing_by_entry(channel, index, pair_side[channel][index], 1 - entry_first[channel][index]);
+          end
+          wait_cycles(36);
+        end
+        set_delays(8, 8);
+        records_delivered("pairs");
+        for (int channel = 0; channel < CHANNELS; channel++)
+          for (int index = 0; index < RECORD_PEERS; index++) begin
+            side = entry_side(channel, index, pair_side[channel][index]);
+            if (side >= 0) missing_by_entry(channel, index, side, index % 2);
+          end
+        records_delivered("entries of the second port");
+        do hit_round("pairs", sent); while (sent > 0);
+        release_batch(session_number, batch == 3 ? "the third batch" : "the fourth batch");
+      end
+
+      // FIFTH AND SIXTH BATCHES
+      // Records found by a hit alone. Each takes the frame after it on the port, so the sixth batch
+      // reaches the slots that the fifth left.
+      for (int batch = 5; batch <= 6; batch++) begin
+        record_batch(HIT_STORES, 0, session_number, batch == 5 ? "fifth batch" : "sixth batch");
+        do hit_round(batch == 5 ? "fifth batch" : "sixth batch", sent); while (sent > 0);
+        release_batch(session_number, batch == 5 ? "the fifth batch" : "the sixth batch");
+      end
+
+      check_record_resends(session_number);
+      line = "";
+      for (int port = 0; port < PORTS; port++) begin
+        places[port] = 0;
+        for (int slot = 0; slot < SLOTS; slot++) places[port] += hit_position[port][slot];
+        line = {line, $sformatf(" %0d", places[port])};
+      end
+      $display("loss records: slots whose frame a hit marked missing on ports 0 to 7:%s", line);
+      line = "";
+      for (int port = 0; port < PORTS; port++) begin
+        places[port] = 0;
+        for (int peer = 0; peer < PEERS; peer++) places[port] += entry_tested[port][peer];
+        line = {line, $sformatf(" %0d", places[port])};
+      end
+      $display("loss records: peers whose entry a port used after the records of other peers, ports 0 to 7:%s", line);
     endtask
 
     // READS TO RANDOM PEERS

@@ -317,6 +317,7 @@ module vettore_rmp_tb;
         "timeout_scan": tests.test_timeout_scan();
         "held_tags": tests.test_held_tags();
         "random_reads": tests.test_random_reads();
+        "loss_records": tests.test_loss_records();
         default: fail($sformatf("unknown test %s", test_names[index]));
       endcase
     end
