@@ -1551,6 +1551,47 @@ survivors of the draw remain, and none of them changes what the ports show:
 - bit 1 of the transmit queue's read pointer stuck at 0 in its increment
   (``rmp_tx_queue``), which only frames 0 and 1 reach
 
+At a1be4fc the mutants group with a stand-in bench that leaves out
+``random_reads`` caught 25 of 30 mutants and 15 of 20 in control logic. Four
+of its survivors lie in loss detection and the tag offers. For each we made
+the same change in a scratch copy of the RTL, which was not kept, and ran on
+it the test of 81756de that aims at it:
+
+=====================================================  ================================================
+change in the scratch copy                             result
+=====================================================  ================================================
+the hit mark of slot 15 in port 2 held at 0            ``loss_records`` fails: frame 50 of channel 2
+                                                       peer 30 not resent within 120 cycles
+the record gate of peer 37 in port 3 enabled in        ``loss_records`` fails: frame 30 of channel 3
+every cycle                                            peer 37 not resent within 120 cycles
+the forward of the record written in the cycle         ``loss_records`` fails: frame 30 of channel 3
+before held at 0 in port 3                             peer 29 not resent within 120 cycles
+a lane's borrow of the other lane's spare tag when     not caught: ``held_tags`` passes, and so does a
+only the east lane decides (``rmp_reorder_tags``)      scratch variant with its responses 1, 2 and 3
+                                                       cycles apart
+=====================================================  ================================================
+
+``loss_records`` is built to reach these behaviours at every port rather
+than at the drawn sites. In its run at 81756de a hit marked a frame missing
+in 86 to 90 of the 102 slots of each port, every port used the entry of each
+of its 16 peers after the records of all other peers, and the missing-frame
+rule covered 270 to 276 frames per channel. Its 16 peers per channel reach
+each peer number on two of the eight ports only, so a record gate of a number
+on another port pair is not tried. Slots above about 95 are reached only when
+a batch spreads unevenly over the two ports of its channel. The other six
+survivors are the six listed above for 531ee6a, drawn at the same sites, and
+have no new test.
+
+At 81756de the top's bench passes 25 of its 26 items, ``skew,random_reads``
+failing as listed in signoff/pending, and the partition's passes 17 of 17
+(``signoff run`` with the design and bench groups on one core). The runs
+simulate 156 us against 133 us at a1be4fc, because ``one_way,loss_records``
+takes 22 us in place of 5 and ``ack_ahead,held_tags`` 16 us in place of 10.
+Most of the 17 us of ``loss_records`` goes to the 80 register writes that open
+its peers. ``timeout_scan``, which now counts only resends as port time, found
+its worst copy 95 cycles past RETRY_TIMEOUT with no resend on the port, against
+the bound of 105.
+
 Partition bench
 ~~~~~~~~~~~~~~~
 
