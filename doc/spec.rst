@@ -1592,6 +1592,12 @@ its peers. ``timeout_scan``, which now counts only resends as port time, found
 its worst copy 95 cycles past RETRY_TIMEOUT with no resend on the port, against
 the bound of 105.
 
+The same stand-in mutants run on 3234972, with ``random_reads`` left out as
+before, catches 27 of 30 mutants and 16 of 20 in control logic (5,261 s on one
+core), against 25 and 15 at a1be4fc. ``one_way,loss_records`` catches the
+three loss detection survivors, and the other seven stay, the borrow of the
+spare tag among them.
+
 Partition bench
 ~~~~~~~~~~~~~~~
 
