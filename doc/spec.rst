@@ -1408,7 +1408,7 @@ timeout_scan            after retry_exhaust: one peer per channel with 30 reads 
                         RETRY_TIMEOUT 160, 8-cycle links, every frame to the peer lost on
                         both ports for 3 x RETRY_TIMEOUT + 700 cycles; each next copy of a
                         frame within RETRY_TIMEOUT + 105 cycles plus the time its port spent
-                        sending other frames, RESEND_COUNT equal to the copies seen at the
+                        sending other resends, RESEND_COUNT equal to the copies seen at the
                         pins, and every request answered with no abort
 random_reads            after skew: eight peers per channel answering at once on the port
                         our rule picks and sending an ACK frame only after 96 cycles, reads
@@ -1417,15 +1417,31 @@ random_reads            after skew: eight peers per channel answering at once on
                         on the slowest channel over 6,000 cycles after 2,000 of warm-up, in
                         each setting
 held_tags               after ack_ahead: three peers on channels 0 to 2 with 32 reads each,
-                        31, 31 and 2 responses ahead of their withheld first ones, 30 and
-                        then 6 cycles apart on alternate ports; DROP_COUNT unchanged and
-                        every such response in its peer's ack map, then every read ends
+                        31, 31 and 2 responses ahead of their withheld first ones, 30, 6
+                        and 40 cycles apart on alternate ports, then 12 cycles apart after a
+                        core reset; DROP_COUNT unchanged and every such response in its
+                        peer's ack map, then every read ends
 split_loss              after stale_session: one peer per channel, bursts of 8 stores over
                         both ports, RETRY_TIMEOUT 3000, links of 5 to 30 cycles, the first
                         copy of one frame lost on one port and then of a later frame on the
                         other; every ack record that finds a frame at its cumulative ack
-                        sent once on a port whose later frame its map acknowledges is
-                        followed by that frame's resend within 120 cycles
+                        sent once on a port whose later frame its map acknowledges, where
+                        no earlier record acknowledged that frame, is followed by the
+                        frame's resend within 120 cycles (the missing-frame rule)
+loss_records            after one_way: 16 peers per channel, each peer number on one channel,
+                        starts 5 apart and RETRY_TIMEOUT 20000; six batches of stores in
+                        bursts of 4, held unread by the peer model while ack records set by
+                        the test release and mark them. In batches 1 and 2 (4 stores a
+                        peer) a record below every frame releases the second held frame of
+                        each port, and after the records of all other peers each port's
+                        first held frame goes at a cumulative ack with a map naming only
+                        the released frame. In batches 3 and 4 the two records of a peer
+                        arrive together, one on each port, the second from 7 cycles ahead
+                        to 8 behind. In batches 5 and 6 (12 stores a peer) each record has
+                        a held frame at its cumulative ack and names the next held frame on
+                        its port, preferring slots that no such record reached. Every frame
+                        that the missing-frame rule covers is resent within 120 cycles, and
+                        every store ends
 ======================  ======================================================================
 
 What each faulty record must release follows from the rules of Acks and loss.
@@ -1534,6 +1550,53 @@ survivors of the draw remain, and none of them changes what the ports show:
   the count still reaches 15 in the sixteenth guard cycle
 - bit 1 of the transmit queue's read pointer stuck at 0 in its increment
   (``rmp_tx_queue``), which only frames 0 and 1 reach
+
+At a1be4fc the mutants group with a stand-in bench that leaves out
+``random_reads`` caught 25 of 30 mutants and 15 of 20 in control logic. Four
+of its survivors lie in loss detection and the tag offers. For each we made
+the same change in a scratch copy of the RTL, which was not kept, and ran on
+it the test of 81756de that aims at it:
+
+=====================================================  ================================================
+change in the scratch copy                             result
+=====================================================  ================================================
+the hit mark of slot 15 in port 2 held at 0            ``loss_records`` fails: frame 50 of channel 2
+                                                       peer 30 not resent within 120 cycles
+the record gate of peer 37 in port 3 enabled in        ``loss_records`` fails: frame 30 of channel 3
+every cycle                                            peer 37 not resent within 120 cycles
+the forward of the record written in the cycle         ``loss_records`` fails: frame 30 of channel 3
+before held at 0 in port 3                             peer 29 not resent within 120 cycles
+a lane's borrow of the other lane's spare tag when     not caught: ``held_tags`` passes, and so does a
+only the east lane decides (``rmp_reorder_tags``)      scratch variant with its responses 1, 2 and 3
+                                                       cycles apart
+=====================================================  ================================================
+
+``loss_records`` is built to reach these behaviours at every port rather
+than at the drawn sites. In its run at 81756de a hit marked a frame missing
+in 86 to 90 of the 102 slots of each port, every port used the entry of each
+of its 16 peers after the records of all other peers, and the missing-frame
+rule covered 270 to 276 frames per channel. Its 16 peers per channel reach
+each peer number on two of the eight ports only, so a record gate of a number
+on another port pair is not tried. Slots above about 95 are reached only when
+a batch spreads unevenly over the two ports of its channel. The other six
+survivors are the six listed above for 531ee6a, drawn at the same sites, and
+have no new test.
+
+At 81756de the top's bench passes 25 of its 26 items, ``skew,random_reads``
+failing as listed in signoff/pending, and the partition's passes 17 of 17
+(``signoff run`` with the design and bench groups on one core). The runs
+simulate 156 us against 133 us at a1be4fc, because ``one_way,loss_records``
+takes 22 us in place of 5 and ``ack_ahead,held_tags`` 16 us in place of 10.
+Most of the 17 us of ``loss_records`` goes to the 80 register writes that open
+its peers. ``timeout_scan``, which now counts only resends as port time, found
+its worst copy 95 cycles past RETRY_TIMEOUT with no resend on the port, against
+the bound of 105.
+
+The same stand-in mutants run on 3234972, with ``random_reads`` left out as
+before, catches 27 of 30 mutants and 16 of 20 in control logic (5,261 s on one
+core), against 25 and 15 at a1be4fc. ``one_way,loss_records`` catches the
+three loss detection survivors, and the other seven stay, the borrow of the
+spare tag among them.
 
 Partition bench
 ~~~~~~~~~~~~~~~
