@@ -57,8 +57,8 @@ if grep -q scan_restitch.tcl "flow/$block/clock.tcl"; then
 fi
 inputs[4]=$( (digest $clock_files "flow/$block/clock.tcl" "flow/$block/trunk*.tcl"; section "CLOCK TREE") \
   | sha256sum | cut -d' ' -f1)
-if [ -f "flow/$block/groute_pre.tcl" ]; then
-  inputs[5]=$( (digest "flow/$block/groute_pre.tcl"; section ROUTING) | sha256sum | cut -d' ' -f1)
+if ls flow/$block/groute_*.tcl > /dev/null 2>&1; then
+  inputs[5]=$( (digest "flow/$block/groute_*.tcl"; section ROUTING) | sha256sum | cut -d' ' -f1)
 else
   inputs[5]=$(section ROUTING)
 fi

@@ -74,8 +74,9 @@ export CLOCK_BALANCE = core_clk tx_clk
 export CLOCK_PORT_ALIGN = rx_clk
 # Shift hold is repaired in a session of its own after the tree, with the shift constraints
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/rmp_port.shift.sdc
-# 15 ps at placement estimates left scan_in[0] at -10.4 ps at FF once routed (rmp_port-08)
-export SHIFT_PORT_HOLD_MARGIN = 50
+# 15 ps at placement estimates left scan_in[0] at -10.4 ps at FF once routed (rmp_port-08), and
+# 50 left scan_in[3] at -0.9 ps at FF (rmp_port-15)
+export SHIFT_PORT_HOLD_MARGIN = 60
 # Two fixed delays behind each scan input buffer (about 75 ps at FF, 150 at SS): at rmp_port-09
 # the 50 ps budget above, judged on estimates, still left scan_in[0] 18.4 ps short once routed
 export SCAN_INPUT_DELAY = HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
@@ -84,6 +85,14 @@ export CLOCK_LEAF_SLEW = 45
 
 # ROUTING
 export SKIP_REPORT_METRICS = 1
+# Setup is repaired at global route 60 ps past zero: at rmp_port-15 its repair met with 20 ps
+# of margin and sign-off found -34.0 ps once routed
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/groute_pre.tcl
+export GROUTE_SETUP_MARGIN = 60
+# Clock leaves slower than this at SS on the global route's estimate, in ps, get a stronger
+# driver; sign-off allows 60 ps at TT, about 64 at SS
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/groute_post.tcl
+export GROUTE_CLOCK_SLEW = 50
 
 # ROUTE REPAIR
 # Two rounds on the routed database: shift mode first (the receive mux input and hold from the
