@@ -84,6 +84,9 @@ rmp_port-14, tree              685be3d      4_cts         +19.52 ps            -
 rmp_port-14, global route      685be3d      5_1_grt       met                  0.0        not judged   0          none   15,068 um2 \*
 rmp_port-14, detailed route    685be3d      stopped d     not judged           --         not judged   --         4,105  --
 vettore_rmp-24, present RTL    42f5eb8      placed        -218.9 ps s e        -7,795 ns  not judged   46,386 p   none   247,868 um2 \*
+rmp_port-15, detailed route    685be3d      5_route       not judged           --         not judged   --         0      --
+rmp_port-15, sign-off          685be3d      6_final       -34.0 ps             -1.35 ns   -0.9 ps +    --         0      10,498 um2
+vettore_rmp-25, scan_clk       42f5eb8      placed        -237.3 ps            -68.0 ns   not judged   20 p       none   238,853 um2 \*
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
