@@ -912,17 +912,19 @@ partition.
   repair.
 - The tester drives ``scan_en`` with the same 4 ns as every other input in
   shift, so its tree must reach every SE pin of a scan flop or clock gate
-  within the remaining 6 ns of the 10 ns period. Both flow SDCs time it from
-  core_clk with no input delay, so that the flow builds and repairs that tree
-  against one core period. ``make measure-scan_enable-vettore_rmp`` reads its
-  setup slack at every SE pin of the flat top in shift at SS and fails when
-  one is late. At the top only a setup repair rebuilds that tree, and it waits
-  for ``CLOCK_SETUP_REPAIR``. On the top placed with this SDC (run
-  vettore_rmp-24) the measurement passes, with the latest pin at 1,660.3 ps
-  at SS on placement estimates (8,358.3 ps when scan_en was untimed), but
-  against one core period scan_en is then the design's worst endpoint
-  (-788.5 ps), and that placement's global route overflows in the south
-  margin, where its tree ends at the MAC transmit registers.
+  within the remaining 6 ns of the 10 ns period. The partition's flow SDC
+  times it from core_clk with no input delay. The top's flow SDC times it
+  from scan_clk with the tester's 4 ns, which is the window it has in fact,
+  because against one core period its die-wide tree became the worst endpoint
+  (-788.5 ps, run vettore_rmp-24) and its repair crowded the south margin
+  until the global route probe overflowed by 46,386 gcell edges. Timed from
+  scan_clk, the top placed in run vettore_rmp-25 has no scan_en path among its
+  worst, and its probe overflows by 20. ``make measure-scan_enable-vettore_rmp``
+  reads the setup slack at every SE pin of the flat top in shift at SS and
+  fails when one is late. It passed on the placement of run vettore_rmp-24,
+  with the latest pin at 1,660.3 ps on placement estimates, and was not run on
+  that of run vettore_rmp-25. At the top only a setup repair rebuilds that
+  tree, and it waits for ``CLOCK_SETUP_REPAIR``.
 - Chains are stitched per clock domain, and every domain has chains of its
   own, so no chain changes domain and neither level has a lockup latch. No
   chain ends on a synchronizer's first stage. Each partition has four chains
