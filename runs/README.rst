@@ -87,6 +87,7 @@ vettore_rmp-24, present RTL    42f5eb8      placed        -218.9 ps s e        -
 rmp_port-15, detailed route    685be3d      5_route       not judged           --         not judged   --         0      --
 rmp_port-15, sign-off          685be3d      6_final       -34.0 ps             -1.35 ns   -0.9 ps +    --         0      10,498 um2
 vettore_rmp-25, scan_clk       42f5eb8      placed        -237.3 ps            -68.0 ns   not judged   20 p       none   238,853 um2 \*
+vettore_rmp-26, six threads    42f5eb8      placed        -565.5 ps            -167 ns    not judged   not run    none   249,104 um2 \*
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
