@@ -88,6 +88,9 @@ rmp_port-15, detailed route    685be3d      5_route       not judged           -
 rmp_port-15, sign-off          685be3d      6_final       -34.0 ps             -1.35 ns   -0.9 ps +    --         0      10,498 um2
 vettore_rmp-25, scan_clk       42f5eb8      placed        -237.3 ps            -68.0 ns   not judged   20 p       none   238,853 um2 \*
 vettore_rmp-26, six threads    42f5eb8      placed        -565.5 ps            -167 ns    not judged   not run    none   249,104 um2 \*
+rmp_port-16, global route      685be3d      5_1_grt       -22.71 ps            -0.53 ns   +9.72 ps     0          none   --
+rmp_port-16, sign-off          685be3d      6_final       -39.1 ps             -1.30 ns   +3.97 ps +   --         0      10,519 um2
+rmp_port-16 with SLVT, grt     685be3d      5_1_grt       +11.87 ps            0.0        +7.82 ps     0          none   --
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
