@@ -172,7 +172,9 @@ and 3 for the others. An end beat outside a frame is counted, and so is a
 frame cut by a start beat inside it, which begins a new frame. A middle beat
 outside a frame is ignored and not counted. The MAC addresses are not
 checked. A frame cut by a reset is dropped and not counted, while bad frames
-during the sweep are counted as at any time.
+during the sweep are counted as at any time. After a reset, beats before the
+first start beat are taken as the rest of a frame that the reset cut: dropped
+and not counted.
 
 Frame beat 0:
 

@@ -874,7 +874,9 @@ in RX_DISCARD_COUNT when any of these holds:
 - a start beat arrives inside a frame, or an end beat outside one
 
 The MAC addresses are not checked. A frame cut short by a receive reset is
-dropped without being counted. Checked response beats and ack records take
+dropped without being counted. After a reset, beats before the first start
+beat are taken as the rest of a frame that the reset cut: dropped and not
+counted. Checked response beats and ack records take
 only the core reset, so a receive reset never cuts a frame that has passed
 its checks.
 
