@@ -266,7 +266,7 @@ address         access  reset      register
                                    [31:16] next send sequence (S+1 from the
                                    open on)
 0x0030          RO      0          DROP_COUNT: responses dropped by the reorder
-                                   window without an ack (no tag offered, 32 or
+                                   window without an ack (no free tag, 32 or
                                    more ahead of expected, or all four frame
                                    registers of the port taken)
 0x0034          RO      0          ABORT_COUNT: aborts taken by the sequencer

@@ -540,12 +540,14 @@ sequence expected + 32 or later                  dropped without an ack and
 sequence 32,768 or more ahead of expected counts as before it. A peer holds
 at most 31 tags, because a held sequence lies within 31 of expected.
 
-Free tags are found a cycle ahead from both ends of the table. Each lane keeps
-its offered tag until it takes it and holds a spare. A lane without a tag takes
-the other lane's offer when only it decides, or its spare when both decide. An
-arrival ahead of its gap is dropped for want of a tag only when none is free,
-when the one free tag is offered to the other lane in the same cycle, or when
-the tag was freed in the cycle before. A hold never waits for
+Free tags are found a cycle ahead from both ends of the table, and a tag freed
+in a cycle is among them, so it can be offered in the next. Each lane keeps its
+offered tag until it takes it and holds a spare. A lane whose arrival needs a
+tag and that has none takes the other lane's offer when the other arrival needs
+none (it is delivered, a duplicate or discarded), or the other lane's spare when
+both need one. An arrival ahead of its gap is dropped for want of a tag only
+when no tag is free. Of two such arrivals decided in one cycle with one tag
+free, the lane offered the tag holds its arrival. A hold never waits for
 the payload macros. Its write is queued in the frame register and carried
 out when the macros are free, and a walker reads the payload only after the
 tag table has marked it written.
@@ -744,8 +746,8 @@ miss.
   register. A staged write goes ahead of the reads after three lost cycles. A
   payload is marked stored at the macro write, so a hold reaches the macros at the
   earliest two cycles after its port shows it waiting.
-- A tag offered and not taken stays offered to its lane, and a freed tag is offered
-  from the second cycle after its free. The
+- A tag offered and not taken stays offered to its lane, and a freed tag can be
+  offered from the cycle after its free. The
   piggyback answer comes from flops, two cycles after the grant as before.
 - A DROP_COUNT read returns the count as it stood one cycle earlier.
 
@@ -1802,10 +1804,6 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   but lets the window collapse at full rate with the longer ones
   (runs/bench-02-read-issue.rst). Over 40,000 cycles with peers in turn, a
   channel's peers also end on one port, at about 4.1 cycles per read.
-- An arrival ahead of its gap can still be dropped beside a free tag in two
-  cases: both lanes decide in a cycle with one tag free, and the lane that
-  holds it does not hold its arrival; or the tag was freed in the cycle
-  before.
 - The top's flat timing with the partitions' receive bounds
   (constraints/vettore_rmp.flat.sdc) and its scan_en window have been
   judged only on synthesized or placed netlists, since no routed top of the

@@ -346,7 +346,7 @@ module rmp_reorder (
   logic [3:0][56:0] previous_entry;
 
   logic [1:0][3:0][1:0] lane_pending;
-  logic [1:0]           lane_deciding;
+  logic [1:0]           lane_needing;
   logic [1:0][1:0]      lane_deciding_channel;
   logic [1:0][5:0]      lane_deciding_peer;
   logic [3:0][1:0]      unit_next_channel;
@@ -425,7 +425,7 @@ module rmp_reorder (
     .tag_available    (low_available),
     .tag_index        (low_index),
     .pending          (lane_pending[0]),
-    .deciding         (lane_deciding[0]),
+    .needing          (lane_needing[0]),
     .deciding_channel (lane_deciding_channel[0]),
     .deciding_peer    (lane_deciding_peer[0]),
     .active_select    (lane_select[0]),
@@ -472,7 +472,7 @@ module rmp_reorder (
     .tag_available    (high_available),
     .tag_index        (high_index),
     .pending          (lane_pending[1]),
-    .deciding         (lane_deciding[1]),
+    .needing          (lane_needing[1]),
     .deciding_channel (lane_deciding_channel[1]),
     .deciding_peer    (lane_deciding_peer[1]),
     .active_select    (lane_select[1]),
@@ -942,8 +942,8 @@ module rmp_reorder (
     .clk           (clk),
     .rst_n         (unit_reset_n[4]),
     .scan_en       (scan_en),
-    .low_deciding  (lane_deciding[0]),
-    .high_deciding (lane_deciding[1]),
+    .low_needing   (lane_needing[0]),
+    .high_needing  (lane_needing[1]),
     .low_available (low_available),
     .low_index     (low_index),
     .high_available(high_available),

@@ -29,7 +29,7 @@ module rmp_reorder_lane (
   input  logic             tag_available,
   input  logic [5:0]       tag_index,
   output logic [3:0][1:0]  pending,         // operations of each channel in this lane, for list room
-  output logic             deciding,        // a decision is made in this cycle
+  output logic             needing,         // the decision of this cycle holds if a tag is offered
   output logic [1:0]       deciding_channel,
   output logic [5:0]       deciding_peer,
 
@@ -244,7 +244,6 @@ module rmp_reorder_lane (
     next_sequence   <= first_sequence + 16'd1;
   end
 
-  assign deciding         = second_valid;
   assign deciding_channel = second_channel;
   assign deciding_peer    = second_peer;
 
@@ -294,7 +293,8 @@ module rmp_reorder_lane (
 
   assign decide_duplicate = usable & (behind | (ahead & held));
   assign decide_deliver   = usable & in_order;
-  assign decide_hold      = usable & ahead & ~held & tag_available;
+  assign needing          = usable & ahead & ~held;
+  assign decide_hold      = needing & tag_available;
   assign decide_drop      = usable & ~in_order & ~behind & ~(ahead & held) & ~decide_hold;
   // The spill choice reads only whether this outcome can write a tag, which
   // leaves the map lookup and the tag count off its path. A duplicate ahead

@@ -5,8 +5,8 @@ module rmp_reorder_tags (
   input  logic              scan_en,
 
   // ALLOCATION
-  input  logic              low_deciding,    // a lane decides in this cycle
-  input  logic              high_deciding,
+  input  logic              low_needing,     // a lane's decision of this cycle holds if offered a tag
+  input  logic              high_needing,
   output logic              low_available,   // the tag offered to the west lane
   output logic [5:0]        low_index,
   output logic              high_available,  // the tag offered to the east lane
@@ -88,12 +88,15 @@ module rmp_reorder_tags (
   // of the candidates, which are found a cycle ahead.
   logic [63:0] vacant;
   logic [63:0] reserved;
+  logic [63:0] freeing;
   logic [5:0]  low_next;
   logic [5:0]  high_next;
   logic        low_next_valid;
   logic        high_next_valid;
 
-  assign vacant = ~tag_valid & ~reserved;
+  // A tag freed in this cycle is already a candidate, so that it can be
+  // offered in the next one.
+  assign vacant = (~tag_valid | freeing) & ~reserved;
 
   // Both ends of the free set are found in two levels of eight, since a
   // single 64-way priority chain is far too deep for the cycle.
@@ -165,13 +168,13 @@ module rmp_reorder_tags (
   assign high_own_index  = high_from_spare ? high_spare_index : high_kept_index;
 
   // A lane left without a tag of its own takes the other lane's offer when
-  // only it decides in this cycle, or the other lane's spare when both
-  // decide. When both decide and one tag is free, the lane that holds it
+  // only it needs one in this cycle, or the other lane's spare when both
+  // do. When both need one and one tag is free, the lane that holds it
   // keeps it.
-  assign to_high     = ~high_own & high_deciding & ~low_deciding;
-  assign to_low      = ~low_own & low_deciding & ~high_deciding;
-  assign borrow_high = ~high_own & high_deciding & low_deciding & ~low_from_spare & low_spare;
-  assign borrow_low  = ~low_own & low_deciding & high_deciding & ~high_from_spare & high_spare;
+  assign to_high     = ~high_own & high_needing & ~low_needing;
+  assign to_low      = ~low_own & low_needing & ~high_needing;
+  assign borrow_high = ~high_own & high_needing & low_needing & ~low_from_spare & low_spare;
+  assign borrow_low  = ~low_own & low_needing & high_needing & ~high_from_spare & high_spare;
 
   always_comb begin
     low_available  = low_own & ~to_high;
@@ -288,6 +291,7 @@ module rmp_reorder_tags (
     assign low_hit  = low_write & (low_written[index/16] == 6'(index));
     assign high_hit = high_write & (high_written[index/16] == 6'(index));
     assign written_now[index] = low_hit | high_hit;
+    assign freeing[index]     = freed;
 
     always_comb begin
       freed = purging[index/16] & (tag_key[index][KEY_BITS-1:9] == purging_peer[index/16]);
