@@ -303,8 +303,21 @@ if {[llength $balanced] == 2} {
 # SLOW LEAVES
 # A gated clock whose registers stand far apart gets long leaf wires and a slow edge: at
 # rmp_port-08 the 54 registers of u_rx_parse/header_clk, 68 um apart in height, saw 60.2 ps at
-# TT against 60. A leaf net over CLOCK_LEAF_SLEW at SS has its farther half of loads moved to
-# a second BUFx12 on the same input, placed at their centre.
+# TT against 60. A leaf net over CLOCK_LEAF_SLEW at SS is cut at the median of its loads along
+# its longer side; the half farther from the driver goes to a second BUFx12 on the same input,
+# and each buffer stands at the centre of its half. At rmp_port-16 a split by distance from the
+# driver gave the new buffer loads on both sides of the old one, and left a register 74 um
+# from it at 64.6 ps at TT.
+proc centre_of {loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
 if {[info exists ::env(CLOCK_LEAF_SLEW)]} {
   estimate_parasitics -placement
   set limit $::env(CLOCK_LEAF_SLEW)
@@ -336,32 +349,46 @@ if {[info exists ::env(CLOCK_LEAF_SLEW)]} {
   }
   foreach entry $slow_leaves {
     lassign $entry inst loads worst
-    lassign [$inst getLocation] x y
-    set ranked {}
+    set placed {}
     foreach iterm $loads {
       lassign [[$iterm getInst] getLocation] load_x load_y
-      lappend ranked [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm $load_x $load_y]
+      lappend placed [list $iterm $load_x $load_y]
     }
-    set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
-    set sum_x 0
-    set sum_y 0
-    foreach load $far {
-      incr sum_x [lindex $load 2]
-      incr sum_y [lindex $load 3]
+
+    # Median cut along the longer side
+    set xs [lmap load $placed {lindex $load 1}]
+    set ys [lmap load $placed {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $placed]
+    set middle [expr {[llength $sorted] / 2}]
+    set first [lrange $sorted 0 [expr {$middle - 1}]]
+    set second [lrange $sorted $middle end]
+
+    # The half nearer the driver keeps it
+    lassign [$inst getLocation] x y
+    lassign [centre_of $first] first_x first_y
+    lassign [centre_of $second] second_x second_y
+    if {abs($first_x - $x) + abs($first_y - $y) > abs($second_x - $x) + abs($second_y - $y)} {
+      lassign [list $first $second] second first
+      lassign [list $first_x $first_y $second_x $second_y] second_x second_y first_x first_y
     }
+    $inst setLocation $first_x $first_y
+
     set buffer [odb::dbInst_create $block $master "clock_leaf_split_[llength [$block getInsts]]"]
-    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setLocation $second_x $second_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$inst findITerm A] getNet]
     set net [odb::dbNet_create $block "[$buffer getName]_net"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    foreach load $far {
-      set iterm [lindex $load 1]
+    foreach load $second {
+      set iterm [lindex $load 0]
       $iterm disconnect
       $iterm connect $net
     }
-    utl::info FLW 936 "[$inst getName]: [format %.1f $worst] ps at SS, [llength $far] of [llength $loads] loads moved to [$buffer getName]."
+    utl::info FLW 936 "[$inst getName]: [format %.1f $worst] ps at SS, [llength $second] of [llength $loads] loads moved to [$buffer getName]."
   }
   utl::info FLW 937 "[llength $slow_leaves] clock leaf nets split."
   global_connect

@@ -11,7 +11,9 @@ MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export GDS_ALLOW_EMPTY = fake.*
-export ASAP7_USE_VT = LVT RVT
+# SLVT for the loss record's paths, which LVT and RVT left 39.1 ps short at SS in sign-off
+# (rmp_port-16); LVT first, so that flops and clock buffers stay LVT
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -64,9 +66,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # No dummy loads: at rmp_port-06 an INVx6 hung on a light leaf net left its ten registers' clock
 # pins at 64 ps at TT, against 60
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -dont_use_dummy_load
-# Setup is repaired 20 ps past zero at the tree and at global route: at rmp_port-06 a clock gate's
-# enable met at global route and missed by 10.9 ps in sign-off
-export SETUP_SLACK_MARGIN = 20
+# Setup is repaired 50 ps past zero after the tree. With SLVT allowed the global route's repair
+# met its 60 ps margin, and its hold repair and the hook's clock sizing then took 48 ps of it
+# (rmp_port-16, SLVT run)
+export SETUP_SLACK_MARGIN = 50
 # 15 ps left every scan hop a hold buffer (8.5% of the cell area); 8 ps left six endpoints at
 # -3.7 ps at FF once routed (rmp_port-08)
 export HOLD_SLACK_MARGIN = 12
@@ -89,6 +92,8 @@ export SKIP_REPORT_METRICS = 1
 # of margin and sign-off found -34.0 ps once routed
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/groute_pre.tcl
 export GROUTE_SETUP_MARGIN = 60
+# Longest wire that the global route's hook leaves unbuffered, in um (flow/rmp_port/groute_pre.tcl)
+export GROUTE_MAX_WIRE = 80
 # Clock leaves slower than this at SS on the global route's estimate, in ps, get a stronger
 # driver; sign-off allows 60 ps at TT, about 64 at SS
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/groute_post.tcl
