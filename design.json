@@ -191,7 +191,7 @@
    "+test=workload",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=ack_ahead,held_tags",
+   "+test=ack_ahead,held_tags,tag_beside_discard",
    "+test=stale_session,split_loss",
    "+test=slow_responder"
   ],

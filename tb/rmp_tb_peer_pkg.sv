@@ -236,6 +236,15 @@ package rmp_tb_peer_pkg;
       enqueue_up(record.side, frame);
     endfunction
 
+    // Ack valid is cleared, so the frame leaves no ack record and only the reorder window sees it.
+    function void send_stale(stale_response_t stale);
+      link_frame_t frame;
+      frame = build_frame(stale.peer, TYPE_READ_RSP, stale.sequence_number, '0, stale.side);
+      frame.beats[0][131:124] = stale.session;
+      frame.beats[0][164] = 1'b0;
+      enqueue_up(stale.side, frame);
+    endfunction
+
     function void enqueue_up(int side, link_frame_t frame);
       int port;
       link_frame_t copy;
@@ -828,13 +837,17 @@ package rmp_tb_peer_pkg;
         end
       end
 
-      // paced responses leave from behind the first parked one, which stays back
+      // paced responses leave from behind the first parked one, which stays back, and lead ones from the front
       for (int index = 0; index < peer_range; index++) begin
         while (paced_send[channel][index] > 0 && parked[index].size() > 1) begin
           item = parked[index][1];
           parked[index].delete(1);
           send_response(item, paced_side[channel][index]);
           paced_send[channel][index]--;
+        end
+        while (lead_send[channel][index] > 0 && parked[index].size() > 0) begin
+          send_response(parked[index].pop_front(), paced_side[channel][index]);
+          lead_send[channel][index]--;
         end
       end
 
@@ -878,6 +891,7 @@ package rmp_tb_peer_pkg;
 
       // ack records of a faulty peer
       while (faulty_records[channel].size() > 0) send_record(faulty_records[channel].pop_front());
+      while (stale_responses[channel].size() > 0) send_stale(stale_responses[channel].pop_front());
 
       // acks owed by the block
       if (ack_check_delay > 0) begin
@@ -920,6 +934,7 @@ package rmp_tb_peer_pkg;
       int port;
       port = port_of(side);
       rx_edges[side]++;
+      receive_edges[port] = rx_edges[side];
       if (side == 0 && tail_armed && tail_start_edge >= 0 && rx_edges[0] >= tail_start_edge + longint'(tail_gap)) begin
         tail_armed = 0;
         send_response(tail_item, 0);

@@ -113,6 +113,13 @@ package rmp_tb_pkg;
   } ack_record_t;
 
   typedef struct packed {
+    logic side;
+    logic [5:0] peer;
+    logic [7:0] session;
+    logic [15:0] sequence_number;
+  } stale_response_t;
+
+  typedef struct packed {
     logic [1:0] opcode;
     logic [1:0] channel_field;
     logic [5:0] peer;
@@ -327,6 +334,7 @@ package rmp_tb_pkg;
   int rx_reset_offset [PORTS];
   longint start_edge [PORTS];              // earliest receive clock edge for the next frame to start at the pins
   longint started_edge [PORTS];            // receive clock edge at which that frame's start beat left the model
+  longint receive_edges [PORTS];           // receive clock edges counted by the peer model
   int peer_ack_delay = 4;
   int peer_response_delay = 4;
   int peer_response_jitter = 0;
@@ -346,6 +354,7 @@ package rmp_tb_pkg;
   int tail_gap = 3;                        // receive cycles from the start of the run's last frame
   int paced_send [CHANNELS][PEERS];        // parked responses to send now, from behind the first one
   int paced_side [CHANNELS][PEERS];        // port side of those responses
+  int lead_send [CHANNELS][PEERS];         // parked responses to send now from the front, on paced_side
   int forced_side [CHANNELS][PEERS];
   int resync_drop [CHANNELS][PEERS];
   bit hold_requests [CHANNELS][PEERS];     // request frames wait unread at the peer
@@ -358,6 +367,7 @@ package rmp_tb_pkg;
   int lost_awaited [CHANNELS];             // such lost copies not yet resent
   ack_record_t faulty_records [CHANNELS][$];  // sent as ACK frames in place of the peer's own ack and map
   int faulty_records_delivered [CHANNELS];     // their end beats at the receive pins
+  stale_response_t stale_responses [CHANNELS][$];  // READ_RSP frames of a session that the peer no longer has
   int split_pass [CHANNELS][PEERS];        // first copies to pass before one is lost and then the next on the other port, or -1
   int split_lost_port [CHANNELS][$];       // port and sequence of each first copy lost that way
   logic [15:0] split_lost_sequence [CHANNELS][$];
@@ -477,6 +487,7 @@ package rmp_tb_pkg;
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
       lost_awaited[channel] = 0;
+      stale_responses[channel].delete();
       host_busy[channel] = 0;
       host_speculative[channel] = 0;
       host_gap_permille[channel] = 0;
@@ -493,6 +504,7 @@ package rmp_tb_pkg;
         tail_pair[channel][peer] = 0;
         paced_send[channel][peer] = 0;
         paced_side[channel][peer] = 0;
+        lead_send[channel][peer] = 0;
         forced_side[channel][peer] = -1;
         resync_drop[channel][peer] = 0;
         hold_requests[channel][peer] = 0;

@@ -1913,6 +1913,316 @@ package rmp_tb_tests_pkg;
       $display("held tags: all 64 responses ahead of a gap held at 30, 6 and 40 cycles apart, and at 12 after a core reset, DROP_COUNT unchanged");
     endtask
 
+    // TAG BESIDE A DISCARD
+    // Peer 40 of every channel takes part: A on channel 0, B on 1, C on 2 and D on 3. A and B hold 31
+    // responses each ahead of their gaps throughout, so the responses that C and D hold decide how many
+    // of the 64 tags are free. Sides are 0 (west port) and 1 (east port).
+    localparam int BESIDE_PEER = 40;
+    localparam logic [7:0] BESIDE_SESSION = 8'hE1;
+    localparam int DISCARD_TRIALS = 40;
+    localparam int FREE_TRIALS = 8;
+    localparam int FREE_OFFSETS = 4;
+    // D's response d is delivered and the tag of d+1 freed 6 cycles after d is decided, so C's response
+    // g+2 that starts at the pins 7 cycles after d is decided in the cycle after the free.
+    localparam int FREE_FIRST_OFFSET = 7;
+
+    function longint pin_start(int port, logic [7:0] session_number, logic [15:0] sequence_number);
+      for (int index = receive_log[port].size() - 1; index >= 0; index--)
+        if (receive_log[port][index].frame_type == TYPE_READ_RSP && receive_log[port][index].peer == 6'(BESIDE_PEER)
+            && receive_log[port][index].session == session_number
+            && receive_log[port][index].sequence_number == sequence_number)
+          return receive_log[port][index].start;
+      return -1;
+    endfunction
+
+    task wait_map_bit(int channel, logic [15:0] gap, int position, int limit, output bit seen);
+      longint start;
+      start = cycle;
+      seen = 0;
+      while (!seen && cycle - start < limit) begin
+        seen = response_ack_seen[channel][BESIDE_PEER] == gap && response_map_seen[channel][BESIDE_PEER][position];
+        if (!seen) @(core_edge);
+      end
+    endtask
+
+    task send_parked(int channel, int side, bit front);
+      paced_side[channel][BESIDE_PEER] = side;
+      if (front) lead_send[channel][BESIDE_PEER]++;
+      else paced_send[channel][BESIDE_PEER]++;
+    endtask
+
+    // The peer parks every response, and its ACK frame for the reads has left the link on return.
+    task beside_reads(int counts [CHANNELS]);
+      int seen [CHANNELS];
+      longint start;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        seen[channel] = requests_seen[channel][BESIDE_PEER];
+        for (int index = 0; index < counts[channel]; index++) issue_read(channel, BESIDE_PEER, index % 8);
+      end
+      start = cycle;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        while (requests_seen[channel][BESIDE_PEER] < seen[channel] + counts[channel] && cycle - start < 1500) @(core_edge);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (requests_seen[channel][BESIDE_PEER] < seen[channel] + counts[channel])
+          fail($sformatf("tag beside discard: channel %0d peer %0d sent %0d of %0d reads", channel, BESIDE_PEER,
+                         requests_seen[channel][BESIDE_PEER] - seen[channel], counts[channel]));
+      wait_cycles(24);
+    endtask
+
+    // C's response g+1 is held first, on owner_side. Then a frame starts at the pins of first_side and C's
+    // response g+2 offset cycles later on c_side. With freed 0 the first frame is a READ_RSP of an old
+    // session of A, which is discarded. Another such frame goes ahead of the pair on owner_side, alone,
+    // because a lane keeps the tag that it was offered and the west lane would otherwise hold the free tag
+    // in every trial. With freed 1 D's response d+1 is held as well, which leaves no tag free, and the
+    // first frame is D's response d, whose delivery frees the tag of d+1.
+    task beside_trial(bit freed, int first_side, int owner_side, int c_side, int offset,
+                      output bit held, output int placed, output logic [31:0] drops);
+      logic [15:0] gap;
+      logic [15:0] freed_gap;
+      stale_response_t stale;
+      int first_port;
+      int c_port;
+      longint first_edge;
+      longint first_start;
+      longint c_start;
+      longint start;
+      bit seen;
+      int refill [CHANNELS];
+
+      gap = next_sequence[2][BESIDE_PEER];
+      freed_gap = next_sequence[3][BESIDE_PEER];
+      held = 0;
+      placed = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        receive_log[port].delete();
+        transmit_log[port].delete();
+      end
+
+      // 63 tags held, or all 64
+      send_parked(2, owner_side, 0);
+      wait_map_bit(2, gap, 0, 300, seen);
+      if (!seen) begin
+        fail($sformatf("tag beside discard: C's response %0d ahead of its gap %0d was not held", gap + 16'd1, gap));
+        return;
+      end
+      if (freed) begin
+        send_parked(3, 1 - first_side, 0);
+        wait_map_bit(3, freed_gap, 0, 300, seen);
+        if (!seen) begin
+          fail($sformatf("tag beside discard: D's response %0d ahead of its gap %0d was not held", freed_gap + 16'd1, freed_gap));
+          return;
+        end
+      end
+
+      // the lone discard
+      if (!freed) begin
+        stale.side = owner_side[0];
+        stale.peer = 6'(BESIDE_PEER);
+        stale.session = BESIDE_SESSION - 8'd1;
+        stale.sequence_number = next_sequence[0][BESIDE_PEER] + 16'd2;
+        stale_responses[0].push_back(stale);
+        start = cycle;
+        while (pin_start(4 * owner_side, stale.session, stale.sequence_number) < 0 && cycle - start < 200) @(core_edge);
+        if (pin_start(4 * owner_side, stale.session, stale.sequence_number) < 0) begin
+          fail($sformatf("tag beside discard: the lone discarded frame did not reach port %0d", 4 * owner_side));
+          return;
+        end
+        wait_cycles(20);
+      end
+
+      // the pair at the pins
+      first_port = (freed ? 3 : 0) + 4 * first_side;
+      c_port = 2 + 4 * c_side;
+      first_edge = receive_edges[first_port] + 8 + (offset < 0 ? -offset : 0);
+      start_edge[first_port] = first_edge;
+      start_edge[c_port] = first_edge + offset;
+      if (freed) begin
+        send_parked(3, first_side, 1);
+      end else begin
+        stale.side = first_side[0];
+        stale.peer = 6'(BESIDE_PEER);
+        stale.session = BESIDE_SESSION - 8'd1;
+        stale.sequence_number = next_sequence[0][BESIDE_PEER] + 16'd1;
+        stale_responses[0].push_back(stale);
+      end
+      send_parked(2, c_side, 0);
+
+      start = cycle;
+      first_start = -1;
+      c_start = -1;
+      while ((first_start < 0 || c_start < 0) && cycle - start < 200) begin
+        @(core_edge);
+        first_start = freed ? pin_start(first_port, BESIDE_SESSION, freed_gap) : pin_start(first_port, BESIDE_SESSION - 8'd1, stale.sequence_number);
+        c_start = pin_start(c_port, BESIDE_SESSION, gap + 16'd2);
+      end
+      if (first_start < 0 || c_start < 0) begin
+        fail($sformatf("tag beside discard: the frames of the pair did not reach ports %0d and %0d", first_port, c_port));
+        return;
+      end
+      placed = int'(c_start - first_start);
+
+      wait_map_bit(2, gap, 1, settings[3] + ACK_SLACK_CYCLES, held);
+
+      // the gaps close, and C keeps 30 reads outstanding
+      fork
+        read_register(REG_DROP_COUNT, drops);
+        begin
+          send_parked(2, c_side, 1);
+          refill = '{0, 0, 3, freed ? 2 : 0};
+          beside_reads(refill);
+          start = cycle;
+          while (next_sequence[2][BESIDE_PEER] != gap + 16'd3 && cycle - start < 1000) @(core_edge);
+          if (next_sequence[2][BESIDE_PEER] != gap + 16'd3)
+            fail($sformatf("tag beside discard: C's responses %0d to %0d were not all answered", gap, gap + 16'd2));
+        end
+      join
+    endtask
+
+    task test_tag_beside_discard();
+      logic [31:0] status;
+      logic [31:0] drops_start;
+      logic [31:0] drops_before;
+      logic [31:0] drops_after;
+      logic [15:0] first [CHANNELS];
+      int reads [CHANNELS];
+      int discard_trials [2][2][5];
+      int free_trials [2][FREE_OFFSETS];
+      int offset;
+      int first_side;
+      int owner_side;
+      int c_side;
+      int placed;
+      bit held;
+      bit seen;
+      longint start;
+      string misses;
+      int missed;
+      string line;
+
+      configure(1024, 8, 40000, 6);
+      set_delays(5, 5);
+      peer_ack_delay = 4;
+      peer_response_delay = 4;
+      peer_retry_timeout = 200;
+      for (int channel = 0; channel < CHANNELS; channel++) open_peer(channel, BESIDE_PEER, 16'h0300, BESIDE_SESSION, 0);
+      wait_peer_state(3, BESIDE_PEER, STATE_OPEN, 3000, status);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        batch_hold[channel][BESIDE_PEER] = 1;
+        first[channel] = next_sequence[channel][BESIDE_PEER];
+      end
+      reads = '{WINDOW, WINDOW, 30, 0};
+      beside_reads(reads);
+
+      // A and B hold 62 tags
+      for (int step = 0; step < WINDOW - 1; step++) begin
+        send_parked(0, step % 2, 0);
+        wait_cycles(10);
+        send_parked(1, 1 - step % 2, 0);
+        wait_cycles(10);
+      end
+      start = cycle;
+      seen = 0;
+      while (!seen && cycle - start < 300) begin
+        @(core_edge);
+        seen = 1;
+        for (int channel = 0; channel < 2; channel++)
+          if (response_ack_seen[channel][BESIDE_PEER] != first[channel] || response_map_seen[channel][BESIDE_PEER] != 32'h7FFF_FFFF)
+            seen = 0;
+      end
+      if (!seen) begin
+        fail($sformatf("tag beside discard: A and B acked %0d map %h and %0d map %h, expected all 31 responses ahead of the gaps held",
+                       response_ack_seen[0][BESIDE_PEER], response_map_seen[0][BESIDE_PEER],
+                       response_ack_seen[1][BESIDE_PEER], response_map_seen[1][BESIDE_PEER]));
+        return;
+      end
+      read_register(REG_DROP_COUNT, drops_start);
+      log_pins = 1;
+      misses = "";
+      missed = 0;
+      drops_before = drops_start;
+
+      // discard beside C's response g+2, with one tag free
+      for (int trial = 0; trial < DISCARD_TRIALS; trial++) begin
+        offset = trial % 5 - 2;
+        first_side = (trial / 5) % 2;
+        owner_side = (trial / 10) % 2;
+        c_side = 1 - first_side;
+        beside_trial(0, first_side, owner_side, c_side, offset, held, placed, drops_after);
+        if (placed != offset)
+          fail($sformatf("tag beside discard: trial %0d placed C's response %0d cycles after the discarded frame, planned %0d",
+                         trial, placed, offset));
+        discard_trials[first_side][owner_side][offset + 2]++;
+        if (!held || drops_after != drops_before) begin
+          line = $sformatf("trial %0d, offset %0d, discard on port %0d and C on port %0d, free tag %s: C's response g+2 %s, DROP_COUNT %0d to %0d",
+                           trial, offset, 4 * first_side, 2 + 4 * c_side, owner_side ? "east" : "west",
+                           held ? "held" : "dropped", drops_before, drops_after);
+          $display("tag beside discard: %s", line);
+          misses = {misses, "; ", line};
+          missed++;
+        end
+        drops_before = drops_after;
+      end
+
+      // the only free tag freed just ahead of C's response g+2
+      reads = '{0, 0, 0, 2};
+      beside_reads(reads);
+      for (int trial = 0; trial < FREE_TRIALS; trial++) begin
+        offset = FREE_FIRST_OFFSET + trial % FREE_OFFSETS;
+        c_side = (trial / FREE_OFFSETS) % 2;
+        beside_trial(1, 1 - c_side, c_side, c_side, offset, held, placed, drops_after);
+        if (placed != offset)
+          fail($sformatf("tag beside discard: freed-tag trial %0d placed C's response %0d cycles after D's, planned %0d",
+                         trial, placed, offset));
+        free_trials[c_side][trial % FREE_OFFSETS]++;
+        if (!held || drops_after != drops_before) begin
+          line = $sformatf("freed-tag trial %0d, offset %0d, D on port %0d and C on port %0d: C's response g+2 %s, DROP_COUNT %0d to %0d",
+                           trial, offset, 3 + 4 * (1 - c_side), 2 + 4 * c_side, held ? "held" : "dropped", drops_before, drops_after);
+          $display("tag beside discard: %s", line);
+          misses = {misses, "; ", line};
+          missed++;
+        end
+        drops_before = drops_after;
+      end
+      log_pins = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        receive_log[port].delete();
+        transmit_log[port].delete();
+      end
+
+      // every gap closes
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        batch_hold[channel][BESIDE_PEER] = 0;
+        batch_side[channel][BESIDE_PEER] = 0;
+        batch_release[channel][BESIDE_PEER] = 1;
+      end
+      wait_ended(3000, "reads after the gaps closed");
+      for (int channel = 0; channel < CHANNELS; channel++) batch_side[channel][BESIDE_PEER] = -1;
+      read_register(REG_DROP_COUNT, drops_after);
+
+      // the ports passed every old-session frame up to the window
+      check_register(REG_RX_DISCARD_COUNT, 0, "RX_DISCARD_COUNT of port 0 after the old-session frames");
+      check_register(REG_RX_DISCARD_COUNT + 16'h0400, 0, "RX_DISCARD_COUNT of port 4 after the old-session frames");
+
+      for (int side = 0; side < 2; side++)
+        for (int owner = 0; owner < 2; owner++)
+          $display("tag beside discard: discard %s, free tag %s: %0d %0d %0d %0d %0d trials at offsets -2 to 2",
+                   side ? "east" : "west", owner ? "east" : "west", discard_trials[side][owner][0], discard_trials[side][owner][1],
+                   discard_trials[side][owner][2], discard_trials[side][owner][3], discard_trials[side][owner][4]);
+      for (int side = 0; side < 2; side++) begin
+        line = "";
+        for (int index = 0; index < FREE_OFFSETS; index++) line = {line, $sformatf(" %0d", free_trials[side][index])};
+        $display("tag beside discard: freed tag, C %s:%s trials at offsets %0d to %0d", side ? "east" : "west", line,
+                 FREE_FIRST_OFFSET, FREE_FIRST_OFFSET + FREE_OFFSETS - 1);
+      end
+      $display("tag beside discard: %0d of %0d trials with C's response g+2 not held or DROP_COUNT grown, DROP_COUNT %0d to %0d",
+               missed, DISCARD_TRIALS + FREE_TRIALS, drops_start, drops_after);
+      if (missed > 0)
+        fail($sformatf("tag beside discard: a response ahead of its gap must be held while a tag is free, in %0d of %0d trials it was not%s",
+                       missed, DISCARD_TRIALS + FREE_TRIALS, misses));
+      else if (drops_after != drops_start)
+        fail($sformatf("tag beside discard: DROP_COUNT %0d to %0d while the gaps closed", drops_start, drops_after));
+    endtask
+
     // LOSS RECORDS OVER MANY PEERS
     // Each of 16 peers per channel holds its stores unread, so that ack records set by the test decide
     // what every port's loss detection sees. Sides are 0 (west port) and 1 (east port).

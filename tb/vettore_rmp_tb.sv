@@ -316,6 +316,7 @@ module vettore_rmp_tb;
         "split_loss": tests.test_split_loss();
         "timeout_scan": tests.test_timeout_scan();
         "held_tags": tests.test_held_tags();
+        "tag_beside_discard": tests.test_tag_beside_discard();
         "random_reads": tests.test_random_reads();
         "loss_records": tests.test_loss_records();
         default: fail($sformatf("unknown test %s", test_names[index]));
