@@ -1427,6 +1427,12 @@ held_tags               after ack_ahead: three peers on channels 0 to 2 with 32 
                         and 40 cycles apart on alternate ports, then 12 cycles apart after a
                         core reset; DROP_COUNT unchanged and every such response in its
                         peer's ack map, then every read ends
+tag_beside_discard      after held_tags: 63 tags held and one free, then an old-session
+                        READ_RSP (discarded, no tag) on one half and a response ahead of
+                        its gap on the other, -2 to +2 cycles apart, 40 trials over both
+                        halves and both lanes holding the free tag; then the only free tag
+                        freed 1 to 4 cycles before such a response is decided, 8 trials;
+                        the response held in every trial and DROP_COUNT unchanged
 split_loss              after stale_session: one peer per channel, bursts of 8 stores over
                         both ports, RETRY_TIMEOUT 3000, links of 5 to 30 cycles, the first
                         copy of one frame lost on one port and then of a later frame on the
@@ -1779,6 +1785,10 @@ f106147     a due frame starved behind lower      a due slot that the full resen
 18b26ec,    arrivals ahead of a gap were dropped  each reorder lane keeps its offered tag
 42f5eb8     while tags were free (2 to 4 of 64)   and a spare; a lane without a tag takes
                                                   the other lane's offer or spare
+834606f     ``tag_beside_discard``: an arrival    a lane's offer goes to the other lane
+            ahead of its gap beside an old-       whenever its own arrival needs no tag,
+            session discard was dropped with      and a tag freed in a cycle is offered
+            one tag free (3 or 4 of 40 trials)    in the next
 ==========  ====================================  ==========================================
 
 Run vettore_rmp-10 placed the RTL as frozen (1e978a3); run vettore_rmp-12 placed
