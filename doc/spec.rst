@@ -740,8 +740,12 @@ miss.
   picked oldest first. A delivered frame at the exit is spilled when the other three
   registers are taken and one of them has data. A spill is chosen only for a lane whose
   outcome in that cycle cannot write a tag (no usable arrival ahead of its peer's
-  expected sequence), so it always goes ahead. A duplicate ahead of the gap therefore
+  expected sequence), and that has a tag of its own while the other lane, short of one,
+  holds no such arrival, so it always goes ahead. A duplicate ahead of the gap therefore
   also defers a spill by a cycle.
+- Each lane chooses its tag between two choices made from the tag table's flops, one for
+  the other lane needing no tag and one for it needing one too, by the other lane's
+  need, so the decision does not pass through the tag table.
 - Payload writes into the reorder macros pass a registered stage that frees the frame
   register. A staged write goes ahead of the reads after three lost cycles. A
   payload is marked stored at the macro write, so a hold reaches the macros at the

@@ -339,6 +339,18 @@ module rmp_reorder (
   logic [5:0]  low_index;
   logic        high_available;
   logic [5:0]  high_index;
+  logic        low_own;
+  logic [5:0]  low_own_index;
+  logic        high_own;
+  logic [5:0]  high_own_index;
+  logic        low_idle;
+  logic [5:0]  low_idle_index;
+  logic        low_busy;
+  logic [5:0]  low_busy_index;
+  logic        high_idle;
+  logic [5:0]  high_idle_index;
+  logic        high_busy;
+  logic [5:0]  high_busy_index;
 
   logic [3:0]       recent_valid;
   logic [3:0][5:0]  recent_peer;
@@ -422,8 +434,11 @@ module rmp_reorder (
     .bank_run         (bank_run),
     .unit_run         (unit_run),
     .recent_run       (recent_run),
-    .tag_available    (low_available),
-    .tag_index        (low_index),
+    .idle_available   (low_idle),
+    .idle_index       (low_idle_index),
+    .busy_available   (low_busy),
+    .busy_index       (low_busy_index),
+    .other_needing    (lane_needing[1]),
     .pending          (lane_pending[0]),
     .needing          (lane_needing[0]),
     .deciding_channel (lane_deciding_channel[0]),
@@ -469,8 +484,11 @@ module rmp_reorder (
     .bank_run         (bank_run),
     .unit_run         (unit_run),
     .recent_run       (recent_run),
-    .tag_available    (high_available),
-    .tag_index        (high_index),
+    .idle_available   (high_idle),
+    .idle_index       (high_idle_index),
+    .busy_available   (high_busy),
+    .busy_index       (high_busy_index),
+    .other_needing    (lane_needing[0]),
     .pending          (lane_pending[1]),
     .needing          (lane_needing[1]),
     .deciding_channel (lane_deciding_channel[1]),
@@ -823,8 +841,12 @@ module rmp_reorder (
 
   assign spill_allowed = spill_wanted & ~next_copy & ~spill_blocked;
 
-  assign spill_low  = |spill_allowed & low_available & ~lane_holding[0];
-  assign spill_high = |spill_allowed & ~spill_low & high_available & ~lane_holding[1];
+  // A spill takes a lane's own tag only while the other lane, short of a tag
+  // of its own, cannot need it. That lane's holding stands in for its need,
+  // which comes too late for this choice, so a duplicate ahead of its gap
+  // there defers the spill by a cycle.
+  assign spill_low  = |spill_allowed & low_own & ~lane_holding[0] & ~(lane_holding[1] & ~high_own);
+  assign spill_high = |spill_allowed & ~spill_low & high_own & ~lane_holding[1] & ~(lane_holding[0] & ~low_own);
 
   // The pending spill is also kept one-hot by port, which serves the
   // walkers' copy tests and the write choice without a decode.
@@ -842,7 +864,7 @@ module rmp_reorder (
 
   always_ff @(posedge clk) begin
     spill_pending_port  <= spill_port;
-    spill_pending_index <= spill_low ? low_index : high_index;
+    spill_pending_index <= spill_low ? low_own_index : high_own_index;
     spill_pending_key   <= spill_key;
     spill_pending_slot  <= spill_slot;
   end
@@ -852,6 +874,16 @@ module rmp_reorder (
     if (reset_n && reset_seen) begin
       assert (!((spill_low || spill_high) && copied[spill_port]))
         else $error("frame copied in the cycle of its spill choice");
+      assert (!lane_needing[0] || ((lane_needing[1] ? low_busy : low_idle) == low_available
+                                   && (!low_available || (lane_needing[1] ? low_busy_index : low_idle_index) == low_index)))
+        else $error("west lane's tag differs from the tag table's choice");
+      assert (!lane_needing[1] || ((lane_needing[0] ? high_busy : high_idle) == high_available
+                                   && (!high_available || (lane_needing[0] ? high_busy_index : high_idle_index) == high_index)))
+        else $error("east lane's tag differs from the tag table's choice");
+      assert (!spill_low || (low_available && low_index == low_own_index))
+        else $error("west spill takes a tag that the table lends");
+      assert (!spill_high || (high_available && high_index == high_own_index))
+        else $error("east spill takes a tag that the table lends");
       assert (!spill || spill_pending_slot == exit_slot[spill_pending_port])
         else $error("spilled frame left its list slot before the spill");
       assert (spill_blocked == ((spill_pending_low || spill_pending_high) ? (8'd1 << spill_pending_port) : 8'd0))
@@ -948,6 +980,18 @@ module rmp_reorder (
     .low_index     (low_index),
     .high_available(high_available),
     .high_index    (high_index),
+    .low_own       (low_own),
+    .low_own_index (low_own_index),
+    .high_own      (high_own),
+    .high_own_index(high_own_index),
+    .low_idle      (low_idle),
+    .low_idle_index(low_idle_index),
+    .low_busy      (low_busy),
+    .low_busy_index(low_busy_index),
+    .high_idle     (high_idle),
+    .high_idle_index(high_idle_index),
+    .high_busy     (high_busy),
+    .high_busy_index(high_busy_index),
     .low_write     (low_write),
     .low_written   (low_written),
     .low_key       (low_key),

@@ -26,8 +26,11 @@ module rmp_reorder_lane (
   input  logic [3:0][4:0]  recent_run,
 
   // DECISION RESOURCES
-  input  logic             tag_available,
-  input  logic [5:0]       tag_index,
+  input  logic             idle_available,  // the tag offered when the other lane needs none
+  input  logic [5:0]       idle_index,
+  input  logic             busy_available,  // and when it needs one too
+  input  logic [5:0]       busy_index,
+  input  logic             other_needing,
   output logic [3:0][1:0]  pending,         // operations of each channel in this lane, for list room
   output logic             needing,         // the decision of this cycle holds if a tag is offered
   output logic [1:0]       deciding_channel,
@@ -293,6 +296,11 @@ module rmp_reorder_lane (
 
   assign decide_duplicate = usable & (behind | (ahead & held));
   assign decide_deliver   = usable & in_order;
+  logic       tag_available;
+  logic [5:0] tag_index;
+
+  assign tag_available    = other_needing ? busy_available : idle_available;
+  assign tag_index        = other_needing ? busy_index : idle_index;
   assign needing          = usable & ahead & ~held;
   assign decide_hold      = needing & tag_available;
   assign decide_drop      = usable & ~in_order & ~behind & ~(ahead & held) & ~decide_hold;

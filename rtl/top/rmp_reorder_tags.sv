@@ -11,6 +11,18 @@ module rmp_reorder_tags (
   output logic [5:0]        low_index,
   output logic              high_available,  // the tag offered to the east lane
   output logic [5:0]        high_index,
+  output logic              low_own,         // the west lane's own tag, before any lending
+  output logic [5:0]        low_own_index,
+  output logic              high_own,
+  output logic [5:0]        high_own_index,
+  output logic              low_idle,        // the west lane's tag when the east lane needs none
+  output logic [5:0]        low_idle_index,
+  output logic              low_busy,        // and when the east lane needs one too
+  output logic [5:0]        low_busy_index,
+  output logic              high_idle,
+  output logic [5:0]        high_idle_index,
+  output logic              high_busy,
+  output logic [5:0]        high_busy_index,
 
   // WRITES
   input  logic              low_write,
@@ -151,10 +163,6 @@ module rmp_reorder_tags (
   logic [5:0] high_spare_index;
   logic       low_from_spare;
   logic       high_from_spare;
-  logic       low_own;
-  logic [5:0] low_own_index;
-  logic       high_own;
-  logic [5:0] high_own_index;
   logic       to_high;
   logic       to_low;
   logic       borrow_high;
@@ -175,6 +183,18 @@ module rmp_reorder_tags (
   assign to_low      = ~low_own & low_needing & ~high_needing;
   assign borrow_high = ~high_own & high_needing & low_needing & ~low_from_spare & low_spare;
   assign borrow_low  = ~low_own & low_needing & high_needing & ~high_from_spare & high_spare;
+
+  // The same choice for each lane from flops alone, made for both cases of
+  // the other lane's need. A lane selects between them with the other
+  // lane's need, which keeps the decision off the path through this table.
+  assign low_idle        = low_own | high_own;
+  assign low_idle_index  = low_own ? low_own_index : high_own_index;
+  assign low_busy        = low_own | (~high_from_spare & high_spare);
+  assign low_busy_index  = low_own ? low_own_index : high_spare_index;
+  assign high_idle       = high_own | low_own;
+  assign high_idle_index = high_own ? high_own_index : low_own_index;
+  assign high_busy       = high_own | (~low_from_spare & low_spare);
+  assign high_busy_index = high_own ? high_own_index : low_spare_index;
 
   always_comb begin
     low_available  = low_own & ~to_high;
