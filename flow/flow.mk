@@ -72,13 +72,18 @@ cts-$(1): place-$(1)
 	  cp $$(call results,$(1))/4_2_shift.odb $$(call results,$(1))/4_cts.odb; fi
 
 # The repair rounds on the routed database replace 5_route.odb, from which the finish starts.
-# A block turns it on with ROUTE_REPAIR = 1 in its config.
+# A block turns it on with ROUTE_REPAIR = 1 in its config, and the edits of the last slew and
+# hold misses with ROUTE_ECO = 1.
 route-$(1): cts-$(1)
 	$$(call orfs,$(1)) route
 	if grep -q '^export ROUTE_REPAIR = 1' flow/$(1)/config.mk && \
 	  { $$(call stale,$$(call results,$(1))/5_4_eco.odb,$$(call results,$(1))/5_3_fillcell.odb); }; then \
 	  $$(call openroad,$(1),route_repair_shift) && $$(call openroad,$(1),route_repair) && \
 	  cp $$(call results,$(1))/5_4_eco.odb $$(call results,$(1))/5_route.odb; fi
+	if grep -q '^export ROUTE_ECO = 1' flow/$(1)/config.mk && \
+	  { $$(call stale,$$(call results,$(1))/5_5_eco.odb,$$(call results,$(1))/5_3_fillcell.odb); }; then \
+	  $$(call openroad,$(1),route_eco) && \
+	  cp $$(call results,$(1))/5_5_eco.odb $$(call results,$(1))/5_route.odb; fi
 
 final-$(1): route-$(1)
 	$$(call orfs,$(1)) finish

@@ -63,7 +63,7 @@ else
   inputs[5]=$(section ROUTING)
 fi
 inputs[6]=$( (digest "flow/$block/eco.tcl" flow/lib/route_edits.tcl flow/lib/clock_edits.tcl flow/lib/route_repair_shift.tcl \
-  flow/lib/route_repair.tcl; section "ROUTE REPAIR") | sha256sum | cut -d' ' -f1)
+  flow/lib/route_repair.tcl flow/lib/route_eco.tcl; section "ROUTE REPAIR") | sha256sum | cut -d' ' -f1)
 
 mkdir -p "$results"
 if [ "$mode" = check ]; then
@@ -81,7 +81,7 @@ if [ "$mode" = check ]; then
       fi
       # The repair round on the routed database writes 5_4_eco.odb and 5_route.odb
       if [ "$stage" = 6 ]; then
-        rm -f "$results/5_4_shift.odb" "$results/5_4_eco.odb" "$results/5_route.odb"
+        rm -f "$results/5_4_shift.odb" "$results/5_4_eco.odb" "$results/5_5_eco.odb" "$results/5_route.odb"
       fi
       break
     fi

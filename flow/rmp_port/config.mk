@@ -112,6 +112,14 @@ export ECO_SETUP_MARGIN = 10
 # Clock slew at SS above which a leaf net loses its dummy load; sign-off allows 60 ps at TT,
 # which was 64 ps at TT for 68 ps at SS at rmp_port-06
 export CLOCK_SLEW_REPAIR = 60
+# Edits of the routed database for the last misses (flow/lib/route_eco.tcl): a register input
+# under ECO_HOLD_LIMIT ps of hold at FF has its launching register swapped to RVT, when that
+# register has ECO_SETUP_ROOM ps of setup to spare. The session's extraction gave the sign-off
+# slack of rmp_port-17 to the 0.01 ps (-2.80 ps at FF), so the limit needs no margin for it.
+export ROUTE_ECO = 1
+export ECO_HOLD_LIMIT = 2
+export ECO_SETUP_ROOM = 50
+export ECO_SDC = $(PROJECT_DIR)/constraints/rmp_port.func.sdc
 
 # ABSTRACT
 export ABSTRACT_STAGE ?= 6_final
