@@ -82,7 +82,7 @@ route-$(1): cts-$(1)
 	  cp $$(call results,$(1))/5_4_eco.odb $$(call results,$(1))/5_route.odb; fi
 	if grep -q '^export ROUTE_ECO = 1' flow/$(1)/config.mk && \
 	  { $$(call stale,$$(call results,$(1))/5_5_eco.odb,$$(call results,$(1))/5_3_fillcell.odb); }; then \
-	  $$(call openroad,$(1),route_eco) && \
+	  $$(call openroad,$(1),route_eco) && $$(call openroad,$(1),route_eco_apply) && \
 	  cp $$(call results,$(1))/5_5_eco.odb $$(call results,$(1))/5_route.odb; fi
 
 final-$(1): route-$(1)

@@ -7,7 +7,10 @@ set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
 
 # EXTRACTED PARASITICS
-# Hold is judged with the functional sign-off constraints. The edits only swap a cell for its
+# This session only chooses the edits and writes them as a script, which
+# flow/lib/route_eco_apply.tcl runs on the database as routed: the extraction rewrites the
+# wires' encoding, and a database written after it lost nine short M2 patches from its GDS
+# (rmp_port-17). Hold is judged with the functional sign-off constraints. The edits only swap a cell for its
 # twin of another threshold voltage, whose layout and pins are the same, so that no wire is
 # drawn again: the router's incremental mode on this database reached 1.16 million violations
 # a third of the way through its first iteration, with 32 new cells (rmp_port-17).
@@ -24,6 +27,7 @@ report_worst_slack -min
 # setup to spare. Pin slacks are read, since a path search over every endpoint crashed this
 # session (Signal 11) once the extracted parasitics were read.
 set swapped 0
+set swaps [open $::env(RESULTS_DIR)/5_5_eco_swaps.tcl w]
 foreach pin [all_registers -data_pins] {
   set hold [get_property $pin slack_min]
   if {![string is double -strict $hold] || $hold >= $::env(ECO_HOLD_LIMIT)} {
@@ -49,13 +53,10 @@ foreach pin [all_registers -data_pins] {
     utl::warn FLW 962 "[get_full_name $pin]: hold [format %.1f $hold] ps, [$launch getName] has $setup ps of setup, left alone."
     continue
   }
-  replace_cell $cell ${stem}R
+  puts $swaps "swap_vt [list [$launch getName]] ${stem}R"
   incr swapped
   utl::info FLW 963 "[get_full_name $pin]: hold [format %.1f $hold] ps, [$launch getName] from $master to ${stem}R."
 }
 utl::info FLW 964 "$swapped launching registers swapped to RVT."
 
-# AFTER
-report_worst_slack -max
-report_worst_slack -min
-orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+close $swaps

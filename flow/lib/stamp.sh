@@ -63,7 +63,7 @@ else
   inputs[5]=$(section ROUTING)
 fi
 inputs[6]=$( (digest "flow/$block/eco.tcl" flow/lib/route_edits.tcl flow/lib/clock_edits.tcl flow/lib/route_repair_shift.tcl \
-  flow/lib/route_repair.tcl flow/lib/route_eco.tcl; section "ROUTE REPAIR") | sha256sum | cut -d' ' -f1)
+  flow/lib/route_repair.tcl flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl; section "ROUTE REPAIR") | sha256sum | cut -d' ' -f1)
 
 mkdir -p "$results"
 if [ "$mode" = check ]; then
