@@ -1735,7 +1735,9 @@ partition of run rmp_port-10:
   of the parasitics check, and a wire without parasitics fails it. The top's
   scripts read the routed top flat and have not run: the tree database of run
   vettore_rmp-10 was not measured by them.
-- the SLVT share (``make slvt-rmp_port``): 0%.
+- the SLVT share (``make slvt-rmp_port``): 0% at rmp_port-10, and 13.9% of the
+  cells (11.1% of their area) on the routed partition of rmp_port-17, which
+  allows SLVT.
 - the slew at every pin of the clock tree at each corner and mode. The SDC
   sets no clock-path slew limit, so the script holds every pin to its
   Liberty limit. All pins pass on the partition's clock tree.
@@ -1818,6 +1820,12 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   but lets the window collapse at full rate with the longer ones
   (runs/bench-02-read-issue.rst). Over 40,000 cycles with peers in turn, a
   channel's peers also end on one port, at about 4.1 cycles per read.
+- The routed partition of rmp_port-17 breaks the 320 ps data slew limit on one
+  99-load net of its loss detection (332.5 ps at FF, 321.7 ps at SS). Mending it
+  needs a second driver and a route of the changed nets, which the router's
+  incremental mode on the routed database did not give.
+- The raw core reset into the end partitions misses its 960 ps bound on the
+  placed top by up to 341.1 ps (run vettore_rmp-28).
 - The top's flat timing with the partitions' receive bounds
   (constraints/vettore_rmp.flat.sdc) and its scan_en window have been
   judged only on synthesized or placed netlists, since no routed top of the

@@ -91,6 +91,11 @@ vettore_rmp-26, six threads    42f5eb8      placed        -565.5 ps            -
 rmp_port-16, global route      685be3d      5_1_grt       -22.71 ps            -0.53 ns   +9.72 ps     0          none   --
 rmp_port-16, sign-off          685be3d      6_final       -39.1 ps             -1.30 ns   +3.97 ps +   --         0      10,519 um2
 rmp_port-16 with SLVT, grt     685be3d      5_1_grt       +11.87 ps            0.0        +7.82 ps     0          none   --
+vettore_rmp-27, tag mend       834606f      placed        -426.2 ps            -94.6 ns   not judged   not run    none   248,681 um2 \*
+rmp_port-17, global route      685be3d      5_1_grt       +49.04 ps            0.0        +9.34 ps     0          none   --
+rmp_port-17, sign-off          685be3d      6_final       +21.75 ps            0.0        -2.8 ps      --         0      10,450 um2
+rmp_port-17, ECO, sign-off     685be3d      6_final       +21.75 ps            0.0        +3.6 ps      --         0      10,450 um2
+vettore_rmp-28, tag choices    75635b8      placed        -224.6 ps t          -62.1 ns   not judged   not run    none   248,182 um2 \*
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
@@ -135,12 +140,13 @@ the routing read back; that layout was not kept.
 \+ The working tree of about 06:10, whose partition RTL was that of 8b8fd54; the flow's
 snapshot of the tree was not recorded.
 
-Pictures: rmp_port_routed.png (the routed partition of run 10, written by the flow's
-final report), vettore_rmp_routed.png (the routed top of run 16, the flow's final report's
-image scaled to 2,400 pixels), rmp_port_placed.png (the partition after placement, replay SRAMs on the west
-edge, descriptor regfile at the north edge) and vettore_rmp_placed.png (the top after
-placement in run 22, eight partitions on the south edge, the centre column between u_port3 and
-u_port4). Both are written by ``make picture-rmp_port`` and ``make picture-vettore_rmp``.
+Pictures: rmp_port_routed.png (the routed partition of run 17 after its ECO, written by
+``make picture-rmp_port PICTURE_STAGE=6_final``), vettore_rmp_routed.png (the routed top of
+run 16, the flow's final report's image scaled to 2,400 pixels), rmp_port_placed.png (the
+partition after placement, replay SRAMs on the west edge, descriptor regfile at the north
+edge) and vettore_rmp_placed.png (the top after placement in run 28, eight partitions on the
+south edge, the centre column between u_port3 and u_port4). The placed pictures are written
+by ``make picture-rmp_port`` and ``make picture-vettore_rmp``.
 
 runs/signoff.csv holds the main figures of the partition's whole sign-off run at
 rmp_port-10 with the RTL and benches of 3e55e56 around it, written by ``signoff run
