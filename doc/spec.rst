@@ -830,7 +830,10 @@ descriptor once per frame sent, new or resent.
 
 The timeout scan reads one descriptor in every cycle. Slots marked missing go
 first, and otherwise the scan walks every slot in turn. A due slot that the
-full resend queue refuses sends the walk back to it. A timeout therefore
+full resend queue refuses sends the walk back to it, and the two walk reads
+already behind it in the scan's pipeline are void, so the walk reads the
+refused slot again before any later one, even when a missing slot takes the
+next read. A timeout therefore
 resends a frame up to about 105 cycles after RETRY_TIMEOUT, plus the port time
 of the resends queued ahead of it. Missing and
 timed-out slots enter the resend queue, and TIMEOUT_COUNT and RESEND_COUNT

@@ -265,6 +265,8 @@ module rmp_replay_engine (
   logic [6:0]       read_slot;
   logic             decide_missing;
   logic             refused;
+  logic             read_void;
+  logic             decide_void;
 
   assign missing_ready = valid & missing & ~queued & ~exhausted;
 
@@ -281,7 +283,9 @@ module rmp_replay_engine (
 
   // A due slot that the full resend queue refuses sends the walk back to it.
   // Walking on would leave it for a whole lap, in which the lower slots fall
-  // due again and fill the queue ahead of it.
+  // due again and fill the queue ahead of it. The two walk reads already
+  // behind it in the pipeline are void, so that none of them can move the
+  // walk past the refused slot; the walk reads them again after it.
   always_ff @(posedge clk) begin
     if (!rst_n)
       walk_slot <= '0;
@@ -295,9 +299,11 @@ module rmp_replay_engine (
     if (!rst_n) begin
       read_missing <= 1'b0;
       read_stale   <= 1'b0;
+      read_void    <= 1'b0;
     end else begin
       read_missing <= pick_missing;
       read_stale   <= send_valid & (send_slot == scan_slot);
+      read_void    <= refused & !pick_missing;
     end
   end
 
@@ -323,9 +329,11 @@ module rmp_replay_engine (
     if (!rst_n) begin
       decide_missing <= 1'b0;
       decide_stale   <= 1'b0;
+      decide_void    <= 1'b0;
     end else begin
       decide_missing <= read_missing;
       decide_stale   <= read_stale | (send_valid & (send_slot == read_slot));
+      decide_void    <= read_void | (refused & !read_missing);
     end
   end
 
@@ -349,7 +357,7 @@ module rmp_replay_engine (
 
   assign stale      = decide_stale | (send_valid & (send_slot == decide_slot));
   assign due        = valid[decide_slot] & !queued[decide_slot] & !exhausted[decide_slot] & !stale
-                    & (missing[decide_slot] | decide_timed_out);
+                    & !decide_void & (missing[decide_slot] | decide_timed_out);
   assign exhaust    = due & (decide_sends >= retry_limit);
   assign queue_full = queue_count == 3'(QUEUE_ENTRIES);
   assign queue_push = due & !exhaust & !queue_full;
