@@ -183,7 +183,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=directed",
-   "+test=retry_exhaust,timeout_scan",
+   "+test=retry_exhaust,timeout_scan,scan_refusal",
    "+test=one_way,loss_records",
    "+test=reset_core",
    "+test=resets",

@@ -99,7 +99,7 @@
   "instance": "dut.u_port0",
   "plusargs": [
    "+test=directed",
-   "+test=retry_exhaust,timeout_scan",
+   "+test=retry_exhaust,timeout_scan,scan_refusal",
    "+test=one_way,loss_records",
    "+test=reset_core",
    "+test=resets",

@@ -1423,6 +1423,13 @@ timeout_scan            after retry_exhaust: one peer per channel with 30 reads 
                         frame within RETRY_TIMEOUT + 105 cycles plus the time its port spent
                         sending other resends, RESEND_COUNT equal to the copies seen at the
                         pins, and every request answered with no abort
+scan_refusal            after timeout_scan: eight peers per channel, links of 4 to 12 cycles,
+                        every frame lost on one port of each channel until it holds 98 to
+                        102 frames, then RETRY_TIMEOUT lowered from 30,000 to 110 to 220 and
+                        half of that port's sends lost for 1,000 cycles, three rounds with
+                        the lossy port on alternate sides; while a frame held at the lowering
+                        waits for its first resend, no other held frame is resent twice,
+                        unless a record had marked it missing before its first resend
 random_reads            after skew: eight peers per channel answering at once on the port
                         our rule picks and sending an ACK frame only after 96 cycles, reads
                         back to back to peers chosen at random, with 10-cycle links and then

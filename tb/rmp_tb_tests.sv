@@ -1801,6 +1801,219 @@ package rmp_tb_tests_pkg;
       log_pins = 0;
     endtask
 
+    // REFUSED TIMEOUT RESENDS
+    // A record marks a frame missing when its cumulative ack is that frame, sent once on the port, and a
+    // map of the peer, in this record or an earlier one, acknowledges a later frame sent on the port. The
+    // test takes the rule loosely: a record on either port of the channel, between the frame's first two
+    // copies, counts.
+    function bit resend_marked(int port, pin_frame_t frame, longint second_copy, ref pin_frame_t records [$]);
+      logic [15:0] later;
+      longint sent_at;
+      bit later_seen;
+      later_seen = 0;
+      foreach (records[index]) begin
+        if (records[index].start >= second_copy) return 0;
+        for (int bit_index = 0; bit_index < map_range && !later_seen; bit_index++) begin
+          later = records[index].ack + 16'(bit_index + 1);
+          if (!records[index].map[bit_index] || !sequence_before(frame.sequence_number, later)) continue;
+          sent_at = copy_after(port, frame.peer, later, -1);
+          if (sent_at >= 0 && sent_at < records[index].start) later_seen = 1;
+        end
+        if (later_seen && records[index].start > frame.start && records[index].ack == frame.sequence_number) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Every frame held on the port when RETRY_TIMEOUT was lowered falls due at once, and the scan's walk must
+    // reach each of them before it comes back to any. So no frame may be resent twice while another still
+    // waits for its first resend, unless a record marked it missing and its first resend answered that.
+    // Returns the first failure, or an empty string.
+    function string check_refused_walk(int channel, int port, logic [7:0] session_number, longint lowered,
+                                       int retry_timeout, output int held, output longint latest_first,
+                                       output int passed_over);
+      pin_frame_t frames [$];
+      longint second [$];
+      longint third [$];
+      bit walked [$];
+      pin_frame_t records [$];
+      int record_ports [$];
+      pin_frame_t frame;
+      longint waited_until;
+      int witness;
+      string message;
+
+      foreach (transmit_log[port][index]) begin
+        frame = transmit_log[port][index];
+        if (frame.start < lowered && frame.session == session_number && is_copy(frame, frame.peer, frame.sequence_number))
+          frames.push_back(frame);
+      end
+      held = frames.size();
+
+      foreach (frames[index]) begin
+        second.push_back(copy_after(port, frames[index].peer, frames[index].sequence_number, frames[index].start));
+        third.push_back(second[index] < 0 ? -1 : copy_after(port, frames[index].peer, frames[index].sequence_number, second[index]));
+        walked.push_back(0);
+        if (third[index] >= 0) begin
+          channel_records(channel, frames[index].peer, session_number, records, record_ports);
+          walked[index] = !resend_marked(port, frames[index], second[index], records);
+        end
+      end
+
+      message = "";
+      latest_first = 0;
+      passed_over = 0;
+      foreach (frames[index]) begin
+        waited_until = second[index] < 0 ? cycle : second[index];
+        if (waited_until - lowered > latest_first) latest_first = waited_until - lowered;
+        witness = -1;
+        foreach (frames[other])
+          if (other != index && walked[other] && third[other] < waited_until
+              && (witness < 0 || third[other] < third[witness]))
+            witness = other;
+        if (witness < 0) continue;
+        passed_over++;
+        if (message == "")
+          message = $sformatf("scan refusal, port %0d: peer %0d frame %0d, due since RETRY_TIMEOUT was lowered to %0d at cycle %0d, waited %0d cycles for its first resend (%s), while peer %0d frame %0d was resent by timeout at cycles %0d and %0d; the scan must resend every due frame before it resends another frame of the port a second time",
+                              port, frames[index].peer, frames[index].sequence_number, retry_timeout, lowered,
+                              waited_until - lowered, second[index] < 0 ? "none" : $sformatf("at cycle %0d", second[index]),
+                              frames[witness].peer, frames[witness].sequence_number, second[witness], third[witness]);
+      end
+      return message;
+    endfunction
+
+    localparam int REFUSAL_PEER = 24;           // first of the eight peers of each channel
+    localparam int REFUSAL_ROUNDS = 3;
+    localparam int REFUSAL_LOSS_CYCLES = 1000;
+
+    // One port of each channel loses every frame until it holds 98 to 102 of them, from eight peers. Then
+    // RETRY_TIMEOUT falls from 30,000 to 110 to 220, so that all of them are due at once, and the port loses
+    // half of its sends for a while. The resend queue stays full, and the records of the resends that
+    // arrive mark earlier frames missing, so missing slots take the scan between refusals. The lowering
+    // moves by a random part of a lap of the slots from round to round, and the lossy port changes side.
+    task test_scan_refusal();
+      logic [31:0] status;
+      logic [7:0] session_number;
+      logic [15:0] start_sequence;
+      int lossy [CHANNELS];
+      int target [CHANNELS];
+      int held [CHANNELS];
+      int logged [CHANNELS];
+      longint quiet_since [CHANNELS];
+      int issued [CHANNELS][8];
+      int seen_before [CHANNELS][8];
+      logic [15:0] next [CHANNELS][8];
+      logic [15:0] lowest [CHANNELS][8];
+      bit lowest_valid [CHANNELS][8];
+      int candidates [$];
+      pin_frame_t frame;
+      int index;
+      int choice;
+      bit filling;
+      longint lowered;
+      int retry_timeout;
+      int port_held;
+      longint latest_first;
+      int passed_over;
+      string message;
+      string first_message;
+
+      session_number = 8'hC6;
+      start_sequence = 16'h3000;
+      configure(30000, 15, 65535, 32);
+      peer_response_delay = 2;
+      peer_response_jitter = 8;
+      for (int port = 0; port < PORTS; port++) begin
+        delay_down[port] = random_range(4, 12);
+        delay_up[port] = random_range(4, 12);
+      end
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int peer = 0; peer < 8; peer++) begin
+          open_peer(channel, REFUSAL_PEER + peer, start_sequence, session_number, 0);
+          next[channel][peer] = start_sequence + 16'd1;
+        end
+      wait_peer_state(3, REFUSAL_PEER + 7, STATE_OPEN, 3000, status);
+
+      first_message = "";
+      for (int round = 0; round < REFUSAL_ROUNDS && first_message == ""; round++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          transmit_log[port].delete();
+          receive_log[port].delete();
+        end
+        log_pins = 1;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          lossy[channel] = channel + 4 * ((channel + round) % 2);
+          dead_down[lossy[channel]] = 1;
+          target[channel] = random_range(98, 102);
+          held[channel] = 0;
+          logged[channel] = 0;
+          quiet_since[channel] = cycle;
+          for (int peer = 0; peer < 8; peer++) begin
+            issued[channel][peer] = 0;
+            seen_before[channel][peer] = requests_seen[channel][REFUSAL_PEER + peer];
+            lowest_valid[channel][peer] = 0;
+          end
+        end
+
+        // fill the lossy ports
+        filling = 1;
+        while (filling) begin
+          @(core_edge);
+          filling = 0;
+          for (int channel = 0; channel < CHANNELS; channel++) begin
+            for (; logged[channel] < transmit_log[lossy[channel]].size(); logged[channel]++) begin
+              frame = transmit_log[lossy[channel]][logged[channel]];
+              index = int'(frame.peer) - REFUSAL_PEER;
+              if (index < 0 || index >= 8 || !is_copy(frame, frame.peer, frame.sequence_number)) continue;
+              held[channel]++;
+              quiet_since[channel] = cycle;
+              if (!lowest_valid[channel][index]) lowest[channel][index] = frame.sequence_number;
+              lowest_valid[channel][index] = 1;
+            end
+            if (held[channel] >= target[channel] || cycle - quiet_since[channel] > 300) continue;
+            filling = 1;
+            if (host_queue[channel].size() > 0) continue;
+
+            // A peer with a request on its way to the pins, or near its window past its first lost frame,
+            // is left out, so that no request stalls at the head of the channel.
+            candidates.delete();
+            for (int peer = 0; peer < 8; peer++)
+              if (requests_seen[channel][REFUSAL_PEER + peer] - seen_before[channel][peer] == issued[channel][peer]
+                  && (!lowest_valid[channel][peer] || next[channel][peer] - lowest[channel][peer] < 16'(WINDOW - 1)))
+                candidates.push_back(peer);
+            if (candidates.size() == 0) continue;
+            choice = candidates[random_below(candidates.size())];
+            issue_random(channel, REFUSAL_PEER + choice, 8, 500);
+            issued[channel][choice]++;
+            next[channel][choice] = next[channel][choice] + 16'd1;
+          end
+        end
+
+        // Requests still on their way are sent, or wait in the partition for a slot of the full port.
+        wait_cycles(400 + random_below(SLOTS));
+        retry_timeout = random_range(110, 220);
+        lowered = cycle;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          dead_down[lossy[channel]] = 0;
+          loss_down_permille[lossy[channel]] = 500;
+        end
+        configure(retry_timeout, 15, 65535, 32);
+        wait_cycles(REFUSAL_LOSS_CYCLES);
+        for (int channel = 0; channel < CHANNELS; channel++) loss_down_permille[lossy[channel]] = 0;
+        wait_ended(4000, "requests after the refused resends");
+
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          message = check_refused_walk(channel, lossy[channel], session_number, lowered, retry_timeout,
+                                       port_held, latest_first, passed_over);
+          $display("scan refusal, round %0d, port %0d: %0d frames held, RETRY_TIMEOUT %0d, every first resend within %0d cycles of the lowering, %0d frames passed over",
+                   round, lossy[channel], port_held, retry_timeout, latest_first, passed_over);
+          if (message != "" && first_message == "") first_message = message;
+        end
+        configure(30000, 15, 65535, 32);
+      end
+      log_pins = 0;
+      if (first_message != "") fail(first_message);
+    endtask
+
     // HELD TAGS
     // Each of three peers has 32 reads outstanding and answers all but the first ahead of its gap, 31, 31
     // and 2 responses, one every spacing cycles on alternate ports. Nothing else is held, so every one of

@@ -315,6 +315,7 @@ module vettore_rmp_tb;
         "slow_responder": tests.test_slow_responder();
         "split_loss": tests.test_split_loss();
         "timeout_scan": tests.test_timeout_scan();
+        "scan_refusal": tests.test_scan_refusal();
         "held_tags": tests.test_held_tags();
         "tag_beside_discard": tests.test_tag_beside_discard();
         "random_reads": tests.test_random_reads();
