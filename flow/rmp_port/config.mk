@@ -94,6 +94,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/groute_pre.tcl
 export GROUTE_SETUP_MARGIN = 60
 # Longest wire that the global route's hook leaves unbuffered, in um (flow/rmp_port/groute_pre.tcl)
 export GROUTE_MAX_WIRE = 80
+# Slew margin of the repair on the global route's parasitics, in percent of the limit
+export GROUTE_SLEW_MARGIN = 45
 # Clock leaves slower than this at SS on the global route's estimate, in ps, get a stronger
 # driver; sign-off allows 60 ps at TT, about 64 at SS
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/groute_post.tcl
