@@ -1762,7 +1762,7 @@ commit message. The open reports that already call for changes are the top's
 timing paths inside the sequencer and the reorder window and the clock-gate
 enables after the top's tree (see Known limitations). After the freeze the
 partition's logic changed only in the replay engine's loss detection and
-timeout walk (685be3d, f106147); its assertions changed in de43130.
+timeout walk (685be3d, f106147, 00f25b9); its assertions changed in de43130.
 
 Changes after the freeze:
 
@@ -1805,6 +1805,13 @@ f106147     a due frame starved behind lower      a due slot that the full resen
             ahead of its gap beside an old-       whenever its own arrival needs no tag,
             session discard was dropped with      and a tag freed in a cycle is offered
             one tag free (3 or 4 of 40 trials)    in the next
+75635b8     placement report of vettore_rmp-27    the tag table gives each lane its own,
+            (-426.2 ps from a lane through the    idle and busy tag choices from flops, and
+            tag table and back)                   the lane only selects among them
+00f25b9     ``scan_refusal``: a refused due slot  a refusal voids the two walk reads behind
+            was passed over when a missing slot   it, so the walk reads the refused slot
+            took the next read (546 to 749        again before any later one
+            cycles for its first resend)
 ==========  ====================================  ==========================================
 
 Run vettore_rmp-10 placed the RTL as frozen (1e978a3); run vettore_rmp-12 placed
@@ -1828,7 +1835,12 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   that frame's port, and each held try squashes the reads issued behind it.
   Queuing the read on that port at once reaches about 3.01 with short links
   but lets the window collapse at full rate with the longer ones
-  (runs/bench-02-read-issue.rst). Over 40,000 cycles with peers in turn, a
+  (runs/bench-02-read-issue.rst). Without the wait the window still loses
+  egress cycles with 10-cycle links, when the tag lookup of a held frame
+  right behind a copied one goes to another walker, and with the skew its
+  backlog of about five responses per channel fills a port's frame
+  registers even with five or six of them (runs/bench-05-read-issue-window-registers.rst).
+  Over 40,000 cycles with peers in turn, a
   channel's peers also end on one port, at about 4.1 cycles per read.
 - The routed partition of rmp_port-17 breaks the 320 ps data slew limit on one
   99-load net of its loss detection (332.5 ps at FF, 321.7 ps at SS). Mending it
