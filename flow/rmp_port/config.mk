@@ -115,13 +115,18 @@ export ECO_SETUP_MARGIN = 10
 # which was 64 ps at TT for 68 ps at SS at rmp_port-06
 export CLOCK_SLEW_REPAIR = 60
 # Edits of the routed database for the last misses (flow/lib/route_eco.tcl): a register input
-# under ECO_HOLD_LIMIT ps of hold at FF has its launching register swapped to RVT, when that
-# register has ECO_SETUP_ROOM ps of setup to spare. The session's extraction gave the sign-off
-# slack of rmp_port-17 to the 0.01 ps (-2.80 ps at FF), so the limit needs no margin for it.
+# under ECO_HOLD_LIMIT ps of hold at FF has the LVT or SLVT cells of its path swapped to RVT, then
+# its own register and the buffer of its clock tried at other threshold voltages, each when it
+# keeps ECO_SETUP_ROOM ps of setup. The session's extraction gave the sign-off slack of
+# rmp_port-17 to the 0.01 ps (-2.80 ps at FF), so the limit needs no margin for it.
 export ROUTE_ECO = 1
 export ECO_HOLD_LIMIT = 2
 export ECO_SETUP_ROOM = 50
 export ECO_SDC = $(PROJECT_DIR)/constraints/rmp_port.func.sdc
+# Clock slew at SS above which a clock pin's driver is swapped to SLVT. Sign-off allows 60 ps at
+# TT; at rmp_port-18 one tag slot's leaf read 61.78 ps at TT in sign-off for 68.0 ps at SS in the
+# flow's extraction, so 60 ps at TT is 66.0 ps at SS, less 0.5 ps
+export ECO_CLOCK_SLEW = 65.5
 
 # ABSTRACT
 export ABSTRACT_STAGE ?= 6_final
