@@ -1842,10 +1842,11 @@ These are open at commit 43660b9 (bench) unless a figure names another:
   registers even with five or six of them (runs/bench-05-read-issue-window-registers.rst).
   Over 40,000 cycles with peers in turn, a
   channel's peers also end on one port, at about 4.1 cycles per read.
-- The routed partition of rmp_port-17 breaks the 320 ps data slew limit on one
-  99-load net of its loss detection (332.5 ps at FF, 321.7 ps at SS). Mending it
-  needs a second driver and a route of the changed nets, which the router's
-  incremental mode on the routed database did not give.
+- The routed partition of rmp_port-18 misses hold at FF by 2.2 ps on one
+  ``dn_ack_map`` input into the replay engine's record registers, and clock slew
+  at TT by 0.46 ps on two registers of one tag slot. Mending them needs new cells
+  and a route of their nets, which the router's incremental mode on the routed
+  database did not give.
 - The raw core reset into the end partitions misses its 960 ps bound on the
   placed top by up to 341.1 ps (run vettore_rmp-28).
 - The top's flat timing with the partitions' receive bounds

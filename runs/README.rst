@@ -96,6 +96,9 @@ rmp_port-17, global route      685be3d      5_1_grt       +49.04 ps            0
 rmp_port-17, sign-off          685be3d      6_final       +21.75 ps            0.0        -2.8 ps      --         0      10,450 um2
 rmp_port-17, ECO, sign-off     685be3d      6_final       +21.75 ps            0.0        +3.6 ps      --         0      10,450 um2
 vettore_rmp-28, tag choices    75635b8      placed        -224.6 ps t          -62.1 ns   not judged   not run    none   248,182 um2 \*
+rmp_port-18, global route      00f25b9      5_1_grt       +53.88 ps            0.0        +9.84 ps     0          none   --
+rmp_port-18, ECO, sign-off     00f25b9      6_final       +19.44 ps            0.0        -2.2 ps      --         0      10,611 um2
+vettore_rmp-29, tree           75635b8      4_cts         -1,222.4 ps s        -399.7 ns  -119.07 ps   not run    none   251,291 um2 \*
 =============================  ===========  ============  ===================  =========  ===========  =========  =====  ============
 
 \* Design area as the flow reports it, macros included.
@@ -140,7 +143,10 @@ the routing read back; that layout was not kept.
 \+ The working tree of about 06:10, whose partition RTL was that of 8b8fd54; the flow's
 snapshot of the tree was not recorded.
 
-Pictures: rmp_port_routed.png (the routed partition of run 17 after its ECO, written by
+s Scan hop between two partitions' MAC transmit registers; the worst functional path is
+-564.6 ps, with no repair after the tree.
+
+Pictures: rmp_port_routed.png (the routed partition of run 18 after its ECO, written by
 ``make picture-rmp_port PICTURE_STAGE=6_final``), vettore_rmp_routed.png (the routed top of
 run 16, the flow's final report's image scaled to 2,400 pixels), rmp_port_placed.png (the
 partition after placement, replay SRAMs on the west edge, descriptor regfile at the north
