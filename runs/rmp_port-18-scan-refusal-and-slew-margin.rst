@@ -120,7 +120,8 @@ What failed or was not checked
   and with every cell of the path at RVT two of them stay short of hold at FF. Mending them
   needs delay cells on those inputs and a route of their nets, which the router's
   incremental mode did not give on run 17's database.
-* ``record_map[20]`` got no clock buffer swap and no warning saying why; the buffer of its
-  clock may have been swapped already for another bit, which was not checked.
+* The leaf buffer of ``record_map[20]`` (``clkbuf_leaf_50_core_clk_regs``) was already
+  SLVT from the swap for ``record_map[14]``, so the stage passed it over without a warning.
+  The buffer above it (``clkbuf_4_0__f_core_clk_regs``, ten leaves) was not tried.
 * The stage checks hold with the functional constraints only; shift hold is judged by
   sign-off.
