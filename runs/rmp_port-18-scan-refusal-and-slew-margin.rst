@@ -111,6 +111,10 @@ power, workload, TT                    38.45 mW            38.58 mW
 static IR drop                         0.72%               0.88%
 =====================================  ==================  ==================
 
+``make abstract-rmp_port`` wrote the partition's LEF and Liberty from this database, one
+corner a session, with a clock insertion of 300.8 ps on core_clk and 262.5 ps on tx_clk
+(313.2 and 258.8 ps at run 17). No top run has used them yet.
+
 What failed or was not checked
 ------------------------------
 
